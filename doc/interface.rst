@@ -1,0 +1,325 @@
+Oronsay-MRC interface specification
+===================================
+
+This is what is seen at the ports and registers of ``oronsay_mrc`` and of its channel
+partition ``mrc_chan``, fully enough to verify from. The design itself is described in the
+specification (``doc/plan.rst``). The unit sections at the end give the exact cycle rules and
+latencies of each unit.
+
+Top-level ports
+---------------
+
+Every input is driven by sg13g2_buf_4 (clk_smp and hclk by sg13g2_buf_8) and every output
+drives 10 fF. Budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Budget and use
+   * - clk_smp
+     - in
+     - 1
+     -
+     - south, centre
+     - 7.5 ns sample clock from the chip clock
+   * - rst_n
+     - in
+     - 1
+     - asynchronous
+     - south, centre
+     - reset of the sample clocks' logic, active low
+   * - fe0_data to fe3_data
+     - in
+     - 16 each
+     - clk_smp
+     - south, channels 0 to 3 west to east
+     - 3.0 ns input delay. Bits 7:0 hold the earlier sample, bits 15:8 the later, each a
+       signed 8-bit value
+   * - dec_clk
+     - out
+     - 1
+     -
+     - east
+     - clk_half forwarded; stops low during rst_n
+   * - dec_llr
+     - out
+     - 24
+     - dec_clk
+     - east
+     - 7.5 ns output delay. LLR lane 0 (the earliest symbol) in bits 5:0, lane 3 in 23:18,
+       each a signed 6-bit value from -31 to +31
+   * - dec_valid
+     - out
+     - 1
+     - dec_clk
+     - east
+     - 7.5 ns output delay
+   * - dec_sob
+     - out
+     - 1
+     - dec_clk
+     - east
+     - 7.5 ns output delay. High with the first word of each 1,024-LLR block
+   * - dec_ready
+     - in
+     - 1
+     - dec_clk
+     - east
+     - 7.5 ns input delay
+   * - hclk
+     - in
+     - 1
+     -
+     - west
+     - 20 ns AHB-Lite clock, asynchronous to the sample clocks
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - west
+     - AHB-Lite reset, asserted asynchronously and released synchronously to hclk
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0],
+       ahb_hburst[2:0], ahb_hprot[3:0], ahb_hmastlock, ahb_hready, ahb_hwdata[31:0]
+     - in
+     -
+     - hclk
+     - west
+     - 11 ns input delay
+   * - ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+     - out
+     -
+     - hclk
+     - west
+     - 11 ns output delay
+   * - scan_en, scan_mode
+     - in
+     - 1 each
+     -
+     - west, below the AHB pins
+     - 0 in operation. Both 1 in the shift mode
+   * - scan_in[7:0], scan_out[7:0]
+     - in, out
+     - 8 each
+     - clk_smp in shift
+     - west, below the AHB pins
+     - 20 ns each way in shift
+
+Decoder port
+------------
+
+The decoder port runs on dec_clk, which is clk_half forwarded. A word is transferred at a
+rising edge of dec_clk on which dec_valid and dec_ready are both high. While dec_valid is high
+and dec_ready low, dec_llr, dec_sob and dec_valid hold their values. A block is 256 words, the
+first marked by dec_sob. With dec_ready held high a block streams without a gap, one word per
+dec_clk cycle, and consecutive blocks are 264 cycles apart at the full rate. dec_valid is low
+while the sample logic is in reset, and dec_clk stops low before that reset takes effect.
+
+Every block that reaches the port is whole. When the output buffer is full, the block being
+written is dropped whole and BLOCKS_DROPPED counts it. The buffer holds 512 words, so from
+empty it rides out dec_ready low for two whole blocks (528 cycles) without loss.
+
+Registers
+---------
+
+The registers are on the AHB-Lite slave at byte offsets within a 4-KB region. The slave
+never inserts a wait state (ahb_hreadyout is always 1) and always answers OKAY. A transfer is
+taken when ahb_hsel, ahb_htrans[1] and ahb_hready are high. Only word accesses write: a write
+with ahb_hsize other than 2 is ignored. A read returns the whole word. Reads of unmapped
+offsets return 0, and writes to read-only or unmapped offsets are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D524331
+     -
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x000000F1
+     - bit 0 enable, bits 7:4 channel enables (channel 0 in bit 4)
+   * - 0x008
+     - THRESH
+     - RW
+     - 0x00000080
+     - bits 7:0 marker threshold T (fraction T/256)
+   * - 0x00C
+     - FLYWHEEL
+     - RW
+     - 0x00000003
+     - bits 3:0 missed markers that end lock (0 acts as 1)
+   * - 0x010
+     - SMOOTH
+     - RW
+     - 0x00000002
+     - bits 2:0 weight filter shift
+   * - 0x014
+     - QSHIFT
+     - RW
+     - 0x0000000A
+     - bits 3:0 quantizer shift
+   * - 0x020, 0x024, 0x028, 0x02C
+     - DELAY0 to DELAY3
+     - RW
+     - 0
+     - bits 10:0 coarse delay of the channel in symbols
+   * - 0x100
+     - STATUS
+     - RO
+     -
+     - bit 0 sample clocks in reset (live), bit 1 frame timeline running, bits 15:8 lock
+       state per channel (2 bits each, channel 0 in 9:8: 0 search, 1 verify, 2 locked,
+       3 flywheel)
+   * - 0x104
+     - FRAMES_READ
+     - RO
+     - 0
+     - frames read into blocks, wraps at 2^32
+   * - 0x108
+     - FRAMES_DROPPED
+     - RO
+     - 0
+     - frames dropped at a change of the read offset
+   * - 0x10C
+     - BLOCKS_DROPPED
+     - RO
+     - 0
+     - blocks dropped because the output buffer was full
+   * - 0x110 to 0x11C
+     - WEIGHT0 to WEIGHT3
+     - RO
+     - 0
+     - bits 11:0 the channel's weight now in use
+   * - 0x120 to 0x12C
+     - MARKER0 to MARKER3
+     - RO
+     - 0
+     - bits 10:0 symbol index of the channel's last accepted marker's last symbol
+
+The RW registers are held in hclk. Their values reach the sample clocks by a copy that moves
+the whole configuration at once. A copy follows every write to a RW register, the end of
+rst_n and the end of hresetn. A write that arrives while a copy is in flight does not change
+that copy and starts another once it ends, so the last value written always reaches the
+sample clocks. Either reset clears the copy on both sides. All read-only registers except
+STATUS bit 0 are read from a copy that the sample clocks send once per frame, so a read never
+waits for them.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An AHB write while a configuration copy is in flight
+     - The copy in flight carries the older value. A second copy follows it with the new one.
+   * - An AHB access while rst_n is low
+     - Taken with no wait state. Writes land in hclk and are copied when rst_n ends. Status
+       reads return the last copy, with STATUS bit 0 set.
+   * - An AHB transfer in the first hclk cycle after hresetn rises
+     - Taken.
+   * - Two marker events of one channel in one expected window
+     - Only an event at exactly the expected position matches. The other is ignored.
+   * - Markers of two channels on one clk_smp cycle
+     - Independent. Each channel has its own lock state machine.
+   * - A marker that pairs with a frame already decided
+     - Discarded. Its channel gets weight zero in that frame and takes part from the next.
+   * - The output buffer full when a word arrives
+     - That word's block is dropped whole and counted. Words already delivered are never part
+       of a dropped block.
+   * - A write and a read of one output-buffer word or bank
+     - They never share a cycle: writes and reads alternate cycles. A word written can be
+       read from the next read cycle on.
+   * - A write and a read of one delay-buffer word
+     - Cannot meet, because a read lags the write side by at least about 380 symbols.
+
+Channel partition ports
+-----------------------
+
+The partition ``mrc_chan`` is placed four times. Its ports are grouped by prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Use
+   * - clk_smp, clk_half
+     - in
+     - 1 each
+     -
+     - the sample clock and its half-rate clock, rising edges aligned
+   * - rst_n
+     - in
+     - 1
+     -
+     - the sample logic's reset from the top, released synchronously to clk_smp while
+       clk_half is stopped
+   * - fe_data
+     - in
+     - 16
+     - clk_smp
+     - front-end samples, registered at the pins
+   * - cfg_threshold
+     - in
+     - 8
+     - clk_smp
+     - marker threshold T
+   * - mk_valid, mk_pos[10:0]
+     - out
+     - 1, 11
+     - clk_smp
+     - marker event (one-cycle pulse) and the symbol index of the marker's last symbol
+   * - st_corr[12:0], st_var[24:0]
+     - out
+     - 13, 25
+     - clk_smp
+     - C and S of the event, valid with mk_valid and held
+   * - wt_weight[11:0], wt_load
+     - in
+     - 12, 1
+     - clk_qtr register at the top, clk_smp enable
+     - the weight for the next block, loaded on the clk_smp edge with wt_load high
+   * - rd_start, rd_pos[10:0]
+     - in
+     - 1, 11
+     - clk_smp, held for a whole clk_half cycle
+     - read start and the first symbol of the block
+   * - cw_valid, cw_data[79:0]
+     - out
+     - 1, 80
+     - clk_half
+     - weighted samples, four signed 20-bit lanes, lane 0 (the earliest symbol) in bits 19:0
+   * - scan_en, scan_in[1:0], scan_out[1:0]
+     - in, in, out
+     - 1, 2, 2
+     -
+     - scan
+
+Unit sections
+-------------
+
+.. include:: units/chan_correlator.rst
+
+.. include:: units/chan_datapath.rst
+
+.. include:: units/mrc_align_ctrl.rst
+
+.. include:: units/mrc_weight_combine_output.rst
+
+.. include:: units/mrc_top_clocking_regs.rst

@@ -1,0 +1,456 @@
+Oronsay-MRC specification
+=========================
+
+Oronsay-MRC is the diversity-combining frame receiver of a free-space optical ground
+terminal. Four telescope channels deliver soft on-off-keyed samples. The block finds the
+CCSDS attached sync marker in each channel, aligns the channels on it, weights each channel
+by its maximal-ratio weight and adds them into 6-bit log-likelihood ratios (LLRs) for an LDPC
+decoder. It is built in IHP SG13G2 as a top level, ``oronsay_mrc``, that holds four copies of
+one hardened channel partition, ``mrc_chan``.
+
+Port and register details, and the outcome wherever two requests meet on one resource, are
+in the interface specification (``doc/interface.rst``). The design review and its table of
+tests are in ``doc/design_review.rst``.
+
+Frame and rates
+---------------
+
+Each channel delivers two signed 8-bit samples per clk_smp cycle (266.7 Msymbol/s). A
+positive sample means "on", because the front end removes the decision threshold. A frame is
+the 32-symbol marker 0x1ACFFC1D, sent most significant bit first, followed by a 1,024-symbol
+payload. A frame is therefore 1,056 symbols, 528 clk_smp cycles, 264 clk_half cycles or 132
+clk_qtr cycles long, and its payload gives one block of 1,024 LLRs.
+
+The decoder port carries four LLRs per clk_half cycle, so a block streams in 256 consecutive
+clk_half cycles. The 8 clk_half cycles of the next marker carry no LLRs, which leaves a gap of
+8 cycles between blocks at the full rate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Clock
+     - Planned cells
+   * - mrc_chan
+     - chan_correlator
+     - clk_smp
+     - 9,000
+   * - mrc_chan
+     - chan_marker_stats
+     - clk_smp
+     - 1,000
+   * - mrc_chan
+     - chan_delay_buffer
+     - clk_smp packing, clk_half SRAM ports
+     - 2,500
+   * - mrc_chan
+     - chan_weighting
+     - clk_half, weight register on clk_smp
+     - 2,500
+   * - mrc_chan
+     - input registers and control
+     - clk_smp
+     - 1,000
+   * - oronsay_mrc
+     - mrc_clock_gen, mrc_reset_sync
+     - clk_smp
+     - 500
+   * - oronsay_mrc
+     - mrc_align_ctrl
+     - clk_smp
+     - 2,500
+   * - oronsay_mrc
+     - mrc_weight_engine
+     - clk_qtr
+     - 5,000
+   * - oronsay_mrc
+     - mrc_combiner
+     - clk_half
+     - 2,000
+   * - oronsay_mrc
+     - mrc_output_buffer
+     - clk_half
+     - 1,500
+   * - oronsay_mrc
+     - mrc_ahb_regs
+     - hclk, with the sample-clock ends of its copies
+     - 2,500
+
+This gives 16,000 cells per partition, 14,000 at the top and 78,000 in all, with 10 SRAMs.
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
+``mrc_sram_2p256x32``, ``mrc_sram_1p256x32``, ``mrc_clock_gate``, ``mrc_clock_mux`` and
+``mrc_sync``. Measured counts are in the runs table (``runs/runs.rst``).
+
+The sizing parameter of the partition is CORR_LAGS, the number of correlator lags computed
+per clk_smp cycle. It may be 1 or 2 and is set to the value whose placed cell count lies
+nearest the planned size. With 2, every symbol position is tested in every cycle. With 1, one
+of the two symbol phases is tested, the tested phase changes once per frame while no marker is
+found and stays on a phase where one was found, so acquisition takes up to two markers and
+lock one more.
+
+Channel partition
+-----------------
+
+Correlator
+~~~~~~~~~~
+
+The samples are registered at the partition's pins. The sample pair registered on the first
+clk_smp edge after reset carries symbol indices 0 and 1, and each later edge adds 2. Indices
+are counted modulo 2,048, which is the length of the delay buffer.
+
+For each window end position n the correlator computes the soft correlation with the marker
+and the window energy
+
+.. math::
+
+   C(n) = \sum_{i=0}^{31} c_i\, x_{n-31+i}, \qquad E(n) = \sum_{i=0}^{31} x_{n-31+i}^2
+
+where c_i is +1 for a one and -1 for a zero in bit i of the marker, bit 0 being the most
+significant. E is kept as a running sum. Samples before index 0 count as zero.
+
+A position is a candidate when C(n) > 0 and 8 C(n)^2 > T E(n), where T is the 8-bit THRESH
+setting (the fraction f = T/256). By the Cauchy-Schwarz inequality C^2 is at most 32 E, with
+equality for a clean marker, so the rule compares a ratio between 0 and 1 that does not depend
+on the signal's amplitude. A candidate is a marker event when it is a local peak: C(n) is
+larger than C(n-1) and C(n-2) and not smaller than C(n+1) and C(n+2). With CORR_LAGS = 1 only
+positions of the tested phase exist, and the peak rule compares with n-2 and n+2. Two events
+are therefore at least three positions apart, and at most one arrives per clk_smp cycle.
+
+Marker statistics
+~~~~~~~~~~~~~~~~~
+
+Each event carries the write-side symbol index of the marker's last symbol, C and E. The
+statistics unit turns them into the amplitude A = C/32 and the noise variance
+s2 = E/32 - A^2, carried exactly as the integers C (= 32 A) and S = 32 E - C^2 (= 1,024 s2).
+S is never negative.
+
+Delay buffer
+~~~~~~~~~~~~
+
+Four consecutive symbols 4w to 4w+3 form word w, symbol 4w in bits 7:0. Word w is written
+on clk_half to bank (w mod 2) at address (w div 2) mod 256, so the two 256x32 two-port SRAMs
+form a ring of 512 words, or 2,048 symbols. Port A writes and port B reads.
+
+A read of a block starts at any symbol p. Word j of the block holds symbols p+4j to p+4j+3,
+and is built from words floor(q/4) and floor(q/4)+1 (q = p+4j), read from the two banks in the
+same cycle. A read lags the write side by at least about 380 symbols and at most about 1,440,
+so it never touches the word being written and never one that has been overwritten.
+
+Weighting
+~~~~~~~~~
+
+The weighting unit multiplies the four aligned samples by the channel's 12-bit weight and
+sends the four exact 20-bit products to the top on clk_half. The weight register loads on
+the clk_smp edge on which the top raises the load enable, and a clk_half copy of it feeds the
+multipliers, so no multiplier path crosses clocks. The load falls in the gap between blocks.
+
+Top level
+---------
+
+Alignment controller
+~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a lock state machine with the states search, verify, locked and flywheel.
+A marker is expected 1,056 symbols after the channel's last marker. In search any event moves
+the channel to verify. An event at the expected position moves verify to locked and keeps
+locked. A missed marker moves locked to flywheel, where the marker is predicted at its
+expected position. A channel leaves lock after the configured number of missed markers in a
+row (FLYWHEEL setting). Events at other positions are ignored while a channel is in verify,
+locked or flywheel, so a false peak in a payload changes nothing.
+
+Markers repeat every 1,056 symbols, so a delay of 1,000 symbols cannot be told from one of
+-56 by markers alone. Each channel therefore has a coarse delay setting D_k (DELAYn registers,
+in symbols, from a common origin), which must lie within 256 symbols of the channel's real
+delay. The controller keeps a frame timeline, a count of symbols modulo 8 frames. The first
+channel that locks establishes it, so that its marker minus its coarse delay falls on a frame
+origin. Every later marker, accepted or predicted, is paired with the frame whose origin lies
+nearest to its position minus its channel's coarse delay. Pairing depends neither on which
+channel locks first nor on any single channel being present.
+
+The controller keeps two frame slots, so that one frame is collected while the previous one
+counts down to its read. For each frame it stores, per channel, the marker's position, its
+offset r_k from the frame origin, and whether its statistics were accepted.
+
+Each frame is decided 64 symbols before its read starts. The read offset is the largest r_k
+among the channels in lock with a marker in the frame, plus L_ALIGN = 384 symbols. While this
+offset is unchanged, reads start exactly 264 clk_half cycles apart. When it changes, because
+the latest channel leaves lock or a later one joins, the frame being decided is dropped whole
+and counted, and the next frame is read with the new offset. A channel that is not in lock
+gets weight zero. When no channel is in lock the timeline stops and is established again by
+the next channel that locks.
+
+For a frame that is read, the weight load enable rises 8 clk_smp cycles before the read
+starts, inside the gap between blocks, and each channel reads from its marker position plus
+one. The exact cycle rules are in the unit section of the interface specification.
+
+Weight engine
+~~~~~~~~~~~~~
+
+For every accepted marker the weight engine computes the raw weight
+w = min(4,095, floor(C 2^15 / S)), or 4,095 when S is zero, with one serial divider per
+channel. This is A/s2 in units of 2^-10. The result is staged in the slot of the marker's
+frame. When a frame is read, the four weights move together to the output registers, and the
+smoothing filter advances once per frame in frame order:
+
+.. math::
+
+   s \leftarrow s + \left\lfloor \frac{256\,w - s}{2^{k}} \right\rfloor
+
+with the state s in 12.8 fixed point and k the SMOOTH setting. The filter starts from the
+first accepted marker after the channel gains lock. A channel in flywheel keeps its last
+weight, and a channel out of lock gets zero. An early channel's next statistics land in the
+other slot and never replace the weight of a frame that has not loaded yet.
+
+Combiner and output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The combiner adds the four channels' products lane by lane into 22-bit sums and quantizes
+each to a 6-bit LLR, clamp(floor(sum / 2^q), -31, +31), where q is the QSHIFT setting. The
+first word of each 256-word block is marked.
+
+The output buffer is a ring of 512 words of four LLRs over two single-port 256x32 SRAMs,
+even words in bank 0 and odd words in bank 1. Word pairs are written to both banks in one
+clk_half cycle and read from both in the next, so a write and a read never need the same bank
+in the same cycle. Every word of a block is written provisionally. If a word finds the ring
+full, the write pointer returns to the block's first word and the rest of the block is
+dropped and counted. Because more than 256 older words are ahead of it, no word of a dropped
+block has reached the decoder. From empty, the ring rides out a decoder stall of two whole
+blocks (528 clk_half cycles) without loss.
+
+Registers
+~~~~~~~~~
+
+The AHB-Lite slave runs on hclk and never waits for the sample clocks. Configuration is held
+in hclk registers and copied into the sample clocks as one bundle after each write, after
+rst_n ends and after hresetn ends. Status is copied into hclk once per frame and read from
+that copy. A status bit shows that the sample clocks are in reset.
+
+Weight latency
+--------------
+
+New weights must act at most 64 clk_qtr cycles after a marker's last symbol. Because all
+four weights load together, the latency is counted from the clk_smp edge that samples the
+last marker symbol of the latest channel in lock at the inputs to the edge on which the
+partitions load the new weights.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - clk_qtr cycles
+   * - correlator and peak decision
+     - 3
+   * - statistics
+     - 1
+   * - crossing to clk_qtr
+     - 1
+   * - serial divider
+     - 16
+   * - smoothing and staging
+     - 3
+   * - crossing and load
+     - 2
+   * - budget
+     - 26
+
+The load falls at L_ALIGN minus 16 symbols after the latest marker, 368 symbols or 46 clk_qtr
+cycles, with up to one clk_half cycle added by the read's alignment to the clk_half grid. This
+leaves at least 17 cycles of the limit in hand, and the budget above 20 cycles of slack before
+the load. The longest lag in a buffer is then about 1,024 + 384 + 32 symbols, inside the
+2,048-symbol ring.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Clock
+     - Use
+   * - 2 in each partition
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - clk_half, port A writes, port B reads
+     - delay buffer, even and odd words
+   * - 2 at the top
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - clk_half
+     - output buffer banks
+
+Clock to data out is 5.32 ns at the slow corner, so every SRAM runs on clk_half and its
+outputs go straight into registers. The wrappers tie the BIST inputs inactive and A_DLY and
+B_DLY to 1. The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4, so each
+SRAM, at both levels, gets horizontal Metal5 straps across it, and VDDARRAY! joins VDD.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Used by
+   * - clk_smp
+     - port, south edge
+     - 7.5 ns
+     - inputs, correlator, statistics, alignment, weight registers
+   * - clk_half
+     - divide by 2 in mrc_clock_gen
+     - 15 ns
+     - SRAM ports, weighting, combiner, output buffer, decoder port
+   * - clk_qtr
+     - divide by 4 in mrc_clock_gen
+     - 30 ns
+     - weight engine
+   * - dec_clk
+     - clk_half forwarded on its own output port
+     - 15 ns
+     - decoder port
+   * - hclk
+     - port, west edge
+     - 20 ns
+     - AHB-Lite registers
+
+Both dividers are registers clocked by clk_smp, so the rising edges of the three sample
+clocks are aligned. Each clock then passes a scan bypass mux, clk_smp through an identical
+one and a delay matched to the divider's clock-to-output, so that the branches start level.
+clk_smp and clk_half enter each partition on ports of those names. dec_clk is a branch of the
+clk_half mux matched to the internal one, and the decoder port is timed against it at the pin.
+
+In the ``func`` mode scan_mode and scan_en are 0. In ``shift`` both are 1, clk_smp and hclk
+run at 40 ns and the dividers are bypassed, so clk_half and clk_qtr are clk_smp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Paths
+     - Rule
+   * - clk_smp
+     - clk_half
+     - sample packing, read start and position, weight register to its copy, status sampling
+     - timed at the ratio (7.5 ns), events held for a whole clk_half cycle
+   * - clk_smp
+     - clk_qtr
+     - statistics, frame decisions
+     - timed at the ratio, events held for a whole clk_qtr cycle
+   * - clk_qtr
+     - clk_smp
+     - weights into the four partitions
+     - timed at the ratio (7.5 ns)
+   * - hclk
+     - the sample clocks, and back
+     - configuration, status
+     - two-flop synchronizers and handshakes on held data
+
+There is no false path or clock group among clk_smp, clk_half and clk_qtr. The hclk crossings
+are bounded by set_max_delay -ignore_clock_latency with set_false_path -hold. The weight path
+from the clk_qtr registers at the top to a partition is a register, an enable mux and the wire
+across the die, with about 5.5 ns of its 7.5 ns left for the wire and its repeaters at the slow
+corner. The divided clocks arrive later than clk_smp by the divider's delay, so clk_smp to
+clk_half and clk_qtr paths on a shared edge are hold-critical at the fast corner. The trees
+are built to match the branches at the crossing registers, within the insertion cap, and the
+remaining hold misses are fixed on the data path.
+
+Resets
+~~~~~~
+
+rst_n (south edge) resets the logic of the three sample clocks. It is synchronized into
+clk_smp in both directions. While it is low the dividers run on until clk_half and clk_qtr
+are both low and then stop, so no divided clock and no dec_clk pulse is ever cut short. The
+sample logic is then reset, with dec_valid low, while its clocks stand still. On release the
+sample logic leaves reset on one clk_smp edge and the dividers restart on the next, so the
+three clocks, dec_clk with them, restart in phase. hresetn (west edge) resets the hclk logic.
+It is released synchronously to hclk, as AHB-Lite requires, and the slave uses it directly,
+so a transfer in the first hclk cycle after hresetn rises is taken. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - rst_n
+     - 16 clk_smp cycles and 4 hclk cycles, with both clocks running
+     - The sample logic returns to its reset state: every channel in search, the timeline
+       stopped, both buffers empty, counters zero and dec_valid low. clk_half, clk_qtr and
+       dec_clk stop low after their current high phase. The AHB registers keep their values,
+       STATUS.smp_reset reads 1, and the configuration is copied again when rst_n ends.
+   * - hresetn
+     - 4 hclk cycles and 8 clk_smp cycles
+     - The AHB registers return to their defaults and both copy handshakes are cleared on
+       both sides. The sample logic keeps running and takes the default configuration by a
+       copy that follows the end of hresetn.
+
+Floorplan
+---------
+
+The four partitions stand in a row along the south edge, channel 0 at the west, with plain
+channels of at most 40 um between them. Above them a strip holds the top's logic and the
+output buffer.
+
+The partition's core follows from its synthesized cell area. The two SRAMs take
+2 x 96,267 um2, and the 54% starting utilization holds first:
+
+.. math::
+
+   \text{core area} = \frac{\text{cell area} + 2 \times 96{,}267\ \mu m^2}{0.54}
+
+The width is the larger of the one that gives 1.6:1 and the SRAM's 702.83 um plus a 40-um
+gap, and the height follows from the area. Below about 284,000 um2 of cells the aspect falls
+under 1.6:1 and is reported. The gap carries every net that passes the SRAMs, about 70, on
+Metal2 and Metal4, and is never made narrower than 40 um. The figures from the first
+synthesis are in the flow description (``doc/flow.rst``).
+
+In a partition, SRAM bank 0 lies along the south edge, flipped (MX) so that its pins face
+north, and bank 1 lies above it unflipped, with its pins facing south. A channel of about 60 um
+between their pin edges holds the packing, the SRAM registers and the read alignment. Both
+banks are flush with one side, which leaves the gap on the other. The correlator, the
+statistics and the weighting fill the region above. The front-end pins lie on the south edge
+in the gap, the top's interface along the north edge and the clock pins on the gap's side at
+the height of the logic region's centre. Partitions 1 and 3 are placed mirrored (MY), so that
+each pair's clock pins face a shared channel.
+
+In the top strip, mrc_ahb_regs sits at the west end by the AHB pins. mrc_align_ctrl,
+mrc_weight_engine and mrc_combiner sit in the middle above partitions 1 and 2. The output
+buffer SRAMs lie along the north edge at the east end with their pins facing south, beside
+the decoder pins and dec_clk. mrc_clock_gen sits in the south margin at the clk_smp pin,
+between partitions 1 and 2.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock trunk runs from mrc_clock_gen along the south margin to the channels between
+partitions 0 and 1 and between 2 and 3, about 800 um each way, and up those channels to the
+partitions' clock pins. A third branch runs up the centre channel to the top strip. At the
+slow corner the insertion from the clk_smp pin is budgeted as 0.8 ns in mrc_clock_gen (pin
+buffer 0.15 ns, divider or matched delay 0.33 to 0.40 ns, bypass mux 0.21 to 0.26 ns), 1.8 ns
+in the top's trunk and 1.8 ns in a partition, 4.4 ns in all, or 4.6 ns with OCV, against the
+5.1 ns cap. The 0.6 ns skew is budgeted as 0.2 ns between the partitions' clock pins, 0.3 ns
+inside a partition and 0.1 ns between a divided clock and clk_smp. The top strip's own sinks
+are tuned into the partitions' arrival window.
+
+Power grid
+~~~~~~~~~~
+
+A partition's grid has Metal1 rails, Metal5 straps across the rows and over the SRAMs' Metal4
+supply pins, and TopMetal1 straps upright. Its supply pins are on TopMetal1. The top's grid
+has TopMetal2 straps across the whole die, joined to the partitions' TopMetal1, TopMetal1
+straps and Metal1 rails in its own rows, and Metal5 straps over its two SRAMs, joined up to
+TopMetal1. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for
+over 50 um (the kit's rule TM2.bR). The 3% static drop per rail is shared as 1.5% in a
+partition and 1.5% at the top, because the drops of the two levels add. Partitions route
+signals on Metal1 to Metal5. The top routes signals up to TopMetal1 and leaves TopMetal2 to
+power.

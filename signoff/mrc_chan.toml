@@ -1,0 +1,79 @@
+include = "signoff/mrc_chan.limits.toml"
+design = "designs/mrc_chan.json"
+
+[files]
+synth = "build/mrc_chan/synth.v"
+def = "build/mrc_chan/final.def"
+gds = "build/mrc_chan/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrc_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrc_chan.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[timing.port]]
+name = ["fe_data*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["cfg_threshold*", "rd_start", "rd_pos*", "wt_load"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["wt_weight*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["mk_valid", "mk_pos*", "st_corr*", "st_var*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["cw_valid", "cw_data*"]
+modes = ["func"]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["clk_smp", "clk_half"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
