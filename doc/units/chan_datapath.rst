@@ -1,0 +1,205 @@
+Channel datapath
+~~~~~~~~~~~~~~~~
+
+The channel datapath of ``mrc_chan`` delays each channel's samples in a ring of 2,048
+symbols and weights the block that the top asks for. ``chan_delay_buffer`` packs the
+samples on clk_smp, writes them into two two-port SRAMs on clk_half and reads four aligned
+symbols per clk_half cycle. ``chan_weighting`` multiplies them by the channel weight and
+drives the products to the combiner. ``mrc_chan`` registers fe_data at the pins into
+pair_data, which feeds both the correlator and the delay buffer.
+
+Packing and bank interleave
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Symbols 4w to 4w+3 form word w, with symbol 4w in bits 7:0. Word w is written into bank
+w mod 2 (``u_bank0`` holds the even words, ``u_bank1`` the odd ones) at address
+(w div 2) mod 256, so the two banks form one ring of 512 words. Port A of each SRAM writes
+and port B reads, both on clk_half.
+
+Two pairs make a word. ``low_pair`` takes pair_data on the clk_smp edges between clk_half
+edges, ``high_pair`` takes it on the clk_smp edges that coincide with clk_half edges, and
+``pack_word`` takes {high_pair, low_pair} on the edges between. Word w therefore sits in
+pack_word from clk_smp edge e(2w+4) and is written on the clk_half edge e(2w+5), where e1 is
+the first clk_smp edge after reset and the pair with symbols 0 and 1 is registered on e1.
+The write counter starts at word 510, so the first two writes after reset put zeros into
+words 510 and 511.
+
+Every clk_smp register that clk_half samples (pack_word, the read request and the weight
+register) changes only on the clk_smp edges between clk_half edges. Such a value is held for
+a whole clk_half cycle and gives 7.5 ns of hold margin in silicon. It also keeps the RTL
+free of a simulation race: clk_half comes from a register of clk_smp, so in a zero-delay
+simulation a clk_half register on a shared edge sees the value launched on that same edge,
+one clk_half cycle earlier than the hardware would.
+
+Read and alignment
+^^^^^^^^^^^^^^^^^^
+
+rd_start rises on a clk_smp edge that coincides with a clk_half edge and stays high for
+exactly two clk_smp cycles. rd_pos is held from the rise of rd_start until one cycle after
+its fall. The partition registers both in clk_smp (``start_smp``, ``pos_smp``), so the
+request changes between clk_half edges. The clk_half edge one clk_half cycle after the rise
+of rd_start, called H0 below, takes the request. It is also the edge that would sample
+rd_start directly.
+
+From H1 on, one word is fetched per cycle for 256 cycles. For output word j the read offset
+is q = p + 4j, with p = rd_pos, and word w0 = q div 4 and word w0 + 1 are read in the same
+cycle from opposite banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - address
+   * - 0 (even words)
+     - (w0 div 2) + (w0 mod 2), modulo 256
+   * - 1 (odd words)
+     - w0 div 2
+
+The SRAM outputs go straight into ``even_q`` and ``odd_q`` because the clock to output time
+is 5.32 ns at the slow corner. The next stage orders the two words into a 7-byte window
+(word w0 in the low bytes) and selects the four bytes that start at byte q mod 4. Lane 0 of
+rd_word is symbol q.
+
+The read must stay behind the writes. rd_pos must lie between 16 and 2,000 symbols behind
+the last symbol registered at the pins on the clk_smp edge where rd_start rises. The
+alignment rules keep it between about 380 and 1,440.
+
+Weight register and its copy
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``weight_smp`` (12 bits, unsigned) takes wt_weight on the clk_smp edge that samples wt_load
+high. ``weight_half`` copies it on every clk_half edge, and the multipliers read only the
+copy, so no multiplier path crosses clocks. Lane k of cw_data is the signed product of
+sample k and weight_half. It is exact in 20 bits, because 128 x 4,095 = 524,160 is below
+2^19.
+
+The top raises wt_load on a clk_half edge exactly 8 clk_smp cycles before rd_start rises.
+weight_smp then changes 7 clk_smp cycles before that rise, between clk_half edges, and
+weight_half changes on edge H-4. With reads 264 clk_half cycles apart, the last product of
+the previous block is taken on H-5 and the first of the new block on H4. weight_half may
+therefore change on any clk_half edge from H-5 to H3, and the load leaves one clk_half cycle
+of margin towards the previous block and seven towards the new one.
+
+No clock gate is used in the datapath. The SRAM output registers, rd_word and cw_data are
+busy in 256 of every 264 clk_half cycles, and weight_smp already has its load enable.
+
+Read latency
+^^^^^^^^^^^^
+
+cw_valid rises exactly LAT_RD = 4 clk_half cycles after H0, which is 5 clk_half cycles after
+the clk_half edge on which rd_start rises, and stays high for 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_half edge
+     - registers loaded
+   * - H0
+     - rd_active, rd_ptr (word w0), rd_offset
+   * - H1
+     - SRAM read of words w0 and w0 + 1, issue_valid
+   * - H2
+     - even_q, odd_q, fetch_valid
+   * - H3
+     - rd_word, rd_valid
+   * - H4
+     - cw_data, cw_valid
+
+Assertions
+^^^^^^^^^^
+
+The RTL checks the clock crossings of the datapath. ``half_phase`` is a local clk_smp
+register that resets to 0 and toggles on every edge, so it equals the level of clk_half
+after each clk_smp edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - rule
+   * - phase_matches_clock
+     - half_phase equals clk_half
+   * - pack_word_held, start_smp_held, weight_smp_held
+     - the register changes only on a clk_smp edge between clk_half edges
+   * - rd_start_aligned, rd_start_held
+     - rd_start rises with clk_half and is high for exactly two clk_smp cycles
+   * - rd_pos_held
+     - rd_pos is stable while rd_start is high and one cycle after
+   * - wt_load_single
+     - wt_load is never high in two cycles in a row
+   * - weight_before_read
+     - wt_load was high 8 clk_smp cycles before each rise of rd_start
+   * - weight_steady_in_block
+     - weight_half is stable while rd_valid stays high
+
+Partition ports
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - use
+   * - clk_smp, clk_half
+     - in
+     - 1
+     -
+     - sample clock and its half-rate clock
+   * - rst_n
+     - in
+     - 1
+     - released on clk_smp
+     - reset of all partition registers
+   * - fe_data
+     - in
+     - 16
+     - clk_smp
+     - two samples, the earlier in bits 7:0
+   * - cfg_threshold
+     - in
+     - 8
+     - clk_smp
+     - marker threshold T
+   * - mk_valid, mk_pos
+     - out
+     - 1, 11
+     - clk_smp
+     - marker event and the index of its last symbol
+   * - st_corr, st_var
+     - out
+     - 13, 25
+     - clk_smp
+     - C and S of the event
+   * - wt_weight
+     - in
+     - 12
+     - clk_qtr at the top
+     - weight of the next block
+   * - wt_load
+     - in
+     - 1
+     - clk_smp
+     - weight_smp load enable
+   * - rd_start, rd_pos
+     - in
+     - 1, 11
+     - clk_smp
+     - read request and its first symbol
+   * - cw_valid, cw_data
+     - out
+     - 1, 80
+     - clk_half
+     - four signed 20-bit products, lane 0 in bits 19:0
+   * - scan_en, scan_in
+     - in
+     - 1, 2
+     -
+     - scan enable and chain inputs
+   * - scan_out
+     - out
+     - 2
+     -
+     - chain outputs, tied low in the RTL

@@ -1,0 +1,213 @@
+module chan_delay_buffer (
+  input  logic        clk_smp,
+  input  logic        clk_half,
+  input  logic        rst_n,
+  input  logic [15:0] pair_data,
+  input  logic        rd_start,
+  input  logic [10:0] rd_pos,
+  output logic        rd_valid,
+  output logic [31:0] rd_word
+);
+
+  // clk_half phase seen from clk_smp
+  logic half_phase;
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      half_phase <= 1'b0;
+    end else begin
+      half_phase <= ~half_phase;
+    end
+  end
+
+  // packing, two pairs per word
+  // Every register that clk_half samples changes only on the clk_smp edges between clk_half
+  // edges. A change on a shared edge would be caught one clk_half cycle early in a zero-delay
+  // simulation, where the divided clock is derived from a clk_smp register.
+  logic [15:0] low_pair;
+  logic [15:0] high_pair;
+  logic [31:0] pack_word;
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      low_pair <= '0;
+      high_pair <= '0;
+      pack_word <= '0;
+    end else if (half_phase) begin
+      low_pair <= pair_data;
+      pack_word <= {high_pair, low_pair};
+    end else begin
+      high_pair <= pair_data;
+    end
+  end
+
+  // read request
+  logic        start_smp;
+  logic [10:0] pos_smp;
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      start_smp <= 1'b0;
+      pos_smp <= '0;
+    end else begin
+      start_smp <= rd_start;
+      pos_smp <= rd_pos;
+    end
+  end
+
+  // write side
+  // Word w reaches pack_word on the edge before its write, and the first two writes after reset
+  // put zeros into words 510 and 511.
+  logic [8:0] wr_word;
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_word <= 9'd510;
+    end else begin
+      wr_word <= wr_word + 9'd1;
+    end
+  end
+
+  // read address
+  logic       rd_active;
+  logic [7:0] rd_count;
+  logic [8:0] rd_ptr;
+  logic [1:0] rd_offset;
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_active <= 1'b0;
+      rd_count <= '0;
+      rd_ptr <= '0;
+      rd_offset <= '0;
+    end else if (start_smp) begin
+      rd_active <= 1'b1;
+      rd_count <= '0;
+      rd_ptr <= pos_smp[10:2];
+      rd_offset <= pos_smp[1:0];
+    end else if (rd_active) begin
+      rd_active <= (rd_count != 8'd255);
+      rd_count <= rd_count + 8'd1;
+      rd_ptr <= rd_ptr + 9'd1;
+    end
+  end
+
+  // words w and w+1 sit in opposite banks
+  logic [7:0] even_addr;
+  logic [7:0] odd_addr;
+
+  assign odd_addr = rd_ptr[8:1];
+  assign even_addr = rd_ptr[8:1] + {7'd0, rd_ptr[0]};
+
+  // memories
+  logic [31:0] even_dout;
+  logic [31:0] odd_dout;
+  logic        even_write;
+  logic        odd_write;
+
+  assign even_write = ~wr_word[0];
+  assign odd_write = wr_word[0];
+
+  mrc_sram_2p256x32 u_bank0 (
+    .clk     (clk_half),
+    .wr_en   (even_write),
+    .wr_addr (wr_word[8:1]),
+    .wr_data (pack_word),
+    .rd_en   (rd_active),
+    .rd_addr (even_addr),
+    .rd_data (even_dout)
+  );
+
+  mrc_sram_2p256x32 u_bank1 (
+    .clk     (clk_half),
+    .wr_en   (odd_write),
+    .wr_addr (wr_word[8:1]),
+    .wr_data (pack_word),
+    .rd_en   (rd_active),
+    .rd_addr (odd_addr),
+    .rd_data (odd_dout)
+  );
+
+  // memory read cycle
+  logic       issue_valid;
+  logic       issue_swap;
+  logic [1:0] issue_offset;
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_swap <= 1'b0;
+      issue_offset <= '0;
+    end else begin
+      issue_valid <= rd_active;
+      issue_swap <= rd_ptr[0];
+      issue_offset <= rd_offset;
+    end
+  end
+
+  // memory output registers
+  logic [31:0] even_q;
+  logic [31:0] odd_q;
+  logic        fetch_valid;
+  logic        fetch_swap;
+  logic [1:0]  fetch_offset;
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      even_q <= '0;
+      odd_q <= '0;
+      fetch_valid <= 1'b0;
+      fetch_swap <= 1'b0;
+      fetch_offset <= '0;
+    end else begin
+      even_q <= even_dout;
+      odd_q <= odd_dout;
+      fetch_valid <= issue_valid;
+      fetch_swap <= issue_swap;
+      fetch_offset <= issue_offset;
+    end
+  end
+
+  // symbol alignment
+  logic [31:0] first_word;
+  logic [31:0] next_word;
+  logic [55:0] word_pair;
+  logic [31:0] aligned;
+
+  assign first_word = fetch_swap ? odd_q : even_q;
+  assign next_word = fetch_swap ? even_q : odd_q;
+  assign word_pair = {next_word[23:0], first_word};
+
+  always_comb begin
+    case (fetch_offset)
+      2'd0: aligned = word_pair[31:0];
+      2'd1: aligned = word_pair[39:8];
+      2'd2: aligned = word_pair[47:16];
+      default: aligned = word_pair[55:24];
+    endcase
+  end
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_word <= '0;
+    end else begin
+      rd_valid <= fetch_valid;
+      rd_word <= aligned;
+    end
+  end
+
+  // crossing checks
+  phase_matches_clock: assert property (@(posedge clk_smp) disable iff (!rst_n) half_phase == clk_half);
+
+  pack_word_held: assert property (@(posedge clk_smp) disable iff (!rst_n) !$stable(pack_word) |-> !half_phase);
+
+  start_smp_held: assert property (@(posedge clk_smp) disable iff (!rst_n) !$stable(start_smp) |-> !half_phase);
+
+  rd_start_aligned: assert property (@(posedge clk_smp) disable iff (!rst_n) $rose(rd_start) |-> half_phase);
+
+  rd_start_held: assert property (@(posedge clk_smp) disable iff (!rst_n) $fell(rd_start) |-> $past(rd_start, 2) && !$past(rd_start, 3));
+
+  rd_pos_held: assert property (@(posedge clk_smp) disable iff (!rst_n) (rd_start && $past(rd_start)) || $fell(rd_start) |-> $stable(rd_pos));
+
+endmodule
