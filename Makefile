@@ -1,0 +1,91 @@
+include tools/tools.mk
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+export LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_DIR := $(KIT)/sg13g2_sram
+
+# The layout reads the technology and cell LEF of the open flow's platform, as sign-off does.
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export THREADS
+
+BUILD := build
+
+# channel partition
+RTL_mrc_chan := rtl/mrc_sync.sv rtl/mrc_clock_gate.sv rtl/mrc_clock_mux.sv rtl/mrc_sram_2p256x32.sv \
+	rtl/chan_correlator.sv rtl/chan_marker_stats.sv rtl/chan_delay_buffer.sv rtl/chan_weighting.sv rtl/mrc_chan.sv
+MACROS_mrc_chan := RM_IHPSG13_2P_256x32_c2_bm_bist
+KEEP_mrc_chan := chan_correlator chan_marker_stats chan_delay_buffer chan_weighting
+SDC_mrc_chan := constraints/mrc_chan.func.sdc constraints/mrc_chan.common.sdc
+
+# top
+RTL_oronsay_mrc := $(RTL_mrc_chan) rtl/mrc_sram_1p256x32.sv rtl/mrc_reset_sync.sv rtl/mrc_clock_gen.sv \
+	rtl/mrc_align_ctrl.sv rtl/mrc_weight_engine.sv rtl/mrc_combiner.sv rtl/mrc_output_buffer.sv \
+	rtl/mrc_ahb_regs.sv rtl/oronsay_mrc.sv
+MACROS_oronsay_mrc := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+KEEP_oronsay_mrc :=
+BOXES_oronsay_mrc := mrc_chan
+SDC_oronsay_mrc := constraints/oronsay_mrc.func.sdc constraints/oronsay_mrc.common.sdc
+
+DESIGNS := mrc_chan oronsay_mrc
+
+.PHONY: $(foreach d,$(DESIGNS),synth-$(d) floorplan-$(d) scan-$(d) pdn-$(d) place-$(d) check-$(d)) check-case-mrc_chan FORCE
+FORCE:
+
+# A stage is redone only when the content of its inputs changes: each stage keeps a list of
+# their sums, which is rewritten only when it differs.
+define sums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+stage_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS="$(MACROS_$(1))" SDC=$(firstword $(SDC_$(1)))
+
+define design_rules
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+scan-$(1): $(BUILD)/$(1)/scan.odb
+pdn-$(1): $(BUILD)/$(1)/pdn.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+check-$(1): $(BUILD)/$(1)/place.odb
+	python3 flow/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --settings flow/$(1).tcl \
+		--record $(BUILD)/$(1)/floorplan.rpt $(foreach m,$(MACROS_$(1)),--lef $(SRAM_DIR)/lef/$(m).lef)
+
+$(BUILD)/$(1)/synth.sum: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl $(TECH_LEF) $(CELL_LEF) FORCE
+	$$(sums)
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	$(call stage_env,$(1)) OUT_DIR=$(BUILD)/$(1) RTL="$(RTL_$(1))" KEEP_MODULES="$(KEEP_$(1))" BLACKBOXES="$(BOXES_$(1))" \
+		$(synth_run) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -30 $(BUILD)/$(1)/synth.log; exit 1)
+	@touch $$@
+	@grep -A3 '^cells' $(BUILD)/$(1)/synth.rpt | head -4
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(TECH_LEF) $(CELL_LEF) flow/common.tcl flow/floorplan.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+	$$(sums)
+$(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb flow/common.tcl flow/scan.tcl flow/$(1).tcl FORCE
+	$$(sums)
+$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/scan.odb flow/common.tcl flow/pdn.tcl flow/$(1).tcl FORCE
+	$$(sums)
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/place.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+	$$(sums)
+
+$(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
+	$(call stage_env,$(1)) $(pnr_run) -log $(BUILD)/$(1)/$$*.log flow/$$*.tcl > /dev/null 2>&1 \
+		|| (tail -30 $(BUILD)/$(1)/$$*.log; exit 1)
+	@touch $$@
+endef
+
+$(foreach d,$(DESIGNS),$(eval $(call design_rules,$(d))))
+
+# the floorplan check must fail on a partition whose lower bank is not flipped
+check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
+	python3 tests/cases/floorplan_unflipped_bank/make_case.py $(BUILD)/mrc_chan/place.def \
+		$(BUILD)/mrc_chan/unflipped_bank.def $(MACROS_mrc_chan)
+	! python3 flow/check_floorplan.py --design mrc_chan --def $(BUILD)/mrc_chan/unflipped_bank.def \
+		--settings flow/mrc_chan.tcl --record $(BUILD)/mrc_chan/floorplan.rpt \
+		$(foreach m,$(MACROS_mrc_chan),--lef $(SRAM_DIR)/lef/$(m).lef)

@@ -1,0 +1,38 @@
+# The dividers are bypassed, so every sample-clock register runs on clk_smp.
+create_clock -name clk_smp -period 40.0 [get_ports clk_smp]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+
+# forwarded decoder clock, timed at its pin
+create_generated_clock -name dec_clk -source [get_ports clk_smp] -divide_by 1 [get_ports dec_clk]
+
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# dividers bypassed, chains shifting and clock gates held open
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/oronsay_mrc.common.sdc
+
+source /opt/signoff/sdc.tcl
+set smp [at_mean_arrival clk_smp]
+set dec [at_mean_arrival dec_clk]
+set bus [at_mean_arrival hclk]
+
+# every port gets half the shift period
+set smp_inputs [get_ports {rst_n fe*_data* scan_in*}]
+set_input_delay {*}$smp -max 20.0 $smp_inputs
+set_input_delay {*}$smp -min 0.0 $smp_inputs
+set_output_delay {*}$smp -max 20.0 [get_ports scan_out*]
+set_output_delay {*}$smp -min 0.0 [get_ports scan_out*]
+
+set_output_delay {*}$dec -max 20.0 [get_ports {dec_llr* dec_valid dec_sob}]
+set_output_delay {*}$dec -min 0.0 [get_ports {dec_llr* dec_valid dec_sob}]
+set_input_delay {*}$dec -max 20.0 [get_ports dec_ready]
+set_input_delay {*}$dec -min 0.0 [get_ports dec_ready]
+
+set bus_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata*}]
+set_input_delay {*}$bus -max 20.0 $bus_inputs
+set_input_delay {*}$bus -min 0.0 $bus_inputs
+set_output_delay {*}$bus -max 20.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$bus -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]

@@ -1,0 +1,35 @@
+# floorplan
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set start_utilization 0.54
+set aspect_ratio 1.6
+set sram_gap 40.0
+set sram_channel 60.0
+set sram_halo 4.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+
+# pins
+set pins_south {fe_data*}
+set pins_gap_side {clk_smp clk_half rst_n}
+set pins_north {cfg_threshold* mk_valid mk_pos* st_corr* st_var* wt_weight* wt_load rd_start rd_pos* cw_valid cw_data* scan_en scan_in* scan_out*}
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# scan
+set scan_chains 2
+set scan_never_last {*meta*}
+set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# power grid
+set rail_width 0.44
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# routing
+set min_routing_layer Metal1
+set max_routing_layer Metal5
+
+# placement
+set place_density 0.62

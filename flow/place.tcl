@@ -1,0 +1,83 @@
+source flow/common.tcl
+open_stage pdn
+
+# Scan_en is left free during layout so that the shift paths are timed and repaired for hold
+# along with the functional ones. The sign-off modes hold it at 0 or 1.
+unset_case_analysis [get_ports scan_en]
+
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_ebufn* sg13g2_einvn*}
+
+# every endpoint must be constrained
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $build/place.check_setup.rpt
+set check_file [open $build/place.check_setup.rpt]
+set check_text [read $check_file]
+close $check_file
+if {[regexp -nocase {warning|error} $check_text]} {
+    error "constraint check failed, see $build/place.check_setup.rpt"
+}
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# global placement
+global_placement -timing_driven -density $place_density
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# placed timing at the slow corner, derates and uncertainty from the constraints
+estimate_parasitics -placement
+
+proc entry {values key default} {
+    expr {[dict exists $values $key] ? [dict get $values $key] : $default}
+}
+
+proc timing_by_clock {delay} {
+    set worst {}
+    set total {}
+    set count {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set clock [get_property $path endpoint_clock]
+        set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+            dict set worst $clock $slack
+        }
+        if {$slack < 0} {
+            dict incr count $clock
+            dict set total $clock [expr {[entry $total $clock 0.0] + $slack}]
+        }
+    }
+    set lines {}
+    dict for {clock slack} $worst {
+        lappend lines [format "%-10s %-4s wns %8.3f ns  tns %10.3f ns  failing %d" $clock $delay $slack [entry $total $clock 0.0] [entry $count $clock 0]]
+    }
+    return [join $lines \n]
+}
+
+set report [open $build/place.timing.rpt w]
+puts $report [timing_by_clock max]
+puts $report [timing_by_clock min]
+close $report
+
+report_worst_slack -max -digits 3 >> $build/place.timing.rpt
+report_tns -digits 3 >> $build/place.timing.rpt
+foreach clock {clk_smp clk_half} {
+    report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $build/place.timing.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/place.timing.rpt
+report_design_area >> $build/place.timing.rpt
+
+save_stage place
