@@ -265,7 +265,7 @@ module chan_correlator #(
       end
     end
 
-    one_peak_per_pair: assert property (@(posedge clk_smp) disable iff (!rst_n) !(peak_even && peak_odd));
+    one_peak_per_pair: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) !(peak_even && peak_odd));
   end else begin : g_one_peak
     logic [19:0] energy_tested;
     logic        corr_parity;

@@ -198,16 +198,16 @@ module chan_delay_buffer (
   end
 
   // crossing checks
-  phase_matches_clock: assert property (@(posedge clk_smp) disable iff (!rst_n) half_phase == clk_half);
+  phase_matches_clock: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) half_phase == clk_half);
 
-  pack_word_held: assert property (@(posedge clk_smp) disable iff (!rst_n) !$stable(pack_word) |-> !half_phase);
+  pack_word_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) !$stable(pack_word) |-> !half_phase);
 
-  start_smp_held: assert property (@(posedge clk_smp) disable iff (!rst_n) !$stable(start_smp) |-> !half_phase);
+  start_smp_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) !$stable(start_smp) |-> !half_phase);
 
-  rd_start_aligned: assert property (@(posedge clk_smp) disable iff (!rst_n) $rose(rd_start) |-> half_phase);
+  rd_start_aligned: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |-> half_phase);
 
-  rd_start_held: assert property (@(posedge clk_smp) disable iff (!rst_n) $fell(rd_start) |-> $past(rd_start, 2) && !$past(rd_start, 3));
+  rd_start_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $fell(rd_start) |-> $past(rd_start, 2) && !$past(rd_start, 3));
 
-  rd_pos_held: assert property (@(posedge clk_smp) disable iff (!rst_n) (rd_start && $past(rd_start)) || $fell(rd_start) |-> $stable(rd_pos));
+  rd_pos_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) (rd_start && $past(rd_start)) || $fell(rd_start) |-> $stable(rd_pos));
 
 endmodule

@@ -37,6 +37,6 @@ module chan_marker_stats (
     end
   end
 
-  event_corr_positive: assert property (@(posedge clk_smp) disable iff (!rst_n) peak_valid |-> peak_corr > 0 && peak_corr <= 4096);
+  event_corr_positive: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) peak_valid |-> peak_corr > 0 && peak_corr <= 4096);
 
 endmodule

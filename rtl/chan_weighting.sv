@@ -66,10 +66,10 @@ module chan_weighting (
     end
   end
 
-  weight_smp_held: assert property (@(posedge clk_smp) disable iff (!rst_n) !$stable(weight_smp) |-> !half_phase);
+  weight_smp_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) !$stable(weight_smp) |-> !half_phase);
 
-  wt_load_single: assert property (@(posedge clk_smp) disable iff (!rst_n) wt_load |=> !wt_load);
+  wt_load_single: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) wt_load |=> !wt_load);
 
-  weight_steady_in_block: assert property (@(posedge clk_half) disable iff (!rst_n) rd_valid && $past(rd_valid) |-> $stable(weight_half));
+  weight_steady_in_block: assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1) rd_valid && $past(rd_valid) |-> $stable(weight_half));
 
 endmodule

@@ -101,6 +101,6 @@ module mrc_chan #(
 
   // The old weight covers the previous block only if the load comes 8 clk_smp cycles before
   // the read starts.
-  weight_before_read: assert property (@(posedge clk_smp) disable iff (!rst_n) $rose(rd_start) |-> $past(wt_load, 8));
+  weight_before_read: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |-> $past(wt_load, 8));
 
 endmodule

@@ -1,0 +1,343 @@
+Alignment controller
+~~~~~~~~~~~~~~~~~~~~
+
+``mrc_align_ctrl`` keeps frame lock for each channel from its marker events, pairs the
+markers of the four channels into frames on a common frame timeline, and decides for every
+frame whether it is read. For each frame that is read it starts the reads of all four delay
+buffers together and tells the weight engine which statistics and which channels belong to
+it. The unit runs on clk_smp and resets with rst_n (the top's rst_smp_n).
+
+Edges are counted as in the correlator section: e1 is the first clk_smp edge after reset,
+and edge e(i+1) registers pair i at the partition pins. A register value "at edge e" is the
+value it holds from edge e to edge e+1. The unit keeps three counters of its own, all reset
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value at edge e(i+1)
+     - Use
+   * - sym_now
+     - 2i+1 mod 2048, the index of the later symbol of the pair registered on that edge
+     - ages of markers
+   * - half_phase
+     - 1 when e(i+1) is a clk_half rising edge (i even), else 0
+     - read start
+   * - qtr_phase
+     - i mod 4 + 1, mod 4 (1 on a clk_qtr rising edge)
+     - events to the weight engine
+
+sym_now equals the partitions' write index of the pair taken on the same edge. The age of a
+marker at position m is age(m) = (sym_now - m) mod 2048. Every time stamp below is formed as
+the timeline value minus the age, so the marker event latency of the partition has no effect
+on pairing, decisions or read timing.
+
+Configuration
+^^^^^^^^^^^^^
+
+The unit uses cfg_enable, cfg_chan_en, the coarse delays D_k (cfg_delay, 11 bits per
+channel, in symbols from a common frame origin) and cfg_fly_limit, where 0 acts as 1.
+There is no reference channel. A channel k is enabled while cfg_enable and cfg_chan_en[k]
+are both 1.
+
+Pairing is correct when every channel's actual delay from the common origin is within 256
+symbols of its D_k and the spread of the actual delays is at most 1,024 symbols.
+
+Lock states
+^^^^^^^^^^^
+
+Each channel has its own state machine. Its state is visible on lock_state (two bits per
+channel, channel 0 in bits 1:0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - In lock
+   * - 0
+     - SEARCH
+     - no
+   * - 1
+     - VERIFY
+     - no
+   * - 2
+     - LOCKED
+     - yes
+   * - 3
+     - FLYWHEEL
+     - yes
+
+The channel keeps the expected position exp of its next marker. An event at position m
+matches when the channel is in VERIFY, LOCKED or FLYWHEEL and m = exp. A miss is declared
+in the cycle in which age(exp) first reaches 64, which is age 64 for an odd exp and age 65
+for an even one, because sym_now is always odd. A matching event in that same cycle counts
+as a match and no miss is declared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Event or miss
+     - Next state and action
+   * - SEARCH
+     - any event at m
+     - VERIFY, exp = m + 1056
+   * - VERIFY
+     - match
+     - LOCKED, marker accepted, misses = 0, exp = exp + 1056
+   * - VERIFY
+     - miss
+     - SEARCH
+   * - LOCKED or FLYWHEEL
+     - match
+     - LOCKED, marker accepted, misses = 0, exp = exp + 1056
+   * - LOCKED or FLYWHEEL
+     - miss, misses + 1 < fly_limit
+     - FLYWHEEL, marker predicted at exp, misses = misses + 1, exp = exp + 1056
+   * - LOCKED or FLYWHEEL
+     - miss, misses + 1 >= fly_limit
+     - SEARCH, misses = 0
+
+Events that neither match nor move a channel out of SEARCH are ignored, so a false marker
+in a locked channel changes nothing. A disabled channel is held in SEARCH and ignores its
+events. Positions are mod 2048.
+
+The state changes on the edge after the one that registers mk_valid at the unit's inputs.
+If mk_valid rises at edge E, the state changes at edge E+2. On every accepted marker the
+channel also takes its st_corr and st_var into ws_corr and ws_var, and its position into
+marker_pos. These are held until the channel's next accepted marker.
+
+Frame timeline
+^^^^^^^^^^^^^^
+
+The frame timeline is a symbol time that advances by 2 on every edge. Frame f covers
+timeline values 1056 f to 1056 f + 1055. The timeline is held relative to the origin of the
+pending frame, which is the oldest frame not yet decided, so it needs no division. A marker
+at position m has the time stamp T_m = T - age(m), taken with T and the age on the same edge.
+
+The timeline is idle after reset. It is established by the first accepted marker of a
+channel k that is in lock while the timeline is idle (normally the VERIFY to LOCKED step).
+The timeline is then set so that T_m - D_k = 0, frame 0 becomes the pending frame, and the
+read offset R_run is set to D_k + L_ALIGN, with L_ALIGN = 384 symbols. If two channels have
+such a marker on the same cycle, the lower channel number establishes the timeline and the
+other marker is paired against it.
+
+Pairing
+^^^^^^^
+
+Every accepted or predicted marker of a channel k is paired three cycles after its state
+change. For an accepted marker whose mk_valid rose at edge E, the pairing cycle starts at edge
+E+5 and the result is stored at edge E+6. With x = T_m - D_k, the marker belongs to frame f = round(x / 1056), where a phase
+of 528 or more rounds up. Its offset is r_k = T_m - 1056 f, the position of the marker from
+its frame's origin.
+
+Let p be the pending frame after any decision taken on the same cycle (see below). Then:
+
+* f = p or f = p + 1: the marker is stored in slot f mod 2 with present = 1, its position,
+  r_k and accept = 1 if it was accepted. An older entry of that channel in the slot is
+  replaced. An accepted marker that is stored also sends its statistics to the weight engine
+  with that slot.
+* f = p - 1: the marker is late, because its frame has already been decided. The channel's
+  late flag is set with r_k. No statistics are sent.
+* Any other frame: the marker is discarded.
+
+Markers are discarded while the timeline is idle, except the one that establishes it.
+
+Decisions
+^^^^^^^^^
+
+Frame f = p is decided in the first cycle in which T >= 1056 f + R_run - 64. A decision
+is never taken within 5 cycles of the previous one. A decision that this holds back is
+taken in the first allowed cycle, and its read is timed from that cycle. This happens only
+after a drop that moves the read start more than about 1,040 symbols earlier.
+
+In the decision cycle the unit takes, for every channel, its lock state, its entry of slot
+f mod 2 and its late flag. Then it clears that slot and all late flags, and p becomes f + 1.
+A marker paired on the decision cycle itself is counted after the decision. Where it is
+stored into the slot being cleared (frame f + 2), the store takes effect.
+
+Let P be the channels in lock with present = 1, and Q the channels in lock with present = 1
+or the late flag set. The candidate offset of a channel in Q is the larger of its stored r_k
+and its late r_k, where it has both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, in this order
+     - Outcome
+   * - no channel in lock
+     - the timeline goes idle, both slots and all late flags are cleared; not counted
+   * - Q empty
+     - frame skipped; not counted
+   * - R_des = max over Q of the candidate offsets + L_ALIGN differs from R_run
+     - frame dropped, frames_dropped + 1, R_run = R_des
+   * - P empty
+     - frame skipped; not counted
+   * - otherwise
+     - frame read, frames_read + 1
+
+The read offset therefore changes only at a dropped frame, and while it is unchanged the
+reads are exactly 264 clk_half cycles apart. The next decision is at
+1056 (f + 1) + R_run - 64 with the new R_run.
+
+The late flag covers a channel that joins after the latest one. Its markers arrive after the
+decision of their frame, so they are never stored. Its late offset makes the next decision
+drop one frame and move R_run to it. From then on its markers arrive in time.
+
+frame_tick is high for one cycle at edge cd + 5 after every decision, including skipped
+and idle ones. The counters change on the same edge.
+
+Reads and weights
+^^^^^^^^^^^^^^^^^
+
+Let cd be the edge at which the decision register is set, the first with T >= 1056 f +
+R_run - 64. The read start falls 64 symbols later, on the first clk_half rising edge at or
+after the edge where T reaches 1056 f + R_run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Edge, for a frame that is read
+   * - rd_pos
+     - changes at cd + 5. rd_pos[k] = position + 1 of the stored marker for k in P, else 0
+   * - wc_valid, wc_slot, wc_lock, wc_accept
+     - wc_valid rises at the first clk_qtr rising edge at or after cd + 6 and stays high four
+       cycles. wc_slot = f mod 2, wc_lock = P, wc_accept = the channels of P with accept = 1
+   * - wt_load
+     - high for one cycle from e_rd - 8; the partitions load the weight at edge e_rd - 7
+   * - rd_start
+     - high from e_rd to e_rd + 2, where e_rd = cd + 32 if half_phase = 1 at cd, else cd + 33
+
+rd_pos and the wc_ fields hold until the next frame that is read. Frames that are dropped or
+skipped send no commit and no read. A read that has been decided is always carried out.
+rd_start is therefore sampled by exactly one clk_half edge, at e_rd + 2. The clk_qtr edge
+that samples wc_valid lies 12 or 14 clk_smp cycles before the wt_load edge, so the weight
+engine must show the new weights on its outputs by the third clk_qtr edge after it.
+
+A stored accepted marker raises ws_valid[k] on the first clk_qtr rising edge after the edge
+that stores it and holds it four cycles, with ws_slot[k] = f mod 2. ws_corr and ws_var are those of
+the channel's last accepted marker and are stable while ws_valid is high. Because an early
+channel's next marker can arrive before the current frame's commit, the weight engine must
+keep its statistics per slot.
+
+Weight latency
+^^^^^^^^^^^^^^
+
+The latest channel of a read frame has r_k = R_run - 384. Its marker's last symbol is
+registered at the edge where T is T_m or T_m + 1, and the partitions load the weights at the
+edge where T is between T_m + 370 and T_m + 373. The weight latency is therefore 185 or 186
+clk_smp cycles, or 46.25 to 46.5 clk_qtr cycles, against the limit of 64. A decision held back
+after a drop adds at most 5 cycles.
+
+Idle timeline and configuration changes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The timeline goes idle only at a decision, and a decision never falls between another
+frame's decision and its read start, so no read is cut short. Markers that are in the
+pairing pipeline when the timeline goes idle are discarded. A channel that enters lock on the
+decision cycle or later finds the timeline idle and establishes it again.
+
+Configuration is used as it stands when each step runs. The lock state machine uses
+cfg_enable, cfg_chan_en and cfg_fly_limit in the cycle of the event or miss. D_k is used in
+the cycle after the state change, both for pairing and for establishing the timeline. A changed
+D_k moves a marker to another frame only when the change exceeds its rounding margin, and
+then costs at most one dropped frame. Disabling a channel moves it to SEARCH on the next
+edge. It leaves the read set at the next decision, which drops one frame if it was the
+latest channel. Clearing cfg_enable makes the timeline go idle at the next decision.
+
+Assertions
+^^^^^^^^^^
+
+The RTL checks that rd_start rises only where half_phase is 1 and is high for exactly two
+cycles, that wt_load is one cycle long and 8 cycles ahead of rd_start, that ws_valid and
+wc_valid rise on clk_qtr rising edges and fall after four cycles, and that rd_pos and the
+ws_ and wc_ fields are stable while their enables are high. The clock constraints time
+these crossings at the clock ratio and rely on these checks.
+
+Ports
+^^^^^
+
+Channel k occupies bits [W k +: W] of a packed port of W bits per channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - clk_smp, rst_n
+     - in
+     - 1, 1
+     - clock and reset (rst_smp_n, asynchronous assert)
+   * - cfg_enable, cfg_chan_en
+     - in
+     - 1, 4
+     - enables
+   * - cfg_delay
+     - in
+     - 44
+     - coarse delay D_k, 11 bits per channel
+   * - cfg_fly_limit
+     - in
+     - 4
+     - misses before a channel returns to SEARCH, 0 acts as 1
+   * - mk_valid, mk_pos
+     - in
+     - 4, 44
+     - marker events and positions from the partitions
+   * - st_corr, st_var
+     - in
+     - 52, 100
+     - C (13 bits) and S (25 bits) of each event
+   * - rd_start
+     - out
+     - 1
+     - read start, one whole clk_half cycle
+   * - rd_pos
+     - out
+     - 44
+     - first symbol of each channel's read
+   * - wt_load
+     - out
+     - 1
+     - weight load enable, one clk_smp cycle
+   * - ws_valid, ws_slot
+     - out
+     - 4, 4
+     - statistics events to the weight engine, one whole clk_qtr cycle each
+   * - ws_corr, ws_var
+     - out
+     - 52, 100
+     - statistics of each channel's last accepted marker
+   * - wc_valid, wc_slot
+     - out
+     - 1, 1
+     - commit to the weight engine, one whole clk_qtr cycle
+   * - wc_lock, wc_accept
+     - out
+     - 4, 4
+     - channels read, and those among them with new statistics
+   * - lock_state
+     - out
+     - 8
+     - lock state per channel
+   * - running
+     - out
+     - 1
+     - timeline established
+   * - frames_read, frames_dropped
+     - out
+     - 32, 32
+     - counters, wrapping
+   * - marker_pos
+     - out
+     - 44
+     - position of each channel's last accepted marker
+   * - frame_tick
+     - out
+     - 1
+     - one cycle after each decision

@@ -1,0 +1,642 @@
+module mrc_align_ctrl (
+  input  logic        clk_smp,
+  input  logic        rst_n,
+  input  logic        cfg_enable,
+  input  logic [3:0]  cfg_chan_en,
+  input  logic [43:0] cfg_delay,
+  input  logic [3:0]  cfg_fly_limit,
+  input  logic [3:0]  mk_valid,
+  input  logic [43:0] mk_pos,
+  input  logic [51:0] st_corr,
+  input  logic [99:0] st_var,
+  output logic        rd_start,
+  output logic [43:0] rd_pos,
+  output logic        wt_load,
+  output logic [3:0]  ws_valid,
+  output logic [3:0]  ws_slot,
+  output logic [51:0] ws_corr,
+  output logic [99:0] ws_var,
+  output logic        wc_valid,
+  output logic        wc_slot,
+  output logic [3:0]  wc_lock,
+  output logic [3:0]  wc_accept,
+  output logic [7:0]  lock_state,
+  output logic        running,
+  output logic [31:0] frames_read,
+  output logic [31:0] frames_dropped,
+  output logic [43:0] marker_pos,
+  output logic        frame_tick
+);
+
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] VERIFY = 2'd1;
+  localparam logic [1:0] LOCKED = 2'd2;
+  localparam logic [1:0] FLYWHEEL = 2'd3;
+
+  localparam int FRAME = 1056;
+  localparam int HALF_FRAME = 528;
+  localparam int L_ALIGN = 384;
+  localparam int LAT_MAX = 64;
+
+  // The decision is due 64 symbols before the read start. It is registered, so its
+  // threshold on the timeline is one cycle (two symbols) earlier.
+  localparam logic signed [12:0] DECIDE_OFFSET = 13'(L_ALIGN - LAT_MAX - 2);
+  localparam int READ_DELAY = LAT_MAX / 2;
+
+  // phase registers
+
+  logic [10:0] sym_now;
+  logic        half_phase;
+  logic [1:0]  qtr_phase;
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_now <= 11'h7ff;
+      half_phase <= 1'b0;
+      qtr_phase <= 2'd0;
+    end else begin
+      sym_now <= sym_now + 11'd2;
+      half_phase <= ~half_phase;
+      qtr_phase <= qtr_phase + 2'd1;
+    end
+  end
+
+  // configuration
+
+  logic [3:0] fly_limit;
+  logic [3:0] chan_on;
+
+  assign fly_limit = (cfg_fly_limit == 4'd0) ? 4'd1 : cfg_fly_limit;
+  assign chan_on = cfg_enable ? cfg_chan_en : 4'b0000;
+
+  // timeline and decision state, shared by the channels
+
+  logic               decide;
+  logic               pending_slot;
+  logic signed [13:0] timeline;
+  logic [3:0]         in_lock;
+
+  // channel pipelines
+
+  logic [1:0]         state [4];
+  logic               late [4];
+  logic signed [12:0] late_offset [4];
+  logic               slot_present [2][4];
+  logic               slot_accept [2][4];
+  logic [10:0]        slot_pos [2][4];
+  logic signed [12:0] slot_offset [2][4];
+  logic [12:0]        establish_dist [4];
+  logic [10:0]        establish_delay [4];
+  logic [3:0]         establish_request;
+
+  for (genvar k = 0; k < 4; k++) begin : g_chan
+
+    // input registers
+
+    logic        in_valid;
+    logic [10:0] in_pos;
+    logic [12:0] in_corr;
+    logic [24:0] in_var;
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        in_valid <= 1'b0;
+        in_pos <= '0;
+        in_corr <= '0;
+        in_var <= '0;
+      end else begin
+        in_valid <= mk_valid[k];
+        in_pos <= mk_pos[11*k +: 11];
+        in_corr <= st_corr[13*k +: 13];
+        in_var <= st_var[25*k +: 25];
+      end
+    end
+
+    // lock state machine
+
+    logic [10:0] expected;
+    logic [9:0]  miss_key;
+    logic [3:0]  misses;
+    logic        match;
+    logic        miss;
+    logic [3:0]  misses_next;
+    logic        give_up;
+
+    // A miss is declared when the age of the expected marker first reaches 64 symbols. The
+    // key holds bits 10:1 of expected + 64, which sym_now (always odd) meets at age 64 or 65.
+    assign match = in_valid && state[k] != SEARCH && in_pos == expected;
+    assign miss = state[k] != SEARCH && !match && sym_now[10:1] == miss_key;
+    assign misses_next = misses + 4'd1;
+    assign give_up = misses_next >= fly_limit;
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        state[k] <= SEARCH;
+        expected <= '0;
+        miss_key <= '0;
+        misses <= '0;
+      end else if (!chan_on[k]) begin
+        state[k] <= SEARCH;
+        misses <= '0;
+      end else begin
+        case (state[k])
+          SEARCH: begin
+            if (in_valid) begin
+              state[k] <= VERIFY;
+              expected <= in_pos + 11'(FRAME);
+              miss_key <= 10'((in_pos + 11'(FRAME + LAT_MAX)) >> 1);
+            end
+          end
+          VERIFY: begin
+            if (match) begin
+              state[k] <= LOCKED;
+              expected <= expected + 11'(FRAME);
+              miss_key <= miss_key + 10'(HALF_FRAME);
+              misses <= '0;
+            end else if (miss) begin
+              state[k] <= SEARCH;
+            end
+          end
+          default: begin
+            if (match) begin
+              state[k] <= LOCKED;
+              expected <= expected + 11'(FRAME);
+              miss_key <= miss_key + 10'(HALF_FRAME);
+              misses <= '0;
+            end else if (miss && give_up) begin
+              state[k] <= SEARCH;
+              misses <= '0;
+            end else if (miss) begin
+              state[k] <= FLYWHEEL;
+              expected <= expected + 11'(FRAME);
+              miss_key <= miss_key + 10'(HALF_FRAME);
+              misses <= misses_next;
+            end
+          end
+        endcase
+      end
+    end
+
+    assign in_lock[k] = state[k][1];
+
+    // accepted marker statistics, held for the weight engine
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        ws_corr[13*k +: 13] <= '0;
+        ws_var[25*k +: 25] <= '0;
+        marker_pos[11*k +: 11] <= '0;
+      end else if (chan_on[k] && match) begin
+        ws_corr[13*k +: 13] <= in_corr;
+        ws_var[25*k +: 25] <= in_var;
+        marker_pos[11*k +: 11] <= in_pos;
+      end
+    end
+
+    // marker request: accepted or predicted
+
+    logic        request_valid;
+    logic        request_accept;
+    logic [10:0] request_pos;
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        request_valid <= 1'b0;
+        request_accept <= 1'b0;
+        request_pos <= '0;
+      end else begin
+        request_valid <= chan_on[k] && (match || (miss && state[k][1] && !give_up));
+        request_accept <= chan_on[k] && match;
+        request_pos <= expected;
+      end
+    end
+
+    // age and distance
+
+    logic [10:0] age_now;
+    logic        aged_valid;
+    logic        aged_accept;
+    logic [10:0] aged_pos;
+    logic [11:0] aged_age;
+    logic [12:0] distance;
+
+    // aged_age is the age two cycles later, when the timeline is compared
+    assign age_now = sym_now - request_pos;
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        aged_valid <= 1'b0;
+        aged_accept <= 1'b0;
+        aged_pos <= '0;
+        aged_age <= '0;
+      end else begin
+        aged_valid <= request_valid;
+        aged_accept <= request_accept;
+        aged_pos <= request_pos;
+        aged_age <= {1'b0, age_now} + 12'd4;
+      end
+    end
+
+    // distance = age + D_k, the timeline value that puts this marker at the frame origin
+    assign distance = {1'b0, aged_age} + {2'b00, cfg_delay[11*k +: 11]};
+    assign establish_request[k] = aged_valid && aged_accept && in_lock[k] && !running;
+    assign establish_dist[k] = distance;
+    assign establish_delay[k] = cfg_delay[11*k +: 11];
+
+    // timeline difference
+
+    logic        stamp_valid;
+    logic        stamp_accept;
+    logic [10:0] stamp_pos;
+    logic [11:0] stamp_age;
+    logic [12:0] stamp_dist;
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        stamp_valid <= 1'b0;
+        stamp_accept <= 1'b0;
+        stamp_pos <= '0;
+        stamp_age <= '0;
+        stamp_dist <= '0;
+      end else begin
+        stamp_valid <= aged_valid;
+        stamp_accept <= aged_accept;
+        stamp_pos <= aged_pos;
+        stamp_age <= aged_age;
+        stamp_dist <= distance;
+      end
+    end
+
+    logic               pair_valid;
+    logic               pair_accept;
+    logic [10:0]        pair_pos;
+    logic               pair_shifted;
+    logic signed [13:0] pair_frame_dist;
+    logic signed [13:0] pair_origin_dist;
+
+    // frame_dist = T_m - D_k and origin_dist = T_m, both from the pending frame's origin
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_valid <= 1'b0;
+        pair_accept <= 1'b0;
+        pair_pos <= '0;
+        pair_shifted <= 1'b0;
+        pair_frame_dist <= '0;
+        pair_origin_dist <= '0;
+      end else begin
+        pair_valid <= stamp_valid && running;
+        pair_accept <= stamp_accept;
+        pair_pos <= stamp_pos;
+        pair_shifted <= decide;
+        pair_frame_dist <= timeline - signed'({1'b0, stamp_dist});
+        pair_origin_dist <= timeline - signed'({2'b00, stamp_age});
+      end
+    end
+
+    // pairing to the nearest frame
+
+    logic signed [2:0]  frame_class;
+    logic               class_valid;
+    logic signed [13:0] offset_wide;
+    logic signed [12:0] offset;
+    logic signed [2:0]  frame_rel;
+    logic               frame_slot;
+    logic               store;
+    logic               mark_late;
+
+    always_comb begin
+      class_valid = 1'b1;
+      frame_class = 3'sd0;
+      offset_wide = pair_origin_dist;
+      if (pair_frame_dist < -14'sd1584) begin
+        class_valid = 1'b0;
+      end else if (pair_frame_dist < -14'sd528) begin
+        frame_class = -3'sd1;
+        offset_wide = pair_origin_dist + 14'sd1056;
+      end else if (pair_frame_dist < 14'sd528) begin
+        frame_class = 3'sd0;
+      end else if (pair_frame_dist < 14'sd1584) begin
+        frame_class = 3'sd1;
+        offset_wide = pair_origin_dist - 14'sd1056;
+      end else if (pair_frame_dist < 14'sd2640) begin
+        frame_class = 3'sd2;
+        offset_wide = pair_origin_dist - 14'sd2112;
+      end else begin
+        class_valid = 1'b0;
+      end
+    end
+
+    // frame_rel counts from the frame that is pending after this edge
+    assign offset = offset_wide[12:0];
+    assign frame_rel = frame_class - {2'b00, pair_shifted} - {2'b00, decide};
+    assign frame_slot = pending_slot ^ pair_shifted ^ frame_class[0];
+    assign store = pair_valid && running && class_valid && (frame_rel == 3'sd0 || frame_rel == 3'sd1);
+    assign mark_late = pair_valid && running && class_valid && frame_rel == -3'sd1;
+
+    // frame slots
+
+    logic clear_slot [2];
+
+    assign clear_slot[0] = decide && (pending_slot == 1'b0 || !(|in_lock));
+    assign clear_slot[1] = decide && (pending_slot == 1'b1 || !(|in_lock));
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      always_ff @(posedge clk_smp or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_present[s][k] <= 1'b0;
+          slot_accept[s][k] <= 1'b0;
+          slot_pos[s][k] <= '0;
+          slot_offset[s][k] <= '0;
+        end else if (store && frame_slot == s && !(decide && !(|in_lock))) begin
+          slot_present[s][k] <= 1'b1;
+          slot_accept[s][k] <= pair_accept;
+          slot_pos[s][k] <= pair_pos;
+          slot_offset[s][k] <= offset;
+        end else if (clear_slot[s]) begin
+          slot_present[s][k] <= 1'b0;
+          slot_accept[s][k] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        late[k] <= 1'b0;
+        late_offset[k] <= '0;
+      end else if (mark_late && !(decide && !(|in_lock))) begin
+        late[k] <= 1'b1;
+        late_offset[k] <= offset;
+      end else if (decide) begin
+        late[k] <= 1'b0;
+      end
+    end
+
+    // statistics event, held one whole clk_qtr cycle
+
+    logic stats_pending;
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        stats_pending <= 1'b0;
+        ws_valid[k] <= 1'b0;
+        ws_slot[k] <= 1'b0;
+      end else begin
+        if (store && pair_accept && !(decide && !(|in_lock))) begin
+          stats_pending <= 1'b1;
+          ws_slot[k] <= frame_slot;
+        end else if (stats_pending && qtr_phase == 2'd0) begin
+          stats_pending <= 1'b0;
+        end
+        if (ws_valid[k]) begin
+          ws_valid[k] <= qtr_phase != 2'd0;
+        end else begin
+          ws_valid[k] <= stats_pending && qtr_phase == 2'd0;
+        end
+      end
+    end
+
+    assign lock_state[2*k +: 2] = state[k];
+
+    ws_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(ws_valid[k]) |-> qtr_phase == 2'd1);
+    ws_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) ws_valid[k] && qtr_phase == 2'd0 |=> !ws_valid[k]);
+    ws_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) ws_valid[k] |-> $stable({ws_slot[k], ws_corr[13*k +: 13], ws_var[25*k +: 25]}));
+
+  end
+
+  // timeline
+
+  logic               establish;
+  logic [1:0]         establish_index;
+  logic [2:0]         busy;
+  logic signed [12:0] read_base;
+  logic signed [12:0] decide_threshold;
+  logic signed [13:0] threshold_wide;
+
+  assign threshold_wide = {decide_threshold[12], decide_threshold};
+
+  always_comb begin
+    establish_index = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (establish_request[k]) begin
+        establish_index = 2'(k);
+      end
+    end
+  end
+
+  assign establish = |establish_request;
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      timeline <= '0;
+      pending_slot <= 1'b0;
+      decide <= 1'b0;
+      busy <= '0;
+    end else begin
+      if (establish) begin
+        running <= 1'b1;
+        timeline <= signed'({1'b0, establish_dist[establish_index]});
+        pending_slot <= 1'b0;
+      end else if (running && decide) begin
+        running <= |in_lock;
+        timeline <= timeline + 14'sd2 - 14'sd1056;
+        pending_slot <= ~pending_slot;
+      end else if (running) begin
+        timeline <= timeline + 14'sd2;
+      end
+      decide <= running && !establish && !decide && busy == 3'd0 && timeline >= threshold_wide;
+      if (decide) begin
+        busy <= 3'd4;
+      end else if (busy != 3'd0) begin
+        busy <= busy - 3'd1;
+      end
+    end
+  end
+
+  // decision, first stage: snapshot of the pending slot
+
+  logic               snap_idle;
+  logic               snap_slot;
+  logic [3:0]         snap_present;
+  logic [3:0]         snap_accept;
+  logic [3:0]         snap_candidate;
+  logic signed [12:0] snap_offset [4];
+  logic [10:0]        snap_pos [4];
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_idle <= 1'b1;
+      snap_slot <= 1'b0;
+      snap_present <= '0;
+      snap_accept <= '0;
+      snap_candidate <= '0;
+      for (int k = 0; k < 4; k++) begin
+        snap_offset[k] <= '0;
+        snap_pos[k] <= '0;
+      end
+    end else if (decide) begin
+      snap_idle <= !(|in_lock);
+      snap_slot <= pending_slot;
+      for (int k = 0; k < 4; k++) begin
+        snap_present[k] <= in_lock[k] && slot_present[pending_slot][k];
+        snap_accept[k] <= in_lock[k] && slot_present[pending_slot][k] && slot_accept[pending_slot][k];
+        snap_candidate[k] <= in_lock[k] && (slot_present[pending_slot][k] || late[k]);
+        snap_pos[k] <= slot_pos[pending_slot][k];
+        if (!slot_present[pending_slot][k]) begin
+          snap_offset[k] <= late_offset[k];
+        end else if (late[k] && late_offset[k] > slot_offset[pending_slot][k]) begin
+          snap_offset[k] <= late_offset[k];
+        end else begin
+          snap_offset[k] <= slot_offset[pending_slot][k];
+        end
+      end
+    end
+  end
+
+  // latest offset over the channels
+
+  logic               pair_max_valid [2];
+  logic signed [12:0] pair_max [2];
+  logic               latest_valid;
+  logic signed [12:0] latest;
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 2; j++) begin
+        pair_max_valid[j] <= 1'b0;
+        pair_max[j] <= '0;
+      end
+      latest_valid <= 1'b0;
+      latest <= '0;
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        pair_max_valid[j] <= snap_candidate[2*j] || snap_candidate[2*j+1];
+        if (!snap_candidate[2*j+1]) begin
+          pair_max[j] <= snap_offset[2*j];
+        end else if (snap_candidate[2*j] && snap_offset[2*j] > snap_offset[2*j+1]) begin
+          pair_max[j] <= snap_offset[2*j];
+        end else begin
+          pair_max[j] <= snap_offset[2*j+1];
+        end
+      end
+      latest_valid <= pair_max_valid[0] || pair_max_valid[1];
+      if (!pair_max_valid[1]) begin
+        latest <= pair_max[0];
+      end else if (pair_max_valid[0] && pair_max[0] > pair_max[1]) begin
+        latest <= pair_max[0];
+      end else begin
+        latest <= pair_max[1];
+      end
+    end
+  end
+
+  // outcome, registered, then applied four cycles after the decision
+
+  logic [3:0] apply_step;
+  logic       apply;
+  logic       frame_read;
+  logic       frame_drop;
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_step <= '0;
+      frame_read <= 1'b0;
+      frame_drop <= 1'b0;
+    end else begin
+      apply_step <= {apply_step[2:0], decide};
+      frame_read <= apply_step[2] && !snap_idle && (|snap_present) && latest_valid && latest == read_base;
+      frame_drop <= apply_step[2] && !snap_idle && latest_valid && latest != read_base;
+    end
+  end
+
+  assign apply = apply_step[3];
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      read_base <= '0;
+      decide_threshold <= 13'sd4095;
+      frames_read <= '0;
+      frames_dropped <= '0;
+      frame_tick <= 1'b0;
+      rd_pos <= '0;
+      wc_slot <= 1'b0;
+      wc_lock <= '0;
+      wc_accept <= '0;
+    end else begin
+      frame_tick <= apply;
+      if (establish) begin
+        read_base <= signed'({2'b00, establish_delay[establish_index]});
+        decide_threshold <= signed'({2'b00, establish_delay[establish_index]}) + DECIDE_OFFSET;
+      end else if (frame_drop) begin
+        read_base <= latest;
+        decide_threshold <= latest + DECIDE_OFFSET;
+      end
+      if (frame_drop) begin
+        frames_dropped <= frames_dropped + 32'd1;
+      end
+      if (frame_read) begin
+        frames_read <= frames_read + 32'd1;
+        wc_slot <= snap_slot;
+        wc_lock <= snap_present;
+        wc_accept <= snap_accept;
+        for (int k = 0; k < 4; k++) begin
+          rd_pos[11*k +: 11] <= snap_present[k] ? snap_pos[k] + 11'd1 : 11'd0;
+        end
+      end
+    end
+  end
+
+  // read start and weight load
+
+  logic [5:0] read_timer;
+  logic       read_armed;
+  logic       commit_pending;
+
+  // rd_start rises on the first clk_half rising edge at least 32 cycles after the decision
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      read_timer <= '0;
+      read_armed <= 1'b0;
+      wt_load <= 1'b0;
+      rd_start <= 1'b0;
+      commit_pending <= 1'b0;
+      wc_valid <= 1'b0;
+    end else begin
+      if (decide) begin
+        read_timer <= half_phase ? 6'(READ_DELAY - 1) : 6'(READ_DELAY);
+      end else if (read_timer != 6'd0) begin
+        read_timer <= read_timer - 6'd1;
+      end
+      if (frame_read) begin
+        read_armed <= 1'b1;
+      end else if (read_timer == 6'd0) begin
+        read_armed <= 1'b0;
+      end
+      wt_load <= read_armed && read_timer == 6'd9;
+      rd_start <= read_armed && read_timer <= 6'd1;
+      if (frame_read) begin
+        commit_pending <= 1'b1;
+      end else if (commit_pending && qtr_phase == 2'd0) begin
+        commit_pending <= 1'b0;
+      end
+      if (wc_valid) begin
+        wc_valid <= qtr_phase != 2'd0;
+      end else begin
+        wc_valid <= commit_pending && qtr_phase == 2'd0;
+      end
+    end
+  end
+
+  // event holding rules: rd_start spans one clk_half cycle, ws_ and wc_ one clk_qtr cycle
+
+  rd_start_on_half_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |-> half_phase);
+  rd_start_two_cycles: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |=> rd_start);
+  rd_start_ends: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) rd_start && $past(rd_start) |=> !rd_start);
+  wt_load_one_cycle: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) wt_load |=> !wt_load);
+  wt_load_before_read: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |-> $past(wt_load, 8));
+  wc_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(wc_valid) |-> qtr_phase == 2'd1);
+  wc_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) wc_valid && qtr_phase == 2'd0 |=> !wc_valid);
+  wc_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) wc_valid |-> $stable({wc_slot, wc_lock, wc_accept}));
+  rd_pos_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) rd_start |-> $stable(rd_pos));
+
+endmodule
