@@ -1,0 +1,211 @@
+Reference model
+===============
+
+The reference model in ``model/`` computes, from the four channels' samples and the
+decoder's ready pattern, exactly what Oronsay-MRC delivers at the decoder port: every LLR
+word with its block start, in port order, and the counters and lock states that the
+registers show at the end of a run. It is plain Python 3 with numpy. The channel generator
+beside it makes the sample streams, and ``model/make_cases.py`` turns both into the test
+cases of the top-level testbench.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - What it computes
+   * - ``correlate``, ``peak_events``
+     - C and E for every window end, the candidate rule 8 C^2 > T E with C > 0, the peak
+       rule, and the tested phase when CORR_LAGS is 1. Each event carries its position, C,
+       E and the cycle in which the alignment controller acts on it.
+   * - ``AlignController``
+     - The lock state machine of each channel, the frame timeline, pairing of accepted and
+       predicted markers with frames (including markers of a frame already decided, which
+       move the read offset at the next decision), the decisions, the frames read, dropped
+       and skipped, and the read position and start cycle of every block.
+   * - ``WeightEngine``, ``raw_weight``
+     - The raw weight min(4,095, floor(C 2^15 / S)) and the smoothing filter, advanced once
+       per frame that is read, in frame order.
+   * - ``block_words``
+     - The weighted sum of the four channels lane by lane and the quantizer, giving the 256
+       words of a block with the block start in bit 24.
+   * - ``output_buffer``
+     - The 512-word ring with provisional block writes, the decoder port and the count of
+       dropped blocks, one step per clk_half cycle.
+
+Time base
+---------
+
+Cycle i of the model is the clk_smp cycle that follows edge e(i+1), on which the pin
+registers take stim line i (symbols 2i and 2i+1). The top's symbol count is then 2i+1, and
+the frame timeline is that count plus the offset set when the timeline is established. A
+clk_half cycle starts on every even cycle, so clk_half cycle j starts at cycle 2j. Misses,
+marker events and decisions are processed in cycle order, and in that order within one
+cycle.
+The datapath has no state that depends on time beyond the read position, so a block is
+computed from the samples once its frame has been decided.
+
+The latencies below are kept as named constants in ``model/mrc_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Constant
+     - Value
+     - Meaning
+   * - LAT_MK
+     - 5
+     - clk_smp cycles from the edge that registers the pair holding sample n+2 to the rise
+       of mk_valid for an event at n (correlator unit section)
+   * - LAT_ALIGN_IN
+     - 2
+     - clk_smp cycles from mk_valid to the lock state machine's change
+   * - READ_DELAY
+     - 32
+     - clk_smp cycles from a decision to the earliest rise of rd_start, which then waits
+       for a clk_half edge. wt_load rises 8 cycles before rd_start.
+   * - LAT_RD
+     - 4
+     - clk_half cycles from the edge that takes rd_start to cw_valid (datapath unit section)
+   * - LAT_CMB
+     - 2
+     - clk_half cycles from cw_valid to the combiner's first word
+   * - LAT_OUT
+     - 8
+     - clk_half cycles from the combiner's first word to dec_valid, with the buffer empty and
+       dec_ready high
+
+The weight latency of a frame is counted from the edge that takes the last marker symbol of
+its latest channel at the pins to the edge that samples wt_load, and is rounded up to whole
+clk_qtr cycles.
+
+Channel generator
+-----------------
+
+``model/channel_gen.py`` sends one common frame sequence, the marker 0x1ACFFC1D most
+significant bit first followed by 1,024 random payload bits, through each channel. A
+channel's sample at symbol t is clamp(floor(a s + n + 1/2), -128, 127), where s is +1 for a
+one and -1 for a zero of the bit sent delay symbols earlier, n is Gaussian noise and a the
+amplitude.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Setting
+     - Effect
+   * - delay
+     - symbols from the common frame origin to the channel's frame start
+   * - amplitude, sigma
+     - signal amplitude and noise standard deviation, in sample units
+   * - scintillation
+     - standard deviation of the log amplitude, a slow log-normal fading that is
+       interpolated between independent draws one span apart (``scintillation_span``,
+       symbols)
+   * - fades
+     - symbol ranges in which the amplitude is zero and only noise is received
+   * - frame_amplitude
+     - amplitude per transmitted frame, so that a marker and its payload share it
+   * - false_markers
+     - (frame, offset) pairs at which the marker pattern is written into the payload, so
+       every channel receives it
+   * - quiet
+     - symbol ranges in which every channel receives noise only
+   * - idle_from
+     - symbol from which every channel's input is zero
+
+Case construction
+-----------------
+
+``model/make_cases.py`` holds one function per case with its seed, channel settings and
+register values, and a list of decoder stalls placed relative to the block arrivals. Every
+case ends with zero input: the channels miss their next markers, the timeline stops and the
+output buffer drains, and the stimulus is cut 64 cycles after the later of the last word at
+the port and the decision that stops the timeline. Nothing happens after that however long
+the testbench keeps the clocks running with zero input, and every channel ends in search.
+
+A few cycle rules decide an outcome only at an edge. A marker that reaches the alignment
+controller in the same cycle as the decision of its frame is either paired with it or
+moves the read offset one frame later, and a decoder stall that ends on the cycle a block
+arrives either keeps or drops that block. The cases avoid these edges by construction:
+``make_cases.py`` runs every case again with the marker latency from 3 to 20 clk_smp
+cycles, LAT_RD from 2 to 6, LAT_CMB from 1 to 3, LAT_OUT from 3 to 12 and the ring's
+capacity from 508 to 516 words, and stops if any output word, counter, frame outcome or
+lock state changes.
+
+Case files
+----------
+
+Each case folder holds four text files of hexadecimal values, one value a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Contents
+   * - stim.hex
+     - One line per clk_smp cycle, 16 digits {fe3_data, fe2_data, fe1_data, fe0_data}. Line i
+       is taken on edge e(i+1), so it holds symbols 2i (bits 7:0 of each channel) and 2i+1.
+   * - ready.hex
+     - One digit per clk_half cycle, dec_ready during the clk_half cycle that starts at the
+       j-th clk_half rising edge after e1 (j from 0). dec_ready is high after the last line.
+   * - expect.hex
+     - One line per word in port order, 7 digits {dec_sob, dec_llr[23:0]}.
+   * - params.hex
+     - 32-bit words at the indices below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Index
+     - Value
+   * - 0, 1
+     - stim.hex lines, expected words
+   * - 2 to 6
+     - CTRL, THRESH, FLYWHEEL, SMOOTH and QSHIFT
+   * - 7 to 10
+     - DELAY0 to DELAY3
+   * - 11 to 13
+     - FRAMES_READ, FRAMES_DROPPED and BLOCKS_DROPPED at the end of the run
+   * - 14
+     - the model's longest weight latency in clk_qtr cycles, or 0 if no frame is read
+   * - 15
+     - the CORR_LAGS the case was made for
+   * - 16 to 19
+     - the lock state of channels 0 to 3 at the end of the run
+
+The configuration is written over AHB while rst_n is low, so the copy into the sample
+clocks at the end of rst_n carries it. The status copy into hclk can lag the sample clocks
+by up to one frame (528 clk_smp cycles), so the counters are read after that time.
+
+Running
+-------
+
+``python3 model/make_cases.py`` writes every case and prints its length, blocks and
+counters. Names given on the command line select cases, ``--quick`` skips the latency
+check and ``--verbose`` lists each frame's outcome, channels, read offset and weights.
+``python3 model/make_cases.py --check`` compares the committed files with the model and
+fails on any difference. ``--corr-lags 1`` makes the cases for a correlator with one lag,
+and ``--out DIR`` writes them somewhere other than ``tests/cases``. ``python3 -m pytest tests/test_model.py`` checks the correlator's
+ratio, the threshold at two amplitudes, the divider's saturation, the filter, the ring,
+the committed case files, and that a wrong expected word is caught.
+
+Limits of the model
+-------------------
+
+The model places decisions, read starts and marker arrivals within a cycle or two of the
+RTL, which is enough because the cases keep away from the edges above. It does not hold a
+decision back for the five cycles after the previous one, which matters only after a drop
+that moves the read start more than 1,040 symbols earlier and cannot occur within the
+1,024-symbol spread. Its weight latency
+can differ from a measurement at the ports by one clk_qtr cycle. The output buffer counts
+every word accepted and not yet transferred against the 512-word limit, but it does not
+model the buffer's write and read cycles, so it is exact only away from a full ring. The
+phase rule for CORR_LAGS of 1 follows the correlator unit section. The committed cases are
+made for CORR_LAGS of 2.

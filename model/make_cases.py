@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+import argparse
+import itertools
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+from channel_gen import ChannelSpec, Scenario, generate
+from mrc_model import FRAME, SEARCH, Config, Latency, run
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES_DIR = ROOT / "tests" / "cases"
+
+# clk_smp cycles of zero input kept after the run has settled
+SETTLE_CYCLES = 64
+
+# A case whose results change anywhere in this range has a marker on its frame's decision
+# cycle or a stall ending as a block arrives, and is rejected, so no case rests on an edge.
+LATENCY_SPREAD = {
+    "marker": (3, 20),
+    "read": (2, 6),
+    "combine": (1, 3),
+    "output": (3, 12),
+    "ring_words": (508, 516),
+}
+
+
+def four(delays, amplitudes, sigmas, **extra):
+    channels = []
+    for k in range(4):
+        options = {key: value[k] for key, value in extra.items()}
+        channels.append(ChannelSpec(delays[k], amplitudes[k], sigmas[k], **options))
+    return channels
+
+
+def marker_start(origin, delay, frame):
+    return origin + delay + FRAME * frame
+
+
+def workload():
+    delays = (0, 300, 700, 1000)
+    channels = four(delays, (40, 30, 50, 20), (10, 9, 12, 7),
+                    scintillation=(0.2, 0.2, 0.2, 0.2), scintillation_span=(700, 900, 600, 800))
+    scenario = Scenario(seed=101, origin=100, channels=channels, idle_from=100 + 9 * FRAME)
+    config = Config(delays=(20, 260, 760, 990), qshift=11)
+    return scenario, config, []
+
+
+def stalls():
+    origin = 276
+    delays = (0, 300, 780, 1000)
+    channels = four(delays, (40, 30, 50, 20), (10, 9, 12, 7),
+                    scintillation=(0.2, 0.2, 0.2, 0.2), scintillation_span=(700, 900, 600, 800))
+
+    # channel 3 joins two frames after channel 2 established the timeline, and the frame
+    # dropped then empties the buffer after the one-block stall
+    channels[3].fades = [(0, marker_start(origin, 1000, 1) - 50)]
+    scenario = Scenario(seed=102, origin=origin, channels=channels,
+                        idle_from=origin + 10 * FRAME)
+    config = Config(delays=delays, fly_limit=1, qshift=11)
+    return scenario, config, [(0, 100, 17), (1, -4, 256), (2, -40, 528), (4, 100, 800)]
+
+
+def lock_first(first):
+    origin = 100
+    delays = (0, 340, 690, 1024)
+    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    locked = marker_start(origin, delays[first], 1) + 32
+    if locked < 1100:
+        locked += FRAME
+    for k in range(4):
+        if k != first:
+            channels[k].fades = [(0, locked + 150 * (k + 1))]
+    scenario = Scenario(seed=110 + first, origin=origin, channels=channels,
+                        idle_from=origin + 8 * FRAME)
+    config = Config(delays=(10, 330, 700, 1020), fly_limit=1, qshift=11)
+    return scenario, config, []
+
+
+def fade_latest():
+    origin = 256
+    delays = (0, 250, 600, 800)
+    channels = four(delays, (30, 40, 35, 45), (8, 10, 9, 10),
+                    scintillation=(0.1, 0.1, 0.1, 0.1))
+    channels[1].fades = [(marker_start(origin, 250, 5) - 40, marker_start(origin, 250, 5) + 80)]
+    channels[3].fades = [(marker_start(origin, 800, 3) - 100, marker_start(origin, 800, 4) + 200)]
+    scenario = Scenario(seed=120, origin=origin, channels=channels,
+                        idle_from=origin + 9 * FRAME)
+    config = Config(delays=delays, fly_limit=2, qshift=11)
+    return scenario, config, []
+
+
+def dark_start():
+    origin = 100
+    delays = (0, 200, 450, 700)
+    channels = four(delays, (40, 25, 30, 35), (10, 8, 8, 9))
+    channels[0].fades = [(0, marker_start(origin, 0, 3) - 100)]
+    scenario = Scenario(seed=130, origin=origin, channels=channels,
+                        idle_from=origin + 8 * FRAME)
+    config = Config(delays=(0, 210, 440, 690), fly_limit=1, qshift=11)
+    return scenario, config, []
+
+
+def relock():
+    origin = 100
+    delays = (0, 150, 380, 600)
+    channels = four(delays, (35, 30, 40, 25), (9, 8, 10, 7))
+    quiet = [(marker_start(origin, 600, 3) + 100, marker_start(origin, 600, 5) - 200)]
+    scenario = Scenario(seed=140, origin=origin, channels=channels, quiet=quiet,
+                        idle_from=origin + 10 * FRAME)
+    config = Config(delays=delays, fly_limit=1, qshift=11)
+    return scenario, config, []
+
+
+def false_markers():
+    origin = 100
+    delays = (0, 220, 470, 690)
+    channels = four(delays, (35, 30, 40, 30), (8, 8, 9, 8))
+    planted = [(-1, 300), (0, 610), (1, 150), (2, 820), (3, 420), (4, 40), (5, 700),
+               (6, 260), (7, 900), (8, 510), (9, 90), (10, 640)]
+    quiet = [(marker_start(origin, 690, 3) + 100, marker_start(origin, 0, 6) - 300)]
+    scenario = Scenario(seed=150, origin=origin, channels=channels,
+                        false_markers=planted, quiet=quiet, idle_from=origin + 12 * FRAME)
+    config = Config(delays=delays, fly_limit=1, qshift=11)
+    return scenario, config, []
+
+
+def amplitudes():
+    origin = 100
+    delays = (0, 150, 400, 650)
+    channels = four(delays, (8, 80, 8, 80), (2, 16, 1.5, 10))
+    scenario = Scenario(seed=160, origin=origin, channels=channels,
+                        idle_from=origin + 6 * FRAME)
+    config = Config(delays=delays, fly_limit=1, qshift=13)
+    return scenario, config, []
+
+
+def parity():
+    origin = 100
+    delays = (0, 181, 402, 603)
+    channels = four(delays, (30, 35, 40, 45), (8, 9, 9, 10))
+    channels[3].fades = [(marker_start(origin, 603, 3) - 60, marker_start(origin, 603, 3) + 100)]
+    scenario = Scenario(seed=170, origin=origin, channels=channels,
+                        idle_from=origin + 9 * FRAME)
+    config = Config(delays=(3, 178, 410, 600), fly_limit=1, qshift=11)
+    return scenario, config, []
+
+
+def two_slots():
+    origin = 100
+    delays = (0, 330, 660, 1000)
+    early = {frame: (18 if frame % 2 else 60) for frame in range(-2, 12)}
+    channels = four(delays, (40, 30, 30, 30), (10, 8, 8, 8))
+    channels[0].frame_amplitude = early
+    scenario = Scenario(seed=180, origin=origin, channels=channels,
+                        idle_from=origin + 8 * FRAME)
+    config = Config(delays=delays, fly_limit=1, smooth=0, qshift=11)
+    return scenario, config, []
+
+
+def short():
+    origin = 16
+    delays = (0, 40, 80, 120)
+    channels = four(delays, (30, 30, 30, 30), (8, 8, 8, 8))
+    scenario = Scenario(seed=190, origin=origin, channels=channels,
+                        idle_from=origin + 4 * FRAME)
+    config = Config(delays=delays, fly_limit=1, qshift=11)
+    return scenario, config, []
+
+
+CASES = {
+    "workload": workload,
+    "stalls": stalls,
+    "lock_first0": lambda: lock_first(0),
+    "lock_first1": lambda: lock_first(1),
+    "lock_first2": lambda: lock_first(2),
+    "lock_first3": lambda: lock_first(3),
+    "fade_latest": fade_latest,
+    "dark_start": dark_start,
+    "relock": relock,
+    "false_markers": false_markers,
+    "amplitudes": amplitudes,
+    "parity": parity,
+    "two_slots": two_slots,
+    "short": short,
+}
+
+
+def ready_pattern(half_cycles, arrivals, stall_list):
+    ready = [1] * half_cycles
+    for block, offset, length in stall_list:
+        start = arrivals[block] + offset
+        for cycle in range(max(0, start), min(half_cycles, start + length)):
+            ready[cycle] = 0
+    return ready
+
+
+def summary(result):
+    return (
+        result.words,
+        result.frames_read,
+        result.frames_dropped,
+        result.blocks_dropped,
+        result.lock_state,
+        [(frame.number, frame.outcome, frame.channels) for frame in result.frames],
+    )
+
+
+def build(name, corr_lags=2):
+    scenario, config, stall_list = CASES[name]()
+    config = replace(config, corr_lags=corr_lags)
+
+    # run long, then cut the stimulus once the output has drained and the timeline stopped
+    scenario = replace(scenario, symbols=scenario.idle_from + 4 * FRAME)
+    samples = generate(scenario)
+    result = run(samples, config)
+    if stall_list:
+        ready = ready_pattern(len(samples[0]) // 4, result.block_arrivals, stall_list)
+        result = run(samples, config, ready)
+    if result.idle_cycle < 0 or result.words_left:
+        raise SystemExit(f"{name}: the run does not settle")
+    cycles = max(result.idle_cycle, 2 * result.last_port_cycle) + SETTLE_CYCLES
+    cycles += cycles % 2
+    samples = [channel[:2 * cycles] for channel in samples]
+    ready = ready_pattern(cycles // 2, result.block_arrivals, stall_list)
+    final = run(samples, config, ready)
+    if summary(final) != summary(result):
+        raise SystemExit(f"{name}: the shortened run differs")
+    if final.lock_state != [SEARCH] * 4:
+        raise SystemExit(f"{name}: a channel is still in lock at the end")
+    return samples, ready, config, final
+
+
+def check_latency(name, samples, ready, config, nominal):
+    keys = list(LATENCY_SPREAD)
+    for values in itertools.product(*(LATENCY_SPREAD[key] for key in keys)):
+        latency = Latency(**dict(zip(keys, values)))
+        result = run(samples, config, ready, latency)
+        if summary(result) != summary(nominal):
+            raise SystemExit(f"{name}: result depends on latency {latency}")
+
+
+def case_files(samples, ready, config, result):
+    cycles = len(samples[0]) // 2
+    lines = []
+    for i in range(cycles):
+        value = 0
+        for k in range(4):
+            pair = (int(samples[k][2 * i]) & 0xFF) | ((int(samples[k][2 * i + 1]) & 0xFF) << 8)
+            value |= pair << (16 * k)
+        lines.append(f"{value:016x}\n")
+    params = [
+        cycles,
+        len(result.words),
+        config.ctrl(),
+        config.threshold,
+        config.fly_limit,
+        config.smooth,
+        config.qshift,
+        *config.delays,
+        result.frames_read,
+        result.frames_dropped,
+        result.blocks_dropped,
+        result.weight_latency,
+        config.corr_lags,
+        *result.lock_state,
+    ]
+    return {
+        "stim.hex": "".join(lines),
+        "ready.hex": "".join(f"{bit:x}\n" for bit in ready),
+        "expect.hex": "".join(f"{word:07x}\n" for word in result.words),
+        "params.hex": "".join(f"{value & 0xFFFFFFFF:08x}\n" for value in params),
+    }
+
+
+def write(folder, files):
+    folder.mkdir(parents=True, exist_ok=True)
+    for name, text in files.items():
+        (folder / name).write_text(text)
+
+
+def differences(folder, files):
+    changed = []
+    for name, text in files.items():
+        path = folder / name
+        if not path.exists() or path.read_text() != text:
+            changed.append(name)
+    return changed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--quick", action="store_true", help="skip the latency check")
+    parser.add_argument("--check", action="store_true", help="compare with the files in tests/cases")
+    parser.add_argument("--corr-lags", type=int, choices=(1, 2), default=2)
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder for the case folders")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+    failed = 0
+    for name in args.names or CASES:
+        samples, ready, config, result = build(name, args.corr_lags)
+        if not args.quick:
+            check_latency(name, samples, ready, config, result)
+        files = case_files(samples, ready, config, result)
+        if args.check:
+            changed = differences(args.out / name, files)
+            if changed:
+                print(f"{name}: differs in {', '.join(changed)}")
+                failed += 1
+            continue
+        write(args.out / name, files)
+        cycles = len(samples[0]) // 2
+        print(f"{name}: {cycles} cycles, {len(result.words) // 256} blocks, read {result.frames_read}, "
+              f"dropped {result.frames_dropped}, blocks dropped {result.blocks_dropped}, "
+              f"latency {result.weight_latency}")
+        if args.verbose:
+            for frame in result.frames:
+                print(f"  frame {frame.number} {frame.outcome} at {frame.decision_cycle} "
+                      f"channels {frame.channels} offset {frame.read_offset} weights {frame.weights}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
