@@ -179,7 +179,10 @@ Each frame is decided 64 symbols before its read starts. The read offset is the 
 among the channels in lock with a marker in the frame, plus L_ALIGN = 384 symbols. While this
 offset is unchanged, reads start exactly 264 clk_half cycles apart. When it changes, because
 the latest channel leaves lock or a later one joins, the frame being decided is dropped whole
-and counted, and the next frame is read with the new offset. A channel that is not in lock
+and counted, and the next frame is read with the new offset. A channel whose markers arrive
+after their frame's decision, as a channel far later than the one that established the
+timeline does, is marked late, and its offset joins the next decision, which then drops one
+frame and moves the read offset to include it. A channel that is not in lock
 gets weight zero. When no channel is in lock the timeline stops and is established again by
 the next channel that locks.
 

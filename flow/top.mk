@@ -14,6 +14,7 @@ top_env = DESIGN=oronsay_mrc BUILD_DIR=$(TOP_DIR) SDC=$(firstword $(TOP_SDC)) MA
 	CHAN_LEF=$(CHAN_LEF) CHAN_LIB_SLOW=$(wildcard $(CHAN_LIB_SLOW))
 
 .PHONY: synth-oronsay_mrc floorplan-oronsay_mrc pdn-oronsay_mrc place-oronsay_mrc FORCE
+FORCE:
 
 synth-oronsay_mrc: $(TOP_DIR)/synth.v
 floorplan-oronsay_mrc: $(TOP_DIR)/floorplan.odb

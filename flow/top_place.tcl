@@ -1,0 +1,98 @@
+set build $::env(BUILD_DIR)
+
+read_liberty $::env(LIB_SLOW)
+foreach macro $::env(MACROS) {
+    read_liberty $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+}
+if {$::env(CHAN_LIB_SLOW) ne ""} {
+    read_liberty $::env(CHAN_LIB_SLOW)
+}
+read_db $build/pdn.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_ebufn* sg13g2_einvn*}
+
+proc save_step {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# global placement
+# The unit fences in the top strip only shape a first placement and are then released, because
+# buffers on the partition buses join no group and would otherwise be pushed into the south
+# margin. The clock generator keeps its fence at the clk_smp pin.
+set place_density 0.62
+global_placement -density $place_density
+
+foreach region [[ord::get_db_block] getRegions] {
+    if {[$region getName] eq "clock"} {
+        continue
+    }
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+global_placement -timing_driven -incremental -density $place_density
+save_step place_global
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+save_step place_repair
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# placed timing at the slow corner
+# Derates and uncertainty come from the constraints, and clocks are still ideal.
+estimate_parasitics -placement
+
+set report [open $build/place.timing.rpt w]
+puts $report [format "%-8s %7s %9s %10s %8s %8s" clock period wns_ns tns_ns failing wns_pct]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        puts $report [format "%-8s %7.2f %9s" $name $period "no paths"]
+        continue
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set total 0.0
+    set failing 0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    puts $report [format "%-8s %7.2f %9.3f %10.3f %8d %7.1f%%" $name $period $worst $total $failing [expr {100.0 * $worst / $period}]]
+}
+close $report
+
+foreach clock [all_clocks] {
+    report_checks -path_delay max -path_group [get_name $clock] -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $build/place.timing.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/place.timing.rpt
+check_setup -verbose >> $build/place.timing.rpt
+report_design_area >> $build/place.timing.rpt
+
+save_step place
