@@ -1,0 +1,51 @@
+include tools/checks.mk
+
+CHECKS_DIR ?= $(BUILD)/checks
+
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/verilog/$(m).v) \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: scan-sim-mrc_chan scan-sim-oronsay_mrc scan-sim-case-broken_chain \
+	xcheck-oronsay_mrc xcheck-synth-oronsay_mrc xcheck-case-no_reset
+
+# scan shift simulation
+# The top's chains run through the partitions, so its netlist is read with the partition's.
+SCAN_NETLISTS_mrc_chan := $(BUILD)/mrc_chan/place.v
+SCAN_NETLISTS_oronsay_mrc := $(BUILD)/oronsay_mrc/place.v $(BUILD)/mrc_chan/place.v
+
+scan_shift = python3 checks/scan_shift.py --top $(1) $(foreach f,$(2),--netlist $(f)) \
+	$(foreach f,$(CELL_MODELS) $(SRAM_MODELS),--cells $(f)) --harness checks/scan_shift_tb.sv \
+	--work $(3) --simulator "$(scan_sim_run)"
+
+scan-sim-mrc_chan: $(BUILD)/mrc_chan/place.odb
+	$(call scan_shift,mrc_chan,$(SCAN_NETLISTS_mrc_chan),$(CHECKS_DIR)/scan_mrc_chan)
+
+scan-sim-oronsay_mrc: $(BUILD)/oronsay_mrc/place.odb $(BUILD)/mrc_chan/place.odb
+	$(call scan_shift,oronsay_mrc,$(SCAN_NETLISTS_oronsay_mrc),$(CHECKS_DIR)/scan_oronsay_mrc)
+
+# the check must fail on two chains crossed in their middle
+scan-sim-case-broken_chain: $(BUILD)/mrc_chan/place.odb
+	python3 tests/cases/scan_broken_chain/make_case.py $(BUILD)/mrc_chan/place.v \
+		$(CHECKS_DIR)/scan_broken_chain/place.v mrc_chan $(CELL_MODELS) $(SRAM_MODELS)
+	! $(call scan_shift,mrc_chan,$(CHECKS_DIR)/scan_broken_chain/place.v,$(CHECKS_DIR)/scan_broken_chain)
+
+# four-state simulation after reset
+XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+xcheck = (mkdir -p $(2) && printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODELS) $(1) checks/reset_xcheck_tb.sv) > $(2)/files.f \
+	&& cd $(2) && { $(xcheck_run) files.f > xcheck.log 2>&1; status=$$?; grep -E '^(MISS|xcheck:)' xcheck.log | head -40; \
+	test $$status -eq 0 && grep -q '^xcheck: PASS' xcheck.log; })
+
+xcheck-oronsay_mrc:
+	$(call xcheck,$(XCHECK_RTL),$(CHECKS_DIR)/xcheck_rtl)
+
+# The top's netlist holds the partitions as black boxes, so the partition's RTL fills them.
+xcheck-synth-oronsay_mrc: $(BUILD)/oronsay_mrc/synth.v
+	$(call xcheck,$(BUILD)/oronsay_mrc/synth.v $(RTL_mrc_chan),$(CHECKS_DIR)/xcheck_synth)
+
+# the check must fail on a dec_valid register without reset
+xcheck-case-no_reset:
+	python3 tests/cases/xcheck_no_reset/make_case.py $(CHECKS_DIR)/xcheck_no_reset/rtl $(XCHECK_RTL)
+	! $(call xcheck,$(addprefix $(CHECKS_DIR)/xcheck_no_reset/rtl/,$(notdir $(XCHECK_RTL))),$(CHECKS_DIR)/xcheck_no_reset)

@@ -1,0 +1,92 @@
+Scan and reset simulations
+==========================
+
+Two simulations cover what the sign-off command does not: a shift through every scan chain of a
+netlist with scan inserted, and a four-state simulation of the top from an unknown start through
+its resets. Both are run by make from ``checks/checks.mk``, write into ``build/checks/`` and exit
+with a non-zero status on any miss. The simulator and its options are set in ``tools/``.
+
+Scan shift simulation
+---------------------
+
+``checks/scan_shift.py`` reads the netlist, flattens it below the named top and follows each
+chain from ``scan_in[i]`` through the scan input (SCD) of each scan register, across buffers,
+inverters and partition boundaries, until it reaches a scan output port. The top's netlist is
+read together with the partition's placed netlist, so that its chains run through the four
+copies of ``mrc_chan``. The script then writes a wrapper and a stimulus file for the testbench
+``checks/scan_shift_tb.sv`` and shifts in the simulator with the kit's cell and SRAM models and
+no timing. The wrapper holds ``scan_en``, ``scan_mode`` and the resets (``rst_n``,
+``hresetn``) at 1, every other input at 0, and drives every input port that reaches a register
+clock pin with one shift clock of 40 ns.
+
+The stimulus has three parts on each chain: zeros until every chain is flushed, a single one
+(injected 7 cycles later on each chain than on the one before), and a random pattern longer than
+the longest chain, each chain with its own bits. The shift length is the number of cycles from
+the one going in to the one coming out. From the cycle at which a chain is full, every bit at
+its scan output is compared with the bit shifted in that many cycles earlier (inverted where the
+chain passes an odd number of inversions).
+
+A miss is any of the following:
+
+- a chain that is cut, loops, fans out to two scan inputs or ends at another chain's output
+- a register without a scan input, or a scan register on no chain
+- a shift length that differs from the chain's register count
+- a wrong or unknown bit at a scan output once the chain is full
+- a simulator failure, or a response shorter than the stimulus
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - Result expected
+   * - ``make scan-sim-mrc_chan``
+     - ``build/mrc_chan/place.v``
+     - pass
+   * - ``make scan-sim-oronsay_mrc``
+     - ``build/oronsay_mrc/place.v`` with ``build/mrc_chan/place.v``
+     - pass once the top's chains are stitched
+   * - ``make scan-sim-case-broken_chain``
+     - the partition's netlist with the scan inputs of the middle registers of chains 0 and 1
+       exchanged (``tests/cases/scan_broken_chain``)
+     - the check fails, and the target passes
+
+Four-state simulation after reset
+---------------------------------
+
+``checks/reset_xcheck_tb.sv`` starts the top with every register and input unknown and runs
+clk_smp (7.5 ns) and hclk (20 ns) from time zero, in ``func`` mode. After three clk_smp cycles
+the inputs are set idle (front-end samples 0, ``dec_ready`` high, no AHB transfer, scan inputs
+0), and both resets are applied for exactly their minimum lengths from the reset table of the
+specification: rst_n for 16 clk_smp cycles and hresetn for 4 hclk cycles, the latter asserted
+and released 1 ns after an hclk rising edge. Then 600 clk_smp cycles of idle inputs follow,
+which include a status copy into hclk, and a burst of 24 back-to-back word reads covering every
+register and two unmapped addresses. The read of ID must return 0x4D524331.
+
+Every output is read 1 ns after each rising edge of clk_smp and of hclk. From the release of
+rst_n, ``dec_clk``, ``dec_valid``, ``dec_sob`` and ``dec_llr`` must never be unknown or
+floating. From the release of hresetn, ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` must
+never be, nor ``scan_out`` once both have been released. ``dec_llr`` is held to this rule
+whether or not ``dec_valid`` is asserted, because its register is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Design
+     - Result expected
+   * - ``make xcheck-oronsay_mrc``
+     - RTL, files as listed in ``design.json``
+     - pass
+   * - ``make xcheck-synth-oronsay_mrc``
+     - ``build/oronsay_mrc/synth.v`` with the RTL of ``mrc_chan`` in place of the black boxes
+     - pass
+   * - ``make xcheck-case-no_reset``
+     - RTL with the reset of ``dec_valid`` removed from ``mrc_output_buffer``
+       (``tests/cases/xcheck_no_reset``)
+     - the check fails, and the target passes
+
+The netlist run uses the partition's RTL because the top's synthesized netlist holds
+``mrc_chan`` only as a black box. Its port names and bus widths are those of the RTL, so the two
+are bound without an adapter. The top's placed netlist and the partition's placed netlist are
+not run through this check.
