@@ -36,7 +36,7 @@ link_design $design
 
 read_sdc -read_dir [pwd] -read_dir /opt/signoff $::env(SDC)
 
-synthesize
+synthesize -stages $out/synth.stages
 
 report_results
 write_netlist $out/synth.v
