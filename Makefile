@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 export LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_DIR := $(KIT)/sg13g2_sram
 
@@ -15,6 +16,7 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export THREADS
 
 BUILD := build
+VIEW_STAGE ?= place
 
 # channel partition
 RTL_mrc_chan := rtl/mrc_sync.sv rtl/mrc_clock_gate.sv rtl/mrc_clock_mux.sv rtl/mrc_sram_2p256x32.sv \
@@ -22,8 +24,11 @@ RTL_mrc_chan := rtl/mrc_sync.sv rtl/mrc_clock_gate.sv rtl/mrc_clock_mux.sv rtl/m
 MACROS_mrc_chan := RM_IHPSG13_2P_256x32_c2_bm_bist
 KEEP_mrc_chan := chan_correlator chan_marker_stats chan_delay_buffer chan_weighting
 SDC_mrc_chan := constraints/mrc_chan.func.sdc constraints/mrc_chan.common.sdc
+CLOCKS_mrc_chan := clk_smp clk_half
+SCAN_HOLD_mrc_chan := scan_en=0
+SCAN_OUT_mrc_chan := scan_out
 
-# top
+# top, whose layout stages are in flow/top.mk
 RTL_oronsay_mrc := $(RTL_mrc_chan) rtl/mrc_sram_1p256x32.sv rtl/mrc_reset_sync.sv rtl/mrc_clock_gen.sv \
 	rtl/mrc_align_ctrl.sv rtl/mrc_weight_engine.sv rtl/mrc_combiner.sv rtl/mrc_output_buffer.sv \
 	rtl/mrc_ahb_regs.sv rtl/oronsay_mrc.sv
@@ -32,9 +37,10 @@ KEEP_oronsay_mrc :=
 BOXES_oronsay_mrc := mrc_chan
 SDC_oronsay_mrc := constraints/oronsay_mrc.func.sdc constraints/oronsay_mrc.common.sdc
 
-DESIGNS := mrc_chan oronsay_mrc
+DESIGNS := mrc_chan
 
-.PHONY: $(foreach d,$(DESIGNS),synth-$(d) floorplan-$(d) scan-$(d) pdn-$(d) place-$(d) check-$(d)) check-case-mrc_chan FORCE
+.PHONY: $(foreach d,$(DESIGNS),synth-$(d) floorplan-$(d) scan-$(d) pdn-$(d) place-$(d) check-$(d) views-$(d) equiv-$(d)) \
+	check-case-mrc_chan FORCE
 FORCE:
 
 # A stage is redone only when the content of its inputs changes: each stage keeps a list of
@@ -78,9 +84,31 @@ $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
 	$(call stage_env,$(1)) $(pnr_run) -log $(BUILD)/$(1)/$$*.log flow/$$*.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(BUILD)/$(1)/$$*.log; exit 1)
 	@touch $$@
+$(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb
+
+# views for the top, from the last layout stage
+# Each corner's Liberty is written in a session of its own with only that corner's libraries.
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach c,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(c).lib)
+
+$(BUILD)/$(1)/views/$(1).sdc: $(SDC_$(1))
+	@mkdir -p $$(@D)
+	awk '/^source constraints\//{while ((getline line < $$$$2) > 0) print line; next} {print}' $$< \
+		| grep -v '^set_driving_cell' > $$@
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/common.tcl flow/abstract.tcl
+	@mkdir -p $$(@D)
+	$(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) $(pnr_run) -log $$(@D)/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
+		|| (tail -30 $$(@D)/abstract.log; exit 1)
+	@grep '^abstract:' $$(@D)/abstract.log
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb $(BUILD)/$(1)/views/$(1).sdc flow/common.tcl flow/timing_model.tcl
+	$(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) CORNER=$$* $(pnr_run) -log $$(@D)/timing_$$*.log flow/timing_model.tcl \
+		> /dev/null 2>&1 || (tail -30 $$(@D)/timing_$$*.log; exit 1)
 endef
 
 $(foreach d,$(DESIGNS),$(eval $(call design_rules,$(d))))
+
+# the last netlist of the partition flow against the RTL, with scan held off
+equiv-mrc_chan: $(BUILD)/mrc_chan/place.v
+	$(call equivalence_run,mrc_chan,$<)
 
 # the floorplan check must fail on a partition whose lower bank is not flipped
 check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
@@ -89,3 +117,5 @@ check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
 	! python3 flow/check_floorplan.py --design mrc_chan --def $(BUILD)/mrc_chan/unflipped_bank.def \
 		--settings flow/mrc_chan.tcl --record $(BUILD)/mrc_chan/floorplan.rpt \
 		$(foreach m,$(MACROS_mrc_chan),--lef $(SRAM_DIR)/lef/$(m).lef)
+
+-include flow/top.mk

@@ -212,10 +212,16 @@ names the programs that run each step.
      - ``pdn.odb``, ``pdn.def``
    * - ``make place-mrc_chan``
      - ``flow/place.tcl``
-     - ``place.odb``, ``place.def``, ``place.timing.rpt``
+     - ``place.odb``, ``place.def``, ``place.v``, ``place.timing.rpt``
    * - ``make check-mrc_chan``
      - ``flow/check_floorplan.py``
      - pass or fail of the floorplan and scan targets
+   * - ``make views-mrc_chan``
+     - ``flow/abstract.tcl``, ``flow/timing_model.tcl``
+     - ``views/mrc_chan.lef``, ``views/mrc_chan_CORNER.lib``
+   * - ``make equiv-mrc_chan``
+     - ``tools/``
+     - pass or fail of the equivalence of ``place.v`` and the RTL
 
 Floorplan
 ~~~~~~~~~
@@ -319,8 +325,9 @@ Cells of the first synthesis, per unit:
      - 6,793
      - 296,924
 
-After placement the partition holds 7,952 instances in 319,336 um2 (55% of the core). These
-figures are estimates, since the clock tree and the hold repair are still to come.
+After placement the partition holds 7,849 instances in 317,574 um2 (55% of the core). Timing is
+read in the functional mode (``scan_en`` at 0). These figures are estimates, since the clock tree
+and the hold repair are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -329,20 +336,111 @@ figures are estimates, since the clock tree and the hold repair are still to com
      - Setup WNS (ns)
      - Setup TNS (ns)
      - Failing endpoints
+     - Worst endpoint
    * - clk_smp
-     - -1.058
-     - -1.058
-     - 1
+     - 0.590
+     - 0
+     - 0
+     - ``u_weighting/weight_smp[7]`` from ``wt_weight[7]``
    * - clk_half
-     - 1.100
+     - 1.079
      - 0
      - 0
+     - recovery of ``u_delay_buffer/odd_q[28]`` from ``rst_n``
 
-The one failing endpoint is ``u_correlator/peak_valid``. From the port ``cfg_threshold`` the
-threshold product takes about 3 ns after the 5.0-ns input delay. The worst path between
-registers on the same endpoint misses by 0.35 ns. With ideal clocks the SRAM data inputs of
-bank 0 miss hold by up to 0.55 ns at the slow corner, which is left to the hold repair after the
-clock tree.
+The worst clk_smp path between registers ends at ``u_correlator/partial[0][0][11]`` with 0.858 ns,
+and the threshold, now registered at the pin, has 1.685 ns from ``cfg_threshold``. The worst
+clk_half data path (``u_delay_buffer/start_smp`` to ``rd_ptr[0]``) has 3.542 ns. With ideal
+clocks the SRAM data inputs miss hold by up to 0.635 ns (81 endpoints) at the slow corner, which
+is left to the hold repair after the clock tree.
+
+Flow checks
+-----------
+
+The partition's flow stops with an error, and make with a non-zero exit, on each of the faults
+below. All of them are checked before global placement, and the last three again after
+legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Stages
+   * - A constraint names an object that does not exist
+     - every warning while the SDC is read is an error (``read_constraints``)
+     - floorplan, scan, power grid, placement
+   * - An endpoint or port without a constraint
+     - ``check_setup`` for unconstrained endpoints, ports without delay, unclocked registers,
+       loops and generated clocks, in the functional mode with the scan ports constrained
+     - placement
+   * - A macro that is not fixed, lies outside the core or off the manufacturing grid, is turned
+       by 90 degrees, or overlaps another macro or its halo
+     - ``check_macros``, and ``check_placement`` for the cells
+     - floorplan, placement
+   * - A supply pin on no supply net, or a supply net that is not one connected grid with its pins
+     - ``check_supplies``: a count of open VDD and VSS pins of every instance (the SRAMs' ``VDD!``,
+       ``VDDARRAY!`` and ``VSS!`` included), then ``check_power_grid`` on VDD and VSS
+     - power grid, placement
+
+``check_setup`` writes its findings to ``place.check_setup.rpt``, which is empty on a clean run.
+The cells are still off their rows before placement, so the grid is checked there as built and
+the connection of every cell to the rails only after legalization.
+
+Each check was seen to fail on a faulty copy of the placed flow's inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faulty input
+     - Message
+   * - ``get_ports fe_samples*`` in place of ``fe_data*``
+     - ``2 warnings in the constraints``, ``port 'fe_samples*' not found``
+   * - no output delay on ``scan_out``
+     - ``constraint check failed``, with 2 unconstrained endpoints
+   * - bank 1 moved 100 um down onto bank 0
+     - ``illegal macros``, each bank overlapping the other
+   * - ``VDDARRAY!`` of bank 0 and ``VSS`` of one NAND gate disconnected
+     - ``unconnected supply pins``, 2 listed
+
+Views for the top
+-----------------
+
+``make views-mrc_chan`` writes the partition's views for the top into ``build/mrc_chan/views/``
+from the last layout stage (``VIEW_STAGE``, now ``place``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``mrc_chan.lef``
+     - abstract: signal pins on Metal2 and Metal3, supply pins (the TopMetal1 straps),
+       obstructions over the whole block on Metal1 to Metal5
+   * - ``mrc_chan_slow.lib``, ``mrc_chan_typ.lib``, ``mrc_chan_fast.lib``
+     - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``mrc_chan.sdc``
+     - the functional constraints that the models are written from
+
+TopMetal1 carries no obstruction, so that the top can place its TopMetal2 vias on the straps.
+Each timing model is written in a session of its own with only that corner's libraries loaded,
+because with several corners loaded every model gets the slow corner's clock-to-output. The
+SRAMs' fast view is the one at -55 C, since the kit has none at -40 C. The models are written
+from the functional constraints without their ``set_driving_cell`` lines, since a driving cell
+would be counted into every arc and the top applies its own drivers. ``scan_en`` is left free,
+so the models hold the shift arcs too. Until the partition is routed, the models rest on ideal
+clocks and estimated wires and are estimates.
+
+Equivalence
+-----------
+
+``make equiv-mrc_chan`` proves the last netlist of the partition flow (``place.v``, with its
+scan chains) equal to the RTL and exits with 0 only on a proof. ``scan_en`` is held at 0, the
+``scan_out`` ports are taken off both designs, and the SRAMs are compared at their pins.
+Registers are matched freely rather than one to one, because synthesis drops register bits that
+nothing reads (bit 13 of the correlator's peak register). An undecided proof fails like a
+difference. The inner stages of synthesis guide the search, and the proof of the placed netlist
+takes about 6 s. ``tools/`` names the program and holds the job file's writer.
 
 Floorplan check
 ---------------

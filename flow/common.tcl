@@ -7,9 +7,12 @@ read_lef $::env(CELL_LEF)
 foreach macro $::env(MACROS) {
     read_lef $::env(SRAM_DIR)/lef/$macro.lef
 }
-read_liberty $::env(LIB_SLOW)
+# one corner a session, the slow one unless CORNER names another
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $::env(LIB_[string toupper $corner])
 foreach macro $::env(MACROS) {
-    read_liberty $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $::env(SRAM_DIR)/lib/${macro}_$sram_corner.lib
 }
 
 proc dbu {microns} {
@@ -20,11 +23,104 @@ proc microns {dbu} {
     expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
 
+# A warning while the constraints are read stops the stage, because a name that matches nothing
+# leaves its command without effect and the path untimed.
+proc read_constraints {file} {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $file} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
+    set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $text]
+    if {[llength $warnings]} {
+        error "[llength $warnings] warnings in the constraints $file:\n[join $warnings \n]"
+    }
+}
+
 # read the checkpoint of an earlier stage and its constraints
 proc open_stage {stage} {
     read_db $::build/$stage.odb
-    read_sdc $::env(SDC)
+    read_constraints $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Macros must be fixed, inside the core, on the manufacturing grid, never turned by 90 degrees,
+# and clear of each other's outline and halo. The legalizer checks the rows only.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {max([[ord::get_db_tech] getManufacturingGrid], 1)}]
+    set faults {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            lappend faults "$name has orientation [$inst getOrient]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid at ([microns $x], [microns $y])"
+        }
+        set halo [$inst getHalo]
+        set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$halo ne "NULL"} {
+            set keepout [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        }
+        foreach other $macros {
+            if {$other eq $inst} {
+                continue
+            }
+            set outline [$other getBBox]
+            lassign $keepout left bottom right top
+            if {$left < [$outline xMax] && [$outline xMin] < $right && $bottom < [$outline yMax] && [$outline yMin] < $top} {
+                lappend faults "[$other getName] overlaps the outline or halo of $name"
+            }
+        }
+    }
+    puts "macros: [llength $macros] checked, [llength $faults] faults"
+    if {[llength $faults]} {
+        error "illegal macros:\n[join $faults \n]"
+    }
+}
+
+# Every supply pin of every instance, the SRAMs' VDD!, VDDARRAY! and VSS! among them, must be on
+# a supply net of its own type, and each supply net must be one connected grid with its pins.
+proc check_supplies {args} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    puts "supplies: [llength $open] supply pins unconnected"
+    if {[llength $open]} {
+        error "unconnected supply pins:\n[join [lrange $open 0 19] \n]"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$args
+    }
 }
 
 proc save_stage {stage} {

@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_verilog $build/synth.v
 link_design $design
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -82,6 +82,7 @@ foreach macro $macros {
     odb::dbBox_create $macro $halo $halo $halo $halo
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+check_macros
 
 # pins
 set gap_left [expr {$core_left + $sram_width + $sram_halo}]

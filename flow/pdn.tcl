@@ -27,8 +27,6 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning
-}
+check_supplies -floorplanning
 
 save_stage pdn

@@ -1,20 +1,24 @@
 source flow/common.tcl
 open_stage pdn
 
-# Scan_en is left free during layout so that the shift paths are timed and repaired for hold
-# along with the functional ones. The sign-off modes hold it at 0 or 1.
-unset_case_analysis [get_ports scan_en]
-
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_ebufn* sg13g2_einvn*}
-
-# every endpoint must be constrained
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $build/place.check_setup.rpt
+# every endpoint and port constrained in the functional mode
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks > $build/place.check_setup.rpt
 set check_file [open $build/place.check_setup.rpt]
 set check_text [read $check_file]
 close $check_file
 if {[regexp -nocase {warning|error} $check_text]} {
     error "constraint check failed, see $build/place.check_setup.rpt"
 }
+
+# Cells are still off their rows, so only the grid and the supply nets can be checked here.
+check_macros
+check_supplies -floorplanning
+
+# Scan_en is left free during layout so that the shift paths are timed and repaired for hold
+# along with the functional ones. The sign-off modes hold it at 0 or 1.
+unset_case_analysis [get_ports scan_en]
+
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_ebufn* sg13g2_einvn*}
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
@@ -32,12 +36,11 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
 improve_placement
 check_placement
+check_macros
+check_supplies
 
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-
-# placed timing at the slow corner, derates and uncertainty from the constraints
+# placed timing at the slow corner in the functional mode, derates and uncertainty from the constraints
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 proc entry {values key default} {
@@ -80,4 +83,5 @@ foreach clock {clk_smp clk_half} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/place.timing.rpt
 report_design_area >> $build/place.timing.rpt
 
+write_verilog $build/place.v
 save_stage place

@@ -1,0 +1,18 @@
+source flow/common.tcl
+set stage $::env(VIEW_STAGE)
+read_db $build/$stage.odb
+
+set clock_tree_built [expr {$stage ni {floorplan scan pdn place}}]
+read_constraints $build/views/$design.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The view serves both modes at the top, so scan_en stays free as during the layout.
+unset_case_analysis [get_ports scan_en]
+
+if {$clock_tree_built} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
