@@ -1,0 +1,225 @@
+source checks/timing_setup.tcl
+
+set insertion_limit 5.1
+set skew_limit 0.6
+set limited_clocks {clk_smp clk_half clk_qtr}
+set crossing_pairs {{clk_smp clk_half} {clk_half clk_smp} {clk_smp clk_qtr} {clk_qtr clk_smp}}
+
+set report [open $::env(REPORT) w]
+proc say {line} {
+    puts $line
+    puts $::report $line
+}
+
+if {!$::clock_tree_built} {
+    say "design $::env(DESIGN), corner $corner: no clock tree, $widest_net drives $widest_fanout clock pins"
+    close $report
+    exit 1
+}
+
+# internal insertion of macros
+# A partition's timing view carries the insertion from its clock port to its registers as
+# min_clock_tree_path and max_clock_tree_path arcs on that port.
+proc read_tree_paths {file} {
+    set found {}
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[string first clock_tree_path $text] < 0} {
+        return $found
+    }
+    set scale 1.0
+    if {[regexp {time_unit\s*:\s*"?1ps"?} $text]} {
+        set scale 0.001
+    }
+    set cell ""
+    set pin ""
+    set type ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+            set cell $name
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*timing\s*\(} $line]} {
+            set type ""
+        } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> bound]} {
+            set type $bound
+        } elseif {$type ne "" && [regexp {values\s*\(\s*"([^)]*)"\s*\)} $line -> numbers]} {
+            set numbers [lmap value [split [string map {\" "" " " ""} $numbers] ,] {expr {$value * $scale}}]
+            set key [list $cell $pin $type]
+            if {$type eq "max"} {
+                lappend numbers {*}[expr {[dict exists $found $key] ? [dict get $found $key] : {}}]
+                dict set found $key [tcl::mathfunc::max {*}$numbers]
+            } else {
+                lappend numbers {*}[expr {[dict exists $found $key] ? [dict get $found $key] : {}}]
+                dict set found $key [tcl::mathfunc::min {*}$numbers]
+            }
+        }
+    }
+    return $found
+}
+
+set tree_paths {}
+foreach lib [env_list LIBS] {
+    set tree_paths [dict merge $tree_paths [read_tree_paths $lib]]
+}
+
+proc internal_insertion {pin} {
+    set cell [get_property [get_property $pin instance] ref_name]
+    set port [get_property $pin name]
+    set result {0.0 0.0}
+    foreach bound {min max} index {0 1} {
+        if {[dict exists $::tree_paths [list $cell $port $bound]]} {
+            lset result $index [dict get $::tree_paths [list $cell $port $bound]]
+        }
+    }
+    return $result
+}
+
+# arrival of every clock at every sink
+# Each sink keeps early and late arrival for the insertion, and the range of its mean arrival,
+# widened by a macro's internal insertion, for the skew.
+proc clock_arrivals {pin} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    set found {}
+    foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+        dict set found $clock [list $early $late]
+    }
+    return $found
+}
+
+set arrivals {}
+set clock_pin_of {}
+set macro_sinks {}
+foreach pin [clock_sinks] {
+    set name [get_full_name $pin]
+    lassign [internal_insertion $pin] inner_min inner_max
+    set owner [get_full_name [get_property $pin instance]]
+    set times_by_clock [clock_arrivals $pin]
+    if {[is_block $pin] && [dict size $times_by_clock]} {
+        dict lappend macro_sinks [format "%s/%s min %.3f max %.3f" \
+            [get_property [get_property $pin instance] ref_name] [get_property $pin name] $inner_min $inner_max] $name
+    }
+    dict for {clock times} $times_by_clock {
+        lassign $times early late
+        set mean [expr {($early + $late) / 2}]
+        dict set clock_pin_of $owner $clock $name
+        dict set arrivals $clock $name [list [expr {$early + $inner_min}] [expr {$late + $inner_max}] \
+            [expr {$mean + $inner_min}] [expr {$mean + $inner_max}]]
+    }
+}
+
+# report
+set misses 0
+say "design $::env(DESIGN), corner $corner, func mode"
+say "layout $::env(DEF)"
+say "parasitics: $parasitics"
+say "clock tree: built, widest clock net $widest_net with $widest_fanout sinks"
+if {[dict size $macro_sinks]} {
+    say "macro clock pins counted, with the internal insertion of their timing views (ns):"
+    dict for {kind pins} $macro_sinks {
+        say [format "  %-48s %d pins" $kind [llength $pins]]
+    }
+}
+say ""
+say [format "%-10s %6s %10s %10s %8s  %s" clock sinks min_ns max_ns skew_ns result]
+
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+foreach clock {clk_smp clk_half clk_qtr dec_clk hclk} {
+    if {$clock ni $clock_names} {
+        continue
+    }
+    if {$clock eq "dec_clk"} {
+        # the forwarded clock has no sinks inside, so its insertion is its master's at the pin
+        set times [clock_arrivals [get_ports dec_clk]]
+        if {[dict exists $times clk_half]} {
+            lassign [dict get $times clk_half] early late
+            say [format "%-10s %6s %10.3f %10.3f %8s  %s" dec_clk port $early $late - "for information"]
+        }
+        continue
+    }
+    if {![dict exists $arrivals $clock]} {
+        say [format "%-10s %6d" $clock 0]
+        if {$clock in $limited_clocks} {
+            incr misses
+        }
+        continue
+    }
+    set sinks [dict get $arrivals $clock]
+    set early [tcl::mathfunc::min {*}[lmap {pin times} $sinks {lindex $times 0}]]
+    set late [tcl::mathfunc::max {*}[lmap {pin times} $sinks {lindex $times 1}]]
+    set skew [expr {[tcl::mathfunc::max {*}[lmap {pin times} $sinks {lindex $times 3}]] \
+        - [tcl::mathfunc::min {*}[lmap {pin times} $sinks {lindex $times 2}]]}]
+    set result "for information"
+    if {$clock in $limited_clocks} {
+        set result pass
+        if {$late > $insertion_limit} {
+            set result "insertion over $insertion_limit ns"
+            incr misses
+        }
+        if {$skew > $skew_limit} {
+            set result "skew over $skew_limit ns"
+            incr misses
+        }
+    }
+    say [format "%-10s %6d %10.3f %10.3f %8.3f  %s" $clock [dict size $sinks] $early $late $skew $result]
+}
+
+# skew at the crossing registers
+# Every register pair with a setup or hold path from one clock to the other is compared,
+# up to 16 launch registers per capture register.
+say ""
+say [format "%-10s %-10s %6s %8s  %s" launch capture pairs skew_ns "worst pair (launch, capture)"]
+foreach pair $crossing_pairs {
+    lassign $pair from to
+    if {$from ni $clock_names || $to ni $clock_names} {
+        continue
+    }
+    set compared {}
+    set worst 0.0
+    set worst_pair {}
+    foreach delay {max min} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+                -group_path_count 1000000 -endpoint_path_count 16 -unique_paths_to_endpoint] {
+            set start [get_property $path startpoint]
+            if {[get_property $start is_port]} {
+                continue
+            }
+            set launch [get_full_name $start]
+            set instance [get_full_name [get_property $start instance]]
+            if {![dict exists $arrivals $from $launch] && [dict exists $clock_pin_of $instance $from]} {
+                set launch [dict get $clock_pin_of $instance $from]
+            }
+            set capture [get_full_name [get_property $path endpoint_clock_pin]]
+            if {[dict exists $compared "$launch $capture"]} {
+                continue
+            }
+            if {![dict exists $arrivals $from $launch] || ![dict exists $arrivals $to $capture]} {
+                continue
+            }
+            lassign [dict get $arrivals $from $launch] - - launch_low launch_high
+            lassign [dict get $arrivals $to $capture] - - capture_low capture_high
+            set skew [expr {max(abs($capture_high - $launch_low), abs($launch_high - $capture_low))}]
+            dict set compared "$launch $capture" $skew
+            if {$skew > $worst} {
+                set worst $skew
+                set worst_pair "$launch, $capture"
+            }
+        }
+    }
+    set result pass
+    if {$worst > $skew_limit} {
+        set result "skew over $skew_limit ns"
+        incr misses
+    }
+    say [format "%-10s %-10s %6d %8.3f  %s" $from $to [dict size $compared] $worst "$worst_pair $result"]
+}
+
+say ""
+if {$misses} {
+    say "clock report: FAIL, $misses misses"
+    close $report
+    exit 1
+}
+say "clock report: PASS"
+close $report

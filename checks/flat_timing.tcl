@@ -1,0 +1,84 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+
+set missing {}
+foreach file [concat $::env(NETLISTS) $::env(LIBS) $::env(LEFS) [list $::env(TOP_SPEF) $::env(CHAN_SPEF)]] {
+    if {![file exists $file]} {
+        lappend missing $file
+    }
+}
+if {[llength $missing]} {
+    puts "flat timing: missing [join $missing {, }]"
+    exit 1
+}
+
+# netlists, the partition's linked under each of its instances
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(DESIGN)
+
+# parasitics of each level
+read_spef $::env(TOP_SPEF)
+foreach partition $::env(PARTITIONS) {
+    read_spef -path $partition $::env(CHAN_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# slack per clock
+set report [open $::env(REPORT) w]
+proc say {line} {
+    puts $line
+    puts $::report $line
+}
+
+say "flat timing of $::env(DESIGN), mode $mode, corner $corner"
+say "netlists: [join $::env(NETLISTS) {, }], partitions [join $::env(PARTITIONS) {, }]"
+say "parasitics: $::env(TOP_SPEF), and $::env(CHAN_SPEF) for each partition"
+say ""
+say [format "%-10s %9s %10s %8s %9s %10s %8s" clock setup_wns setup_tns failing hold_wns hold_tns failing]
+
+set misses 0
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set row [list $name]
+    foreach delay {max min} {
+        set worst ""
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+        }
+        incr misses $failing
+        if {$worst eq ""} {
+            lappend row - - 0
+        } else {
+            lappend row [format %.3f $worst] [format %.3f $total] $failing
+        }
+    }
+    say [format "%-10s %9s %10s %8s %9s %10s %8s" {*}$row]
+}
+
+say ""
+if {$misses} {
+    say "flat timing ($mode, $corner): FAIL, $misses endpoints with negative slack"
+    close $report
+    exit 1
+}
+say "flat timing ($mode, $corner): PASS"
+close $report

@@ -1,0 +1,122 @@
+include tools/timing_checks.mk
+
+TIMING_LEVELS := mrc_chan oronsay_mrc
+TIMING_CORNERS := slow fast
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_fast := fast_1p32V_m55C
+LIB_slow = $(LIB_SLOW)
+LIB_fast = $(LIB_FAST)
+
+# reports go beside each level's layout unless REPORT_ROOT names another folder
+REPORT_ROOT ?= $(BUILD)
+
+# partition views at the top
+CHAN_VIEWS ?= $(BUILD)/mrc_chan/views
+CHAN_LEF ?= $(CHAN_VIEWS)/mrc_chan.lef
+CHAN_LIB_slow ?= $(CHAN_VIEWS)/mrc_chan_slow.lib
+CHAN_LIB_fast ?= $(CHAN_VIEWS)/mrc_chan_fast.lib
+
+# The latest layout of a level is timed: the routed one where it exists, else the clock tree's,
+# else the placed one. Its parasitics are read where the routing stage has written them.
+LAYOUT_STAGES := final route cts place
+layout_of = $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).def)) $(BUILD)/$(1)/place.def)
+spef_of = $(BUILD)/$(1)/final_$(2).spef
+
+timing_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(m).lef) \
+	$(if $(filter oronsay_mrc,$(1)),$(CHAN_LEF))
+timing_libs = $(LIB_$(2)) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(2)).lib) \
+	$(if $(filter oronsay_mrc,$(1)),$(CHAN_LIB_$(2)))
+
+timing_env = DESIGN=$(1) CORNER=$(2) DEF=$(call layout_of,$(1)) SPEF=$(call spef_of,$(1),$(2)) \
+	LEFS="$(call timing_lefs,$(1))" LIBS="$(call timing_libs,$(1),$(2))"
+
+# fails and names every input that is missing
+need_files = @missing="$(strip $(foreach f,$(1),$(if $(wildcard $(f)),,$(f))))"; \
+	if [ -n "$$missing" ]; then echo "missing: $$missing"; exit 1; fi
+
+# one session: script, level, corner, mode, report
+timing_session = $(call timing_env,$(2),$(3)) SDC=constraints/$(2).$(4).sdc REPORT=$(5) \
+	$(timing_run) $(1) > $(basename $(5)).log 2>&1
+
+show_report = if [ -s $(1) ]; then cat $(1); else tail -20 $(basename $(1)).log; fi
+
+.PHONY: clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
+	flat-timing tm2-spacing tm2-spacing-case top-floorplan top-floorplan-case
+
+# insertion delay and skew, a session for each corner
+$(addprefix clock-report-,$(TIMING_LEVELS)): clock-report-%:
+	$(call need_files,$(call layout_of,$*) $(foreach c,$(TIMING_CORNERS),$(call timing_libs,$*,$(c))) $(call timing_lefs,$*))
+	@mkdir -p $(REPORT_ROOT)/$*/reports
+	@status=0; for corner in $(TIMING_CORNERS); do \
+		rm -f $(REPORT_ROOT)/$*/reports/clocks.$$corner.rpt; \
+		case $$corner in \
+		slow) $(call timing_session,checks/clock_report.tcl,$*,slow,func,$(REPORT_ROOT)/$*/reports/clocks.slow.rpt) || status=1 ;; \
+		fast) $(call timing_session,checks/clock_report.tcl,$*,fast,func,$(REPORT_ROOT)/$*/reports/clocks.fast.rpt) || status=1 ;; \
+		esac; \
+		$(call show_report,$(REPORT_ROOT)/$*/reports/clocks.$$corner.rpt); \
+	done; exit $$status
+
+# crossing paths per clock pair in the func mode
+$(addprefix crossing-report-,$(TIMING_LEVELS)): crossing-report-%:
+	$(call need_files,$(call layout_of,$*) $(foreach c,$(TIMING_CORNERS),$(call timing_libs,$*,$(c))) $(call timing_lefs,$*))
+	@mkdir -p $(REPORT_ROOT)/$*/reports
+	@status=0; rm -f $(REPORT_ROOT)/$*/reports/crossings.*; \
+	TITLE="Crossing paths of $*" $(call timing_session,checks/crossing_report.tcl,$*,slow,func,$(REPORT_ROOT)/$*/reports/crossings.slow.rst) || status=1; \
+	$(call timing_session,checks/crossing_report.tcl,$*,fast,func,$(REPORT_ROOT)/$*/reports/crossings.fast.rst) || status=1; \
+	for corner in $(TIMING_CORNERS); do \
+		sed -n '/^launch/,$$p' $(REPORT_ROOT)/$*/reports/crossings.$$corner.log; \
+		cat $(REPORT_ROOT)/$*/reports/crossings.$$corner.rst >> $(REPORT_ROOT)/$*/reports/crossings.rst 2>/dev/null; \
+	done; exit $$status
+
+# flat timing of the top with the partitions' own netlists and parasitics
+FLAT_DIR = $(REPORT_ROOT)/oronsay_mrc/reports
+FLAT_TOP_NETLIST ?= $(BUILD)/oronsay_mrc/final.v
+FLAT_CHAN_NETLIST ?= $(BUILD)/mrc_chan/final.v
+flat_spefs = $(call spef_of,oronsay_mrc,$(1)) $(call spef_of,mrc_chan,$(1))
+flat_libs = $(LIB_$(1)) $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
+flat_session = DESIGN=oronsay_mrc CORNER=$(1) MODE=$(2) SDC=constraints/oronsay_mrc.$(2).sdc \
+	NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST)" LIBS="$(call flat_libs,$(1))" \
+	TOP_SPEF=$(call spef_of,oronsay_mrc,$(1)) CHAN_SPEF=$(call spef_of,mrc_chan,$(1)) PARTITIONS="u_chan0 u_chan1 u_chan2 u_chan3" \
+	REPORT=$(FLAT_DIR)/flat.$(2).$(1).rpt $(timing_run) checks/flat_timing.tcl > $(FLAT_DIR)/flat.$(2).$(1).log 2>&1
+
+flat-timing:
+	$(call need_files,$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(foreach c,$(TIMING_CORNERS),$(call flat_spefs,$(c)) $(call flat_libs,$(c))))
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for run in func.slow func.fast shift.slow shift.fast; do \
+		rm -f $(FLAT_DIR)/flat.$$run.rpt; \
+		case $$run in \
+		func.slow) $(call flat_session,slow,func) || status=1 ;; \
+		func.fast) $(call flat_session,fast,func) || status=1 ;; \
+		shift.slow) $(call flat_session,slow,shift) || status=1 ;; \
+		shift.fast) $(call flat_session,fast,shift) || status=1 ;; \
+		esac; \
+		$(call show_report,$(FLAT_DIR)/flat.$$run.rpt); \
+	done; exit $$status
+
+# TopMetal2 spacing of the top, from its GDS or, before one exists, its power straps
+TM2_GDS ?= $(BUILD)/oronsay_mrc/final.gds
+TM2_DEF = $(call layout_of,oronsay_mrc)
+tm2_layout = $(if $(wildcard $(TM2_GDS)),--gds $(TM2_GDS),--def $(TM2_DEF))
+
+tm2-spacing:
+	$(PYTHON_EXE) checks/tm2_spacing.py $(tm2_layout)
+
+# the check must fail on two wide straps 4 um apart
+tm2-spacing-case:
+	@mkdir -p $(REPORT_ROOT)/checks/tm2_close_straps
+	$(PYTHON_EXE) tests/cases/tm2_close_straps/make_case.py $(REPORT_ROOT)/checks/tm2_close_straps/straps.gds
+	! $(PYTHON_EXE) checks/tm2_spacing.py --gds $(REPORT_ROOT)/checks/tm2_close_straps/straps.gds
+
+# the top's floorplan figures
+TOP_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/lef/$(m).lef) $(CHAN_LEF)
+
+top-floorplan:
+	$(call need_files,$(call layout_of,oronsay_mrc) $(TOP_FLOORPLAN_LEFS))
+	python3 checks/top_floorplan.py --def $(call layout_of,oronsay_mrc) $(foreach f,$(TOP_FLOORPLAN_LEFS),--lef $(f))
+
+# the check must fail on a channel widened past 40 um
+top-floorplan-case:
+	$(call need_files,$(BUILD)/oronsay_mrc/place.def $(TOP_FLOORPLAN_LEFS))
+	@mkdir -p $(REPORT_ROOT)/checks/top_wide_channel
+	python3 tests/cases/top_wide_channel/make_case.py $(BUILD)/oronsay_mrc/place.def $(REPORT_ROOT)/checks/top_wide_channel/place.def
+	! python3 checks/top_floorplan.py --def $(REPORT_ROOT)/checks/top_wide_channel/place.def $(foreach f,$(TOP_FLOORPLAN_LEFS),--lef $(f))
