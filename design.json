@@ -22,24 +22,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_smp",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "oronsay_mrc_tb",
-    "files": ["tb/oronsay_mrc_tb.sv"],
+    "files": [
+      "tb/oronsay_mrc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=lock",
+      "+test=fade",
+      "+test=markers",
+      "+test=reset_smp +seed=11",
+      "+test=reset_copy +seed=12",
+      "+test=reset_ahb +seed=13",
+      "+test=reset_both +seed=14",
+      "+test=ahb +seed=15"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mrc_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/oronsay_mrc.func.sdc"]},
-  "goal": {"figure": "bench_llr_per_kcycle", "claimed": 4000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/oronsay_mrc.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_llr_per_kcycle",
+    "claimed": 4000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1091 @@
+`timescale 1ns/1ps
+
+module oronsay_mrc_tb;
+
+  localparam int STIM_DEPTH = 1 << 18;
+  localparam int READY_DEPTH = 1 << 18;
+  localparam int EXPECT_DEPTH = 1 << 17;
+  localparam int BLOCK_WORDS = 256;
+  localparam int FRAME_SYMBOLS = 1056;
+
+  // clk_smp edges from the weight load (rd_start rise - 7) to the dec_clk edge that shows the
+  // block's first word with the output buffer empty: rd_start to H0 2, LAT_RD 4, LAT_CMB 2 and
+  // LAT_OUT 8 clk_half cycles
+  localparam int LOAD_TO_PORT_EDGES = 7 + 2 + 2 * (4 + 2 + 8);
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_THRESH = 12'h008;
+  localparam logic [11:0] ADDR_FLYWHEEL = 12'h00C;
+  localparam logic [11:0] ADDR_SMOOTH = 12'h010;
+  localparam logic [11:0] ADDR_QSHIFT = 12'h014;
+  localparam logic [11:0] ADDR_DELAY0 = 12'h020;
+  localparam logic [11:0] ADDR_STATUS = 12'h100;
+  localparam logic [11:0] ADDR_FRAMES_READ = 12'h104;
+  localparam logic [11:0] ADDR_FRAMES_DROPPED = 12'h108;
+  localparam logic [11:0] ADDR_BLOCKS_DROPPED = 12'h10C;
+  localparam logic [11:0] ADDR_WEIGHT0 = 12'h110;
+  localparam logic [11:0] ADDR_MARKER0 = 12'h120;
+  localparam logic [31:0] ID_VALUE = 32'h4D52_4331;
+
+  // clocks and ports
+  logic clk_smp = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b0;
+  logic [63:0] fe_bus = '0;
+  logic dec_ready = 1'b1;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic ahb_hmastlock = 1'b0;
+  logic ahb_hready = 1'b1;
+  logic [31:0] ahb_hwdata = '0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+
+  wire dec_clk;
+  wire [23:0] dec_llr;
+  wire dec_valid;
+  wire dec_sob;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [7:0] scan_out;
+
+  oronsay_mrc dut (
+    .clk_smp(clk_smp),
+    .rst_n(rst_n),
+    .fe0_data(fe_bus[15:0]),
+    .fe1_data(fe_bus[31:16]),
+    .fe2_data(fe_bus[47:32]),
+    .fe3_data(fe_bus[63:48]),
+    .dec_clk(dec_clk),
+    .dec_llr(dec_llr),
+    .dec_valid(dec_valid),
+    .dec_sob(dec_sob),
+    .dec_ready(dec_ready),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hready(ahb_hready),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  realtime smp_period = 7.5;
+  realtime hclk_period = 20.0;
+  realtime hclk_offset = 0.0;
+  int errors = 0;
+  realtime deadline = 1.0e6;
+
+  // case data
+  string case_name = "";
+  string loaded_case = "";
+  string traffic_case = "short";
+  string copy_case = "short";
+  logic [63:0] stim_mem [0:STIM_DEPTH-1];
+  logic [3:0] ready_mem [0:READY_DEPTH-1];
+  logic [27:0] expect_mem [0:EXPECT_DEPTH-1];
+  logic [31:0] params [0:31];
+  int stim_lines = 0;
+  int ready_lines = 0;
+  int expect_words = 0;
+
+  // timeline since the last release of rst_n
+  logic armed = 1'b0;
+  int since_release = 0;
+  int half_rises = 0;
+  logic stim_done = 1'b0;
+
+  // decoder port monitor
+  logic monitor_on = 1'b0;
+  logic pending = 1'b0;
+  logic [24:0] pending_word = '0;
+  logic held_stalled = 1'b0;
+  logic [24:0] held_word = '0;
+  int words_received = 0;
+  int words_since_reset = 0;
+  logic compare_on = 1'b1;
+  int mismatches = 0;
+  int extra_words = 0;
+  logic stream_ended = 1'b0;
+  realtime last_rise = -1.0;
+  realtime last_fall = -1.0;
+  logic valid_cleared = 1'b0;
+  logic seen_release = 1'b0;
+
+  // block timing for the figures
+  int block_first_rise = 0;
+  logic block_stalled = 1'b0;
+  logic stalled_before_block = 1'b1;
+  int slowest_block_cycles = 0;
+  int complete_blocks = 0;
+  int block_port_edge [0:1023];
+  int block_count = 0;
+
+  logic hreset_seen = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("BENCH FAIL %0.1f ns [%s] %s", $realtime, case_name, message);
+  endfunction
+
+  // plusargs and seed
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      smp_period = value;
+    if ($value$plusargs("hclk_ns=%f", value))
+      hclk_period = value;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("traffic=%s", traffic_case));
+    void'($value$plusargs("copy=%s", copy_case));
+    void'($urandom(seed));
+    hclk_offset = real'($urandom_range(1000, 1)) * hclk_period / 1000.0;
+  end
+
+  // clocks
+  initial begin
+    #0.001;
+    forever begin
+      #(smp_period / 2.0);
+      clk_smp = ~clk_smp;
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(hclk_offset);
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > deadline) begin
+        fail("watchdog expired");
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  end
+
+  function automatic void extend_deadline(realtime span);
+    deadline = $realtime + span;
+  endfunction
+
+  // front-end stimulus, line i present at edge e(i+1)
+  always @(posedge clk_smp) begin
+    if (armed && rst_n) begin
+      since_release++;
+      if (since_release >= 3) begin
+        int line;
+        line = since_release - 3;
+        if (line < stim_lines) begin
+          fe_bus <= stim_mem[line];
+        end
+        else begin
+          fe_bus <= '0;
+          stim_done = 1'b1;
+        end
+      end
+    end
+  end
+
+  // dec_clk phases
+  always @(posedge dec_clk) begin
+    if (seen_release && last_fall >= 0.0 && ($realtime - last_fall) < smp_period - 0.01)
+      fail($sformatf("dec_clk low phase %0.3f ns", $realtime - last_fall));
+    if (valid_cleared && !rst_n)
+      fail("dec_clk rose after dec_valid was cleared by reset");
+    last_rise = $realtime;
+    if (armed && rst_n) begin
+      if (half_rises == 0 && since_release != 4)
+        fail($sformatf("first dec_clk rise %0d clk_smp edges after release, expected 4", since_release));
+      half_rises++;
+    end
+    if (pending) begin
+      pending = 1'b0;
+      take_word(pending_word);
+    end
+  end
+
+  always @(negedge dec_clk) begin
+    if (seen_release && last_rise >= 0.0) begin
+      if (($realtime - last_rise) < smp_period - 0.01 || ($realtime - last_rise) > smp_period + 0.01)
+        fail($sformatf("dec_clk high phase %0.3f ns", $realtime - last_rise));
+    end
+    last_fall = $realtime;
+    if (monitor_on)
+      sample_port();
+  end
+
+  // dec_valid may only fall outside a dec_clk edge by reset, after dec_clk stopped low
+  always @(negedge dec_valid) begin
+    if (seen_release && $realtime != last_rise) begin
+      if (rst_n)
+        fail("dec_valid fell between dec_clk edges outside reset");
+      else if (dec_clk !== 1'b0 || ($realtime - last_fall) < smp_period - 0.01)
+        fail("dec_valid fell in reset before dec_clk had stopped low");
+      valid_cleared = 1'b1;
+      pending = 1'b0;
+    end
+  end
+
+  task automatic sample_port();
+    logic ready_now;
+    int line;
+    logic [24:0] word;
+
+    line = half_rises - 1;
+    if (!armed || !rst_n)
+      ready_now = 1'($urandom_range(1, 0));
+    else if (line >= 0 && line < ready_lines)
+      ready_now = ready_mem[line][0];
+    else
+      ready_now = 1'b1;
+    dec_ready = ready_now;
+
+    if ($isunknown(dec_valid) || $isunknown(dec_sob))
+      fail("dec_valid or dec_sob unknown");
+    word = {dec_sob, dec_llr};
+
+    if (dec_valid === 1'b1) begin
+      if ($isunknown(dec_llr))
+        fail("dec_llr unknown while dec_valid is high");
+      if (held_stalled && held_word !== word)
+        fail($sformatf("word changed while stalled: %07h to %07h", held_word, word));
+      if (!held_stalled && dec_sob === 1'b1)
+        block_appears();
+      if (!ready_now)
+        stalled_before_block = 1'b1;
+      if (block_first_rise >= 0 && !ready_now)
+        block_stalled = 1'b1;
+    end
+    else if (held_stalled) begin
+      fail("dec_valid fell while stalled");
+    end
+
+    held_stalled = dec_valid === 1'b1 && !ready_now;
+    held_word = word;
+    pending = dec_valid === 1'b1 && ready_now;
+    pending_word = word;
+  endtask
+
+  task automatic block_appears();
+    if (!stalled_before_block && armed && rst_n && block_count < 1024) begin
+      block_port_edge[block_count] = 4 + 2 * (half_rises - 1);
+      block_count++;
+    end
+    stalled_before_block = 1'b0;
+  endtask
+
+  task automatic take_word(logic [24:0] word);
+    int position;
+    position = words_since_reset % BLOCK_WORDS;
+    if (word[24] !== (position == 0))
+      fail($sformatf("dec_sob %0b on word %0d of a block", word[24], position));
+
+    if (position == 0) begin
+      block_first_rise = half_rises;
+      block_stalled = 1'b0;
+    end
+    if (position == BLOCK_WORDS - 1) begin
+      if (!block_stalled && armed) begin
+        int cycles;
+        cycles = half_rises - block_first_rise + 1;
+        if (cycles > slowest_block_cycles)
+          slowest_block_cycles = cycles;
+        complete_blocks++;
+      end
+    end
+
+    if (words_received < expect_words) begin
+      if (compare_on && word !== expect_mem[words_received][24:0]) begin
+        mismatches++;
+        fail($sformatf("word %0d: got %07h expected %07h", words_received, word,
+                       expect_mem[words_received][24:0]));
+      end
+    end
+    else begin
+      extra_words++;
+      if (!stream_ended)
+        fail($sformatf("extra word %0d: %07h", words_received, word));
+    end
+    words_received++;
+    words_since_reset++;
+  endtask
+
+  // AHB-Lite protocol checks
+  always @(posedge hclk) begin
+    if (hreset_seen) begin
+      if (ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout not 1");
+      if (ahb_hresp !== 1'b0)
+        fail("ahb_hresp not OKAY");
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    if (armed && rst_n && since_release > 4 && $isunknown(dec_clk))
+      fail("dec_clk unknown");
+  end
+
+  // AHB-Lite master; inputs change on the falling edge of hclk and read data is sampled there,
+  // because Verilator runs a nonblocking assignment in an initial block as a blocking one
+  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(negedge hclk);
+    read_data = ahb_hrdata;
+    if (!write && $isunknown(read_data))
+      fail($sformatf("read of %03h returned unknown bits", address));
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+    ahb_hwdata = write ? data : 32'h0;
+    @(posedge hclk);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size = 3'd2);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, size, unused);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, input logic [2:0] size = 3'd2);
+    ahb_transfer(1'b0, address, 32'h0, size, data);
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %03h read %08h expected %08h", address, data, value & mask));
+  endtask
+
+  task automatic hclk_sync();
+    @(posedge hclk);
+  endtask
+
+  // AHB-Lite releases hresetn just after a rising edge of hclk
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+  endtask
+
+  // case files
+  function automatic logic case_exists(string name);
+    int handle;
+    handle = $fopen({"tests/cases/", name, "/params.hex"}, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    case_name = name;
+    if (name == loaded_case)
+      return;
+    loaded_case = name;
+    if (!case_exists(name)) begin
+      fail({"missing case tests/cases/", name});
+      stim_lines = 0;
+      ready_lines = 0;
+      expect_words = 0;
+      return;
+    end
+    for (int i = 0; i < 32; i++)
+      params[i] = '0;
+    $readmemh({"tests/cases/", name, "/params.hex"}, params);
+    stim_lines = int'(params[0]);
+    expect_words = int'(params[1]);
+    if (stim_lines > STIM_DEPTH || expect_words > EXPECT_DEPTH) begin
+      fail("case larger than the bench memories");
+      stim_lines = 0;
+      expect_words = 0;
+    end
+    $readmemh({"tests/cases/", name, "/stim.hex"}, stim_mem);
+    for (int i = 0; i < READY_DEPTH; i++)
+      ready_mem[i] = 4'h1;
+    $readmemh({"tests/cases/", name, "/ready.hex"}, ready_mem);
+    ready_lines = READY_DEPTH;
+    if (expect_words > 0)
+      $readmemh({"tests/cases/", name, "/expect.hex"}, expect_mem);
+  endtask
+
+  function automatic logic config_is_default();
+    return params[2] == 32'hF1 && params[3] == 32'h80 && params[4] == 32'h3 && params[5] == 32'h2 &&
+           params[6] == 32'hA && params[7] == 0 && params[8] == 0 && params[9] == 0 && params[10] == 0;
+  endfunction
+
+  task automatic write_config();
+    ahb_write(ADDR_CTRL, params[2]);
+    ahb_write(ADDR_THRESH, params[3]);
+    ahb_write(ADDR_FLYWHEEL, params[4]);
+    ahb_write(ADDR_SMOOTH, params[5]);
+    ahb_write(ADDR_QSHIFT, params[6]);
+    for (int k = 0; k < 4; k++)
+      ahb_write(ADDR_DELAY0 + 12'(4 * k), params[7 + k]);
+  endtask
+
+  // resets
+  task automatic assert_rst();
+    rst_n = 1'b0;
+    armed = 1'b0;
+    fe_bus = '0;
+  endtask
+
+  // release on a falling clk_smp edge, so the next rising edge is a1
+  task automatic release_rst();
+    @(negedge clk_smp);
+    if (dec_valid !== 1'b0)
+      fail("dec_valid not low at the end of rst_n");
+    if (dec_clk !== 1'b0)
+      fail("dec_clk not low at the end of rst_n");
+    since_release = 0;
+    half_rises = 0;
+    stim_done = 1'b0;
+    pending = 1'b0;
+    held_stalled = 1'b0;
+    valid_cleared = 1'b0;
+    words_since_reset = 0;
+    stalled_before_block = 1'b0;
+    block_first_rise = -1;
+    armed = 1'b1;
+    rst_n = 1'b1;
+    seen_release = 1'b1;
+    last_fall = -1.0;
+    last_rise = -1.0;
+    monitor_on = 1'b1;
+  endtask
+
+  task automatic smp_cycles(int count);
+    repeat (count) @(posedge clk_smp);
+  endtask
+
+  task automatic hold_rst_minimum();
+    realtime length;
+    length = 16.0 * smp_period;
+    if (4.0 * hclk_period > length)
+      length = 4.0 * hclk_period;
+    #(length);
+  endtask
+
+  // hresetn is asserted at once and released on a rising hclk edge
+  task automatic pulse_hresetn();
+    realtime length;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    length = 8.0 * smp_period;
+    if (4.0 * hclk_period > length)
+      length = 4.0 * hclk_period;
+    #(length);
+    release_hresetn();
+  endtask
+
+  // one case from reset: configuration while rst_n is low, then traffic from the release
+  task automatic start_case(string name);
+    load_case(name);
+    words_received = 0;
+    mismatches = 0;
+    extra_words = 0;
+    stream_ended = 1'b0;
+    compare_on = 1'b1;
+    block_count = 0;
+    extend_deadline(real'(stim_lines + 20000) * smp_period * 3.0 + 200000.0);
+    if (rst_n)
+      assert_rst();
+    hclk_sync();
+    write_config();
+    hold_rst_minimum();
+    release_rst();
+  endtask
+
+  task automatic wait_stream();
+    int waited;
+    wait (stim_done);
+    waited = 0;
+    while (words_received < expect_words && waited < 20000) begin
+      @(posedge clk_smp);
+      waited++;
+    end
+    if (words_received < expect_words)
+      fail($sformatf("only %0d of %0d words arrived", words_received, expect_words));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] status;
+    // two status copies so the read reflects the end of the stimulus
+    smp_cycles(2 * 528 + 16);
+    hclk_sync();
+    ahb_expect(ADDR_FRAMES_READ, params[11]);
+    ahb_expect(ADDR_FRAMES_DROPPED, params[12]);
+    ahb_expect(ADDR_BLOCKS_DROPPED, params[13]);
+    ahb_read(ADDR_STATUS, status);
+    for (int k = 0; k < 4; k++)
+      if (status[8 + 2 * k +: 2] !== params[16 + k][1:0])
+        fail($sformatf("channel %0d lock state %0d expected %0d", k, status[8 + 2 * k +: 2], params[16 + k][1:0]));
+  endtask
+
+  task automatic finish_case(logic counters = 1'b1);
+    wait_stream();
+    if (counters)
+      check_counters();
+    $display("case %s: %0d words, %0d mismatches, %0d after the stream", case_name, words_received,
+             mismatches, extra_words);
+  endtask
+
+  task automatic run_case(string name);
+    start_case(name);
+    finish_case();
+  endtask
+
+  // figures
+  function automatic int stim_sample(int channel, int symbol);
+    logic [63:0] line;
+    line = stim_mem[symbol / 2];
+    return int'($signed(line[16 * channel + 8 * (symbol % 2) +: 8]));
+  endfunction
+
+  task automatic weight_latency_figure();
+    localparam logic [31:0] MARKER = 32'h1ACF_FC1D;
+    int symbols;
+    int frames;
+    int frame_latest [0:1023];
+    int best_corr [0:3][0:1023];
+    int best_end [0:3][0:1023];
+    int origin;
+    int origin_set;
+    int longest;
+    int figure;
+    int threshold;
+    int energy;
+
+    symbols = 2 * stim_lines;
+    frames = symbols / FRAME_SYMBOLS + 2;
+    if (frames > 1024)
+      frames = 1024;
+    threshold = int'(params[3][7:0]);
+    for (int f = 0; f < 1024; f++) begin
+      frame_latest[f] = -1;
+      for (int k = 0; k < 4; k++) begin
+        best_corr[k][f] = 0;
+        best_end[k][f] = -1;
+      end
+    end
+
+    // marker ends found in the stimulus, one per channel and frame
+    origin = 0;
+    origin_set = 0;
+    for (int k = 0; k < 4; k++) begin
+      int corr_at [];
+      if (!params[2][4 + k])
+        continue;
+      corr_at = new[symbols];
+      for (int n = 0; n < symbols; n++) begin
+        corr_at[n] = 0;
+        if (n >= 31)
+          for (int i = 0; i < 32; i++)
+            corr_at[n] += MARKER[31 - i] ? stim_sample(k, n - 31 + i) : -stim_sample(k, n - 31 + i);
+      end
+      for (int n = 33; n < symbols - 2; n++) begin
+        int f;
+        if (corr_at[n] <= 0 || corr_at[n] <= corr_at[n - 1] || corr_at[n] <= corr_at[n - 2] ||
+            corr_at[n] < corr_at[n + 1] || corr_at[n] < corr_at[n + 2])
+          continue;
+        energy = 0;
+        for (int i = 0; i < 32; i++)
+          energy += stim_sample(k, n - 31 + i) * stim_sample(k, n - 31 + i);
+        if (longint'(8) * corr_at[n] * corr_at[n] <= longint'(threshold) * energy)
+          continue;
+        if (!origin_set) begin
+          origin = n - int'(params[7 + k][10:0]);
+          origin_set = 1;
+        end
+        f = (n - int'(params[7 + k][10:0]) - origin + FRAME_SYMBOLS / 2 + FRAME_SYMBOLS * 4) / FRAME_SYMBOLS - 4;
+        if (f >= 0 && f < frames && corr_at[n] > best_corr[k][f]) begin
+          best_corr[k][f] = corr_at[n];
+          best_end[k][f] = n;
+        end
+      end
+    end
+
+    // a channel in flywheel keeps its place for up to two missed markers
+    for (int k = 0; k < 4; k++) begin
+      int filled;
+      filled = 0;
+      for (int f = 1; f < frames; f++) begin
+        if (best_end[k][f] >= 0) begin
+          filled = 0;
+        end
+        else if (best_end[k][f - 1] >= 0 && filled < 2) begin
+          best_end[k][f] = best_end[k][f - 1] + FRAME_SYMBOLS;
+          filled++;
+        end
+      end
+    end
+
+    for (int f = 0; f < frames; f++)
+      for (int k = 0; k < 4; k++)
+        if (best_end[k][f] > frame_latest[f])
+          frame_latest[f] = best_end[k][f];
+
+    // load edge of each block against the latest marker before it
+    longest = 0;
+    for (int b = 0; b < block_count; b++) begin
+      int load_edge;
+      int latency;
+      latency = -1;
+      load_edge = block_port_edge[b] - LOAD_TO_PORT_EDGES;
+      for (int f = 0; f < frames; f++) begin
+        int marker_edge;
+        if (frame_latest[f] < 0)
+          continue;
+        marker_edge = 4 + frame_latest[f] / 2;
+        if (marker_edge <= load_edge)
+          latency = load_edge - marker_edge;
+      end
+      if (latency >= 0 && latency < 4 * 128 && latency > longest)
+        longest = latency;
+    end
+    figure = (longest + 3) / 4;
+    $display("FIGURE weight_latency_qtr %0d", figure);
+    if (longest == 0)
+      fail("no block to measure the weight latency on");
+    if (params[14] != 0 && (figure > int'(params[14]) + 1 || figure + 1 < int'(params[14])))
+      fail($sformatf("weight latency %0d clk_qtr cycles, model %0d", figure, params[14]));
+    if (figure > 64)
+      fail("weight latency over 64 clk_qtr cycles");
+  endtask
+
+  task automatic throughput_figure();
+    if (complete_blocks == 0) begin
+      fail("no complete block with dec_ready high");
+      return;
+    end
+    $display("FIGURE llr_per_kcycle %0d", 1000 * 1024 / slowest_block_cycles);
+    if (slowest_block_cycles != BLOCK_WORDS)
+      fail($sformatf("slowest block took %0d cycles", slowest_block_cycles));
+  endtask
+
+  // runs
+  task automatic test_workload();
+    run_case("workload");
+    throughput_figure();
+    weight_latency_figure();
+  endtask
+
+  // the sample side restarts while the stimulus of the case begins again
+  task automatic restart_counts();
+    words_received = 0;
+    mismatches = 0;
+    extra_words = 0;
+    stream_ended = 1'b0;
+    block_count = 0;
+  endtask
+
+  task automatic wait_edge_phase(int count, int phase);
+    while (since_release < count || (phase >= 0 && ((since_release - 4) % 4) != phase))
+      @(posedge clk_smp);
+  endtask
+
+  // mid-traffic: after a number of words of the case, then on a clk_smp phase of clk_qtr
+  task automatic wait_words_phase(int count, int phase);
+    while (words_received < count && !stim_done)
+      @(posedge clk_smp);
+    wait_edge_phase(0, phase);
+  endtask
+
+  // rst_n alone in mid-traffic, at a random time and after each clk_smp edge of a clk_qtr cycle
+  task automatic test_reset_smp();
+    start_case(traffic_case);
+    for (int phase = -1; phase < 4; phase++) begin
+      wait_words_phase(int'($urandom_range(expect_words - 20, 10)), phase);
+      if (phase < 0)
+        #(real'($urandom_range(99, 1)) * smp_period / 100.0);
+      else
+        #(smp_period / 4.0);
+      $display("rst_n at clk_qtr phase %0d after %0d words", phase, words_received);
+      assert_rst();
+      hold_rst_minimum();
+      restart_counts();
+      release_rst();
+      ahb_write(ADDR_QSHIFT, params[6]);
+    end
+    finish_case();
+  endtask
+
+  // either reset in each clk_smp cycle of a configuration copy
+  task automatic test_reset_copy();
+    start_case(copy_case);
+    for (int offset = 0; offset < 16; offset++) begin
+      wait_edge_phase(200, -1);
+      hclk_sync();
+      ahb_write(ADDR_QSHIFT, params[6]);
+      smp_cycles(offset);
+      assert_rst();
+      hold_rst_minimum();
+      restart_counts();
+      release_rst();
+    end
+    finish_case();
+
+    // copies started by the end of rst_n
+    for (int offset = 0; offset < 32; offset++) begin
+      smp_cycles(offset);
+      assert_rst();
+      hold_rst_minimum();
+      restart_counts();
+      release_rst();
+    end
+    finish_case();
+
+    for (int offset = 0; offset < 32; offset++) begin
+      assert_rst();
+      hold_rst_minimum();
+      restart_counts();
+      release_rst();
+      smp_cycles(offset);
+      pulse_hresetn();
+      write_config();
+    end
+    finish_case();
+
+    // a single register written just after rst_n ends and while the copy of its end is in
+    // flight; the sample side starts with channel 3 disabled or a flywheel limit of 15 and must
+    // take the case's value
+    for (int step = 0; step < 4; step++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      address = step < 2 ? ADDR_CTRL : ADDR_FLYWHEEL;
+      value = step < 2 ? params[2] : params[4];
+      start_case(copy_case);
+      assert_rst();
+      ahb_write(address, step < 2 ? (value & ~32'h80) : (value == 32'hF ? 32'h1 : 32'hF));
+      hold_rst_minimum();
+      restart_counts();
+      release_rst();
+      smp_cycles(step % 2 == 0 ? 0 : 12);
+      ahb_write(address, value);
+      finish_case();
+    end
+  endtask
+
+  // hresetn alone in mid-traffic
+  task automatic test_reset_ahb();
+    start_case(traffic_case);
+    wait_words_phase(int'($urandom_range(expect_words / 2, 10)), -1);
+    #(real'($urandom_range(99, 1)) * hclk_period / 100.0);
+    $display("hresetn after %0d words", words_received);
+    if (!config_is_default())
+      compare_on = 1'b0;
+    pulse_hresetn();
+    ahb_expect(ADDR_CTRL, 32'hF1);
+    ahb_expect(ADDR_THRESH, 32'h80);
+    ahb_expect(ADDR_FLYWHEEL, 32'h3);
+    ahb_expect(ADDR_SMOOTH, 32'h2);
+    ahb_expect(ADDR_QSHIFT, 32'hA);
+    for (int k = 0; k < 4; k++)
+      ahb_expect(ADDR_DELAY0 + 12'(4 * k), 32'h0);
+    ahb_expect(ADDR_ID, ID_VALUE);
+    if (!config_is_default()) begin
+      write_config();
+      smp_cycles(200);
+      compare_on = 1'b1;
+    end
+    finish_case();
+    if (words_since_reset % BLOCK_WORDS != 0)
+      fail("stream ended inside a block");
+    run_case(traffic_case);
+  endtask
+
+  // both resets together at their minimum lengths from a random point
+  task automatic test_reset_both();
+    for (int round = 0; round < 4; round++) begin
+      start_case(traffic_case);
+      if (round < 2)
+        wait_words_phase(int'($urandom_range(expect_words - 20, 10)), -1);
+      else
+        wait_edge_phase(int'($urandom_range(stim_lines - 100, 10)), -1);
+      #(real'($urandom_range(99, 1)) * smp_period / 100.0);
+      $display("both resets, order %0d, after %0d words", round % 2, words_received);
+      fe_bus = {$urandom, $urandom};
+      fork
+        begin
+          if (round % 2 == 1)
+            #(real'($urandom_range(30, 0)));
+          assert_rst();
+          hold_rst_minimum();
+          restart_counts();
+          release_rst();
+        end
+        begin
+          if (round % 2 == 0)
+            #(real'($urandom_range(30, 0)));
+          pulse_hresetn();
+          write_config();
+        end
+      join
+      finish_case();
+    end
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [11:0] rw_address [0:8];
+    logic [31:0] rw_mask [0:8];
+    logic [31:0] rw_reset [0:8];
+    logic [11:0] ro_address [0:12];
+    logic [11:0] unmapped [0:9];
+
+    rw_address = '{ADDR_CTRL, ADDR_THRESH, ADDR_FLYWHEEL, ADDR_SMOOTH, ADDR_QSHIFT,
+                   12'h020, 12'h024, 12'h028, 12'h02C};
+    rw_mask = '{32'hF1, 32'hFF, 32'hF, 32'h7, 32'hF, 32'h7FF, 32'h7FF, 32'h7FF, 32'h7FF};
+    rw_reset = '{32'hF1, 32'h80, 32'h3, 32'h2, 32'hA, 32'h0, 32'h0, 32'h0, 32'h0};
+    ro_address = '{ADDR_ID, ADDR_STATUS, ADDR_FRAMES_READ, ADDR_FRAMES_DROPPED, ADDR_BLOCKS_DROPPED,
+                   12'h110, 12'h114, 12'h118, 12'h11C, 12'h120, 12'h124, 12'h128, 12'h12C};
+    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h130, 12'h200, 12'h400, 12'h800, 12'hFFC, 12'h104 ^ 12'h800};
+
+    case_name = "ahb";
+    stream_ended = 1'b1;
+    extend_deadline(400000.0);
+
+    // access while the sample clocks are in reset
+    hclk_sync();
+    ahb_expect(ADDR_STATUS, 32'h1, 32'h1);
+    ahb_expect(ADDR_ID, ID_VALUE);
+    for (int i = 0; i < 9; i++)
+      ahb_expect(rw_address[i], rw_reset[i]);
+    for (int i = 0; i < 9; i++) begin
+      value = $urandom;
+      ahb_write(rw_address[i], value);
+      ahb_expect(rw_address[i], value & rw_mask[i]);
+    end
+    release_rst();
+    smp_cycles(40);
+    hclk_sync();
+    ahb_expect(ADDR_STATUS, 32'h0, 32'h1);
+
+    // reset values
+    for (int i = 2; i < 13; i++)
+      ahb_expect(ro_address[i], 32'h0);
+
+    // every RW register
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 9; i++) begin
+        value = round == 0 ? 32'hFFFF_FFFF : round == 1 ? 32'h0 : $urandom;
+        ahb_write(rw_address[i], value);
+        ahb_expect(rw_address[i], value & rw_mask[i]);
+      end
+    end
+
+    // RO registers keep their values
+    for (int i = 0; i < 13; i++) begin
+      logic [31:0] previous;
+      ahb_read(ro_address[i], previous);
+      ahb_write(ro_address[i], ~previous);
+      if (i == 1)
+        ahb_expect(ro_address[i], previous, 32'h1);
+      else
+        ahb_expect(ro_address[i], previous);
+    end
+    ahb_expect(ADDR_ID, ID_VALUE);
+    ahb_expect(ADDR_ID | 12'h3, ID_VALUE);
+    ahb_read(ADDR_THRESH, data);
+    ahb_expect(ADDR_THRESH | 12'h2, data);
+
+    // unmapped offsets
+    for (int i = 0; i < 10; i++) begin
+      ahb_write(unmapped[i], $urandom);
+      ahb_expect(unmapped[i], 32'h0);
+    end
+
+    // byte and halfword writes are ignored, narrow reads return the word
+    ahb_write(ADDR_THRESH, 32'h0000_0055);
+    for (int size = 0; size < 2; size++) begin
+      ahb_write(ADDR_THRESH, 32'hFFFF_FFAA, 3'(size));
+      ahb_expect(ADDR_THRESH, 32'h55);
+      ahb_read(ADDR_THRESH, data, 3'(size));
+      if (data !== 32'h55)
+        fail($sformatf("narrow read returned %08h", data));
+    end
+    ahb_write(ADDR_THRESH, 32'h0000_00AA, 3'd3);
+    ahb_expect(ADDR_THRESH, 32'h55);
+
+    // transfers that must not be taken
+    ahb_write(ADDR_SMOOTH, 32'h1);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_haddr = ADDR_SMOOTH;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b01;
+    ahb_hwdata = 32'h5;
+    @(negedge hclk);
+    ahb_htrans = 2'b10;
+    ahb_hready = 1'b0;
+    ahb_hwdata = 32'h6;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hready = 1'b1;
+    ahb_hwdata = 32'h7;
+    @(negedge hclk);
+    ahb_hwrite = 1'b0;
+    ahb_expect(ADDR_SMOOTH, 32'h1);
+
+    // back-to-back transfers
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = ADDR_SMOOTH;
+    @(negedge hclk);
+    ahb_haddr = ADDR_QSHIFT;
+    ahb_hwdata = 32'h3;
+    @(negedge hclk);
+    ahb_hwrite = 1'b0;
+    ahb_haddr = ADDR_SMOOTH;
+    ahb_hwdata = 32'h9;
+    @(negedge hclk);
+    if (ahb_hrdata !== 32'h3)
+      fail($sformatf("back-to-back read of SMOOTH returned %08h", ahb_hrdata));
+    ahb_haddr = ADDR_QSHIFT;
+    @(negedge hclk);
+    if (ahb_hrdata !== 32'h9)
+      fail($sformatf("back-to-back read of QSHIFT returned %08h", ahb_hrdata));
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+
+    // STATUS.smp_reset follows rst_n
+    assert_rst();
+    smp_cycles(4);
+    repeat (4) @(posedge hclk);
+    ahb_expect(ADDR_STATUS, 32'h1, 32'h1);
+    ahb_write(ADDR_CTRL, 32'h0);
+    ahb_expect(ADDR_CTRL, 32'h0);
+    hold_rst_minimum();
+    release_rst();
+    hclk_sync();
+    ahb_expect(ADDR_CTRL, 32'h0);
+    smp_cycles(16);
+    repeat (4) @(posedge hclk);
+    ahb_expect(ADDR_STATUS, 32'h0, 32'h3);
+
+    // hresetn alone: defaults, a write during reset is lost, a transfer right after is taken
+    hresetn = 1'b0;
+    #(4.0 * hclk_period);
+    ahb_write(ADDR_THRESH, 32'h11);
+    release_hresetn();
+    ahb_expect(ADDR_THRESH, 32'h80);
+    for (int i = 0; i < 9; i++)
+      ahb_expect(rw_address[i], rw_reset[i]);
+    ahb_expect(ADDR_ID, ID_VALUE);
+    for (int i = 2; i < 13; i++)
+      ahb_expect(ro_address[i], 32'h0);
+
+    hresetn = 1'b0;
+    #(4.0 * hclk_period);
+    release_hresetn();
+    ahb_write(ADDR_FLYWHEEL, 32'h9);
+    ahb_expect(ADDR_FLYWHEEL, 32'h9);
+  endtask
+
+  // rst_n starts high so that the power-up reset has a falling edge. A simulator that starts
+  // every register at zero gives rst_smp_n no edge otherwise, and the registers on the stopped
+  // clk_half and clk_qtr would keep their initial values through the first reset.
+  initial begin
+    #0.002;
+    hresetn = 1'b0;
+    smp_cycles(12);
+    rst_n = 1'b0;
+    extend_deadline(400000.0);
+    #(20.0 * hclk_period);
+    release_hresetn();
+    hreset_seen = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": run_case("stalls");
+      "lock": begin
+        run_case("lock_first0");
+        run_case("lock_first1");
+        run_case("lock_first2");
+        run_case("lock_first3");
+      end
+      "fade": begin
+        run_case("fade_latest");
+        run_case("dark_start");
+        run_case("relock");
+      end
+      "markers": begin
+        run_case("false_markers");
+        run_case("amplitudes");
+        run_case("parity");
+        run_case("two_slots");
+      end
+      "reset_smp": test_reset_smp();
+      "reset_copy": test_reset_copy();
+      "reset_ahb": test_reset_ahb();
+      "reset_both": test_reset_both();
+      "ahb": test_ahb();
+      default: begin
+        if (case_exists(test_name))
+          run_case(test_name);
+        else
+          fail({"unknown test ", test_name});
+      end
+    endcase
+
+    smp_cycles(10);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+endmodule
