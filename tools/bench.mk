@@ -1,0 +1,17 @@
+# top-level testbench in the four-state simulator, every run of design.json
+BENCH_LIST = $(BUILD)/bench/files.f
+BENCH_SEED ?= 1
+
+$(BENCH_LIST): design.json
+	@mkdir -p $(@D)
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(['-DFUNCTIONAL'] + d['files'] + d['bench']['files']))" > $@
+	@for f in $(SRAM_MODELS) $(CELL_MODELS); do echo $$f >> $@; done
+
+bench-sim: $(BENCH_LIST)
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | while read -r args; do \
+		name=$$(echo $$args | tr ' +=' '_..' ); \
+		poppy sim -f $(BENCH_LIST) --top oronsay_mrc_tb --seed $(BENCH_SEED) $$args +period_ns=7.5 \
+			> $(BUILD)/bench/$$name.log 2>&1; status=$$?; \
+		last=$$(tail -1 $(BUILD)/bench/$$name.log); echo "$$args: $$last"; \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then exit 1; fi; \
+	done
