@@ -119,3 +119,26 @@ check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
 		$(foreach m,$(MACROS_mrc_chan),--lef $(SRAM_DIR)/lef/$(m).lef)
 
 -include flow/top.mk
+include checks/checks.mk
+include checks/timing.mk
+include tools/bench.mk
+
+.PHONY: ci model-check bench-sim function-ci early-ci
+
+# continuous integration, about 20 minutes
+SIGNOFF_JOBS ?= 8
+
+model-check:
+	python3 -m pytest -q tests
+	python3 model/make_cases.py --check
+
+function-ci:
+	signoff run signoff/oronsay_mrc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
+
+early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
+	signoff run signoff/mrc_chan.toml --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
+	signoff run signoff/oronsay_mrc.toml --early $(BUILD)/oronsay_mrc/synth.v --out $(BUILD)/ci/early-oronsay_mrc
+
+ci: model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
+	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim
+	@echo "ci: every step passed"
