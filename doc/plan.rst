@@ -80,14 +80,20 @@ Units
      - hclk, with the sample-clock ends of its copies
      - 2,500
 
-This gives 16,000 cells per partition, 14,000 at the top and 78,000 in all, with 10 SRAMs.
+The plan gave 16,000 cells per partition, 14,000 at the top and 78,000 in all, with 10 SRAMs.
+The first synthesis and placement (runs R2 and R4 of the runs table) measured 6,705 cells per
+partition at synthesis and 7,849 placed, and 16,826 and 19,218 for the top's own logic, or
+50,614 placed cells in all. The correlator is 3,850 cells rather than 9,000 and the alignment
+controller 5,983 rather than 2,500. The planned size is therefore corrected to 8,000 cells per
+partition, 19,000 at the top and 51,000 in all. Nothing was added or removed to reach a size.
 SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
 ``mrc_sram_2p256x32``, ``mrc_sram_1p256x32``, ``mrc_clock_gate``, ``mrc_clock_mux`` and
 ``mrc_sync``. Measured counts are in the runs table (``runs/runs.rst``).
 
 The sizing parameter of the partition is CORR_LAGS, the number of correlator lags computed
 per clk_smp cycle. It may be 1 or 2 and is set to the value whose placed cell count lies
-nearest the planned size. With 2, every symbol position is tested in every cycle. With 1, one
+nearest the planned size. It is 2: the correlator at 1 lag is only 315 cells smaller, and
+neither value comes near the plan's 16,000. With 2, every symbol position is tested in every cycle. With 1, one
 of the two symbol phases is tested, the tested phase changes once per frame while no marker is
 found and stays on a phase where one was found, so acquisition takes up to two markers and
 lock one more.

@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns at the slow corner with 5%
+derates and the specification's uncertainty. Hold before the clock tree uses ideal clocks.
+Overflow is global-route overflow in tracks, DRC the router's count. Cells are instances
+after the stage, area the instance area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Record
+   * - R1
+     - mrc_chan
+     - placement
+     - -1.058 (clk_smp)
+     - -1.058
+     - -0.546
+     - not run
+     - not run
+     - 7,952
+     - 319,336
+     - ``r1_r2_mrc_chan_place.rst``
+   * - R2
+     - mrc_chan
+     - placement
+     - +0.590 (clk_smp)
+     - 0
+     - -0.635
+     - not run
+     - not run
+     - 7,849
+     - 317,574
+     - ``r1_r2_mrc_chan_place.rst``
+   * - R3
+     - oronsay_mrc
+     - placement, unit fences kept
+     - -1.62 (clk_smp)
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - not kept
+     - ``r3_r4_top_place.rst``
+   * - R4
+     - oronsay_mrc
+     - placement, stand-in partition views
+     - +0.841 (clk_smp)
+     - 0
+     - -0.62
+     - 2 (trial route, outside the flow)
+     - not run
+     - 19,218
+     - not kept
+     - ``r3_r4_top_place.rst``
+
+Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+   * - mrc_chan (each of four)
+     - 16,000
+     - 6,705
+     - 7,849
+   * - oronsay_mrc, own logic
+     - 14,000
+     - 16,826
+     - 19,218
+   * - all levels
+     - 78,000
+     - 43,646
+     - 50,614
+
+The correlator at CORR_LAGS = 1 synthesized 315 cells smaller than at 2, so 2 lies nearer the
+plan and is kept. Neither value comes near the planned partition size, so the specification
+now states the measured sizes.
