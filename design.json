@@ -71,6 +71,7 @@
   "spec": "doc/plan.rst",
   "model": "model/mrc_model.py",
   "macros": [
+    "mrc_chan",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
