@@ -110,6 +110,9 @@ amplitude.
      - symbol ranges in which the amplitude is zero and only noise is received
    * - frame_amplitude
      - amplitude per transmitted frame, so that a marker and its payload share it
+   * - marker_samples
+     - exact sample values that replace a channel's marker in a given frame, so that its
+       ratio 8 C^2 / E can be set next to the threshold
    * - false_markers
      - (frame, offset) pairs at which the marker pattern is written into the payload, so
        every channel receives it
@@ -192,9 +195,10 @@ counters. Names given on the command line select cases, ``--quick`` skips the la
 check and ``--verbose`` lists each frame's outcome, channels, read offset and weights.
 ``python3 model/make_cases.py --check`` compares the committed files with the model and
 fails on any difference. ``--corr-lags 1`` makes the cases for a correlator with one lag,
-and ``--out DIR`` writes them somewhere other than ``tests/cases``. ``python3 -m pytest tests/test_model.py`` checks the correlator's
-ratio, the threshold at two amplitudes, the divider's saturation, the filter, the ring,
-the committed case files, and that a wrong expected word is caught.
+and ``--out DIR`` writes them somewhere other than ``tests/cases``.
+``python3 -m pytest tests/test_model.py`` checks the correlator's ratio, the threshold at two
+amplitudes, the weak markers of the threshold case, the divider's saturation, the filter, the
+ring, the committed case files, and that a wrong expected word is caught.
 
 Limits of the model
 -------------------

@@ -34,16 +34,18 @@ Runs
      - stalls
    * - lock
      - Each channel locking first at a spread of 1,024 symbols, the others joining with one
-       dropped frame.
-     - lock_first0 to lock_first3
+       dropped frame. Coarse delays that put two channels' markers three frames ahead of
+       the pending frame, and frames with channels in lock but no marker.
+     - lock_first0 to lock_first3, far_delay
    * - fade
      - The latest channel fading and returning, a dark channel at the start, and a relock
        of the timeline.
      - fade_latest, dark_start, relock
    * - markers
-     - False markers, amplitudes of 8 and 80, delays of every value modulo 4, and two frame
-       slots with a weight of their own.
-     - false_markers, amplitudes, parity, two_slots
+     - False markers, amplitudes of 8 and 80, delays of every value modulo 4, two frame
+       slots with a weight of their own, markers just above, at and just below a threshold
+       of 176, and statistics of markers stored in a decision cycle.
+     - false_markers, amplitudes, parity, two_slots, threshold, decision_edge
    * - reset_smp
      - rst_n alone in mid-traffic, once at a random time and once after each of the four
        clk_smp edges of a clk_qtr cycle, each at the minimum length and followed by an AHB
@@ -107,6 +109,9 @@ These checks run in every run from the first end of rst_n on.
      - dec_valid falls between dec_clk edges only while rst_n is low, and only at least one
        clk_smp period after dec_clk fell. dec_clk does not rise again before rst_n ends, and
        dec_valid and dec_clk are low when it ends.
+   * - Divider stop
+     - The number of dec_clk rising edges from a restart to the end of the next rst_n is
+       even, because the dividers stop only in their idle state.
    * - Unknown values
      - dec_valid, dec_sob and dec_clk are never unknown, nor dec_llr while dec_valid is high.
    * - AHB-Lite
@@ -117,6 +122,12 @@ These checks run in every run from the first end of rst_n on.
    * - Watchdog
      - Every run stops with an error if a case takes more than three times its stimulus plus
        20,000 clk_smp cycles, plus 200 us.
+
+While a case of the runs workload, stalls, lock, fade and markers starts, the bench polls
+STATUS from the end of rst_n until it shows running. No frame is decided before the
+timeline runs, so only the 528-cycle timer starts a status copy, and two changes of bits
+15:1 must lie at least 488 clk_smp cycles apart. The margin covers the handshake and the
+time between two reads.
 
 Figures
 -------

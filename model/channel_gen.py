@@ -14,6 +14,7 @@ class ChannelSpec:
     scintillation_span: int = 1056
     fades: list = field(default_factory=list)
     frame_amplitude: dict = field(default_factory=dict)
+    marker_samples: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -75,6 +76,10 @@ def channel_samples(scenario, spec, frames, rng):
     noise = rng.normal(0.0, spec.sigma, scenario.symbols) if spec.sigma else np.zeros(scenario.symbols)
     level = amplitude * (2 * bits - 1) + noise
     samples = np.clip(np.floor(level + 0.5), -128, 127).astype(np.int64)
+    for frame_number, values in spec.marker_samples.items():
+        start = scenario.origin + spec.delay + FRAME * frame_number
+        if 0 <= start and start + len(values) <= scenario.symbols:
+            samples[start:start + len(values)] = values
     if scenario.idle_from is not None:
         samples[scenario.idle_from:] = 0
     return samples

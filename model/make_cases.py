@@ -6,7 +6,7 @@ from dataclasses import replace
 from pathlib import Path
 
 from channel_gen import ChannelSpec, Scenario, generate
-from mrc_model import FRAME, SEARCH, Config, Latency, run
+from mrc_model import FRAME, MARKER_SIGNS, SEARCH, Config, Latency, run
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -168,6 +168,63 @@ def short():
     return scenario, config, []
 
 
+def weak_marker(amplitude, cleared, partial):
+    # the first symbols of the marker are received as zero and one more at a reduced level,
+    # which sets the ratio 8 C^2 / E of the marker's window exactly
+    values = [int(sign) * amplitude for sign in MARKER_SIGNS]
+    for i in range(cleared):
+        values[i] = 0
+    values[cleared] = int(MARKER_SIGNS[cleared]) * partial
+    return values
+
+
+def threshold():
+    origin = 100
+    delays = (0, 200, 450, 700)
+    channels = four(delays, (35, 35, 35, 35), (8, 8, 8, 8))
+
+    # channel 1 markers with 8 C^2 / E of 177.16 (candidate), exactly 176 (not a candidate)
+    # and 175.995 (not a candidate) against a threshold of 176
+    channels[1].marker_samples = {
+        3: weak_marker(40, 9, 3),
+        5: weak_marker(40, 9, 0),
+        7: weak_marker(40, 10, 39),
+    }
+    scenario = Scenario(seed=210, origin=origin, channels=channels,
+                        idle_from=origin + 9 * FRAME)
+    config = Config(delays=delays, threshold=176, fly_limit=2, smooth=0, qshift=11)
+    return scenario, config, []
+
+
+def far_delay():
+    origin = 100
+    delays = (0, 500, 753, 650)
+    channels = four(delays, (35, 30, 40, 35), (8, 8, 9, 8))
+
+    # channels 0 and 1 stop two frames before the end, so channels 2 and 3 stay in lock
+    # without a marker in any frame that is decided
+    for k in (0, 1):
+        channels[k].fades = [(marker_start(origin, delays[k], 7) - 60, origin + 12 * FRAME)]
+    scenario = Scenario(seed=200, origin=origin, channels=channels,
+                        idle_from=origin + 10 * FRAME)
+    config = Config(delays=(2047, 2047, 0, 0), fly_limit=1, qshift=11)
+    return scenario, config, []
+
+
+def decision_edge():
+    origin = 100
+
+    # Channel 1 leads channel 3 by 758 symbols, so the alignment controller stores each of its
+    # accepted markers in the cycle that decides the frame before. Two symbols either way
+    # move the store off that cycle.
+    delays = (300, 42, 550, 800)
+    channels = four(delays, (35, 40, 30, 35), (8, 9, 8, 8))
+    scenario = Scenario(seed=220, origin=origin, channels=channels,
+                        idle_from=origin + 8 * FRAME)
+    config = Config(delays=delays, fly_limit=1, smooth=1, qshift=11)
+    return scenario, config, []
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -183,6 +240,9 @@ CASES = {
     "parity": parity,
     "two_slots": two_slots,
     "short": short,
+    "threshold": threshold,
+    "far_delay": far_delay,
+    "decision_edge": decision_edge,
 }
 
 

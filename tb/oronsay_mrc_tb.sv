@@ -133,6 +133,7 @@ module oronsay_mrc_tb;
   logic stream_ended = 1'b0;
   realtime last_rise = -1.0;
   realtime last_fall = -1.0;
+  int divider_rises = 0;
   logic valid_cleared = 1'b0;
   logic seen_release = 1'b0;
 
@@ -227,6 +228,8 @@ module oronsay_mrc_tb;
     if (valid_cleared && !rst_n)
       fail("dec_clk rose after dec_valid was cleared by reset");
     last_rise = $realtime;
+    if (seen_release)
+      divider_rises++;
     if (armed && rst_n) begin
       if (half_rises == 0 && since_release != 4)
         fail($sformatf("first dec_clk rise %0d clk_smp edges after release, expected 4", since_release));
@@ -478,6 +481,11 @@ module oronsay_mrc_tb;
       fail("dec_valid not low at the end of rst_n");
     if (dec_clk !== 1'b0)
       fail("dec_clk not low at the end of rst_n");
+
+    // the dividers stop only in their idle state, after the fourth clk_smp edge of a clk_qtr cycle
+    if (seen_release && divider_rises % 2 != 0)
+      fail($sformatf("dec_clk stopped after %0d rising edges since its restart", divider_rises));
+    divider_rises = 0;
     since_release = 0;
     half_rises = 0;
     stim_done = 1'b0;
@@ -572,8 +580,35 @@ module oronsay_mrc_tb;
              mismatches, extra_words);
   endtask
 
+  // status copies while the timeline is idle
+  // No frame is decided before the timeline runs, so only the 528-cycle timer starts a copy.
+  // The 40 cycles of margin cover the handshake and the polling interval.
+  task automatic watch_status_copies();
+    logic [31:0] status;
+    logic [31:0] shown;
+    int changed_at;
+
+    changed_at = -1;
+    ahb_read(ADDR_STATUS, shown);
+    shown[0] = 1'b0;
+    while (since_release < 4 * 528 && !stim_done) begin
+      ahb_read(ADDR_STATUS, status);
+      status[0] = 1'b0;
+      if (status[1])
+        break;
+      if (status != shown) begin
+        if (changed_at >= 0 && since_release - changed_at < 488)
+          fail($sformatf("STATUS changed from %08h to %08h %0d clk_smp cycles after its last change",
+                         shown, status, since_release - changed_at));
+        changed_at = since_release;
+        shown = status;
+      end
+    end
+  endtask
+
   task automatic run_case(string name);
     start_case(name);
+    watch_status_copies();
     finish_case();
   endtask
 
@@ -1052,6 +1087,7 @@ module oronsay_mrc_tb;
         run_case("lock_first1");
         run_case("lock_first2");
         run_case("lock_first3");
+        run_case("far_delay");
       end
       "fade": begin
         run_case("fade_latest");
@@ -1063,6 +1099,8 @@ module oronsay_mrc_tb;
         run_case("amplitudes");
         run_case("parity");
         run_case("two_slots");
+        run_case("threshold");
+        run_case("decision_edge");
       end
       "reset_smp": test_reset_smp();
       "reset_copy": test_reset_copy();

@@ -42,6 +42,14 @@ def test_threshold_rejects_noise_at_both_amplitudes():
         assert not is_candidate(corr, energy, 255).any()
 
 
+@pytest.mark.parametrize("cleared, partial, above", [(9, 3, True), (9, 0, False), (10, 39, False)])
+def test_weak_markers_straddle_the_threshold(cleared, partial, above):
+    values = np.array(make_cases.weak_marker(40, cleared, partial))
+    corr, energy = correlate(values)
+    assert is_candidate(corr[31:32], energy[31:32], 176)[0] == above
+    assert not is_candidate(corr[31:32], energy[31:32], 178)[0]
+
+
 def test_division_saturates_and_floors():
     assert raw_weight(4096, 0) == 4095
     assert raw_weight(1, 8) == 4095
