@@ -16,7 +16,7 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export THREADS
 
 BUILD := build
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 
 # channel partition
 RTL_mrc_chan := rtl/mrc_sync.sv rtl/mrc_clock_gate.sv rtl/mrc_clock_mux.sv rtl/mrc_sram_2p256x32.sv \
@@ -39,7 +39,8 @@ SDC_oronsay_mrc := constraints/oronsay_mrc.func.sdc constraints/oronsay_mrc.comm
 
 DESIGNS := mrc_chan
 
-.PHONY: $(foreach d,$(DESIGNS),synth-$(d) floorplan-$(d) scan-$(d) pdn-$(d) place-$(d) check-$(d) views-$(d) equiv-$(d)) \
+.PHONY: $(foreach d,$(DESIGNS),synth-$(d) floorplan-$(d) scan-$(d) pdn-$(d) place-$(d) cts-$(d) route-$(d) gds-$(d) picture-$(d) \
+	check-$(d) views-$(d) equiv-$(d)) \
 	check-case-mrc_chan FORCE
 FORCE:
 
@@ -51,6 +52,11 @@ define sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Repair after the tree looks at the slow and the fast corner in one session. The partition's
+# clocks both enter at ports, so no divided clock mixes the corners' latencies there.
+CORNERS_cts := slow fast
+CORNERS_route := slow fast
+
 stage_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS="$(MACROS_$(1))" SDC=$(firstword $(SDC_$(1)))
 
 define design_rules
@@ -59,6 +65,10 @@ floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 scan-$(1): $(BUILD)/$(1)/scan.odb
 pdn-$(1): $(BUILD)/$(1)/pdn.odb
 place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+picture-$(1): $(BUILD)/$(1)/final.png
 check-$(1): $(BUILD)/$(1)/place.odb
 	python3 flow/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --settings flow/$(1).tcl \
 		--record $(BUILD)/$(1)/floorplan.rpt $(foreach m,$(MACROS_$(1)),--lef $(SRAM_DIR)/lef/$(m).lef)
@@ -79,12 +89,36 @@ $(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/scan.odb flow/common.tcl flow/pdn.tcl flow/
 	$$(sums)
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/place.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
 	$$(sums)
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb flow/common.tcl flow/cts.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+	$$(sums)
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb flow/common.tcl flow/route.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+	$$(sums)
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
-	$(call stage_env,$(1)) $(pnr_run) -log $(BUILD)/$(1)/$$*.log flow/$$*.tcl > /dev/null 2>&1 \
+	$(call stage_env,$(1)) CORNERS="$$(CORNERS_$$*)" $(pnr_run) -log $(BUILD)/$(1)/$$*.log flow/$$*.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(BUILD)/$(1)/$$*.log; exit 1)
 	@touch $$@
 $(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.sum
+	$(call stage_env,$(1)) CORNERS="$(CORNERS_route)" $(pnr_run) -log $(BUILD)/$(1)/route.log flow/route.tcl > /dev/null 2>&1 \
+		|| (tail -30 $(BUILD)/$(1)/route.log; exit 1)
+	@touch $$@
+	@cat $(BUILD)/$(1)/route.summary.rpt
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef: $(BUILD)/$(1)/final.odb
+
+# layout with the cells' and macros' own drawings
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd gds_file=$$@ -rd top=$(1) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(m).lef)" \
+		-rd cells="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/gds/$(m).gds)" \
+		-rd map=$(PLATFORM_DIR)/sg13g2.map > $(BUILD)/$(1)/gds.log 2>&1 || (tail -30 $(BUILD)/$(1)/gds.log; exit 1)
+	@grep '^gds:' $(BUILD)/$(1)/gds.log
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/final.def IMAGE=$$@ \
+		LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(m).lef)" \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -30 $(BUILD)/$(1)/picture.log; exit 1)
 
 # views for the top, from the last layout stage
 # Each corner's Liberty is written in a session of its own with only that corner's libraries.

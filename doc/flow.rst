@@ -213,6 +213,19 @@ names the programs that run each step.
    * - ``make place-mrc_chan``
      - ``flow/place.tcl``
      - ``place.odb``, ``place.def``, ``place.v``, ``place.timing.rpt``
+   * - ``make cts-mrc_chan``
+     - ``flow/cts.tcl``
+     - ``cts.odb``, ``cts.def``, ``cts.timing.rpt``, ``cts.clock.rpt``
+   * - ``make route-mrc_chan``
+     - ``flow/route.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final_slow.spef``, ``final_fast.spef``,
+       ``route.timing.rpt``, ``route.summary.rpt``
+   * - ``make gds-mrc_chan``
+     - ``flow/gds.py``
+     - ``final.gds``
+   * - ``make picture-mrc_chan``
+     - ``flow/picture.tcl``
+     - ``final.png``
    * - ``make check-mrc_chan``
      - ``flow/check_floorplan.py``
      - pass or fail of the floorplan and scan targets
@@ -354,6 +367,72 @@ clk_half data path (``u_delay_buffer/start_smp`` to ``rd_ptr[0]``) has 3.542 ns.
 clocks the SRAM data inputs miss hold by up to 0.635 ns (81 endpoints) at the slow corner, which
 is left to the hold repair after the clock tree.
 
+Clock tree
+~~~~~~~~~~
+
+Both clocks get a tree of their own from their ports, with at most 8 sinks on a leaf net
+(the library's fanout limit) and a skew bound of 0.2 ns, which leaves 0.1 ns of the partition's
+0.3-ns skew share for routing and derates. The constraints are then read again with the tree
+in place, so that the port delays count from the registers' mean clock arrival. Setup and hold
+are repaired at the slow and the fast corner together, in one session. The partition's clocks
+both enter at ports, so no divided clock mixes the two corners' latencies there.
+
+Hold is repaired to a margin of 0.1 ns, which covers the difference between the flow's
+parasitics and sign-off's own extraction. The SRAMs' data inputs (``A_DIN``) are the worst
+case, since they miss hold by up to 0.70 ns at the slow corner once the tree is built. The
+repair adds 536 hold buffers after the tree and 68 more on the global routes.
+
+Routing
+~~~~~~~
+
+Signals route on Metal1 to Metal5. The global router keeps 65% of the Metal2 tracks, 50% of
+Metal3, 30% of Metal1 and 15% of Metal4 and Metal5 in reserve, which leaves the detailed router
+room at the pins. Global routing must end without overflow, or the stage stops. Timing is
+repaired once more on the global routes at both corners, antenna violations are mended with
+diodes (sg13g2_antennanp) and jumpers to 10% below the limits, and the rows are filled with
+sg13g2_fill cells before detailed routing. No decap cell is used, because the kit's decap cells
+break the Metal1 spacing rule M1.b next to some wires. The database and DEF are written before
+extraction, which drops the router's patches. The final report reads the extracted parasitics
+at both corners. The extraction rules hold one nominal model, so ``final_slow.spef`` and
+``final_fast.spef`` hold the same extraction and the corners differ by their libraries.
+
+``flow/gds.py`` streams the routed DEF in KLayout with the platform's layer map and replaces
+each cell's LEF view by its drawing from the kit's standard cell and SRAM GDS. Pins are drawn
+on datatype 2 and their labels on datatype 25 of each metal, as the kit's decks read them, so
+no pin needs to be copied. ``flow/picture.tcl`` draws ``final.png`` from the DEF in OpenROAD.
+
+Results at the slow corner unless noted, in the functional mode, with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, without fillers
+     - 8,692 (6,703 in the synthesized netlist)
+   * - Cell area, without SRAMs and fillers
+     - 132,613 um2 (57% of the core with the SRAMs)
+   * - Global route overflow
+     - 0
+   * - Router violations, antenna violations
+     - 0, 0
+   * - Setup WNS, clk_smp and clk_half (ns)
+     - 0.451 and 1.075 (fast: 0.937 and 2.211)
+   * - Hold WNS, clk_smp and clk_half (ns)
+     - 0.316 and 0.314 (fast: 0.099 and 0.110)
+   * - Insertion, clk_smp and clk_half (ns)
+     - 0.45 to 0.61 and 0.45 to 0.58 (fast: 0.20 to 0.27 and 0.19 to 0.26)
+   * - Skew of the registers' mean arrival, clk_smp and clk_half (ns)
+     - 0.069 and 0.049 (fast: 0.027 and 0.026)
+
+No setup or hold path fails at either corner, so TNS is 0 throughout. Sign-off's own
+extraction reads 0.492 ns of setup slack at the slow corner (``wt_weight[9]`` to the weight
+register) and 0.112 ns of hold slack at the fast corner (``rd_ptr[6]`` to an SRAM's
+``B_ADDR[5]``). Insertion is about a
+third of the partition's 1.8-ns share. The insertion and skew rows come from ``make
+clock-report-mrc_chan``, and ``build/mrc_chan/cts.clock.rpt`` and ``route.clock.rpt`` give the
+same figures with derates.
+
 Flow checks
 -----------
 
@@ -407,7 +486,7 @@ Views for the top
 -----------------
 
 ``make views-mrc_chan`` writes the partition's views for the top into ``build/mrc_chan/views/``
-from the last layout stage (``VIEW_STAGE``, now ``place``).
+from the routed database (``VIEW_STAGE``, by default ``final``).
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +507,9 @@ because with several corners loaded every model gets the slow corner's clock-to-
 SRAMs' fast view is the one at -55 C, since the kit has none at -40 C. The models are written
 from the functional constraints without their ``set_driving_cell`` lines, since a driving cell
 would be counted into every arc and the top applies its own drivers. ``scan_en`` is left free,
-so the models hold the shift arcs too. Until the partition is routed, the models rest on ideal
-clocks and estimated wires and are estimates.
+so the models hold the shift arcs too. The models of the routed partition rest on its clock
+tree and extracted wires. Written from an earlier stage (``VIEW_STAGE=place``), they rest on
+ideal clocks and estimated wires and are estimates.
 
 Equivalence
 -----------

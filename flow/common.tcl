@@ -7,12 +7,22 @@ read_lef $::env(CELL_LEF)
 foreach macro $::env(MACROS) {
     read_lef $::env(SRAM_DIR)/lef/$macro.lef
 }
-# one corner a session, the slow one unless CORNER names another
+# One corner a session, the slow one unless CORNER names another. CORNERS names several for
+# the repair stages, whose clocks all enter at ports, so no divided clock mixes corners there.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $::env(LIB_[string toupper $corner])
-foreach macro $::env(MACROS) {
-    read_liberty $::env(SRAM_DIR)/lib/${macro}_$sram_corner.lib
+set corners [list $corner]
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    set corners $::env(CORNERS)
+    set corner [lindex $corners 0]
+    define_corners {*}$corners
+}
+foreach library_corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+    set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $library_corner]
+    read_liberty {*}$scene $::env(LIB_[string toupper $library_corner])
+    foreach macro $::env(MACROS) {
+        read_liberty {*}$scene $::env(SRAM_DIR)/lib/${macro}_$sram_corner.lib
+    }
 }
 
 proc dbu {microns} {
@@ -121,6 +131,38 @@ proc check_supplies {args} {
     foreach net {VDD VSS} {
         check_power_grid -net $net {*}$args
     }
+}
+
+# Cells that repair and the tree may not pick. Scan twins, clock gates and delay cells are kept
+# for the flow's own use, and antenna, filler and decap cells are placed by their own steps.
+set dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_ebufn* sg13g2_einvn*}
+
+proc entry {values key default} {
+    expr {[dict exists $values $key] ? [dict get $values $key] : $default}
+}
+
+proc timing_by_clock {delay {scene ""}} {
+    set worst {}
+    set total {}
+    set count {}
+    set where [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    foreach path [find_timing_paths -path_delay $delay {*}$where -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set clock [get_property $path endpoint_clock]
+        set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+            dict set worst $clock $slack
+        }
+        if {$slack < 0} {
+            dict incr count $clock
+            dict set total $clock [expr {[entry $total $clock 0.0] + $slack}]
+        }
+    }
+    set lines {}
+    dict for {clock slack} $worst {
+        lappend lines [format "%-6s %-10s %-4s wns %8.3f ns  tns %10.3f ns  failing %d" $scene $clock $delay $slack [entry $total $clock 0.0] [entry $count $clock 0]]
+    }
+    return [join $lines \n]
 }
 
 proc save_stage {stage} {

@@ -33,3 +33,19 @@ set max_routing_layer Metal5
 
 # placement
 set place_density 0.62
+
+# clock tree
+set tree_cluster_size 8
+set tree_max_skew 0.2
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# routing
+# Metal2 and Metal3 carry most of the pin access, so the global router is kept well below their
+# track count there to leave the detailed router room.
+set routing_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

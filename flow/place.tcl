@@ -18,7 +18,7 @@ check_supplies -floorplanning
 # along with the functional ones. The sign-off modes hold it at 0 or 1.
 unset_case_analysis [get_ports scan_en]
 
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_ebufn* sg13g2_einvn*}
+set_dont_use $dont_use
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
@@ -42,33 +42,6 @@ check_supplies
 # placed timing at the slow corner in the functional mode, derates and uncertainty from the constraints
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-
-proc entry {values key default} {
-    expr {[dict exists $values $key] ? [dict get $values $key] : $default}
-}
-
-proc timing_by_clock {delay} {
-    set worst {}
-    set total {}
-    set count {}
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set clock [get_property $path endpoint_clock]
-        set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
-        set slack [get_property $path slack]
-        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
-            dict set worst $clock $slack
-        }
-        if {$slack < 0} {
-            dict incr count $clock
-            dict set total $clock [expr {[entry $total $clock 0.0] + $slack}]
-        }
-    }
-    set lines {}
-    dict for {clock slack} $worst {
-        lappend lines [format "%-10s %-4s wns %8.3f ns  tns %10.3f ns  failing %d" $clock $delay $slack [entry $total $clock 0.0] [entry $count $clock 0]]
-    }
-    return [join $lines \n]
-}
 
 set report [open $build/place.timing.rpt w]
 puts $report [timing_by_clock max]

@@ -1,6 +1,10 @@
 include = "signoff/mrc_chan.limits.toml"
 design = "designs/mrc_chan.json"
 
+# clk_half is clk_smp divided by two at the top, with rising edges aligned, and both are timed
+# together at their ratio
+related_clocks = [["clk_smp", "clk_half"]]
+
 [files]
 synth = "build/mrc_chan/synth.v"
 def = "build/mrc_chan/final.def"
@@ -17,6 +21,7 @@ sdc = ["constraints/mrc_chan.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The testbench is the top's and holds the output buffer's SRAMs, which need their model.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -1,0 +1,112 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage cts
+
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+
+set report [open $build/route.timing.rpt w]
+proc report_stage {title} {
+    puts $::report $title
+    foreach scene $::corners {
+        puts $::report [timing_by_clock max $scene]
+        puts $::report [timing_by_clock min $scene]
+    }
+    flush $::report
+}
+
+# global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage "global route, repaired"
+
+# antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement
+global_connect
+
+# Fillers go in ahead of detailed routing, so that the router sees their rails and no decap
+# cell can later break the Metal1 spacing to a wire.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# detailed route
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $build/route.antenna.rpt]
+
+check_macros
+check_supplies
+
+# The database is written ahead of extraction, which drops the router's patches.
+save_stage final
+write_verilog $build/final.v
+
+# extracted timing at both corners
+# The rules file holds one process model, so both corners read the same extraction and differ
+# by their libraries.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final_slow.spef
+file copy -force $build/final_slow.spef $build/final_fast.spef
+foreach scene $corners {
+    read_spef -corner $scene $build/final_$scene.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+report_stage "routed, extracted, func mode"
+close $report
+
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $build/route.timing.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $build/route.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/route.timing.rpt
+file delete $build/route.clock.rpt
+foreach scene $corners {
+    report_clock_latency -corner $scene -digits 3 >> $build/route.clock.rpt
+}
+
+# summary
+set block [ord::get_db_block]
+set cells 0
+set fillers 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[string match sg13g2_fill* [$master getName]]} {
+        incr fillers
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set drc_count 0
+if {[file exists $build/route.drc.rpt]} {
+    set file [open $build/route.drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+set summary [open $build/route.summary.rpt w]
+puts $summary [format "cells %d, fillers %d, cell area %.0f um2, core %.0f um2" $cells $fillers $cell_area \
+    [expr {[microns [$core dx]] * [microns [$core dy]]}]]
+puts $summary "router violations $drc_count, antenna violations $antenna_count"
+foreach scene $corners {
+    puts $summary [timing_by_clock max $scene]
+    puts $summary [timing_by_clock min $scene]
+}
+close $summary
