@@ -7,19 +7,40 @@ TOP_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 # The top's own units keep their hierarchy, so that the floorplan can fence each by instance.
 TOP_UNITS := mrc_align_ctrl mrc_weight_engine mrc_combiner mrc_output_buffer mrc_ahb_regs
 
-CHAN_LEF ?= $(BUILD)/mrc_chan/views/mrc_chan.lef
-CHAN_LIB_SLOW ?= $(BUILD)/mrc_chan/views/mrc_chan_slow.lib
+# partition views
+# The views are read where the partition's flow writes them and are summed into every stage's
+# list, so a new view redoes the stages that read it. They are no prerequisites, because a build
+# of the top must never rewrite them.
+CHAN_VIEWS ?= $(BUILD)/mrc_chan/views
+CHAN_LEF ?= $(CHAN_VIEWS)/mrc_chan.lef
+CHAN_LIB_SLOW ?= $(CHAN_VIEWS)/mrc_chan_slow.lib
+CHAN_LIB_FAST ?= $(CHAN_VIEWS)/mrc_chan_fast.lib
+CHAN_GDS ?= $(BUILD)/mrc_chan/final.gds
+TOP_VIEWS = $(CHAN_LEF) $(wildcard $(CHAN_LIB_SLOW) $(CHAN_LIB_FAST))
+
+define top_sums
+	@mkdir -p $(@D)
+	@test -f $(CHAN_LEF) || (echo "$(CHAN_LEF) not found, run make views-mrc_chan"; exit 1)
+	@sha256sum $(filter-out FORCE,$^) $(TOP_VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 top_env = DESIGN=oronsay_mrc BUILD_DIR=$(TOP_DIR) SDC=$(firstword $(TOP_SDC)) MACROS="$(TOP_SRAM)" \
-	CHAN_LEF=$(CHAN_LEF) CHAN_LIB_SLOW=$(wildcard $(CHAN_LIB_SLOW))
+	CHAN_LEF=$(CHAN_LEF) CHAN_LIB_SLOW=$(wildcard $(CHAN_LIB_SLOW)) CHAN_LIB_FAST=$(wildcard $(CHAN_LIB_FAST))
 
-.PHONY: synth-oronsay_mrc floorplan-oronsay_mrc pdn-oronsay_mrc place-oronsay_mrc FORCE
+.PHONY: synth-oronsay_mrc floorplan-oronsay_mrc scan-oronsay_mrc pdn-oronsay_mrc place-oronsay_mrc cts-oronsay_mrc \
+	route-oronsay_mrc gds-oronsay_mrc picture-oronsay_mrc FORCE
 FORCE:
 
 synth-oronsay_mrc: $(TOP_DIR)/synth.v
 floorplan-oronsay_mrc: $(TOP_DIR)/floorplan.odb
+scan-oronsay_mrc: $(TOP_DIR)/scan.odb
 pdn-oronsay_mrc: $(TOP_DIR)/pdn.odb
 place-oronsay_mrc: $(TOP_DIR)/place.odb
+cts-oronsay_mrc: $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.rpt
+route-oronsay_mrc: $(TOP_DIR)/final.odb
+gds-oronsay_mrc: $(TOP_DIR)/final.gds
+picture-oronsay_mrc: $(TOP_DIR)/final.png
 
 # synthesis, partitions as black boxes
 $(TOP_DIR)/synth.sum: $(RTL_oronsay_mrc) $(TOP_SDC) tools/synth.tcl flow/top.mk $(TECH_LEF) $(CELL_LEF) FORCE
@@ -32,14 +53,59 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	@grep -A3 '^cells' $(TOP_DIR)/synth.rpt | head -4
 
 # layout stages
-$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(CHAN_LEF) $(TECH_LEF) $(CELL_LEF) flow/top_floorplan.tcl $(TOP_SDC) FORCE
-	$(sums)
-$(TOP_DIR)/pdn.sum: $(TOP_DIR)/floorplan.odb $(CHAN_LEF) flow/top_pdn.tcl FORCE
-	$(sums)
-$(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb $(CHAN_LEF) $(wildcard $(CHAN_LIB_SLOW)) flow/top_place.tcl $(TOP_SDC) FORCE
-	$(sums)
+$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(TECH_LEF) $(CELL_LEF) flow/top_floorplan.tcl $(TOP_SDC) FORCE
+	$(top_sums)
+$(TOP_DIR)/scan.sum: $(TOP_DIR)/floorplan.odb flow/top_scan.tcl FORCE
+	$(top_sums)
+$(TOP_DIR)/pdn.sum: $(TOP_DIR)/scan.odb flow/top_pdn.tcl FORCE
+	$(top_sums)
+$(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb flow/top_place.tcl $(TOP_SDC) FORCE
+	$(top_sums)
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
+	$(top_sums)
+$(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
+	$(top_sums)
 
-$(TOP_DIR)/floorplan.odb $(TOP_DIR)/pdn.odb $(TOP_DIR)/place.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sum
-	$(top_env) $(pnr_run) -log $(TOP_DIR)/$*.log flow/top_$*.tcl > /dev/null 2>&1 \
+# Repair after the tree and on the routes looks at the slow and the fast corner in one session.
+# The results are then taken in a session for each corner, because divided and forwarded clocks
+# mix the corners' latencies in a session with both.
+TOP_CORNERS_cts := slow fast
+TOP_CORNERS_route := slow fast
+
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/scan.odb $(TOP_DIR)/pdn.odb $(TOP_DIR)/place.odb $(TOP_DIR)/cts.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sum
+	$(top_env) CORNERS="$(TOP_CORNERS_$*)" $(pnr_run) -log $(TOP_DIR)/$*.log flow/top_$*.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(TOP_DIR)/$*.log; exit 1)
 	@touch $@
+	@cat $(TOP_DIR)/$*.summary.rpt 2>/dev/null || true
+$(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
+
+top_report = for corner in slow fast; do \
+		$(top_env) CORNERS=$$corner STAGE=$(1) $(pnr_run) -log $(TOP_DIR)/$(1).$$corner.log flow/top_report.tcl > /dev/null 2>&1 \
+		|| { tail -30 $(TOP_DIR)/$(1).$$corner.log; exit 1; }; cat $(TOP_DIR)/$(1).$$corner.rpt; done
+
+$(TOP_DIR)/cts.rpt: $(TOP_DIR)/cts.odb flow/top_report.tcl
+	@$(call top_report,cts)
+	@touch $@
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.sum
+	$(top_env) CORNERS="$(TOP_CORNERS_route)" $(pnr_run) -log $(TOP_DIR)/route.log flow/top_route.tcl > /dev/null 2>&1 \
+		|| (tail -30 $(TOP_DIR)/route.log; exit 1)
+	@touch $@
+	@cat $(TOP_DIR)/route.summary.rpt
+	@$(call top_report,final)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef: $(TOP_DIR)/final.odb
+
+# layout with the drawings of the cells, the SRAMs and the partition
+# The partition's GDS comes from its own routing, so this target fails until that exists.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/gds.py
+	@test -f $(CHAN_GDS) || (echo "$(CHAN_GDS) not found, route the partition first"; exit 1)
+	klayout -zz -r flow/gds.py -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$@ -rd top=oronsay_mrc \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(CHAN_LEF)" \
+		-rd cells="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/gds/$(m).gds) $(CHAN_GDS)" \
+		-rd map=$(PLATFORM_DIR)/sg13g2.map > $(TOP_DIR)/gds.log 2>&1 || (tail -30 $(TOP_DIR)/gds.log; exit 1)
+	@grep '^gds:' $(TOP_DIR)/gds.log
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def IMAGE=$@ \
+		LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(CHAN_LEF)" \
+		openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || (tail -30 $(TOP_DIR)/picture.log; exit 1)

@@ -115,7 +115,10 @@ set chan_master [[lindex $partitions 0] getMaster]
 set chan_width [microns [$chan_master getWidth]]
 set chan_height [microns [$chan_master getHeight]]
 set channel [to_sites 40.0]
-set partition_halo $row_height
+# Two rows of halo lie between a partition and the rows around it. Over the partitions the
+# buses into their north pins turn in this halo, and with one row Metal3 overflowed there once
+# repair had added its buffers.
+set partition_halo [expr {2 * $row_height}]
 set south_rows 6
 set strip_utilization 0.54
 set core_margin_x 4.8

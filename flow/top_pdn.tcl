@@ -1,6 +1,6 @@
 set build $::env(BUILD_DIR)
 
-read_db $build/floorplan.odb
+read_db $build/scan.odb
 
 # supplies
 # The SRAM array supply has no pin of its own at the top and is joined to VDD, as in the partitions.

@@ -96,3 +96,4 @@ check_setup -verbose >> $build/place.timing.rpt
 report_design_area >> $build/place.timing.rpt
 
 save_step place
+write_verilog $build/place.v

@@ -1,0 +1,375 @@
+source flow/top_timing.tcl
+open_stage place
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# a buffer in front of the given loads, all on one net
+proc add_buffer {name master x y loads {type CLOCK}} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set old [[lindex $loads 0] getNet]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType $type
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm A] connect $old
+    [$inst findITerm X] connect $net
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    lappend ::clock_cells $inst
+    return $inst
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+proc output_net {inst} {
+    [$inst findITerm X] getNet
+}
+
+set record [open $build/cts.tree.rpt w]
+
+# places from the floorplan
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mrc_chan"} {
+        lappend partitions [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set west_channel [expr {([microns [[[lindex $partitions 0] getBBox] xMax]] + [microns [[[lindex $partitions 1] getBBox] xMin]]) / 2}]
+set east_channel [expr {([microns [[[lindex $partitions 2] getBBox] xMax]] + [microns [[[lindex $partitions 3] getBBox] xMin]]) / 2}]
+set strip_bottom ""
+foreach row [$block getRows] {
+    set y [microns [lindex [$row getOrigin] 1]]
+    if {$y > [microns [[[lindex $partitions 0] getBBox] yMax]] && ($strip_bottom eq "" || $y < $strip_bottom)} {
+        set strip_bottom $y
+    }
+}
+set muxes {clk_smp u_clkgen.u_mux_smp.u_cell clk_half u_clkgen.u_mux_half.u_cell clk_qtr u_clkgen.u_mux_qtr.u_cell}
+set middle [microns [lindex [[$block findInst u_clkgen.u_mux_half.u_cell] getLocation] 0]]
+
+# trunk
+# Each of clk_smp and clk_half leaves the clock generator on three drivers. Two run along the
+# south margin to the feet of the channels between partitions 0 and 1 and between 2 and 3, where
+# a buffer drives the wire up the channel to both partitions' clock pins. The third runs up the
+# centre channel to the strip, whose own sinks get a tree from there. clk_qtr has sinks only in
+# the strip and takes the centre branch alone.
+set clock_cells {}
+set trunk_cell sg13g2_buf_16
+set strip_nets {}
+set branch_drivers {}
+# The strip's three entry buffers stand 60 um apart, clk_qtr toward the weight engine, because
+# their roots crowded Metal3 where all three met.
+set entry_offsets {clk_smp 0 clk_half 60 clk_qtr -60}
+set row 7.56
+foreach {clock mux} $muxes {
+    set root [output_net [$block findInst $mux]]
+    set west {}
+    set east {}
+    set strip {}
+    foreach iterm [loads_of $root] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "mrc_chan"} {
+            if {[microns [[$inst getBBox] xMin]] < $middle} {
+                lappend west $iterm
+            } else {
+                lappend east $iterm
+            }
+        } else {
+            lappend strip $iterm
+        }
+    }
+
+    set entry [add_buffer ${clock}_strip $trunk_cell [expr {$middle + [dict get $entry_offsets $clock]}] $strip_bottom $strip]
+    set centre [add_buffer ${clock}_centre $trunk_cell $middle $row [list [$entry findITerm A]]]
+    lappend strip_nets [output_net $entry]
+    dict set branch_drivers $clock strip $centre
+    if {[llength $west]} {
+        set foot [add_buffer ${clock}_west_foot $trunk_cell $west_channel $row $west]
+        dict set branch_drivers $clock west [add_buffer ${clock}_west $trunk_cell [expr {$middle - 30}] $row [list [$foot findITerm A]]]
+    }
+    if {[llength $east]} {
+        set foot [add_buffer ${clock}_east_foot $trunk_cell $east_channel $row $east]
+        dict set branch_drivers $clock east [add_buffer ${clock}_east $trunk_cell [expr {$middle + 30}] $row [list [$foot findITerm A]]]
+    }
+    set row [expr {$row + 3.78}]
+}
+global_connect
+detailed_placement
+foreach inst $clock_cells {
+    $inst setPlacementStatus FIRM
+}
+
+
+# matched delay on the clk_smp branch
+# The clk_smp branch gets delay cells behind its mux until it leaves the clock generator level
+# with the clk_half branch, which starts behind the divider register.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set half_pin [get_pins u_clkgen.u_mux_half.u_cell/X]
+set smp_tail [$block findInst u_clkgen.u_mux_smp.u_cell]
+for {set step 0} {$step < 6} {incr step} {
+    set tail_pin [get_pins [$smp_tail getName]/X]
+    set lag [expr {[lindex [arrival_at $half_pin clk_half slow] 1] - [lindex [arrival_at $tail_pin clk_smp slow] 1]}]
+    if {$lag < 0.06} {
+        break
+    }
+    set cell [expr {$lag > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set smp_tail [add_buffer clk_smp_match$step $cell [expr {$middle - 12}] 22.68 [loads_of [output_net $smp_tail]]]
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts $record [format "clk_smp matched delay: %d cells, %.3f ns behind clk_half at the slow corner" $step [expr {-$lag}]]
+
+# strip trees and the bus clock
+# Only the strip nets and hclk get a tree, so the trunk stays as drawn. The tree builder counts
+# the insertion that the partitions' timing views give, so it is never asked to ignore it.
+set tree_cluster_size 8
+set tree_max_skew 0.2
+set hclk_net [[$block findBTerm hclk] getNet]
+foreach iterm [$hclk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set hclk_net [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat [lmap net $strip_nets {$net getName}] [$hclk_net getName]] \
+    -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+set_propagated_clock [all_clocks]
+
+# The hclk tree joins the balance as a branch of its own behind a buffer at its pin. In shift
+# hclk and clk_smp are one tester clock, and the bus registers would otherwise be clocked over
+# a nanosecond ahead of the sample clocks' registers that they feed.
+set hclk_loads [lsearch -all -inline -not [loads_of $hclk_net] NULL]
+lassign [[[$block findBTerm hclk] getBBox] xMin] hclk_x
+set hclk_y [microns [[[$block findBTerm hclk] getBBox] yMin]]
+dict set branch_drivers hclk strip [add_buffer hclk_root $trunk_cell [expr {[microns $hclk_x] + 10}] $hclk_y $hclk_loads]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# branch arrivals at the slow corner
+# A partition's arrival is that at its clock pin plus the insertion in its timing view. The strip's
+# is the mean over its registers.
+proc strip_arrival {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[get_property [get_property $pin instance] is_macro]} {
+            continue
+        }
+        set arrival [arrival_at $pin $clock slow]
+        if {[llength $arrival]} {
+            lappend times [lindex $arrival 1]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc partition_arrival {clock side} {
+    set times {}
+    set partitions [expr {$side eq "west" ? [lrange $::partitions 0 1] : [lrange $::partitions 2 3]}]
+    foreach partition $partitions {
+        set pin [get_pins [$partition getName]/$clock]
+        lappend times [expr {[lindex [arrival_at $pin $clock slow] 1] + [view_insertion slow $clock [get_property $pin slew_max]]}]
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc branch_arrivals {} {
+    set found {}
+    dict for {clock branches} $::branch_drivers {
+        dict for {branch driver} $branches {
+            dict set found "$clock $branch" [expr {$branch eq "strip" ? [strip_arrival $clock] : [partition_arrival $clock $branch]}]
+        }
+    }
+    return $found
+}
+
+# balance
+# Every branch that arrives early gets a delay cell in front of its driver at the clock
+# generator, until all meet the latest within a tenth of a nanosecond.
+set arrivals [branch_arrivals]
+puts $record "branches at the slow corner, before balancing (ns)"
+dict for {branch time} $arrivals {
+    puts $record [format "  %-16s %6.3f" $branch $time]
+}
+for {set round 0} {$round < 12} {incr round} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set moved 0
+    dict for {branch time} $arrivals {
+        set lag [expr {$latest - $time}]
+        if {$lag < 0.1} {
+            continue
+        }
+        lassign $branch clock side
+        set driver [dict get $branch_drivers $clock $side]
+        set cell [expr {$lag > 0.7 ? "sg13g2_dlygate4sd3_1" : ($lag > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+        lassign [$driver getLocation] x y
+        add_buffer ${clock}_${side}_delay$round $cell [microns $x] [microns $y] [list [$driver findITerm A]]
+        set moved 1
+    }
+    if {!$moved} {
+        break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [branch_arrivals]
+}
+puts $record "after balancing"
+dict for {branch time} $arrivals {
+    puts $record [format "  %-16s %6.3f" $branch $time]
+}
+foreach inst $clock_cells {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $clock_cells {get_cells [$inst getName]}]
+
+
+# Port delays count from the mean clock arrival at the registers, which exists only now, so the
+# constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# forwarded decoder clock
+# The port buffer is hung on the clk_half tree net near the port that leaves the most slack at
+# both ends of the window in which the pin must follow the clk_half registers.
+proc port_window_slack {} {
+    set worst 1e9
+    foreach delay {max min} {
+        foreach path [find_timing_paths -to [get_ports dec_clk] -path_delay $delay] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+set port [$block findBTerm dec_clk]
+set port_buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+lassign [[$port getBBox] xMin] port_x
+set port_y [[$port getBBox] yMin]
+set half_mean [strip_arrival clk_half]
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [$driver getInst] eq $port_buffer} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {[microns [expr {abs($port_x - $x) + abs($port_y - $y)}]] > 800} {
+        continue
+    }
+    set arrival [arrival_at [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clk_half slow]
+    if {[llength $arrival]} {
+        lappend candidates [list [expr {abs([lindex $arrival 1] - ($half_mean - 0.3))}] $net]
+    }
+}
+set input [$port_buffer findITerm A]
+set best [list [port_window_slack] [$input getNet]]
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    set net [lindex $candidate 1]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set slack [port_window_slack]
+    if {$slack > [lindex $best 0]} {
+        set best [list $slack $net]
+    }
+}
+$input disconnect
+$input connect [lindex $best 1]
+puts $record [format "dec_clk buffer on %s, %.3f ns to the nearer end of its window" [[lindex $best 1] getName] [lindex $best 0]]
+
+# scan links out of the dividers
+# The divider registers are clocked at the pin, about 2 ns ahead of every register behind the
+# tree, so the scan link out of each gets delay cells until it meets hold at both corners.
+estimate_parasitics -placement
+foreach name {u_clkgen.half_q u_clkgen.qtr_q} {
+    set register [lindex [get_cells $name*] 0]
+    set net [[[$block findInst [get_full_name $register]] findITerm Q] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SCD"} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/SCD]
+        for {set step 0} {$step < 8} {incr step} {
+            set slack 1e9
+            foreach path [find_timing_paths -to $pin -path_delay min] {
+                set slack [expr {min($slack, [get_property $path slack])}]
+            }
+            if {$slack > 0.1} {
+                break
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            add_buffer [get_full_name $register]_scan_delay$step sg13g2_dlygate4sd3_1 [microns $x] [microns $y] [list $iterm] SIGNAL
+            set_dont_touch [get_cells [get_full_name $register]_scan_delay$step]
+            global_connect
+            detailed_placement
+            estimate_parasitics -placement
+        }
+        puts $record [format "%s scan link: %d delay cells, hold slack %.3f ns" [get_full_name $register] $step $slack]
+    }
+}
+close $record
+
+set report [open $build/cts.timing.rpt w]
+puts $report "before repair"
+foreach scene $corners {
+    puts $report [timing_by_clock max $scene]
+    puts $report [timing_by_clock min $scene]
+}
+flush $report
+
+# timing repair at both corners
+# The enable of the scan multiplexers is left free, so that the shift paths get hold repair.
+# Hold into the SRAMs needs the larger margin.
+set setup_margin 0.05
+set hold_margin 0.1
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+global_connect
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+puts $report "after repair"
+foreach scene $corners {
+    puts $report [timing_by_clock max $scene]
+    puts $report [timing_by_clock min $scene]
+}
+close $report
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $build/cts.timing.rpt
+report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $build/cts.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/cts.timing.rpt
+report_design_area >> $build/cts.timing.rpt
+
+write_db $build/cts.odb
+write_def $build/cts.def

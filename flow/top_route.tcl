@@ -1,0 +1,160 @@
+source flow/top_timing.tcl
+set ::clock_tree_built 1
+open_stage cts
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set report [open $build/route.timing.rpt w]
+proc report_stage {title} {
+    puts $::report $title
+    foreach scene $::corners {
+        puts $::report [timing_by_clock max $scene]
+        puts $::report [timing_by_clock min $scene]
+    }
+    flush $::report
+}
+
+# diodes at the partitions
+# The partition's abstract carries no antenna values, so the checker cannot see the gates behind
+# its inputs nor the gates that its outputs drive. Each of those nets gets a diode beside the
+# partition's pin or beside each gate that it drives, ahead of global routing.
+set diode [$db findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    set inst [odb::dbInst_create $::block $::diode "partition_diode_$::diodes"]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr ::diodes
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mrc_chan"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_diode $net [microns [$box xMin]] [microns [$box yMax]]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [[$load getInst] getLocation] x y
+                    add_diode $net [microns $x] [microns $y]
+                }
+            }
+        }
+    }
+}
+global_connect
+detailed_placement
+check_placement
+puts "route: $diodes diodes at the partitions' pins"
+
+# global route
+# Each report is written only where its route leaves overflow, so old ones are removed first.
+file delete $build/route.congestion.rpt $build/route.congestion_incremental.rpt $build/route.congestion_repaired.rpt
+# Metal2 and Metal3 carry most of the pin access, so the global router stays below their track
+# count. Above 0.2 on Metal3 the strip overflowed by a track along its south edge once the
+# repair had added its buffers.
+# TopMetal2 carries only the supplies.
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+foreach {layer adjustment} {Metal1 0.3 Metal2 0.5 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+report_checks -path_delay max -group_path_count 2 -digits 3 > $build/route.global.paths.rpt
+report_checks -path_delay min -group_path_count 2 -digits 3 >> $build/route.global.paths.rpt
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route.congestion_incremental.rpt
+
+# The incremental update leaves the repair's new nets where they first fit, which crowded two
+# edges of the strip by a track, so the design is routed again whole.
+global_route -congestion_iterations 100 -congestion_report_file $build/route.congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage "global route, repaired"
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement
+global_connect
+
+# Fillers go in ahead of detailed routing, so that the router sees their rails and no decap
+# cell can later break the Metal1 spacing to a wire.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# detailed route
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $build/route.antenna.rpt]
+
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# extraction
+# The rules file holds one process model, so both corners read the same extraction and differ
+# by their libraries.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final_slow.spef
+file copy -force $build/final_slow.spef $build/final_fast.spef
+foreach scene $corners {
+    read_spef -corner $scene $build/final_$scene.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+report_stage "routed, extracted, func mode"
+close $report
+
+# summary
+set cells 0
+set fillers 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[string match sg13g2_fill* [$master getName]]} {
+        incr fillers
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set drc_count 0
+if {[file exists $build/route.drc.rpt]} {
+    set file [open $build/route.drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+set overflow {}
+foreach name {route.congestion.rpt route.congestion_repaired.rpt} {
+    set count 0
+    if {[file exists $build/$name]} {
+        set file [open $build/$name]
+        set count [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    lappend overflow $count
+}
+set summary [open $build/route.summary.rpt w]
+puts $summary [format "global route overflow: %d gcell edges, %d after repair" {*}$overflow]
+puts $summary [format "cells %d, fillers %d, cell area %.0f um2, diodes at the partitions %d" $cells $fillers $cell_area $diodes]
+puts $summary "router violations $drc_count, antenna violations $antenna_count"
+close $summary
