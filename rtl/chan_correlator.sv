@@ -11,6 +11,13 @@ module chan_correlator #(
   output logic [19:0]        peak_energy
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   localparam logic [31:0] MARKER = 32'h1ACFFC1D;
   localparam int NEGATED_TERMS = 32 - $countones(MARKER);
 
@@ -265,7 +272,7 @@ module chan_correlator #(
       end
     end
 
-    one_peak_per_pair: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) !(peak_even && peak_odd));
+    one_peak_per_pair: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) !(peak_even && peak_odd));
   end else begin : g_one_peak
     logic [19:0] energy_tested;
     logic        corr_parity;

@@ -9,6 +9,13 @@ module chan_delay_buffer (
   output logic [31:0] rd_word
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   // clk_half phase seen from clk_smp
   logic half_phase;
 
@@ -198,16 +205,16 @@ module chan_delay_buffer (
   end
 
   // crossing checks
-  phase_matches_clock: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) half_phase == clk_half);
+  phase_matches_clock: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) half_phase == clk_half);
 
-  pack_word_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) !$stable(pack_word) |-> !half_phase);
+  pack_word_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) !$stable(pack_word) |-> !half_phase);
 
-  start_smp_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) !$stable(start_smp) |-> !half_phase);
+  start_smp_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) !$stable(start_smp) |-> !half_phase);
 
-  rd_start_aligned: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |-> half_phase);
+  rd_start_aligned: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) |-> half_phase);
 
-  rd_start_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $fell(rd_start) |-> $past(rd_start, 2) && !$past(rd_start, 3));
+  rd_start_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $fell(rd_start) |-> $past(rd_start, 2) && !$past(rd_start, 3));
 
-  rd_pos_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) (rd_start && $past(rd_start)) || $fell(rd_start) |-> $stable(rd_pos));
+  rd_pos_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) (rd_start && $past(rd_start)) || $fell(rd_start) |-> $stable(rd_pos));
 
 endmodule

@@ -11,6 +11,13 @@ module chan_marker_stats (
   output logic [24:0]        st_var
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   // S = 32 E - C^2, exact
   // An event always has C between 1 and 4096, so the sign bit is dropped.
   logic [12:0] corr_magnitude;
@@ -37,6 +44,6 @@ module chan_marker_stats (
     end
   end
 
-  event_corr_positive: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) peak_valid |-> peak_corr > 0 && peak_corr <= 4096);
+  event_corr_positive: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) peak_valid |-> peak_corr > 0 && peak_corr <= 4096);
 
 endmodule

@@ -10,6 +10,13 @@ module chan_weighting (
   output logic [79:0] cw_data
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   // weight register and its clk_half copy
   logic [11:0] weight_smp;
   logic [11:0] weight_half;
@@ -66,10 +73,10 @@ module chan_weighting (
     end
   end
 
-  weight_smp_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) !$stable(weight_smp) |-> !half_phase);
+  weight_smp_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) !$stable(weight_smp) |-> !half_phase);
 
-  wt_load_single: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) wt_load |=> !wt_load);
+  wt_load_single: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) wt_load |=> !wt_load);
 
-  weight_steady_in_block: assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1) rd_valid && $past(rd_valid) |-> $stable(weight_half));
+  weight_steady_in_block: assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1 || !rst_n_seen) rd_valid && $past(rd_valid) |-> $stable(weight_half));
 
 endmodule

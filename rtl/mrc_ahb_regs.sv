@@ -34,6 +34,19 @@ module mrc_ahb_regs (
   input  logic [43:0] marker_pos
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit hresetn_seen = 1'b0;
+
+  always @(negedge hresetn) begin
+    hresetn_seen <= 1'b1;
+  end
+
+  bit rst_copy_n_seen = 1'b0;
+
+  always @(negedge rst_copy_n) begin
+    rst_copy_n_seen <= 1'b1;
+  end
+
   localparam logic [31:0] ID_VALUE = 32'h4D52_4331;
 
   // configuration fields, packed as enable, chan_en, threshold, fly_limit, smooth, qshift, delay
@@ -408,8 +421,8 @@ module mrc_ahb_regs (
   assign ahb_hrdata = read_phase ? read_value : 32'd0;
 
   // holding registers stay still while their handshake is busy
-  a_cfg_hold_stable : assert property (@(posedge hclk) disable iff (hresetn !== 1'b1) cfg_req != cfg_ack_hclk |=> $stable(cfg_hold));
+  a_cfg_hold_stable : assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !hresetn_seen) cfg_req != cfg_ack_hclk |=> $stable(cfg_hold));
 
-  a_st_hold_stable : assert property (@(posedge clk_smp) disable iff (rst_copy_n !== 1'b1) st_req != st_ack_smp |=> $stable(st_hold));
+  a_st_hold_stable : assert property (@(posedge clk_smp) disable iff (rst_copy_n !== 1'b1 || !rst_copy_n_seen) st_req != st_ack_smp |=> $stable(st_hold));
 
 endmodule

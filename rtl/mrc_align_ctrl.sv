@@ -28,6 +28,13 @@ module mrc_align_ctrl (
   output logic        frame_tick
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] VERIFY = 2'd1;
   localparam logic [1:0] LOCKED = 2'd2;
@@ -397,9 +404,9 @@ module mrc_align_ctrl (
 
     assign lock_state[2*k +: 2] = state[k];
 
-    ws_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(ws_valid[k]) |-> qtr_phase == 2'd1);
-    ws_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) ws_valid[k] && qtr_phase == 2'd0 |=> !ws_valid[k]);
-    ws_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) ws_valid[k] |-> $stable({ws_slot[k], ws_corr[13*k +: 13], ws_var[25*k +: 25]}));
+    ws_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(ws_valid[k]) |-> qtr_phase == 2'd1);
+    ws_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) ws_valid[k] && qtr_phase == 2'd0 |=> !ws_valid[k]);
+    ws_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) ws_valid[k] |-> $stable({ws_slot[k], ws_corr[13*k +: 13], ws_var[25*k +: 25]}));
 
   end
 
@@ -629,14 +636,14 @@ module mrc_align_ctrl (
 
   // event holding rules: rd_start spans one clk_half cycle, ws_ and wc_ one clk_qtr cycle
 
-  rd_start_on_half_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |-> half_phase);
-  rd_start_two_cycles: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |=> rd_start);
-  rd_start_ends: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) rd_start && $past(rd_start) |=> !rd_start);
-  wt_load_one_cycle: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) wt_load |=> !wt_load);
-  wt_load_before_read: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |-> $past(wt_load, 8));
-  wc_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(wc_valid) |-> qtr_phase == 2'd1);
-  wc_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) wc_valid && qtr_phase == 2'd0 |=> !wc_valid);
-  wc_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) wc_valid |-> $stable({wc_slot, wc_lock, wc_accept}));
-  rd_pos_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) rd_start |-> $stable(rd_pos));
+  rd_start_on_half_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) |-> half_phase);
+  rd_start_two_cycles: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) |=> rd_start);
+  rd_start_ends: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) rd_start && $past(rd_start) |=> !rd_start);
+  wt_load_one_cycle: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) wt_load |=> !wt_load);
+  wt_load_before_read: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) |-> $past(wt_load, 8));
+  wc_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(wc_valid) |-> qtr_phase == 2'd1);
+  wc_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) wc_valid && qtr_phase == 2'd0 |=> !wc_valid);
+  wc_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) wc_valid |-> $stable({wc_slot, wc_lock, wc_accept}));
+  rd_pos_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) rd_start |-> $stable(rd_pos));
 
 endmodule

@@ -21,6 +21,13 @@ module mrc_chan #(
   output logic [1:0]  scan_out
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   // chains are stitched in the layout
   assign scan_out = 2'b00;
 
@@ -101,6 +108,6 @@ module mrc_chan #(
 
   // The old weight covers the previous block only if the load comes 8 clk_smp cycles before
   // the read starts.
-  weight_before_read: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1) $rose(rd_start) |-> $past(wt_load, 8));
+  weight_before_read: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) |-> $past(wt_load, 8));
 
 endmodule

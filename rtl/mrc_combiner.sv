@@ -9,6 +9,13 @@ module mrc_combiner (
   output logic [23:0]  ob_data
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   localparam int CHANNELS = 4;
   localparam int LANES = 4;
   localparam int PRODUCT_WIDTH = 20;
@@ -105,6 +112,6 @@ module mrc_combiner (
     end
   end
 
-  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1) cw_valid == 4'b0000 || cw_valid == 4'b1111);
+  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1 || !rst_n_seen) cw_valid == 4'b0000 || cw_valid == 4'b1111);
 
 endmodule

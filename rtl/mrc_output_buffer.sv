@@ -11,6 +11,13 @@ module mrc_output_buffer (
   output logic [31:0] blocks_dropped
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   localparam logic [9:0] READ_CREDIT = 10'd7;
   localparam int QUEUE_DEPTH = 6;
 
@@ -314,9 +321,9 @@ module mrc_output_buffer (
     end
   end
 
-  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1) held <= 10'd512);
-  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1) readable <= 10'd512);
-  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1) issued <= READ_CREDIT);
-  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1) queue_count <= 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1 || !rst_n_seen) held <= 10'd512);
+  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1 || !rst_n_seen) readable <= 10'd512);
+  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1 || !rst_n_seen) issued <= READ_CREDIT);
+  assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1 || !rst_n_seen) queue_count <= 3'(QUEUE_DEPTH));
 
 endmodule

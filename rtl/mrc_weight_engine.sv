@@ -13,6 +13,13 @@ module mrc_weight_engine (
   output logic [47:0] weight
 );
 
+  // checks start at the first reset, because the state is random at power-up
+  bit rst_n_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_seen <= 1'b1;
+  end
+
   localparam int CHANNELS = 4;
   localparam logic [3:0] LAST_STEP = 4'd12;
 
@@ -200,7 +207,7 @@ module mrc_weight_engine (
     assign weight[12*channel +: 12] = channel_weight;
 
     // a marker's statistics arrive once per frame, long after the last division
-    assert property (@(posedge clk_qtr) disable iff (rst_n !== 1'b1) stats_start[channel] |-> !busy);
+    assert property (@(posedge clk_qtr) disable iff (rst_n !== 1'b1 || !rst_n_seen) stats_start[channel] |-> !busy);
 
   end
 
