@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the requirements by readers who had no part in it, and who
 worked concrete cases through it step by step. A second reading of the plan, made later,
 added the cases R2-1 to R2-5. Each finding below gives the failing case, its severity, the
-fix now in the specification and the test or run that covers it. Test names are runs of the
-top-level testbench (``doc/testbench.rst``); run names are entries of the runs table
-(``runs/runs.rst``).
+fix now in the specification and the test or run that covers it. Names in lower case are
+runs of the top-level testbench (``doc/testbench.rst``). Layout runs are entries of the runs
+table (``runs/runs.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
      - Each marker is paired with the frame whose origin lies nearest its position minus the
        channel's coarse delay. The timeline does not depend on the order of locking (R2-3
        replaced the reference channel of the first fix).
-     - test lock: cases lock_first0 to lock_first3, the largest spread with each channel
+     - run lock: cases lock_first0 to lock_first3, the largest spread with each channel
        locking first
    * - DR-2
      - Channel 0 at 0 and channel 3 at 1,000. Reads start at 1,384, but channel 0's next
@@ -34,7 +34,7 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
      - Two frame slots in the alignment controller, statistics taken into the slot of their
        frame, weights staged per slot and moved together at that frame's load, the filter
        advancing in frame order.
-     - test lock: case two_slots (spread 1,000, the early channel's amplitude changing
+     - run markers: case two_slots (spread 1,000, the early channel's amplitude changing
        between consecutive frames), compared with the model
    * - DR-3
      - Channel 0 at 0 and channel 1 at 600. When channel 1 leaves lock the next read would
@@ -44,15 +44,15 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
      - Reads advance exactly 264 clk_half cycles per frame while the read offset is
        unchanged. The offset changes only at a frame decision, and that frame is dropped whole
        and counted.
-     - test lock: case fade_latest (the latest channel fading out and back in)
+     - run fade: case fade_latest (the latest channel fading out and back in), and case relock
    * - DR-4
      - clk_half exists only inside the block and the dividers may restart on either clk_smp
        edge, so the decoder cannot tell which edges carry data.
      - serious
      - clk_half forwarded as dec_clk, a generated clock on its output port. The decoder port
        is timed against it at the pin, and dec_clk stops during rst_n.
-     - sign-off timing of the decoder port against dec_clk at both corners (placed timing in
-       the trial run; the whole sign-off run follows)
+     - sign-off timing of the decoder port against dec_clk at both corners in the top's whole
+       sign-off run
    * - DR-5
      - (a) An access to a sample-clock register during rst_n waits for a stopped clock and
        hangs the bus. (b) A transfer in the first cycle after hresetn is lost behind an
@@ -60,20 +60,19 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
      - serious
      - No access waits for the sample clocks, hresetn is used directly, and both copies move
        whole or not at all, with either reset clearing both sides.
-     - tests ahb and resets: accesses during rst_n, each reset alone in mid-access, an access
+     - runs ahb, reset_smp, reset_ahb and reset_copy: accesses during rst_n, each reset alone in mid-access, an access
        in the first cycle after each reset ends
    * - DR-6
      - The single-port SRAM's supply pins are upright Metal4 bars. A grid of TopMetal2,
        TopMetal1 and Metal1 leaves both output-buffer SRAMs unpowered.
      - serious
      - Metal5 straps across every SRAM at both levels, VDDARRAY! joined to VDD.
-     - the power grid stage of both levels, and sign-off macros, grid and ir (open until the
-       whole sign-off run)
+     - the power grid stage of both levels, and sign-off macros, grid and ir at both levels
    * - DR-7
      - With one block per bank, a decoder stall of 17 cycles drops a block.
      - serious
      - One 512-word ring over both banks, written and read in pairs on alternate cycles.
-     - test stalls: stalls of 17 cycles, one block, two blocks and longer than two
+     - run stalls: stalls of 17 cycles, one block, two blocks and longer than two
    * - DR-8
      - The peak is decided when only 9 to 11 marker samples remain in the window, and a serial
        pass over 32 samples misses the budget.
@@ -87,7 +86,7 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
        next clk_half edge, losing about half of all read starts.
      - serious
      - Every clk_smp to clk_half event is held for a whole clk_half cycle.
-     - RTL assertions on every such event in every run, and case parity (delays of both
+     - RTL assertions on every such event in every run, and case parity in run markers (delays of both
        parities)
    * - DR-10
      - At 16,000 cells the 1.6:1 width is under the 742.83 um that the SRAM and its gap need,
@@ -101,13 +100,13 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
        the untested phase and the channel never locks.
      - minor
      - After a detection the tested phase stays on it.
-     - the partition's unit check at CORR_LAGS = 1; a bench case only if that value is chosen
+     - CORR_LAGS = 2 was chosen, so the rule is not exercised by the testbench; the model's cases were regenerated at 1 lag and matched the RTL once, outside CI
    * - DR-12
      - Pin buffer, divider and bypass mux give about 0.76 ns, above the clock generator's
        share.
      - minor
      - 0.8 ns for the clock generator, 4.4 ns in all (4.6 ns with OCV) against 5.1 ns.
-     - the insertion and skew report at slow and fast (after clock tree synthesis, open)
+     - the insertion and skew report (make clock-report-oronsay_mrc) at slow and fast
    * - DR-13
      - The tie cells and the clock tree add cells that the first synthesis does not show.
      - minor
@@ -119,7 +118,7 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
      - serious
      - Candidate when C > 0 and 8 C^2 > T E, a ratio between 0 and 1 that does not depend on
        the amplitude. The model uses the same rule.
-     - test lock: case amplitudes (8 and 80 with one setting) and case false_markers
+     - run markers: cases amplitudes (8 and 80 with one setting), threshold (ratios just above, at and below the threshold) and false_markers
    * - R2-2
      - rst_n falls 0.2 ns after dec_clk rises. The divider clears at once, dec_clk's high phase
        becomes a runt pulse, and dec_valid clears at an arbitrary time against dec_clk.
@@ -127,7 +126,7 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
      - rst_n is synchronized into clk_smp in both directions. The dividers stop only while
        their outputs are low, and the sample logic, decoder port included, is reset after the
        clocks have stopped.
-     - test resets: rst_n asserted at every clk_smp phase of a clk_qtr cycle, with the bench
+     - run reset_smp: rst_n asserted at every clk_smp phase of a clk_qtr cycle, with the bench
        measuring every dec_clk phase and checking dec_valid against dec_clk
    * - R2-3
      - The reference channel is dark after reset, so no frame is ever read although three
@@ -135,18 +134,18 @@ top-level testbench (``doc/testbench.rst``); run names are entries of the runs t
      - serious
      - A coarse delay per channel from a common origin. Any channel in lock establishes the
        timeline, and each marker is paired with the frame nearest its expected delay.
-     - test lock: case dark_start
+     - run fade: case dark_start
    * - R2-4
      - A block is dropped if it does not fit whole at its first word, so a stall of about 272
        cycles loses a block although the ring would never overflow.
      - serious
      - Provisional writes. Only a word that finds the ring full drops its block, and the write
        pointer returns to the block's first word.
-     - test stalls
+     - run stalls
    * - R2-5
      - hresetn falls just before the clk_smp edge that takes a configuration copy, so the
        sample clocks take a mix of old and reset bits, and no copy follows the reset.
      - serious
      - A copy after hresetn ends too. Each copy is sent from a holding register without reset
        that changes only while the handshake is idle, and each side's clear is synchronized.
-     - test resets: hresetn alone in mid-traffic and in each cycle of a copy
+     - runs reset_ahb and reset_copy: hresetn alone in mid-traffic and in each cycle of a copy
