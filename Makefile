@@ -176,3 +176,95 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 ci: model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
 	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim
 	@echo "ci: every step passed"
+
+.PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
+
+# sign-off of both levels
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+signoff-mrc_chan:
+	signoff run signoff/mrc_chan.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/mrc_chan
+
+signoff-oronsay_mrc:
+	signoff run signoff/oronsay_mrc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
+
+SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc
+SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
+SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
+	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
+	flat-timing tm2-spacing top-floorplan bench-sim
+SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain xcheck-case-no_reset tm2-spacing-case top-floorplan-case
+SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
+
+# Each step runs in a make of its own, so that a failed step stops none after it. Its log and
+# its exit status go to build/signoff/steps. This make is not marked as recursive on purpose,
+# so that make -n prints the steps and runs none of them.
+STEP_MAKE = $(MAKE) --no-print-directory
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR)/steps
+	@mkdir -p $(SIGNOFF_DIR)/steps
+	@for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; start=$$(date +%s); \
+		$(STEP_MAKE) $$step > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; \
+		echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_DIR)/steps/$$step.status; \
+	done
+	@python3 flow/signoff_summary.py --steps $(SIGNOFF_DIR)/steps --pending signoff/pending \
+		--out $(SIGNOFF_DIR)/summary.txt --signoff-steps $(SIGNOFF_RUNS) -- $(SIGNOFF_STEPS)
+
+# hand-off views
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LEVELS := mrc_chan oronsay_mrc
+HANDOFF_MODES := func shift
+SPEF_CORNERS := slow fast
+LATENCY_REPORTS := $(foreach c,$(TIMING_CORNERS),$(REPORT_ROOT)/oronsay_mrc/reports/clocks.$(c).rpt)
+CROSSING_REPORT := $(REPORT_ROOT)/oronsay_mrc/reports/crossings.rst
+
+handoff_layout = $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/$(l)/final.v \
+	$(foreach c,$(SPEF_CORNERS),$(BUILD)/$(l)/final_$(c).spef))
+handoff_constraints = $(foreach l,$(HANDOFF_LEVELS),$(foreach m,$(HANDOFF_MODES),constraints/$(l).$(m).sdc) \
+	constraints/$(l).common.sdc)
+handoff_chan_views = $(BUILD)/mrc_chan/views/mrc_chan.lef $(foreach c,slow typ fast,$(BUILD)/mrc_chan/views/mrc_chan_$(c).lib)
+
+# The reports are redone only when the top's layout or the partition's views change. A report
+# that shows a missed limit is still handed over as it stands.
+report_inputs = $(BUILD)/oronsay_mrc/final.def $(foreach c,$(SPEF_CORNERS),$(BUILD)/oronsay_mrc/final_$(c).spef) $(handoff_chan_views) \
+	$(SDC_oronsay_mrc)
+
+$(LATENCY_REPORTS) &: $(report_inputs) checks/clock_report.tcl
+	$(STEP_MAKE) clock-report-oronsay_mrc || echo "handoff: the latency report shows a missed limit"
+	test -s $(word 1,$(LATENCY_REPORTS)) && test -s $(word 2,$(LATENCY_REPORTS))
+
+$(CROSSING_REPORT): $(report_inputs) checks/crossing_report.tcl
+	$(STEP_MAKE) crossing-report-oronsay_mrc || echo "handoff: the crossing report shows a negative slack"
+	test -s $@
+
+# A mode's constraints are handed over as one file, with the level's shared file read in.
+inline_sdc = awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; close($$2); next} {print}'
+
+TOP_VIEWS_REASON := flow/abstract.tcl and flow/timing_model.tcl read the settings file flow/DESIGN.tcl, which the top \
+	does not have, and no partition views, and the abstract drops every TopMetal1 obstruction and refuses one on \
+	TopMetal2, the layers of the top's signals and grid
+TYP_SPEF_REASON := the routing stage extracts only for the slow and fast corners, both with the platform's one nominal rules file
+
+handoff: $(handoff_layout) $(handoff_constraints) $(handoff_chan_views) $(LATENCY_REPORTS) $(CROSSING_REPORT)
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	for level in $(HANDOFF_LEVELS); do \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		for corner in $(SPEF_CORNERS); do cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+		for mode in $(HANDOFF_MODES); do $(inline_sdc) constraints/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc; done; \
+	done
+	cp $(handoff_chan_views) $(HANDOFF)/mrc_chan/
+	cat $(LATENCY_REPORTS) > $(HANDOFF)/oronsay_mrc/oronsay_mrc_latency.rpt
+	cp $(CROSSING_REPORT) $(HANDOFF)/oronsay_mrc/oronsay_mrc_crossings.rst
+
+	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sed 's|^\./||' | sort | xargs sha256sum > manifest.txt
+	for view in oronsay_mrc.lef oronsay_mrc_slow.lib oronsay_mrc_typ.lib oronsay_mrc_fast.lib; do \
+		echo "not built  oronsay_mrc/$$view  $(TOP_VIEWS_REASON)" >> $(HANDOFF)/manifest.txt; \
+	done
+	for level in $(HANDOFF_LEVELS); do \
+		echo "not built  $$level/$${level}_typ.spef  $(TYP_SPEF_REASON)" >> $(HANDOFF)/manifest.txt; \
+	done
+	@cat $(HANDOFF)/manifest.txt
