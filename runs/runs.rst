@@ -64,6 +64,17 @@ after the stage, area the instance area in um2.
      - 19,218
      - not kept
      - ``r3_r4_top_place.rst``
+   * - R5
+     - mrc_chan
+     - routed, GDS, SIGNOFF PASS
+     - +0.492 (slow)
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 8,692
+     - 132,613
+     - ``r5_mrc_chan_signoff.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 
