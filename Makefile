@@ -167,7 +167,7 @@ model-check:
 	python3 model/make_cases.py --check
 
 function-ci:
-	signoff run signoff/oronsay_mrc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
+	signoff run signoff/oronsay_mrc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
 
 early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 	signoff run signoff/mrc_chan.toml --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
