@@ -211,7 +211,7 @@ after the edge where T reaches 1056 f + R_run:
    * - rd_start
      - high from e_rd to e_rd + 2, where e_rd = cd + 32 if half_phase = 1 at cd, else cd + 33
 
-rd_pos and the wc_ fields hold until the next frame that is read. Frames that are dropped or
+rd_pos and the ``wc_`` fields hold until the next frame that is read. Frames that are dropped or
 skipped send no commit and no read. A read that has been decided is always carried out.
 rd_start is therefore sampled by exactly one clk_half edge, at e_rd + 2. The clk_qtr edge
 that samples wc_valid lies 12 or 14 clk_smp cycles before the wt_load edge, so the weight
@@ -254,7 +254,7 @@ Assertions
 The RTL checks that rd_start rises only where half_phase is 1 and is high for exactly two
 cycles, that wt_load is one cycle long and 8 cycles ahead of rd_start, that ws_valid and
 wc_valid rise on clk_qtr rising edges and fall after four cycles, and that rd_pos and the
-ws_ and wc_ fields are stable while their enables are high. The clock constraints time
+``ws_`` and ``wc_`` fields are stable while their enables are high. The clock constraints time
 these crossings at the clock ratio and rely on these checks.
 
 Ports
