@@ -19,7 +19,8 @@ if {!$::clock_tree_built} {
 
 # internal insertion of macros
 # A partition's timing view carries the insertion from its clock port to its registers as
-# min_clock_tree_path and max_clock_tree_path arcs on that port.
+# min_clock_tree_path and max_clock_tree_path arcs on that port, tabled against the slew at the
+# port. The rising tables are kept with their slew index and read at the slew that the pin sees.
 proc read_tree_paths {file} {
     set found {}
     set channel [open $file]
@@ -32,9 +33,14 @@ proc read_tree_paths {file} {
     if {[regexp {time_unit\s*:\s*"?1ps"?} $text]} {
         set scale 0.001
     }
+    set templates {}
+    foreach {match name index} [regexp -all -inline {lu_table_template\s*\(\s*"?(\w+)"?\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]*)"} $text] {
+        dict set templates $name [lmap value [split [string map {" " ""} $index] ,] {expr {$value * $scale}}]
+    }
     set cell ""
     set pin ""
     set type ""
+    set table ""
     foreach line [split $text \n] {
         if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
             set cell $name
@@ -44,19 +50,36 @@ proc read_tree_paths {file} {
             set type ""
         } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> bound]} {
             set type $bound
-        } elseif {$type ne "" && [regexp {values\s*\(\s*"([^)]*)"\s*\)} $line -> numbers]} {
+        }
+        if {[regexp {^\s*(cell_rise|cell_fall)\s*\(\s*"?(\w*)"?\s*\)} $line -> kind template]} {
+            set table [expr {$kind eq "cell_rise" ? $template : ""}]
+        }
+        if {$type ne "" && $table ne "" && [regexp {values\s*\(\s*"([^)]*)"\s*\)} $line -> numbers]} {
             set numbers [lmap value [split [string map {\" "" " " ""} $numbers] ,] {expr {$value * $scale}}]
-            set key [list $cell $pin $type]
-            if {$type eq "max"} {
-                lappend numbers {*}[expr {[dict exists $found $key] ? [dict get $found $key] : {}}]
-                dict set found $key [tcl::mathfunc::max {*}$numbers]
-            } else {
-                lappend numbers {*}[expr {[dict exists $found $key] ? [dict get $found $key] : {}}]
-                dict set found $key [tcl::mathfunc::min {*}$numbers]
-            }
+            set index [expr {[dict exists $templates $table] ? [dict get $templates $table] : {0.0}}]
+            dict set found [list $cell $pin $type] [list $index $numbers]
+            set table ""
         }
     }
     return $found
+}
+
+# linear in the slew between the table's points, held at its ends
+proc table_at {table slew} {
+    lassign $table index values
+    if {[llength $values] == 1 || $slew <= [lindex $index 0]} {
+        return [lindex $values 0]
+    }
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        set high [lindex $index $i]
+        if {$slew <= $high} {
+            set low [lindex $index [expr {$i - 1}]]
+            set share [expr {($slew - $low) / ($high - $low)}]
+            set before [lindex $values [expr {$i - 1}]]
+            return [expr {$before + $share * ([lindex $values $i] - $before)}]
+        }
+    }
+    return [lindex $values end]
 }
 
 set tree_paths {}
@@ -64,16 +87,41 @@ foreach lib [env_list LIBS] {
     set tree_paths [dict merge $tree_paths [read_tree_paths $lib]]
 }
 
+# early insertion at the pin's fastest rising slew, late insertion at its slowest
 proc internal_insertion {pin} {
     set cell [get_property [get_property $pin instance] ref_name]
     set port [get_property $pin name]
     set result {0.0 0.0}
-    foreach bound {min max} index {0 1} {
+    foreach bound {min max} index {0 1} slew {slew_min_rise slew_max_rise} {
         if {[dict exists $::tree_paths [list $cell $port $bound]]} {
-            lset result $index [dict get $::tree_paths [list $cell $port $bound]]
+            lset result $index [table_at [dict get $::tree_paths [list $cell $port $bound]] [get_property $pin $slew]]
         }
     }
     return $result
+}
+
+# clock generator's registers
+# The divider registers make clk_half and clk_qtr. They are clocked at the clk_smp pin, ahead of
+# the tree on purpose, and their outputs are the sources of the divided clocks, whose latency
+# already counts the registers' delay. They are therefore no sinks of clk_smp and are left out of
+# its insertion, its skew and the crossing pairs. They are found as the registers in the fan-in
+# of each divided clock's source pin.
+set generator_registers {}
+set register_names [lmap cell [all_registers -cells] {get_full_name $cell}]
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+        continue
+    }
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} {
+            continue
+        }
+        foreach cell [get_fanin -to $source -flat -only_cells] {
+            if {[get_full_name $cell] in $register_names} {
+                dict set generator_registers [get_full_name $cell] [get_name $clock]
+            }
+        }
+    }
 }
 
 # arrival of every clock at every sink
@@ -93,12 +141,15 @@ set clock_pin_of {}
 set macro_sinks {}
 foreach pin [clock_sinks] {
     set name [get_full_name $pin]
+    if {[dict exists $generator_registers [get_full_name [get_property $pin instance]]]} {
+        continue
+    }
     lassign [internal_insertion $pin] inner_min inner_max
     set owner [get_full_name [get_property $pin instance]]
     set times_by_clock [clock_arrivals $pin]
     if {[is_block $pin] && [dict size $times_by_clock]} {
-        dict lappend macro_sinks [format "%s/%s min %.3f max %.3f" \
-            [get_property [get_property $pin instance] ref_name] [get_property $pin name] $inner_min $inner_max] $name
+        dict lappend macro_sinks [format "%s (%s) at %.3f ns slew: min %.3f max %.3f" $name \
+            [get_property [get_property $pin instance] ref_name] [get_property $pin slew_max_rise] $inner_min $inner_max] $name
     }
     dict for {clock times} $times_by_clock {
         lassign $times early late
@@ -115,10 +166,13 @@ say "design $::env(DESIGN), corner $corner, func mode"
 say "layout $::env(DEF)"
 say "parasitics: $parasitics"
 say "clock tree: built, widest clock net $widest_net with $widest_fanout sinks"
+if {[dict size $generator_registers]} {
+    say "clock generator registers left out: [join [lsort [dict keys $generator_registers]] {, }]"
+}
 if {[dict size $macro_sinks]} {
-    say "macro clock pins counted, with the internal insertion of their timing views (ns):"
-    dict for {kind pins} $macro_sinks {
-        say [format "  %-48s %d pins" $kind [llength $pins]]
+    say "macro clock pins counted, with the internal insertion of their timing views at the pin's slew:"
+    foreach kind [lsort [dict keys $macro_sinks]] {
+        say "  $kind"
     }
 }
 say ""
@@ -130,11 +184,22 @@ foreach clock {clk_smp clk_half clk_qtr dec_clk hclk} {
         continue
     }
     if {$clock eq "dec_clk"} {
-        # the forwarded clock has no sinks inside, so its insertion is its master's at the pin
+        # The forwarded clock has no sinks inside. Its insertion is its master's at the pin, and
+        # its skew is that of the clk_half sinks with the pin counted among them, since the
+        # decoder port is timed against the pin.
         set times [clock_arrivals [get_ports dec_clk]]
-        if {[dict exists $times clk_half]} {
-            lassign [dict get $times clk_half] early late
-            say [format "%-10s %6s %10.3f %10.3f %8s  %s" dec_clk port $early $late - "for information"]
+        if {[dict exists $times dec_clk] && [dict exists $arrivals clk_half]} {
+            lassign [dict get $times dec_clk] early late
+            set mean [expr {($early + $late) / 2}]
+            set sinks [dict get $arrivals clk_half]
+            set skew [expr {max($mean, [tcl::mathfunc::max {*}[lmap {pin times} $sinks {lindex $times 3}]]) \
+                - min($mean, [tcl::mathfunc::min {*}[lmap {pin times} $sinks {lindex $times 2}]])}]
+            set result pass
+            if {$skew > $skew_limit} {
+                set result "skew over $skew_limit ns"
+                incr misses
+            }
+            say [format "%-10s %6s %10.3f %10.3f %8.3f  %s" dec_clk port $early $late $skew $result]
         }
         continue
     }

@@ -22,7 +22,7 @@ foreach lib $::env(LIBS) {
 foreach netlist $::env(NETLISTS) {
     read_verilog $netlist
 }
-link_design $::env(DESIGN)
+link_design -hier $::env(DESIGN)
 
 # parasitics of each level
 read_spef $::env(TOP_SPEF)

@@ -74,8 +74,9 @@ FLAT_TOP_NETLIST ?= $(BUILD)/oronsay_mrc/final.v
 FLAT_CHAN_NETLIST ?= $(BUILD)/mrc_chan/final.v
 flat_spefs = $(call spef_of,oronsay_mrc,$(1)) $(call spef_of,mrc_chan,$(1))
 flat_libs = $(LIB_$(1)) $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
+flat_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/lef/$(m).lef)
 flat_session = DESIGN=oronsay_mrc CORNER=$(1) MODE=$(2) SDC=constraints/oronsay_mrc.$(2).sdc \
-	NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST)" LIBS="$(call flat_libs,$(1))" \
+	NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST)" LIBS="$(call flat_libs,$(1))" LEFS="$(flat_lefs)" \
 	TOP_SPEF=$(call spef_of,oronsay_mrc,$(1)) CHAN_SPEF=$(call spef_of,mrc_chan,$(1)) PARTITIONS="u_chan0 u_chan1 u_chan2 u_chan3" \
 	REPORT=$(FLAT_DIR)/flat.$(2).$(1).rpt $(timing_run) checks/flat_timing.tcl > $(FLAT_DIR)/flat.$(2).$(1).log 2>&1
 
@@ -110,9 +111,10 @@ tm2-spacing-case:
 # the top's floorplan figures
 TOP_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/lef/$(m).lef) $(CHAN_LEF)
 
+# The placed layout is read, because the fillers of the routed one would count as cells.
 top-floorplan:
-	$(call need_files,$(call layout_of,oronsay_mrc) $(TOP_FLOORPLAN_LEFS))
-	python3 checks/top_floorplan.py --def $(call layout_of,oronsay_mrc) $(foreach f,$(TOP_FLOORPLAN_LEFS),--lef $(f))
+	$(call need_files,$(BUILD)/oronsay_mrc/place.def $(TOP_FLOORPLAN_LEFS))
+	python3 checks/top_floorplan.py --def $(BUILD)/oronsay_mrc/place.def $(foreach f,$(TOP_FLOORPLAN_LEFS),--lef $(f))
 
 # the check must fail on a channel widened past 40 um
 top-floorplan-case:

@@ -40,18 +40,6 @@ set_output_delay {*}$dec -min 0.0 [get_ports {dec_llr* dec_valid dec_sob}]
 set_input_delay {*}$dec -max 7.5 [get_ports dec_ready]
 set_input_delay {*}$dec -min 0.0 [get_ports dec_ready]
 
-# decoder clock at its pin
-# dec_clk is clk_half carried to the port, so the port is timed as data against the same
-# clk_half edge (multicycle 0 for setup, -1 for hold). The window of 0.6 ns each way is the
-# clock's skew limit around the mean arrival at the clk_half registers.
-set half [at_mean_arrival clk_half]
-set_output_delay {*}$half -rise -max -0.6 [get_ports dec_clk]
-set_output_delay {*}$half -rise -min 0.6 [get_ports dec_clk]
-set_output_delay {*}$half -fall -clock_fall -max -0.6 -add_delay [get_ports dec_clk]
-set_output_delay {*}$half -fall -clock_fall -min 0.6 -add_delay [get_ports dec_clk]
-set_multicycle_path 0 -setup -to [get_ports dec_clk]
-set_multicycle_path -1 -hold -to [get_ports dec_clk]
-
 # AHB-Lite
 set bus_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata*}]
 set_input_delay {*}$bus -max 11.0 $bus_inputs

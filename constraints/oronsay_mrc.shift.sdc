@@ -31,18 +31,6 @@ set_output_delay {*}$dec -min 0.0 [get_ports {dec_llr* dec_valid dec_sob}]
 set_input_delay {*}$dec -max 20.0 [get_ports dec_ready]
 set_input_delay {*}$dec -min 0.0 [get_ports dec_ready]
 
-# decoder clock at its pin
-# In shift dec_clk is clk_smp carried to the port, timed as data against the same edge
-# (multicycle 0 for setup, -1 for hold). The window is the 0.6 ns skew limit widened by the
-# 1.2 ns setup uncertainty of this mode, because the bypassed dividers no longer delay the
-# clk_half branch that feeds the pin.
-set_output_delay {*}$smp -rise -max -1.8 [get_ports dec_clk]
-set_output_delay {*}$smp -rise -min 1.8 [get_ports dec_clk]
-set_output_delay {*}$smp -fall -clock_fall -max -1.8 -add_delay [get_ports dec_clk]
-set_output_delay {*}$smp -fall -clock_fall -min 1.8 -add_delay [get_ports dec_clk]
-set_multicycle_path 0 -setup -to [get_ports dec_clk]
-set_multicycle_path -1 -hold -to [get_ports dec_clk]
-
 set bus_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata*}]
 set_input_delay {*}$bus -max 20.0 $bus_inputs
 set_input_delay {*}$bus -min 0.0 $bus_inputs

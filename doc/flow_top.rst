@@ -236,18 +236,25 @@ Scan chains
 
 Right after the floorplan every register of the top is replaced by its scan twin under its own
 name (sg13g2_dfrbpq to sg13g2_sdfrbpq), with SCE on ``scan_en``. A first global placement then
-gives the places from which the eight chains are stitched. Chain i runs from ``scan_in[i]``
-through a segment of the top's registers into partition i/2 at its pin ``scan_in[i%2]``, and
-leaves that partition's ``scan_out[i%2]`` for ``scan_out[i]``.
+gives the places from which the eight chains are stitched. Chain i enters partition i/2 from
+``scan_in[i]`` at its pin ``scan_in[i%2]``, as the RTL connects them, leaves the partition's
+``scan_out[i%2]`` through a segment of the top's registers and ends at ``scan_out[i]``. The
+partitions' scan inputs are thus the same in the layout as in the RTL, so the equivalence checks
+compare them like every other macro input.
 
 The top's 3,497 registers are cut into eight segments of 437 or 438 from west to east, so that
-each segment lies above the partition that its chain enters. Within a segment the hclk
+each segment lies above the partition whose chain it continues. Within a segment the hclk
 registers come first, then the sample-clock registers in a snake over bands of ten rows from
-north to south, so that a chain changes clock at most once and its last link is short. A
-segment never ends on the first stage of a synchronizer or on a divider register of
-mrc_clock_gen. ``build/oronsay_mrc/scan.rpt`` lists each segment's ends. The scan shift
-simulation reads the placed netlist with the partition's and shifts all eight chains of 907 to
-909 registers.
+south to north, so that a chain changes clock at most once and ends on a sample-clock register.
+The scan outputs are timed against clk_smp, and a chain that ended on an hclk register made an
+unlisted crossing to its port. A chain never ends on the first stage of a synchronizer or on a
+divider register of mrc_clock_gen. ``build/oronsay_mrc/scan.rpt`` lists each segment's ends. The
+scan shift simulation reads the placed netlist with the partition's and shifts all eight chains
+of 907 to 909 registers.
+
+Each divider register is moved in front of the register nearest to it in its segment. Its
+output is the source of a divided clock, and once a long scan link from it drew a repair buffer
+between the register and its bypass mux, which added 0.9 ns to clk_qtr and broke hold.
 
 The divider registers are clocked at the clk_smp pin, about 1.5 ns ahead of every register
 behind the tree. The scan link out of a divider is therefore padded with delay cells after the
@@ -267,8 +274,10 @@ Clock tree
 ----------
 
 The tree of clk_smp and clk_half is built by script as a trunk, and the tree builder only
-fills in the strip and hclk. Each of the two clocks leaves mrc_clock_gen on three
-sg13g2_buf_16 drivers in the south margin:
+fills in the strip and hclk. The clk_smp port first gets a buffer (sg13g2_buf_16) at its pin,
+because port buffering leaves clock inputs alone. It drives both divider registers and all
+three bypass muxes, so every branch carries its delay alike. Each of the two clocks then leaves
+mrc_clock_gen on three sg13g2_buf_16 drivers in the south margin:
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +315,10 @@ branches are timed again, until all lie within 0.1 ns. ``build/oronsay_mrc/cts.t
 records the branches before and after. The trunk cells are then fixed and kept from repair.
 
 The port buffer of ``dec_clk`` is hung on the clk_half tree net within 800 um of the port that
-leaves the most slack to both ends of the port's window (the constraints hold the pin to within
-0.6 ns of the mean clk_half register arrival on the same edge).
+leaves the most room in a window of 0.6 ns each way (the skew limit) around the mean clk_half
+register arrival. The stage measures the window from the clock arrivals itself, because a timer
+takes no data check at a port on which a clock is defined, and constraints placed there matched
+no path at sign-off.
 
 The constraints are read again once the tree stands, so that the port budgets count from the
 mean clock arrival. Repair then runs at the slow and the fast corner in one session with
@@ -328,13 +339,60 @@ overflowed by a track after repair.
 After the first global route, timing is repaired on the global routes at both corners, the
 incremental route closes the edits, and the design is routed again whole so that the new nets
 take their own tracks. Antennas are repaired, fillers (no decap) placed, and the detailed router
-runs. ``final.odb``, ``final.def`` and ``final.v`` are written ahead of extraction.
+runs. ``route.odb``, ``route.def`` and ``route.v`` are written ahead of extraction.
 Extraction uses the platform's one rules file, so the slow and the fast SPEF hold the same
 parasitics and the corners differ by their libraries.
 
+Hold repair in shift
+--------------------
+
+The routing stage repairs with the functional constraints alone. There hclk and the sample
+clocks have no hold check between them, and clk_half and clk_qtr carry the divider's delay. In
+shift both ports are one tester clock and the dividers are bypassed, and the routed layout
+missed hold at the fast corner on 8 clk_smp ends (by up to 0.020 ns) and 2 hclk ends (by up to
+0.030 ns), all in the status and configuration copies of mrc_ahb_regs and the first stage of
+the rst_n synchronizer.
+
+``flow/top_hold.tcl`` (``make hold-oronsay_mrc``, run by ``make route-oronsay_mrc``) is an ECO
+on the routed database. It reads ``route.odb``, the shift constraints and the SPEF of both
+corners in a session of its own, takes the fillers out and repairs hold with a margin of
+0.05 ns on the incremental global route. The routed cells are locked while the new ones are
+legalized, the wires of every net whose pins changed are removed, and fillers go back in before
+the incremental global route is closed and the detailed router runs. The stage then writes
+``final.odb``, ``final.def``, ``final.v`` and the SPEF of both corners.
+
+.. list-table:: Worst hold slack in shift (ns), routed and extracted
+   :header-rows: 1
+
+   * - Layout
+     - Slow clk_smp
+     - Slow hclk
+     - Fast clk_smp
+     - Fast hclk
+   * - first routing, no shift repair
+     - +0.038
+     - +0.028
+     - -0.020 (8 ends)
+     - -0.030 (2 ends)
+   * - present routing, before the shift repair
+     - +0.113
+     - +0.156
+     - +0.004
+     - +0.018
+   * - present routing, after the shift repair (548 cells)
+     - +0.270
+     - +0.336
+     - +0.084
+     - +0.098
+
+The repair adds between 400 and 700 buffers, depending on the layout, and costs no func slack
+below the figures of the next section.
+
 The GDS (``make gds-oronsay_mrc``) is merged from the routed DEF, the kit's cell and SRAM GDS
-and the partition's routed GDS, and waits for the latter. ``make picture-oronsay_mrc`` draws
-``final.png``.
+and the partition's routed GDS, and waits for the latter. The partition's LEF is passed with
+its full path, because the GDS reader looks for a relative LEF path beside the DEF, and without
+the partition's outline it mirrors u_chan1 and u_chan3 about their origin instead of their
+centre. ``make picture-oronsay_mrc`` draws ``final.png``.
 
 Results
 -------
@@ -355,58 +413,69 @@ top's slack leaves out paths inside them.
      - hclk
    * - placed, ideal clocks
      - slow
-     - +0.874 / -
-     - +0.150 / -
-     - +2.378 / -
-     - +5.980 / -
-     - +4.568 / -
+     - +1.377 / -
+     - +2.778 / -
+     - +4.127 / -
+     - +5.987 / -
+     - +3.525 / -
    * - clock tree, repaired
      - slow
-     - +0.976 / +0.344
-     - +0.244 / +0.257
-     - +1.542 / +0.426
-     - +5.670 / +0.717
-     - +1.291 / +0.346
+     - +1.327 / +0.357
+     - +2.027 / +0.229
+     - +2.723 / +0.407
+     - +6.025 / +0.372
+     - +3.294 / +0.367
    * - clock tree, repaired
      - fast
-     - +2.312 / +0.107
-     - +0.230 / +0.100
-     - +2.316 / +0.102
-     - +6.468 / +0.271
-     - +2.625 / +0.101
+     - +2.295 / +0.103
+     - +4.785 / +0.100
+     - +4.855 / +0.104
+     - +6.629 / +0.120
+     - +3.876 / +0.104
    * - global route
      - slow
-     - +1.007 / +0.245
-     - +0.317 / +0.076
-     - +1.513 / +0.436
-     - +5.851 / +0.660
-     - +1.402 / +0.325
+     - +1.199 / +0.288
+     - +2.104 / +0.124
+     - +2.876 / +0.384
+     - +6.161 / +0.340
+     - +3.431 / +0.279
    * - global route
      - fast
-     - +2.481 / +0.038
-     - +0.227 / +0.016
-     - +2.270 / +0.142
-     - +6.546 / +0.248
-     - +2.707 / +0.091
+     - +2.414 / +0.061
+     - +4.929 / +0.041
+     - +4.998 / +0.119
+     - +6.688 / +0.104
+     - +3.989 / +0.073
    * - routed, extracted
      - slow
-     - +1.268 / +0.391
-     - +0.259 / +0.246
-     - +1.486 / +0.437
-     - +5.781 / +0.646
-     - +1.426 / +0.349
+     - +1.532 / +0.395
+     - +2.080 / +0.239
+     - +2.638 / +0.428
+     - +6.123 / +0.329
+     - +3.164 / +0.336
    * - routed, extracted
      - fast
-     - +2.787 / +0.130
-     - +0.226 / +0.091
-     - +2.266 / +0.145
-     - +6.521 / +0.242
-     - +2.752 / +0.104
+     - +2.765 / +0.122
+     - +4.959 / +0.089
+     - +4.945 / +0.145
+     - +6.672 / +0.104
+     - +3.887 / +0.097
+   * - shift repair, extracted
+     - slow
+     - +1.532 / +0.394
+     - +2.017 / +0.270
+     - +2.570 / +0.443
+     - +6.123 / +0.329
+     - +2.611 / +0.336
+   * - shift repair, extracted
+     - fast
+     - +2.749 / +0.121
+     - +4.927 / +0.102
+     - +4.911 / +0.150
+     - +6.672 / +0.104
+     - +3.654 / +0.098
 
-The clk_half group holds the check of the ``dec_clk`` pin against its window, which sets its
-worst setup slack.
-
-.. list-table:: Insertion delay from the clock pins and skew (ns), routed and extracted
+.. list-table:: Insertion delay from the clock pins and skew (ns), after the shift repair
    :header-rows: 1
 
    * - Clock
@@ -415,29 +484,36 @@ worst setup slack.
      - Fast insertion
      - Fast skew
    * - clk_smp
-     - 1.470 to 1.838
-     - 0.367
-     - 0.643 to 0.804
-     - 0.160
+     - 1.565 to 1.924
+     - 0.359
+     - 0.673 to 0.837
+     - 0.164
    * - clk_half
-     - 1.460 to 1.771
-     - 0.311
-     - 0.643 to 0.792
-     - 0.149
+     - 1.448 to 1.844
+     - 0.396
+     - 0.630 to 0.786
+     - 0.157
    * - clk_qtr
-     - 1.511 to 1.780
-     - 0.270
-     - 0.648 to 0.776
-     - 0.128
+     - 1.603 to 1.887
+     - 0.284
+     - 0.682 to 0.808
+     - 0.127
    * - hclk
-     - 1.591 to 1.818
-     - 0.227
-     - 0.686 to 0.790
-     - 0.104
+     - 1.685 to 1.925
+     - 0.239
+     - 0.735 to 0.845
+     - 0.110
+   * - dec_clk at the pin
+     - 1.679 to 1.906
+     -
+     - 0.731 to 0.838
+     -
 
-Partition clock pins count with the insertion of their views at the pin's slew. The divider
-registers, which are the sources of clk_half and clk_qtr, are no sinks of the tree and are left
-out.
+These are the flow's own figures, with skew taken between the earliest early and the latest late
+arrival. Partition clock pins count with the insertion of their views at the pin's slew. The
+divider registers, which are the sources of clk_half and clk_qtr, are no sinks of the tree and
+are left out. The clock report gives the skew on mean arrivals, as the specification's limit is
+judged.
 
 .. list-table:: Routed layout
    :header-rows: 1
@@ -445,22 +521,19 @@ out.
    * - Figure
      - Value
    * - Standard cells (fillers aside)
-     - 22,991, 398,760 um2
+     - 22,307 after routing (390,199 um2), 22,855 after the shift repair
    * - Diodes at the partitions' pins
-     - 880
+     - 959
    * - Global route overflow, first and after repair
      - 0 and 0
-   * - Router violations
-     - 0
+   * - Router violations, after routing and after the shift repair
+     - 0 and 0
    * - Antenna violations
      - 0
 
-In shift, the routed layout meets setup at both corners and hold at the slow corner. At the
-fast corner 8 clk_smp ends miss hold by up to 0.020 ns and 2 hclk ends by up to 0.030 ns, since
-the flow repairs hold in func alone.
-
-Not covered here: the merged GDS, which waits for the partition's routed GDS, and the static IR
-drop of the grid. The timing setup check
-lists 32 AHB inputs that the RTL does not read (unused ``ahb_hwdata``, ``ahb_haddr[1:0]``,
-``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) as unconstrained once repair has removed their
-port buffers.
+In shift, the repaired layout meets setup and hold at both corners. The sign-off command passes
+at the top on this layout. Its DRC ran the kit's main rules, not the extra ones, as at a release
+of over 10,000 cells, and no density rule. The static IR drop is judged there and is not
+repeated here. The timing setup check lists 32 AHB
+inputs that the RTL does not read (unused ``ahb_hwdata``, ``ahb_haddr[1:0]``, ``ahb_hburst``,
+``ahb_hprot``, ``ahb_hmastlock``) as unconstrained once repair has removed their port buffers.

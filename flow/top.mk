@@ -2,6 +2,7 @@
 
 TOP_DIR := $(BUILD)/oronsay_mrc
 TOP_SDC := constraints/oronsay_mrc.func.sdc constraints/oronsay_mrc.common.sdc
+SHIFT_SDC := constraints/oronsay_mrc.shift.sdc
 TOP_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # The top's own units keep their hierarchy, so that the floorplan can fence each by instance.
@@ -29,7 +30,7 @@ top_env = DESIGN=oronsay_mrc BUILD_DIR=$(TOP_DIR) SDC=$(firstword $(TOP_SDC)) MA
 	CHAN_LEF=$(CHAN_LEF) CHAN_LIB_SLOW=$(wildcard $(CHAN_LIB_SLOW)) CHAN_LIB_FAST=$(wildcard $(CHAN_LIB_FAST))
 
 .PHONY: synth-oronsay_mrc floorplan-oronsay_mrc scan-oronsay_mrc pdn-oronsay_mrc place-oronsay_mrc cts-oronsay_mrc \
-	route-oronsay_mrc gds-oronsay_mrc picture-oronsay_mrc FORCE
+	route-oronsay_mrc hold-oronsay_mrc gds-oronsay_mrc picture-oronsay_mrc FORCE
 FORCE:
 
 synth-oronsay_mrc: $(TOP_DIR)/synth.v
@@ -39,6 +40,7 @@ pdn-oronsay_mrc: $(TOP_DIR)/pdn.odb
 place-oronsay_mrc: $(TOP_DIR)/place.odb
 cts-oronsay_mrc: $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.rpt
 route-oronsay_mrc: $(TOP_DIR)/final.odb
+hold-oronsay_mrc: $(TOP_DIR)/final.odb
 gds-oronsay_mrc: $(TOP_DIR)/final.gds
 picture-oronsay_mrc: $(TOP_DIR)/final.png
 
@@ -65,12 +67,15 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(
 	$(top_sums)
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
+$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_timing.tcl $(SHIFT_SDC) constraints/oronsay_mrc.common.sdc FORCE
+	$(top_sums)
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.
 # The results are then taken in a session for each corner, because divided and forwarded clocks
 # mix the corners' latencies in a session with both.
 TOP_CORNERS_cts := slow fast
 TOP_CORNERS_route := slow fast
+TOP_CORNERS_hold := slow fast
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/scan.odb $(TOP_DIR)/pdn.odb $(TOP_DIR)/place.odb $(TOP_DIR)/cts.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sum
 	$(top_env) CORNERS="$(TOP_CORNERS_$*)" $(pnr_run) -log $(TOP_DIR)/$*.log flow/top_$*.tcl > /dev/null 2>&1 \
@@ -87,20 +92,32 @@ $(TOP_DIR)/cts.rpt: $(TOP_DIR)/cts.odb flow/top_report.tcl
 	@$(call top_report,cts)
 	@touch $@
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.sum
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 	$(top_env) CORNERS="$(TOP_CORNERS_route)" $(pnr_run) -log $(TOP_DIR)/route.log flow/top_route.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(TOP_DIR)/route.log; exit 1)
 	@touch $@
 	@cat $(TOP_DIR)/route.summary.rpt
+$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_fast.spef: $(TOP_DIR)/route.odb
+
+# hold repair in shift on the routed layout
+# The routing stage repairs with the functional constraints only. This stage reads the shift
+# constraints in a session of its own and adds hold cells where the tester clock needs them.
+$(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
+	$(top_env) SDC=$(SHIFT_SDC) CORNERS="$(TOP_CORNERS_hold)" $(pnr_run) -log $(TOP_DIR)/hold.log flow/top_hold.tcl > /dev/null 2>&1 \
+		|| (tail -30 $(TOP_DIR)/hold.log; exit 1)
+	@touch $@
+	@cat $(TOP_DIR)/hold.summary.rpt
 	@$(call top_report,final)
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef: $(TOP_DIR)/final.odb
 
 # layout with the drawings of the cells, the SRAMs and the partition
-# The partition's GDS comes from its own routing, so this target fails until that exists.
+# The partition's GDS comes from its own routing, so this target fails until that exists. The
+# reader looks for a relative LEF path beside the DEF, and without the partition's outline it
+# mirrors u_chan1 and u_chan3 about their origin, so the partition's LEF is given in full.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/gds.py
 	@test -f $(CHAN_GDS) || (echo "$(CHAN_GDS) not found, route the partition first"; exit 1)
 	klayout -zz -r flow/gds.py -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$@ -rd top=oronsay_mrc \
-		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(CHAN_LEF)" \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(abspath $(CHAN_LEF))" \
 		-rd cells="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/gds/$(m).gds) $(CHAN_GDS)" \
 		-rd map=$(PLATFORM_DIR)/sg13g2.map > $(TOP_DIR)/gds.log 2>&1 || (tail -30 $(TOP_DIR)/gds.log; exit 1)
 	@grep '^gds:' $(TOP_DIR)/gds.log

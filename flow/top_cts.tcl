@@ -62,13 +62,19 @@ foreach row [$block getRows] {
 set muxes {clk_smp u_clkgen.u_mux_smp.u_cell clk_half u_clkgen.u_mux_half.u_cell clk_qtr u_clkgen.u_mux_qtr.u_cell}
 set middle [microns [lindex [[$block findInst u_clkgen.u_mux_half.u_cell] getLocation] 0]]
 
+# pin buffer
+# Port buffering leaves clock inputs alone, so clk_smp gets its buffer here. It drives the
+# dividers and all three bypass muxes, so every branch carries its delay alike.
+set clock_cells {}
+set pin_box [[$block findBTerm clk_smp] getBBox]
+add_buffer clk_smp_pin sg13g2_buf_16 [microns [$pin_box xMin]] 3.78 [loads_of [[$block findBTerm clk_smp] getNet]]
+
 # trunk
 # Each of clk_smp and clk_half leaves the clock generator on three drivers. Two run along the
 # south margin to the feet of the channels between partitions 0 and 1 and between 2 and 3, where
 # a buffer drives the wire up the channel to both partitions' clock pins. The third runs up the
 # centre channel to the strip, whose own sinks get a tree from there. clk_qtr has sinks only in
 # the strip and takes the centre branch alone.
-set clock_cells {}
 set trunk_cell sg13g2_buf_16
 set strip_nets {}
 set branch_drivers {}
@@ -249,16 +255,15 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # forwarded decoder clock
-# The port buffer is hung on the clk_half tree net near the port that leaves the most slack at
-# both ends of the window in which the pin must follow the clk_half registers.
+# The port buffer is hung on the clk_half tree net near the port that leaves the most room in
+# the window of 0.6 ns each way (the skew limit) around the mean arrival at the clk_half
+# registers. The window is measured here, because a timer takes no data check at a port on
+# which a clock is defined.
+set window 0.6
 proc port_window_slack {} {
-    set worst 1e9
-    foreach delay {max min} {
-        foreach path [find_timing_paths -to [get_ports dec_clk] -path_delay $delay] {
-            set worst [expr {min($worst, [get_property $path slack])}]
-        }
-    }
-    return $worst
+    lassign [arrival_at [get_ports dec_clk] dec_clk slow] early late
+    set mean [strip_arrival clk_half]
+    expr {$::window - max($late - $mean, $mean - $early)}
 }
 
 set port [$block findBTerm dec_clk]

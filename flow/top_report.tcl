@@ -7,10 +7,8 @@ set ::clock_tree_built [expr {$stage ne "place"}]
 read_db $build/$stage.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$stage eq "final"} {
-    read_spef $build/final_$corner.spef
-} elseif {$stage eq "route"} {
-    estimate_parasitics -global_routing
+if {$stage in {route final}} {
+    read_spef $build/${stage}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
@@ -46,7 +44,7 @@ foreach clock {clk_smp clk_half clk_qtr hclk} {
             [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [expr {[llength $times] / 2}]]
     }
 }
-set arrival [arrival_at [get_ports dec_clk] clk_half]
+set arrival [arrival_at [get_ports dec_clk] dec_clk]
 if {[llength $arrival]} {
     puts $report [format "%-5s dec_clk   at the pin %6.3f to %6.3f ns" $corner {*}$arrival]
 }
@@ -54,6 +52,5 @@ close $report
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $build/$stage.$corner.paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $build/$stage.$corner.paths.rpt
-report_checks -to [get_ports dec_clk] -path_delay min_max -digits 3 >> $build/$stage.$corner.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/$stage.$corner.paths.rpt
 check_setup -verbose >> $build/$stage.$corner.paths.rpt

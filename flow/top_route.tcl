@@ -104,18 +104,18 @@ detailed_route -output_drc $build/route.drc.rpt -verbose 1
 set antenna_count [check_antennas -report_file $build/route.antenna.rpt]
 
 # The database is written ahead of extraction, which drops the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_db $build/route.odb
+write_def $build/route.def
+write_verilog $build/route.v
 
 # extraction
 # The rules file holds one process model, so both corners read the same extraction and differ
 # by their libraries.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final_slow.spef
-file copy -force $build/final_slow.spef $build/final_fast.spef
+write_spef $build/route_slow.spef
+file copy -force $build/route_slow.spef $build/route_fast.spef
 foreach scene $corners {
-    read_spef -corner $scene $build/final_$scene.spef
+    read_spef -corner $scene $build/route_$scene.spef
 }
 set_case_analysis 0 [get_ports scan_en]
 report_stage "routed, extracted, func mode"

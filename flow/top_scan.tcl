@@ -101,7 +101,7 @@ proc clock_port {inst} {
     return ""
 }
 
-# partition scan pins, chain i ends in partition i/2 on its pin scan_in[i%2]
+# partition scan pins, chain i starts in partition i/2 at its pin scan_in[i%2]
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "mrc_chan"} {
@@ -113,9 +113,10 @@ set chains [expr {2 * [llength $partitions]}]
 
 # segments
 # The top's registers are cut into equal segments from west to east, so that each segment lies
-# above the partition that its chain enters. Within a segment the hclk registers come first,
-# then the sample-clock registers in a snake over bands of rows from north to south, so that
-# the chain changes clock once and ends next to the partition's pins.
+# above the partition whose chain it continues. Within a segment the hclk registers come first,
+# then the sample-clock registers in a snake over bands of rows from south to north, so that
+# the chain changes clock once and ends on a sample-clock register, as its scan output is timed
+# against clk_smp.
 set band [expr {10 * 3.78}]
 set by_x {}
 foreach inst $registers {
@@ -131,7 +132,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set ordered {}
     foreach inst $members {
         lassign [$inst getLocation] x y
-        set row [expr {-int([microns $y] / $band)}]
+        set row [expr {int([microns $y] / $band)}]
         set along [expr {$row % 2 ? -$x : $x}]
         set domain [expr {[clock_port $inst] eq "hclk" ? 0 : 1}]
         lappend ordered [list $domain $row $along $inst]
@@ -141,8 +142,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set ordered [lsort -integer -index 0 $ordered]
     set members [lmap entry $ordered {lindex $entry 3}]
 
-    # A segment never ends on the first stage of a synchroniser, nor on a divider register,
-    # which is clocked at the pin, ahead of the partition's clock.
+    # Each divider register is moved in front of the register nearest to it. Its output is a
+    # clock source, and a long scan link from it would draw repair buffers onto the clock.
+    foreach inst $members {
+        if {![string match {u_clkgen.*} [$inst getName]]} {
+            continue
+        }
+        set members [lsearch -all -inline -not -exact $members $inst]
+        lassign [$inst getLocation] x y
+        set nearest 0
+        set best ""
+        foreach other $members {
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest [lsearch -exact $members $other]
+            }
+        }
+        set members [linsert $members $nearest $inst]
+    }
+
+    # A chain never ends on the first stage of a synchroniser, nor on a divider register, which
+    # is clocked at the pin, ahead of every other register.
     set end [expr {[llength $members] - 1}]
     while {$end > 0 && ([string match {*meta*} [[lindex $members $end] getName]] || [string match {u_clkgen.*} [[lindex $members $end] getName]])} {
         incr end -1
@@ -152,17 +174,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     set partition [lindex $partitions [expr {$chain / 2}]]
-    set pin "scan_in\[[expr {$chain % 2}]\]"
-    set entry [$partition findITerm $pin]
-    set previous [port_net "scan_in\[$chain\]"]
-    $entry disconnect
+
+    # The partition keeps its scan input on the port, as in the RTL, and its scan output
+    # starts the top's segment, whose last register drives the chain's scan output.
+    set exit [$partition findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set previous [$exit getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$partition getName]_scan_out_[expr {$chain % 2}]"]
+        $exit connect $previous
+    }
     foreach inst $members {
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst Q]
     }
-    $entry connect $previous
 
-    # the partition's own chain ends the top's chain
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     if {$old ne "NULL"} {
@@ -173,16 +198,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $old
         }
     }
-    set exit [$partition findITerm "scan_out\[[expr {$chain % 2}]\]"]
-    set net [$exit getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$partition getName]_scan_out_[expr {$chain % 2}]"]
-        $exit connect $net
-    }
-    $port connect $net
+    $port connect $previous
 
     set clocks [lsort -unique [lmap inst $members {clock_port $inst}]]
-    puts $report "chain $chain: [llength $members] registers at the top, clocks $clocks, from [[lindex $members 0] getName] to [[lindex $members end] getName], then [$partition getName]/$pin"
+    puts $report "chain $chain: [$partition getName]/scan_in\[[expr {$chain % 2}]\] to [$partition getName]/scan_out\[[expr {$chain % 2}]\], then [llength $members] registers at the top, clocks $clocks, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
 close $report
 
