@@ -75,6 +75,17 @@ after the stage, area the instance area in um2.
      - 8,692
      - 132,613
      - ``r5_mrc_chan_signoff.rst``
+   * - R6
+     - oronsay_mrc
+     - routed, GDS, SIGNOFF PASS
+     - +1.544 (slow)
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0
+     - 22,855
+     - 394,157
+     - ``r6_oronsay_mrc_signoff.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 
