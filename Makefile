@@ -153,6 +153,7 @@ check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
 		$(foreach m,$(MACROS_mrc_chan),--lef $(SRAM_DIR)/lef/$(m).lef)
 
 -include flow/top.mk
+include flow/top_views.mk
 include checks/checks.mk
 include checks/timing.mk
 include tools/bench.mk
@@ -239,32 +240,35 @@ $(CROSSING_REPORT): $(report_inputs) checks/crossing_report.tcl
 	$(STEP_MAKE) crossing-report-oronsay_mrc || echo "handoff: the crossing report shows a negative slack"
 	test -s $@
 
+# Parasitics come from the sign-off run's own extraction at each corner where it exists, since
+# the flow's slow and fast files share one nominal extraction.
+
 # A mode's constraints are handed over as one file, with the level's shared file read in.
 inline_sdc = awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; close($$2); next} {print}'
 
-TOP_VIEWS_REASON := flow/abstract.tcl and flow/timing_model.tcl read the settings file flow/DESIGN.tcl, which the top \
-	does not have, and no partition views, and the abstract drops every TopMetal1 obstruction and refuses one on \
-	TopMetal2, the layers of the top's signals and grid
-TYP_SPEF_REASON := the routing stage extracts only for the slow and fast corners, both with the platform's one nominal rules file
+handoff_top_views = $(BUILD)/oronsay_mrc/views/oronsay_mrc.lef $(foreach c,slow typ fast,$(BUILD)/oronsay_mrc/views/oronsay_mrc_$(c).lib)
+TYP_SPEF_REASON := no sign-off run has extracted this level yet, and the routing stage extracts only for the slow and fast corners
 
-handoff: $(handoff_layout) $(handoff_constraints) $(handoff_chan_views) $(LATENCY_REPORTS) $(CROSSING_REPORT)
+handoff: $(handoff_layout) $(handoff_constraints) $(handoff_chan_views) $(handoff_top_views) $(LATENCY_REPORTS) $(CROSSING_REPORT)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	for level in $(HANDOFF_LEVELS); do \
 		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-		for corner in $(SPEF_CORNERS); do cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+		for corner in slow typ fast; do \
+			signed=$$(ls $(BUILD)/signoff/$$level/parasitics/$${corner}_*.spef 2>/dev/null | head -1); \
+			if [ -n "$$signed" ]; then cp $$signed $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+			elif [ -f $(BUILD)/$$level/final_$$corner.spef ]; then cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; fi; \
+		done; \
 		for mode in $(HANDOFF_MODES); do $(inline_sdc) constraints/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc; done; \
 	done
 	cp $(handoff_chan_views) $(HANDOFF)/mrc_chan/
+	cp $(handoff_top_views) $(HANDOFF)/oronsay_mrc/
 	cat $(LATENCY_REPORTS) > $(HANDOFF)/oronsay_mrc/oronsay_mrc_latency.rpt
 	cp $(CROSSING_REPORT) $(HANDOFF)/oronsay_mrc/oronsay_mrc_crossings.rst
 
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sed 's|^\./||' | sort | xargs sha256sum > manifest.txt
-	for view in oronsay_mrc.lef oronsay_mrc_slow.lib oronsay_mrc_typ.lib oronsay_mrc_fast.lib; do \
-		echo "not built  oronsay_mrc/$$view  $(TOP_VIEWS_REASON)" >> $(HANDOFF)/manifest.txt; \
-	done
 	for level in $(HANDOFF_LEVELS); do \
-		echo "not built  $$level/$${level}_typ.spef  $(TYP_SPEF_REASON)" >> $(HANDOFF)/manifest.txt; \
+		test -f $(HANDOFF)/$$level/$${level}_typ.spef || echo "not built  $$level/$${level}_typ.spef  $(TYP_SPEF_REASON)" >> $(HANDOFF)/manifest.txt; \
 	done
 	@cat $(HANDOFF)/manifest.txt

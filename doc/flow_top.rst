@@ -394,6 +394,17 @@ its full path, because the GDS reader looks for a relative LEF path beside the D
 the partition's outline it mirrors u_chan1 and u_chan3 about their origin instead of their
 centre. ``make picture-oronsay_mrc`` draws ``final.png``.
 
+Views for chip integration
+--------------------------
+
+``make views-oronsay_mrc`` runs ``flow/top_views.tcl`` on ``final.odb``: once for the abstract
+``views/oronsay_mrc.lef`` and once per corner for ``views/oronsay_mrc_slow.lib``, ``_typ.lib``
+and ``_fast.lib``. Each timing session loads one corner's cell, SRAM and partition libraries,
+reads ``views/oronsay_mrc.sdc`` (the ``func`` constraints without the driving cells) and the
+top's SPEF, and writes the model. The hand-off notes give the layers of the abstract and the
+limits of the models. The views are rebuilt with the routed database and its SPEF, and the
+partition's views reach them through that database.
+
 Results
 -------
 

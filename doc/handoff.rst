@@ -25,10 +25,11 @@ Files
      - both
      - routed netlist with the scan chains and the buffers, hold cells and diodes of the layout
      - the routing stage (``final.v``)
-   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - both
-     - parasitics of the routed layout
-     - the routing stage, extracted with the platform's rules file
+     - parasitics of the routed layout at each corner
+     - the sign-off run's extraction of the level (maximum RC at slow, minimum at fast); the
+       routing stage's slow and fast files where no sign-off run exists
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - both
      - constraints of the mode, with the level's shared file (``LEVEL.common.sdc``) read in
@@ -42,6 +43,16 @@ Files
      - timing model of the routed partition, one corner per file, scan_en left free so that it
        serves both modes
      - ``make views-mrc_chan``, ``flow/timing_model.tcl``, a session per corner
+   * - ``oronsay_mrc.lef``
+     - top
+     - abstract with every pin, Metal1 to TopMetal2 obstructed over the whole die and the
+       TopMetal2 supply straps as the VDD and VSS pins
+     - ``make views-oronsay_mrc``, ``flow/top_views.tcl``
+   * - ``oronsay_mrc_slow.lib``, ``oronsay_mrc_typ.lib``, ``oronsay_mrc_fast.lib``
+     - top
+     - timing model of the routed top in ``func``, with the partitions by their own timing
+       views, scan_en left free, one corner per file
+     - ``make views-oronsay_mrc``, ``flow/top_views.tcl``, a session per corner
    * - ``oronsay_mrc_latency.rpt``
      - top
      - insertion delay and skew per clock and at the crossing registers, slow then fast
@@ -56,15 +67,60 @@ Files
      - ``make handoff``
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), and the
-SRAMs use their -55 C fast corner. The slow and fast SPEF files hold one extraction, because the
-platform's rules file has a single nominal model, so the corners differ only by their
-libraries. No typ SPEF is written, and the slow file serves that corner.
+SRAMs use their -55 C fast corner. The routing stage's own slow and fast SPEF files hold one
+extraction, because the platform's rules file has a single nominal model, so the hand-off takes
+the per-corner parasitics that the sign-off run extracted from the same layout. The top's
+timing models were written from the routing stage's files, the slow one for the typ corner.
 
-The top's LEF and Liberty views are not built, and the manifest lists them as such. The view
-scripts start from a settings file per level (``flow/mrc_chan.tcl``), which the top does not
-have, and read no partition views. The abstract also drops every obstruction on TopMetal1 and
-refuses one on TopMetal2, which suits the partition but not the top, whose signals route on
-TopMetal1 and whose grid is on TopMetal2.
+The top's views are written from its routed database, the abstract in one session and each
+timing model in a session of its own. Such a session loads only its own corner's cell, SRAM and
+partition libraries, because with several corners loaded the divided and forwarded clocks take
+the slow corner's latency. The constraints are those of ``func`` with the shared file read in
+and without the ``set_driving_cell`` lines, which name the slow library and would add the port
+driver to every arc. The top's parasitics come from its SPEF, the slow file for the typ corner,
+and the partitions enter through their timing views.
+
+The top routes signals up to TopMetal1 and carries its grid on TopMetal2, so the abstract
+obstructs every layer from Metal1 to TopMetal2 over the whole die, and an integrator reaches
+the block only at its pins. The signal pins are on Metal2 (south edge) and Metal3 (west and
+east edges). VDD and VSS are the TopMetal2 straps, 81 each, which run across the die and end
+at its west and east edges. The abstract is not written when a layer lacks its obstruction, a
+port lacks a pin or a supply pin lies on another layer.
+
+The timing model has the following limits:
+
+- Every arc is referred to a clock port (clk_smp or hclk), so the decoder port, which is timed
+  against dec_clk inside the block, appears as clk_smp arcs.
+- The clock ports carry the block's insertion as ``min_clock_tree_path`` and
+  ``max_clock_tree_path``, so the model must be read with propagated clocks. With ideal clocks
+  the clock-to-output of dec_valid reads 0.763 ns at the slow corner instead of 2.679 ns.
+- dec_clk carries no arc, because the model writer traces no generated clock to an output
+  port. Its arrival at the pin is given under Results in the top-level layout notes.
+- Exceptions with ``-to`` or ``-through`` are left out. The hresetn path into the clk_smp
+  registers is therefore checked against one clk_smp period instead of its 18.5 ns bound,
+  which is tighter than the constraints.
+- scan_en is left free, so the scan ports carry arcs, but with the func clocks. Shift timing at
+  the chip level must be taken from the netlist, the SPEF and the shift constraints.
+
+.. list-table:: Clock-to-output of dec_valid in the top's timing model (ns), propagated clocks, 0.1 ns clock slew, 10 fF
+   :header-rows: 1
+
+   * - Corner
+     - Rise
+     - Fall
+   * - slow
+     - 2.679
+     - 2.555
+   * - typ
+     - 1.722
+     - 1.633
+   * - fast
+     - 1.165
+     - 1.107
+
+The abstract reads back in OpenROAD with the kit's technology LEF without a warning, as a
+block of 3,139.68 x 1,081.08 um with 208 signal pins, and each timing model reads in OpenSTA
+without a warning.
 
 The constraints read the sign-off command's SDC helper (``sdc.tcl``) for ``at_mean_arrival``,
 which counts each port budget from the mean clock arrival at the registers of the layout that
