@@ -51,11 +51,14 @@ report (`make crossing-report-oronsay_mrc`, copied into the hand-off).
   without the density rules, since no metal fill is inserted.
 - The IR drop is fed at every top strap because the chip's bump or pad positions are not
   known here, so it is optimistic.
-- The top's own LEF and Liberty views are not built (`make handoff` lists them as missing).
 - The partition's aspect (1.04:1) misses the requirement's 1.6:1, and the locked cell figures
   are twice the specification's; both stand in `signoff/pending`.
-- The single typical SPEF and a typical-only check of clock-pin slew at the partitions' pins
-  were not made by the project's own scripts.
+- The constraints set no clock-path slew limit, so the project measures no clock-pin slew of
+  its own. The slew at the partitions' clock pins (about 0.30 ns on clk_smp at the slow corner,
+  one buf_16 driving 540 um up a channel without rows) is judged only by sign-off's clocks and
+  electrical checks, which pass.
+- The top's timing model has no arc for dec_clk, and it checks the hresetn path against one
+  clk_smp period rather than its bound (`doc/handoff.rst`).
 
 ## Contents
 
