@@ -86,6 +86,17 @@ after the stage, area the instance area in um2.
      - 22,855
      - 394,157
      - ``r6_oronsay_mrc_signoff.rst``
+   * - R7
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - as R5 and R6
+     - 0
+     - as R5 and R6
+     - 0
+     - 0
+     - as R5 and R6
+     - as R5 and R6
+     - ``r7_make_signoff.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 
