@@ -14,7 +14,8 @@ with its failing case, in 17 minutes 48 seconds of wall time.
    flat-timing                  pass           0.1
    make signoff: every step passed or is pending (24 steps)
 
-The partition's figures equal those of R5 (setup +0.492 ns, hold +0.112 ns, 12.57 mW), so the
-rebuild repeats the signed-off layout. At the top the record check also passed against the
-figures that R6 recorded in ``runs/signoff.csv``. The only pending row that names a step is
+The partition's figures equal those of R5 (setup +0.492 ns, hold +0.112 ns, 12.57 mW), and the
+top's equal those of R6 (setup +1.544 ns, hold +0.103 ns, 73.09 mW, 22,855 cells), so the
+rebuild repeats both signed-off layouts. The top's record check passed against the figures that
+R6 recorded in ``runs/signoff.csv``. The only pending row that names a step is
 partition_aspect, whose check passes because it reports the aspect without bounding it.
