@@ -174,9 +174,12 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 	signoff run signoff/mrc_chan.toml --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
 	signoff run signoff/oronsay_mrc.toml --early $(BUILD)/oronsay_mrc/synth.v --out $(BUILD)/ci/early-oronsay_mrc
 
-ci: model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
+CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
 	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim
-	@echo "ci: every step passed"
+
+# make stops at the first failing step, so reaching the end means every step passed
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 .PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
 
