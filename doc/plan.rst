@@ -372,6 +372,24 @@ clk_half and clk_qtr paths on a shared edge are hold-critical at the fast corner
 are built to match the branches at the crossing registers, within the insertion cap, and the
 remaining hold misses are fixed on the data path.
 
+Clock gates
+~~~~~~~~~~~
+
+A register bank of eight or more bits that loads on a per-frame, per-event or per-access
+enable is clocked through ``mrc_clock_gate`` (sg13g2_slgcp_1, a latch-based gate with a test
+enable) instead of holding its value through an enable mux. The functional enable drives the
+gate's GATE pin and scan_en its SCE pin, so in shift every edge passes and every chain shifts,
+and in capture the functional enable acts as in ``func``. A register that loads in every cycle,
+or a bank of fewer than eight bits, keeps its plain clock. The gated banks are listed below.
+
+The gate's latch is open while its clock is low, so the enable must settle before the rising
+edge at the gate's own clock pin. The gate sits at the root of its bank's subtree, one level
+of the tree ahead of the bank, so that check is earlier than the bank's own setup check by the
+subtree's insertion. The longest such path is the weight load enable, which comes from the
+top across the die on wt_load and is checked at the slow corner against the gate's clock pin.
+The clock tree balances each gated subtree with the free sinks, and the insertion and skew
+reports count a gated sink through its gate.
+
 Resets
 ~~~~~~
 
