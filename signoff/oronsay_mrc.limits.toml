@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+cells = 38000
 
 [limits]
 ir_drop_pct = 1.5
@@ -84,3 +84,7 @@ min = 4000
 [[goal]]
 figure = "bench_weight_latency_qtr"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 3500000
