@@ -9,8 +9,8 @@ decoder. It is built in IHP SG13G2 as a top level, ``oronsay_mrc``, that holds f
 one hardened channel partition, ``mrc_chan``.
 
 Port and register details, and the outcome wherever two requests meet on one resource, are
-in the interface specification (``doc/interface.rst``). The design review and its table of
-tests are in ``doc/design_review.rst``.
+in the Oronsay-MRC interface specification. The design review and its table of tests are in
+the Oronsay-MRC design review.
 
 Frame and rates
 ---------------
@@ -428,56 +428,136 @@ The four partitions stand in a row along the south edge, channel 0 at the west, 
 channels of at most 40 um between them. Above them a strip holds the top's logic and the
 output buffer.
 
-The partition's core follows from its synthesized cell area. The two SRAMs take
-2 x 96,267 um2, and the 54% starting utilization holds first:
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's core follows from its synthesized cell area with every register counted as
+its scan twin. The two SRAMs take 2 x 96,267 um2, and the 54% starting utilization and the
+1.6:1 shape (height to width) hold together:
 
 .. math::
 
-   \text{core area} = \frac{\text{cell area} + 2 \times 96{,}267\ \mu m^2}{0.54}
+   A_\text{core} = \frac{A_\text{cells} + 2 \times 96{,}267\ \mu m^2}{0.54}, \qquad
+   W = \sqrt{A_\text{core} / 1.6}, \qquad H = A_\text{core} / W
 
-The width is the larger of the one that gives 1.6:1 and the SRAM's 702.83 um plus a 40-um
-gap, and the height follows from the area. Below about 284,000 um2 of cells the aspect falls
-under 1.6:1 and is reported. The gap carries every net that passes the SRAMs, about 70, on
-Metal2 and Metal4, and is never made narrower than 40 um. The figures from the first
-synthesis are in the flow description (``doc/flow.rst``).
+W is rounded up to the 0.48 um site and H up to the 3.78 um row. With the 116,463 um2 of
+the netlist frozen before the clock gates were added, the core is 598.08 x 960.12 um (254
+rows), 1.605:1 at 53.8%, and the die, with 4.80 um and 3.78 um margins, 607.68 x 967.68 um
+(588,041 um2). The rounding moves the utilization by at most 0.5 points and the aspect by at
+most 0.01.
 
-In a partition, SRAM bank 0 lies along the south edge, flipped (MX) so that its pins face
-north, and bank 1 lies above it unflipped, with its pins facing south. A channel of about 60 um
-between their pin edges holds the packing, the SRAM registers and the read alignment. Both
-banks are flush with one side, which leaves the gap on the other. The correlator, the
-statistics and the weighting fill the region above. The front-end pins lie on the south edge
-in the gap, the top's interface along the north edge and the clock pins on the gap's side at
-the height of the logic region's centre. Partitions 1 and 3 are placed mirrored (MY), so that
-each pair's clock pins face a shared channel.
+Both figures hold because the banks stand upright. The SRAM views allow R90 and R270, which
+turn a bank to 136.97 um wide and 702.83 um tall, and its signal pins, which lie on the long
+edge, then face east (R90) or west (R270). In a wide outline a bank in R0 or MX needs 702.83
+um of width plus a gap, which forces a core of about 743 x 775 um.
 
-In the top strip, mrc_ahb_regs sits at the west end by the AHB pins. mrc_align_ctrl,
+Bank placement and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two banks stand side by side on the partition's west edge, flush with the core's south
+and west edges so that no short rows are left beside them. Bank 0 (even words) is placed in
+R90 with its pins east, and bank 1 (odd words) 60 um further east in R270 with its pins west,
+so both pin edges face one channel of 60 um. That channel holds the packing register, the
+SRAM input and output registers and the read alignment, which connect to almost every SRAM
+pin. Each bank has a halo of 4 um, so the channel has 52 um of rows. The banks' column is
+333.94 um wide, which leaves 264.14 um of the core beside them (260.14 um of rows past the
+halo) and 253.29 um of the full width above them.
+
+The logic takes the L-shaped remainder, 347,000 um2 in all. The correlator lies beside the
+banks, next to the front-end pins, and the statistics, the weighting and the control lie above
+the banks next to the top's interface. The placer finds these places from the connections, so
+no fence is set.
+
+Pin plan
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Place and reason
+   * - south
+     - fe_data
+     - At the foot of the bank channel, where the packing register and the correlator's first
+       stage both meet the samples.
+   * - east
+     - clk_smp, clk_half, rst_n
+     - At the height of the logic's centre. This edge faces the channel shared with the
+       mirrored neighbour, which carries the top's clock trunk.
+   * - north
+     - cfg\_, mk\_, st\_, wt\_, rd\_, cw\_, scan\_
+     - Across the full width, facing the top strip.
+
+Signal pins are on Metal2 (south and north edges) and Metal3 (east edge). Partitions 1 and 3
+are placed mirrored (MY), so the die width is a whole number of 0.48 um tracks and every pin
+lies on a track, and a mirrored pin stays on a track at the top.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The partitions, 607.68 um wide, stand in a row with channels of 39.84 um (83 tracks) and a
+south margin of 30.24 um for mrc_clock_gen and the trunk's buffers. The row is 2,550.24 um
+wide, so the core is that width plus the margins. The strip above holds the top's own cells
+with scan registers (344,613 um2 at the frozen netlist) and the two output-buffer SRAMs
+(98,977 um2) at 54%, which needs 821,500 um2, or a strip about 325 um tall across the core.
+The die is then about 2,560 x 1,330 um (3.40 mm2).
+
+In the strip, mrc_ahb_regs sits at the west end by the AHB pins. mrc_align_ctrl,
 mrc_weight_engine and mrc_combiner sit in the middle above partitions 1 and 2. The output
-buffer SRAMs lie along the north edge at the east end with their pins facing south, beside
-the decoder pins and dec_clk. mrc_clock_gen sits in the south margin at the clk_smp pin,
-between partitions 1 and 2.
+buffer SRAMs lie along the north edge at the east end with their pins facing south, beside the
+decoder pins and dec_clk. mrc_clock_gen sits in the south margin at the clk_smp pin, between
+partitions 1 and 2.
 
 Clock trees
 ~~~~~~~~~~~
 
-The clock trunk runs from mrc_clock_gen along the south margin to the channels between
-partitions 0 and 1 and between 2 and 3, about 800 um each way, and up those channels to the
-partitions' clock pins. A third branch runs up the centre channel to the top strip. At the
-slow corner the insertion from the clk_smp pin is budgeted as 0.8 ns in mrc_clock_gen (pin
-buffer 0.15 ns, divider or matched delay 0.33 to 0.40 ns, bypass mux 0.21 to 0.26 ns), 1.8 ns
-in the top's trunk and 1.8 ns in a partition, 4.4 ns in all, or 4.6 ns with OCV, against the
-5.1 ns cap. The 0.6 ns skew is budgeted as 0.2 ns between the partitions' clock pins, 0.3 ns
-inside a partition and 0.1 ns between a divided clock and clk_smp. The top strip's own sinks
+The clock trunk runs from mrc_clock_gen along the south margin to the feet of the channels
+between partitions 0 and 1 and between 2 and 3, about 640 um each way, and up those channels
+to the partitions' clock pins, about 520 um up. A third branch runs up the centre channel to
+the strip, about 1,000 um. The channels have no rows, so each climb is one driver at its foot
+in the south margin driving a wire on TopMetal1, whose resistance is a fraction of the lower
+layers', and the strip's branch gets its next buffer in the strip's first rows.
+
+At the slow corner the insertion from the clk_smp pin is budgeted as 0.8 ns in mrc_clock_gen
+(pin buffer 0.15 ns, divider or matched delay 0.33 to 0.40 ns, bypass mux 0.21 to 0.26 ns),
+1.8 ns in the top's trunk and 1.8 ns in a partition, 4.4 ns in all, or 4.6 ns with OCV, against
+the 5.1 ns cap. The 0.6 ns skew is budgeted as 0.2 ns between the partitions' clock pins, 0.3
+ns inside a partition and 0.1 ns between a divided clock and clk_smp. The top strip's own sinks
 are tuned into the partitions' arrival window.
+
+The climb to a pair of clock pins is one sg13g2_buf_16 driving the channel wire and two
+partition pins, each pin loading the partition's first clock buffer. The earlier outline's
+540 um climb measured 0.30 ns of slew at the pins at the slow corner. The taller outline's
+climb is about the same length, because the clock pins sit at the logic's centre rather than
+near the top, so the slew at the pins stays near 0.3 ns, which the partition's first buffer
+restores before any register's clock pin. Both partitions of a pair take one wire, so the pins
+of a pair differ only by the wire between them, and the two pairs are matched by the symmetric
+south-margin branches. The measured insertion, skew and pin slew and the margin left are given
+in the runs table.
+
+Inside a partition the clock enters on the east edge and its tree spreads over the L-shaped
+logic and the bank channel, at most about 560 um from the pin. Each clock gate is a sink of
+the upper tree and the root of its bank's subtree.
 
 Power grid
 ~~~~~~~~~~
 
-A partition's grid has Metal1 rails, Metal5 straps across the rows and over the SRAMs' Metal4
-supply pins, and TopMetal1 straps upright. Its supply pins are on TopMetal1. The top's grid
-has TopMetal2 straps across the whole die, joined to the partitions' TopMetal1, TopMetal1
-straps and Metal1 rails in its own rows, and Metal5 straps over its two SRAMs, joined up to
-TopMetal1. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for
-over 50 um (the kit's rule TM2.bR). The 3% static drop per rail is shared as 1.5% in a
-partition and 1.5% at the top, because the drops of the two levels add. Partitions route
-signals on Metal1 to Metal5. The top routes signals up to TopMetal1 and leaves TopMetal2 to
-power.
+A partition's grid has Metal1 rails and TopMetal1 straps upright, and its supply pins are on
+TopMetal1. An upright bank's supply pins (VDD!, VDDARRAY! and VSS!) are Metal4 bars that run
+east to west across the bank, the VDD! bars over the 47 um next to the pin edge and the
+VDDARRAY! bars over the rest. Metal5 runs east to west too, so it would lie along the bars and
+never cross them. Each bank therefore gets a macro grid of upright TopMetal1 straps, joined to
+every bar they cross by via stacks through Metal5, at a pitch under 47 um so that at least one
+VDD strap crosses the VDD! section and every VSS strap crosses every VSS! bar. The core grid's
+TopMetal1 straps stay clear of the banks, and the macro grid's straps join the partition's
+TopMetal1 supply pins like the others. Metal5 stays free for signals over the rows and the
+banks.
+
+The top's grid has TopMetal2 straps across the whole die, joined to the partitions' TopMetal1,
+TopMetal1 straps and Metal1 rails in its own rows, and Metal5 straps over its two SRAMs, whose
+Metal4 bars run upright in R0, joined up to TopMetal1. TopMetal2 lines wider than 5 um keep 5
+um apart where they run side by side for over 50 um (the kit's rule TM2.bR). The 3% static
+drop per rail is shared as 1.5% in a partition and 1.5% at the top, because the drops of the
+two levels add. Partitions route signals on Metal1 to Metal5. The top routes signals up to
+TopMetal1 and leaves TopMetal2 to power.
