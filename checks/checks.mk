@@ -49,3 +49,20 @@ xcheck-synth-oronsay_mrc: $(BUILD)/oronsay_mrc/synth.v
 xcheck-case-no_reset:
 	python3 tests/cases/xcheck_no_reset/make_case.py $(CHECKS_DIR)/xcheck_no_reset/rtl $(XCHECK_RTL)
 	! $(call xcheck,$(addprefix $(CHECKS_DIR)/xcheck_no_reset/rtl/,$(notdir $(XCHECK_RTL))),$(CHECKS_DIR)/xcheck_no_reset)
+
+# antenna ratios of the top's layout by the stricter copy of the kit's deck, made at run time
+ANTENNA_GDS ?= $(BUILD)/oronsay_mrc/final.gds
+
+.PHONY: antenna-strict antenna-strict-case
+
+antenna-strict:
+	$(PYTHON_EXE) checks/antenna_strict.py --gds $(ANTENNA_GDS) --top oronsay_mrc \
+		--work $(CHECKS_DIR)/antenna_strict --threads $(THREADS)
+
+# the check must fail on a gate whose long Metal2 wire reaches its driver over Metal3 only
+antenna-strict-case:
+	@mkdir -p $(CHECKS_DIR)/antenna_long_wire
+	$(PYTHON_EXE) tests/cases/antenna_long_wire/make_case.py $(CHECKS_DIR)/antenna_long_wire/case.gds
+	! $(PYTHON_EXE) checks/antenna_strict.py --gds $(CHECKS_DIR)/antenna_long_wire/case.gds --top antenna_case \
+		--work $(CHECKS_DIR)/antenna_long_wire --threads $(THREADS)
+	grep -q '^over: Ant.b_Metal2 ' $(CHECKS_DIR)/antenna_long_wire/antenna_strict.rpt
