@@ -137,11 +137,17 @@ proc clock_arrivals {pin} {
 }
 
 set arrivals {}
+set generator_arrivals {}
+set pin_means {}
 set clock_pin_of {}
 set macro_sinks {}
 foreach pin [clock_sinks] {
     set name [get_full_name $pin]
     if {[dict exists $generator_registers [get_full_name [get_property $pin instance]]]} {
+        dict for {clock times} [clock_arrivals $pin] {
+            lassign $times early late
+            dict set generator_arrivals $clock $name [expr {($early + $late) / 2}]
+        }
         continue
     }
     lassign [internal_insertion $pin] inner_min inner_max
@@ -155,8 +161,74 @@ foreach pin [clock_sinks] {
         lassign $times early late
         set mean [expr {($early + $late) / 2}]
         dict set clock_pin_of $owner $clock $name
+        dict set pin_means $clock $name $mean
         dict set arrivals $clock $name [list [expr {$early + $inner_min}] [expr {$late + $inner_max}] \
             [expr {$mean + $inner_min}] [expr {$mean + $inner_max}]]
+    }
+}
+
+# clock gates
+# A register behind a gate is a sink like any other, with the gate's delay in its arrival. The
+# gates' own clock pins are listed with the number of sinks that each gate drives through the
+# buffers and inverters of its subtree.
+proc gate_cells {} {
+    set names {}
+    foreach lib [env_list LIBS] {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        set cell ""
+        foreach line [split $text \n] {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+                set cell $name
+            } elseif {$cell ne "" && [regexp {clock_gating_integrated_cell\s*:} $line]} {
+                lappend names $cell
+            }
+        }
+    }
+    return $names
+}
+
+set sink_names {}
+foreach pin [clock_sinks] {
+    dict set sink_names [get_full_name $pin] 1
+}
+
+proc gated_sinks {inst} {
+    set count 0
+    set todo [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+    while {[llength $todo]} {
+        set todo [lassign $todo term]
+        foreach load [[$term getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set load_inst [$load getInst]
+            set load_name "[$load_inst getName]/[[$load getMTerm] getName]"
+            if {[dict exists $::sink_names $load_name]} {
+                incr count
+            } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} [[$load_inst getMaster] getName]]} {
+                foreach out [$load_inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend todo $out
+                    }
+                }
+            }
+        }
+    }
+    return $count
+}
+
+set gate_rows {}
+set gate_names [gate_cells]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $gate_names} {
+        continue
+    }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    dict for {clock times} [clock_arrivals $clock_pin] {
+        lassign $times early late
+        lappend gate_rows [format "%-48s %-10s %8.3f %8.3f %6d" [get_full_name $clock_pin] $clock $early $late [gated_sinks $inst]]
     }
 }
 
@@ -175,10 +247,20 @@ if {[dict size $macro_sinks]} {
         say "  $kind"
     }
 }
+if {[llength $gate_rows]} {
+    say "clock gates, whose sinks count through them:"
+    say [format "  %-48s %-10s %8s %8s %6s" "gate clock pin" clock early_ns late_ns sinks]
+    foreach row [lsort $gate_rows] {
+        say "  $row"
+    }
+} else {
+    say "clock gates: none of [join $gate_names {, }] is placed"
+}
 say ""
 say [format "%-10s %6s %10s %10s %8s  %s" clock sinks min_ns max_ns skew_ns result]
 
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
+set skews {}
 foreach clock {clk_smp clk_half clk_qtr dec_clk hclk} {
     if {$clock ni $clock_names} {
         continue
@@ -227,6 +309,7 @@ foreach clock {clk_smp clk_half clk_qtr dec_clk hclk} {
             incr misses
         }
     }
+    dict set skews $clock $skew
     say [format "%-10s %6d %10.3f %10.3f %8.3f  %s" $clock [dict size $sinks] $early $late $skew $result]
 }
 
@@ -278,6 +361,38 @@ foreach pair $crossing_pairs {
         incr misses
     }
     say [format "%-10s %-10s %6d %8.3f  %s" $from $to [dict size $compared] $worst "$worst_pair $result"]
+}
+
+# skew as the sign-off command counts it
+# The command counts every clock pin of the level at the pin, the divider registers at the
+# clk_smp pin among them, so its clock_skew_ns spans from the dividers to the latest sink. The
+# same figure is computed here, with the partitions' pins at the pin and without their insertion.
+say ""
+set pin_skews {}
+dict for {clock sinks} $pin_means {
+    set means [dict values $sinks]
+    if {[dict exists $generator_arrivals $clock]} {
+        lappend means {*}[dict values [dict get $generator_arrivals $clock]]
+    }
+    if {[llength $means]} {
+        dict set pin_skews $clock [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+    }
+}
+set widest [lindex [lsort -real -stride 2 -index 1 -decreasing $pin_skews] 1]
+set signoff_report [env_list SIGNOFF_REPORT]
+set signoff_skew ""
+if {$signoff_report ne "" && [file exists $signoff_report]} {
+    set channel [open $signoff_report]
+    regexp {"clock_skew_ns":\s*(?:\{[^\}]*"value":\s*)?([-0-9.eE]+)} [read $channel] -> signoff_skew
+    close $channel
+}
+say [format "skew with the divider registers counted, every clock pin at the pin: %s" \
+    [join [lmap {clock skew} $pin_skews {format "%s %.3f ns" $clock $skew}] {, }]]
+if {$signoff_skew eq ""} {
+    say "sign-off clock_skew_ns: not read (no report at [expr {$signoff_report eq "" ? "an unnamed path" : $signoff_report}])"
+} else {
+    say [format "sign-off clock_skew_ns: %.3f ns, against %.3f ns here with the dividers and %.3f ns without them" \
+        $signoff_skew $widest [tcl::mathfunc::max {*}[lmap clock $limited_clocks {expr {[dict exists $skews $clock] ? [dict get $skews $clock] : 0.0}}]]]
 }
 
 say ""

@@ -7,6 +7,13 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 LIB_slow = $(LIB_SLOW)
 LIB_fast = $(LIB_FAST)
 
+# The reports read the cell Liberty of the open flow's platform, which the sign-off command
+# times with. The kit's own copy is a later revision and reads up to 50 ps apart.
+REPORT_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+REPORT_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
 # reports go beside each level's layout unless REPORT_ROOT names another folder
 REPORT_ROOT ?= $(BUILD)
 
@@ -22,13 +29,18 @@ LAYOUT_STAGES := final route cts place
 layout_of = $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).def)) $(BUILD)/$(1)/place.def)
 spef_of = $(BUILD)/$(1)/final_$(2).spef
 
+# The clock and crossing reports take the sign-off run's extraction of the level where it exists,
+# because the routing stage writes one nominal extraction for both corners.
+signed_spef_of = $(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+report_spef_of = $(firstword $(wildcard $(call signed_spef_of,$(1),$(2))) $(call spef_of,$(1),$(2)))
+
 timing_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(m).lef) \
 	$(if $(filter oronsay_mrc,$(1)),$(CHAN_LEF))
-timing_libs = $(LIB_$(2)) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(2)).lib) \
+timing_libs = $(REPORT_LIB_$(2)) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(2)).lib) \
 	$(if $(filter oronsay_mrc,$(1)),$(CHAN_LIB_$(2)))
 
-timing_env = DESIGN=$(1) CORNER=$(2) DEF=$(call layout_of,$(1)) SPEF=$(call spef_of,$(1),$(2)) \
-	LEFS="$(call timing_lefs,$(1))" LIBS="$(call timing_libs,$(1),$(2))"
+timing_env = DESIGN=$(1) CORNER=$(2) DEF=$(call layout_of,$(1)) SPEF=$(call report_spef_of,$(1),$(2)) \
+	LEFS="$(call timing_lefs,$(1))" LIBS="$(call timing_libs,$(1),$(2))" SIGNOFF_REPORT=$(BUILD)/signoff/$(1)/report.json
 
 # fails and names every input that is missing
 need_files = @missing="$(strip $(foreach f,$(1),$(if $(wildcard $(f)),,$(f))))"; \
@@ -40,7 +52,7 @@ timing_session = $(call timing_env,$(2),$(3)) SDC=constraints/$(2).$(4).sdc REPO
 
 show_report = if [ -s $(1) ]; then cat $(1); else tail -20 $(basename $(1)).log; fi
 
-.PHONY: clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
+.PHONY: clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc crossing-report-case \
 	flat-timing tm2-spacing tm2-spacing-case top-floorplan top-floorplan-case
 
 # insertion delay and skew, a session for each corner
@@ -67,6 +79,20 @@ $(addprefix crossing-report-,$(TIMING_LEVELS)): crossing-report-%:
 		sed -n '/^launch/,$$p' $(REPORT_ROOT)/$*/reports/crossings.$$corner.log; \
 		cat $(REPORT_ROOT)/$*/reports/crossings.$$corner.rst >> $(REPORT_ROOT)/$*/reports/crossings.rst 2>/dev/null; \
 	done; exit $$status
+
+# the report must fail on a false path and an unexplained multicycle between two sample clocks
+CROSSING_CASE := tests/cases/crossing_false_path/mrc_chan.func.sdc
+CROSSING_CASE_REPORT = $(REPORT_ROOT)/checks/crossing_false_path/crossings.slow.rst
+
+crossing-report-case:
+	$(call need_files,$(call layout_of,mrc_chan) $(call timing_libs,mrc_chan,slow) $(call timing_lefs,mrc_chan))
+	@mkdir -p $(dir $(CROSSING_CASE_REPORT))
+	@if $(call timing_env,mrc_chan,slow) SDC=$(CROSSING_CASE) REPORT=$(CROSSING_CASE_REPORT) $(timing_run) \
+		checks/crossing_report.tcl > $(basename $(CROSSING_CASE_REPORT)).log 2>&1; then \
+		echo "crossing report passed on $(CROSSING_CASE)"; exit 1; fi
+	@grep -q 'set_false_path -setup -from \[get_clocks {clk_smp}\] -to \[get_clocks {clk_half}\]' $(CROSSING_CASE_REPORT)
+	@grep -q 'set_multicycle_path -hold' $(CROSSING_CASE_REPORT)
+	@grep '^crossing report' $(basename $(CROSSING_CASE_REPORT)).log
 
 # flat timing of the top with the partitions' own netlists and parasitics
 FLAT_DIR = $(REPORT_ROOT)/oronsay_mrc/reports
