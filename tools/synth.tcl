@@ -28,7 +28,13 @@ if {[info exists ::env(BLACKBOXES)]} {
         lappend boxes -blackbox $module
     }
 }
-read_rtl -top $design -ignore_assertions {*}$boxes {*}$::env(RTL)
+set parameters {}
+if {[info exists ::env(PARAMETERS)]} {
+    foreach setting $::env(PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $design -ignore_assertions {*}$boxes {*}$parameters {*}$::env(RTL)
 if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
     set_keep_hierarchy {*}$::env(KEEP_MODULES)
 }
