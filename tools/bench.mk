@@ -15,3 +15,6 @@ bench-sim: $(BENCH_LIST)
 		last=$$(tail -1 $(BUILD)/bench/$$name.log); echo "$$args: $$last"; \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then exit 1; fi; \
 	done
+
+# one run of the bench: file list, plusargs, log
+bench_run = poppy sim -f $(1) --top oronsay_mrc_tb --seed $(BENCH_SEED) $(2) +period_ns=7.5 > $(3) 2>&1
