@@ -143,7 +143,7 @@ lock state changes.
 Case files
 ----------
 
-Each case folder holds four text files of hexadecimal values, one value a line.
+Each case folder holds five text files of hexadecimal values, one value a line.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +161,12 @@ Each case folder holds four text files of hexadecimal values, one value a line.
      - One line per word in port order, 7 digits {dec_sob, dec_llr[23:0]}.
    * - params.hex
      - 32-bit words at the indices below.
+   * - frames.hex
+     - One line per frame read, in frame order, 16 digits: bit 60 set when the marker of the
+       frame's latest channel in lock was accepted (clear when predicted), bits 57:56 that
+       channel, bits 55:32 the symbol index of its marker's last symbol and bits 31:0 the
+       model's edge e(i) that samples wt_load (load cycle plus 2). The testbench uses it to
+       measure the weight latency.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +200,16 @@ Running
 counters. Names given on the command line select cases, ``--quick`` skips the latency
 check and ``--verbose`` lists each frame's outcome, channels, read offset and weights.
 ``python3 model/make_cases.py --check`` compares the committed files with the model and
-fails on any difference. ``--corr-lags 1`` makes the cases for a correlator with one lag,
-and ``--out DIR`` writes them somewhere other than ``tests/cases``.
+fails on any difference. Both commands cover the cases at both lag counts, and
+``--corr-lags 1`` or ``--corr-lags 2`` limits them to one. ``--out DIR`` writes the cases
+somewhere other than ``tests/cases``.
+
+The cases for a correlator with one lag are named ``NAME_one_lag``. They are the cases
+workload, lock_first0 to lock_first3, far_delay, far_on_decision, fade_latest, dark_start and
+relock, made with CORR_LAGS = 1 and with channels 0 and 2 one symbol later, so that their
+markers end on even symbols and are found only after the tested phase has changed. With the
+two-lag delays every marker of workload and lock_first0 ends on an odd symbol, and the one-lag
+case would deliver the same words.
 ``python3 -m pytest tests/test_model.py`` checks the correlator's ratio, the threshold at two
 amplitudes, the weak markers of the threshold case, the divider's saturation, the filter, the
 ring, the committed case files, and that a wrong expected word is caught.
@@ -211,5 +225,5 @@ that moves the read start more than 1,040 symbols earlier and cannot occur withi
 can differ from a measurement at the ports by one clk_qtr cycle. The output buffer counts
 every word accepted and not yet transferred against the 512-word limit, but it does not
 model the buffer's write and read cycles, so it is exact only away from a full ring. The
-phase rule for CORR_LAGS of 1 follows the correlator unit section. The committed cases are
-made for CORR_LAGS of 2.
+phase rule for CORR_LAGS of 1 follows the correlator unit section. The cases are made for CORR_LAGS of 2
+except those named ``NAME_one_lag``.

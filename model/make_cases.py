@@ -225,6 +225,20 @@ def decision_edge():
     return scenario, config, []
 
 
+def far_on_decision():
+    origin = 100
+
+    # Channel 0's coarse delay is 798 symbols short, so each of its markers pairs with a frame
+    # three frames after the pending one and is discarded. Each also reaches the alignment
+    # controller in the cycle of a decision or the one after, as delays of 797 to 800 do.
+    delays = (798, 0, 150, 500)
+    channels = four(delays, (35, 30, 40, 35), (8, 8, 9, 8))
+    scenario = Scenario(seed=230, origin=origin, channels=channels,
+                        idle_from=origin + 9 * FRAME)
+    config = Config(delays=(0, 2047, 2047, 2047), fly_limit=1, qshift=11)
+    return scenario, config, []
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -243,7 +257,34 @@ CASES = {
     "threshold": threshold,
     "far_delay": far_delay,
     "decision_edge": decision_edge,
+    "far_on_decision": far_on_decision,
 }
+
+
+# Cases repeated for a correlator with one lag. Channels 0 and 2 arrive one symbol later than
+# in the two-lag case, so that their markers end on even positions and are found only after
+# the tested phase has changed.
+ONE_LAG = ["workload", "lock_first0", "lock_first1", "lock_first2", "lock_first3", "far_delay",
+           "far_on_decision", "fade_latest", "dark_start", "relock"]
+ONE_LAG_SUFFIX = "_one_lag"
+ONE_LAG_LATER = (0, 2)
+
+
+def case_names(corr_lags=None):
+    names = []
+    if corr_lags in (None, 2):
+        names += list(CASES)
+    if corr_lags in (None, 1):
+        names += [name + ONE_LAG_SUFFIX for name in ONE_LAG]
+    return names
+
+
+def split_name(name):
+    if name.endswith(ONE_LAG_SUFFIX) and name[:-len(ONE_LAG_SUFFIX)] in ONE_LAG:
+        return name[:-len(ONE_LAG_SUFFIX)], 1
+    if name in CASES:
+        return name, 2
+    raise SystemExit(f"{name}: no such case")
 
 
 def ready_pattern(half_cycles, arrivals, stall_list):
@@ -266,9 +307,13 @@ def summary(result):
     )
 
 
-def build(name, corr_lags=2):
-    scenario, config, stall_list = CASES[name]()
+def build(name):
+    base, corr_lags = split_name(name)
+    scenario, config, stall_list = CASES[base]()
     config = replace(config, corr_lags=corr_lags)
+    if corr_lags == 1:
+        for k in ONE_LAG_LATER:
+            scenario.channels[k].delay += 1
 
     # run long, then cut the stimulus once the output has drained and the timeline stopped
     scenario = replace(scenario, symbols=scenario.idle_from + 4 * FRAME)
@@ -325,11 +370,16 @@ def case_files(samples, ready, config, result):
         config.corr_lags,
         *result.lock_state,
     ]
+    # latest channel, whether its marker was accepted, the marker's last symbol and the load
+    # edge of every frame read
+    frames = [(int(frame.accepted) << 60) | (frame.latest << 56) | (frame.marker_pos << 32) | (frame.load_cycle + 2)
+              for frame in result.frames if frame.outcome == "read"]
     return {
         "stim.hex": "".join(lines),
         "ready.hex": "".join(f"{bit:x}\n" for bit in ready),
         "expect.hex": "".join(f"{word:07x}\n" for word in result.words),
         "params.hex": "".join(f"{value & 0xFFFFFFFF:08x}\n" for value in params),
+        "frames.hex": "".join(f"{value:016x}\n" for value in frames),
     }
 
 
@@ -353,13 +403,13 @@ def main():
     parser.add_argument("names", nargs="*")
     parser.add_argument("--quick", action="store_true", help="skip the latency check")
     parser.add_argument("--check", action="store_true", help="compare with the files in tests/cases")
-    parser.add_argument("--corr-lags", type=int, choices=(1, 2), default=2)
+    parser.add_argument("--corr-lags", type=int, choices=(1, 2), help="only the cases for this lag count")
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder for the case folders")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
     failed = 0
-    for name in args.names or CASES:
-        samples, ready, config, result = build(name, args.corr_lags)
+    for name in args.names or case_names(args.corr_lags):
+        samples, ready, config, result = build(name)
         if not args.quick:
             check_latency(name, samples, ready, config, result)
         files = case_files(samples, ready, config, result)

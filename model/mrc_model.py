@@ -79,6 +79,9 @@ class Frame:
     positions: tuple = ()
     weights: tuple = ()
     latency_qtr: int = 0
+    latest: int = -1
+    marker_pos: int = -1
+    accepted: bool = False
 
 
 @dataclass
@@ -363,6 +366,9 @@ class AlignController:
         marker_edge = slot.pos[latest] // 2 + 1
         load_edge = record.load_cycle + 2
         record.latency_qtr = -(-(load_edge - marker_edge) // 4)
+        record.latest = latest
+        record.marker_pos = slot.pos[latest]
+        record.accepted = slot.accepted[latest]
         self.frames.append(record)
         return record
 

@@ -81,7 +81,7 @@ def test_ring_rides_out_two_blocks_from_empty():
 
 
 def test_cases_reproduce_committed_files():
-    for name in make_cases.CASES:
+    for name in make_cases.case_names():
         samples, ready, config, result = make_cases.build(name)
         files = make_cases.case_files(samples, ready, config, result)
         assert make_cases.differences(make_cases.CASES_DIR / name, files) == [], name
