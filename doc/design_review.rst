@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by readers who had no part in it,
 worked concrete cases through it step by step. A second reading of the plan, made later,
 added the cases R2-1 to R2-5. Each finding below gives the failing case, its severity, the
 fix now in the specification and the test or run that covers it. Names in lower case are
-runs of the top-level testbench (``doc/testbench.rst``). Layout runs are entries of the runs
-table (``runs/runs.rst``).
+runs of the top-level testbench (Top-level testbench, section Runs). Layout runs are entries
+of the runs table. The review of the clock gates and the tall outline follows the first table.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,119 @@ table (``runs/runs.rst``).
      - A copy after hresetn ends too. Each copy is sent from a holding register without reset
        that changes only while the handshake is idle, and each side's clear is synchronized.
      - runs reset_ahb and reset_copy: hresetn alone in mid-traffic and in each cycle of a copy
+
+Clock gates and tall outline
+----------------------------
+
+The clock gates and the tall partition outline changed the plan, so the changed plan was read
+again, against the requirements only, by a reader who had no part in either change. The
+reader worked the cases below from the plan and the kit's Liberty and LEF figures. CG marks
+the clock gates and FP the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - The list of gated banks was missing. sg13g2_slgcp_1 has one size, so a 32-bit bank
+       hung straight on it sees 0.69 ns of clock slew at the slow corner.
+     - minor
+     - The table of gated banks in the specification (Clock gates). A gate with more than
+       about 16 registers drives them through a buffered subtree.
+     - sign-off electrical and clocks at both levels; the clock report's gated sinks
+   * - CG-2
+     - The plan called a gate both a balanced branch and a plain sink of the upper tree. As a
+       plain sink, a 12-bit bank arrives 0.39 ns late (over the partition's 0.3 ns share), and
+       hold from a free register into a 32-bit gated bank misses by 0.07 ns at the fast corner.
+     - serious
+     - The tree balances through each gate, and the reports count gated registers, not gate
+       pins.
+     - make clock-report-mrc_chan and clock-report-oronsay_mrc (skew with gated sinks); sign-off
+       slack, hold at fast in both modes
+   * - CG-3
+     - The weight path was still described with an enable mux, and the new check of wt_load
+       at the gate had no budget.
+     - minor
+     - The weight path is a register, the wire and the gated weight register, with wt_load
+       checked at the gate's GATE pin. Its budget leaves 5.80 ns for the wire at slow.
+     - sign-off slack (gating checks) at the top; flat timing across the levels
+   * - CG-4
+     - scan_en was held constant in both modes, so its paths to the scan muxes and to the
+       gates' test enables were never timed, nor the capture cycle.
+     - minor
+     - In shift only scan_mode is held. scan_en has half the 40 ns period as its budget, and
+       shift and capture are both timed at the test clock.
+     - sign-off slack in shift at both levels
+   * - FP-1
+     - The memories section still gave every SRAM horizontal Metal5 straps. On an upright bank
+       they lie along the Metal4 bars, and most of the 40 VSS! and 40 VDD! bars stay open.
+     - serious
+     - Upright TopMetal1 straps over the partition's banks, Metal5 straps over the top's banks
+       in R0.
+     - sign-off grid, macros and ir at the partition
+   * - FP-2
+     - The bank channel's 186 rows end at both halos. With the core straps kept off the banks,
+       both VSS straps of a 75.6 um pitch fall over the banks and every VSS rail in the channel
+       floats.
+     - serious
+     - The channel gets its own VDD and VSS TopMetal1 straps.
+     - sign-off grid at the partition; the flow's supply check
+   * - FP-3
+     - A pitch under 47 um does not put a VDD strap wholly over the 47.045 um VDD! section:
+       with a 46.5 um pitch one strap overlaps it by 1.27 um and the next runs off the bank.
+     - minor
+     - Straps placed by offset in each orientation, one VDD strap centred over the VDD! section.
+     - sign-off grid and ir at the partition
+   * - FP-4
+     - In R270, bank 1's bits run in the reverse order to bank 0's. A_DIN[0] lies at 12.01 um
+       in one bank and 690.82 um in the other, and a shared bit spans up to 679 um.
+     - minor
+     - Bank 1 in R90 mirrored (MXR90), so each pin faces the same pin of bank 0.
+     - make check-mrc_chan (bank orientations)
+   * - FP-5
+     - The platform's track file lays Metal2 at 0.42 um, so a pin mirrored across a 607.68 um
+       die would land 0.36 um off a track.
+     - minor
+     - No change needed. Both levels' floorplans make their own tracks, with every vertical
+       layer at 0.48 um, and the die width and the partitions' pitch are whole multiples of it.
+     - make top-floorplan (pins of the mirrored partitions on the top's tracks)
+   * - FP-6
+     - The outline was derived from the netlist before the gates, on a rounding edge, and the
+       logic area of 347,000 um2 did not reproduce (335,362 um2 and 36,547 um2 of channel rows).
+     - minor
+     - The outline is computed from the gated netlist at each floorplan, and the figures are
+       corrected.
+     - make check-mrc_chan (aspect and utilization bounds)
+   * - FP-7
+     - The partition's tree reaches about 1,000 um from its pin, not 560 um, and the climb is
+       about 575 um, not 520 um.
+     - minor
+     - Figures corrected. About 1.5 ns in the partition against 1.8 ns, and 3.1 ns in all with
+       OCV against 5.1 ns.
+     - make clock-report-oronsay_mrc at slow and fast
+   * - FP-8
+     - The 0.30 ns pin slew quoted for the climb is that of a wire on the lower metals, and
+       nothing made the climb use TopMetal1.
+     - minor
+     - The climbs are routed on TopMetal1, about 0.07 ns of slew at the pins.
+     - make clock-report-oronsay_mrc (slew at the partitions' clock pins)
+   * - FP-9
+     - With a 3.0 ns input delay and 4.6 ns of insertion, the front-end inputs would miss hold
+       at the slow corner by 1.2 ns.
+     - minor
+     - No change needed. The port budgets count from the mean clock arrival at the port
+       registers, as the chip's tree balances the block, so the insertion does not enter the
+       input hold check.
+     - sign-off slack and clocks (port registers near the mean arrival)
+
+Found sound in the same reading: the pin sides in R90 and R270, the bars' extent and the via
+stacks through Metal5, the banks' IR drop, the outline and die areas against their goals
+(588,040 um2 and about 3,406,000 um2), the top strip at 54%, the gate's behaviour in shift,
+capture and reset, the wt_load and weight data budgets, and one sg13g2_buf_16 per climb. The
+top's die is within 16 um per side of its area goal, so the top has no room for a power ring.
+

@@ -297,7 +297,10 @@ Memories
 Clock to data out is 5.32 ns at the slow corner, so every SRAM runs on clk_half and its
 outputs go straight into registers. The wrappers tie the BIST inputs inactive and A_DLY and
 B_DLY to 1. The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4, so each
-SRAM, at both levels, gets horizontal Metal5 straps across it, and VDDARRAY! joins VDD.
+SRAM gets a macro grid whose straps cross them in its placed orientation, and VDDARRAY!
+joins VDD. The partition's banks stand upright, so their bars run east to west and upright
+TopMetal1 straps cross them. The top's banks lie in R0, so their bars run upright and
+horizontal Metal5 straps cross them.
 
 Clocks, modes and resets
 ------------------------
@@ -365,9 +368,37 @@ run at 40 ns and the dividers are bypassed, so clk_half and clk_qtr are clk_smp.
 
 There is no false path or clock group among clk_smp, clk_half and clk_qtr. The hclk crossings
 are bounded by set_max_delay -ignore_clock_latency with set_false_path -hold. The weight path
-from the clk_qtr registers at the top to a partition is a register, an enable mux and the wire
-across the die, with about 5.5 ns of its 7.5 ns left for the wire and its repeaters at the slow
-corner. The divided clocks arrive later than clk_smp by the divider's delay, so clk_smp to
+from the clk_qtr registers at the top to a partition is a register, the wire across the die and
+the partition's gated weight register, whose load enable wt_load crosses the die beside it and
+is checked at the gate's GATE pin. The budget of that check at the slow corner, from the
+alignment controller in the strip to the gate of partition 0 or 3 (1,100 to 1,300 um), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - clk_smp period
+     - 7.50
+   * - setup uncertainty (3%)
+     - -0.23
+   * - 5% OCV on the clock branches after the clock generator
+     - -0.34
+   * - gate's clock pin ahead of the bank (12 registers)
+     - -0.39
+   * - GATE setup
+     - -0.27
+   * - launch clock to output, derated
+     - -0.47
+   * - left for the wire and its repeaters
+     - 5.80
+   * - 1.3 mm of buffered wire at about 0.7 ns/mm
+     - 0.90
+
+The weight data itself goes to the D pins of the gated register and keeps the gate's 0.39 ns on
+top of the 5.80 ns.
+
+The divided clocks arrive later than clk_smp by the divider's delay, so clk_smp to
 clk_half and clk_qtr paths on a shared edge are hold-critical at the fast corner. The trees
 are built to match the branches at the crossing registers, within the insertion cap, and the
 remaining hold misses are fixed on the data path.
@@ -381,14 +412,20 @@ enable) instead of holding its value through an enable mux. The functional enabl
 gate's GATE pin and scan_en its SCE pin, so in shift every edge passes and every chain shifts,
 and in capture the functional enable acts as in ``func``. A register that loads in every cycle,
 or a bank of fewer than eight bits, keeps its plain clock. The gated banks are listed below.
+sg13g2_slgcp_1 exists in one size only, so a gate drives its bank through a buffered subtree
+once the bank has more than about 16 registers.
 
 The gate's latch is open while its clock is low, so the enable must settle before the rising
 edge at the gate's own clock pin. The gate sits at the root of its bank's subtree, one level
 of the tree ahead of the bank, so that check is earlier than the bank's own setup check by the
 subtree's insertion. The longest such path is the weight load enable, which comes from the
 top across the die on wt_load and is checked at the slow corner against the gate's clock pin.
-The clock tree balances each gated subtree with the free sinks, and the insertion and skew
-reports count a gated sink through its gate.
+The clock tree balances through each gate: gated and free registers meet one latency target,
+and the gate's own clock pin arrives earlier by the gate's delay. A gate balanced as a plain
+sink would leave its bank late by that delay, about 0.39 ns at the slow corner for 12
+registers, over the partition's 0.3 ns share of the skew, and a 32-bit bank would then miss
+hold from a free register at the fast corner. The insertion and skew reports count the gated
+registers through their gates, not the gates' clock pins.
 
 Resets
 ~~~~~~
@@ -443,10 +480,10 @@ its scan twin. The two SRAMs take 2 x 96,267 um2, and the 54% starting utilizati
 W is rounded up to the 0.48 um site and H up to the 3.78 um row. With the 116,463 um2 of
 the netlist frozen before the clock gates were added, the core is 598.08 x 960.12 um (254
 rows), 1.605:1 at 53.8%, and the die, with 4.80 um and 3.78 um margins, 607.68 x 967.68 um
-(588,041 um2). The rounding moves the utilization by at most 0.5 points and the aspect by at
+(588,040 um2). The rounding moves the utilization by at most 0.5 points and the aspect by at
 most 0.01.
 
-Both figures hold because the banks stand upright. The SRAM views allow R90 and R270, which
+Both figures hold because the banks stand upright. The SRAM views allow every orientation, and R90 and R270
 turn a bank to 136.97 um wide and 702.83 um tall, and its signal pins, which lie on the long
 edge, then face east (R90) or west (R270). In a wide outline a bank in R0 or MX needs 702.83
 um of width plus a gap, which forces a core of about 743 x 775 um.
@@ -456,14 +493,17 @@ Bank placement and channels
 
 The two banks stand side by side on the partition's west edge, flush with the core's south
 and west edges so that no short rows are left beside them. Bank 0 (even words) is placed in
-R90 with its pins east, and bank 1 (odd words) 60 um further east in R270 with its pins west,
-so both pin edges face one channel of 60 um. That channel holds the packing register, the
+R90 with its pins east. Bank 1 (odd words) stands 60 um further east in R90 mirrored east to
+west (MXR90), which maps the cell's (x, y) to (y, x), so its pins face west and each pin sits
+at the same height as the same pin of bank 0. In R270 bank 1's pins would run in the reverse
+order, and a shared write or address bit would span up to 679 um of the channel instead of
+its 60 um width. Both pin edges face one channel of 60 um. That channel holds the packing register, the
 SRAM input and output registers and the read alignment, which connect to almost every SRAM
 pin. Each bank has a halo of 4 um, so the channel has 52 um of rows. The banks' column is
 333.94 um wide, which leaves 264.14 um of the core beside them (260.14 um of rows past the
-halo) and 253.29 um of the full width above them.
+halo) and 67 rows (253.26 um) of the full width above them.
 
-The logic takes the L-shaped remainder, 347,000 um2 in all. The correlator lies beside the
+The logic takes the L-shaped remainder, 335,362 um2, and the channel's rows, 36,547 um2. The correlator lies beside the
 banks, next to the front-end pins, and the statistics, the weighting and the control lie above
 the banks next to the top's interface. The placer finds these places from the connections, so
 no fence is set.
@@ -514,10 +554,11 @@ Clock trees
 
 The clock trunk runs from mrc_clock_gen along the south margin to the feet of the channels
 between partitions 0 and 1 and between 2 and 3, about 640 um each way, and up those channels
-to the partitions' clock pins, about 520 um up. A third branch runs up the centre channel to
+to the partitions' clock pins, about 575 um up. A third branch runs up the centre channel to
 the strip, about 1,000 um. The channels have no rows, so each climb is one driver at its foot
-in the south margin driving a wire on TopMetal1, whose resistance is a fraction of the lower
-layers', and the strip's branch gets its next buffer in the strip's first rows.
+in the south margin driving a wire routed on TopMetal1, whose resistance (about 13 mOhm/um) is
+under a hundredth of the lower layers', and the strip's branch gets its next buffer in the
+strip's first rows.
 
 At the slow corner the insertion from the clk_smp pin is budgeted as 0.8 ns in mrc_clock_gen
 (pin buffer 0.15 ns, divider or matched delay 0.33 to 0.40 ns, bypass mux 0.21 to 0.26 ns),
@@ -527,18 +568,18 @@ ns inside a partition and 0.1 ns between a divided clock and clk_smp. The top st
 are tuned into the partitions' arrival window.
 
 The climb to a pair of clock pins is one sg13g2_buf_16 driving the channel wire and two
-partition pins, each pin loading the partition's first clock buffer. The earlier outline's
-540 um climb measured 0.30 ns of slew at the pins at the slow corner. The taller outline's
-climb is about the same length, because the clock pins sit at the logic's centre rather than
-near the top, so the slew at the pins stays near 0.3 ns, which the partition's first buffer
-restores before any register's clock pin. Both partitions of a pair take one wire, so the pins
-of a pair differ only by the wire between them, and the two pairs are matched by the symmetric
-south-margin branches. The measured insertion, skew and pin slew and the margin left are given
-in the runs table.
+partition pins, each pin loading the partition's first clock buffer, about 100 fF in all. On
+TopMetal1 the wire adds under a picosecond, and the slew at the pins is about 0.07 ns at the
+slow corner. The earlier outline's 540 um climb, routed on the lower layers, measured 0.30 ns.
+Both partitions of a pair take one wire, so the pins of a pair differ only by 40 um of wire,
+and the two pairs are matched by the symmetric south-margin branches. The measured insertion,
+skew and pin slew and the margin left are given in the runs table.
 
 Inside a partition the clock enters on the east edge and its tree spreads over the L-shaped
-logic and the bank channel, at most about 560 um from the pin. Each clock gate is a sink of
-the upper tree and the root of its bank's subtree.
+logic and the bank channel. The farthest registers, at the channel's foot and in the north-west
+corner, are about 1,000 um from the pin, which buffers every 250 um or so bring to about 1.5
+ns of the partition's 1.8 ns. Each clock gate is the root of its bank's subtree, and the tree
+balances through it.
 
 Power grid
 ~~~~~~~~~~
@@ -548,10 +589,12 @@ TopMetal1. An upright bank's supply pins (VDD!, VDDARRAY! and VSS!) are Metal4 b
 east to west across the bank, the VDD! bars over the 47 um next to the pin edge and the
 VDDARRAY! bars over the rest. Metal5 runs east to west too, so it would lie along the bars and
 never cross them. Each bank therefore gets a macro grid of upright TopMetal1 straps, joined to
-every bar they cross by via stacks through Metal5, at a pitch under 47 um so that at least one
-VDD strap crosses the VDD! section and every VSS strap crosses every VSS! bar. The core grid's
-TopMetal1 straps stay clear of the banks, and the macro grid's straps join the partition's
-TopMetal1 supply pins like the others. Metal5 stays free for signals over the rows and the
+every bar they cross by via stacks through Metal5, placed by offset in each orientation: one VDD strap wholly over the VDD! section, centred about
+23.5 um from the pin edge, two or more over VDDARRAY!, and VSS straps between them, which cross
+every VSS! bar because those span the bank. The core grid's TopMetal1 straps stay clear of the
+banks. The bank channel's rows end at both halos, so the channel gets its own VDD and VSS
+TopMetal1 straps inside its 52 um of rows, and every row segment reaches both nets. The macro
+and channel straps join the partition's TopMetal1 supply pins like the others. Metal5 stays free for signals over the rows and the
 banks.
 
 The top's grid has TopMetal2 straps across the whole die, joined to the partitions' TopMetal1,
