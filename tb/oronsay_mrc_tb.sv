@@ -99,6 +99,8 @@ module oronsay_mrc_tb;
   realtime hclk_offset = 0.0;
   int errors = 0;
   realtime deadline = 1.0e6;
+  int corr_lags = 2;
+  int latency_limit_qtr = 64;
 
   // case data
   string case_name = "";
@@ -109,6 +111,8 @@ module oronsay_mrc_tb;
   logic [3:0] ready_mem [0:READY_DEPTH-1];
   logic [27:0] expect_mem [0:EXPECT_DEPTH-1];
   logic [31:0] params [0:31];
+  logic [63:0] frame_mem [0:1023];
+  int frame_lines = 0;
   int stim_lines = 0;
   int ready_lines = 0;
   int expect_words = 0;
@@ -141,10 +145,14 @@ module oronsay_mrc_tb;
   int block_first_rise = 0;
   logic block_stalled = 1'b0;
   logic stalled_before_block = 1'b1;
+  logic port_was_empty = 1'b1;
   int slowest_block_cycles = 0;
   int complete_blocks = 0;
   int block_port_edge [0:1023];
   int block_count = 0;
+
+  int run_latency_qtr = 0;
+  logic latency_skip = 1'b0;
 
   logic hreset_seen = 1'b0;
 
@@ -165,6 +173,8 @@ module oronsay_mrc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("traffic=%s", traffic_case));
     void'($value$plusargs("copy=%s", copy_case));
+    void'($value$plusargs("corr_lags=%d", corr_lags));
+    void'($value$plusargs("latency_limit_qtr=%d", latency_limit_qtr));
     void'($urandom(seed));
     hclk_offset = real'($urandom_range(1000, 1)) * hclk_period / 1000.0;
   end
@@ -297,14 +307,16 @@ module oronsay_mrc_tb;
       fail("dec_valid fell while stalled");
     end
 
+    port_was_empty = dec_valid !== 1'b1;
     held_stalled = dec_valid === 1'b1 && !ready_now;
     held_word = word;
     pending = dec_valid === 1'b1 && ready_now;
     pending_word = word;
   endtask
 
+  // only a block that meets an empty output buffer shows its load edge at the port
   task automatic block_appears();
-    if (!stalled_before_block && armed && rst_n && block_count < 1024) begin
+    if (!stalled_before_block && port_was_empty && armed && rst_n && block_count < 1024) begin
       block_port_edge[block_count] = 4 + 2 * (half_rises - 1);
       block_count++;
     end
@@ -412,9 +424,14 @@ module oronsay_mrc_tb;
   endtask
 
   // case files
+  // The cases for a correlator with one lag have folders of their own.
+  function automatic string case_folder(string name);
+    return corr_lags == 1 ? {name, "_one_lag"} : name;
+  endfunction
+
   function automatic logic case_exists(string name);
     int handle;
-    handle = $fopen({"tests/cases/", name, "/params.hex"}, "r");
+    handle = $fopen({"tests/cases/", case_folder(name), "/params.hex"}, "r");
     if (handle == 0)
       return 1'b0;
     $fclose(handle);
@@ -422,12 +439,14 @@ module oronsay_mrc_tb;
   endfunction
 
   task automatic load_case(string name);
-    case_name = name;
+    string folder;
+    folder = case_folder(name);
+    case_name = folder;
     if (name == loaded_case)
       return;
     loaded_case = name;
     if (!case_exists(name)) begin
-      fail({"missing case tests/cases/", name});
+      fail({"missing case tests/cases/", folder});
       stim_lines = 0;
       ready_lines = 0;
       expect_words = 0;
@@ -435,7 +454,9 @@ module oronsay_mrc_tb;
     end
     for (int i = 0; i < 32; i++)
       params[i] = '0;
-    $readmemh({"tests/cases/", name, "/params.hex"}, params);
+    $readmemh({"tests/cases/", folder, "/params.hex"}, params);
+    if (int'(params[15]) != corr_lags)
+      fail($sformatf("case made for CORR_LAGS %0d, bench run for %0d", params[15], corr_lags));
     stim_lines = int'(params[0]);
     expect_words = int'(params[1]);
     if (stim_lines > STIM_DEPTH || expect_words > EXPECT_DEPTH) begin
@@ -443,13 +464,20 @@ module oronsay_mrc_tb;
       stim_lines = 0;
       expect_words = 0;
     end
-    $readmemh({"tests/cases/", name, "/stim.hex"}, stim_mem);
+    $readmemh({"tests/cases/", folder, "/stim.hex"}, stim_mem);
     for (int i = 0; i < READY_DEPTH; i++)
       ready_mem[i] = 4'h1;
-    $readmemh({"tests/cases/", name, "/ready.hex"}, ready_mem);
+    $readmemh({"tests/cases/", folder, "/ready.hex"}, ready_mem);
     ready_lines = READY_DEPTH;
     if (expect_words > 0)
-      $readmemh({"tests/cases/", name, "/expect.hex"}, expect_mem);
+      $readmemh({"tests/cases/", folder, "/expect.hex"}, expect_mem);
+    frame_lines = int'(params[11]);
+    if (frame_lines > 1024) begin
+      fail("more frames than the bench memory");
+      frame_lines = 0;
+    end
+    if (frame_lines > 0)
+      $readmemh({"tests/cases/", folder, "/frames.hex"}, frame_mem);
   endtask
 
   function automatic logic config_is_default();
@@ -536,6 +564,7 @@ module oronsay_mrc_tb;
     extra_words = 0;
     stream_ended = 1'b0;
     compare_on = 1'b1;
+    latency_skip = 1'b0;
     block_count = 0;
     extend_deadline(real'(stim_lines + 20000) * smp_period * 3.0 + 200000.0);
     if (rst_n)
@@ -576,6 +605,8 @@ module oronsay_mrc_tb;
     wait_stream();
     if (counters)
       check_counters();
+    if (!latency_skip)
+      check_weight_latency();
     $display("case %s: %0d words, %0d mismatches, %0d after the stream", case_name, words_received,
              mismatches, extra_words);
   endtask
@@ -619,115 +650,95 @@ module oronsay_mrc_tb;
     return int'($signed(line[16 * channel + 8 * (symbol % 2) +: 8]));
   endfunction
 
-  task automatic weight_latency_figure();
+  // C and E of the window that ends on symbol n
+  function automatic void window_sums(input int channel, input int n, output int corr, output int energy);
     localparam logic [31:0] MARKER = 32'h1ACF_FC1D;
-    int symbols;
-    int frames;
-    int frame_latest [0:1023];
-    int best_corr [0:3][0:1023];
-    int best_end [0:3][0:1023];
-    int origin;
-    int origin_set;
-    int longest;
-    int figure;
-    int threshold;
+    corr = 0;
+    energy = 0;
+    if (n < 31 || n >= 2 * stim_lines)
+      return;
+    for (int i = 0; i < 32; i++) begin
+      int sample;
+      sample = stim_sample(channel, n - 31 + i);
+      corr += MARKER[31 - i] ? sample : -sample;
+      energy += sample * sample;
+    end
+  endfunction
+
+  // the candidate and peak rules at symbol n, with the neighbours that the lag count tests
+  function automatic logic marker_ends_at(int channel, int n);
+    int corr;
     int energy;
-
-    symbols = 2 * stim_lines;
-    frames = symbols / FRAME_SYMBOLS + 2;
-    if (frames > 1024)
-      frames = 1024;
-    threshold = int'(params[3][7:0]);
-    for (int f = 0; f < 1024; f++) begin
-      frame_latest[f] = -1;
-      for (int k = 0; k < 4; k++) begin
-        best_corr[k][f] = 0;
-        best_end[k][f] = -1;
-      end
-    end
-
-    // marker ends found in the stimulus, one per channel and frame
-    origin = 0;
-    origin_set = 0;
-    for (int k = 0; k < 4; k++) begin
-      int corr_at [];
-      if (!params[2][4 + k])
+    int neighbour;
+    int unused;
+    window_sums(channel, n, corr, energy);
+    if (corr <= 0 || longint'(8) * corr * corr <= longint'(params[3][7:0]) * energy)
+      return 1'b0;
+    for (int step = -2; step <= 2; step++) begin
+      if (step == 0 || (corr_lags == 1 && (step == -1 || step == 1)))
         continue;
-      corr_at = new[symbols];
-      for (int n = 0; n < symbols; n++) begin
-        corr_at[n] = 0;
-        if (n >= 31)
-          for (int i = 0; i < 32; i++)
-            corr_at[n] += MARKER[31 - i] ? stim_sample(k, n - 31 + i) : -stim_sample(k, n - 31 + i);
-      end
-      for (int n = 33; n < symbols - 2; n++) begin
-        int f;
-        if (corr_at[n] <= 0 || corr_at[n] <= corr_at[n - 1] || corr_at[n] <= corr_at[n - 2] ||
-            corr_at[n] < corr_at[n + 1] || corr_at[n] < corr_at[n + 2])
-          continue;
-        energy = 0;
-        for (int i = 0; i < 32; i++)
-          energy += stim_sample(k, n - 31 + i) * stim_sample(k, n - 31 + i);
-        if (longint'(8) * corr_at[n] * corr_at[n] <= longint'(threshold) * energy)
-          continue;
-        if (!origin_set) begin
-          origin = n - int'(params[7 + k][10:0]);
-          origin_set = 1;
-        end
-        f = (n - int'(params[7 + k][10:0]) - origin + FRAME_SYMBOLS / 2 + FRAME_SYMBOLS * 4) / FRAME_SYMBOLS - 4;
-        if (f >= 0 && f < frames && corr_at[n] > best_corr[k][f]) begin
-          best_corr[k][f] = corr_at[n];
-          best_end[k][f] = n;
-        end
-      end
+      window_sums(channel, n + step, neighbour, unused);
+      if (step < 0 ? neighbour >= corr : neighbour > corr)
+        return 1'b0;
     end
+    return 1'b1;
+  endfunction
 
-    // a channel in flywheel keeps its place for up to two missed markers
-    for (int k = 0; k < 4; k++) begin
-      int filled;
-      filled = 0;
-      for (int f = 1; f < frames; f++) begin
-        if (best_end[k][f] >= 0) begin
-          filled = 0;
-        end
-        else if (best_end[k][f - 1] >= 0 && filled < 2) begin
-          best_end[k][f] = best_end[k][f - 1] + FRAME_SYMBOLS;
-          filled++;
-        end
-      end
-    end
+  // weight latency of every block that met an empty output buffer
+  // The block's frame is the one whose load edge in frames.hex lies within four edges of the
+  // load edge measured at the port. Its entry names the latest channel in lock and the last
+  // symbol of that channel's marker, which must be a marker in the stimulus if it was accepted.
+  task automatic check_weight_latency();
+    int longest;
+    int measured;
 
-    for (int f = 0; f < frames; f++)
-      for (int k = 0; k < 4; k++)
-        if (best_end[k][f] > frame_latest[f])
-          frame_latest[f] = best_end[k][f];
-
-    // load edge of each block against the latest marker before it
     longest = 0;
+    measured = 0;
     for (int b = 0; b < block_count; b++) begin
       int load_edge;
-      int latency;
-      latency = -1;
+      int marker_edge;
+      int entry;
+      int channel;
+      int symbol;
+      int figure;
       load_edge = block_port_edge[b] - LOAD_TO_PORT_EDGES;
-      for (int f = 0; f < frames; f++) begin
-        int marker_edge;
-        if (frame_latest[f] < 0)
-          continue;
-        marker_edge = 4 + frame_latest[f] / 2;
-        if (marker_edge <= load_edge)
-          latency = load_edge - marker_edge;
+      entry = -1;
+      for (int f = 0; f < frame_lines; f++) begin
+        int model_edge;
+        model_edge = int'(frame_mem[f][31:0]) + 3;
+        if (model_edge >= load_edge - 4 && model_edge <= load_edge + 4)
+          entry = f;
       end
-      if (latency >= 0 && latency < 4 * 128 && latency > longest)
-        longest = latency;
+      if (entry < 0) begin
+        fail($sformatf("block %0d: no frame read loads near edge %0d", b, load_edge));
+        continue;
+      end
+      channel = int'(frame_mem[entry][57:56]);
+      symbol = int'(frame_mem[entry][55:32]);
+      if (frame_mem[entry][60] && !marker_ends_at(channel, symbol))
+        fail($sformatf("block %0d: no marker of channel %0d ends on symbol %0d", b, channel, symbol));
+      marker_edge = 4 + symbol / 2;
+      figure = (load_edge - marker_edge + 3) / 4;
+      $display("LATENCY %s block %0d frame %0d channel %0d marker %0d %s marker_edge %0d load_edge %0d clk_smp %0d clk_qtr %0d",
+               case_name, b, entry, channel, symbol, frame_mem[entry][60] ? "accepted" : "predicted", marker_edge,
+               load_edge, load_edge - marker_edge, figure);
+      weight_latency_bound: assert (figure <= latency_limit_qtr)
+      else begin
+        fail($sformatf("block %0d: weight latency %0d clk_qtr cycles, over %0d", b, figure, latency_limit_qtr));
+        $error("weight latency over its bound");
+      end
+      if (figure > longest)
+        longest = figure;
+      measured++;
     end
-    figure = (longest + 3) / 4;
-    $display("FIGURE weight_latency_qtr %0d", figure);
-    if (longest == 0)
+    $display("LATENCY %s longest %0d model %0d blocks %0d limit %0d", case_name, longest, params[14], measured,
+             latency_limit_qtr);
+    if (measured == 0 && params[14] != 0)
       fail("no block to measure the weight latency on");
-    if (params[14] != 0 && (figure > int'(params[14]) + 1 || figure + 1 < int'(params[14])))
-      fail($sformatf("weight latency %0d clk_qtr cycles, model %0d", figure, params[14]));
-    if (figure > 64)
-      fail("weight latency over 64 clk_qtr cycles");
+    if (measured > 0 && (longest > int'(params[14]) + 1 || longest + 1 < int'(params[14])))
+      fail($sformatf("weight latency %0d clk_qtr cycles, model %0d", longest, params[14]));
+    if (longest > run_latency_qtr)
+      run_latency_qtr = longest;
   endtask
 
   task automatic throughput_figure();
@@ -744,7 +755,7 @@ module oronsay_mrc_tb;
   task automatic test_workload();
     run_case("workload");
     throughput_figure();
-    weight_latency_figure();
+    $display("FIGURE weight_latency_qtr %0d", run_latency_qtr);
   endtask
 
   // the sample side restarts while the stimulus of the case begins again
@@ -849,8 +860,10 @@ module oronsay_mrc_tb;
     wait_words_phase(int'($urandom_range(expect_words / 2, 10)), -1);
     #(real'($urandom_range(99, 1)) * hclk_period / 100.0);
     $display("hresetn after %0d words", words_received);
-    if (!config_is_default())
+    if (!config_is_default()) begin
       compare_on = 1'b0;
+      latency_skip = 1'b1;
+    end
     pulse_hresetn();
     ahb_expect(ADDR_CTRL, 32'hF1);
     ahb_expect(ADDR_THRESH, 32'h80);
@@ -1088,6 +1101,7 @@ module oronsay_mrc_tb;
         run_case("lock_first2");
         run_case("lock_first3");
         run_case("far_delay");
+        run_case("far_on_decision");
       end
       "fade": begin
         run_case("fade_latest");
