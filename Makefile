@@ -175,11 +175,82 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 	signoff run signoff/oronsay_mrc.toml --early $(BUILD)/oronsay_mrc/synth.v --out $(BUILD)/ci/early-oronsay_mrc
 
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
-	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim
+	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
+	bench-one-lag bench-case-wrong-lags bench-case-latency-limit
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+.PHONY: bench-one-lag bench-one-lag-verilator bench-case-wrong-lags bench-case-latency-limit weight-latency-report
+
+# testbench with a correlator of one lag
+# The top sets no parameter on its partitions, so these runs compile a copy of mrc_chan.sv
+# whose CORR_LAGS default is 1. A probe bound into mrc_chan prints and checks the value in each
+# partition.
+ONE_LAG_DIR = $(BUILD)/one_lag
+ONE_LAG_RUNS := workload lock fade
+ONE_LAG_PROBE = test "$$(grep -c '^CORR_LAGS 1 in oronsay_mrc_tb\.dut\.u_chan[0-3]\.' $(1))" = 4 \
+	|| (echo "$(1): CORR_LAGS 1 not seen in the four partitions"; exit 1)
+
+$(ONE_LAG_DIR)/mrc_chan.sv: rtl/mrc_chan.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  parameter int CORR_LAGS = \)2$$/\11/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 1
+
+$(ONE_LAG_DIR)/files.f: $(BENCH_LIST) $(ONE_LAG_DIR)/mrc_chan.sv
+	sed 's|^rtl/mrc_chan.sv$$|$(ONE_LAG_DIR)/mrc_chan.sv|' $< > $@
+	echo tb/corr_lags_probe.sv >> $@
+	grep -qx '$(ONE_LAG_DIR)/mrc_chan.sv' $@
+
+bench-one-lag: $(ONE_LAG_DIR)/files.f
+	@for test in $(ONE_LAG_RUNS); do \
+		log=$(ONE_LAG_DIR)/$$test.log; \
+		$(call bench_run,$<,+test=$$test +corr_lags=1,$$log); status=$$?; \
+		echo "+test=$$test +corr_lags=1: $$(tail -1 $$log)"; \
+		[ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] || exit 1; \
+		$(call ONE_LAG_PROBE,$$log); \
+	done
+
+# the same runs in Verilator, as the sign-off command builds the bench
+$(ONE_LAG_DIR)/verilator/Voronsay_mrc_tb: $(ONE_LAG_DIR)/files.f tb/oronsay_mrc_tb.sv tb/corr_lags_probe.sv $(RTL_oronsay_mrc)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module oronsay_mrc_tb \
+		-Mdir $(@D) -f $< > $(ONE_LAG_DIR)/verilator.log 2>&1 || (tail -20 $(ONE_LAG_DIR)/verilator.log; exit 1)
+
+bench-one-lag-verilator: $(ONE_LAG_DIR)/verilator/Voronsay_mrc_tb
+	@for test in $(ONE_LAG_RUNS); do \
+		log=$(ONE_LAG_DIR)/verilator_$$test.log; \
+		$< +test=$$test +corr_lags=1 +period_ns=7.5 > $$log 2>&1; status=$$?; \
+		last=$$(grep -v '^- ' $$log | tail -1); echo "+test=$$test +corr_lags=1: $$last"; \
+		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+		$(call ONE_LAG_PROBE,$$log); \
+	done
+
+# The one-lag workload must fail on partitions with two lags, and a one-lag case must be
+# refused by a bench run for two.
+bench-case-wrong-lags: $(BENCH_LIST)
+	@mkdir -p $(ONE_LAG_DIR)
+	! $(call bench_run,$<,+test=workload +corr_lags=1,$(ONE_LAG_DIR)/wrong_lags.log)
+	grep -q '^BENCH FAIL .*\[workload_one_lag\] word [0-9]*: got' $(ONE_LAG_DIR)/wrong_lags.log
+	! $(call bench_run,$<,+test=workload_one_lag,$(ONE_LAG_DIR)/wrong_case.log)
+	grep -q 'case made for CORR_LAGS 1, bench run for 2' $(ONE_LAG_DIR)/wrong_case.log
+
+# the weight latency assertion must fail once its bound is lowered below the measured latency
+bench-case-latency-limit: $(BENCH_LIST)
+	! $(call bench_run,$<,$$(cat tests/cases/latency_limit_low/plusargs),$(BUILD)/bench/latency_limit.log)
+	grep -q 'weight latency 47 clk_qtr cycles, over 46' $(BUILD)/bench/latency_limit.log
+
+# weight latency of every block, from the bench's LATENCY lines
+LATENCY_RUNS := workload markers fade
+LATENCY_CASES := workload two_slots fade_latest relock
+
+weight-latency-report: $(BENCH_LIST) tb/weight_latency_report.py
+	@mkdir -p $(BUILD)/reports
+	@for test in $(LATENCY_RUNS); do \
+		$(call bench_run,$<,+test=$$test,$(BUILD)/reports/latency_$$test.log) || exit 1; \
+	done
+	python3 tb/weight_latency_report.py --out $(BUILD)/reports/weight_latency.rst --cases $(LATENCY_CASES) \
+		--limit 64 $(foreach t,$(LATENCY_RUNS),$(BUILD)/reports/latency_$(t).log)
 
 .PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
 
