@@ -30,7 +30,7 @@ top_env = DESIGN=oronsay_mrc BUILD_DIR=$(TOP_DIR) SDC=$(firstword $(TOP_SDC)) MA
 	CHAN_LEF=$(CHAN_LEF) CHAN_LIB_SLOW=$(wildcard $(CHAN_LIB_SLOW)) CHAN_LIB_FAST=$(wildcard $(CHAN_LIB_FAST))
 
 .PHONY: synth-oronsay_mrc floorplan-oronsay_mrc scan-oronsay_mrc pdn-oronsay_mrc place-oronsay_mrc cts-oronsay_mrc \
-	route-oronsay_mrc hold-oronsay_mrc gds-oronsay_mrc picture-oronsay_mrc FORCE
+	route-oronsay_mrc hold-oronsay_mrc gds-oronsay_mrc picture-oronsay_mrc congestion-oronsay_mrc FORCE
 FORCE:
 
 synth-oronsay_mrc: $(TOP_DIR)/synth.v
@@ -43,6 +43,7 @@ route-oronsay_mrc: $(TOP_DIR)/final.odb
 hold-oronsay_mrc: $(TOP_DIR)/final.odb
 gds-oronsay_mrc: $(TOP_DIR)/final.gds
 picture-oronsay_mrc: $(TOP_DIR)/final.png
+congestion-oronsay_mrc: $(TOP_DIR)/route.congestion.png
 
 # synthesis, partitions as black boxes
 $(TOP_DIR)/synth.sum: $(RTL_oronsay_mrc) $(TOP_SDC) tools/synth.tcl flow/top.mk $(TECH_LEF) $(CELL_LEF) FORCE
@@ -97,7 +98,11 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 		|| (tail -30 $(TOP_DIR)/route.log; exit 1)
 	@touch $@
 	@cat $(TOP_DIR)/route.summary.rpt
-$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_fast.spef: $(TOP_DIR)/route.odb
+$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_fast.spef $(TOP_DIR)/route.guides: $(TOP_DIR)/route.odb
+
+# use of the gcell edges by the last global route
+$(TOP_DIR)/route.congestion.png: $(TOP_DIR)/route.guides flow/top_congestion.py
+	python3 flow/top_congestion.py --guides $(TOP_DIR)/route.guides --def $(TOP_DIR)/route.def --image $@
 
 # hold repair in shift on the routed layout
 # The routing stage repairs with the functional constraints only. This stage reads the shift

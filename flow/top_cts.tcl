@@ -77,6 +77,7 @@ add_buffer clk_smp_pin sg13g2_buf_16 [microns [$pin_box xMin]] 3.78 [loads_of [[
 # the strip and takes the centre branch alone.
 set trunk_cell sg13g2_buf_16
 set strip_nets {}
+set climb_nets {}
 set branch_drivers {}
 # The strip's three entry buffers stand 60 um apart, clk_qtr toward the weight engine, because
 # their roots crowded Metal3 where all three met.
@@ -103,18 +104,25 @@ foreach {clock mux} $muxes {
     set entry [add_buffer ${clock}_strip $trunk_cell [expr {$middle + [dict get $entry_offsets $clock]}] $strip_bottom $strip]
     set centre [add_buffer ${clock}_centre $trunk_cell $middle $row [list [$entry findITerm A]]]
     lappend strip_nets [output_net $entry]
+    lappend climb_nets [output_net $centre]
     dict set branch_drivers $clock strip $centre
     if {[llength $west]} {
         set foot [add_buffer ${clock}_west_foot $trunk_cell $west_channel $row $west]
+        lappend climb_nets [output_net $foot]
         dict set branch_drivers $clock west [add_buffer ${clock}_west $trunk_cell [expr {$middle - 30}] $row [list [$foot findITerm A]]]
     }
     if {[llength $east]} {
         set foot [add_buffer ${clock}_east_foot $trunk_cell $east_channel $row $east]
+        lappend climb_nets [output_net $foot]
         dict set branch_drivers $clock east [add_buffer ${clock}_east $trunk_cell [expr {$middle + 30}] $row [list [$foot findITerm A]]]
     }
     set row [expr {$row + 3.78}]
 }
 global_connect
+
+# The climbs up the channels run on TopMetal1, whose resistance is a fortieth of Metal4's. On
+# the lower layers a climb of about 600 um to two partition pins gave 0.63 ns of slew at the pins.
+set_net_routing -layers TopMetal1 [lmap net $climb_nets {$net getName}]
 detailed_placement
 foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
@@ -153,6 +161,27 @@ foreach iterm [$hclk_net getITerms] {
         set hclk_net [[[$iterm getInst] findITerm X] getNet]
     }
 }
+
+# clock gates
+# The tree builder leaves a net behind a gate unbuilt unless it is listed. Built in the same call
+# as the strip nets, the gated banks came 0.6 to 1.2 ns after the free sinks, so each gate's
+# subtree is built first. The strip's trees then count the time behind each gate as the gate's
+# insertion, and every gated bank is balanced with the free sinks through its gate.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        lappend gated_nets [$net getName]
+    }
+}
+puts $record "clock gates: [llength $gated_nets] gated nets"
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat [lmap net $strip_nets {$net getName}] [$hclk_net getName]] \
     -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew

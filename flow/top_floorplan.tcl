@@ -206,21 +206,51 @@ proc fence {name unit_names left bottom width height} {
     lappend ::fences [format "fence %-8s x %7.2f to %7.2f, y %7.2f to %7.2f, %5d cells" $name $left $right $bottom [expr {$bottom + $height}] $members]
 }
 
-proc fence_width {unit} {
-    expr {[dict get $::unit_area $unit] / $::fence_utilization / $::fence_height}
+# The SRAMs and their halo take the upper rows at the east end, so a fence there is widened
+# until its free rows hold the unit.
+proc free_height {x} {
+    set height $::fence_height
+    foreach sram $::srams {
+        set box [$sram getBBox]
+        if {$x >= [microns [$box xMin]] - $::sram_halo && $x < [microns [$box xMax]] + $::sram_halo} {
+            set height [expr {$height - ($::core_top - [microns [$box yMin]] + $::sram_halo)}]
+        }
+    }
+    return $height
+}
+
+proc fence_width {unit left} {
+    set needed [expr {[dict get $::unit_area $unit] / $::fence_utilization}]
+    set width 0.0
+    set area 0.0
+    while {$area < $needed} {
+        set area [expr {$area + $::site_width * [free_height [expr {$left + $width}]]}]
+        set width [expr {$width + $::site_width}]
+    }
+    return $width
 }
 
 set fences {}
-fence bus {u_ahb} $core_left $strip_bottom [fence_width u_ahb] $fence_height
+fence bus {u_ahb} $core_left $strip_bottom [fence_width u_ahb $core_left] $fence_height
 
-# alignment in the middle, weights to the west of it and the combiner toward the output buffer
+# Weights, alignment and the combiner stand side by side over partitions 1 and 2, centred on
+# their span at full height, the combiner to the east toward the output buffer, where it may
+# reach under the SRAMs.
 set middle [expr {($core_left + $core_right) / 2}]
-set align_width [fence_width u_align]
-set weight_width [fence_width u_weight]
-set align_left [expr {$middle - $align_width / 2}]
-fence weight {u_weight} [expr {$align_left - $weight_width}] $strip_bottom $weight_width $fence_height
+set span_left [microns [[[lindex $partitions 1] getBBox] xMin]]
+set span_right [microns [[[lindex $partitions 2] getBBox] xMax]]
+set group_width 0.0
+foreach unit {u_weight u_align u_combiner} {
+    set group_width [expr {$group_width + [dict get $unit_area $unit] / $fence_utilization / $fence_height}]
+}
+set weight_left [expr {($span_left + $span_right - $group_width) / 2}]
+set weight_width [fence_width u_weight $weight_left]
+set align_left [expr {$weight_left + $weight_width}]
+set align_width [fence_width u_align $align_left]
+set combine_left [expr {$align_left + $align_width}]
+fence weight {u_weight} $weight_left $strip_bottom $weight_width $fence_height
 fence align {u_align} $align_left $strip_bottom $align_width $fence_height
-fence combine {u_combiner} [expr {$align_left + $align_width}] $strip_bottom [fence_width u_combiner] $fence_height
+fence combine {u_combiner} $combine_left $strip_bottom [fence_width u_combiner $combine_left] $fence_height
 
 # clock generator and reset release in the south margin, below the channel between partitions 1 and 2
 set clock_width 60.0

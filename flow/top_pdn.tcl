@@ -95,11 +95,67 @@ foreach first $wide {
     }
 }
 
+# joins to the partitions
+# Parts of a partition's grid, the straps over its SRAMs among them, meet the rest only through
+# the top, so every TopMetal1 supply pin shape must take a via from a TopMetal2 strap.
+set top_vias {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+                lappend top_vias [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set joins {}
+set unjoined {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mrc_chan"} {
+        continue
+    }
+    set shapes 0
+    set joined 0
+    foreach net {VDD VSS} {
+        foreach geometry [[$inst findITerm $net] getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] ne "TopMetal1"} {
+                continue
+            }
+            incr shapes
+            set found 0
+            foreach via $top_vias {
+                lassign $via via_net left bottom right top
+                if {$via_net eq $net && $left < [$rect xMax] && [$rect xMin] < $right && $bottom < [$rect yMax] && [$rect yMin] < $top} {
+                    set found 1
+                    break
+                }
+            }
+            incr joined $found
+            if {!$found} {
+                lappend unjoined [format "%s %s at x %.2f um" [$inst getName] $net [expr {double([$rect xMin]) / $units}]]
+            }
+        }
+    }
+    lappend joins [format "%s: %d of %d TopMetal1 supply pin shapes joined from TopMetal2" [$inst getName] $joined $shapes]
+}
+
 set record [open $build/pdn.rpt w]
 puts $record [format "TopMetal2 straps %.1f um at a pitch of %.1f um, %.1f um apart" $tm2_width $tm2_pitch [expr {$tm2_pitch / 2 - $tm2_width}]]
 puts $record [format "TopMetal2 lines over 5 um wide: %d, closest side by side over 50 um: %.2f um" [llength $wide] [expr {double($closest) / $units}]]
 puts $record [format "TopMetal1 pairs %.2f um at a pitch of %.2f um, offset %.2f um" $tm1_width $tm1_pitch $tm1_offset]
+puts $record [join $joins \n]
 close $record
+if {[llength $unjoined]} {
+    error "supply pins of the partitions without a join from TopMetal2:\n[join $unjoined \n]"
+}
 
 write_db $build/pdn.odb
 write_def $build/pdn.def

@@ -7,6 +7,7 @@ set ::clock_tree_built [expr {$stage ne "place"}]
 read_db $build/$stage.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {$stage in {route final}} {
     read_spef $build/${stage}_$corner.spef
 } else {
@@ -44,6 +45,31 @@ foreach clock {clk_smp clk_half clk_qtr hclk} {
             [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [expr {[llength $times] / 2}]]
     }
 }
+
+# partition clock pins at the top of the trunk's climbs
+# The spread between the pins is taken on the late arrivals, as the pins of one clock are fed on
+# the same edge, and the early arrival shows the derate's share.
+foreach clock {clk_smp clk_half} {
+    set early {}
+    set late {}
+    set slews {}
+    foreach partition [get_cells -filter "ref_name == mrc_chan"] {
+        set pin [get_pins [get_full_name $partition]/$clock]
+        set arrival [arrival_at $pin $clock]
+        if {[llength $arrival]} {
+            lappend early [lindex $arrival 0]
+            lappend late [lindex $arrival 1]
+            lappend slews [get_property $pin slew_max]
+        }
+    }
+    if {[llength $late]} {
+        puts $report [format "%-5s %-9s partition pins late %6.3f to %6.3f ns, spread %6.3f ns, early from %6.3f ns, slew up to %5.3f ns, %d pins" \
+            $corner $clock [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+            [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] [tcl::mathfunc::min {*}$early] \
+            [tcl::mathfunc::max {*}$slews] [llength $slews]]
+    }
+}
+
 set arrival [arrival_at [get_ports dec_clk] dec_clk]
 if {[llength $arrival]} {
     puts $report [format "%-5s dec_clk   at the pin %6.3f to %6.3f ns" $corner {*}$arrival]

@@ -85,6 +85,7 @@ global_route -end_incremental -congestion_report_file $build/route.congestion_in
 # The incremental update leaves the repair's new nets where they first fit, which crowded two
 # edges of the strip by a track, so the design is routed again whole.
 global_route -congestion_iterations 100 -congestion_report_file $build/route.congestion_repaired.rpt
+write_guides $build/route.guides
 estimate_parasitics -global_routing
 report_stage "global route, repaired"
 

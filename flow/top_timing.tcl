@@ -17,10 +17,14 @@ foreach corner $corners {
     read_liberty {*}$scene $::env(CHAN_LIB_[string toupper $corner])
 }
 
+# With the extraction rules read, estimates foretell the extraction and follow the layers given
+# to a net. By the wire values alone, a clock climb on TopMetal1 read 0.63 ns of slew at its
+# pins, against 0.15 ns once globally routed.
 proc open_stage {stage} {
     read_db $::build/$stage.odb
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
 proc dbu {microns} {
