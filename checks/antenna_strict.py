@@ -2,6 +2,7 @@
 """Antenna ratios of a layout by a stricter copy of the kit's antenna deck."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -36,6 +37,11 @@ VIA_RATIOS = {
 # ratio is an upper bound. A ratio of up to 10% over the rule's limit (220 against 200) stands.
 STANDING_SHARE = 1.10
 
+# The deck reports only the gates over its limits, so it is given half of each cumulative limit
+# and the gates between that and the kit's limit show the worst ratio of a clean layout.
+REPORT_SHARE = 0.5
+CUMULATIVE_RULES = {"b": "Ant_b", "d": "Ant_d", "e": "Ant_e", "f": "Ant_f"}
+
 
 def strict_deck(kit_deck, kit_dir, path):
     text = open(kit_deck).read()
@@ -47,6 +53,17 @@ def strict_deck(kit_deck, kit_dir, path):
             raise RuntimeError(f"the kit's antenna deck matched {pattern!r} {count} times, not once")
     with open(path, "w") as deck:
         deck.write(text)
+
+
+def report_rules(kit_rules, path):
+    """Writes the rule values with the cumulative limits lowered; returns the kit's own."""
+    data = json.load(open(kit_rules))
+    limits = {name: float(data["drc_rules"][name]) for name in CUMULATIVE_RULES.values()}
+    for name, value in limits.items():
+        data["drc_rules"][name] = value * REPORT_SHARE
+    with open(path, "w") as out:
+        json.dump(data, out, indent=2)
+    return limits
 
 
 def rule_ratio(category):
@@ -104,6 +121,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     kit_dir = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), DECK_DIR)
     deck = os.path.join(args.work, "antenna_strict.drc")
+    rules = os.path.join(args.work, "antenna_strict.json")
     report = os.path.join(args.work, "antenna_strict.lyrdb")
     log = os.path.join(args.work, "antenna_strict.log")
     record = os.path.join(args.work, "antenna_strict.rpt")
@@ -121,11 +139,13 @@ def main():
         return fail(f"no layout {args.gds}")
     try:
         strict_deck(os.path.join(kit_dir, "antenna.drc"), kit_dir, deck)
-    except (OSError, RuntimeError) as error:
+        kit_limits = report_rules(os.path.join(kit_dir, "sg13g2_tech_default.json"), rules)
+    except (OSError, RuntimeError, KeyError, ValueError) as error:
         return fail(str(error))
 
     command = [args.klayout, "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
-               "-rd", f"report={os.path.abspath(report)}", "-rd", f"threads={args.threads}", "-rd", f"log={os.path.abspath(log)}"]
+               "-rd", f"report={os.path.abspath(report)}",
+               "-rd", f"drc_json_default={os.path.abspath(rules)}", "-rd", f"threads={args.threads}", "-rd", f"log={os.path.abspath(log)}"]
     try:
         with open(os.path.join(args.work, "antenna_strict.out"), "w") as out:
             run = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
@@ -141,9 +161,13 @@ def main():
         return fail("the deck wrote no report")
 
     try:
-        limits, items = read_report(report)
+        reported, items = read_report(report)
     except ElementTree.ParseError as error:
         return fail(f"the report cannot be read: {error}")
+    limits = {}
+    for category, value in reported.items():
+        kind = re.fullmatch(r"Ant\.([bdef])_\w+", category)
+        limits[category] = kit_limits[CUMULATIVE_RULES[kind.group(1)]] if kind else value
 
     # Each gate is listed once, under the rule that it misses by the largest share.
     worst = {}
@@ -156,11 +180,10 @@ def main():
             unparsed.append(f"{category} in {cell} at {polygon}")
             continue
         ratio = values[tag]
-        if ratio <= limit:
-            unparsed.append(f"{category} in {cell} at {polygon} with a ratio of {ratio:g}, under the limit of {limit:g}")
-            continue
         if category not in worst or ratio > worst[category][0]:
             worst[category] = (ratio, limit)
+        if ratio <= limit:
+            continue
         key = (cell, polygon)
         if key not in gates or ratio / limit > gates[key][0] / gates[key][1]:
             gates[key] = (ratio, limit, category)
@@ -177,8 +200,11 @@ def main():
     for category in sorted(worst):
         ratio, limit = worst[category]
         lines.append(f"worst {category:18s} {ratio:9.2f} against {limit:g} (stands up to {STANDING_SHARE * limit:g})")
-    worst_ratio = max((entry[0] for entry in worst.values()), default=0.0)
-    lines.append(f"worst ratio {worst_ratio:.2f}" if worst else "worst ratio: no gate over a limit")
+    if worst:
+        category = max(worst, key=lambda name: worst[name][0] / worst[name][1])
+        lines.append(f"worst ratio {worst[category][0]:.2f} against {worst[category][1]:g} ({category})")
+    else:
+        lines.append(f"worst ratio: every gate under {REPORT_SHARE:g} of each limit")
     lines += [f"over: {line}" for line in over[:200]]
     lines += [f"stands: {line}" for line in standing[:200]]
     lines += [f"unparsed: {line}" for line in unparsed[:200]]
