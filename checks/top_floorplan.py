@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan figures of the top: utilization of its own rows, the partitions' row and channels."""
+"""Floorplan figures of the top: utilization of its own rows, the partitions' row and channels, the SRAMs and the pin sides."""
 
 import argparse
 import re
@@ -11,6 +11,9 @@ MIRRORED = {"u_chan1", "u_chan3"}
 CHANNEL_LIMIT = 40.0
 # room below the partitions for the clock generator's rows
 SOUTH_MARGIN_LIMIT = 50.0
+SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# the chip clock and reset stand this close to the die's centre line
+CENTRE_LIMIT = 20.0
 
 
 def read_sizes(lef_files):
@@ -41,7 +44,19 @@ def read_def(path):
             name, master, _, x, y, orientation = match.groups()
             components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orientation)
     die = [int(value) / units for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
-    return rows, components, die
+    pins = {}
+    section = re.search(r"^PINS.*?^END PINS", text, re.S | re.M)
+    for statement in section.group(0).split(";") if section else []:
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+        if match and "SPECIAL" not in statement:
+            pins[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return rows, components, die, pins
+
+
+def edge_of(point, die):
+    x, y = point
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
 
 
 def main():
@@ -51,7 +66,7 @@ def main():
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
-    rows, components, die = read_def(args.def_file)
+    rows, components, die, pins = read_def(args.def_file)
     misses = []
     print(f"layout: {args.def_file}")
 
@@ -110,6 +125,58 @@ def main():
             print(f"channel {west[0]} to {east[0]}: {channel:.2f} um")
             if channel > CHANNEL_LIMIT + 1e-6 or channel < 0:
                 misses.append(f"channel between {west[0]} and {east[0]} is {channel:.2f} um, limit 0 to {CHANNEL_LIMIT:g} um")
+
+    # output buffer SRAMs along the north edge at the east end, pins facing south
+    srams = sorted((entry for entry in components.items() if entry[1][0] == SRAM), key=lambda entry: entry[1][1])
+    if len(srams) != 2 or SRAM not in sizes:
+        misses.append(f"expected two placed {SRAM} with a LEF size, found {len(srams)}")
+    else:
+        sram_width, sram_height = sizes[SRAM]
+        for name, (master, x, y, orientation) in srams:
+            print(f"{name}: x {x:.2f} to {x + sram_width:.2f}, y {y:.2f} to {y + sram_height:.2f} um, orientation {orientation}")
+            if orientation != "N":
+                misses.append(f"{name} has orientation {orientation}, not N with its pins south")
+            if die[3] - (y + sram_height) > SOUTH_MARGIN_LIMIT:
+                misses.append(f"{name} stands {die[3] - y - sram_height:.2f} um below the north edge")
+        east = srams[-1][1][1] + sram_width
+        if die[2] - east > SOUTH_MARGIN_LIMIT:
+            misses.append(f"the east SRAM ends {die[2] - east:.2f} um short of the east edge")
+
+    # pin sides
+    groups = [
+        ("AHB-Lite", "west", lambda name: name in ("hclk", "hresetn") or name.startswith("ahb_")),
+        ("test", "west", lambda name: name.startswith("scan_")),
+        ("decoder", "east", lambda name: name.startswith("dec_")),
+        ("chip clock and reset", "south", lambda name: name in ("clk_smp", "rst_n")),
+        ("front end", "south", lambda name: re.match(r"fe\d_data", name) is not None),
+    ]
+    placed_pins = {}
+    for label, side, member in groups:
+        names = [name for name in pins if member(name)]
+        wrong = [name for name in names if edge_of(pins[name], die) != side]
+        placed_pins[label] = names
+        print(f"{label} pins: {len(names)}, {len(names) - len(wrong)} on the {side} edge")
+        if not names:
+            misses.append(f"no {label} pins")
+        if wrong:
+            misses.append(f"{label} pins off the {side} edge: {', '.join(sorted(wrong)[:8])}")
+    if placed_pins["AHB-Lite"] and placed_pins["test"]:
+        lowest_bus = min(pins[name][1] for name in placed_pins["AHB-Lite"])
+        highest_test = max(pins[name][1] for name in placed_pins["test"])
+        if highest_test >= lowest_bus:
+            misses.append(f"test pins reach y {highest_test:.2f} um, above the lowest AHB-Lite pin at {lowest_bus:.2f} um")
+    centre = (die[0] + die[2]) / 2
+    for name in ("clk_smp", "rst_n"):
+        if name in pins and abs(pins[name][0] - centre) > CENTRE_LIMIT:
+            misses.append(f"{name} lies {pins[name][0] - centre:+.2f} um from the die's centre line")
+    for index, name in enumerate(INSTANCES):
+        if name not in components or PARTITION not in sizes:
+            continue
+        left = components[name][1]
+        right = left + sizes[PARTITION][0]
+        outside = [pin for pin in pins if pin.startswith(f"fe{index}_data") and not left <= pins[pin][0] <= right]
+        if outside:
+            misses.append(f"fe{index}_data pins outside the span of {name}: {', '.join(sorted(outside)[:4])}")
 
     for miss in misses:
         print(f"miss: {miss}")
