@@ -1,10 +1,12 @@
-Scan and reset simulations
-==========================
+Scan, reset and antenna checks
+==============================
 
-Two simulations cover what the sign-off command does not: a shift through every scan chain of a
-netlist with scan inserted, and a four-state simulation of the top from an unknown start through
-its resets. Both are run by make from ``checks/checks.mk``, write into ``build/checks/`` and exit
-with a non-zero status on any miss. The simulator and its options are set in ``tools/``.
+Two simulations and one layout check cover what the sign-off command does not: a shift through
+every scan chain of a netlist with scan inserted, a four-state simulation of the top from an
+unknown start through its resets, and the antenna ratios of the nets that cross a partition's
+edge in the top's GDS. All three are run by make from ``checks/checks.mk``, write into
+``build/checks/`` and exit with a non-zero status on any miss. The simulator and its options are
+set in ``tools/``.
 
 Scan shift simulation
 ---------------------
@@ -90,3 +92,53 @@ The netlist run uses the partition's RTL because the top's synthesized netlist h
 ``mrc_chan`` only as a black box. Its port names and bus widths are those of the RTL, so the two
 are bound without an adapter. The top's placed netlist and the partition's placed netlist are
 not run through this check.
+
+Antenna check of the top
+------------------------
+
+The sign-off command checks antennas on the top's database, where a partition is only its
+abstract. The wires inside the partition are not seen, and its pins carry antenna values only
+where the abstract was written from a routed partition. The kit's own
+antenna deck reads the GDS, but it takes a net as protected once any diffusion joins it on any
+layer, and the drain of the net's driver counts as that diffusion. A wire into a gate that meets
+its driver only through a higher metal therefore passes there, although the gate sees the whole
+lower wire while that metal is etched.
+
+``checks/antenna_strict.py`` runs a stricter copy of the kit's deck on the top's GDS. The copy is
+written at run time into the work folder from the deck of the installed PDK, by these edits:
+
+- no net is taken as protected as a whole;
+- each layer's ratio is dropped only where a diffusion of more than 0.16 um2 is joined to the
+  gate through that layer and the layers below it;
+- the deck finds its rule values in the kit's folder.
+
+Each edit must match the kit's deck exactly once, or the check fails. The deck reports only the
+gates over its limits, so it is given a copy of the rule values with each cumulative limit
+halved, and the ratios between half the limit and the limit show the worst ratio of a clean
+layout. Each gate is then judged against the kit's own limit (200 for the metal ratios, 20 for
+the via ratios).
+
+Because the copy ignores a diode until the layer that joins it, its ratio is an upper bound. A
+gate up to 10% over a limit (a metal ratio up to 220) stands and is listed. The check fails on a
+gate above that, on a report item whose rule or ratio it cannot read, on a deck that ends with an
+error, leaves its log short of the last rule or runs past two hours, and on a missing layout.
+``antenna_strict.rpt`` records the worst ratio of each rule, the worst of all, and every gate
+over a limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Layout
+     - Result expected
+   * - ``make antenna-strict``
+     - ``build/oronsay_mrc/final.gds`` (``ANTENNA_GDS`` names another)
+     - pass
+   * - ``make antenna-strict-case``
+     - an inverter whose input is a Metal2 wire of 400 x 0.5 um that meets its driver only over
+       Metal3 (``tests/cases/antenna_long_wire``), a ratio of 828 by the strict copy and no
+       item by the kit's deck
+     - the check fails with the gate over the Metal2 limit, and the target passes
+
+The whole top takes about a quarter of an hour on four threads.
+
