@@ -4,10 +4,17 @@ design = "design.json"
 # The top is about 60,000 cells flat, so every tool gets twice its usual time.
 patience = 2
 
+# Build folders of both levels, to be given with -D where a level is built apart.
+[vars]
+top_build = "build/oronsay_mrc"
+chan_build = "build/mrc_chan"
+chan_views = "build/mrc_chan/views"
+chan_signoff = "build/signoff/mrc_chan"
+
 [files]
-synth = "build/oronsay_mrc/synth.v"
-def = "build/oronsay_mrc/final.def"
-gds = "build/oronsay_mrc/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,9 +36,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "mrc_chan"
-lef = "build/mrc_chan/views/mrc_chan.lef"
-gds = "build/mrc_chan/final.gds"
-lib = { slow = "build/mrc_chan/views/mrc_chan_slow.lib", typical = "build/mrc_chan/views/mrc_chan_typ.lib", fast = "build/mrc_chan/views/mrc_chan_fast.lib" }
+lef = "$chan_views/mrc_chan.lef"
+gds = "$chan_build/final.gds"
+lib = { slow = "$chan_views/mrc_chan_slow.lib", typical = "$chan_views/mrc_chan_typ.lib", fast = "$chan_views/mrc_chan_fast.lib" }
+report = "$chan_signoff/report.json"
 
 [[allow]]
 what = "constant_output"
@@ -96,3 +104,14 @@ input_ns = [0.0, 3.75]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 3.75]
+
+# test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, so in the test modes rst_n is a primary input that reaches the sample registers directly and is held inactive by the tester while patterns shift and capture"
+
+[[timing.offset]]
+name = ["u_clkgen.half_q*", "u_clkgen.qtr_q*"]
+reason = "the two divider registers are clocked at the clk_smp pin ahead of the tree, so that the divided clocks start level with clk_smp; in shift they load from scan_en and scan_in like every other chain register"
