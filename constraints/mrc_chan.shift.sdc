@@ -5,8 +5,8 @@ create_clock -name clk_half -period 40.0 [get_ports clk_half]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk_smp clk_half}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_smp clk_half}]
 
-# chains shift and clock gates are held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that both the shift and the capture cycle are timed at the test
+# clock, with the paths from scan_en to the scan muxes and to the clock gates' test enables.
 
 source constraints/mrc_chan.common.sdc
 

@@ -8,9 +8,10 @@ create_generated_clock -name dec_clk -source [get_ports clk_smp] -divide_by 1 [g
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# dividers bypassed, chains shifting and clock gates held open
+# dividers bypassed
+# scan_en is left free, so that both the shift and the capture cycle are timed at the test
+# clock, with the paths from scan_en to the scan muxes and to the clock gates' test enables.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/oronsay_mrc.common.sdc
 
@@ -20,7 +21,7 @@ set dec [at_mean_arrival dec_clk]
 set bus [at_mean_arrival hclk]
 
 # every port gets half the shift period
-set smp_inputs [get_ports {rst_n fe*_data* scan_in*}]
+set smp_inputs [get_ports {rst_n fe*_data* scan_en scan_in*}]
 set_input_delay {*}$smp -max 20.0 $smp_inputs
 set_input_delay {*}$smp -min 0.0 $smp_inputs
 set_output_delay {*}$smp -max 20.0 [get_ports scan_out*]
