@@ -115,14 +115,3 @@ reason = "scan_mode bypasses the reset synchronisers, so in the test modes rst_n
 [[timing.offset]]
 name = ["u_clkgen.half_q*", "u_clkgen.qtr_q*"]
 reason = "the two divider registers are clocked at the clk_smp pin ahead of the tree, so that the divided clocks start level with clk_smp; in shift they load from scan_en and scan_in like every other chain register"
-
-# test modes
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronisers, so in the test modes rst_n is a primary input that reaches the sample registers directly and is held inactive by the tester while patterns shift and capture"
-
-[[timing.offset]]
-name = ["u_clkgen.half_q*", "u_clkgen.qtr_q*"]
-reason = "the two divider registers are clocked at the clk_smp pin ahead of the tree, so that the divided clocks start level with clk_smp; in shift they load from scan_en and scan_in like every other chain register"
