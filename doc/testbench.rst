@@ -13,6 +13,8 @@ with ``BENCH FAIL`` and the number of errors. Every error is also printed as it 
 with the time, the case and the first words that differ. ``+seed=N`` seeds the random reset
 times, the hclk phase and dec_ready while the sample logic is in reset, and
 ``+period_ns=T`` sets the clk_smp period (7.5 ns by default). hclk runs at 20 ns.
+``+corr_lags=N`` names the partitions' CORR_LAGS (2 by default) and is described under Runs
+with one correlator lag.
 
 Runs
 ----
@@ -35,8 +37,9 @@ Runs
    * - lock
      - Each channel locking first at a spread of 1,024 symbols, the others joining with one
        dropped frame. Coarse delays that put two channels' markers three frames ahead of
-       the pending frame, and frames with channels in lock but no marker.
-     - lock_first0 to lock_first3, far_delay
+       the pending frame, and frames with channels in lock but no marker. A channel in lock
+       whose discarded markers reach the alignment controller in a decision cycle.
+     - lock_first0 to lock_first3, far_delay, far_on_decision
    * - fade
      - The latest channel fading and returning, a dark channel at the start, and a relock
        of the timeline.
@@ -136,42 +139,147 @@ Figures
 block's first word to the transfer of its last, inclusive, for the slowest complete block with
 dec_ready high throughout. One word in every cycle gives 4,000. The run fails below 4,000.
 
-``FIGURE weight_latency_qtr`` is the longest weight latency of the run, in clk_qtr cycles
-rounded up. It is measured from the ports. The load edge of a block is 37 clk_smp edges before
-the dec_clk edge that shows its first word, for every block that no stall precedes, so that
-its first word meets an empty output buffer. These 37 edges are the weight load 7 edges before the rise of rd_start, 2 edges
-to the clk_half edge that takes it, LAT_RD of 4, LAT_CMB of 2 and LAT_OUT of 8 clk_half
-cycles. The marker edges come from the stimulus. The bench finds each enabled channel's marker
-ends by the correlator's candidate and peak rules at the case's threshold, assigns each to the
-frame nearest to its position less the channel's coarse delay, and carries a missed marker on
-by one frame for up to two frames. A block's latency is counted from the pins' edge of the
-latest marker of the latest frame that ends before its load edge. The run fails when the figure
-exceeds 64 or differs from the model's value (params.hex word 14) by more than one.
+``FIGURE weight_latency_qtr`` is printed by the workload run and is the longest weight
+latency of that run in clk_qtr cycles, rounded up.
 
-Running
--------
+Weight latency
+--------------
 
-The bench is run from the project's root, because the cases are read by the relative path
-``tests/cases``. The sign-off command builds it in Verilator with the file lists and plusargs
-of ``design.json`` and runs every plusargs entry. For a run by hand in Verilator, the SRAM
-macros take the kit's functional models and the two cells in the clock wrappers the kit's cell
-models:
+The weight latency is measured in every run, for every case that runs to its end, and for
+every block that met an empty output buffer: no stall since the previous block and dec_valid
+low in the dec_clk cycle before the block's first word. The load edge of such a block is 37
+clk_smp edges before the dec_clk edge that shows its first word. These 37 edges are the
+weight load 7 edges before the rise of rd_start, 2 edges to the clk_half edge that takes it,
+LAT_RD of 4, LAT_CMB of 2 and LAT_OUT of 8 clk_half cycles.
 
-.. code-block:: sh
+Which channel is the latest in lock cannot be seen at the ports, so the bench takes it from
+``frames.hex``, the model's list of the frames read (reference model document, section Case
+files). A block belongs to the frame whose load edge there lies within four clk_smp edges of
+the measured one, and a block with no such frame is an error. For an accepted marker the
+bench checks that the named channel's samples pass the candidate and peak rules at the named
+symbol. The latency is counted from the edge on which the pins sample that symbol to the
+measured load edge.
 
-   S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-   C=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-   verilator --binary --timing -DFUNCTIONAL --top-module oronsay_mrc_tb -Mdir build/tb \
-     rtl/*.sv tb/oronsay_mrc_tb.sv \
-     $S/RM_IHPSG13_1P_256x32_c2_bm_bist.v $S/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-     $S/RM_IHPSG13_1P_core_behavioral_bm_bist.v $S/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-     $C/sg13g2_stdcell.v $C/sg13g2_udp.v
-   build/tb/Voronsay_mrc_tb +test=workload +period_ns=7.5
+Each block prints a line ``LATENCY CASE block ...`` with its channel, marker symbol, both
+edges and the latency in clk_smp and clk_qtr cycles, and each case a line ``LATENCY CASE
+longest ...``. The immediate assertion weight_latency_bound raises an error for any block
+whose latency, rounded up to clk_qtr cycles, exceeds 64. A case also fails when its longest
+latency differs from the model's (params.hex word 14) by more than one cycle. The reset_ahb
+run skips the case that it interrupts with hresetn when that case uses a non-default
+configuration, because its frames then follow the defaults for a while. Its second pass is
+measured.
 
-The same sources run in the four-state simulator named in the tools document, which starts
-every register unknown and so also checks that no control output is unknown after reset.
+``+latency_limit_qtr=N`` lowers the bound of the assertion. ``make bench-case-latency-limit``
+runs the workload with the plusargs in ``tests/cases/latency_limit_low`` (a bound of 46) and
+passes only if the run fails with the assertion's message.
 
-rst_n is high for the first 12 clk_smp cycles and then falls, so that the power-up reset has a
-falling edge. A simulator that starts every register at zero would otherwise give the reset of
-the sample logic no edge, and registers on clk_half and clk_qtr, which are stopped during
-reset, would keep their initial values through the first case.
+``make weight-latency-report`` runs workload, markers and fade and writes
+``$(BUILD)/reports/weight_latency.rst`` with ``tb/weight_latency_report.py``. The script reads
+the LATENCY lines of the cases workload, two_slots, fade_latest and relock, and writes one
+table row per block and a summary with the shortest and longest latency of each case, the
+model's figure and the margin to 64. It fails when a run did not pass, when a LATENCY line
+cannot be parsed or its figures disagree, when a named case has no block lines or its summary
+line does not match them, and when a latency exceeds the limit.
+
+.. list-table:: Measured at two lags
+   :header-rows: 1
+
+   * - Case
+     - Blocks
+     - clk_smp edges
+     - clk_qtr cycles
+     - Rounded up
+   * - workload
+     - 11
+     - 186
+     - 46.50
+     - 47
+   * - two_slots
+     - 8
+     - 186
+     - 46.50
+     - 47
+   * - fade_latest
+     - 8
+     - 186
+     - 46.50
+     - 47
+   * - relock
+     - 5
+     - 186
+     - 46.50
+     - 47
+
+Every block of the other runs gives 185 or 186 edges (46.25 or 46.50 clk_qtr cycles). The
+unit section of the alignment controller in the interface specification gives 185 or 186,
+and the specification's Weight latency section 184 to 186 (368 symbols and up to one
+clk_half cycle), 17.5 cycles inside the limit.
+
+Runs with one correlator lag
+----------------------------
+
+CORR_LAGS is a parameter of mrc_chan, and the top sets none on its four partitions. The
+one-lag runs compile a copy of ``rtl/mrc_chan.sv`` in ``$(BUILD)/one_lag`` whose default is
+1, made by a sed command that must change exactly one line. The probe
+``tb/corr_lags_probe.sv`` is bound into mrc_chan in this build only. It prints ``CORR_LAGS N
+in`` and the instance path from each partition, and raises an error unless N equals
+``+corr_lags``. A run passes only with its four lines for dut.u_chan0 to dut.u_chan3 showing 1.
+
+With ``+corr_lags=1`` the bench loads the case folders named ``NAME_one_lag``. Every case
+carries the lag count that it was made for (params.hex word 15), and a case whose count
+differs from ``+corr_lags`` is an error. The one-lag cases are made by the reference model
+at one lag, with channels 0 and 2 one symbol later than in the two-lag case, so that their
+markers are found only after a change of the tested phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make bench-one-lag``
+     - workload, lock and fade at one lag in the four-state simulator, in CI
+   * - ``make bench-one-lag-verilator``
+     - the same runs in Verilator, outside CI because the build takes about 2.5 minutes
+   * - ``make bench-case-wrong-lags``
+     - expected to fail: the one-lag workload on the partitions with two lags must fail on
+       its words, and a one-lag case named in a run for two lags must be refused
+
+The three runs take about 5 seconds in the four-state simulator. The sign-off bench in
+``design.json`` stays at two lags.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. Before
+far_on_decision, four survived: the first three below and a stuck class check in the late
+marker logic (mrc_align_ctrl.sv, g_chan[0].mark_late), which that case now catches (in the lock
+run). No test at the ports can see the other three. These results are for the RTL before its
+clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Mutant
+     - Module
+     - Why no port test sees it
+   * - stats_seen[2] stuck at 0
+     - mrc_weight_engine
+     - stats_start[2] stays high for the four clk_qtr cycles of ws_valid, so the divider
+       restarts three times on the same held statistics and its quotient is staged three
+       cycles later. The statistics of a frame reach the engine more than 30 clk_qtr cycles
+       before its commit (the decision comes 320 symbols after the latest marker), and a
+       division with three restarts ends within 17, so no weight changes.
+   * - frame_read stuck at 1 as the enable of rd_pos
+     - mrc_align_ctrl
+     - rd_pos then follows the snapshot of every decision instead of only those of frames
+       read. The partitions sample rd_pos only at rd_start, 32 or 33 cycles after the
+       decision of a frame read, and no other decision falls in between unless a drop moves
+       the read offset more than about 1,040 symbols earlier, which the 1,024-symbol spread
+       of the specification excludes.
+   * - select_valid never reset (u_chan3, two lags)
+     - chan_correlator
+     - select_corr and select_energy are reset, so the threshold test fails in the cycle after
+       any reset whatever select_valid holds. rst_n lasts at least 16 clk_smp cycles with
+       clk_smp running, and select_valid takes 0 from the reset correlation registers on the
+       first of them.
