@@ -144,13 +144,22 @@ $(foreach d,$(DESIGNS),$(eval $(call design_rules,$(d))))
 equiv-mrc_chan: $(BUILD)/mrc_chan/place.v
 	$(call equivalence_run,mrc_chan,$<)
 
-# the floorplan check must fail on a partition whose lower bank is not flipped
+# The floorplan check must fail on the wide outline of the first placements (1.04:1) and on a
+# bank turned with its pins away from the channel, each on the rule that it breaks.
+floorplan_check = python3 flow/check_floorplan.py --design mrc_chan --settings flow/mrc_chan.tcl \
+	$(foreach m,$(MACROS_mrc_chan),--lef $(SRAM_DIR)/lef/$(m).lef)
+
 check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
+	python3 tests/cases/floorplan_old_outline/make_case.py $(BUILD)/mrc_chan/place.def $(BUILD)/mrc_chan/old_outline.def \
+		$(BUILD)/mrc_chan/floorplan.rpt $(BUILD)/mrc_chan/old_outline.rpt
+	$(floorplan_check) --def $(BUILD)/mrc_chan/old_outline.def --record $(BUILD)/mrc_chan/old_outline.rpt \
+		> $(BUILD)/mrc_chan/old_outline.check; test $$? -eq 1
+	grep '^FAIL  aspect' $(BUILD)/mrc_chan/old_outline.check
 	python3 tests/cases/floorplan_unflipped_bank/make_case.py $(BUILD)/mrc_chan/place.def \
-		$(BUILD)/mrc_chan/unflipped_bank.def $(MACROS_mrc_chan)
-	! python3 flow/check_floorplan.py --design mrc_chan --def $(BUILD)/mrc_chan/unflipped_bank.def \
-		--settings flow/mrc_chan.tcl --record $(BUILD)/mrc_chan/floorplan.rpt \
-		$(foreach m,$(MACROS_mrc_chan),--lef $(SRAM_DIR)/lef/$(m).lef)
+		$(BUILD)/mrc_chan/turned_bank.def $(MACROS_mrc_chan)
+	$(floorplan_check) --def $(BUILD)/mrc_chan/turned_bank.def --record $(BUILD)/mrc_chan/floorplan.rpt \
+		> $(BUILD)/mrc_chan/turned_bank.check; test $$? -eq 1
+	grep '^FAIL  bank 0 .* orientation' $(BUILD)/mrc_chan/turned_bank.check
 
 -include flow/top.mk
 include flow/top_views.mk
@@ -258,7 +267,7 @@ weight-latency-report: $(BENCH_LIST) tb/weight_latency_report.py
 SIGNOFF_DIR ?= $(BUILD)/signoff
 
 signoff-mrc_chan:
-	signoff run signoff/mrc_chan.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/mrc_chan
+	signoff run signoff/mrc_chan.toml -j $(SIGNOFF_JOBS) -D chan_build=$(BUILD)/mrc_chan --out $(SIGNOFF_DIR)/mrc_chan
 
 signoff-oronsay_mrc:
 	signoff run signoff/oronsay_mrc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
@@ -288,62 +297,4 @@ signoff:
 	@python3 flow/signoff_summary.py --steps $(SIGNOFF_DIR)/steps --pending signoff/pending \
 		--out $(SIGNOFF_DIR)/summary.txt --signoff-steps $(SIGNOFF_RUNS) -- $(SIGNOFF_STEPS)
 
-# hand-off views
-HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LEVELS := mrc_chan oronsay_mrc
-HANDOFF_MODES := func shift
-SPEF_CORNERS := slow fast
-LATENCY_REPORTS := $(foreach c,$(TIMING_CORNERS),$(REPORT_ROOT)/oronsay_mrc/reports/clocks.$(c).rpt)
-CROSSING_REPORT := $(REPORT_ROOT)/oronsay_mrc/reports/crossings.rst
-
-handoff_layout = $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/$(l)/final.v \
-	$(foreach c,$(SPEF_CORNERS),$(BUILD)/$(l)/final_$(c).spef))
-handoff_constraints = $(foreach l,$(HANDOFF_LEVELS),$(foreach m,$(HANDOFF_MODES),constraints/$(l).$(m).sdc) \
-	constraints/$(l).common.sdc)
-handoff_chan_views = $(BUILD)/mrc_chan/views/mrc_chan.lef $(foreach c,slow typ fast,$(BUILD)/mrc_chan/views/mrc_chan_$(c).lib)
-
-# The reports are redone only when the top's layout or the partition's views change. A report
-# that shows a missed limit is still handed over as it stands.
-report_inputs = $(BUILD)/oronsay_mrc/final.def $(foreach c,$(SPEF_CORNERS),$(BUILD)/oronsay_mrc/final_$(c).spef) $(handoff_chan_views) \
-	$(SDC_oronsay_mrc)
-
-$(LATENCY_REPORTS) &: $(report_inputs) checks/clock_report.tcl
-	$(STEP_MAKE) clock-report-oronsay_mrc || echo "handoff: the latency report shows a missed limit"
-	test -s $(word 1,$(LATENCY_REPORTS)) && test -s $(word 2,$(LATENCY_REPORTS))
-
-$(CROSSING_REPORT): $(report_inputs) checks/crossing_report.tcl
-	$(STEP_MAKE) crossing-report-oronsay_mrc || echo "handoff: the crossing report shows a negative slack"
-	test -s $@
-
-# Parasitics come from the sign-off run's own extraction at each corner where it exists, since
-# the flow's slow and fast files share one nominal extraction.
-
-# A mode's constraints are handed over as one file, with the level's shared file read in.
-inline_sdc = awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; close($$2); next} {print}'
-
-handoff_top_views = $(BUILD)/oronsay_mrc/views/oronsay_mrc.lef $(foreach c,slow typ fast,$(BUILD)/oronsay_mrc/views/oronsay_mrc_$(c).lib)
-TYP_SPEF_REASON := no sign-off run has extracted this level yet, and the routing stage extracts only for the slow and fast corners
-
-handoff: $(handoff_layout) $(handoff_constraints) $(handoff_chan_views) $(handoff_top_views) $(LATENCY_REPORTS) $(CROSSING_REPORT)
-	rm -rf $(HANDOFF)
-	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
-	for level in $(HANDOFF_LEVELS); do \
-		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-		for corner in slow typ fast; do \
-			signed=$$(ls $(BUILD)/signoff/$$level/parasitics/$${corner}_*.spef 2>/dev/null | head -1); \
-			if [ -n "$$signed" ]; then cp $$signed $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-			elif [ -f $(BUILD)/$$level/final_$$corner.spef ]; then cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; fi; \
-		done; \
-		for mode in $(HANDOFF_MODES); do $(inline_sdc) constraints/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc; done; \
-	done
-	cp $(handoff_chan_views) $(HANDOFF)/mrc_chan/
-	cp $(handoff_top_views) $(HANDOFF)/oronsay_mrc/
-	cat $(LATENCY_REPORTS) > $(HANDOFF)/oronsay_mrc/oronsay_mrc_latency.rpt
-	cp $(CROSSING_REPORT) $(HANDOFF)/oronsay_mrc/oronsay_mrc_crossings.rst
-
-	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sed 's|^\./||' | sort | xargs sha256sum > manifest.txt
-	for level in $(HANDOFF_LEVELS); do \
-		test -f $(HANDOFF)/$$level/$${level}_typ.spef || echo "not built  $$level/$${level}_typ.spef  $(TYP_SPEF_REASON)" >> $(HANDOFF)/manifest.txt; \
-	done
-	@cat $(HANDOFF)/manifest.txt
+include flow/handoff.mk
