@@ -2,10 +2,11 @@ Hand-off to chip integration
 ============================
 
 The chip's top-level owner receives both levels of the design, ``oronsay_mrc`` and its channel
-partition ``mrc_chan``, as layout, netlist, parasitics and constraints, together with the top's
-clock latency and crossing reports. ``make handoff`` builds every level to its routed layout
-and GDS where that is not yet done, and copies the views into ``build/handoff/``, one folder
-per level. Every file is named after its level, so the two folders can be merged.
+partition ``mrc_chan``, as layout, netlist, parasitics and constraints, together with each level's clock latency and crossing reports and the top's weight latency
+report. ``make handoff`` builds every level to its routed layout and GDS where that is not yet
+done, copies the views into ``build/handoff/``, one folder per level, and then reads every view
+back (see Read-back below). It fails when a view does not read. Every file is named after its
+level, so the two folders can be merged. The rules are in ``flow/handoff.mk``.
 
 Files
 -----
@@ -32,8 +33,9 @@ Files
        routing stage's slow and fast files where no sign-off run exists
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - both
-     - constraints of the mode, with the level's shared file (``LEVEL.common.sdc``) read in
-     - ``constraints/``
+     - standalone constraints of the mode, with the port budgets resolved to clocks and reference
+       registers (see Standalone constraints)
+     - ``checks/handoff_sdc.tcl``, written by the timer from the routed layout
    * - ``mrc_chan.lef``
      - partition
      - abstract with pins, Metal1 to Metal5 obstructed and the TopMetal1 supply straps open
@@ -53,32 +55,50 @@ Files
      - timing model of the routed top in ``func``, with the partitions by their own timing
        views, scan_en left free, one corner per file
      - ``make views-oronsay_mrc``, ``flow/top_views.tcl``, a session per corner
-   * - ``oronsay_mrc_latency.rpt``
+   * - ``oronsay_mrc_slow.dec_clk.txt`` and the typ and fast files
      - top
+     - arrivals of dec_clk and of the decoder outputs on the routed layout at 0.1 ns clock slew
+       and 10 fF, without OCV derates, from which the dec_clk arc was checked
+     - ``flow/top_views.tcl``
+   * - ``LEVEL_latency.rpt``
+     - both
      - insertion delay and skew per clock and at the crossing registers, slow then fast
-     - ``make clock-report-oronsay_mrc``
-   * - ``oronsay_mrc_crossings.rst``
+     - ``make clock-report-LEVEL``
+   * - ``LEVEL_crossings.rst``
+     - both
+     - crossing paths per clock pair in ``func``, slow and fast, with the exceptions as the timer
+       holds them
+     - ``make crossing-report-LEVEL``
+   * - ``oronsay_mrc_weight_latency.rst``
      - top
-     - crossing paths per clock pair in ``func``, slow and fast
-     - ``make crossing-report-oronsay_mrc``
+     - longest weight latency of the testbench runs in clk_qtr cycles
+     - ``make weight-latency-report``
+   * - ``readback.txt``
+     -
+     - result of every read-back step and the slack comparison of the standalone constraints
+     - ``make handoff-readback``
    * - ``manifest.txt``
      -
-     - the sha256 of every file above, then every view that is not built, with its reason
+     - the sha256 of every file above, then every view that is not built, with its reason, then
+       the sha256 of ``readback.txt``
      - ``make handoff``
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), and the
 SRAMs use their -55 C fast corner. The routing stage's own slow and fast SPEF files hold one
 extraction, because the platform's rules file has a single nominal model, so the hand-off takes
-the per-corner parasitics that the sign-off run extracted from the same layout. The top's
-timing models were written from the routing stage's files, the slow one for the typ corner.
+the per-corner parasitics that the sign-off run extracted from the same layout (maximum RC at
+slow, minimum at fast). These files name the hierarchy with ``|`` and the layout's flat instance
+names hold ``/``. A timer that reads them with the routed netlist (``read_verilog``) needs no
+setting. One that reads the layout as DEF must take ``|`` as the divider while it reads them.
 
 The top's views are written from its routed database, the abstract in one session and each
 timing model in a session of its own. Such a session loads only its own corner's cell, SRAM and
 partition libraries, because with several corners loaded the divided and forwarded clocks take
 the slow corner's latency. The constraints are those of ``func`` with the shared file read in
 and without the ``set_driving_cell`` lines, which name the slow library and would add the port
-driver to every arc. The top's parasitics come from its SPEF, the slow file for the typ corner,
-and the partitions enter through their timing views.
+driver to every arc. The top's parasitics are the sign-off run's extraction of the corner, and
+the routing stage's file (its slow file for typ) where no sign-off run exists. The partitions
+enter through their timing views.
 
 The top routes signals up to TopMetal1 and carries its grid on TopMetal2, so the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole die, and an integrator reaches
@@ -89,43 +109,150 @@ port lacks a pin or a supply pin lies on another layer.
 
 The timing model has the following limits:
 
-- Every arc is referred to a clock port (clk_smp or hclk), so the decoder port, which is timed
-  against dec_clk inside the block, appears as clk_smp arcs.
+- Every arc is referred to a clock port (clk_smp or hclk). The decoder port, which is timed
+  against dec_clk inside the block, appears as clk_smp arcs, and dec_clk itself carries a
+  clock-to-output arc from clk_smp (see dec_clk below), so that the chip's timer takes both from
+  one reference.
 - The clock ports carry the block's insertion as ``min_clock_tree_path`` and
-  ``max_clock_tree_path``, so the model must be read with propagated clocks. With ideal clocks
-  the clock-to-output of dec_valid reads 0.763 ns at the slow corner instead of 2.679 ns.
-- dec_clk carries no arc, because the model writer traces no generated clock to an output
-  port. Its arrival at the pin is given under Results in the top-level layout notes.
+  ``max_clock_tree_path``, and the clock-to-output arcs include it, so the model must be read with
+  propagated clocks. With ideal clocks the timer takes the tree path off again.
+- The model's arcs are written without OCV derates. The chip applies its own.
 - Exceptions with ``-to`` or ``-through`` are left out. The hresetn path into the clk_smp
   registers is therefore checked against one clk_smp period instead of its 18.5 ns bound,
   which is tighter than the constraints.
 - scan_en is left free, so the scan ports carry arcs, but with the func clocks. Shift timing at
   the chip level must be taken from the netlist, the SPEF and the shift constraints.
 
-.. list-table:: Clock-to-output of dec_valid in the top's timing model (ns), propagated clocks, 0.1 ns clock slew, 10 fF
+dec_clk
+-------
+
+The model writer traces no generated clock to an output port, so ``flow/top_views.tcl`` adds the
+arc after it has written the view, in the same session and at the same corner. It times the
+arrival of dec_clk at its pin from the clk_smp pin on the routed layout, with propagated clocks
+and without the OCV derates, over clk_smp slews of 0.02, 0.1, 0.3 and 0.6 ns and dec_clk loads of
+5, 10, 50 and 100 fF. It then writes two ``rising_edge`` groups from clk_smp into the dec_clk pin,
+the early times in the group with an ``sdf_cond`` and the late times in the other, as the writer
+does for its own arcs, so the chip's timer takes the early group for hold and the late one for
+setup. Both edges of dec_clk follow a rising edge of clk_smp, because the divider is a register.
+
+.. list-table:: Arrival of dec_clk at its pin from clk_smp (ns), 0.1 ns on clk_smp, 10 fF, no OCV derate
    :header-rows: 1
 
    * - Corner
-     - Rise
-     - Fall
+     - Rise, early
+     - Rise, late
+     - Fall, early
+     - Fall, late
    * - slow
-     - 2.679
-     - 2.555
+     - 1.857
+     - 1.905
+     - 1.916
+     - 1.956
    * - typ
-     - 1.722
-     - 1.633
+     - 1.196
+     - 1.234
+     - 1.248
+     - 1.279
    * - fast
-     - 1.165
-     - 1.107
+     - 0.817
+     - 0.849
+     - 0.848
+     - 0.877
 
-The abstract reads back in OpenROAD with the kit's technology LEF without a warning, as a
-block of 3,139.68 x 1,081.08 um with 208 signal pins, and each timing model reads in OpenSTA
-without a warning.
+At the chip, dec_clk is defined as a clock generated at the block's dec_clk pin from the chip
+clock that drives clk_smp, divided by 2. Its source should be named at the chip clock's own
+source (a port, for example), because OpenSTA did not finish with the block's clk_smp pin as the
+source. The decoder outputs leave on clk_smp arcs, but change only on the clk_smp edges on which
+dec_clk rises. Timed against dec_clk, they therefore need a multicycle of 2 for setup (and 1 for
+hold) from the chip clock to dec_clk, which matches the block's own timing of the port.
 
-The constraints read the sign-off command's SDC helper (``sdc.tcl``) for ``at_mean_arrival``,
-which counts each port budget from the mean clock arrival at the registers of the layout that
-is loaded. The integrator's timer must read that file, or replace each ``at_mean_arrival``
-by ``-clock`` with the clock's name, which counts the budgets from the clock pin instead.
+The read-back checks each view's arc in a wrapper with that generated clock. Each of the four
+arrivals must be within 10 ps of the layout's record, and so must the offset of dec_valid,
+dec_sob and dec_llr[0] from dec_clk. All three corners came within 3 ps.
+
+Standalone constraints
+----------------------
+
+The project's constraints measure each port budget from the mean clock arrival at the registers
+through the sign-off command's helper, which lies outside the repository. The handed-off
+constraints do without it. ``checks/handoff_sdc.tcl`` reads the routed layout, the sign-off run's
+slow extraction and the project's constraints of the mode in the timer that the sign-off command
+uses, with the clock tree built and the clocks propagated, and writes the constraints back as the
+timer holds them (``write_sdc``, six digits). Every budget then names its clock and the register
+whose clock pin lay nearest the mean arrival (``-reference_pin``), and every pattern, loop and
+helper call is resolved. The file fails to be written if it still names the helper.
+
+The read-back times each file in a clean timer session with the routed netlist, its Liberty and
+the handed-off SPEF of each corner, without the helper. Its worst setup and hold slack must
+match those of the project's own constraints, timed in the writing timer on the same layout and
+extraction at that corner, within 10 ps at slow and 25 ps at typ and fast. The slow corner is
+where the reference registers are chosen. At typ and fast the project's constraints choose
+their register again, and at the top the slow corner's register on clk_smp lies 19 ps from the
+fast corner's mean, which moves the scan inputs' worst setup by as much. The sign-off run's
+figures are listed beside them, and they differ wherever the constraints changed after that run.
+
+.. list-table:: Worst slack of the standalone constraints against the project's (ns), routed layout of the last sign-off run
+   :header-rows: 1
+
+   * - Level, mode
+     - Slow setup, hold
+     - Typ setup, hold
+     - Fast setup, hold
+   * - mrc_chan, func
+     - 0.4924 (+0.0000), 0.3419 (+0.0000)
+     - 0.7848 (-0.0015), 0.1939 (+0.0000)
+     - 0.9600 (-0.0020), 0.1116 (+0.0000)
+   * - mrc_chan, shift
+     - 16.4588 (+0.0000), 0.3419 (+0.0000)
+     - 17.3420 (-0.0015), 0.1939 (+0.0000)
+     - 17.8603 (-0.0019), 0.1116 (+0.0000)
+   * - oronsay_mrc, func
+     - 1.5438 (+0.0000), 0.3001 (+0.0000)
+     - 2.3459 (+0.0125), 0.1761 (+0.0000)
+     - 2.7999 (+0.0190), 0.1027 (+0.0000)
+   * - oronsay_mrc, shift
+     - 10.2806 (+0.0000), 0.3001 (+0.0000)
+     - 13.6046 (-0.0031), 0.1761 (+0.0000)
+     - 15.5368 (-0.0109), 0.1027 (+0.0000)
+
+The top's shift setup reads 10.28 ns where the sign-off run read 13.53 ns, because the shift
+constraints now time scan_en, which that run held at 1.
+
+Read-back
+---------
+
+``make handoff-readback`` reads each handed-off view once with the program that would use it, one
+make step each, and fails after all have run if one failed. A step fails on an error in its log
+or on a warning about the parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Checked
+   * - GDS
+     - KLayout (``checks/handoff_gds.py``)
+     - one top cell of the level's name, no cell referenced without a drawing, an outline that
+       holds the abstract's size (the kit's SRAM layouts bring a few empty cells, which are only
+       counted)
+   * - LEF and netlist
+     - the router (``checks/handoff_views.tcl``)
+     - the abstract after the technology, cell and macro LEF, as a block with pins, then the
+       netlist linked against those views and the slow Liberty, with as many ports as the
+       abstract has signal pins
+   * - Liberty
+     - OpenSTA (``checks/handoff_liberty.tcl``)
+     - the cell of the level, and at the top the dec_clk arc as above
+   * - SPEF and SDC
+     - OpenSTA (``checks/handoff_readback.tcl``)
+     - every mode at every corner, with the slack comparison above; a driver without parasitics
+       passes only where it drives no load (the read data of the partition's write-only SRAM
+       ports, 64 pins, and 46 such drivers at the top)
+
+``make handoff-readback-case`` moves the partition's weight-input budget from 6.0 to 6.1 ns in a
+copy of its func constraints (``tests/cases/handoff_shifted_budget``), and the read-back fails on
+it with the setup slack 0.100 ns below the reference.
 
 The manifest can be checked in ``build/handoff`` with
 ``grep -v '^not built' manifest.txt | sha256sum -c``.
@@ -133,9 +260,9 @@ The manifest can be checked in ``build/handoff`` with
 Latency report
 --------------
 
-The latency report is the output of ``checks/clock_report.tcl`` on the top's routed layout
-with the extracted parasitics, in the ``func`` mode, first at the slow corner and then at the
-fast one. Each part gives:
+The latency report is the output of ``checks/clock_report.tcl`` on the level's routed layout
+with the sign-off run's parasitics, in the ``func`` mode, first at the slow corner and then at
+the fast one. Each part gives:
 
 - the layout and parasitics read, and whether the clock tree is built;
 - the internal insertion added at each kind of macro clock pin, taken from the partition's
@@ -143,8 +270,12 @@ fast one. Each part gives:
 - per clock (clk_smp, clk_half, clk_qtr, and hclk for information), the number of sinks, the
   earliest and latest insertion from the clock's source pin, the skew and the result against
   the specification's limits of 5.1 ns and 0.6 ns;
+- the clock gates, each with the arrival at its clock pin and the number of sinks behind it,
+  which count among the clock's sinks through the gate;
 - per crossing direction among clk_smp, clk_half and clk_qtr, the number of register pairs
-  with a timed path, the skew between launch and capture clock pins and the worst pair.
+  with a timed path, the skew between launch and capture clock pins and the worst pair;
+- the skew with the divider registers counted at the pin and every clock pin at the pin, beside
+  the sign-off run's ``clock_skew_ns``.
 
 ``doc/timing_checks.rst`` defines the sinks and the skew. A partition's clock pin counts with
 its internal insertion, so the report covers the registers inside the four partitions. A

@@ -12,9 +12,13 @@ Inputs
 
 Each Tcl check reads the latest DEF of its level (``final``, then ``route``, ``cts``, then
 ``place``) with the cell, SRAM and partition LEF, and the Liberty of one corner. The slow and
-fast corners always run in separate sessions. Where ``build/LEVEL/final_CORNER.spef`` exists it
-is read, and otherwise the parasitics are estimated from the placement. Every report states
-which of the two it used. At the top the partitions are read as macros from
+fast corners always run in separate sessions. The clock and crossing reports read the sign-off
+run's extraction of the corner (``build/signoff/LEVEL/parasitics``) and the platform's cell
+Liberty, as the sign-off command does, because the routing stage writes one nominal extraction
+for both corners and the kit's own Liberty is a later revision that reads up to 50 ps apart.
+Without a sign-off run they read ``build/LEVEL/final_CORNER.spef``, and without that they
+estimate the parasitics from the placement. Every report states what it read. Flat timing still
+reads the routing stage's files and the kit's Liberty. At the top the partitions are read as macros from
 ``build/mrc_chan/views`` (``mrc_chan.lef``, ``mrc_chan_slow.lib``, ``mrc_chan_fast.lib``).
 Reports go to ``build/LEVEL/reports/``, or below ``REPORT_ROOT`` where make is given one.
 
@@ -63,6 +67,17 @@ slowest for the maximum), with linear interpolation between the table's points. 
 lists every macro clock pin with its slew and the internal insertion that was added, and a
 partition's registers widen the skew by the spread between the two values.
 
+A register behind a clock gate (``mrc_clock_gate``, a cell that the Liberty marks as an
+integrated clock gate) is a sink like any other, and its arrival includes the gate. The report
+lists each gate's clock pin with its early and late arrival and the number of sinks that it
+drives through the buffers and inverters of its subtree.
+
+The sign-off command's ``clock_skew_ns`` counts every clock pin of the level at the pin, the
+divider registers among them, which are clocked at the clk_smp pin about 1.5 ns ahead of the
+tree. The report computes the same figure and gives it beside the sign-off run's. On the routed
+top it reads 1.755 ns at the slow corner against 1.763 ns from sign-off, and 0.259 ns with the
+dividers left out and the partitions' internal insertion added.
+
 Skew at the crossings is measured on every register pair that has a setup or hold path
 between clk_smp and clk_half or clk_qtr, in either direction, with up to 16 launch registers
 per capture register. Paths from input ports are left out.
@@ -75,10 +90,22 @@ Crossing paths
 --------------
 
 For each ordered pair of clk_smp, clk_half and clk_qtr, and for each pair with hclk, the
-report gives the number of timed endpoints and the worst slack of setup and of hold, at the
-slow and the fast corner in the func mode. Endpoints reached from input ports are counted
-apart. The table is written to ``build/LEVEL/reports/crossings.rst``. The hclk crossings have
-no hold check, so their hold columns stay empty.
+report gives the number of timed endpoints, the number of register pairs (distinct launch
+registers and capture pins, counted over up to 256 paths an endpoint) and the worst slack of
+setup and of hold, at the slow and the fast corner in the func mode, with the constraints' 5%
+OCV derates. Endpoints reached from input ports are counted apart. The table is written to
+``build/LEVEL/reports/crossings.rst``. The hclk crossings have no hold check, so their hold
+columns stay empty.
+
+The timer writes the constraints back as it holds them (``crossings.CORNER.constraints.sdc``),
+and the report reads the exceptions from that file, not from the project's. A false path or
+clock group that can cover a path between registers of two sample clocks is a miss. Each
+multicycle path among them is listed with the RTL enable and the assertion that the comment above
+its line in the constraints names (``enable NAME``, ``assertion NAME``), and the assertion must
+exist in ``rtl/`` or ``tb/``. A multicycle without one is a miss. Exceptions from ports or to and
+from hclk are listed apart. ``make crossing-report-case`` adds a false setup path and a bare
+multicycle from clk_smp to clk_half to the partition's constraints
+(``tests/cases/crossing_false_path``), and the report fails on both.
 
 Flat timing
 -----------
@@ -121,6 +148,10 @@ Failing cases
    * - ``tm2-spacing-case``
      - two 10-um straps 4 um apart over 200 um (``tests/cases/tm2_close_straps``)
      - the check fails, and the target passes
+   * - ``crossing-report-case``
+     - a false setup path and a multicycle without an enable from clk_smp to clk_half
+       (``tests/cases/crossing_false_path``)
+     - the report fails, and the target passes
    * - ``top-floorplan-case``
      - u_chan0 moved to the west edge of the die, 44.64 um from u_chan1
        (``tests/cases/top_wide_channel``)
@@ -133,7 +164,8 @@ Results
 -------
 
 Measured on the routed top after the shift hold repair, and on the routed partition, in the
-func mode unless a mode is named.
+func mode unless a mode is named. The clock and crossing figures are from the sign-off run's
+parasitics and the platform's Liberty, the others from the routing stage's files.
 
 .. list-table::
    :header-rows: 1
@@ -142,22 +174,21 @@ func mode unless a mode is named.
      - Slow corner
      - Fast corner
    * - ``clock-report-oronsay_mrc``
-     - clk_smp 1.475 to 1.924 ns, skew 0.203 ns; clk_half 1.448 to 1.844 ns, skew 0.190 ns;
-       clk_qtr 1.603 to 1.887 ns, skew 0.058 ns; dec_clk pin skew 0.248 ns; crossing skew at
-       most 0.188 ns
-     - clk_smp 0.639 to 0.837 ns, skew 0.084 ns; clk_half 0.630 to 0.786 ns, skew 0.062 ns;
-       clk_qtr 0.682 to 0.808 ns, skew 0.024 ns; dec_clk pin skew 0.109 ns; crossing skew at
-       most 0.066 ns
+     - clk_smp 1.520 to 1.976 ns, skew 0.259 ns; clk_half 1.523 to 1.876 ns, skew 0.183 ns;
+       clk_qtr 1.685 to 1.922 ns, skew 0.057 ns; dec_clk pin skew 0.254 ns; crossing skew at
+       most 0.213 ns
+     - clk_smp 0.649 to 0.853 ns, skew 0.115 ns; clk_half 0.655 to 0.794 ns, skew 0.066 ns;
+       clk_qtr 0.702 to 0.802 ns, skew 0.026 ns; dec_clk pin skew 0.116 ns; crossing skew at
+       most 0.085 ns
    * - ``clock-report-mrc_chan``
-     - clk_smp 0.449 to 0.610 ns, skew 0.069 ns; clk_half 0.447 to 0.582 ns, skew 0.049 ns
-     - clk_smp 0.197 to 0.266 ns, skew 0.027 ns; clk_half 0.193 to 0.260 ns, skew 0.026 ns
+     - clk_smp 0.499 to 0.618 ns, skew 0.063 ns; clk_half 0.502 to 0.604 ns, skew 0.047 ns
+     - clk_smp 0.218 to 0.271 ns, skew 0.028 ns; clk_half 0.221 to 0.271 ns, skew 0.026 ns
    * - ``crossing-report-oronsay_mrc``
-     - worst setup 1.751 ns (clk_qtr to clk_smp), worst hold 0.443 ns (clk_smp to clk_half
-       and clk_qtr)
-     - worst setup 2.806 ns (clk_qtr to clk_smp), worst hold 0.150 ns (clk_half to clk_qtr)
+     - worst setup 1.741 ns (clk_qtr to clk_smp), worst hold 0.465 ns (clk_smp to clk_qtr)
+     - worst setup 2.880 ns (clk_half to clk_smp), worst hold 0.163 ns (clk_smp to clk_qtr)
    * - ``crossing-report-mrc_chan``
-     - worst setup 1.068 ns, worst hold 0.403 ns
-     - worst setup 2.209 ns, worst hold 0.144 ns
+     - worst setup 1.087 ns, worst hold 0.449 ns
+     - worst setup 2.221 ns, worst hold 0.157 ns
    * - ``flat-timing``, func
      - setup 0.486 ns (clk_smp), hold 0.193 ns (clk_half)
      - setup 2.653 ns (clk_smp), hold 0.041 ns (clk_half)
