@@ -1,6 +1,6 @@
 # A clean timer session on the handed-off files alone: the routed netlist with its Liberty, the
 # extraction of one corner and the standalone constraints of one mode, without the sign-off
-# command's helper.
+# command's SDC procedures.
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)

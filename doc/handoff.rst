@@ -174,16 +174,16 @@ Standalone constraints
 ----------------------
 
 The project's constraints measure each port budget from the mean clock arrival at the registers
-through the sign-off command's helper, which lies outside the repository. The handed-off
+through the sign-off command's SDC procedures (``sdc.tcl``), which lie outside the repository. The handed-off
 constraints do without it. ``checks/handoff_sdc.tcl`` reads the routed layout, the sign-off run's
 slow extraction and the project's constraints of the mode in the timer that the sign-off command
 uses, with the clock tree built and the clocks propagated, and writes the constraints back as the
 timer holds them (``write_sdc``, six digits). Every budget then names its clock and the register
 whose clock pin lay nearest the mean arrival (``-reference_pin``), and every pattern, loop and
-helper call is resolved. The file fails to be written if it still names the helper.
+call of those procedures is resolved. The file fails to be written if it still names one.
 
 The read-back times each file in a clean timer session with the routed netlist, its Liberty and
-the handed-off SPEF of each corner, without the helper. Its worst setup and hold slack must
+the handed-off SPEF of each corner, without those procedures. Its worst setup and hold slack must
 match those of the project's own constraints, timed in the writing timer on the same layout and
 extraction at that corner, within 10 ps at slow and 25 ps at typ and fast. The slow corner is
 where the reference registers are chosen. At typ and fast the project's constraints choose
