@@ -175,7 +175,7 @@ Standalone constraints
 
 The project's constraints measure each port budget from the mean clock arrival at the registers
 through the sign-off command's SDC procedures (``sdc.tcl``), which lie outside the repository. The handed-off
-constraints do without it. ``checks/handoff_sdc.tcl`` reads the routed layout, the sign-off run's
+constraints do without them. ``checks/handoff_sdc.tcl`` reads the routed layout, the sign-off run's
 slow extraction and the project's constraints of the mode in the timer that the sign-off command
 uses, with the clock tree built and the clocks propagated, and writes the constraints back as the
 timer holds them (``write_sdc``, six digits). Every budget then names its clock and the register
