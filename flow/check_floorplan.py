@@ -11,14 +11,20 @@ import sys
 TARGETS = {
     "start_utilization": 0.54,
     "aspect_ratio": 1.6,
-    "sram_gap": 40.0,
     "sram_channel": 60.0,
+    "bank_orientations": ["R90", "R270"],
     "scan_chains": 2,
     "min_routing_layer": "Metal1",
     "max_routing_layer": "Metal5",
 }
+ASPECT_RANGE = (1.5, 1.7)
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-TOLERANCE = 0.01
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+TRACK_PITCH = 0.48
+# DEF names of the orientations, and where each puts the edge that lies at the bottom in R0
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MX90": "FW", "MY90": "FE"}
+BOTTOM_EDGE_TO = {"N": "south", "S": "north", "FN": "south", "FS": "north", "W": "east", "E": "west", "FW": "west", "FE": "east"}
 
 
 def read_settings(path):
@@ -37,20 +43,39 @@ def read_record(path):
         match = re.match(r"utilization ([0-9.]+)", line)
         if match:
             record["utilization"] = float(match.group(1))
+        match = re.match(r"core ([0-9.]+) x ([0-9.]+) um", line)
+        if match:
+            record["core"] = (float(match.group(1)), float(match.group(2)))
     return record
 
 
-def read_macro_sizes(paths):
-    sizes = {}
+def read_macros(paths):
+    """Size of each macro and the edge of its R0 outline that holds its signal pins."""
+    macros = {}
     for path in paths:
         macro = None
+        pin = None
+        use = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
+                macros[macro] = {"size": None, "pin_edges": {}}
             elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                macros[macro]["size"] = (float(words[1]), float(words[3]))
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin, use = words[1], None
+            elif pin and len(words) >= 2 and words[0] == "USE":
+                use = words[1]
+            elif pin and use == "SIGNAL" and words[:1] == ["RECT"] and macros[macro]["size"]:
+                left, bottom, right, top = (float(v) for v in words[1:5])
+                width, height = macros[macro]["size"]
+                distances = {"bottom": bottom, "top": height - top, "left": left, "right": width - right}
+                edge = min(distances, key=distances.get)
+                macros[macro]["pin_edges"][edge] = macros[macro]["pin_edges"].get(edge, 0) + 1
+            elif pin and len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+    return macros
 
 
 def read_def(path):
@@ -187,21 +212,27 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--record")
+    parser.add_argument("--record", required=True)
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     layout = read_def(arguments.layout)
+    record = read_record(arguments.record)
     sram = settings["sram_master"]
     lefs = arguments.lef or [os.path.join(os.environ.get("SRAM_DIR", ""), "lef", sram + ".lef")]
-    sizes = read_macro_sizes(lefs)
+    macro = read_macros(lefs)[sram]
     check = Check()
 
     # flow settings against the targets
     for key, target in TARGETS.items():
         value = settings.get(key)
-        same = str(value) == str(target) if isinstance(target, str) else value is not None and abs(float(value) - target) < 1e-9
+        if isinstance(target, list):
+            same = value == target
+        elif isinstance(target, str):
+            same = str(value) == target
+        else:
+            same = value is not None and abs(float(value) - target) < 1e-9
         check.expect(same, f"setting {key} = {value}, target {target}")
 
     # outline
@@ -209,62 +240,87 @@ def main():
     core_left = min(x for x, y, width in layout["rows"])
     core_bottom = min(y for x, y, width in layout["rows"])
     core_right = max(x + width for x, y, width in layout["rows"])
-    row_height = 3.78
-    core_top = max(y for x, y, width in layout["rows"]) + row_height
+    core_top = max(y for x, y, width in layout["rows"]) + ROW_HEIGHT
     core_width = core_right - core_left
     core_height = core_top - core_bottom
     aspect = core_height / core_width
-    sram_width, sram_height = sizes[sram]
-    least_width = sram_width + float(settings["sram_gap"])
-    print(f"info  core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
-    check.expect(aspect >= float(settings["aspect_ratio"]) - TOLERANCE or core_width <= least_width + 0.48 + 1e-6,
-                 f"aspect {aspect:.3f} meets {settings['aspect_ratio']}, or the width is held at the SRAM and gap ({least_width:.2f} um)")
+    die_aspect = (die_top - die_bottom) / (die_right - die_left)
+    print(f"info  core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}; "
+          f"die {die_right - die_left:.2f} x {die_top - die_bottom:.2f} um, aspect {die_aspect:.3f}")
+    low, high = ASPECT_RANGE
+    check.expect(low <= aspect <= high and low <= die_aspect <= high,
+                 f"aspect of the core {aspect:.3f} and of the die {die_aspect:.3f} within {low}:1 to {high}:1")
+    tracks = (die_right - die_left) / TRACK_PITCH
+    check.expect(abs(tracks - round(tracks)) < 1e-6, f"die width a whole number of {TRACK_PITCH} um tracks ({tracks:.3f})")
 
-    if arguments.record:
-        start = read_record(arguments.record).get("utilization")
-        check.expect(start is not None and abs(start - float(settings["start_utilization"])) <= TOLERANCE,
-                     f"start utilization {start} within {TOLERANCE} of {settings['start_utilization']}")
+    # The starting utilization is the synthesized area over the core, so only the record has it.
+    # Rounding the width up to a site and the height up to a row can lower it by this much.
+    target = float(settings["start_utilization"])
+    rounding = target * (SITE_WIDTH / core_width + ROW_HEIGHT / core_height) + 0.0005
+    start = record.get("utilization")
+    check.expect(start is not None and abs(start - target) <= rounding,
+                 f"start utilization {start} within {rounding:.4f} of {target} (the rounding of the outline)")
+    recorded = record.get("core")
+    check.expect(recorded is not None and abs(recorded[0] - core_width) < 0.01 and abs(recorded[1] - core_height) < 0.01,
+                 f"floorplan record's core {recorded} is the layout's")
 
-    # SRAM banks
-    macros = sorted((c for c in layout["components"].values() if c["master"] == sram and c["location"]),
-                    key=lambda c: c["location"][1])
-    check.expect(len(macros) == 2, f"two {sram} placed, found {len(macros)}")
-    if len(macros) == 2:
-        lower, upper = macros
-        check.expect(lower["orient"] == "FS", f"bank 0 orientation {lower['orient']}, expected FS (MX, pins north)")
-        check.expect(upper["orient"] == "N", f"bank 1 orientation {upper['orient']}, expected N (R0, pins south)")
-        check.expect(abs(lower["location"][1] - core_bottom) < 0.01, "bank 0 lies on the south edge of the core")
-        channel = upper["location"][1] - (lower["location"][1] + sram_height)
-        check.expect(channel >= float(settings["sram_channel"]) - 0.01, f"channel between the pin edges {channel:.2f} um")
-        flush_left = all(abs(m["location"][0] - core_left) < 0.01 for m in macros)
-        flush_right = all(abs(m["location"][0] + sram_width - core_right) < 0.01 for m in macros)
-        check.expect(flush_left or flush_right, "both banks flush with one side of the core")
-        gap = core_right - (lower["location"][0] + sram_width) if flush_left else lower["location"][0] - core_left
-        check.expect(gap >= float(settings["sram_gap"]) - 0.01, f"gap beside the banks {gap:.2f} um")
+    # banks
+    sram_width, sram_height = macro["size"]
+    pin_edge = max(macro["pin_edges"], key=macro["pin_edges"].get) if macro["pin_edges"] else None
+    check.expect(pin_edge == "bottom", f"{sram} signal pins on the bottom edge in R0 ({macro['pin_edges']})")
+    banks = sorted((name, c) for name, c in layout["components"].items() if c["master"] == sram and c["location"])
+    check.expect(len(banks) == 2, f"two {sram} placed, found {len(banks)}")
+    gap_left = gap_right = logic_bottom = None
+    column_right = column_top = core_left
+    if len(banks) == 2:
+        boxes = []
+        for index, (name, bank) in enumerate(banks):
+            upright = bank["orient"] in ("W", "E", "FW", "FE")
+            width, height = (sram_height, sram_width) if upright else (sram_width, sram_height)
+            x, y = bank["location"]
+            boxes.append((x, y, x + width, y + height))
+            wanted = DEF_ORIENT[settings["bank_orientations"][index]]
+            check.expect(bank["orient"] == wanted, f"bank {index} ({name}) orientation {bank['orient']}, expected {wanted}")
+            check.expect(abs(y - core_bottom) < 0.01, f"bank {index} flush with the south edge of the core")
+        (bank0_name, bank0), (bank1_name, bank1) = banks
+        faces = [BOTTOM_EDGE_TO.get(bank["orient"]) for name, bank in banks]
+        check.expect(faces == ["east", "west"], f"bank pins face {faces[0]} and {faces[1]}, expected east and west")
+        check.expect(abs(boxes[0][0] - core_left) < 0.01, "bank 0 flush with the west edge of the core")
+        channel = boxes[1][0] - boxes[0][2]
+        check.expect(abs(channel - float(settings["sram_channel"])) < 0.01, f"channel between the pin edges {channel:.2f} um")
+        gap_left, gap_right = boxes[0][2], boxes[1][0]
+        column_right = boxes[1][2]
+        column_top = max(box[3] for box in boxes)
 
         # keep-outs
         halo = float(settings["sram_halo"])
-        for index, macro in enumerate(macros):
-            given = macro["halo"]
+        for index, (name, bank) in enumerate(banks):
+            given = bank["halo"]
             check.expect(given is not None and min(given) >= halo - 0.001, f"bank {index} halo {given}, at least {halo} um")
-        boxes = [(m["location"][0] - halo, m["location"][1] - halo,
-                  m["location"][0] + sram_width + halo, m["location"][1] + sram_height + halo) for m in macros]
+        keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes]
         inside = 0
         for component in layout["components"].values():
             if component["master"] == sram or not component["location"]:
                 continue
             x, y = component["location"]
-            if any(box[0] < x + 0.01 and x < box[2] - 0.01 and box[1] < y + 0.01 and y < box[3] - 0.01 for box in boxes):
+            if any(box[0] < x + 0.01 and x < box[2] - 0.01 and box[1] < y + 0.01 and y < box[3] - 0.01 for box in keepouts):
                 inside += 1
         check.expect(inside == 0, f"cells inside the SRAM keep-outs: {inside}")
         rows_inside = sum(1 for x, y, width in layout["rows"]
-                          if any(box[1] < y + row_height and y < box[3] and box[0] < x + width and x < box[2] for box in boxes))
+                          if any(box[1] < y + ROW_HEIGHT and y < box[3] and box[0] < x + width and x < box[2] for box in keepouts))
         check.expect(rows_inside == 0, f"rows inside the SRAM keep-outs: {rows_inside}")
-        logic_bottom = upper["location"][1] + sram_height
-        gap_left = lower["location"][0] + sram_width if flush_left else core_left
-        gap_right = core_right if flush_left else lower["location"][0]
+
+    # The clock pins belong at the height of the centre of the logic, which fills the core beside
+    # the bank column and the full width above it.
+    beside = (core_right - column_right) * core_height
+    above = (column_right - core_left) * (core_top - column_top)
+    logic_middle = (beside * (core_bottom + core_top) / 2 + above * (column_top + core_top) / 2) / (beside + above)
+    span = float(settings["pins_east_span"])
+    print(f"info  centre of the logic at y {logic_middle:.2f} um")
 
     # pins
+    vertical_layer = settings["pin_layer_vertical"]
+    horizontal_layer = settings["pin_layer_horizontal"]
     misplaced = []
     for name, pin in layout["pins"].items():
         if pin["special"]:
@@ -274,15 +330,20 @@ def main():
         if pin["layer"] not in ROUTING_LAYERS:
             misplaced.append(f"{plain} on {pin['layer']}")
         if matches(plain, patterns(settings["pins_south"])):
-            if abs(y - die_bottom) > 1.0 or not (gap_left <= x <= gap_right):
-                misplaced.append(f"{plain} not on the south edge in the gap")
-        elif matches(plain, patterns(settings["pins_gap_side"])):
-            edge = die_right if flush_left else die_left
-            if abs(x - edge) > 1.0 or y < logic_bottom:
-                misplaced.append(f"{plain} not on the gap side beside the logic")
+            if abs(y - die_bottom) > 1.0 or gap_left is None or not (gap_left <= x <= gap_right):
+                misplaced.append(f"{plain} not on the south edge at the foot of the channel")
+            elif pin["layer"] != vertical_layer:
+                misplaced.append(f"{plain} on {pin['layer']}, not {vertical_layer}")
+        elif matches(plain, patterns(settings["pins_east"])):
+            if abs(x - die_right) > 1.0 or abs(y - logic_middle) > span / 2 + 0.5:
+                misplaced.append(f"{plain} not on the east edge within {span / 2:.0f} um of the centre of the logic")
+            elif pin["layer"] != horizontal_layer:
+                misplaced.append(f"{plain} on {pin['layer']}, not {horizontal_layer}")
         elif matches(plain, patterns(settings["pins_north"])):
             if abs(y - die_top) > 1.0:
                 misplaced.append(f"{plain} not on the north edge")
+            elif pin["layer"] != vertical_layer:
+                misplaced.append(f"{plain} on {pin['layer']}, not {vertical_layer}")
         else:
             misplaced.append(f"{plain} has no side in the settings")
     check.expect(not misplaced, f"pin sides and layers ({len(misplaced)} misplaced{': ' + ', '.join(misplaced[:5]) if misplaced else ''})")

@@ -55,9 +55,9 @@ proc open_stage {stage} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Macros must be fixed, inside the core, on the manufacturing grid, never turned by 90 degrees,
-# and clear of each other's outline and halo. The legalizer checks the rows only.
-proc check_macros {} {
+# Macros must be fixed, inside the core, on the manufacturing grid, in one of the orientations
+# given, and clear of each other's outline and halo. The legalizer checks the rows only.
+proc check_macros {{orientations {R0 MX MY R180}}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set grid [expr {max([[ord::get_db_tech] getManufacturingGrid], 1)}]
@@ -74,8 +74,8 @@ proc check_macros {} {
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             lappend faults "$name is [$inst getPlacementStatus], not fixed"
         }
-        if {[$inst getOrient] ni {R0 MX MY R180}} {
-            lappend faults "$name has orientation [$inst getOrient]"
+        if {[$inst getOrient] ni $orientations} {
+            lappend faults "$name has orientation [$inst getOrient], not one of $orientations"
         }
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             lappend faults "$name lies outside the core"

@@ -32,7 +32,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
 check_placement
-check_macros
+check_macros $bank_orientations
 global_connect
 check_supplies
 
@@ -53,6 +53,71 @@ foreach scene $corners {
     report_clock_skew -setup -corner $scene -digits 3 >> $build/cts.clock.rpt
     report_clock_skew -hold -corner $scene -digits 3 >> $build/cts.clock.rpt
 }
+# clock gates
+# Each gate roots the subtree of its bank and is itself a sink of the tree above. Its test enable
+# must come from scan_en alone, so that shift passes every edge, and its enable is checked at
+# the slow corner against the gate's own clock pin, one subtree earlier than the bank.
+set block [ord::get_db_block]
+set gates [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $clock_gate_cell ? $inst : [continue]}}]
+set report [open $build/cts.gates.rpt w]
+puts $report [format "%-36s %-8s %9s %6s %15s %9s  %s" gate clock clock_ns sinks sink_ns enable_ns "test enable"]
+foreach gate $gates {
+    set net [[$gate findITerm SCE] getNet]
+    set source ""
+    set inversions 0
+    for {set depth 0} {$depth < 16 && $source eq ""} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            set source [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$source ne "" || $driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+            break
+        }
+        incr inversions [expr {$kind eq "inv"}]
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$source ne "scan_en" || $inversions % 2} {
+        error "[$gate getName] takes its test enable from [expr {$source eq "" ? [$net getName] : $source}] with $inversions inversions, not from scan_en"
+    }
+
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set clock_pin [get_pins [$gate getName]/CLK]
+    set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+    set enable [lindex [find_timing_paths -path_delay max -corner [lindex $corners 0] -to [get_pins [$gate getName]/GATE]] 0]
+    puts $report [format "%-36s %-8s %9.3f %6d %7.3f-%7.3f %9.3f  %s" [$gate getName] [get_name [get_property $clock_pin clocks]] \
+        [get_property $clock_pin arrival_max_rise] [llength $sinks] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [get_property $enable slack] $source]
+}
+close $report
+if {[llength $gates]} {
+    report_checks -path_delay max -corner [lindex $corners 0] -to [get_pins [lmap gate $gates {expr {"[$gate getName]/GATE"}}]] \
+        -group_path_count [llength $gates] -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $build/cts.gates.rpt
+}
+
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $build/cts.timing.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $build/cts.timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/cts.timing.rpt

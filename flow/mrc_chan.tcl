@@ -2,7 +2,7 @@
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set start_utilization 0.54
 set aspect_ratio 1.6
-set sram_gap 40.0
+set bank_orientations {R90 R270}
 set sram_channel 60.0
 set sram_halo 4.0
 set core_margin_x 4.8
@@ -10,7 +10,8 @@ set core_margin_y 3.78
 
 # pins
 set pins_south {fe_data*}
-set pins_gap_side {clk_smp clk_half rst_n}
+set pins_east {clk_smp clk_half rst_n}
+set pins_east_span 40.0
 set pins_north {cfg_threshold* mk_valid mk_pos* st_corr* st_var* wt_weight* wt_load rd_start rd_pos* cw_valid cw_data* scan_en scan_in* scan_out*}
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -24,8 +25,12 @@ set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_
 set rail_width 0.44
 set strap_tm1_width 2.2
 set strap_tm1_pitch 75.6
-set sram_strap_width 2.0
-set sram_strap_pitch 20.0
+set bank_strap_width 2.2
+set bank_strap_pitch 30.0
+set bank_strap_offset 6.0
+set bank_grid_halo {4.0 0.0 4.0 0.0}
+set bank_bridge_width 2.0
+set bank_bridges {VSS 686.07 VDD 693.63}
 
 # routing
 set min_routing_layer Metal1
@@ -33,10 +38,12 @@ set max_routing_layer Metal5
 
 # placement
 set place_density 0.62
+set tie_share_reach 1.6
 
 # clock tree
 set tree_cluster_size 8
 set tree_max_skew 0.2
+set clock_gate_cell sg13g2_slgcp_1
 
 # timing repair
 set setup_margin 0.05
@@ -44,8 +51,11 @@ set hold_margin 0.1
 
 # routing
 # Metal2 and Metal3 carry most of the pin access, so the global router is kept well below their
-# track count there to leave the detailed router room.
-set routing_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# track count there to leave the detailed router room. The bank channel carries every SRAM data
+# net lengthwise, because the two banks' pin orders run in opposite directions, so the vertical
+# layers keep less in reserve than the horizontal ones.
+set routing_adjustments {Metal1 0.3 Metal2 0.55 Metal3 0.5 Metal4 0.1 Metal5 0.15}
+set reroute_rounds 6
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

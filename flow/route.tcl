@@ -46,10 +46,30 @@ global_connect
 check_placement
 
 # detailed route
+# The pins on an upright bank's edge stand 0.51 um apart, closer than the horizontal tracks, and
+# the router can leave a knot of a few nets there. The nets of each marker are routed again from
+# nothing with another seed. The antenna cure runs only on a closed route.
 detailed_route -output_drc $build/route.drc.rpt -verbose 1
+for {set round 1} {$round <= $reroute_rounds} {incr round} {
+    set file [open $build/route.drc.rpt]
+    set markers [read $file]
+    close $file
+    set nets [lsort -unique [regexp -all -inline {net:\S+} $markers]]
+    if {![llength $nets]} {
+        break
+    }
+    puts "route: round $round routes [llength $nets] nets of [regexp -all -line {^violation type:} $markers] markers again"
+    foreach name $nets {
+        set net [[ord::get_db_block] findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $build/route.drc.rpt -verbose 1 -or_seed $round
+}
 set antenna_count [check_antennas -report_file $build/route.antenna.rpt]
 
-check_macros
+check_macros $bank_orientations
 check_supplies
 
 # The database is written ahead of extraction, which drops the router's patches.

@@ -9,7 +9,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The view serves both modes at the top, so scan_en stays free as during the layout.
 unset_case_analysis [get_ports scan_en]
 
-if {$clock_tree_built} {
+if {$stage eq "final"} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     estimate_parasitics -placement

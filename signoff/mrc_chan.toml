@@ -5,10 +5,14 @@ design = "designs/mrc_chan.json"
 # together at their ratio
 related_clocks = [["clk_smp", "clk_half"]]
 
+# the partition's build folder, which make passes on
+[vars]
+chan_build = "build/mrc_chan"
+
 [files]
-synth = "build/mrc_chan/synth.v"
-def = "build/mrc_chan/final.def"
-gds = "build/mrc_chan/final.gds"
+synth = "$chan_build/synth.v"
+def = "$chan_build/final.def"
+gds = "$chan_build/final.gds"
 
 [[mode]]
 name = "func"
