@@ -235,6 +235,23 @@ proc branch_arrivals {} {
     return $found
 }
 
+# lead of the divided clock at the partitions
+# A partition is timed with both clocks aligned at its pins, but the two reach them over
+# separate trunk cells, so with the 5% derates a late clk_half meets an early clk_smp across
+# a tenth of the pin's arrival. That is more than the partition's own hold margin on its
+# clk_smp to clk_half paths, so its clk_half branches are balanced to arrive that much earlier.
+set derate_window 0.1
+proc partition_lead {clock side} {
+    if {$clock ne "clk_half" || $side eq "strip"} {
+        return 0.0
+    }
+    set times {}
+    foreach partition [expr {$side eq "west" ? [lrange $::partitions 0 1] : [lrange $::partitions 2 3]}] {
+        lappend times [lindex [arrival_at [get_pins [$partition getName]/$clock] $clock slow] 1]
+    }
+    expr {$::derate_window * [tcl::mathfunc::max {*}$times]}
+}
+
 # balance
 # Every branch that arrives early gets a delay cell in front of its driver at the clock
 # generator, until all meet the latest within a tenth of a nanosecond.
@@ -244,9 +261,13 @@ dict for {branch time} $arrivals {
     puts $record [format "  %-16s %6.3f" $branch $time]
 }
 for {set round 0} {$round < 12} {incr round} {
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set moved 0
+    set aims {}
     dict for {branch time} $arrivals {
+        dict set aims $branch [expr {$time + [partition_lead {*}$branch]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $aims]]
+    set moved 0
+    dict for {branch time} $aims {
         set lag [expr {$latest - $time}]
         if {$lag < 0.1} {
             continue
@@ -269,6 +290,10 @@ for {set round 0} {$round < 12} {incr round} {
 puts $record "after balancing"
 dict for {branch time} $arrivals {
     puts $record [format "  %-16s %6.3f" $branch $time]
+}
+foreach side {west east} {
+    puts $record [format "clk_half ahead of clk_smp at the %s partitions by %.3f ns, aim %.3f ns" $side \
+        [expr {[dict get $arrivals "clk_smp $side"] - [dict get $arrivals "clk_half $side"]}] [partition_lead clk_half $side]]
 }
 foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
