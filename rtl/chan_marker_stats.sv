@@ -1,6 +1,7 @@
 module chan_marker_stats (
   input  logic               clk_smp,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               peak_valid,
   input  logic [10:0]        peak_pos,
   input  logic signed [13:0] peak_corr,
@@ -31,16 +32,32 @@ module chan_marker_stats (
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
       mk_valid <= 1'b0;
+    end else begin
+      mk_valid <= peak_valid;
+    end
+  end
+
+  // event results, gated on the event
+  // The gate also opens while rst_n is low, so the bank takes its reset on every edge, as on a
+  // free clock, and a reset that is low from power-up acts without a falling edge.
+  logic clk_event;
+
+  mrc_clock_gate u_gate_event (
+    .clk         (clk_smp),
+    .enable      (peak_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_event)
+  );
+
+  always_ff @(posedge clk_event or negedge rst_n) begin
+    if (!rst_n) begin
       mk_pos <= '0;
       st_corr <= '0;
       st_var <= '0;
     end else begin
-      mk_valid <= peak_valid;
-      if (peak_valid) begin
-        mk_pos <= peak_pos;
-        st_corr <= corr_magnitude;
-        st_var <= variance;
-      end
+      mk_pos <= peak_pos;
+      st_corr <= corr_magnitude;
+      st_var <= variance;
     end
   end
 

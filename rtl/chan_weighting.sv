@@ -2,6 +2,7 @@ module chan_weighting (
   input  logic        clk_smp,
   input  logic        clk_half,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [11:0] wt_weight,
   input  logic        wt_load,
   input  logic        rd_valid,
@@ -18,18 +19,43 @@ module chan_weighting (
   end
 
   // weight register and its clk_half copy
+  // wt_load reaches the gate through a single gate after the port, because it crosses the die
+  // and is checked at the gate's clock pin. Both gates also open while rst_n is low, so the
+  // registers take their reset on every edge, as on a free clock.
+  logic        clk_load;
   logic [11:0] weight_smp;
-  logic [11:0] weight_half;
 
-  always_ff @(posedge clk_smp or negedge rst_n) begin
+  mrc_clock_gate u_gate_load (
+    .clk         (clk_smp),
+    .enable      (wt_load || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_load)
+  );
+
+  always_ff @(posedge clk_load or negedge rst_n) begin
     if (!rst_n) begin
       weight_smp <= '0;
-    end else if (wt_load) begin
+    end else begin
       weight_smp <= wt_weight;
     end
   end
 
-  always_ff @(posedge clk_half or negedge rst_n) begin
+  // The copy's gate stays open while the copy differs from the weight register, so the copy
+  // takes every load on the next clk_half edge, as a copy on every edge would.
+  logic        copy_enable;
+  logic        clk_copy;
+  logic [11:0] weight_half;
+
+  assign copy_enable = weight_smp != weight_half;
+
+  mrc_clock_gate u_gate_copy (
+    .clk         (clk_half),
+    .enable      (copy_enable || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_copy)
+  );
+
+  always_ff @(posedge clk_copy or negedge rst_n) begin
     if (!rst_n) begin
       weight_half <= '0;
     end else begin

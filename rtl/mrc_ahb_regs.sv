@@ -17,6 +17,7 @@ module mrc_ahb_regs (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
   input  logic        rst_copy_n,
+  input  logic        scan_en,
   output logic        cfg_enable,
   output logic [3:0]  cfg_chan_en,
   output logic [7:0]  cfg_threshold,
@@ -137,10 +138,22 @@ module mrc_ahb_regs (
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // A gate of a bank with a reset also opens while that reset is low, so the bank takes its
+  // reset on every edge, as on a free clock, and a reset that is low from power-up acts
+  // without a falling edge.
+  logic clk_thresh;
+
+  mrc_clock_gate u_gate_thresh (
+    .clk         (hclk),
+    .enable      (write_thresh || !hresetn),
+    .test_enable (scan_en),
+    .gclk        (clk_thresh)
+  );
+
+  always_ff @(posedge clk_thresh or negedge hresetn) begin
     if (!hresetn) begin
       reg_threshold <= 8'h80;
-    end else if (write_thresh) begin
+    end else begin
       reg_threshold <= ahb_hwdata[7:0];
     end
   end
@@ -170,10 +183,19 @@ module mrc_ahb_regs (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_delay_reg
-    always_ff @(posedge hclk or negedge hresetn) begin
+    logic clk_delay;
+
+    mrc_clock_gate u_gate_delay (
+      .clk         (hclk),
+      .enable      (write_delay[k] || !hresetn),
+      .test_enable (scan_en),
+      .gclk        (clk_delay)
+    );
+
+    always_ff @(posedge clk_delay or negedge hresetn) begin
       if (!hresetn) begin
         reg_delay[k] <= 11'd0;
-      end else if (write_delay[k]) begin
+      end else begin
         reg_delay[k] <= ahb_hwdata[10:0];
       end
     end
@@ -242,10 +264,17 @@ module mrc_ahb_regs (
 
   // Holding register has no reset: it changes only when a copy starts and is stable for the
   // whole handshake, which is what the sample side relies on.
-  always_ff @(posedge hclk) begin
-    if (cfg_start) begin
-      cfg_hold <= config_regs;
-    end
+  logic clk_cfg_hold;
+
+  mrc_clock_gate u_gate_cfg_hold (
+    .clk         (hclk),
+    .enable      (cfg_start),
+    .test_enable (scan_en),
+    .gclk        (clk_cfg_hold)
+  );
+
+  always_ff @(posedge clk_cfg_hold) begin
+    cfg_hold <= config_regs;
   end
 
   // configuration copy, sample side
@@ -273,10 +302,19 @@ module mrc_ahb_regs (
     end
   end
 
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+  logic clk_cfg_take;
+
+  mrc_clock_gate u_gate_cfg_take (
+    .clk         (clk_smp),
+    .enable      (cfg_take || !rst_smp_n),
+    .test_enable (scan_en),
+    .gclk        (clk_cfg_take)
+  );
+
+  always_ff @(posedge clk_cfg_take or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       cfg_smp <= CFG_DEFAULT;
-    end else if (cfg_take) begin
+    end else begin
       cfg_smp <= cfg_hold;
     end
   end
@@ -344,10 +382,17 @@ module mrc_ahb_regs (
     end
   end
 
-  always_ff @(posedge clk_smp) begin
-    if (st_start) begin
-      st_hold <= st_now;
-    end
+  logic clk_st_hold;
+
+  mrc_clock_gate u_gate_st_hold (
+    .clk         (clk_smp),
+    .enable      (st_start),
+    .test_enable (scan_en),
+    .gclk        (clk_st_hold)
+  );
+
+  always_ff @(posedge clk_st_hold) begin
+    st_hold <= st_now;
   end
 
   // status copy, hclk side
@@ -378,10 +423,19 @@ module mrc_ahb_regs (
   end
 
   // Status keeps the last copy while the sample logic is in reset.
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic clk_st_take;
+
+  mrc_clock_gate u_gate_st_take (
+    .clk         (hclk),
+    .enable      (st_take || !hresetn),
+    .test_enable (scan_en),
+    .gclk        (clk_st_take)
+  );
+
+  always_ff @(posedge clk_st_take or negedge hresetn) begin
     if (!hresetn) begin
       status_regs <= '0;
-    end else if (st_take) begin
+    end else begin
       status_regs <= st_hold;
     end
   end

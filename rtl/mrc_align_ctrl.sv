@@ -1,6 +1,7 @@
 module mrc_align_ctrl (
   input  logic        clk_smp,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_enable,
   input  logic [3:0]  cfg_chan_en,
   input  logic [43:0] cfg_delay,
@@ -187,8 +188,20 @@ module mrc_align_ctrl (
     assign in_lock[k] = state[k][1];
 
     // accepted marker statistics, held for the weight engine
+    // The gate opens on every marker event, and the match still decides the load. Like every
+    // gate here it also opens while rst_n is low, so its bank takes the reset on every edge, as
+    // on a free clock.
 
-    always_ff @(posedge clk_smp or negedge rst_n) begin
+    logic clk_event;
+
+    mrc_clock_gate u_gate_event (
+      .clk         (clk_smp),
+      .enable      (in_valid || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_event)
+    );
+
+    always_ff @(posedge clk_event or negedge rst_n) begin
       if (!rst_n) begin
         ws_corr[13*k +: 13] <= '0;
         ws_var[25*k +: 25] <= '0;
@@ -347,34 +360,65 @@ module mrc_align_ctrl (
     assign clear_slot[0] = decide && (pending_slot == 1'b0 || !(|in_lock));
     assign clear_slot[1] = decide && (pending_slot == 1'b1 || !(|in_lock));
 
+    // Positions and offsets load only on a paired marker, so their gate opens on pair_valid and
+    // the slot decision stays in the logic.
+    logic clk_pair;
+
+    mrc_clock_gate u_gate_pair (
+      .clk         (clk_smp),
+      .enable      (pair_valid || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_pair)
+    );
+
     for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic slot_store;
+
+      assign slot_store = store && frame_slot == s && !(decide && !(|in_lock));
+
       always_ff @(posedge clk_smp or negedge rst_n) begin
         if (!rst_n) begin
           slot_present[s][k] <= 1'b0;
           slot_accept[s][k] <= 1'b0;
-          slot_pos[s][k] <= '0;
-          slot_offset[s][k] <= '0;
-        end else if (store && frame_slot == s && !(decide && !(|in_lock))) begin
+        end else if (slot_store) begin
           slot_present[s][k] <= 1'b1;
           slot_accept[s][k] <= pair_accept;
-          slot_pos[s][k] <= pair_pos;
-          slot_offset[s][k] <= offset;
         end else if (clear_slot[s]) begin
           slot_present[s][k] <= 1'b0;
           slot_accept[s][k] <= 1'b0;
         end
       end
+
+      always_ff @(posedge clk_pair or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_pos[s][k] <= '0;
+          slot_offset[s][k] <= '0;
+        end else if (slot_store) begin
+          slot_pos[s][k] <= pair_pos;
+          slot_offset[s][k] <= offset;
+        end
+      end
     end
+
+    logic late_store;
+
+    assign late_store = mark_late && !(decide && !(|in_lock));
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         late[k] <= 1'b0;
-        late_offset[k] <= '0;
-      end else if (mark_late && !(decide && !(|in_lock))) begin
+      end else if (late_store) begin
         late[k] <= 1'b1;
-        late_offset[k] <= offset;
       end else if (decide) begin
         late[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk_pair or negedge rst_n) begin
+      if (!rst_n) begin
+        late_offset[k] <= '0;
+      end else if (late_store) begin
+        late_offset[k] <= offset;
       end
     end
 
@@ -470,7 +514,16 @@ module mrc_align_ctrl (
   logic signed [12:0] snap_offset [4];
   logic [10:0]        snap_pos [4];
 
-  always_ff @(posedge clk_smp or negedge rst_n) begin
+  logic clk_decide;
+
+  mrc_clock_gate u_gate_decide (
+    .clk         (clk_smp),
+    .enable      (decide || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_decide)
+  );
+
+  always_ff @(posedge clk_decide or negedge rst_n) begin
     if (!rst_n) begin
       snap_idle <= 1'b1;
       snap_slot <= 1'b0;
@@ -481,7 +534,7 @@ module mrc_align_ctrl (
         snap_offset[k] <= '0;
         snap_pos[k] <= '0;
       end
-    end else if (decide) begin
+    end else begin
       snap_idle <= !(|in_lock);
       snap_slot <= pending_slot;
       for (int k = 0; k < 4; k++) begin
@@ -560,35 +613,80 @@ module mrc_align_ctrl (
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
+      frame_tick <= 1'b0;
+    end else begin
+      frame_tick <= apply;
+    end
+  end
+
+  // read base
+  logic base_enable;
+  logic clk_base;
+
+  assign base_enable = establish || frame_drop;
+
+  mrc_clock_gate u_gate_base (
+    .clk         (clk_smp),
+    .enable      (base_enable || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_base)
+  );
+
+  always_ff @(posedge clk_base or negedge rst_n) begin
+    if (!rst_n) begin
       read_base <= '0;
       decide_threshold <= 13'sd4095;
-      frames_read <= '0;
+    end else if (establish) begin
+      read_base <= signed'({2'b00, establish_delay[establish_index]});
+      decide_threshold <= signed'({2'b00, establish_delay[establish_index]}) + DECIDE_OFFSET;
+    end else begin
+      read_base <= latest;
+      decide_threshold <= latest + DECIDE_OFFSET;
+    end
+  end
+
+  // dropped frame count
+  logic clk_drop;
+
+  mrc_clock_gate u_gate_drop (
+    .clk         (clk_smp),
+    .enable      (frame_drop || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_drop)
+  );
+
+  always_ff @(posedge clk_drop or negedge rst_n) begin
+    if (!rst_n) begin
       frames_dropped <= '0;
-      frame_tick <= 1'b0;
+    end else begin
+      frames_dropped <= frames_dropped + 32'd1;
+    end
+  end
+
+  // read frame count and the frame's read and commit fields
+  logic clk_read;
+
+  mrc_clock_gate u_gate_read (
+    .clk         (clk_smp),
+    .enable      (frame_read || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_read <= '0;
       rd_pos <= '0;
       wc_slot <= 1'b0;
       wc_lock <= '0;
       wc_accept <= '0;
     end else begin
-      frame_tick <= apply;
-      if (establish) begin
-        read_base <= signed'({2'b00, establish_delay[establish_index]});
-        decide_threshold <= signed'({2'b00, establish_delay[establish_index]}) + DECIDE_OFFSET;
-      end else if (frame_drop) begin
-        read_base <= latest;
-        decide_threshold <= latest + DECIDE_OFFSET;
-      end
-      if (frame_drop) begin
-        frames_dropped <= frames_dropped + 32'd1;
-      end
-      if (frame_read) begin
-        frames_read <= frames_read + 32'd1;
-        wc_slot <= snap_slot;
-        wc_lock <= snap_present;
-        wc_accept <= snap_accept;
-        for (int k = 0; k < 4; k++) begin
-          rd_pos[11*k +: 11] <= snap_present[k] ? snap_pos[k] + 11'd1 : 11'd0;
-        end
+      frames_read <= frames_read + 32'd1;
+      wc_slot <= snap_slot;
+      wc_lock <= snap_present;
+      wc_accept <= snap_accept;
+      for (int k = 0; k < 4; k++) begin
+        rd_pos[11*k +: 11] <= snap_present[k] ? snap_pos[k] + 11'd1 : 11'd0;
       end
     end
   end

@@ -69,6 +69,7 @@ module mrc_chan #(
   chan_marker_stats u_marker_stats (
     .clk_smp     (clk_smp),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .peak_valid  (peak_valid),
     .peak_pos    (peak_pos),
     .peak_corr   (peak_corr),
@@ -98,6 +99,7 @@ module mrc_chan #(
     .clk_smp   (clk_smp),
     .clk_half  (clk_half),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .wt_weight (wt_weight),
     .wt_load   (wt_load),
     .rd_valid  (rd_valid),

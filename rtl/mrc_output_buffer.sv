@@ -1,6 +1,7 @@
 module mrc_output_buffer (
   input  logic        clk_half,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ob_valid,
   input  logic        ob_sob,
   input  logic [23:0] ob_data,
@@ -68,20 +69,51 @@ module mrc_output_buffer (
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
-      block_start <= '0;
       discarding <= 1'b0;
-      blocks_dropped <= '0;
     end else begin
       write_index <= write_index_next;
-      if (in_valid && in_sob) begin
-        block_start <= write_index;
-      end
       if (admit) begin
         discarding <= drop;
       end
-      if (drop) begin
-        blocks_dropped <= blocks_dropped + 32'd1;
-      end
+    end
+  end
+
+  // block start and dropped block count
+  // A gate of a bank with a reset also opens while rst_n is low, so the bank takes the reset on
+  // every edge, as on a free clock.
+  logic block_enable;
+  logic clk_block;
+  logic clk_drop;
+
+  assign block_enable = in_valid && in_sob;
+
+  mrc_clock_gate u_gate_block (
+    .clk         (clk_half),
+    .enable      (block_enable || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_block)
+  );
+
+  always_ff @(posedge clk_block or negedge rst_n) begin
+    if (!rst_n) begin
+      block_start <= '0;
+    end else begin
+      block_start <= write_index;
+    end
+  end
+
+  mrc_clock_gate u_gate_drop (
+    .clk         (clk_half),
+    .enable      (drop || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_drop)
+  );
+
+  always_ff @(posedge clk_drop or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_dropped <= '0;
+    end else begin
+      blocks_dropped <= blocks_dropped + 32'd1;
     end
   end
 
@@ -161,8 +193,6 @@ module mrc_output_buffer (
       sram_write <= '0;
       sram_address[0] <= '0;
       sram_address[1] <= '0;
-      sram_wdata[0] <= '0;
-      sram_wdata[1] <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (write_cycle) begin
@@ -170,12 +200,10 @@ module mrc_output_buffer (
             sram_enable[bank] <= accept;
             sram_write[bank] <= accept;
             sram_address[bank] <= write_index[8:1];
-            sram_wdata[bank] <= {7'd0, in_sob, in_data};
           end else begin
             sram_enable[bank] <= hold_keep;
             sram_write[bank] <= hold_keep;
             sram_address[bank] <= hold_index[8:1];
-            sram_wdata[bank] <= {7'd0, hold_word};
           end
         end else begin
           sram_write[bank] <= 1'b0;
@@ -186,6 +214,31 @@ module mrc_output_buffer (
             sram_enable[bank] <= read_two;
             sram_address[bank] <= second_index[8:1];
           end
+        end
+      end
+    end
+  end
+
+  // write data, loaded in write cycles only
+  logic clk_write;
+
+  mrc_clock_gate u_gate_write (
+    .clk         (clk_half),
+    .enable      (write_cycle || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_write)
+  );
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_wdata[0] <= '0;
+      sram_wdata[1] <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (write_index[0] == bank) begin
+          sram_wdata[bank] <= {7'd0, in_sob, in_data};
+        end else begin
+          sram_wdata[bank] <= {7'd0, hold_word};
         end
       end
     end
@@ -290,14 +343,32 @@ module mrc_output_buffer (
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (capture_count != 2'd0 && queue_tail == entry) begin
-        queue_word[entry] <= push_first;
-      end else if (capture_count == 2'd2 && queue_tail_second == entry) begin
-        queue_word[entry] <= push_second;
+  // queue entries, each on the gate of its own pushes
+  // Each entry is a register of its own block and the array only reads them, because an array
+  // written on several clocks is taken as a memory.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic        push_here;
+    logic        clk_entry;
+    logic [24:0] entry_word;
+
+    assign push_here = (capture_count != 2'd0 && queue_tail == entry) || (capture_count == 2'd2 && queue_tail_second == entry);
+
+    mrc_clock_gate u_gate_entry (
+      .clk         (clk_half),
+      .enable      (push_here),
+      .test_enable (scan_en),
+      .gclk        (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      if (queue_tail == entry) begin
+        entry_word <= push_first;
+      end else begin
+        entry_word <= push_second;
       end
     end
+
+    assign queue_word[entry] = entry_word;
   end
 
   // decoder port

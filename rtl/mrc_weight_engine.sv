@@ -1,6 +1,7 @@
 module mrc_weight_engine (
   input  logic        clk_qtr,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  cfg_smooth,
   input  logic [3:0]  ws_valid,
   input  logic [3:0]  ws_slot,
@@ -81,6 +82,18 @@ module mrc_weight_engine (
     end
   end
 
+  // smoothing state of every channel moves on the commit
+  // Every gate also opens while rst_n is low, so its bank takes the reset on every edge, as on
+  // a free clock.
+  logic clk_commit;
+
+  mrc_clock_gate u_gate_commit (
+    .clk         (clk_qtr),
+    .enable      (commit || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_commit)
+  );
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
 
     // serial divider
@@ -116,20 +129,48 @@ module mrc_weight_engine (
       end
     end
 
-    always_ff @(posedge clk_qtr or negedge rst_n) begin
+    // The divider's clock runs from the start to the end of a division. The operands load only
+    // at the start, on a gate of their own.
+    logic divide_enable;
+    logic clk_divide;
+    logic clk_operand;
+
+    assign divide_enable = stats_start[channel] | busy;
+
+    mrc_clock_gate u_gate_divide (
+      .clk         (clk_qtr),
+      .enable      (divide_enable || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_divide)
+    );
+
+    mrc_clock_gate u_gate_operand (
+      .clk         (clk_qtr),
+      .enable      (stats_start[channel] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_operand)
+    );
+
+    always_ff @(posedge clk_operand or negedge rst_n) begin
+      if (!rst_n) begin
+        divisor <= '0;
+        target_slot <= 1'b0;
+      end else begin
+        divisor <= stats_var[25*channel +: 25];
+        target_slot <= stats_slot[channel];
+      end
+    end
+
+    always_ff @(posedge clk_divide or negedge rst_n) begin
       if (!rst_n) begin
         busy <= 1'b0;
         step <= '0;
         remainder <= '0;
-        divisor <= '0;
         quotient <= '0;
-        target_slot <= 1'b0;
       end else if (stats_start[channel]) begin
         busy <= 1'b1;
         step <= '0;
         remainder <= {8'd0, stats_corr[13*channel +: 13], 3'b000};
-        divisor <= stats_var[25*channel +: 25];
-        target_slot <= stats_slot[channel];
       end else if (finish) begin
         busy <= 1'b0;
         step <= '0;
@@ -150,17 +191,38 @@ module mrc_weight_engine (
 
     always_ff @(posedge clk_qtr or negedge rst_n) begin
       if (!rst_n) begin
-        staged_weight[0] <= '0;
-        staged_weight[1] <= '0;
         staged_valid <= '0;
       end else begin
         for (int slot = 0; slot < 2; slot++) begin
           if (commit && commit_slot == slot) begin
             staged_valid[slot] <= 1'b0;
           end else if (finish && target_slot == slot) begin
-            staged_weight[slot] <= result;
             staged_valid[slot] <= 1'b1;
           end
+        end
+      end
+    end
+
+    // A slot's weight can load only while a division for that slot runs, so its gate opens on
+    // busy and the slot, and the load itself still waits for finish.
+    for (genvar slot = 0; slot < 2; slot++) begin : g_stage
+      logic stage_enable;
+      logic clk_stage;
+
+      assign stage_enable = busy && target_slot == slot;
+
+      mrc_clock_gate u_gate_stage (
+        .clk         (clk_qtr),
+        .enable      (stage_enable || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (clk_stage)
+      );
+
+      always_ff @(posedge clk_stage or negedge rst_n) begin
+        if (!rst_n) begin
+          staged_weight[slot] <= '0;
+        end else if (finish && !(commit && commit_slot == slot)) begin
+          staged_weight[slot] <= result;
         end
       end
     end
@@ -183,12 +245,12 @@ module mrc_weight_engine (
     assign blended = state + correction[19:0];
     assign state_next = state_valid ? blended : {new_weight, 8'd0};
 
-    always_ff @(posedge clk_qtr or negedge rst_n) begin
+    always_ff @(posedge clk_commit or negedge rst_n) begin
       if (!rst_n) begin
         state <= '0;
         state_valid <= 1'b0;
         channel_weight <= '0;
-      end else if (commit) begin
+      end else begin
         if (!commit_lock[channel]) begin
           state_valid <= 1'b0;
           channel_weight <= '0;

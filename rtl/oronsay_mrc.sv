@@ -192,6 +192,7 @@ module oronsay_mrc (
   mrc_align_ctrl u_align (
     .clk_smp        (clk_smp_tree),
     .rst_n          (rst_smp_n),
+    .scan_en        (scan_en),
     .cfg_enable     (cfg_enable),
     .cfg_chan_en    (cfg_chan_en),
     .cfg_delay      (cfg_delay),
@@ -223,6 +224,7 @@ module oronsay_mrc (
   mrc_weight_engine u_weight (
     .clk_qtr    (clk_qtr),
     .rst_n      (rst_smp_n),
+    .scan_en    (scan_en),
     .cfg_smooth (cfg_smooth),
     .ws_valid   (ws_valid),
     .ws_slot    (ws_slot),
@@ -255,6 +257,7 @@ module oronsay_mrc (
   mrc_output_buffer u_outbuf (
     .clk_half       (clk_half),
     .rst_n          (rst_smp_n),
+    .scan_en        (scan_en),
     .ob_valid       (ob_valid),
     .ob_sob         (ob_sob),
     .ob_data        (ob_data),
@@ -285,6 +288,7 @@ module oronsay_mrc (
     .clk_smp        (clk_smp_tree),
     .rst_smp_n      (rst_smp_n),
     .rst_copy_n     (rst_copy_n),
+    .scan_en        (scan_en),
     .cfg_enable     (cfg_enable),
     .cfg_chan_en    (cfg_chan_en),
     .cfg_threshold  (cfg_threshold),
