@@ -415,6 +415,173 @@ or a bank of fewer than eight bits, keeps its plain clock. The gated banks are l
 sg13g2_slgcp_1 exists in one size only, so a gate drives its bank through a buffered subtree
 once the bank has more than about 16 registers.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Registers
+     - Bits
+     - Clock
+     - Enable
+     - Gate
+   * - chan_marker_stats
+     - mk_pos, st_corr, st_var
+     - 49
+     - clk_smp
+     - peak_valid
+     - ``u_gate_event``
+   * - chan_weighting
+     - weight_smp
+     - 12
+     - clk_smp
+     - wt_load (port)
+     - ``u_gate_load``
+   * - chan_weighting
+     - weight_half
+     - 12
+     - clk_half
+     - ``weight_smp != weight_half``
+     - ``u_gate_copy``
+   * - mrc_align_ctrl
+     - ws_corr, ws_var and marker_pos of channel k
+     - 49 each
+     - clk_smp
+     - in_valid of channel k
+     - ``g_chan[k].u_gate_event``
+   * - mrc_align_ctrl
+     - slot_pos and slot_offset of both slots, late_offset, of channel k
+     - 61 each
+     - clk_smp
+     - pair_valid of channel k
+     - ``g_chan[k].u_gate_pair``
+   * - mrc_align_ctrl
+     - snap_idle, snap_slot, snap_present, snap_accept, snap_candidate, snap_offset, snap_pos
+     - 110
+     - clk_smp
+     - decide
+     - ``u_gate_decide``
+   * - mrc_align_ctrl
+     - read_base, decide_threshold
+     - 26
+     - clk_smp
+     - ``establish || frame_drop``
+     - ``u_gate_base``
+   * - mrc_align_ctrl
+     - frames_dropped
+     - 32
+     - clk_smp
+     - frame_drop
+     - ``u_gate_drop``
+   * - mrc_align_ctrl
+     - frames_read, rd_pos, wc_slot, wc_lock, wc_accept
+     - 85
+     - clk_smp
+     - frame_read
+     - ``u_gate_read``
+   * - mrc_weight_engine
+     - busy, step, remainder, quotient of channel k
+     - 40 each
+     - clk_qtr
+     - ``stats_start[k] | busy``
+     - ``g_channel[k].u_gate_divide``
+   * - mrc_weight_engine
+     - divisor, target_slot of channel k
+     - 26 each
+     - clk_qtr
+     - stats_start[k]
+     - ``g_channel[k].u_gate_operand``
+   * - mrc_weight_engine
+     - staged_weight[s] of channel k
+     - 12 each
+     - clk_qtr
+     - ``busy && target_slot == s``
+     - ``g_channel[k].g_stage[s].u_gate_stage``
+   * - mrc_weight_engine
+     - state, state_valid, channel_weight of all four channels
+     - 132
+     - clk_qtr
+     - commit
+     - ``u_gate_commit``
+   * - mrc_output_buffer
+     - block_start
+     - 10
+     - clk_half
+     - ``in_valid && in_sob``
+     - ``u_gate_block``
+   * - mrc_output_buffer
+     - blocks_dropped
+     - 32
+     - clk_half
+     - drop
+     - ``u_gate_drop``
+   * - mrc_output_buffer
+     - sram_wdata of both banks
+     - 64
+     - clk_half
+     - write_cycle
+     - ``u_gate_write``
+   * - mrc_output_buffer
+     - queue_word[e]
+     - 25 each
+     - clk_half
+     - push_here of entry e
+     - ``g_entry[e].u_gate_entry``
+   * - mrc_ahb_regs
+     - reg_threshold
+     - 8
+     - hclk
+     - write_thresh
+     - ``u_gate_thresh``
+   * - mrc_ahb_regs
+     - reg_delay[k]
+     - 11 each
+     - hclk
+     - write_delay[k]
+     - ``g_delay_reg[k].u_gate_delay``
+   * - mrc_ahb_regs
+     - cfg_hold
+     - 68
+     - hclk
+     - cfg_start
+     - ``u_gate_cfg_hold``
+   * - mrc_ahb_regs
+     - cfg_smp
+     - 68
+     - clk_smp
+     - cfg_take
+     - ``u_gate_cfg_take``
+   * - mrc_ahb_regs
+     - st_hold
+     - 197
+     - clk_smp
+     - st_start
+     - ``u_gate_st_hold``
+   * - mrc_ahb_regs
+     - status_regs
+     - 197
+     - hclk
+     - st_take
+     - ``u_gate_st_take``
+
+Each partition holds 3 gates over 73 registers, and the top holds 47 gates over 2,023 of its
+3,497 registers. Where the exact load condition needs deep logic, the gate opens on a register
+condition that covers every load, and the rest of the condition still selects inside the bank.
+That applies to the accepted statistics (a match needs the position compare), the frame slots
+(a store needs the frame class), the divider and the staging registers (a finish needs the
+divider's subtraction). The weight copy's gate stays open while the copy differs from
+weight_smp, so it loads on the first clk_half edge after each load, as a copy on every edge did.
+Every gate of a bank with an asynchronous reset also opens while that reset is asserted, so
+the bank takes its reset on every clock edge, as it did on a free clock. Without that term a
+simulation whose reset is low from the first instant sees no falling edge, and the bank keeps
+its power-up value. wt_load therefore reaches its gate through one OR with the reset.
+
+Some banks keep their enable mux. The weight engine's commit fields load on wc_valid, which
+comes from clk_smp and changes on a clk_qtr edge, so a gate there would race the divided clock
+at its latch. The AHB address register and the decoder port registers load on enables formed
+from input ports. The delay buffer's packing registers load on a fixed clk_smp phase and its
+read counters in 256 of every 264 cycles, and the output buffer's hold word and readable limit
+load on every other cycle of a block.
+
 The gate's latch is open while its clock is low, so the enable must settle before the rising
 edge at the gate's own clock pin. The gate sits at the root of its bank's subtree, one level
 of the tree ahead of the bank, so that check is earlier than the bank's own setup check by the

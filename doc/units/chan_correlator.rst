@@ -55,7 +55,8 @@ For each event the partition reports st_corr = C and st_var = S = 32 E - C^2. Th
 amplitude A = C/32 and the noise variance s2 = E/32 - A^2, scaled by 32 and 1,024 so that
 they stay exact integers. C lies between 1 and 4,096 at an event and S between 0 and 2^24.
 mk_pos is the symbol index n of the marker's last symbol, modulo 2,048. The three outputs
-change only on the edge where mk_valid rises and hold until the next event.
+change only on the edge where mk_valid rises and hold until the next event. Their 49
+registers are clocked through a clock gate (u_gate_event) that peak_valid opens.
 
 Pipeline and latency
 ^^^^^^^^^^^^^^^^^^^^

@@ -68,7 +68,7 @@ Weight register and its copy
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``weight_smp`` (12 bits, unsigned) takes wt_weight on the clk_smp edge that samples wt_load
-high. ``weight_half`` copies it on every clk_half edge, and the multipliers read only the
+high. ``weight_half`` copies it on the next clk_half edge, and the multipliers read only the
 copy, so no multiplier path crosses clocks. Lane k of cw_data is the signed product of
 sample k and weight_half. It is exact in 20 bits, because 128 x 4,095 = 524,160 is below
 2^19.
@@ -80,8 +80,14 @@ the previous block is taken on H-5 and the first of the new block on H4. weight_
 therefore change on any clk_half edge from H-5 to H3, and the load leaves one clk_half cycle
 of margin towards the previous block and seven towards the new one.
 
-No clock gate is used in the datapath. The SRAM output registers, rd_word and cw_data are
-busy in 256 of every 264 clk_half cycles, and weight_smp already has its load enable.
+Both weight registers are clocked through clock gates with scan_en as test enable.
+weight_smp's gate (u_gate_load) takes wt_load from the port through a single OR with the
+reset, because every gate of a bank with a reset also opens while rst_n is low. weight_half's
+gate (u_gate_copy) is open while weight_half differs from weight_smp, so the copy loads on
+the first clk_half edge after each load and then holds, exactly as a copy on every edge
+would. The SRAM output registers, rd_word and cw_data are busy in 256 of every 264 clk_half
+cycles and keep their plain clock, as do the packing registers, which load on a fixed clk_smp
+phase.
 
 Read latency
 ^^^^^^^^^^^^
@@ -197,7 +203,7 @@ Partition ports
      - in
      - 1, 2
      -
-     - scan enable and chain inputs
+     - scan enable of the chains and the clock gates, chain inputs
    * - scan_out
      - out
      - 2

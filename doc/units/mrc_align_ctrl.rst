@@ -248,6 +248,18 @@ then costs at most one dropped frame. Disabling a channel moves it to SEARCH on 
 edge. It leaves the read set at the next decision, which drops one frame if it was the
 latest channel. Clearing cfg_enable makes the timeline go idle at the next decision.
 
+Clock gates
+^^^^^^^^^^^
+
+The unit's enabled banks are clocked through clock gates with scan_en as test enable. A
+channel's ws_corr, ws_var and marker_pos run on a gate that the channel's registered event
+(in_valid) opens, and its slot positions, slot offsets and late offset on a gate that
+pair_valid opens. The match or the slot decision still selects the load inside, so an event
+that is not stored changes nothing. The snapshot registers load on the decision, read_base
+and decide_threshold on an establish or a drop, frames_dropped on a drop, and frames_read,
+rd_pos and the ``wc_`` fields on a read, each bank on a gate of its own. The lock state
+machine keeps its enable logic, because its loads follow the position compare.
+
 Assertions
 ^^^^^^^^^^
 

@@ -299,6 +299,17 @@ snapshot, at most 528 clk_smp cycles and one handshake old.
      - ``status_regs`` returns to 0 and both ends are cleared. The next frame decision or the
        528-cycle timer sends a fresh copy.
 
+Clock gates
+-----------
+
+``cfg_hold``, ``cfg_smp``, ``st_hold`` and ``status_regs`` are clocked through clock gates that
+their own load conditions open (cfg_start, cfg_take, st_start and st_take), so each loads on
+exactly the edges given above. reg_threshold and each reg_delay[k] have a gate that their
+write opens. The other RW registers are narrower than eight bits and keep their enable mux,
+as does the address phase register, whose enable is formed from the bus inputs. Every gate
+takes scan_en as test enable. ``cfg_smp`` and ``status_regs`` keep their asynchronous resets,
+which act while their gates are closed.
+
 Crossings
 ---------
 

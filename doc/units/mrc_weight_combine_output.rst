@@ -111,10 +111,14 @@ The weights change on the first clk_qtr edge after the edge that takes the commi
 stay unchanged until the next commit. Each 12-bit output register drives the wt_weight
 port of its partition directly.
 
-Clock gating of the dividers was considered and not used. The dividers' registers load
-through enables and their data toggles only while a division runs, so a gate would save only
-the clock pin power of about 270 registers at 33 MHz. The unit also has no test enable to
-keep a gate open during scan shift.
+The engine's banks are clocked through clock gates with scan_en as test enable. Each
+divider's busy, step, remainder and quotient run on a gate that is open from the start of a
+division to its finish (stats_start | busy), and its divisor and target slot on a gate that
+only the start opens. A staging register's gate opens while a division for its slot runs
+(busy and the slot), and the finish still selects the load. The smoothing state and the
+output registers of all four channels share one gate that commit opens. The commit fields
+keep their enable mux, because wc_valid comes from clk_smp and changes on a clk_qtr edge,
+where it would race the divided clock at a gate's latch.
 
 .. list-table:: mrc_weight_engine ports
    :header-rows: 1
@@ -316,6 +320,12 @@ registers on the next edge. It then enters a six-word read queue, which feeds th
 register. Reads stop while seven words are issued and not transferred (read_index −
 transfer_index), which is the fewest that sustains one word per cycle through this
 pipeline.
+
+The bank write data loads only in write cycles, through a clock gate that write_cycle opens.
+Each queue entry has a gate that only its own pushes open, and block_start and
+blocks_dropped have gates that a block's first word and a drop open. The gates take scan_en
+as test enable. The hold word and readable_end load in every other cycle of a block and
+keep their plain clock.
 
 Admission and drops
 """""""""""""""""""
