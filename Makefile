@@ -140,6 +140,17 @@ endef
 
 $(foreach d,$(DESIGNS),$(eval $(call design_rules,$(d))))
 
+# the partition's size at one correlator lag, which the specification also accepts
+.PHONY: synth-mrc_chan-one-lag
+synth-mrc_chan-one-lag: $(BUILD)/mrc_chan_one_lag/synth.v
+$(BUILD)/mrc_chan_one_lag/synth.sum: $(RTL_mrc_chan) $(SDC_mrc_chan) tools/synth.tcl $(TECH_LEF) $(CELL_LEF) FORCE
+	$(sums)
+$(BUILD)/mrc_chan_one_lag/synth.v: $(BUILD)/mrc_chan_one_lag/synth.sum
+	$(call stage_env,mrc_chan) OUT_DIR=$(@D) RTL="$(RTL_mrc_chan)" KEEP_MODULES="$(KEEP_mrc_chan)" PARAMETERS=CORR_LAGS=1 \
+		$(synth_run) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@touch $@
+	@grep -A3 '^cells' $(@D)/synth.rpt | head -4
+
 # the last netlist of the partition flow against the RTL, with scan held off
 equiv-mrc_chan: $(BUILD)/mrc_chan/place.v
 	$(call equivalence_run,mrc_chan,$<)

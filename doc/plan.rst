@@ -92,8 +92,9 @@ SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
 
 The sizing parameter of the partition is CORR_LAGS, the number of correlator lags computed
 per clk_smp cycle. It may be 1 or 2 and is set to the value whose placed cell count lies
-nearest the planned size. It is 2: the correlator at 1 lag is only 315 cells smaller, and
-neither value comes near the plan's 16,000. With 2, every symbol position is tested in every cycle. With 1, one
+nearest the planned size. It is 2. With the clock gates the partition synthesizes to 6,406
+cells at two lags and 6,169 at one (``make synth-mrc_chan-one-lag``), and neither value comes
+near the plan's 16,000. With 2, every symbol position is tested in every cycle. With 1, one
 of the two symbol phases is tested, the tested phase changes once per frame while no marker is
 found and stays on a phase where one was found, so acquisition takes up to two markers and
 lock one more.
