@@ -269,10 +269,13 @@ for {set round 0} {$round < 12} {incr round} {
     set moved 0
     dict for {branch time} $aims {
         set lag [expr {$latest - $time}]
-        if {$lag < 0.1} {
+        lassign $branch clock side
+        # A partition's clk_smp branch must reach the latest aim, so that its clk_half branch
+        # keeps at least the whole lead.
+        set tolerance [expr {$clock eq "clk_smp" && $side ne "strip" ? 0.01 : 0.1}]
+        if {$lag < $tolerance} {
             continue
         }
-        lassign $branch clock side
         set driver [dict get $branch_drivers $clock $side]
         set cell [expr {$lag > 0.7 ? "sg13g2_dlygate4sd3_1" : ($lag > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
         lassign [$driver getLocation] x y

@@ -115,10 +115,12 @@ set chan_master [[lindex $partitions 0] getMaster]
 set chan_width [microns [$chan_master getWidth]]
 set chan_height [microns [$chan_master getHeight]]
 set channel [to_sites 40.0]
-# Two rows of halo lie between a partition and the rows around it. Over the partitions the
-# buses into their north pins turn in this halo, and with one row Metal3 overflowed there once
-# repair had added its buffers.
+# Two rows of halo lie between a partition and the rows around it, and three over its north
+# edge, where the buses into its north pins turn. With one row Metal3 overflowed there once
+# repair had added its buffers, and with two a track of horizontal overflow stayed above
+# partition 1 once the strip's cells were kept out of the south margin.
 set partition_halo [expr {2 * $row_height}]
+set bus_halo [expr {3 * $row_height}]
 set south_rows 6
 set strip_utilization 0.54
 set core_margin_x 4.8
@@ -181,11 +183,17 @@ foreach sram [lreverse $srams] {
 # Half a channel of horizontal halo removes the rows between partitions, so the channels carry
 # wires only. The SRAMs lose nothing by it, as their pins face south.
 cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $partition_halo
+set strip_bottom [expr {$partition_top + $bus_halo}]
+foreach row [$block getRows] {
+    set y [microns [lindex [$row getOrigin] 1]]
+    if {$y > $partition_top - 1e-3 && $y < $strip_bottom - 1e-3} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # placement regions
 # Each fence holds one unit at a little over the strip's utilization, so that buffers that join
 # no group still find room between the fences.
-set strip_bottom [expr {$partition_top + $partition_halo}]
 set fence_height [expr {$core_top - $strip_bottom}]
 set fence_utilization 0.6
 

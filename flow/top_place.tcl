@@ -26,10 +26,50 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 # The unit fences in the top strip only shape a first placement and are then released, because
 # buffers on the partition buses join no group and would otherwise be pushed into the south
 # margin. The clock generator keeps its fence at the clk_smp pin.
+# The south margin is kept for the clock generator's cells, the trunk and the front-end port
+# buffers. Without a soft blockage beside the clock region, the timing-driven placement pushed
+# 127 cells of mrc_combiner through partition 2 into the margin, 980 um from the partition pins
+# they read. Soft blockages bind only the global placer, so the trunk's buffers are still
+# legalized there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set margin_top ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mrc_chan" && ($margin_top eq "" || [[$inst getBBox] yMin] < $margin_top)} {
+        set margin_top [[$inst getBBox] yMin]
+    }
+}
+set margin_blockages {}
+foreach region [$block getRegions] {
+    if {[$region getName] ne "clock"} {
+        continue
+    }
+    set clock_box [lindex [$region getBoundaries] 0]
+    foreach {left right} [list [$core xMin] [$clock_box xMin] [$clock_box xMax] [$core xMax]] {
+        set blockage [odb::dbBlockage_create $block $left [$core yMin] $right $margin_top]
+        $blockage setSoft
+        lappend margin_blockages $blockage
+    }
+}
+
+# The buses into the partitions' north pins run along the strip's lowest rows, which were the
+# busiest gcells of the global route, so the placer fills them only to half its density.
+set strip_bottom ""
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y > $margin_top && ($strip_bottom eq "" || $y < $strip_bottom)} {
+        set strip_bottom $y
+    }
+}
+set bus_band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set blockage [odb::dbBlockage_create $block [$core xMin] $strip_bottom [$core xMax] [expr {$strip_bottom + $bus_band}]]
+$blockage setMaxDensity 50
+lappend margin_blockages $blockage
+
 set place_density 0.62
 global_placement -density $place_density
 
-foreach region [[ord::get_db_block] getRegions] {
+foreach region [$block getRegions] {
     if {[$region getName] eq "clock"} {
         continue
     }
@@ -42,6 +82,9 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 global_placement -timing_driven -incremental -density $place_density
+foreach blockage $margin_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 save_step place_global
 
 # electrical repair
