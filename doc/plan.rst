@@ -740,8 +740,17 @@ partition pins, each pin loading the partition's first clock buffer, about 100 f
 TopMetal1 the wire adds under a picosecond, and the slew at the pins is about 0.07 ns at the
 slow corner. The earlier outline's 540 um climb, routed on the lower layers, measured 0.30 ns.
 Both partitions of a pair take one wire, so the pins of a pair differ only by 40 um of wire,
-and the two pairs are matched by the symmetric south-margin branches. The measured insertion,
-skew and pin slew and the margin left are given in the runs table.
+and the two pairs are matched by the symmetric south-margin branches. Run R9 measured 0.085 ns
+of slew at the clk_smp pins and 0.089 ns at the clk_half pins at the slow corner, and 0.039 and
+0.042 ns at the fast corner. The four pins of one clock arrive within 0.014 ns of each other at
+the slow corner and 0.004 ns at the fast corner, against the 0.2 ns budget. The latest sink, a
+partition register counted through its timing view, is reached 2.30 ns after the clk_smp pin at
+the slow corner and 1.02 ns at the fast corner, 2.80 ns inside the 5.1 ns cap. The skew on mean
+arrivals is at most 0.32 ns (clk_half at the slow corner), 0.28 ns inside the 0.6 ns limit.
+clk_half reaches the partitions 0.16 ns ahead of clk_smp at the slow corner, more than the 0.1 ns
+budgeted between a divided clock and clk_smp, because the two climb over separate trunk cells
+and the derates open a window of a tenth of the arrival between them, which the partitions' own
+hold margin on their clk_smp to clk_half paths does not cover.
 
 Inside a partition the clock enters on the east edge and its tree spreads over the L-shaped
 logic and the bank channel. The farthest registers, at the channel's foot and in the north-west
