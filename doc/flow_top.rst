@@ -17,55 +17,57 @@ Die and core
 ------------
 
 The core width is four partitions and three channels. The south margin holds six rows for the
-clock generator and the trunk, and two rows of halo under the partitions. Every partition has
-the same two rows of halo above it, where the buses into its north pins turn. With one row,
-Metal3 overflowed there by a track once the repair on global routes had added its buffers. The strip above the
-partitions holds the top's cell area, with every register counted as its scan twin, and the
-two SRAMs at the starting utilization of the partitions, 54%. Heights are whole rows of
-3.78 um, widths whole sites of 0.48 um.
+clock generator and the trunk, and two rows of halo under the partitions. Over the partitions
+three rows are left empty, where the buses into their north pins turn. With one row Metal3
+overflowed there once the repair had added its buffers, and with two a track of horizontal
+overflow was left above partition 1 once the strip's cells were kept out of the south margin.
+The strip above the partitions holds the top's cell area, with every register counted as its
+scan twin, and the two SRAMs at the starting utilization of the partitions, 54%. Heights are
+whole rows of 3.78 um, widths whole sites of 0.48 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Rule
-     - Value at the first placement
+     - Value
    * - Partition
      - from its LEF
-     - 752.64 x 778.68 um
+     - 606.24 x 963.90 um
    * - Channel
      - 40 um on the site grid
      - 39.84 um
    * - Core width
-     - 4 x 752.64 + 3 x 39.84
-     - 3,130.08 um
+     - 4 x 606.24 + 3 x 39.84
+     - 2,544.48 um
    * - South margin
      - 6 rows + 2 rows of halo
      - 30.24 um
    * - Top's cell area
      - synthesized, registers as scan twins
-     - 344,613 um2 (293,853 um2 as synthesized)
+     - 327,586 um2 (276,827 um2 as synthesized)
    * - Strip
-     - (344,613 + 98,977) / 0.54 / 3,130.08 = 262.43 um, rounded up to rows
-     - 264.60 um
+     - (327,586 + 98,977) / 0.54 / 2,544.48 = 310.45 um, rounded up to rows
+     - 313.74 um
    * - Core
-     - 30.24 + 778.68 + 264.60 high
-     - 3,130.08 x 1,073.52 um
+     - 30.24 + 963.90 + 313.74 high
+     - 2,544.48 x 1,307.88 um
    * - Die
      - core with 4.80 um at each side and 3.78 um at the top and bottom
-     - 3,139.68 x 1,081.08 um
+     - 2,554.08 x 1,315.44 um (3.36 mm2)
    * - Utilization
      - top's cell area and SRAMs over the strip, and over the core outside the partitions
-     - 53.6%, 43.7%
+     - 53.4%, 43.1%
 
-The partition measured at the first placement is smaller than the specification's
-743 x 1,190 um because its synthesized cell area was 117,963 um2 with scan registers, against
-the planned 280,000 um2. With the planned partition the die grows to about 3,140 x 1,500 um.
+The partition is the tall outline of the specification, 1.59:1 with both banks upright, so the
+row of four is 586 um narrower and 185 um taller than with the square partition of the first
+layouts, and the die is 0.03 mm2 smaller. The strip is 49 um taller, because the same cell area
+is spread over a narrower core.
 
 Partitions and channels
 -----------------------
 
-Partition k stands at x = 4.80 + k x 792.48 um, on the south margin. Partitions 0 and 2 are
+Partition k stands at x = 4.80 + k x 646.08 um, on the south margin. Partitions 0 and 2 are
 placed R0, partitions 1 and 3 mirrored (MY), so that the clock pins of partitions 0 and 1 face
 the channel between them, and those of partitions 2 and 3 the channel between those. The
 channels are plain: the rows in them are cut, so they carry wires and no cells.
@@ -73,9 +75,9 @@ channels are plain: the rows in them are cut, so they carry wires and no cells.
 The channel width is the specification's limit of 40 um taken down to 83 sites, so that every
 partition and its pins stay on the Metal2 routing tracks. Routing does not set it. A channel
 between a mirrored pair carries clk_smp, clk_half and the reset to two partitions, and the
-centre channel carries the branch of the clock trunk to the strip. At double width and double
-spacing these take at most 24 of the 83 Metal2 and Metal4 tracks, and one TopMetal1 supply pair
-(14.4 um) stands in each channel.
+centre channel carries the branch of the clock trunk to the strip. The clock climbs take two
+TopMetal1 tracks, three in the centre channel, beside the channel's TopMetal1 supply pair
+(14.4 um).
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +86,13 @@ spacing these take at most 24 of the 83 Metal2 and Metal4 tracks, and one TopMet
      - x (um)
      - Carries
    * - 0 to 1
-     - 757.44 to 797.28
+     - 611.04 to 650.88
      - clock trunk to partitions 0 and 1
    * - 1 to 2
-     - 1,549.92 to 1,589.76
+     - 1,257.12 to 1,296.96
      - clock branch to the strip, over mrc_clock_gen and the clk_smp pin
    * - 2 to 3
-     - 2,342.40 to 2,382.24
+     - 1,903.20 to 1,943.04
      - clock trunk to partitions 2 and 3
 
 Output buffer SRAMs
@@ -105,10 +107,13 @@ Placement regions
 
 Each unit of the strip gets a region of the full strip height, sized for its cell area at 60%,
 a little over the strip's utilization, so that buffers outside every region still find room
-between them. mrc_align_ctrl is centred on the die, mrc_weight_engine lies west of it and
-mrc_combiner east of it, toward the output buffer. mrc_output_buffer has no region, as its
-SRAMs hold it at the east end. mrc_clock_gen and mrc_reset_sync share a region in the south
-margin, under the centre channel and at the clk_smp pin.
+between them. mrc_ahb_regs lies at the west end by the AHB pins. mrc_weight_engine,
+mrc_align_ctrl and mrc_combiner stand side by side from west to east, as one group centred on
+the span of partitions 1 and 2, with the combiner toward the output buffer. The SRAMs and their
+halo take the upper 122.56 um of the strip from x = 1,704.54 um eastward, so a region that
+reaches under them is widened until its free rows hold its unit. mrc_output_buffer has no
+region, as its SRAMs hold it at the east end. mrc_clock_gen and mrc_reset_sync share a region
+in the south margin, under the centre channel and at the clk_smp pin.
 
 .. list-table::
    :header-rows: 1
@@ -120,27 +125,27 @@ margin, under the centre channel and at the clk_smp pin.
      - Cells
    * - bus
      - mrc_ahb_regs
-     - 4.80 to 365.76
-     - 820.26 to 1,077.30
-     - 2,434
+     - 4.80 to 252.48
+     - 1,009.26 to 1,311.66
+     - 1,119
    * - weight
      - mrc_weight_engine
-     - 624.48 to 1,107.36
-     - 820.26 to 1,077.30
-     - 4,074
+     - 614.88 to 1,015.68
+     - 1,009.26 to 1,311.66
+     - 3,825
    * - align
      - mrc_align_ctrl
-     - 1,107.36 to 2,031.84
-     - 820.26 to 1,077.30
-     - 6,151
+     - 1,015.68 to 1,847.52
+     - 1,009.26 to 1,311.66
+     - 5,915
    * - combine
      - mrc_combiner
-     - 2,031.84 to 2,207.04
-     - 820.26 to 1,077.30
-     - 2,073
+     - 1,847.52 to 2,100.00
+     - 1,009.26 to 1,311.66
+     - 2,107
    * - clock
      - mrc_clock_gen, mrc_reset_sync
-     - 1,539.84 to 1,599.84
+     - 1,247.04 to 1,307.04
      - 3.78 to 26.46
      - 16
 
@@ -225,11 +230,17 @@ straps cover 50% of TopMetal2, inside the layer's density window of 25 to 70%, s
 needs no fill. The first strap (VSS) lies on the core's bottom edge and the first VDD strap
 starts 20 um above it, so that both cross the TopMetal1 straps of the south margin below the
 partitions. The power grid stage measures the drawn straps and records the closest pair of wide
-lines that run side by side for over 50 um (10.00 um among 54 lines).
+lines that run side by side for over 50 um (10.00 um among 66 lines).
 
-The TopMetal1 pitch is one twelfth of the partition period (792.48 um), so that one supply pair
-falls in every channel. These pairs are the only TopMetal1 that runs from the south margin to the
-strip, and they carry the margin's rails to the TopMetal2 straps beside the partitions.
+The TopMetal1 pitch is one twelfth of the partition period (646.08 um, a pitch of 53.84 um), so
+that one supply pair falls in every channel. These pairs are the only TopMetal1 that runs from
+the south margin to the strip, and they carry the margin's rails to the TopMetal2 straps beside
+the partitions.
+
+The straps over a partition's banks meet its core grid only through the top, so every TopMetal1
+supply pin shape of every partition must take a via from a TopMetal2 strap of its own net. The
+power grid stage finds each shape in the placed partition and stops if one has none. On the
+partition's present view every one of the 33 shapes of each partition is joined.
 
 Scan chains
 -----------
@@ -264,7 +275,14 @@ Placement
 ---------
 
 Ports get buffers, then global placement runs twice: once with the regions, and once
-timing-driven from there after the strip's regions are released. Electrical repair and tie
+timing-driven from there after the strip's regions are released. During both, soft blockages
+keep the global placer out of the south margin beside the clock region, and a partial blockage
+holds the strip's lowest eight rows to half the density. Without the first, the timing-driven
+placement pushed 127 cells of mrc_combiner through partition 2 into the south margin, 980 um from
+the partition pins they read, and two outputs of partition 2 drove up to 463 fF against the
+view's limit of 300 fF. Without the second, one gcell edge over partition 2 kept a track of
+overflow. Soft blockages bind only the global placer, so trunk and repair buffers are still
+legalized under them, and both are removed after placement. Electrical repair and tie
 cells follow, then detailed placement. Timing is taken at the slow corner (1.08 V, 125 C) with
 the 5% derates and the setup uncertainty of the constraints and with ideal clocks. The stage
 writes ``place_global``, ``place_repair`` and ``place`` (database and DEF) and the netlist
@@ -296,6 +314,15 @@ mrc_clock_gen on three sg13g2_buf_16 drivers in the south margin:
      - up the centre channel to a buffer in the strip's first row, whose net gets a tree
      - registers and SRAMs of the strip, mrc_reset_sync
 
+The climbs up the channels, from the feet of the west and east branches to the partition pins
+and from the centre driver to the strip's entry buffer, are held to TopMetal1, whose resistance
+per micron is a fortieth of that of Metal2 to Metal5. Each climb to a pair of pins is about 590
+um of wire with two partition clock pins at its end, and on the lower layers it gave 0.26 ns of
+slew at the pins after global routing, against 0.15 ns on TopMetal1. The flow's estimates read
+the platform's extraction rules from placement on, so that they follow the layers given to a
+net. With the wire values alone, the climb read 0.63 ns at the pins, and the tree was balanced
+to arrivals 0.27 ns later than routed.
+
 clk_qtr has sinks only in the strip and takes a strip branch alone. The three strip entry
 buffers stand 60 um apart (clk_qtr to the west, clk_half to the east), because their roots
 crowded Metal3 where they met. hclk gets its own tree behind a buffer at its pin, and is
@@ -304,8 +331,16 @@ tester clock, and with its own short tree (0.5 ns against 1.9 ns) the bus regist
 by 0.9 ns into the sample-clock registers they feed.
 
 The clk_smp branch gets delay cells behind its bypass mux until it leaves mrc_clock_gen level
-with clk_half, whose mux follows the divider register. Three cells leave clk_smp 0.02 ns behind
+with clk_half, whose mux follows the divider register. Three cells leave clk_smp 0.01 ns behind
 clk_half at the mux outputs.
+
+Each of the top's 47 clock gates (``mrc_clock_gate``, in mrc_align_ctrl, mrc_weight_engine,
+mrc_output_buffer and mrc_ahb_regs) roots the subtree of its bank. The tree builder builds a net
+behind a gate only if it is listed, and in one call with the strip nets it left the gated banks
+0.6 to 1.2 ns after the free registers. The gates' output nets are therefore built first, and
+the strip and hclk trees after them, so that each gate's subtree counts as its insertion and
+every gated bank is balanced with the free registers through its gate. The gated and the free
+registers of one clock then lie within 0.17 ns of each other at the slow corner.
 
 The branches are then balanced at the slow corner. A partition branch arrives at its pins'
 arrival plus the insertion that the partition's timing view gives as max_clock_tree_path at the
@@ -313,6 +348,15 @@ slew seen at the pin. A strip branch arrives at the mean over its registers. Eve
 is more than 0.1 ns ahead of the latest gets a delay cell in front of its driver, and the
 branches are timed again, until all lie within 0.1 ns. ``build/oronsay_mrc/cts.tree.rpt``
 records the branches before and after. The trunk cells are then fixed and kept from repair.
+
+The partition is timed with clk_smp and clk_half aligned at its pins, but the two reach them over
+separate trunk cells from the pin buffer on, so with the 5% derates a late clk_half meets an
+early clk_smp across a tenth of the pins' arrival. Flat timing showed that this exceeds the
+partition's own hold margin on its clk_smp to clk_half paths into the SRAMs (-0.028 ns at the
+fast corner with the pins aligned). The clk_half branches of the partitions are therefore
+balanced to arrive that tenth earlier than their clk_smp branches (0.167 ns at the slow corner),
+and a partition's clk_smp branch is held to reach the latest aim in full, which leaves clk_half
+0.24 ns ahead at the registers and 0.16 ns ahead at the pins at the slow corner.
 
 The port buffer of ``dec_clk`` is hung on the clk_half tree net within 800 um of the port that
 leaves the most room in a window of 0.6 ns each way (the skew limit) around the mean clk_half
@@ -342,6 +386,13 @@ take their own tracks. Antennas are repaired, fillers (no decap) placed, and the
 runs. ``route.odb``, ``route.def`` and ``route.v`` are written ahead of extraction.
 Extraction uses the platform's one rules file, so the slow and the fast SPEF hold the same
 parasitics and the corners differ by their libraries.
+
+``make congestion-oronsay_mrc`` draws ``route.congestion.png`` from the guides of the last
+global route. Each gcell of 7.2 um is coloured by the busiest of its edges as a share of the
+tracks that the router's reserve leaves free, from black through blue, green and yellow to red
+at the free tracks, and white beyond. The partitions show only the nets that cross them on
+TopMetal1. The busiest place is the strip's south edge, where the partition buses turn into the
+north pins.
 
 Hold repair in shift
 --------------------
@@ -374,19 +425,31 @@ the incremental global route is closed and the detailed router runs. The stage t
      - +0.028
      - -0.020 (8 ends)
      - -0.030 (2 ends)
-   * - present routing, before the shift repair
+   * - square partitions, before the shift repair
      - +0.113
      - +0.156
      - +0.004
      - +0.018
-   * - present routing, after the shift repair (548 cells)
+   * - square partitions, after the shift repair (548 cells)
      - +0.270
      - +0.336
      - +0.084
      - +0.098
+   * - tall partitions, before the shift repair
+     - -0.046 (1 end)
+     - +0.072
+     - -0.054 (1 end)
+     - -0.013 (102 ends)
+   * - tall partitions, after the shift repair (1,613 cells)
+     - +0.261
+     - +0.349
+     - +0.104
+     - +0.107
 
-The repair adds between 400 and 700 buffers, depending on the layout, and costs no func slack
-below the figures of the next section.
+The shift constraints leave scan_en free, so that the capture cycle is timed at the tester
+clock as well as the shift. The repair then adds about 1,400 to 1,600 buffers, against 400 to
+700 when only the shift was timed, and costs no func slack below the figures of the next
+section.
 
 The GDS (``make gds-oronsay_mrc``) is merged from the routed DEF, the kit's cell and SRAM GDS
 and the partition's routed GDS, and waits for the latter. The partition's LEF is passed with
@@ -410,7 +473,9 @@ Results
 
 Figures are taken with the partition's views written from its routed database, which carry its
 clock insertion as max_clock_tree_path arcs. The partitions are timed by these views, so the
-top's slack leaves out paths inside them.
+top's slack leaves out paths inside them, which the flat timing check covers. The clock tree and
+the final rows come from a session for each corner, the global route and routed rows from the
+routing stage's session with both corners.
 
 .. list-table:: Worst setup and hold slack (ns) per clock in func, no failing end at any stage
    :header-rows: 1
@@ -424,67 +489,67 @@ top's slack leaves out paths inside them.
      - hclk
    * - placed, ideal clocks
      - slow
-     - +1.377 / -
-     - +2.778 / -
-     - +4.127 / -
-     - +5.987 / -
-     - +3.525 / -
+     - +2.005 / -
+     - +3.381 / -
+     - +3.833 / -
+     - +6.285 / -
+     - +3.586 / -
    * - clock tree, repaired
      - slow
-     - +1.327 / +0.357
-     - +2.027 / +0.229
-     - +2.723 / +0.407
-     - +6.025 / +0.372
-     - +3.294 / +0.367
+     - +1.856 / +0.280
+     - +2.374 / +0.236
+     - +3.383 / +0.332
+     - +6.320 / +0.322
+     - +3.100 / +0.323
    * - clock tree, repaired
      - fast
-     - +2.295 / +0.103
-     - +4.785 / +0.100
-     - +4.855 / +0.104
-     - +6.629 / +0.120
-     - +3.876 / +0.104
-   * - global route
+     - +2.815 / +0.084
+     - +5.052 / +0.100
+     - +5.228 / +0.101
+     - +6.751 / +0.102
+     - +3.852 / +0.100
+   * - global route, repaired
      - slow
-     - +1.199 / +0.288
-     - +2.104 / +0.124
-     - +2.876 / +0.384
-     - +6.161 / +0.340
-     - +3.431 / +0.279
-   * - global route
+     - +1.914 / +0.299
+     - +2.609 / +0.239
+     - +3.342 / +0.321
+     - +6.329 / +0.322
+     - +2.691 / +0.320
+   * - global route, repaired
      - fast
-     - +2.414 / +0.061
-     - +4.929 / +0.041
-     - +4.998 / +0.119
-     - +6.688 / +0.104
-     - +3.989 / +0.073
+     - +2.852 / +0.099
+     - +5.170 / +0.103
+     - +5.228 / +0.101
+     - +6.752 / +0.102
+     - +3.700 / +0.101
    * - routed, extracted
      - slow
-     - +1.532 / +0.395
-     - +2.080 / +0.239
-     - +2.638 / +0.428
-     - +6.123 / +0.329
-     - +3.164 / +0.336
+     - +2.106 / +0.298
+     - +2.733 / +0.214
+     - +3.400 / +0.312
+     - +6.330 / +0.330
+     - +2.692 / +0.328
    * - routed, extracted
      - fast
-     - +2.765 / +0.122
-     - +4.959 / +0.089
-     - +4.945 / +0.145
-     - +6.672 / +0.104
-     - +3.887 / +0.097
+     - +2.913 / +0.097
+     - +5.223 / +0.098
+     - +5.254 / +0.096
+     - +6.753 / +0.105
+     - +3.700 / +0.100
    * - shift repair, extracted
      - slow
-     - +1.532 / +0.394
-     - +2.017 / +0.270
-     - +2.570 / +0.443
-     - +6.123 / +0.329
-     - +2.611 / +0.336
+     - +1.572 / +0.307
+     - +2.721 / +0.261
+     - +3.389 / +0.313
+     - +6.330 / +0.330
+     - +2.155 / +0.349
    * - shift repair, extracted
      - fast
-     - +2.749 / +0.121
-     - +4.927 / +0.102
-     - +4.911 / +0.150
-     - +6.672 / +0.104
-     - +3.654 / +0.098
+     - +2.712 / +0.102
+     - +5.219 / +0.104
+     - +5.250 / +0.096
+     - +6.753 / +0.105
+     - +3.473 / +0.107
 
 .. list-table:: Insertion delay from the clock pins and skew (ns), after the shift repair
    :header-rows: 1
@@ -495,36 +560,66 @@ top's slack leaves out paths inside them.
      - Fast insertion
      - Fast skew
    * - clk_smp
-     - 1.565 to 1.924
-     - 0.359
-     - 0.673 to 0.837
-     - 0.164
+     - 1.817 to 2.301
+     - 0.484
+     - 0.768 to 1.009
+     - 0.241
    * - clk_half
-     - 1.448 to 1.844
+     - 1.858 to 2.254
      - 0.396
-     - 0.630 to 0.786
-     - 0.157
+     - 0.796 to 1.021
+     - 0.225
    * - clk_qtr
-     - 1.603 to 1.887
-     - 0.284
-     - 0.682 to 0.808
-     - 0.127
+     - 1.885 to 2.304
+     - 0.418
+     - 0.809 to 0.995
+     - 0.186
    * - hclk
-     - 1.685 to 1.925
-     - 0.239
-     - 0.735 to 0.845
-     - 0.110
+     - 1.893 to 2.298
+     - 0.405
+     - 0.819 to 1.001
+     - 0.182
    * - dec_clk at the pin
-     - 1.679 to 1.906
+     - 2.060 to 2.339
      -
-     - 0.731 to 0.838
+     - 0.883 to 1.012
      -
 
 These are the flow's own figures, with skew taken between the earliest early and the latest late
 arrival. Partition clock pins count with the insertion of their views at the pin's slew. The
 divider registers, which are the sources of clk_half and clk_qtr, are no sinks of the tree and
 are left out. The clock report gives the skew on mean arrivals, as the specification's limit is
-judged.
+judged: 0.225 ns for clk_smp and 0.323 ns for clk_half at the slow corner, 0.094 and 0.188 ns at
+the fast corner.
+
+.. list-table:: Clock pins of the partitions, after the shift repair
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Late arrival (ns)
+     - Spread (ns)
+     - Slew (ns)
+   * - clk_smp
+     - slow
+     - 1.824 to 1.838
+     - 0.014
+     - 0.085
+   * - clk_half
+     - slow
+     - 1.673 to 1.681
+     - 0.008
+     - 0.089
+   * - clk_smp
+     - fast
+     - 0.778 to 0.782
+     - 0.004
+     - 0.039
+   * - clk_half
+     - fast
+     - 0.716 to 0.719
+     - 0.003
+     - 0.042
 
 .. list-table:: Routed layout
    :header-rows: 1
@@ -532,9 +627,9 @@ judged.
    * - Figure
      - Value
    * - Standard cells (fillers aside)
-     - 22,307 after routing (390,199 um2), 22,855 after the shift repair
+     - 20,811 after routing (388,069 um2), 22,424 after the shift repair
    * - Diodes at the partitions' pins
-     - 959
+     - 909
    * - Global route overflow, first and after repair
      - 0 and 0
    * - Router violations, after routing and after the shift repair
@@ -542,9 +637,7 @@ judged.
    * - Antenna violations
      - 0
 
-In shift, the repaired layout meets setup and hold at both corners. The sign-off command passes
-at the top on this layout. Its DRC ran the kit's main rules, not the extra ones, as at a release
-of over 10,000 cells, and no density rule. The static IR drop is judged there and is not
-repeated here. The timing setup check lists 32 AHB
-inputs that the RTL does not read (unused ``ahb_hwdata``, ``ahb_haddr[1:0]``, ``ahb_hburst``,
-``ahb_hprot``, ``ahb_hmastlock``) as unconstrained once repair has removed their port buffers.
+In shift, the repaired layout meets setup and hold at both corners. The timing setup check lists
+32 AHB inputs that the RTL does not read (unused ``ahb_hwdata``, ``ahb_haddr[1:0]``,
+``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) as unconstrained once repair has removed their
+port buffers.
