@@ -12,7 +12,7 @@ TARGETS = {
     "start_utilization": 0.54,
     "aspect_ratio": 1.6,
     "sram_channel": 60.0,
-    "bank_orientations": ["R90", "R270"],
+    "bank_orientations": ["R90", "MXR90"],
     "scan_chains": 2,
     "min_routing_layer": "Metal1",
     "max_routing_layer": "Metal5",
@@ -22,9 +22,22 @@ ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 TRACK_PITCH = 0.48
-# DEF names of the orientations, and where each puts the edge that lies at the bottom in R0
-DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MX90": "FW", "MY90": "FE"}
-BOTTOM_EDGE_TO = {"N": "south", "S": "north", "FN": "south", "FS": "north", "W": "east", "E": "west", "FW": "west", "FE": "east"}
+# DEF names of the orientations
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
+UPRIGHT = ("W", "E", "FW", "FE")
+
+
+def place_point(point, size, location, orient):
+    """A point of a macro's R0 view where the macro is placed, its outline's corner at location."""
+    px, py = point
+    width, height = size
+    x, y = location
+    return {
+        "N": (x + px, y + py), "S": (x + width - px, y + height - py),
+        "FN": (x + width - px, y + py), "FS": (x + px, y + height - py),
+        "W": (x + height - py, y + px), "E": (x + py, y + width - px),
+        "FW": (x + py, y + px), "FE": (x + height - py, y + width - px),
+    }[orient]
 
 
 def read_settings(path):
@@ -50,7 +63,7 @@ def read_record(path):
 
 
 def read_macros(paths):
-    """Size of each macro and the edge of its R0 outline that holds its signal pins."""
+    """Size of each macro and the centre of each signal pin's first shape in its R0 view."""
     macros = {}
     for path in paths:
         macro = None
@@ -60,19 +73,16 @@ def read_macros(paths):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
-                macros[macro] = {"size": None, "pin_edges": {}}
+                macros[macro] = {"size": None, "pins": {}}
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 macros[macro]["size"] = (float(words[1]), float(words[3]))
             elif macro and len(words) >= 2 and words[0] == "PIN":
                 pin, use = words[1], None
             elif pin and len(words) >= 2 and words[0] == "USE":
                 use = words[1]
-            elif pin and use == "SIGNAL" and words[:1] == ["RECT"] and macros[macro]["size"]:
+            elif pin and use == "SIGNAL" and words[:1] == ["RECT"] and pin not in macros[macro]["pins"]:
                 left, bottom, right, top = (float(v) for v in words[1:5])
-                width, height = macros[macro]["size"]
-                distances = {"bottom": bottom, "top": height - top, "left": left, "right": width - right}
-                edge = min(distances, key=distances.get)
-                macros[macro]["pin_edges"][edge] = macros[macro]["pin_edges"].get(edge, 0) + 1
+                macros[macro]["pins"][pin] = ((left + right) / 2, (bottom + top) / 2)
             elif pin and len(words) >= 2 and words[0] == "END" and words[1] == pin:
                 pin = None
     return macros
@@ -266,25 +276,35 @@ def main():
 
     # banks
     sram_width, sram_height = macro["size"]
-    pin_edge = max(macro["pin_edges"], key=macro["pin_edges"].get) if macro["pin_edges"] else None
-    check.expect(pin_edge == "bottom", f"{sram} signal pins on the bottom edge in R0 ({macro['pin_edges']})")
+    check.expect(bool(macro["pins"]), f"{sram} has signal pins in its LEF ({len(macro['pins'])})")
     banks = sorted((name, c) for name, c in layout["components"].items() if c["master"] == sram and c["location"])
     check.expect(len(banks) == 2, f"two {sram} placed, found {len(banks)}")
-    gap_left = gap_right = logic_bottom = None
+    gap_left = gap_right = None
     column_right = column_top = core_left
-    if len(banks) == 2:
+    if len(banks) == 2 and macro["pins"]:
         boxes = []
+        faces = []
+        heights = []
         for index, (name, bank) in enumerate(banks):
-            upright = bank["orient"] in ("W", "E", "FW", "FE")
+            upright = bank["orient"] in UPRIGHT
             width, height = (sram_height, sram_width) if upright else (sram_width, sram_height)
             x, y = bank["location"]
-            boxes.append((x, y, x + width, y + height))
+            box = (x, y, x + width, y + height)
+            boxes.append(box)
             wanted = DEF_ORIENT[settings["bank_orientations"][index]]
             check.expect(bank["orient"] == wanted, f"bank {index} ({name}) orientation {bank['orient']}, expected {wanted}")
             check.expect(abs(y - core_bottom) < 0.01, f"bank {index} flush with the south edge of the core")
-        (bank0_name, bank0), (bank1_name, bank1) = banks
-        faces = [BOTTOM_EDGE_TO.get(bank["orient"]) for name, bank in banks]
+
+            # The side that the pins face is the outline's edge nearest to their placed centre.
+            placed = {pin: place_point(point, (sram_width, sram_height), (x, y), bank["orient"]) for pin, point in macro["pins"].items()}
+            centre_x = sum(p[0] for p in placed.values()) / len(placed)
+            centre_y = sum(p[1] for p in placed.values()) / len(placed)
+            distances = {"west": centre_x - box[0], "east": box[2] - centre_x, "south": centre_y - box[1], "north": box[3] - centre_y}
+            faces.append(min(distances, key=distances.get))
+            heights.append(placed)
         check.expect(faces == ["east", "west"], f"bank pins face {faces[0]} and {faces[1]}, expected east and west")
+        offset = max(abs(heights[0][pin][1] - heights[1][pin][1]) for pin in macro["pins"])
+        check.expect(offset < 0.01, f"each pin of bank 1 at the height of the same pin of bank 0 (largest difference {offset:.2f} um)")
         check.expect(abs(boxes[0][0] - core_left) < 0.01, "bank 0 flush with the west edge of the core")
         channel = boxes[1][0] - boxes[0][2]
         check.expect(abs(channel - float(settings["sram_channel"])) < 0.01, f"channel between the pin edges {channel:.2f} um")

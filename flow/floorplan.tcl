@@ -72,8 +72,9 @@ make_tracks TopMetal2
 
 # delay buffer banks
 # Both banks stand upright on the west edge, flush with the core's south edge. Bank 0 is turned
-# so that its pins face east and bank 1 so that they face west, and both pin edges face the
-# channel that holds the packing and read registers.
+# so that its pins face east, and bank 1 is turned and mirrored so that they face west with each
+# pin at the height of the same pin of bank 0. Both pin edges face the channel that holds the
+# packing and read registers.
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 set bank0 [lindex $macros 0]
 set bank1 [lindex $macros 1]

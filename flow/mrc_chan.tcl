@@ -2,7 +2,7 @@
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set start_utilization 0.54
 set aspect_ratio 1.6
-set bank_orientations {R90 R270}
+set bank_orientations {R90 MXR90}
 set sram_channel 60.0
 set sram_halo 4.0
 set core_margin_x 4.8
@@ -26,8 +26,8 @@ set rail_width 0.44
 set strap_tm1_width 2.2
 set strap_tm1_pitch 75.6
 set bank_strap_width 2.2
-set bank_strap_pitch 30.0
-set bank_strap_offset 6.0
+set bank_strap_pitch 28.0
+set bank_vdd_from_pins 23.5
 set bank_grid_halo {4.0 0.0 4.0 0.0}
 set bank_bridge_width 2.0
 set bank_bridges {VSS 686.07 VDD 693.63}

@@ -13,20 +13,45 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+set bank_halo [dbu $sram_halo]
+
 # standard cell grid
 # Metal5 stays free for signals over the rows, which the TopMetal1 straps feed through via stacks.
+# The rows of the bank channel end at both halos, and the core straps stop at the banks, so the
+# offset puts a VSS and a VDD strap, half a pitch apart, in the middle of the channel's rows.
+set channel_left [microns [expr {[[[lindex $banks 0] getBBox] xMax] + $bank_halo}]]
+set channel_right [microns [expr {[[[lindex $banks 1] getBBox] xMin] - $bank_halo}]]
+set channel_vss [expr {($channel_left + $channel_right - $strap_tm1_pitch / 2) / 2}]
+set core_left [microns [[$block getCoreArea] xMin]]
+set core_offset [expr {fmod($channel_vss - $core_left, $strap_tm1_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 4}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $core_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+puts [format "core grid: channel rows %.2f to %.2f um, VSS strap at %.2f um, VDD strap at %.2f um" \
+    $channel_left $channel_right $channel_vss [expr {$channel_vss + $strap_tm1_pitch / 2}]]
 
-# bank grid
+# bank grids
 # An upright bank's Metal4 supply bars run across the rows, as Metal5 does, so only upright
-# TopMetal1 straps can cross them. The pitch keeps a VDD strap over the 47 um of VDD! bars
-# beside the pin edge.
-define_pdn_grid -name bank -macro -cells $sram_master -halo $bank_grid_halo -voltage_domains CORE
-add_pdn_stripe -grid bank -layer TopMetal1 -width $bank_strap_width -pitch $bank_strap_pitch -offset $bank_strap_offset
-add_pdn_connect -grid bank -layers {Metal4 TopMetal1}
+# TopMetal1 straps can cross them. In each orientation the offset centres a VDD strap over the
+# 47 um of VDD! bars beside the pin edge, and the pitch puts further VDD straps over VDDARRAY!.
+foreach orientation $bank_orientations {
+    set bank [lsearch -inline -exact -index 1 [lmap inst $banks {list $inst [$inst getOrient]}] $orientation]
+    set bank [lindex $bank 0]
+    set outline [$bank getBBox]
+    set pin [[lindex [lmap iterm [$bank getITerms] {expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}}] 0] getBBox]
+    set width [microns [$outline dx]]
+    set pins_west [expr {abs([$pin xMin] - [$outline xMin]) < abs([$pin xMax] - [$outline xMax])}]
+    set vdd [expr {$pins_west ? $bank_vdd_from_pins : $width - $bank_vdd_from_pins}]
+    set offset [expr {fmod($vdd - $bank_strap_pitch / 2 + $bank_strap_pitch, $bank_strap_pitch)}]
+    define_pdn_grid -name bank_$orientation -macro -cells $sram_master -orient $orientation -halo $bank_grid_halo -voltage_domains CORE
+    add_pdn_stripe -grid bank_$orientation -layer TopMetal1 -width $bank_strap_width -pitch $bank_strap_pitch -offset $offset
+    add_pdn_connect -grid bank_$orientation -layers {Metal4 TopMetal1}
+    puts [format "bank grid: %s in %s, pins %s, first VSS strap %.2f um and a VDD strap %.2f um from its west edge" \
+        [$bank getName] $orientation [expr {$pins_west ? "west" : "east"}] $offset $vdd]
+}
 
 pdngen
 
@@ -35,7 +60,6 @@ pdngen
 # so one Metal5 strap of each net runs across both banks and the channel near their top and
 # joins the bank straps to the channel's core straps. Each lies in a gap between two bars of the
 # other net and between two rails, clear of every via stack of the other net.
-set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
 set bridge_left [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] xMin}]]
 set bridge_right [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]]
 set metal5 [[ord::get_db_tech] findLayer Metal5]

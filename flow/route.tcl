@@ -20,6 +20,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes the congestion report only where there is congestion.
+file delete $build/route.congestion.rpt
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route"

@@ -1,18 +1,18 @@
 name,figure,value
 mrc_chan,bench_llr_per_kcycle,4000
 mrc_chan,bench_weight_latency_qtr,47
-mrc_chan,cell_area_um2,132613
-mrc_chan,core_area_um2,572973
-mrc_chan,die_area_um2,586066
+mrc_chan,cell_area_um2,128606
+mrc_chan,core_area_um2,570591
+mrc_chan,die_area_um2,584355
 mrc_chan,excepted_endpoints,0
-mrc_chan,exceptions,2
-mrc_chan,hold_slack_ns,0.111578
+mrc_chan,exceptions,1
+mrc_chan,hold_slack_ns,0.072896
 mrc_chan,period_ns,7.5
-mrc_chan,power_mw,12.5698
-mrc_chan,setup_slack_ns,0.492431
-mrc_chan,synth_cells,6703
-mrc_chan,timed_endpoints,6120
-mrc_chan,wire_length_um,338844
+mrc_chan,power_mw,12.0525
+mrc_chan,setup_slack_ns,0.531837
+mrc_chan,synth_cells,6404
+mrc_chan,timed_endpoints,7070
+mrc_chan,wire_length_um,283086
 oronsay_mrc,bench_llr_per_kcycle,4000
 oronsay_mrc,bench_weight_latency_qtr,47
 oronsay_mrc,cell_area_um2,394157
