@@ -140,6 +140,12 @@ cycles, LAT_RD from 2 to 6, LAT_CMB from 1 to 3, LAT_OUT from 3 to 12 and the ri
 capacity from 508 to 516 words, and stops if any output word, counter, frame outcome or
 lock state changes.
 
+A case may also write CTRL while it runs. Such a write is given as the model cycle in which
+the lock state machines first act on the new value, and the testbench can place it only
+within one cycle of that (testbench document, section Timed register writes). The model
+therefore also runs the case with every such write one cycle earlier and one cycle later,
+and stops if the result changes.
+
 Case files
 ----------
 
@@ -188,6 +194,10 @@ Each case folder holds five text files of hexadecimal values, one value a line.
      - the CORR_LAGS the case was made for
    * - 16 to 19
      - the lock state of channels 0 to 3 at the end of the run
+   * - 20, 21
+     - model cycle and value of the first CTRL write during the run, or 0 and 0
+   * - 22, 23
+     - the same for the second
 
 The configuration is written over AHB while rst_n is low, so the copy into the sample
 clocks at the end of rst_n carries it. The status copy into hclk can lag the sample clocks

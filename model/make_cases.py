@@ -239,6 +239,31 @@ def far_on_decision():
     return scenario, config, []
 
 
+def stop_on_late():
+    origin = 100
+    end = origin + 8 * FRAME
+
+    # Channel 0 establishes the timeline and channel 2 locks on a marker that reaches the
+    # alignment controller in the cycle that decides channel 0's first frame, so it is marked
+    # late there. CTRL turns every channel off two cycles before that decision, which stops
+    # the timeline. After CTRL turns them on again channel 2 locks alone and establishes the
+    # timeline anew at its coarse delay, which lies 100 symbols before its late offset.
+    delays = (0, 0, STOP_LATE_DELAY, 0)
+    channels = four(delays, (35, 30, 40, 30), (8, 8, 9, 8))
+    channels[0].fades = [(marker_start(origin, 0, 1) + 400, end + 4 * FRAME)]
+    for k in (1, 3):
+        channels[k].fades = [(0, end + 4 * FRAME)]
+    scenario = Scenario(seed=240, origin=origin, channels=channels, idle_from=end)
+    writes = ((STOP_CYCLE, 0x00), (STOP_CYCLE + 250, 0xF1))
+    config = Config(delays=(0, 0, STOP_LATE_DELAY - 100, 0), fly_limit=1, qshift=11,
+                    ctrl_writes=writes)
+    return scenario, config, []
+
+
+STOP_LATE_DELAY = 298
+STOP_CYCLE = 752
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -258,6 +283,7 @@ CASES = {
     "far_delay": far_delay,
     "decision_edge": decision_edge,
     "far_on_decision": far_on_decision,
+    "stop_on_late": stop_on_late,
 }
 
 
@@ -344,6 +370,12 @@ def check_latency(name, samples, ready, config, nominal):
         if summary(result) != summary(nominal):
             raise SystemExit(f"{name}: result depends on latency {latency}")
 
+    # a CTRL write acts within one cycle of its model cycle
+    for shift in (-1, 1):
+        writes = tuple((cycle + shift, value) for cycle, value in config.ctrl_writes)
+        if writes and summary(run(samples, replace(config, ctrl_writes=writes), ready)) != summary(nominal):
+            raise SystemExit(f"{name}: result depends on the cycle of a CTRL write")
+
 
 def case_files(samples, ready, config, result):
     cycles = len(samples[0]) // 2
@@ -370,6 +402,8 @@ def case_files(samples, ready, config, result):
         config.corr_lags,
         *result.lock_state,
     ]
+    for write in config.ctrl_writes[:2]:
+        params += list(write)
     # latest channel, whether its marker was accepted, the marker's last symbol and the load
     # edge of every frame read
     frames = [(int(frame.accepted) << 60) | (frame.latest << 56) | (frame.marker_pos << 32) | (frame.load_cycle + 2)

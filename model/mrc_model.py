@@ -53,6 +53,9 @@ class Config:
     qshift: int = 10
     delays: tuple = (0, 0, 0, 0)
     corr_lags: int = 2
+    # CTRL values written during the run, as (cycle, value) with the cycle in which the
+    # sample side first acts on the value
+    ctrl_writes: tuple = ()
 
     def ctrl(self):
         return (self.enable & 1) | ((self.chan_en & 0xF) << 4)
@@ -234,9 +237,10 @@ class AlignController:
         self.idle_cycle = -1
         self.late = [False] * 4
         self.late_offset = [0] * 4
+        self.ctrl = config.ctrl()
 
     def enabled(self, k):
-        return self.config.enable and (self.config.chan_en >> k & 1)
+        return (self.ctrl & 1) and (self.ctrl >> (4 + k) & 1)
 
     def in_lock(self, k):
         return self.channels[k].state in (LOCKED, FLYWHEEL)
@@ -373,6 +377,9 @@ class AlignController:
         return record
 
     def step(self, cycle, events):
+        for write_cycle, value in self.config.ctrl_writes:
+            if write_cycle == cycle:
+                self.ctrl = value
         for k in range(4):
             if not self.enabled(k):
                 self.channels[k].state = SEARCH
