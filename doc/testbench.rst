@@ -42,8 +42,10 @@ Runs
      - lock_first0 to lock_first3, far_delay, far_on_decision
    * - fade
      - The latest channel fading and returning, a dark channel at the start, and a relock
-       of the timeline.
-     - fade_latest, dark_start, relock
+       of the timeline. Every channel turned off by CTRL in the decision on which a late
+       marker arrives, and the timeline established again from a clean slate when they are
+       turned on.
+     - fade_latest, dark_start, relock, stop_on_late
    * - markers
      - False markers, amplitudes of 8 and 80, delays of every value modulo 4, two frame
        slots with a weight of their own, markers just above, at and just below a threshold
@@ -88,6 +90,29 @@ While the configuration copied after hresetn is the default one, the sample logi
 the defaults. When a case uses other values, reset_ahb skips the comparison of the words
 delivered from hresetn until 200 clk_smp cycles after the case's values have been written
 again, and still counts them and checks their block starts.
+
+Timed register writes
+---------------------
+
+A case can write CTRL while it runs (params.hex words 20 to 23, reference model document,
+section Case files). The model gives each write as the cycle in which the lock state
+machines first act on the value. The interface specification gives the configuration copy no
+cycle count, so the testbench places the write from the copy's handshake in the RTL: the
+request toggles on the third hclk rising edge after the write's address phase starts, and the
+lock state machines act on the value four clk_smp edges after the edge that first samples the
+request. Model cycle c is edge e(c + 2), as in frames.hex, so the request must first be
+sampled on e(c - 2). The testbench starts the write on the first hclk edge for which that
+sampling edge is no earlier than one edge before e(c - 2), and fails if it is more than one
+edge after it. Because the hclk edges lie less than three clk_smp edges apart, one of
+them always falls within one edge, and the model checks that the case gives the same result
+for a write one cycle earlier or later. While a case writes CTRL, the bench does not poll
+STATUS during the start of the case.
+
+``+ctrl_edge_shift=N`` sets the target sampling edge to e(c + N - 3). N is 1 by default,
+which centres the write in the three cycles that give the model's result. ``make bench-case-ctrl-write-late`` runs
+stop_on_late with the plusargs in ``tests/cases/ctrl_write_late`` (a shift of 4) and passes
+only if the run fails on its words, because channel 0's first frame is then decided in lock
+and read.
 
 Port checks
 -----------
@@ -244,42 +269,48 @@ markers are found only after a change of the tested phase.
      - expected to fail: the one-lag workload on the partitions with two lags must fail on
        its words, and a one-lag case named in a run for two lags must be refused
 
-The three runs take about 5 seconds in the four-state simulator. The sign-off bench in
+The fade run at one lag leaves out stop_on_late, whose CTRL writes are timed to the markers
+found with two lags. The three runs take about 5 seconds in the four-state simulator. The sign-off bench in
 ``design.json`` stays at two lags.
 
 Surviving mutants
 -----------------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. Before
-far_on_decision, four survived: the first three below and a stuck class check in the late
-marker logic (mrc_align_ctrl.sv, g_chan[0].mark_late), which that case now catches (in the lock
-run). No test at the ports can see the other three. These results are for the RTL before its
-clock gates.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. On the
+RTL with clock gates it caught 29 of 30 and 18 of 20, with three survivors. One of them, the
+late marker guard of channel 2 (mrc_align_ctrl.sv, g_chan[2].late_store, the term ``decide
+&& !(|in_lock)`` stuck at 0), is now caught by stop_on_late in the fade run, which brings
+the figures to 29 of 30 and 19 of 20. Without the guard, a marker marked late in the decision
+that stops the timeline stays late through the stop and moves the first decision after the
+timeline is established again, so that frame is dropped.
+
+Earlier draws on the RTL without clock gates also left the enable of rd_pos and the reset of
+select_valid in chan_correlator as survivors. Neither is drawn on the current RTL, and the
+stuck class check of the late marker logic of channel 0 is caught by far_on_decision. No test
+at the ports can see the two survivors that remain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 24 14 40 22
 
    * - Mutant
      - Module
      - Why no port test sees it
-   * - stats_seen[2] stuck at 0
+     - What was tried
+   * - 3: stats_seen[2] stuck at 0
      - mrc_weight_engine
-     - stats_start[2] stays high for the four clk_qtr cycles of ws_valid, so the divider
-       restarts three times on the same held statistics and its quotient is staged three
-       cycles later. The statistics of a frame reach the engine more than 30 clk_qtr cycles
-       before its commit (the decision comes 320 symbols after the latest marker), and a
-       division with three restarts ends within 17, so no weight changes.
-   * - frame_read stuck at 1 as the enable of rd_pos
-     - mrc_align_ctrl
-     - rd_pos then follows the snapshot of every decision instead of only those of frames
-       read. The partitions sample rd_pos only at rd_start, 32 or 33 cycles after the
-       decision of a frame read, and no other decision falls in between unless a drop moves
-       the read offset more than about 1,040 symbols earlier, which the 1,024-symbol spread
-       of the specification excludes.
-   * - select_valid never reset (u_chan3, two lags)
-     - chan_correlator
-     - select_corr and select_energy are reset, so the threshold test fails in the cycle after
-       any reset whatever select_valid holds. rst_n lasts at least 16 clk_smp cycles with
-       clk_smp running, and select_valid takes 0 from the reset correlation registers on the
-       first of them.
+     - stats_start[2] then follows ws_valid[2] alone. The alignment controller raises
+       ws_valid for exactly four clk_smp cycles from a clk_qtr edge, so exactly one clk_qtr
+       edge sees it high and stats_seen[2] is 0 on every edge on which ws_valid[2] is 1. The
+       mutant therefore starts every division on the same edge as the RTL and changes nothing
+       that reaches the ports. Only an unaligned or longer ws_valid, which no
+       input at the ports can cause, would show it.
+     - A monitor bound into the engine for every run of the bench counted no clk_qtr edge
+       with ws_valid and stats_seen both high (outside the repository).
+   * - 99: blocks_dropped[15] stuck at 0
+     - mrc_output_buffer
+     - BLOCKS_DROPPED reaches bit 15 only after 32,768 dropped blocks. At most one block is
+       dropped per frame of 528 clk_smp cycles, so that takes at least 17.3 million cycles
+       (130 ms), about 290 s in Verilator against the 40 s for all runs.
+     - The stalls run checks the exact count of three dropped blocks, and the ahb run
+       reads the register. No reset or register presets the counter.

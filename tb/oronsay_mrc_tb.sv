@@ -101,6 +101,7 @@ module oronsay_mrc_tb;
   realtime deadline = 1.0e6;
   int corr_lags = 2;
   int latency_limit_qtr = 64;
+  int ctrl_edge_shift = 1;
 
   // case data
   string case_name = "";
@@ -122,6 +123,7 @@ module oronsay_mrc_tb;
   int since_release = 0;
   int half_rises = 0;
   logic stim_done = 1'b0;
+  realtime last_edge_time = 0.0;
 
   // decoder port monitor
   logic monitor_on = 1'b0;
@@ -175,6 +177,7 @@ module oronsay_mrc_tb;
     void'($value$plusargs("copy=%s", copy_case));
     void'($value$plusargs("corr_lags=%d", corr_lags));
     void'($value$plusargs("latency_limit_qtr=%d", latency_limit_qtr));
+    void'($value$plusargs("ctrl_edge_shift=%d", ctrl_edge_shift));
     void'($urandom(seed));
     hclk_offset = real'($urandom_range(1000, 1)) * hclk_period / 1000.0;
   end
@@ -217,6 +220,7 @@ module oronsay_mrc_tb;
   always @(posedge clk_smp) begin
     if (armed && rst_n) begin
       since_release++;
+      last_edge_time = $realtime;
       if (since_release >= 3) begin
         int line;
         line = since_release - 3;
@@ -637,9 +641,41 @@ module oronsay_mrc_tb;
     end
   endtask
 
+  // CTRL written during a case, timed to the model's cycle
+  // The copy toggles its request three hclk edges after the write starts, and the request is
+  // first sampled on the next clk_smp edge. The write is timed so that this edge lies within
+  // one edge of e(c - 2) for model cycle c, which the hclk edges, less than three clk_smp
+  // edges apart, always allow. The case is made to give the same result for all three.
+  task automatic ctrl_write_at(int cycle, logic [31:0] value);
+    int target;
+    target = cycle + ctrl_edge_shift;
+    forever begin
+      realtime request;
+      int acting;
+      @(posedge hclk);
+      request = $realtime + 3.0 * hclk_period;
+      #0.01;
+      acting = since_release + int'($floor((request - last_edge_time) / smp_period + 1.0e-6)) + 1;
+      if (acting >= target - 1) begin
+        if (acting > target + 1)
+          fail($sformatf("CTRL write for cycle %0d sampled on edge %0d, expected %0d", cycle, acting, target));
+        $display("CTRL %08h written for model cycle %0d, request sampled on edge e(%0d)", value, cycle, acting - 3);
+        ahb_write(ADDR_CTRL, value);
+        return;
+      end
+    end
+  endtask
+
   task automatic run_case(string name);
     start_case(name);
-    watch_status_copies();
+    if (params[20] != 0) begin
+      for (int i = 0; i < 2; i++)
+        if (params[20 + 2 * i] != 0)
+          ctrl_write_at(int'(params[20 + 2 * i]), params[21 + 2 * i]);
+    end
+    else begin
+      watch_status_copies();
+    end
     finish_case();
   endtask
 
@@ -1107,6 +1143,8 @@ module oronsay_mrc_tb;
         run_case("fade_latest");
         run_case("dark_start");
         run_case("relock");
+        if (corr_lags == 2)
+          run_case("stop_on_late");
       end
       "markers": begin
         run_case("false_markers");
