@@ -18,3 +18,11 @@ bench-sim: $(BENCH_LIST)
 
 # one run of the bench: file list, plusargs, log
 bench_run = poppy sim -f $(1) --top oronsay_mrc_tb --seed $(BENCH_SEED) $(2) +period_ns=7.5 > $(3) 2>&1
+
+.PHONY: bench-case-ctrl-write-late
+
+# the CTRL write of stop_on_late placed three clk_smp cycles late must fail on the frame then read
+bench-case-ctrl-write-late: $(BENCH_LIST)
+	@mkdir -p $(BUILD)/bench
+	! $(call bench_run,$<,$$(cat tests/cases/ctrl_write_late/plusargs),$(BUILD)/bench/ctrl_write_late.log)
+	grep -q '^BENCH FAIL .*\[stop_on_late\] word [0-9]*: got' $(BUILD)/bench/ctrl_write_late.log
