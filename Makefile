@@ -196,7 +196,7 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
 	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
-	bench-one-lag bench-case-wrong-lags bench-case-latency-limit
+	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
