@@ -96,8 +96,8 @@ Timed register writes
 
 A case can write CTRL while it runs (params.hex words 20 to 23, reference model document,
 section Case files). The model gives each write as the cycle in which the lock state
-machines first act on the value. The interface specification gives the configuration copy no
-cycle count, so the testbench places the write from the copy's handshake in the RTL: the
+machines first act on the value. The interface specification (section Configuration copy) gives
+the copy as a handshake with its edges, so the testbench places the write from it: the
 request toggles on the third hclk rising edge after the write's address phase starts, and the
 lock state machines act on the value four clk_smp edges after the edge that first samples the
 request. Model cycle c is edge e(c + 2), as in frames.hex, so the request must first be
