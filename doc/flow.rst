@@ -244,12 +244,11 @@ of its scan twin, and from the two SRAMs of 702.83 x 136.97 um:
 
   core area = (cell area + 2 x 96,267 um2) / 0.54
 
-The core width is the larger of the width that gives 1.6:1 and the SRAM width plus the 40-um
-gap, and the height follows from the area. Widths are rounded up to whole sites (0.48 um) and
-heights to whole rows (3.78 um). The die adds 4.80 um on each side and 3.78 um at the top and
-bottom.
-
-From the first synthesis (CORR_LAGS = 2):
+The core width gives 1.6:1 for that area and is rounded up to whole sites (0.48 um), and the
+height follows from the area, rounded up to whole rows (3.78 um). The die adds 4.80 um on each
+side and 3.78 um at the top and bottom, so it is 20 tracks wider than the core. The die width
+must be a whole number of 0.48-um tracks, because partitions 1 and 3 are placed mirrored at the
+top, and the floorplan stops if it is not. ``floorplan.rpt`` records these figures.
 
 .. list-table::
    :header-rows: 1
@@ -257,31 +256,30 @@ From the first synthesis (CORR_LAGS = 2):
    * - Figure
      - Value
    * - Cell area, without and with scan registers
-     - 104,421 and 117,963 um2
+     - 101,049 and 114,708 um2
    * - Core area
-     - 574,993 um2 by the formula, 575,782 um2 after rounding
-   * - Width for 1.6:1, least width
-     - 599.48 um, 742.83 um
+     - 568,966 um2 by the formula, 570,591 um2 after rounding
    * - Core
-     - 743.04 x 774.90 um (1,548 sites, 205 rows), aspect 1.04
+     - 596.64 x 956.34 um (1,243 sites, 253 rows), aspect 1.603
    * - Die
-     - 752.64 x 782.46 um
+     - 606.24 x 963.90 um (1,263 tracks wide), 584,355 um2
    * - Starting utilization
-     - 53.9%
-   * - Gap beside the SRAMs
-     - 40.21 um
+     - 53.8%
 
-The cell area is far below the 280,000 um2 of the plan, so the width is held by the SRAMs and
-the gap, and the aspect ratio falls to 1.04:1.
+Both banks stand upright on the west edge, flush with the core's south edge. They are found as
+the instances of the SRAM master and ordered by name. Bank 0 (even words) is placed in R90 at
+the core's south-west corner, so its pins face east, and bank 1 (odd words) in MXR90 60 um
+further east, which maps the view's (x, y) to (y, x), so its pins face west and each pin lies
+at the height of the same pin of bank 0. The channel between the two pin edges holds the packing
+register, the SRAM input and output registers and the read alignment. Each bank has a 4-um halo,
+and the rows under the banks and their halos are removed, which leaves 52 um of rows in the
+channel, 262.70 um of the core beside the bank column and 253.51 um above it.
 
-SRAM bank 0 is placed at the south-west corner of the core, flipped (MX) so that its pins face
-north. Bank 1 is placed unflipped above it, so that its pins face south, with 60 um between the
-two pin edges. Both are flush with the west edge, which leaves the gap on the east side. Each
-SRAM has a 4-um halo, and the rows under the SRAMs and their halos are removed. The ``fe_``
-pins lie on the south edge in the gap, the clock pins and ``rst_n`` on the east edge at the
-middle of the logic region above bank 1 (within 20 um of y = 558 um), and every other port on
-the north edge. Pins use Metal2 on the north and south edges and Metal3 on the east edge, and
-signals route on Metal1 to Metal5.
+The ``fe_`` pins lie on the south edge at the foot of the channel. The clock pins and
+``rst_n`` lie on the east edge within 20 um of the height of the centre of the logic, which
+fills the core beside the bank column and the full width above it (y = 570.52 um). Every other
+port lies on the north edge. Pins use Metal2 on the north and south edges and Metal3 on the east
+edge, and signals route on Metal1 to Metal5.
 
 Scan
 ~~~~
@@ -291,17 +289,38 @@ After the floorplan every register is replaced by its scan twin under its own na
 then gives the chain order. Registers are ordered by clock (clk_smp first) and, within a clock,
 in a snake over bands of ten rows, and the order is cut into two chains of equal length
 (``scan_in[1:0]`` to ``scan_out[1:0]``). A chain never ends on the first stage of a
-synchroniser, since that register would then drive a port. The first synthesis gives chains of
-466 and 467 registers, and only the second changes clock, once.
+synchroniser, since that register would then drive a port. The chains hold 470 and 471
+registers, and only the second changes clock, once. The clock gates are no registers and keep
+their clock, and the chains pass through the registers behind them like any other.
 
 Power grid
 ~~~~~~~~~~
 
 The rows have Metal1 rails (0.44 um), which TopMetal1 straps (2.2 um wide, 75.6 um pitch,
-running north-south) feed through via stacks. The TopMetal1 straps are the partition's supply
-pins. Over each SRAM, horizontal Metal5 straps (2.0 um, 20 um pitch) cross the SRAM's upright
-Metal4 supply bars and join the TopMetal1 straps above. ``VDDARRAY!`` is joined to VDD. Metal5
-carries no straps over the rows, so it stays free for signals there.
+running north-south) feed through via stacks. ``VDDARRAY!`` is joined to VDD. The grid builder
+keeps these core straps off the banks, so they stop at the banks' top edge. The channel's rows
+end at both halos, so the straps' offset is derived from the banks' places: it puts a VSS strap
+(x = 152.87 um) and a VDD strap (x = 190.67 um) half a pitch apart in the middle of the
+channel's 52 um of rows, and every row segment there reaches both nets.
+
+An upright bank's Metal4 supply bars run east-west, across the rows, and so does Metal5, so
+only TopMetal1 straps can cross them. Each bank orientation has a grid of its own of upright
+TopMetal1 straps (2.2 um wide, a VSS and a VDD strap every 28 um), joined to every bar that
+they cross by Metal4 to TopMetal1 via stacks. The VDD! bars cover only the 47 um next to the pin
+edge and the VDDARRAY! bars the rest. The offset of each grid is worked out from the side that
+the bank's pins face, so that a VDD strap is centred 23.5 um from the pin edge, wholly over
+VDD!, and two more lie over VDDARRAY!, with the VSS straps between them. The power grid stage
+checks every Metal4 bar of every bank's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins for a via of
+its own net and stops if one has none (112 bars in each bank).
+
+The bank straps end with the banks, and sign-off's grid, drop and LVS checks take a supply net
+only as one piece, so two Metal5 bridges, one of each net and 2.0 um wide, run across both
+banks and the channel near their top (VSS at y = 686.07 um, VDD at y = 693.63 um) and join the
+bank straps to the channel's core straps. Each lies in a gap between two
+bars of the other net and between two rails, clear of the other net's via stacks. Apart from
+these two bridges Metal5 carries no power, so it stays free for signals over the rows and the
+banks. Every TopMetal1 strap, over the rows and over the banks, is a supply pin of the
+partition, so that the top's TopMetal2 feeds the banks directly as well.
 
 Placement
 ~~~~~~~~~
@@ -311,7 +330,14 @@ capacitance and tie fan-out are repaired, and the cells are legalized. Timing is
 per clock at the slow corner (1.08 V, 125 C) with the derates and uncertainty of the
 constraints and ideal clocks.
 
-Cells of the first synthesis, per unit:
+Most of a bank's pins on its channel edge are tied off (the BIST inputs, port B's write data and
+mask, A_DLY and B_DLY), and they stand 0.51 um apart, closer than the router's horizontal tracks.
+With a tie cell for each pin every wire must leave the edge between its neighbours, and the
+router left a knot of two or three nets at a few places. After the tie fan-out repair,
+neighbouring pins within 1.6 um that are tied to the same value therefore share the first one's
+tie cell (144 pins), so their wires join at the edge.
+
+Cells of the synthesized netlist, per unit:
 
 .. list-table::
    :header-rows: 1
@@ -320,25 +346,25 @@ Cells of the first synthesis, per unit:
      - Cells
      - Area (um2)
    * - chan_correlator
-     - 3,851
-     - 60,724
+     - 3,639
+     - 58,558
    * - chan_marker_stats
-     - 506
-     - 7,150
+     - 401
+     - 6,134
    * - chan_delay_buffer (with its two SRAMs)
-     - 653
-     - 207,069
+     - 650
+     - 207,132
    * - chan_weighting
-     - 1,728
-     - 20,865
+     - 1,675
+     - 20,445
    * - mrc_chan, input register and glue
-     - 55
-     - 1,116
+     - 41
+     - 1,285
    * - Total
-     - 6,793
-     - 296,924
+     - 6,406
+     - 293,554
 
-After placement the partition holds 7,849 instances in 317,574 um2 (55% of the core). Timing is
+After placement the partition holds 7,420 instances in 314,742 um2 (55% of the core). Timing is
 read in the functional mode (``scan_en`` at 0). These figures are estimates, since the clock tree
 and the hold repair are still to come.
 
@@ -349,23 +375,17 @@ and the hold repair are still to come.
      - Setup WNS (ns)
      - Setup TNS (ns)
      - Failing endpoints
-     - Worst endpoint
    * - clk_smp
-     - 0.590
+     - 0.806
      - 0
      - 0
-     - ``u_weighting/weight_smp[7]`` from ``wt_weight[7]``
    * - clk_half
-     - 1.079
+     - 1.646
      - 0
      - 0
-     - recovery of ``u_delay_buffer/odd_q[28]`` from ``rst_n``
 
-The worst clk_smp path between registers ends at ``u_correlator/partial[0][0][11]`` with 0.858 ns,
-and the threshold, now registered at the pin, has 1.685 ns from ``cfg_threshold``. The worst
-clk_half data path (``u_delay_buffer/start_smp`` to ``rd_ptr[0]``) has 3.542 ns. With ideal
-clocks the SRAM data inputs miss hold by up to 0.635 ns (81 endpoints) at the slow corner, which
-is left to the hold repair after the clock tree.
+With ideal clocks the SRAM data inputs miss hold by up to 0.651 ns (92 endpoints) at the slow
+corner, which is left to the hold repair after the clock tree.
 
 Clock tree
 ~~~~~~~~~~
@@ -377,31 +397,85 @@ in place, so that the port delays count from the registers' mean clock arrival. 
 are repaired at the slow and the fast corner together, in one session. The partition's clocks
 both enter at ports, so no divided clock mixes the two corners' latencies there.
 
+Each clock gate is a sink of the tree above it, and its output net gets a subtree of its own,
+which the tree builder balances against the free sinks. The gate's clock pin therefore sees the
+clock earlier than its bank by the subtree's insertion, and its enable is checked against that
+pin. ``cts.gates.rpt`` lists each gate with its clock arrival, its sinks and their arrival, the
+slack of its enable at the slow corner and the source of its test enable, followed by the
+enable paths (``report_checks -to`` the gates' GATE pins). The stage stops if a gate's SCE pin
+is not driven from ``scan_en`` through buffers or an even number of inverters, because shift
+must pass every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Gate clock pin (ns)
+     - Sinks
+     - Sinks' arrival (ns)
+     - Enable slack (ns)
+   * - ``u_marker_stats/u_gate_event``
+     - clk_smp
+     - 0.120
+     - 49
+     - 0.692 to 0.700
+     - 1.307
+   * - ``u_weighting/u_gate_load``
+     - clk_smp
+     - 0.346
+     - 12
+     - 0.703 to 0.704
+     - 1.443
+   * - ``u_weighting/u_gate_copy``
+     - clk_half
+     - 0.240
+     - 12
+     - 0.597 to 0.603
+     - 1.438
+
+At the slow corner with estimated wires, clk_smp reaches its registers between 0.58 and 0.72 ns,
+and clk_half reaches the SRAM clock pins at 0.35 ns and its registers by 0.60 ns. The gated
+registers of clk_smp lie inside the spread of its free ones, and the clk_half copy of the weight
+is the latest sink of clk_half. The worst enable path of each gate starts at
+``rst_n``, since a reset opens every gate.
+
 Hold is repaired to a margin of 0.1 ns, which covers the difference between the flow's
 parasitics and sign-off's own extraction. The SRAMs' data inputs (``A_DIN``) are the worst
-case, since they miss hold by up to 0.70 ns at the slow corner once the tree is built. The
-repair adds 536 hold buffers after the tree and 68 more on the global routes.
+case once the tree is built. The repair adds 356 hold buffers after the tree and 19 more on the
+global routes.
 
 Routing
 ~~~~~~~
 
-Signals route on Metal1 to Metal5. The global router keeps 65% of the Metal2 tracks, 50% of
-Metal3, 30% of Metal1 and 15% of Metal4 and Metal5 in reserve, which leaves the detailed router
-room at the pins. Global routing must end without overflow, or the stage stops. Timing is
-repaired once more on the global routes at both corners, antenna violations are mended with
-diodes (sg13g2_antennanp) and jumpers to 10% below the limits, and the rows are filled with
-sg13g2_fill cells before detailed routing. No decap cell is used, because the kit's decap cells
-break the Metal1 spacing rule M1.b next to some wires. The database and DEF are written before
-extraction, which drops the router's patches. The final report reads the extracted parasitics
-at both corners. The extraction rules hold one nominal model, so ``final_slow.spef`` and
-``final_fast.spef`` hold the same extraction and the corners differ by their libraries.
+Signals route on Metal1 to Metal5. The global router keeps 55% of the Metal2 tracks, 50% of
+Metal3, 30% of Metal1, 10% of Metal4 and 15% of Metal5 in reserve, which leaves the detailed
+router room at the pins. The vertical layers keep less than the horizontal ones because the bank
+channel carries nets lengthwise to the logic above the banks. With bank 1 in R270, whose pins run
+in the reverse order, and the earlier 65% and 15%, the middle of the channel ended 10 tracks
+over the adjusted capacity on 9 gcell edges.
+Global routing must end without overflow, or the stage stops. Timing is repaired once more on the
+global routes at both corners, antenna violations are mended with diodes (sg13g2_antennanp) and
+jumpers to 10% below the limits, and the rows are filled with sg13g2_fill cells before detailed
+routing. No decap cell is used, because the kit's decap cells break the Metal1 spacing rule M1.b
+next to some wires.
+
+With bank 1 in R270 the router left a marker or two at the banks' pin edges in every run. The
+stage therefore routes the nets of each marker again from nothing with another seed, for up to
+six rounds, and reports how many rounds it took. With bank 1 in MXR90 the first pass closes.
+The router cures antennas only on a closed route. The database and DEF are written before
+extraction, which drops the router's patches. The final report reads the
+extracted parasitics at both corners. The extraction rules hold one nominal model, so
+``final_slow.spef`` and ``final_fast.spef`` hold the same extraction and the corners differ by
+their libraries.
 
 ``flow/gds.py`` streams the routed DEF in KLayout with the platform's layer map and replaces
 each cell's LEF view by its drawing from the kit's standard cell and SRAM GDS. Pins are drawn
 on datatype 2 and their labels on datatype 25 of each metal, as the kit's decks read them, so
 no pin needs to be copied. ``flow/picture.tcl`` draws ``final.png`` from the DEF in OpenROAD.
 
-Results at the slow corner unless noted, in the functional mode, with extracted parasitics:
+Results at the slow corner unless noted, in the functional mode, from the sign-off's own
+extraction (run R8):
 
 .. list-table::
    :header-rows: 1
@@ -409,29 +483,27 @@ Results at the slow corner unless noted, in the functional mode, with extracted 
    * - Figure
      - Value
    * - Cells, without fillers
-     - 8,692 (6,703 in the synthesized netlist)
+     - 8,068 (6,406 in the synthesized netlist)
    * - Cell area, without SRAMs and fillers
-     - 132,613 um2 (57% of the core with the SRAMs)
+     - 128,606 um2 (56% of the core with the SRAMs)
    * - Global route overflow
      - 0
    * - Router violations, antenna violations
      - 0, 0
-   * - Setup WNS, clk_smp and clk_half (ns)
-     - 0.451 and 1.075 (fast: 0.937 and 2.211)
-   * - Hold WNS, clk_smp and clk_half (ns)
-     - 0.316 and 0.314 (fast: 0.099 and 0.110)
+   * - Setup slack
+     - 0.532 ns
+   * - Hold slack, fast corner
+     - 0.073 ns
    * - Insertion, clk_smp and clk_half (ns)
-     - 0.45 to 0.61 and 0.45 to 0.58 (fast: 0.20 to 0.27 and 0.19 to 0.26)
+     - 0.50 to 0.62 and 0.33 to 0.52 (fast: 0.22 to 0.27 and 0.14 to 0.23)
    * - Skew of the registers' mean arrival, clk_smp and clk_half (ns)
-     - 0.069 and 0.049 (fast: 0.027 and 0.026)
+     - 0.058 and 0.157 (fast: 0.027 and 0.071)
+   * - Static IR drop
+     - 0.11% (limit 1.5%)
 
-No setup or hold path fails at either corner, so TNS is 0 throughout. Sign-off's own
-extraction reads 0.492 ns of setup slack at the slow corner (``wt_weight[9]`` to the weight
-register) and 0.112 ns of hold slack at the fast corner (``rd_ptr[6]`` to an SRAM's
-``B_ADDR[5]``). Insertion is about a
-third of the partition's 1.8-ns share. The insertion and skew rows come from ``make
-clock-report-mrc_chan``, and ``build/mrc_chan/cts.clock.rpt`` and ``route.clock.rpt`` give the
-same figures with derates.
+No setup or hold path fails at either corner, so TNS is 0 throughout. The insertion and skew
+rows come from ``make clock-report-mrc_chan`` and count the SRAM clock pins, which clk_half
+reaches first. Insertion is about a third of the partition's 1.8-ns share.
 
 Flow checks
 -----------
@@ -453,14 +525,24 @@ legalization.
      - ``check_setup`` for unconstrained endpoints, ports without delay, unclocked registers,
        loops and generated clocks, in the functional mode with the scan ports constrained
      - placement
-   * - A macro that is not fixed, lies outside the core or off the manufacturing grid, is turned
-       by 90 degrees, or overlaps another macro or its halo
+   * - A macro that is not fixed, lies outside the core or off the manufacturing grid, stands in
+       an orientation other than the banks' (R90 or MXR90), or overlaps another macro or its halo
      - ``check_macros``, and ``check_placement`` for the cells
      - floorplan, placement
+   * - A die that is not a whole number of 0.48-um tracks wide
+     - the outline's own check
+     - floorplan
+   * - A bank supply bar that no strap of its net reaches
+     - every Metal4 bar of every bank's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins needs a via of its
+       net to Metal5 on it
+     - power grid
    * - A supply pin on no supply net, or a supply net that is not one connected grid with its pins
      - ``check_supplies``: a count of open VDD and VSS pins of every instance (the SRAMs' ``VDD!``,
        ``VDDARRAY!`` and ``VSS!`` included), then ``check_power_grid`` on VDD and VSS
-     - power grid, placement
+     - power grid, placement, clock tree, routing
+   * - A clock gate whose test enable does not come from ``scan_en``
+     - the trace of each gate's SCE pin through buffers and inverters
+     - clock tree
 
 ``check_setup`` writes its findings to ``place.check_setup.rpt``, which is empty on a clean run.
 The cells are still off their rows before placement, so the grid is checked there as built and
@@ -481,6 +563,12 @@ Each check was seen to fail on a faulty copy of the placed flow's inputs:
      - ``illegal macros``, each bank overlapping the other
    * - ``VDDARRAY!`` of bank 0 and ``VSS`` of one NAND gate disconnected
      - ``unconnected supply pins``, 2 listed
+   * - bank straps at a 60-um pitch from 50 um, so that no VDD strap crosses either bank's VDD!
+       section
+     - ``bank supply bars without a via to the grid``, with ``VDD! 8 of 40 bars joined`` in each
+       bank; the grid check alone passed, since the middle VDD! bars kept each pin connected
+   * - the bank straps without the two Metal5 bridges
+     - ``check_power_grid`` finds VDD and VSS each in three parts (the core and each bank)
 
 Views for the top
 -----------------
@@ -525,12 +613,44 @@ takes about 6 s. ``tools/`` names the program and holds the job file's writer.
 Floorplan check
 ---------------
 
-``flow/check_floorplan.py`` reads the placed DEF, the partition's settings and the floorplan
-record. It first holds the settings to the targets (54% starting utilization, 1.6:1, 40-um gap,
-60-um channel, two chains, Metal1 to Metal5), then the layout to the settings: the starting
-utilization, the aspect ratio or the width held by the SRAMs, both banks' orientation, edge and
-channel, the gap, the halos with no cell or row inside them, the side and layer of every pin, and
-the chains from ``scan_in`` to ``scan_out`` through every scan register. It exits with 1 on any
-miss. ``make check-case-mrc_chan`` writes a copy of the placed DEF with bank 0 unflipped
-(``tests/cases/floorplan_unflipped_bank/make_case.py``) and passes only if the check fails on
-it.
+``flow/check_floorplan.py`` reads the placed DEF, the partition's settings, the floorplan
+record and the SRAM's LEF. It first holds the settings to the targets (54% starting
+utilization, 1.6:1, the 60-um channel, banks in R90 and MXR90, two chains, Metal1 to Metal5), then
+the layout to the settings:
+
+* the aspect of the core and of the die, each within 1.5:1 to 1.7:1, and a die width of whole
+  0.48-um tracks;
+* the starting utilization of the record within the rounding of the outline of 54% (0.54 times
+  one site over the width plus one row over the height, about 0.3 points), and the record's core
+  equal to the layout's;
+* bank 0 in R90 and bank 1 in MXR90, both flush with the core's south edge, bank 0 with its west
+  edge, and 60 um between their pin edges. Each pin of the LEF is placed by the bank's
+  orientation: the pins of bank 0 must face east and those of bank 1 west, and each pin of bank 1
+  must lie at the height of the same pin of bank 0;
+* the halos, with no cell or row inside them;
+* the side and layer of every pin: ``fe_`` on Metal2 on the south edge within the channel, the
+  clock pins and ``rst_n`` on Metal3 on the east edge within 20 um of the height of the centre
+  of the logic, and the rest on Metal2 on the north edge;
+* the chains from ``scan_in`` to ``scan_out`` through every scan register.
+
+It exits with 1 on any miss. ``make check-case-mrc_chan`` writes two faulty copies and passes
+only if the check fails on each, on the rule that each breaks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Failing items
+   * - ``tests/cases/floorplan_old_outline``
+     - the wide outline of the first placements, a 743.04 x 774.90 um core at 53.9%, with the
+       rows stretched and the edge pins moved out to its edges
+     - ``aspect of the core 1.043 and of the die 1.040``, and the clock pins off the centre of
+       the logic, which moves to y = 416 um
+   * - ``tests/cases/floorplan_unflipped_bank``
+     - bank 0 turned from R90 to R270 in its place, so that its pins face the core's west edge
+     - ``bank 0 ... orientation E, expected W``, ``bank pins face west and west`` and the pin
+       heights of the two banks
+
+A record whose starting utilization reads 52.0% fails on that item alone (seen once by hand,
+not kept as a case).

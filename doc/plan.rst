@@ -645,11 +645,10 @@ its scan twin. The two SRAMs take 2 x 96,267 um2, and the 54% starting utilizati
    A_\text{core} = \frac{A_\text{cells} + 2 \times 96{,}267\ \mu m^2}{0.54}, \qquad
    W = \sqrt{A_\text{core} / 1.6}, \qquad H = A_\text{core} / W
 
-W is rounded up to the 0.48 um site and H up to the 3.78 um row. With the 116,463 um2 of
-the netlist frozen before the clock gates were added, the core is 598.08 x 960.12 um (254
-rows), 1.605:1 at 53.8%, and the die, with 4.80 um and 3.78 um margins, 607.68 x 967.68 um
-(588,040 um2). The rounding moves the utilization by at most 0.5 points and the aspect by at
-most 0.01.
+W is rounded up to the 0.48 um site and H up to the 3.78 um row. With the 114,708 um2 of
+the netlist with its clock gates, the core is 596.64 x 956.34 um (253 rows), 1.603:1 at
+53.8%, and the die, with 4.80 um and 3.78 um margins, 606.24 x 963.90 um (584,355 um2). The
+rounding moves the utilization by at most 0.5 points and the aspect by at most 0.01.
 
 Both figures hold because the banks stand upright. The SRAM views allow every orientation, and R90 and R270
 turn a bank to 136.97 um wide and 702.83 um tall, and its signal pins, which lie on the long

@@ -97,6 +97,39 @@ after the stage, area the instance area in um2.
      - as R5 and R6
      - as R5 and R6
      - ``r7_make_signoff.rst``
+   * - R8a
+     - mrc_chan
+     - tall outline, bank 1 in R270: routed, GDS, sign-off FAIL (grid, ir, lvs)
+     - +0.469 (slow)
+     - 0
+     - +0.063 (fast)
+     - 10 (over the adjusted capacity)
+     - 3
+     - 8,333
+     - 130,131
+     - ``r8_mrc_chan_tall.rst``
+   * - R8
+     - mrc_chan
+     - tall outline, bank 1 in MXR90: routed, GDS, SIGNOFF PASS
+     - +0.532 (slow)
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0
+     - 8,068
+     - 128,606
+     - ``r8_mrc_chan_tall.rst``
+   * - R9
+     - oronsay_mrc
+     - routed, GDS, on the tall partitions, SIGNOFF_STAGE
+     - SIGNOFF_WNS (slow)
+     - 0
+     - SIGNOFF_HOLD_ROW (fast)
+     - 0
+     - 0
+     - 22,424
+     - 399,870
+     - ``r9_oronsay_mrc_tall.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 
