@@ -650,8 +650,8 @@ the netlist with its clock gates, the core is 596.64 x 956.34 um (253 rows), 1.6
 53.8%, and the die, with 4.80 um and 3.78 um margins, 606.24 x 963.90 um (584,355 um2). The
 rounding moves the utilization by at most 0.5 points and the aspect by at most 0.01.
 
-Both figures hold because the banks stand upright. The SRAM views allow every orientation, and R90 and R270
-turn a bank to 136.97 um wide and 702.83 um tall, and its signal pins, which lie on the long
+Both figures hold because the banks stand upright. The SRAM views allow every orientation,
+and R90 and R270 turn a bank to 136.97 um wide and 702.83 um tall, and its signal pins, which lie on the long
 edge, then face east (R90) or west (R270). In a wide outline a bank in R0 or MX needs 702.83
 um of width plus a gap, which forces a core of about 743 x 775 um.
 
@@ -664,14 +664,14 @@ R90 with its pins east. Bank 1 (odd words) stands 60 um further east in R90 mirr
 west (MXR90), which maps the cell's (x, y) to (y, x), so its pins face west and each pin sits
 at the same height as the same pin of bank 0. In R270 bank 1's pins would run in the reverse
 order, and a shared write or address bit would span up to 679 um of the channel instead of
-its 60 um width. Both pin edges face one channel of 60 um. That channel holds the packing register, the
-SRAM input and output registers and the read alignment, which connect to almost every SRAM
+its 60 um width. Both pin edges face one channel of 60 um. That channel holds the packing
+register, the SRAM input and output registers and the read alignment, which connect to almost every SRAM
 pin. Each bank has a halo of 4 um, so the channel has 52 um of rows. The banks' column is
-333.94 um wide, which leaves 264.14 um of the core beside them (260.14 um of rows past the
-halo) and 67 rows (253.26 um) of the full width above them.
+333.94 um wide, which leaves 262.70 um of the core beside them (258.70 um of rows past the
+halo) and 253.51 um of the full width above them (66 rows past the halo).
 
-The logic takes the L-shaped remainder, 335,362 um2, and the channel's rows, 36,547 um2. The correlator lies beside the
-banks, next to the front-end pins, and the statistics, the weighting and the control lie above
+The logic takes the L-shaped remainder, 335,888 um2, and the channel's rows, 36,547 um2. The
+correlator lies beside the banks, next to the front-end pins, and the statistics, the weighting and the control lie above
 the banks next to the top's interface. The placer finds these places from the connections, so
 no fence is set.
 
@@ -765,13 +765,15 @@ TopMetal1. An upright bank's supply pins (VDD!, VDDARRAY! and VSS!) are Metal4 b
 east to west across the bank, the VDD! bars over the 47 um next to the pin edge and the
 VDDARRAY! bars over the rest. Metal5 runs east to west too, so it would lie along the bars and
 never cross them. Each bank therefore gets a macro grid of upright TopMetal1 straps, joined to
-every bar they cross by via stacks through Metal5, placed by offset in each orientation: one VDD strap wholly over the VDD! section, centred about
-23.5 um from the pin edge, two or more over VDDARRAY!, and VSS straps between them, which cross
-every VSS! bar because those span the bank. The core grid's TopMetal1 straps stay clear of the
-banks. The bank channel's rows end at both halos, so the channel gets its own VDD and VSS
-TopMetal1 straps inside its 52 um of rows, and every row segment reaches both nets. The macro
-and channel straps join the partition's TopMetal1 supply pins like the others. Metal5 stays free for signals over the rows and the
-banks.
+every bar they cross by via stacks through Metal5 and placed by offset in each orientation at
+a 28 um pitch: one VDD strap wholly over the VDD! section, centred 23.5 um from the pin edge,
+two more over VDDARRAY!, and VSS straps between them, which cross every VSS! bar because those
+span the bank. The core grid's TopMetal1 straps stay clear of the banks, and their offset puts
+one VDD and one VSS strap inside the bank channel's 52 um of rows, whose rails end at both
+halos, so every row segment reaches both nets. Two Metal5 bridges across the top of the banks
+join each bank's straps to the core grid, so each supply net is one piece inside the partition,
+as sign-off's grid check requires, and does not depend on the top's TopMetal2 for its
+continuity. Every other Metal5 track stays free for signals over the rows and the banks.
 
 The top's grid has TopMetal2 straps across the whole die, joined to the partitions' TopMetal1,
 TopMetal1 straps and Metal1 rails in its own rows, and Metal5 straps over its two SRAMs, whose
