@@ -190,8 +190,10 @@ proc gate_cells {} {
 }
 
 set sink_names {}
+# The timer's names carry no escapes and the database's keep the netlist's, so both are
+# compared without backslashes.
 foreach pin [clock_sinks] {
-    dict set sink_names [get_full_name $pin] 1
+    dict set sink_names [string map {\\ {}} [get_full_name $pin]] 1
 }
 
 proc gated_sinks {inst} {
@@ -204,7 +206,7 @@ proc gated_sinks {inst} {
                 continue
             }
             set load_inst [$load getInst]
-            set load_name "[$load_inst getName]/[[$load getMTerm] getName]"
+            set load_name [string map {\\ {}} "[$load_inst getName]/[[$load getMTerm] getName]"]
             if {[dict exists $::sink_names $load_name]} {
                 incr count
             } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} [[$load_inst getMaster] getName]]} {
