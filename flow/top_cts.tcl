@@ -235,13 +235,13 @@ proc branch_arrivals {} {
     return $found
 }
 
-# lead of the divided clock at the partitions
+# advance of the divided clock at the partitions
 # A partition is timed with both clocks aligned at its pins, but the two reach them over
 # separate trunk cells, so with the 5% derates a late clk_half meets an early clk_smp across
 # a tenth of the pin's arrival. That is more than the partition's own hold margin on its
 # clk_smp to clk_half paths, so its clk_half branches are balanced to arrive that much earlier.
 set derate_window 0.1
-proc partition_lead {clock side} {
+proc partition_advance {clock side} {
     if {$clock ne "clk_half" || $side eq "strip"} {
         return 0.0
     }
@@ -263,7 +263,7 @@ dict for {branch time} $arrivals {
 for {set round 0} {$round < 12} {incr round} {
     set aims {}
     dict for {branch time} $arrivals {
-        dict set aims $branch [expr {$time + [partition_lead {*}$branch]}]
+        dict set aims $branch [expr {$time + [partition_advance {*}$branch]}]
     }
     set latest [tcl::mathfunc::max {*}[dict values $aims]]
     set moved 0
@@ -271,7 +271,7 @@ for {set round 0} {$round < 12} {incr round} {
         set lag [expr {$latest - $time}]
         lassign $branch clock side
         # A partition's clk_smp branch must reach the latest aim, so that its clk_half branch
-        # keeps at least the whole lead.
+        # keeps at least the whole advance.
         set tolerance [expr {$clock eq "clk_smp" && $side ne "strip" ? 0.01 : 0.1}]
         if {$lag < $tolerance} {
             continue
@@ -296,7 +296,7 @@ dict for {branch time} $arrivals {
 }
 foreach side {west east} {
     puts $record [format "clk_half ahead of clk_smp at the %s partitions by %.3f ns, aim %.3f ns" $side \
-        [expr {[dict get $arrivals "clk_smp $side"] - [dict get $arrivals "clk_half $side"]}] [partition_lead clk_half $side]]
+        [expr {[dict get $arrivals "clk_smp $side"] - [dict get $arrivals "clk_half $side"]}] [partition_advance clk_half $side]]
 }
 foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
