@@ -121,10 +121,10 @@ after the stage, area the instance area in um2.
      - ``r8_mrc_chan_tall.rst``
    * - R9
      - oronsay_mrc
-     - routed, GDS, on the tall partitions, SIGNOFF_STAGE
-     - SIGNOFF_WNS (slow)
+     - tall partitions: routed, GDS, SIGNOFF PASS
+     - +1.874 (slow)
      - 0
-     - SIGNOFF_HOLD_ROW (fast)
+     - +0.102 (fast)
      - 0
      - 0
      - 22,424

@@ -15,16 +15,16 @@ mrc_chan,timed_endpoints,7070
 mrc_chan,wire_length_um,283086
 oronsay_mrc,bench_llr_per_kcycle,4000
 oronsay_mrc,bench_weight_latency_qtr,47
-oronsay_mrc,cell_area_um2,394157
-oronsay_mrc,core_area_um2,3.3602e+06
-oronsay_mrc,die_area_um2,3.39425e+06
-oronsay_mrc,excepted_endpoints,554
-oronsay_mrc,exceptions,11
-oronsay_mrc,hold_slack_ns,0.10271
+oronsay_mrc,cell_area_um2,399870
+oronsay_mrc,core_area_um2,3.32787e+06
+oronsay_mrc,die_area_um2,3.35974e+06
+oronsay_mrc,excepted_endpoints,556
+oronsay_mrc,exceptions,10
+oronsay_mrc,hold_slack_ns,0.102343
 oronsay_mrc,max_delays_ns,26
 oronsay_mrc,period_ns,7.5
-oronsay_mrc,power_mw,73.0946
-oronsay_mrc,setup_slack_ns,1.54385
-oronsay_mrc,synth_cells,16826
-oronsay_mrc,timed_endpoints,20745
-oronsay_mrc,wire_length_um,1.61122e+06
+oronsay_mrc,power_mw,62.2562
+oronsay_mrc,setup_slack_ns,1.87353
+oronsay_mrc,synth_cells,14798
+oronsay_mrc,timed_endpoints,24359
+oronsay_mrc,wire_length_um,1.42684e+06
