@@ -637,7 +637,10 @@ the fast corner.
    * - Antenna violations
      - 0
 
-In shift, the repaired layout meets setup and hold at both corners. The timing setup check lists
+In shift, the repaired layout meets setup and hold at both corners. The sign-off command passes
+at the top on this layout, with its DRC on the kit's main rules and without the density rules,
+and flat timing across both levels passes in both modes at both corners (worst hold +0.034 ns,
+clk_half at the fast corner). The timing setup check lists
 32 AHB inputs that the RTL does not read (unused ``ahb_hwdata``, ``ahb_haddr[1:0]``,
 ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) as unconstrained once repair has removed their
 port buffers.
