@@ -92,15 +92,17 @@ of the runs table. The review of the clock gates and the tall outline follows th
      - At 16,000 cells the 1.6:1 width is under the 742.83 um that the SRAM and its gap need,
        and at CORR_LAGS = 1 the two targets cannot both hold.
      - serious at CORR_LAGS = 1
-     - 54% holds first, the width is the larger of the two, the aspect is reported and the gap
-       never drops below 40 um.
-     - the floorplan check in CI
+     - Superseded by the tall outline: the banks stand upright, so 54% and 1.6:1 hold
+       together at any cell count (Floorplan, Partition outline).
+     - the floorplan check in CI (make check-mrc_chan), which fails outside 1.5:1 to 1.7:1 or off
+       54%, and its case of the old 743 x 775 um outline
    * - DR-11
      - With one lag the tested phase alternates each frame, so the verifying marker falls in
        the untested phase and the channel never locks.
      - minor
      - After a detection the tested phase stays on it.
-     - CORR_LAGS = 2 was chosen, so the rule is not exercised by the testbench; the model's cases were regenerated at 1 lag and matched the RTL once, outside CI
+     - runs workload, lock and fade at CORR_LAGS = 1 with cases made at one lag
+       (make bench-one-lag, in CI), and the failing case of a one-lag case on the two-lag build
    * - DR-12
      - Pin buffer, divider and bypass mux give about 0.76 ns, above the clock generator's
        share.
