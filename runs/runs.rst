@@ -130,6 +130,17 @@ after the stage, area the instance area in um2.
      - 22,424
      - 399,870
      - ``r9_oronsay_mrc_tall.rst``
+   * - R10
+     - both
+     - make signoff from a clean checkout of 0438be8 (release 1.0), SIGNOFF PASS at both levels
+     - +0.532 (slow, partition), +1.874 (slow, top)
+     - 0
+     - +0.073 (fast, partition), +0.102 (fast, top)
+     - 0
+     - 0
+     - 8,068 and 22,424
+     - 128,606 and 399,870
+     - ``r10_release.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 
@@ -155,4 +166,6 @@ Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS 
 
 The correlator at CORR_LAGS = 1 synthesized 315 cells smaller than at 2, so 2 lies nearer the
 plan and is kept. Neither value comes near the planned partition size, so the specification
-now states the measured sizes.
+now states the measured sizes. With the clock gates (R10) the partition synthesizes to 6,406
+cells at two lags and 6,169 at one (``make synth-mrc_chan-one-lag``), and places 8,068; the top's
+own logic synthesizes to 14,804 and places 22,424.
