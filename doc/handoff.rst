@@ -277,9 +277,9 @@ the fast one. Each part gives:
 - the skew with the divider registers counted at the pin and every clock pin at the pin, beside
   the sign-off run's ``clock_skew_ns``.
 
-``doc/timing_checks.rst`` defines the sinks and the skew. A partition's clock pin counts with
-its internal insertion, so the report covers the registers inside the four partitions. A
-report that shows a missed limit is still handed over, and ``make signoff`` fails on it.
+The timing and layout checks document (section Insertion delay and skew) defines the sinks and
+the skew. A partition's clock pin counts with its internal insertion, so the report covers the
+registers inside the four partitions. A report that shows a missed limit is still handed over, and ``make signoff`` fails on it.
 
 Sign-off run
 ------------

@@ -3,7 +3,7 @@ Oronsay-MRC interface specification
 
 This is what is seen at the ports and registers of ``oronsay_mrc`` and of its channel
 partition ``mrc_chan``, fully enough to verify from. The design itself is described in the
-specification (``doc/plan.rst``). The unit sections at the end give the exact cycle rules and
+Oronsay-MRC specification. The unit sections at the end give the exact cycle rules and
 latencies of each unit.
 
 Top-level ports
