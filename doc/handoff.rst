@@ -279,7 +279,8 @@ the fast one. Each part gives:
 
 The timing and layout checks document (section Insertion delay and skew) defines the sinks and
 the skew. A partition's clock pin counts with its internal insertion, so the report covers the
-registers inside the four partitions. A report that shows a missed limit is still handed over, and ``make signoff`` fails on it.
+registers inside the four partitions. A report that shows a missed limit is still handed over,
+and ``make signoff`` fails on it.
 
 Sign-off run
 ------------
