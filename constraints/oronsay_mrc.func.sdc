@@ -48,10 +48,15 @@ set_output_delay {*}$bus -max 11.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hre
 set_output_delay {*}$bus -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
 # scan ports, idle in this mode
+# Chains 0 and 1 end on the bus registers, so their scan outputs are timed against hclk.
 set_input_delay {*}$smp -max 3.75 [get_ports scan_in*]
 set_input_delay {*}$smp -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$smp -max 3.75 [get_ports scan_out*]
-set_output_delay {*}$smp -min 0.0 [get_ports scan_out*]
+set smp_scan_outputs [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set bus_scan_outputs [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$smp -max 3.75 $smp_scan_outputs
+set_output_delay {*}$smp -min 0.0 $smp_scan_outputs
+set_output_delay {*}$bus -max 3.75 $bus_scan_outputs
+set_output_delay {*}$bus -min 0.0 $bus_scan_outputs
 
 # chip reset
 # rst_n is asynchronous and enters only through a two-register synchroniser, so it is bounded

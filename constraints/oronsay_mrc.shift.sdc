@@ -24,8 +24,14 @@ set bus [at_mean_arrival hclk]
 set smp_inputs [get_ports {rst_n fe*_data* scan_en scan_in*}]
 set_input_delay {*}$smp -max 20.0 $smp_inputs
 set_input_delay {*}$smp -min 0.0 $smp_inputs
-set_output_delay {*}$smp -max 20.0 [get_ports scan_out*]
-set_output_delay {*}$smp -min 0.0 [get_ports scan_out*]
+
+# Chains 0 and 1 end on the bus registers, so their scan outputs are timed against hclk.
+set smp_scan_outputs [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set bus_scan_outputs [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$smp -max 20.0 $smp_scan_outputs
+set_output_delay {*}$smp -min 0.0 $smp_scan_outputs
+set_output_delay {*}$bus -max 20.0 $bus_scan_outputs
+set_output_delay {*}$bus -min 0.0 $bus_scan_outputs
 
 set_output_delay {*}$dec -max 20.0 [get_ports {dec_llr* dec_valid dec_sob}]
 set_output_delay {*}$dec -min 0.0 [get_ports {dec_llr* dec_valid dec_sob}]
@@ -37,3 +43,12 @@ set_input_delay {*}$bus -max 20.0 $bus_inputs
 set_input_delay {*}$bus -min 0.0 $bus_inputs
 set_output_delay {*}$bus -max 20.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$bus -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+
+# capture across the bus clock crossings
+# The tester pulses clk_smp and hclk together in shift but never both in one capture cycle, so
+# a register's D pin never captures on the edge that launched data from the other clock. Those
+# paths keep their setup check of one tester period, from the last shift edge to the capture
+# pulse, and have no hold check. Scan links across the two clocks keep theirs.
+set capture_pins [get_pins -hierarchical */D]
+set_false_path -hold -from [get_clocks hclk] -through $capture_pins -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks clk_smp] -through $capture_pins -to [get_clocks hclk]

@@ -340,8 +340,7 @@ one and a delay matched to the divider's clock-to-output, so that the branches s
 clk_smp and clk_half enter each partition on ports of those names. dec_clk is a branch of the
 clk_half mux matched to the internal one, and the decoder port is timed against it at the pin.
 
-In the ``func`` mode scan_mode and scan_en are 0. In ``shift`` both are 1, clk_smp and hclk
-run at 40 ns and the dividers are bypassed, so clk_half and clk_qtr are clk_smp.
+In the ``func`` mode scan_mode and scan_en are 0. Scan is described under Test clocking.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +402,71 @@ The divided clocks arrive later than clk_smp by the divider's delay, so clk_smp 
 clk_half and clk_qtr paths on a shared edge are hold-critical at the fast corner. The trees
 are built to match the branches at the crossing registers, within the insertion cap, and the
 remaining hold misses are fixed on the data path.
+
+Test clocking
+~~~~~~~~~~~~~
+
+In scan, scan_mode is 1, so the bypass muxes pass clk_smp on the clk_half and clk_qtr branches
+and the dividers stop. scan_en selects the scan input of every register and holds every clock
+gate open. The tester drives clk_smp and hclk from two channels, and on the chip the two reach
+this block's pins through separate clock trees, so their edges are not aligned at the pins. The
+tester applies the cycles below, with a 40 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - scan_mode
+     - scan_en
+     - Clock pulses
+   * - shift
+     - 1
+     - 1
+     - clk_smp and hclk, once each, on the same tester edge
+   * - capture
+     - 1
+     - 0
+     - clk_smp or hclk, once, never both in one capture cycle
+
+A clk_smp capture cycle captures the sample registers at the top and in the partitions, and an
+hclk capture cycle the bus registers. A path between clk_smp and hclk therefore never launches
+and captures on one edge in capture. The ``shift`` mode's constraints time both cycles with
+scan_en free. They keep the setup check of such a path at one tester period, from the last
+shift edge to the capture pulse, and drop its hold check at the capturing register's D pin. A
+scan link between the two clocks keeps its hold check.
+
+Each bypass leg carries the same matched delay cells as the clk_smp branch, so the three
+sample branches leave the clock generator level in shift as in ``func``. The hclk tree is
+balanced with the strip's sample registers as in ``func``.
+
+There are eight chains. Chain i starts at scan_in[i], runs through partition i/2 from its
+scan_in[i mod 2] to its scan_out[i mod 2], then through a segment of the top's registers, and
+ends at scan_out[i]. The sample registers are cut into segments from west to east, so that
+each lies above the partition whose chain it continues. Within a segment they follow their
+branch, clk_qtr, clk_half and then clk_smp, each in a snake over bands of rows, so that a chain
+changes branch at most twice. Chains 0 and 1 end on the 354 hclk registers, which stand near
+the west edge above partition 0, and their scan outputs are timed against hclk. Two places in
+the chains join registers whose clocks shift does not align, and each has a lockup latch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latch
+     - Between
+     - Clocked by
+   * - ``scan_lockup_hclk_0``, ``scan_lockup_hclk_1``
+     - the last sample register of chains 0 and 1 and their first hclk register
+     - the clk_smp branch
+   * - ``scan_lockup_dividers``
+     - the divider registers ``u_clkgen.half_q`` and ``u_clkgen.qtr_q``, clocked at the clk_smp
+       pin about 2 ns ahead of the tree, and the register after them
+     - the clk_smp pin
+
+A lockup latch is an sg13g2_dllrq_1 with its reset tied high. It is open while its clock is low,
+so it passes the bit of the register before it on the falling edge. The register after it may
+then be clocked up to half a tester period (20 ns) late, less the latch's delay, without a hold
+miss, and up to half a period early without a setup miss. A chain never ends on the first
+register of a synchronizer.
 
 Clock gates
 ~~~~~~~~~~~
