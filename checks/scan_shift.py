@@ -26,6 +26,8 @@ def role(library, master):
         return "gate"
     if "CLK" in pins and pins & {"Q", "Q_N"}:
         return "register"
+    if "GATE_N" in pins and "D" in pins and "Q" in pins:
+        return "latch"
     if BUFFER.match(master):
         return "buffer"
     if INVERTER.match(master):
@@ -61,6 +63,9 @@ class Chains:
                     output = "Y" if kind == "inverter" else "X"
                     if output in cell.pins:
                         pending.append((cell.pins[output], inverted ^ (kind == "inverter")))
+                elif kind == "latch" and pin == "D":
+                    # a lockup latch open while its clock is low passes the bit without a cycle
+                    pending.append((cell.pins["Q"], inverted))
         return found
 
     def trace(self, index):

@@ -42,6 +42,11 @@ lib = { slow = "$chan_views/mrc_chan_slow.lib", typical = "$chan_views/mrc_chan_
 report = "$chan_signoff/report.json"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains where a chain passes between clocks that shift does not align, each open while its clock is low and read only by a scan input"
+
+[[allow]]
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the AHB-Lite slave has no wait states and never answers with an error, so HREADYOUT is tied high and HRESP to OKAY"
