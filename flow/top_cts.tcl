@@ -62,6 +62,15 @@ foreach row [$block getRows] {
 set muxes {clk_smp u_clkgen.u_mux_smp.u_cell clk_half u_clkgen.u_mux_half.u_cell clk_qtr u_clkgen.u_mux_qtr.u_cell}
 set middle [microns [lindex [[$block findInst u_clkgen.u_mux_half.u_cell] getLocation] 0]]
 
+# The scan chains' lockup latches are held from repair, but the tree must move their clock pins.
+set lockup_latches {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+        $inst setDoNotTouch 0
+        lappend lockup_latches $inst
+    }
+}
+
 # pin buffer
 # Port buffering leaves clock inputs alone, so clk_smp gets its buffer here. It drives the
 # dividers and all three bypass muxes, so every branch carries its delay alike.
@@ -136,6 +145,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set half_pin [get_pins u_clkgen.u_mux_half.u_cell/X]
 set smp_tail [$block findInst u_clkgen.u_mux_smp.u_cell]
+set match_cells {}
 for {set step 0} {$step < 6} {incr step} {
     set tail_pin [get_pins [$smp_tail getName]/X]
     set lag [expr {[lindex [arrival_at $half_pin clk_half slow] 1] - [lindex [arrival_at $tail_pin clk_smp slow] 1]}]
@@ -144,11 +154,27 @@ for {set step 0} {$step < 6} {incr step} {
     }
     set cell [expr {$lag > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
     set smp_tail [add_buffer clk_smp_match$step $cell [expr {$middle - 12}] 22.68 [loads_of [output_net $smp_tail]]]
+    lappend match_cells $cell
     global_connect
     detailed_placement
     estimate_parasitics -placement
 }
 puts $record [format "clk_smp matched delay: %d cells, %.3f ns behind clk_half at the slow corner" $step [expr {-$lag}]]
+
+# matched delay on the bypass legs
+# In shift the clk_half and clk_qtr muxes pass clk_smp without the divider, so each bypass leg
+# gets the same cells as the clk_smp branch, and the three branches leave level in both modes.
+foreach branch {half qtr} {
+    set leg [[$block findInst u_clkgen.u_mux_$branch.u_cell] findITerm A1]
+    set step 0
+    foreach cell $match_cells {
+        set leg [[add_buffer clk_${branch}_bypass$step $cell [expr {$middle - 12}] [expr {26.46 + 3.78 * ($branch eq "qtr")}] [list $leg]] findITerm A]
+        incr step
+    }
+}
+puts $record "bypass legs: [llength $match_cells] matched cells each on clk_half and clk_qtr"
+global_connect
+detailed_placement
 
 # strip trees and the bus clock
 # Only the strip nets and hclk get a tree, so the trunk stays as drawn. The tree builder counts
@@ -302,13 +328,15 @@ foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
 }
 set_dont_touch [lmap inst $clock_cells {get_cells [$inst getName]}]
+foreach inst $lockup_latches {
+    $inst setDoNotTouch 1
+}
 
 
 # Port delays count from the mean clock arrival at the registers, which exists only now, so the
 # constraints are read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # forwarded decoder clock
@@ -367,36 +395,6 @@ $input disconnect
 $input connect [lindex $best 1]
 puts $record [format "dec_clk buffer on %s, %.3f ns to the nearer end of its window" [[lindex $best 1] getName] [lindex $best 0]]
 
-# scan links out of the dividers
-# The divider registers are clocked at the pin, about 2 ns ahead of every register behind the
-# tree, so the scan link out of each gets delay cells until it meets hold at both corners.
-estimate_parasitics -placement
-foreach name {u_clkgen.half_q u_clkgen.qtr_q} {
-    set register [lindex [get_cells $name*] 0]
-    set net [[[$block findInst [get_full_name $register]] findITerm Q] getNet]
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] ne "SCD"} {
-            continue
-        }
-        set pin [get_pins [[$iterm getInst] getName]/SCD]
-        for {set step 0} {$step < 8} {incr step} {
-            set slack 1e9
-            foreach path [find_timing_paths -to $pin -path_delay min] {
-                set slack [expr {min($slack, [get_property $path slack])}]
-            }
-            if {$slack > 0.1} {
-                break
-            }
-            lassign [[$iterm getInst] getLocation] x y
-            add_buffer [get_full_name $register]_scan_delay$step sg13g2_dlygate4sd3_1 [microns $x] [microns $y] [list $iterm] SIGNAL
-            set_dont_touch [get_cells [get_full_name $register]_scan_delay$step]
-            global_connect
-            detailed_placement
-            estimate_parasitics -placement
-        }
-        puts $record [format "%s scan link: %d delay cells, hold slack %.3f ns" [get_full_name $register] $step $slack]
-    }
-}
 close $record
 
 set report [open $build/cts.timing.rpt w]
@@ -408,19 +406,23 @@ foreach scene $corners {
 flush $report
 
 # timing repair at both corners
-# The enable of the scan multiplexers is left free, so that the shift paths get hold repair.
-# Hold into the SRAMs needs the larger margin.
+# The repair times the functional mode alone, with scan_en held low. Scan links and capture are
+# timed at the tester clock by the shift repair on the routed layout. Hold into the SRAMs needs
+# the larger margin, and hold repair may use the delay cells, each of which holds as much as
+# seven or eight of the smallest buffers.
 set setup_margin 0.05
 set hold_margin 0.1
-repair_design
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_connect
 
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 puts $report "after repair"
 foreach scene $corners {

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 open_stage route
 set_dont_use $dont_use
 foreach scene $corners {
-    read_spef -corner $scene $build/route_$scene.spef
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $scene] : {}}] $build/route_$scene.spef
 }
 
 set db [ord::get_db]
@@ -27,14 +27,16 @@ foreach inst [$block getInsts] {
 }
 
 # hold repair in shift
-# The routing stage repairs hold with the functional constraints, in which the bus clock and
-# the sample clocks have no hold check between them and the divided clocks carry the divider.
-# In shift both are one tester clock and the dividers are bypassed, so some scan links and
-# crossings into the strip need a little more delay at the fast corner.
+# The routing stage repairs the functional mode alone, with scan_en held low. This stage reads
+# the shift constraints, in which scan_en is free, so the scan links and the capture paths get
+# hold cells where the tester clock needs them.
 set hold_margin 0.05
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 remove_fillers
 global_route -start_incremental
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 
 # Only the new and resized cells may move, so the routed cells are locked while they are legalized.
 set locked {}
@@ -96,7 +98,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final_slow.spef
 file copy -force $build/final_slow.spef $build/final_fast.spef
 foreach scene $corners {
-    read_spef -corner $scene $build/final_$scene.spef
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $scene] : {}}] $build/final_$scene.spef
 }
 report_stage "repaired, routed and extracted, shift mode"
 close $report

@@ -1,7 +1,6 @@
 source flow/top_timing.tcl
 set ::clock_tree_built 1
 open_stage cts
-unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
 
 set db [ord::get_db]
@@ -75,10 +74,14 @@ report_checks -path_delay max -group_path_count 2 -digits 3 > $build/route.globa
 report_checks -path_delay min -group_path_count 2 -digits 3 >> $build/route.global.paths.rpt
 
 # repair on global routes
+# As after the tree, the functional mode alone is repaired, and hold may take delay cells.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 0.05
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.1
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion_incremental.rpt
 
@@ -118,7 +121,6 @@ file copy -force $build/route_slow.spef $build/route_fast.spef
 foreach scene $corners {
     read_spef -corner $scene $build/route_$scene.spef
 }
-set_case_analysis 0 [get_ports scan_en]
 report_stage "routed, extracted, func mode"
 close $report
 
