@@ -81,7 +81,10 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
-global_placement -timing_driven -incremental -density $place_density
+# The timing-driven pass keeps none of its own buffering, which in release 1.0 left 3,595
+# buffers on nets with over a nanosecond of slack. Repair after placement and after the tree
+# buffers what a limit or a path asks for.
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density
 foreach blockage $margin_blockages {
     odb::dbBlockage_destroy $blockage
 }
