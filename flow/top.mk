@@ -73,10 +73,12 @@ $(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_timing.tcl 
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.
 # The results are then taken in a session for each corner, because divided and forwarded clocks
-# mix the corners' latencies in a session with both.
+# mix the corners' latencies in a session with both. The shift repair reads the fast corner
+# alone: with both loaded it padded 108 capture paths from clk_smp to clk_qtr that met its
+# margin at each corner read alone.
 TOP_CORNERS_cts := slow fast
 TOP_CORNERS_route := slow fast
-TOP_CORNERS_hold := slow fast
+TOP_CORNERS_hold := fast
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/scan.odb $(TOP_DIR)/pdn.odb $(TOP_DIR)/place.odb $(TOP_DIR)/cts.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sum
 	$(top_env) CORNERS="$(TOP_CORNERS_$*)" $(pnr_run) -log $(TOP_DIR)/$*.log flow/top_$*.tcl > /dev/null 2>&1 \
@@ -131,3 +133,12 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def IMAGE=$@ \
 		LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(CHAN_LEF)" \
 		openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || (tail -30 $(TOP_DIR)/picture.log; exit 1)
+
+# hold misses of shift and capture at the fast corner by the clocks and trees between their ends,
+# on the routed layout before the shift repair, and the cells that the repair added, by class
+.PHONY: test-hold-oronsay_mrc
+test-hold-oronsay_mrc: $(TOP_DIR)/final.odb flow/test_hold_classes.tcl
+	@for run in route:slow route:fast final:fast; do stage=$${run%:*}; corner=$${run#*:}; \
+		$(top_env) SDC=$(SHIFT_SDC) CORNERS=$$corner STAGE=$$stage $(pnr_run) -log $(TOP_DIR)/test_hold.$$stage.$$corner.log \
+			flow/test_hold_classes.tcl > /dev/null 2>&1 || { tail -30 $(TOP_DIR)/test_hold.$$stage.$$corner.log; exit 1; }; \
+		echo "$$stage, $$corner corner"; cat $(TOP_DIR)/test_hold.$$stage.$$corner.rpt; done
