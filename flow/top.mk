@@ -73,12 +73,10 @@ $(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_timing.tcl 
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.
 # The results are then taken in a session for each corner, because divided and forwarded clocks
-# mix the corners' latencies in a session with both. The shift repair reads the fast corner
-# alone: with both loaded it padded 108 capture paths from clk_smp to clk_qtr that met its
-# margin at each corner read alone.
+# mix the corners' latencies in a session with both.
 TOP_CORNERS_cts := slow fast
 TOP_CORNERS_route := slow fast
-TOP_CORNERS_hold := fast
+TOP_CORNERS_hold := slow fast
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/scan.odb $(TOP_DIR)/pdn.odb $(TOP_DIR)/place.odb $(TOP_DIR)/cts.odb: $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sum
 	$(top_env) CORNERS="$(TOP_CORNERS_$*)" $(pnr_run) -log $(TOP_DIR)/$*.log flow/top_$*.tcl > /dev/null 2>&1 \
