@@ -8,6 +8,13 @@ create_generated_clock -name dec_clk -source [get_ports clk_smp] -divide_by 1 [g
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The two clocks reach this block's pins through the chip's two trees, which the test clocking
+# holds within 0.5 ns of each other. That skew is added to every path between them.
+set_clock_uncertainty -from [get_clocks hclk] -to [get_clocks {clk_smp dec_clk}] -setup 1.7
+set_clock_uncertainty -from [get_clocks hclk] -to [get_clocks {clk_smp dec_clk}] -hold 0.55
+set_clock_uncertainty -from [get_clocks {clk_smp dec_clk}] -to [get_clocks hclk] -setup 1.7
+set_clock_uncertainty -from [get_clocks {clk_smp dec_clk}] -to [get_clocks hclk] -hold 0.55
+
 # dividers bypassed
 # scan_en is left free, so that both the shift and the capture cycle are timed at the test
 # clock, with the paths from scan_en to the scan muxes and to the clock gates' test enables.

@@ -136,12 +136,18 @@ Test
 ----
 
 The block has full scan in 8 chains. Chain k enters on scan_in[k], runs through a partition
-(470 or 471 registers) and then through 437 or 438 of the top's registers to scan_out[k], so
-each chain holds 907 to 909 registers. scan_mode = 1 bypasses the dividers, so that clk_half and
+(470 or 471 registers) and then through 435 to 439 of the top's registers to scan_out[k], so
+each chain holds 906 to 909 registers. scan_mode = 1 bypasses the dividers, so that clk_half and
 clk_qtr are clk_smp, and bypasses the reset synchronizers. scan_en = 1 shifts every chain and
-opens every clock gate. The shift clock is clk_smp at 40 ns (25 MHz), with hclk at the same
-period, and every scan port, scan_en included, has half that period each way. In the
-functional mode scan_mode and scan_en are tied to 0.
+opens every clock gate. In the functional mode scan_mode and scan_en are tied to 0.
+
+The tester clock has a 40 ns period (25 MHz) on clk_smp and hclk, each high for the first half
+of the cycle. In shift both pulse on every cycle. In capture only one of them pulses in a
+cycle, never both, so the ATPG tool needs one capture procedure for each clock. The chip's test
+clocking must bring the two clock edges to these pins within 0.5 ns of each other. Every scan
+port, scan_en included, has half the period each way. Chains 0 and 1 end on the bus registers,
+so scan_out[0] and scan_out[1] are timed against hclk and the other six against clk_smp. The
+lockup latches in the chains are described in the specification, under Test clocking.
 
 Power
 -----

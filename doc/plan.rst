@@ -407,10 +407,14 @@ Test clocking
 ~~~~~~~~~~~~~
 
 In scan, scan_mode is 1, so the bypass muxes pass clk_smp on the clk_half and clk_qtr branches
-and the dividers stop. scan_en selects the scan input of every register and holds every clock
-gate open. The tester drives clk_smp and hclk from two channels, and on the chip the two reach
-this block's pins through separate clock trees, so their edges are not aligned at the pins. The
-tester applies the cycles below, with a 40 ns period.
+and deselect the dividers, whose registers shift with the chains. scan_en selects the scan
+input of every register and holds every clock gate open. The tester drives clk_smp and hclk
+from two channels, and on the chip the two reach this block's pins through separate clock
+trees. The chip's test clocking must bring their edges to the pins within 0.5 ns of each other,
+and the ``shift`` mode's constraints add that skew to every path between the two clocks. The
+tester applies the cycles below, with a 40 ns period and each clock high for the first half
+of the cycle. Inputs change up to half a period after the rising edge, and outputs are valid
+half a period before the next one.
 
 .. list-table::
    :header-rows: 1
@@ -436,15 +440,16 @@ shift edge to the capture pulse, and drop its hold check at the capturing regist
 scan link between the two clocks keeps its hold check.
 
 Each bypass leg carries the same matched delay cells as the clk_smp branch, so the three
-sample branches leave the clock generator level in shift as in ``func``. The hclk tree is
-balanced with the strip's sample registers as in ``func``.
+sample branches leave the clock generator level in shift as in ``func``. hclk is not balanced
+with the sample clocks, because its pin is not aligned with theirs in shift and its crossings
+in ``func`` are bounded without clock latency.
 
 There are eight chains. Chain i starts at scan_in[i], runs through partition i/2 from its
 scan_in[i mod 2] to its scan_out[i mod 2], then through a segment of the top's registers, and
 ends at scan_out[i]. The sample registers are cut into segments from west to east, so that
 each lies above the partition whose chain it continues. Within a segment they follow their
-branch, clk_qtr, clk_half and then clk_smp, each in a snake over bands of rows, so that a chain
-changes branch at most twice. Chains 0 and 1 end on the 354 hclk registers, which stand near
+branch, clk_qtr, clk_half and then clk_smp, each in a snake over bands of rows, so that a
+segment changes branch at most twice. Chains 0 and 1 end on the 354 hclk registers, which stand near
 the west edge above partition 0, and their scan outputs are timed against hclk. Two places in
 the chains join registers whose clocks shift does not align, and each has a lockup latch:
 
@@ -459,13 +464,15 @@ the chains join registers whose clocks shift does not align, and each has a lock
      - the clk_smp branch
    * - ``scan_lockup_dividers``
      - the divider registers ``u_clkgen.half_q`` and ``u_clkgen.qtr_q``, clocked at the clk_smp
-       pin about 2 ns ahead of the tree, and the register after them
+       pin ahead of the tree (about 2 ns at the slow corner and 0.9 ns at the fast corner), and
+       the register after them
      - the clk_smp pin
 
 A lockup latch is an sg13g2_dllrq_1 with its reset tied high. It is open while its clock is low,
 so it passes the bit of the register before it on the falling edge. The register after it may
-then be clocked up to half a tester period (20 ns) late, less the latch's delay, without a hold
-miss, and up to half a period early without a setup miss. A chain never ends on the first
+then be clocked late by up to the clock's high time (20 ns) plus the latch's delay, less its
+hold time, and early by up to the high time less the latch's delay, its setup time and the
+uncertainty. A chain never ends on the first
 register of a synchronizer.
 
 Clock gates
