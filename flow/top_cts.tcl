@@ -213,16 +213,9 @@ clock_tree_synthesis -clk_nets [concat [lmap net $strip_nets {$net getName}] [$h
     -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
 
-# The hclk tree joins the balance as a branch of its own behind a buffer at its pin. In shift
-# hclk and clk_smp are one tester clock, and the bus registers would otherwise be clocked over
-# a nanosecond ahead of the sample clocks' registers that they feed.
-set hclk_loads [lsearch -all -inline -not [loads_of $hclk_net] NULL]
-lassign [[[$block findBTerm hclk] getBBox] xMin] hclk_x
-set hclk_y [microns [[[$block findBTerm hclk] getBBox] yMin]]
-dict set branch_drivers hclk strip [add_buffer hclk_root $trunk_cell [expr {[microns $hclk_x] + 10}] $hclk_y $hclk_loads]
-global_connect
-detailed_placement
-estimate_parasitics -placement
+# hclk is not balanced with the sample clocks. In func their crossings are bounded without
+# clock latency, and in shift the two pins may differ by the skew that the test clocking allows,
+# which the scan links bridge with lockup latches.
 
 # branch arrivals at the slow corner
 # A partition's arrival is that at its clock pin plus the insertion in its timing view. The strip's
