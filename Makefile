@@ -272,6 +272,26 @@ weight-latency-report: $(BENCH_LIST) tb/weight_latency_report.py
 	python3 tb/weight_latency_report.py --out $(BUILD)/reports/weight_latency.rst --cases $(LATENCY_CASES) \
 		--limit 64 $(foreach t,$(LATENCY_RUNS),$(BUILD)/reports/latency_$(t).log)
 
+.PHONY: breakdown breakdown-case
+
+# cells added by each layout stage, and the workload power by unit and group, for both levels
+BREAKDOWN_OUT ?= $(BUILD)/reports/breakdown.rst
+breakdown = python3 flow/breakdown.py --build $(BUILD) --lef $(CELL_LEF) --liberty $(LIB_TYP)
+
+breakdown:
+	$(breakdown) --signoff $(SIGNOFF_DIR) --out $(BREAKDOWN_OUT)
+
+# The breakdown must fail on a partition power table whose clock buffers disagree with the
+# report's clock figure, and on a sign-off folder without its report.
+BREAKDOWN_CASE ?= $(BUILD)/reports/breakdown_case
+
+breakdown-case:
+	python3 tests/cases/breakdown_power_mismatch/make_case.py $(SIGNOFF_DIR)/mrc_chan $(BREAKDOWN_CASE)/mrc_chan
+	! $(breakdown) --design mrc_chan --signoff $(BREAKDOWN_CASE) > $(BREAKDOWN_CASE)/mismatch.log
+	grep '^breakdown: FAIL .* mrc_chan clock network' $(BREAKDOWN_CASE)/mismatch.log
+	! $(breakdown) --design mrc_chan --signoff $(BREAKDOWN_CASE)/missing > $(BREAKDOWN_CASE)/missing.log
+	grep '^breakdown: FAIL  cannot read .*missing/mrc_chan' $(BREAKDOWN_CASE)/missing.log
+
 .PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
 
 # sign-off of both levels
