@@ -31,7 +31,7 @@ PARTITION = "mrc_chan"
 
 ELECTRICAL = ("fanout", "load_slew", "max_cap", "max_length", "wire")
 SETUP = ("rebuffer", "split", "clone", "remap")
-TRUNK = re.compile(r"(clk_smp|clk_half|clk_qtr|hclk)_(pin|strip|centre|west|east|match|root)")
+TRUNK = re.compile(r"(clk_smp|clk_half|clk_qtr|hclk)_(pin|strip|centre|west|east|match|bypass|root)")
 FILLER = re.compile(r"sg13g2_(fill|decap)")
 SRAM = re.compile(r"RM_")
 POWER_COLUMNS = ["internal_w", "switching_w", "leakage_w", "total_w"]
@@ -169,9 +169,11 @@ def master_area(master, cells, where):
 #   tie cells             master sg13g2_tielo or sg13g2_tiehi, whatever the name
 #   port buffers          input* and output*
 #   clock tree            clkbuf_* and clkload*, the top's own trunk (clk_smp_pin, CLOCK_strip,
-#                         _centre, _west, _east, _foot, _delay, clk_smp_match, hclk_root), and
+#                         _centre, _west, _east, _foot, _delay, clk_smp_match, the bypass legs'
+#                         CLOCK_bypass, hclk_root), and
 #                         any clock gate (sg13g2_lgcp*, sg13g2_slgcp*) added after synthesis
-#   scan link delay       *_scan_delay*, the delay cells after the dividers' registers
+#   scan link delay       *_scan_delay*, the delay cells after the dividers' registers (release 1.0)
+#   lockup latches        scan_lockup_* and the tie cells of their resets
 #   placer's buffers      rebuffer* first seen after global placement
 #   electrical repair     fanout*, load_slew*, max_cap*, max_length*, wire*, and rebuffer* first
 #                         seen after the top's electrical repair
@@ -185,6 +187,8 @@ def kind_of(name, master, checkpoint, level):
         return "antenna diodes, repair"
     if leaf.startswith("partition_diode_"):
         return "antenna diodes, at the partitions"
+    if leaf.startswith("scan_lockup_"):
+        return "lockup latches"
     if re.match(r"sg13g2_tie(lo|hi)$", master):
         return "tie cells"
     if re.match(r"input\d+$", leaf):
