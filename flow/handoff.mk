@@ -75,7 +75,7 @@ handoff_inputs = $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/
 TYP_SPEF_REASON := no sign-off run has extracted this level yet, and the routing stage extracts only for the slow and fast corners
 WEIGHT_LATENCY_REASON := make has no target $(WEIGHT_LATENCY_TARGET) yet
 
-.PHONY: handoff handoff-views handoff-readback handoff-readback-case
+.PHONY: handoff handoff-views handoff-readback handoff-readback-case abstract-readback-case
 
 handoff-views: $(handoff_inputs)
 	rm -rf $(HANDOFF)
@@ -138,9 +138,14 @@ $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call readba
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(eval $(call readback_level,$(l))))
 
+# antenna values of the partition's abstract, as the top's router reads them
+abstract_readback = LEVEL=mrc_chan LEFS="$(TECH_LEF) $(CELL_LEF)" LEF=$(1) $(handoff_router) flow/abstract_readback.tcl
+$(eval $(call readback_rule,mrc_chan.antenna,$(call abstract_readback,$(HANDOFF)/mrc_chan/mrc_chan.lef)))
+
 READBACK_STEPS := $(foreach l,$(HANDOFF_LEVELS),readback-$(l).gds readback-$(l).views \
 	$(foreach c,$(HANDOFF_CORNERS),readback-$(l)_$(c).lib) \
-	$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),readback-$(l).$(m).$(c))))
+	$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),readback-$(l).$(m).$(c)))) \
+	readback-mrc_chan.antenna
 .PHONY: $(READBACK_STEPS)
 
 handoff-readback:
@@ -167,3 +172,12 @@ handoff-readback-case:
 		TOLERANCE=$(HANDOFF_TOLERANCE_slow) \
 		$(handoff_timer) checks/handoff_readback.tcl > $(HANDOFF_CASE)/readback.log 2>&1
 	grep '^readback:' $(HANDOFF_CASE)/readback.log
+
+# The antenna read-back must fail on an abstract in which one input pin has lost its values.
+ABSTRACT_CASE := $(REPORT_ROOT)/checks/abstract_no_antenna
+abstract-readback-case:
+	$(call need_files,$(CHAN_LEF))
+	@mkdir -p $(ABSTRACT_CASE)
+	python3 tests/cases/abstract_no_antenna/make_case.py $(CHAN_LEF) $(ABSTRACT_CASE)/mrc_chan.lef
+	! $(call abstract_readback,$(ABSTRACT_CASE)/mrc_chan.lef) > $(ABSTRACT_CASE)/readback.log 2>&1
+	grep ' 1 without either' $(ABSTRACT_CASE)/readback.log
