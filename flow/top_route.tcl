@@ -17,45 +17,26 @@ proc report_stage {title} {
     flush $::report
 }
 
-# diodes at the partitions
-# The partition's abstract carries no antenna values, so the checker cannot see the gates behind
-# its inputs nor the gates that its outputs drive. Each of those nets gets a diode beside the
-# partition's pin or beside each gate that it drives, ahead of global routing.
-set diode [$db findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-    set inst [odb::dbInst_create $::block $::diode "partition_diode_$::diodes"]
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr ::diodes
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "mrc_chan"} {
+# antenna values at the partitions
+# The partition's abstract gives every pin the gate and diffusion area behind it, each from the
+# layer at which the partition's wiring joins it, so the repair after global routing sees the
+# gates inside the partitions. The checker skips a pin without either, so the stage stops there.
+set chan_pins 0
+set lacking {}
+foreach mterm [[$db findMaster mrc_chan] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [microns [$box xMin]] [microns [$box yMax]]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    lassign [[$load getInst] getLocation] x y
-                    add_diode $net [microns $x] [microns $y]
-                }
-            }
-        }
+    incr chan_pins
+    set gate [expr {[$mterm hasDefaultAntennaModel] && [llength [[$mterm getDefaultAntennaModel] getGateArea]]}]
+    if {!$gate && ![llength [$mterm getDiffArea]]} {
+        lappend lacking [$mterm getName]
     }
 }
-global_connect
-detailed_placement
-check_placement
-puts "route: $diodes diodes at the partitions' pins"
+if {[llength $lacking]} {
+    error "partition pins without antenna values in $::env(CHAN_LEF): [join $lacking {, }]"
+}
+puts "route: antenna values on all $chan_pins signal and clock pins of mrc_chan"
 
 # global route
 # Each report is written only where its route leaves overflow, so old ones are removed first.
@@ -125,6 +106,7 @@ close $report
 # summary
 set cells 0
 set fillers 0
+set diodes 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -134,6 +116,9 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_fill* [$master getName]]} {
         incr fillers
         continue
+    }
+    if {[$master getName] eq "sg13g2_antennanp"} {
+        incr diodes
     }
     incr cells
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -156,6 +141,6 @@ foreach name {route.congestion.rpt route.congestion_repaired.rpt} {
 }
 set summary [open $build/route.summary.rpt w]
 puts $summary [format "global route overflow: %d gcell edges, %d after repair" {*}$overflow]
-puts $summary [format "cells %d, fillers %d, cell area %.0f um2, diodes at the partitions %d" $cells $fillers $cell_area $diodes]
+puts $summary [format "cells %d, fillers %d, cell area %.0f um2, antenna diodes %d" $cells $fillers $cell_area $diodes]
 puts $summary "router violations $drc_count, antenna violations $antenna_count"
 close $summary
