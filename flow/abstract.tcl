@@ -26,6 +26,38 @@ foreach line $lines {
         lappend kept $line
     }
 }
+
+# gate areas on the pin's own layer
+# The sign-off's antenna checker counts a pin's gate area on every layer, whatever layer the LEF
+# names, while the router counts it from that layer up. Each gate area is moved to the pin's own
+# layer, so that the top's repair works to the sign-off's reading. A gate that the partition
+# joins over Metal4 or Metal5 is then counted from the pin's layer on, which is pessimistic.
+set pin_layer {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set lowest ""
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$lowest eq "" || [$layer getRoutingLevel] < [$lowest getRoutingLevel]} {
+                set lowest $layer
+            }
+        }
+    }
+    dict set pin_layer [$bterm getName] [$lowest getName]
+}
+set pin ""
+set kept [lmap line $kept {
+    switch -- [lindex $line 0] {
+        PIN {
+            set pin [lindex $line 1]
+        }
+        ANTENNAGATEAREA {
+            regsub {LAYER \S+} $line "LAYER [dict get $pin_layer $pin]" line
+        }
+    }
+    set line
+}]
+
 set file [open $lef w]
 puts -nonewline $file [join $kept \n]
 close $file
@@ -56,7 +88,8 @@ if {[dict exists $obs_layers TopMetal1] || [dict exists $obs_layers TopMetal2]} 
 # The writer gives each pin the gate and diffusion area that the partition's wiring joins to it,
 # each at the lowest layer that completes the join, with the partial metal and cut areas and the
 # partition's own cumulative ratio. Gates and diffusion are counted again here from the routed
-# nets and compared at every layer, as the top's antenna checker reads them.
+# nets and compared at every layer, as the top's antenna checker reads them, the gates on the
+# pin's own layer.
 proc root {node} {
     while {$::parent($node) ne $node} {
         set ::parent($node) $::parent($::parent($node))
@@ -237,7 +270,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
             lappend diffusion [list [expr {max($level, [level_of $layer])}] $area]
         }
     }
-    dict set routed [$bterm getName] [dict create gate $gates diff $diffusion metal $metal cut $cut]
+    set pin_level [[[ord::get_db_tech] findLayer [dict get $pin_layer [$bterm getName]]] getRoutingLevel]
+    dict set routed [$bterm getName] [dict create gate $gates diff $diffusion metal $metal cut $cut pin $pin_level]
 }
 
 # read back
@@ -288,6 +322,9 @@ foreach mterm [$master getMTerms] {
             set routed_area 0.0
             foreach entry [dict get $routed $name $kind] {
                 lassign $entry join area
+                if {$kind eq "gate"} {
+                    set join [dict get $routed $name pin]
+                }
                 if {$join <= $level} {
                     set routed_area [expr {$routed_area + $area}]
                 }
