@@ -18,9 +18,9 @@ proc report_stage {title} {
 }
 
 # antenna values at the partitions
-# The partition's abstract gives every pin the gate and diffusion area behind it, each from the
-# layer at which the partition's wiring joins it, so the repair after global routing sees the
-# gates inside the partitions. The checker skips a pin without either, so the stage stops there.
+# The partition's abstract gives every pin the gate and diffusion area behind it, so the repair
+# after global routing sees the gates inside the partitions. The checker skips a pin without
+# either, so the stage stops there.
 set chan_pins 0
 set lacking {}
 foreach mterm [[$db findMaster mrc_chan] getMTerms] {
