@@ -373,19 +373,25 @@ corner, because a session with both mixes the latencies of divided and forwarded
 Routing
 -------
 
-Before global routing, a diode (sg13g2_antennanp) is placed beside each input pin of a
-partition and beside each gate that a partition output drives, because the partition's
-abstract carries no antenna values for the gates behind its pins. Clock nets are left out.
-Signals route on Metal1 to TopMetal1. The global router holds back 30% of Metal1, 50% of
-Metal2, 20% of Metal3 and 10% of the layers above. With 30% on Metal3, the strip's south edge
-overflowed by a track after repair.
+The partition's abstract gives every signal pin the gate and diffusion area behind it, with the
+partition's own metal on the pin's net (see the hand-off notes, Partition abstract). The antenna
+checker therefore sees a net that crosses a partition edge whole, and the stage stops before
+global routing when a pin of the abstract lacks both values. Signals route on Metal1 to
+TopMetal1. The global router holds back 30% of Metal1, 50% of Metal2, 20% of Metal3 and 10% of
+the layers above. With 30% on Metal3, the strip's south edge overflowed by a track after repair.
 
 After the first global route, timing is repaired on the global routes at both corners, the
 incremental route closes the edits, and the design is routed again whole so that the new nets
 take their own tracks. Antennas are repaired, fillers (no decap) placed, and the detailed router
-runs. ``route.odb``, ``route.def`` and ``route.v`` are written ahead of extraction.
-Extraction uses the platform's one rules file, so the slow and the fast SPEF hold the same
-parasitics and the corners differ by their libraries.
+runs. The repair places a diode (sg13g2_antennanp) only on a net that its check finds over the
+limit, those that cross a partition edge included, and the detailed router mends the rest with
+jumpers to a higher layer. ``route.odb``, ``route.def`` and ``route.v`` are written ahead of
+extraction. Extraction uses the platform's one rules file, so the slow and the fast SPEF hold
+the same parasitics and the corners differ by their libraries.
+
+One diode remains, on the ``scan_mode`` input. That port has no driver in the block, and its
+TopMetal1 wire to the select pins of the three clock muxes reaches a cumulative ratio of 977
+against 200 without the diode. No net that crosses a partition edge needs one.
 
 ``make congestion-oronsay_mrc`` draws ``route.congestion.png`` from the guides of the last
 global route. Each gcell of 7.2 um is coloured by the busiest of its edges as a share of the
@@ -627,9 +633,9 @@ the fast corner.
    * - Figure
      - Value
    * - Standard cells (fillers aside)
-     - 20,811 after routing (388,069 um2), 22,424 after the shift repair
-   * - Diodes at the partitions' pins
-     - 909
+     - 19,904 after routing (383,154 um2), 21,533 after the shift repair
+   * - Antenna diodes
+     - 1 (``scan_mode``)
    * - Global route overflow, first and after repair
      - 0 and 0
    * - Router violations, after routing and after the shift repair
@@ -638,9 +644,9 @@ the fast corner.
      - 0
 
 In shift, the repaired layout meets setup and hold at both corners. The sign-off command passes
-at the top on this layout, with its DRC on the kit's main rules and without the density rules,
-and flat timing across both levels passes in both modes at both corners (worst hold +0.034 ns,
-clk_half at the fast corner). The timing setup check lists
-32 AHB inputs that the RTL does not read (unused ``ahb_hwdata``, ``ahb_haddr[1:0]``,
-``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) as unconstrained once repair has removed their
-port buffers.
+at the top on release 1.0's layout, which held 909 more diodes beside the partitions' pins, with
+its DRC on the kit's main rules and without the density rules, and flat timing across both
+levels passes in both modes at both corners (worst hold +0.034 ns, clk_half at the fast corner).
+The timing setup check lists 32 AHB inputs that the RTL does not read (unused ``ahb_hwdata``,
+``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) as unconstrained once
+repair has removed their port buffers.

@@ -38,7 +38,8 @@ Files
      - ``checks/handoff_sdc.tcl``, written by the timer from the routed layout
    * - ``mrc_chan.lef``
      - partition
-     - abstract with pins, Metal1 to Metal5 obstructed and the TopMetal1 supply straps open
+     - abstract with pins and their antenna values, Metal1 to Metal5 obstructed and the TopMetal1
+       supply straps open (see Partition abstract)
      - ``make views-mrc_chan``, ``flow/abstract.tcl``
    * - ``mrc_chan_slow.lib``, ``mrc_chan_typ.lib``, ``mrc_chan_fast.lib``
      - partition
@@ -122,6 +123,56 @@ The timing model has the following limits:
   which is tighter than the constraints.
 - scan_en is left free, so the scan ports carry arcs, but with the func clocks. Shift timing at
   the chip level must be taken from the netlist, the SPEF and the shift constraints.
+
+Partition abstract
+------------------
+
+The partition's abstract is written by the router from the routed partition and carries the
+antenna values of the partition's own wiring on every signal pin, so that a checker at the top
+sees each net that crosses the partition edge as a whole. The values follow the LEF antenna
+model for a hierarchical block, in OXIDE1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Value for the pin
+   * - ``ANTENNAGATEAREA``
+     - sum of the gate areas (from the cell and SRAM LEF) of every input on the pin's net inside
+       the partition, on the pin's own layer
+   * - ``ANTENNADIFFAREA``
+     - diffusion of the net's driver and of any diode on it, on the layer that joins it
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``
+     - per metal layer, the net's metal on that layer which is joined to the pin through that
+       layer and those below, outside the pin shape
+   * - ``ANTENNAPARTIALCUTAREA``
+     - per cut layer, the cuts so joined
+   * - ``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``, ``ANTENNAMAXCUTCAR``
+     - the highest cumulative ratio that the partition's wiring alone gives the gates behind the
+       pin
+
+The writer names for each area the lowest layer at which the partition's wiring joins it to
+the pin. The pins are on Metal2 and Metal3, while the partition often reaches a pin's input
+buffer over Metal4 or Metal5. Of the 55 pins with a gate area, 14 join on Metal2, 15 on Metal3,
+10 on Metal4 and 16 on Metal5. The router counts a gate from the layer named, but the sign-off
+command's antenna checker counts it on every layer and ignores the partial areas and cumulative
+ratios. ``flow/abstract.tcl`` therefore moves each gate area to the pin's own layer, so that the
+top's repair works to the sign-off's reading, at the price of counting a gate joined over Metal4
+or Metal5 from the pin's layer on. The diffusion areas keep the writer's layers, which the
+router honours and the sign-off's checker does not (it credits a diffusion on every layer). Two
+inputs (``rd_pos[5]``, ``scan_in[0]``) also carry the diffusion of a diode that the partition's
+own repair placed. The strict antenna check of the top's GDS judges the flat layout and depends
+on neither reading.
+
+``flow/abstract.tcl`` counts every pin's gates and diffusion again from the routed nets. It
+joins the net's wire shapes, vias, the pin shape and the pins of the cells on it layer by layer
+from Metal1 up, and finds at each layer the gate and diffusion area joined to the pin and the
+metal and cut area of the pin's part of the net. The LEF is then read back into the same
+session, and ``make views-mrc_chan`` fails when a signal pin has neither a gate nor a diffusion
+area, when a gate does not join its pin, or when a value differs from the count by more than
+0.5% (and 0.001 um2) at any layer, the gates taken on the pin's layer. The side areas and
+cumulative ratios are not counted again, since the kit states no side-area rule and the
+cumulative ratio needs the checker's own model of the wire.
 
 dec_clk
 -------
@@ -241,6 +292,9 @@ or on a warning about the parasitics.
      - the abstract after the technology, cell and macro LEF, as a block with pins, then the
        netlist linked against those views and the slow Liberty, with as many ports as the
        abstract has signal pins
+   * - Partition antenna values
+     - the router (``flow/abstract_readback.tcl``)
+     - every signal pin of ``mrc_chan.lef`` carries a gate or a diffusion area
    * - Liberty
      - OpenSTA (``checks/handoff_liberty.tcl``)
      - the cell of the level, and at the top the dec_clk arc as above
@@ -252,7 +306,10 @@ or on a warning about the parasitics.
 
 ``make handoff-readback-case`` moves the partition's weight-input budget from 6.0 to 6.1 ns in a
 copy of its func constraints (``tests/cases/handoff_shifted_budget``), and the read-back fails on
-it with the setup slack 0.100 ns below the reference.
+it with the setup slack 0.100 ns below the reference. ``make abstract-readback-case`` removes
+every antenna statement of the first input pin with a gate area (``cfg_threshold[0]``) from a
+copy of the partition's abstract (``tests/cases/abstract_no_antenna``), and the antenna
+read-back fails on it, naming that pin.
 
 The manifest can be checked in ``build/handoff`` with
 ``grep -v '^not built' manifest.txt | sha256sum -c``.
