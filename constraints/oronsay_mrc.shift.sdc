@@ -56,6 +56,14 @@ set_output_delay {*}$bus -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hres
 # a register's D pin never captures on the edge that launched data from the other clock. Those
 # paths keep their setup check of one tester period, from the last shift edge to the capture
 # pulse, and have no hold check. Scan links across the two clocks keep theirs.
-set capture_pins [get_pins -hierarchical */D]
-set_false_path -hold -from [get_clocks hclk] -through $capture_pins -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_smp] -through $capture_pins -to [get_clocks hclk]
+proc capture_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set_false_path -hold -from [get_clocks hclk] -to [capture_pins clk_smp]
+set_false_path -hold -from [get_clocks clk_smp] -to [capture_pins hclk]
