@@ -267,3 +267,70 @@ stacks through Metal5, the banks' IR drop, the outline and die areas against the
 capture and reset, the wt_load and weight data budgets, and one sg13g2_buf_16 per climb. The
 top's die is within 16 um per side of its area goal, so the top has no room for a power ring.
 
+
+Test clocking
+-------------
+
+Release 1.1 changed how the tester clocks the block in scan (the specification's Test clocking),
+so that plan, its shift constraints and the chain script were read again, against the
+requirements only, by a reader who had no part in the change. The reader worked the cases
+below through the plan, the Liberty of the latch and gate cells and the routed layout of the
+top on release 1.0's partition (run R11a) before its shift repair, with the two clock pins
+aligned as the constraints then defined them. TC marks the test clocking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TC-1
+     - The plan said that clk_smp and hclk are not aligned at the pins but gave no bound,
+       and scan_en was timed against clk_smp alone. With hclk 0.15 ns later than clk_smp,
+       scan_en falling at its minimum input delay reaches the bus registers' SCE pins before
+       their last shift edge, so chains 0 and 1 load D instead of their last scan bit.
+     - serious
+     - The test clocking must hold the two pins within 0.5 ns, stated in the specification
+       and the integration notes, and the shift constraints add that skew as uncertainty to
+       every path between the two clocks. hclk is no longer delayed to the sample clocks,
+       which gives its scan enables about 0.5 ns more hold room at the fast corner.
+     - sign-off slack, shift mode at both corners; make test-hold-oronsay_mrc
+   * - TC-2
+     - The lockup latches' tolerance of half a period assumed a clock high for half the
+       cycle, which the plan did not state. With a 5 ns tester pulse it would be 5 ns.
+     - minor
+     - The tester waveform is stated: 40 ns, each clock high for the first half, inputs
+       within half a period after the edge. The shift constraints use that waveform.
+     - sign-off sdc and slack, shift mode
+   * - TC-3
+     - The latch tolerance was worded the wrong way round: the register after a latch may be
+       late by the high time plus the latch's delay, and early by the high time less the
+       latch's delay, its setup and the uncertainty.
+     - minor
+     - Wording corrected.
+     - sign-off slack, shift mode (latch links)
+   * - TC-4
+     - The plan said the dividers stop in scan, while their registers shift and capture; the
+       dividers' 2 ns lead on the tree holds at the slow corner only (0.9 ns at fast); and a
+       chain with the dividers changes branch more than twice.
+     - minor
+     - Wording corrected: the muxes deselect the dividers, the lead is given at both corners,
+       and the two-change rule is stated for a segment.
+     - make scan-sim-oronsay_mrc (chains and lengths)
+   * - TC-5
+     - The hclk tree was still delayed by six cells to the strip's arrival, for a reason (one
+       tester clock) that the new plan no longer holds.
+     - minor
+     - The hclk branch is left out of the balance (see TC-1).
+     - make clock-report-oronsay_mrc
+
+Found sound in the same reading, with the pins aligned: a chain from a partition's scan output
+into the top's first register, with clk_half reaching the partitions ahead of clk_smp; capture
+across the hclk synchronizers and handshakes, whose hold the constraints drop at D pins only
+while the scan enables, the latch links and the hresetn removal keep theirs; the lockup
+latches at both corners, the divider latch clocked at the pin included; shift through the
+clock gates with scan_en at SCE; and the bypass legs, whose mux outputs stay within 0.07 ns of
+the clk_smp branch in both modes at both corners.
