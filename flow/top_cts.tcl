@@ -401,10 +401,11 @@ flush $report
 # timing repair at both corners
 # The repair times the functional mode alone, with scan_en held low. Scan links and capture are
 # timed at the tester clock by the shift repair on the routed layout. Hold into the SRAMs needs
-# the larger margin, and hold repair may use the delay cells, each of which holds as much as
-# seven or eight of the smallest buffers.
+# the larger margin, and extraction took up to 0.016 ns of a 0.1 ns margin at the fast corner
+# in release 1.1's first routing, so the repair aims at 0.12 ns. Hold repair may use the delay
+# cells, each of which holds as much as seven or eight of the smallest buffers.
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.12
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin

@@ -61,7 +61,7 @@ global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 0.05
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.12
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion_incremental.rpt
