@@ -38,7 +38,7 @@ set max_routing_layer Metal5
 
 # placement
 set place_density 0.62
-set tie_share_reach 1.6
+set tie_share_reach 20.0
 
 # clock tree
 set tree_cluster_size 8

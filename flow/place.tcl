@@ -33,53 +33,11 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 # bank tie-offs
-# An upright bank's pins stand 0.51 um apart along its edge, and most of them (the BIST inputs
-# and port B's write data) are tied off, each by a tie cell of its own whose wire must leave the
-# edge between its neighbours. Neighbouring pins tied to the same value share the first one's
-# tie cell, so their wires join at the edge and leave it once.
-set block [ord::get_db_block]
-set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
-set merged 0
-foreach bank $banks {
-    set pins {}
-    foreach iterm [$bank getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set tie ""
-        set loads 0
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set tie [$other getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {$tie eq "" || $loads != 1 || [[$tie getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
-            set tie ""
-        }
-        set box [$iterm getBBox]
-        lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $iterm $tie]
-    }
-    set previous {}
-    foreach pin [lsort -integer -index 0 $pins] {
-        lassign $pin y iterm tie
-        lassign $previous previous_y previous_net previous_master
-        set master [expr {$tie eq "" ? "" : [[$tie getMaster] getName]}]
-        if {$tie ne "" && $master eq $previous_master && $y - $previous_y <= [dbu $tie_share_reach]} {
-            set net [$iterm getNet]
-            $iterm disconnect
-            $iterm connect $previous_net
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $net
-            incr merged
-        } else {
-            set previous_net [$iterm getNet]
-        }
-        set previous [list $y $previous_net $master]
-    }
-}
-puts "bank tie-offs: $merged pins share a neighbour's tie cell"
+# Most pins on a bank's channel edge are tied off (the BIST inputs, port B's write data and
+# mask, A_DLY and B_DLY). The repair above gives each its own tie cell, and neighbouring pins of
+# one value then share one, up to the library's fanout limit.
+source flow/ties.tcl
+share_tie_cells $tie_share_reach
 
 # legal placement
 detailed_placement
