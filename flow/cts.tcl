@@ -27,7 +27,11 @@ foreach scene $corners {
 # timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Hold repair may use the delay cells, which the other repairs leave alone. One delay cell
+# stands for a chain of about three buffers in front of an SRAM data input.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
