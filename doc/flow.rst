@@ -211,7 +211,7 @@ names the programs that run each step.
      - ``flow/pdn.tcl``
      - ``pdn.odb``, ``pdn.def``
    * - ``make place-mrc_chan``
-     - ``flow/place.tcl``
+     - ``flow/place.tcl``, ``flow/ties.tcl``
      - ``place.odb``, ``place.def``, ``place.v``, ``place.timing.rpt``
    * - ``make cts-mrc_chan``
      - ``flow/cts.tcl``
@@ -330,12 +330,45 @@ capacitance and tie fan-out are repaired, and the cells are legalized. Timing is
 per clock at the slow corner (1.08 V, 125 C) with the derates and uncertainty of the
 constraints and ideal clocks.
 
-Most of a bank's pins on its channel edge are tied off (the BIST inputs, port B's write data and
-mask, A_DLY and B_DLY), and they stand 0.51 um apart, closer than the router's horizontal tracks.
-With a tie cell for each pin every wire must leave the edge between its neighbours, and the
-router left a knot of two or three nets at a few places. After the tie fan-out repair,
-neighbouring pins within 1.6 um that are tied to the same value therefore share the first one's
-tie cell (144 pins), so their wires join at the edge.
+The timing-driven placement repairs as it goes and keeps what it adds (410 buffers and 200
+inverters). Most of these build the trees of nets with more than 8 loads, the library's fanout
+limit. Of the 653 cells that placement adds to nets, 540 lie in such trees, and ``scan_en`` and
+``rst_n``, which each reach all 941 registers, take 192 and 180. When placement keeps none
+(``-keep_resize_below_overflow 0``), the electrical repair builds the same trees from more cells,
+and the setup repair after the tree rebuffers the paths that were left short. Routed with the hold
+cells described below, that gave 7,492 cells, and 7,415 with the synthesized buffers also removed
+before placement, against 7,422 with the placement's own repair, which is therefore kept.
+
+Of the 368 signal pins of each bank, 252 are tied off (186 low, 66 high): the BIST inputs, port B's
+write data and mask, A_DLY and B_DLY. The two BIST clock pins are tied low as well. The tie fan-out
+repair gives each pin a tie cell of its own, and ``flow/ties.tcl`` then shares them out. Along each
+edge of a macro, signal pins tied to the same value are taken in order into groups. A group starts
+at its lowest pin and takes the next pins of that value within 20 um of it (``tie_share_reach``),
+up to the fanout limit of the tie cell's output in the Liberty (the library's
+``default_max_fanout`` of 8). The group keeps the tie cell of its middle pin, and the other tie
+cells are removed. The pins of one data bit span 17.7 um (five low and two high), so a group seldom
+reaches beyond two bits. The kept tie cells and their nets are marked dont_touch, because the
+repairs at the clock tree and on the global routes would otherwise give every pin of a macro its
+own tie cell again (the layout tool warns that it left them). The procedure finds the macros and
+tie cells by query, so the top's flow can use it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie cell
+     - Pins held
+     - Tie cells
+   * - sg13g2_tielo
+     - 8, 6, 5 and 1
+     - 20, 32, 4 and 4
+   * - sg13g2_tiehi
+     - 3, 2 and 1
+     - 40, 4 and 4
+
+The 504 tied signal pins of the two banks share 100 tie cells, and A_DLY and B_DLY keep one each,
+since no pin of their value lies within reach. The BIST clock pins are left out by the procedure
+and keep one each as well. The tied pins stand 0.51 um apart at the closest, closer than the
+router's horizontal tracks, and the router closes on its first pass with the shared nets.
 
 Cells of the synthesized netlist, per unit:
 
@@ -364,7 +397,7 @@ Cells of the synthesized netlist, per unit:
      - 6,406
      - 293,554
 
-After placement the partition holds 7,420 instances in 314,742 um2 (55% of the core). Timing is
+After placement the partition holds 7,164 instances in 312,884 um2 (55% of the core). Timing is
 read in the functional mode (``scan_en`` at 0). These figures are estimates, since the clock tree
 and the hold repair are still to come.
 
@@ -376,15 +409,15 @@ and the hold repair are still to come.
      - Setup TNS (ns)
      - Failing endpoints
    * - clk_smp
-     - 0.806
+     - 0.805
      - 0
      - 0
    * - clk_half
-     - 1.646
+     - 1.656
      - 0
      - 0
 
-With ideal clocks the SRAM data inputs miss hold by up to 0.651 ns (92 endpoints) at the slow
+With ideal clocks the SRAM data inputs miss hold by up to 0.633 ns (93 endpoints) at the slow
 corner, which is left to the hold repair after the clock tree.
 
 Clock tree
@@ -440,10 +473,15 @@ registers of clk_smp lie inside the spread of its free ones, and the clk_half co
 is the latest sink of clk_half. The worst enable path of each gate starts at
 ``rst_n``, since a reset opens every gate.
 
-Hold is repaired to a margin of 0.1 ns, which covers the difference between the flow's
-parasitics and sign-off's own extraction. The SRAMs' data inputs (``A_DIN``) are the worst
-case once the tree is built. The repair adds 356 hold buffers after the tree and 19 more on the
-global routes.
+Hold is repaired to a margin of 0.1 ns, which covers the difference between the flow's parasitics
+and sign-off's own extraction. The SRAMs' data inputs (``A_DIN``) are the worst case once the tree
+is built, and sign-off's worst hold slack lies at one of them (+0.098 ns at the fast corner,
++0.073 ns in release 1.0), so the margin stays. Hold repair may use the kit's delay cells
+(sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), which the other repairs and
+the tree leave alone. A delay cell in front of an SRAM data input stands for a chain of about three
+buffers, and the hold cells in front of ``A_DIN`` went from 102 buffers to 30 cells on the same
+placement. The repair adds 107 hold cells after the tree, 56 of them delay cells, and 10 more on
+the global routes.
 
 Routing
 ~~~~~~~
@@ -475,7 +513,7 @@ on datatype 2 and their labels on datatype 25 of each metal, as the kit's decks 
 no pin needs to be copied. ``flow/picture.tcl`` draws ``final.png`` from the DEF in OpenROAD.
 
 Results at the slow corner unless noted, in the functional mode, from the sign-off's own
-extraction (run R8):
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -483,27 +521,86 @@ extraction (run R8):
    * - Figure
      - Value
    * - Cells, without fillers
-     - 8,068 (6,406 in the synthesized netlist)
+     - 7,422 (6,406 in the synthesized netlist)
    * - Cell area, without SRAMs and fillers
-     - 128,606 um2 (56% of the core with the SRAMs)
+     - 124,277 um2 (56% of the core with the SRAMs)
    * - Global route overflow
      - 0
    * - Router violations, antenna violations
      - 0, 0
    * - Setup slack
-     - 0.532 ns
+     - 0.549 ns
    * - Hold slack, fast corner
-     - 0.073 ns
+     - 0.098 ns
    * - Insertion, clk_smp and clk_half (ns)
-     - 0.50 to 0.62 and 0.33 to 0.52 (fast: 0.22 to 0.27 and 0.14 to 0.23)
+     - 0.55 to 0.66 and 0.33 to 0.52 (fast: 0.24 to 0.29 and 0.15 to 0.23)
    * - Skew of the registers' mean arrival, clk_smp and clk_half (ns)
-     - 0.058 and 0.157 (fast: 0.027 and 0.071)
+     - 0.052 and 0.148 (fast: 0.022 and 0.067)
    * - Static IR drop
      - 0.11% (limit 1.5%)
 
 No setup or hold path fails at either corner, so TNS is 0 throughout. The insertion and skew
 rows come from ``make clock-report-mrc_chan`` and count the SRAM clock pins, which clk_half
 reaches first. Insertion is about a third of the partition's 1.8-ns share.
+
+The cells that the flow adds to the synthesized netlist are counted by their names and masters
+in the routed DEF. Release 1.0 gave each tied bank pin its own tie cell from the clock tree on
+and repaired hold with buffers alone. Both changes leave the die, the port buffers and the
+hold margin as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Added by
+     - Release 1.0
+     - Release 1.1
+   * - Tie cells on the banks' pins
+     - tie fan-out repair, ``flow/ties.tcl``
+     - 508
+     - 108
+   * - Hold cells
+     - hold repair after the tree and on global routes
+     - 375
+     - 117 (56 delay cells)
+   * - Buffers and inverters of nets over the fanout limit and of late nets
+     - timing-driven placement, setup repair
+     - 594
+     - 596
+   * - Fanout and slew buffers
+     - electrical repair
+     - 60
+     - 55
+   * - Port buffers
+     - ``buffer_ports``
+     - 186
+     - 186
+   * - Clock tree cells
+     - tree builder
+     - 147
+     - 155
+   * - Rebuilt logic
+     - setup repair
+     - 25
+     - 17
+   * - Antenna diodes
+     - antenna repair
+     - 2
+     - 3
+   * - Synthesized cells removed
+     - placement and repair
+     - 231
+     - 217
+   * - Cells in the routed partition
+     -
+     - 8,068
+     - 7,422
+
+Sign-off's slack, slew, capacitance, fanout, antenna and routing checks pass on both. The
+sharing of tie cells alone gave 7,676 cells with +0.569 ns of setup and +0.091 ns of hold slack,
+and the hold cells then brought the count to 7,422 with +0.549 ns and +0.098 ns. Release 1.0
+had +0.532 ns and +0.073 ns. The worst slew at an SRAM address pin is 0.281 ns of its 0.595-ns
+limit, and sign-off's routed wire is 277,640 um against 283,086 um.
 
 Flow checks
 -----------
