@@ -38,7 +38,11 @@ set max_routing_layer Metal5
 
 # placement
 set place_density 0.62
+# A bank's pins stand 0.51 um apart. The router joins two such neighbours of one net on Metal2
+# along the edge and leaves a notch that the kit's rule M2.b flags and its own check passes, so
+# pins that share a tie cell must stand further apart.
 set tie_share_reach 20.0
+set tie_pin_spacing 1.0
 
 # clock tree
 set tree_cluster_size 8

@@ -34,10 +34,10 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 
 # bank tie-offs
 # Most pins on a bank's channel edge are tied off (the BIST inputs, port B's write data and
-# mask, A_DLY and B_DLY). The repair above gives each its own tie cell, and neighbouring pins of
-# one value then share one, up to the library's fanout limit.
+# mask, A_DLY and B_DLY). The repair above gives each its own tie cell, and nearby pins of one
+# value then share one, up to the library's fanout limit, while adjacent pins keep apart.
 source flow/ties.tcl
-share_tie_cells $tie_share_reach
+share_tie_cells $tie_share_reach $tie_pin_spacing
 
 # legal placement
 detailed_placement

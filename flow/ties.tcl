@@ -33,16 +33,19 @@ proc tie_net {tie} {
     }
 }
 
-# Tied pins of every macro are shared out among the fewest tie cells: pins along one edge that
-# are tied to the same value, and lie within reach of the first pin of their group, take the
-# tie cell of the group's middle pin, up to the library's fanout limit. The tie cells that are
-# left without a load go. Each kept tie cell is marked dont_touch, because the later repairs
+# Tied pins of every macro share tie cells, after the tie fan-out repair has given each pin its
+# own. Signal pins along one edge that are tied to the same value form groups in order, each
+# within reach of its first pin, no larger than the library's fanout limit, and with its pins at
+# least the spacing apart. Each group takes the tie cell of its middle pin, and the tie cells
+# left without a load go. The kept ones are marked dont_touch, because the later repairs
 # otherwise give every pin its own tie cell again.
-proc share_tie_cells {reach {libraries ""} {masters {sg13g2_tielo sg13g2_tiehi}}} {
+proc share_tie_cells {reach spacing {libraries ""} {masters {sg13g2_tielo sg13g2_tiehi}}} {
     if {$libraries eq ""} {
         set libraries [list $::env(LIB_SLOW)]
     }
     set block [ord::get_db_block]
+    set reach [expr {round($reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set spacing [expr {round($spacing * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set limits {}
     foreach master $masters {
         dict set limits $master [tie_fanout_limit $master $libraries]
@@ -82,15 +85,21 @@ proc share_tie_cells {reach {libraries ""} {masters {sg13g2_tielo sg13g2_tiehi}}
         dict for {key members} $tied {
             set limit [dict get $limits [lindex $key 1]]
             set groups {}
-            set group {}
             foreach member [lsort -integer -index 0 $members] {
-                if {[llength $group] && ([llength $group] >= $limit || [lindex $member 0] - [lindex $group 0 0] > [dbu $reach])} {
-                    lappend groups $group
-                    set group {}
+                set along [lindex $member 0]
+                set placed 0
+                for {set index 0} {$index < [llength $groups]} {incr index} {
+                    set group [lindex $groups $index]
+                    if {[llength $group] < $limit && $along - [lindex $group 0 0] <= $reach && $along - [lindex $group end 0] >= $spacing} {
+                        lset groups $index [linsert $group end $member]
+                        set placed 1
+                        break
+                    }
                 }
-                lappend group $member
+                if {!$placed} {
+                    lappend groups [list $member]
+                }
             }
-            lappend groups $group
             foreach group $groups {
                 set tie [lindex $group [expr {[llength $group] / 2}] 2]
                 set net [tie_net $tie]
