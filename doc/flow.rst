@@ -335,22 +335,23 @@ inverters). Most of these build the trees of nets with more than 8 loads, the li
 limit. Of the 653 cells that placement adds to nets, 540 lie in such trees, and ``scan_en`` and
 ``rst_n``, which each reach all 941 registers, take 192 and 180. When placement keeps none
 (``-keep_resize_below_overflow 0``), the electrical repair builds the same trees from more cells,
-and the setup repair after the tree rebuffers the paths that were left short. Routed with the hold
-cells described below, that gave 7,492 cells, and 7,415 with the synthesized buffers also removed
-before placement, against 7,422 with the placement's own repair, which is therefore kept.
+and the setup repair after the tree rebuffers the paths that were left short. In three routed
+layouts that differed only there, placement without its repair gave 7,492 cells, and 7,415 with the
+synthesized buffers also removed before placement, against 7,422 with it. The placement's own
+repair is therefore kept.
 
 Of the 368 signal pins of each bank, 252 are tied off (186 low, 66 high): the BIST inputs, port B's
 write data and mask, A_DLY and B_DLY. The two BIST clock pins are tied low as well. The tie fan-out
 repair gives each pin a tie cell of its own, and ``flow/ties.tcl`` then shares them out. Along each
-edge of a macro, signal pins tied to the same value are taken in order into groups. A group starts
-at its lowest pin and takes the next pins of that value within 20 um of it (``tie_share_reach``),
-up to the fanout limit of the tie cell's output in the Liberty (the library's
-``default_max_fanout`` of 8). The group keeps the tie cell of its middle pin, and the other tie
-cells are removed. The pins of one data bit span 17.7 um (five low and two high), so a group seldom
-reaches beyond two bits. The kept tie cells and their nets are marked dont_touch, because the
-repairs at the clock tree and on the global routes would otherwise give every pin of a macro its
-own tie cell again (the layout tool warns that it left them). The procedure finds the macros and
-tie cells by query, so the top's flow can use it too.
+edge of a macro, signal pins tied to the same value are taken in order into groups. A pin joins the
+first group whose first pin lies within 20 um (``tie_share_reach``), whose last pin lies at least
+1.0 um away (``tie_pin_spacing``) and which is below the fanout limit of the tie cell's output in
+the Liberty (the library's ``default_max_fanout`` of 8). Otherwise it starts a group of its own.
+Each group keeps the tie cell of its middle pin, and the other tie cells are removed. The kept tie
+cells and their nets are marked dont_touch, because the repairs at the clock tree and on the global
+routes would otherwise give every pin of a macro its own tie cell again (the layout tool warns that
+it left them). The procedure finds the macros and tie cells by query, so the top's flow can use it
+too.
 
 .. list-table::
    :header-rows: 1
@@ -359,16 +360,21 @@ tie cells by query, so the top's flow can use it too.
      - Pins held
      - Tie cells
    * - sg13g2_tielo
-     - 8, 6, 5 and 1
-     - 20, 32, 4 and 4
+     - 7, 5, 4, 3, 2 and 1
+     - 4, 62, 2, 6, 4 and 4
    * - sg13g2_tiehi
      - 3, 2 and 1
      - 40, 4 and 4
 
-The 504 tied signal pins of the two banks share 100 tie cells, and A_DLY and B_DLY keep one each,
-since no pin of their value lies within reach. The BIST clock pins are left out by the procedure
-and keep one each as well. The tied pins stand 0.51 um apart at the closest, closer than the
-router's horizontal tracks, and the router closes on its first pass with the shared nets.
+Most low groups hold five pins and most high groups three. The 504 tied signal pins of the two
+banks share 122 tie cells. A_DLY and B_DLY keep one each, since no pin of their value lies within
+reach, and so do the BIST clock pins, which the procedure leaves out. That makes 130 tie cells in
+all.
+
+The spacing keeps adjacent pins, which stand 0.51 um apart, on different tie cells. Where two of
+them shared one, the router joined them on Metal2 at the bank edge and left a notch of 0.02 um,
+which the kit's rule M2.b (0.21 um) flags and the router's own check passed. The first layout with
+shared tie cells had four such markers at bank 0, and the one with the spacing has none.
 
 Cells of the synthesized netlist, per unit:
 
@@ -397,7 +403,7 @@ Cells of the synthesized netlist, per unit:
      - 6,406
      - 293,554
 
-After placement the partition holds 7,164 instances in 312,884 um2 (55% of the core). Timing is
+After placement the partition holds 7,186 instances in 313,044 um2 (55% of the core). Timing is
 read in the functional mode (``scan_en`` at 0). These figures are estimates, since the clock tree
 and the hold repair are still to come.
 
@@ -409,15 +415,15 @@ and the hold repair are still to come.
      - Setup TNS (ns)
      - Failing endpoints
    * - clk_smp
-     - 0.805
+     - 0.806
      - 0
      - 0
    * - clk_half
-     - 1.656
+     - 1.639
      - 0
      - 0
 
-With ideal clocks the SRAM data inputs miss hold by up to 0.633 ns (93 endpoints) at the slow
+With ideal clocks the SRAM data inputs miss hold by up to 0.660 ns (92 endpoints) at the slow
 corner, which is left to the hold repair after the clock tree.
 
 Clock tree
@@ -475,13 +481,15 @@ is the latest sink of clk_half. The worst enable path of each gate starts at
 
 Hold is repaired to a margin of 0.1 ns, which covers the difference between the flow's parasitics
 and sign-off's own extraction. The SRAMs' data inputs (``A_DIN``) are the worst case once the tree
-is built, and sign-off's worst hold slack lies at one of them (+0.098 ns at the fast corner,
-+0.073 ns in release 1.0), so the margin stays. Hold repair may use the kit's delay cells
-(sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), which the other repairs and
-the tree leave alone. A delay cell in front of an SRAM data input stands for a chain of about three
-buffers, and the hold cells in front of ``A_DIN`` went from 102 buffers to 30 cells on the same
-placement. The repair adds 107 hold cells after the tree, 56 of them delay cells, and 10 more on
-the global routes.
+is built, and in release 1.0 sign-off's worst hold slack lay at one of them (+0.073 ns at the fast
+corner), so the margin stays. Hold repair may use the kit's delay cells (sg13g2_dlygate4sd1_1,
+sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), which the other repairs and the tree leave alone. A
+delay cell in front of an SRAM data input stands for a chain of about three buffers, and on one
+placement the hold cells in front of ``A_DIN`` went from 102 buffers to 30 cells. The repair adds
+127 hold cells after the tree, 60 of them delay cells. On the global routes it adds 53 more, 51 of
+them in front of output ports, because the output delays count from the mean clock arrival and the
+tree reaches some output registers early. 43 of the 66 hold cells at output ports drive the
+weighted words (``cw_data``).
 
 Routing
 ~~~~~~~
@@ -521,21 +529,21 @@ extraction:
    * - Figure
      - Value
    * - Cells, without fillers
-     - 7,422 (6,406 in the synthesized netlist)
+     - 7,496 (6,406 in the synthesized netlist)
    * - Cell area, without SRAMs and fillers
-     - 124,277 um2 (56% of the core with the SRAMs)
+     - 124,833 um2 (56% of the core with the SRAMs)
    * - Global route overflow
      - 0
    * - Router violations, antenna violations
      - 0, 0
    * - Setup slack
-     - 0.549 ns
+     - 0.552 ns
    * - Hold slack, fast corner
-     - 0.098 ns
+     - 0.084 ns
    * - Insertion, clk_smp and clk_half (ns)
-     - 0.55 to 0.66 and 0.33 to 0.52 (fast: 0.24 to 0.29 and 0.15 to 0.23)
+     - 0.49 to 0.59 and 0.34 to 0.54 (fast: 0.21 to 0.25 and 0.15 to 0.24)
    * - Skew of the registers' mean arrival, clk_smp and clk_half (ns)
-     - 0.052 and 0.148 (fast: 0.022 and 0.067)
+     - 0.051 and 0.156 (fast: 0.022 and 0.064)
    * - Static IR drop
      - 0.11% (limit 1.5%)
 
@@ -545,8 +553,8 @@ reaches first. Insertion is about a third of the partition's 1.8-ns share.
 
 The cells that the flow adds to the synthesized netlist are counted by their names and masters
 in the routed DEF. Release 1.0 gave each tied bank pin its own tie cell from the clock tree on
-and repaired hold with buffers alone. Both changes leave the die, the port buffers and the
-hold margin as they were.
+and repaired hold with buffers alone. The die, the port buffers and the hold margin are as they
+were.
 
 .. list-table::
    :header-rows: 1
@@ -558,15 +566,15 @@ hold margin as they were.
    * - Tie cells on the banks' pins
      - tie fan-out repair, ``flow/ties.tcl``
      - 508
-     - 108
+     - 130
    * - Hold cells
      - hold repair after the tree and on global routes
      - 375
-     - 117 (56 delay cells)
+     - 180 (60 delay cells)
    * - Buffers and inverters of nets over the fanout limit and of late nets
      - timing-driven placement, setup repair
      - 594
-     - 596
+     - 595
    * - Fanout and slew buffers
      - electrical repair
      - 60
@@ -578,11 +586,11 @@ hold margin as they were.
    * - Clock tree cells
      - tree builder
      - 147
-     - 155
+     - 147
    * - Rebuilt logic
      - setup repair
      - 25
-     - 17
+     - 23
    * - Antenna diodes
      - antenna repair
      - 2
@@ -590,17 +598,50 @@ hold margin as they were.
    * - Synthesized cells removed
      - placement and repair
      - 231
-     - 217
+     - 225
    * - Cells in the routed partition
      -
      - 8,068
-     - 7,422
+     - 7,496
 
-Sign-off's slack, slew, capacitance, fanout, antenna and routing checks pass on both. The
-sharing of tie cells alone gave 7,676 cells with +0.569 ns of setup and +0.091 ns of hold slack,
-and the hold cells then brought the count to 7,422 with +0.549 ns and +0.098 ns. Release 1.0
-had +0.532 ns and +0.073 ns. The worst slew at an SRAM address pin is 0.281 ns of its 0.595-ns
-limit, and sign-off's routed wire is 277,640 um against 283,086 um.
+Each change was routed and read by sign-off's slack, slew, capacitance, fanout, antenna and
+routing checks, which passed on every layout below. The kit's DRC deck found the four M2.b
+notches in the third layout. The second shares its tie cells and was not run through the deck.
+The fourth is the present flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cells
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+     - DRC
+   * - Release 1.0
+     - 8,068
+     - +0.532
+     - +0.073
+     - clean
+   * - Tie cells shared within 20 um
+     - 7,676
+     - +0.569
+     - +0.091
+     - not run
+   * - Delay cells in hold repair
+     - 7,422
+     - +0.549
+     - +0.098
+     - 4 markers of M2.b
+   * - Adjacent pins on separate tie cells
+     - 7,496
+     - +0.552
+     - +0.084
+     - clean
+
+The worst hold slack of the present layout lies at an input port (``rd_pos[9]`` to its register),
+the SRAM data inputs have more, and the hold cell count moves with the tree by some 60 cells
+between these layouts, mostly at the output ports. The worst slew at an SRAM address pin is
+0.304 ns of its 0.595-ns limit. The workload's power is 12.03 mW (12.05 mW in release 1.0).
 
 Flow checks
 -----------
