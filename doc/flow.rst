@@ -211,7 +211,7 @@ names the programs that run each step.
      - ``flow/pdn.tcl``
      - ``pdn.odb``, ``pdn.def``
    * - ``make place-mrc_chan``
-     - ``flow/place.tcl``
+     - ``flow/place.tcl``, ``flow/ties.tcl``
      - ``place.odb``, ``place.def``, ``place.v``, ``place.timing.rpt``
    * - ``make cts-mrc_chan``
      - ``flow/cts.tcl``
@@ -330,12 +330,51 @@ capacitance and tie fan-out are repaired, and the cells are legalized. Timing is
 per clock at the slow corner (1.08 V, 125 C) with the derates and uncertainty of the
 constraints and ideal clocks.
 
-Most of a bank's pins on its channel edge are tied off (the BIST inputs, port B's write data and
-mask, A_DLY and B_DLY), and they stand 0.51 um apart, closer than the router's horizontal tracks.
-With a tie cell for each pin every wire must leave the edge between its neighbours, and the
-router left a knot of two or three nets at a few places. After the tie fan-out repair,
-neighbouring pins within 1.6 um that are tied to the same value therefore share the first one's
-tie cell (144 pins), so their wires join at the edge.
+The timing-driven placement repairs as it goes and keeps what it adds (410 buffers and 200
+inverters). Most of these build the trees of nets with more than 8 loads, the library's fanout
+limit. Of the 653 cells that placement adds to nets, 540 lie in such trees, and ``scan_en`` and
+``rst_n``, which each reach all 941 registers, take 192 and 180. When placement keeps none
+(``-keep_resize_below_overflow 0``), the electrical repair builds the same trees from more cells,
+and the setup repair after the tree rebuffers the paths that were left short. In three routed
+layouts that differed only there, placement without its repair gave 7,492 cells, and 7,415 with the
+synthesized buffers also removed before placement, against 7,422 with it. The placement's own
+repair is therefore kept.
+
+Of the 368 signal pins of each bank, 252 are tied off (186 low, 66 high): the BIST inputs, port B's
+write data and mask, A_DLY and B_DLY. The two BIST clock pins are tied low as well. The tie fan-out
+repair gives each pin a tie cell of its own, and ``flow/ties.tcl`` then shares them out. Along each
+edge of a macro, signal pins tied to the same value are taken in order into groups. A pin joins the
+first group whose first pin lies within 20 um (``tie_share_reach``), whose last pin lies at least
+1.0 um away (``tie_pin_spacing``) and which is below the fanout limit of the tie cell's output in
+the Liberty (the library's ``default_max_fanout`` of 8). Otherwise it starts a group of its own.
+Each group keeps the tie cell of its middle pin, and the other tie cells are removed. The kept tie
+cells and their nets are marked dont_touch, because the repairs at the clock tree and on the global
+routes would otherwise give every pin of a macro its own tie cell again (the layout tool warns that
+it left them). The procedure finds the macros and tie cells by query, so the top's flow can use it
+too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie cell
+     - Pins held
+     - Tie cells
+   * - sg13g2_tielo
+     - 7, 5, 4, 3, 2 and 1
+     - 4, 62, 2, 6, 4 and 4
+   * - sg13g2_tiehi
+     - 3, 2 and 1
+     - 40, 4 and 4
+
+Most low groups hold five pins and most high groups three. The 504 tied signal pins of the two
+banks share 122 tie cells. A_DLY and B_DLY keep one each, since no pin of their value lies within
+reach, and so do the BIST clock pins, which the procedure leaves out. That makes 130 tie cells in
+all.
+
+The spacing keeps adjacent pins, which stand 0.51 um apart, on different tie cells. Where two of
+them shared one, the router joined them on Metal2 at the bank edge and left a notch of 0.02 um,
+which the kit's rule M2.b (0.21 um) flags and the router's own check passed. The first layout with
+shared tie cells had four such markers at bank 0, and the one with the spacing has none.
 
 Cells of the synthesized netlist, per unit:
 
@@ -364,7 +403,7 @@ Cells of the synthesized netlist, per unit:
      - 6,406
      - 293,554
 
-After placement the partition holds 7,420 instances in 314,742 um2 (55% of the core). Timing is
+After placement the partition holds 7,186 instances in 313,044 um2 (55% of the core). Timing is
 read in the functional mode (``scan_en`` at 0). These figures are estimates, since the clock tree
 and the hold repair are still to come.
 
@@ -380,11 +419,11 @@ and the hold repair are still to come.
      - 0
      - 0
    * - clk_half
-     - 1.646
+     - 1.639
      - 0
      - 0
 
-With ideal clocks the SRAM data inputs miss hold by up to 0.651 ns (92 endpoints) at the slow
+With ideal clocks the SRAM data inputs miss hold by up to 0.660 ns (92 endpoints) at the slow
 corner, which is left to the hold repair after the clock tree.
 
 Clock tree
@@ -440,10 +479,17 @@ registers of clk_smp lie inside the spread of its free ones, and the clk_half co
 is the latest sink of clk_half. The worst enable path of each gate starts at
 ``rst_n``, since a reset opens every gate.
 
-Hold is repaired to a margin of 0.1 ns, which covers the difference between the flow's
-parasitics and sign-off's own extraction. The SRAMs' data inputs (``A_DIN``) are the worst
-case once the tree is built. The repair adds 356 hold buffers after the tree and 19 more on the
-global routes.
+Hold is repaired to a margin of 0.1 ns, which covers the difference between the flow's parasitics
+and sign-off's own extraction. The SRAMs' data inputs (``A_DIN``) are the worst case once the tree
+is built, and in release 1.0 sign-off's worst hold slack lay at one of them (+0.073 ns at the fast
+corner), so the margin stays. Hold repair may use the kit's delay cells (sg13g2_dlygate4sd1_1,
+sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), which the other repairs and the tree leave alone. A
+delay cell in front of an SRAM data input stands for a chain of about three buffers, and on one
+placement the hold cells in front of ``A_DIN`` went from 102 buffers to 30 cells. The repair adds
+127 hold cells after the tree, 60 of them delay cells. On the global routes it adds 53 more, 51 of
+them in front of output ports, because the output delays count from the mean clock arrival and the
+tree reaches some output registers early. 43 of the 66 hold cells at output ports drive the
+weighted words (``cw_data``).
 
 Routing
 ~~~~~~~
@@ -475,7 +521,7 @@ on datatype 2 and their labels on datatype 25 of each metal, as the kit's decks 
 no pin needs to be copied. ``flow/picture.tcl`` draws ``final.png`` from the DEF in OpenROAD.
 
 Results at the slow corner unless noted, in the functional mode, from the sign-off's own
-extraction (run R8):
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -483,27 +529,119 @@ extraction (run R8):
    * - Figure
      - Value
    * - Cells, without fillers
-     - 8,068 (6,406 in the synthesized netlist)
+     - 7,496 (6,406 in the synthesized netlist)
    * - Cell area, without SRAMs and fillers
-     - 128,606 um2 (56% of the core with the SRAMs)
+     - 124,833 um2 (56% of the core with the SRAMs)
    * - Global route overflow
      - 0
    * - Router violations, antenna violations
      - 0, 0
    * - Setup slack
-     - 0.532 ns
+     - 0.552 ns
    * - Hold slack, fast corner
-     - 0.073 ns
+     - 0.084 ns
    * - Insertion, clk_smp and clk_half (ns)
-     - 0.50 to 0.62 and 0.33 to 0.52 (fast: 0.22 to 0.27 and 0.14 to 0.23)
+     - 0.49 to 0.59 and 0.34 to 0.54 (fast: 0.21 to 0.25 and 0.15 to 0.24)
    * - Skew of the registers' mean arrival, clk_smp and clk_half (ns)
-     - 0.058 and 0.157 (fast: 0.027 and 0.071)
+     - 0.051 and 0.156 (fast: 0.022 and 0.064)
    * - Static IR drop
      - 0.11% (limit 1.5%)
 
 No setup or hold path fails at either corner, so TNS is 0 throughout. The insertion and skew
 rows come from ``make clock-report-mrc_chan`` and count the SRAM clock pins, which clk_half
 reaches first. Insertion is about a third of the partition's 1.8-ns share.
+
+The cells that the flow adds to the synthesized netlist are counted by their names and masters
+in the routed DEF. Release 1.0 gave each tied bank pin its own tie cell from the clock tree on
+and repaired hold with buffers alone. The die, the port buffers and the hold margin are as they
+were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Added by
+     - Release 1.0
+     - Release 1.1
+   * - Tie cells on the banks' pins
+     - tie fan-out repair, ``flow/ties.tcl``
+     - 508
+     - 130
+   * - Hold cells
+     - hold repair after the tree and on global routes
+     - 375
+     - 180 (60 delay cells)
+   * - Buffers and inverters of nets over the fanout limit and of late nets
+     - timing-driven placement, setup repair
+     - 594
+     - 595
+   * - Fanout and slew buffers
+     - electrical repair
+     - 60
+     - 55
+   * - Port buffers
+     - ``buffer_ports``
+     - 186
+     - 186
+   * - Clock tree cells
+     - tree builder
+     - 147
+     - 147
+   * - Rebuilt logic
+     - setup repair
+     - 25
+     - 23
+   * - Antenna diodes
+     - antenna repair
+     - 2
+     - 3
+   * - Synthesized cells removed
+     - placement and repair
+     - 231
+     - 225
+   * - Cells in the routed partition
+     -
+     - 8,068
+     - 7,496
+
+Each change was routed and read by sign-off's slack, slew, capacitance, fanout, antenna and
+routing checks, which passed on every layout below. The kit's DRC deck found the four M2.b
+notches in the third layout. The second shares its tie cells and was not run through the deck.
+The fourth is the present flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cells
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+     - DRC
+   * - Release 1.0
+     - 8,068
+     - +0.532
+     - +0.073
+     - clean
+   * - Tie cells shared within 20 um
+     - 7,676
+     - +0.569
+     - +0.091
+     - not run
+   * - Delay cells in hold repair
+     - 7,422
+     - +0.549
+     - +0.098
+     - 4 markers of M2.b
+   * - Adjacent pins on separate tie cells
+     - 7,496
+     - +0.552
+     - +0.084
+     - clean
+
+The worst hold slack of the present layout lies at an input port (``rd_pos[9]`` to its register),
+the SRAM data inputs have more, and the hold cell count moves with the tree by some 60 cells
+between these layouts, mostly at the output ports. The worst slew at an SRAM address pin is
+0.304 ns of its 0.595-ns limit. The workload's power is 12.03 mW (12.05 mW in release 1.0).
 
 Flow checks
 -----------
