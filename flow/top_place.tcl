@@ -95,6 +95,12 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+
+# SRAM tie-offs
+# As in the partition, nearby tied pins of one value on an output-buffer SRAM share a tie cell,
+# and pins that share one stand at least 1 um apart.
+source flow/ties.tcl
+share_tie_cells 20.0 1.0
 save_step place_repair
 
 # legal placement
