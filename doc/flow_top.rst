@@ -253,23 +253,26 @@ gives the places from which the eight chains are stitched. Chain i enters partit
 partitions' scan inputs are thus the same in the layout as in the RTL, so the equivalence checks
 compare them like every other macro input.
 
-The top's 3,497 registers are cut into eight segments of 437 or 438 from west to east, so that
-each segment lies above the partition whose chain it continues. Within a segment the hclk
-registers come first, then the sample-clock registers in a snake over bands of ten rows from
-south to north, so that a chain changes clock at most once and ends on a sample-clock register.
-The scan outputs are timed against clk_smp, and a chain that ended on an hclk register made an
-unlisted crossing to its port. A chain never ends on the first stage of a synchronizer or on a
-divider register of mrc_clock_gen. ``build/oronsay_mrc/scan.rpt`` lists each segment's ends. The
-scan shift simulation reads the placed netlist with the partition's and shifts all eight chains
-of 907 to 909 registers.
+The top's registers are split by clock branch, found by tracing each register's clock pin back
+through buffers and clock gates to a bypass mux of mrc_clock_gen, to the hclk port or to the
+clk_smp pin. The sample registers are cut into eight segments from west to east, so that each
+lies above the partition whose chain it continues. Within a segment they follow their branch,
+clk_qtr, clk_half and then clk_smp, each in a snake over bands of ten rows from south to north.
+The 354 hclk registers are split between chains 0 and 1, which end on them behind a lockup latch
+(``scan_lockup_hclk_0`` and ``_1``, clocked by the clk_smp branch), so those two chains take
+fewer sample registers and every chain holds 435 to 439 of the top's registers. The two divider
+registers are clocked at the clk_smp pin ahead of the tree. They stand together in front of the
+sample register nearest to them, in a chain that ends on clk_smp, followed by the lockup latch
+``scan_lockup_dividers`` on their own clock. A lockup latch is an sg13g2_dllrq_1 with its reset
+tied high through a tie cell of its own, marked dont_touch except while the tree moves its
+clock pin. A chain never ends on the first stage of a synchronizer. ``build/oronsay_mrc/scan.rpt``
+lists each chain's branches, latches and ends. The scan shift simulation reads the placed
+netlist with the partition's, passes through the latches, and shifts all eight chains of 906 to
+909 registers. The specification gives the reasons under Test clocking.
 
-Each divider register is moved in front of the register nearest to it in its segment. Its
-output is the source of a divided clock, and once a long scan link from it drew a repair buffer
-between the register and its bypass mux, which added 0.9 ns to clk_qtr and broke hold.
-
-The divider registers are clocked at the clk_smp pin, about 1.5 ns ahead of every register
-behind the tree. The scan link out of a divider is therefore padded with delay cells after the
-tree until it meets hold at both corners.
+The divider registers' scan link needed delay cells after the tree in release 1.0, because the
+register after them is clocked about 2 ns later at the slow corner. The latch holds their bit
+until the falling edge, so the link meets hold without them.
 
 Placement
 ---------
@@ -283,7 +286,12 @@ the partition pins they read, and two outputs of partition 2 drove up to 463 fF 
 view's limit of 300 fF. Without the second, one gcell edge over partition 2 kept a track of
 overflow. Soft blockages bind only the global placer, so trunk and repair buffers are still
 legalized under them, and both are removed after placement. Electrical repair and tie
-cells follow, then detailed placement. Timing is taken at the slow corner (1.08 V, 125 C) with
+cells follow, then detailed placement. The timing-driven pass keeps none of its own buffering
+(``-keep_resize_below_overflow 0``): in release 1.0 it left 3,595 buffers, 2,320 of them still in
+the routed layout, on nets with over a nanosecond of setup slack, and the electrical repair now
+buffers the long and heavily loaded nets itself. The output-buffer SRAMs' tied pins share tie
+cells as in the partition (``flow/ties.tcl``): nearby pins of one value on one edge take one
+cell, up to the Liberty's fanout limit of 8, with at least 1 um between pins that share one. Timing is taken at the slow corner (1.08 V, 125 C) with
 the 5% derates and the setup uncertainty of the constraints and with ideal clocks. The stage
 writes ``place_global``, ``place_repair`` and ``place`` (database and DEF) and the netlist
 ``place.v``, in which each partition's scan pins are buses.
@@ -325,14 +333,20 @@ to arrivals 0.27 ns later than routed.
 
 clk_qtr has sinks only in the strip and takes a strip branch alone. The three strip entry
 buffers stand 60 um apart (clk_qtr to the west, clk_half to the east), because their roots
-crowded Metal3 where they met. hclk gets its own tree behind a buffer at its pin, and is
-balanced with the sample clocks as a branch of its own. In shift, hclk and clk_smp are one
-tester clock, and with its own short tree (0.5 ns against 1.9 ns) the bus registers missed hold
-by 0.9 ns into the sample-clock registers they feed.
+crowded Metal3 where they met. hclk gets its own tree and is not balanced with the sample
+clocks (0.7 to 1.0 ns of insertion at the slow corner against about 2 ns). In release 1.0 it was
+delayed by six cells to the strip's arrival, because shift then took hclk and clk_smp as one
+tester clock. The specification now lets their pins differ by up to 0.5 ns in shift and bridges
+the chains between them with lockup latches, and its crossings in func are bounded without
+clock latency, so the delay served nothing.
 
 The clk_smp branch gets delay cells behind its bypass mux until it leaves mrc_clock_gen level
 with clk_half, whose mux follows the divider register. Three cells leave clk_smp 0.01 ns behind
-clk_half at the mux outputs.
+clk_half at the mux outputs. The bypass legs of the clk_half and clk_qtr muxes, which carry
+clk_smp in scan, get the same three cells in front of the mux, so that the three branches also
+leave level in shift. In release 1.0 the legs had none, and in shift the clk_half and clk_qtr
+branches arrived a divider's delay early: 330 of the 1,613 cells of the shift repair padded
+paths from them into the clk_smp branch.
 
 Each of the top's 47 clock gates (``mrc_clock_gate``, in mrc_align_ctrl, mrc_weight_engine,
 mrc_output_buffer and mrc_ahb_regs) roots the subtree of its bank. The tree builder builds a net
@@ -365,10 +379,16 @@ takes no data check at a port on which a clock is defined, and constraints place
 no path at sign-off.
 
 The constraints are read again once the tree stands, so that the port budgets count from the
-mean clock arrival. Repair then runs at the slow and the fast corner in one session with
-``scan_en`` left free, so that the shift paths get hold repair, with a setup margin of 0.05 ns
-and a hold margin of 0.1 ns for the SRAMs. Results are taken afterwards in a session for each
-corner, because a session with both mixes the latencies of divided and forwarded clocks.
+mean clock arrival. Repair then runs at the slow and the fast corner in one session on the
+functional mode alone, with ``scan_en`` held low (its own tree comes from the electrical repair
+with ``-case_ports``), because the shift repair times the scan links and the capture cycle at
+the tester clock on the routed layout. The setup margin is 0.05 ns and the hold margin 0.12 ns,
+for the SRAMs' 0.33 ns hold time at the fast corner and for the 0.016 ns that extraction took
+from a 0.1 ns margin. Hold repair may use the delay cells sg13g2_dlygate4sd1_1 to sd3_1, which
+stay barred for every other step: one of them holds as much as seven or eight sg13g2_buf_1,
+which release 1.0's repair strung in front of each SRAM data input. Results are taken afterwards
+in a session for each corner, because a session with both mixes the latencies of divided and
+forwarded clocks.
 
 Routing
 -------
@@ -403,12 +423,12 @@ north pins.
 Hold repair in shift
 --------------------
 
-The routing stage repairs with the functional constraints alone. There hclk and the sample
-clocks have no hold check between them, and clk_half and clk_qtr carry the divider's delay. In
-shift both ports are one tester clock and the dividers are bypassed, and the routed layout
-missed hold at the fast corner on 8 clk_smp ends (by up to 0.020 ns) and 2 hclk ends (by up to
-0.030 ns), all in the status and configuration copies of mrc_ahb_regs and the first stage of
-the rst_n synchronizer.
+The routing stage repairs the functional mode alone. In shift and capture the dividers are
+bypassed, scan_en is free and hclk and clk_smp pulse from one tester, and the routed layout
+misses hold on a few ends at the fast corner. ``make test-hold-oronsay_mrc``
+(``flow/test_hold_classes.tcl``) classes every end under the repair's margin on the routed
+layout, before the repair, at each corner by the clocks and trees between its two ends, and
+follows each cell that the repair adds to the ends that it feeds.
 
 ``flow/top_hold.tcl`` (``make hold-oronsay_mrc``, run by ``make route-oronsay_mrc``) is an ECO
 on the routed database. It reads ``route.odb``, the shift constraints and the SPEF of both
@@ -452,11 +472,51 @@ the incremental global route is closed and the detailed router runs. The stage t
      - +0.104
      - +0.107
 
-The shift constraints leave scan_en free, so that the capture cycle is timed at the tester
-clock as well as the shift. The repair then adds about 1,400 to 1,600 buffers, against 400 to
-700 when only the shift was timed, and costs no func slack below the figures of the next
-section.
+In release 1.0 the repair added 1,613 cells for 255 ends under the margin at the fast corner,
+by class as below (run R10's layout, release 1.0's constraints). The capture paths between hclk
+and the sample clocks took most of them, although the tester never pulses both clocks in one
+capture cycle. The bypass legs, which had no matched delay, took most of the rest.
 
+.. list-table:: Shift and capture hold, fast corner, release 1.0 (run R10)
+   :header-rows: 1
+
+   * - Class
+     - Ends under 0.05 ns
+     - Worst slack (ns)
+     - Cells added
+   * - capture, hclk against the sample clocks
+     - 197
+     - -0.013
+     - 1,164
+   * - capture, clk_half or clk_qtr branch to clk_smp branch
+     - 41
+     - +0.022
+     - 245
+   * - scan link, clk_half or clk_qtr branch to clk_smp branch
+     - 13
+     - +0.001
+     - 57
+   * - capture at a port (rst_n into its synchronizer)
+     - 3
+     - -0.054
+     - 24
+   * - scan link, partition to top
+     - 1
+     - +0.032
+     - 5
+   * - scan links across hclk, paths within one branch or across a partition, cells serving several
+     - 0
+     -
+     - 118
+
+Each class is now mended where it arises. Capture is constrained as the tester applies it, so
+the hold checks at D pins between hclk and clk_smp go. The bypass legs carry the clk_smp
+branch's matched delay. The chains follow the clock branches and meet hclk and the dividers
+through lockup latches. The hclk tree is no longer delayed to the strip. What remains at the
+fast corner are the rst_n port into the first stage of its synchronizer and the hresetn
+removal checks at the synchronizer of its clk_smp copy, which now carry the 0.5 ns of pin skew,
+and the repair pads capture paths that meet its margin narrowly toward 0.1 ns. The results of
+the release build are in the run record of release 1.1.
 The GDS (``make gds-oronsay_mrc``) is merged from the routed DEF, the kit's cell and SRAM GDS
 and the partition's routed GDS, and waits for the latter. The partition's LEF is passed with
 its full path, because the GDS reader looks for a relative LEF path beside the DEF, and without
