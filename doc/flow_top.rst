@@ -504,7 +504,7 @@ capture cycle. The bypass legs, which had no matched delay, took most of the res
      - 1
      - +0.032
      - 5
-   * - scan links across hclk, paths within one branch or across a partition, cells serving several
+   * - other scan links and paths, and cells that serve several classes
      - 0
      -
      - 118
