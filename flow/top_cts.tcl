@@ -213,6 +213,47 @@ clock_tree_synthesis -clk_nets [concat [lmap net $strip_nets {$net getName}] [$h
     -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
 
+# fanout of the built trees
+# The tree builder can leave more loads on a tree net than the Liberty's fanout limit of 8 (14
+# on clk_qtr's strip entry in release 1.1's first routing). Such a net's loads are split by
+# place into groups under a buffer each.
+set fanout_limit 8
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [loads_of $net]
+    if {[llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set ordered {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ordered [list $x $iterm]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 1}]
+    set groups [expr {([llength $ordered] + $fanout_limit - 1) / $fanout_limit}]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        add_buffer clock_split_$split sg13g2_buf_16 [microns [expr {$sum_x / [llength $members]}]] \
+            [microns [expr {$sum_y / [llength $members]}]] $members
+        incr split
+    }
+}
+puts $record "tree nets over the fanout limit: $split buffers added"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # hclk is not balanced with the sample clocks. In func their crossings are bounded without
 # clock latency, and in shift the two pins may differ by the skew that the test clocking allows,
 # which the scan links bridge with lockup latches.
@@ -349,11 +390,27 @@ set port_buffer [[lindex [[$port getNet] getITerms] 0] getInst]
 lassign [[$port getBBox] xMin] port_x
 set port_y [[$port getBBox] yMin]
 set half_mean [strip_arrival clk_half]
-set candidates {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
+# Only nets of the free clk_half tree qualify, reached from the strip's entry buffer through
+# buffers alone. A net behind a clock gate stops with its bank, and in release 1.1's first
+# routing the port was hung on one and dec_clk stood still.
+set free_nets {}
+set pending [list [output_net [$block findInst clk_half_strip]]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend free_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set next [[[$iterm getInst] findITerm X] getNet]
+        if {$next ne "NULL"} {
+            lappend pending $next
+        }
     }
+}
+set candidates {}
+foreach net $free_nets {
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
