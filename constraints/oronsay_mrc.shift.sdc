@@ -51,6 +51,13 @@ set_input_delay {*}$bus -min 0.0 $bus_inputs
 set_output_delay {*}$bus -max 20.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$bus -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
+# reset inputs at their synchronizers
+# rst_n and hresetn enter the clk_smp domain through two-register synchronizers whose release is
+# synchronized, so, as in func, their hold and removal checks there have no meaning. Their setup
+# and recovery keep the port's budget.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_rstsync.u_sync_rst.meta*/D]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_smp]
+
 # capture across the bus clock crossings
 # The tester pulses clk_smp and hclk together in shift but never both in one capture cycle, so
 # a register's D pin never captures on the edge that launched data from the other clock. Those
