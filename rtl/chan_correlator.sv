@@ -3,6 +3,7 @@ module chan_correlator #(
 ) (
   input  logic               clk_smp,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [15:0]        pair_data,
   input  logic [7:0]         threshold,
   output logic               peak_valid,
@@ -329,11 +330,27 @@ module chan_correlator #(
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid <= 1'b0;
+    end else begin
+      peak_valid <= select_valid && above_threshold;
+    end
+  end
+
+  // The event fields matter only with peak_valid, so they load after a local peak alone.
+  logic clk_peak;
+
+  mrc_clock_gate u_gate_peak (
+    .clk         (clk_smp),
+    .enable      (select_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_peak)
+  );
+
+  always_ff @(posedge clk_peak or negedge rst_n) begin
+    if (!rst_n) begin
       peak_pos <= '0;
       peak_corr <= '0;
       peak_energy <= '0;
     end else begin
-      peak_valid <= select_valid && above_threshold;
       peak_pos <= {select_pair, select_parity};
       peak_corr <= $signed({1'b0, select_corr});
       peak_energy <= select_energy;

@@ -58,6 +58,7 @@ module mrc_chan #(
   ) u_correlator (
     .clk_smp     (clk_smp),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .pair_data   (pair_data),
     .threshold   (threshold),
     .peak_valid  (peak_valid),

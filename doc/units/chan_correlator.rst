@@ -56,7 +56,10 @@ amplitude A = C/32 and the noise variance s2 = E/32 - A^2, scaled by 32 and 1,02
 they stay exact integers. C lies between 1 and 4,096 at an event and S between 0 and 2^24.
 mk_pos is the symbol index n of the marker's last symbol, modulo 2,048. The three outputs
 change only on the edge where mk_valid rises and hold until the next event. Their 49
-registers are clocked through a clock gate (u_gate_event) that peak_valid opens.
+registers are clocked through a clock gate (u_gate_event) that peak_valid opens. The
+correlator's own event fields (peak_pos, peak_corr and peak_energy, 45 registers) load only
+after a local peak, on a gate that select_valid opens (u_gate_peak). That covers every event
+without waiting for the threshold test's multipliers.
 
 Pipeline and latency
 ^^^^^^^^^^^^^^^^^^^^
