@@ -2,6 +2,7 @@ module chan_delay_buffer (
   input  logic        clk_smp,
   input  logic        clk_half,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] pair_data,
   input  logic        rd_start,
   input  logic [10:0] rd_pos,
@@ -31,18 +32,41 @@ module chan_delay_buffer (
   // Every register that clk_half samples changes only on the clk_smp edges between clk_half
   // edges. A change on a shared edge would be caught one clk_half cycle early in a zero-delay
   // simulation, where the divided clock is derived from a clk_smp register.
+  // Each packing bank loads on every other clk_smp edge, so each gets a gate on its phase. Like
+  // every gate here it also opens while rst_n is low, so its bank takes the reset on every edge.
+  logic        clk_pack;
+  logic        clk_high;
   logic [15:0] low_pair;
   logic [15:0] high_pair;
   logic [31:0] pack_word;
 
-  always_ff @(posedge clk_smp or negedge rst_n) begin
+  mrc_clock_gate u_gate_pack (
+    .clk         (clk_smp),
+    .enable      (half_phase || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_pack)
+  );
+
+  mrc_clock_gate u_gate_high (
+    .clk         (clk_smp),
+    .enable      (!half_phase || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_high)
+  );
+
+  always_ff @(posedge clk_pack or negedge rst_n) begin
     if (!rst_n) begin
       low_pair <= '0;
-      high_pair <= '0;
       pack_word <= '0;
-    end else if (half_phase) begin
+    end else begin
       low_pair <= pair_data;
       pack_word <= {high_pair, low_pair};
+    end
+  end
+
+  always_ff @(posedge clk_high or negedge rst_n) begin
+    if (!rst_n) begin
+      high_pair <= '0;
     end else begin
       high_pair <= pair_data;
     end
@@ -106,6 +130,18 @@ module chan_delay_buffer (
   assign odd_addr = rd_ptr[8:1];
   assign even_addr = rd_ptr[8:1] + {7'd0, rd_ptr[0]};
 
+  // one bank per step
+  // From one word to the next only the bank that holds the word after the pointer is read, the
+  // even bank for an odd pointer and the odd bank for an even one. The word at the pointer came
+  // in the cycle before, and the first cycle of a read fetches both.
+  logic rd_first;
+  logic even_read;
+  logic odd_read;
+
+  assign rd_first = rd_count == 8'd0;
+  assign even_read = rd_active && (rd_first || rd_ptr[0]);
+  assign odd_read = rd_active && (rd_first || !rd_ptr[0]);
+
   // memories
   logic [31:0] even_dout;
   logic [31:0] odd_dout;
@@ -120,7 +156,7 @@ module chan_delay_buffer (
     .wr_en   (even_write),
     .wr_addr (wr_word[8:1]),
     .wr_data (pack_word),
-    .rd_en   (rd_active),
+    .rd_en   (even_read),
     .rd_addr (even_addr),
     .rd_data (even_dout)
   );
@@ -130,60 +166,77 @@ module chan_delay_buffer (
     .wr_en   (odd_write),
     .wr_addr (wr_word[8:1]),
     .wr_data (pack_word),
-    .rd_en   (rd_active),
+    .rd_en   (odd_read),
     .rd_addr (odd_addr),
     .rd_data (odd_dout)
   );
 
   // memory read cycle
   logic       issue_valid;
+  logic       issue_first;
   logic       issue_swap;
   logic [1:0] issue_offset;
 
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_first <= 1'b0;
       issue_swap <= 1'b0;
       issue_offset <= '0;
     end else begin
       issue_valid <= rd_active;
+      issue_first <= rd_first;
       issue_swap <= rd_ptr[0];
       issue_offset <= rd_offset;
     end
   end
 
-  // memory output registers
-  logic [31:0] even_q;
-  logic [31:0] odd_q;
+  // memory output registers, words w and w + 1
+  // After the first cycle the word read is w + 1, and word w moves over from next_q. Both load
+  // only behind a read, so a bank's output is never taken in a cycle that did not read it.
+  logic [31:0] pointer_dout;
+  logic [31:0] following_dout;
+  logic        clk_fetch;
+  logic [31:0] first_q;
+  logic [31:0] next_q;
   logic        fetch_valid;
-  logic        fetch_swap;
   logic [1:0]  fetch_offset;
+
+  assign pointer_dout = issue_swap ? odd_dout : even_dout;
+  assign following_dout = issue_swap ? even_dout : odd_dout;
+
+  mrc_clock_gate u_gate_fetch (
+    .clk         (clk_half),
+    .enable      (issue_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_fetch)
+  );
+
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= '0;
+      next_q <= '0;
+    end else begin
+      first_q <= issue_first ? pointer_dout : next_q;
+      next_q <= following_dout;
+    end
+  end
 
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
-      even_q <= '0;
-      odd_q <= '0;
       fetch_valid <= 1'b0;
-      fetch_swap <= 1'b0;
       fetch_offset <= '0;
     end else begin
-      even_q <= even_dout;
-      odd_q <= odd_dout;
       fetch_valid <= issue_valid;
-      fetch_swap <= issue_swap;
       fetch_offset <= issue_offset;
     end
   end
 
   // symbol alignment
-  logic [31:0] first_word;
-  logic [31:0] next_word;
   logic [55:0] word_pair;
   logic [31:0] aligned;
 
-  assign first_word = fetch_swap ? odd_q : even_q;
-  assign next_word = fetch_swap ? even_q : odd_q;
-  assign word_pair = {next_word[23:0], first_word};
+  assign word_pair = {next_q[23:0], first_q};
 
   always_comb begin
     case (fetch_offset)

@@ -89,6 +89,7 @@ module mrc_chan #(
     .clk_smp   (clk_smp),
     .clk_half  (clk_half),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .pair_data (pair_data),
     .rd_start  (rd_start),
     .rd_pos    (rd_pos),

@@ -42,8 +42,8 @@ of rd_start, called H0 below, takes the request. It is also the edge that would 
 rd_start directly.
 
 From H1 on, one word is fetched per cycle for 256 cycles. For output word j the read offset
-is q = p + 4j, with p = rd_pos, and word w0 = q div 4 and word w0 + 1 are read in the same
-cycle from opposite banks:
+is q = p + 4j, with p = rd_pos, and output word j needs words w0 = q div 4 and w0 + 1, which
+sit in opposite banks at these addresses:
 
 .. list-table::
    :header-rows: 1
@@ -55,10 +55,15 @@ cycle from opposite banks:
    * - 1 (odd words)
      - w0 div 2
 
-The SRAM outputs go straight into ``even_q`` and ``odd_q`` because the clock to output time
-is 5.32 ns at the slow corner. The next stage orders the two words into a 7-byte window
-(word w0 in the low bytes) and selects the four bytes that start at byte q mod 4. Lane 0 of
-rd_word is symbol q.
+From one output word to the next only the address of the bank that holds w0 + 1 moves, so
+only that bank is read (``even_read``, ``odd_read``). The first cycle of a read, where
+rd_count is 0, reads both banks. The SRAM outputs go straight into registers because the
+clock to output time is 5.32 ns at the slow corner. ``next_q`` takes word w0 + 1 from the bank
+that was read, and ``first_q`` takes word w0, from its bank in the first cycle and from
+next_q in every later one. Both load only in cycles that follow a read, on a gate that
+issue_valid opens, so the output of a bank that was not read is never taken. The next stage
+joins the two words into a 7-byte window (word w0 in the low bytes) and selects the four
+bytes that start at byte q mod 4. Lane 0 of rd_word is symbol q.
 
 The read must stay behind the writes. rd_pos must lie between 16 and 2,000 symbols behind
 the last symbol registered at the pins on the clk_smp edge where rd_start rises. The
@@ -85,9 +90,10 @@ weight_smp's gate (u_gate_load) takes wt_load from the port through a single OR 
 reset, because every gate of a bank with a reset also opens while rst_n is low. weight_half's
 gate (u_gate_copy) is open while weight_half differs from weight_smp, so the copy loads on
 the first clk_half edge after each load and then holds, exactly as a copy on every edge
-would. The SRAM output registers, rd_word and cw_data are busy in 256 of every 264 clk_half
-cycles and keep their plain clock, as do the packing registers, which load on a fixed clk_smp
-phase.
+would. rd_word and cw_data are busy in 256 of every 264 clk_half cycles and keep their plain
+clock. The packing registers load on every other clk_smp edge, low_pair and pack_word on a
+gate that half_phase opens (u_gate_pack) and high_pair on one that its inverse opens
+(u_gate_high). first_q and next_q run on u_gate_fetch, which issue_valid opens.
 
 Read latency
 ^^^^^^^^^^^^
@@ -103,9 +109,9 @@ the clk_half edge on which rd_start rises, and stays high for 256 cycles.
    * - H0
      - rd_active, rd_ptr (word w0), rd_offset
    * - H1
-     - SRAM read of words w0 and w0 + 1, issue_valid
+     - SRAM read of word w0 + 1 (and of w0 in the first cycle), issue_valid
    * - H2
-     - even_q, odd_q, fetch_valid
+     - first_q, next_q, fetch_valid
    * - H3
      - rd_word, rd_valid
    * - H4
