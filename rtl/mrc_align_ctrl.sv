@@ -100,8 +100,11 @@ module mrc_align_ctrl (
   for (genvar k = 0; k < 4; k++) begin : g_chan
 
     // input registers
+    // The event fields matter only with in_valid, so they load on the partition's mk_valid
+    // alone.
 
     logic        in_valid;
+    logic        clk_marker;
     logic [10:0] in_pos;
     logic [12:0] in_corr;
     logic [24:0] in_var;
@@ -109,11 +112,24 @@ module mrc_align_ctrl (
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         in_valid <= 1'b0;
+      end else begin
+        in_valid <= mk_valid[k];
+      end
+    end
+
+    mrc_clock_gate u_gate_marker (
+      .clk         (clk_smp),
+      .enable      (mk_valid[k] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_marker)
+    );
+
+    always_ff @(posedge clk_marker or negedge rst_n) begin
+      if (!rst_n) begin
         in_pos <= '0;
         in_corr <= '0;
         in_var <= '0;
       end else begin
-        in_valid <= mk_valid[k];
         in_pos <= mk_pos[11*k +: 11];
         in_corr <= st_corr[13*k +: 13];
         in_var <= st_var[25*k +: 25];
@@ -125,23 +141,29 @@ module mrc_align_ctrl (
     logic [10:0] expected;
     logic [9:0]  miss_key;
     logic [3:0]  misses;
+    logic        key_hit;
     logic        match;
     logic        miss;
     logic [3:0]  misses_next;
     logic        give_up;
+    logic        track_start;
+    logic        track_step;
 
     // A miss is declared when the age of the expected marker first reaches 64 symbols. The
     // key holds bits 10:1 of expected + 64, which sym_now (always odd) meets at age 64 or 65.
+    assign key_hit = sym_now[10:1] == miss_key;
     assign match = in_valid && state[k] != SEARCH && in_pos == expected;
-    assign miss = state[k] != SEARCH && !match && sym_now[10:1] == miss_key;
+    assign miss = state[k] != SEARCH && !match && key_hit;
     assign misses_next = misses + 4'd1;
     assign give_up = misses_next >= fly_limit;
+
+    // the expected marker moves on the first event, a match, or a miss that keeps the lock
+    assign track_start = chan_on[k] && state[k] == SEARCH && in_valid;
+    assign track_step = chan_on[k] && (match || (miss && state[k][1] && !give_up));
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         state[k] <= SEARCH;
-        expected <= '0;
-        miss_key <= '0;
         misses <= '0;
       end else if (!chan_on[k]) begin
         state[k] <= SEARCH;
@@ -151,15 +173,11 @@ module mrc_align_ctrl (
           SEARCH: begin
             if (in_valid) begin
               state[k] <= VERIFY;
-              expected <= in_pos + 11'(FRAME);
-              miss_key <= 10'((in_pos + 11'(FRAME + LAT_MAX)) >> 1);
             end
           end
           VERIFY: begin
             if (match) begin
               state[k] <= LOCKED;
-              expected <= expected + 11'(FRAME);
-              miss_key <= miss_key + 10'(HALF_FRAME);
               misses <= '0;
             end else if (miss) begin
               state[k] <= SEARCH;
@@ -168,20 +186,46 @@ module mrc_align_ctrl (
           default: begin
             if (match) begin
               state[k] <= LOCKED;
-              expected <= expected + 11'(FRAME);
-              miss_key <= miss_key + 10'(HALF_FRAME);
               misses <= '0;
             end else if (miss && give_up) begin
               state[k] <= SEARCH;
               misses <= '0;
             end else if (miss) begin
               state[k] <= FLYWHEEL;
-              expected <= expected + 11'(FRAME);
-              miss_key <= miss_key + 10'(HALF_FRAME);
               misses <= misses_next;
             end
           end
         endcase
+      end
+    end
+
+    // expected marker and its request position
+    // Every load follows an event or a key hit, so the gate opens on those and the lock state
+    // still selects inside the bank.
+    logic        clk_track;
+    logic [10:0] request_pos;
+
+    mrc_clock_gate u_gate_track (
+      .clk         (clk_smp),
+      .enable      (in_valid || key_hit || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_track)
+    );
+
+    always_ff @(posedge clk_track or negedge rst_n) begin
+      if (!rst_n) begin
+        expected <= '0;
+        miss_key <= '0;
+        request_pos <= '0;
+      end else begin
+        request_pos <= expected;
+        if (track_start) begin
+          expected <= in_pos + 11'(FRAME);
+          miss_key <= 10'((in_pos + 11'(FRAME + LAT_MAX)) >> 1);
+        end else if (track_step) begin
+          expected <= expected + 11'(FRAME);
+          miss_key <= miss_key + 10'(HALF_FRAME);
+        end
       end
     end
 
@@ -215,19 +259,16 @@ module mrc_align_ctrl (
 
     // marker request: accepted or predicted
 
-    logic        request_valid;
-    logic        request_accept;
-    logic [10:0] request_pos;
+    logic request_valid;
+    logic request_accept;
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         request_valid <= 1'b0;
         request_accept <= 1'b0;
-        request_pos <= '0;
       end else begin
-        request_valid <= chan_on[k] && (match || (miss && state[k][1] && !give_up));
+        request_valid <= track_step;
         request_accept <= chan_on[k] && match;
-        request_pos <= expected;
       end
     end
 
@@ -241,16 +282,32 @@ module mrc_align_ctrl (
     logic [12:0] distance;
 
     // aged_age is the age two cycles later, when the timeline is compared
+    // From here to the pairing each stage's fields load only behind a valid request.
+    logic clk_request;
+
     assign age_now = sym_now - request_pos;
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         aged_valid <= 1'b0;
+      end else begin
+        aged_valid <= request_valid;
+      end
+    end
+
+    mrc_clock_gate u_gate_request (
+      .clk         (clk_smp),
+      .enable      (request_valid || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_request)
+    );
+
+    always_ff @(posedge clk_request or negedge rst_n) begin
+      if (!rst_n) begin
         aged_accept <= 1'b0;
         aged_pos <= '0;
         aged_age <= '0;
       end else begin
-        aged_valid <= request_valid;
         aged_accept <= request_accept;
         aged_pos <= request_pos;
         aged_age <= {1'b0, age_now} + 12'd4;
@@ -266,6 +323,7 @@ module mrc_align_ctrl (
     // timeline difference
 
     logic        stamp_valid;
+    logic        clk_aged;
     logic        stamp_accept;
     logic [10:0] stamp_pos;
     logic [11:0] stamp_age;
@@ -274,12 +332,25 @@ module mrc_align_ctrl (
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         stamp_valid <= 1'b0;
+      end else begin
+        stamp_valid <= aged_valid;
+      end
+    end
+
+    mrc_clock_gate u_gate_aged (
+      .clk         (clk_smp),
+      .enable      (aged_valid || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_aged)
+    );
+
+    always_ff @(posedge clk_aged or negedge rst_n) begin
+      if (!rst_n) begin
         stamp_accept <= 1'b0;
         stamp_pos <= '0;
         stamp_age <= '0;
         stamp_dist <= '0;
       end else begin
-        stamp_valid <= aged_valid;
         stamp_accept <= aged_accept;
         stamp_pos <= aged_pos;
         stamp_age <= aged_age;
@@ -295,16 +366,31 @@ module mrc_align_ctrl (
     logic signed [13:0] pair_origin_dist;
 
     // frame_dist = T_m - D_k and origin_dist = T_m, both from the pending frame's origin
+    logic clk_stamp;
+
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         pair_valid <= 1'b0;
+      end else begin
+        pair_valid <= stamp_valid && running;
+      end
+    end
+
+    mrc_clock_gate u_gate_stamp (
+      .clk         (clk_smp),
+      .enable      (stamp_valid || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_stamp)
+    );
+
+    always_ff @(posedge clk_stamp or negedge rst_n) begin
+      if (!rst_n) begin
         pair_accept <= 1'b0;
         pair_pos <= '0;
         pair_shifted <= 1'b0;
         pair_frame_dist <= '0;
         pair_origin_dist <= '0;
       end else begin
-        pair_valid <= stamp_valid && running;
         pair_accept <= stamp_accept;
         pair_pos <= stamp_pos;
         pair_shifted <= decide;

@@ -252,9 +252,14 @@ Clock gates
 ^^^^^^^^^^^
 
 The unit's enabled banks are clocked through clock gates with scan_en as test enable. A
-channel's ws_corr, ws_var and marker_pos run on a gate that the channel's registered event
-(in_valid) opens, and its slot positions, slot offsets and late offset on a gate that
-pair_valid opens. The match or the slot decision still selects the load inside, so an event
+channel's input fields (in_pos, in_corr, in_var) run on a gate that the partition's mk_valid
+opens, and its ws_corr, ws_var and marker_pos on a gate that the registered event (in_valid)
+opens. The expected position, the miss key and request_pos load only on an event or where
+sym_now meets the miss key (u_gate_track), and the lock state still decides whether the
+expected position moves. The fields of each later stage of the request pipeline load behind
+the valid bit of the stage before (u_gate_request, u_gate_aged, u_gate_stamp), so a channel
+without markers holds them all. The slot positions, slot offsets and late offset run on a gate
+that pair_valid opens. The match or the slot decision still selects the load inside, so an event
 that is not stored changes nothing. The snapshot registers load on the decision, read_base
 and decide_threshold on an establish or a drop, frames_dropped on a drop, and frames_read,
 rd_pos and the ``wc_`` fields on a read, each bank on a gate of its own. The lock state
