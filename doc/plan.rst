@@ -92,9 +92,9 @@ SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
 
 The sizing parameter of the partition is CORR_LAGS, the number of correlator lags computed
 per clk_smp cycle. It may be 1 or 2 and is set to the value whose placed cell count lies
-nearest the planned size. It is 2. With the clock gates the partition synthesizes to 6,406
-cells at two lags and 6,169 at one (``make synth-mrc_chan-one-lag``), and neither value comes
-near the plan's 16,000. With 2, every symbol position is tested in every cycle. With 1, one
+nearest the planned size. It is 2. With the clock gates of release 1.1 the partition
+synthesizes to 6,492 cells at two lags and 6,372 at one (``make synth-mrc_chan-one-lag``),
+and neither value comes near the plan's 16,000. With 2, every symbol position is tested in every cycle. With 1, one
 of the two symbol phases is tested, the tested phase changes once per frame while no marker is
 found and stays on a phase where one was found, so acquisition takes up to two markers and
 lock one more.
@@ -143,8 +143,10 @@ on clk_half to bank (w mod 2) at address (w div 2) mod 256, so the two 256x32 tw
 form a ring of 512 words, or 2,048 symbols. Port A writes and port B reads.
 
 A read of a block starts at any symbol p. Word j of the block holds symbols p+4j to p+4j+3,
-and is built from words floor(q/4) and floor(q/4)+1 (q = p+4j), read from the two banks in the
-same cycle. A read lags the write side by at least about 380 symbols and at most about 1,440,
+and is built from words floor(q/4) and floor(q/4)+1 (q = p+4j), which lie in opposite banks.
+The first cycle of a read fetches both. Every later cycle reads only the bank that holds word
+floor(q/4)+1, because word floor(q/4) came in the cycle before, so each bank is read in about
+half the cycles of a block. A read lags the write side by at least about 380 symbols and at most about 1,440,
 so it never touches the word being written and never one that has been overwritten.
 
 Weighting
@@ -425,6 +427,30 @@ once the bank has more than about 16 registers.
      - Clock
      - Enable
      - Gate
+   * - chan_correlator
+     - peak_pos, peak_corr, peak_energy
+     - 44
+     - clk_smp
+     - select_valid
+     - ``u_gate_peak``
+   * - chan_delay_buffer
+     - low_pair, pack_word
+     - 48
+     - clk_smp
+     - half_phase
+     - ``u_gate_pack``
+   * - chan_delay_buffer
+     - high_pair
+     - 16
+     - clk_smp
+     - ``!half_phase``
+     - ``u_gate_high``
+   * - chan_delay_buffer
+     - first_q, next_q
+     - 64
+     - clk_half
+     - issue_valid
+     - ``u_gate_fetch``
    * - chan_marker_stats
      - mk_pos, st_corr, st_var
      - 49
@@ -443,6 +469,36 @@ once the bank has more than about 16 registers.
      - clk_half
      - ``weight_smp != weight_half``
      - ``u_gate_copy``
+   * - mrc_align_ctrl
+     - in_pos, in_corr, in_var of channel k
+     - 49 each
+     - clk_smp
+     - mk_valid[k] (partition port)
+     - ``g_chan[k].u_gate_marker``
+   * - mrc_align_ctrl
+     - expected, miss_key, request_pos of channel k
+     - 32 each
+     - clk_smp
+     - ``in_valid || key_hit``
+     - ``g_chan[k].u_gate_track``
+   * - mrc_align_ctrl
+     - aged_accept, aged_pos, aged_age of channel k
+     - 24 each
+     - clk_smp
+     - request_valid
+     - ``g_chan[k].u_gate_request``
+   * - mrc_align_ctrl
+     - stamp_accept, stamp_pos, stamp_age, stamp_dist of channel k
+     - 37 each
+     - clk_smp
+     - aged_valid
+     - ``g_chan[k].u_gate_aged``
+   * - mrc_align_ctrl
+     - pair_accept, pair_pos, pair_shifted, pair_frame_dist, pair_origin_dist of channel k
+     - 36 each
+     - clk_smp
+     - stamp_valid
+     - ``g_chan[k].u_gate_stamp``
    * - mrc_align_ctrl
      - ws_corr, ws_var and marker_pos of channel k
      - 49 each
@@ -564,12 +620,14 @@ once the bank has more than about 16 registers.
      - st_take
      - ``u_gate_st_take``
 
-Each partition holds 3 gates over 73 registers, and the top holds 47 gates over 2,023 of its
-3,497 registers. Where the exact load condition needs deep logic, the gate opens on a register
-condition that covers every load, and the rest of the condition still selects inside the bank.
-That applies to the accepted statistics (a match needs the position compare), the frame slots
-(a store needs the frame class), the divider and the staging registers (a finish needs the
-divider's subtraction). The weight copy's gate stays open while the copy differs from
+Each partition holds 7 gates over 245 of its 941 registers, and the top holds 67 gates over
+2,735 of its 3,497 registers (counted in the synthesized netlists). Where the exact load
+condition needs deep logic, the gate opens on a condition that covers every load, and the rest
+of the condition still selects inside the bank. That applies to the accepted statistics (a
+match needs the position compare), the expected marker (a move needs the lock state), the
+correlator's event fields (an event needs the threshold test), the frame slots (a store needs
+the frame class), the divider and the staging registers (a finish needs the divider's
+subtraction). The weight copy's gate stays open while the copy differs from
 weight_smp, so it loads on the first clk_half edge after each load, as a copy on every edge did.
 Every gate of a bank with an asynchronous reset also opens while that reset is asserted, so
 the bank takes its reset on every clock edge, as it did on a free clock. Without that term a
@@ -579,9 +637,8 @@ its power-up value. wt_load therefore reaches its gate through one OR with the r
 Some banks keep their enable mux. The weight engine's commit fields load on wc_valid, which
 comes from clk_smp and changes on a clk_qtr edge, so a gate there would race the divided clock
 at its latch. The AHB address register and the decoder port registers load on enables formed
-from input ports. The delay buffer's packing registers load on a fixed clk_smp phase and its
-read counters in 256 of every 264 cycles, and the output buffer's hold word and readable limit
-load on every other cycle of a block.
+from input ports. The delay buffer's read counters load in 256 of every 264 cycles, and the
+output buffer's hold word and readable limit load on every other cycle of a block.
 
 The gate's latch is open while its clock is low, so the enable must settle before the rising
 edge at the gate's own clock pin. The gate sits at the root of its bank's subtree, one level
@@ -625,6 +682,92 @@ while the logic behind it is in reset.
      - The AHB registers return to their defaults and both copy handshakes are cleared on
        both sides. The sample logic keeps running and takes the default configuration by a
        copy that follows the end of hresetn.
+
+Workload power
+--------------
+
+Power is taken from the sign-off power run at the typical corner (1.20 V, 25 C) with the
+activity of the testbench's workload run. Release 1.0 measured 12.05 mW per partition and
+62.26 mW for the block, against the specification's 61.0 mW for release 1.1. Its
+per-instance report showed where power went without need, and release 1.1 removes it in
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cause in release 1.0
+     - Change in release 1.1
+   * - chan_delay_buffer
+     - Both banks were read in every cycle of a block, although each step of the read
+       pointer moves the address of one bank only. The two SRAMs took 2.99 mW.
+     - Only the bank that holds the next word is read, both in the first cycle. The word at
+       the pointer moves from next_q to first_q, which load only behind a read.
+   * - chan_delay_buffer
+     - low_pair, high_pair and pack_word load on every other clk_smp edge but took the clock
+       on every edge through an enable mux (0.40 mW).
+     - Two gates on the clk_smp phase (u_gate_pack, u_gate_high).
+   * - chan_correlator
+     - peak_pos, peak_corr and peak_energy took the selected position's fields in every
+       cycle (0.31 mW), and the statistics unit's square and difference followed them.
+     - The fields load only after a local peak (u_gate_peak).
+   * - mrc_align_ctrl
+     - Each channel's input fields, expected position and request pipeline loaded on every
+       clk_smp edge, 712 registers that change only around a marker.
+     - Each stage loads behind the valid bit of the stage before, on gates of its own.
+
+The output buffer's SRAMs were also checked. They are enabled only for an access, and each
+word is written once and read once, so they stay as they are. The clock trees are the
+layout's and were not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - partition cells at synthesis
+     - 6,406
+     - 6,492
+   * - top cells at synthesis
+     - 14,804
+     - 14,892
+   * - partition registers, SRAMs, clock network, logic (mW)
+     - 5.66, 2.99, 1.63, 1.77
+     - 5.29, 1.69, 1.74, 1.64
+   * - partition (mW)
+     - 12.05
+     - 10.35
+   * - top's registers, SRAMs, clock network, logic (mW)
+     - 6.76, 2.28, 3.58, 1.42
+     - 3.12, 2.28, 2.40, 1.41
+   * - top's own (mW)
+     - 14.05
+     - 9.21
+   * - block, four partitions and the top (mW)
+     - 62.26
+     - 50.62
+
+By unit, the delay buffer fell from 4.03 to 2.64 mW, the correlator and the statistics unit
+from 5.47 to 5.15 mW and the alignment controller from 5.07 to 1.41 mW. The partition's clock
+network rose by 0.11 mW, because each new gate drives a subtree of its own, while the top's
+fell by 1.18 mW, because the alignment controller's gated subtrees switch only around a
+marker. Cell counts move by up to 65 cells in units whose RTL did not change, because
+synthesis trades area against timing.
+
+The release 1.1 figures were measured on a partition and a top laid out from this RTL with
+the project's flow. Both met timing. The partition's route kept one Metal2 spacing fault at
+bank 0's write address pins, and because the antenna cure runs only on a closed route, four
+port nets stayed over the antenna ratio, so its routing and antenna checks fail until that
+route closes. The top's run counts its own cells and SRAMs, and the block figure adds four
+times the partition's run to it, as in release 1.0.
+
+The power tool evaluates an SRAM's internal power from the Liberty's conditions on MEN, WEN
+and REN as if those pins were independent, while the wrappers drive MEN and the read or write
+enable from one net. The tool's SRAM figure is therefore below the Liberty's energy per access
+times the access count, in both releases. The saving from reading one bank per cycle is about
+half of each bank's read energy by either count. The activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 Floorplan
 ---------
