@@ -757,9 +757,9 @@ synthesis trades area against timing.
 
 The release 1.1 figures were measured on a partition and a top laid out from this RTL with
 the project's flow. Both met timing. The partition's route kept one Metal2 spacing fault at
-bank 0's write address pins, and because the antenna cure runs only on a closed route, four
-port nets stayed over the antenna ratio, so its routing and antenna checks fail until that
-route closes. The top's run counts its own cells and SRAMs, and the block figure adds four
+bank 0's write address pins (rule M2.b), and because the antenna cure runs only on a closed
+route, four port nets stayed over the antenna ratio, so its routing, DRC and antenna checks
+fail until that route closes. The top's run counts its own cells and SRAMs, and the block figure adds four
 times the partition's run to it, as in release 1.0.
 
 The power tool evaluates an SRAM's internal power from the Liberty's conditions on MEN, WEN

@@ -286,8 +286,11 @@ timeline is established again, so that frame is dropped.
 
 Earlier draws on the RTL without clock gates also left the enable of rd_pos and the reset of
 select_valid in chan_correlator as survivors. Neither is drawn on the current RTL, and the
-stuck class check of the late marker logic of channel 0 is caught by far_on_decision. No test
-at the ports can see the two survivors that remain.
+stuck class check of the late marker logic of channel 0 is caught by far_on_decision.
+
+The clock gates of release 1.1 change the register banks that the draw sees. On that RTL the
+top's draw catches 28 of 30 and 19 of 20, and the partition's 27 of 30 and 17 of 20. No test at
+the ports can see the top's three survivors.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +300,7 @@ at the ports can see the two survivors that remain.
      - Module
      - Why no port test sees it
      - What was tried
-   * - 3: stats_seen[2] stuck at 0
+   * - 2: stats_seen[2] stuck at 0
      - mrc_weight_engine
      - stats_start[2] then follows ws_valid[2] alone. The alignment controller raises
        ws_valid for exactly four clk_smp cycles from a clk_qtr edge, so exactly one clk_qtr
@@ -314,3 +317,13 @@ at the ports can see the two survivors that remain.
        (130 ms), about 290 s in Verilator against the 40 s for all runs.
      - The stalls run checks the exact count of three dropped blocks, and the ahb run
        reads the register. No reset or register presets the counter.
+   * - 19: g_chan[1].aged_age[3] inverted
+     - mrc_align_ctrl
+     - Where channel 1 establishes the timeline (lock_first1, far_delay), the inverted bit
+       moves the timeline by 8 symbols. The decisions, the weight load and the read start
+       then come 4 clk_smp cycles earlier with the same words, and the weight latency stays
+       inside its bound (46 clk_qtr cycles instead of 47). The bench places a load within four
+       clk_smp edges of the model's and a longest latency within one cycle of it, so the
+       shift passes.
+     - The lock and workload runs with this bit inverted in a copy of the RTL passed, and
+       only the LATENCY lines of those two cases moved (outside the repository).
