@@ -759,8 +759,9 @@ The release 1.1 figures were measured on a partition and a top laid out from thi
 the project's flow. Both met timing. The partition's route kept one Metal2 spacing fault at
 bank 0's write address pins (rule M2.b), and because the antenna cure runs only on a closed
 route, four port nets stayed over the antenna ratio, so its routing, DRC and antenna checks
-fail until that route closes. The top's run counts its own cells and SRAMs, and the block figure adds four
-times the partition's run to it, as in release 1.0.
+fail until that route closes. The top's clock tree left 17 loads on the clk_qtr strip buffer,
+over the fanout limit of 8. The block figure is the top's sign-off run, which counts each
+partition with the partition's own run, as in release 1.0.
 
 The power tool evaluates an SRAM's internal power from the Liberty's conditions on MEN, WEN
 and REN as if those pins were independent, while the wrappers drive MEN and the read or write
