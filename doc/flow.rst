@@ -336,7 +336,7 @@ limit. Of the 653 cells that placement adds to nets, 540 lie in such trees, and 
 ``rst_n``, which each reach all 941 registers, take 192 and 180. When placement keeps none
 (``-keep_resize_below_overflow 0``), the electrical repair builds the same trees from more cells,
 and the setup repair after the tree rebuffers the paths that were left short. In three routed
-layouts that differed only there, placement without its repair gave 7,492 cells, and 7,415 with the
+layouts of run R11a that differed only there, placement without its repair gave 7,492 cells, and 7,415 with the
 synthesized buffers also removed before placement, against 7,422 with it. The placement's own
 repair is therefore kept.
 
@@ -403,7 +403,7 @@ Cells of the synthesized netlist, per unit:
      - 6,406
      - 293,554
 
-After placement the partition holds 7,186 instances in 313,044 um2 (55% of the core). Timing is
+After placement the partition of R11a held 7,186 instances in 313,044 um2 (55% of the core). Timing is
 read in the functional mode (``scan_en`` at 0). These figures are estimates, since the clock tree
 and the hold repair are still to come.
 
@@ -485,11 +485,11 @@ is built, and in release 1.0 sign-off's worst hold slack lay at one of them (+0.
 corner), so the margin stays. Hold repair may use the kit's delay cells (sg13g2_dlygate4sd1_1,
 sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1), which the other repairs and the tree leave alone. A
 delay cell in front of an SRAM data input stands for a chain of about three buffers, and on one
-placement the hold cells in front of ``A_DIN`` went from 102 buffers to 30 cells. The repair adds
-127 hold cells after the tree, 60 of them delay cells. On the global routes it adds 53 more, 51 of
-them in front of output ports, because the output delays count from the mean clock arrival and the
-tree reaches some output registers early. 43 of the 66 hold cells at output ports drive the
-weighted words (``cw_data``).
+placement the hold cells in front of ``A_DIN`` went from 102 buffers to 30 cells. In the last layout
+of run R11a the repair added 127 hold cells after the tree, 60 of them delay cells, and 53 more on
+the global routes, 51 of them in front of output ports, because the output delays count from the
+mean clock arrival and the tree reaches some output registers early. In R11 it added 115 after the
+tree and 2 on the global routes.
 
 Routing
 ~~~~~~~
@@ -520,8 +520,8 @@ each cell's LEF view by its drawing from the kit's standard cell and SRAM GDS. P
 on datatype 2 and their labels on datatype 25 of each metal, as the kit's decks read them, so
 no pin needs to be copied. ``flow/picture.tcl`` draws ``final.png`` from the DEF in OpenROAD.
 
-Results at the slow corner unless noted, in the functional mode, from the sign-off's own
-extraction:
+Results of run R11, the release 1.1 build, at the slow corner unless noted, in the functional
+mode, from the sign-off's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -529,23 +529,23 @@ extraction:
    * - Figure
      - Value
    * - Cells, without fillers
-     - 7,496 (6,406 in the synthesized netlist)
+     - 7,542 (6,492 in the synthesized netlist)
    * - Cell area, without SRAMs and fillers
-     - 124,833 um2 (56% of the core with the SRAMs)
+     - 124,707 um2 (56% of the core with the SRAMs)
    * - Global route overflow
      - 0
    * - Router violations, antenna violations
      - 0, 0
    * - Setup slack
-     - 0.552 ns
+     - 0.536 ns
    * - Hold slack, fast corner
-     - 0.084 ns
+     - 0.090 ns
    * - Insertion, clk_smp and clk_half (ns)
-     - 0.49 to 0.59 and 0.34 to 0.54 (fast: 0.21 to 0.25 and 0.15 to 0.24)
-   * - Skew of the registers' mean arrival, clk_smp and clk_half (ns)
-     - 0.051 and 0.156 (fast: 0.022 and 0.064)
+     - 0.59 to 0.73 and 0.38 to 0.61 (fast: 0.25 to 0.32 and 0.16 to 0.26)
+   * - Skew of the registers' arrival, clk_smp and clk_half (ns)
+     - 0.071 and 0.183 (fast: 0.038 and 0.075)
    * - Static IR drop
-     - 0.11% (limit 1.5%)
+     - 0.18% (limit 1.5%)
 
 No setup or hold path fails at either corner, so TNS is 0 throughout. The insertion and skew
 rows come from ``make clock-report-mrc_chan`` and count the SRAM clock pins, which clk_half
@@ -561,8 +561,8 @@ were.
 
    * - Cells
      - Added by
-     - Release 1.0
-     - Release 1.1
+     - Release 1.0 (R10)
+     - Release 1.1 (R11)
    * - Tie cells on the banks' pins
      - tie fan-out repair, ``flow/ties.tcl``
      - 508
@@ -570,15 +570,15 @@ were.
    * - Hold cells
      - hold repair after the tree and on global routes
      - 375
-     - 180 (60 delay cells)
+     - 117 (86 delay cells)
    * - Buffers and inverters of nets over the fanout limit and of late nets
      - timing-driven placement, setup repair
      - 594
-     - 595
+     - 585
    * - Fanout and slew buffers
      - electrical repair
      - 60
-     - 55
+     - 71
    * - Port buffers
      - ``buffer_ports``
      - 186
@@ -586,11 +586,11 @@ were.
    * - Clock tree cells
      - tree builder
      - 147
-     - 147
+     - 164
    * - Rebuilt logic
      - setup repair
      - 25
-     - 23
+     - 29
    * - Antenna diodes
      - antenna repair
      - 2
@@ -598,16 +598,17 @@ were.
    * - Synthesized cells removed
      - placement and repair
      - 231
-     - 225
+     - 233
    * - Cells in the routed partition
      -
      - 8,068
-     - 7,496
+     - 7,542
 
-Each change was routed and read by sign-off's slack, slew, capacitance, fanout, antenna and
-routing checks, which passed on every layout below. The kit's DRC deck found the four M2.b
-notches in the third layout. The second shares its tie cells and was not run through the deck.
-The fourth is the present flow.
+The flow's changes were first routed on release 1.0's RTL (run R11a, one layout a change), and
+each layout was read by sign-off's slack, slew, capacitance, fanout, antenna and routing checks,
+which passed on every one. The kit's DRC deck found the four M2.b notches in the third layout.
+The second shares its tie cells and was not run through the deck. The last row is run R11, the
+same flow on release 1.1's RTL with its new clock gates, signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -637,11 +638,17 @@ The fourth is the present flow.
      - +0.552
      - +0.084
      - clean
+   * - Release 1.1 RTL (R11)
+     - 7,542
+     - +0.536
+     - +0.090
+     - clean
 
-The worst hold slack of the present layout lies at an input port (``rd_pos[9]`` to its register),
-the SRAM data inputs have more, and the hold cell count moves with the tree by some 60 cells
-between these layouts, mostly at the output ports. The worst slew at an SRAM address pin is
-0.304 ns of its 0.595-ns limit. The workload's power is 12.03 mW (12.05 mW in release 1.0).
+In the last layout of R11a the worst hold slack lay at an input port (``rd_pos[9]`` to its
+register), the SRAM data inputs had more, and the hold cell count moved with the tree by some
+60 cells between these layouts, mostly at the output ports. The worst slew at an SRAM address
+pin was 0.304 ns of its 0.595-ns limit, and the workload's power 12.03 mW (12.05 mW in release
+1.0). R11's power, with release 1.1's gates, is 10.18 mW.
 
 Flow checks
 -----------

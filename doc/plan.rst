@@ -795,8 +795,8 @@ layout's and were not changed.
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
-     - Release 1.1
+     - Release 1.0 (run R10)
+     - Release 1.1 (run R11)
    * - partition cells at synthesis
      - 6,406
      - 6,492
@@ -805,34 +805,28 @@ layout's and were not changed.
      - 14,892
    * - partition registers, SRAMs, clock network, logic (mW)
      - 5.66, 2.99, 1.63, 1.77
-     - 5.29, 1.69, 1.74, 1.64
+     - 5.28, 1.69, 1.60, 1.61
    * - partition (mW)
      - 12.05
-     - 10.35
+     - 10.18
    * - top's registers, SRAMs, clock network, logic (mW)
      - 6.76, 2.28, 3.58, 1.42
-     - 3.12, 2.28, 2.40, 1.41
+     - 3.14, 2.28, 2.41, 1.04
    * - top's own (mW)
      - 14.05
-     - 9.21
+     - 8.88
    * - block, four partitions and the top (mW)
      - 62.26
-     - 50.62
+     - 49.60
 
-By unit, the delay buffer fell from 4.03 to 2.64 mW, the correlator and the statistics unit
-from 5.47 to 5.15 mW and the alignment controller from 5.07 to 1.41 mW. The partition's clock
-network rose by 0.11 mW, because each new gate drives a subtree of its own, while the top's
-fell by 1.18 mW, because the alignment controller's gated subtrees switch only around a
-marker. Cell counts move by up to 65 cells in units whose RTL did not change, because
-synthesis trades area against timing.
-
-The release 1.1 figures were measured on a partition and a top laid out from this RTL with
-the project's flow. Both met timing. The partition's route kept one Metal2 spacing fault at
-bank 0's write address pins (rule M2.b), and because the antenna cure runs only on a closed
-route, four port nets stayed over the antenna ratio, so its routing, DRC and antenna checks
-fail until that route closes. The top's clock tree left 17 loads on the clk_qtr strip buffer,
-over the fanout limit of 8. The block figure is the top's sign-off run, which counts each
-partition with the partition's own run, as in release 1.0.
+By unit (``make breakdown``, clock network included), the delay buffer fell from 4.49 to
+2.92 mW, the correlator from 6.40 to 6.22 mW, the marker statistics from 0.23 to 0.09 mW and
+the alignment controller from 7.26 to 2.48 mW. Each new gate drives a subtree of its own, and
+the alignment controller's gated subtrees switch only around a marker. Cell counts move by up
+to 65 cells in units whose RTL did not change, because synthesis trades area against timing.
+The release 1.1 figures come from run R11, in which both levels were signed off, and include
+the layout's changes of release 1.1 (shared tie cells, fewer buffers and hold cells, hclk
+unbalanced).
 
 The power tool evaluates an SRAM's internal power from the Liberty's conditions on MEN, WEN
 and REN as if those pins were independent, while the wrappers drive MEN and the read or write

@@ -170,7 +170,8 @@ def master_area(master, cells, where):
 #   port buffers          input* and output*
 #   clock tree            clkbuf_* and clkload*, the top's own trunk (clk_smp_pin, CLOCK_strip,
 #                         _centre, _west, _east, _foot, _delay, clk_smp_match, the bypass legs'
-#                         CLOCK_bypass, hclk_root), and
+#                         CLOCK_bypass, hclk_root), the splits of tree nets over the fanout
+#                         limit (clock_split_*), and
 #                         any clock gate (sg13g2_lgcp*, sg13g2_slgcp*) added after synthesis
 #   scan link delay       *_scan_delay*, the delay cells after the dividers' registers (release 1.0)
 #   lockup latches        scan_lockup_* and the tie cells of their resets
@@ -197,7 +198,7 @@ def kind_of(name, master, checkpoint, level):
         return "port buffers, output"
     if re.match(r"sg13g2_s?lgcp", master):
         return "clock gates"
-    if re.match(r"clkbuf_|clkload\d", leaf) or TRUNK.match(leaf):
+    if re.match(r"clkbuf_|clkload\d|clock_split_\d", leaf) or TRUNK.match(leaf):
         return "clock tree buffers"
     if re.search(r"_scan_delay\d+$", leaf):
         return "scan link delay"
