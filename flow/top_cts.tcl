@@ -299,8 +299,12 @@ proc branch_arrivals {} {
 # A partition is timed with both clocks aligned at its pins, but the two reach them over
 # separate trunk cells, so with the 5% derates a late clk_half meets an early clk_smp across
 # a tenth of the pin's arrival. That is more than the partition's own hold margin on its
-# clk_smp to clk_half paths, so its clk_half branches are balanced to arrive that much earlier.
-set derate_window 0.1
+# clk_smp to clk_half paths, so its clk_half branches are balanced to arrive earlier. The
+# balance is struck at the slow corner, where the divider register's delay weighs less than at
+# the fast one: with an advance of a tenth (0.175 ns slow), clk_half reached the partitions
+# 0.10 ns after clk_smp at the fast corner, and flat timing left +0.004 ns of hold into the
+# SRAM data inputs. An advance of 17% of the pins' arrival keeps clk_half ahead at both corners.
+set derate_window 0.17
 proc partition_advance {clock side} {
     if {$clock ne "clk_half" || $side eq "strip"} {
         return 0.0
