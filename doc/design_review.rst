@@ -275,7 +275,7 @@ Release 1.1 changed how the tester clocks the block in scan (the specification's
 so that plan, its shift constraints and the chain script were read again, against the
 requirements only, by a reader who had no part in the change. The reader worked the cases
 below through the plan, the Liberty of the latch and gate cells and the routed layout of the
-top on release 1.0's partition (run R11a) before its shift repair, with the two clock pins
+top on release 1.0's partition (run R11b) before its shift repair, with the two clock pins
 aligned as the constraints then defined them. TC marks the test clocking.
 
 .. list-table::

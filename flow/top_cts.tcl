@@ -303,8 +303,10 @@ proc branch_arrivals {} {
 # balance is struck at the slow corner, where the divider register's delay weighs less than at
 # the fast one: with an advance of a tenth (0.175 ns slow), clk_half reached the partitions
 # 0.10 ns after clk_smp at the fast corner, and flat timing left +0.004 ns of hold into the
-# SRAM data inputs. An advance of 17% of the pins' arrival keeps clk_half ahead at both corners.
-set derate_window 0.17
+# SRAM data inputs. With 17% flat hold rose to +0.062 ns, but clk_half's own skew to 0.59 ns
+# against the 0.6 ns limit, since its partition registers come that much earlier than the
+# strip's. 15% keeps both inside.
+set derate_window 0.15
 proc partition_advance {clock side} {
     if {$clock ne "clk_half" || $side eq "strip"} {
         return 0.0
