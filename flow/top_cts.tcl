@@ -301,12 +301,11 @@ proc branch_arrivals {} {
 # a tenth of the pin's arrival. That is more than the partition's own hold margin on its
 # clk_smp to clk_half paths, so its clk_half branches are balanced to arrive earlier. The
 # balance is struck at the slow corner, where the divider register's delay weighs less than at
-# the fast one: with an advance of a tenth (0.175 ns slow), clk_half reached the partitions
-# 0.10 ns after clk_smp at the fast corner, and flat timing left +0.004 ns of hold into the
-# SRAM data inputs. With 17% flat hold rose to +0.062 ns, but clk_half's own skew to 0.59 ns
-# against the 0.6 ns limit, since its partition registers come that much earlier than the
-# strip's. 15% keeps both inside.
-set derate_window 0.15
+# the fast one. With an advance of a tenth (0.16 ns slow) flat timing left +0.004 ns of hold at
+# the fast corner into the partitions' SRAM data inputs, and with 15% the partitions' SRAMs,
+# the earliest clk_half sinks, took clk_half's early-to-late spread to 0.623 ns, over the 0.6 ns
+# skew limit. 13.5% lies between the two.
+set derate_window 0.135
 proc partition_advance {clock side} {
     if {$clock ne "clk_half" || $side eq "strip"} {
         return 0.0
