@@ -15,16 +15,16 @@ mrc_chan,timed_endpoints,7082
 mrc_chan,wire_length_um,279864
 oronsay_mrc,bench_llr_per_kcycle,4000
 oronsay_mrc,bench_weight_latency_qtr,47
-oronsay_mrc,cell_area_um2,380647
+oronsay_mrc,cell_area_um2,379694
 oronsay_mrc,core_area_um2,3.32787e+06
 oronsay_mrc,die_area_um2,3.35974e+06
 oronsay_mrc,excepted_endpoints,827
 oronsay_mrc,exceptions,14
-oronsay_mrc,hold_slack_ns,0.103819
+oronsay_mrc,hold_slack_ns,0.107892
 oronsay_mrc,max_delays_ns,26
 oronsay_mrc,period_ns,7.5
-oronsay_mrc,power_mw,49.6009
-oronsay_mrc,setup_slack_ns,1.78683
+oronsay_mrc,power_mw,49.5995
+oronsay_mrc,setup_slack_ns,2.06472
 oronsay_mrc,synth_cells,14886
 oronsay_mrc,timed_endpoints,24425
-oronsay_mrc,wire_length_um,1.40636e+06
+oronsay_mrc,wire_length_um,1.40615e+06
