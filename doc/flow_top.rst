@@ -368,9 +368,17 @@ separate trunk cells from the pin buffer on, so with the 5% derates a late clk_h
 early clk_smp across a tenth of the pins' arrival. Flat timing showed that this exceeds the
 partition's own hold margin on its clk_smp to clk_half paths into the SRAMs (-0.028 ns at the
 fast corner with the pins aligned). The clk_half branches of the partitions are therefore
-balanced to arrive that tenth earlier than their clk_smp branches (0.167 ns at the slow corner),
-and a partition's clk_smp branch is held to reach the latest aim in full, which leaves clk_half
-0.24 ns ahead at the registers and 0.16 ns ahead at the pins at the slow corner.
+balanced to arrive earlier than their clk_smp branches, and a partition's clk_smp branch is held
+to reach the latest aim in full. The balance is struck at the slow corner, where the divider
+register's delay weighs less than at the fast one. In release 1.0 an advance of a tenth of the
+pins' arrival left flat hold at +0.034 ns. Release 1.1's partition repairs hold with delay cells
+and pads its SRAM data inputs less, and with a tenth flat hold into them fell to +0.004 ns at
+the fast corner (run R11d). With 17% and 15% it rose to +0.062 and +0.044 ns, but the
+partitions' SRAMs, the earliest clk_half sinks, took clk_half's early-to-late spread to 0.62 ns,
+over the 0.6 ns limit (R11e). The advance is 13.5% of the pins' arrival (0.200 ns aimed at the
+slow corner), which in run R11 leaves clk_half 0.28 ns ahead counting the partitions' insertion
+and 0.11 ns ahead at the pins at the slow corner, 0.05 ns at the fast corner, flat hold at
++0.047 ns and clk_half's spread at 0.57 ns.
 
 The port buffer of ``dec_clk`` is hung on the clk_half tree net within 800 um of the port that
 leaves the most room in a window of 0.6 ns each way (the skew limit) around the mean clk_half
@@ -543,7 +551,46 @@ top's slack leaves out paths inside them, which the flat timing check covers. Th
 the final rows come from a session for each corner, the global route and routed rows from the
 routing stage's session with both corners.
 
-.. list-table:: Worst setup and hold slack (ns) per clock in func, no failing end at any stage
+Release 1.1's layout (run R11), placed with ideal clocks and final after the shift repair, one
+corner a session:
+
+.. list-table:: Worst setup and hold slack (ns) per clock in func, run R11
+   :header-rows: 1
+
+   * - Stage
+     - Corner
+     - clk_smp
+     - clk_half
+     - clk_qtr
+     - dec_clk
+     - hclk
+   * - placed, ideal clocks
+     - slow
+     - +0.942 / -
+     - +2.920 / -
+     - +3.315 / -
+     - +6.381 / -
+     - +4.734 / -
+   * - final
+     - slow
+     - +1.903 / +0.326
+     - +2.639 / +0.310
+     - +2.866 / +0.344
+     - +6.338 / +0.366
+     - +5.115 / +0.402
+   * - final
+     - fast
+     - +2.863 / +0.111
+     - +5.195 / +0.117
+     - +5.041 / +0.120
+     - +6.755 / +0.117
+     - +6.570 / +0.125
+
+Placement without the placer's own buffering leaves clk_smp at +0.942 ns with ideal clocks,
+against +2.005 ns in release 1.0; the setup repair after the tree closes the difference. Release
+1.0's layout by stage (run R10):
+
+.. list-table:: Worst setup and hold slack (ns) per clock in func, no failing end at any stage, run R10
    :header-rows: 1
 
    * - Stage

@@ -5,7 +5,7 @@ Oronsay-MRC is delivered as one hard macro, ``oronsay_mrc``, with its channel pa
 ``mrc_chan`` placed four times inside it. The chip sees only the top's pins, its abstract and
 its timing views. These notes give what the chip's top-level owner needs to place, clock,
 reset, test and power the block. The files and how they are made are described in the
-hand-off document (Hand-off to chip integration). Every figure below comes from run R10 of
+hand-off document (Hand-off to chip integration). Every figure below comes from run R11 of
 the runs table, a ``make signoff`` from a clean checkout, at the slow corner (1.08 V, 125 C,
 5% OCV) unless the fast corner (1.32 V, -40 C) is named.
 
@@ -61,36 +61,38 @@ clk_smp pin against the block's own insertion:
      - Skew, fast (ns)
    * - clk_smp
      - 1,876
-     - 1.913 to 2.349
-     - 0.192
-     - 0.806 to 1.014
-     - 0.103
+     - 1.879 to 2.356
+     - 0.257
+     - 0.789 to 1.013
+     - 0.129
    * - clk_half
      - 597
-     - 1.734 to 2.354
-     - 0.423
-     - 0.732 to 1.059
-     - 0.239
+     - 1.629 to 2.374
+     - 0.558
+     - 0.676 to 1.046
+     - 0.289
    * - clk_qtr
      - 678
-     - 2.009 to 2.329
-     - 0.103
-     - 0.854 to 0.991
-     - 0.045
+     - 1.899 to 2.221
+     - 0.116
+     - 0.797 to 0.942
+     - 0.058
    * - hclk
      - 354
-     - 1.998 to 2.281
-     - 0.069
-     - 0.861 to 0.986
-     - 0.033
+     - 0.771 to 0.930
+     - 0.074
+     - 0.328 to 0.429
+     - 0.063
 
-The cap is 5.1 ns and the skew limit 0.6 ns. The partitions' registers and SRAMs count
-through their clock pins with the insertion of the partition's timing view, and registers
-behind clock gates count through their gates. The two divider registers are left out of the
-clk_smp figures, because they sit at the pin ahead of the tree by design. Counted with them,
-as the sign-off command's clock_skew_ns figure does (2.116 ns), clk_smp's skew is 2.110 ns.
-The skew between clk_smp and a divided clock at the crossing registers is at most 0.397 ns
-(clk_smp to clk_half).
+The figures are those of run R11 (release 1.1). The cap is 5.1 ns and the skew limit 0.6 ns.
+The partitions' registers and SRAMs count through their clock pins with the insertion of the
+partition's timing view, and registers behind clock gates count through their gates. The two
+divider registers are left out of the clk_smp figures, because they sit at the pin ahead of the
+tree by design. Counted with them, as the sign-off command's clock_skew_ns figure does
+(2.121 ns), clk_smp's skew is 2.115 ns. The skew between clk_smp and a divided clock at the
+crossing registers is at most 0.444 ns (clk_smp to clk_half). clk_half reaches the partitions'
+pins ahead of clk_smp (0.11 ns at the slow corner), as the specification's clocking section
+describes. hclk is not balanced with the sample clocks.
 
 hclk (20 ns) enters on the west edge and is asynchronous to clk_smp. Every crossing between
 hclk and the sample clocks goes through two-register synchronizers and handshakes inside the
@@ -155,9 +157,10 @@ Power
 The supply pins are TopMetal2 straps of VDD and VSS across the die, 10 um wide at a 40 um pitch,
 which keep 10 um apart (the kit's rule TM2.bR asks for 5 um). The static IR drop was computed with
 every TopMetal2 strap fed, since the chip's bump or pad positions are not known here, which
-is optimistic. It was 0.08% of the supply at the top and 0.11% in a partition, against the
+is optimistic. It was 0.08% of the supply at the top and 0.18% in a partition, against the
 block's 1.5% share at each level of the 3% per rail. The chip's grid must feed every strap,
-and its own drop comes on top. The workload draws 62.3 mW at the slow corner.
+and its own drop comes on top. The workload draws 49.6 mW at the typical corner (1.20 V, 25 C),
+62.3 mW in release 1.0.
 
 Design rules
 ------------
@@ -175,4 +178,4 @@ Open items
 - The IR drop assumes every TopMetal2 strap is fed, as stated above.
 - No fill and no density rules, as stated above.
 - The sign-off command's clock_skew_ns at the top counts the divider registers at the pin
-  (2.116 ns); the figures above leave them out with that reason.
+  (2.121 ns); the figures above leave them out with that reason.

@@ -955,10 +955,13 @@ the slow corner and 0.004 ns at the fast corner, against the 0.2 ns budget. The 
 partition register counted through its timing view, is reached 2.30 ns after the clk_smp pin at
 the slow corner and 1.02 ns at the fast corner, 2.80 ns inside the 5.1 ns cap. The skew on mean
 arrivals is at most 0.32 ns (clk_half at the slow corner), 0.28 ns inside the 0.6 ns limit.
-clk_half reaches the partitions 0.16 ns ahead of clk_smp at the slow corner, more than the 0.1 ns
-budgeted between a divided clock and clk_smp, because the two climb over separate trunk cells
-and the derates open a window of a tenth of the arrival between them, which the partitions' own
-hold margin on their clk_smp to clk_half paths does not cover.
+clk_half reaches the partitions' pins 0.11 ns ahead of clk_smp at the slow corner and 0.05 ns
+at the fast corner (run R11), more than the 0.1 ns budgeted between a divided clock and clk_smp
+at the slow corner, because the two climb over separate trunk cells and the derates open a
+window of about a tenth of the arrival between them, which the partitions' own hold margin on
+their clk_smp to clk_half paths into the SRAMs does not cover. The advance is set at the slow
+corner and shrinks at the fast one, and it is bounded by clk_half's own skew, since the
+partitions' SRAMs are its earliest sinks.
 
 Inside a partition the clock enters on the east edge and its tree spreads over the L-shaped
 logic and the bank channel. The farthest registers, at the channel's foot and in the north-west

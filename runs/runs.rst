@@ -141,6 +141,72 @@ after the stage, area the instance area in um2.
      - 8,068 and 22,424
      - 128,606 and 399,870
      - ``r10_release.rst``
+   * - R11a
+     - mrc_chan
+     - release 1.0's RTL, shared tie cells and delay-cell hold repair, routed
+     - +0.552 (slow)
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 7,496
+     - 124,833
+     - ``r11_release_1_1.rst``
+   * - R11b
+     - oronsay_mrc
+     - release 1.0's partition, new test clocking, routed, part of sign-off
+     - +1.909 (slow)
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 19,101
+     - not kept
+     - ``r11_release_1_1.rst``
+   * - R11c
+     - both
+     - every flow change, release 1.0's RTL: top fails sign-off (dec_clk, fanout, recovery)
+     - +0.552 and +1.158 (slow)
+     - 0
+     - +0.084 and +0.111 (fast)
+     - 0 and 1
+     - 0
+     - 7,496 and 18,117
+     - 124,833 and 371,702
+     - ``r11_release_1_1.rst``
+   * - R11d
+     - both
+     - release 1.1's RTL, SIGNOFF PASS at both levels, flat hold +0.004 ns
+     - +0.536 and +1.787 (slow)
+     - 0
+     - +0.090 and +0.104 (fast)
+     - 0 and 0
+     - 0
+     - 7,542 and 18,499
+     - 124,707 and 380,647
+     - ``r11_release_1_1.rst``
+   * - R11e
+     - oronsay_mrc
+     - clk_half's advance at 17% and 15%: clock report fails (clk_half spread 0.62 ns)
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - ``r11_release_1_1.rst``
+   * - R11
+     - both
+     - make signoff from a clean checkout of e1663ff (release 1.1), SIGNOFF PASS at both levels
+     - +0.536 (slow, partition), +2.065 (slow, top)
+     - 0
+     - +0.090 (fast, partition), +0.108 (fast, top)
+     - 0 and 1
+     - 0
+     - 7,542 and 18,442
+     - 124,707 and 379,694
+     - ``r11_release_1_1.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

@@ -9,83 +9,96 @@ hardened channel partition `mrc_chan`, each 606.24 x 963.90 um with its two SRAM
 standing upright, and ten SRAMs in all. Register banks with a frame, event or access enable
 are clocked through clock gates.
 
-![Routed top level, run R9](runs/img/r9_oronsay_mrc.png)
+![Routed top level, run R11](runs/img/r11_oronsay_mrc.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0438be8. Run R10 of `runs/runs.rst`, a `make signoff` from a clean
-checkout of that commit, gave SIGNOFF PASS at both levels (`mrc_chan` 30 checks,
-`oronsay_mrc` 31 checks) and passed every one of the project's own checks and failing
-cases (26 steps). `signoff run --release` gave SIGNOFF PASS at both levels as well, the top
-without the DRC deck's extra rules, as a release of over 10,000 cells runs. `make handoff`
-built every view and read each back. `signoff/pending` is empty. Later commits change only
-documents and records.
+Release 1.1 is commit e1663ff. Run R11 of `runs/runs.rst`, a `make signoff` from a clean
+checkout of that commit, gave SIGNOFF PASS at both levels (`mrc_chan` 29 checks,
+`oronsay_mrc` 30 checks) and passed every one of the project's own checks and failing cases
+(@R11_STEPS@ steps). `signoff run --release` gave SIGNOFF PASS at both levels, and `make
+handoff` built every view and read each back. `signoff/pending` is empty. Release 1.1 keeps
+release 1.0's function, testbench, die areas and margins, and recovers area and power: the
+top's own logic lost 3,982 cells after routing, the partition 526, and the workload power
+fell from 62.26 to 49.60 mW. Later commits change only documents and records.
 
 ## Targets and results
 
-Figures come from run R10 (commit 0438be8) and the project's own reports on the same layouts.
-Slack is with extracted parasitics, 5% derates and the specification's uncertainty, setup at
-the slow corner (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C).
+Figures come from run R11 (commit e1663ff) and the project's own reports on the same layouts,
+with release 1.0's run R10 (commit 0438be8) as the baseline. Slack is with extracted
+parasitics, 5% derates and the specification's uncertainty, setup at the slow corner (1.08 V,
+125 C) and hold at the fast one (1.32 V, -40 C).
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| LLR throughput | 4,000 LLRs per 1,000 clk_half cycles | 4,000 | testbench workload |
-| Weight latency | at most 64 clk_qtr cycles | 47 in every run (workload, two-slot, fade, relock cases) | testbench, weight latency report |
-| Setup, both modes | no negative slack | +0.532 ns partition, +1.874 ns top | sign-off slack |
-| Hold, both modes | no negative slack | +0.073 ns partition, +0.102 ns top | sign-off slack |
-| Flat timing across the levels | no negative slack | setup +0.538 ns, hold +0.034 ns (func, fast) | flat-timing |
-| Insertion delay, slow and fast | at most 5.1 ns | 2.354 ns and 1.059 ns latest (clk_half) | clock report |
-| Skew within a clock, slow | at most 0.6 ns | clk_smp 0.192, clk_half 0.423, clk_qtr 0.103 ns (sign-off's figure 2.116 ns, see open items) | clock report |
-| Skew at crossing registers, slow | at most 0.6 ns | at most 0.397 ns (clk_smp to clk_half) | clock report |
-| Crossing paths per clock pair | counted, no false path among the sample clocks | 6 sample-clock pairs, worst setup +1.652 ns, worst hold +0.131 ns; no false path, group or multicycle held | crossing report |
-| Static IR drop | 1.5% per level | 0.11% partition, 0.08% top (fed at every top strap) | sign-off ir |
-| Partition shape | near 1.6:1, 54% start | 1.603:1 at 53.8% | check-mrc_chan |
-| Channels between partitions | at most 40 um | 39.84 um | top-floorplan |
-| Die area | at most 600,000 um2 and 3,500,000 um2 | 584,355 um2 and 3,359,739 um2 | sign-off goals |
-| TopMetal2 spacing (TM2.bR) | 5 um | 10.00 um closest | tm2-spacing |
-| Antennas across the partition edge | ratio up to 220 may stand against 200 | 198.68 worst | antenna-strict |
-| DRC and LVS | clean, no waiver | clean at both levels | sign-off drc, lvs |
-| Cells | at most 16,000 and 38,000 | 8,068 placed per partition, 22,424 at the top | sign-off |
-| Power on the workload | reported | 12.05 mW per partition, 62.26 mW for the block | sign-off power |
-| Coverage | 90% of lines and branches | 99.4% and 98.7% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| Target | Bound | Release 1.0 (R10) | Release 1.1 (R11) | Source |
+|---|---|---|---|---|
+| Top's own cells after routing and the shift repair | at most 20,000 | 22,424 | 18,442 | sign-off |
+| Partition's placed cells | at most 7,600 | 8,068 | 7,542 | sign-off |
+| Workload power, block | at most 61.0 mW | 62.26 mW | 49.60 mW | sign-off power |
+| Workload power, partition | reported | 12.05 mW | 10.18 mW | sign-off power |
+| Setup, both modes, slow | at least +0.40 ns partition, +1.50 ns top | +0.532, +1.874 ns | +0.536, +2.065 ns | sign-off slack |
+| Hold, both modes, fast | no lower than release 1.0 | +0.073, +0.102 ns | +0.090, +0.108 ns | sign-off slack |
+| Flat timing across the levels | hold no lower than release 1.0 | setup +0.538, hold +0.034 ns | setup +0.453, hold +0.047 ns | flat-timing |
+| Shift and capture hold | passes with the repair's 0.05 ns margin | 1,613 repair cells | @SHIFT_CELLS@ repair cells | test-hold |
+| LLR throughput | 4,000 LLRs per 1,000 clk_half cycles | 4,000 | 4,000 | testbench workload |
+| Weight latency | at most 64 clk_qtr cycles | 47 | 47 | testbench, weight latency report |
+| Insertion delay, slow and fast | at most 5.1 ns | 2.354 and 1.059 ns latest | 2.374 and 1.046 ns latest (clk_half) | clock report |
+| Skew within a clock, slow | at most 0.6 ns | 0.192, 0.423, 0.103 ns | 0.257, 0.558, 0.116 ns (clk_smp, clk_half, clk_qtr) | clock report |
+| Skew at crossing registers, slow | at most 0.6 ns | 0.397 ns | 0.444 ns | clock report |
+| Crossing paths per clock pair | counted, no false path among the sample clocks | 6 pairs, worst setup +1.652, hold +0.131 ns | @CROSSINGS@ | crossing report |
+| Static IR drop | 1.5% per level | 0.11% and 0.08% | 0.18% and 0.08% | sign-off ir |
+| Antennas across the partition edge | ratio up to 220 may stand against 200 | 198.68, 909 preventive diodes | @ANTENNA@, no preventive diode | antenna-strict |
+| Die area | as released | 584,355 and 3,359,739 um2 | 584,355 and 3,359,739 um2 | sign-off goals |
+| Partition shape, channels | near 1.6:1, at most 40 um | 1.603:1, 39.84 um | 1.603:1, 39.84 um | check-mrc_chan, top-floorplan |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.4% and 98.7% | 99.2% and 98.5% (top), 100% (partition) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (top); 27 of 30, 17 of 20 (partition) | sign-off mutants |
 
-The clock gates took synthesis from 6,705 to 6,406 cells per partition and from 16,832 to
-14,804 at the top, and the block's workload power from 73.09 mW to 62.26 mW
-(`runs/r10_release.rst`, which also holds the hand-off's read-back).
+The cells, the power by group and unit, the classes of shift and capture hold and the
+antenna diodes, before and after, are in the run record `runs/r11_release_1_1.rst`.
 
 ## Release note
 
-Closed in this release:
+Closed in release 1.1:
 
-- Clock gates on every register bank of eight or more bits with a frame, event or access
-  enable, 3 per partition and 47 at the top, with scan_en as test enable.
-- The tall partition outline, 1.603:1 at 53.8%, with upright banks, and the top on it.
-- The strict antenna check of the top's GDS in `make signoff`.
-- Shift mode times scan_en, so shift and capture are both timed at the test clock.
-- Hand-off: standalone constraints per level and mode read back in a clean timer, dec_clk in
-  the top's timing model, every view read back, the crossing, latency and weight latency
-  reports (`make handoff`, Hand-off to chip integration).
-- Testbench runs at CORR_LAGS = 1 in CI, and the synthesized size at one lag (6,169 cells).
-- Integration notes (`doc/integration.rst`).
+- A breakdown of the cells added after synthesis by stage and kind, and of the workload power
+  by group and unit, for both levels (`make breakdown`, run in `make signoff`).
+- Test clocking: the tester pulses clk_smp and hclk together in shift and never both in one
+  capture cycle, and the shift constraints time exactly that; the two pins may differ by
+  0.5 ns. The bypass legs carry the clk_smp branch's matched delay, the chains follow the clock
+  branches, and lockup latches join hclk and the dividers (specification, Test clocking).
+  The shift repair's cells fell from 1,613 to @SHIFT_CELLS@, classed by `make test-hold-oronsay_mrc`.
+- Antenna values in the partition's abstract, read back, instead of 909 preventive diodes.
+- Tie cells shared at the SRAMs, hold repair with delay cells, and no placement buffering at
+  the top on nets with slack.
+- SRAM reads only on an access and clock gates on the banks that hold between markers or
+  accesses: 7 gates per partition and 67 at the top (specification, Clock gates and Workload
+  power).
+- The design review of the test clocking (TC-1 to TC-5).
 
 Open, and written down here rather than in `signoff/pending`, because none is a missed check:
 
-- The sign-off command's clock_skew_ns at the top reads 2.116 ns. It counts the two divider
+- The sign-off command's clock_skew_ns at the top reads 2.121 ns. It counts the two divider
   registers of the clock generator, clocked at the pin ahead of the tree by design. The
   project's clock report leaves them out with that reason.
-- clk_half reaches the partitions 0.16 ns ahead of clk_smp at the slow corner, over the
+- clk_half reaches the partitions' pins 0.11 ns ahead of clk_smp at the slow corner, over the
   specification's 0.1 ns share for that skew and inside the 0.6 ns limit, to hold the
-  partitions' SRAM inputs under the derates.
+  partitions' SRAM inputs under the derates. The advance is set at the slow corner and is
+  bounded between flat hold at the fast corner and clk_half's skew (0.558 ns of 0.6).
+- The chip's test clocking must hold clk_smp and hclk within 0.5 ns at the pins in scan, and
+  ATPG must pulse one of them per capture cycle (integration notes, Test).
+- One gcell edge of the top's global route stays one track over after repair, in the strip
+  above partition 2; the detailed router closes it with no violation.
 - DRC ran without the deck's extra rules at the top (as at a release of this size) and
   without density rules at both levels, since no metal fill is inserted.
 - The IR drop is fed at every TopMetal2 strap, because the chip's bump or pad positions are
   not known here, so it is optimistic.
-- Two mutants survive, each with its reason in the testbench document: the weight engine's
-  stats_seen[2] stuck at 0, which no port can see, and bit 15 of the dropped-block counter,
-  which needs 32,768 dropped blocks.
-- Fast-corner hold inside the partition is +0.073 ns, under the flow's 0.1 ns repair target.
-- The scan shift simulation of the top uses the partition's placed netlist.
+- Mutant survivors, each with its reason in the testbench document.
+- The top's scan shift simulation uses the partition's placed netlist.
+
+## Release 1.0
+
+Release 1.0 is commit 0438be8, signed off in run R10 (`runs/r10_release.rst`), whose figures
+are the baseline column above.
 
 ## Contents
 
