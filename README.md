@@ -16,7 +16,7 @@ are clocked through clock gates.
 Release 1.1 is commit e1663ff. Run R11 of `runs/runs.rst`, a `make signoff` from a clean
 checkout of that commit, gave SIGNOFF PASS at both levels (`mrc_chan` 29 checks,
 `oronsay_mrc` 30 checks) and passed every one of the project's own checks and failing cases
-(@R11_STEPS@ steps). `signoff run --release` gave SIGNOFF PASS at both levels, and `make
+(30 steps). `signoff run --release` gave SIGNOFF PASS at both levels, and `make
 handoff` built every view and read each back. `signoff/pending` is empty. Release 1.1 keeps
 release 1.0's function, testbench, die areas and margins, and recovers area and power: the
 top's own logic lost 3,982 cells after routing, the partition 526, and the workload power
@@ -38,15 +38,15 @@ parasitics, 5% derates and the specification's uncertainty, setup at the slow co
 | Setup, both modes, slow | at least +0.40 ns partition, +1.50 ns top | +0.532, +1.874 ns | +0.536, +2.065 ns | sign-off slack |
 | Hold, both modes, fast | no lower than release 1.0 | +0.073, +0.102 ns | +0.090, +0.108 ns | sign-off slack |
 | Flat timing across the levels | hold no lower than release 1.0 | setup +0.538, hold +0.034 ns | setup +0.453, hold +0.047 ns | flat-timing |
-| Shift and capture hold | passes with the repair's 0.05 ns margin | 1,613 repair cells | @SHIFT_CELLS@ repair cells | test-hold |
+| Shift and capture hold | passes with the repair's 0.05 ns margin | 1,613 repair cells | 21 repair cells | test-hold |
 | LLR throughput | 4,000 LLRs per 1,000 clk_half cycles | 4,000 | 4,000 | testbench workload |
 | Weight latency | at most 64 clk_qtr cycles | 47 | 47 | testbench, weight latency report |
 | Insertion delay, slow and fast | at most 5.1 ns | 2.354 and 1.059 ns latest | 2.374 and 1.046 ns latest (clk_half) | clock report |
 | Skew within a clock, slow | at most 0.6 ns | 0.192, 0.423, 0.103 ns | 0.257, 0.558, 0.116 ns (clk_smp, clk_half, clk_qtr) | clock report |
 | Skew at crossing registers, slow | at most 0.6 ns | 0.397 ns | 0.444 ns | clock report |
-| Crossing paths per clock pair | counted, no false path among the sample clocks | 6 pairs, worst setup +1.652, hold +0.131 ns | @CROSSINGS@ | crossing report |
+| Crossing paths per clock pair | counted, no false path among the sample clocks | 6 pairs, worst setup +1.652, hold +0.131 ns | 6 pairs, worst setup +1.947, hold +0.182 ns | crossing report |
 | Static IR drop | 1.5% per level | 0.11% and 0.08% | 0.18% and 0.08% | sign-off ir |
-| Antennas across the partition edge | ratio up to 220 may stand against 200 | 198.68, 909 preventive diodes | @ANTENNA@, no preventive diode | antenna-strict |
+| Antennas across the partition edge | ratio up to 220 may stand against 200 | 198.68, 909 preventive diodes | 196.94, no preventive diode | antenna-strict |
 | Die area | as released | 584,355 and 3,359,739 um2 | 584,355 and 3,359,739 um2 | sign-off goals |
 | Partition shape, channels | near 1.6:1, at most 40 um | 1.603:1, 39.84 um | 1.603:1, 39.84 um | check-mrc_chan, top-floorplan |
 | DRC and LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
@@ -66,7 +66,7 @@ Closed in release 1.1:
   capture cycle, and the shift constraints time exactly that; the two pins may differ by
   0.5 ns. The bypass legs carry the clk_smp branch's matched delay, the chains follow the clock
   branches, and lockup latches join hclk and the dividers (specification, Test clocking).
-  The shift repair's cells fell from 1,613 to @SHIFT_CELLS@, classed by `make test-hold-oronsay_mrc`.
+  The shift repair's cells fell from 1,613 to 21, classed by `make test-hold-oronsay_mrc`.
 - Antenna values in the partition's abstract, read back, instead of 909 preventive diodes.
 - Tie cells shared at the SRAMs, hold repair with delay cells, and no placement buffering at
   the top on nets with slack.
