@@ -20,6 +20,13 @@ every own check and failing case. All 30 steps passed in 34 minutes.
 
 ``runs/img/r11_oronsay_mrc.png`` and ``runs/img/r11_mrc_chan.png`` are the routed layouts.
 
+In the same checkout, ``signoff run --release`` gave SIGNOFF PASS at both levels
+(``mrc_chan`` 30 checks, ``oronsay_mrc`` 31, the top without the deck's extra rules as for a
+release of over 10,000 cells), and ``make handoff`` built every view of both levels and read
+each back: 23 read-back steps passed, the standalone constraints within the tolerance of the
+sign-off's slack at every mode and corner. CI (``make ci``) passed on a clean clone of the
+commit that holds this record.
+
 Targets against release 1.0
 ---------------------------
 
