@@ -955,19 +955,74 @@ the slow corner and 0.004 ns at the fast corner, against the 0.2 ns budget. The 
 partition register counted through its timing view, is reached 2.30 ns after the clk_smp pin at
 the slow corner and 1.02 ns at the fast corner, 2.80 ns inside the 5.1 ns cap. The skew on mean
 arrivals is at most 0.32 ns (clk_half at the slow corner), 0.28 ns inside the 0.6 ns limit.
-clk_half reaches the partitions' pins 0.11 ns ahead of clk_smp at the slow corner and 0.05 ns
-at the fast corner (run R11), more than the 0.1 ns budgeted between a divided clock and clk_smp
-at the slow corner, because the two climb over separate trunk cells and the derates open a
-window of about a tenth of the arrival between them, which the partitions' own hold margin on
-their clk_smp to clk_half paths into the SRAMs does not cover. The advance is set at the slow
-corner and shrinks at the fast one, and it is bounded by clk_half's own skew, since the
-partitions' SRAMs are its earliest sinks.
+clk_half and clk_smp are balanced to arrive level at the partitions' pins, within the 0.1 ns
+share at both corners, and the partitions' constraints carry the window that the top may
+deliver between them (below).
 
 Inside a partition the clock enters on the east edge and its tree spreads over the L-shaped
 logic and the bank channel. The farthest registers, at the channel's foot and in the north-west
 corner, are about 1,000 um from the pin, which buffers every 250 um or so bring to about 1.5
 ns of the partition's 1.8 ns. Each clock gate is the root of its bank's subtree, and the tree
 balances through it.
+
+Divided clock at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition is hardened with clk_smp and clk_half ideal and aligned at its pins. At the top the
+two clocks part at the output of the clk_smp pin buffer in mrc_clock_gen: clk_smp runs through
+its bypass mux and the matched delay, clk_half through the divider register and its bypass mux,
+and each then climbs over trunk cells of its own to the partition's pins. The timer removes the
+pessimism of the common part, but on the separate parts the 5% derates apply in opposite
+directions to the launching and the capturing branch. A hold check inside the partition between
+the two clocks therefore sees, beyond the 50 ps hold uncertainty of the specification, the
+nominal difference between the two arrivals at the pins and a derate window of
+
+.. math::
+
+   w = 0.05 \times (d_\text{smp} + d_\text{half})
+
+where d is each clock's nominal delay from the point where they part to the partition's pin.
+The nominal difference is bounded by the 0.1 ns share between a divided clock and clk_smp in
+the skew budget, so the window that the top may deliver is 0.1 ns + w, in either direction. In
+``shift`` both branches leave the pin buffer through their bypass muxes, and the clk_half leg
+carries the same matched cells as the clk_smp branch, so d is as long as in ``func`` less the
+difference between the divider's clock-to-output and the matched cells.
+
+The separate delays are read from the top's tree, one corner at a time, as the sum of the cell
+and wire delays from the pin buffer's output to the four partitions' pins
+(``make clock-window``). The table gives them for the routed top of run R12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - d_smp (ns)
+     - d_half (ns)
+     - w (ns)
+     - Window 0.1 ns + w
+     - Hold uncertainty between the clocks
+   * - slow
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - fast
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+
+The partition's constraints set the hold uncertainty between clk_smp and clk_half, both
+directions and in both modes, to the requirement's 50 ps plus the larger of the two windows. One
+constraint file serves both corners, so the figure is the slow corner's, which overstates the
+fast corner's window by about 0.05 ns. The partition's hold repair then covers every delivery
+within the window, and the top's tree has only to balance the two clocks within the share.
+``make clock-window`` measures, at each corner and in both modes, each partition's nominal
+difference (at most 0.1 ns) and the window (at most the constraint's figure less 50 ps), and
+fails otherwise. Flat timing of the whole block (``make flat-timing``) then shows the same
+paths with the real arrivals.
 
 Power grid
 ~~~~~~~~~~
@@ -994,3 +1049,99 @@ um apart where they run side by side for over 50 um (the kit's rule TM2.bR). The
 drop per rail is shared as 1.5% in a partition and 1.5% at the top, because the drops of the
 two levels add. Partitions route signals on Metal1 to Metal5. The top routes signals up to
 TopMetal1 and leaves TopMetal2 to power.
+
+Spare cells
+-----------
+
+The block may have to be changed in metal alone once its base layers are made. Spare cells
+stand among the logic at both levels for that purpose. A spare group holds the cells of a
+typical small change, such as a register bit behind the configuration copy, a new state
+machine transition or a compare, from the cells that the flow already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - register with reset
+   * - sg13g2_mux2_1
+     - 1
+     - select, load enable
+   * - sg13g2_xor2_1
+     - 1
+     - compare
+   * - sg13g2_nand2_1
+     - 1
+     - logic
+   * - sg13g2_nor2_1
+     - 1
+     - logic
+   * - sg13g2_a21oi_1
+     - 1
+     - and-or-invert, next-state term
+   * - sg13g2_inv_1
+     - 1
+     - inversion
+   * - sg13g2_buf_2
+     - 1
+     - drive, fanout
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - hold fix
+   * - sg13g2_tielo
+     - 4
+     - input ties, at most 8 pins each
+
+A group is 14 cells with 25 tied inputs. About 2% of each level's cells are spares: 11 groups
+(154 cells) in the partition and 26 groups (364 cells) at the top.
+
+Every spare input is tied low through the group's own tie cells, which are shared up to the
+Liberty's fanout limit of 8. No input floats. A spare flop's CLK and RESET_B are tied low too,
+so in the base layers it is held in reset with Q at 0, has no clock and is no sink of any tree,
+and its scan pins (SCE, SCD) are tied low. Outputs are left open. A change that uses a flop cuts
+its CLK from the tie net and joins it to the nearest leaf net of the wanted clock: a clk_smp,
+clk_half, clk_qtr or hclk leaf at the top, a clk_smp or clk_half leaf in a partition, or the
+GCLK net of a clock gate for a bit of a gated bank. Its RESET_B joins the reset net of the same
+domain (the synchronized rst_n of the sample clocks, hresetn's for hclk), or a tie-high cell
+where the bit has no reset. The extra wire adds skew to that one sink, which the change's own
+timing run must cover. A spare flop that is put to use stays out of the scan chains, unless the
+change also relinks a chain, which changes that chain's length in the test program.
+
+Spares are placed after global placement, electrical repair and the tie cells, and before
+detailed placement, in the placement stage of each level. Their places are found from the
+placed registers of each unit: each unit gets groups in proportion to its registers, placed at
+the centres of its register clusters, and a further group goes wherever a register is still
+over 100 um from every group. At the top the groups stand along the whole strip, beside
+mrc_ahb_regs, mrc_align_ctrl, mrc_weight_engine, mrc_combiner and mrc_output_buffer's control,
+and one stands by mrc_clock_gen in the south margin. Each top spare keeps two sites free on
+either side, so that routing tracks remain near it in the congested strip. In the partition the
+groups stand over the correlator, the statistics, the weighting and the delay buffer's control
+in the bank channel.
+
+The spares are inserted after scan stitching, so no spare is on a chain. Each spare and each of
+its tie cells is marked dont_touch, so timing repair, resizing and buffering leave them, and
+their nets, alone. Filler cells are inserted around them after routing like around any other
+cell. The spare report (``make spare-report``) reads each level's routed database and lists
+every group's place and contents and the farthest register of the level from a group with a
+free flop, which must be at most 100 um. It fails on a spare input that is not tied, on a spare
+that is connected beyond its ties, and on a planned group that is missing.
+
+Metal-only changes
+------------------
+
+A metal-only change keeps every cell of the base layers, with its place and orientation, and all
+filler cells. It may rewire Metal1 to Metal4 and their vias (Via1 to Via3). Cont and every layer
+below it, Metal5, TopMetal1 and TopMetal2, and the vias Via4, TopVia1 and TopVia2 stay unchanged,
+so a net that the change touches must not use Metal5 or above. At the top those upper layers hold
+the TopMetal2 grid, the TopMetal1 straps and the clock trunk's climbs. In a partition they hold the
+Metal5 and TopMetal1 grid.
+
+The ECO stage (``make eco-oronsay_mrc``) reads the routed top and a committed list of spare
+connections, makes each connection, destroys the wiring of each touched net and routes only
+those nets on Metal1 to Metal4, with every other net held as it lies. It writes a DEF and a GDS
+of its own, and the change is signed off against the routed base by a configuration of its own
+whose frozen table holds the base layers, ports, pins, pin order and outline, and every wire and
+via on Metal5 and above.
