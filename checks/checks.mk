@@ -12,24 +12,24 @@ SRAM_MODELS = $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/verilog/$(m).v) \
 
 # scan shift simulation
 # The top's chains run through the partitions, so its netlist is read with the partition's.
-SCAN_NETLISTS_mrc_chan := $(BUILD)/mrc_chan/place.v
-SCAN_NETLISTS_oronsay_mrc := $(BUILD)/oronsay_mrc/place.v $(BUILD)/mrc_chan/place.v
+SCAN_NETLISTS_mrc_chan := $(BUILD)/mrc_chan/final.v
+SCAN_NETLISTS_oronsay_mrc := $(BUILD)/oronsay_mrc/final.v $(BUILD)/mrc_chan/final.v
 
 scan_shift = python3 checks/scan_shift.py --top $(1) $(foreach f,$(2),--netlist $(f)) \
 	$(foreach f,$(CELL_MODELS) $(SRAM_MODELS),--cells $(f)) --harness checks/scan_shift_tb.sv \
 	--work $(3) --simulator "$(scan_sim_run)"
 
-scan-sim-mrc_chan: $(BUILD)/mrc_chan/place.odb
+scan-sim-mrc_chan: $(BUILD)/mrc_chan/final.odb
 	$(call scan_shift,mrc_chan,$(SCAN_NETLISTS_mrc_chan),$(CHECKS_DIR)/scan_mrc_chan)
 
-scan-sim-oronsay_mrc: $(BUILD)/oronsay_mrc/place.odb $(BUILD)/mrc_chan/place.odb
+scan-sim-oronsay_mrc: $(BUILD)/oronsay_mrc/final.odb $(BUILD)/mrc_chan/final.odb
 	$(call scan_shift,oronsay_mrc,$(SCAN_NETLISTS_oronsay_mrc),$(CHECKS_DIR)/scan_oronsay_mrc)
 
 # the check must fail on two chains crossed in their middle
-scan-sim-case-broken_chain: $(BUILD)/mrc_chan/place.odb
-	python3 tests/cases/scan_broken_chain/make_case.py $(BUILD)/mrc_chan/place.v \
-		$(CHECKS_DIR)/scan_broken_chain/place.v mrc_chan $(CELL_MODELS) $(SRAM_MODELS)
-	! $(call scan_shift,mrc_chan,$(CHECKS_DIR)/scan_broken_chain/place.v,$(CHECKS_DIR)/scan_broken_chain)
+scan-sim-case-broken_chain: $(BUILD)/mrc_chan/final.odb
+	python3 tests/cases/scan_broken_chain/make_case.py $(SCAN_NETLISTS_mrc_chan) \
+		$(CHECKS_DIR)/scan_broken_chain/final.v mrc_chan $(CELL_MODELS) $(SRAM_MODELS)
+	! $(call scan_shift,mrc_chan,$(CHECKS_DIR)/scan_broken_chain/final.v,$(CHECKS_DIR)/scan_broken_chain)
 
 # four-state simulation after reset
 XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

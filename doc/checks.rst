@@ -13,13 +13,16 @@ Scan shift simulation
 
 ``checks/scan_shift.py`` reads the netlist, flattens it below the named top and follows each
 chain from ``scan_in[i]`` through the scan input (SCD) of each scan register, across buffers,
-inverters and partition boundaries, until it reaches a scan output port. The top's netlist is
-read together with the partition's placed netlist, so that its chains run through the four
-copies of ``mrc_chan``. The script then writes a wrapper and a stimulus file for the testbench
-``checks/scan_shift_tb.sv`` and shifts in the simulator with the kit's cell and SRAM models and
-no timing. The wrapper holds ``scan_en``, ``scan_mode`` and the resets (``rst_n``,
-``hresetn``) at 1, every other input at 0, and drives every input port that reaches a register
-clock pin with one shift clock of 40 ns.
+delay cells, inverters, lockup latches and partition boundaries, until it reaches a scan output
+port. Both levels are checked on their routed netlists (``final.v``), which hold the clock
+trees, the repair and hold cells (at the top those of the shift repair too), the diodes and the
+filler cells. The top's netlist is read together with the partition's, so that its chains run
+through the four copies of ``mrc_chan``. The script then writes a wrapper and a stimulus file
+for the testbench ``checks/scan_shift_tb.sv`` and shifts in the simulator with the kit's cell
+and SRAM models and no timing. The wrapper holds ``scan_en``, ``scan_mode`` and the resets
+(``rst_n``, ``hresetn``) at 1, every other input at 0, and drives every input port that reaches
+a register clock pin with one shift clock of 40 ns. Hold in shift is therefore not judged here.
+It is timed by the sign-off command in the ``shift`` mode.
 
 The stimulus has three parts on each chain: zeros until every chain is flushed, a single one
 (injected 7 cycles later on each chain than on the one before), and a random pattern longer than
@@ -43,15 +46,17 @@ A miss is any of the following:
      - Netlist
      - Result expected
    * - ``make scan-sim-mrc_chan``
-     - ``build/mrc_chan/place.v``
+     - ``build/mrc_chan/final.v``
      - pass
    * - ``make scan-sim-oronsay_mrc``
-     - ``build/oronsay_mrc/place.v`` with ``build/mrc_chan/place.v``
-     - pass once the top's chains are stitched
+     - ``build/oronsay_mrc/final.v`` with ``build/mrc_chan/final.v``
+     - pass
    * - ``make scan-sim-case-broken_chain``
      - the partition's netlist with the scan inputs of the middle registers of chains 0 and 1
        exchanged (``tests/cases/scan_broken_chain``)
      - the check fails, and the target passes
+
+On the layouts of release 1.1 the partition's run takes about 3 s and the top's about 10 s.
 
 Four-state simulation after reset
 ---------------------------------
