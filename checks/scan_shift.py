@@ -15,6 +15,9 @@ import netlist
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 RESET_PORT = re.compile(r"(^|_)(rst_n|resetn|hresetn|reset_n)$")
+TIE_LOW = re.compile(r"sg13g2_tielo$")
+SPARE_PREFIX = "spare_"
+SPARE_TIED = ("SCE", "SCD", "CLK", "RESET_B")
 PERIOD_NS = 40
 
 
@@ -102,10 +105,15 @@ class Chains:
             return registers, inverted, None
 
     def registers(self):
-        return [cell.name for cell in self.flat.cells if self.role(cell) in ("scan", "register")]
+        return [cell for cell in self.flat.cells if self.role(cell) in ("scan", "register")]
 
-    def plain_registers(self):
-        return [cell.name for cell in self.flat.cells if self.role(cell) == "register"]
+    def untied(self, cell):
+        pins = []
+        for pin in SPARE_TIED:
+            source = self.flat.driver.get(cell.pins.get(pin))
+            if source is None or not TIE_LOW.match(source[0].master):
+                pins.append(pin)
+        return pins
 
     def clock_ports(self):
         ports = set()
@@ -265,13 +273,32 @@ def main():
         print(f"chain {index}: {len(registers)} registers{' inverted' if inverted else ''}"
               f"{', ' + problem if problem else ''}")
 
+    # registers off the chains
+    # A spare register is left off the chains on purpose, so it passes only with its scan
+    # enable, scan input, clock and reset held by tie-low cells.
     every = chains.registers()
-    left = [name for name in every if name not in members]
-    plain = chains.plain_registers()
-    print(f"registers: {len(every)} in the netlist, {len(every) - len(left)} on chains")
+    plain = []
+    spares = []
+    untied = []
+    scan_left = []
+    for cell in every:
+        if cell.name in members:
+            continue
+        if chains.role(cell) == "register":
+            plain.append(cell.name)
+        elif cell.name.rsplit("/", 1)[-1].startswith(SPARE_PREFIX):
+            pins = chains.untied(cell)
+            if pins:
+                untied.append(f"{cell.name} ({' '.join(pins)})")
+            else:
+                spares.append(cell.name)
+        else:
+            scan_left.append(cell.name)
+    print(f"registers: {len(every)} in the netlist, {len(members)} on chains, {len(spares)} spare")
     if plain:
         misses.append(f"{len(plain)} registers have no scan input, for example {plain[0]}")
-    scan_left = [name for name in left if name not in set(plain)]
+    if untied:
+        misses.append(f"{len(untied)} spare registers have pins not tied low, for example {untied[0]}")
     if scan_left:
         misses.append(f"{len(scan_left)} scan registers are on no chain, for example {scan_left[0]}")
 

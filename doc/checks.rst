@@ -31,10 +31,18 @@ the one going in to the one coming out. From the cycle at which a chain is full,
 its scan output is compared with the bit shifted in that many cycles earlier (inverted where the
 chain passes an odd number of inversions).
 
+Spare registers are left off the chains. A scan register is taken as a spare when the last part
+of its instance name starts with ``spare_`` (``u_chan2/spare_g01_flop1`` in the top) and its
+SCE, SCD, CLK and RESET_B pins are each driven by a tie-low cell (``sg13g2_tielo``). Spares are
+counted in the report line ``registers: N in the netlist, M on chains, S spare``.
+
 A miss is any of the following:
 
 - a chain that is cut, loops, fans out to two scan inputs or ends at another chain's output
-- a register without a scan input, or a scan register on no chain
+- a register without a scan input
+- a scan register on no chain that is not named as a spare
+- a register named as a spare that is on no chain and has one of those four pins not driven by
+  a tie-low cell
 - a shift length that differs from the chain's register count
 - a wrong or unknown bit at a scan output once the chain is full
 - a simulator failure, or a response shorter than the stimulus
