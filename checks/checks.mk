@@ -7,7 +7,7 @@ SRAM_MODELS = $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/verilog/$(m).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-sim-mrc_chan scan-sim-oronsay_mrc scan-sim-case-broken_chain \
+.PHONY: scan-sim-mrc_chan scan-sim-oronsay_mrc scan-sim-case-broken_chain scan-sim-case-untied_spare \
 	xcheck-oronsay_mrc xcheck-synth-oronsay_mrc xcheck-case-no_reset
 
 # scan shift simulation
@@ -30,6 +30,19 @@ scan-sim-case-broken_chain: $(BUILD)/mrc_chan/final.odb
 	python3 tests/cases/scan_broken_chain/make_case.py $(SCAN_NETLISTS_mrc_chan) \
 		$(CHECKS_DIR)/scan_broken_chain/final.v mrc_chan $(CELL_MODELS) $(SRAM_MODELS)
 	! $(call scan_shift,mrc_chan,$(CHECKS_DIR)/scan_broken_chain/final.v,$(CHECKS_DIR)/scan_broken_chain)
+
+# The check must count the tied spare and fail on the one whose scan enable is not tied.
+scan-sim-case-untied_spare: $(BUILD)/mrc_chan/final.odb
+	python3 tests/cases/scan_untied_spare/make_case.py $(SCAN_NETLISTS_mrc_chan) \
+		$(CHECKS_DIR)/scan_untied_spare/final.v mrc_chan
+	$(call scan_shift,mrc_chan,$(CHECKS_DIR)/scan_untied_spare/final.v,$(CHECKS_DIR)/scan_untied_spare) \
+		> $(CHECKS_DIR)/scan_untied_spare/check.log || true
+	@cat $(CHECKS_DIR)/scan_untied_spare/check.log
+	grep -q '^registers: .*, 1 spare$$' $(CHECKS_DIR)/scan_untied_spare/check.log
+	grep -qx 'MISS 1 spare registers have pins not tied low, for example spare_g00_flop1 (SCE)' \
+		$(CHECKS_DIR)/scan_untied_spare/check.log
+	! grep -q '^MISS .*on no chain' $(CHECKS_DIR)/scan_untied_spare/check.log
+	grep -qx 'scan shift: FAIL' $(CHECKS_DIR)/scan_untied_spare/check.log
 
 # four-state simulation after reset
 XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
