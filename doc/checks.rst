@@ -13,13 +13,16 @@ Scan shift simulation
 
 ``checks/scan_shift.py`` reads the netlist, flattens it below the named top and follows each
 chain from ``scan_in[i]`` through the scan input (SCD) of each scan register, across buffers,
-inverters and partition boundaries, until it reaches a scan output port. The top's netlist is
-read together with the partition's placed netlist, so that its chains run through the four
-copies of ``mrc_chan``. The script then writes a wrapper and a stimulus file for the testbench
-``checks/scan_shift_tb.sv`` and shifts in the simulator with the kit's cell and SRAM models and
-no timing. The wrapper holds ``scan_en``, ``scan_mode`` and the resets (``rst_n``,
-``hresetn``) at 1, every other input at 0, and drives every input port that reaches a register
-clock pin with one shift clock of 40 ns.
+delay cells, inverters, lockup latches and partition boundaries, until it reaches a scan output
+port. Both levels are checked on their routed netlists (``final.v``), which hold the clock
+trees, the repair and hold cells (at the top those of the shift repair too), the diodes and the
+filler cells. The top's netlist is read together with the partition's, so that its chains run
+through the four copies of ``mrc_chan``. The script then writes a wrapper and a stimulus file
+for the testbench ``checks/scan_shift_tb.sv`` and shifts in the simulator with the kit's cell
+and SRAM models and no timing. The wrapper holds ``scan_en``, ``scan_mode`` and the resets
+(``rst_n``, ``hresetn``) at 1, every other input at 0, and drives every input port that reaches
+a register clock pin with one shift clock of 40 ns. Hold in shift is therefore not judged here.
+It is timed by the sign-off command in the ``shift`` mode.
 
 The stimulus has three parts on each chain: zeros until every chain is flushed, a single one
 (injected 7 cycles later on each chain than on the one before), and a random pattern longer than
@@ -28,10 +31,18 @@ the one going in to the one coming out. From the cycle at which a chain is full,
 its scan output is compared with the bit shifted in that many cycles earlier (inverted where the
 chain passes an odd number of inversions).
 
+Spare registers are left off the chains. A scan register is taken as a spare when the last part
+of its instance name starts with ``spare_`` (``u_chan2/spare_g01_flop1`` in the top) and its
+SCE, SCD, CLK and RESET_B pins are each driven by a tie-low cell (``sg13g2_tielo``). Spares are
+counted in the report line ``registers: N in the netlist, M on chains, S spare``.
+
 A miss is any of the following:
 
 - a chain that is cut, loops, fans out to two scan inputs or ends at another chain's output
-- a register without a scan input, or a scan register on no chain
+- a register without a scan input
+- a scan register on no chain that is not named as a spare
+- a register named as a spare that is on no chain and has one of those four pins not driven by
+  a tie-low cell
 - a shift length that differs from the chain's register count
 - a wrong or unknown bit at a scan output once the chain is full
 - a simulator failure, or a response shorter than the stimulus
@@ -43,15 +54,23 @@ A miss is any of the following:
      - Netlist
      - Result expected
    * - ``make scan-sim-mrc_chan``
-     - ``build/mrc_chan/place.v``
+     - ``build/mrc_chan/final.v``
      - pass
    * - ``make scan-sim-oronsay_mrc``
-     - ``build/oronsay_mrc/place.v`` with ``build/mrc_chan/place.v``
-     - pass once the top's chains are stitched
+     - ``build/oronsay_mrc/final.v`` with ``build/mrc_chan/final.v``
+     - pass
    * - ``make scan-sim-case-broken_chain``
      - the partition's netlist with the scan inputs of the middle registers of chains 0 and 1
        exchanged (``tests/cases/scan_broken_chain``)
      - the check fails, and the target passes
+   * - ``make scan-sim-case-untied_spare``
+     - the partition's netlist with two spare registers added, ``spare_g00_flop0`` tied low and
+       ``spare_g00_flop1`` with the scan enable of a chain register on SCE
+       (``tests/cases/scan_untied_spare``)
+     - the check counts one spare and fails on ``spare_g00_flop1 (SCE)`` alone, and the target
+       passes
+
+On the layouts of release 1.1 the partition's run takes about 3 s and the top's about 10 s.
 
 Four-state simulation after reset
 ---------------------------------
