@@ -275,12 +275,19 @@ proc strip_arrival {clock} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# The two clocks of a partition are balanced at its pins, so both take the same internal
+# insertion, the mean of the two clocks' in its timing view.
 proc partition_arrival {clock side} {
     set times {}
     set partitions [expr {$side eq "west" ? [lrange $::partitions 0 1] : [lrange $::partitions 2 3]}]
     foreach partition $partitions {
+        set inside {}
+        foreach port {clk_smp clk_half} {
+            set pin [get_pins [$partition getName]/$port]
+            lappend inside [view_insertion slow $port [get_property $pin slew_max]]
+        }
         set pin [get_pins [$partition getName]/$clock]
-        lappend times [expr {[lindex [arrival_at $pin $clock slow] 1] + [view_insertion slow $clock [get_property $pin slew_max]]}]
+        lappend times [expr {[lindex [arrival_at $pin $clock slow] 1] + ([lindex $inside 0] + [lindex $inside 1]) / 2}]
     }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
@@ -295,28 +302,6 @@ proc branch_arrivals {} {
     return $found
 }
 
-# advance of the divided clock at the partitions
-# A partition is timed with both clocks aligned at its pins, but the two reach them over
-# separate trunk cells, so with the 5% derates a late clk_half meets an early clk_smp across
-# a tenth of the pin's arrival. That is more than the partition's own hold margin on its
-# clk_smp to clk_half paths, so its clk_half branches are balanced to arrive earlier. The
-# balance is struck at the slow corner, where the divider register's delay weighs less than at
-# the fast one. With an advance of a tenth (0.16 ns slow) flat timing left +0.004 ns of hold at
-# the fast corner into the partitions' SRAM data inputs, and with 15% the partitions' SRAMs,
-# the earliest clk_half sinks, took clk_half's early-to-late spread to 0.623 ns, over the 0.6 ns
-# skew limit. 13.5% lies between the two.
-set derate_window 0.135
-proc partition_advance {clock side} {
-    if {$clock ne "clk_half" || $side eq "strip"} {
-        return 0.0
-    }
-    set times {}
-    foreach partition [expr {$side eq "west" ? [lrange $::partitions 0 1] : [lrange $::partitions 2 3]}] {
-        lappend times [lindex [arrival_at [get_pins [$partition getName]/$clock] $clock slow] 1]
-    }
-    expr {$::derate_window * [tcl::mathfunc::max {*}$times]}
-}
-
 # balance
 # Every branch that arrives early gets a delay cell in front of its driver at the clock
 # generator, until all meet the latest within a tenth of a nanosecond.
@@ -325,19 +310,15 @@ puts $record "branches at the slow corner, before balancing (ns)"
 dict for {branch time} $arrivals {
     puts $record [format "  %-16s %6.3f" $branch $time]
 }
+# The partitions' branches are held to half of the 0.1 ns share, so that the two clocks stay
+# within the share at the fast corner too, where the divider and the matched cells scale apart.
 for {set round 0} {$round < 12} {incr round} {
-    set aims {}
-    dict for {branch time} $arrivals {
-        dict set aims $branch [expr {$time + [partition_advance {*}$branch]}]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $aims]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set moved 0
-    dict for {branch time} $aims {
+    dict for {branch time} $arrivals {
         set lag [expr {$latest - $time}]
         lassign $branch clock side
-        # A partition's clk_smp branch must reach the latest aim, so that its clk_half branch
-        # keeps at least the whole advance.
-        set tolerance [expr {$clock eq "clk_smp" && $side ne "strip" ? 0.01 : 0.1}]
+        set tolerance [expr {$side eq "strip" ? 0.1 : 0.05}]
         if {$lag < $tolerance} {
             continue
         }
@@ -360,8 +341,8 @@ dict for {branch time} $arrivals {
     puts $record [format "  %-16s %6.3f" $branch $time]
 }
 foreach side {west east} {
-    puts $record [format "clk_half ahead of clk_smp at the %s partitions by %.3f ns, aim %.3f ns" $side \
-        [expr {[dict get $arrivals "clk_smp $side"] - [dict get $arrivals "clk_half $side"]}] [partition_advance clk_half $side]]
+    puts $record [format "clk_half after clk_smp at the %s partitions' pins by %.3f ns" $side \
+        [expr {[dict get $arrivals "clk_half $side"] - [dict get $arrivals "clk_smp $side"]}]]
 }
 foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
