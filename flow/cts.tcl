@@ -59,7 +59,8 @@ foreach scene $corners {
 }
 # clock gates
 # Each gate roots the subtree of its bank and is itself a sink of the tree above. Its test enable
-# must come from scan_en alone, so that shift passes every edge, and its enable is checked at
+# must come from scan_en alone, through buffers, inverter pairs or hold delay cells, so that
+# shift passes every edge, and its enable is checked at
 # the slow corner against the gate's own clock pin, one subtree earlier than the bank.
 set block [ord::get_db_block]
 set gates [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $clock_gate_cell ? $inst : [continue]}}]
@@ -79,7 +80,7 @@ foreach gate $gates {
                 set driver [$iterm getInst]
             }
         }
-        if {$source ne "" || $driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+        if {$source ne "" || $driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$driver getMaster] getName] -> kind]} {
             break
         }
         incr inversions [expr {$kind eq "inv"}]
