@@ -120,6 +120,36 @@ flat-timing:
 		$(call show_report,$(FLAT_DIR)/flat.$$run.rpt); \
 	done; exit $$status
 
+# clk_smp and clk_half at the partitions' pins, each corner and mode in a session of its own
+WINDOW_DIR = $(REPORT_ROOT)/oronsay_mrc/reports
+WINDOW_RUNS := func.slow func.fast shift.slow shift.fast
+window_session = $(call timing_env,oronsay_mrc,$(2)) MODE=$(1) SDC=constraints/oronsay_mrc.$(1).sdc \
+	PARTITION_SDC=$(3) REPORT=$(4) $(timing_run) checks/clock_window.tcl > $(basename $(4)).log 2>&1
+window_runs = status=0; for run in $(WINDOW_RUNS); do \
+		mode=$${run%.*}; corner=$${run\#*.}; report=$(1)/window.$$run.rpt; rm -f $$report; \
+		sdc=$(2); sdc=$${sdc:-constraints/mrc_chan.$$mode.sdc}; \
+		case $$corner in \
+		slow) $(call window_session,$$mode,slow,$$sdc,$$report) || status=1 ;; \
+		fast) $(call window_session,$$mode,fast,$$sdc,$$report) || status=1 ;; \
+		esac; \
+		$(call show_report,$$report); \
+	done
+
+.PHONY: clock-window clock-window-case
+
+clock-window:
+	$(call need_files,$(call layout_of,oronsay_mrc) $(foreach c,$(TIMING_CORNERS),$(call timing_libs,oronsay_mrc,$(c))))
+	@mkdir -p $(WINDOW_DIR)
+	@$(call window_runs,$(WINDOW_DIR),); exit $$status
+
+# the check must fail against partition constraints that keep only the plain 50 ps
+clock-window-case:
+	@mkdir -p $(REPORT_ROOT)/checks/window_plain_uncertainty
+	python3 tests/cases/window_plain_uncertainty/make_case.py constraints/mrc_chan.func.sdc \
+		$(REPORT_ROOT)/checks/window_plain_uncertainty/mrc_chan.sdc
+	@$(call window_runs,$(REPORT_ROOT)/checks/window_plain_uncertainty,$(REPORT_ROOT)/checks/window_plain_uncertainty/mrc_chan.sdc); \
+		test $$status -ne 0 && grep -q 'FAIL window' $(REPORT_ROOT)/checks/window_plain_uncertainty/window.func.slow.rpt
+
 # TopMetal2 spacing of the top, from its GDS or, before one exists, its power straps
 TM2_GDS ?= $(BUILD)/oronsay_mrc/final.gds
 TM2_DEF = $(call layout_of,oronsay_mrc)
