@@ -988,9 +988,9 @@ the skew budget, so the window that the top may deliver is 0.1 ns + w, in either
 carries the same matched cells as the clk_smp branch, so d is as long as in ``func`` less the
 difference between the divider's clock-to-output and the matched cells.
 
-The separate delays are read from the top's tree, one corner at a time, as the sum of the cell
-and wire delays from the pin buffer's output to the four partitions' pins
-(``make clock-window``). The table gives them for the routed top of run R12.
+The separate delays are read from the top's tree, one corner at a time, as the nominal delay
+from the pin buffer's output to the four partitions' pins (``make clock-window``). The table gives
+the largest over the partitions on the routed top of run R12a, in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -999,56 +999,35 @@ and wire delays from the pin buffer's output to the four partitions' pins
      - d_smp (ns)
      - d_half (ns)
      - w (ns)
-     - Window 0.1 ns + w
-     - Hold uncertainty between the clocks
+     - Window, 0.1 ns + w (ns)
+     - With the 50 ps (ns)
    * - slow
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 1.413
+     - 1.444
+     - 0.143
+     - 0.243
+     - 0.293
    * - fast
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 0.598
+     - 0.613
+     - 0.061
+     - 0.161
+     - 0.211
 
-The partition's constraints set the hold uncertainty between clk_smp and clk_half, both
-directions and in both modes, to the requirement's 50 ps plus the larger of the two windows. One
-constraint file serves both corners, so the figure is the slow corner's, which overstates the
-fast corner's window by about 0.05 ns. The partition's hold repair then covers every delivery
-within the window, and the top's tree has only to balance the two clocks within the share.
-``make clock-window`` measures, at each corner and in both modes, each partition's nominal
-difference (at most 0.1 ns) and the window (at most the constraint's figure less 50 ps), and
-fails otherwise. Flat timing of the whole block (``make flat-timing``) then shows the same
-paths with the real arrivals.
+The partition's constraints set the hold uncertainty between clk_smp and clk_half to 0.30 ns,
+both directions and in both modes, which is the slow corner's 0.293 ns rounded up. One
+constraint file serves both corners, so the fast corner is held to the slow corner's window,
+0.09 ns more than its own. The partition's hold repair then covers every delivery within the
+window, and the top's tree only has to balance the two clocks within the share. The tree
+balances them at the slow corner to half the share, which keeps them within it at the fast one.
 
-Power grid
-~~~~~~~~~~
-
-A partition's grid has Metal1 rails and TopMetal1 straps upright, and its supply pins are on
-TopMetal1. An upright bank's supply pins (VDD!, VDDARRAY! and VSS!) are Metal4 bars that run
-east to west across the bank, the VDD! bars over the 47 um next to the pin edge and the
-VDDARRAY! bars over the rest. Metal5 runs east to west too, so it would lie along the bars and
-never cross them. Each bank therefore gets a macro grid of upright TopMetal1 straps, joined to
-every bar they cross by via stacks through Metal5 and placed by offset in each orientation at
-a 28 um pitch: one VDD strap wholly over the VDD! section, centred 23.5 um from the pin edge,
-two more over VDDARRAY!, and VSS straps between them, which cross every VSS! bar because those
-span the bank. The core grid's TopMetal1 straps stay clear of the banks, and their offset puts
-one VDD and one VSS strap inside the bank channel's 52 um of rows, whose rails end at both
-halos, so every row segment reaches both nets. Two Metal5 bridges across the top of the banks
-join each bank's straps to the core grid, so each supply net is one piece inside the partition,
-as sign-off's grid check requires, and does not depend on the top's TopMetal2 for its
-continuity. Every other Metal5 track stays free for signals over the rows and the banks.
-
-The top's grid has TopMetal2 straps across the whole die, joined to the partitions' TopMetal1,
-TopMetal1 straps and Metal1 rails in its own rows, and Metal5 straps over its two SRAMs, whose
-Metal4 bars run upright in R0, joined up to TopMetal1. TopMetal2 lines wider than 5 um keep 5
-um apart where they run side by side for over 50 um (the kit's rule TM2.bR). The 3% static
-drop per rail is shared as 1.5% in a partition and 1.5% at the top, because the drops of the
-two levels add. Partitions route signals on Metal1 to Metal5. The top routes signals up to
-TopMetal1 and leaves TopMetal2 to power.
+``make clock-window`` reads the routed top at each corner and in both modes. For each
+partition it gives the nominal difference between the two pins, which must be at most 0.1 ns,
+and the window of a hold check between the clocks in each direction, the later derated arrival
+of the capturing clock less the earlier derated arrival of the launching one. That window plus
+50 ps must lie within the constraint's figure. No credit is taken for the derates of the common
+part up to the pin buffer, so the figure is about 0.01 ns pessimistic. Flat timing of the whole
+block (``make flat-timing``) then shows the same paths with the real arrivals.
 
 Spare cells
 -----------
