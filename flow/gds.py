@@ -45,6 +45,10 @@ output = pya.Layout()
 output.dbu = layout.dbu
 copy = output.create_cell(top)
 copy.copy_tree(top_cell)
-output.write(gds_file)
+# no time stamps, so that two builds of one layout give the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+output.write(gds_file, save)
 
 print("gds: %s, %d cells, top %s, %d instances" % (gds_file, output.cells(), top, top_cell.child_instances()))
