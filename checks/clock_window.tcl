@@ -65,6 +65,7 @@ foreach partition $partitions {
     dict set derated $partition smp [rise_arrival [get_pins $partition/clk_smp] clk_smp]
     dict set derated $partition half [rise_arrival [get_pins $partition/clk_half] $half_clock]
 }
+dict set derated parting [rise_arrival $parting clk_smp]
 
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
@@ -94,17 +95,23 @@ foreach partition $partitions {
     set difference [expr {$half_nominal - $smp_nominal}]
     set w [expr {0.05 * ($d_smp + $d_half)}]
 
-    # window of a hold check inside the partition
-    # No credit is taken for the derates of the common part up to the pin buffer, which makes
-    # the window about 0.03 ns wider at the slow corner than the timer may see.
+    # window of a hold check inside the partition, the common part's derates removed as the
+    # timer removes them
     lassign [dict get $derated $partition smp] smp_early smp_late
     lassign [dict get $derated $partition half] half_early half_late
-    set smp_to_half [expr {$half_late - $smp_early}]
-    set half_to_smp [expr {$smp_late - $half_early}]
+    lassign [dict get $derated parting] parting_early parting_late
+    set common [expr {$parting_late - $parting_early}]
+    set smp_to_half [expr {$half_late - $smp_early - $common}]
+    set half_to_smp [expr {$smp_late - $half_early - $common}]
 
+    # The constraint must also hold a delivery anywhere in the share with these trunk delays.
+    set allowed [expr {$share + $w + $hold_uncertainty}]
     set result pass
     if {abs($difference) > $share} {
         set result "FAIL difference"
+        incr misses
+    } elseif {$allowed > [tcl::mathfunc::min [dict get $limits {clk_smp clk_half}] [dict get $limits {clk_half clk_smp}]] + 1e-4} {
+        set result [format "FAIL share plus w %.3f" $allowed]
         incr misses
     } elseif {$smp_to_half + $hold_uncertainty > [dict get $limits {clk_smp clk_half}] + 1e-4 ||
               $half_to_smp + $hold_uncertainty > [dict get $limits {clk_half clk_smp}] + 1e-4} {

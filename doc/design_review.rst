@@ -334,3 +334,123 @@ while the scan enables, the latch links and the hresetn removal keep theirs; the
 latches at both corners, the divider latch clocked at the pin included; shift through the
 clock gates with scan_en at SCE; and the bypass legs, whose mux outputs stay within 0.07 ns of
 the clk_smp branch in both modes at both corners.
+
+Spare cells and the divided clock's window
+------------------------------------------
+
+Release 1.2 adds spare cells at both levels, a metal-only ECO stage and the window between
+clk_smp and clk_half in the partition's constraints (the specification's Divided clock at the
+partition pins, Spare cells and Metal-only changes). That plan was read against the requirements
+only, before the layout work, by a reader who had no part in it, with the kit's Liberty and
+technology LEF and the figures of run R12a. SC marks these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC-1
+     - A spare flop in mrc_align_ctrl joined as a free-running state bit to "the nearest clk_smp
+       leaf". 78% of the top's registers are behind clock gates, so that leaf is most likely a
+       gated one, and the bit then advances only when that gate opens. Timing and skew pass.
+     - serious
+     - A free-running bit joins a leaf with no gate above it, a gated bit a leaf of its gate's
+       subtree. The connection list names the gate above each joined clock net, and the ECO
+       stage refuses a mismatch.
+     - the ECO stage's check; an ECO trial that joins a clock is not run (see the release note)
+   * - SC-2
+     - A change to the correlator or a new configuration bit used in a channel. The only ECO
+       stage reads the top, where the partition is a macro, and the partition's ports are fixed.
+     - serious
+     - The plan states that a partition change uses the same stage on the routed partition and
+       makes its views and GDS again, and that a change needing a new signal across the
+       partition's edge can not be made in metal alone. No spare ports are added, because the
+       function and RTL stay as released.
+     - not run: only the top's stage is tried (run R12-ECO)
+   * - SC-3
+     - With 11 groups in the partition and 26 at the top, a 100 um reach can not hold where
+       registers fill the logic: about 20 and 39 groups are needed, and the reach would be
+       about 150 and 125 um.
+     - minor
+     - The counts follow from the placed registers: a group goes wherever a register is still
+       over 100 um from every group. The metric is the straight distance between places.
+     - make spare-report at both levels (run R12)
+   * - SC-4
+     - A spare flop joined to a gate's GCLK that drives 12 registers moves all 12 by 0.05 to
+       0.07 ns at the slow corner. On a gate with a buffered subtree, GCLK is the subtree's
+       root, 0.27 ns ahead of its bank. The ECO reroutes the whole leaf, so every sink on it
+       moves.
+     - minor
+     - A gated bit joins a leaf of the gate's subtree, GCLK only where the gate drives its bank
+       directly. The plan states that the whole leaf moves, and the change's sign-off and clock
+       reports cover it.
+     - the change's sign-off run and make clock-report-oronsay_mrc on the changed layout
+   * - SC-5
+     - A register bit behind the configuration copy needs three flops, a read-back term and a
+       logic 1 for a bit without reset. A group has two flops and no tie-high. An 11-bit
+       compare takes all 11 of a partition's groups.
+     - minor
+     - The plan states that such a bit takes two groups beside mrc_ahb_regs, that a spare
+       inverter with its input tied low gives the 1, and that a compare takes one bit a group.
+     - plan only
+   * - SC-6
+     - A used spare flop left off the chains breaks full scan. Its Q is unknown in capture, and
+       at a gate's GATE pin a whole bank captures X.
+     - minor
+     - A used flop is linked into a chain of its clock branch (SCD, SCE, the next SCD), and the
+       chain is one bit longer. The scan shift simulation runs on the changed netlist.
+     - make scan-sim-oronsay_mrc on a changed netlist; not run, since the trial uses no flop
+   * - SC-7
+     - A hold miss across a bank at the fast corner. One delay cell gives about 0.25 ns at fast
+       and costs 0.6 to 0.75 ns of setup at slow, and a group has one.
+     - minor
+     - The plan states that one delay cell fixes one bit and a bank-wide miss can not be fixed
+       from spares. The connection list cuts a pin from its net to insert a cell.
+     - ECO trial, run R12-ECO
+   * - SC-8
+     - The long nets that a change is likely to join (weights, read control, reset, scan_en)
+       may have wiring on Metal5 or TopMetal1, which a change must keep. The stage would only
+       find this at the frozen check.
+     - minor
+     - The plan lists what the upper layers hold. The ECO stage lists every touched net with
+       wiring on Metal5 or above and stops before any change.
+     - make eco-case-oronsay_mrc (the stage refuses such a net)
+   * - SC-9
+     - With clk_half 0.1 ns after clk_smp at the slow corner, the window check counted the
+       common part's derates and failed at 0.311 ns against 0.30. Nothing bounded the trunk's
+       delay, and the plan's own insertion budget would give a window of 0.395 ns.
+     - minor
+     - The check removes the common part's derates as the timer does, and also checks that the
+       share plus w fits (d_smp + d_half under 3.0 ns at the slow corner).
+     - make clock-window, failing case make clock-window-case
+   * - SC-10
+     - The window costs setup too: with clk_half 0.1 ns early at the slow corner, a clk_smp to
+       clk_half path in the partition loses 0.236 ns that its own run never sees.
+     - minor
+     - The partition's setup uncertainty between the two clocks is the capturing clock's own
+       plus 0.25 ns, in both modes.
+     - partition sign-off slack and make flat-timing (run R12)
+   * - SC-11
+     - Free sites beside a spare reserve no routing track, because Metal2 to Metal4 pass over
+       cells and empty sites alike.
+     - minor
+     - Wording corrected: the sites lower the number of cells and pins, and so of wires, near a
+       group.
+     - plan only
+   * - SC-12
+     - TopMetal1 at 12.8 mOhm/um against 515 mOhm/um on Metal2 to Metal5 is a fortieth, not
+       under a hundredth.
+     - minor
+     - Wording corrected. The climb still adds about 1 ps.
+     - plan only
+
+Found sound in the same reading: the group's 14 cells and 25 tied inputs against the fanout
+limit of 8; spares at reset, in shift and in capture, and their effect on the four-state check,
+power and equivalence (none); a used spare flop's own hold and reset timing; a spare bit behind
+the configuration copy under the existing handshake; antennas of a change held to Metal1 to
+Metal4; the layers that a change may use; and the window's arithmetic, with one hold figure for
+both corners safe for hold (0.089 ns over at the fast corner).

@@ -933,7 +933,7 @@ between partitions 0 and 1 and between 2 and 3, about 640 um each way, and up th
 to the partitions' clock pins, about 575 um up. A third branch runs up the centre channel to
 the strip, about 1,000 um. The channels have no rows, so each climb is one driver at its foot
 in the south margin driving a wire routed on TopMetal1, whose resistance (about 13 mOhm/um) is
-under a hundredth of the lower layers', and the strip's branch gets its next buffer in the
+about a fortieth of the lower layers', and the strip's branch gets its next buffer in the
 strip's first rows.
 
 At the slow corner the insertion from the clk_smp pin is budgeted as 0.8 ns in mrc_clock_gen
@@ -1015,7 +1015,12 @@ the largest over the partitions on the routed top of run R12a, in ``func``.
      - 0.211
 
 The partition's constraints set the hold uncertainty between clk_smp and clk_half to 0.30 ns,
-both directions and in both modes, which is the slow corner's 0.293 ns rounded up. One
+both directions and in both modes, which is the slow corner's 0.293 ns rounded up. It holds for
+any delivery within the share while d_smp + d_half stays under 3.0 ns at the slow corner (w at
+most 0.15 ns), which ``make clock-window`` checks too. The same window costs setup on a path
+between the two clocks when the capturing clock comes early, so the setup uncertainty between
+them is the capturing clock's own (0.45 ns for clk_half, 0.225 ns for clk_smp, 1.2 ns in
+``shift``) plus 0.25 ns. One
 constraint file serves both corners, so the fast corner is held to the slow corner's window,
 0.09 ns more than its own. The partition's hold repair then covers every delivery within the
 window, and the top's tree only has to balance the two clocks within the share. The tree
@@ -1023,10 +1028,10 @@ balances them at the slow corner to half the share, which keeps them within it a
 
 ``make clock-window`` reads the routed top at each corner and in both modes. For each
 partition it gives the nominal difference between the two pins, which must be at most 0.1 ns,
-and the window of a hold check between the clocks in each direction, the later derated arrival
-of the capturing clock less the earlier derated arrival of the launching one. That window plus
-50 ps must lie within the constraint's figure. No credit is taken for the derates of the common
-part up to the pin buffer, so the figure is about 0.01 ns pessimistic. Flat timing of the whole
+the window that the share allows (0.1 ns + w) and the window of a hold check between the clocks
+in each direction, the later derated arrival of the capturing clock less the earlier derated
+arrival of the launching one, with the derates of the common part up to the pin buffer removed
+as the timer removes them. Both windows plus 50 ps must lie within the constraint's figure. Flat timing of the whole
 block (``make flat-timing``) then shows the same paths with the real arrivals.
 
 Spare cells
@@ -1080,14 +1085,34 @@ A group is 14 cells with 25 tied inputs. About 2% of each level's cells are spar
 Every spare input is tied low through the group's own tie cells, which are shared up to the
 Liberty's fanout limit of 8. No input floats. A spare flop's CLK and RESET_B are tied low too,
 so in the base layers it is held in reset with Q at 0, has no clock and is no sink of any tree,
-and its scan pins (SCE, SCD) are tied low. Outputs are left open. A change that uses a flop cuts
-its CLK from the tie net and joins it to the nearest leaf net of the wanted clock: a clk_smp,
-clk_half, clk_qtr or hclk leaf at the top, a clk_smp or clk_half leaf in a partition, or the
-GCLK net of a clock gate for a bit of a gated bank. Its RESET_B joins the reset net of the same
-domain (the synchronized rst_n of the sample clocks, hresetn's for hclk), or a tie-high cell
-where the bit has no reset. The extra wire adds skew to that one sink, which the change's own
-timing run must cover. A spare flop that is put to use stays out of the scan chains, unless the
-change also relinks a chain, which changes that chain's length in the test program.
+and its scan pins (SCE, SCD) are tied low. Outputs are left open.
+
+A change that uses a flop cuts its CLK from the tie net and joins it to a leaf net of the wanted
+clock (clk_smp, clk_half, clk_qtr or hclk at the top, clk_smp or clk_half in a partition). Most
+registers sit behind clock gates (about three quarters at the top), so the nearest leaf is
+usually a gated one. A free-running bit must join a leaf with no clock gate above it, and a bit
+of a gated bank joins a leaf of that gate's own subtree, or the gate's GCLK net only where the
+gate drives its bank directly. The connection list names the gate above every clock net that it
+joins, or none, and the ECO stage refuses a list whose gate does not match the database. The
+change reroutes the whole leaf net, so every sink of that leaf moves a little, and a leaf driven
+straight by a gate moves its whole bank by up to about 0.07 ns at the slow corner. The change's
+sign-off run and clock reports cover both. Its RESET_B joins the reset net of the same domain
+(the synchronized rst_n of the sample clocks, hresetn's for hclk). A bit without a reset needs a
+logic 1 on RESET_B, which a group gives from a spare inverter whose input stays tied low.
+
+A flop that is put to use is also linked into a scan chain, so that scan stays full: its SCD
+joins the Q of the register before it on a chain of the same clock branch, its SCE joins
+scan_en, and the next register's SCD joins its Q. That chain becomes one bit longer in the test
+program, and the scan shift simulation runs on the changed netlist. An hclk bit joins chain 0 or
+1 after the lockup latch.
+
+A group suits a small change: a register bit with its next-state term, one compare bit (a
+compare of n bits takes one xor and part of the reduction from each of about n/2 groups) or a
+hold fix of one bit. A new register bit behind the configuration copy needs three flops (the
+register, its hclk hold copy and its clk_smp copy) and a read-back term, so it takes two groups
+beside mrc_ahb_regs. One delay cell (about 0.25 ns at the fast corner with the early derate, and
+0.6 to 0.75 ns of setup at the slow one) fixes one bit, so a miss across a whole bank can not be
+fixed from spares.
 
 Spares are placed after global placement, electrical repair and the tie cells, and before
 detailed placement, in the placement stage of each level. Their places are found from the
@@ -1096,7 +1121,8 @@ the centres of its register clusters, and a further group goes wherever a regist
 over 100 um from every group. At the top the groups stand along the whole strip, beside
 mrc_ahb_regs, mrc_align_ctrl, mrc_weight_engine, mrc_combiner and mrc_output_buffer's control,
 and one stands by mrc_clock_gen in the south margin. Each top spare keeps two sites free on
-either side, so that routing tracks remain near it in the congested strip. In the partition the
+either side. The sites carry no routing track of their own, but fewer cells and pins near a group
+mean fewer wires competing for the tracks over it in the congested strip. In the partition the
 groups stand over the correlator, the statistics, the weighting and the delay buffer's control
 in the bank channel.
 
@@ -1105,7 +1131,8 @@ its tie cells is marked dont_touch, so timing repair, resizing and buffering lea
 their nets, alone. Filler cells are inserted around them after routing like around any other
 cell. The spare report (``make spare-report``) reads each level's routed database and lists
 every group's place and contents and the farthest register of the level from a group with a
-free flop, which must be at most 100 um. It fails on a spare input that is not tied, on a spare
+free flop, as the straight distance between their places, which must be at most 100 um (a
+routed connection is then at most about 141 um). It fails on a spare input that is not tied, on a spare
 that is connected beyond its ties, and on a planned group that is missing.
 
 Metal-only changes
@@ -1115,8 +1142,17 @@ A metal-only change keeps every cell of the base layers, with its place and orie
 filler cells. It may rewire Metal1 to Metal4 and their vias (Via1 to Via3). Cont and every layer
 below it, Metal5, TopMetal1 and TopMetal2, and the vias Via4, TopVia1 and TopVia2 stay unchanged,
 so a net that the change touches must not use Metal5 or above. At the top those upper layers hold
-the TopMetal2 grid, the TopMetal1 straps and the clock trunk's climbs. In a partition they hold the
-Metal5 and TopMetal1 grid.
+the TopMetal2 grid, the TopMetal1 straps, the Metal5 straps over the output buffer's SRAMs, the
+clock trunk's climbs and the longer signal nets (the weights, the read control and the weighted
+words to and from the partitions' north pins, the synchronized reset and scan_en), which a change
+can therefore join only where they reach Metal1 to Metal4 near a spare. The ECO stage lists every
+touched net that has wiring on Metal5 or above and stops before any change. In a partition the
+upper layers hold the Metal5 and TopMetal1 grid and its own long nets.
+
+A change inside a partition uses the same stage on the partition's routed database and makes its
+views and GDS again, and the top then takes them with its own base layers unchanged. The
+partition's ports are fixed, so a change that needs a new signal across the partition's edge
+can not be made in metal alone. Only the top's stage has been tried.
 
 The ECO stage (``make eco-oronsay_mrc``) reads the routed top and a committed list of spare
 connections, makes each connection, destroys the wiring of each touched net and routes only
