@@ -87,7 +87,7 @@ $(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb flow/common.tcl flow/scan.tc
 	$$(sums)
 $(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/scan.odb flow/common.tcl flow/pdn.tcl flow/$(1).tcl FORCE
 	$$(sums)
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/place.tcl flow/ties.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
 	$$(sums)
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb flow/common.tcl flow/cts.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
 	$$(sums)

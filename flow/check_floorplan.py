@@ -373,6 +373,16 @@ def main():
     scan_cells = {name for name, c in layout["components"].items() if c["master"] in twins}
     plain_registers = [name for name, c in layout["components"].items() if c["master"] in settings["scan_twins"][0::2]]
     check.expect(not plain_registers, f"registers without scan: {len(plain_registers)}")
+    # Spare registers stay off the chains with their scan input on a tie cell.
+    ties = {name for name, c in layout["components"].items() if c["master"] in ("sg13g2_tielo", "sg13g2_tiehi")}
+    scan_inputs = {}
+    for net, connections in layout["nets"].items():
+        for component, pin in connections:
+            if pin == "SCD":
+                scan_inputs[component] = {other for other, _ in connections}
+    spares = {name for name in scan_cells if name.startswith("spare_") and scan_inputs.get(name, set()) & ties}
+    print(f"info  {len(spares)} spare registers with a tied scan input, left off the chains")
+    scan_cells -= spares
     chains = trace_chains(layout, int(settings["scan_chains"]), scan_cells, settings["scan_never_last"])
     stitched = set()
     for index, (members, ending, inverted) in enumerate(chains):

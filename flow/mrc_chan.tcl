@@ -43,6 +43,11 @@ set place_density 0.62
 # pins that share a tie cell must stand further apart.
 set tie_share_reach 20.0
 set tie_pin_spacing 1.0
+# Spare groups are planned 5 um inside the 100-um reach, because legalization and the later
+# repairs move cells.
+set spare_groups 20
+set spare_units {u_correlator u_marker_stats u_weighting u_delay_buffer}
+set spare_reach 95.0
 
 # clock tree
 set tree_cluster_size 8
