@@ -62,7 +62,7 @@ $(TOP_DIR)/scan.sum: $(TOP_DIR)/floorplan.odb flow/top_scan.tcl FORCE
 	$(top_sums)
 $(TOP_DIR)/pdn.sum: $(TOP_DIR)/scan.odb flow/top_pdn.tcl FORCE
 	$(top_sums)
-$(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb flow/top_place.tcl flow/ties.tcl $(TOP_SDC) FORCE
+$(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb flow/top_place.tcl flow/ties.tcl flow/spares.tcl $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)

@@ -81,6 +81,7 @@ dict for {name net} $touched {
 }
 puts "hold: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
 
+pad_spares 0
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

@@ -103,10 +103,23 @@ source flow/ties.tcl
 share_tie_cells 20.0 1.0
 save_step place_repair
 
+# spare cells
+# The groups cover the strip, and one stands by the clock generator in the south margin. They
+# are planned 5 um inside the 100-um reach, because legalization and the later repairs move
+# cells. Each spare keeps two free sites on either side, so that routing tracks remain beside it
+# in the congested strip.
+set spare_groups 42
+set spare_units {u_ahb u_align u_weight u_combiner u_outbuf}
+set spare_reach 95.0
+source flow/spares.tcl
+insert_spares $spare_groups $spare_units $spare_reach {{u_clkgen u_rstsync}}
+set_placement_padding -instances [get_cells spare_*] -left 2 -right 2
+
 # legal placement
 detailed_placement
 improve_placement
 check_placement
+check_spare_reach 100.0
 
 foreach net {VDD VSS} {
     check_power_grid -net $net

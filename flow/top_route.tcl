@@ -80,6 +80,7 @@ global_connect
 
 # Fillers go in ahead of detailed routing, so that the router sees their rails and no decap
 # cell can later break the Metal1 spacing to a wire.
+pad_spares 0
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

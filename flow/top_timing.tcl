@@ -25,6 +25,17 @@ proc open_stage {stage} {
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    pad_spares 2
+}
+
+# free sites on either side of each spare cell
+# The database keeps no placement padding, so every stage sets it again when it opens its
+# checkpoint. The filler placement leaves padded sites empty, so it runs with none.
+proc pad_spares {sites} {
+    set spares [get_cells -quiet spare_*]
+    if {[llength $spares]} {
+        set_placement_padding -instances $spares -left $sites -right $sites
+    }
 }
 
 proc dbu {microns} {
