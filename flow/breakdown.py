@@ -165,6 +165,7 @@ def master_area(master, cells, where):
 # How each kind is recognized. The stage is the first checkpoint that holds the instance, and
 # the names are those that the placer, the tree builder and the repair commands give:
 #   fillers and decaps    master sg13g2_fill* or sg13g2_decap*, counted apart
+#   spare cells           spare_*, their tie cells included
 #   antenna diodes        partition_diode_* (placed ahead of routing at the top) and ANTENNA_* (repair)
 #   tie cells             master sg13g2_tielo or sg13g2_tiehi, whatever the name
 #   port buffers          input* and output*
@@ -184,6 +185,8 @@ def master_area(master, cells, where):
 #   other                 anything else, listed by name prefix
 def kind_of(name, master, checkpoint, level):
     leaf = name.rsplit("/", 1)[-1]
+    if leaf.startswith("spare_"):
+        return "spare cells"
     if leaf.startswith("ANTENNA_"):
         return "antenna diodes, repair"
     if leaf.startswith("partition_diode_"):
@@ -313,8 +316,10 @@ def cell_breakdown(design, build, cells):
             table.append([stage, kind, added, changed, f"{entry['area']:,.0f}", removed])
     table.append(["total", "after synthesis", f"{added_cells:,}", "", f"{added_area:,.0f}", ""])
 
+    spares = sum(entry["cells"] for (_, kind), entry in rows.items() if kind == "spare cells")
     lines = [f"{design}: synthesis {start_cells:,} cells ({start_area:,.0f} um2), "
-             f"layout {end_cells:,} cells ({end_area:,.0f} um2), fillers and decaps {fillers[0]:,} "
+             f"layout {end_cells:,} cells ({end_area:,.0f} um2), of which {spares:,} spare cells and "
+             f"{end_cells - spares:,} others, fillers and decaps {fillers[0]:,} "
              f"({fillers[1]:,.0f} um2) not counted, macros left out"]
     lines += simple_table(["stage", "kind", "added", "changed", "area um2", "later removed"], table)
     lines.append("Changed cells were swapped or resized in place. Later removed counts cells of the"
@@ -325,7 +330,7 @@ def cell_breakdown(design, build, cells):
     return lines
 
 
-KIND_ORDER = ["synthesis cells removed", "scan flops swapped", "port buffers", "tie cells",
+KIND_ORDER = ["synthesis cells removed", "scan flops swapped", "port buffers", "tie cells", "spare cells",
               "timing-driven placer's buffers", "electrical repair", "clock tree buffers", "clock gates",
               "scan link delay", "setup repair", "resized", "hold repair, functional",
               "hold repair, shift and capture", "antenna diodes", "other"]
