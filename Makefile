@@ -292,6 +292,30 @@ breakdown-case:
 	! $(breakdown) --design mrc_chan --signoff $(BREAKDOWN_CASE)/missing > $(BREAKDOWN_CASE)/missing.log
 	grep '^breakdown: FAIL  cannot read .*missing/mrc_chan' $(BREAKDOWN_CASE)/missing.log
 
+.PHONY: spare-report spare-report-case
+
+# spare groups of both routed levels against the groups that the placement settings plan
+SPARE_REPORT ?= $(BUILD)/reports/spares.rst
+spare_report = python3 flow/spare_report.py --lef $(CELL_LEF) --liberty $(LIB_SLOW)
+
+spare-report:
+	$(spare_report) --level mrc_chan $(BUILD)/mrc_chan/final.def flow/mrc_chan.tcl \
+		--level oronsay_mrc $(BUILD)/oronsay_mrc/final.def flow/top_place.tcl --out $(SPARE_REPORT)
+
+# The report must fail on a spare input cut from its tie cell and on a planned group that is
+# missing, each on its own item.
+SPARE_CASE ?= $(BUILD)/reports/spare_case
+
+spare-report-case:
+	@mkdir -p $(SPARE_CASE)
+	python3 tests/cases/spare_cut_input/make_case.py $(BUILD)/mrc_chan/final.def $(SPARE_CASE)/cut_input.def
+	! $(spare_report) --level mrc_chan $(SPARE_CASE)/cut_input.def flow/mrc_chan.tcl > $(SPARE_CASE)/cut_input.log
+	grep '^spare-report: FAIL  mrc_chan: input spare_g00_nand/A is on net spare_case_cut, not on a tie cell' \
+		$(SPARE_CASE)/cut_input.log
+	python3 tests/cases/spare_missing_group/make_case.py $(BUILD)/mrc_chan/final.def $(SPARE_CASE)/missing_group.def
+	! $(spare_report) --level mrc_chan $(SPARE_CASE)/missing_group.def flow/mrc_chan.tcl > $(SPARE_CASE)/missing_group.log
+	grep '^spare-report: FAIL  mrc_chan: group spare_g05 is missing' $(SPARE_CASE)/missing_group.log
+
 .PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
 
 # sign-off of both levels
@@ -307,9 +331,9 @@ SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gd
 SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
-	flat-timing tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc breakdown
+	flat-timing tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc breakdown spare-report
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain xcheck-case-no_reset tm2-spacing-case top-floorplan-case \
-	antenna-strict-case breakdown-case abstract-readback-case
+	antenna-strict-case breakdown-case abstract-readback-case spare-report-case
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it. Its log and
