@@ -1,12 +1,13 @@
-Scan, reset and antenna checks
-==============================
+Scan, reset, antenna and spare checks
+=====================================
 
-Two simulations and one layout check cover what the sign-off command does not: a shift through
+Two simulations and two layout checks cover what the sign-off command does not: a shift through
 every scan chain of a netlist with scan inserted, a four-state simulation of the top from an
-unknown start through its resets, and the antenna ratios of the nets that cross a partition's
-edge in the top's GDS. All three are run by make from ``checks/checks.mk``, write into
-``build/checks/`` and exit with a non-zero status on any miss. The simulator and its options are
-set in ``tools/``.
+unknown start through its resets, the antenna ratios of the nets that cross a partition's edge
+in the top's GDS, and the spare cells of both routed levels. The first three are run by make
+from ``checks/checks.mk`` and write into ``build/checks/``, the spare report is run from the
+``Makefile`` and writes into ``build/reports/``. Each exits with a non-zero status on any miss.
+The simulator and its options are set in ``tools/``.
 
 Scan shift simulation
 ---------------------
@@ -142,3 +143,48 @@ over a limit.
 
 The whole top takes about a quarter of an hour on four threads.
 
+Spare report
+------------
+
+``flow/spare_report.py`` reads a level's routed DEF, the cell LEF for pin directions and sizes,
+the slow Liberty for the cells that hold a flop or a latch, and the level's placement settings
+for the number of planned groups (``spare_groups`` in ``flow/mrc_chan.tcl`` and in
+``flow/top_place.tcl``). A group ``spare_gNN`` must hold the cells of the specification's table
+(section Spare cells) under the names ``spare_gNN_flop0``, ``_flop1``, ``_mux``, ``_xor``,
+``_nand``, ``_nor``, ``_aoi``, ``_inv``, ``_buf``, ``_delay`` and ``_tie0`` to ``_tie3``. A
+register is a flop or a latch that is not a spare, and a spare flop is free while every input,
+its clock included, is on a tie cell of its group. Distances are straight lines between cell
+centres.
+
+A miss is any of the following:
+
+- a planned group that is missing, a cell missing from a group or of another master, or a group
+  beyond the planned number
+- a spare input that is unconnected or on a net that no tie cell of its group drives
+- a spare output that reaches any pin
+- a tie cell that drives a pin outside its group, or more than 8 pins
+- a register more than 100 um from every free spare flop, with its distance and name
+
+``build/reports/spares.rst`` lists, for each level, every group with its place (the mean of its
+cell centres), cells, tie cells, tied inputs, free flops, the registers nearest to it and the
+farthest of them, and then the count of spares and of other cells, the spares' share and the
+farthest register of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Layout
+     - Result expected
+   * - ``make spare-report``
+     - ``build/mrc_chan/final.def`` and ``build/oronsay_mrc/final.def``
+     - pass
+   * - ``make spare-report-case``
+     - the partition's routed DEF with input A of ``spare_g00_nand`` moved from its tie net to a
+       net of its own (``tests/cases/spare_cut_input``), and with group ``spare_g05`` taken out
+       (``tests/cases/spare_missing_group``)
+     - the report fails on each, on the input and on the missing group, and the target passes
+
+Without group 5 the report also fails on the reach, since a register at the foot of the bank
+channel (``pair_data[1]``) is then 196.9 um from a free spare flop. A spare output joined to a
+net of the logic fails as well (seen once by hand, not kept as a case).

@@ -211,7 +211,7 @@ names the programs that run each step.
      - ``flow/pdn.tcl``
      - ``pdn.odb``, ``pdn.def``
    * - ``make place-mrc_chan``
-     - ``flow/place.tcl``, ``flow/ties.tcl``
+     - ``flow/place.tcl``, ``flow/ties.tcl``, ``flow/spares.tcl``
      - ``place.odb``, ``place.def``, ``place.v``, ``place.timing.rpt``
    * - ``make cts-mrc_chan``
      - ``flow/cts.tcl``
@@ -375,6 +375,26 @@ The spacing keeps adjacent pins, which stand 0.51 um apart, on different tie cel
 them shared one, the router joined them on Metal2 at the bank edge and left a notch of 0.02 um,
 which the kit's rule M2.b (0.21 um) flags and the router's own check passed. The first layout with
 shared tie cells had four such markers at bank 0, and the one with the spacing has none.
+
+The spare groups of the specification (section Spare cells) go in after the tie cells and before
+legalization, from ``flow/spares.tcl`` with the settings ``spare_groups`` (20), ``spare_units``
+and ``spare_reach`` (95 um) of ``flow/mrc_chan.tcl``. The groups are shared among the
+correlator, the statistics, the weighting and the delay buffer by their placed registers (12, 1,
+2 and 5) and stand at the centres of each unit's register clusters. The clusters are found by
+k-means, started from the register nearest the unit's centroid and then each time from the
+register farthest from the centres chosen, so no seed is drawn. Each centre then moves to the
+register nearest it, which lies on a row and never over a bank. The number shared among the
+units is the largest that leaves room within ``spare_groups`` for the groups that bring the last
+registers within reach, each at the register that reaches the most of them, and any groups left
+over go to the registers farthest from every group. With 20 groups the clusters alone reach
+every register within 95 um. A group's 14 cells are set in three rows around its centre, and its
+four tie cells take 7, 7, 7 and 4 of its 25 inputs. The legalizer then finds their sites, and
+the stage stops if a register is then over 100 um from every free spare flop.
+
+In the first routing with spares the farthest register lay 90.8 um from a free spare flop, and
+the partition held 7,872 cells, 7,592 of them other than spares (7,542 in R11). By the flow's
+own extraction, setup slack at the slow corner was +0.538 ns and hold slack at the fast corner
++0.084 ns, against +0.453 and +0.093 ns for R11's layout.
 
 Cells of the synthesized netlist, per unit:
 
@@ -776,7 +796,9 @@ the layout to the settings:
 * the side and layer of every pin: ``fe_`` on Metal2 on the south edge within the channel, the
   clock pins and ``rst_n`` on Metal3 on the east edge within 20 um of the height of the centre
   of the logic, and the rest on Metal2 on the north edge;
-* the chains from ``scan_in`` to ``scan_out`` through every scan register.
+* the chains from ``scan_in`` to ``scan_out`` through every scan register. A spare register
+  (named ``spare_``) whose scan input is on a tie cell is left off, and any other register off
+  the chains fails.
 
 It exits with 1 on any miss. ``make check-case-mrc_chan`` writes two faulty copies and passes
 only if the check fails on each, on the rule that each breaks:

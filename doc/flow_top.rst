@@ -296,6 +296,30 @@ the 5% derates and the setup uncertainty of the constraints and with ideal clock
 writes ``place_global``, ``place_repair`` and ``place`` (database and DEF) and the netlist
 ``place.v``, in which each partition's scan pins are buses.
 
+The spare groups go in after ``place_repair`` and before legalization, placed by
+``flow/spares.tcl`` as in the partition, with the settings beside the call in
+``flow/top_place.tcl``. The 42 groups stand over the registers of mrc_ahb_regs, mrc_align_ctrl,
+mrc_weight_engine, mrc_combiner and mrc_output_buffer, planned to reach every register within 95
+um, and one of them by the registers of mrc_clock_gen and mrc_reset_sync in the south margin. In
+the first routing with spares, 24 groups were shared among the units by their registers, 17 went
+where registers were still out of reach, and the farthest register lay 95.5 um from a free spare
+flop. The south margin's group is planned at a register of mrc_reset_sync, but the clock region
+has no room for it, so the legalizer sets it just east of the region. Its farthest register, the
+dividers' lockup latch at the region's west end, is then 95.1 um from its flops. Every spare
+cell keeps two free sites on either side (``set_placement_padding``). The database does not keep
+the padding, so the later stages set it again when they open their checkpoint, and take it off
+only for the filler placement, which would otherwise leave those sites empty. After routing the
+sites beside the spares hold fillers, which leave the tracks above Metal1 free.
+
+With the spares the routed top held 18,734 cells before the shift repair and 18,810 after it,
+588 of them spares, against 18,421 and 18,442 in R11. By the flow's own extraction after the
+shift repair, in func, the worst setup slack at the slow corner was +1.884 ns (clk_smp) and the
+worst hold slack at the fast corner +0.118 ns (clk_qtr), against +1.903 and +0.111 ns in R11,
+with no failing end. The shift repair added 76 cells against R11's 21. Before it only one end,
+scan_en into an SCE pin of mrc_ahb_regs, lay under the repair's margin (-0.016 ns at the fast
+corner), and 42 of the cells pad capture paths from the clk_smp branch into the clk_qtr branch
+that met the margin narrowly in this tree.
+
 Clock tree
 ----------
 

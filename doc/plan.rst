@@ -1095,8 +1095,13 @@ machine transition or a compare, from the cells that the flow already uses:
      - 4
      - input ties, at most 8 pins each
 
-A group is 14 cells with 25 tied inputs. About 2% of each level's cells are spares: 11 groups
-(154 cells) in the partition and 26 groups (364 cells) at the top.
+A group is 14 cells with 25 tied inputs. The number of groups follows from the 100-um reach
+below rather than from a share of the cells. The registers spread over the partition's logic,
+about 520 x 850 um, and over the top's strip, about 2,330 x 300 um, and the strip alone needs two
+rows of groups about 130 um apart. About 2% of the cells, 11 groups in the partition and 26 at
+the top shared among the units, left a register 208 um and 135 um from every group on the
+placed layouts. The partition therefore holds 20 groups (280 cells, 3.6% of its cells) and the
+top 42 groups (588 cells, 3.1%).
 
 Every spare input is tied low through the group's own tie cells, which are shared up to the
 Liberty's fanout limit of 8. No input floats. A spare flop's CLK and RESET_B are tied low too,
@@ -1111,23 +1116,52 @@ timing run must cover. A spare flop that is put to use stays out of the scan cha
 change also relinks a chain, which changes that chain's length in the test program.
 
 Spares are placed after global placement, electrical repair and the tie cells, and before
-detailed placement, in the placement stage of each level. Their places are found from the
-placed registers of each unit: each unit gets groups in proportion to its registers, placed at
-the centres of its register clusters, and a further group goes wherever a register is still
-over 100 um from every group. At the top the groups stand along the whole strip, beside
-mrc_ahb_regs, mrc_align_ctrl, mrc_weight_engine, mrc_combiner and mrc_output_buffer's control,
-and one stands by mrc_clock_gen in the south margin. Each top spare keeps two sites free on
-either side, so that routing tracks remain near it in the congested strip. In the partition the
-groups stand over the correlator, the statistics, the weighting and the delay buffer's control
-in the bank channel.
+detailed placement, in the placement stage of each level. Their places are found from the placed
+registers of each unit: each unit gets groups in proportion to its registers, placed at the
+centres of its register clusters, and a further group goes wherever a register is still over 100
+um from every group. The groups are planned to reach every register within 95 um, because
+legalization and the later repairs move cells by a few microns, and the placement stops if a
+register is over 100 um from every free spare flop once the cells are legal. At the top the
+groups stand along the whole strip, beside mrc_ahb_regs, mrc_align_ctrl, mrc_weight_engine,
+mrc_combiner and mrc_output_buffer's control, and one stands by mrc_clock_gen in the south
+margin. Each top spare keeps two sites free on either side, so that routing tracks remain near
+it in the congested strip. In the partition the groups stand over the correlator, the
+statistics, the weighting and the delay buffer's control in the bank channel.
 
 The spares are inserted after scan stitching, so no spare is on a chain. Each spare and each of
 its tie cells is marked dont_touch, so timing repair, resizing and buffering leave them, and
-their nets, alone. Filler cells are inserted around them after routing like around any other
-cell. The spare report (``make spare-report``) reads each level's routed database and lists
+their nets, alone. A spare flop's clock pin lies on a tie net and not on a clock net, so the
+tree builder never reaches it, and its dont_touch mark does not stop the tree. Filler cells are
+inserted around the spares after routing like around any other cell, the two free sites at the
+top included. The spare report (``make spare-report``) reads each level's routed DEF and lists
 every group's place and contents and the farthest register of the level from a group with a
 free flop, which must be at most 100 um. It fails on a spare input that is not tied, on a spare
 that is connected beyond its ties, and on a planned group that is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Other cells
+     - Share of spares
+     - Farthest register from a free spare flop
+   * - mrc_chan
+     - 20
+     - 280
+     - 7,592
+     - 3.56%
+     - 90.8 um
+   * - oronsay_mrc
+     - 42
+     - 588
+     - 18,222
+     - 3.13%
+     - 95.5 um
+
+The figures come from the first routing of both levels with spares, the top after its shift
+repair.
 
 Metal-only changes
 ------------------
