@@ -39,14 +39,17 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 source flow/ties.tcl
 share_tie_cells $tie_share_reach $tie_pin_spacing
 
-# spare cells
-# The spares come after scan stitching and the repairs, so no chain or repair takes them in.
-source flow/spares.tcl
-insert_spares $spare_groups $spare_units $spare_reach
-
 # legal placement
 detailed_placement
 improve_placement
+
+# spare cells
+# The spares come after scan stitching and the repairs, so no chain or repair takes them in, and
+# after the logic is legal, so that they take free sites and move none of it. Pushed in among the
+# bank channel's registers before legalization, they had cost about a hundred hold buffers.
+source flow/spares.tcl
+insert_spares $spare_groups $spare_units $spare_reach
+settle_spares
 check_placement
 check_spare_reach 100.0
 check_macros $bank_orientations

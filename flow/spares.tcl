@@ -318,3 +318,19 @@ proc insert_spares {groups units reach {singles {}}} {
     puts "spares: [llength $insts] cells in $index groups"
     return $insts
 }
+
+# Legal places for the spares alone. Every other cell is already legal and is held where it
+# stands, so the spares take free sites near their centres and push no logic aside.
+proc settle_spares {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
