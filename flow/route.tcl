@@ -73,6 +73,72 @@ for {set round 1} {$round <= $reroute_rounds} {incr round} {
 }
 set antenna_count [check_antennas -report_file $build/route.antenna.rpt]
 
+# last hold misses on the extracted layout
+# Repair on global routes left a few SRAM data inputs under the margin once the layout was
+# extracted (0.061 ns at the fast corner in sign-off, run R12c). One round on the extracted
+# layout gives them delay cells, with every routed cell held and only the touched nets routed
+# again. Its margin is wider, because sign-off reads the fast corner with less wire capacitance
+# than this extraction.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/route_extracted.spef
+foreach scene $corners {
+    read_spef -corner $scene $build/route_extracted.spef
+}
+report_stage "routed, extracted, before the last hold repair"
+
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $final_hold_margin
+set_dont_use $hold_cells
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $routed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set touched {}
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    if {![dict exists $routed $name]} {
+        incr added
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "route: last hold repair added $added cells, [dict size $touched] nets to route again"
+filler_placement $filler_cells
+global_connect
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route.drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $build/route.antenna.rpt]
+
 check_macros $bank_orientations
 check_supplies
 
