@@ -316,6 +316,26 @@ spare-report-case:
 	! $(spare_report) --level mrc_chan $(SPARE_CASE)/missing_group.def flow/mrc_chan.tcl > $(SPARE_CASE)/missing_group.log
 	grep '^spare-report: FAIL  mrc_chan: group spare_g05 is missing' $(SPARE_CASE)/missing_group.log
 
+.PHONY: spare-picture gds-digest
+
+# both levels' placements with their spare cells highlighted
+spare_picture_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(m).lef) \
+	$(if $(filter oronsay_mrc,$(1)),$(BUILD)/mrc_chan/views/mrc_chan.lef)
+
+$(BUILD)/%/spares.png: $(BUILD)/%/final.def flow/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ LEFS="$(call spare_picture_lefs,$*)" \
+		openroad -no_splash -exit flow/spare_picture.tcl > $(@D)/spare_picture.log 2>&1 || (tail -30 $(@D)/spare_picture.log; exit 1)
+
+spare-picture: $(BUILD)/mrc_chan/spares.png $(BUILD)/oronsay_mrc/spares.png
+
+# digests of both levels' GDS, whole and by layer group, to compare two builds
+GDS_DIGEST ?= $(BUILD)/reports/gds_digest.txt
+
+gds-digest: $(BUILD)/mrc_chan/final.gds $(BUILD)/oronsay_mrc/final.gds
+	@mkdir -p $(dir $(GDS_DIGEST))
+	$(PYTHON_EXE) flow/gds_digest.py --gds mrc_chan=$(BUILD)/mrc_chan/final.gds \
+		--gds oronsay_mrc=$(BUILD)/oronsay_mrc/final.gds --out $(GDS_DIGEST)
+
 .PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
 
 # sign-off of both levels
@@ -331,7 +351,8 @@ SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gd
 SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
-	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc breakdown spare-report
+	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc breakdown spare-report \
+	gds-digest
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case top-floorplan-case \
 	antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
