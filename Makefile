@@ -174,6 +174,7 @@ check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
 
 -include flow/top.mk
 include flow/top_views.mk
+include flow/eco.mk
 include checks/checks.mk
 include checks/timing.mk
 include tools/bench.mk

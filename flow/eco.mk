@@ -1,0 +1,63 @@
+# metal-only change of the routed top, from a committed list of spare connections
+
+ECO ?= eco/hold_trial.txt
+ECO_BASE ?= $(TOP_DIR)
+ECO_DIR := $(BUILD)/oronsay_mrc_eco
+
+eco_env = BASE_DIR=$(ECO_BASE) BUILD_DIR=$(ECO_DIR) ECO=$(ECO)
+
+# timing by clock of a routed folder, one corner a session
+top_report_in = for corner in slow fast; do \
+		$(top_env) BUILD_DIR=$(1) CORNERS=$$corner STAGE=$(2) $(pnr_run) -log $(1)/$(2).$$corner.log flow/top_report.tcl > /dev/null 2>&1 \
+		|| { tail -30 $(1)/$(2).$$corner.log; exit 1; }; cat $(1)/$(2).$$corner.rpt; done
+
+# the listed pins' slack in the base and after the change, one corner a session
+eco_ends = for run in base:$(ECO_BASE) eco:$(ECO_DIR); do for corner in slow fast; do \
+		$(top_env) BUILD_DIR=$${run\#*:} CORNERS=$$corner ECO=$(ECO) REPORT=$(ECO_DIR)/ends.$${run%%:*}.$$corner.rpt \
+			$(pnr_run) -log $(ECO_DIR)/ends.$${run%%:*}.$$corner.log flow/eco_ends.tcl > /dev/null 2>&1 \
+			|| { tail -30 $(ECO_DIR)/ends.$${run%%:*}.$$corner.log; exit 1; }; \
+		sed "s/^/$${run%%:*}  /" $(ECO_DIR)/ends.$${run%%:*}.$$corner.rpt; done; done
+
+.PHONY: eco-oronsay_mrc eco-case-oronsay_mrc
+
+eco-oronsay_mrc: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/eco.sum: $(ECO) $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/synth.v flow/eco.tcl flow/eco_compare.py FORCE
+	$(top_sums)
+
+# The base's DEF and netlist are copied first, so that the sign-off of the change compares it with
+# the base that it was made on, even once the base is built again.
+$(ECO_DIR)/final.def: $(ECO_DIR)/eco.sum
+	@rm -f $(ECO_DIR)/final.*
+	cp $(ECO_BASE)/final.def $(ECO_DIR)/base.def
+	cp $(ECO_BASE)/synth.v $(ECO_DIR)/synth.v
+	$(eco_env) $(pnr_run) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 \
+		|| (rm -f $(ECO_DIR)/final.*; cat $(ECO_DIR)/eco.plan.rpt 2>/dev/null; tail -30 $(ECO_DIR)/eco.log; exit 1)
+	@cat $(ECO_DIR)/eco.plan.rpt $(ECO_DIR)/eco.summary.rpt
+	python3 flow/eco_compare.py --base $(ECO_DIR)/base.def --final $@ --nets $(ECO_DIR)/eco.nets \
+		--report $(ECO_DIR)/eco.wiring.rpt || (rm -f $(ECO_DIR)/final.*; exit 1)
+	@$(call top_report_in,$(ECO_DIR),final)
+	@$(eco_ends) > $(ECO_DIR)/ends.rpt || (cat $(ECO_DIR)/ends.rpt; exit 1)
+	@cat $(ECO_DIR)/ends.rpt
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final_slow.spef $(ECO_DIR)/final_fast.spef: $(ECO_DIR)/final.def
+
+# the same drawings as the base's GDS
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+	@test -f $(CHAN_GDS) || (echo "$(CHAN_GDS) not found, route the partition first"; exit 1)
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ -rd top=oronsay_mrc \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(abspath $(CHAN_LEF))" \
+		-rd cells="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/gds/$(m).gds) $(CHAN_GDS)" \
+		-rd map=$(PLATFORM_DIR)/sg13g2.map > $(ECO_DIR)/gds.log 2>&1 || (tail -30 $(ECO_DIR)/gds.log; exit 1)
+	@grep '^gds:' $(ECO_DIR)/gds.log
+
+# The stage must refuse a change to a net that is wired on Metal5, before it changes anything.
+ECO_CASE_DIR := $(BUILD)/eco_case
+eco-case-oronsay_mrc: $(ECO_BASE)/final.def
+	@rm -rf $(ECO_CASE_DIR)
+	@mkdir -p $(ECO_CASE_DIR)
+	python3 tests/cases/eco_upper_layer/make_case.py $(ECO_BASE)/final.def $(ECO_CASE_DIR)/upper_layer.txt
+	! $(eco_env) BUILD_DIR=$(ECO_CASE_DIR) ECO=$(ECO_CASE_DIR)/upper_layer.txt $(pnr_run) -log $(ECO_CASE_DIR)/upper_layer.log \
+		flow/eco.tcl > /dev/null 2>&1
+	grep '^eco: refused, because a metal-only change keeps Metal5 and above as they lie: .* is wired on Metal5' \
+		$(ECO_CASE_DIR)/upper_layer.log
+	test ! -f $(ECO_CASE_DIR)/final.def

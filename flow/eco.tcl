@@ -1,0 +1,366 @@
+set base $::env(BASE_DIR)
+set build $::env(BUILD_DIR)
+read_db $base/final.odb
+
+set block [ord::get_db_block]
+
+# A metal-only change may rewire Metal1 to Metal4 and Via1 to Via3, so every routing layer above
+# the fourth and every cut above Via3 stays as it lies.
+set top_level 4
+
+proc fail {message} {
+    puts "eco: $message"
+    exit 1
+}
+
+proc pin_of {name} {
+    if {![regexp {^(.+)/([^/]+)$} $name -> instance pin]} {
+        fail "$name is no INSTANCE/PIN"
+    }
+    set inst [[ord::get_db_block] findInst $instance]
+    if {$inst eq "NULL"} {
+        fail "no instance $instance"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "[[$inst getMaster] getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
+proc pin_name {iterm} {
+    plain "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_name {net} {
+    expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}
+}
+
+proc place {inst} {
+    lassign [$inst getLocation] x y
+    format "%.2f %.2f" [microns $x] [microns $y]
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc distance {one other} {
+    set a [$one getBBox]
+    set b [$other getBBox]
+    expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}
+}
+
+proc signal_pins {inst direction} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getIoType] eq $direction} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# layers above the held level on which a net is wired
+proc upper_layers {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set layers {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+            set name [[[$via getBottomLayer] getUpperLayer] getName]
+        } else {
+            set layer [$shape getTechLayer]
+            set name [$layer getName]
+        }
+        if {[$layer getRoutingLevel] > $::top_level && $name ni $layers} {
+            lappend layers $name
+        }
+    }
+    return $layers
+}
+
+# list of connections
+# Each line is one of
+#   insert SPARE before INSTANCE/PIN
+#   connect INSTANCE/PIN NET
+#   disconnect INSTANCE/PIN
+# and # starts a comment.
+set list_file [open $::env(ECO)]
+set lines [split [read $list_file] \n]
+close $list_file
+
+set plan {}
+set actions {}
+set touched {}
+set new_nets {}
+set spares {}
+set number 0
+foreach line $lines {
+    incr number
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line eq ""} {
+        continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        insert {
+            if {[llength $words] != 4 || [lindex $words 2] ne "before"} {
+                fail "line $number: insert SPARE before INSTANCE/PIN"
+            }
+            set spare [$block findInst [lindex $words 1]]
+            if {$spare eq "NULL"} {
+                fail "line $number: no instance [lindex $words 1]"
+            }
+            set inputs [signal_pins $spare INPUT]
+            set outputs [signal_pins $spare OUTPUT]
+            if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+                fail "line $number: [$spare getName] ([[$spare getMaster] getName]) has not one input and one output"
+            }
+            set input [lindex $inputs 0]
+            set output [lindex $outputs 0]
+            set tie [$input getNet]
+            set tie_driver {}
+            if {$tie ne "NULL"} {
+                foreach iterm [$tie getITerms] {
+                    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                        set tie_driver [pin_name $iterm]
+                    }
+                }
+            }
+            if {$tie_driver eq ""} {
+                fail "line $number: [pin_name $input] is not tied ([net_name $tie]), so [$spare getName] is no free spare"
+            }
+            if {[$output getNet] ne "NULL"} {
+                fail "line $number: [pin_name $output] drives [net_name [$output getNet]], so [$spare getName] is in use"
+            }
+            if {[dict exists $spares [$spare getName]]} {
+                fail "line $number: [$spare getName] is used twice"
+            }
+            dict set spares [$spare getName] 1
+            set target [pin_of [lindex $words 3]]
+            set net [$target getNet]
+            if {$net eq "NULL" || [[$target getMTerm] getIoType] ne "INPUT"} {
+                fail "line $number: [pin_name $target] is no connected input"
+            }
+            set distance [microns [distance $target $input]]
+            set new_net eco_[$spare getName]
+            lappend plan [format "insert %s (%s at %s) before %s, %.1f um from the pin" [$spare getName] \
+                [[$spare getMaster] getName] [place $spare] [pin_name $target] $distance]
+            lappend plan "    cut [pin_name $input] from [net_name $tie] (tied by $tie_driver)"
+            lappend plan "    cut [pin_name $target] from [net_name $net]"
+            lappend plan "    join [pin_name $input] to [net_name $net]"
+            lappend plan "    join [pin_name $output] and [pin_name $target] on the new net $new_net"
+            lappend actions [list disconnect $input] [list disconnect $target] [list connect $input [$net getName]] \
+                [list connect $output $new_net] [list connect $target $new_net]
+            dict set touched [$tie getName] 1
+            dict set touched [$net getName] 1
+            dict set touched $new_net 1
+            dict set new_nets $new_net 1
+        }
+        connect {
+            if {[llength $words] != 3} {
+                fail "line $number: connect INSTANCE/PIN NET"
+            }
+            set iterm [pin_of [lindex $words 1]]
+            set name [lindex $words 2]
+            set old [$iterm getNet]
+            set words_new [expr {[$block findNet $name] eq "NULL" && ![dict exists $new_nets $name] ? " (new)" : ""}]
+            if {$old ne "NULL"} {
+                lappend plan "cut [pin_name $iterm] from [net_name $old]"
+                lappend actions [list disconnect $iterm]
+                dict set touched [$old getName] 1
+            }
+            lappend plan "join [pin_name $iterm] to $name$words_new"
+            lappend actions [list connect $iterm $name]
+            dict set touched $name 1
+            if {$words_new ne ""} {
+                dict set new_nets $name 1
+            }
+        }
+        disconnect {
+            if {[llength $words] != 2} {
+                fail "line $number: disconnect INSTANCE/PIN"
+            }
+            set iterm [pin_of [lindex $words 1]]
+            set old [$iterm getNet]
+            if {$old eq "NULL"} {
+                fail "line $number: [pin_name $iterm] is open already"
+            }
+            lappend plan "cut [pin_name $iterm] from [net_name $old]"
+            lappend actions [list disconnect $iterm]
+            dict set touched [$old getName] 1
+        }
+        default {
+            fail "line $number: [lindex $words 0] is none of insert, connect and disconnect"
+        }
+    }
+}
+if {![llength $actions]} {
+    fail "$::env(ECO) holds no change"
+}
+
+# nets to route again, each on the held layers only
+set refused {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        lappend refused "$name is a supply net"
+        continue
+    }
+    set layers [upper_layers $net]
+    if {[llength $layers]} {
+        lappend refused "$name is wired on [join $layers {, }]"
+    }
+}
+lappend plan "nets to route again on Metal1 to Metal4: [llength [dict keys $touched]]"
+foreach name [lsort [dict keys $touched]] {
+    lappend plan "    [plain $name]"
+}
+
+set report [open $build/eco.plan.rpt w]
+puts $report "ECO list $::env(ECO) on $base/final.odb"
+puts $report [join $plan \n]
+close $report
+puts [join $plan \n]
+if {[llength $refused]} {
+    fail "refused, because a metal-only change keeps Metal5 and above as they lie: [join $refused {; }]"
+}
+
+# connections
+# Spares and their tie nets are dont_touch, which also bars a change of their pins, so the mark
+# is taken off for the edit and put back after it.
+set marked {}
+foreach action $actions {
+    set inst [[lindex $action 1] getInst]
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend marked $inst
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend marked $net
+    }
+}
+foreach action $actions {
+    lassign $action kind iterm name
+    if {$kind eq "disconnect"} {
+        $iterm disconnect
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    $iterm connect $net
+}
+foreach object $marked {
+    $object setDoNotTouch 1
+}
+
+# wiring of the touched nets
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set nets [open $build/eco.nets w]
+puts $nets [join [lsort [dict keys $touched]] \n]
+close $nets
+
+# held nets
+# The router moves the wires of routed nets to make way, whatever their wire type or dont_touch,
+# but it never moves special wiring. Every other net is therefore made special for the route,
+# with its shapes copied as special wires and its own wire set aside, and gets that wire back
+# after it.
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set special [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+    }
+    $net setSpecial
+    lappend held $net $wire
+}
+puts "eco: [expr {[llength $held] / 2}] nets held, [dict size $touched] to route"
+
+# route of the touched nets
+# Antennas are mended with metal alone, because a diode would be a new cell.
+set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
+global_route -congestion_report_file $build/eco.congestion.rpt
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -bridge_antennas \
+    -output_drc $build/eco.route_drc.rpt -verbose 1
+
+foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+        $wire attach $net
+    }
+}
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# checks of the whole layout
+set opens [check_wiring]
+file delete $build/eco.drc.rpt
+detailed_route -check_only -output_drc $build/eco.drc.rpt
+set drc_count 0
+if {[file exists $build/eco.drc.rpt]} {
+    set file [open $build/eco.drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+set antenna_count [check_antennas -report_file $build/eco.antenna.rpt]
+
+# extraction
+# The rules file holds one process model, so both corners read the same extraction.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final_slow.spef
+file copy -force $build/final_slow.spef $build/final_fast.spef
+
+set summary [open $build/eco.summary.rpt w]
+puts $summary "wiring faults $opens, router violations $drc_count, antenna violations $antenna_count"
+close $summary
