@@ -18,7 +18,7 @@ eco_ends = for run in base:$(ECO_BASE) eco:$(ECO_DIR); do for corner in slow fas
 			|| { tail -30 $(ECO_DIR)/ends.$${run%%:*}.$$corner.log; exit 1; }; \
 		sed "s/^/$${run%%:*}  /" $(ECO_DIR)/ends.$${run%%:*}.$$corner.rpt; done; done
 
-.PHONY: eco-oronsay_mrc eco-case-oronsay_mrc
+.PHONY: eco-oronsay_mrc eco-pick-oronsay_mrc eco-case-oronsay_mrc
 
 eco-oronsay_mrc: $(ECO_DIR)/final.gds
 
@@ -49,6 +49,20 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
 		-rd cells="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/gds/$(m).gds) $(CHAN_GDS)" \
 		-rd map=$(PLATFORM_DIR)/sg13g2.map > $(ECO_DIR)/gds.log 2>&1 || (tail -30 $(ECO_DIR)/gds.log; exit 1)
 	@grep '^gds:' $(ECO_DIR)/gds.log
+
+# hold trial: the register D pins with the least hold slack at the fast corner, each with the
+# nearest free spare delay cell within the spare groups' reach
+ECO_PICK_COUNT ?= 3
+ECO_PICK_REACH_UM ?= 100
+
+eco-pick-oronsay_mrc: $(ECO_BASE)/final.odb flow/eco_pick.tcl
+	@mkdir -p $(ECO_DIR)
+	$(top_env) BUILD_DIR=$(ECO_BASE) CORNERS=fast COUNT=$(ECO_PICK_COUNT) REACH_UM=$(ECO_PICK_REACH_UM) \
+		OUT=$(ECO_DIR)/pick.txt REPORT=$(ECO_DIR)/pick.rpt $(pnr_run) -log $(ECO_DIR)/pick.log flow/eco_pick.tcl > /dev/null 2>&1 \
+		|| (tail -30 $(ECO_DIR)/pick.log; exit 1)
+	@cat $(ECO_DIR)/pick.rpt
+	@if diff -q -I '^#' $(ECO_DIR)/pick.txt eco/hold_trial.txt > /dev/null 2>&1; then echo "eco/hold_trial.txt is as picked"; \
+		else echo "eco/hold_trial.txt differs from $(ECO_DIR)/pick.txt"; fi
 
 # The stage must refuse a change to a net that is wired on Metal5, before it changes anything.
 ECO_CASE_DIR := $(BUILD)/eco_case
