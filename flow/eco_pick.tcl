@@ -40,7 +40,7 @@ proc upper_layers {net} {
 # free spare delay cells: input on a tie cell, output open
 set spares {}
 foreach inst [$block getInsts] {
-    if {![string match spare_*_dly0 [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
         continue
     }
     set input [$inst findITerm A]
@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {![dict size $spares]} {
-    error "no free spare delay cell (spare_*_dly0) in $build/final.odb"
+    error "no free spare delay cell (spare_*, sg13g2_dlygate4sd3_1) in $build/final.odb"
 }
 
 # register data pins by hold slack
