@@ -531,6 +531,81 @@ its full path, because the GDS reader looks for a relative LEF path beside the D
 the partition's outline it mirrors u_chan1 and u_chan3 about their origin instead of their
 centre. ``make picture-oronsay_mrc`` draws ``final.png``.
 
+Metal-only changes
+------------------
+
+``make eco-oronsay_mrc ECO=eco/NAME.txt`` changes the routed top in metal alone, as the
+specification's section on metal-only changes requires. It reads ``final.odb`` of the base
+(``ECO_BASE``, by default ``build/oronsay_mrc``) and writes its results to
+``build/oronsay_mrc_eco``. The list is a committed text file with one connection a line, and
+``#`` starts a comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+   * - ``insert SPARE before INSTANCE/PIN``
+     - The spare's input is cut from its tie net and joined to the net of the pin, and its
+       output drives the pin on a new net ``eco_SPARE``. The spare must have one input and one
+       output, the input on a tie cell and the output open.
+   * - ``connect INSTANCE/PIN NET``
+     - The pin leaves its net, if it has one, and joins NET, which is made if it does not exist.
+   * - ``disconnect INSTANCE/PIN``
+     - The pin leaves its net.
+
+Names are written as the timing reports print them (``u_align/ws_var[14]$_DFFE_PN0P_/D``).
+The stage first resolves every line, writes what it will do to ``eco.plan.rpt`` and lists the
+touched nets: each net that gains or loses a pin. It stops before any change if a touched net
+is a supply net or is wired on Metal5 or above, because those layers must stay as they lie
+(``make eco-case-oronsay_mrc`` must see this refusal on a register pin of a net that uses
+Metal5). Spares and their tie nets are dont_touch, so the mark is lifted for the edit and put
+back.
+
+The wires of the touched nets are then removed and only those nets are routed, on Metal1 to
+Metal4. The detailed router moves other routed nets to make way even when they are fixed or
+dont_touch, but it never moves special wiring. For the route, every other net is therefore
+made special with its shapes copied as special wires, and its own wire is set aside and put back
+afterwards, unchanged. Antennas are mended with metal alone, since a diode would be a new cell.
+No cell is added, moved or resized, and the fill stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/oronsay_mrc_eco``
+     - Content
+   * - ``base.def``, ``synth.v``
+     - the base's routed DEF and synthesized netlist, copied at the start of the stage
+   * - ``final.odb``, ``final.def``, ``final.v``, ``final_slow.spef``, ``final_fast.spef``
+     - the changed layout, netlist and parasitics
+   * - ``final.gds``
+     - merged like the base's GDS, with the same cell, SRAM and partition drawings
+   * - ``eco.plan.rpt``, ``eco.nets``
+     - the changes and the touched nets, written before the change
+   * - ``eco.summary.rpt``
+     - wiring faults, router and antenna violations of the whole layout after the change
+   * - ``eco.wiring.rpt``
+     - every net whose wiring differs from ``base.def``, with its layers
+   * - ``final.slow.rpt``, ``final.fast.rpt``, ``ends.rpt``
+     - timing by clock after the change, and the slack of each listed pin before and after it
+
+``flow/eco_compare.py`` writes ``eco.wiring.rpt``. It fails, and the stage with it, if the cells,
+fill, ports or supply wiring differ from the base, if a net beyond the touched ones differs, or
+if a changed net reaches Metal5 or above.
+
+The change is signed off by ``signoff/oronsay_mrc_eco.toml``, which includes the top's locked
+limits and its other settings (``signoff/oronsay_mrc.common.toml``) and adds a frozen table. It
+compares the final DEF with ``base.def`` and holds the base layers with all fill, the ports,
+their pins and order, the outline and every wire and via on Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2.
+
+The hold trial's list ``eco/hold_trial.txt`` is written by ``make eco-pick-oronsay_mrc``
+(``flow/eco_pick.tcl``) from the base's routed database at the fast corner in the functional
+mode. It takes the register D pins of the top with the least hold slack and gives each the
+nearest free spare delay cell (an sg13g2_dlygate4sd3_1 named ``spare_*``) within 100 um, the
+spare groups' reach, skipping a pin whose net is wired on Metal5 or above. ``pick.rpt`` lists
+the candidates.
+
 Views for chip integration
 --------------------------
 
