@@ -310,7 +310,7 @@ SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-o
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
 	flat-timing tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc breakdown
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain xcheck-case-no_reset tm2-spacing-case top-floorplan-case \
-	antenna-strict-case breakdown-case abstract-readback-case
+	antenna-strict-case breakdown-case abstract-readback-case eco-case-oronsay_mrc
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it. Its log and
