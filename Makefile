@@ -174,6 +174,7 @@ check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
 
 -include flow/top.mk
 include flow/top_views.mk
+include flow/eco.mk
 include checks/checks.mk
 include checks/timing.mk
 include tools/bench.mk
@@ -354,7 +355,8 @@ SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-o
 	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc breakdown spare-report \
 	gds-digest
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case top-floorplan-case \
-	antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case
+	antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
+	eco-case-oronsay_mrc
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it. Its log and
