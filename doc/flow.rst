@@ -529,8 +529,18 @@ next to some wires.
 With bank 1 in R270 the router left a marker or two at the banks' pin edges in every run. The
 stage therefore routes the nets of each marker again from nothing with another seed, for up to
 six rounds, and reports how many rounds it took. With bank 1 in MXR90 the first pass closes.
-The router cures antennas only on a closed route. The database and DEF are written before
-extraction, which drops the router's patches. The final report reads the
+The router cures antennas only on a closed route.
+
+The repair on global routes can leave a few ends under the hold margin once the layout is
+extracted: in run R12c sign-off read +0.061 ns at the fast corner at four SRAM data inputs, with
+the window between the two clocks in the constraints. The stage therefore extracts the routed
+layout, gives every end still under 0.1 ns at either corner an sg13g2_dlygate4sd1_1 in front of
+its pin, legalizes the new cells with every routed cell held, and routes only the touched nets
+again (15 cells in run R12f). The resizer's own hold repair is not used for this round, because
+during an incremental route it times on global-route estimates: with a margin of 0.1 ns it added
+175 cells where the extraction had 15 ends under the margin.
+
+The database and DEF are written before extraction, which drops the router's patches. The final report reads the
 extracted parasitics at both corners. The extraction rules hold one nominal model, so
 ``final_slow.spef`` and ``final_fast.spef`` hold the same extraction and the corners differ by
 their libraries.

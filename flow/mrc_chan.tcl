@@ -57,7 +57,8 @@ set clock_gate_cell sg13g2_slgcp_1
 # timing repair
 set setup_margin 0.05
 set hold_margin 0.1
-set final_hold_margin 0.12
+set final_hold_margin 0.1
+set final_hold_cell sg13g2_dlygate4sd1_1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # routing

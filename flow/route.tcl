@@ -75,16 +75,26 @@ set antenna_count [check_antennas -report_file $build/route.antenna.rpt]
 
 # last hold misses on the extracted layout
 # Repair on global routes left a few SRAM data inputs under the margin once the layout was
-# extracted (0.061 ns at the fast corner in sign-off, run R12c). One round on the extracted
-# layout gives them delay cells, with every routed cell held and only the touched nets routed
-# again. Its margin is wider, because sign-off reads the fast corner with less wire capacitance
-# than this extraction.
+# extracted (0.061 ns at the fast corner in sign-off, run R12c). The ends still under the margin
+# on the extracted layout each get a delay cell in front of their pin, with every routed cell
+# held and only the touched nets routed again. The resizer's own hold repair is not used here,
+# because during an incremental route it times on global-route estimates, by which it found
+# 175 ends to mend where the extraction has 15.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/route_extracted.spef
 foreach scene $corners {
     read_spef -corner $scene $build/route_extracted.spef
 }
 report_stage "routed, extracted, before the last hold repair"
+set late_ends {}
+foreach scene $corners {
+    foreach path [find_timing_paths -path_delay min -corner $scene -slack_max $final_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] eq "input"} {
+            dict set late_ends [get_full_name $pin] $pin
+        }
+    }
+}
 
 set block [ord::get_db_block]
 set routed {}
@@ -93,9 +103,23 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $final_hold_margin
-set_dont_use $hold_cells
+set index 0
+dict for {name pin} $late_ends {
+    set instance [$block findInst [get_full_name [get_property $pin instance]]]
+    set iterm [$instance findITerm [get_property $pin lib_pin_name]]
+    set old [$iterm getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $final_hold_cell] hold_end_$index]
+    set net [odb::dbNet_create $block hold_end_${index}_net]
+    $iterm disconnect
+    $iterm connect $net
+    [$cell findITerm A] connect $old
+    [$cell findITerm X] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr index
+}
+global_connect
 
 set locked {}
 foreach inst [$block getInsts] {
