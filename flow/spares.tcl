@@ -334,3 +334,21 @@ proc settle_spares {} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# Groups held back from the plan go, one at a time, to the register then farthest from every
+# free spare flop, each settling before the next is placed. Legalization moves a planned group a
+# few microns from its centre, and these groups take up what that costs the reach.
+proc close_spare_reach {first count {padding_sites 0}} {
+    set block [ord::get_db_block]
+    for {set index $first} {$index < $first + $count} {incr index} {
+        lassign [spare_farthest] distance register
+        set centre [spare_centre [$block findInst $register]]
+        puts [format "spares: group %d at %s, %.1f um from a free spare flop" $index $register $distance]
+        add_spare_group $index $centre
+        global_connect
+        if {$padding_sites > 0} {
+            set_placement_padding -instances [get_cells spare_*] -left $padding_sites -right $padding_sites
+        }
+        settle_spares
+    }
+}

@@ -108,18 +108,20 @@ detailed_placement
 improve_placement
 
 # spare cells
-# The groups cover the strip, and one stands by the clock generator in the south margin. They
-# are planned 10 um inside the 100-um reach, because each spare takes the free site nearest its
-# place and the later repairs move cells. Each spare keeps two free sites on either side, so that
-# fewer cells and wires crowd it in the congested strip. The logic is legal first and is held
-# while the spares settle.
+# The groups cover the strip, and one stands by the clock generator in the south margin. The
+# logic is legal first and is held while the spares settle into free sites near their centres.
+# Four of the groups are held back from the plan and go to the registers left farthest from a
+# free spare flop once the others have settled. Each spare keeps two free sites on either side,
+# so that fewer cells and wires crowd it in the congested strip.
 set spare_groups 46
+set spare_reserve 4
 set spare_units {u_ahb u_align u_weight u_combiner u_outbuf}
-set spare_reach 90.0
+set spare_reach 95.0
 source flow/spares.tcl
-insert_spares $spare_groups $spare_units $spare_reach {{u_clkgen u_rstsync}}
+insert_spares [expr {$spare_groups - $spare_reserve}] $spare_units $spare_reach {{u_clkgen u_rstsync}}
 set_placement_padding -instances [get_cells spare_*] -left 2 -right 2
 settle_spares
+close_spare_reach [expr {$spare_groups - $spare_reserve}] $spare_reserve 2
 check_placement
 check_spare_reach 100.0
 
