@@ -16,7 +16,7 @@ eco_ends = for run in base:$(ECO_BASE) eco:$(ECO_DIR); do for corner in slow fas
 		$(top_env) BUILD_DIR=$${run\#*:} CORNERS=$$corner ECO=$(ECO) REPORT=$(ECO_DIR)/ends.$${run%%:*}.$$corner.rpt \
 			$(pnr_run) -log $(ECO_DIR)/ends.$${run%%:*}.$$corner.log flow/eco_ends.tcl > /dev/null 2>&1 \
 			|| { tail -30 $(ECO_DIR)/ends.$${run%%:*}.$$corner.log; exit 1; }; \
-		sed "s/^/$${run%%:*}  /" $(ECO_DIR)/ends.$${run%%:*}.$$corner.rpt; done; done
+		awk -v run=$${run%%:*} '{printf "%-5s %s\n", run, $$0}' $(ECO_DIR)/ends.$${run%%:*}.$$corner.rpt; done; done
 
 .PHONY: eco-oronsay_mrc eco-pick-oronsay_mrc eco-case-oronsay_mrc
 

@@ -327,7 +327,7 @@ puts "eco: [expr {[llength $held] / 2}] nets held, [dict size $touched] to route
 # route of the touched nets
 # Antennas are mended with metal alone, because a diode would be a new cell.
 set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
-global_route -congestion_report_file $build/eco.congestion.rpt
+global_route
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -bridge_antennas \
     -output_drc $build/eco.route_drc.rpt -verbose 1
 
