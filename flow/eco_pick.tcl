@@ -115,8 +115,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 close $report
 
 set list_file [open $::env(OUT) w]
-puts $list_file "# spare delay cells before the $count register D pins with the least hold slack at the $corner corner"
-puts $list_file "# of the routed top, each on the nearest free spare; written by make eco-pick-oronsay_mrc"
+puts $list_file "# spare delay cells before $count register D pins with the least hold slack at the $corner corner"
+puts $list_file "# of the routed top, each on the nearest free spare within $::env(REACH_UM) um, from make eco-pick-oronsay_mrc"
 foreach pair $chosen {
     puts $list_file "insert [lindex $pair 0] before [lindex $pair 1]"
 }
