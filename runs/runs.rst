@@ -207,6 +207,18 @@ after the stage, area the instance area in um2.
      - 7,542 and 18,442
      - 124,707 and 379,694
      - ``r11_release_1_1.rst``
+   * - R12-ECO
+     - oronsay_mrc
+     - metal-only hold trial on a routed top with spares, SIGNOFF FAIL on lvs and levels (the
+       partition's own run on the spare layout fails its record)
+     - +1.867 (slow, top)
+     - 0
+     - +0.108 (fast, top)
+     - 0
+     - 0
+     - 18,762
+     - 387,173
+     - ``r12_eco_trial.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 
