@@ -135,3 +135,6 @@ simulator.
 on each and every own check, and writes a summary to `build/signoff/summary.txt`.
 `make handoff` collects the hand-off views into `build/handoff/` and reads each back
 (`doc/handoff.rst`). The integration notes are in `doc/integration.rst`.
+`make eco-oronsay_mrc ECO=eco/NAME.txt` makes a metal-only change of the routed top from a list
+of spare connections, and `signoff/oronsay_mrc_eco.toml` signs it off against the base
+(`doc/flow_top.rst`, Metal-only changes).
