@@ -179,16 +179,21 @@ foreach line $lines {
             set iterm [pin_of [lindex $words 1]]
             set name [lindex $words 2]
             set old [$iterm getNet]
-            set words_new [expr {[$block findNet $name] eq "NULL" && ![dict exists $new_nets $name] ? " (new)" : ""}]
+            set created ""
+            if {[$block findNet $name] ne "NULL"} {
+                set name [[$block findNet $name] getName]
+            } elseif {![dict exists $new_nets $name]} {
+                set created " (new)"
+            }
             if {$old ne "NULL"} {
                 lappend plan "cut [pin_name $iterm] from [net_name $old]"
                 lappend actions [list disconnect $iterm]
                 dict set touched [$old getName] 1
             }
-            lappend plan "join [pin_name $iterm] to $name$words_new"
+            lappend plan "join [pin_name $iterm] to [plain $name]$created"
             lappend actions [list connect $iterm $name]
             dict set touched $name 1
-            if {$words_new ne ""} {
+            if {$created ne ""} {
                 dict set new_nets $name 1
             }
         }
@@ -354,6 +359,12 @@ if {[file exists $build/eco.drc.rpt]} {
     close $file
 }
 set antenna_count [check_antennas -report_file $build/eco.antenna.rpt]
+set summary [open $build/eco.summary.rpt w]
+puts $summary "wiring faults $opens, router violations $drc_count, antenna violations $antenna_count"
+close $summary
+if {$opens || $drc_count || $antenna_count} {
+    fail "the changed layout has wiring faults, router or antenna violations ($build/eco.summary.rpt)"
+}
 
 # extraction
 # The rules file holds one process model, so both corners read the same extraction.
@@ -361,6 +372,3 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final_slow.spef
 file copy -force $build/final_slow.spef $build/final_fast.spef
 
-set summary [open $build/eco.summary.rpt w]
-puts $summary "wiring faults $opens, router violations $drc_count, antenna violations $antenna_count"
-close $summary
