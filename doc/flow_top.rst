@@ -567,7 +567,8 @@ Metal4. The detailed router moves other routed nets to make way even when they a
 dont_touch, but it never moves special wiring. For the route, every other net is therefore
 made special with its shapes copied as special wires, and its own wire is set aside and put back
 afterwards, unchanged. Antennas are mended with metal alone, since a diode would be a new cell.
-No cell is added, moved or resized, and the fill stays as it is.
+No cell is added, moved or resized, and the fill stays as it is. The stage then checks the
+whole layout for wiring faults, router and antenna violations and fails on any.
 
 .. list-table::
    :header-rows: 1

@@ -115,8 +115,9 @@ reports match the base's own.
 Holding the other nets is what keeps the change small. On the trial's base, the same route with
 the layers limited to Metal1 to Metal4 but without the hold routed all 1,621 nets that had wire
 above Metal4 anew on the lower layers and moved 3,406 more to make way for them, 5,021 nets
-beyond the change in all, with one antenna violation, in 106 s of detailed routing. With the
-hold, the 9 nets of the change are the only ones that differ, and the route takes 3.6 s.
+beyond the change in all, with one antenna violation, in 106 s of detailed routing. The wiring
+comparison failed that layout (``FAIL 5021 nets beyond the change differ from the base``). With
+the hold, the 9 nets of the change are the only ones that differ, and the route takes 3.6 s.
 
 Failed or not checked
 ---------------------
