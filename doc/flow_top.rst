@@ -563,10 +563,10 @@ Metal5). Spares and their tie nets are dont_touch, so the mark is lifted for the
 back.
 
 The wires of the touched nets are then removed and only those nets are routed, on Metal1 to
-Metal4. The detailed router moves other routed nets to make way even when they are fixed or
-dont_touch, but it never moves special wiring. For the route, every other net is therefore
-made special with its shapes copied as special wires, and its own wire is set aside and put back
-afterwards, unchanged. Antennas are mended with metal alone, since a diode would be a new cell.
+Metal4. Left to itself, the detailed router routes every net with wire above its top layer anew
+and moves other routed nets to make way (run R12-ECO), but it never moves special wiring. For the
+route, every other net is therefore made special with its shapes copied as special wires, and
+its own wire is set aside and put back afterwards, unchanged. Antennas are mended with metal alone, since a diode would be a new cell.
 No cell is added, moved or resized, and the fill stays as it is. The stage then checks the
 whole layout for wiring faults, router and antenna violations and fails on any.
 

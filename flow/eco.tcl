@@ -295,10 +295,10 @@ puts $nets [join [lsort [dict keys $touched]] \n]
 close $nets
 
 # held nets
-# The router moves the wires of routed nets to make way, whatever their wire type or dont_touch,
-# but it never moves special wiring. Every other net is therefore made special for the route,
-# with its shapes copied as special wires and its own wire set aside, and gets that wire back
-# after it.
+# Left to itself, the router routes every net with wire above Metal4 anew and moves others to make
+# way, but it never moves special wiring. Every other net is therefore made special for the
+# route, with its shapes copied as special wires and its own wire set aside, and gets that wire
+# back after it.
 set held {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
