@@ -43,9 +43,10 @@ set place_density 0.62
 # pins that share a tie cell must stand further apart.
 set tie_share_reach 20.0
 set tie_pin_spacing 1.0
-# Spare groups are planned 5 um inside the 100-um reach, because legalization and the later
-# repairs move cells.
+# Spare groups are planned 5 um inside the 100-um reach. Three are held back and go to the
+# registers left farthest from a free spare flop once the others are legal.
 set spare_groups 20
+set spare_reserve 3
 set spare_units {u_correlator u_marker_stats u_weighting u_delay_buffer}
 set spare_reach 95.0
 

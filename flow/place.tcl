@@ -48,8 +48,9 @@ improve_placement
 # after the logic is legal, so that they take free sites and move none of it. Pushed in among the
 # bank channel's registers before legalization, they had cost about a hundred hold buffers.
 source flow/spares.tcl
-insert_spares $spare_groups $spare_units $spare_reach
+insert_spares [expr {$spare_groups - $spare_reserve}] $spare_units $spare_reach
 settle_spares
+close_spare_reach [expr {$spare_groups - $spare_reserve}] $spare_reserve
 check_placement
 check_spare_reach 100.0
 check_macros $bank_orientations

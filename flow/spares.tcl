@@ -197,8 +197,11 @@ proc plan_spares {groups units reach {singles {}}} {
             break
         }
     }
+    # Where the count cannot bring every register within reach, the groups for reach are taken
+    # in the order found, each covering the most registers then uncovered, and the groups held
+    # back close what is left once the spares are legal.
     if {[llength $centres] + [llength $added] > $groups} {
-        error "$groups spare groups cannot bring every register within $reach um"
+        set added [lrange $added 0 [expr {$groups - [llength $centres] - 1}]]
     }
     puts "spares: [llength $fixed] single, $shared shared by units, [llength $added] for reach"
     lappend centres {*}$added
