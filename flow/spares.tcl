@@ -170,12 +170,13 @@ proc spare_cover {registers centres reach} {
 # Places of the groups: one for each set of units in singles, the rest shared among units by
 # their registers and clustered, then groups for reach, then groups at the farthest registers up
 # to the count. The shared part is the largest that leaves room for the groups for reach.
-proc plan_spares {groups units reach {singles {}}} {
+proc plan_spares {groups units reach {singles {}} {single_shift 0.0}} {
     set registers [spare_registers]
     set fixed {}
     foreach heads $singles {
         set points [lmap point $registers {expr {[spare_unit [lindex $point 2]] in $heads ? $point : [continue]}}]
-        lappend fixed [spare_nearest [spare_centroid $points] $points]
+        lassign [spare_nearest [spare_centroid $points] $points] x y name
+        lappend fixed [list [expr {$x + $single_shift}] $y $name]
     }
     set counts {}
     set members {}
@@ -310,10 +311,10 @@ proc check_spare_reach {limit} {
     }
 }
 
-proc insert_spares {groups units reach {singles {}}} {
+proc insert_spares {groups units reach {singles {}} {single_shift 0.0}} {
     set insts {}
     set index 0
-    foreach centre [plan_spares $groups $units $reach $singles] {
+    foreach centre [plan_spares $groups $units $reach $singles $single_shift] {
         lappend insts {*}[add_spare_group $index $centre]
         incr index
     }

@@ -117,8 +117,12 @@ set spare_groups 46
 set spare_reserve 4
 set spare_units {u_ahb u_align u_weight u_combiner u_outbuf}
 set spare_reach 95.0
+# The group of the clock generator stands 45 um east of its registers. Among them, the trunk's
+# and the balance's cells leave no free site, and there it took the room of the antenna diode
+# that scan_mode needs at the reset's bypass mux (ratio 842 without one, run R12f).
+set spare_clock_shift 45.0
 source flow/spares.tcl
-insert_spares [expr {$spare_groups - $spare_reserve}] $spare_units $spare_reach {{u_clkgen u_rstsync}}
+insert_spares [expr {$spare_groups - $spare_reserve}] $spare_units $spare_reach {{u_clkgen u_rstsync}} $spare_clock_shift
 set_placement_padding -instances [get_cells spare_*] -left 2 -right 2
 settle_spares
 close_spare_reach [expr {$spare_groups - $spare_reserve}] $spare_reserve 2
