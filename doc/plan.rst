@@ -989,8 +989,8 @@ carries the same matched cells as the clk_smp branch, so d is as long as in ``fu
 difference between the divider's clock-to-output and the matched cells.
 
 The separate delays are read from the top's tree, one corner at a time, as the nominal delay
-from the pin buffer's output to the four partitions' pins (``make clock-window``). The table gives
-the largest over the partitions on the routed top of run R12a, in ``func``.
+from the pin buffer's output to each partition's pins (``make clock-window``). The table gives
+the largest over the four partitions on the routed top of run R12, in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -1002,37 +1002,42 @@ the largest over the partitions on the routed top of run R12a, in ``func``.
      - Window, 0.1 ns + w (ns)
      - With the 50 ps (ns)
    * - slow
-     - 1.413
-     - 1.444
-     - 0.143
-     - 0.243
-     - 0.293
+     - 1.509
+     - 1.503
+     - 0.151
+     - 0.251
+     - 0.301
    * - fast
-     - 0.598
-     - 0.613
-     - 0.061
-     - 0.161
-     - 0.211
+     - 0.640
+     - 0.635
+     - 0.064
+     - 0.164
+     - 0.214
 
-The partition's constraints set the hold uncertainty between clk_smp and clk_half to 0.30 ns,
-both directions and in both modes, which is the slow corner's 0.293 ns rounded up. It holds for
-any delivery within the share while d_smp + d_half stays under 3.0 ns at the slow corner (w at
-most 0.15 ns), which ``make clock-window`` checks too. The same window costs setup on a path
-between the two clocks when the capturing clock comes early, so the setup uncertainty between
-them is the capturing clock's own (0.45 ns for clk_half, 0.225 ns for clk_smp, 1.2 ns in
-``shift``) plus 0.25 ns. One
-constraint file serves both corners, so the fast corner is held to the slow corner's window,
-0.09 ns more than its own. The partition's hold repair then covers every delivery within the
-window, and the top's tree only has to balance the two clocks within the share. The tree
-balances them at the slow corner to half the share, which keeps them within it at the fast one.
+The partition's constraints set the hold uncertainty between clk_smp and clk_half to 0.32 ns,
+both directions and in both modes. The trunk's delays follow the partition's own tree, since the
+top balances its strip and its partitions on their insertion, and the widest w seen while the
+two levels settled was 0.168 ns (run R12f), which with the share and the 50 ps gives 0.318 ns.
+The figure holds for any delivery within the share while d_smp + d_half stays under 3.4 ns at
+the slow corner (w at most 0.17 ns), which ``make clock-window`` checks too. One constraint file
+serves both corners, so the fast corner is held to the slow corner's window, about 0.1 ns more
+than its own. The same window costs setup on a path between the two clocks when the capturing
+clock comes early, so the setup uncertainty between them is the capturing clock's own (0.45 ns
+for clk_half, 0.225 ns for clk_smp, 1.2 ns in ``shift``) plus 0.27 ns. The partition's hold
+repair then covers every delivery within the window, and the top's tree only has to balance
+the two clocks within the share. The tree balances them at the slow corner to half the share,
+which keeps them within it at the fast one.
 
 ``make clock-window`` reads the routed top at each corner and in both modes. For each
 partition it gives the nominal difference between the two pins, which must be at most 0.1 ns,
 the window that the share allows (0.1 ns + w) and the window of a hold check between the clocks
 in each direction, the later derated arrival of the capturing clock less the earlier derated
 arrival of the launching one, with the derates of the common part up to the pin buffer removed
-as the timer removes them. Both windows plus 50 ps must lie within the constraint's figure. Flat timing of the whole
-block (``make flat-timing``) then shows the same paths with the real arrivals.
+as the timer removes them. Both windows plus 50 ps must lie within the constraint's figure.
+Flat timing of the whole block (``make flat-timing``) then shows the same paths with the real
+arrivals. In run R12 the widest measured windows were 0.178 ns (slow) and 0.076 ns (fast) in
+``func`` and 0.222 and 0.094 ns in ``shift``, where the clk_half pins see the bypass leg, and
+flat timing held at +0.105 ns at the fast corner in both modes.
 
 Spare cells
 -----------
@@ -1084,8 +1089,8 @@ below rather than from a share of the cells. The registers spread over the parti
 about 520 x 850 um, and over the top's strip, about 2,330 x 300 um, and the strip alone needs two
 rows of groups about 130 um apart. About 2% of the cells, 11 groups in the partition and 26 at
 the top shared among the units, left a register 208 um and 135 um from every group on the
-placed layouts. The partition therefore holds 20 groups (280 cells, 3.6% of its cells) and the
-top 42 groups (588 cells, 3.1%).
+placed layouts. The partition therefore holds 20 groups (280 cells, 3.5% of its cells) and the
+top 46 groups (644 cells, 3.4%).
 
 Every spare input is tied low through the group's own tie cells, which are shared up to the
 Liberty's fanout limit of 8. No input floats. A spare flop's CLK and RESET_B are tied low too,
@@ -1119,19 +1124,26 @@ beside mrc_ahb_regs. One delay cell (about 0.25 ns at the fast corner with the e
 0.6 to 0.75 ns of setup at the slow one) fixes one bit, so a miss across a whole bank can not be
 fixed from spares.
 
-Spares are placed after global placement, electrical repair and the tie cells, and before
-detailed placement, in the placement stage of each level. Their places are found from the placed
+Spares are placed in the placement stage of each level, after global placement, electrical
+repair, the tie cells and the legalization of the logic. Their places are found from the placed
 registers of each unit: each unit gets groups in proportion to its registers, placed at the
-centres of its register clusters, and a further group goes wherever a register is still over 100
-um from every group. The groups are planned to reach every register within 95 um, because
-legalization and the later repairs move cells by a few microns, and the placement stops if a
-register is over 100 um from every free spare flop once the cells are legal. At the top the
-groups stand along the whole strip, beside mrc_ahb_regs, mrc_align_ctrl, mrc_weight_engine,
-mrc_combiner and mrc_output_buffer's control, and one stands by mrc_clock_gen in the south
-margin. Each top spare keeps two sites free on either side. The sites carry no routing track of
-their own, but fewer cells and pins near a group mean fewer wires competing for the tracks over
-it in the congested strip. In the partition the groups stand over the correlator, the
-statistics, the weighting and the delay buffer's control in the bank channel.
+centres of its register clusters, and a further group goes wherever a register is still over 95
+um from every group. Every other cell is then held where it stands while the spares take the
+free sites nearest their places, so that no register is pushed aside. Pushed in among the bank
+channel's registers before legalization, the spares had cost the partition about a hundred hold
+buffers (run R12b). A few groups are held back from that plan, three in the partition and four at
+the top, and go one at a time to the register then farthest from every free spare flop, which
+takes up what legalization costs the reach. The placement stops if a register is still over 100
+um from every free spare flop.
+
+At the top the groups stand along the whole strip, beside mrc_ahb_regs, mrc_align_ctrl,
+mrc_weight_engine, mrc_combiner and mrc_output_buffer's control, and one stands in the south
+margin 45 um east of mrc_clock_gen, whose own rows are full of the trunk's and the balance's
+cells and must keep room for the antenna diode of scan_mode. Each top spare keeps two sites free
+on either side. The sites carry no routing track of their own, but fewer cells and pins near a
+group mean fewer wires competing for the tracks over it in the congested strip. In the partition
+the groups stand over the correlator, the statistics, the weighting and the delay buffer's
+control in the bank channel.
 
 The spares are inserted after scan stitching, so no spare is on a chain. Each spare and each of
 its tie cells is marked dont_touch, so timing repair, resizing and buffering leave them, and
@@ -1156,18 +1168,18 @@ that is connected beyond its ties, and on a planned group that is missing.
    * - mrc_chan
      - 20
      - 280
-     - 7,592
-     - 3.56%
-     - 90.8 um
+     - 7,663
+     - 3.53%
+     - 87.3 um
    * - oronsay_mrc
-     - 42
-     - 588
-     - 18,222
-     - 3.13%
-     - 95.5 um
+     - 46
+     - 644
+     - 18,127
+     - 3.43%
+     - 96.0 um
 
-The figures come from the first routing of both levels with spares, the top after its shift
-repair.
+The figures come from the spare report on the routed layouts of run R12, the top after its
+shift repair.
 
 Metal-only changes
 ------------------
