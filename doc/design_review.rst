@@ -377,7 +377,10 @@ technology LEF and the figures of run R12a. SC marks these cases.
        about 150 and 125 um.
      - minor
      - The counts follow from the placed registers: a group goes wherever a register is still
-       over 100 um from every group. The metric is the straight distance between places.
+       over 95 um from every group, and groups held back from the plan go to the registers left
+       farthest once the spares are legal. 20 groups in the partition and 46 at the top reach
+       every register within 87.3 and 96.0 um. The metric is the straight distance between
+       places.
      - make spare-report at both levels (run R12)
    * - SC-4
      - A spare flop joined to a gate's GCLK that drives 12 registers moves all 12 by 0.05 to
@@ -425,14 +428,16 @@ technology LEF and the figures of run R12a. SC marks these cases.
        delay, and the plan's own insertion budget would give a window of 0.395 ns.
      - minor
      - The check removes the common part's derates as the timer does, and also checks that the
-       share plus w fits (d_smp + d_half under 3.0 ns at the slow corner).
+       share plus w fits. The figure follows the widest w seen while the levels settled
+       (0.168 ns, run R12f) and is now 0.32 ns, which holds while d_smp + d_half stays under
+       3.4 ns at the slow corner.
      - make clock-window, failing case make clock-window-case
    * - SC-10
      - The window costs setup too: with clk_half 0.1 ns early at the slow corner, a clk_smp to
        clk_half path in the partition loses 0.236 ns that its own run never sees.
      - minor
      - The partition's setup uncertainty between the two clocks is the capturing clock's own
-       plus 0.25 ns, in both modes.
+       plus 0.27 ns, in both modes.
      - partition sign-off slack and make flat-timing (run R12)
    * - SC-11
      - Free sites beside a spare reserve no routing track, because Metal2 to Metal4 pass over
