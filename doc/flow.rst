@@ -376,25 +376,26 @@ them shared one, the router joined them on Metal2 at the bank edge and left a no
 which the kit's rule M2.b (0.21 um) flags and the router's own check passed. The first layout with
 shared tie cells had four such markers at bank 0, and the one with the spacing has none.
 
-The spare groups of the specification (section Spare cells) go in after the tie cells and before
-legalization, from ``flow/spares.tcl`` with the settings ``spare_groups`` (20), ``spare_units``
-and ``spare_reach`` (95 um) of ``flow/mrc_chan.tcl``. The groups are shared among the
-correlator, the statistics, the weighting and the delay buffer by their placed registers (12, 1,
-2 and 5) and stand at the centres of each unit's register clusters. The clusters are found by
-k-means, started from the register nearest the unit's centroid and then each time from the
-register farthest from the centres chosen, so no seed is drawn. Each centre then moves to the
-register nearest it, which lies on a row and never over a bank. The number shared among the
-units is the largest that leaves room within ``spare_groups`` for the groups that bring the last
-registers within reach, each at the register that reaches the most of them, and any groups left
-over go to the registers farthest from every group. With 20 groups the clusters alone reach
-every register within 95 um. A group's 14 cells are set in three rows around its centre, and its
-four tie cells take 7, 7, 7 and 4 of its 25 inputs. The legalizer then finds their sites, and
-the stage stops if a register is then over 100 um from every free spare flop.
+The spare groups of the specification (section Spare cells) go in once the logic is legal,
+from ``flow/spares.tcl`` with the settings ``spare_groups`` (20), ``spare_reserve`` (3),
+``spare_units`` and ``spare_reach`` (95 um) of ``flow/mrc_chan.tcl``. Seventeen groups are
+planned: they are shared among the correlator, the statistics, the weighting and the delay
+buffer by their placed registers and stand at the centres of each unit's register clusters. The
+clusters are found by k-means, started from the register nearest the unit's centroid and then
+each time from the register farthest from the centres chosen, so no seed is drawn. Each centre
+then moves to the register nearest it, which lies on a row and never over a bank. The number
+shared among the units is the largest that leaves room for the groups that bring the last
+registers within reach, each at the register that reaches the most of them. A group's 14 cells
+are set in three rows around its centre, and its four tie cells take 7, 7, 7 and 4 of its 25
+inputs. Every other cell is then held (LOCKED) while the legalizer finds the spares' sites, so
+no register moves. The three groups held back then go one at a time to the register farthest
+from every free spare flop, and the stage stops if a register is still over 100 um from one.
 
-In the first routing with spares the farthest register lay 90.8 um from a free spare flop, and
-the partition held 7,872 cells, 7,592 of them other than spares (7,542 in R11). By the flow's
-own extraction, setup slack at the slow corner was +0.538 ns and hold slack at the fast corner
-+0.084 ns, against +0.453 and +0.093 ns for R11's layout.
+In run R12b the spares went in before legalization, which pushed the bank channel's registers
+aside: the hold repair added 259 cells against 152 without spares, and the partition held 7,807
+cells other than spares. Settled into free sites (run R12c) the repair added 155 and the
+partition held 7,660. In run R12 the farthest register lies 87.3 um from a free spare flop and
+the partition holds 7,663 cells other than spares (7,542 in R11).
 
 Cells of the synthesized netlist, per unit:
 

@@ -296,29 +296,24 @@ the 5% derates and the setup uncertainty of the constraints and with ideal clock
 writes ``place_global``, ``place_repair`` and ``place`` (database and DEF) and the netlist
 ``place.v``, in which each partition's scan pins are buses.
 
-The spare groups go in after ``place_repair`` and before legalization, placed by
-``flow/spares.tcl`` as in the partition, with the settings beside the call in
-``flow/top_place.tcl``. The 42 groups stand over the registers of mrc_ahb_regs, mrc_align_ctrl,
-mrc_weight_engine, mrc_combiner and mrc_output_buffer, planned to reach every register within 95
-um, and one of them by the registers of mrc_clock_gen and mrc_reset_sync in the south margin. In
-the first routing with spares, 24 groups were shared among the units by their registers, 17 went
-where registers were still out of reach, and the farthest register lay 95.5 um from a free spare
-flop. The south margin's group is planned at a register of mrc_reset_sync, but the clock region
-has no room for it, so the legalizer sets it just east of the region. Its farthest register, the
-dividers' lockup latch at the region's west end, is then 95.1 um from its flops. Every spare
-cell keeps two free sites on either side (``set_placement_padding``). The database does not keep
-the padding, so the later stages set it again when they open their checkpoint, and take it off
-only for the filler placement, which would otherwise leave those sites empty. After routing the
-sites beside the spares hold fillers, which leave the tracks above Metal1 free.
+The spare groups go in once the logic is legal, placed by ``flow/spares.tcl`` as in the
+partition, with the settings beside the call in ``flow/top_place.tcl``. 42 of the 46 groups are
+planned over the registers of mrc_ahb_regs, mrc_align_ctrl, mrc_weight_engine, mrc_combiner and
+mrc_output_buffer to reach every register within 95 um, and one of them by the registers of
+mrc_clock_gen and mrc_reset_sync in the south margin, 45 um east of them. The clock region's
+rows are full of the trunk's and the balance's cells, and a group planned among them in run R12f
+took the site of the antenna diode that scan_mode needs at the reset's bypass mux, so sign-off
+read an antenna ratio of 842 there. Every other cell is held while the spares settle, and the
+four groups held back then go to the registers left farthest from a free spare flop. Without
+them a register ended 100.2 um from one after legalization (run R12g). Every spare cell keeps
+two free sites on either side (``set_placement_padding``). The database does not keep the
+padding, so the later stages set it again when they open their checkpoint, and take it off only
+for the filler placement, which would otherwise leave those sites empty.
 
-With the spares the routed top held 18,734 cells before the shift repair and 18,810 after it,
-588 of them spares, against 18,421 and 18,442 in R11. By the flow's own extraction after the
-shift repair, in func, the worst setup slack at the slow corner was +1.884 ns (clk_smp) and the
-worst hold slack at the fast corner +0.118 ns (clk_qtr), against +1.903 and +0.111 ns in R11,
-with no failing end. The shift repair added 76 cells against R11's 21. Before it only one end,
-scan_en into an SCE pin of mrc_ahb_regs, lay under the repair's margin (-0.016 ns at the fast
-corner), and 42 of the cells pad capture paths from the clk_smp branch into the clk_qtr branch
-that met the margin narrowly in this tree.
+In run R12 the farthest register lies 96.0 um from a free spare flop, and the routed top holds
+18,127 cells of its own other than spares after the shift repair (18,442 in R11), with 644
+spares. The shift repair added 54 cells against R11's 21, most of them on capture paths from
+the clk_smp branch into the clk_qtr branch, which this tree brings closer to the hold margin.
 
 Clock tree
 ----------
