@@ -1,30 +1,30 @@
 name,figure,value
 mrc_chan,bench_llr_per_kcycle,4000
 mrc_chan,bench_weight_latency_qtr,47
-mrc_chan,cell_area_um2,124707
+mrc_chan,cell_area_um2,130898
 mrc_chan,core_area_um2,570591
 mrc_chan,die_area_um2,584355
 mrc_chan,excepted_endpoints,0
 mrc_chan,exceptions,1
-mrc_chan,hold_slack_ns,0.090284
+mrc_chan,hold_slack_ns,0.10433
 mrc_chan,period_ns,7.5
-mrc_chan,power_mw,10.1811
-mrc_chan,setup_slack_ns,0.535736
-mrc_chan,synth_cells,6490
+mrc_chan,power_mw,10.1732
+mrc_chan,setup_slack_ns,0.431473
+mrc_chan,synth_cells,6535
 mrc_chan,timed_endpoints,7082
-mrc_chan,wire_length_um,279864
+mrc_chan,wire_length_um,283999
 oronsay_mrc,bench_llr_per_kcycle,4000
 oronsay_mrc,bench_weight_latency_qtr,47
-oronsay_mrc,cell_area_um2,379694
+oronsay_mrc,cell_area_um2,387169
 oronsay_mrc,core_area_um2,3.32787e+06
 oronsay_mrc,die_area_um2,3.35974e+06
 oronsay_mrc,excepted_endpoints,827
 oronsay_mrc,exceptions,14
-oronsay_mrc,hold_slack_ns,0.107892
+oronsay_mrc,hold_slack_ns,0.093192
 oronsay_mrc,max_delays_ns,26
 oronsay_mrc,period_ns,7.5
-oronsay_mrc,power_mw,49.5995
-oronsay_mrc,setup_slack_ns,2.06472
+oronsay_mrc,power_mw,49.7011
+oronsay_mrc,setup_slack_ns,1.79666
 oronsay_mrc,synth_cells,14886
 oronsay_mrc,timed_endpoints,24425
-oronsay_mrc,wire_length_um,1.40615e+06
+oronsay_mrc,wire_length_um,1.41031e+06
