@@ -1,0 +1,107 @@
+source flow/top_timing.tcl
+set ::clock_tree_built 1
+open_stage final
+set_dont_use $dont_use
+read_spef $build/final_[lindex $corners 0].spef
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set mode [file rootname [file tail [lindex $::env(SDC) 0]]]
+set mode [lindex [split $mode .] end]
+
+# last hold misses, one corner and one mode a session
+# The repairs before this run with both corners loaded, where the divided clocks' latencies mix,
+# and sign-off then read +0.093 ns in func at the fast corner on a scan link from the clk_qtr
+# branch into the clk_half branch (run R12h), under the routing's 0.12 ns margin. Each end still
+# under the margin here gets a delay cell in front of its pin, every routed cell is held, and
+# only the touched nets are routed again.
+set margin 0.12
+set hold_cell sg13g2_dlygate4sd1_1
+set late_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "input"} {
+        dict set late_ends [get_full_name $pin] [list $pin [get_property $path slack]]
+    }
+}
+set record [open $build/last_hold.$mode.rpt w]
+puts $record "last hold repair, mode $mode, corner [lindex $corners 0], margin $margin ns: [dict size $late_ends] ends"
+dict for {name entry} $late_ends {
+    puts $record [format "  %-60s %7.3f" $name [lindex $entry 1]]
+}
+
+if {[dict size $late_ends]} {
+    set routed {}
+    foreach inst [$block getInsts] {
+        dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    set index 0
+    dict for {name entry} $late_ends {
+        set pin [lindex $entry 0]
+        set instance [$block findInst [get_full_name [get_property $pin instance]]]
+        set iterm [$instance findITerm [get_property $pin lib_pin_name]]
+        set old [$iterm getNet]
+        set cell [odb::dbInst_create $block [$db findMaster $hold_cell] last_hold_${mode}_$index]
+        set net [odb::dbNet_create $block last_hold_${mode}_${index}_net]
+        $iterm disconnect
+        $iterm connect $net
+        [$cell findITerm A] connect $old
+        [$cell findITerm X] connect $net
+        lassign [$iterm getAvgXY] found x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr index
+    }
+    global_connect
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $routed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $routed [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts $record "$index cells added, [dict size $touched] nets routed again"
+
+    pad_spares 0
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/last_hold.$mode.drc.rpt -verbose 1
+    set antenna_count [check_antennas -report_file $build/last_hold.$mode.antenna.rpt]
+    puts $record "antenna violations $antenna_count"
+
+    write_db $build/final.odb
+    write_def $build/final.def
+    write_verilog $build/final.v
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/final_slow.spef
+    file copy -force $build/final_slow.spef $build/final_fast.spef
+}
+close $record
