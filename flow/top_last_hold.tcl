@@ -1,21 +1,30 @@
 source flow/top_timing.tcl
 set ::clock_tree_built 1
 open_stage final
-set_dont_use $dont_use
-read_spef $build/final_[lindex $corners 0].spef
-
 set db [ord::get_db]
 set block [ord::get_db_block]
-set mode [file rootname [file tail [lindex $::env(SDC) 0]]]
-set mode [lindex [split $mode .] end]
+set mode [lindex [split [file rootname [file tail [lindex $::env(SDC) 0]]] .] end]
+set_dont_use $dont_use
+
+# The platform's RC settings give the vias a tenth of the resistance that the technology LEF
+# states (2 against 20 ohms a cut on Via1 to Via4). Sign-off extracts with the LEF's, which made
+# the clock's gated subtrees 0.085 ns slower there than in the flow's extraction, so this round
+# extracts with them too.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/last_hold.$mode.spef
+read_spef $build/last_hold.$mode.spef
 
 # last hold misses, one corner and one mode a session
 # The repairs before this run with both corners loaded, where the divided clocks' latencies mix,
 # and sign-off then read +0.093 ns in func at the fast corner on a scan link from the clk_qtr
 # branch into the clk_half branch (run R12h), under the routing's 0.12 ns margin. Each end still
 # under the margin here gets a delay cell in front of its pin, every routed cell is held, and
-# only the touched nets are routed again.
-set margin 0.12
+# only the touched nets are routed again. With the LEF's via resistance this session reads such
+# paths below sign-off (+0.031 against +0.093 ns on that link), so its margin is 0.1 ns.
+set margin 0.1
 set hold_cell sg13g2_dlygate4sd1_1
 set late_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
