@@ -31,15 +31,17 @@ scan-sim-case-broken_chain: $(BUILD)/mrc_chan/final.odb
 		$(CHECKS_DIR)/scan_broken_chain/final.v mrc_chan $(CELL_MODELS) $(SRAM_MODELS)
 	! $(call scan_shift,mrc_chan,$(CHECKS_DIR)/scan_broken_chain/final.v,$(CHECKS_DIR)/scan_broken_chain)
 
-# The check must count the tied spare and fail on the one whose scan enable is not tied.
+# The check must count the tied spare with the layout's own and fail on the one whose scan
+# enable is not tied.
 scan-sim-case-untied_spare: $(BUILD)/mrc_chan/final.odb
 	python3 tests/cases/scan_untied_spare/make_case.py $(SCAN_NETLISTS_mrc_chan) \
 		$(CHECKS_DIR)/scan_untied_spare/final.v mrc_chan
 	$(call scan_shift,mrc_chan,$(CHECKS_DIR)/scan_untied_spare/final.v,$(CHECKS_DIR)/scan_untied_spare) \
 		> $(CHECKS_DIR)/scan_untied_spare/check.log || true
 	@cat $(CHECKS_DIR)/scan_untied_spare/check.log
-	grep -q '^registers: .*, 1 spare$$' $(CHECKS_DIR)/scan_untied_spare/check.log
-	grep -qx 'MISS 1 spare registers have pins not tied low, for example spare_g00_flop1 (SCE)' \
+	grep -q "^registers: .*, $$(( $$(grep -c 'sg13g2_sdfrbpq_1 spare_g' $(SCAN_NETLISTS_mrc_chan)) + 1 )) spare$$" \
+		$(CHECKS_DIR)/scan_untied_spare/check.log
+	grep -qx 'MISS 1 spare registers have pins not tied low, for example spare_case_flop1 (SCE)' \
 		$(CHECKS_DIR)/scan_untied_spare/check.log
 	! grep -q '^MISS .*on no chain' $(CHECKS_DIR)/scan_untied_spare/check.log
 	grep -qx 'scan shift: FAIL' $(CHECKS_DIR)/scan_untied_spare/check.log

@@ -148,7 +148,7 @@ clock-window-case:
 	python3 tests/cases/window_plain_uncertainty/make_case.py constraints/mrc_chan.func.sdc \
 		$(REPORT_ROOT)/checks/window_plain_uncertainty/mrc_chan.sdc
 	@$(call window_runs,$(REPORT_ROOT)/checks/window_plain_uncertainty,$(REPORT_ROOT)/checks/window_plain_uncertainty/mrc_chan.sdc); \
-		test $$status -ne 0 && grep -q 'FAIL window' $(REPORT_ROOT)/checks/window_plain_uncertainty/window.func.slow.rpt
+		test $$status -ne 0 && grep -q '^u_chan0 .* FAIL' $(REPORT_ROOT)/checks/window_plain_uncertainty/window.func.slow.rpt
 
 # TopMetal2 spacing of the top, from its GDS or, before one exists, its power straps
 TM2_GDS ?= $(BUILD)/oronsay_mrc/final.gds

@@ -65,10 +65,10 @@ A miss is any of the following:
        exchanged (``tests/cases/scan_broken_chain``)
      - the check fails, and the target passes
    * - ``make scan-sim-case-untied_spare``
-     - the partition's netlist with two spare registers added, ``spare_g00_flop0`` tied low and
-       ``spare_g00_flop1`` with the scan enable of a chain register on SCE
+     - the partition's netlist with two spare registers added, ``spare_case_flop0`` tied low and
+       ``spare_case_flop1`` with the scan enable of a chain register on SCE
        (``tests/cases/scan_untied_spare``)
-     - the check counts one spare and fails on ``spare_g00_flop1 (SCE)`` alone, and the target
+     - the check counts the layout's spares and one more, and fails on ``spare_case_flop1 (SCE)`` alone, and the target
        passes
 
 On the layouts of release 1.1 the partition's run takes about 3 s and the top's about 10 s.

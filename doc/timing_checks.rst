@@ -37,6 +37,10 @@ Reports go to ``build/LEVEL/reports/``, or below ``REPORT_ROOT`` where make is g
    * - ``flat-timing``
      - ``checks/flat_timing.tcl``
      - a missing netlist or SPEF, or a negative slack
+   * - ``clock-window``
+     - ``checks/clock_window.tcl``
+     - clk_smp and clk_half over 0.1 ns apart at a partition's pins, or a window between them
+       wider than the partition's constraints allow
    * - ``tm2-spacing``
      - ``checks/tm2_spacing.py``
      - two TopMetal2 lines closer than TM2.bR allows
@@ -117,6 +121,21 @@ partition's under each instance with ``read_spef -path``. The top's constraints 
 are read with propagated clocks. The report gives the worst and total negative slack of setup
 and hold per clock for func and shift, each at the slow and the fast corner.
 
+Clock window
+------------
+
+The top's routed layout is read with its partitions as timing views, at each corner and in each
+mode in a session of its own. The two clocks part at the output of the clk_smp pin buffer
+(``clk_smp_pin/X``). For each partition the script reads the nominal arrival of clk_smp and
+clk_half (in shift, clk_smp through the bypass leg) at its two pins with the derates set to 1,
+and the early and late arrivals with the constraints' derates. It reports the separate delays
+d_smp and d_half from the parting point, their difference, the derate window w = 0.05 (d_smp +
+d_half), and the window of a hold check each way, the late arrival of the capturing clock less
+the early arrival of the launching one less the common part's own spread. The hold uncertainty
+between the two clocks is read from the partition's constraints of the same mode. A partition
+fails when the difference exceeds 0.1 ns, when 0.1 ns + w + 50 ps exceeds that uncertainty, or
+when a measured window plus 50 ps does.
+
 TopMetal2 spacing
 -----------------
 
@@ -156,6 +175,10 @@ Failing cases
      - u_chan0 moved to the west edge of the die, 44.64 um from u_chan1
        (``tests/cases/top_wide_channel``)
      - the check fails, and the target passes
+   * - ``clock-window-case``
+     - the partition's constraints with the hold uncertainty between the clocks set back to the
+       plain 50 ps (``tests/cases/window_plain_uncertainty``)
+     - the check fails at every corner and mode, and the target passes
 
 The clock report fails on every placed layout, which has no tree, and flat timing fails while
 the routed netlists and SPEF files are missing.

@@ -18,25 +18,25 @@ scan_enable = re.search(r"\.SCE\(([^()]*)\)", register.group(2)).group(1)
 
 # the second spare takes its scan enable from a chain register, the rest from tie cells
 spares = f"""
- wire spare_low0;
- wire spare_low1;
- sg13g2_tielo spare_g00_tie0 (.L_LO(spare_low0));
- sg13g2_tielo spare_g00_tie1 (.L_LO(spare_low1));
- sg13g2_sdfrbpq_1 spare_g00_flop0 (.Q(),
-    .CLK(spare_low0),
-    .RESET_B(spare_low0),
-    .SCD(spare_low0),
-    .D(spare_low0),
-    .SCE(spare_low0));
- sg13g2_sdfrbpq_1 spare_g00_flop1 (.Q(),
-    .CLK(spare_low1),
-    .RESET_B(spare_low1),
-    .SCD(spare_low1),
-    .D(spare_low1),
+ wire spare_case_low0;
+ wire spare_case_low1;
+ sg13g2_tielo spare_case_tie0 (.L_LO(spare_case_low0));
+ sg13g2_tielo spare_case_tie1 (.L_LO(spare_case_low1));
+ sg13g2_sdfrbpq_1 spare_case_flop0 (.Q(),
+    .CLK(spare_case_low0),
+    .RESET_B(spare_case_low0),
+    .SCD(spare_case_low0),
+    .D(spare_case_low0),
+    .SCE(spare_case_low0));
+ sg13g2_sdfrbpq_1 spare_case_flop1 (.Q(),
+    .CLK(spare_case_low1),
+    .RESET_B(spare_case_low1),
+    .SCD(spare_case_low1),
+    .D(spare_case_low1),
     .SCE({scan_enable} ));
 """
 end = module.end() - len("endmodule")
 text = text[:end] + spares + text[end:]
 os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
 open(target, "w").write(text)
-print(f"added spare_g00_flop0 tied low and spare_g00_flop1 with the scan enable of {register.group(1)} ({scan_enable.strip()})")
+print(f"added spare_case_flop0 tied low and spare_case_flop1 with the scan enable of {register.group(1)} ({scan_enable.strip()})")
