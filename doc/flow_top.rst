@@ -376,28 +376,23 @@ every gated bank is balanced with the free registers through its gate. The gated
 registers of one clock then lie within 0.17 ns of each other at the slow corner.
 
 The branches are then balanced at the slow corner. A partition branch arrives at its pins'
-arrival plus the insertion that the partition's timing view gives as max_clock_tree_path at the
-slew seen at the pin. A strip branch arrives at the mean over its registers. Every branch that
-is more than 0.1 ns ahead of the latest gets a delay cell in front of its driver, and the
-branches are timed again, until all lie within 0.1 ns. ``build/oronsay_mrc/cts.tree.rpt``
+arrival plus the mean of the two clocks' insertion that the partition's timing view gives as
+max_clock_tree_path at the slew seen at the pin. A strip branch arrives at the mean over its
+registers. Every strip branch more than 0.1 ns ahead of the latest, and every partition branch
+more than 0.05 ns ahead, gets a delay cell in front of its driver, and the branches are timed
+again, until all lie within those bounds. ``build/oronsay_mrc/cts.tree.rpt``
 records the branches before and after. The trunk cells are then fixed and kept from repair.
 
-The partition is timed with clk_smp and clk_half aligned at its pins, but the two reach them over
-separate trunk cells from the pin buffer on, so with the 5% derates a late clk_half meets an
-early clk_smp across a tenth of the pins' arrival. Flat timing showed that this exceeds the
-partition's own hold margin on its clk_smp to clk_half paths into the SRAMs (-0.028 ns at the
-fast corner with the pins aligned). The clk_half branches of the partitions are therefore
-balanced to arrive earlier than their clk_smp branches, and a partition's clk_smp branch is held
-to reach the latest aim in full. The balance is struck at the slow corner, where the divider
-register's delay weighs less than at the fast one. In release 1.0 an advance of a tenth of the
-pins' arrival left flat hold at +0.034 ns. Release 1.1's partition repairs hold with delay cells
-and pads its SRAM data inputs less, and with a tenth flat hold into them fell to +0.004 ns at
-the fast corner (run R11d). With 17% and 15% it rose to +0.062 and +0.044 ns, but the
-partitions' SRAMs, the earliest clk_half sinks, took clk_half's early-to-late spread to 0.62 ns,
-over the 0.6 ns limit (R11e). The advance is 13.5% of the pins' arrival (0.200 ns aimed at the
-slow corner), which in run R11 leaves clk_half 0.28 ns ahead counting the partitions' insertion
-and 0.11 ns ahead at the pins at the slow corner, 0.05 ns at the fast corner, flat hold at
-+0.047 ns and clk_half's spread at 0.57 ns.
+The two clocks reach a partition's pins over separate trunk cells from the pin buffer on, so
+with the 5% derates a late clk_half can meet an early clk_smp across the derate window of those
+cells. Releases 1.0 and 1.1 balanced the partitions' clk_half branches to arrive earlier, by
+13.5% of the pins' arrival in release 1.1, a figure fitted between flat hold and clk_half's
+spread. Since release 1.2 the partition's constraints carry the window that the top may deliver
+(specification, Divided clock at the partition pins), so the tree balances the two clocks
+level at the partitions' pins. A partition's branches count the pin's arrival plus the mean of
+the two clocks' insertion in its timing view, and are held to 0.05 ns of the latest branch,
+half the share, so that the two stay within the share at the fast corner as well. ``make
+clock-window`` measures the result at both corners and in both modes.
 
 The port buffer of ``dec_clk`` is hung on the clk_half tree net within 800 um of the port that
 leaves the most room in a window of 0.6 ns each way (the skew limit) around the mean clk_half
