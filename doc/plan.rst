@@ -1002,14 +1002,14 @@ the largest over the four partitions on the routed top of run R12, in ``func``.
      - Window, 0.1 ns + w (ns)
      - With the 50 ps (ns)
    * - slow
-     - 1.509
-     - 1.503
-     - 0.151
-     - 0.251
-     - 0.301
+     - 1.539
+     - 1.528
+     - 0.153
+     - 0.253
+     - 0.303
    * - fast
-     - 0.640
-     - 0.635
+     - 0.647
+     - 0.634
      - 0.064
      - 0.164
      - 0.214
@@ -1035,9 +1035,10 @@ in each direction, the later derated arrival of the capturing clock less the ear
 arrival of the launching one, with the derates of the common part up to the pin buffer removed
 as the timer removes them. Both windows plus 50 ps must lie within the constraint's figure.
 Flat timing of the whole block (``make flat-timing``) then shows the same paths with the real
-arrivals. In run R12 the widest measured windows were 0.178 ns (slow) and 0.076 ns (fast) in
-``func`` and 0.222 and 0.094 ns in ``shift``, where the clk_half pins see the bypass leg, and
-flat timing held at +0.105 ns at the fast corner in both modes.
+arrivals. In run R12 the two pins of a partition lay 0.006 to 0.026 ns apart at the slow corner
+and 0.010 to 0.017 ns at the fast one, the widest measured windows were 0.182 ns (slow) and 0.083
+ns (fast) in ``func`` and 0.231 and 0.098 ns in ``shift``, where the clk_half pins see the bypass
+leg, and flat timing held at +0.100 ns at the fast corner in both modes.
 
 Spare cells
 -----------
