@@ -61,38 +61,40 @@ clk_smp pin against the block's own insertion:
      - Skew, fast (ns)
    * - clk_smp
      - 1,876
-     - 1.879 to 2.356
-     - 0.257
-     - 0.789 to 1.013
-     - 0.129
+     - 1.936 to 2.309
+     - 0.175
+     - 0.816 to 1.003
+     - 0.086
    * - clk_half
      - 597
-     - 1.629 to 2.374
-     - 0.558
-     - 0.676 to 1.046
-     - 0.289
+     - 1.800 to 2.487
+     - 0.486
+     - 0.752 to 1.135
+     - 0.294
    * - clk_qtr
      - 678
-     - 1.899 to 2.221
-     - 0.116
-     - 0.797 to 0.942
-     - 0.058
+     - 1.969 to 2.289
+     - 0.107
+     - 0.835 to 0.981
+     - 0.055
    * - hclk
      - 354
-     - 0.771 to 0.930
-     - 0.074
-     - 0.328 to 0.429
-     - 0.063
+     - 0.813 to 0.949
+     - 0.048
+     - 0.340 to 0.428
+     - 0.050
 
-The figures are those of run R11 (release 1.1). The cap is 5.1 ns and the skew limit 0.6 ns.
+The figures are those of run R12 (release 1.2). The cap is 5.1 ns and the skew limit 0.6 ns.
 The partitions' registers and SRAMs count through their clock pins with the insertion of the
 partition's timing view, and registers behind clock gates count through their gates. The two
 divider registers are left out of the clk_smp figures, because they sit at the pin ahead of the
 tree by design. Counted with them, as the sign-off command's clock_skew_ns figure does
-(2.121 ns), clk_smp's skew is 2.115 ns. The skew between clk_smp and a divided clock at the
-crossing registers is at most 0.444 ns (clk_smp to clk_half). clk_half reaches the partitions'
-pins ahead of clk_smp (0.11 ns at the slow corner), as the specification's clocking section
-describes. hclk is not balanced with the sample clocks.
+(2.201 ns), clk_smp's skew is 2.061 ns. The skew between clk_smp and a divided clock at the
+crossing registers is at most 0.273 ns (clk_half to clk_smp). clk_half and clk_smp reach each
+partition's pins within 0.026 ns of each other at the slow corner and 0.017 ns at the fast one.
+The partition's constraints allow the two a window of 0.32 ns for hold between them (the
+specification's Divided clock at the partition pins), which a chip that reuses the partition
+elsewhere must deliver too. hclk is not balanced with the sample clocks.
 
 hclk (20 ns) enters on the west edge and is asynchronous to clk_smp. Every crossing between
 hclk and the sample clocks goes through two-register synchronizers and handshakes inside the
@@ -157,10 +159,11 @@ Power
 The supply pins are TopMetal2 straps of VDD and VSS across the die, 10 um wide at a 40 um pitch,
 which keep 10 um apart (the kit's rule TM2.bR asks for 5 um). The static IR drop was computed with
 every TopMetal2 strap fed, since the chip's bump or pad positions are not known here, which
-is optimistic. It was 0.08% of the supply at the top and 0.18% in a partition, against the
+is optimistic. It was 0.08% of the supply at the top and 0.17% in a partition, against the
 block's 1.5% share at each level of the 3% per rail. The chip's grid must feed every strap,
-and its own drop comes on top. The workload draws 49.6 mW at the typical corner (1.20 V, 25 C),
-62.3 mW in release 1.0.
+and its own drop comes on top. The workload draws 49.7 mW at the typical corner (1.20 V, 25 C)
+in release 1.2, 49.6 mW in release 1.1 and 62.3 mW in release 1.0. The spare cells do not
+switch.
 
 Design rules
 ------------
@@ -172,10 +175,22 @@ LVS compared every pin of every instance with the layout database at both levels
 antenna check of the top's GDS, which also counts the nets that cross a partition's edge,
 gave a worst ratio of 198.68 against the limit of 200 (rule Ant.b on Metal3).
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block holds spare cells for a change in metal alone: 46 groups at the top and 20 in each
+partition, each with two scan flops with reset, a mux, an xor, a nand, a nor, an and-or-invert,
+an inverter, a buffer and a delay cell, every input tied low and every spare flop held in reset
+with no clock. Every register lies within 100 um of a group with a free flop. The spares are
+named ``spare_gNN_*``, are on no scan chain and draw no dynamic power. A change is made on the
+routed top by the ECO stage, which rewires Metal1 to Metal4 and their vias only and keeps
+every cell, all fill and every wire and via from Via4 up (the specification's Metal-only
+changes). The chip's own layers above the block are not affected by such a change.
+
 Open items
 ----------
 
 - The IR drop assumes every TopMetal2 strap is fed, as stated above.
 - No fill and no density rules, as stated above.
 - The sign-off command's clock_skew_ns at the top counts the divider registers at the pin
-  (2.121 ns); the figures above leave them out with that reason.
+  (2.201 ns); the figures above leave them out with that reason.
