@@ -319,13 +319,13 @@ spare-report-case:
 
 .PHONY: spare-picture gds-digest
 
-# both levels' placements with their spare cells highlighted
-spare_picture_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(m).lef) \
-	$(if $(filter oronsay_mrc,$(1)),$(BUILD)/mrc_chan/views/mrc_chan.lef)
+# both levels' routed cells with their spare groups and the 100 um reach marked, drawn as SVG
+# from the DEF and the LEF sizes, and turned into PNG by ImageMagick
+spare_picture_lefs = $(CELL_LEF) $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/lef/$(m).lef) $(BUILD)/mrc_chan/views/mrc_chan.lef
 
-$(BUILD)/%/spares.png: $(BUILD)/%/final.def flow/spare_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ LEFS="$(call spare_picture_lefs,$*)" \
-		openroad -no_splash -exit flow/spare_picture.tcl > $(@D)/spare_picture.log 2>&1 || (tail -30 $(@D)/spare_picture.log; exit 1)
+$(BUILD)/%/spares.png: $(BUILD)/%/final.def flow/spare_picture.py
+	python3 flow/spare_picture.py --def $< $(foreach f,$(spare_picture_lefs),--lef $(f)) --svg $(@D)/spares.svg
+	convert -density 72 $(@D)/spares.svg $@
 
 spare-picture: $(BUILD)/mrc_chan/spares.png $(BUILD)/oronsay_mrc/spares.png
 
