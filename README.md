@@ -7,22 +7,115 @@ the channels on it, weights each by its maximal-ratio weight and sends four 6-bi
 clk_half cycle to an LDPC decoder. The top level `oronsay_mrc` holds four copies of the
 hardened channel partition `mrc_chan`, each 606.24 x 963.90 um with its two SRAM banks
 standing upright, and ten SRAMs in all. Register banks with a frame, event or access enable
-are clocked through clock gates.
+are clocked through clock gates. Spare cells stand among the logic at both levels, so that a
+later fix can be made in metal alone.
 
-![Routed top level, run R11](runs/img/r11_oronsay_mrc.png)
+![Routed top level, run R12](runs/img/r12_oronsay_mrc.png)
+
+## Release 1.2
+
+Release 1.2 is commit f18bba1. Run R12 of `runs/runs.rst`, a `make signoff` from a clean
+checkout of that commit, gave SIGNOFF PASS at both levels (`mrc_chan` 30 checks,
+`oronsay_mrc` 31 checks) and passed every one of the project's own checks and failing cases
+(37 steps, 42 minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and `make
+handoff` built every view and read each back. A second build from another clean checkout gave
+GDS files identical to R12's, whole and by layer. `signoff/pending` is empty. Release 1.2 keeps
+release 1.1's RTL, testbench and die areas. The partition's constraints now carry the window
+that the top may deliver between clk_smp and clk_half, the top balances the two level at the
+partitions' pins, both levels hold spare cells, and a metal-only ECO stage was tried on a copy
+of the routed top. Later commits change only documents, records and the ECO stage.
+
+## Targets and results
+
+Figures come from run R12 (commit f18bba1) and the project's own reports on the same layouts,
+with release 1.1's run R11 (commit e1663ff) as the baseline. Slack is with extracted
+parasitics, 5% derates and the specification's uncertainty, setup at the slow corner (1.08 V,
+125 C) and hold at the fast one (1.32 V, -40 C).
+
+| Target | Bound | Release 1.1 (R11) | Release 1.2 (R12) | Source |
+|---|---|---|---|---|
+| Function | testbench equal to its locked copy and passing, no RTL change | passing | passing, RTL unchanged | sign-off lock, bench |
+| Spare cells | about 2% of each level's cells | none | 280 (3.53%) and 644 (3.43%), set by the reach | spare report |
+| Farthest register from a free spare flop | at most 100 um | none | 87.3 and 96.0 um | spare report |
+| Top's own cells other than spares, after routing and the shift repair | at most 18,800 | 18,442 | 18,153 | spare report |
+| Partition's cells other than spares | at most 7,750 | 7,542 | 7,663 | spare report |
+| clk_half skew within the clock, slow | at most 0.50 ns | 0.558 ns | 0.486 ns | clock report |
+| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners, no advance | clk_half 0.23 ns ahead (slow), 0.09 ns (fast), measured on R11's layout | 0.006 to 0.026 ns apart (slow), 0.010 to 0.017 ns (fast) | clock-window |
+| Hold, both modes, fast | no lower than R11 | +0.090, +0.108 ns | +0.104, +0.114 ns | sign-off slack |
+| Flat hold across the levels, both modes and corners | no lower than R11 | +0.047 ns | +0.100 ns | flat-timing |
+| Setup, both modes, slow | at least +0.40 ns partition, +1.50 ns top | +0.536, +2.065 ns | +0.431, +1.786 ns | sign-off slack |
+| Insertion delay, slow and fast | at most 5.1 ns | 2.374 and 1.046 ns latest | 2.487 and 1.135 ns latest (clk_half) | clock report |
+| Skew at crossing registers, slow | at most 0.6 ns | 0.444 ns | 0.273 ns | clock report |
+| Static IR drop | 1.5% per level | 0.18% and 0.08% | 0.17% and 0.08% | sign-off ir |
+| Strict antenna ratio | ratio up to 220 may stand against 200 | 196.94 | 198.01 | antenna-strict |
+| Die area | as released | 584,355 and 3,359,739 um2 | 584,355 and 3,359,739 um2 | sign-off goals |
+| Workload power, block | at most 50.1 mW | 49.60 mW | 49.70 mW (partition 10.17 mW) | sign-off power |
+| LLR throughput, weight latency | 4,000 LLRs per 1,000 clk_half cycles, at most 64 clk_qtr cycles | 4,000, 47 | 4,000, 47 | testbench |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.2% and 98.5% (top), 100% (partition) | 99.2% and 98.5% (top), 100% (partition) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 27 of 30, 17 of 20 | 28 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off mutants |
+| Repeat build | same GDS from a second clean checkout | not compared | identical, whole and by layer | gds-digest |
+
+The window's derivation and the flat timing, the spare report and pictures, the ECO trial and
+the GDS digests of both builds are in the run record `runs/r12_release_1_2.rst`, and the ECO
+trial in `runs/r12_eco_trial.rst`.
+
+## Release note
+
+Closed in release 1.2:
+
+- The partition's constraints hold clk_smp against clk_half for hold and setup by the window
+  that the top may deliver, the specification's 0.1 ns share plus the derate window of the
+  separate trunk cells (0.32 ns between the clocks for hold, derived in the specification's
+  Divided clock at the partition pins). The top balances the two clocks level at the pins, and
+  `make clock-window` checks both the share and the window at both corners and modes.
+- Spare cells at both levels (specification, Spare cells), placed after the logic is legal,
+  tied, held out of chains, repair and the tree, and reported with their reach by `make
+  spare-report`, which fails on an untied input or a missing group.
+- A last hold round on the extracted layout at both levels: in the partition for ends that the
+  repair on global routes left short, at the top for each mode at the fast corner alone,
+  extracted with the technology LEF's via resistance as sign-off extracts.
+- A metal-only ECO stage for the routed top (`make eco-oronsay_mrc`), with its own sign-off
+  configuration and frozen table, tried as run R12-ECO.
+- The top's scan shift simulation reads the final netlists of both levels.
+- The design review of the change (SC-1 to SC-12).
+
+Open, and written down here rather than in `signoff/pending`, because none is a missed check:
+
+- The spares are 3.5% and 3.4% of the cells, not about 2%: the 100 um reach sets their number
+  (review SC-3). At 2% a register lay 208 um (partition) and 135 um (top) from every group.
+- Only the top's ECO stage has been tried. A change in a partition needs the same stage on the
+  routed partition, and a change that needs a new signal across its edge can not be made in
+  metal alone (review SC-2). The ECO trial joins delay cells only: no spare flop was joined to
+  a clock, reset or chain, so the clock-gate check of such a join (SC-1) is seen only in its
+  failing case.
+- One constraint file serves both corners, so the partition is held to the slow corner's
+  window at the fast one too, about 0.1 ns more than its own. The 0.32 ns figure holds while
+  the two trunk delays stay under 3.4 ns together (3.07 ns in R12).
+- The flow's own extraction takes the platform's via resistance, a tenth of the technology
+  LEF's that sign-off uses, except in the top's last hold round. The partition's setup fell
+  from +0.536 to +0.431 ns with the window's setup share.
+- The router's own antenna check counts four nets at the partitions' cfg_threshold pins, whose
+  gate area the abstract puts on the pin's layer; sign-off's antenna check and the strict deck
+  pass.
+- The sign-off command's clock_skew_ns at the top reads 2.201 ns because it counts the two
+  divider registers at the pin. The chip must hold clk_smp and hclk within 0.5 ns in scan and
+  pulse one per capture cycle. The shift repair added 54 cells (21 in R11).
+- DRC at the top without the deck's extra rules, no density or fill; IR fed at every TopMetal2
+  strap; mutant survivors listed in the testbench document; power excludes glitches.
 
 ## Release 1.1
 
 Release 1.1 is commit e1663ff. Run R11 of `runs/runs.rst`, a `make signoff` from a clean
-checkout of that commit, gave SIGNOFF PASS at both levels (`mrc_chan` 29 checks,
-`oronsay_mrc` 30 checks) and passed every one of the project's own checks and failing cases
+checkout of that commit, gave SIGNOFF PASS at both levels (`mrc_chan` 30 checks,
+`oronsay_mrc` 31 checks) and passed every one of the project's own checks and failing cases
 (30 steps). `signoff run --release` gave SIGNOFF PASS at both levels, and `make
 handoff` built every view and read each back. `signoff/pending` is empty. Release 1.1 keeps
 release 1.0's function, testbench, die areas and margins, and recovers area and power: the
 top's own logic lost 3,982 cells after routing, the partition 526, and the workload power
-fell from 62.26 to 49.60 mW. Later commits change only documents and records.
+fell from 62.26 to 49.60 mW. Its figures are the baseline column of the table above, and its own table follows.
 
-## Targets and results
+### Targets of release 1.1
 
 Figures come from run R11 (commit e1663ff) and the project's own reports on the same layouts,
 with release 1.0's run R10 (commit 0438be8) as the baseline. Slack is with extracted
@@ -56,7 +149,7 @@ parasitics, 5% derates and the specification's uncertainty, setup at the slow co
 The cells, the power by group and unit, the classes of shift and capture hold and the
 antenna diodes, before and after, are in the run record `runs/r11_release_1_1.rst`.
 
-## Release note
+### Release note of release 1.1
 
 Closed in release 1.1:
 
