@@ -207,6 +207,105 @@ after the stage, area the instance area in um2.
      - 7,542 and 18,442
      - 124,707 and 379,694
      - ``r11_release_1_1.rst``
+   * - R12a
+     - both
+     - window in the partition's constraints, tree without advance, no spares; partition SIGNOFF PASS, top read with other build paths
+     - +0.537 and +1.147 (slow)
+     - 0
+     - +0.096 and +0.110 (fast)
+     - 0 and 0
+     - 0
+     - 7,600 and 18,289
+     - 125,694 and 379,050
+     - ``r12_release_1_2.rst``
+   * - R12b
+     - both
+     - spares before legalization, setup share; top placement stops (register 103.4 um from a spare flop)
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 7,807 other cells and none
+     - not kept
+     - ``r12_release_1_2.rst``
+   * - R12c
+     - both
+     - spares settle into free sites; partition hold +0.061 ns at SRAM inputs; top plan fails at 92 um
+     - +0.510 (slow, partition)
+     - 0
+     - +0.061 (fast, partition)
+     - 0
+     - 0
+     - 7,660 other cells
+     - 130,630
+     - ``r12_release_1_2.rst``
+   * - R12d, R12e
+     - mrc_chan
+     - last hold round by the resizer on the extraction: 289 and 175 cells
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 7,949 and 7,835 other cells
+     - not kept
+     - ``r12_release_1_2.rst``
+   * - R12f
+     - both
+     - last hold round by delay cells (15); top antenna fail on scan_mode, share plus w 0.318 ns over 0.30
+     - +0.510 and +1.529 (slow)
+     - 0
+     - +0.094 and +0.119 (fast)
+     - 0 and 0
+     - 0
+     - 7,675 other cells and not kept
+     - 130,847 and 388,140
+     - ``r12_release_1_2.rst``
+   * - R12g
+     - both
+     - 0.33 ns between the clocks: 7,760 partition cells; top register 100.2 um from a spare flop
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 7,760 other cells
+     - 131,511
+     - ``r12_release_1_2.rst``
+   * - R12h
+     - both
+     - 0.32 ns, held-back spare groups, clock generator's group moved; SIGNOFF PASS at both levels, recorded; top hold +0.093 ns
+     - +0.431 and +1.797 (slow)
+     - 0
+     - +0.104 and +0.093 (fast)
+     - 0 and 0
+     - 0
+     - 7,663 and 18,127 other cells
+     - 130,898 and 387,169
+     - ``r12_release_1_2.rst``
+   * - R12i
+     - oronsay_mrc
+     - top's last hold round per mode at the fast corner with the LEF's via resistance: 26 cells
+     - not kept
+     - 0
+     - +0.100 (flow, fast)
+     - 0
+     - 0
+     - 18,153 other cells
+     - not kept
+     - ``r12_release_1_2.rst``
+   * - R12
+     - both
+     - make signoff from a clean checkout of f18bba1 (release 1.2), SIGNOFF PASS at both levels, 37 of 37 steps
+     - +0.431 (slow, partition), +1.786 (slow, top)
+     - 0
+     - +0.104 (fast, partition), +0.114 (fast, top)
+     - 0 and 0
+     - 0
+     - 7,663 and 18,153 other cells, 280 and 644 spares
+     - 130,898 and 387,550
+     - ``r12_release_1_2.rst``
    * - R12-ECO
      - oronsay_mrc
      - metal-only hold trial on a routed top with spares, SIGNOFF FAIL on lvs and levels (the
