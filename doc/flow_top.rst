@@ -539,6 +539,22 @@ fast corner are the rst_n port into the first stage of its synchronizer and the 
 removal checks at the synchronizer of its clk_smp copy, which now carry the 0.5 ns of pin skew,
 and the repair pads capture paths that meet its margin narrowly toward 0.1 ns. The results of
 the release build are in the run record of release 1.1.
+
+Last hold round
+~~~~~~~~~~~~~~~
+
+The repairs of the routing and hold stages run with both corners in one session, where the
+divided clocks' latencies mix, and they time on the flow's extraction, whose vias carry the
+platform's RC settings: a tenth of the resistance that the technology LEF states and that
+sign-off extracts with. In run R12h sign-off read the top's hold at +0.093 ns in func at the fast
+corner, on a scan link from the clk_qtr branch into a gated subtree of the clk_half branch, where
+the flow had read +0.152 ns. ``flow/top_last_hold.tcl`` therefore runs once for each mode, with
+the fast corner alone. It extracts the routed top with the LEF's via resistance, gives each end
+still under 0.1 ns a delay cell (sg13g2_dlygate4sd1_1) in front of its pin, legalizes the new
+cells with every routed cell held, routes the touched nets again and writes the final database,
+DEF, netlist and SPEF with that extraction. ``last_hold.func.rpt`` and ``last_hold.shift.rpt``
+list the ends. In R12 it added 24 cells in func and 2 in shift, and sign-off's hold at the top
+rose to +0.114 ns.
 The GDS (``make gds-oronsay_mrc``) is merged from the routed DEF, the kit's cell and SRAM GDS
 and the partition's routed GDS, and waits for the latter. The partition's LEF is passed with
 its full path, because the GDS reader looks for a relative LEF path beside the DEF, and without
