@@ -362,10 +362,13 @@ and written to ``build/signoff/summary.txt``.
      - ``check-mrc_chan``, ``scan-sim-mrc_chan``, ``scan-sim-oronsay_mrc``,
        ``xcheck-oronsay_mrc``, ``clock-report-mrc_chan``, ``clock-report-oronsay_mrc``,
        ``crossing-report-mrc_chan``, ``crossing-report-oronsay_mrc``, ``flat-timing``,
-       ``tm2-spacing``, ``top-floorplan``, ``bench-sim``, ``spare-report``
+       ``clock-window``, ``tm2-spacing``, ``top-floorplan``, ``antenna-strict``, ``bench-sim``,
+       ``test-hold-oronsay_mrc``, ``breakdown``, ``spare-report``, ``gds-digest``
    * - Failing cases
-     - ``check-case-mrc_chan``, ``scan-sim-case-broken_chain``, ``xcheck-case-no_reset``,
-       ``tm2-spacing-case``, ``top-floorplan-case``, ``spare-report-case``
+     - ``check-case-mrc_chan``, ``scan-sim-case-broken_chain``, ``scan-sim-case-untied_spare``,
+       ``xcheck-case-no_reset``, ``tm2-spacing-case``, ``top-floorplan-case``,
+       ``antenna-strict-case``, ``breakdown-case``, ``abstract-readback-case``,
+       ``spare-report-case``, ``clock-window-case``, ``eco-case-oronsay_mrc``
 
 A sign-off step passes when the command exits with 0, that is with SIGNOFF PASS or SIGNOFF
 OPEN, since the command applies the rows of ``signoff/pending`` that carry a colon itself.
