@@ -29,9 +29,19 @@ layouts with the spare cells highlighted over the placement.
 
 In the same checkout, ``make handoff`` built every view of both levels and read each back (23
 read-back steps passed, the standalone constraints within the tolerance of the sign-off's slack
-at every mode and corner), and ``signoff run --release`` was run at both levels (result below,
-under Release runs). A second clone of the same commit (``make gds-mrc_chan views-mrc_chan
+at every mode and corner), and ``signoff run --release`` gave SIGNOFF PASS at both levels (below). A second clone of the same commit (``make gds-mrc_chan views-mrc_chan
 gds-oronsay_mrc`` and ``make gds-digest``) rebuilt both levels on four threads.
+
+Release runs
+------------
+
+.. code-block:: text
+
+   signoff run signoff/mrc_chan.toml --release     SIGNOFF PASS mrc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/oronsay_mrc.toml --release  SIGNOFF PASS oronsay_mrc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top ran without the deck's extra rules, as for a release of over 10,000 cells. CI (``make
+ci``) passed on a clean clone of the commit that holds this record: 16 steps.
 
 Runs that led to it
 -------------------
