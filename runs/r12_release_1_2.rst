@@ -29,8 +29,9 @@ layouts with the spare cells highlighted over the placement.
 
 In the same checkout, ``make handoff`` built every view of both levels and read each back (23
 read-back steps passed, the standalone constraints within the tolerance of the sign-off's slack
-at every mode and corner), and ``signoff run --release`` gave SIGNOFF PASS at both levels (below). A second clone of the same commit (``make gds-mrc_chan views-mrc_chan
-gds-oronsay_mrc`` and ``make gds-digest``) rebuilt both levels on four threads.
+at every mode and corner), and ``signoff run --release`` gave SIGNOFF PASS at both levels
+(below). A second clone of the same commit (``make gds-mrc_chan views-mrc_chan gds-oronsay_mrc``
+and ``make gds-digest``) rebuilt both levels on four threads.
 
 Release runs
 ------------
