@@ -24,8 +24,8 @@ All 37 steps passed in 42 minutes.
    make signoff: every step passed or is pending (37 steps)
 
 ``runs/img/r12_oronsay_mrc.png`` and ``runs/img/r12_mrc_chan.png`` are the routed layouts, and
-``runs/img/r12_spares_oronsay_mrc.png`` and ``runs/img/r12_spares_mrc_chan.png`` the same
-layouts with the spare cells highlighted over the placement.
+``runs/img/r12_spares_oronsay_mrc.png`` and ``runs/img/r12_spares_mrc_chan.png`` mark each
+spare group and its 100 um reach over the routed cells.
 
 In the same checkout, ``make handoff`` built every view of both levels and read each back (23
 read-back steps passed, the standalone constraints within the tolerance of the sign-off's slack
