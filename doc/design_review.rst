@@ -361,7 +361,8 @@ technology LEF and the figures of run R12a. SC marks these cases.
      - A free-running bit joins a leaf with no gate above it, a gated bit a leaf of its gate's
        subtree. The connection list names the gate above each joined clock net, and the ECO
        stage refuses a mismatch.
-     - the ECO stage's check; an ECO trial that joins a clock is not run (see the release note)
+     - make eco-gate-case-oronsay_mrc (a free spare flop joined to a leaf below a gate, with no
+       gate named, is refused); an ECO trial that joins a clock is not run
    * - SC-2
      - A change to the correlator or a new configuration bit used in a channel. The only ECO
        stage reads the top, where the partition is a macro, and the partition's ports are fixed.

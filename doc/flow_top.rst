@@ -575,6 +575,10 @@ specification's section on metal-only changes requires. It reads ``final.odb`` o
        output, the input on a tie cell and the output open.
    * - ``connect INSTANCE/PIN NET``
      - The pin leaves its net, if it has one, and joins NET, which is made if it does not exist.
+   * - ``connect INSTANCE/CLK NET gate GATE``, ``connect INSTANCE/CLK NET gate none``
+     - As above for a clock pin, which must join a net of the base. GATE is the clock gate above
+       NET, named by its wrapper (``u_align/g_chan[1].u_gate_marker``) or by the cell inside it,
+       and ``none`` says that NET has no gate above it.
    * - ``disconnect INSTANCE/PIN``
      - The pin leaves its net.
 
@@ -585,6 +589,16 @@ is a supply net or is wired on Metal5 or above, because those layers must stay a
 (``make eco-case-oronsay_mrc`` must see this refusal on a register pin of a net that uses
 Metal5). Spares and their tie nets are dont_touch, so the mark is lifted for the edit and put
 back.
+
+A clock pin that joins a net is checked against the clock tree as built. The stage walks up
+from the named net through every cell with one input and one output (the tree's buffers,
+inverters and delay cells) until it meets a clock gate (sg13g2_slgcp_1, the cell of
+``mrc_clock_gate``) or anything else, which is the root: a port, the clock generator's
+multiplexers or a register. It writes the gate or the root in the plan and stops before any
+change if the list names another gate, or names a gate where there is none. A free-running bit
+on a gated leaf would otherwise advance only when that gate opens, which neither timing nor
+skew shows. ``make eco-gate-case-oronsay_mrc`` must see this refusal for a list that joins a free
+spare flop's CLK to a buffered leaf below a gate and names ``none``.
 
 The wires of the touched nets are then removed and only those nets are routed, on Metal1 to
 Metal4. Left to itself, the detailed router routes every net with wire above its top layer anew

@@ -18,7 +18,7 @@ eco_ends = for run in base:$(ECO_BASE) eco:$(ECO_DIR); do for corner in slow fas
 			|| { tail -30 $(ECO_DIR)/ends.$${run%%:*}.$$corner.log; exit 1; }; \
 		awk -v run=$${run%%:*} '{printf "%-5s %s\n", run, $$0}' $(ECO_DIR)/ends.$${run%%:*}.$$corner.rpt; done; done
 
-.PHONY: eco-oronsay_mrc eco-pick-oronsay_mrc eco-case-oronsay_mrc
+.PHONY: eco-oronsay_mrc eco-pick-oronsay_mrc eco-case-oronsay_mrc eco-gate-case-oronsay_mrc
 
 eco-oronsay_mrc: $(ECO_DIR)/final.gds
 
@@ -75,3 +75,16 @@ eco-case-oronsay_mrc: $(ECO_BASE)/final.def
 	grep '^eco: refused, because a metal-only change keeps Metal5 and above as they lie: .* is wired on Metal5' \
 		$(ECO_CASE_DIR)/upper_layer.log
 	test ! -f $(ECO_CASE_DIR)/final.def
+
+# The stage must refuse a free spare flop's clock joined to a leaf below a clock gate when the
+# list names no gate, before it changes anything.
+ECO_GATE_CASE_DIR := $(BUILD)/eco_gate_case
+eco-gate-case-oronsay_mrc: $(ECO_BASE)/final.def
+	@rm -rf $(ECO_GATE_CASE_DIR)
+	@mkdir -p $(ECO_GATE_CASE_DIR)
+	python3 tests/cases/eco_wrong_gate/make_case.py $(ECO_BASE)/final.def $(CELL_LEF) $(ECO_GATE_CASE_DIR)/wrong_gate.txt
+	! $(eco_env) BUILD_DIR=$(ECO_GATE_CASE_DIR) ECO=$(ECO_GATE_CASE_DIR)/wrong_gate.txt $(pnr_run) -log $(ECO_GATE_CASE_DIR)/wrong_gate.log \
+		flow/eco.tcl > /dev/null 2>&1
+	grep '^eco: refused, because the list names the wrong clock gate: line 1 names none for .*, which lies below the clock gate ' \
+		$(ECO_GATE_CASE_DIR)/wrong_gate.log
+	test ! -f $(ECO_GATE_CASE_DIR)/final.def

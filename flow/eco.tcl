@@ -94,16 +94,60 @@ proc upper_layers {net} {
     return $layers
 }
 
+# clock gate above a net
+# Cells with one input and one output are the tree's buffers, inverters and delay cells, so the
+# walk passes them and stops at a gate or at the root.
+set gate_cells {sg13g2_slgcp_1}
+
+proc gate_above {net} {
+    set passed 0
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list none "port [plain [$bterm getName]]" $passed]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return [list none "no driver of [net_name $net]" $passed]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] in $::gate_cells} {
+            return [list [plain [$inst getName]] [pin_name $driver] $passed]
+        }
+        set inputs [signal_pins $inst INPUT]
+        if {[llength $inputs] != 1 || [llength [signal_pins $inst OUTPUT]] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+            return [list none [pin_name $driver] $passed]
+        }
+        set net [[lindex $inputs 0] getNet]
+        incr passed
+    }
+}
+
+# A gate is named by its wrapper's instance, or by the cell inside it.
+proc same_gate {named found} {
+    expr {$named eq $found || "$named.u_cell" eq $found}
+}
+
 # list of connections
 # Each line is one of
 #   insert SPARE before INSTANCE/PIN
 #   connect INSTANCE/PIN NET
+#   connect INSTANCE/CLK NET gate GATE
+#   connect INSTANCE/CLK NET gate none
 #   disconnect INSTANCE/PIN
 # and # starts a comment.
 set list_file [open $::env(ECO)]
 set lines [split [read $list_file] \n]
 close $list_file
 
+set clock_pins {CLK}
+set wrong_gates {}
 set plan {}
 set actions {}
 set touched {}
@@ -173,8 +217,8 @@ foreach line $lines {
             dict set new_nets $new_net 1
         }
         connect {
-            if {[llength $words] != 3} {
-                fail "line $number: connect INSTANCE/PIN NET"
+            if {[llength $words] ni {3 5} || ([llength $words] == 5 && [lindex $words 3] ne "gate")} {
+                fail "line $number: connect INSTANCE/PIN NET, with gate GATE or gate none after a clock pin"
             }
             set iterm [pin_of [lindex $words 1]]
             set name [lindex $words 2]
@@ -185,12 +229,36 @@ foreach line $lines {
             } elseif {![dict exists $new_nets $name]} {
                 set created " (new)"
             }
+            set clock ""
+            if {[[$iterm getMTerm] getName] in $clock_pins} {
+                if {[llength $words] != 5} {
+                    fail "line $number: [pin_name $iterm] is a clock pin, so the line must name the gate above [plain $name] (gate GATE or gate none)"
+                }
+                if {[$block findNet $name] eq "NULL"} {
+                    fail "line $number: [pin_name $iterm] must join a clock net of the base, and [plain $name] is no net of the base"
+                }
+                set named [plain [lindex $words 4]]
+                lassign [gate_above [$block findNet $name]] found root passed
+                if {$found eq "none"} {
+                    set clock " (no clock gate above it, root $root, $passed cells up)"
+                } else {
+                    set clock " (below the clock gate $found, $passed cells up)"
+                }
+                if {$named eq "none" && $found ne "none"} {
+                    lappend wrong_gates "line $number names none for [plain $name], which lies below the clock gate $found"
+                } elseif {$named ne "none" && ![same_gate $named $found]} {
+                    set above [expr {$found eq "none" ? "has no clock gate above it (root $root)" : "lies below the clock gate $found"}]
+                    lappend wrong_gates "line $number names $named for [plain $name], which $above"
+                }
+            } elseif {[llength $words] == 5} {
+                fail "line $number: a gate is named only after a clock pin, and [pin_name $iterm] is not one"
+            }
             if {$old ne "NULL"} {
                 lappend plan "cut [pin_name $iterm] from [net_name $old]"
                 lappend actions [list disconnect $iterm]
                 dict set touched [$old getName] 1
             }
-            lappend plan "join [pin_name $iterm] to [plain $name]$created"
+            lappend plan "join [pin_name $iterm] to [plain $name]$created$clock"
             lappend actions [list connect $iterm $name]
             dict set touched $name 1
             if {$created ne ""} {
@@ -245,8 +313,14 @@ puts $report "ECO list $::env(ECO) on $base/final.odb"
 puts $report [join $plan \n]
 close $report
 puts [join $plan \n]
+foreach wrong $wrong_gates {
+    puts "eco: refused, because the list names the wrong clock gate: $wrong"
+}
 if {[llength $refused]} {
     fail "refused, because a metal-only change keeps Metal5 and above as they lie: [join $refused {; }]"
+}
+if {[llength $wrong_gates]} {
+    exit 1
 }
 
 # connections
