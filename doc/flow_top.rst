@@ -606,7 +606,10 @@ and moves other routed nets to make way (run R12-ECO), but it never moves specia
 route, every other net is therefore made special with its shapes copied as special wires, and
 its own wire is set aside and put back afterwards, unchanged. Antennas are mended with metal alone, since a diode would be a new cell.
 No cell is added, moved or resized, and the fill stays as it is. The stage then checks the
-whole layout for wiring faults, router and antenna violations and fails on any.
+whole layout for wiring faults, router and antenna violations. It fails on any wiring fault or
+router violation, and on an antenna violation of a touched net or of a net that meets the rules
+in the base. The base's own antenna violations are read before the change, because wiring on
+Metal5 and above can not be mended in metal below it (run R12-ECO).
 
 .. list-table::
    :header-rows: 1
@@ -621,8 +624,11 @@ whole layout for wiring faults, router and antenna violations and fails on any.
      - merged like the base's GDS, with the same cell, SRAM and partition drawings
    * - ``eco.plan.rpt``, ``eco.nets``
      - the changes and the touched nets, written before the change
+   * - ``eco.base_antenna.rpt``
+     - antenna violations of the base, read before the change
    * - ``eco.summary.rpt``
-     - wiring faults, router and antenna violations of the whole layout after the change
+     - wiring faults, router violations and the nets with antenna violations of the whole
+       layout after the change, with those that are new or touched
    * - ``eco.wiring.rpt``
      - every net whose wiring differs from ``base.def``, with its layers
    * - ``final.slow.rpt``, ``final.fast.rpt``, ``ends.rpt``

@@ -323,6 +323,19 @@ if {[llength $wrong_gates]} {
     exit 1
 }
 
+# antennas of the base
+# A metal-only change can not mend an antenna on the upper layers, so the base's own violations
+# are read first, and the change is judged on the nets that it adds to them.
+proc antenna_nets {file} {
+    set handle [open $file]
+    set nets [lsort -unique [lmap {line name} [regexp -all -inline -line {^Net:\s+(\S+)} [read $handle]] {plain $name}]]
+    close $handle
+    return $nets
+}
+
+check_antennas -report_file $build/eco.base_antenna.rpt
+set base_antennas [antenna_nets $build/eco.base_antenna.rpt]
+
 # connections
 # Spares and their tie nets are dont_touch, which also bars a change of their pins, so the mark
 # is taken off for the edit and put back after it.
@@ -432,12 +445,23 @@ if {[file exists $build/eco.drc.rpt]} {
     set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
 }
-set antenna_count [check_antennas -report_file $build/eco.antenna.rpt]
+check_antennas -report_file $build/eco.antenna.rpt
+set antennas [antenna_nets $build/eco.antenna.rpt]
+set touched_names [lmap name [dict keys $touched] {plain $name}]
+set new_antennas {}
+foreach name $antennas {
+    if {$name ni $base_antennas || $name in $touched_names} {
+        lappend new_antennas $name
+    }
+}
 set summary [open $build/eco.summary.rpt w]
-puts $summary "wiring faults $opens, router violations $drc_count, antenna violations $antenna_count"
+puts $summary "wiring faults $opens, router violations $drc_count, nets with antenna violations [llength $antennas] ([llength $base_antennas] in the base, [llength $new_antennas] new or touched)"
+foreach name $new_antennas {
+    puts $summary "    antenna violation on $name"
+}
 close $summary
-if {$opens || $drc_count || $antenna_count} {
-    fail "the changed layout has wiring faults, router or antenna violations ($build/eco.summary.rpt)"
+if {$opens || $drc_count || [llength $new_antennas]} {
+    fail "the changed layout has wiring faults, router violations or new antenna violations ($build/eco.summary.rpt)"
 }
 
 # extraction
