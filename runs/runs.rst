@@ -209,15 +209,15 @@ after the stage, area the instance area in um2.
      - ``r11_release_1_1.rst``
    * - R12-ECO
      - oronsay_mrc
-     - metal-only hold trial on a routed top with spares, SIGNOFF FAIL on lvs and levels (the
-       partition's own run on the spare layout fails its record)
-     - +1.867 (slow, top)
+     - metal-only hold trial on R12's routed top, 9 nets routed again and none beyond them,
+       SIGNOFF PASS
+     - +1.786 (slow, top)
      - 0
-     - +0.108 (fast, top)
+     - +0.114 (fast, top)
      - 0
      - 0
-     - 18,762
-     - 387,173
+     - 18,797
+     - 387,547
      - ``r12_eco_trial.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
