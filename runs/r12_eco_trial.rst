@@ -181,7 +181,8 @@ Run time
 
 The pick took 2 s. The stage took 36 s on four threads, of which the global route of the nine
 nets took 0.4 s and their detailed route 3.5 s, with checks, extraction, timing reports and GDS
-making up the rest. The layer digests took 60 s, and the two sign-off runs 18 and 16 minutes on six jobs.
+making up the rest. The layer digests took 60 s, and the two sign-off runs 18 and 16 minutes on
+six jobs.
 
 Development on run R12f
 -----------------------
