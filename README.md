@@ -76,7 +76,12 @@ Closed in release 1.2:
   repair on global routes left short, at the top for each mode at the fast corner alone,
   extracted with the technology LEF's via resistance as sign-off extracts.
 - A metal-only ECO stage for the routed top (`make eco-oronsay_mrc`), with its own sign-off
-  configuration and frozen table, tried as run R12-ECO.
+  configuration and frozen table. Its trial on a copy of R12's routed top (run R12-ECO, three
+  spare delay cells before hold-critical registers) gave SIGNOFF PASS with the frozen check
+  (11 of 11: base layers, ports, pins, pin order, outline and every layer from Via4 up
+  unchanged), the equivalence check and timing equal to the base's, and nine nets routed
+  again, none beyond the change. Only Metal1 to Metal4 and Via1 to Via3 changed by layer
+  digest.
 - The top's scan shift simulation reads the final netlists of both levels.
 - The design review of the change (SC-1 to SC-12).
 
@@ -88,7 +93,9 @@ Open, and written down here rather than in `signoff/pending`, because none is a 
   routed partition, and a change that needs a new signal across its edge can not be made in
   metal alone (review SC-2). The ECO trial joins delay cells only: no spare flop was joined to
   a clock, reset or chain, so the clock-gate check of such a join (SC-1) is seen only in its
-  failing case.
+  failing case. That check and its case (`make eco-gate-case-oronsay_mrc`) were committed
+  after the release commit, so R12's `make signoff` did not run the case; it passed on R12's
+  build afterwards. The ECO trial itself is not a step of `make signoff`.
 - One constraint file serves both corners, so the partition is held to the slow corner's
   window at the fast one too, about 0.1 ns more than its own. The 0.32 ns figure holds while
   the two trunk delays stay under 3.4 ns together (3.07 ns in R12).
