@@ -149,7 +149,7 @@ offsets return 0, and writes to read-only or unmapped offsets are ignored.
      - CTRL
      - RW
      - 0x000000F1
-     - bit 0 enable, bits 7:4 channel enables (channel 0 in bit 4)
+     - bit 0 enable, bit 1 weight hold, bits 7:4 channel enables (channel 0 in bit 4)
    * - 0x008
      - THRESH
      - RW
@@ -216,6 +216,16 @@ sample clocks. Either reset clears the copy on both sides. All read-only registe
 STATUS bit 0 are read from a copy that the sample clocks send once per frame, so a read never
 waits for them.
 
+CTRL bit 1 (weight hold, from release 1.3) freezes the channel weights. While the weight
+engine sees it set, it takes no commit, so WEIGHT0 to WEIGHT3, the weights in use in the
+partitions and every channel's smoothing state stay as they are. Marker statistics, the
+dividers, acquisition, alignment and the data path run on, and each new division still replaces
+the staged weight of its slot. The bit reaches the weight engine through the configuration copy
+like every other CTRL bit. The engine reads it on the clk_qtr edge that takes a commit, the
+edge that also captures the filter shift, and either takes that commit whole or drops it
+whole. Once the cleared bit has been copied, the next commit updates the weights from the
+newest staged weight of its slot, within the weight latency bound.
+
 Where requests meet
 -------------------
 
@@ -231,6 +241,20 @@ Where requests meet
        reads return the last copy, with STATUS bit 0 set.
    * - An AHB transfer in the first hclk cycle after hresetn rises
      - Taken.
+   * - A commit on the clk_qtr edge on which the copied weight hold bit changes
+     - The engine reads the bit as it stands before that edge: a commit taken on the edge on
+       which the bit rises is taken whole, and a commit on the edge on which it falls is
+       dropped whole. No commit is ever taken in part.
+   * - A CTRL write that sets weight hold while a copy is in flight, or on the edge that starts
+       one
+     - The bit reaches the engine with the second copy. Commits until it lands are taken.
+   * - hresetn while weight hold is set
+     - CTRL returns to 0x000000F1. The sample side keeps its copy, so commits stay dropped
+       until the copy that follows hresetn lands with the bit clear.
+   * - rst_n while weight hold is set
+     - The engine and its weights reset, and the sample side reads the bit as 0 until the copy
+       that follows the end of rst_n lands with it set again. That copy lands within 11
+       clk_smp edges, long before the first marker can be locked, so no commit falls between.
    * - Two marker events of one channel in one expected window
      - Only an event at exactly the expected position matches. The other is ignored.
    * - Markers of two channels on one clk_smp cycle

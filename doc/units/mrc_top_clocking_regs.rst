@@ -158,7 +158,7 @@ bits 1:0 are ignored. ahb_hburst, ahb_hprot and ahb_hmastlock are not used.
      - CTRL
      - RW
      - 0x000000F1
-     - 0 enable, 7:4 chan_en[3:0]
+     - 0 enable, 1 weight_hold, 7:4 chan_en[3:0]
    * - 0x008
      - THRESH
      - RW
@@ -340,6 +340,9 @@ by one.
    * - ``cfg_hold``
      - ``cfg_smp`` (clk_smp)
      - held data, loaded when the output of ``u_sync_cfg_req`` differs from ``cfg_ack``
+   * - weight hold bit of ``cfg_hold`` (release 1.3)
+     - its bit of ``cfg_smp`` (clk_smp)
+     - as the rest of ``cfg_hold``, in the flops named under Release 1.3 change below
    * - ``st_hold``
      - ``status_regs`` (hclk)
      - held data, loaded when the output of ``u_sync_st_req`` differs from ``st_ack``

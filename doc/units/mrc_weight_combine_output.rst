@@ -111,6 +111,18 @@ The weights change on the first clk_qtr edge after the edge that takes the commi
 stay unchanged until the next commit. Each 12-bit output register drives the wt_weight
 port of its partition directly.
 
+Weight hold
+"""""""""""
+
+From release 1.3, cfg_weight_hold (CTRL bit 1 from the configuration copy) is read on the edge
+that takes a commit, together with cfg_smooth. If it is set, the commit register stays low, so
+that commit is dropped whole: the filter state, the weight outputs and the staging valid bits
+keep their values. If it is clear, the commit is taken whole as above. Every other part of the
+engine ignores the bit, so divisions finish and land in the staging registers as usual. The
+first commit after the bit clears therefore reads the newest staged weight of its slot. The
+path from cfg_smp to the commit register is timed as a same-edge clk_smp to clk_qtr path, like
+cfg_smooth, with no exception.
+
 The engine's banks are clocked through clock gates with scan_en as test enable. Each
 divider's busy, step, remainder and quotient run on a gate that is open from the start of a
 division to its finish (stats_start | busy), and its divisor and target slot on a gate that
@@ -143,6 +155,11 @@ where it would race the divided clock at a gate's latch.
      - 3
      - clk_smp
      - filter shift, captured with each commit
+   * - cfg_weight_hold
+     - in
+     - 1
+     - clk_smp
+     - drop commits while set (release 1.3)
    * - ws_valid
      - in
      - 4
