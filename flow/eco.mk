@@ -1,10 +1,39 @@
 # metal-only change of the routed top, from a committed list of spare connections
 
-ECO ?= eco/hold_trial.txt
+ECO ?= eco/weight_hold.txt
 ECO_BASE ?= $(TOP_DIR)
-ECO_DIR := $(BUILD)/oronsay_mrc_eco
+ECO_DIR ?= $(BUILD)/oronsay_mrc_eco
 
 eco_env = BASE_DIR=$(ECO_BASE) BUILD_DIR=$(ECO_DIR) ECO=$(ECO)
+
+# sources of the change
+# The frozen RTL and bench stay as they are, so that make rebuilds the base from them. The
+# change's RTL and bench are a patch, applied to copies in which design.json names the copies.
+# With ECO_PATCH empty, the change is a trial that keeps the base's function and netlist.
+ECO_PATCH ?= eco/weight_hold.patch
+ECO_SRC ?= $(BUILD)/eco_src
+ECO_SYNTH_DIR ?= $(BUILD)/oronsay_mrc_eco_synth
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_oronsay_mrc))
+ECO_SYNTH := $(if $(ECO_PATCH),$(ECO_SYNTH_DIR)/synth.v,$(ECO_BASE)/synth.v)
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_SRC)/design.json
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL_oronsay_mrc) $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") flow/eco_sources.py
+	python3 flow/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_SRC)
+
+# the changed RTL, synthesized as the base's was, for the equivalence of the changed layout
+$(ECO_SYNTH_DIR)/synth.sum: $(ECO_PATCH) $(RTL_oronsay_mrc) $(ECO_SRC)/design.json $(TOP_SDC) tools/synth.tcl flow/top.mk \
+		$(TECH_LEF) $(CELL_LEF) FORCE
+	$(sums)
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.sum
+	DESIGN=oronsay_mrc OUT_DIR=$(ECO_SYNTH_DIR) SDC=$(firstword $(TOP_SDC)) MACROS="$(TOP_SRAM)" RTL="$(ECO_RTL)" \
+		KEEP_MODULES="$(TOP_UNITS)" BLACKBOXES=mrc_chan $(synth_run) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	@touch $@
+	@grep -A3 '^cells' $(ECO_SYNTH_DIR)/synth.rpt | head -4
 
 # timing by clock of a routed folder, one corner a session
 top_report_in = for corner in slow fast; do \
@@ -22,15 +51,16 @@ eco_ends = for run in base:$(ECO_BASE) eco:$(ECO_DIR); do for corner in slow fas
 
 eco-oronsay_mrc: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/eco.sum: $(ECO) $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/synth.v flow/eco.tcl flow/eco_compare.py FORCE
+$(ECO_DIR)/eco.sum: $(ECO) $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_SYNTH) flow/eco.tcl flow/eco_compare.py FORCE
 	$(top_sums)
 
-# The base's DEF and netlist are copied first, so that the sign-off of the change compares it with
-# the base that it was made on, even once the base is built again.
+# The base's DEF and the netlist that the change is proved against are copied first, so that the
+# sign-off of the change compares it with the base that it was made on, even once the base is
+# built again.
 $(ECO_DIR)/final.def: $(ECO_DIR)/eco.sum
 	@rm -f $(ECO_DIR)/final.*
 	cp $(ECO_BASE)/final.def $(ECO_DIR)/base.def
-	cp $(ECO_BASE)/synth.v $(ECO_DIR)/synth.v
+	cp $(ECO_SYNTH) $(ECO_DIR)/synth.v
 	$(eco_env) $(pnr_run) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 \
 		|| (rm -f $(ECO_DIR)/final.*; cat $(ECO_DIR)/eco.plan.rpt 2>/dev/null; tail -30 $(ECO_DIR)/eco.log; exit 1)
 	@cat $(ECO_DIR)/eco.plan.rpt $(ECO_DIR)/eco.summary.rpt

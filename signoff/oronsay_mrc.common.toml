@@ -1,5 +1,3 @@
-design = "design.json"
-
 # The top is about 60,000 cells flat, so every tool gets twice its usual time.
 patience = 2
 
