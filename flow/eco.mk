@@ -118,3 +118,23 @@ eco-gate-case-oronsay_mrc: $(ECO_BASE)/final.def
 	grep '^eco: refused, because the list names the wrong clock gate: line 1 names none for .*, which lies below the clock gate ' \
 		$(ECO_GATE_CASE_DIR)/wrong_gate.log
 	test ! -f $(ECO_GATE_CASE_DIR)/final.def
+
+# Every end whose setup or hold slack the change moves by more than LIMIT, at both corners and in
+# both modes, on the flow's extraction of the base and of the change, with what its worst path
+# meets of the change.
+ECO_MOVED_LIMIT ?= 0.02
+ECO_MOVED_RUNS := func.slow func.fast shift.slow shift.fast
+
+eco_moved_session = $(top_env) BUILD_DIR=$(1) CORNERS=$(3) SDC=constraints/oronsay_mrc.$(2).sdc REPORT=$(4) $(5) \
+	$(pnr_run) -log $(basename $(4)).log flow/eco_moved.tcl > /dev/null 2>&1 || { tail -30 $(basename $(4)).log; exit 1; }
+
+.PHONY: eco-moved-oronsay_mrc
+
+eco-moved-oronsay_mrc: $(ECO_DIR)/final.def flow/eco_moved.tcl
+	@mkdir -p $(ECO_DIR)/moved
+	@for run in $(ECO_MOVED_RUNS); do mode=$${run%.*}; corner=$${run#*.}; \
+		$(call eco_moved_session,$(ECO_BASE),$$mode,$$corner,$(ECO_DIR)/moved/base.$$run.txt,); \
+		$(call eco_moved_session,$(ECO_DIR),$$mode,$$corner,$(ECO_DIR)/moved/eco.$$run.txt,BASE_REPORT=$(ECO_DIR)/moved/base.$$run.txt \
+			MOVED=$(ECO_DIR)/moved/moved.$$run.rpt LIMIT=$(ECO_MOVED_LIMIT)); \
+		echo "$$run: $$(wc -l < $(ECO_DIR)/moved/moved.$$run.rpt) ends moved by more than $(ECO_MOVED_LIMIT) ns"; \
+		cat $(ECO_DIR)/moved/moved.$$run.rpt; done
