@@ -2,13 +2,13 @@
 BENCH_LIST = $(BUILD)/bench/files.f
 BENCH_SEED ?= 1
 
-$(BENCH_LIST): design.json
+$(BENCH_LIST): $(DESIGN_JSON)
 	@mkdir -p $(@D)
-	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(['-DFUNCTIONAL'] + d['files'] + d['bench']['files']))" > $@
+	python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(['-DFUNCTIONAL'] + d['files'] + d['bench']['files']))" > $@
 	@for f in $(SRAM_MODELS) $(CELL_MODELS); do echo $$f >> $@; done
 
 bench-sim: $(BENCH_LIST)
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | while read -r args; do \
+	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" | while read -r args; do \
 		name=$$(echo $$args | tr ' +=' '_..' ); \
 		poppy sim -f $(BENCH_LIST) --top oronsay_mrc_tb --seed $(BENCH_SEED) $$args +period_ns=7.5 \
 			> $(BUILD)/bench/$$name.log 2>&1; status=$$?; \
