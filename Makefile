@@ -18,6 +18,9 @@ export THREADS
 BUILD := build
 VIEW_STAGE ?= final
 
+# sources of the bench and the four-state check: the frozen design's, or the change's copies
+DESIGN_JSON ?= design.json
+
 # channel partition
 RTL_mrc_chan := rtl/mrc_sync.sv rtl/mrc_clock_gate.sv rtl/mrc_clock_mux.sv rtl/mrc_sram_2p256x32.sv \
 	rtl/chan_correlator.sv rtl/chan_marker_stats.sv rtl/chan_delay_buffer.sv rtl/chan_weighting.sv rtl/mrc_chan.sv
@@ -376,3 +379,4 @@ signoff:
 		--out $(SIGNOFF_DIR)/summary.txt --signoff-steps $(SIGNOFF_RUNS) -- $(SIGNOFF_STEPS)
 
 include flow/handoff.mk
+include flow/release.mk

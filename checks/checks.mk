@@ -47,7 +47,7 @@ scan-sim-case-untied_spare: $(BUILD)/mrc_chan/final.odb
 	grep -qx 'scan shift: FAIL' $(CHECKS_DIR)/scan_untied_spare/check.log
 
 # four-state simulation after reset
-XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 xcheck = (mkdir -p $(2) && printf '%s\n' $(abspath $(CELL_MODELS) $(SRAM_MODELS) $(1) checks/reset_xcheck_tb.sv) > $(2)/files.f \
 	&& cd $(2) && { $(xcheck_run) files.f > xcheck.log 2>&1; status=$$?; grep -E '^(MISS|xcheck:)' xcheck.log | head -40; \
