@@ -340,7 +340,7 @@ gds-digest: $(BUILD)/mrc_chan/final.gds $(BUILD)/oronsay_mrc/final.gds
 	$(PYTHON_EXE) flow/gds_digest.py --gds mrc_chan=$(BUILD)/mrc_chan/final.gds \
 		--gds oronsay_mrc=$(BUILD)/oronsay_mrc/final.gds --out $(GDS_DIGEST)
 
-.PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
+.PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc signoff-oronsay_mrc_eco
 
 # sign-off of both levels
 SIGNOFF_DIR ?= $(BUILD)/signoff
@@ -351,29 +351,41 @@ signoff-mrc_chan:
 signoff-oronsay_mrc:
 	signoff run signoff/oronsay_mrc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
 
-SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc
-SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
-SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
-	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
-	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc breakdown spare-report \
-	gds-digest
+# the changed top of release 1.3, against the base and the changed RTL and bench
+signoff-oronsay_mrc_eco:
+	signoff run signoff/oronsay_mrc_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc_eco
+
+# Release 1.3 is release 1.2's base, rebuilt and checked against release 1.2's digests, with the
+# weight hold bit made on it in metal alone. The top's own checks run in the tree of the changed
+# top (release-*), the partition's on its unchanged build.
+SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc base-check \
+	eco-sources eco-synth eco-oronsay_mrc
+SIGNOFF_STOP := base-check
+SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc_eco
+SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan release-scan-sim-oronsay_mrc release-xcheck-oronsay_mrc \
+	clock-report-mrc_chan release-clock-report-oronsay_mrc crossing-report-mrc_chan release-crossing-report-oronsay_mrc \
+	release-flat-timing release-clock-window release-tm2-spacing top-floorplan release-antenna-strict release-bench-sim \
+	release-test-hold-oronsay_mrc release-breakdown release-spare-report eco-masks eco-moved-oronsay_mrc
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case top-floorplan-case \
 	antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
 	eco-case-oronsay_mrc eco-gate-case-oronsay_mrc
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
-# Each step runs in a make of its own, so that a failed step stops none after it. Its log and
+# Each step runs in a make of its own, so that a failed step stops none after it, except that a
+# failed base check stops the run, because no change may be made on another base. Its log and
 # its exit status go to build/signoff/steps. This make is not marked as recursive on purpose,
 # so that make -n prints the steps and runs none of them.
-STEP_MAKE = $(MAKE) --no-print-directory
+STEP_MAKE = $(MAKE) --no-print-directory $(STEP_FLAGS)
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR)/steps
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; start=$$(date +%s); \
-		$(STEP_MAKE) $$step > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; \
-		echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_DIR)/steps/$$step.status; \
+		$(STEP_MAKE) $$step > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; status=$$?; \
+		echo "$$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_DIR)/steps/$$step.status; \
+		if [ $$status -ne 0 ] && echo " $(SIGNOFF_STOP) " | grep -q " $$step "; then \
+			echo "signoff: $$step failed, so no later step runs"; break; fi; \
 	done
 	@python3 flow/signoff_summary.py --steps $(SIGNOFF_DIR)/steps --pending signoff/pending \
 		--out $(SIGNOFF_DIR)/summary.txt --signoff-steps $(SIGNOFF_RUNS) -- $(SIGNOFF_STEPS)

@@ -1207,3 +1207,87 @@ those nets on Metal1 to Metal4, with every other net held as it lies. It writes 
 of its own, and the change is signed off against the routed base by a configuration of its own
 whose frozen table holds the base layers, ports, pins, pin order and outline, and every wire and
 via on Metal5 and above.
+
+The weight hold change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds CTRL bit 1 (weight hold, described in the interface specification under
+Registers) to the release 1.2 top in metal alone. The committed RTL, constraints and layout
+scripts stay those of release 1.2, so make rebuilds the base from them, and the change's RTL
+and bench are the patch ``eco/weight_hold.patch``, which make applies to copies. The change
+against the base's netlist was derived by hand from that patch, term by term, and is written as
+the connection list ``eco/weight_hold.txt``. The equivalence check then proves the changed
+layout equal to the synthesized changed RTL.
+
+The new registers take three flops from the two groups beside mrc_ahb_regs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL register
+     - Spare
+     - Clock leaf and gate
+     - Reset
+     - Scan link
+   * - ``u_ahb.reg_weight_hold``
+     - spare_g02_flop0
+     - clknet_leaf_10_hclk, no gate (like reg_enable)
+     - hresetn, net17138
+     - between phase_addr[6] and phase_addr[3]
+   * - ``u_ahb.cfg_hold[68]``
+     - spare_g03_flop0
+     - clknet_leaf_6_u_ahb__0033_, below u_gate_cfg_hold
+     - none, RESET_B held at 1 by spare_g03_inv
+     - between cfg_hold[34] and cfg_hold[51]
+   * - ``u_ahb.cfg_smp[68]``
+     - spare_g03_flop1
+     - clknet_leaf_4_u_ahb__0032_, below u_gate_cfg_take
+     - rst_smp_n, net16848
+     - between cfg_smp[14] and cfg_smp[38]
+
+Each flop joins a leaf of its own clock that drives at most seven sinks, so the leaf stays
+within the fanout limit of 8, and each scan link joins two registers of that same leaf, so a
+link's shift hold sees no skew between leaves. The logic terms use existing nets only where
+they are wired on Metal1 to Metal4 near the spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cells
+     - Nets joined
+   * - next state, write_ctrl ? hwdata[1] : weight_hold
+     - spare_g02_mux
+     - u_ahb/_0373_ (CTRL write in the data phase), net18718 (hwdata[1] after its input buffer)
+   * - read-back into bit 1 of the read value, before the read-phase gate
+     - spare_g02_aoi, spare_g02_inv
+     - u_ahb/_0088_ (CTRL address decode), u_ahb/_0140_ (bit 1 of the other registers), into
+       u_ahb/_0576_/A
+   * - commit term, commit_start && !cfg_weight_hold
+     - spare_g09_buf, spare_g12_mux
+     - u_weight/_1616_ (commit_start), into u_weight/commit/D, with the mux's A1 left on its tie
+
+The bit's sample-side copy lies beside the bus registers and the commit register 420 um east,
+so spare_g09_buf, halfway along, drives the second part of that net. The change takes 9 cells
+of 4 groups and leaves the other 42 groups whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used
+     - Left
+   * - spare_g02
+     - flop0, mux, aoi, inv
+     - flop1, xor, nand, nor, buf, delay
+   * - spare_g03
+     - flop0, flop1, inv
+     - mux, xor, nand, nor, aoi, buf, delay
+   * - spare_g09
+     - buf
+     - every other cell
+   * - spare_g12
+     - mux
+     - every other cell
+
+The ECO stage reroutes 32 nets, all on Metal1 to Metal4, and no other.

@@ -75,7 +75,7 @@ handoff_inputs = $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/
 TYP_SPEF_REASON := no sign-off run has extracted this level yet, and the routing stage extracts only for the slow and fast corners
 WEIGHT_LATENCY_REASON := make has no target $(WEIGHT_LATENCY_TARGET) yet
 
-.PHONY: handoff handoff-views handoff-readback handoff-readback-case abstract-readback-case
+.PHONY: handoff-level handoff-views handoff-readback handoff-readback-case abstract-readback-case
 
 handoff-views: $(handoff_inputs)
 	rm -rf $(HANDOFF)
@@ -155,7 +155,9 @@ handoff-readback:
 	grep -h '^readback:' $(READBACK)/*.log | sort > $(READBACK)/slack.txt; \
 	cat $(READBACK)/slack.txt; exit $$status
 
-handoff: handoff-views
+# hand-off of the levels that this build tree holds; make handoff runs it in the tree of the
+# changed top
+handoff-level: handoff-views
 	$(STEP_MAKE) handoff-readback
 	cat $(READBACK)/summary.txt $(READBACK)/slack.txt > $(HANDOFF)/readback.txt
 	cd $(HANDOFF) && sha256sum readback.txt >> manifest.txt

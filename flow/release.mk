@@ -35,8 +35,10 @@ $(R13)/tree.stamp: $(addprefix $(ECO_DIR)/,$(R13_FINAL)) $(ECO_SYNTH) $(BUILD)/m
 	touch $@
 
 # a target of this Makefile, made in the tree of the changed top
-r13_make = $(STEP_MAKE) BUILD=$(R13) DESIGN_JSON=$(ECO_SRC)/design.json SPARE_ECO=$(ECO) \
-	$$(find $(R13)/oronsay_mrc $(R13)/mrc_chan -type l -printf '-o %p ') $(1)
+# make passes no -o to the makes that a recipe starts, so the list also goes down in STEP_FLAGS.
+r13_links = $$(find $(R13)/oronsay_mrc $(R13)/mrc_chan -type l -printf '-o %p ')
+r13_make = links="$(r13_links)"; $(STEP_MAKE) BUILD=$(R13) DESIGN_JSON=$(ECO_SRC)/design.json SPARE_ECO=$(ECO) \
+	STEP_FLAGS="$$links" $$links $(1)
 
 release-%: $(R13)/tree.stamp
 	$(call r13_make,$*)
@@ -50,3 +52,6 @@ eco-masks: $(R13)/tree.stamp
 	$(call r13_make,gds-digest)
 	python3 flow/eco_digest.py --base $(BASE_DIGEST) --built $(R13)/reports/gds_digest.txt \
 		--may-differ oronsay_mrc:$(ECO_MASKS) --out $(R13)/reports/eco_masks.rpt
+
+# hand-off of release 1.3: the changed top and the unchanged partition, every view read back
+handoff: release-handoff-level

@@ -342,7 +342,8 @@ by one.
      - held data, loaded when the output of ``u_sync_cfg_req`` differs from ``cfg_ack``
    * - weight hold bit of ``cfg_hold`` (release 1.3)
      - its bit of ``cfg_smp`` (clk_smp)
-     - as the rest of ``cfg_hold``, in the flops named under Release 1.3 change below
+     - as the rest of ``cfg_hold``. Both bits are spare flops (Oronsay-MRC specification, The
+       weight hold change)
    * - ``st_hold``
      - ``status_regs`` (hclk)
      - held data, loaded when the output of ``u_sync_st_req`` differs from ``st_ack``
