@@ -27,8 +27,10 @@ Structure
        move the read offset at the next decision), the decisions, the frames read, dropped
        and skipped, and the read position and start cycle of every block.
    * - ``WeightEngine``, ``raw_weight``
-     - The raw weight min(4,095, floor(C 2^15 / S)) and the smoothing filter, advanced once
-       per frame that is read, in frame order.
+     - The raw weight min(4,095, floor(C 2^15 / S)), the staging register of each channel and
+       frame slot, and the smoothing filter, advanced once per frame that is read, in frame
+       order. A commit that weight hold drops leaves the filter, the weights and the staging
+       valid bits as they are.
    * - ``block_words``
      - The weighted sum of the four channels lane by lane and the quantizer, giving the 256
        words of a block with the block start in bit 24.
@@ -78,6 +80,11 @@ The latencies below are kept as named constants in ``model/mrc_model.py``.
      - 8
      - clk_half cycles from the combiner's first word to dec_valid, with the buffer empty and
        dec_ready high
+   * - COMMIT_AHEAD
+     - 12
+     - clk_smp cycles from the weight engine's commit edge to the wt_load edge (12 or 14 in
+       the alignment controller's unit section). A commit is dropped when CTRL in effect in
+       that cycle has weight hold set.
 
 The weight latency of a frame is counted from the edge that takes the last marker symbol of
 its latest channel at the pins to the edge that samples wt_load, and is rounded up to whole
@@ -146,10 +153,18 @@ within one cycle of that (testbench document, section Timed register writes). Th
 therefore also runs the case with every such write one cycle earlier and one cycle later,
 and stops if the result changes.
 
+A write that changes weight hold can reach the weight engine a few cycles away from its model
+cycle, because it may travel in the second of two copies. The model therefore also runs the
+case with each such write 12 cycles earlier and 12 cycles later, and stops if the words or the
+weights after any commit change. The cases place their CTRL writes 200 cycles after a decision,
+far from every commit. The writes are given by the frame read after whose decision they come,
+and ``make_cases.py`` finds that decision in a run without the writes.
+
 Case files
 ----------
 
-Each case folder holds five text files of hexadecimal values, one value a line.
+Each case folder holds five text files of hexadecimal values, one value a line, and a
+sixth, weights.hex, where the case sets weight hold.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +188,10 @@ Each case folder holds five text files of hexadecimal values, one value a line.
        channel, bits 55:32 the symbol index of its marker's last symbol and bits 31:0 the
        model's edge e(i) that samples wt_load (load cycle plus 2). The testbench uses it to
        measure the weight latency.
+   * - weights.hex
+     - One line per frame read, in frame order, 20 digits: bits 79:32 the four weights after
+       the frame's commit (channel k in bits 12k+43:12k+32) and bits 31:0 the load edge as in
+       frames.hex. A commit that is dropped repeats the weights before it.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +215,8 @@ Each case folder holds five text files of hexadecimal values, one value a line.
      - the lock state of channels 0 to 3 at the end of the run
    * - 20, 21
      - model cycle and value of the first CTRL write during the run, or 0 and 0
-   * - 22, 23
-     - the same for the second
+   * - 22 to 31
+     - the same for the second to sixth, where the case has them
 
 The configuration is written over AHB while rst_n is low, so the copy into the sample
 clocks at the end of rst_n carries it. The status copy into hclk can lag the sample clocks
@@ -237,3 +256,10 @@ every word accepted and not yet transferred against the 512-word limit, but it d
 model the buffer's write and read cycles, so it is exact only away from a full ring. The
 phase rule for CORR_LAGS of 1 follows the correlator unit section. The cases are made for CORR_LAGS of 2
 except those named ``NAME_one_lag``.
+
+A held weight of a channel that is not in the read set would weight what that partition
+reads at rd_pos 0, which the model does not compute. The model raises an error for such a
+frame, so a case can turn a channel off only while the weights follow. The model also takes a
+miss before the decision of the same cycle, and the latency sweep does not move misses. A
+channel that leads the latest by 800 symbols misses on the decision cycle, where the RTL still
+counts it in lock, so no case has that spread.

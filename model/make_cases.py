@@ -8,6 +8,8 @@ from pathlib import Path
 from channel_gen import ChannelSpec, Scenario, generate
 from mrc_model import FRAME, MARKER_SIGNS, SEARCH, Config, Latency, run
 
+WEIGHT_HOLD = 0x02
+
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
 
@@ -23,6 +25,10 @@ LATENCY_SPREAD = {
     "output": (3, 12),
     "ring_words": (508, 516),
 }
+
+# clk_smp cycles by which a change of weight hold may reach the weight engine early or late,
+# which covers a second copy after a write on the edge that starts a copy
+HOLD_SLACK = 12
 
 
 def four(delays, amplitudes, sigmas, **extra):
@@ -264,6 +270,85 @@ STOP_LATE_DELAY = 298
 STOP_CYCLE = 752
 
 
+def decisions_read(scenario, config):
+    # decision cycles of the frames read, from a run without CTRL writes
+    scenario = replace(scenario, symbols=scenario.idle_from + 4 * FRAME)
+    result = run(generate(scenario), replace(config, ctrl_writes=()))
+    return [frame.decision_cycle for frame in result.frames if frame.outcome == "read"]
+
+
+# CTRL writes land 200 cycles after a decision, far from every commit and weight read
+WRITE_AFTER_DECISION = 200
+
+
+def timed_writes(scenario, config, writes):
+    decided = decisions_read(scenario, config)
+    return tuple((decided[index] + WRITE_AFTER_DECISION, value) for index, value in writes)
+
+
+def hold_commits():
+    origin = 100
+
+    # Channel 0 leads channel 3 by 740 symbols. At 800 its miss after the input stops would
+    # fall on a decision cycle, where the model and the RTL order the two differently.
+    delays = (0, 230, 500, 740)
+
+    # every channel changes its amplitude from frame to frame, so each commit would move the
+    # weights; the hold spans frames 3 to 7 read
+    levels = ((40, 22, 34, 18, 44, 26), (30, 36, 20, 32, 24, 38), (24, 42, 30, 46, 20, 34), (36, 20, 40, 26, 30, 22))
+    channels = four(delays, (34, 30, 32, 28), (9, 8, 9, 8))
+    for k in range(4):
+        channels[k].frame_amplitude = {frame: levels[k][frame % 6] for frame in range(-2, 16)}
+    scenario = Scenario(seed=250, origin=origin, channels=channels, idle_from=origin + 12 * FRAME)
+    config = Config(delays=delays, fly_limit=1, smooth=1, qshift=11)
+    writes = timed_writes(scenario, config, [(1, 0xF1 | WEIGHT_HOLD), (6, 0xF1)])
+    return scenario, replace(config, ctrl_writes=writes), []
+
+
+def hold_channel_off():
+    origin = 100
+    delays = (0, 230, 500, 740)
+    levels = ((40, 24, 34), (30, 38, 22), (26, 44, 32), (36, 22, 40))
+    channels = four(delays, (34, 30, 32, 28), (9, 8, 9, 8))
+    for k in range(4):
+        channels[k].frame_amplitude = {frame: levels[k][frame % 3] for frame in range(-2, 18)}
+    scenario = Scenario(seed=260, origin=origin, channels=channels, idle_from=origin + 14 * FRAME)
+    config = Config(delays=delays, fly_limit=1, smooth=1, qshift=11)
+
+    # Channel 2 is turned off while the weights follow, so its weight falls to zero. It is
+    # turned on again while they are held, locks and is read with weight zero, and takes
+    # its raw weight at the first commit after the hold.
+    off = 0xF1 & ~0x40
+    writes = timed_writes(scenario, config, [(1, off), (2, off | WEIGHT_HOLD), (3, 0xF1 | WEIGHT_HOLD), (8, 0xF1)])
+    return scenario, replace(config, ctrl_writes=writes), []
+
+
+def hold_reset_scenario():
+    origin = 100
+    delays = (0, 120, 260, 400)
+    levels = ((22, 14, 26, 18), (16, 24, 12, 20), (20, 12, 24, 16), (14, 22, 18, 26))
+    channels = four(delays, (20, 18, 20, 18), (12, 11, 12, 11))
+    for k in range(4):
+        channels[k].frame_amplitude = {frame: levels[k][frame % 4] for frame in range(-2, 14)}
+    return Scenario(seed=270, origin=origin, channels=channels, idle_from=origin + 10 * FRAME)
+
+
+def hold_reset():
+    # default registers, so that hresetn can end the hold by restoring them
+    scenario = hold_reset_scenario()
+    config = Config()
+    writes = timed_writes(scenario, config, [(1, 0xF1 | WEIGHT_HOLD), (5, 0xF1)])
+    return scenario, replace(config, ctrl_writes=writes), []
+
+
+def hold_from_reset():
+    # the hold is set before rst_n ends, so the weights stay at their reset value of zero
+    scenario = hold_reset_scenario()
+    config = Config(weight_hold=1)
+    writes = timed_writes(scenario, config, [(4, 0xF1)])
+    return scenario, replace(config, ctrl_writes=writes), []
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -284,6 +369,10 @@ CASES = {
     "decision_edge": decision_edge,
     "far_on_decision": far_on_decision,
     "stop_on_late": stop_on_late,
+    "hold_commits": hold_commits,
+    "hold_channel_off": hold_channel_off,
+    "hold_reset": hold_reset,
+    "hold_from_reset": hold_from_reset,
 }
 
 
@@ -376,6 +465,34 @@ def check_latency(name, samples, ready, config, nominal):
         if writes and summary(run(samples, replace(config, ctrl_writes=writes), ready)) != summary(nominal):
             raise SystemExit(f"{name}: result depends on the cycle of a CTRL write")
 
+    # a change of weight hold may reach the weight engine HOLD_SLACK cycles either way
+    for shift in (-HOLD_SLACK, HOLD_SLACK):
+        writes = []
+        before = config.ctrl()
+        for cycle, value in config.ctrl_writes:
+            moved = (before ^ value) & WEIGHT_HOLD
+            writes.append((cycle + shift if moved else cycle, value))
+            before = value
+        if tuple(writes) != config.ctrl_writes:
+            result = run(samples, replace(config, ctrl_writes=tuple(writes)), ready)
+            if summary(result) != summary(nominal) or weight_lines(result) != weight_lines(nominal):
+                raise SystemExit(f"{name}: result depends on the cycle of a change of weight hold")
+
+
+def uses_hold(config):
+    return any(value & WEIGHT_HOLD for value in [config.ctrl()] + [value for _, value in config.ctrl_writes])
+
+
+def weight_lines(result):
+    # weights after the commit of every frame read, with the frame's load edge
+    lines = []
+    for frame in result.frames:
+        if frame.outcome != "read":
+            continue
+        packed = sum(weight << (12 * k) for k, weight in enumerate(frame.weights))
+        lines.append((packed << 32) | (frame.load_cycle + 2))
+    return lines
+
 
 def case_files(samples, ready, config, result):
     cycles = len(samples[0]) // 2
@@ -402,19 +519,22 @@ def case_files(samples, ready, config, result):
         config.corr_lags,
         *result.lock_state,
     ]
-    for write in config.ctrl_writes[:2]:
+    for write in config.ctrl_writes[:6]:
         params += list(write)
     # latest channel, whether its marker was accepted, the marker's last symbol and the load
     # edge of every frame read
     frames = [(int(frame.accepted) << 60) | (frame.latest << 56) | (frame.marker_pos << 32) | (frame.load_cycle + 2)
               for frame in result.frames if frame.outcome == "read"]
-    return {
+    files = {
         "stim.hex": "".join(lines),
         "ready.hex": "".join(f"{bit:x}\n" for bit in ready),
         "expect.hex": "".join(f"{word:07x}\n" for word in result.words),
         "params.hex": "".join(f"{value & 0xFFFFFFFF:08x}\n" for value in params),
         "frames.hex": "".join(f"{value:016x}\n" for value in frames),
     }
+    if uses_hold(config):
+        files["weights.hex"] = "".join(f"{value:020x}\n" for value in weight_lines(result))
+    return files
 
 
 def write(folder, files):

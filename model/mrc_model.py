@@ -32,6 +32,8 @@ LAT_CMB = 2
 LAT_OUT = 8
 # clk_smp cycles from mk_valid to the alignment controller's state change
 LAT_ALIGN_IN = 2
+# clk_smp cycles from the weight engine's commit edge to the wt_load edge (12 or 14)
+COMMIT_AHEAD = 12
 
 
 @dataclass
@@ -46,6 +48,7 @@ class Latency:
 @dataclass
 class Config:
     enable: int = 1
+    weight_hold: int = 0
     chan_en: int = 0xF
     threshold: int = 0x80
     fly_limit: int = 3
@@ -58,7 +61,14 @@ class Config:
     ctrl_writes: tuple = ()
 
     def ctrl(self):
-        return (self.enable & 1) | ((self.chan_en & 0xF) << 4)
+        return (self.enable & 1) | ((self.weight_hold & 1) << 1) | ((self.chan_en & 0xF) << 4)
+
+    def ctrl_at(self, cycle):
+        value = self.ctrl()
+        for write_cycle, written in sorted(self.ctrl_writes):
+            if write_cycle <= cycle:
+                value = written
+        return value
 
 
 @dataclass
@@ -183,6 +193,21 @@ class WeightEngine:
         self.state = [0] * 4
         self.valid = [False] * 4
         self.out = [0] * 4
+        self.staged = [[0, 0] for _ in range(4)]
+        self.staged_valid = [[False, False] for _ in range(4)]
+
+    def stage(self, k, slot, raw):
+        self.staged[k][slot] = raw
+        self.staged_valid[k][slot] = True
+
+    def commit_slot(self, slot, lock_mask, accept, hold=False):
+        # a held commit is dropped whole, so the staging valid bits stay set as well
+        if hold:
+            return tuple(self.out)
+        raw = [self.staged[k][slot] if self.staged_valid[k][slot] else None for k in range(4)]
+        for k in range(4):
+            self.staged_valid[k][slot] = False
+        return self.commit(lock_mask, accept, raw)
 
     def commit(self, lock_mask, accept, raw):
         for k in range(4):
@@ -216,7 +241,6 @@ class Slot:
         self.accepted = [False] * 4
         self.pos = [0] * 4
         self.offset = [0] * 4
-        self.raw = [None] * 4
 
 
 class AlignController:
@@ -267,7 +291,7 @@ class AlignController:
         slot.offset[k] = offset
         slot.accepted[k] = event is not None
         if event is not None:
-            slot.raw[k] = raw_weight(event.corr, 32 * event.energy - event.corr * event.corr)
+            self.engine.stage(k, frame % 2, raw_weight(event.corr, 32 * event.energy - event.corr * event.corr))
 
     def accept(self, k, event):
         self.markers[k] = event.pos % INDEX_MOD
@@ -355,17 +379,26 @@ class AlignController:
             self.frames.append(Frame(frame, cycle, "skipped", (), self.read_offset))
             return None
         self.frames_read += 1
-        lock_mask = sum(1 << k for k in present)
-        accept = sum(1 << k for k in present if slot.accepted[k])
-        weights = self.engine.commit(lock_mask, accept, slot.raw)
-        positions = tuple(slot.pos[k] + 1 if k in present else 0 for k in range(4))
-        record = Frame(frame, cycle, "read", present, self.read_offset, positions=positions, weights=weights)
 
         # read start on the first clk_half edge at least READ_DELAY cycles after the decision
         start = cycle + READ_DELAY
         start += start % 2
+        load = start - LOAD_AHEAD
+
+        lock_mask = sum(1 << k for k in present)
+        accept = sum(1 << k for k in present if slot.accepted[k])
+        hold = self.config.ctrl_at(load - COMMIT_AHEAD) >> 1 & 1
+        weights = self.engine.commit_slot(frame % 2, lock_mask, accept, hold)
+
+        # A held weight of a channel outside the read set would weight what its partition
+        # reads at rd_pos 0, which the model does not follow, so no case may ask for it.
+        for k in range(4):
+            if weights[k] and k not in present:
+                raise ValueError(f"frame {frame}: held weight {weights[k]} on channel {k} outside the read set")
+        positions = tuple(slot.pos[k] + 1 if k in present else 0 for k in range(4))
+        record = Frame(frame, cycle, "read", present, self.read_offset, positions=positions, weights=weights)
         record.start_cycle = start
-        record.load_cycle = start - LOAD_AHEAD
+        record.load_cycle = load
         latest = max(present, key=lambda k: slot.offset[k])
         marker_edge = slot.pos[latest] // 2 + 1
         load_edge = record.load_cycle + 2

@@ -1,5 +1,6 @@
 import shutil
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -8,8 +9,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import make_cases
-from mrc_model import (MARKER_SIGNS, RING_WORDS, Latency, WeightEngine, correlate, is_candidate,
-                       output_buffer, peak_events, raw_weight)
+from mrc_model import (COMMIT_AHEAD, MARKER_SIGNS, RING_WORDS, Latency, WeightEngine, correlate,
+                       is_candidate, output_buffer, peak_events, raw_weight, run)
 
 
 def marker_stream(amplitude, sigma, seed, lead=40):
@@ -64,6 +65,69 @@ def test_filter_floors_towards_minus_infinity():
     assert engine.commit(0b1, 0b1, [0, None, None, None])[0] == 750
     assert engine.commit(0b1, 0b0, [None, None, None, None])[0] == 750
     assert engine.commit(0b0, 0b0, [None, None, None, None])[0] == 0
+
+
+def test_held_commit_is_dropped_whole():
+    engine = WeightEngine(smooth=1)
+    engine.stage(0, 0, 1000)
+    assert engine.commit_slot(0, 0b1, 0b1) == (1000, 0, 0, 0)
+    assert not engine.staged_valid[0][0]
+
+    # held: not even a channel out of lock is cleared, and the staged weight stays valid
+    engine.stage(0, 1, 2000)
+    state = list(engine.state)
+    assert engine.commit_slot(1, 0b0, 0b0, hold=True) == (1000, 0, 0, 0)
+    assert engine.state == state and engine.valid[0]
+    assert engine.staged_valid[0][1]
+
+    # the next division replaces the staged weight, and the first commit after the hold uses it
+    engine.stage(0, 1, 1400)
+    assert engine.commit_slot(1, 0b1, 0b1)[0] == 1200
+    assert not engine.staged_valid[0][1]
+
+
+def held_frames(name):
+    samples, ready, config, result = make_cases.build(name)
+    held = []
+    for frame in result.frames:
+        if frame.outcome == "read":
+            held.append((config.ctrl_at(frame.load_cycle - COMMIT_AHEAD) >> 1 & 1, frame.weights))
+    return samples, ready, config, held
+
+
+def test_hold_keeps_weights_over_four_commits():
+    samples, ready, config, held = held_frames("hold_commits")
+    weights = [w for hold, w in held if hold]
+    assert len(weights) >= 4 and len(set(weights)) == 1
+
+    # without the hold every one of those commits moves the weights
+    free = [f.weights for f in run(samples, replace(config, ctrl_writes=()), ready).frames if f.outcome == "read"]
+    first = [hold for hold, _ in held].index(1)
+    moved = free[first - 1:first + len(weights)]
+    assert all(a != b for a, b in zip(moved, moved[1:]))
+
+    # the first commit after the hold changes them
+    after = [hold for hold, _ in held].index(0, first)
+    assert held[after][1] != weights[0]
+
+
+def test_channel_turned_on_during_hold_keeps_weight_zero():
+    _, _, _, held = held_frames("hold_channel_off")
+    during = [w for hold, w in held if hold]
+    assert during and all(w[2] == 0 for w in during)
+    after = [w for hold, w in held if not hold][-2]
+    assert after[2] > 0
+
+
+def test_held_weight_outside_read_set_is_refused():
+    scenario, config, _ = make_cases.hold_channel_off()
+    writes = list(config.ctrl_writes)
+
+    # channel 2 turned off while its weight is held
+    writes[0], writes[1] = (writes[0][0], 0xF3), (writes[1][0], 0xB3)
+    samples = make_cases.generate(replace(scenario, symbols=scenario.idle_from + 4 * make_cases.FRAME))
+    with pytest.raises(ValueError, match="outside the read set"):
+        run(samples, replace(config, ctrl_writes=tuple(writes)))
 
 
 def test_ring_rides_out_two_blocks_from_empty():
