@@ -85,6 +85,19 @@ Runs
        transfers with ahb_hsel, ahb_htrans[1] or ahb_hready low not taken, back-to-back
        transfers, a write during hresetn lost, and transfers in the first cycle after hresetn.
      -
+   * - weight_hold
+     - CTRL bit 1 reads 0 from reset, and the value written in the transfer after a write.
+       Weights held over five and six commits while the amplitudes change, set by a write on the
+       edge that starts a copy, and the first commit after the hold. A channel turned off,
+       then on again during the hold. Every word, and WEIGHT0 to WEIGHT3 once per frame and at
+       the end.
+     - hold_commits, hold_channel_off
+   * - weight_hold_reset
+     - hresetn alone ends the hold, and CTRL reads 0x000000F1 in the first cycle after it.
+       rst_n alone two commits into the hold, after which the case starts again with the hold
+       set and CTRL reads 0x000000F3 in the first cycle. Every word and the weights as in
+       weight_hold.
+     - hold_reset, hold_from_reset
 
 While the configuration copied after hresetn is the default one, the sample logic runs with
 the defaults. When a case uses other values, reset_ahb skips the comparison of the words
@@ -113,6 +126,48 @@ which centres the write in the three cycles that give the model's result. ``make
 stop_on_late with the plusargs in ``tests/cases/ctrl_write_late`` (a shift of 4) and passes
 only if the run fails on its words, because channel 0's first frame is then decided in lock
 and read.
+
+Weight hold
+-----------
+
+The cases of the weight_hold and weight_hold_reset runs give up to six CTRL writes (params.hex
+words 20 to 31) and the weights after every commit (weights.hex). Each write is placed as in
+Timed register writes and done in one of three ways, which the run chooses for each write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Way
+     - What the testbench does
+   * - write
+     - One CTRL write, then a read of CTRL that must return the value.
+   * - second copy
+     - A CTRL write of the value in use and, back to back, the CTRL write of the new value,
+       which therefore lands on the hclk edge that starts the first write's copy. The pair
+       starts 8 clk_smp cycles ahead of a single write, because the new value travels in
+       the second copy.
+   * - hresetn
+     - hresetn for five hclk cycles. The copy of the defaults starts on the first hclk edge
+       after its release, where a single write's copy would start, so it lands where the
+       model's write of 0x000000F1 does. The transfer in the first cycle after hresetn reads
+       CTRL.
+
+The model gives a change of weight hold 12 cycles of margin either way (reference model
+document, section Case construction), which covers the second copy.
+
+WEIGHT0 to WEIGHT3 are read 300 clk_smp cycles after each load edge in weights.hex, unless a
+CTRL write starts within 40 cycles, and again at the end of the case after the counters. A
+status snapshot can be up to 568 cycles old, so a read during the case may return the weights
+of any commit from that time on, or of the commit before it, or zero within 568 cycles of
+hresetn. The commit edge is taken as 13 cycles before the load edge. While the hold is set
+those weights are all the same, so the reads must return the held weights exactly. The read at
+the end must equal the last line of weights.hex. The weights in use at the partitions are
+checked through the words, which the model computes with them.
+
+``make bench-case-no-weight-hold`` runs weight_hold on the RTL of release 1.2 (commit
+f18bba1), which the target writes into ``$(BUILD)/bench/release_1_2`` with git, and passes
+only if the run fails on a word of hold_commits.
 
 Port checks
 -----------
