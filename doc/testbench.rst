@@ -345,7 +345,9 @@ stuck class check of the late marker logic of channel 0 is caught by far_on_deci
 
 The clock gates of release 1.1 change the register banks that the draw sees. On that RTL the
 top's draw catches 28 of 30 and 19 of 20, and the partition's 27 of 30 and 17 of 20. No test at
-the ports can see the top's three survivors.
+the ports can see the top's three survivors. The RTL of release 1.3 with the two weight hold
+runs gives the top the same figures and the same three survivors. Its draw includes weight
+hold stuck at 0 at the commit register, which weight_hold_reset catches.
 
 .. list-table::
    :header-rows: 1
