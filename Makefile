@@ -302,9 +302,14 @@ breakdown-case:
 SPARE_REPORT ?= $(BUILD)/reports/spares.rst
 spare_report = python3 flow/spare_report.py --lef $(CELL_LEF) --liberty $(LIB_SLOW)
 
+# A layout changed in metal alone is reported with its connection list, for example
+# SPARE_TOP=$(ECO_DIR)/final.def SPARE_ECO=$(ECO).
+SPARE_TOP ?= $(BUILD)/oronsay_mrc/final.def
+SPARE_ECO ?=
+
 spare-report:
 	$(spare_report) --level mrc_chan $(BUILD)/mrc_chan/final.def flow/mrc_chan.tcl \
-		--level oronsay_mrc $(BUILD)/oronsay_mrc/final.def flow/top_place.tcl --out $(SPARE_REPORT)
+		--level oronsay_mrc $(SPARE_TOP) flow/top_place.tcl $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out $(SPARE_REPORT)
 
 # The report must fail on a spare input cut from its tie cell and on a planned group that is
 # missing, each on its own item.

@@ -170,24 +170,44 @@ the slow Liberty for the cells that hold a flop or a latch, and the level's plac
 for the number of planned groups (``spare_groups`` in ``flow/mrc_chan.tcl`` and in
 ``flow/top_place.tcl``). A group ``spare_gNN`` must hold the cells of the specification's table
 (section Spare cells) under the names ``spare_gNN_flop0``, ``_flop1``, ``_mux``, ``_xor``,
-``_nand``, ``_nor``, ``_aoi``, ``_inv``, ``_buf``, ``_delay`` and ``_tie0`` to ``_tie3``. A
-register is a flop or a latch that is not a spare, and a spare flop is free while every input,
-its clock included, is on a tie cell of its group. Distances are straight lines between cell
-centres.
+``_nand``, ``_nor``, ``_aoi``, ``_inv``, ``_buf``, ``_delay`` and ``_tie0`` to ``_tie3``.
+
+A spare other than a tie cell is in use when one of its outputs drives a net with at least one
+load. A spare flop is free while it is not in use and every input, its clock included, is on a
+tie cell of its group. A register is a flop or a latch that is not a spare, or a spare flop in
+use. Distances are straight lines between cell centres.
+
+A level changed in metal alone is read with the change's connection list, given as ``--eco
+LIST`` after that level's ``--level``. A spare is named by the list when it is the instance of a
+pin on a ``connect`` or ``disconnect`` line, or the spare of an ``insert`` line. Any other line
+fails the report. A level without a list must have every spare free.
 
 A miss is any of the following:
 
 - a planned group that is missing, a cell missing from a group or of another master, or a group
   beyond the planned number
-- a spare input that is unconnected or on a net that no tie cell of its group drives
-- a spare output that reaches any pin
+- a spare input that is unconnected
+- an input of a spare not in use on a net that no tie cell of its group drives
+- on a level without a connection list, a spare output that reaches any pin
+- on a changed level, a spare in use that the list does not name, or a spare named by the list
+  that is not in use
 - a tie cell that drives a pin outside its group, or more than 8 pins
-- a register more than 100 um from every free spare flop, with its distance and name
+- on a level without a connection list, a register more than 100 um from every free spare flop,
+  with its distance and name
+
+A spare in use may keep inputs on its ties, such as the second input of a mux that must stay
+low. On a changed level the farthest register from a free spare flop is reported on a line
+``spare-report: NOTE`` and not judged, because the 100 um reach is a rule of the base layers and
+a change can not give back the flops that it uses. The weight hold change of release 1.3
+(``eco/weight_hold.txt``) takes both flops of ``spare_g03``, so ``u_ahb/status_regs[71]`` is then
+113.9 um from the nearest free spare flop (``spare_g05``), against 69.1 um before.
 
 ``build/reports/spares.rst`` lists, for each level, every group with its place (the mean of its
-cell centres), cells, tie cells, tied inputs, free flops, the registers nearest to it and the
-farthest of them, and then the count of spares and of other cells, the spares' share and the
-farthest register of the level.
+cell centres), cells, tie cells, spares in use, tied inputs, free flops, the registers nearest
+to it and the farthest of them, and then the count of spares, of spares in use and of other
+cells, the spares' share and the farthest register of the level. A changed level also has a
+table of the spares in use (cell, group, master, output net, loads and the lines of the list
+that name it) and, for each group with a spare in use, the cells that it has left free.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +218,9 @@ farthest register of the level.
    * - ``make spare-report``
      - ``build/mrc_chan/final.def`` and ``build/oronsay_mrc/final.def``
      - pass
+   * - ``make spare-report SPARE_TOP=build/oronsay_mrc_eco/final.def SPARE_ECO=eco/weight_hold.txt``
+     - the partition's routed DEF and the top changed by the weight hold list
+     - pass, with 9 spares in use
    * - ``make spare-report-case``
      - the partition's routed DEF with input A of ``spare_g00_nand`` moved from its tie net to a
        net of its own (``tests/cases/spare_cut_input``), and with group ``spare_g05`` taken out

@@ -95,6 +95,30 @@ def read_planned(path):
     return int(match.group(1))
 
 
+def read_list(path):
+    named = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] == "connect" and len(words) >= 3 or words[0] == "disconnect" and len(words) == 2:
+            pins = [words[1]]
+            instances = []
+        elif words[0] == "insert" and len(words) == 4 and words[2] == "before":
+            pins = [words[3]]
+            instances = [words[1]]
+        else:
+            raise InputError(f"{path} line {number}: not a connect, disconnect or insert line")
+        for pin in pins:
+            if "/" not in pin:
+                raise InputError(f"{path} line {number}: {pin} is not INSTANCE/PIN")
+            instances.append(pin.rsplit("/", 1)[0])
+        for instance in map(unescape, instances):
+            if SPARE.match(instance):
+                named.setdefault(instance, []).append(number)
+    return named
+
+
 def read_def(path, cells):
     text = read_text(path)
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -144,10 +168,12 @@ def simple_table(header, body, left=1):
     return [rule, line(header), rule] + [line(row) for row in body] + [rule, ""]
 
 
-def check_level(level, layout_path, settings_path, cells, register_masters):
+def check_level(level, layout_path, settings_path, cells, register_masters, list_path=None):
     planned = read_planned(settings_path)
     placed, connections, net_of = read_def(layout_path, cells)
+    named = read_list(list_path) if list_path else None
     faults = []
+    notes = []
 
     # the groups as found
     groups = {}
@@ -169,12 +195,15 @@ def check_level(level, layout_path, settings_path, cells, register_masters):
     for group in sorted(set(groups) - set(names)):
         faults.append(f"group {group} is not among the {planned} planned in {settings_path}")
 
-    # ties and open outputs
+    # spares in use, ties and open outputs
     free_flops = []
     tied_inputs = {}
+    used = {}
+    free = {}
     for group, members in sorted(groups.items()):
         own_ties = {members[role] for role in members if role.startswith("tie")}
         tied_inputs[group] = 0
+        free[group] = []
         for role, name in sorted(members.items()):
             master = placed[name]["master"]
             if master in TIES:
@@ -188,6 +217,17 @@ def check_level(level, layout_path, settings_path, cells, register_masters):
                 continue
             if master not in cells:
                 continue
+            driven = {}
+            for pin in sorted(cells[master]["outputs"]):
+                net = net_of.get((name, pin))
+                loads = [f"{inst}/{other}" for inst, other in connections.get(net, []) if (inst, other) != (name, pin)]
+                if loads:
+                    driven[pin] = (net, loads)
+            if driven:
+                used[name] = (group, role, master, driven)
+
+            # A spare in use keeps the inputs that its change left on the ties, such as a mux
+            # input that stays low, so only an unused spare must have every input tied.
             tied = True
             for pin in sorted(cells[master]["inputs"]):
                 net = net_of.get((name, pin))
@@ -197,21 +237,39 @@ def check_level(level, layout_path, settings_path, cells, register_masters):
                     faults.append(f"input {name}/{pin} is unconnected")
                     tied = False
                 elif not drivers:
-                    faults.append(f"input {name}/{pin} is on net {net}, not on a tie cell of its group")
+                    if not driven or named is None:
+                        faults.append(f"input {name}/{pin} is on net {net}, not on a tie cell of its group")
                     tied = False
                 else:
                     tied_inputs[group] += 1
-            for pin in sorted(cells[master]["outputs"]):
-                net = net_of.get((name, pin))
-                loads = [f"{inst}/{other}" for inst, other in connections.get(net, []) if (inst, other) != (name, pin)]
-                if loads:
+
+            if named is None:
+                for pin, (net, loads) in driven.items():
                     faults.append(f"output {name}/{pin} drives {', '.join(loads[:3])}")
-            if master in register_masters and tied and placed[name]["centre"]:
+            elif driven and name not in named:
+                pin, (net, loads) = next(iter(driven.items()))
+                faults.append(f"{name} is in use ({pin} drives {', '.join(loads[:3])}), "
+                              f"and {list_path} does not name it")
+            if driven or not tied:
+                continue
+            free[group].append(role)
+            if master in register_masters and placed[name]["centre"]:
                 free_flops.append((placed[name]["centre"], group))
+
+    # names in the list
+    if named is not None:
+        for name, numbers in sorted(named.items()):
+            if name in used:
+                continue
+            state = "not in use" if name in placed else "no cell of this layout"
+            where = ", ".join(str(number) for number in numbers)
+            faults.append(f"{list_path} names {name} (line{'s' if len(numbers) > 1 else ''} {where}), "
+                          f"which is {state}")
 
     # reach of the free flops
     registers = [(name, component["centre"]) for name, component in placed.items()
-                 if component["master"] in register_masters and not SPARE.match(name) and component["centre"]]
+                 if component["master"] in register_masters and (not SPARE.match(name) or name in used)
+                 and component["centre"]]
     nearest_group = {}
     farthest = (0.0, None, None)
     if not free_flops:
@@ -223,8 +281,14 @@ def check_level(level, layout_path, settings_path, cells, register_masters):
             if distance > farthest[0]:
                 farthest = (distance, name, group)
         if farthest[0] > REACH:
-            faults.append(f"register {farthest[1]} is {farthest[0]:.1f} um from the nearest free spare flop "
-                          f"({farthest[2]}), over {REACH:.0f} um")
+            reach = (f"register {farthest[1]} is {farthest[0]:.1f} um from the nearest free spare flop "
+                     f"({farthest[2]}), over {REACH:.0f} um")
+            # The reach is a rule of the base layers. Every change uses up flops that the base
+            # layers can not give back, so on a changed layout it is reported and not judged.
+            if named is None:
+                faults.append(reach)
+            else:
+                notes.append(f"{reach}, which is reported and not judged on a layout changed by {list_path}")
 
     # figures
     counted = [name for name, component in placed.items()
@@ -237,7 +301,12 @@ def check_level(level, layout_path, settings_path, cells, register_masters):
                          for master, count in collections.Counter(GROUP.values()).items())
     lines = [level, "-" * len(level), "",
              f"Read from ``{layout_path}``, with {planned} groups planned in ``{settings_path}``. A complete "
-             f"group holds {contents}. Distances are straight lines between cell centres.", ""]
+             f"group holds {contents}. Distances are straight lines between cell centres."]
+    if named is None:
+        lines += ["No connection list is given, so every spare must be free.", ""]
+    else:
+        lines += [f"The layout is changed by the connection list ``{list_path}``. A spare is in use when "
+                  f"its output drives a pin, and a spare flop in use counts as a register.", ""]
     body = []
     for group, members in sorted(groups.items()):
         points = [placed[name]["centre"] for name in members.values() if placed[name]["centre"]]
@@ -246,22 +315,53 @@ def check_level(level, layout_path, settings_path, cells, register_masters):
         flops = sum(1 for _, owner in free_flops if owner == group)
         served = nearest_group.get(group, [])
         body.append([group, f"{x:.1f}", f"{y:.1f}", len(members),
-                     sum(1 for role in members if role.startswith("tie")), tied_inputs[group], flops,
+                     sum(1 for role in members if role.startswith("tie")),
+                     sum(1 for name in members.values() if name in used), tied_inputs[group], flops,
                      len(served), f"{max(served):.1f}" if served else "-"])
-    lines += simple_table(["group", "x (um)", "y (um)", "cells", "tie cells", "tied inputs", "free flops",
-                           "registers nearest", "farthest (um)"], body)
+    lines += simple_table(["group", "x (um)", "y (um)", "cells", "tie cells", "in use", "tied inputs",
+                           "free flops", "registers nearest", "farthest (um)"], body)
+
+    # spares in use and what their groups keep
+    if used:
+        body = []
+        for name, (group, role, master, driven) in sorted(used.items()):
+            net, loads = next(iter(driven.values()))
+            numbers = ", ".join(str(number) for number in named.get(name, [])) if named is not None else "-"
+            body.append([name, group, master, net, len(loads), numbers or "-"])
+        lines += ["Spares in use:", ""]
+        lines += simple_table(["cell", "group", "master", "output net", "loads", "list lines"], body, left=4)
+        body = []
+        for group in sorted({group for group, _, _, _ in used.values()}):
+            roles = sorted(role for name, (owner, role, _, _) in used.items() if owner == group)
+            body.append([group, " ".join(roles), " ".join(free[group]) or "none"])
+        lines += ["Groups with a spare in use, and what each has left free:", ""]
+        lines += simple_table(["group", "in use", "left free"], body, left=3)
+
     lines += simple_table(["figure", "value"], left=2, body=[
         ["groups, planned and found", f"{planned}, {len(groups)}"],
         ["spare cells", f"{len(spares):,}"],
+        ["spare cells in use", f"{len(used):,}"],
         ["cells other than spares", f"{others:,}"],
         ["share of spares in all cells", f"{share:.2f}%"],
         ["registers", f"{len(registers):,}"],
         ["farthest register from a free spare flop",
          f"{farthest[0]:.1f} um, {farthest[1]} ({farthest[2]})" if farthest[1] else "-"],
     ])
-    summary = (f"{level}: {len(groups)} groups, {len(spares)} spare cells, {others:,} other cells, {share:.2f}% spares, "
-               f"farthest register {farthest[0]:.1f} um")
-    return lines, faults, summary
+    lines += [f"{note[0].upper()}{note[1:]}.\n" for note in notes]
+    summary = (f"{level}: {len(groups)} groups, {len(spares)} spare cells, {len(used)} in use, {others:,} other cells, "
+               f"{share:.2f}% spares, farthest register {farthest[0]:.1f} um")
+    summary += "".join(f"\n{level}: in use {name} ({master}, {group})"
+                       for name, (group, _, master, _) in sorted(used.items()))
+    summary += "".join(f"\n{level}: left free in {group}: {' '.join(free[group]) or 'none'}"
+                       for group in sorted({group for group, _, _, _ in used.values()}))
+    return lines, faults, notes, summary
+
+
+class ListAction(argparse.Action):
+    def __call__(self, parser, namespace, value, option_string=None):
+        if not namespace.level:
+            parser.error("--eco must follow the --level whose layout the list changed")
+        namespace.eco[len(namespace.level) - 1] = value
 
 
 def main():
@@ -269,19 +369,24 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "SETTINGS"))
+    parser.add_argument("--eco", action=ListAction, metavar="LIST", help="connection list of the level before it")
     parser.add_argument("--out")
+    parser.set_defaults(eco={})
     args = parser.parse_args()
 
     lines = ["Spare cells", "===========", ""]
     failed = []
+    noted = []
     try:
         cells = read_lef(args.lef)
         register_masters = read_registers(args.liberty)
-        for level, layout, settings in args.level:
-            text, faults, summary = check_level(level, layout, settings, cells, register_masters)
+        for index, (level, layout, settings) in enumerate(args.level):
+            text, faults, notes, summary = check_level(level, layout, settings, cells, register_masters,
+                                                       args.eco.get(index))
             lines += text
             print(summary)
             failed += [f"{level}: {fault}" for fault in faults]
+            noted += [f"{level}: {note}" for note in notes]
     except InputError as error:
         print(f"spare-report: FAIL  {error}")
         return 1
@@ -289,6 +394,8 @@ def main():
     if args.out:
         pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    for note in noted:
+        print(f"spare-report: NOTE  {note}")
     for fault in failed:
         print(f"spare-report: FAIL  {fault}")
     if failed:
