@@ -311,8 +311,9 @@ spare-report:
 	$(spare_report) --level mrc_chan $(BUILD)/mrc_chan/final.def flow/mrc_chan.tcl \
 		--level oronsay_mrc $(SPARE_TOP) flow/top_place.tcl $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out $(SPARE_REPORT)
 
-# The report must fail on a spare input cut from its tie cell and on a planned group that is
-# missing, each on its own item.
+# The report must fail on a spare input cut from its tie cell, on a planned group that is
+# missing and, on the changed top, on a spare in use that its connection list does not name,
+# each on its own item.
 SPARE_CASE ?= $(BUILD)/reports/spare_case
 
 spare-report-case:
@@ -324,6 +325,11 @@ spare-report-case:
 	python3 tests/cases/spare_missing_group/make_case.py $(BUILD)/mrc_chan/final.def $(SPARE_CASE)/missing_group.def
 	! $(spare_report) --level mrc_chan $(SPARE_CASE)/missing_group.def flow/mrc_chan.tcl > $(SPARE_CASE)/missing_group.log
 	grep '^spare-report: FAIL  mrc_chan: group spare_g05 is missing' $(SPARE_CASE)/missing_group.log
+	python3 tests/cases/spare_unlisted_use/make_case.py $(ECO) $(SPARE_CASE)/unlisted_use.txt
+	! $(spare_report) --level oronsay_mrc $(ECO_DIR)/final.def flow/top_place.tcl --eco $(SPARE_CASE)/unlisted_use.txt \
+		> $(SPARE_CASE)/unlisted_use.log
+	grep '^spare-report: FAIL  oronsay_mrc: spare_g03_inv is in use (Y drives spare_g03_flop0/RESET_B), and .* does not name it' \
+		$(SPARE_CASE)/unlisted_use.log
 
 .PHONY: spare-picture gds-digest
 

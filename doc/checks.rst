@@ -224,9 +224,13 @@ that name it) and, for each group with a spare in use, the cells that it has lef
    * - ``make spare-report-case``
      - the partition's routed DEF with input A of ``spare_g00_nand`` moved from its tie net to a
        net of its own (``tests/cases/spare_cut_input``), and with group ``spare_g05`` taken out
-       (``tests/cases/spare_missing_group``)
-     - the report fails on each, on the input and on the missing group, and the target passes
+       (``tests/cases/spare_missing_group``), and the changed top with a copy of the weight hold
+       list without its one line on ``spare_g03_inv`` (``tests/cases/spare_unlisted_use``)
+     - the report fails on each, on the input, on the missing group and on ``spare_g03_inv`` in
+       use, and the target passes
 
-Without group 5 the report also fails on the reach, since a register at the foot of the bank
-channel (``pair_data[1]``) is then 196.9 um from a free spare flop. A spare output joined to a
-net of the logic fails as well (seen once by hand, not kept as a case).
+The last case needs the changed top (``make eco-oronsay_mrc``). On the routed partition the
+other groups still reach every register without group 5 (87.3 um), so that case fails on the
+missing group alone. A spare output joined to a net of the logic on a level without a list fails
+as well, and so does a list line on a spare not in use (both seen once by hand, not kept as
+cases).
