@@ -17,8 +17,12 @@ INVERTER = re.compile(r"sg13g2_inv_\d+$")
 RESET_PORT = re.compile(r"(^|_)(rst_n|resetn|hresetn|reset_n)$")
 TIE_LOW = re.compile(r"sg13g2_tielo$")
 SPARE_PREFIX = "spare_"
-SPARE_TIED = ("SCE", "SCD", "CLK", "RESET_B")
+SPARE_TIED = ("SCE", "SCD", "CLK", "RESET_B", "D")
 PERIOD_NS = 40
+
+
+def is_spare(name):
+    return name.rsplit("/", 1)[-1].startswith(SPARE_PREFIX)
 
 
 def role(library, master):
@@ -270,12 +274,14 @@ def main():
             members.setdefault(name, []).append(index)
         if problem:
             misses.append(f"chain {index} {problem} ({len(registers)} registers traced)")
+        joined = " ".join(name for name in registers if is_spare(name))
         print(f"chain {index}: {len(registers)} registers{' inverted' if inverted else ''}"
-              f"{', ' + problem if problem else ''}")
+              f"{', spares joined: ' + joined if joined else ''}{', ' + problem if problem else ''}")
+    print(f"chain lengths: {' '.join(str(len(registers)) for registers, _, _ in traced)}")
 
     # registers off the chains
-    # A spare register is left off the chains on purpose, so it passes only with its scan
-    # enable, scan input, clock and reset held by tie-low cells.
+    # A spare on no chain is still unused, so it passes only with its scan enable, scan input,
+    # clock, reset and data input held by tie-low cells.
     every = chains.registers()
     plain = []
     spares = []
@@ -286,7 +292,7 @@ def main():
             continue
         if chains.role(cell) == "register":
             plain.append(cell.name)
-        elif cell.name.rsplit("/", 1)[-1].startswith(SPARE_PREFIX):
+        elif is_spare(cell.name):
             pins = chains.untied(cell)
             if pins:
                 untied.append(f"{cell.name} ({' '.join(pins)})")
@@ -294,7 +300,9 @@ def main():
                 spares.append(cell.name)
         else:
             scan_left.append(cell.name)
-    print(f"registers: {len(every)} in the netlist, {len(members)} on chains, {len(spares)} spare")
+    joined = sum(1 for name in members if is_spare(name))
+    print(f"registers: {len(every)} in the netlist, {len(members)} on chains with {joined} spares among them, "
+          f"{len(spares)} spare")
     if plain:
         misses.append(f"{len(plain)} registers have no scan input, for example {plain[0]}")
     if untied:

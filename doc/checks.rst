@@ -32,17 +32,23 @@ the one going in to the one coming out. From the cycle at which a chain is full,
 its scan output is compared with the bit shifted in that many cycles earlier (inverted where the
 chain passes an odd number of inversions).
 
-Spare registers are left off the chains. A scan register is taken as a spare when the last part
-of its instance name starts with ``spare_`` (``u_chan2/spare_g01_flop1`` in the top) and its
-SCE, SCD, CLK and RESET_B pins are each driven by a tie-low cell (``sg13g2_tielo``). Spares are
-counted in the report line ``registers: N in the netlist, M on chains, S spare``.
+The base layers leave every spare register off the chains. A scan register on no chain is taken
+as a spare when the last part of its instance name starts with ``spare_``
+(``u_chan2/spare_g01_flop1`` in the top) and its SCE, SCD, CLK, RESET_B and D pins are each
+driven by a tie-low cell (``sg13g2_tielo``). A spare flop that a metal-only change puts to use is
+linked into a chain of its clock (specification, section Spare cells). It is then traced from
+the scan input like any other, counted as a chain register and shifted through.
+
+The report gives each chain's length as its count of registers, with the spares on it by name,
+and all of them in chain order on the line ``chain lengths:``. The line ``registers: N in the
+netlist, M on chains with J spares among them, S spare`` counts the spares off the chains last.
 
 A miss is any of the following:
 
 - a chain that is cut, loops, fans out to two scan inputs or ends at another chain's output
 - a register without a scan input
 - a scan register on no chain that is not named as a spare
-- a register named as a spare that is on no chain and has one of those four pins not driven by
+- a register named as a spare that is on no chain and has one of those five pins not driven by
   a tie-low cell
 - a shift length that differs from the chain's register count
 - a wrong or unknown bit at a scan output once the chain is full
@@ -60,6 +66,10 @@ A miss is any of the following:
    * - ``make scan-sim-oronsay_mrc``
      - ``build/oronsay_mrc/final.v`` with ``build/mrc_chan/final.v``
      - pass
+   * - ``make scan-sim-oronsay_mrc_eco``
+     - ``build/oronsay_mrc_eco/final.v`` (the top changed in metal alone) with
+       ``build/mrc_chan/final.v``
+     - pass
    * - ``make scan-sim-case-broken_chain``
      - the partition's netlist with the scan inputs of the middle registers of chains 0 and 1
        exchanged (``tests/cases/scan_broken_chain``)
@@ -70,6 +80,28 @@ A miss is any of the following:
        (``tests/cases/scan_untied_spare``)
      - the check counts the layout's spares and one more, and fails on ``spare_case_flop1 (SCE)`` alone, and the target
        passes
+
+The weight hold change of release 1.3 (``eco/weight_hold.txt``) links ``spare_g02_flop0`` and ``spare_g03_flop1`` into
+chain 0 and ``spare_g03_flop0`` into chain 1 of the top. The other six chains keep their length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Chain 0
+     - Chain 1
+     - Chains 2 to 7
+     - Spares off the chains
+   * - base
+     - 907
+     - 908
+     - 907, 909, 909, 908, 907, 906
+     - 252
+   * - changed by ``eco/weight_hold.txt``
+     - 909
+     - 909
+     - 907, 909, 909, 908, 907, 906
+     - 249
 
 On the layouts of release 1.1 the partition's run takes about 3 s and the top's about 10 s.
 
