@@ -26,3 +26,20 @@ bench-case-ctrl-write-late: $(BENCH_LIST)
 	@mkdir -p $(BUILD)/bench
 	! $(call bench_run,$<,$$(cat tests/cases/ctrl_write_late/plusargs),$(BUILD)/bench/ctrl_write_late.log)
 	grep -q '^BENCH FAIL .*\[stop_on_late\] word [0-9]*: got' $(BUILD)/bench/ctrl_write_late.log
+
+# Release 1.2's RTL, which has no weight hold, must fail the changed bench's weight_hold run on
+# the words of the frames that the hold keeps at one weight. The frozen RTL is release 1.2's, and
+# the bench comes from the change's patched copy.
+NO_HOLD_LIST = $(BUILD)/bench/no_weight_hold.f
+
+$(NO_HOLD_LIST): design.json $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	python3 -c "import json; d = json.load(open('design.json')); e = json.load(open('$(ECO_SRC)/design.json')); \
+		print('\n'.join(['-DFUNCTIONAL'] + d['files'] + e['bench']['files']))" > $@
+	@for f in $(SRAM_MODELS) $(CELL_MODELS); do echo $$f >> $@; done
+
+.PHONY: bench-case-no-weight-hold
+
+bench-case-no-weight-hold: $(NO_HOLD_LIST)
+	! $(call bench_run,$<,+test=weight_hold +seed=16,$(BUILD)/bench/no_weight_hold.log)
+	grep -m 1 '^BENCH FAIL .*\[hold_commits\] word [0-9]*: got' $(BUILD)/bench/no_weight_hold.log
