@@ -328,7 +328,7 @@ spare-report-case:
 	python3 tests/cases/spare_unlisted_use/make_case.py $(ECO) $(SPARE_CASE)/unlisted_use.txt
 	! $(spare_report) --level oronsay_mrc $(ECO_DIR)/final.def flow/top_place.tcl --eco $(SPARE_CASE)/unlisted_use.txt \
 		> $(SPARE_CASE)/unlisted_use.log
-	grep '^spare-report: FAIL  oronsay_mrc: spare_g03_inv is in use (Y drives spare_g03_flop0/RESET_B), and .* does not name it' \
+	grep '^spare-report: FAIL  oronsay_mrc: spare_g01_inv is in use (Y drives spare_g02_flop1/RESET_B), and .* does not name it' \
 		$(SPARE_CASE)/unlisted_use.log
 
 .PHONY: spare-picture gds-digest

@@ -25,11 +25,6 @@ scan-sim-mrc_chan: $(BUILD)/mrc_chan/final.odb
 scan-sim-oronsay_mrc: $(BUILD)/oronsay_mrc/final.odb $(BUILD)/mrc_chan/final.odb
 	$(call scan_shift,oronsay_mrc,$(SCAN_NETLISTS_oronsay_mrc),$(CHECKS_DIR)/scan_oronsay_mrc)
 
-# the top changed in metal alone, whose spare flops in use are linked into its chains
-.PHONY: scan-sim-oronsay_mrc_eco
-scan-sim-oronsay_mrc_eco: $(ECO_DIR)/final.v $(BUILD)/mrc_chan/final.odb
-	$(call scan_shift,oronsay_mrc,$(ECO_DIR)/final.v $(BUILD)/mrc_chan/final.v,$(CHECKS_DIR)/scan_oronsay_mrc_eco)
-
 # the check must fail on two chains crossed in their middle
 scan-sim-case-broken_chain: $(BUILD)/mrc_chan/final.odb
 	python3 tests/cases/scan_broken_chain/make_case.py $(SCAN_NETLISTS_mrc_chan) \

@@ -66,9 +66,9 @@ A miss is any of the following:
    * - ``make scan-sim-oronsay_mrc``
      - ``build/oronsay_mrc/final.v`` with ``build/mrc_chan/final.v``
      - pass
-   * - ``make scan-sim-oronsay_mrc_eco``
-     - ``build/oronsay_mrc_eco/final.v`` (the top changed in metal alone) with
-       ``build/mrc_chan/final.v``
+   * - ``make release-scan-sim-oronsay_mrc``
+     - the top changed in metal alone (release 1.3), in the tree ``build/release13``, with the
+       partition's netlist
      - pass
    * - ``make scan-sim-case-broken_chain``
      - the partition's netlist with the scan inputs of the middle registers of chains 0 and 1

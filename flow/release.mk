@@ -12,10 +12,11 @@ base-check: gds-digest
 	grep -v '^#' $(BASE_FILES) | sha256sum --quiet --strict -c -
 	python3 flow/eco_digest.py --base $(BASE_DIGEST) --built $(GDS_DIGEST) --out $(BUILD)/reports/base_digest.rpt
 
-# The changed top stands in a build tree of its own beside the partition, as links to the
-# partition's files, the base top's stage files and the change's final files. Its make takes
-# every link as made, so that no layout stage of either level runs there, and the checks and
-# views of the top read the changed layout and the change's sign-off run.
+# The changed top stands in a build tree of its own beside the partition, as copies of the
+# partition's files, the base top's stage files and the change's final files. They are copies,
+# not links, so that nothing made in the tree can write into the base or the change. Its make
+# takes every copied file as made, so that no layout stage of either level runs there, and the
+# checks and views of the top read the changed layout and the change's sign-off run.
 R13 := $(BUILD)/release13
 R13_FINAL := final.odb final.def final.v final_slow.spef final_fast.spef final.gds
 ECO_SIGNOFF := $(SIGNOFF_DIR)/oronsay_mrc_eco
@@ -25,20 +26,20 @@ release-tree: $(R13)/tree.stamp
 $(R13)/tree.stamp: $(addprefix $(ECO_DIR)/,$(R13_FINAL)) $(ECO_SYNTH) $(BUILD)/mrc_chan/final.gds
 	rm -rf $(R13)
 	mkdir -p $(R13)/oronsay_mrc $(R13)/mrc_chan/views $(R13)/signoff
-	find $(TOP_DIR) -maxdepth 1 -type f $(foreach f,$(R13_FINAL) synth.v,! -name $(f)) -exec ln -sr {} $(R13)/oronsay_mrc/ \;
-	$(foreach f,$(R13_FINAL),ln -sr $(ECO_DIR)/$(f) $(R13)/oronsay_mrc/$(f);)
-	ln -sr $(ECO_SYNTH) $(R13)/oronsay_mrc/synth.v
-	find $(BUILD)/mrc_chan -maxdepth 1 -type f -exec ln -sr {} $(R13)/mrc_chan/ \;
-	find $(BUILD)/mrc_chan/views -maxdepth 1 -type f -exec ln -sr {} $(R13)/mrc_chan/views/ \;
+	find $(TOP_DIR) -maxdepth 1 -type f ! -name '*.sum' -exec cp -p {} $(R13)/oronsay_mrc/ \;
+	$(foreach f,$(R13_FINAL),cp -p $(ECO_DIR)/$(f) $(R13)/oronsay_mrc/$(f);)
+	cp -p $(ECO_SYNTH) $(R13)/oronsay_mrc/synth.v
+	find $(BUILD)/mrc_chan -maxdepth 1 -type f ! -name '*.sum' -exec cp -p {} $(R13)/mrc_chan/ \;
+	find $(BUILD)/mrc_chan/views -maxdepth 1 -type f -exec cp -p {} $(R13)/mrc_chan/views/ \;
 	ln -sr $(ECO_SIGNOFF) $(R13)/signoff/oronsay_mrc
 	ln -sr $(SIGNOFF_DIR)/mrc_chan $(R13)/signoff/mrc_chan
+	find $(R13)/oronsay_mrc $(R13)/mrc_chan -type f -printf '-o %p\n' > $(R13)/made.txt
 	touch $@
 
 # a target of this Makefile, made in the tree of the changed top
 # make passes no -o to the makes that a recipe starts, so the list also goes down in STEP_FLAGS.
-r13_links = $$(find $(R13)/oronsay_mrc $(R13)/mrc_chan -type l -printf '-o %p ')
-r13_make = links="$(r13_links)"; $(STEP_MAKE) BUILD=$(R13) DESIGN_JSON=$(ECO_SRC)/design.json SPARE_ECO=$(ECO) \
-	STEP_FLAGS="$$links" $$links $(1)
+r13_make = made="$$(cat $(R13)/made.txt)"; $(STEP_MAKE) BUILD=$(R13) DESIGN_JSON=$(ECO_SRC)/design.json SPARE_ECO=$(ECO) \
+	STEP_FLAGS="$$made" $$made $(1)
 
 release-%: $(R13)/tree.stamp
 	$(call r13_make,$*)
@@ -55,3 +56,21 @@ eco-masks: $(R13)/tree.stamp
 
 # hand-off of release 1.3: the changed top and the unchanged partition, every view read back
 handoff: release-handoff-level
+
+# The mask check must fail on a change that also moved the top's Metal5, and the base check on
+# the changed top's digests and on a frozen file that is not release 1.2's.
+ECO_DIGEST_CASE := $(BUILD)/checks/eco_digest_case
+
+eco-digest-case: $(R13)/tree.stamp
+	@mkdir -p $(ECO_DIGEST_CASE)
+	test -s $(R13)/reports/gds_digest.txt || $(call r13_make,gds-digest)
+	python3 tests/cases/eco_digest_held_layer/make_case.py $(R13)/reports/gds_digest.txt $(ECO_DIGEST_CASE)/metal5.txt
+	! python3 flow/eco_digest.py --base $(BASE_DIGEST) --built $(ECO_DIGEST_CASE)/metal5.txt \
+		--may-differ oronsay_mrc:$(ECO_MASKS) > $(ECO_DIGEST_CASE)/metal5.log
+	grep -x 'eco-digest: FAIL  oronsay_mrc Metal5 differs from the base' $(ECO_DIGEST_CASE)/metal5.log
+	! python3 flow/eco_digest.py --base $(BASE_DIGEST) --built $(R13)/reports/gds_digest.txt > $(ECO_DIGEST_CASE)/changed_base.log
+	grep -x 'eco-digest: FAIL  oronsay_mrc Metal1 differs from the base' $(ECO_DIGEST_CASE)/changed_base.log
+	grep -v '^#' $(BASE_FILES) | awk 'NR == 1 {$$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2)} {print}' \
+		> $(ECO_DIGEST_CASE)/base_files.sha256
+	! sha256sum --quiet --strict -c $(ECO_DIGEST_CASE)/base_files.sha256 > $(ECO_DIGEST_CASE)/base_files.log 2>&1
+	grep -q ': FAILED$$' $(ECO_DIGEST_CASE)/base_files.log

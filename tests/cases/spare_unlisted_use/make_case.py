@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a connection list without its one line on spare_g03_inv, the inverter that gives the hold
+"""Copy a connection list without its one line on spare_g01_inv, the inverter that gives the hold
 copy's RESET_B its logic 1, so that the changed layout has a spare in use that the list does not
 name."""
 
@@ -8,7 +8,7 @@ import re
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
-spare = "spare_g03_inv"
+spare = "spare_g01_inv"
 lines = open(source).read().splitlines(keepends=True)
 naming = [index for index, line in enumerate(lines)
           if re.search(r"(^|\s)" + spare + "/", line.split("#", 1)[0])]
