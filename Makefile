@@ -198,9 +198,21 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 	signoff run signoff/mrc_chan.toml --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
 	signoff run signoff/oronsay_mrc.toml --early $(BUILD)/oronsay_mrc/synth.v --out $(BUILD)/ci/early-oronsay_mrc
 
-CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
-	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
-	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late
+# release 1.3's RTL and bench, from the change's patched copies
+function-ci-eco: eco-sources
+	signoff run signoff/oronsay_mrc_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function-eco
+
+eco-bench-sim: eco-sources
+	$(STEP_MAKE) bench-sim DESIGN_JSON=$(ECO_SRC)/design.json BENCH_LIST=$(BUILD)/bench_eco/files.f
+
+eco-xcheck: eco-sources
+	$(STEP_MAKE) xcheck-oronsay_mrc DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_DIR=$(BUILD)/checks_eco
+
+.PHONY: function-ci-eco eco-bench-sim eco-xcheck
+
+CI_STEPS := model-check function-ci function-ci-eco place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
+	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc eco-xcheck xcheck-case-no_reset bench-sim eco-bench-sim \
+	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)

@@ -460,3 +460,122 @@ power and equivalence (none); a used spare flop's own hold and reset timing; a s
 the configuration copy under the existing handshake; antennas of a change held to Metal1 to
 Metal4; the layers that a change may use; and the window's arithmetic, with one hold figure for
 both corners safe for hold (0.089 ns over at the fast corner).
+
+The weight hold change
+----------------------
+
+Release 1.3 adds CTRL bit 1 in metal alone (the specification's The weight hold change). The
+changed specification and the connection list were read against the requirements and the base's
+routed netlist, before the layout work, by a reader who had no part in them. The reader traced
+every net that the list joins in the netlist and worked the cases below. WH marks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WH-1
+     - A CTRL write that sets the bit in the hclk cycle that starts a copy.
+     - none
+     - None needed. The holding flop samples the old bit on that edge, the write leaves a copy
+       pending, and the second copy carries it, as for every other field.
+     - run weight_hold_reset (the set written on the edge that starts a copy)
+   * - WH-2
+     - The copied bit changes on the clk_qtr edge of a commit, or a commit's valid spans two
+       edges.
+     - none
+     - None needed. The commit register reads the bit as it stood before the edge, and
+       commit_seen keeps a spanning valid to one commit, so a commit is taken or dropped whole.
+     - run weight_hold (commits on either side of the set and the clear); equivalence of the
+       changed layout with the changed RTL
+   * - WH-3
+     - rst_n low alone while the bit is set. The weights reset to 0 and the copy after the
+       reset sets the bit again, so every later commit is dropped and the block delivers LLRs
+       of 0 until software clears the bit. The row gave no reference edge for the copy.
+     - medium
+     - The interface specification now states this outcome, for a bit set before the first lock
+       too, and gives the copy as 8 to 11 clk_smp edges after e0. The plan tells software to
+       set the bit only while every enabled channel is locked.
+     - run weight_hold_reset (cases hold_reset and hold_from_reset); hresetn alone with the bit
+       set in the same run
+   * - WH-4
+     - Each spare flop tied before the change and joined after it, at reset and in shift.
+     - none
+     - None needed. Each flop resets as its RTL register does, the hold copy's RESET_B is a
+       constant 1, no control output is unknown after reset, and each scan link joins two
+       registers of one leaf, so no lockup latch is needed.
+     - make release-scan-sim-oronsay_mrc (chain lengths 909, 909, 907, 909, 909, 908, 907,
+       906), make release-xcheck-oronsay_mrc
+   * - WH-5
+     - A joined leaf moves its sinks. No leaf that the list joins is a gate's GCLK net, so no
+       whole bank moves, only the 5 to 7 sinks of each leaf.
+     - none
+     - None needed. Every end that the change moves by more than 0.02 ns is listed with its
+       cause.
+     - make eco-moved-oronsay_mrc, change sign-off slack
+   * - WH-6
+     - A read of CTRL during and right after a write to CTRL.
+     - none
+     - None needed. Bit 1 is read, loaded and gated by the read phase exactly as bits 0 and 7:4.
+     - run weight_hold (read-back), run ahb (mask 0xF3)
+   * - WH-7
+     - Mutants on the new terms: a load enable stuck at 1 shows only if another register is
+       written between a CTRL write and its read-back, a read-back select stuck at 1 only on
+       reads of other registers while the bit is set, and a commit term that ignores the bit
+       only if the statistics change while it is set.
+     - low
+     - The bench's hold cases change the channels' amplitudes while the bit is set and compare
+       WEIGHT0 to WEIGHT3 and every LLR with the model.
+     - change sign-off mutants (28 of 30, 19 of 20; the draw held the commit term stuck at 0,
+       caught by weight_hold_reset)
+   * - WH-8
+     - A mutant that removes the reset of the sample-side copy of the bit can not be caught:
+       no commit can fall before the copy after rst_n reloads it.
+     - low
+     - None in the design. Such a mutant is equivalent at every port, and a survivor of that
+       kind is listed with this reason if the draw takes it.
+     - change sign-off mutants (not drawn in the run of this release)
+   * - WH-9
+     - While the bit is set a channel that leaves lock keeps its weight and its samples enter
+       every LLR, and a channel that regains lock resumes from its held state. This suspends
+       the plan's rules for channels out of lock and the weight latency bound.
+     - medium
+     - The specification's Weight engine section and the interface specification now state
+       these exceptions, and that the latency bound applies again from the first commit after
+       the bit clears.
+     - run weight_hold (case hold_channel_off)
+   * - WH-10
+     - The first commit after the bit clears applies one filter step from the held state, not
+       the staged weight itself (SMOOTH = 2, held 1,000 and staged 2,000 give 1,250).
+     - low
+     - Wording corrected in the interface specification.
+     - run weight_hold (the first commit after the clear, against the model)
+   * - WH-11
+     - The list used both flops of spare_g03, which left ten status registers up to 113.9 um
+       from a free spare flop.
+     - low
+     - The hold copy moved to spare_g02_flop1 with a delay cell ahead of it, and spare_g03_flop0
+       stays free. The farthest register is 96.0 um from a free spare flop after the change.
+     - make release-spare-report
+   * - WH-12
+     - Bank widths and register counts in the plan are release 1.2's (cfg_hold and cfg_smp 68
+       bits, 354 hclk registers, 2,735 of 3,497 gated).
+     - low
+     - The plan gives the release 1.3 figures beside them (69 bits, 356, 2,737 of 3,500).
+     - plan only
+   * - WH-13
+     - The list names the gates by their wrapper instances (u_ahb/u_gate_cfg_hold), while the
+       cells are u_ahb/u_gate_cfg_hold.u_cell.
+     - none
+     - None needed. The stage's gate check takes a wrapper's name for the cell inside it.
+     - ECO stage plan report (below the clock gate u_ahb/u_gate_cfg_hold.u_cell);
+       make eco-gate-case-oronsay_mrc
+
+Found sound in the same reading: the function of every joined net (the CTRL write, the CTRL
+decode, bit 1 of the other registers, commit_start, the reset and scan enable branches), every
+fanout within 8, no touched net on Metal5 or above, every new flop on a chain of its own clock
+branch, and the reset values and commit rule of the list against the specification.

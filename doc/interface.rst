@@ -223,8 +223,13 @@ dividers, acquisition, alignment and the data path run on, and each new division
 the staged weight of its slot. The bit reaches the weight engine through the configuration copy
 like every other CTRL bit. The engine reads it on the clk_qtr edge that takes a commit, the
 edge that also captures the filter shift, and either takes that commit whole or drops it
-whole. Once the cleared bit has been copied, the next commit updates the weights from the
-newest staged weight of its slot, within the weight latency bound.
+whole. Once the cleared bit has been copied, the next commit applies one filter step from the
+held state with the newest staged weight of its slot, within the weight latency bound.
+
+The hold also suspends the rules that act through commits. A channel that leaves lock during a
+hold keeps its held weight, and its samples still enter every LLR. A channel that regains lock
+resumes from its held filter state. Software should set the bit only while every enabled
+channel is locked.
 
 Where requests meet
 -------------------
@@ -252,9 +257,12 @@ Where requests meet
      - CTRL returns to 0x000000F1. The sample side keeps its copy, so commits stay dropped
        until the copy that follows hresetn lands with the bit clear.
    * - rst_n while weight hold is set
-     - The engine and its weights reset, and the sample side reads the bit as 0 until the copy
-       that follows the end of rst_n lands with it set again. That copy lands within 11
-       clk_smp edges, long before the first marker can be locked, so no commit falls between.
+     - The engine and its weights reset to 0, and the sample side reads the bit as 0 until the
+       copy that follows the end of rst_n lands with it set again, 8 to 11 clk_smp edges after
+       e0 (Top level, clocks, resets and registers, Configuration copy). No marker can be
+       locked that early, so no commit falls between. The channels then lock again, but every
+       commit is dropped, so the weights stay 0 and every LLR is 0 until software clears the
+       bit. The same holds for a bit set before the first lock.
    * - Two marker events of one channel in one expected window
      - Only an event at exactly the expected position matches. The other is ignored.
    * - Markers of two channels on one clk_smp cycle

@@ -217,6 +217,15 @@ first accepted marker after the channel gains lock. A channel in flywheel keeps 
 weight, and a channel out of lock gets zero. An early channel's next statistics land in the
 other slot and never replace the weight of a frame that has not loaded yet.
 
+From release 1.3, CTRL.weight_hold suspends every one of these rules, because the engine takes
+no commit while it is set. A channel that leaves lock during a hold keeps its held weight, so
+its samples still enter every LLR, and a channel that regains lock resumes from its held filter
+state rather than from its first accepted marker. Frames during a hold are combined with the
+weights of an earlier marker, so the weight latency bound applies again from the first commit
+after the bit clears. Software therefore sets the bit only while every enabled channel is locked,
+and a hold that spans a reset of the sample logic keeps the weights at 0 (interface
+specification, Where requests meet).
+
 Combiner and output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -451,7 +460,8 @@ scan_in[i mod 2] to its scan_out[i mod 2], then through a segment of the top's r
 ends at scan_out[i]. The sample registers are cut into segments from west to east, so that
 each lies above the partition whose chain it continues. Within a segment they follow their
 branch, clk_qtr, clk_half and then clk_smp, each in a snake over bands of rows, so that a
-segment changes branch at most twice. Chains 0 and 1 end on the 354 hclk registers, which stand near
+segment changes branch at most twice. Chains 0 and 1 end on the 354 hclk registers (356 in
+release 1.3), which stand near
 the west edge above partition 0, and their scan outputs are timed against hclk. Two places in
 the chains join registers whose clocks shift does not align, and each has a lockup latch:
 
@@ -668,13 +678,13 @@ once the bank has more than about 16 registers.
      - ``g_delay_reg[k].u_gate_delay``
    * - mrc_ahb_regs
      - cfg_hold
-     - 68
+     - 68 (69 in release 1.3)
      - hclk
      - cfg_start
      - ``u_gate_cfg_hold``
    * - mrc_ahb_regs
      - cfg_smp
-     - 68
+     - 68 (69 in release 1.3)
      - clk_smp
      - cfg_take
      - ``u_gate_cfg_take``
@@ -692,7 +702,8 @@ once the bank has more than about 16 registers.
      - ``u_gate_st_take``
 
 Each partition holds 7 gates over 245 of its 941 registers, and the top holds 67 gates over
-2,735 of its 3,497 registers (counted in the synthesized netlists). Where the exact load
+2,735 of its 3,497 registers (counted in the synthesized netlists, and 2,737 of 3,500 in
+release 1.3). Where the exact load
 condition needs deep logic, the gate opens on a condition that covers every load, and the rest
 of the condition still selects inside the bank. That applies to the accepted statistics (a
 match needs the position compare), the expected marker (a move needs the lock state), the
@@ -1219,7 +1230,9 @@ against the base's netlist was derived by hand from that patch, term by term, an
 the connection list ``eco/weight_hold.txt``. The equivalence check then proves the changed
 layout equal to the synthesized changed RTL.
 
-The new registers take three flops from the two groups beside mrc_ahb_regs:
+The new registers take three flops from two groups beside mrc_ahb_regs. Both flops of
+spare_g02 are used and only one of spare_g03, so that a free flop stays within 100 um of the
+status registers beside spare_g03:
 
 .. list-table::
    :header-rows: 1
@@ -1235,10 +1248,10 @@ The new registers take three flops from the two groups beside mrc_ahb_regs:
      - hresetn, net17138
      - between phase_addr[6] and phase_addr[3]
    * - ``u_ahb.cfg_hold[68]``
-     - spare_g03_flop0
-     - clknet_leaf_6_u_ahb__0033_, below u_gate_cfg_hold
-     - none, RESET_B held at 1 by spare_g03_inv
-     - between cfg_hold[34] and cfg_hold[51]
+     - spare_g02_flop1
+     - clknet_leaf_4_u_ahb__0033_, below u_gate_cfg_hold
+     - none, RESET_B held at 1 by spare_g01_inv
+     - between cfg_hold[38] and cfg_hold[28]
    * - ``u_ahb.cfg_smp[68]``
      - spare_g03_flop1
      - clknet_leaf_4_u_ahb__0032_, below u_gate_cfg_take
@@ -1247,7 +1260,9 @@ The new registers take three flops from the two groups beside mrc_ahb_regs:
 
 Each flop joins a leaf of its own clock that drives at most seven sinks, so the leaf stays
 within the fanout limit of 8, and each scan link joins two registers of that same leaf, so a
-link's shift hold sees no skew between leaves. The logic terms use existing nets only where
+link's shift hold sees no skew between leaves. The hold copy's D comes from the register 19 um
+away, while its clock passes the gate and four more levels, so spare_g02_delay lies ahead of
+it (its fast hold 0.135 ns without the cell, 0.390 ns with it, on the flow's extraction). The logic terms use existing nets only where
 they are wired on Metal1 to Metal4 near the spare:
 
 .. list-table::
@@ -1268,8 +1283,8 @@ they are wired on Metal1 to Metal4 near the spare:
      - u_weight/_1616_ (commit_start), into u_weight/commit/D, with the mux's A1 left on its tie
 
 The bit's sample-side copy lies beside the bus registers and the commit register 420 um east,
-so spare_g09_buf, halfway along, drives the second part of that net. The change takes 9 cells
-of 4 groups and leaves the other 42 groups whole:
+so spare_g09_buf, halfway along, drives the second part of that net. The change takes 10 cells
+of 5 groups and leaves the other 41 groups whole:
 
 .. list-table::
    :header-rows: 1
@@ -1277,12 +1292,15 @@ of 4 groups and leaves the other 42 groups whole:
    * - Group
      - Used
      - Left
+   * - spare_g01
+     - inv
+     - every other cell
    * - spare_g02
-     - flop0, mux, aoi, inv
-     - flop1, xor, nand, nor, buf, delay
+     - flop0, flop1, mux, aoi, inv, delay
+     - xor, nand, nor, buf
    * - spare_g03
-     - flop0, flop1, inv
-     - mux, xor, nand, nor, aoi, buf, delay
+     - flop1
+     - every other cell
    * - spare_g09
      - buf
      - every other cell
@@ -1290,4 +1308,6 @@ of 4 groups and leaves the other 42 groups whole:
      - mux
      - every other cell
 
-The ECO stage reroutes 32 nets, all on Metal1 to Metal4, and no other.
+The ECO stage reroutes 34 nets, all on Metal1 to Metal4, and no other. The spare report of the
+changed top counts the used spares and measures the reach of the free ones again (96.0 um, as
+in release 1.2).

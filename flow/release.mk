@@ -33,7 +33,7 @@ $(R13)/tree.stamp: $(addprefix $(ECO_DIR)/,$(R13_FINAL)) $(ECO_SYNTH) $(BUILD)/m
 	find $(BUILD)/mrc_chan/views -maxdepth 1 -type f -exec cp -p {} $(R13)/mrc_chan/views/ \;
 	ln -sr $(ECO_SIGNOFF) $(R13)/signoff/oronsay_mrc
 	ln -sr $(SIGNOFF_DIR)/mrc_chan $(R13)/signoff/mrc_chan
-	find $(R13)/oronsay_mrc $(R13)/mrc_chan -type f -printf '-o %p\n' > $(R13)/made.txt
+	find $(R13)/oronsay_mrc $(R13)/mrc_chan -type f -printf '-o %p ' > $(R13)/made.txt
 	touch $@
 
 # a target of this Makefile, made in the tree of the changed top

@@ -26,6 +26,6 @@ reason = "A metal-only change keeps the base layers, with every cell in its plac
 # file, which names the RTL's registers, does not match it.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_g03_flop0"]
+from = ["spare_g02_flop1"]
 to = ["spare_g03_flop1"]
-reason = "CTRL.weight_hold's bit of the configuration holding register (cfg_hold[68], in spare_g03_flop0) changes only on cfg_start while the handshake is idle, and clk_smp loads it into cfg_smp[68] (spare_g03_flop1) through the gate u_gate_cfg_take, which the synchronised request opens, as the rest of cfg_smp"
+reason = "CTRL.weight_hold's bit of the configuration holding register (cfg_hold[68], in spare_g02_flop1) changes only on cfg_start while the handshake is idle, and clk_smp loads it into cfg_smp[68] (spare_g03_flop1) through the gate u_gate_cfg_take, which the synchronised request opens, as the rest of cfg_smp"
