@@ -33,13 +33,13 @@ oronsay_mrc_eco,bench_weight_latency_qtr,47
 oronsay_mrc_eco,cell_area_um2,387547
 oronsay_mrc_eco,core_area_um2,3.32787e+06
 oronsay_mrc_eco,die_area_um2,3.35974e+06
-oronsay_mrc_eco,excepted_endpoints,827
+oronsay_mrc_eco,excepted_endpoints,830
 oronsay_mrc_eco,exceptions,14
 oronsay_mrc_eco,hold_slack_ns,0.114367
 oronsay_mrc_eco,max_delays_ns,26
 oronsay_mrc_eco,period_ns,7.5
 oronsay_mrc_eco,power_mw,49.7015
 oronsay_mrc_eco,setup_slack_ns,1.78567
-oronsay_mrc_eco,synth_cells,14886
-oronsay_mrc_eco,timed_endpoints,24425
+oronsay_mrc_eco,synth_cells,15302
+oronsay_mrc_eco,timed_endpoints,24444
 oronsay_mrc_eco,wire_length_um,1.41102e+06
