@@ -391,7 +391,7 @@ SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan release-scan-sim-oronsay_mrc 
 	release-test-hold-oronsay_mrc release-breakdown release-spare-report eco-masks eco-moved-oronsay_mrc
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case top-floorplan-case \
 	antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
-	eco-case-oronsay_mrc eco-gate-case-oronsay_mrc
+	eco-case-oronsay_mrc eco-gate-case-oronsay_mrc eco-digest-case bench-case-no-weight-hold
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it, except that a
