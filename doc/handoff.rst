@@ -2,11 +2,22 @@ Hand-off to chip integration
 ============================
 
 The chip's top-level owner receives both levels of the design, ``oronsay_mrc`` and its channel
-partition ``mrc_chan``, as layout, netlist, parasitics and constraints, together with each level's clock latency and crossing reports and the top's weight latency
-report. ``make handoff`` builds every level to its routed layout and GDS where that is not yet
-done, copies the views into ``build/handoff/``, one folder per level, and then reads every view
-back (see Read-back below). It fails when a view does not read. Every file is named after its
-level, so the two folders can be merged. The rules are in ``flow/handoff.mk``.
+partition ``mrc_chan``, as layout, netlist, parasitics and constraints, together with each
+level's clock latency and crossing reports and the top's weight latency report. Every file is
+named after its level, so the two level folders can be merged. The rules are in
+``flow/handoff.mk`` and ``flow/release.mk``.
+
+Release 1.3 hands off the top changed in metal alone and the unchanged partition. ``make
+handoff`` runs ``make handoff-level`` in the build tree of the changed top (``build/release13``,
+made by ``make release-tree``), which holds the changed top and copies of the partition's routed
+files and views. The files land in ``build/release13/handoff/``, one folder per level, and every
+view is then read back (see Read-back below). The target fails when a view does not read.
+``make handoff-level`` hands off whatever levels the tree that it runs in holds, so in the main
+build it hands off release 1.2's base into ``build/handoff/``.
+
+``make handoff`` makes the change and the tree where they are missing, but it does not run the
+base check. The hand-off is therefore taken after a ``make signoff`` whose base check passed, so
+that the change stands on release 1.2's base.
 
 Files
 -----
@@ -83,6 +94,13 @@ Files
      - the sha256 of every file above, then every view that is not built, with its reason, then
        the sha256 of ``readback.txt``
      - ``make handoff``
+
+In release 1.3 the top's GDS, netlist and flow parasitics are those of the ECO stage
+(``build/oronsay_mrc_eco``, copied into the tree), and its sign-off parasitics are those of the
+change's sign-off run (``build/signoff/oronsay_mrc_eco``). The top's abstract, timing models,
+dec_clk records, standalone constraints and reports are made in the tree from the changed layout,
+and the weight latency report from the changed RTL and testbench. The partition's files are
+those of its own build and sign-off run, unchanged.
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), and the
 SRAMs use their -55 C fast corner. The routing stage's own slow and fast SPEF files hold one
@@ -267,7 +285,8 @@ figures are listed beside them, and they differ wherever the constraints changed
      - 15.5368 (-0.0109), 0.1027 (+0.0000)
 
 The top's shift setup reads 10.28 ns where the sign-off run read 13.53 ns, because the shift
-constraints now time scan_en, which that run held at 1.
+constraints now time scan_en, which that run held at 1. The table is release 1.2's. The read-back
+of release 1.3's hand-off writes the same comparison for the changed top to ``readback.txt``.
 
 Read-back
 ---------
@@ -342,33 +361,47 @@ and ``make signoff`` fails on it.
 Sign-off run
 ------------
 
-``make signoff`` builds both levels to GDS, runs the sign-off command on ``mrc_chan`` and then
-on ``oronsay_mrc`` (reports in ``build/signoff/LEVEL``), and then the project's own checks and
-their failing cases. Every step runs in a make of its own, even when an earlier one failed,
-with its log and exit status in ``build/signoff/steps/``. The table of the steps is printed
-and written to ``build/signoff/summary.txt``.
+``make signoff`` builds release 1.2's base of both levels to GDS from the frozen files and checks
+it against release 1.2 (``make base-check``). It then makes the change on the base top, runs the
+sign-off command on ``mrc_chan`` and on the changed top (reports in ``build/signoff/mrc_chan``
+and ``build/signoff/oronsay_mrc_eco``), and then the project's own checks and their failing
+cases. The top's own checks run in the tree of the changed top as ``make release-NAME``. Every
+step runs in a make of its own, even when an earlier one failed, with its log and exit status in
+``build/signoff/steps/``. Only a failed base check stops the run, because no change may be made
+on another base. The table of the steps is printed and written to ``build/signoff/summary.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Steps
      - Targets
-   * - Build
+   * - Build of the base
      - ``route-mrc_chan``, ``gds-mrc_chan``, ``views-mrc_chan``, ``route-oronsay_mrc``,
        ``gds-oronsay_mrc``
+   * - Base check, which stops the run when it fails
+     - ``base-check``
+   * - Change
+     - ``eco-sources``, ``eco-synth``, ``eco-oronsay_mrc``
    * - Sign-off command
-     - ``signoff-mrc_chan``, ``signoff-oronsay_mrc``
+     - ``signoff-mrc_chan``, ``signoff-oronsay_mrc_eco``
    * - Own checks
-     - ``check-mrc_chan``, ``scan-sim-mrc_chan``, ``scan-sim-oronsay_mrc``,
-       ``xcheck-oronsay_mrc``, ``clock-report-mrc_chan``, ``clock-report-oronsay_mrc``,
-       ``crossing-report-mrc_chan``, ``crossing-report-oronsay_mrc``, ``flat-timing``,
-       ``clock-window``, ``tm2-spacing``, ``top-floorplan``, ``antenna-strict``, ``bench-sim``,
-       ``test-hold-oronsay_mrc``, ``breakdown``, ``spare-report``, ``gds-digest``
+     - ``check-mrc_chan``, ``scan-sim-mrc_chan``, ``release-scan-sim-oronsay_mrc``,
+       ``release-xcheck-oronsay_mrc``, ``clock-report-mrc_chan``,
+       ``release-clock-report-oronsay_mrc``, ``crossing-report-mrc_chan``,
+       ``release-crossing-report-oronsay_mrc``, ``release-flat-timing``,
+       ``release-clock-window``, ``release-tm2-spacing``, ``top-floorplan``,
+       ``release-antenna-strict``, ``release-bench-sim``, ``release-test-hold-oronsay_mrc``,
+       ``release-breakdown``, ``release-spare-report``, ``eco-masks``, ``eco-moved-oronsay_mrc``
    * - Failing cases
      - ``check-case-mrc_chan``, ``scan-sim-case-broken_chain``, ``scan-sim-case-untied_spare``,
        ``xcheck-case-no_reset``, ``tm2-spacing-case``, ``top-floorplan-case``,
        ``antenna-strict-case``, ``breakdown-case``, ``abstract-readback-case``,
-       ``spare-report-case``, ``clock-window-case``, ``eco-case-oronsay_mrc``
+       ``spare-report-case``, ``clock-window-case``, ``eco-case-oronsay_mrc``,
+       ``eco-gate-case-oronsay_mrc``
+
+``top-floorplan`` reads the base's placed top, which the change does not alter. The failing
+cases run on the base build, except ``spare-report-case``, whose last case reads the changed
+top. ``make handoff`` is not a step of ``make signoff`` and runs after it.
 
 A sign-off step passes when the command exits with 0, that is with SIGNOFF PASS or SIGNOFF
 OPEN, since the command applies the rows of ``signoff/pending`` that carry a colon itself.
