@@ -564,8 +564,25 @@ centre. ``make picture-oronsay_mrc`` draws ``final.png``.
 Metal-only changes
 ------------------
 
-``make eco-oronsay_mrc ECO=eco/NAME.txt`` changes the routed top in metal alone, as the
-specification's section on metal-only changes requires. It reads ``final.odb`` of the base
+The ECO stage changes the routed top in metal alone, as the specification's section on
+metal-only changes requires, and takes a change of function with its RTL. Release 1.3 is its
+first use: the weight hold bit, CTRL bit 1 (the specification's The weight hold change), made
+from the list ``eco/weight_hold.txt`` with 10 spare cells of 5 groups. It follows the hold trial
+R12-ECO, which kept the function (below).
+
+The frozen RTL and testbench stay those of release 1.2, so that make rebuilds the base from
+them. The change's RTL and testbench are a patch (``ECO_PATCH``, by default
+``eco/weight_hold.patch``). ``make eco-sources`` (``flow/eco_sources.py``) copies every file that
+``design.json`` names, and ``design.json`` itself, into ``build/eco_src``, applies the patch to
+the copies and writes a ``design.json`` there that names the copies. It fails when the patch does
+not apply whole and without fuzz, or when the patched ``design.json`` names a file that is not
+there. ``make eco-synth`` synthesizes the changed RTL as the base was synthesized, with the same
+script, constraints and kept units and the partition as a black box, into
+``build/oronsay_mrc_eco_synth/synth.v``. The equivalence check of the change's sign-off proves
+the changed layout against that netlist. With ``ECO_PATCH`` empty the change is a trial that
+keeps the base's function, and the base's own ``synth.v`` takes its place.
+
+``make eco-oronsay_mrc ECO=eco/NAME.txt`` makes the change. It reads ``final.odb`` of the base
 (``ECO_BASE``, by default ``build/oronsay_mrc``) and writes its results to
 ``build/oronsay_mrc_eco``. The list is a committed text file with one connection a line, and
 ``#`` starts a comment:
@@ -588,7 +605,18 @@ specification's section on metal-only changes requires. It reads ``final.odb`` o
    * - ``disconnect INSTANCE/PIN``
      - The pin leaves its net.
 
-Names are written as the timing reports print them (``u_align/ws_var[14]$_DFFE_PN0P_/D``).
+Names are written as the timing reports print them (``u_align/ws_var[14]$_DFFE_PN0P_/D``). A
+net that does not exist is made on its first line, and the list names the change's own nets
+``eco_*``. A pin that no line names keeps its net, so a spare input that must stay low stays on
+its tie (the commit mux's A1 in the weight hold list).
+
+A new register is written with ``connect`` lines alone. A spare flop's CLK joins a leaf of its
+clock, with the gate above that leaf named. Its RESET_B joins the reset net of the same domain,
+or for a bit without a reset the output of a spare inverter whose input stays tied low. Its D
+and Q join the change's logic on new nets. Its scan link cuts a chain between two registers of
+the same leaf: the flop's SCD joins the Q net of the first, the second's SCD joins the flop's Q,
+and SCE joins a branch of scan_en. The chain then grows by one register and stays whole.
+
 The stage first resolves every line, writes what it will do to ``eco.plan.rpt`` and lists the
 touched nets: each net that gains or loses a pin. It stops before any change if a touched net
 is a supply net or is wired on Metal5 or above, because those layers must stay as they lie
@@ -623,7 +651,8 @@ Metal5 and above can not be mended in metal below it (run R12-ECO).
    * - File in ``build/oronsay_mrc_eco``
      - Content
    * - ``base.def``, ``synth.v``
-     - the base's routed DEF and synthesized netlist, copied at the start of the stage
+     - the base's routed DEF and the changed RTL's netlist (the base's own for a trial), copied
+       at the start of the stage
    * - ``final.odb``, ``final.def``, ``final.v``, ``final_slow.spef``, ``final_fast.spef``
      - the changed layout, netlist and parasitics
    * - ``final.gds``
@@ -639,6 +668,9 @@ Metal5 and above can not be mended in metal below it (run R12-ECO).
      - every net whose wiring differs from ``base.def``, with its layers
    * - ``final.slow.rpt``, ``final.fast.rpt``, ``ends.rpt``
      - timing by clock after the change, and the slack of each listed pin before and after it
+   * - ``moved/moved.MODE.CORNER.rpt``
+     - every end whose slack the change moves by more than 0.02 ns, with its cause (``make
+       eco-moved-oronsay_mrc``)
 
 ``flow/eco_compare.py`` writes ``eco.wiring.rpt``. It fails, and the stage with it, if the cells,
 fill, ports or supply wiring differ from the base, if a net beyond the touched ones differs, or
@@ -648,11 +680,27 @@ The change is signed off by ``signoff/oronsay_mrc_eco.toml``, which includes the
 limits and its other settings (``signoff/oronsay_mrc.common.toml``) and adds a frozen table. It
 compares the final DEF with ``base.def`` and holds the base layers with all fill, the ports,
 their pins and order, the outline and every wire and via on Via4, Metal5, TopVia1, TopMetal1,
-TopVia2 and TopMetal2.
+TopVia2 and TopMetal2. It reads the changed copies' ``design.json``, so the testbench, coverage
+and mutants run on the changed RTL and the equivalence check proves the layout against the
+stage's ``synth.v``. The configuration copy's crossing entry in the common file names the RTL's
+registers, so the new bit's copy between spare_g02_flop1 and spare_g03_flop1 has an entry of
+its own.
 
-The hold trial's list ``eco/hold_trial.txt`` is written by ``make eco-pick-oronsay_mrc``
-(``flow/eco_pick.tcl``) from the base's routed database at the fast corner in the functional
-mode. It takes the register D pins of the top with the least hold slack and gives each the
+For release 1.3 the stage joins three spare flops (the register, its hclk hold copy and its
+clk_smp copy), the next-state mux, the read-back and-or-invert with its inverter, a delay cell
+ahead of the hold copy, a buffer halfway to the weight engine and the commit mux, and links the
+three flops into chains 0 and 1. It reroutes 34 nets, all on Metal1 to Metal4, and no other. The
+gate check holds the two gated leaves to u_ahb/u_gate_cfg_hold and u_ahb/u_gate_cfg_take, which
+the list names by their wrappers, and hclk's free leaf to none. ``make signoff`` then runs
+the top's own checks and makes its views in the tree ``build/release13`` (Scan, reset, antenna
+and spare checks, section Checks of the metal-only change).
+
+The hold trial R12-ECO came first. On release run R12's routed top it inserted spare delay cells
+in front of three register D pins without a change of function, and showed that the stage
+routes only the touched nets and that its sign-off holds the upper layers (run R12-ECO). Such a
+trial now runs with ``ECO_PATCH`` empty. The trial's list ``eco/hold_trial.txt`` is written by
+``make eco-pick-oronsay_mrc`` (``flow/eco_pick.tcl``) from the base's routed database at the
+fast corner in the functional mode. It takes the register D pins of the top with the least hold slack and gives each the
 nearest free spare delay cell (an sg13g2_dlygate4sd3_1 named ``spare_*``) within 100 um, the
 spare groups' reach, skipping a pin whose net is wired on Metal5 or above. ``pick.rpt`` lists
 the candidates.
