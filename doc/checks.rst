@@ -330,8 +330,8 @@ the partition. An allowed layer that is unchanged passes.
    * - a copy of ``eco/base_files.sha256`` with the first digit of its first sum changed
      - ``sha256sum`` reports that file as ``FAILED``
 
-Each check fails, and the target passes. The case needs the tree of the changed top and is not
-among the steps of ``make signoff``.
+Each check fails, and the target passes. The case needs the tree of the changed top and runs
+among the failing cases of ``make signoff``.
 
 Moved ends
 ~~~~~~~~~~

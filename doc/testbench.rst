@@ -165,9 +165,9 @@ those weights are all the same, so the reads must return the held weights exactl
 the end must equal the last line of weights.hex. The weights in use at the partitions are
 checked through the words, which the model computes with them.
 
-``make bench-case-no-weight-hold`` runs weight_hold on the RTL of release 1.2 (commit
-f18bba1), which the target writes into ``$(BUILD)/bench/release_1_2`` with git, and passes
-only if the run fails on a word of hold_commits.
+``make bench-case-no-weight-hold`` runs weight_hold of the changed bench on the committed RTL,
+which is release 1.2's, and passes only if the run fails on a word of hold_commits. It runs in CI
+and among the failing cases of ``make signoff``.
 
 Port checks
 -----------
