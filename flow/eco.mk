@@ -138,3 +138,14 @@ eco-moved-oronsay_mrc: $(ECO_DIR)/final.def flow/eco_moved.tcl
 			MOVED=$(ECO_DIR)/moved/moved.$$run.rpt LIMIT=$(ECO_MOVED_LIMIT)); \
 		echo "$$run: $$(wc -l < $(ECO_DIR)/moved/moved.$$run.rpt) ends moved by more than $(ECO_MOVED_LIMIT) ns"; \
 		cat $(ECO_DIR)/moved/moved.$$run.rpt; done
+
+# the change's window of the routed top: its nets by layer over the cells, its spares in white
+ECO_PICTURE_AREA ?= 180,1040,800,1320
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/eco.png
+
+$(ECO_DIR)/eco.png: $(ECO_DIR)/final.def flow/eco_picture.py
+	python3 flow/eco_picture.py --def $< --lef $(CELL_LEF) --nets $(ECO_DIR)/eco.nets --area $(ECO_PICTURE_AREA) \
+		$$(sed 's/#.*//' $(ECO) | grep -o 'spare_g[0-9]*_[a-z0-9]*' | sort -u | sed 's/^/--used /') --svg $(ECO_DIR)/eco.svg
+	convert $(ECO_DIR)/eco.svg $@

@@ -106,8 +106,11 @@ def main():
             colour = COLOURS.get(layer)
             if colour is None:
                 sys.exit(f"eco picture: net {name} has wire on {layer}, above the change's layers")
-            out.append(f'<line x1="{sx(ax / units):.1f}" y1="{sy(ay / units):.1f}" x2="{sx(bx / units):.1f}" '
-                       f'y2="{sy(by / units):.1f}" stroke="{colour}" stroke-width="3"/>')
+            # wires are drawn as thin rectangles, which every SVG renderer fills alike
+            left, right = sorted((sx(ax / units), sx(bx / units)))
+            top, bottom = sorted((sy(ay / units), sy(by / units)))
+            out.append(f'<rect x="{left - 1.5:.1f}" y="{top - 1.5:.1f}" width="{right - left + 3:.1f}" '
+                       f'height="{bottom - top + 3:.1f}" fill="{colour}"/>')
     out.append("</svg>")
     if drawn != len(touched):
         sys.exit(f"eco picture: {len(touched) - drawn} of the touched nets are not in {args.def_path}")
