@@ -130,14 +130,21 @@ eco_moved_session = $(top_env) BUILD_DIR=$(1) CORNERS=$(3) SDC=constraints/orons
 
 .PHONY: eco-moved-oronsay_mrc
 
+# The clock leaves that the list joins are timed too: each sink's arrival before and after.
+eco_leaves = $$(sed 's/\#.*//' $(ECO) | awk '$$1 == "connect" && $$4 == "gate" {print $$3}' | sort -u)
+
 eco-moved-oronsay_mrc: $(ECO_DIR)/final.def flow/eco_moved.tcl
 	@mkdir -p $(ECO_DIR)/moved
-	@for run in $(ECO_MOVED_RUNS); do mode=$${run%.*}; corner=$${run#*.}; \
-		$(call eco_moved_session,$(ECO_BASE),$$mode,$$corner,$(ECO_DIR)/moved/base.$$run.txt,); \
+	@leaves="$(eco_leaves)"; for run in $(ECO_MOVED_RUNS); do mode=$${run%.*}; corner=$${run#*.}; \
+		$(call eco_moved_session,$(ECO_BASE),$$mode,$$corner,$(ECO_DIR)/moved/base.$$run.txt,LEAVES="$$leaves" \
+			LEAF_REPORT=$(ECO_DIR)/moved/leaves.base.$$run.txt); \
 		$(call eco_moved_session,$(ECO_DIR),$$mode,$$corner,$(ECO_DIR)/moved/eco.$$run.txt,BASE_REPORT=$(ECO_DIR)/moved/base.$$run.txt \
-			MOVED=$(ECO_DIR)/moved/moved.$$run.rpt LIMIT=$(ECO_MOVED_LIMIT)); \
+			MOVED=$(ECO_DIR)/moved/moved.$$run.rpt LIMIT=$(ECO_MOVED_LIMIT) LEAVES="$$leaves" \
+			LEAF_REPORT=$(ECO_DIR)/moved/leaves.eco.$$run.txt); \
 		echo "$$run: $$(wc -l < $(ECO_DIR)/moved/moved.$$run.rpt) ends moved by more than $(ECO_MOVED_LIMIT) ns"; \
-		cat $(ECO_DIR)/moved/moved.$$run.rpt; done
+		cat $(ECO_DIR)/moved/moved.$$run.rpt; \
+		python3 flow/eco_leaves.py --base $(ECO_DIR)/moved/leaves.base.$$run.txt --eco $(ECO_DIR)/moved/leaves.eco.$$run.txt \
+			--run $$run || exit 1; done
 
 # the change's window of the routed top: its nets by layer over the cells, its spares in white
 ECO_PICTURE_AREA ?= 180,1040,800,1320

@@ -23,6 +23,21 @@ foreach {kind delay} {setup max hold min} {
 }
 close $report
 
+# clock arrival at every register that a joined leaf drives, in the base and after the change
+if {[info exists ::env(LEAVES)]} {
+    set leaf_report [open $::env(LEAF_REPORT) w]
+    foreach leaf $::env(LEAVES) {
+        foreach pin [get_pins -quiet -of_objects [get_nets $leaf] -filter "direction == input"] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq ""} {
+                continue
+            }
+            puts $leaf_report [format "%s %s %.4f" $leaf [plain [get_full_name $pin]] $arrival]
+        }
+    }
+    close $leaf_report
+}
+
 if {![info exists ::env(BASE_REPORT)]} {
     exit
 }
