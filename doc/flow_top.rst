@@ -311,7 +311,7 @@ padding, so the later stages set it again when they open their checkpoint, and t
 for the filler placement, which would otherwise leave those sites empty.
 
 In run R12 the farthest register lies 96.0 um from a free spare flop, and the routed top holds
-18,127 cells of its own other than spares after the shift repair (18,442 in R11), with 644
+18,153 cells of its own other than spares after the shift repair (18,442 in R11), with 644
 spares. The shift repair added 54 cells against R11's 21, most of them on capture paths from
 the clk_smp branch into the clk_qtr branch, which this tree brings closer to the hold margin.
 

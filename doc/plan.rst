@@ -1166,7 +1166,10 @@ top included. The spare report (``make spare-report``) reads each level's routed
 every group's place and contents and the farthest register of the level from a group with a
 free flop, as the straight distance between their places, which must be at most 100 um (a
 routed connection is then at most about 141 um). It fails on a spare input that is not tied, on a spare
-that is connected beyond its ties, and on a planned group that is missing.
+that is connected beyond its ties, and on a planned group that is missing. On a layout changed
+in metal alone it reads the change's connection list too, lists the spares in use and what each
+group has left, measures the reach of the free flops again, and fails on a spare in use that the
+list does not name or a listed spare that is not in use.
 
 .. list-table::
    :header-rows: 1
@@ -1186,7 +1189,7 @@ that is connected beyond its ties, and on a planned group that is missing.
    * - oronsay_mrc
      - 46
      - 644
-     - 18,127
+     - 18,153
      - 3.43%
      - 96.0 um
 

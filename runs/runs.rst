@@ -318,6 +318,65 @@ after the stage, area the instance area in um2.
      - 18,797
      - 387,547
      - ``r12_eco_trial.rst``
+   * - R13a
+     - oronsay_mrc
+     - weight hold change, first list (hold copy in spare_g03_flop0) on the rebuilt base: logic
+       checks pass, spare reach 113.9 um after the change
+     - not timed in sign-off
+     - 0
+     - not timed in sign-off
+     - 0
+     - 0
+     - 18,797
+     - not kept
+     - ``r13_release_1_3.rst``
+   * - R13b
+     - oronsay_mrc
+     - hold copy in spare_g02_flop1: its fast hold 0.135 ns on the flow's extraction, 0.390 ns
+       with spare_g02_delay ahead of it
+     - +2.576 (flow, slow)
+     - 0
+     - +0.100 (flow, fast)
+     - 0
+     - 0
+     - 18,797
+     - not kept
+     - ``r13_release_1_3.rst``
+   * - R13c
+     - both
+     - a make in the changed top's tree rebuilt the base top through links: base check failed
+       on 13 of the top's 15 digests
+     - not timed
+     - not timed
+     - not timed
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - ``r13_release_1_3.rst``
+   * - R13d
+     - oronsay_mrc
+     - sign-off of the change: 30 checks pass, crossings (entry on the old flop) and record fail
+     - +1.786 (slow, top)
+     - 0
+     - +0.114 (fast, top)
+     - 0
+     - 0
+     - 18,797
+     - 387,547
+     - ``r13_release_1_3.rst``
+   * - R13
+     - both
+     - make signoff from a clean checkout of the release commit (release 1.3): base rebuilt and
+       checked, change made, SIGNOFF PASS for mrc_chan and oronsay_mrc_eco
+     - +0.431 (slow, partition), +1.786 (slow, top)
+     - 0
+     - +0.104 (fast, partition), +0.114 (fast, top)
+     - 0 and 0
+     - 0
+     - 7,663 and 18,153 other cells, 10 spares in use at the top
+     - 130,898 and 387,547
+     - ``r13_release_1_3.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

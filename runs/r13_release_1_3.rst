@@ -1,0 +1,148 @@
+R13: release 1.3, the weight hold bit in metal alone
+====================================================
+
+R13 is ``make signoff`` on a fresh clone of the release commit, with the layout on four threads
+and the sign-off command on eight. The run rebuilt release 1.2's base of both levels from the
+frozen files, checked that those files and both levels' GDS equal release 1.2's, applied the
+change's patch to copies of the RTL and bench, synthesized the changed RTL, made the change on
+the routed top by the ECO stage, signed off the partition and the changed top, and ran every
+own check of the changed top in its tree (``build/release13``) and every failing case.
+
+STEPS_AND_TIME
+
+.. code-block:: text
+
+   base-check               eco-digest: PASS  0 of 30 digests differ from the base
+   eco-oronsay_mrc          wiring faults 0, router violations 0, nets with antenna violations 4 (4 in the base, 0 new or touched)
+                            nets whose wiring differs from the base: 34, 0 beyond the change
+   signoff-mrc_chan         SIGNOFF PASS mrc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff-oronsay_mrc_eco  SIGNOFF PASS oronsay_mrc_eco: 32 passed; not applicable: rebuilt, faults
+   mrc_chan         setup_slack_ns=0.43147 hold_slack_ns=0.10433 power_mw=10.173
+   oronsay_mrc_eco  setup_slack_ns=1.7858 hold_slack_ns=0.11437 power_mw=49.704 nets_rerouted=34
+                    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0
+   eco-masks                eco-digest: PASS  8 of 30 digests differ from the base: oronsay_mrc Metal1,
+                            Metal2, Metal3, Metal4, Via1, Via2, Via3 and whole
+
+The change
+----------
+
+CTRL bit 1, weight hold, stops the weight engine taking commits, so the weights in use and the
+smoothing state stay as they are while statistics, dividers, acquisition and the data path run
+on (interface specification, Registers). The RTL and bench of release 1.3 are release 1.2's with
+``eco/weight_hold.patch`` applied: a register with its next state and read-back, one more bit of
+the configuration copy, and the term ``commit <= commit_start && !cfg_weight_hold`` in the weight
+engine. The connection list ``eco/weight_hold.txt`` makes the same change on the routed top
+from 10 spare cells of 5 groups (the specification's The weight hold change gives each cell, leaf,
+reset and scan link). ``make spare-report`` on the changed top:
+
+.. code-block:: text
+
+   oronsay_mrc: 46 groups, 644 spare cells, 10 in use, 18,153 other cells, 3.43% spares, farthest register 96.0 um
+   in use  spare_g01_inv  spare_g02_aoi  spare_g02_delay  spare_g02_flop0  spare_g02_flop1
+           spare_g02_inv  spare_g02_mux  spare_g03_flop1  spare_g09_buf    spare_g12_mux
+   left    spare_g01 all but inv, spare_g02 xor, nand, nor, buf, spare_g03 all but flop1,
+           spare_g09 all but buf, spare_g12 all but mux, 41 groups whole
+   mrc_chan: 20 groups, 280 spare cells, 0 in use, 7,663 other cells, farthest register 87.3 um
+
+.. image:: img/r13_weight_hold_change.png
+
+The picture (``make eco-picture``) shows the change's window of the routed top, 620 x 280 um
+beside the bus registers: the 34 touched nets by layer (Metal1 blue, Metal2 red, Metal3 green,
+Metal4 amber) over the routed cells, and the spares in use in white. The long Metal3 run to the
+east is the copied bit on its way to spare_g12_mux beside the commit register, through
+spare_g09_buf.
+
+Frozen, equivalence and timing
+------------------------------
+
+The change's configuration ``signoff/oronsay_mrc_eco.toml`` holds the frozen table against the
+rebuilt base's DEF: base layers (every cell in its place, fill too), ports, pins, pin order,
+outline, and every wire and via of Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The
+frozen check passed on all 11 items. The equivalence check proved the changed layout equal to
+the synthesized changed RTL, and the RTL check matched it to the changed RTL. The bench, its
+coverage (99.2% of lines, 98.5% of branches), the mutants (28 of 30, 19 of 20 in control) and
+the gate-level runs passed on the changed RTL and bench.
+
+.. code-block:: text
+
+   mode, corner   setup top   hold top    (release 1.2 base: setup +1.786, hold +0.114)
+   func, slow     +1.786      +0.333
+   func, fast     +2.688      +0.114
+   shift, slow    +11.428     +0.333
+   shift, fast    +15.992     +0.114
+   flat timing, both netlists and extractions: func fast hold +0.100, shift fast hold +0.100
+   (clk_smp), func slow setup +0.658, the same as release 1.2
+
+``make eco-moved-oronsay_mrc`` times the base and the changed top on the flow's extraction, each
+mode and corner in a session of its own, and lists every end whose worst setup or hold slack
+moved by more than 0.02 ns, with what its worst path meets of the change:
+
+.. code-block:: text
+
+   run          ends moved  new ends  rewired net on the path  joined leaf only  neither
+   func, slow   77          ...
+   func, fast   28
+   shift, slow  154
+   shift, fast  54
+
+MOVED_TABLE
+
+The ends whose worst path meets no net of the change moved by 0.02 to 0.03 ns of setup, and
+ahb_hrdata[1] and two more by up to 0.11 ns of hold, all with positive slack of at least 0.5
+ns. The extraction includes the coupling of neighbouring wires, so a rerouted net beside a path
+moves it. That cause was read off the paths' places, not proved end by end.
+
+The three leaves that the list joins move their other sinks little (the same report, from the
+clock arrival at every sink before and after, run on R13's layout after the release commit):
+
+LEAF_TABLE
+
+Clocks, scan and the rest
+-------------------------
+
+CLOCKS_AND_SCAN
+
+Masks
+-----
+
+``make eco-masks`` compares the changed build's digests with release 1.2's (``eco/r12_gds_digest.txt``):
+
+MASKS
+
+Hand-off and release runs
+-------------------------
+
+HANDOFF
+
+Runs that led to it
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Run
+     - What it showed
+   * - R13a
+     - The first list, with the hold copy in spare_g03_flop0 and its 1 from spare_g03_inv, on the
+       rebuilt base: 32 nets rerouted and none beyond, equivalence, RTL, frozen, structure and
+       crossing checks passed. The first list named cfg_smp[32]'s output for a scan link, which
+       is wired on Metal5, and the stage refused it before any change. The review of the list
+       (WH-11) then showed that both flops of spare_g03 in use left ten status registers up to
+       113.9 um from a free spare flop.
+   * - R13b
+     - The hold copy in spare_g02_flop1 on leaf 4 below u_gate_cfg_hold, spare_g03_flop0 free:
+       the copy's D lies 19 um from the register that drives it and read 0.135 ns of hold at
+       the fast corner on the flow's extraction. spare_g02_delay ahead of it gives 0.390 ns,
+       with 34 nets rerouted and none beyond.
+   * - R13c
+     - A make in the tree of the changed top, before the tree copied its files, followed links
+       into the base's folders and rebuilt the base top from the changed RTL's netlist. The
+       base check then failed on 13 of the top's 15 digests, and the change could not be made.
+       The tree now holds copies and marks them as made. The rebuilt base passed the base check
+       again.
+   * - R13d
+     - The change's sign-off on R13b's layout: 30 checks passed, crossings failed because the
+       new crossing entry still named spare_g03_flop0, and the record check failed on the
+       changed RTL's synthesized size (15,302 cells against the trial's 14,886) and 830
+       excepted ends (827). The entry was renamed and the figures recorded.

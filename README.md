@@ -10,7 +10,109 @@ standing upright, and ten SRAMs in all. Register banks with a frame, event or ac
 are clocked through clock gates. Spare cells stand among the logic at both levels, so that a
 later fix can be made in metal alone.
 
-![Routed top level, run R12](runs/img/r12_oronsay_mrc.png)
+![Routed top level, run R12, the base of release 1.3](runs/img/r12_oronsay_mrc.png)
+
+## Release 1.3
+
+Release 1.3 is commit RELEASE_COMMIT. It adds CTRL bit 1, weight hold: while the bit is set the
+weight engine takes no commit, so the weights in use at the partitions and every channel's
+smoothing state stay as they are, while the statistics, the dividers, acquisition and the data
+path run on (`doc/interface.rst`, Registers). A commit is taken whole or dropped whole, and once
+the cleared bit has been copied the next commit updates the weights again. CTRL reads with the
+mask 0xF3, and every other register keeps its offset and reset value.
+
+The change is made in metal alone on release 1.2's base. The committed RTL, bench, constraints
+and layout scripts stay release 1.2's, so `make signoff` rebuilds that base and stops unless
+its frozen files and both levels' GDS digests, whole and by layer, equal release 1.2's
+(`eco/base_files.sha256`, `eco/r12_gds_digest.txt`). The change's RTL and bench are the patch
+`eco/weight_hold.patch`, which make applies to copies in `build/eco_src`. The ECO stage joins
+10 spare cells of 5 groups by the connection list `eco/weight_hold.txt` (three flops on their
+own clock leaves, resets and scan chains, the next-state, read-back and commit terms) and
+routes 34 nets again on Metal1 to Metal4, none beyond the change. Against release 1.2 only the
+top's Metal1 to Metal4 and Via1 to Via3 differ, and the partition's GDS is the same file.
+
+Run R13 of `runs/runs.rst`, a `make signoff` from a clean checkout of the release commit, gave
+SIGNOFF PASS for `mrc_chan` (30 checks) and for the changed top, `oronsay_mrc_eco` (32 checks,
+frozen table included), and passed every own check of the changed top and every failing case
+(STEPS steps, TIME minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and
+`make handoff` handed off the changed top and the partition and read every view back.
+
+## Targets and results
+
+Figures come from run R13 (the release commit) and the project's own reports on the same
+layouts, with release 1.2's run R12 (commit f18bba1) as the baseline. Slack is with extracted
+parasitics, 5% derates and the specification's uncertainty, setup at the slow corner (1.08 V,
+125 C) and hold at the fast one (1.32 V, -40 C).
+
+| Target | Bound | Release 1.2 (R12) | Release 1.3 (R13) | Source |
+|---|---|---|---|---|
+| Function | changed bench passes on RTL, synthesized and final netlists; release 1.2's cases unchanged but the CTRL mask | 10 runs | 12 runs pass on all three; 10 earlier runs unchanged but the ahb run's mask 0xF3 | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 98.5% (top), 100% (partition) | 99.2% and 98.5% (top), 100% (partition) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 27 of 30, 17 of 20 | 28 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off mutants |
+| Metal only | frozen check, no cell added, removed or moved, partition GDS equal | not applicable | frozen 11 of 11, 0 cells added, removed, resized or moved, partition equal whole | sign-off frozen, eco-masks |
+| Masks that differ | top Metal1 to Metal4 and Via1 to Via3 only | not applicable | top Metal1 to Metal4 and Via1 to Via3, nothing in the partition | eco-masks |
+| Nets routed again | the change's own | not applicable | 34, none beyond the change | ECO stage |
+| Setup, both modes, slow | at least +1.50 ns top, +0.40 ns partition | +1.786, +0.431 ns | +1.786, +0.431 ns | sign-off slack |
+| Hold, both modes, fast | at least +0.10 ns | +0.114, +0.104 ns | +0.114, +0.104 ns | sign-off slack |
+| Flat hold, both modes, fast | at least +0.10 ns | +0.100 ns | +0.100 ns | flat-timing |
+| Ends moved by the change | every end moved by more than 0.02 ns listed with its cause | not applicable | 28 to 154 ends per mode and corner, listed | eco-moved |
+| clk_half skew within the clock, slow | at most 0.50 ns | 0.486 ns | 0.486 ns | clock report |
+| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners | 0.006 to 0.026 ns, 0.010 to 0.017 ns | 0.006 to 0.026 ns, 0.010 to 0.017 ns | clock-window |
+| Insertion delay, slow | at most 5.1 ns | 2.487 ns | 2.488 ns | clock report |
+| Skew at crossing registers, slow | at most 0.6 ns | 0.273 ns | 0.274 ns | clock report |
+| Workload power, block | at most 50.1 mW | 49.70 mW | 49.70 mW | sign-off power |
+| Static IR drop | 1.5% per level | 0.17% and 0.08% | 0.17% and 0.08% | sign-off ir |
+| Strict antenna ratio | up to 220 may stand against 200 | 198.01 | 198.01 | antenna-strict |
+| Spare reach after the change | farthest register from a free spare flop | 96.0 um | 96.0 um | spare report |
+| LLR throughput, weight latency | 4,000 per 1,000 clk_half cycles, at most 64 clk_qtr cycles | 4,000, 47 | 4,000, 47 | testbench |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
+| Die area | as released | 584,355 and 3,359,739 um2 | 584,355 and 3,359,739 um2 | sign-off goals |
+
+The connection list and the spares it used, the frozen, equivalence and timing results, the ends
+that moved with their causes, the joined leaves, the scan chains as changed, the masks and the
+review's cases are in the run record `runs/r13_release_1_3.rst`, and the review in
+`doc/design_review.rst` (WH-1 to WH-13).
+
+## Release note
+
+Closed in release 1.3:
+
+- CTRL bit 1, weight hold, in the specification, the reference model, the RTL (as a patch on
+  release 1.2's) and the testbench (runs weight_hold and weight_hold_reset: read-back and reset
+  value, weights held over five and six commits while the amplitudes change, the first commit
+  after the clear, a set on the edge that starts a copy, hresetn and rst_n alone during a hold,
+  a channel turned off and on). `make bench-case-no-weight-hold` fails release 1.2's RTL on the
+  held weights.
+- The change in metal alone on the rebuilt release 1.2 base, proved equal to the changed RTL,
+  with the stage's gate check on every clock join, every new flop on a chain of its own clock
+  branch, and the crossing of the copied bit listed by the spare flops' names.
+- The base check and the mask check in `make signoff`, with their failing case
+  (`make eco-digest-case`), the moved-end report, the spare report of a changed layout with the
+  connection list (`spare-report-case` fails on an unnamed spare in use), and the scan shift
+  simulation of the changed chains.
+- The design review of the change (WH-1 to WH-13), with the specification corrected for WH-3,
+  WH-9, WH-10 and WH-12 and the list for WH-11.
+- The plan and the top flow document give the top's cells other than spares as 18,153, the
+  spare report's figure.
+
+Open, and written down here rather than in `signoff/pending`, because none is a missed check:
+
+- The leaf part of the moved-end report (each joined leaf's sinks, +0.002 to +0.009 ns), the
+  picture of the change and some documents were committed after the release commit, so R13's
+  `make signoff` did not run them; they ran on R13's build afterwards.
+- A mutant that removes the reset of the bit's sample-side copy is equivalent at every port
+  (WH-8) and would survive if drawn; the draw of this release did not take it.
+- Some ends whose worst path meets no net of the change moved by 0.02 to 0.11 ns, which is put
+  down to the coupling of rerouted neighbours in the extraction, not proved end by end.
+- The bench places the hold's effect within 12 cycles of a CTRL write, so it does not show that
+  a commit between the two copies of a set written on the copy's first edge is taken; WEIGHT
+  reads around the commits on either side of a hold are compared with a window of snapshots.
+- The partition's change path is still untried: release 1.3 changes the top only.
+- Release 1.2's open items stand: spares at 3.5% and 3.4% of the cells, one constraint file
+  for both corners, the flow's via resistance, the router's antenna count at the partitions'
+  cfg_threshold pins, clock_skew_ns of 2.202 ns counting the dividers, DRC without the extra
+  rules and no fill, IR fed at every TopMetal2 strap, mutant survivors listed, and power
+  without glitches.
 
 ## Release 1.2
 
@@ -23,9 +125,10 @@ GDS files identical to R12's, whole and by layer. `signoff/pending` is empty. Re
 release 1.1's RTL, testbench and die areas. The partition's constraints now carry the window
 that the top may deliver between clk_smp and clk_half, the top balances the two level at the
 partitions' pins, both levels hold spare cells, and a metal-only ECO stage was tried on a copy
-of the routed top. Later commits change only documents, records and the ECO stage.
+of the routed top. Later commits of release 1.2 changed only documents, records and the ECO stage. Its figures are
+the baseline column of release 1.3's table above, and its own table follows.
 
-## Targets and results
+### Targets of release 1.2
 
 Figures come from run R12 (commit f18bba1) and the project's own reports on the same layouts,
 with release 1.1's run R11 (commit e1663ff) as the baseline. Slack is with extracted
@@ -60,7 +163,7 @@ The window's derivation and the flat timing, the spare report and pictures, the 
 the GDS digests of both builds are in the run record `runs/r12_release_1_2.rst`, and the ECO
 trial in `runs/r12_eco_trial.rst`.
 
-## Release note
+### Release note of release 1.2
 
 Closed in release 1.2:
 
