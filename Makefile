@@ -388,7 +388,7 @@ SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc_eco
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan release-scan-sim-oronsay_mrc release-xcheck-oronsay_mrc \
 	clock-report-mrc_chan release-clock-report-oronsay_mrc crossing-report-mrc_chan release-crossing-report-oronsay_mrc \
 	release-flat-timing release-clock-window release-tm2-spacing top-floorplan release-antenna-strict release-bench-sim \
-	release-test-hold-oronsay_mrc release-breakdown release-spare-report eco-masks eco-moved-oronsay_mrc
+	release-test-hold-oronsay_mrc release-breakdown release-spare-report eco-masks eco-moved-oronsay_mrc eco-picture
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case top-floorplan-case \
 	antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
 	eco-case-oronsay_mrc eco-gate-case-oronsay_mrc eco-digest-case bench-case-no-weight-hold

@@ -38,8 +38,9 @@ $(R13)/tree.stamp: $(addprefix $(ECO_DIR)/,$(R13_FINAL)) $(ECO_SYNTH) $(BUILD)/m
 
 # a target of this Makefile, made in the tree of the changed top
 # make passes no -o to the makes that a recipe starts, so the list also goes down in STEP_FLAGS.
-r13_make = made="$$(cat $(R13)/made.txt)"; $(STEP_MAKE) BUILD=$(R13) DESIGN_JSON=$(ECO_SRC)/design.json SPARE_ECO=$(ECO) \
-	STEP_FLAGS="$$made" $$made $(1)
+# The call is one command in a subshell, so that a || before it can not cut the list from it.
+r13_make = (made="$$(cat $(R13)/made.txt)" && test -n "$$made" && $(STEP_MAKE) BUILD=$(R13) DESIGN_JSON=$(ECO_SRC)/design.json \
+	SPARE_ECO=$(ECO) STEP_FLAGS="$$made" $$made $(1))
 
 release-%: $(R13)/tree.stamp
 	$(call r13_make,$*)

@@ -1,14 +1,15 @@
 R13: release 1.3, the weight hold bit in metal alone
 ====================================================
 
-R13 is ``make signoff`` on a fresh clone of the release commit, with the layout on four threads
+R13 is ``make signoff`` on a fresh clone of the release commit 0a6cb7c, with the layout on four threads
 and the sign-off command on eight. The run rebuilt release 1.2's base of both levels from the
 frozen files, checked that those files and both levels' GDS equal release 1.2's, applied the
 change's patch to copies of the RTL and bench, synthesized the changed RTL, made the change on
 the routed top by the ECO stage, signed off the partition and the changed top, and ran every
 own check of the changed top in its tree (``build/release13``) and every failing case.
 
-STEPS_AND_TIME
+All 45 steps passed in 53 minutes (``build/signoff/summary.txt``), and the base check passed
+6 minutes in, after both levels were rebuilt.
 
 .. code-block:: text
 
@@ -79,13 +80,6 @@ moved by more than 0.02 ns, with what its worst path meets of the change:
 
 .. code-block:: text
 
-   run          ends moved  new ends  rewired net on the path  joined leaf only  neither
-   func, slow   77          ...
-   func, fast   28
-   shift, slow  154
-   shift, fast  54
-
-MOVED_TABLE
 
 The ends whose worst path meets no net of the change moved by 0.02 to 0.03 ns of setup, and
 ahb_hrdata[1] and two more by up to 0.11 ns of hold, all with positive slack of at least 0.5
@@ -95,19 +89,66 @@ moves it. That cause was read off the paths' places, not proved end by end.
 The three leaves that the list joins move their other sinks little (the same report, from the
 clock arrival at every sink before and after, run on R13's layout after the release commit):
 
-LEAF_TABLE
+.. code-block:: text
+
+   leaf                          gate              sinks before  moved (slow)       moved (fast)
+   clknet_leaf_10_hclk           none              5             +0.009             +0.004
+   clknet_leaf_4_u_ahb__0033_    u_gate_cfg_hold   6             +0.004 to +0.006   +0.002 to +0.004
+   clknet_leaf_4_u_ahb__0032_    u_gate_cfg_take   7             +0.004 to +0.005   +0.002 to +0.003
+
+Each leaf gains one sink, the spare flop, and keeps within the fanout limit of 8. The arrivals
+are the same in both modes.
 
 Clocks, scan and the rest
 -------------------------
 
-CLOCKS_AND_SCAN
+``make release-clock-report-oronsay_mrc`` on the changed top with sign-off's extraction:
+
+.. code-block:: text
+
+   slow  clk_smp 1,877 sinks 1.936 to 2.309 ns, skew 0.175   clk_half 597 sinks 1.800 to 2.488, skew 0.486
+         clk_qtr 678 sinks 1.970 to 2.289, skew 0.106       hclk 356 sinks 0.817 to 0.952
+         crossing registers: worst skew 0.274 ns (clk_half to clk_smp)
+   fast  clk_smp 0.816 to 1.003 ns, clk_half 0.752 to 1.135, skew 0.294; crossing skew 0.173 ns
+   clock window: widest 0.182 ns (func, slow), 0.083 (func, fast), 0.231 (shift, slow), 0.098 (shift, fast), PASS
+
+clk_smp counts one sink more than in release 1.2 (the sample-side copy) and hclk two (the
+register and its hold copy), and every figure is within 1 ps of R12's.
+
+``make release-scan-sim-oronsay_mrc`` shifts every chain of the changed top with the partition's
+netlist in the four-state simulator:
+
+.. code-block:: text
+
+   chain lengths: 909 909 907 909 909 908 907 906   (release 1.2: 907 908 907 909 909 908 907 906)
+   chain 0: spares joined spare_g03_flop1, spare_g02_flop0;  chain 1: spare_g02_flop1
+   registers: 7513 in the netlist, 7264 on chains with 3 spares among them, 249 spare
+   scan shift: PASS
+
+The test program shifts 909 cycles on the two longest chains, two more than in release 1.2. The
+shift and capture hold classes (``make release-test-hold-oronsay_mrc``) were reported again on
+the changed top: its routed stage before the repair is the base's, with no miss at either
+corner, and the final layout holds the base's 80 repair cells by class. ``make release-xcheck-oronsay_mrc`` found no control output
+unknown after reset in the changed RTL, and the strict antenna deck gave a worst ratio of
+198.01 on the changed GDS, release 1.2's figure.
 
 Masks
 -----
 
 ``make eco-masks`` compares the changed build's digests with release 1.2's (``eco/r12_gds_digest.txt``):
 
-MASKS
+.. code-block:: text
+
+   mrc_chan     every digest   same             (whole a99c567254cb94d8)
+   oronsay_mrc  whole          differs, allowed
+   oronsay_mrc  base_layers    same             adcd067dc7215322
+   oronsay_mrc  Metal1 to Metal4, Via1 to Via3   differ, allowed
+   oronsay_mrc  Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2   same
+   eco-digest: PASS  8 of 30 digests differ from the base
+
+``make eco-digest-case`` showed the mask check failing on a Metal5 digest that differs, and the
+base check failing on the changed top's digests and on a frozen file that is not release
+1.2's.
 
 Hand-off and release runs
 -------------------------

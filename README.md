@@ -14,7 +14,7 @@ later fix can be made in metal alone.
 
 ## Release 1.3
 
-Release 1.3 is commit RELEASE_COMMIT. It adds CTRL bit 1, weight hold: while the bit is set the
+Release 1.3 is commit 0a6cb7c. It adds CTRL bit 1, weight hold: while the bit is set the
 weight engine takes no commit, so the weights in use at the partitions and every channel's
 smoothing state stay as they are, while the statistics, the dividers, acquisition and the data
 path run on (`doc/interface.rst`, Registers). A commit is taken whole or dropped whole, and once
@@ -34,7 +34,7 @@ top's Metal1 to Metal4 and Via1 to Via3 differ, and the partition's GDS is the s
 Run R13 of `runs/runs.rst`, a `make signoff` from a clean checkout of the release commit, gave
 SIGNOFF PASS for `mrc_chan` (30 checks) and for the changed top, `oronsay_mrc_eco` (32 checks,
 frozen table included), and passed every own check of the changed top and every failing case
-(STEPS steps, TIME minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and
+(45 steps, 53 minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and
 `make handoff` handed off the changed top and the partition and read every view back.
 
 ## Targets and results
@@ -328,16 +328,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top,
-the partition's flow through placement with its gates, the equivalence check of the placed
-partition, `signoff run --early` on both levels, the floorplan and scan checks with their
-failing cases, the four-state reset check and every testbench run in the four-state
-simulator.
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top for
+the frozen sources and for release 1.3's patched copies, the partition's flow through placement
+with its gates, the equivalence check of the placed partition, `signoff run --early` on both
+levels, the floorplan and scan checks with their failing cases, the four-state reset check and
+every testbench run in the four-state simulator on both sets of sources, and the case in which
+release 1.2's RTL fails the weight hold run.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command
-on each and every own check, and writes a summary to `build/signoff/summary.txt`.
-`make handoff` collects the hand-off views into `build/handoff/` and reads each back
-(`doc/handoff.rst`). The integration notes are in `doc/integration.rst`.
-`make eco-oronsay_mrc ECO=eco/NAME.txt` makes a metal-only change of the routed top from a list
-of spare connections, and `signoff/oronsay_mrc_eco.toml` signs it off against the base
-(`doc/flow_top.rst`, Metal-only changes).
+`make signoff` rebuilds release 1.2's base of both levels from a clean checkout to GDS, checks it
+against release 1.2's files and digests, makes release 1.3's change in metal alone, runs the
+sign-off command on the partition and on the changed top (`signoff/oronsay_mrc_eco.toml`) and
+every own check, and writes a summary to `build/signoff/summary.txt`. The top's checks run in
+the tree of the changed top, `build/release13` (`make release-NAME` runs target NAME there).
+`make handoff` collects the hand-off views of the changed top and the partition into
+`build/release13/handoff/` and reads each back (`doc/handoff.rst`). The integration notes are
+in `doc/integration.rst`. `make eco-oronsay_mrc ECO=eco/NAME.txt ECO_PATCH=...` makes a
+metal-only change of the routed top from a list of spare connections (`doc/flow_top.rst`,
+Metal-only changes).
