@@ -1,7 +1,7 @@
 R13: release 1.3, the weight hold bit in metal alone
 ====================================================
 
-R13 is ``make signoff`` on a fresh clone of the release commit 0a6cb7c, with the layout on four threads
+R13 is ``make signoff`` on a fresh clone of the release commit c93e06d, with the layout on four threads
 and the sign-off command on eight. The run rebuilt release 1.2's base of both levels from the
 frozen files, checked that those files and both levels' GDS equal release 1.2's, applied the
 change's patch to copies of the RTL and bench, synthesized the changed RTL, made the change on
@@ -87,7 +87,7 @@ ns. The extraction includes the coupling of neighbouring wires, so a rerouted ne
 moves it. That cause was read off the paths' places, not proved end by end.
 
 The three leaves that the list joins move their other sinks little (the same report, from the
-clock arrival at every sink before and after, run on R13's layout after the release commit):
+clock arrival at every sink before and after):
 
 .. code-block:: text
 
@@ -187,3 +187,13 @@ Runs that led to it
        new crossing entry still named spare_g03_flop0, and the record check failed on the
        changed RTL's synthesized size (15,302 cells against the trial's 14,886) and 830
        excepted ends (827). The entry was renamed and the figures recorded.
+   * - R13e
+     - ``make signoff`` on a clean clone of commit 0a6cb7c: all 45 steps passed, both levels
+       SIGNOFF PASS with the figures above, and ``signoff run --release`` passed at both
+       levels. But the digest checks' case called the tree's make after a ``||``, which cut the
+       list of made files from it, so that make rebuilt both levels inside the tree from the
+       frozen sources over its copies. Every check of the tree had already run, and the base's
+       and the change's own folders were untouched (their GDS still hashed as before). The
+       hand-off read the tree's netlist, now the base's, against the change's extraction, and
+       its read-back failed on 37 unannotated nets. The tree's make is now one command in a
+       subshell, and R13 ran again from a clean clone.

@@ -365,6 +365,19 @@ after the stage, area the instance area in um2.
      - 18,797
      - 387,547
      - ``r13_release_1_3.rst``
+   * - R13e
+     - both
+     - make signoff from a clean checkout of 0a6cb7c: 45 of 45 steps, SIGNOFF PASS at both
+       levels, but the digest case rebuilt both levels inside the release tree and the hand-off
+       read-back then failed
+     - +0.431 (slow, partition), +1.786 (slow, top)
+     - 0
+     - +0.104 (fast, partition), +0.114 (fast, top)
+     - 0 and 0
+     - 0
+     - 7,663 and 18,153 other cells, 10 spares in use at the top
+     - 130,898 and 387,547
+     - ``r13_release_1_3.rst``
    * - R13
      - both
      - make signoff from a clean checkout of the release commit (release 1.3): base rebuilt and

@@ -14,7 +14,7 @@ later fix can be made in metal alone.
 
 ## Release 1.3
 
-Release 1.3 is commit 0a6cb7c. It adds CTRL bit 1, weight hold: while the bit is set the
+Release 1.3 is commit c93e06d. It adds CTRL bit 1, weight hold: while the bit is set the
 weight engine takes no commit, so the weights in use at the partitions and every channel's
 smoothing state stay as they are, while the statistics, the dividers, acquisition and the data
 path run on (`doc/interface.rst`, Registers). A commit is taken whole or dropped whole, and once
@@ -97,9 +97,6 @@ Closed in release 1.3:
 
 Open, and written down here rather than in `signoff/pending`, because none is a missed check:
 
-- The leaf part of the moved-end report (each joined leaf's sinks, +0.002 to +0.009 ns), the
-  picture of the change and some documents were committed after the release commit, so R13's
-  `make signoff` did not run them; they ran on R13's build afterwards.
 - A mutant that removes the reset of the bit's sample-side copy is equivalent at every port
   (WH-8) and would survive if drawn; the draw of this release did not take it.
 - Some ends whose worst path meets no net of the change moved by 0.02 to 0.11 ns, which is put
