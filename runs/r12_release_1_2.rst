@@ -267,7 +267,7 @@ What failed or was not checked
 
 - The partition's setup slack fell from +0.536 to +0.431 ns, because the window's setup share
   now stands in its constraints. The top's shift repair added 54 cells against R11's 21.
-- The spares are over the issue's 2%; the reach binds (SC-3).
+- The spares are over the 2% asked for; the reach binds (SC-3).
 - No spare flop was joined to a clock, reset or scan chain in any trial, and no stage ran on
   the routed partition.
 - The flow's own extractions keep the platform's via resistance, a tenth of the technology
