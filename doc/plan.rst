@@ -1229,9 +1229,9 @@ Release 1.3 adds CTRL bit 1 (weight hold, described in the interface specificati
 Registers) to the release 1.2 top in metal alone. The committed RTL, constraints and layout
 scripts stay those of release 1.2, so make rebuilds the base from them, and the change's RTL
 and bench are the patch ``eco/weight_hold.patch``, which make applies to copies. The change
-against the base's netlist was derived by hand from that patch, term by term, and is written as
-the connection list ``eco/weight_hold.txt``. The equivalence check then proves the changed
-layout equal to the synthesized changed RTL.
+against the base's netlist follows that patch term by term and is written as the connection
+list ``eco/weight_hold.txt``. The equivalence check then proves the changed layout equal to the
+synthesized changed RTL.
 
 The new registers take three flops from two groups beside mrc_ahb_regs. Both flops of
 spare_g02 are used and only one of spare_g03, so that a free flop stays within 100 um of the
@@ -1265,8 +1265,8 @@ Each flop joins a leaf of its own clock that drives at most seven sinks, so the 
 within the fanout limit of 8, and each scan link joins two registers of that same leaf, so a
 link's shift hold sees no skew between leaves. The hold copy's D comes from the register 19 um
 away, while its clock passes the gate and four more levels, so spare_g02_delay lies ahead of
-it (its fast hold 0.135 ns without the cell, 0.390 ns with it, on the flow's extraction). The logic terms use existing nets only where
-they are wired on Metal1 to Metal4 near the spare:
+it (its fast hold 0.135 ns without the cell, 0.390 ns with it, on the flow's extraction). The
+logic terms use existing nets only where they are wired on Metal1 to Metal4 near the spare:
 
 .. list-table::
    :header-rows: 1
