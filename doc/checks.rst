@@ -271,8 +271,8 @@ that name it) and, for each group with a spare in use, the cells that it has lef
 The last case needs the changed top (``make eco-oronsay_mrc``). On the routed partition the
 other groups still reach every register without group 5 (87.3 um), so that case fails on the
 missing group alone. A spare output joined to a net of the logic on a level without a list fails
-as well, and so does a list line on a spare not in use (both seen once by hand, not kept as
-cases).
+as well, and so does a list line on a spare not in use (both seen once in a run outside make,
+not kept as cases).
 
 Checks of the metal-only change
 -------------------------------

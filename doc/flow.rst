@@ -830,6 +830,6 @@ only if the check fails on each, on the rule that each breaks:
      - ``bank 0 ... orientation E, expected W``, ``bank pins face west and west`` and the pin
        heights of the two banks
 
-A record whose starting utilization reads 52.0% fails on that item alone (seen once by hand,
-not kept as a case), and so does a placed DEF in which one spare flop is renamed into
+A record whose starting utilization reads 52.0% fails on that item alone (seen once in a run
+outside make, not kept as a case), and so does a placed DEF in which one spare flop is renamed into
 ``u_weighting``, on the chain item with 941 of 942 scan registers chained.
