@@ -8,8 +8,9 @@ change's patch to copies of the RTL and bench, synthesized the changed RTL, made
 the routed top by the ECO stage, signed off the partition and the changed top, and ran every
 own check of the changed top in its tree (``build/release13``) and every failing case.
 
-All 45 steps passed in 53 minutes (``build/signoff/summary.txt``), and the base check passed
-6 minutes in, after both levels were rebuilt.
+All 46 steps passed in 48 minutes (``build/signoff/summary.txt``), and the base check passed
+6 minutes in, after both levels were rebuilt. The sign-off runs took 8.5 minutes (partition)
+and 16.3 (changed top), the strict antenna deck most of the rest.
 
 .. code-block:: text
 
@@ -153,7 +154,20 @@ base check failing on the changed top's digests and on a frozen file that is not
 Hand-off and release runs
 -------------------------
 
-HANDOFF
+In the same checkout, ``make handoff`` built the views of the changed top and the partition in
+``build/release13/handoff/`` (GDS, netlist, LEF, Liberty at slow, typ and fast, SPEF at each
+corner, standalone constraints of both modes, the latency, crossing and weight latency
+reports) and read each back: 23 read-back steps passed, the standalone constraints within the
+tolerance of the sign-off's slack at every mode and corner. The handed-off top GDS is the
+change's (SHA-256 82d05cb46a59788d...), the partition's is release 1.2's (a99c567254cb94d8...).
+
+.. code-block:: text
+
+   signoff run signoff/mrc_chan.toml --release         SIGNOFF PASS mrc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/oronsay_mrc_eco.toml --release  SIGNOFF PASS oronsay_mrc_eco: 32 passed; not applicable: rebuilt, faults
+
+The top ran without the deck's extra rules, as for a release of over 10,000 cells. CI (``make
+ci``, 20 steps) passed on a clean clone of the commit that holds this record.
 
 Runs that led to it
 -------------------

@@ -380,8 +380,8 @@ after the stage, area the instance area in um2.
      - ``r13_release_1_3.rst``
    * - R13
      - both
-     - make signoff from a clean checkout of the release commit (release 1.3): base rebuilt and
-       checked, change made, SIGNOFF PASS for mrc_chan and oronsay_mrc_eco
+     - make signoff from a clean checkout of c93e06d (release 1.3), 46 of 46 steps: base
+       rebuilt and checked, change made, SIGNOFF PASS for mrc_chan and oronsay_mrc_eco
      - +0.431 (slow, partition), +1.786 (slow, top)
      - 0
      - +0.104 (fast, partition), +0.114 (fast, top)

@@ -34,7 +34,7 @@ top's Metal1 to Metal4 and Via1 to Via3 differ, and the partition's GDS is the s
 Run R13 of `runs/runs.rst`, a `make signoff` from a clean checkout of the release commit, gave
 SIGNOFF PASS for `mrc_chan` (30 checks) and for the changed top, `oronsay_mrc_eco` (32 checks,
 frozen table included), and passed every own check of the changed top and every failing case
-(45 steps, 53 minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and
+(46 steps, 48 minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and
 `make handoff` handed off the changed top and the partition and read every view back.
 
 ## Targets and results
