@@ -81,8 +81,20 @@ moved by more than 0.02 ns, with what its worst path meets of the change:
 
 .. code-block:: text
 
+   run          ends moved  new ends  a rewired net on the path  a joined leaf only  neither
+   func, slow           77        15                         48                   7        7
+   func, fast           28        15                         12                   0        1
+   shift, slow         154        21                         84                  22       27
+   shift, fast          54        21                         32                   0        1
 
-The ends whose worst path meets no net of the change moved by 0.02 to 0.03 ns of setup, and
+   largest moves   setup  ahb_hrdata[1]           +4.929 to +4.578 ns (func, slow), read-back cells
+                   setup  u_weight/commit/D       +5.719 to +5.598 ns (func, fast), the commit term's mux
+                   setup  u_ahb/cfg_smp[38]/SCD   +38.096 to +37.843 ns (shift, slow), scan link to the new flop
+                   hold   u_ahb/cfg_smp[38]/SCD   +0.176 to +0.255 ns (func, fast)
+                   hold   u_weight/commit/D       +0.371 to +0.329 ns (func, fast)
+
+The new ends are the spare flops' own pins, and the lists are in
+``build/oronsay_mrc_eco/moved/``. The ends whose worst path meets no net of the change moved by 0.02 to 0.03 ns of setup, and
 ahb_hrdata[1] and two more by up to 0.11 ns of hold, all with positive slack of at least 0.5
 ns. The extraction includes the coupling of neighbouring wires, so a rerouted net beside a path
 moves it. That cause was read off the paths' places, not proved end by end.
