@@ -17,7 +17,7 @@ later fix can be made in metal alone.
 Release 1.3 is commit c93e06d. It adds CTRL bit 1, weight hold: while the bit is set the
 weight engine takes no commit, so the weights in use at the partitions and every channel's
 smoothing state stay as they are, while the statistics, the dividers, acquisition and the data
-path run on (`doc/interface.rst`, Registers). A commit is taken whole or dropped whole, and once
+path run on (interface specification, Registers). A commit is taken whole or dropped whole, and once
 the cleared bit has been copied the next commit updates the weights again. CTRL reads with the
 mask 0xF3, and every other register keeps its offset and reset value.
 
@@ -36,6 +36,7 @@ SIGNOFF PASS for `mrc_chan` (30 checks) and for the changed top, `oronsay_mrc_ec
 frozen table included), and passed every own check of the changed top and every failing case
 (46 steps, 48 minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and
 `make handoff` handed off the changed top and the partition and read every view back.
+`signoff/pending` is empty.
 
 ## Targets and results
 
