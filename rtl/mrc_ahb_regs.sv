@@ -23,6 +23,7 @@ module mrc_ahb_regs (
   output logic [7:0]  cfg_threshold,
   output logic [3:0]  cfg_fly_limit,
   output logic [2:0]  cfg_smooth,
+  output logic        cfg_weight_hold,
   output logic [3:0]  cfg_qshift,
   output logic [43:0] cfg_delay,
   input  logic        frame_tick,
@@ -50,9 +51,9 @@ module mrc_ahb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h4D52_4331;
 
-  // configuration fields, packed as enable, chan_en, threshold, fly_limit, smooth, qshift, delay
-  localparam int CFG_BITS = 68;
-  localparam logic [CFG_BITS-1:0] CFG_DEFAULT = {44'd0, 4'd10, 3'd2, 4'd3, 8'h80, 4'hF, 1'b1};
+  // configuration fields, packed as enable, chan_en, threshold, fly_limit, smooth, qshift, delay, weight_hold
+  localparam int CFG_BITS = 69;
+  localparam logic [CFG_BITS-1:0] CFG_DEFAULT = {1'b0, 44'd0, 4'd10, 3'd2, 4'd3, 8'h80, 4'hF, 1'b1};
 
   localparam int STATUS_BITS = 197;
   localparam int STATUS_TIMEOUT = 527;
@@ -115,6 +116,7 @@ module mrc_ahb_regs (
   assign config_write = write_ctrl || write_thresh || write_flywheel || write_smooth || write_qshift || |write_delay;
 
   logic        reg_enable;
+  logic        reg_weight_hold;
   logic [3:0]  reg_chan_en;
   logic [7:0]  reg_threshold;
   logic [3:0]  reg_fly_limit;
@@ -127,6 +129,14 @@ module mrc_ahb_regs (
       reg_enable <= 1'b1;
     end else if (write_ctrl) begin
       reg_enable <= ahb_hwdata[0];
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      reg_weight_hold <= 1'b0;
+    end else if (write_ctrl) begin
+      reg_weight_hold <= ahb_hwdata[1];
     end
   end
 
@@ -203,7 +213,7 @@ module mrc_ahb_regs (
 
   logic [CFG_BITS-1:0] config_regs;
 
-  assign config_regs = {reg_delay[3], reg_delay[2], reg_delay[1], reg_delay[0], reg_qshift, reg_smooth, reg_fly_limit, reg_threshold, reg_chan_en, reg_enable};
+  assign config_regs = {reg_weight_hold, reg_delay[3], reg_delay[2], reg_delay[1], reg_delay[0], reg_qshift, reg_smooth, reg_fly_limit, reg_threshold, reg_chan_en, reg_enable};
 
   // sample logic reset seen in hclk
   // This synchroniser has no reset, so STATUS.smp_reset stays true to the sample side through
@@ -326,6 +336,7 @@ module mrc_ahb_regs (
   assign cfg_smooth = cfg_smp[19:17];
   assign cfg_qshift = cfg_smp[23:20];
   assign cfg_delay = cfg_smp[67:24];
+  assign cfg_weight_hold = cfg_smp[68];
 
   // status copy, sample side
   logic                   st_req;
@@ -447,7 +458,7 @@ module mrc_ahb_regs (
     read_value = 32'd0;
     case (phase_addr)
       10'h000: read_value = ID_VALUE;
-      10'h001: read_value = {24'd0, reg_chan_en, 3'd0, reg_enable};
+      10'h001: read_value = {24'd0, reg_chan_en, 2'd0, reg_weight_hold, reg_enable};
       10'h002: read_value = {24'd0, reg_threshold};
       10'h003: read_value = {28'd0, reg_fly_limit};
       10'h004: read_value = {29'd0, reg_smooth};

@@ -3,6 +3,7 @@ module mrc_weight_engine (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [2:0]  cfg_smooth,
+  input  logic        cfg_weight_hold,
   input  logic [3:0]  ws_valid,
   input  logic [3:0]  ws_slot,
   input  logic [51:0] ws_corr,
@@ -58,6 +59,8 @@ module mrc_weight_engine (
   end
 
   // commit capture
+  // While CTRL.weight_hold is set, a commit is dropped on the edge that sees it start, so it is
+  // taken whole or not at all and nothing of it reaches the smoothing state.
   logic       commit;
   logic       commit_slot;
   logic [3:0] commit_lock;
@@ -72,7 +75,7 @@ module mrc_weight_engine (
       commit_accept <= '0;
       commit_shift <= '0;
     end else begin
-      commit <= commit_start;
+      commit <= commit_start && !cfg_weight_hold;
       if (commit_start) begin
         commit_slot <= wc_slot;
         commit_lock <= wc_lock;

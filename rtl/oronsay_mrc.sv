@@ -71,6 +71,7 @@ module oronsay_mrc (
   logic [7:0]  cfg_threshold;
   logic [3:0]  cfg_fly_limit;
   logic [2:0]  cfg_smooth;
+  logic        cfg_weight_hold;
   logic [3:0]  cfg_qshift;
   logic [43:0] cfg_delay;
 
@@ -222,19 +223,20 @@ module oronsay_mrc (
 
   // weights
   mrc_weight_engine u_weight (
-    .clk_qtr    (clk_qtr),
-    .rst_n      (rst_smp_n),
-    .scan_en    (scan_en),
-    .cfg_smooth (cfg_smooth),
-    .ws_valid   (ws_valid),
-    .ws_slot    (ws_slot),
-    .ws_corr    (ws_corr),
-    .ws_var     (ws_var),
-    .wc_valid   (wc_valid),
-    .wc_slot    (wc_slot),
-    .wc_lock    (wc_lock),
-    .wc_accept  (wc_accept),
-    .weight     (weight)
+    .clk_qtr         (clk_qtr),
+    .rst_n           (rst_smp_n),
+    .scan_en         (scan_en),
+    .cfg_smooth      (cfg_smooth),
+    .cfg_weight_hold (cfg_weight_hold),
+    .ws_valid        (ws_valid),
+    .ws_slot         (ws_slot),
+    .ws_corr         (ws_corr),
+    .ws_var          (ws_var),
+    .wc_valid        (wc_valid),
+    .wc_slot         (wc_slot),
+    .wc_lock         (wc_lock),
+    .wc_accept       (wc_accept),
+    .weight          (weight)
   );
 
   // combining and output
@@ -294,6 +296,7 @@ module oronsay_mrc (
     .cfg_threshold  (cfg_threshold),
     .cfg_fly_limit  (cfg_fly_limit),
     .cfg_smooth     (cfg_smooth),
+    .cfg_weight_hold (cfg_weight_hold),
     .cfg_qshift     (cfg_qshift),
     .cfg_delay      (cfg_delay),
     .frame_tick     (frame_tick),
