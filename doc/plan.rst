@@ -15,7 +15,7 @@ the Oronsay-MRC design review.
 Frame and rates
 ---------------
 
-Each channel delivers two signed 8-bit samples per clk_smp cycle (266.7 Msymbol/s). A
+Each channel delivers two signed 8-bit samples per clk_smp cycle (300 Msymbol/s at the 6.667 ns clk_smp period of the 150 MHz grade). A
 positive sample means "on", because the front end removes the decision threshold. A frame is
 the 32-symbol marker 0x1ACFFC1D, sent most significant bit first, followed by a 1,024-symbol
 payload. A frame is therefore 1,056 symbols, 528 clk_smp cycles, 264 clk_half cycles or 132
@@ -326,19 +326,19 @@ Clocks, modes and resets
      - Used by
    * - clk_smp
      - port, south edge
-     - 7.5 ns
+     - 6.667 ns
      - inputs, correlator, statistics, alignment, weight registers
    * - clk_half
      - divide by 2 in mrc_clock_gen
-     - 15 ns
+     - 13.334 ns
      - SRAM ports, weighting, combiner, output buffer, decoder port
    * - clk_qtr
      - divide by 4 in mrc_clock_gen
-     - 30 ns
+     - 26.668 ns
      - weight engine
    * - dec_clk
      - clk_half forwarded on its own output port
-     - 15 ns
+     - 13.334 ns
      - decoder port
    * - hclk
      - port, west edge
@@ -363,7 +363,7 @@ In the ``func`` mode scan_mode and scan_en are 0. Scan is described under Test c
    * - clk_smp
      - clk_half
      - sample packing, read start and position, weight register to its copy, status sampling
-     - timed at the ratio (7.5 ns), events held for a whole clk_half cycle
+     - timed at the ratio (6.667 ns), events held for a whole clk_half cycle
    * - clk_smp
      - clk_qtr
      - statistics, frame decisions
@@ -371,7 +371,7 @@ In the ``func`` mode scan_mode and scan_en are 0. Scan is described under Test c
    * - clk_qtr
      - clk_smp
      - weights into the four partitions
-     - timed at the ratio (7.5 ns)
+     - timed at the ratio (6.667 ns)
    * - hclk
      - the sample clocks, and back
      - configuration, status
@@ -390,9 +390,9 @@ alignment controller in the strip to the gate of partition 0 or 3 (1,100 to 1,30
    * - Term
      - ns
    * - clk_smp period
-     - 7.50
+     - 6.667
    * - setup uncertainty (3%)
-     - -0.23
+     - -0.20
    * - 5% OCV on the clock branches after the clock generator
      - -0.34
    * - gate's clock pin ahead of the bank (12 registers)
@@ -402,12 +402,13 @@ alignment controller in the strip to the gate of partition 0 or 3 (1,100 to 1,30
    * - launch clock to output, derated
      - -0.47
    * - left for the wire and its repeaters
-     - 5.80
+     - 5.00
    * - 1.3 mm of buffered wire at about 0.7 ns/mm
      - 0.90
 
 The weight data itself goes to the D pins of the gated register and keeps the gate's 0.39 ns on
-top of the 5.80 ns.
+top of the 5.00 ns. The path is one clk_smp cycle at every grade, because the weight register
+loads on the clk_smp edge that follows the clk_qtr edge which launched the weight.
 
 The divided clocks arrive later than clk_smp by the divider's delay, so clk_smp to
 clk_half and clk_qtr paths on a shared edge are hold-critical at the fast corner. The trees
@@ -1050,6 +1051,94 @@ arrivals. In run R12 the two pins of a partition lay 0.006 to 0.026 ns apart at 
 and 0.010 to 0.017 ns at the fast one, the widest measured windows were 0.182 ns (slow) and 0.083
 ns (fast) in ``func`` and 0.231 and 0.098 ns in ``shift``, where the clk_half pins see the bypass
 leg, and flat timing held at +0.100 ns at the fast corner in both modes.
+
+The 150 MHz grade
+-----------------
+
+Release 1.4 is a faster grade of the same block. clk_smp runs at 150 MHz (6.667 ns), clk_half
+and dec_clk at 13.334 ns and clk_qtr at 26.668 ns, while hclk stays at 20 ns and every clock
+runs at 40 ns in ``shift`` with the dividers bypassed. The levels, units, ports, modes and the
+throughput of four LLRs per clk_half cycle are unchanged, so each channel carries 300
+Msymbol/s. Setup uncertainty stays 3% of each period (0.20, 0.40, 0.80 and 0.60 ns, 1.2 ns in
+``shift``) and hold uncertainty 50 ps. The derates, the insertion cap of 5.1 ns, the 0.6 ns
+skew limits, the outlines, the layers and the 1.5% IR drop per level are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Release 1.3
+     - 150 MHz grade
+   * - clk_smp, clk_half, clk_qtr, hclk periods (ns)
+     - 7.5, 15.0, 30.0, 20.0
+     - 6.667, 13.334, 26.668, 20.0
+   * - setup uncertainty (ns)
+     - 0.225, 0.45, 0.90, 0.60
+     - 0.20, 0.40, 0.80, 0.60
+   * - front-end input delay at the top (ns)
+     - 3.0
+     - 3.0
+   * - decoder port, each way (ns)
+     - 7.5
+     - 6.667
+   * - AHB-Lite, each way (ns)
+     - 11.0
+     - 11.0
+   * - workload power (mW)
+     - at most 50.1
+     - at most 55.9
+
+The power bound is release 1.3's 49.70 mW scaled by the clock, so that the energy per LLR is
+no higher than release 1.3's.
+
+Timing and extraction
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow estimates and extracts wires with the kit's resistance and capacitance, as sign-off
+does. Estimated stages take each layer's resistance per micron from the kit's extraction rules
+and each via at the technology LEF's 20 ohms a cut (4.0 and 2.2 ohms on the two top vias), and
+the extracted stages use the same rules file and via resistance as sign-off, one corner at a
+time. The platform's own figures put about a tenth of that resistance on a via, so that the
+flow's slack ran ahead of sign-off's on paths with many vias. The run record of each release
+compares the flow's final slack with sign-off's on the 20 worst ends of each clock.
+
+Weight path
+~~~~~~~~~~~
+
+The weights still leave clk_qtr registers at the top and load on one clk_smp edge in all four
+partitions. The budget in Clocks, modes and resets leaves 5.00 ns for the wire from the strip to
+the farthest gate at 6.667 ns, against 0.90 ns that 1.3 mm of buffered wire needs, so the path
+keeps one cycle and no register is added on it.
+
+Clock trees and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are those of release 1.3 in structure. A faster clock adds no sink and no fanout, so
+the trees keep their depth and the insertion budget of 4.4 ns (4.6 ns with OCV) against the 5.1
+ns cap. The insertion cancels on paths within a clock. It counts on port paths, whose budgets
+are taken from the mean arrival at the registers, and on crossings, where the window below
+covers it.
+
+The window between clk_smp and clk_half at the partition pins is derived as in Divided clock at
+the partition pins, from the grade's trees. d_smp + d_half follows the trunk and not the period,
+so the window stays 0.1 ns + w with w near 0.15 ns at the slow corner, and the partition's
+hold uncertainty between the two clocks stays 0.32 ns. Its setup uncertainty between them is the
+capturing clock's own plus 0.27 ns, 0.67 ns into clk_half and 0.47 ns into clk_smp.
+
+A clock gate's enable is checked at its GATE pin, whose clock comes ahead of its bank by the
+bank's subtree (0.39 ns for 12 registers, about 0.6 ns for the largest banks). At 6.667 ns an
+enable register in the same partition then has 6.667 - 0.20 - 0.6 - 0.27 = 5.6 ns for its
+clock-to-output and logic, and the partition's gate slack was +1.3 ns at 7.5 ns, so the gates
+keep their place in the trees.
+
+The decoder port is timed at the dec_clk pin, which is a branch of the clk_half mux matched to
+the internal one, so a decoder-port register's clock and dec_clk reach the pin level within the
+tree's skew. With 6.667 ns of output delay, an output register has 13.334 - 0.40 - 6.667 = 6.27
+ns for its clock-to-output and the wire to the pin, and dec_ready the same time from the pin to
+its register.
+
+Scan shift keeps its 40 ns period and its lockup latches, so the grade changes nothing in
+``shift`` but the functional paths that the capture cycle times at 40 ns.
 
 Spare cells
 -----------
