@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_smp",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "hclk",
@@ -65,7 +65,9 @@
       "+test=reset_copy +seed=12",
       "+test=reset_ahb +seed=13",
       "+test=reset_both +seed=14",
-      "+test=ahb +seed=15"
+      "+test=ahb +seed=15",
+      "+test=weight_hold +seed=16",
+      "+test=weight_hold_reset +seed=17"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,5 @@
 # chip clock
-create_clock -name clk_smp -period 7.5 [get_ports clk_smp]
+create_clock -name clk_smp -period 6.667 [get_ports clk_smp]
 
 # divided clocks
 # Each is defined on its scan bypass mux, after the divider register. A generated clock on the
@@ -13,9 +13,9 @@ create_generated_clock -name dec_clk -source [get_pins u_clkgen.u_mux_half.u_cel
 # bus clock
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
-set_clock_uncertainty -setup 0.225 [get_clocks clk_smp]
-set_clock_uncertainty -setup 0.45 [get_clocks {clk_half dec_clk}]
-set_clock_uncertainty -setup 0.9 [get_clocks clk_qtr]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.4 [get_clocks {clk_half dec_clk}]
+set_clock_uncertainty -setup 0.8 [get_clocks clk_qtr]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -35,9 +35,9 @@ set_input_delay {*}$smp -max 3.0 [get_ports fe*_data*]
 set_input_delay {*}$smp -min 0.0 [get_ports fe*_data*]
 
 # decoder port
-set_output_delay {*}$dec -max 7.5 [get_ports {dec_llr* dec_valid dec_sob}]
+set_output_delay {*}$dec -max 6.667 [get_ports {dec_llr* dec_valid dec_sob}]
 set_output_delay {*}$dec -min 0.0 [get_ports {dec_llr* dec_valid dec_sob}]
-set_input_delay {*}$dec -max 7.5 [get_ports dec_ready]
+set_input_delay {*}$dec -max 6.667 [get_ports dec_ready]
 set_input_delay {*}$dec -min 0.0 [get_ports dec_ready]
 
 # AHB-Lite
@@ -63,18 +63,18 @@ set_output_delay {*}$bus -min 0.0 $bus_scan_outputs
 # to one clk_smp period and has no hold check. The zero input delay only gives the bound a
 # start.
 set_input_delay {*}$smp 0.0 [get_ports rst_n]
-set_max_delay 7.5 -from [get_ports rst_n]
+set_max_delay 6.667 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # bus clock crossings
 # Configuration and status cross between hclk and clk_smp only through two-register
 # synchronisers and handshakes that hold the data, so each way is bounded to one clk_smp
 # period without clock latency and has no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_smp]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks hclk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_smp]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks hclk]
 
 # hresetn clears the clk_smp copy of the bus reset directly and is released through its
 # synchroniser, so that path gets the port's budget plus one clk_smp period.
-set_max_delay 18.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_smp]
+set_max_delay 17.667 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_smp]

@@ -14,13 +14,13 @@
   "clocks": [
     {
       "port": "clk_smp",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "clk_half",
-      "period_ns": 15.0,
-      "target_ns": 15.0
+      "period_ns": 13.334,
+      "target_ns": 13.334
     }
   ],
   "reset": {

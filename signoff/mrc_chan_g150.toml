@@ -1,4 +1,4 @@
-include = "signoff/mrc_chan.limits.toml"
+include = "signoff/mrc_chan_g150.limits.toml"
 design = "designs/mrc_chan.json"
 
 # clk_half is clk_smp divided by two at the top, with rising edges aligned, and both are timed
@@ -38,32 +38,32 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[timing.port]]
 name = ["fe_data*"]
 modes = ["func"]
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 4.1]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 2.45]
 
 [[timing.port]]
 name = ["cfg_threshold*", "rd_start", "rd_pos*", "wt_load"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 2.95]
 
 [[timing.port]]
 name = ["wt_weight*"]
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 3.05]
 
 [[timing.port]]
 name = ["mk_valid", "mk_pos*", "st_corr*", "st_var*"]
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 1.85]
 
 [[timing.port]]
 name = ["cw_valid", "cw_data*"]
 modes = ["func"]
-output_ns = [0.0, 7.5]
+output_ns = [0.0, 6.25]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]

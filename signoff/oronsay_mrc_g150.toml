@@ -1,4 +1,4 @@
-include = ["signoff/oronsay_mrc.limits.toml", "signoff/oronsay_mrc.common.toml"]
+include = ["signoff/oronsay_mrc_g150.limits.toml", "signoff/oronsay_mrc.common.toml"]
 design = "design.json"
 
 # Build folders of both levels, to be given with -D where a level is built apart.
