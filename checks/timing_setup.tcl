@@ -61,7 +61,7 @@ puts [format "clock tree: %s (widest clock net %s, %d sinks)" \
     [expr {$::clock_tree_built ? "built" : "none"}] $widest_net $widest_fanout]
 
 # parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set spef [env_list SPEF]
 if {$spef ne "" && [file exists $spef]} {
     read_spef $spef

@@ -52,7 +52,7 @@ proc read_constraints {file} {
 proc open_stage {stage} {
     read_db $::build/$stage.odb
     read_constraints $::env(SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/rc.tcl
 }
 
 # Macros must be fixed, inside the core, on the manufacturing grid, in one of the orientations

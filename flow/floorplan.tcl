@@ -3,7 +3,7 @@ source flow/common.tcl
 read_verilog $build/synth.v
 link_design $design
 read_constraints $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 set block [ord::get_db_block]
 

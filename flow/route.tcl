@@ -80,10 +80,9 @@ set antenna_count [check_antennas -report_file $build/route.antenna.rpt]
 # held and only the touched nets routed again. The resizer's own hold repair is not used here,
 # because during an incremental route it times on global-route estimates, by which it found
 # 175 ends to mend where the extraction has 15.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/route_extracted.spef
+extract_corners $build/route_extracted $corners
 foreach scene $corners {
-    read_spef -corner $scene $build/route_extracted.spef
+    read_spef -corner $scene $build/route_extracted_$scene.spef
 }
 report_stage "routed, extracted, before the last hold repair"
 set late_ends {}
@@ -171,11 +170,7 @@ save_stage final
 write_verilog $build/final.v
 
 # extracted timing at both corners
-# The rules file holds one process model, so both corners read the same extraction and differ
-# by their libraries.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final_slow.spef
-file copy -force $build/final_slow.spef $build/final_fast.spef
+extract_corners $build/final {slow typ fast}
 foreach scene $corners {
     read_spef -corner $scene $build/final_$scene.spef
 }

@@ -9,7 +9,7 @@ set corner [lindex $corners 0]
 set ::clock_tree_built 1
 read_db $build/$stage.odb
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 read_spef $build/${stage}_$corner.spef
 set block [ord::get_db_block]
 set hold_margin 0.05

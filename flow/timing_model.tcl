@@ -4,13 +4,13 @@ read_db $build/$stage.odb
 
 set clock_tree_built [expr {$stage ni {floorplan scan pdn place}}]
 read_constraints $build/views/$design.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 # The view serves both modes at the top, so scan_en stays free as during the layout.
 unset_case_analysis [get_ports scan_en]
 
 if {$stage eq "final"} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    read_spef $build/final_$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -22,7 +22,7 @@ TOP_VIEWS = $(CHAN_LEF) $(wildcard $(CHAN_LIB_SLOW) $(CHAN_LIB_FAST))
 define top_sums
 	@mkdir -p $(@D)
 	@test -f $(CHAN_LEF) || (echo "$(CHAN_LEF) not found, run make views-mrc_chan"; exit 1)
-	@sha256sum $(filter-out FORCE,$^) $(TOP_VIEWS) > $@.new
+	@sha256sum $(filter-out FORCE,$^) $(TOP_VIEWS) flow/rc.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -98,7 +98,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 		|| (tail -30 $(TOP_DIR)/route.log; exit 1)
 	@touch $@
 	@cat $(TOP_DIR)/route.summary.rpt
-$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_fast.spef $(TOP_DIR)/route.guides: $(TOP_DIR)/route.odb
+$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(foreach c,slow typ fast,$(TOP_DIR)/route_$(c).spef) $(TOP_DIR)/route.guides: $(TOP_DIR)/route.odb
 
 # use of the gcell edges by the last global route
 $(TOP_DIR)/route.congestion.png: $(TOP_DIR)/route.guides flow/top_congestion.py
@@ -118,7 +118,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
 	@touch $@
 	@cat $(TOP_DIR)/hold.summary.rpt
 	@$(call top_report,final)
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef: $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(foreach c,slow typ fast,$(TOP_DIR)/final_$(c).spef): $(TOP_DIR)/final.odb
 
 # layout with the drawings of the cells, the SRAMs and the partition
 # The partition's GDS comes from its own routing, so this target fails until that exists. The

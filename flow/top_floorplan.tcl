@@ -18,7 +18,7 @@ if {$::env(CHAN_LIB_SLOW) ne ""} {
 read_verilog $build/synth.v
 link_design $design
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

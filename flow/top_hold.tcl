@@ -95,9 +95,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final_slow.spef
-file copy -force $build/final_slow.spef $build/final_fast.spef
+extract_corners $build/final {slow typ fast}
 foreach scene $corners {
     read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $scene] : {}}] $build/final_$scene.spef
 }

@@ -6,16 +6,8 @@ set block [ord::get_db_block]
 set mode [lindex [split [file rootname [file tail [lindex $::env(SDC) 0]]] .] end]
 set_dont_use $dont_use
 
-# The platform's RC settings give the vias a tenth of the resistance that the technology LEF
-# states (2 against 20 ohms a cut on Via1 to Via4). Sign-off extracts with the LEF's, which made
-# the clock's gated subtrees 0.085 ns slower there than in the flow's extraction, so this round
-# extracts with them too.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/last_hold.$mode.spef
-read_spef $build/last_hold.$mode.spef
+extract_corners $build/last_hold.$mode {fast}
+read_spef $build/last_hold.${mode}_fast.spef
 
 # last hold misses, one corner and one mode a session
 # The repairs before this run with both corners loaded, where the divided clocks' latencies mix,
@@ -109,8 +101,6 @@ if {[dict size $late_ends]} {
     write_db $build/final.odb
     write_def $build/final.def
     write_verilog $build/final.v
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $build/final_slow.spef
-    file copy -force $build/final_slow.spef $build/final_fast.spef
+    extract_corners $build/final {slow typ fast}
 }
 close $record

@@ -9,7 +9,7 @@ if {$::env(CHAN_LIB_SLOW) ne ""} {
 }
 read_db $build/pdn.odb
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_ebufn* sg13g2_einvn*}

@@ -6,7 +6,7 @@ set corner [lindex $corners 0]
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_db $build/$stage.odb
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {$stage in {route final}} {
     read_spef $build/${stage}_$corner.spef

@@ -95,11 +95,7 @@ write_def $build/route.def
 write_verilog $build/route.v
 
 # extraction
-# The rules file holds one process model, so both corners read the same extraction and differ
-# by their libraries.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/route_slow.spef
-file copy -force $build/route_slow.spef $build/route_fast.spef
+extract_corners $build/route {slow typ fast}
 foreach scene $corners {
     read_spef -corner $scene $build/route_$scene.spef
 }

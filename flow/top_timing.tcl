@@ -23,7 +23,7 @@ foreach corner $corners {
 proc open_stage {stage} {
     read_db $::build/$stage.odb
     read_sdc $::env(SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/rc.tcl
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     pad_spares 2
 }

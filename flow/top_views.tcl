@@ -73,7 +73,7 @@ if {$::env(VIEW) eq "lef"} {
     # with its slow file for typ, since it writes one nominal extraction for all corners.
     set corner [lindex $corners 0]
     read_sdc $views/$design.sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/rc.tcl
     unset_case_analysis [get_ports scan_en]
     set spef $::env(SPEF)
     read_spef $spef
