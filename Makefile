@@ -84,17 +84,17 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	@touch $$@
 	@grep -A3 '^cells' $(BUILD)/$(1)/synth.rpt | head -4
 
-$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(TECH_LEF) $(CELL_LEF) flow/common.tcl flow/floorplan.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(TECH_LEF) $(CELL_LEF) flow/common.tcl flow/rc.tcl flow/floorplan.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
 	$$(sums)
-$(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb flow/common.tcl flow/scan.tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb flow/common.tcl flow/rc.tcl flow/scan.tcl flow/$(1).tcl FORCE
 	$$(sums)
-$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/scan.odb flow/common.tcl flow/pdn.tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/scan.odb flow/common.tcl flow/rc.tcl flow/pdn.tcl flow/$(1).tcl FORCE
 	$$(sums)
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/rc.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
 	$$(sums)
-$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb flow/common.tcl flow/cts.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb flow/common.tcl flow/rc.tcl flow/cts.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
 	$$(sums)
-$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb flow/common.tcl flow/route.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb flow/common.tcl flow/rc.tcl flow/route.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
 	$$(sums)
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
@@ -108,7 +108,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.sum
 		|| (tail -30 $(BUILD)/$(1)/route.log; exit 1)
 	@touch $$@
 	@cat $(BUILD)/$(1)/route.summary.rpt
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef: $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(foreach c,slow typ fast,$(BUILD)/$(1)/final_$(c).spef): $(BUILD)/$(1)/final.odb
 
 # layout with the cells' and macros' own drawings
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py
@@ -131,12 +131,12 @@ $(BUILD)/$(1)/views/$(1).sdc: $(SDC_$(1))
 	@mkdir -p $$(@D)
 	awk '/^source constraints\//{while ((getline line < $$$$2) > 0) print line; next} {print}' $$< \
 		| grep -v '^set_driving_cell' > $$@
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/common.tcl flow/abstract.tcl
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/common.tcl flow/rc.tcl flow/abstract.tcl
 	@mkdir -p $$(@D)
 	$(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) $(pnr_run) -log $$(@D)/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
 		|| (tail -30 $$(@D)/abstract.log; exit 1)
 	@grep '^abstract:' $$(@D)/abstract.log
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb $(BUILD)/$(1)/views/$(1).sdc flow/common.tcl flow/timing_model.tcl
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb $(BUILD)/$(1)/views/$(1).sdc flow/common.tcl flow/rc.tcl flow/timing_model.tcl
 	$(call stage_env,$(1)) VIEW_STAGE=$(VIEW_STAGE) CORNER=$$* $(pnr_run) -log $$(@D)/timing_$$*.log flow/timing_model.tcl \
 		> /dev/null 2>&1 || (tail -30 $$(@D)/timing_$$*.log; exit 1)
 endef
@@ -177,7 +177,6 @@ check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
 
 -include flow/top.mk
 include flow/top_views.mk
-include flow/eco.mk
 include checks/checks.mk
 include checks/timing.mk
 include tools/bench.mk
@@ -192,27 +191,17 @@ model-check:
 	python3 model/make_cases.py --check
 
 function-ci:
-	signoff run signoff/oronsay_mrc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
+	signoff run signoff/oronsay_mrc_g150.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
 
 early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
-	signoff run signoff/mrc_chan.toml --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
-	signoff run signoff/oronsay_mrc.toml --early $(BUILD)/oronsay_mrc/synth.v --out $(BUILD)/ci/early-oronsay_mrc
+	signoff run signoff/mrc_chan_g150.toml --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
+	signoff run signoff/oronsay_mrc_g150.toml --early $(BUILD)/oronsay_mrc/synth.v --out $(BUILD)/ci/early-oronsay_mrc
 
-# release 1.3's RTL and bench, from the change's patched copies
-function-ci-eco: eco-sources
-	signoff run signoff/oronsay_mrc_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function-eco
 
-eco-bench-sim: eco-sources
-	$(STEP_MAKE) bench-sim DESIGN_JSON=$(ECO_SRC)/design.json BENCH_LIST=$(BUILD)/bench_eco/files.f
-
-eco-xcheck: eco-sources
-	$(STEP_MAKE) xcheck-oronsay_mrc DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_DIR=$(BUILD)/checks_eco
-
-.PHONY: function-ci-eco eco-bench-sim eco-xcheck
-
-CI_STEPS := model-check function-ci function-ci-eco place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
-	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc eco-xcheck xcheck-case-no_reset bench-sim eco-bench-sim \
-	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold
+CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
+	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
+	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold \
+	release13-digest-case
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
@@ -256,7 +245,7 @@ $(ONE_LAG_DIR)/verilator/Voronsay_mrc_tb: $(ONE_LAG_DIR)/files.f tb/oronsay_mrc_
 bench-one-lag-verilator: $(ONE_LAG_DIR)/verilator/Voronsay_mrc_tb
 	@for test in $(ONE_LAG_RUNS); do \
 		log=$(ONE_LAG_DIR)/verilator_$$test.log; \
-		$< +test=$$test +corr_lags=1 +period_ns=7.5 > $$log 2>&1; status=$$?; \
+		$< +test=$$test +corr_lags=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 		last=$$(grep -v '^- ' $$log | tail -1); echo "+test=$$test +corr_lags=1: $$last"; \
 		[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
 		$(call ONE_LAG_PROBE,$$log); \
@@ -308,14 +297,37 @@ breakdown-case:
 	! $(breakdown) --design mrc_chan --signoff $(BREAKDOWN_CASE)/missing > $(BREAKDOWN_CASE)/missing.log
 	grep '^breakdown: FAIL  cannot read .*missing/mrc_chan' $(BREAKDOWN_CASE)/missing.log
 
+.PHONY: port-budgets port-budgets-case
+
+# the partition's port budgets against what the routed top leaves of each path
+PORT_BUDGETS ?= $(BUILD)/reports/port_budgets
+port_budgets = python3 flow/port_budgets.py --shares $(PORT_BUDGETS)/shares_slow.tsv $(PORT_BUDGETS)/shares_fast.tsv
+
+port-budgets: $(BUILD)/mrc_chan/final.odb $(TOP_DIR)/final.odb flow/mean_arrival.tcl flow/port_budgets.tcl
+	@mkdir -p $(PORT_BUDGETS)
+	@for corner in slow fast; do \
+		$(call stage_env,mrc_chan) CORNER=$$corner REPORT=$(PORT_BUDGETS)/mean_$$corner.txt $(pnr_run) \
+			-log $(PORT_BUDGETS)/mean_$$corner.log flow/mean_arrival.tcl > /dev/null 2>&1 \
+			|| { tail -30 $(PORT_BUDGETS)/mean_$$corner.log; exit 1; }; \
+		$(top_env) CORNERS=$$corner MEAN=$(PORT_BUDGETS)/mean_$$corner.txt REPORT=$(PORT_BUDGETS)/shares_$$corner.tsv $(pnr_run) \
+			-log $(PORT_BUDGETS)/shares_$$corner.log flow/port_budgets.tcl > /dev/null 2>&1 \
+			|| { tail -30 $(PORT_BUDGETS)/shares_$$corner.log; exit 1; }; \
+	done
+	$(port_budgets) --sdc constraints/mrc_chan.func.sdc --out $(PORT_BUDGETS)/port_budgets.rpt
+
+# The check must fail on a weight budget below what the top leaves.
+port-budgets-case:
+	python3 tests/cases/port_budget_low/make_case.py constraints/mrc_chan.func.sdc $(PORT_BUDGETS)/low_weight.sdc
+	! $(port_budgets) --sdc $(PORT_BUDGETS)/low_weight.sdc --out $(PORT_BUDGETS)/low_weight.rpt > $(PORT_BUDGETS)/low_weight.log
+	grep '^port-budgets: FAIL  wt_weight\*: the top leaves' $(PORT_BUDGETS)/low_weight.log
+
 .PHONY: spare-report spare-report-case
 
 # spare groups of both routed levels against the groups that the placement settings plan
 SPARE_REPORT ?= $(BUILD)/reports/spares.rst
 spare_report = python3 flow/spare_report.py --lef $(CELL_LEF) --liberty $(LIB_SLOW)
 
-# A layout changed in metal alone is reported with its connection list, for example
-# SPARE_TOP=$(ECO_DIR)/final.def SPARE_ECO=$(ECO).
+# A layout changed in metal alone is reported with its connection list, given as SPARE_ECO.
 SPARE_TOP ?= $(BUILD)/oronsay_mrc/final.def
 SPARE_ECO ?=
 
@@ -323,9 +335,8 @@ spare-report:
 	$(spare_report) --level mrc_chan $(BUILD)/mrc_chan/final.def flow/mrc_chan.tcl \
 		--level oronsay_mrc $(SPARE_TOP) flow/top_place.tcl $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out $(SPARE_REPORT)
 
-# The report must fail on a spare input cut from its tie cell, on a planned group that is
-# missing and, on the changed top, on a spare in use that its connection list does not name,
-# each on its own item.
+# The report must fail on a spare input cut from its tie cell and on a planned group that is
+# missing, each on its own item.
 SPARE_CASE ?= $(BUILD)/reports/spare_case
 
 spare-report-case:
@@ -337,11 +348,6 @@ spare-report-case:
 	python3 tests/cases/spare_missing_group/make_case.py $(BUILD)/mrc_chan/final.def $(SPARE_CASE)/missing_group.def
 	! $(spare_report) --level mrc_chan $(SPARE_CASE)/missing_group.def flow/mrc_chan.tcl > $(SPARE_CASE)/missing_group.log
 	grep '^spare-report: FAIL  mrc_chan: group spare_g05 is missing' $(SPARE_CASE)/missing_group.log
-	python3 tests/cases/spare_unlisted_use/make_case.py $(ECO) $(SPARE_CASE)/unlisted_use.txt
-	! $(spare_report) --level oronsay_mrc $(ECO_DIR)/final.def flow/top_place.tcl --eco $(SPARE_CASE)/unlisted_use.txt \
-		> $(SPARE_CASE)/unlisted_use.log
-	grep '^spare-report: FAIL  oronsay_mrc: spare_g01_inv is in use (Y drives spare_g02_flop1/RESET_B), and .* does not name it' \
-		$(SPARE_CASE)/unlisted_use.log
 
 .PHONY: spare-picture gds-digest
 
@@ -363,35 +369,29 @@ gds-digest: $(BUILD)/mrc_chan/final.gds $(BUILD)/oronsay_mrc/final.gds
 	$(PYTHON_EXE) flow/gds_digest.py --gds mrc_chan=$(BUILD)/mrc_chan/final.gds \
 		--gds oronsay_mrc=$(BUILD)/oronsay_mrc/final.gds --out $(GDS_DIGEST)
 
-.PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc signoff-oronsay_mrc_eco
+.PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
 
 # sign-off of both levels
 SIGNOFF_DIR ?= $(BUILD)/signoff
 
 signoff-mrc_chan:
-	signoff run signoff/mrc_chan.toml -j $(SIGNOFF_JOBS) -D chan_build=$(BUILD)/mrc_chan --out $(SIGNOFF_DIR)/mrc_chan
+	signoff run signoff/mrc_chan_g150.toml -j $(SIGNOFF_JOBS) -D chan_build=$(BUILD)/mrc_chan --out $(SIGNOFF_DIR)/mrc_chan
 
 signoff-oronsay_mrc:
-	signoff run signoff/oronsay_mrc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
+	signoff run signoff/oronsay_mrc_g150.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
 
-# the changed top of release 1.3, against the base and the changed RTL and bench
-signoff-oronsay_mrc_eco:
-	signoff run signoff/oronsay_mrc_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc_eco
-
-# Release 1.3 is release 1.2's base, rebuilt and checked against release 1.2's digests, with the
-# weight hold bit made on it in metal alone. The top's own checks run in the tree of the changed
-# top (release-*), the partition's on its unchanged build.
-SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc base-check \
-	eco-sources eco-synth eco-oronsay_mrc
-SIGNOFF_STOP := base-check
-SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc_eco
-SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan release-scan-sim-oronsay_mrc release-xcheck-oronsay_mrc \
-	clock-report-mrc_chan release-clock-report-oronsay_mrc crossing-report-mrc_chan release-crossing-report-oronsay_mrc \
-	release-flat-timing release-clock-window release-tm2-spacing top-floorplan release-antenna-strict release-bench-sim \
-	release-test-hold-oronsay_mrc release-breakdown release-spare-report eco-masks eco-moved-oronsay_mrc eco-picture
-SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case top-floorplan-case \
-	antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
-	eco-case-oronsay_mrc eco-gate-case-oronsay_mrc eco-digest-case bench-case-no-weight-hold
+# The 150 MHz grade is signed off at both levels, each in its own level's folder, and release 1.3
+# is rebuilt from its release commit and checked against its digests.
+SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc
+SIGNOFF_STOP :=
+SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
+SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
+	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
+	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc \
+	breakdown spare-report port-budgets correlation release13
+SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
+	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
+	bench-case-no-weight-hold port-budgets-case correlation-case release13-digest-case
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it, except that a
@@ -414,4 +414,4 @@ signoff:
 		--out $(SIGNOFF_DIR)/summary.txt --signoff-steps $(SIGNOFF_RUNS) -- $(SIGNOFF_STEPS)
 
 include flow/handoff.mk
-include flow/release.mk
+include flow/release13.mk

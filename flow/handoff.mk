@@ -183,3 +183,6 @@ abstract-readback-case:
 	python3 tests/cases/abstract_no_antenna/make_case.py $(CHAN_LEF) $(ABSTRACT_CASE)/mrc_chan.lef
 	! $(call abstract_readback,$(ABSTRACT_CASE)/mrc_chan.lef) > $(ABSTRACT_CASE)/readback.log 2>&1
 	grep ' 1 without either' $(ABSTRACT_CASE)/readback.log
+
+# hand-off of the 150 MHz grade, both levels, every view read back
+handoff: handoff-level
