@@ -579,3 +579,125 @@ Found sound in the same reading: the function of every joined net (the CTRL writ
 decode, bit 1 of the other registers, commit_start, the reset and scan enable branches), every
 fanout within 8, no touched net on Metal5 or above, every new flop on a chain of its own clock
 branch, and the reset values and commit rule of the list against the specification.
+
+The 150 MHz grade
+-----------------
+
+Release 1.4 runs the same block at 150 MHz (the specification's The 150 MHz grade). The grade's
+plan and constraints were read against the requirements before the layout work, by cases worked
+through them step by step. The cases were timed with the grade's constraints on the routed
+partition and top of run R13, one corner a session: the partition on sign-off's extraction, the
+top on its own extraction with the partition's timing views. Clock tree figures come from R13's
+clock reports. G150 marks these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G150-1
+     - Same-edge clk_smp to clk_half hold at the fast corner. In the partition,
+       pack_word[11] into the A_DIN[11] pin of bank 1 holds by +0.106 ns with the 0.32 ns hold
+       uncertainty, in func and in shift. At the top the worst D pins hold by +0.539 ns
+       (clk_smp to clk_half), +0.173 ns (clk_smp to clk_qtr), +0.245 ns (clk_half to clk_smp) and
+       +0.158 ns (clk_qtr to clk_smp). The two clocks reach each partition's pins 0.010 to 0.017
+       ns apart, and the widest window is 0.083 ns (fast) and 0.182 ns (slow).
+     - none
+     - None needed. Hold does not depend on the period, and the grade keeps the trees.
+     - signoff slack, hold/func/fast at both levels; make clock-window; make
+       crossing-report-oronsay_mrc
+   * - G150-2
+     - The weight path to partition 3 at the slow corner. channel_weight[5] of channel 3 is
+       clocked at 2.283 ns, its Q takes 0.821 ns into 0.112 pF, and two sg13g2_buf_1 repeaters
+       (0.903 and 0.784 ns, up to 0.87 ns of slew) bring it to the pin at 4.816 ns, against
+       7.650 ns required: +2.834 ns. wt_load holds by +3.059 ns (partition 0). Inside the
+       partition the weight and wt_load keep +2.635 and +2.658 ns on their budgets. Hold at the
+       fast corner is +0.285 ns (weights) and +0.636 ns (wt_load). The path passes, but the
+       budget table takes 0.47 ns for the launch and 0.90 ns for the wire, where R13 measures
+       0.82 and 1.71 ns.
+     - minor
+     - In the weight path's budget table (Clocks, modes and resets), the launch becomes 0.82 ns
+       and the wire 1.71 ns, measured on release 1.3's routed top, which leaves 4.65 ns for the
+       wire. The grade's Weight path section quotes 4.65 ns against 1.71 ns, with +2.83 ns of
+       slack at partition 3's pin at 6.667 ns.
+     - signoff slack, setup/func/slow and hold/func/fast at the top; make flat-timing
+   * - G150-3
+     - A gate enable on the deepest subtree. At the top, u_gate_st_hold (197 registers) clocks
+       at 1.271 ns against its bank's mean of 2.268 ns, 1.00 ns ahead, and u_gate_decide (110)
+       0.90 ns ahead. The plan allows about 0.6 ns. With 1.00 ns the enable keeps
+       6.667 - 0.20 - 1.00 - 0.27 = 5.20 ns. Measured at 6.667 ns, st_req into u_gate_st_hold
+       holds by +4.40 ns, the worst functional enable (u_gate_track of channel 1) by +3.00 ns,
+       and the reset term into u_gate_decide by +2.01 ns. In the partition the worst gate is
+       u_gate_fetch at +1.247 ns, from rst_n.
+     - minor
+     - In the grade's Clock trees and crossings section, "about 0.6 ns for the largest banks"
+       becomes "up to 1.0 ns at the top, for the 197 registers behind u_gate_st_hold", the sum
+       becomes 6.667 - 0.20 - 1.0 - 0.27 = 5.2 ns, and the partition's +1.3 ns at 7.5 ns is
+       replaced by the slack at 6.667 ns on release 1.3's layouts, +1.25 ns in the partition and
+       +2.01 ns at the top.
+     - signoff slack, setup/func/slow at both levels (gating checks); make
+       clock-report-oronsay_mrc (gate clock pins)
+   * - G150-4
+     - The decoder port at 6.667 ns each way. dec_valid leaves with +5.553 ns at the slow
+       corner and dec_llr[14] holds by +0.112 ns at the fast corner. dec_ready reaches
+       transfer_index[9] with +3.205 ns and holds by +0.344 ns. The interface specification
+       still gives a 7.5 ns sample clock and 7.5 ns on dec_llr, dec_valid, dec_sob and
+       dec_ready, and the flow document's Top port budgets and Exceptions tables still give
+       7.5 ns and 18.5 ns.
+     - minor
+     - The interface specification's Top-level ports table gives the grade's figures beside
+       release 1.3's: a 6.667 ns clk_smp and 6.667 ns each way on the decoder port. The flow
+       document's tables give 6.667 ns for the decoder port, the rst_n bound and the hclk
+       crossings, and 17.667 ns for hresetn.
+     - signoff slack, setup/func/slow and hold/func/fast at the top; the testbench runs at
+       the grade's period
+   * - G150-5
+     - Scan shift at 40 ns with the dividers bypassed, fast corner. The lockup latches take
+       their bit with +0.149 ns (scan_lockup_hclk_0), +0.126 ns (scan_lockup_hclk_1) and
+       +0.145 ns (scan_lockup_dividers), and pass it on with over 19 ns of hold. The worst hold
+       between branches is +0.100 ns at the top and +0.106 ns (clk_smp to clk_half) in the
+       partition, whose worst end holds by +0.09 ns.
+     - none
+     - None needed. The shift constraints are release 1.3's.
+     - signoff slack, hold/shift/fast at both levels; make scan-sim-oronsay_mrc and
+       scan-sim-mrc_chan; make test-hold-oronsay_mrc
+   * - G150-6
+     - The insertion cap and the partition port budgets. The latest sinks at the slow corner
+       are reached at 2.488 ns (clk_half), 2.309 ns (clk_smp), 2.289 ns (clk_qtr) and 2.426 ns
+       (dec_clk at its pin), 1.135 ns at fast, 2.61 ns inside the 5.1 ns cap. Skew at the
+       crossing registers is at most 0.274 ns. From the mean arrival at the partition's
+       registers (0.705 ns for clk_smp, 0.567 ns for clk_half), the top's paths take 3.53 ns
+       (fe_data), 1.88 ns (rst_n), 2.42 ns (cfg, rd and wt_load) and 2.48 ns (wt_weight) in,
+       and 1.35 ns (mk and st) and 5.73 ns (cw) out, 0.50 to 0.57 ns inside the budgets.
+       With those budgets the partition keeps +1.15 to +5.95 ns on its port paths. The plan
+       gives neither the budgets nor how they were set, and the flow document's Partition port
+       budgets still derives them from 7.5 ns.
+     - minor
+     - The grade's Clock trees and crossings section states that each partition port budget is
+       what release 1.3's routed top leaves of the path at 6.667 ns, from the mean arrival at
+       the partition's registers, plus 0.5 ns: 4.1 ns (fe_data), 2.45 ns (rst_n), 2.95 ns
+       (cfg_threshold, rd_start, rd_pos, wt_load) and 3.05 ns (wt_weight) in, 1.85 ns (mk\_,
+       st\_) and 6.25 ns (cw\_) out. The flow document's table takes these values.
+     - make port-budgets at both corners; make clock-report-oronsay_mrc
+   * - G150-7
+     - The partition's own logic at 6.667 ns. On R13's routed partition the correlator's
+       threshold test (8C^2 against T E into peak_valid, 6.29 ns from the clock pin of
+       threshold[0] through 44 cells) misses by 0.163 ns, and the 16-term partial sums by up to
+       0.102 ns: 4 ends, TNS -0.44 ns. The plan keeps every unit as it is and says nothing of them.
+     - minor
+     - The grade's section names these paths with their R13 slack and states that the
+       partition is synthesized and laid out at 6.667 ns, whose setup repair must recover them.
+       If the routed partition still misses, the two products are registered and the compare
+       moves one clk_smp cycle later, so LAT_MK becomes 6 cycles in the interface specification
+       and the reference model, and the change is reviewed again.
+     - signoff slack, setup/func/slow at the partition; make flat-timing
+
+Found sound in the same reading: the setup uncertainties at 3% of each period, the power bound
+(49.70 mW scaled by 7.5/6.667 to 55.9 mW), the top's setup at 6.667 ns on release 1.3's layout
+(worst +1.01 ns, at an idle scan port), the hclk crossings under their 6.667 ns bound (+5.78
+ns), the window arithmetic (d_smp + d_half at most 3.06 ns at the slow corner, under 3.4 ns)
+and the setup uncertainties of 0.67 and 0.47 ns between the partition's two clocks.
