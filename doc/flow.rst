@@ -23,24 +23,24 @@ false path or a clock group to another.
      - Setup / hold uncertainty (ns)
    * - clk_smp
      - port ``clk_smp``
-     - 7.5
+     - 6.667
      - 40
-     - 0.225 / 0.05
+     - 0.2 / 0.05
    * - clk_half
      - top: output of ``u_clkgen.u_mux_half.u_cell``, divide by 2; partition: port ``clk_half``
-     - 15
+     - 13.334
      - 40 (partition only)
-     - 0.45 / 0.05
+     - 0.4 / 0.05
    * - clk_qtr
      - output of ``u_clkgen.u_mux_qtr.u_cell``, divide by 4
-     - 30
+     - 26.668
      - none
-     - 0.9 / 0.05
+     - 0.8 / 0.05
    * - dec_clk
      - port ``dec_clk``, generated from clk_half (from clk_smp in ``shift``)
-     - 15
+     - 13.334
      - 40
-     - 0.45 / 0.05
+     - 0.4 / 0.05
    * - hclk
      - port ``hclk``
      - 20
@@ -58,13 +58,14 @@ sg13g2_buf_4, the clock inputs by sg13g2_buf_8, and every output drives 10 fF.
 Partition port budgets
 ----------------------
 
-The partition's budgets are its share of the top's paths. Inputs from the top strip cross up to
-the width of the die, so they leave the partition 2.3 ns of the 7.5-ns clk_smp period after
-uncertainty. The weights leave clk_qtr registers at the top, whose edges are clk_smp edges, and
-about 5.5 ns of the period is the wire across the die. With 0.5 ns for the launching register,
-the input delay is 6.0 ns, which leaves 1.3 ns after uncertainty for the port buffer, the enable
-mux and the setup of the weight register. The weighted words get half of the clk_half period on
-each side. Every ``-min`` delay is 0.
+The partition's budgets are its share of the top's paths. Each is what the top's routed layout
+leaves of the path at the slow corner, measured on release 1.3's top (run R13) with the grade's
+constraints, plus 0.5 ns for the grade's own layout, rounded up to 0.05 ns. For an input that is
+the latest arrival at the partition pin less the mean clock arrival at the partition's
+registers; for an output, the clock period less the uncertainty less the time that the top's
+path still needs after the pin, counted from the same mean arrival. ``make port-budgets``
+measures the same shares on the grade's routed top and fails where one is over its budget.
+Every ``-min`` delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -72,47 +73,57 @@ each side. Every ``-min`` delay is 0.
    * - Interface
      - Ports
      - Clock
+     - Top's share in R13 (ns)
      - ``func`` max delay (ns)
      - ``shift`` max delay (ns)
    * - Front end
      - ``fe_data``
      - clk_smp
-     - 3.5 in
+     - 3.56
+     - 4.1 in
      - 20 in
    * - Reset
      - ``rst_n``
      - clk_smp
-     - 4.0 in
+     - 1.91
+     - 2.45 in
      - 20 in
    * - Configuration and read control
      - ``cfg_threshold``, ``rd_start``, ``rd_pos``, ``wt_load``
      - clk_smp
-     - 5.0 in
+     - 2.45
+     - 2.95 in
      - 20 in
    * - Weights
      - ``wt_weight``
      - clk_smp
-     - 6.0 in
+     - 2.51
+     - 3.05 in
      - 20 in
    * - Marker events and statistics
      - ``mk_valid``, ``mk_pos``, ``st_corr``, ``st_var``
      - clk_smp
-     - 5.0 out
+     - 1.32
+     - 1.85 out
      - 20 out
    * - Weighted words
      - ``cw_valid``, ``cw_data``
      - clk_half
-     - 7.5 out
+     - 5.71
+     - 6.25 out
      - 20 out
    * - Scan
      - ``scan_en``, ``scan_in`` / ``scan_out``
      - clk_smp
+     - not measured
      - 3.75 in / out
      - 20 in / out
 
-The front-end budget is the top's 3.0 ns plus 0.5 ns for the top's port buffer and the short
-wire to the partition pins. ``rst_n`` is the top's ``rst_smp_n``, a clk_smp register in the
-clock generator, and recovery is checked against it.
+The front end's share is the top's 3.0 ns input delay and the top's port buffer and wire. The
+weights leave clk_qtr registers at the top, whose edges are clk_smp edges, so their share counts
+from the clk_smp edge. ``rst_n`` is the top's ``rst_smp_n``, a clk_smp register in the clock
+generator, and recovery is checked against it. The weighted words' share holds the combiner's
+adder ahead of its register.
 
 Top port budgets
 ----------------
@@ -133,7 +144,7 @@ Top port budgets
    * - Decoder
      - ``dec_llr``, ``dec_valid``, ``dec_sob`` / ``dec_ready``
      - dec_clk
-     - 7.5 out / in
+     - 6.667 out / in
      - 20 out / in
    * - AHB-Lite
      - ``hresetn``, ``ahb_*``
@@ -148,7 +159,7 @@ Top port budgets
    * - Reset
      - ``rst_n``
      - asynchronous
-     - 7.5 bound (see below)
+     - 6.667 bound (see below)
      - 20 in (clk_smp)
 
 dec_clk has no register behind it, so its port delays count from the dec_clk pin.
@@ -168,15 +179,15 @@ Exceptions
    * - ``set_case_analysis 1`` on ``scan_en`` (and ``scan_mode`` at the top)
      - ``shift``
      - Chains shift, clock gates are held open and the dividers are bypassed.
-   * - ``set_max_delay 7.5 -from rst_n`` and ``set_false_path -hold -from rst_n``
+   * - ``set_max_delay 6.667 -from rst_n`` and ``set_false_path -hold -from rst_n``
      - ``func``
      - ``rst_n`` is asynchronous and enters only through a two-register synchroniser.
-   * - ``set_max_delay 7.5 -ignore_clock_latency`` between hclk and clk_smp both ways, with
+   * - ``set_max_delay 6.667 -ignore_clock_latency`` between hclk and clk_smp both ways, with
        ``set_false_path -hold``
      - ``func``
      - Configuration and status cross only through synchronisers and handshakes that hold the
        data.
-   * - ``set_max_delay 18.5 -ignore_clock_latency -from hresetn -to clk_smp``
+   * - ``set_max_delay 17.667 -ignore_clock_latency -from hresetn -to clk_smp``
      - ``func``
      - ``hresetn`` clears the clk_smp copy of the bus reset directly, and its release is
        synchronised. The bound is the port's 11-ns budget plus one clk_smp period.

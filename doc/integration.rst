@@ -50,7 +50,7 @@ layer over the die. TopMetal2 carries only power.
 Clocks
 ------
 
-clk_smp (7.5 ns) enters on the south edge at the centre and clocks all three sample clocks.
+clk_smp (6.667 ns in the 150 MHz grade) enters on the south edge at the centre and clocks all three sample clocks.
 clk_half and clk_qtr are made inside the block by two divider registers clocked by clk_smp at
 the pin, so their rising edges follow clk_smp's. The chip's tree balances the block at the
 clk_smp pin against the block's own insertion:
@@ -112,7 +112,7 @@ Decoder interface
 
 dec_clk is clk_half forwarded on its own output, a generated clock of clk_smp divided by 2.
 dec_llr, dec_valid and dec_sob launch on the rising edge of dec_clk and dec_ready is sampled
-on it, each with 7.5 ns of budget at the pin against dec_clk. The top's Liberty carries
+on it, each with 6.667 ns of budget at the pin against dec_clk. The top's Liberty carries
 dec_clk as a rising-edge arc from clk_smp, with early and late figures at each corner, and
 the decoder port's arcs are clk_smp arcs on the same reference. At the chip, dec_clk is
 defined as a generated clock of the chip's clock divided by 2 at the block's dec_clk pin.

@@ -26,7 +26,7 @@ drives 10 fF. Budgets count from the mean clock arrival at the registers.
      - 1
      -
      - south, centre
-     - 7.5 ns sample clock from the chip clock
+     - 6.667 ns sample clock from the chip clock (7.5 ns in release 1.3)
    * - rst_n
      - in
      - 1
@@ -51,26 +51,26 @@ drives 10 fF. Budgets count from the mean clock arrival at the registers.
      - 24
      - dec_clk
      - east
-     - 7.5 ns output delay. LLR lane 0 (the earliest symbol) in bits 5:0, lane 3 in 23:18,
+     - 6.667 ns output delay (7.5 ns in release 1.3). LLR lane 0 (the earliest symbol) in bits 5:0, lane 3 in 23:18,
        each a signed 6-bit value from -31 to +31
    * - dec_valid
      - out
      - 1
      - dec_clk
      - east
-     - 7.5 ns output delay
+     - 6.667 ns output delay (7.5 ns in release 1.3)
    * - dec_sob
      - out
      - 1
      - dec_clk
      - east
-     - 7.5 ns output delay. High with the first word of each 1,024-LLR block
+     - 6.667 ns output delay (7.5 ns in release 1.3). High with the first word of each 1,024-LLR block
    * - dec_ready
      - in
      - 1
      - dec_clk
      - east
-     - 7.5 ns input delay
+     - 6.667 ns input delay (7.5 ns in release 1.3)
    * - hclk
      - in
      - 1

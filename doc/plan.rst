@@ -400,14 +400,14 @@ alignment controller in the strip to the gate of partition 0 or 3 (1,100 to 1,30
    * - GATE setup
      - -0.27
    * - launch clock to output, derated
-     - -0.47
+     - -0.82
    * - left for the wire and its repeaters
-     - 5.00
-   * - 1.3 mm of buffered wire at about 0.7 ns/mm
-     - 0.90
+     - 4.65
+   * - 1.3 mm of wire with two repeaters, measured on release 1.3's routed top
+     - 1.71
 
 The weight data itself goes to the D pins of the gated register and keeps the gate's 0.39 ns on
-top of the 5.00 ns. The path is one clk_smp cycle at every grade, because the weight register
+top of the 4.65 ns. The path is one clk_smp cycle at every grade, because the weight register
 loads on the clk_smp edge that follows the clk_qtr edge which launched the weight.
 
 The divided clocks arrive later than clk_smp by the divider's delay, so clk_smp to
@@ -1106,9 +1106,17 @@ Weight path
 ~~~~~~~~~~~
 
 The weights still leave clk_qtr registers at the top and load on one clk_smp edge in all four
-partitions. The budget in Clocks, modes and resets leaves 5.00 ns for the wire from the strip to
-the farthest gate at 6.667 ns, against 0.90 ns that 1.3 mm of buffered wire needs, so the path
-keeps one cycle and no register is added on it.
+partitions. The budget in Clocks, modes and resets leaves 4.65 ns for the wire from the strip to
+the farthest gate at 6.667 ns, against the 1.71 ns measured on release 1.3's routed top, where
+the path to partition 3's pin holds +2.83 ns of slack at 6.667 ns. The path therefore keeps one
+cycle and no register is added on it.
+
+Each partition port budget is what release 1.3's routed top leaves of the path at 6.667 ns,
+counted from the mean clock arrival at the partition's registers, plus 0.5 ns: 4.1 ns for
+fe_data, 2.45 ns for rst_n, 2.95 ns for cfg_threshold, rd_start, rd_pos and wt_load and 3.05
+ns for wt_weight in, 1.85 ns for the marker and statistics outputs and 6.25 ns for cw_valid
+and cw_data out. The derivation and the check on the grade's own top are in the Oronsay-MRC
+constraints and partition flow document, section Partition port budgets.
 
 Clock trees and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1126,10 +1134,11 @@ hold uncertainty between the two clocks stays 0.32 ns. Its setup uncertainty bet
 capturing clock's own plus 0.27 ns, 0.67 ns into clk_half and 0.47 ns into clk_smp.
 
 A clock gate's enable is checked at its GATE pin, whose clock comes ahead of its bank by the
-bank's subtree (0.39 ns for 12 registers, about 0.6 ns for the largest banks). At 6.667 ns an
-enable register in the same partition then has 6.667 - 0.20 - 0.6 - 0.27 = 5.6 ns for its
-clock-to-output and logic, and the partition's gate slack was +1.3 ns at 7.5 ns, so the gates
-keep their place in the trees.
+bank's subtree (0.39 ns for 12 registers, up to 1.0 ns at the top, for the 197 registers behind
+u_gate_st_hold). At 6.667 ns an enable register then has 6.667 - 0.20 - 1.0 - 0.27 = 5.2 ns for
+its clock-to-output and logic. On release 1.3's layouts at 6.667 ns the worst gate holds +1.25
+ns in the partition (u_gate_fetch, from rst_n) and +2.01 ns at the top (u_gate_decide, from the
+synchronised reset), so the gates keep their place in the trees.
 
 The decoder port is timed at the dec_clk pin, which is a branch of the clk_half mux matched to
 the internal one, so a decoder-port register's clock and dec_clk reach the pin level within the
@@ -1139,6 +1148,14 @@ its register.
 
 Scan shift keeps its 40 ns period and its lockup latches, so the grade changes nothing in
 ``shift`` but the functional paths that the capture cycle times at 40 ns.
+
+The partition's longest paths at 6.667 ns are the correlator's threshold test (8C^2 against
+T E into peak_valid, 44 cells from cfg_threshold[0]) and its 16-term partial sums. On release
+1.3's routed partition, laid out for 7.5 ns, they miss 6.667 ns by 0.163 and 0.102 ns (4 ends).
+The grade's partition is synthesized and laid out at 6.667 ns, and its setup repair must recover
+them. Should a routed partition still miss, the two products are registered and the compare
+moves one clk_smp cycle later, which changes the marker latency in the interface specification
+and the reference model and goes back to review.
 
 Spare cells
 -----------

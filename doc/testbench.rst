@@ -12,7 +12,7 @@ Each run is selected by a plusarg ``+test=NAME`` and ends with the line ``BENCH 
 with ``BENCH FAIL`` and the number of errors. Every error is also printed as it is found,
 with the time, the case and the first words that differ. ``+seed=N`` seeds the random reset
 times, the hclk phase and dec_ready while the sample logic is in reset, and
-``+period_ns=T`` sets the clk_smp period (7.5 ns by default). hclk runs at 20 ns.
+``+period_ns=T`` sets the clk_smp period (7.5 ns by default, 6.667 ns in the runs of make and sign-off for the 150 MHz grade). hclk runs at 20 ns.
 ``+corr_lags=N`` names the partitions' CORR_LAGS (2 by default) and is described under Runs
 with one correlator lag.
 
