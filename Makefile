@@ -71,7 +71,7 @@ place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
-picture-$(1): $(BUILD)/$(1)/final.png
+picture-$(1): $(BUILD)/$(1)/final.png $(BUILD)/$(1)/place.png
 check-$(1): $(BUILD)/$(1)/place.odb
 	python3 flow/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --settings flow/$(1).tcl \
 		--record $(BUILD)/$(1)/floorplan.rpt $(foreach m,$(MACROS_$(1)),--lef $(SRAM_DIR)/lef/$(m).lef)
@@ -118,8 +118,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py
 		-rd map=$(PLATFORM_DIR)/sg13g2.map > $(BUILD)/$(1)/gds.log 2>&1 || (tail -30 $(BUILD)/$(1)/gds.log; exit 1)
 	@grep '^gds:' $(BUILD)/$(1)/gds.log
 
-$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/final.def IMAGE=$$@ \
+$(BUILD)/$(1)/final.png $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ \
 		LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(m).lef)" \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -30 $(BUILD)/$(1)/picture.log; exit 1)
 

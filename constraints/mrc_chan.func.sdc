@@ -24,23 +24,23 @@ set smp [at_mean_arrival clk_smp]
 set half [at_mean_arrival clk_half]
 
 # front end, registered at the pins
-set_input_delay {*}$smp -max 4.1 [get_ports fe_data*]
+set_input_delay {*}$smp -max 4.35 [get_ports fe_data*]
 set_input_delay {*}$smp -min 0.0 [get_ports fe_data*]
 
 # reset from the clock generator, released on a clk_smp edge
-set_input_delay {*}$smp -max 2.45 [get_ports rst_n]
+set_input_delay {*}$smp -max 2.5 [get_ports rst_n]
 set_input_delay {*}$smp -min 0.0 [get_ports rst_n]
 
 # configuration and read control from the top strip
-set_input_delay {*}$smp -max 2.95 [get_ports {cfg_threshold* rd_start rd_pos* wt_load}]
+set_input_delay {*}$smp -max 3.3 [get_ports {cfg_threshold* rd_start rd_pos* wt_load}]
 set_input_delay {*}$smp -min 0.0 [get_ports {cfg_threshold* rd_start rd_pos* wt_load}]
 
 # weights leave clk_qtr registers at the top and cross the die on clk_qtr edges, which are clk_smp edges
-set_input_delay {*}$smp -max 3.05 [get_ports wt_weight*]
+set_input_delay {*}$smp -max 3.65 [get_ports wt_weight*]
 set_input_delay {*}$smp -min 0.0 [get_ports wt_weight*]
 
 # marker events and statistics to the alignment controller
-set_output_delay {*}$smp -max 1.85 [get_ports {mk_valid mk_pos* st_corr* st_var*}]
+set_output_delay {*}$smp -max 2.7 [get_ports {mk_valid mk_pos* st_corr* st_var*}]
 set_output_delay {*}$smp -min 0.0 [get_ports {mk_valid mk_pos* st_corr* st_var*}]
 
 # weighted words to the combiner

@@ -42,7 +42,7 @@ cts-oronsay_mrc: $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.rpt
 route-oronsay_mrc: $(TOP_DIR)/final.odb
 hold-oronsay_mrc: $(TOP_DIR)/final.odb
 gds-oronsay_mrc: $(TOP_DIR)/final.gds
-picture-oronsay_mrc: $(TOP_DIR)/final.png
+picture-oronsay_mrc: $(TOP_DIR)/final.png $(TOP_DIR)/place.png
 congestion-oronsay_mrc: $(TOP_DIR)/route.congestion.png
 
 # synthesis, partitions as black boxes
@@ -132,8 +132,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/gds.py
 		-rd map=$(PLATFORM_DIR)/sg13g2.map > $(TOP_DIR)/gds.log 2>&1 || (tail -30 $(TOP_DIR)/gds.log; exit 1)
 	@grep '^gds:' $(TOP_DIR)/gds.log
 
-$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def IMAGE=$@ \
+$(TOP_DIR)/final.png $(TOP_DIR)/place.png: $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ \
 		LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(CHAN_LEF)" \
 		openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || (tail -30 $(TOP_DIR)/picture.log; exit 1)
 

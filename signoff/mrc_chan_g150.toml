@@ -38,27 +38,27 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[timing.port]]
 name = ["fe_data*"]
 modes = ["func"]
-input_ns = [0.0, 4.1]
+input_ns = [0.0, 4.35]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 2.45]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["cfg_threshold*", "rd_start", "rd_pos*", "wt_load"]
 modes = ["func"]
-input_ns = [0.0, 2.95]
+input_ns = [0.0, 3.3]
 
 [[timing.port]]
 name = ["wt_weight*"]
 modes = ["func"]
-input_ns = [0.0, 3.05]
+input_ns = [0.0, 3.65]
 
 [[timing.port]]
 name = ["mk_valid", "mk_pos*", "st_corr*", "st_var*"]
 modes = ["func"]
-output_ns = [0.0, 1.85]
+output_ns = [0.0, 2.7]
 
 [[timing.port]]
 name = ["cw_valid", "cw_data*"]
