@@ -7,10 +7,9 @@ unknown start through its resets, the antenna ratios of the nets that cross a pa
 in the top's GDS, and the spare cells of both routed levels. The first three are run by make
 from ``checks/checks.mk`` and write into ``build/checks/``, the spare report is run from the
 ``Makefile`` and writes into ``build/reports/``. Each exits with a non-zero status on any miss.
-The simulator and its options are set in ``tools/``. Release 1.3, made in metal alone on
-release 1.2's base, adds checks of the base, of the masks and timing ends that the change moves
-and of the testbench's hold runs, and runs the top's own checks on the changed top (Checks of
-the metal-only change, below).
+The simulator and its options are set in ``tools/``. Three more checks hold the partition's
+port budgets to the routed top, the testbench to the weight hold bit, and a rebuild of release
+1.3 to that release's masks.
 
 Scan shift simulation
 ---------------------
@@ -69,10 +68,6 @@ A miss is any of the following:
    * - ``make scan-sim-oronsay_mrc``
      - ``build/oronsay_mrc/final.v`` with ``build/mrc_chan/final.v``
      - pass
-   * - ``make release-scan-sim-oronsay_mrc``
-     - the top changed in metal alone (release 1.3), in the tree ``build/release13``, with the
-       partition's netlist
-     - pass
    * - ``make scan-sim-case-broken_chain``
      - the partition's netlist with the scan inputs of the middle registers of chains 0 and 1
        exchanged (``tests/cases/scan_broken_chain``)
@@ -84,28 +79,11 @@ A miss is any of the following:
      - the check counts the layout's spares and one more, and fails on ``spare_case_flop1 (SCE)`` alone, and the target
        passes
 
-The weight hold change of release 1.3 (``eco/weight_hold.txt``) links ``spare_g02_flop0`` and
-``spare_g03_flop1`` into chain 0 and ``spare_g02_flop1`` into chain 1 of the top. The other six
-chains keep their length.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Top
-     - Chain 0
-     - Chain 1
-     - Chains 2 to 7
-     - Spares off the chains
-   * - base
-     - 907
-     - 908
-     - 907, 909, 909, 908, 907, 906
-     - 252
-   * - changed by ``eco/weight_hold.txt``
-     - 909
-     - 909
-     - 907, 909, 909, 908, 907, 906
-     - 249
+Release 1.3 made the weight hold bit in metal alone and linked ``spare_g02_flop0`` and
+``spare_g03_flop1`` into chain 0 and ``spare_g02_flop1`` into chain 1 of its top. In run R13
+the changed top's chains held 909, 909, 907, 909, 909, 908, 907 and 906 registers with 249
+spares off the chains, where release 1.2's chains 0 and 1 held 907 and 908 with 252 spares off
+them.
 
 On the layouts of release 1.1 the partition's run takes about 3 s and the top's about 10 s.
 
@@ -234,9 +212,9 @@ A miss is any of the following:
 A spare in use may keep inputs on its ties, such as the second input of a mux that must stay
 low. On a changed level the farthest register from a free spare flop is reported on a line
 ``spare-report: NOTE`` and not judged, because the 100 um reach is a rule of the base layers and
-a change can not give back the flops that it uses. The weight hold change of release 1.3
-(``eco/weight_hold.txt``) leaves ``spare_g03_flop0`` free beside the status registers, so the
-farthest register of the changed top stays 96.0 um from a free spare flop, as in the base.
+a change can not give back the flops that it uses. The weight hold change of release 1.3 left
+``spare_g03_flop0`` free beside the status registers, so the farthest register of the changed
+top stayed 96.0 um from a free spare flop in run R13, as in the base.
 
 ``build/reports/spares.rst`` lists, for each level, every group with its place (the mean of its
 cell centres), cells, tie cells, spares in use, tied inputs, free flops, the registers nearest
@@ -254,151 +232,106 @@ that name it) and, for each group with a spare in use, the cells that it has lef
    * - ``make spare-report``
      - ``build/mrc_chan/final.def`` and ``build/oronsay_mrc/final.def``
      - pass
-   * - ``make release-spare-report``
-     - the partition's routed DEF and the top changed by the weight hold list, in the tree
-       ``build/release13`` (the same as ``make spare-report
-       SPARE_TOP=build/oronsay_mrc_eco/final.def SPARE_ECO=eco/weight_hold.txt``)
-     - pass, with 10 spares in use
    * - ``make spare-report-case``
      - the partition's routed DEF with input A of ``spare_g00_nand`` moved from its tie net to a
        net of its own (``tests/cases/spare_cut_input``), and with group ``spare_g05`` taken out
-       (``tests/cases/spare_missing_group``), and the changed top with a copy of the weight hold
-       list without its one line on ``spare_g01_inv``, which drives the hold copy's RESET_B
-       (``tests/cases/spare_unlisted_use``)
-     - the report fails on each, on the input, on the missing group and on ``spare_g01_inv`` in
-       use, and the target passes
+       (``tests/cases/spare_missing_group``)
+     - the report fails on each, on the input and on the missing group, and the target passes
 
-The last case needs the changed top (``make eco-oronsay_mrc``). On the routed partition the
-other groups still reach every register without group 5 (87.3 um), so that case fails on the
-missing group alone. A spare output joined to a net of the logic on a level without a list fails
-as well, and so does a list line on a spare not in use (both seen once in a run outside make,
-not kept as cases).
+On release 1.3's routed partition the other groups still reached every register
+without group 5 (87.3 um), so that case failed on the missing group alone. A spare output joined
+to a net of the logic on a level without a list fails as well, and so does a list line on a
+spare not in use (both seen once in a run outside make, not kept as cases). Release 1.3 also
+held its changed top to the weight hold list with a third case, a copy of the list without its
+line on a spare in use, which the report refused.
 
-Checks of the metal-only change
--------------------------------
+Port budgets
+------------
 
-Release 1.3 is release 1.2's base with the weight hold bit made on it in metal alone. ``make
-signoff`` rebuilds the base from the frozen files, so these checks hold the rebuilt base to
-release 1.2, the change to the masks that it may alter, and the top's own checks to the changed
-layout. The digest checks are run from ``flow/release.mk``, the moved-end report from
-``flow/eco.mk`` and the testbench case from ``tools/bench.mk``.
+The partition is laid out against the port budgets of its own constraints, and the top must
+deliver every path within them. ``make port-budgets`` measures what the routed top leaves of
+each path, at the slow and the fast corner in separate sessions, on the flow's extraction of
+both levels. ``flow/mean_arrival.tcl`` first reads the routed partition and writes the mean
+clock arrival at its clk_smp and clk_half registers. ``flow/port_budgets.tcl`` then times the
+routed top and writes the top's share of the path at every signal pin of every partition,
+counted from the mean arrival at the partition's registers, which is the clock arrival at the
+partition's clock pin plus that mean. An input's share is its latest arrival at the pin. An
+output's share is the period, less the setup uncertainty, less the time that the top's path
+leaves after the pin.
 
-Base check
-~~~~~~~~~~
+``flow/port_budgets.py`` matches every pin to the ``-max`` port delay of
+``constraints/mrc_chan.func.sdc`` that covers it and takes the largest share of each port delay
+over the four partitions and both corners. ``build/reports/port_budgets/port_budgets.rpt`` lists
+each port delay with its budget, the top's share, the margin left and the pin that set it. The
+clock and scan pins are not measured, so the scan budgets are not judged here. The scan links
+between the levels are timed in ``shift`` by the sign-off command at the top.
 
-``make base-check`` first checks the sums of the 51 frozen files that the base's stages read
-(RTL, constraints, layout scripts and the synthesis script) against ``eco/base_files.sha256``,
-their sums at release 1.2 (commit f18bba1), with ``sha256sum --strict -c``. It then writes the
-digests of both levels' rebuilt GDS (``make gds-digest``, into ``build/reports/gds_digest.txt``)
-and compares each with ``eco/r12_gds_digest.txt``, those of run R12, in
-``flow/eco_digest.py``. Each level has 15 digests: the whole file, the base layers (every layer
-other than the metals and vias) and each metal and via layer from Metal1 to TopMetal2. A
-layer's digest covers its shapes through the hierarchy, so a cell that moves or changes alters
-only the layers that it draws on. ``build/reports/base_digest.rpt`` lists every digest as same
-or differs.
+A miss is any of the following:
 
-The check fails on a frozen file that is missing or whose sum differs, on any digest of either
-level that differs from release 1.2's, whole or by layer, on a level or layer that only one of
-the two digest files holds, and on a digest file that holds no digest or a line that it can not
-read. A failed base check stops ``make signoff``, because no change may be made on another
-base.
-
-Mask check
-~~~~~~~~~~
-
-``make eco-masks`` writes the digests of the GDS in the tree of the changed top
-(``build/release13``, the changed top and the partition's copy) and compares them with release
-1.2's, with the top's Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 and its whole file
-allowed to differ. ``build/release13/reports/eco_masks.rpt`` marks each digest as same, differs
-and allowed, or differs, and the last line counts the digests that differ. The check fails on
-any other digest that differs: a base layer, Via4 or a layer above it at the top, or any layer of
-the partition. An allowed layer that is unchanged passes.
-
-``make eco-digest-case`` holds both digest checks to their failures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Result expected
-   * - the changed top's digests with its Metal5 digest replaced
-       (``tests/cases/eco_digest_held_layer``), read as the mask check reads them
-     - ``eco-digest: FAIL  oronsay_mrc Metal5 differs from the base``
-   * - the changed top's digests read as the base check reads them, with no layer allowed to
-       differ
-     - ``eco-digest: FAIL  oronsay_mrc Metal1 differs from the base``
-   * - a copy of ``eco/base_files.sha256`` with the first digit of its first sum changed
-     - ``sha256sum`` reports that file as ``FAILED``
-
-Each check fails, and the target passes. The case needs the tree of the changed top and runs
-among the failing cases of ``make signoff``.
-
-Moved ends
-~~~~~~~~~~
-
-``make eco-moved-oronsay_mrc`` times the base top and the changed top on the flow's extraction,
-in ``func`` and ``shift`` at the slow and the fast corner, one session each, and takes the
-worst setup and hold slack of every timed end. It lists every end whose slack the change moves
-by more than 0.02 ns (``ECO_MOVED_LIMIT``), and every new end, in
-``build/oronsay_mrc_eco/moved/moved.MODE.CORNER.rpt``, with its slack before and after and
-what its worst path meets of the change: a joined leaf at its launch or capture clock pin, a
-rewired net on its data path, or none of the change's nets. An end of the last kind is moved by
-something that the list does not explain and must be traced.
-
-The report judges no slack, because the change's sign-off run does. It fails only when a timing
-session fails or a file that it reads is missing, and it has no failing case.
-
-Testbench without the hold
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make bench-case-no-weight-hold`` compiles the changed testbench (the bench files of
-``build/eco_src/design.json``) with the frozen RTL, which is release 1.2's and has no weight
-hold, and runs weight_hold (``+seed=16``). The run must fail, and the target passes only when
-the log holds a ``BENCH FAIL`` line on a word of case hold_commits, so it shows that the
-weight_hold run sees a design that ignores the bit. The case runs in CI with ``make ci`` and is
-not a step of ``make signoff``.
-
-Checks on the changed top
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make release-tree`` builds the tree ``build/release13``: copies of the base top's stage files,
-the change's final files (``final.odb``, ``final.def``, ``final.v``, both SPEF files and
-``final.gds``), the changed RTL's netlist as ``synth.v``, and the partition's routed files and
-views. Its ``signoff`` folder links to the change's and the partition's sign-off runs. The files
-are copies, so that nothing made in the tree can write into the base or the change. ``make
-release-NAME`` runs ``make NAME`` in the tree with the changed RTL and testbench copies
-(``build/eco_src``), the weight hold list as the connection list of the top, and every copied
-file taken as made, so that no layout stage of either level runs there. Each check then judges
-the changed top as it judges the base, with the same misses.
+- a share over its budget
+- a pin that matches no port delay, or more than one
+- a port delay other than a scan port's that no pin was measured against
+- a shares file that is missing or empty, or holds a line that can not be read
+- a constraints file without a port delay, or a timing session that fails
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - What it reads in the tree
-   * - ``make release-scan-sim-oronsay_mrc``
-     - the changed top's routed netlist with the partition's, with chains of 909, 909, 907, 909,
-       909, 908, 907 and 906 registers and 249 spares off the chains
-   * - ``make release-xcheck-oronsay_mrc``
-     - the changed RTL
-   * - ``make release-clock-report-oronsay_mrc``, ``make release-crossing-report-oronsay_mrc``
-     - the changed layout with the change's sign-off extraction
-   * - ``make release-flat-timing``, ``make release-clock-window``
-     - the changed top with the partition's routed layout
-   * - ``make release-tm2-spacing``, ``make release-antenna-strict``
-     - the changed top's layout and GDS
-   * - ``make release-bench-sim``
-     - every run of the changed ``design.json`` on the changed RTL, weight_hold and
-       weight_hold_reset among them
-   * - ``make release-test-hold-oronsay_mrc``
-     - the base's routed layout before the shift repair (the copied ``route.odb``) and the
-       changed ``final.odb``, with the shift constraints
-   * - ``make release-breakdown``
-     - the changed top's cells and the change's sign-off run
-   * - ``make release-spare-report``
-     - the changed top with ``eco/weight_hold.txt`` (Spare report, above)
+     - Input
+     - Result expected
+   * - ``make port-budgets``
+     - ``build/mrc_chan/final.odb`` and ``build/oronsay_mrc/final.odb`` with their slow and fast
+       SPEF
+     - pass
+   * - ``make port-budgets-case``
+     - the shares of the last ``make port-budgets`` against a copy of the partition's
+       constraints whose ``wt_weight*`` setup budget is 1.0 ns
+       (``tests/cases/port_budget_low``)
+     - the check fails with ``port-budgets: FAIL  wt_weight*: the top leaves``, and the target
+       passes
 
-Every target must pass. The tree has no failing case of its own. The failing cases of these
-checks run on the base build, and the tree changes only the files that the checks read. CI runs
-the changed RTL without the tree (``make eco-xcheck``, ``make eco-bench-sim`` and the sign-off
-command's function checks on ``signoff/oronsay_mrc_eco.toml``).
+Testbench without the weight hold
+---------------------------------
+
+``make bench-case-no-weight-hold`` shows that the testbench's weight_hold run sees a design that
+ignores CTRL.weight_hold. ``tests/cases/no_weight_hold/make_case.py`` copies
+``rtl/mrc_weight_engine.sv`` into ``build/bench/no_weight_hold`` with the commit term
+``commit_start && !cfg_weight_hold`` cut to ``commit_start``, and fails unless it finds that term
+exactly once. The testbench is compiled with the copy in place of the RTL file and runs
+weight_hold (``+seed=16``). The run must fail, and the target passes only when its log holds a
+``BENCH FAIL`` line on a word of case hold_commits. The case runs in ``make ci`` and among the
+failing cases of ``make signoff``.
+
+Rebuild of release 1.3
+----------------------
+
+Release 1.3 (commit c93e06d) made the weight hold bit on release 1.2's routed top in metal
+alone. Its ``make signoff`` rebuilt release 1.2's base from the frozen files and held them and
+both levels' GDS digests to release 1.2, made the change from a list of spare connections, held
+the changed top's masks to the layers that the change was allowed to alter (Metal1 to Metal4
+and Via1 to Via3), listed the timing ends that the change moved, and ran the top's own checks on
+the changed top in a build tree of its own. The run record of release 1.3
+(``runs/r13_release_1_3.rst``, run R13) gives the results. The present design carries the bit in
+its RTL, so those checks are gone from it.
+
+``make release13`` rebuilds the release from its commit with that commit's own make, up to its
+base check and mask digests, and compares both levels' GDS digests, whole and by layer group,
+with ``release/r13_gds_digest.txt`` (top-level layout document, section Rebuilding release 1.3).
+It fails when the commit is not in the clone, when the release's own make fails (its base check
+included), and when a digest differs, is missing from either file or can not be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result expected
+   * - ``make release13``
+     - commit c93e06d, made in ``build/release13_rebuild``
+     - pass, with all 30 digests equal to those of run R13
+   * - ``make release13-digest-case``
+     - a copy of ``release/r13_gds_digest.txt`` with the top's Metal3 digest changed
+       (``tests/cases/release_digest_changed_layer``), and a rebuild that wrote no digest file
+     - the check fails on each, with ``release-digest: FAIL  oronsay_mrc Metal3 differs`` and
+       with ``cannot read``, and the target passes

@@ -555,155 +555,34 @@ cells with every routed cell held, routes the touched nets again and writes the 
 DEF, netlist and SPEF with that extraction. ``last_hold.func.rpt`` and ``last_hold.shift.rpt``
 list the ends. In R12 it added 24 cells in func and 2 in shift, and sign-off's hold at the top
 rose to +0.114 ns.
+
 The GDS (``make gds-oronsay_mrc``) is merged from the routed DEF, the kit's cell and SRAM GDS
 and the partition's routed GDS, and waits for the latter. The partition's LEF is passed with
 its full path, because the GDS reader looks for a relative LEF path beside the DEF, and without
 the partition's outline it mirrors u_chan1 and u_chan3 about their origin instead of their
 centre. ``make picture-oronsay_mrc`` draws ``final.png``.
 
-Metal-only changes
-------------------
+Release 1.3's metal-only change
+-------------------------------
 
-The ECO stage changes the routed top in metal alone, as the specification's section on
-metal-only changes requires, and takes a change of function with its RTL. Release 1.3 is its
-first use: the weight hold bit, CTRL bit 1 (the specification's The weight hold change), made
-from the list ``eco/weight_hold.txt`` with 10 spare cells of 5 groups. It follows the hold trial
-R12-ECO, which kept the function (below).
+Release 1.3 (commit c93e06d) added the weight hold bit, CTRL bit 1, to release 1.2's routed top
+in metal alone, as the specification's section Metal-only changes describes. Its RTL and
+testbench were release 1.2's with a patch applied to copies, and the ECO stage of that commit
+made the change on the routed top from a committed list of spare connections. In run R13 the
+list joined 10 spare cells of 5 groups (three spare flops for the register, its hclk hold copy
+and its clk_smp copy, with the logic around them) and linked the three flops into chains 0 and
+1. The stage rerouted 34 nets, all on Metal1 to Metal4, and no other, and added, moved or
+resized no cell. The change was signed off by a configuration of its own, whose frozen table
+compared the base layers, the ports and every wire and via from Via4 upward with the base's DEF,
+and the top's own checks ran on the changed top in a build tree of its own. The hold trial
+R12-ECO came first and inserted spare delay cells on release 1.2's routed top without a change
+of function.
 
-The frozen RTL and testbench stay those of release 1.2, so that make rebuilds the base from
-them. The change's RTL and testbench are a patch (``ECO_PATCH``, by default
-``eco/weight_hold.patch``). ``make eco-sources`` (``flow/eco_sources.py``) copies every file that
-``design.json`` names, and ``design.json`` itself, into ``build/eco_src``, applies the patch to
-the copies and writes a ``design.json`` there that names the copies. It fails when the patch does
-not apply whole and without fuzz, or when the patched ``design.json`` names a file that is not
-there. ``make eco-synth`` synthesizes the changed RTL as the base was synthesized, with the same
-script, constraints and kept units and the partition as a black box, into
-``build/oronsay_mrc_eco_synth/synth.v``. The equivalence check of the change's sign-off proves
-the changed layout against that netlist. With ``ECO_PATCH`` empty the change is a trial that
-keeps the base's function, and the base's own ``synth.v`` takes its place.
-
-``make eco-oronsay_mrc ECO=eco/NAME.txt`` makes the change. It reads ``final.odb`` of the base
-(``ECO_BASE``, by default ``build/oronsay_mrc``) and writes its results to
-``build/oronsay_mrc_eco``. The list is a committed text file with one connection a line, and
-``#`` starts a comment:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Line
-     - Change
-   * - ``insert SPARE before INSTANCE/PIN``
-     - The spare's input is cut from its tie net and joined to the net of the pin, and its
-       output drives the pin on a new net ``eco_SPARE``. The spare must have one input and one
-       output, the input on a tie cell and the output open.
-   * - ``connect INSTANCE/PIN NET``
-     - The pin leaves its net, if it has one, and joins NET, which is made if it does not exist.
-   * - ``connect INSTANCE/CLK NET gate GATE``, ``connect INSTANCE/CLK NET gate none``
-     - As above for a clock pin, which must join a net of the base. GATE is the clock gate above
-       NET, named by its wrapper (``u_align/g_chan[1].u_gate_marker``) or by the cell inside it,
-       and ``none`` says that NET has no gate above it.
-   * - ``disconnect INSTANCE/PIN``
-     - The pin leaves its net.
-
-Names are written as the timing reports print them (``u_align/ws_var[14]$_DFFE_PN0P_/D``). A
-net that does not exist is made on its first line, and the list names the change's own nets
-``eco_*``. A pin that no line names keeps its net, so a spare input that must stay low stays on
-its tie (the commit mux's A1 in the weight hold list).
-
-A new register is written with ``connect`` lines alone. A spare flop's CLK joins a leaf of its
-clock, with the gate above that leaf named. Its RESET_B joins the reset net of the same domain,
-or for a bit without a reset the output of a spare inverter whose input stays tied low. Its D
-and Q join the change's logic on new nets. Its scan link cuts a chain between two registers of
-the same leaf: the flop's SCD joins the Q net of the first, the second's SCD joins the flop's Q,
-and SCE joins a branch of scan_en. The chain then grows by one register and stays whole.
-
-The stage first resolves every line, writes what it will do to ``eco.plan.rpt`` and lists the
-touched nets: each net that gains or loses a pin. It stops before any change if a touched net
-is a supply net or is wired on Metal5 or above, because those layers must stay as they lie
-(``make eco-case-oronsay_mrc`` must see this refusal on a register pin of a net that uses
-Metal5). Spares and their tie nets are dont_touch, so the mark is lifted for the edit and put
-back.
-
-A clock pin that joins a net is checked against the clock tree as built. The stage walks up
-from the named net through every cell with one input and one output (the tree's buffers,
-inverters and delay cells) until it meets a clock gate (sg13g2_slgcp_1, the cell of
-``mrc_clock_gate``) or anything else, which is the root: a port, the clock generator's
-multiplexers or a register. It writes the gate or the root in the plan and stops before any
-change if the list names another gate, or names a gate where there is none. A free-running bit
-on a gated leaf would otherwise advance only when that gate opens, which neither timing nor
-skew shows. ``make eco-gate-case-oronsay_mrc`` must see this refusal for a list that joins a free
-spare flop's CLK to a buffered leaf below a gate and names ``none``.
-
-The wires of the touched nets are then removed and only those nets are routed, on Metal1 to
-Metal4. Left to itself, the detailed router routes every net with wire above its top layer anew
-and moves other routed nets to make way (run R12-ECO), but it never moves special wiring. For the
-route, every other net is therefore made special with its shapes copied as special wires, and
-its own wire is set aside and put back afterwards, unchanged. Antennas are mended with metal alone, since a diode would be a new cell.
-No cell is added, moved or resized, and the fill stays as it is. The stage then checks the
-whole layout for wiring faults, router and antenna violations. It fails on any wiring fault or
-router violation, and on an antenna violation of a touched net or of a net that meets the rules
-in the base. The base's own antenna violations are read before the change, because wiring on
-Metal5 and above can not be mended in metal below it (run R12-ECO).
-
-.. list-table::
-   :header-rows: 1
-
-   * - File in ``build/oronsay_mrc_eco``
-     - Content
-   * - ``base.def``, ``synth.v``
-     - the base's routed DEF and the changed RTL's netlist (the base's own for a trial), copied
-       at the start of the stage
-   * - ``final.odb``, ``final.def``, ``final.v``, ``final_slow.spef``, ``final_fast.spef``
-     - the changed layout, netlist and parasitics
-   * - ``final.gds``
-     - merged like the base's GDS, with the same cell, SRAM and partition drawings
-   * - ``eco.plan.rpt``, ``eco.nets``
-     - the changes and the touched nets, written before the change
-   * - ``eco.base_antenna.rpt``
-     - antenna violations of the base, read before the change
-   * - ``eco.summary.rpt``
-     - wiring faults, router violations and the nets with antenna violations of the whole
-       layout after the change, with those that are new or touched
-   * - ``eco.wiring.rpt``
-     - every net whose wiring differs from ``base.def``, with its layers
-   * - ``final.slow.rpt``, ``final.fast.rpt``, ``ends.rpt``
-     - timing by clock after the change, and the slack of each listed pin before and after it
-   * - ``moved/moved.MODE.CORNER.rpt``
-     - every end whose slack the change moves by more than 0.02 ns, with its cause (``make
-       eco-moved-oronsay_mrc``)
-
-``flow/eco_compare.py`` writes ``eco.wiring.rpt``. It fails, and the stage with it, if the cells,
-fill, ports or supply wiring differ from the base, if a net beyond the touched ones differs, or
-if a changed net reaches Metal5 or above.
-
-The change is signed off by ``signoff/oronsay_mrc_eco.toml``, which includes the top's locked
-limits and its other settings (``signoff/oronsay_mrc.common.toml``) and adds a frozen table. It
-compares the final DEF with ``base.def`` and holds the base layers with all fill, the ports,
-their pins and order, the outline and every wire and via on Via4, Metal5, TopVia1, TopMetal1,
-TopVia2 and TopMetal2. It reads the changed copies' ``design.json``, so the testbench, coverage
-and mutants run on the changed RTL and the equivalence check proves the layout against the
-stage's ``synth.v``. The configuration copy's crossing entry in the common file names the RTL's
-registers, so the new bit's copy between spare_g02_flop1 and spare_g03_flop1 has an entry of
-its own.
-
-For release 1.3 the stage joins three spare flops (the register, its hclk hold copy and its
-clk_smp copy), the next-state mux, the read-back and-or-invert with its inverter, a delay cell
-ahead of the hold copy, a buffer halfway to the weight engine and the commit mux, and links the
-three flops into chains 0 and 1. It reroutes 34 nets, all on Metal1 to Metal4, and no other. The
-gate check holds the two gated leaves to u_ahb/u_gate_cfg_hold and u_ahb/u_gate_cfg_take, which
-the list names by their wrappers, and hclk's free leaf to none. ``make signoff`` then runs
-the top's own checks and makes its views in the tree ``build/release13`` (Scan, reset, antenna
-and spare checks, section Checks of the metal-only change).
-
-The hold trial R12-ECO came first. On release run R12's routed top it inserted spare delay cells
-in front of three register D pins without a change of function, and showed that the stage
-routes only the touched nets and that its sign-off holds the upper layers (run R12-ECO). Such a
-trial now runs with ``ECO_PATCH`` empty. The trial's list ``eco/hold_trial.txt`` is written by
-``make eco-pick-oronsay_mrc`` (``flow/eco_pick.tcl``) from the base's routed database at the
-fast corner in the functional mode. It takes the register D pins of the top with the least hold slack and gives each the
-nearest free spare delay cell (an sg13g2_dlygate4sd3_1 named ``spare_*``) within 100 um, the
-spare groups' reach, skipping a pin whose net is wired on Metal5 or above. ``pick.rpt`` lists
-the candidates.
+The run record of release 1.3 (``runs/r13_release_1_3.rst``) gives the list, the checks and
+their results, and this document at that commit describes the stage, its list and its checks.
+The present design carries the bit in its committed RTL and testbench and lays its top out
+from them, so it has no ECO stage, patch or list. ``make release13`` rebuilds release 1.3 from its commit
+(below).
 
 Rebuilding release 1.3
 ----------------------
@@ -718,7 +597,7 @@ the environment of that make, because the release's makefiles take many settings
 environment. The target fails with a plain message when the commit is not in the clone, as in a
 shallow clone, and then a full clone is needed.
 
-The release's make runs these targets in order, as its own sign-off did:
+The release's make runs these of its own targets in order, as its sign-off did:
 ``route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc base-check
 eco-sources eco-synth eco-oronsay_mrc eco-masks``. They rebuild the release 1.2 base of both
 levels, check that its frozen files and GDS equal release 1.2's, make the weight hold change in

@@ -5,19 +5,18 @@ The chip's top-level owner receives both levels of the design, ``oronsay_mrc`` a
 partition ``mrc_chan``, as layout, netlist, parasitics and constraints, together with each
 level's clock latency and crossing reports and the top's weight latency report. Every file is
 named after its level, so the two level folders can be merged. The rules are in
-``flow/handoff.mk`` and ``flow/release.mk``.
+``flow/handoff.mk``.
 
-Release 1.3 hands off the top changed in metal alone and the unchanged partition. ``make
-handoff`` runs ``make handoff-level`` in the build tree of the changed top (``build/release13``,
-made by ``make release-tree``), which holds the changed top and copies of the partition's routed
-files and views. The files land in ``build/release13/handoff/``, one folder per level, and every
-view is then read back (see Read-back below). The target fails when a view does not read.
-``make handoff-level`` hands off whatever levels the tree that it runs in holds, so in the main
-build it hands off release 1.2's base into ``build/handoff/``.
+``make handoff`` runs ``make handoff-level``, which hands off both levels of the build, the
+partition and the top of the 150 MHz grade, into ``build/handoff/``, one folder per level, and
+then reads every view back (see Read-back below). The target fails when a view does not read.
+The hand-off is taken after a ``make signoff``, whose extraction and reports it reads.
 
-``make handoff`` makes the change and the tree where they are missing, but it does not run the
-base check. The hand-off is therefore taken after a ``make signoff`` whose base check passed, so
-that the change stands on release 1.2's base.
+Release 1.3 (commit c93e06d) handed off its top changed in metal alone with release 1.2's
+partition, from a build tree of the changed top. The top's GDS, netlist and parasitics were then
+those of the change, and its abstract, timing models, standalone constraints and reports were
+made from the changed layout. The run record of release 1.3 (``runs/r13_release_1_3.rst``) gives
+that hand-off and its read-back, and ``make release13`` rebuilds the release's layout.
 
 Files
 -----
@@ -40,8 +39,8 @@ Files
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - both
      - parasitics of the routed layout at each corner
-     - the sign-off run's extraction of the level (maximum RC at slow, minimum at fast); the
-       routing stage's slow and fast files where no sign-off run exists
+     - the sign-off run's extraction of the level, or the routing stage's file of the corner
+       where no sign-off run exists
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - both
      - standalone constraints of the mode, with the port budgets resolved to clocks and reference
@@ -94,13 +93,6 @@ Files
      - the sha256 of every file above, then every view that is not built, with its reason, then
        the sha256 of ``readback.txt``
      - ``make handoff``
-
-In release 1.3 the top's GDS, netlist and flow parasitics are those of the ECO stage
-(``build/oronsay_mrc_eco``, copied into the tree), and its sign-off parasitics are those of the
-change's sign-off run (``build/signoff/oronsay_mrc_eco``). The top's abstract, timing models,
-dec_clk records, standalone constraints and reports are made in the tree from the changed layout,
-and the weight latency report from the changed RTL and testbench. The partition's files are
-those of its own build and sign-off run, unchanged.
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), and the
 SRAMs use their -55 C fast corner. The routing stage's own slow and fast SPEF files hold one
@@ -285,8 +277,8 @@ figures are listed beside them, and they differ wherever the constraints changed
      - 15.5368 (-0.0109), 0.1027 (+0.0000)
 
 The top's shift setup reads 10.28 ns where the sign-off run read 13.53 ns, because the shift
-constraints now time scan_en, which that run held at 1. The table is release 1.2's. The read-back
-of release 1.3's hand-off writes the same comparison for the changed top to ``readback.txt``.
+constraints now time scan_en, which that run held at 1. The table is release 1.2's. Every
+hand-off's read-back writes the same comparison for its own layout to ``readback.txt``.
 
 Read-back
 ---------
@@ -361,47 +353,42 @@ and ``make signoff`` fails on it.
 Sign-off run
 ------------
 
-``make signoff`` builds release 1.2's base of both levels to GDS from the frozen files and checks
-it against release 1.2 (``make base-check``). It then makes the change on the base top, runs the
-sign-off command on ``mrc_chan`` and on the changed top (reports in ``build/signoff/mrc_chan``
-and ``build/signoff/oronsay_mrc_eco``), and then the project's own checks and their failing
-cases. The top's own checks run in the tree of the changed top as ``make release-NAME``. Every
-step runs in a make of its own, even when an earlier one failed, with its log and exit status in
-``build/signoff/steps/``. Only a failed base check stops the run, because no change may be made
-on another base. The table of the steps is printed and written to ``build/signoff/summary.txt``.
+``make signoff`` builds both levels of the 150 MHz grade to GDS, with the partition's views
+ahead of the top, and runs the sign-off command on each: ``signoff/mrc_chan_g150.toml`` with
+its reports in ``build/signoff/mrc_chan`` and ``signoff/oronsay_mrc_g150.toml`` with its
+reports in ``build/signoff/oronsay_mrc``. The project's own checks and their failing cases
+follow. Every step runs in a make of its own, even when an earlier one failed, with its log and
+exit status in ``build/signoff/steps/``, and no failed step stops the run. The table of the
+steps is printed and written to ``build/signoff/summary.txt``. The steps are those of
+``SIGNOFF_BUILD``, ``SIGNOFF_RUNS``, ``SIGNOFF_CHECKS`` and ``SIGNOFF_CASES`` in the
+``Makefile``.
 
 .. list-table::
    :header-rows: 1
 
    * - Steps
      - Targets
-   * - Build of the base
+   * - Build
      - ``route-mrc_chan``, ``gds-mrc_chan``, ``views-mrc_chan``, ``route-oronsay_mrc``,
        ``gds-oronsay_mrc``
-   * - Base check, which stops the run when it fails
-     - ``base-check``
-   * - Change
-     - ``eco-sources``, ``eco-synth``, ``eco-oronsay_mrc``
    * - Sign-off command
-     - ``signoff-mrc_chan``, ``signoff-oronsay_mrc_eco``
+     - ``signoff-mrc_chan``, ``signoff-oronsay_mrc``
    * - Own checks
-     - ``check-mrc_chan``, ``scan-sim-mrc_chan``, ``release-scan-sim-oronsay_mrc``,
-       ``release-xcheck-oronsay_mrc``, ``clock-report-mrc_chan``,
-       ``release-clock-report-oronsay_mrc``, ``crossing-report-mrc_chan``,
-       ``release-crossing-report-oronsay_mrc``, ``release-flat-timing``,
-       ``release-clock-window``, ``release-tm2-spacing``, ``top-floorplan``,
-       ``release-antenna-strict``, ``release-bench-sim``, ``release-test-hold-oronsay_mrc``,
-       ``release-breakdown``, ``release-spare-report``, ``eco-masks``, ``eco-moved-oronsay_mrc``
+     - ``check-mrc_chan``, ``scan-sim-mrc_chan``, ``scan-sim-oronsay_mrc``,
+       ``xcheck-oronsay_mrc``, ``clock-report-mrc_chan``, ``clock-report-oronsay_mrc``,
+       ``crossing-report-mrc_chan``, ``crossing-report-oronsay_mrc``, ``flat-timing``,
+       ``clock-window``, ``tm2-spacing``, ``top-floorplan``, ``antenna-strict``, ``bench-sim``,
+       ``test-hold-oronsay_mrc``, ``breakdown``, ``spare-report``, ``port-budgets``,
+       ``correlation``, ``release13``
    * - Failing cases
      - ``check-case-mrc_chan``, ``scan-sim-case-broken_chain``, ``scan-sim-case-untied_spare``,
        ``xcheck-case-no_reset``, ``tm2-spacing-case``, ``top-floorplan-case``,
        ``antenna-strict-case``, ``breakdown-case``, ``abstract-readback-case``,
-       ``spare-report-case``, ``clock-window-case``, ``eco-case-oronsay_mrc``,
-       ``eco-gate-case-oronsay_mrc``
+       ``spare-report-case``, ``clock-window-case``, ``bench-case-no-weight-hold``,
+       ``port-budgets-case``, ``correlation-case``, ``release13-digest-case``
 
-``top-floorplan`` reads the base's placed top, which the change does not alter. The failing
-cases run on the base build, except ``spare-report-case``, whose last case reads the changed
-top. ``make handoff`` is not a step of ``make signoff`` and runs after it.
+``release13`` rebuilds release 1.3 from its commit in a folder of its own and reads no file of
+the grade's build. ``make handoff`` is not a step of ``make signoff`` and runs after it.
 
 A sign-off step passes when the command exits with 0, that is with SIGNOFF PASS or SIGNOFF
 OPEN, since the command applies the rows of ``signoff/pending`` that carry a colon itself.
