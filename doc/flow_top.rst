@@ -345,10 +345,10 @@ The climbs up the channels, from the feet of the west and east branches to the p
 and from the centre driver to the strip's entry buffer, are held to TopMetal1, whose resistance
 per micron is a fortieth of that of Metal2 to Metal5. Each climb to a pair of pins is about 590
 um of wire with two partition clock pins at its end, and on the lower layers it gave 0.26 ns of
-slew at the pins after global routing, against 0.15 ns on TopMetal1. The flow's estimates read
-the platform's extraction rules from placement on, so that they follow the layers given to a
-net. With the wire values alone, the climb read 0.63 ns at the pins, and the tree was balanced
-to arrivals 0.27 ns later than routed.
+slew at the pins after global routing, against 0.15 ns on TopMetal1. From placement on, the
+flow's estimates take each layer's own resistance and capacitance (``flow/rc.tcl``, see
+Routing), so that they follow the layers given to a net. With the wire values alone, the climb
+read 0.63 ns at the pins, and the tree was balanced to arrivals 0.27 ns later than routed.
 
 clk_qtr has sinks only in the strip and takes a strip branch alone. The three strip entry
 buffers stand 60 um apart (clk_qtr to the west, clk_half to the east), because their roots
@@ -428,8 +428,15 @@ take their own tracks. Antennas are repaired, fillers (no decap) placed, and the
 runs. The repair places a diode (sg13g2_antennanp) only on a net that its check finds over the
 limit, those that cross a partition edge included, and the detailed router mends the rest with
 jumpers to a higher layer. ``route.odb``, ``route.def`` and ``route.v`` are written ahead of
-extraction. Extraction uses the platform's one rules file, so the slow and the fast SPEF hold
-the same parasitics and the corners differ by their libraries.
+extraction.
+
+Extraction runs the platform's rules file once and writes the nominal parasitics
+(``route_nominal.spef``). Each corner's file (``route_slow.spef``, ``route_typ.spef`` and
+``route_fast.spef``) scales their capacitance, by 1.12 at slow and 0.88 at fast, as the sign-off
+corners do. ``flow/rc.tcl`` sets the resistance of the wires and vias for the estimates and the
+extraction alike: each layer's from the kit's extraction rules at its minimum width, and each cut
+at the technology LEF's value (20 ohms on Via1 to Via4). The platform's own settings put a tenth
+of that on every via, so that the flow's timing ran ahead of sign-off's on paths with many vias.
 
 One diode remains, on the ``scan_mode`` input. That port has no driver in the block, and its
 TopMetal1 wire to the select pins of the three clock muxes reaches a cumulative ratio of 977
@@ -453,12 +460,12 @@ layout, before the repair, at each corner by the clocks and trees between its tw
 follows each cell that the repair adds to the ends that it feeds.
 
 ``flow/top_hold.tcl`` (``make hold-oronsay_mrc``, run by ``make route-oronsay_mrc``) is an ECO
-on the routed database. It reads ``route.odb``, the shift constraints and the SPEF of both
-corners in a session of its own, takes the fillers out and repairs hold with a margin of
+on the routed database. It reads ``route.odb``, the shift constraints and the slow and fast
+SPEF in a session of its own, takes the fillers out and repairs hold with a margin of
 0.05 ns on the incremental global route. The routed cells are locked while the new ones are
 legalized, the wires of every net whose pins changed are removed, and fillers go back in before
 the incremental global route is closed and the detailed router runs. The stage then writes
-``final.odb``, ``final.def``, ``final.v`` and the SPEF of both corners.
+``final.odb``, ``final.def``, ``final.v`` and the SPEF of every corner.
 
 .. list-table:: Worst hold slack in shift (ns), routed and extracted
    :header-rows: 1
@@ -544,17 +551,16 @@ Last hold round
 ~~~~~~~~~~~~~~~
 
 The repairs of the routing and hold stages run with both corners in one session, where the
-divided clocks' latencies mix, and they time on the flow's extraction, whose vias carry the
-platform's RC settings: a tenth of the resistance that the technology LEF states and that
-sign-off extracts with. In run R12h sign-off read the top's hold at +0.093 ns in func at the fast
-corner, on a scan link from the clk_qtr branch into a gated subtree of the clk_half branch, where
-the flow had read +0.152 ns. ``flow/top_last_hold.tcl`` therefore runs once for each mode, with
-the fast corner alone. It extracts the routed top with the LEF's via resistance, gives each end
-still under 0.1 ns a delay cell (sg13g2_dlygate4sd1_1) in front of its pin, legalizes the new
-cells with every routed cell held, routes the touched nets again and writes the final database,
-DEF, netlist and SPEF with that extraction. ``last_hold.func.rpt`` and ``last_hold.shift.rpt``
-list the ends. In R12 it added 24 cells in func and 2 in shift, and sign-off's hold at the top
-rose to +0.114 ns.
+divided clocks' latencies mix. Up to release 1.3 they also timed on vias with a tenth of the
+resistance that the technology LEF states and that sign-off extracts with. In run R12h sign-off
+read the top's hold at +0.093 ns in func at the fast corner, on a scan link from the clk_qtr
+branch into a gated subtree of the clk_half branch, where the flow had read +0.152 ns.
+``flow/top_last_hold.tcl`` therefore runs once for each mode, with the fast corner alone. It
+extracts the routed top at the fast corner, gives each end still under 0.1 ns a delay cell
+(sg13g2_dlygate4sd1_1) in front of its pin, legalizes the new cells with every routed cell held,
+routes the touched nets again and writes the final database, DEF, netlist and SPEF with that
+extraction. ``last_hold.func.rpt`` and ``last_hold.shift.rpt`` list the ends. In R12 it added 24
+cells in func and 2 in shift, and sign-off's hold at the top rose to +0.114 ns.
 
 The GDS (``make gds-oronsay_mrc``) is merged from the routed DEF, the kit's cell and SRAM GDS
 and the partition's routed GDS, and waits for the latter. The partition's LEF is passed with

@@ -94,13 +94,13 @@ Files
        the sha256 of ``readback.txt``
      - ``make handoff``
 
-The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), and the
-SRAMs use their -55 C fast corner. The routing stage's own slow and fast SPEF files hold one
-extraction, because the platform's rules file has a single nominal model, so the hand-off takes
-the per-corner parasitics that the sign-off run extracted from the same layout (maximum RC at
-slow, minimum at fast). These files name the hierarchy with ``|`` and the layout's flat instance
-names hold ``/``. A timer that reads them with the routed netlist (``read_verilog``) needs no
-setting. One that reads the layout as DEF must take ``|`` as the divider while it reads them.
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), and the SRAMs
+use their -55 C fast corner. The hand-off takes each corner's parasitics from the sign-off run's
+extraction of the same layout. The routing stage's files, which scale one nominal extraction by
+corner as sign-off's corners do, stand in only where no sign-off run exists. The sign-off run's
+files name the hierarchy with ``|`` and the layout's flat instance names hold ``/``. A timer
+that reads them with the routed netlist (``read_verilog``) needs no setting. One that reads the
+layout as DEF must take ``|`` as the divider while it reads them.
 
 The top's views are written from its routed database, the abstract in one session and each
 timing model in a session of its own. Such a session loads only its own corner's cell, SRAM and
@@ -108,8 +108,8 @@ partition libraries, because with several corners loaded the divided and forward
 the slow corner's latency. The constraints are those of ``func`` with the shared file read in
 and without the ``set_driving_cell`` lines, which name the slow library and would add the port
 driver to every arc. The top's parasitics are the sign-off run's extraction of the corner, and
-the routing stage's file (its slow file for typ) where no sign-off run exists. The partitions
-enter through their timing views.
+the routing stage's file of the corner where no sign-off run exists. The partitions enter
+through their timing views.
 
 The top routes signals up to TopMetal1 and carries its grid on TopMetal2, so the abstract
 obstructs every layer from Metal1 to TopMetal2 over the whole die, and an integrator reaches
