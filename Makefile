@@ -4,13 +4,15 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-export LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-export LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_DIR := $(KIT)/sg13g2_sram
 
-# The layout reads the technology and cell LEF of the open flow's platform, as sign-off does.
+# The layout reads the technology and cell LEF and the cell Liberty of the open flow's platform,
+# as sign-off does. The kit's own Liberty is a later revision, whose cells read up to 0.39 ns
+# slower on the partition's long paths than sign-off times them.
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export THREADS
@@ -76,7 +78,7 @@ check-$(1): $(BUILD)/$(1)/place.odb
 	python3 flow/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --settings flow/$(1).tcl \
 		--record $(BUILD)/$(1)/floorplan.rpt $(foreach m,$(MACROS_$(1)),--lef $(SRAM_DIR)/lef/$(m).lef)
 
-$(BUILD)/$(1)/synth.sum: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl $(TECH_LEF) $(CELL_LEF) FORCE
+$(BUILD)/$(1)/synth.sum: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) FORCE
 	$$(sums)
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	$(call stage_env,$(1)) OUT_DIR=$(BUILD)/$(1) RTL="$(RTL_$(1))" KEEP_MODULES="$(KEEP_$(1))" BLACKBOXES="$(BOXES_$(1))" \
@@ -84,7 +86,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	@touch $$@
 	@grep -A3 '^cells' $(BUILD)/$(1)/synth.rpt | head -4
 
-$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(TECH_LEF) $(CELL_LEF) flow/common.tcl flow/rc.tcl flow/floorplan.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(LIB_FAST) flow/common.tcl flow/rc.tcl flow/floorplan.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
 	$$(sums)
 $(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb flow/common.tcl flow/rc.tcl flow/scan.tcl flow/$(1).tcl FORCE
 	$$(sums)
@@ -415,3 +417,4 @@ signoff:
 
 include flow/handoff.mk
 include flow/release13.mk
+include flow/correlation.mk

@@ -46,7 +46,7 @@ picture-oronsay_mrc: $(TOP_DIR)/final.png $(TOP_DIR)/place.png
 congestion-oronsay_mrc: $(TOP_DIR)/route.congestion.png
 
 # synthesis, partitions as black boxes
-$(TOP_DIR)/synth.sum: $(RTL_oronsay_mrc) $(TOP_SDC) tools/synth.tcl flow/top.mk $(TECH_LEF) $(CELL_LEF) FORCE
+$(TOP_DIR)/synth.sum: $(RTL_oronsay_mrc) $(TOP_SDC) tools/synth.tcl flow/top.mk $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) FORCE
 	$(sums)
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	DESIGN=oronsay_mrc OUT_DIR=$(TOP_DIR) SDC=$(firstword $(TOP_SDC)) MACROS="$(TOP_SRAM)" RTL="$(RTL_oronsay_mrc)" \
@@ -56,7 +56,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	@grep -A3 '^cells' $(TOP_DIR)/synth.rpt | head -4
 
 # layout stages
-$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(TECH_LEF) $(CELL_LEF) flow/top_floorplan.tcl $(TOP_SDC) FORCE
+$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(LIB_FAST) flow/top_floorplan.tcl $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/scan.sum: $(TOP_DIR)/floorplan.odb flow/top_scan.tcl FORCE
 	$(top_sums)
