@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 module reset_xcheck_tb;
 
-  localparam real SMP_PERIOD = 7.5;
+  localparam real SMP_PERIOD = 6.667;
   localparam real HCLK_PERIOD = 20.0;
   localparam int RST_N_CYCLES = 16;
   localparam int HRESETN_CYCLES = 4;

@@ -91,7 +91,7 @@ Four-state simulation after reset
 ---------------------------------
 
 ``checks/reset_xcheck_tb.sv`` starts the top with every register and input unknown and runs
-clk_smp (7.5 ns) and hclk (20 ns) from time zero, in ``func`` mode. After three clk_smp cycles
+clk_smp (6.667 ns) and hclk (20 ns) from time zero, in ``func`` mode. After three clk_smp cycles
 the inputs are set idle (front-end samples 0, ``dec_ready`` high, no AHB transfer, scan inputs
 0), and both resets are applied for exactly their minimum lengths from the reset table of the
 specification: rst_n for 16 clk_smp cycles and hresetn for 4 hclk cycles, the latter asserted

@@ -315,7 +315,7 @@ or on a warning about the parasitics.
        passes only where it drives no load (the read data of the partition's write-only SRAM
        ports, 64 pins, and 46 such drivers at the top)
 
-``make handoff-readback-case`` moves the partition's weight-input budget from 6.0 to 6.1 ns in a
+``make handoff-readback-case`` moves the partition's weight-input budget 0.1 ns later in a
 copy of its func constraints (``tests/cases/handoff_shifted_budget``), and the read-back fails on
 it with the setup slack 0.100 ns below the reference. ``make abstract-readback-case`` removes
 every antenna statement of the first input pin with a gate area (``cfg_threshold[0]``) from a

@@ -14,11 +14,10 @@ Each Tcl check reads the latest DEF of its level (``final``, then ``route``, ``c
 ``place``) with the cell, SRAM and partition LEF, and the Liberty of one corner. The slow and
 fast corners always run in separate sessions. The clock and crossing reports read the sign-off
 run's extraction of the corner (``build/signoff/LEVEL/parasitics``) and the platform's cell
-Liberty, as the sign-off command does, because the routing stage writes one nominal extraction
-for both corners and the kit's own Liberty is a later revision that reads up to 50 ps apart.
-Without a sign-off run they read ``build/LEVEL/final_CORNER.spef``, and without that they
-estimate the parasitics from the placement. Every report states what it read. Flat timing still
-reads the routing stage's files and the kit's Liberty. At the top the partitions are read as macros from
+Liberty, which the sign-off command and the flow time with. Without a sign-off run they read the
+routing stage's extraction of the corner, ``build/LEVEL/final_CORNER.spef``, and without that
+they estimate the parasitics from the placement. Every report states what it read. Flat timing
+reads the routing stage's files. At the top the partitions are read as macros from
 ``build/mrc_chan/views`` (``mrc_chan.lef``, ``mrc_chan_slow.lib``, ``mrc_chan_fast.lib``).
 Reports go to ``build/LEVEL/reports/``, or below ``REPORT_ROOT`` where make is given one.
 

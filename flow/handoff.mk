@@ -72,7 +72,7 @@ handoff_inputs = $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/
 	$(call handoff_lib_views,$(l)) $(foreach m,$(HANDOFF_MODES),$(call standalone_sdc,$(l),$(m))) \
 	$(call latency_reports,$(l)) $(call crossing_report,$(l))) $(handoff_records) $(handoff_references)
 
-TYP_SPEF_REASON := no sign-off run has extracted this level yet, and the routing stage extracts only for the slow and fast corners
+TYP_SPEF_REASON := neither a sign-off run nor the routing stage has extracted this level at this corner
 WEIGHT_LATENCY_REASON := make has no target $(WEIGHT_LATENCY_TARGET) yet
 
 .PHONY: handoff-level handoff-views handoff-readback handoff-readback-case abstract-readback-case
