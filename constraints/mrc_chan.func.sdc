@@ -7,12 +7,12 @@ set_clock_uncertainty -setup 0.4 [get_clocks clk_half]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_smp clk_half}]
 
 # The top delivers the two clocks over separate trunk cells, so a check between them sees the
-# 0.1 ns share of the skew budget and the derate window of those cells, 0.27 ns in all, on top
+# 0.1 ns share of the skew budget and the derate window of those cells, 0.28 ns in all, on top
 # of the plain uncertainty (specification, Divided clock at the partition pins).
-set_clock_uncertainty -hold 0.32 -from [get_clocks clk_smp] -to [get_clocks clk_half]
-set_clock_uncertainty -hold 0.32 -from [get_clocks clk_half] -to [get_clocks clk_smp]
-set_clock_uncertainty -setup 0.67 -from [get_clocks clk_smp] -to [get_clocks clk_half]
-set_clock_uncertainty -setup 0.47 -from [get_clocks clk_half] -to [get_clocks clk_smp]
+set_clock_uncertainty -hold 0.33 -from [get_clocks clk_smp] -to [get_clocks clk_half]
+set_clock_uncertainty -hold 0.33 -from [get_clocks clk_half] -to [get_clocks clk_smp]
+set_clock_uncertainty -setup 0.68 -from [get_clocks clk_smp] -to [get_clocks clk_half]
+set_clock_uncertainty -setup 0.48 -from [get_clocks clk_half] -to [get_clocks clk_smp]
 
 # scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]

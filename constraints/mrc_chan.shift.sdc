@@ -6,12 +6,12 @@ set_clock_uncertainty -setup 1.2 [get_clocks {clk_smp clk_half}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_smp clk_half}]
 
 # The top delivers the two clocks over separate trunk cells, so a check between them sees the
-# 0.1 ns share of the skew budget and the derate window of those cells, 0.27 ns in all, on top
+# 0.1 ns share of the skew budget and the derate window of those cells, 0.28 ns in all, on top
 # of the plain uncertainty (specification, Divided clock at the partition pins).
-set_clock_uncertainty -hold 0.32 -from [get_clocks clk_smp] -to [get_clocks clk_half]
-set_clock_uncertainty -hold 0.32 -from [get_clocks clk_half] -to [get_clocks clk_smp]
-set_clock_uncertainty -setup 1.47 -from [get_clocks clk_smp] -to [get_clocks clk_half]
-set_clock_uncertainty -setup 1.47 -from [get_clocks clk_half] -to [get_clocks clk_smp]
+set_clock_uncertainty -hold 0.33 -from [get_clocks clk_smp] -to [get_clocks clk_half]
+set_clock_uncertainty -hold 0.33 -from [get_clocks clk_half] -to [get_clocks clk_smp]
+set_clock_uncertainty -setup 1.48 -from [get_clocks clk_smp] -to [get_clocks clk_half]
+set_clock_uncertainty -setup 1.48 -from [get_clocks clk_half] -to [get_clocks clk_smp]
 
 # scan_en is left free, so that both the shift and the capture cycle are timed at the test
 # clock, with the paths from scan_en to the scan muxes and to the clock gates' test enables.

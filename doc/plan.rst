@@ -1129,9 +1129,12 @@ covers it.
 
 The window between clk_smp and clk_half at the partition pins is derived as in Divided clock at
 the partition pins, from the grade's trees. d_smp + d_half follows the trunk and not the period,
-so the window stays 0.1 ns + w with w near 0.15 ns at the slow corner, and the partition's
-hold uncertainty between the two clocks stays 0.32 ns. Its setup uncertainty between them is the
-capturing clock's own plus 0.27 ns, 0.67 ns into clk_half and 0.47 ns into clk_smp.
+but the trunk is slower once its vias carry the kit's resistance: on the grade's first routed top
+d_smp + d_half reached 3.43 ns in ``shift`` at the slow corner, so that w is 0.171 ns and the
+window 0.1 ns + w is 0.271 ns. The partition's hold uncertainty between the two clocks is
+therefore 0.33 ns (0.28 ns and the 50 ps), and its setup uncertainty between them is the
+capturing clock's own plus 0.28 ns, 0.68 ns into clk_half, 0.48 ns into clk_smp and 1.48 ns in
+``shift``. ``make clock-window`` checks the routed top against these figures.
 
 A clock gate's enable is checked at its GATE pin, whose clock comes ahead of its bank by the
 bank's subtree (0.39 ns for 12 registers, up to 1.0 ns at the top, for the 197 registers behind
