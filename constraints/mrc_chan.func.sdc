@@ -28,11 +28,11 @@ set_input_delay {*}$smp -max 4.35 [get_ports fe_data*]
 set_input_delay {*}$smp -min 0.0 [get_ports fe_data*]
 
 # reset from the clock generator, released on a clk_smp edge
-set_input_delay {*}$smp -max 2.5 [get_ports rst_n]
+set_input_delay {*}$smp -max 3.45 [get_ports rst_n]
 set_input_delay {*}$smp -min 0.0 [get_ports rst_n]
 
 # configuration and read control from the top strip
-set_input_delay {*}$smp -max 3.3 [get_ports {cfg_threshold* rd_start rd_pos* wt_load}]
+set_input_delay {*}$smp -max 3.6 [get_ports {cfg_threshold* rd_start rd_pos* wt_load}]
 set_input_delay {*}$smp -min 0.0 [get_ports {cfg_threshold* rd_start rd_pos* wt_load}]
 
 # weights leave clk_qtr registers at the top and cross the die on clk_qtr edges, which are clk_smp edges

@@ -58,14 +58,16 @@ sg13g2_buf_4, the clock inputs by sg13g2_buf_8, and every output drives 10 fF.
 Partition port budgets
 ----------------------
 
-The partition's budgets are its share of the top's paths. Each is what the top's routed layout
-leaves of the path at the slow corner, measured on release 1.3's top (run R13) with the grade's
-constraints, plus 0.5 ns for the grade's own layout, rounded up to 0.05 ns. For an input that is
-the latest arrival at the partition pin less the mean clock arrival at the partition's
-registers; for an output, the clock period less the uncertainty less the time that the top's
-path still needs after the pin, counted from the same mean arrival. ``make port-budgets``
-measures the same shares on the grade's routed top and fails where one is over its budget.
-Every ``-min`` delay is 0.
+The partition's budgets are its share of the top's paths. The top's share of a path is what its
+routed layout leaves of it at the slow corner. For an input that is the latest arrival at the
+partition pin less the mean clock arrival at the partition's registers, and for an output the
+clock period less the uncertainty less the time that the top's path still needs after the pin,
+counted from the same mean arrival. The top closes against the partition's timing views and not
+against these budgets, so its share moves from one layout to the next by up to 0.9 ns. Each
+budget is therefore the largest share measured on three routed tops, release 1.3's (run R13,
+timed with the grade's constraints) and the grade's first and third (runs R14a and R14c), plus
+0.5 ns, rounded up to 0.05 ns. ``make port-budgets`` measures the same shares on the routed top
+and fails where one is over its budget. Every ``-min`` delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -73,43 +75,43 @@ Every ``-min`` delay is 0.
    * - Interface
      - Ports
      - Clock
-     - Top's share in R13 (ns)
+     - Top's share, R13 / R14a / R14c (ns)
      - ``func`` max delay (ns)
      - ``shift`` max delay (ns)
    * - Front end
      - ``fe_data``
      - clk_smp
-     - 3.56
-     - 4.1 in
+     - 3.56 / 3.82 / 3.48
+     - 4.35 in
      - 20 in
    * - Reset
      - ``rst_n``
      - clk_smp
-     - 1.91
-     - 2.45 in
+     - 1.91 / 1.98 / 2.91
+     - 3.45 in
      - 20 in
    * - Configuration and read control
      - ``cfg_threshold``, ``rd_start``, ``rd_pos``, ``wt_load``
      - clk_smp
-     - 2.45
-     - 2.95 in
+     - 2.45 / 2.76 / 3.10
+     - 3.6 in
      - 20 in
    * - Weights
      - ``wt_weight``
      - clk_smp
-     - 2.51
-     - 3.05 in
+     - 2.51 / 3.10 / 2.99
+     - 3.65 in
      - 20 in
    * - Marker events and statistics
      - ``mk_valid``, ``mk_pos``, ``st_corr``, ``st_var``
      - clk_smp
-     - 1.32
-     - 1.85 out
+     - 1.32 / 2.15 / 1.27
+     - 2.7 out
      - 20 out
    * - Weighted words
      - ``cw_valid``, ``cw_data``
      - clk_half
-     - 5.71
+     - 5.71 / 5.59 / 5.51
      - 6.25 out
      - 20 out
    * - Scan
@@ -121,9 +123,10 @@ Every ``-min`` delay is 0.
 
 The front end's share is the top's 3.0 ns input delay and the top's port buffer and wire. The
 weights leave clk_qtr registers at the top, whose edges are clk_smp edges, so their share counts
-from the clk_smp edge. ``rst_n`` is the top's ``rst_smp_n``, a clk_smp register in the clock
-generator, and recovery is checked against it. The weighted words' share holds the combiner's
-adder ahead of its register.
+from the clk_smp edge. ``rst_n`` is the top's ``rst_smp_n``, the reset synchroniser's register in
+the strip, and reaches the four partitions through a buffered tree across the die, 2.7 ns in
+R14c. Recovery is checked against it. The weighted words' share holds the combiner's adder ahead
+of its register.
 
 Top port budgets
 ----------------

@@ -1111,11 +1111,11 @@ the farthest gate at 6.667 ns, against the 1.71 ns measured on release 1.3's rou
 the path to partition 3's pin holds +2.83 ns of slack at 6.667 ns. The path therefore keeps one
 cycle and no register is added on it.
 
-Each partition port budget is what release 1.3's routed top leaves of the path at 6.667 ns,
-counted from the mean clock arrival at the partition's registers, plus 0.5 ns: 4.1 ns for
-fe_data, 2.45 ns for rst_n, 2.95 ns for cfg_threshold, rd_start, rd_pos and wt_load and 3.05
-ns for wt_weight in, 1.85 ns for the marker and statistics outputs and 6.25 ns for cw_valid
-and cw_data out. The derivation and the check on the grade's own top are in the Oronsay-MRC
+Each partition port budget is the largest share of the path that a routed top left at 6.667 ns,
+counted from the mean clock arrival at the partition's registers, on release 1.3's top and the
+grade's first and third, plus 0.5 ns: 4.35 ns for fe_data, 3.45 ns for rst_n, 3.6 ns for
+cfg_threshold, rd_start, rd_pos and wt_load and 3.65 ns for wt_weight in, 2.7 ns for the marker
+and statistics outputs and 6.25 ns for cw_valid and cw_data out. The derivation and the check on the grade's own top are in the Oronsay-MRC
 constraints and partition flow document, section Partition port budgets.
 
 Clock trees and crossings

@@ -43,12 +43,12 @@ input_ns = [0.0, 4.35]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 3.45]
 
 [[timing.port]]
 name = ["cfg_threshold*", "rd_start", "rd_pos*", "wt_load"]
 modes = ["func"]
-input_ns = [0.0, 3.3]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = ["wt_weight*"]
