@@ -56,9 +56,11 @@ set tree_max_skew 0.2
 set clock_gate_cell sg13g2_slgcp_1
 
 # timing repair
+# With 0.1 ns of hold margin the routed partition held +0.099 ns in sign-off at the fast corner
+# (run R14d), under the specification's +0.10 ns, so both hold repairs keep 0.12 ns.
 set setup_margin 0.05
-set hold_margin 0.1
-set final_hold_margin 0.1
+set hold_margin 0.12
+set final_hold_margin 0.12
 set final_hold_cell sg13g2_dlygate4sd1_1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
