@@ -1097,10 +1097,15 @@ Timing and extraction
 The flow estimates and extracts wires with the kit's resistance and capacitance, as sign-off
 does. Estimated stages take each layer's resistance per micron from the kit's extraction rules
 and each via at the technology LEF's 20 ohms a cut (4.0 and 2.2 ohms on the two top vias), and
-the extracted stages use the same rules file and via resistance as sign-off, one corner at a
-time. The platform's own figures put about a tenth of that resistance on a via, so that the
-flow's slack ran ahead of sign-off's on paths with many vias. The run record of each release
-compares the flow's final slack with sign-off's on the 20 worst ends of each clock.
+the extracted stages use the same rules file and via resistance as sign-off, with the
+capacitance taken 12% over nominal at the slow corner and 12% under at the fast one. The
+platform's own figures put about a tenth of that resistance on a via. The flow also times with
+the platform's cell Liberty, which sign-off reads, and not the kit's later revision, whose cells
+read up to 0.39 ns slower on the partition's long paths. The layout tool's extraction engine is
+not the one that sign-off runs, and reads a median 5% more capacitance on the same layout and
+rules, so the flow stays slightly behind sign-off. ``make correlation`` compares the flow's final
+slack with sign-off's on the 20 worst ends of each clock and check, and fails on a difference over
+0.05 ns that is not explained in ``flow/correlation_explained.txt``.
 
 Weight path
 ~~~~~~~~~~~
