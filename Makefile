@@ -390,7 +390,7 @@ SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
 	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc \
-	breakdown spare-report port-budgets correlation release13
+	breakdown spare-report port-budgets correlation correlation-extraction release13
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
 	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
 	bench-case-no-weight-hold port-budgets-case correlation-case release13-digest-case

@@ -1,4 +1,4 @@
-.PHONY: correlation correlation-case
+.PHONY: correlation correlation-extraction correlation-case
 
 # flow slack against sign-off slack at the worst ends of each clock, func mode, both levels
 CORRELATION ?= $(BUILD)/reports/correlation
@@ -23,6 +23,24 @@ correlation:
 	$(correlation_compare) --out $(CORRELATION)/correlation.rst \
 		$(foreach level,$(CORRELATION_LEVELS),$(foreach corner,$(CORRELATION_CORNERS), \
 			--compare $(level) $(corner) $(CORRELATION)/$(level).$(corner).tsv $(call correlation_signoff,$(level),$(corner))))
+
+# The same sessions on sign-off's own extraction of each layout separate the extraction from the
+# timing, for the explanations. The table shows each difference and fails only on an input that
+# it can't read.
+
+correlation-extraction:
+	@mkdir -p $(CORRELATION)/extraction
+	@$(foreach level,$(CORRELATION_LEVELS),for corner in $(CORRELATION_CORNERS); do \
+		table=$(CORRELATION)/extraction/$(level).$$corner; rm -f $$table.tsv; \
+		name=$(CORRELATION_SIGNOFF_fast); [ $$corner = slow ] && name=$(CORRELATION_SIGNOFF_slow); \
+		spef=$(SIGNOFF_DIR)/$(level)/parasitics/$$name.spef; \
+		$(correlation_env_$(level))=$$corner SPEF=$$spef REPORT=$$table.tsv $(pnr_run) -log $$table.log flow/correlation.tcl \
+			> /dev/null 2>&1 || tail -20 $$table.log; \
+	done;)
+	python3 flow/correlation.py --explained flow/correlation_explained.txt --limit 10 --count 20 \
+		--out $(CORRELATION)/extraction/correlation.rst \
+		$(foreach level,$(CORRELATION_LEVELS),$(foreach corner,$(CORRELATION_CORNERS), \
+			--compare $(level) $(corner) $(CORRELATION)/extraction/$(level).$(corner).tsv $(call correlation_signoff,$(level),$(corner))))
 
 # The comparison must fail on a sign-off table in which one end's slack is lowered by 0.2 ns,
 # on that end, and on a sign-off table that is missing.

@@ -10,7 +10,8 @@ if {$top} {
 # The parasitics are read ahead of the constraints, because at_mean_arrival picks the reference
 # register of the port delays as the constraints are read, and sign-off picks it on its extraction.
 read_db $build/final.odb
-read_spef $build/final_$corner.spef
+# SPEF names another extraction of the same layout, such as sign-off's
+read_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/final_$corner.spef"}]
 if {$top} {
     read_sdc $::env(SDC)
 } else {

@@ -13,6 +13,20 @@ mrc_chan,setup_slack_ns,0.431473
 mrc_chan,synth_cells,6535
 mrc_chan,timed_endpoints,7082
 mrc_chan,wire_length_um,283999
+mrc_chan_g150,bench_llr_per_kcycle,4000
+mrc_chan_g150,bench_weight_latency_qtr,47
+mrc_chan_g150,cell_area_um2,132981
+mrc_chan_g150,core_area_um2,570591
+mrc_chan_g150,die_area_um2,584355
+mrc_chan_g150,excepted_endpoints,0
+mrc_chan_g150,exceptions,1
+mrc_chan_g150,hold_slack_ns,0.117691
+mrc_chan_g150,period_ns,6.667
+mrc_chan_g150,power_mw,11.6568
+mrc_chan_g150,setup_slack_ns,0.311238
+mrc_chan_g150,synth_cells,6493
+mrc_chan_g150,timed_endpoints,7082
+mrc_chan_g150,wire_length_um,288316
 oronsay_mrc,bench_llr_per_kcycle,4000
 oronsay_mrc,bench_weight_latency_qtr,47
 oronsay_mrc,cell_area_um2,387169
@@ -43,3 +57,18 @@ oronsay_mrc_eco,setup_slack_ns,1.78567
 oronsay_mrc_eco,synth_cells,15302
 oronsay_mrc_eco,timed_endpoints,24444
 oronsay_mrc_eco,wire_length_um,1.41102e+06
+oronsay_mrc_g150,bench_llr_per_kcycle,4000
+oronsay_mrc_g150,bench_weight_latency_qtr,47
+oronsay_mrc_g150,cell_area_um2,385709
+oronsay_mrc_g150,core_area_um2,3.32787e+06
+oronsay_mrc_g150,die_area_um2,3.35974e+06
+oronsay_mrc_g150,excepted_endpoints,830
+oronsay_mrc_g150,exceptions,14
+oronsay_mrc_g150,hold_slack_ns,0.101191
+oronsay_mrc_g150,max_delays_ns,24.334
+oronsay_mrc_g150,period_ns,6.667
+oronsay_mrc_g150,power_mw,56.8789
+oronsay_mrc_g150,setup_slack_ns,0.801944
+oronsay_mrc_g150,synth_cells,14932
+oronsay_mrc_g150,timed_endpoints,24444
+oronsay_mrc_g150,wire_length_um,1.41815e+06
