@@ -297,15 +297,19 @@ writes ``place_global``, ``place_repair`` and ``place`` (database and DEF) and t
 ``place.v``, in which each partition's scan pins are buses.
 
 The spare groups go in once the logic is legal, placed by ``flow/spares.tcl`` as in the
-partition, with the settings beside the call in ``flow/top_place.tcl``. 42 of the 46 groups are
+partition, with the settings beside the call in ``flow/top_place.tcl``. 42 of the 48 groups are
 planned over the registers of mrc_ahb_regs, mrc_align_ctrl, mrc_weight_engine, mrc_combiner and
 mrc_output_buffer to reach every register within 95 um, and one of them by the registers of
-mrc_clock_gen and mrc_reset_sync in the south margin, 45 um east of them. The clock region's
+mrc_clock_gen and mrc_reset_sync in the south margin, 45 um west of them. The clock region's
 rows are full of the trunk's and the balance's cells, and a group planned among them in run R12f
 took the site of the antenna diode that scan_mode needs at the reset's bypass mux, so sign-off
 read an antenna ratio of 842 there. Every other cell is held while the spares settle, and the
-four groups held back then go to the registers left farthest from a free spare flop. Without
-them a register ended 100.2 um from one after legalization (run R12g). Every spare cell keeps
+six groups held back then go to the registers left farthest from a free spare flop. Without
+them a register ended 100.2 um from one after legalization (run R12g). With four such groups and
+the clock generator's group 45 um east of its registers, the dividers' lockup latch, which stands
+west of the dividers, ended 102.2 um from a free spare flop once the tree and the repairs had
+moved it (run R14f), so the release 1.4 top holds back six groups and puts that group to the
+west. Every spare cell keeps
 two free sites on either side (``set_placement_padding``). The database does not keep the
 padding, so the later stages set it again when they open their checkpoint, and take it off only
 for the filler placement, which would otherwise leave those sites empty.

@@ -1216,7 +1216,7 @@ about 520 x 850 um, and over the top's strip, about 2,330 x 300 um, and the stri
 rows of groups about 130 um apart. About 2% of the cells, 11 groups in the partition and 26 at
 the top shared among the units, left a register 208 um and 135 um from every group on the
 placed layouts. The partition therefore holds 20 groups (280 cells, 3.5% of its cells) and the
-top 46 groups (644 cells, 3.4%).
+top 48 groups (672 cells, 3.5%) since release 1.4, 46 before.
 
 Every spare input is tied low through the group's own tie cells, which are shared up to the
 Liberty's fanout limit of 8. No input floats. A spare flop's CLK and RESET_B are tied low too,
@@ -1257,15 +1257,16 @@ centres of its register clusters, and a further group goes wherever a register i
 um from every group. Every other cell is then held where it stands while the spares take the
 free sites nearest their places, so that no register is pushed aside. Pushed in among the bank
 channel's registers before legalization, the spares had cost the partition about a hundred hold
-buffers (run R12b). A few groups are held back from that plan, three in the partition and four at
+buffers (run R12b). A few groups are held back from that plan, three in the partition and six at
 the top, and go one at a time to the register then farthest from every free spare flop, which
 takes up what legalization costs the reach. The placement stops if a register is still over 100
 um from every free spare flop.
 
 At the top the groups stand along the whole strip, beside mrc_ahb_regs, mrc_align_ctrl,
 mrc_weight_engine, mrc_combiner and mrc_output_buffer's control, and one stands in the south
-margin 45 um east of mrc_clock_gen, whose own rows are full of the trunk's and the balance's
-cells and must keep room for the antenna diode of scan_mode. Each top spare keeps two sites free
+margin 45 um west of mrc_clock_gen, beside the dividers' lockup latch. The clock generator's own
+rows are full of the trunk's and the balance's cells and must keep room for the antenna diode of
+scan_mode. Each top spare keeps two sites free
 on either side. The sites carry no routing track of their own, but fewer cells and pins near a
 group mean fewer wires competing for the tracks over it in the congested strip. In the partition
 the groups stand over the correlator, the statistics, the weighting and the delay buffer's

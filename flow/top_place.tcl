@@ -110,24 +110,28 @@ improve_placement
 # spare cells
 # The groups cover the strip, and one stands by the clock generator in the south margin. The
 # logic is legal first and is held while the spares settle into free sites near their centres.
-# Four of the groups are held back from the plan and go to the registers left farthest from a
+# Six of the groups are held back from the plan and go to the registers left farthest from a
 # free spare flop once the others have settled. Each spare keeps two free sites on either side,
-# so that fewer cells and wires crowd it in the congested strip.
-set spare_groups 46
-set spare_reserve 4
+# so that fewer cells and wires crowd it in the congested strip. The tree and the repairs still
+# move cells, and with four such groups the divider's lockup latch ended 102.2 um from a free
+# spare flop on the routed top (run R14), though every register had one within 92.1 um here.
+set spare_groups 48
+set spare_reserve 6
 set spare_units {u_ahb u_align u_weight u_combiner u_outbuf}
 set spare_reach 95.0
-# The group of the clock generator stands 45 um east of its registers. Among them, the trunk's
+# The group of the clock generator stands 45 um west of its registers. Among them, the trunk's
 # and the balance's cells leave no free site, and there it took the room of the antenna diode
-# that scan_mode needs at the reset's bypass mux (ratio 842 without one, run R12f).
-set spare_clock_shift 45.0
+# that scan_mode needs at the reset's bypass mux (ratio 842 without one, run R12f). East of
+# them it left the dividers' lockup latch, which stands west of the dividers, 100.8 um from a
+# free spare flop on the routed top.
+set spare_clock_shift -45.0
 source flow/spares.tcl
 insert_spares [expr {$spare_groups - $spare_reserve}] $spare_units $spare_reach {{u_clkgen u_rstsync}} $spare_clock_shift
 set_placement_padding -instances [get_cells spare_*] -left 2 -right 2
 settle_spares
 close_spare_reach [expr {$spare_groups - $spare_reserve}] $spare_reserve 2
 check_placement
-check_spare_reach 100.0
+check_spare_reach 95.0
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
