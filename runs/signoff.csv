@@ -59,16 +59,16 @@ oronsay_mrc_eco,timed_endpoints,24444
 oronsay_mrc_eco,wire_length_um,1.41102e+06
 oronsay_mrc_g150,bench_llr_per_kcycle,4000
 oronsay_mrc_g150,bench_weight_latency_qtr,47
-oronsay_mrc_g150,cell_area_um2,385709
+oronsay_mrc_g150,cell_area_um2,387538
 oronsay_mrc_g150,core_area_um2,3.32787e+06
 oronsay_mrc_g150,die_area_um2,3.35974e+06
 oronsay_mrc_g150,excepted_endpoints,830
 oronsay_mrc_g150,exceptions,14
-oronsay_mrc_g150,hold_slack_ns,0.101191
+oronsay_mrc_g150,hold_slack_ns,0.112669
 oronsay_mrc_g150,max_delays_ns,24.334
 oronsay_mrc_g150,period_ns,6.667
-oronsay_mrc_g150,power_mw,56.8789
-oronsay_mrc_g150,setup_slack_ns,0.801944
+oronsay_mrc_g150,power_mw,56.7967
+oronsay_mrc_g150,setup_slack_ns,0.693295
 oronsay_mrc_g150,synth_cells,14932
 oronsay_mrc_g150,timed_endpoints,24444
-oronsay_mrc_g150,wire_length_um,1.41815e+06
+oronsay_mrc_g150,wire_length_um,1.41871e+06
