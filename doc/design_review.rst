@@ -584,11 +584,12 @@ The 150 MHz grade
 -----------------
 
 Release 1.4 runs the same block at 150 MHz (the specification's The 150 MHz grade). The grade's
-plan and constraints were read against the requirements before the layout work, by cases worked
-through them step by step. The cases were timed with the grade's constraints on the routed
-partition and top of run R13, one corner a session: the partition on sign-off's extraction, the
-top on its own extraction with the partition's timing views. Clock tree figures come from R13's
-clock reports. G150 marks these cases.
+plan and constraints were read against the requirements before the first layout of both levels
+(the first partition trial was routed meanwhile), by cases worked through them step by step. The
+cases were timed with the grade's constraints on the routed partition and top of run R13, one
+corner a session: the partition on sign-off's extraction, the top on its own extraction with the
+partition's timing views. Clock tree figures come from R13's clock reports. G150 marks these
+cases.
 
 .. list-table::
    :header-rows: 1

@@ -314,7 +314,8 @@ two free sites on either side (``set_placement_padding``). The database does not
 padding, so the later stages set it again when they open their checkpoint, and take it off only
 for the filler placement, which would otherwise leave those sites empty.
 
-In run R12 the farthest register lies 96.0 um from a free spare flop, and the routed top holds
+In run R14 the farthest register of the routed top lies 88.3 um from a free spare flop, with 672
+spares beside 18,268 other cells. In run R12 the farthest register lay 96.0 um from one, and the routed top held
 18,153 cells of its own other than spares after the shift repair (18,442 in R11), with 644
 spares. The shift repair added 54 cells against R11's 21, most of them on capture paths from
 the clk_smp branch into the clk_qtr branch, which this tree brings closer to the hold margin.

@@ -1309,7 +1309,9 @@ list does not name or a listed spare that is not in use.
      - 96.0 um
 
 The figures come from the spare report on the routed layouts of run R12, the top after its
-shift repair.
+shift repair. On the 150 MHz grade's routed layouts (run R14) the partition holds 280 spares
+beside 7,688 other cells (3.51%), with its farthest register 80.4 um from a free spare flop, and
+the top 672 spares in 48 groups beside 18,268 other cells (3.55%), with 88.3 um.
 
 Metal-only changes
 ------------------

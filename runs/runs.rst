@@ -390,6 +390,96 @@ after the stage, area the instance area in um2.
      - 7,663 and 18,153 other cells, 10 spares in use at the top
      - 130,898 and 387,547
      - ``r13_release_1_3.rst``
+   * - R14a
+     - both
+     - signed off at 6.667 ns (grade's first run)
+     - +0.400 (slow, partition), +0.953 (slow, top)
+     - 0
+     - +0.120 (fast, partition), +0.120 (fast, top)
+     - 0 and 0
+     - 0
+     - 8,293 and 19,162
+     - 133,865 and 392,259
+     - ``r14_release_1_4.rst``
+   * - R14b
+     - mrc_chan
+     - routed, not signed off
+     - +0.607 (slow, flow)
+     - 0
+     - +0.089 (fast, flow)
+     - 0
+     - 0
+     - 8,218
+     - 134,531
+     - ``r14_release_1_4.rst``
+   * - R14c
+     - both
+     - signed off at 6.667 ns, platform Liberty in the flow
+     - +0.742 (slow, partition), +0.605 (slow, top)
+     - 0
+     - +0.101 (fast, partition), +0.110 (fast, top)
+     - 0 and 0
+     - 0
+     - 7,932 and 18,869
+     - 132,339 and 386,039
+     - ``r14_release_1_4.rst``
+   * - R14d
+     - both
+     - partition signed off, top routed
+     - +0.422 (slow, partition), +0.868 (slow, top, flow)
+     - 0
+     - +0.099 (fast, partition)
+     - 0 and 0
+     - 0
+     - 7,995 and not counted
+     - 134,365
+     - ``r14_release_1_4.rst``
+   * - R14e
+     - both
+     - signed off at 6.667 ns, SIGNOFF PASS at both levels, figures recorded
+     - +0.311 (slow, partition), +0.802 (slow, top)
+     - 0
+     - +0.118 (fast, partition), +0.101 (fast, top)
+     - 0 and 0
+     - 0
+     - 7,968 and 18,823
+     - 132,981 and 385,709
+     - ``r14_release_1_4.rst``
+   * - R14f
+     - both
+     - make signoff from a clean checkout of 3ef5b44, 42 of 43 steps: SIGNOFF PASS at both
+       levels, spare report failed (102.2 um)
+     - +0.311 (slow, partition), +0.802 (slow, top)
+     - 0
+     - +0.118 (fast, partition), +0.101 (fast, top)
+     - 0 and 0
+     - 0
+     - 7,968 and 18,823
+     - 132,981 and 385,709
+     - ``r14_release_1_4.rst``
+   * - R14g
+     - oronsay_mrc
+     - signed off at 6.667 ns with the spares moved, figures recorded
+     - +0.693 (slow, top)
+     - 0
+     - +0.113 (fast, top)
+     - 0
+     - 0
+     - 18,940
+     - 387,538
+     - ``r14_release_1_4.rst``
+   * - R14
+     - both
+     - make signoff from a clean checkout of dcb3dc1 (release 1.4), 43 of 43 steps: SIGNOFF
+       PASS for mrc_chan_g150 and oronsay_mrc_g150, release 1.3 rebuilt with R13's digests
+     - +0.311 (slow, partition), +0.693 (slow, top)
+     - 0
+     - +0.118 (fast, partition), +0.113 (fast, top)
+     - 0 and 0
+     - 0
+     - 7,968 and 18,940
+     - 132,981 and 387,538
+     - ``r14_release_1_4.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

@@ -2,7 +2,7 @@
 
 Oronsay-MRC is the four-aperture diversity-combining frame receiver of a free-space optical
 ground terminal, in IHP SG13G2. Four telescope channels deliver two soft 8-bit samples per
-7.5 ns clk_smp cycle. The block finds the CCSDS attached sync marker in each channel, aligns
+clk_smp cycle, 6.667 ns in the 150 MHz grade of release 1.4 and 7.5 ns in earlier releases. The block finds the CCSDS attached sync marker in each channel, aligns
 the channels on it, weights each by its maximal-ratio weight and sends four 6-bit LLRs per
 clk_half cycle to an LDPC decoder. The top level `oronsay_mrc` holds four copies of the
 hardened channel partition `mrc_chan`, each 606.24 x 963.90 um with its two SRAM banks
@@ -10,7 +10,103 @@ standing upright, and ten SRAMs in all. Register banks with a frame, event or ac
 are clocked through clock gates. Spare cells stand among the logic at both levels, so that a
 later fix can be made in metal alone.
 
-![Routed top level, run R12, the base of release 1.3](runs/img/r12_oronsay_mrc.png)
+![Routed top level of the 150 MHz grade, run R14](runs/img/r14_oronsay_mrc.png)
+
+## Release 1.4
+
+Release 1.4 is commit dcb3dc1, the 150 MHz grade of the block: clk_smp at 6.667 ns, clk_half
+and dec_clk at 13.334 ns and clk_qtr at 26.668 ns, with hclk at 20 ns and every clock at 40 ns
+in scan shift, so that each channel carries 300 Msymbol/s. Release 1.3's weight hold is now in
+the committed RTL, `design.json` and testbench, with no patch, and release 1.3's testbench runs
+unchanged at the new period. The outlines are release 1.2's. The flow now estimates and extracts
+with the kit's wire and via resistance and the corners' capacitance, and times with the cell
+Liberty that sign-off reads, and `make correlation` compares its slack with sign-off's.
+
+Run R14 of `runs/runs.rst`, a `make signoff` from a clean checkout of commit dcb3dc1, gave SIGNOFF
+PASS for `mrc_chan_g150` (29 checks) and `oronsay_mrc_g150` (30 checks), passed every own check and failing case, and
+rebuilt release 1.3 from its release commit with both levels' GDS digests equal to run R13's
+(43 of 43 steps, 54 minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and
+`make handoff` handed off both levels and read every view back. The workload power misses its
+bound by 1.6%, and the release note lists it. `signoff/pending` is empty, since no sign-off check
+fails. Later commits change only documents and records. Earlier releases' sections name the
+make targets of their own release commits.
+
+### Targets of release 1.4
+
+Figures come from run R14 and the project's own reports on the same layouts, with release
+1.3's run R13 as the baseline. Slack is with extracted parasitics, 5% derates and the
+specification's uncertainty, setup at the slow corner (1.08 V, 125 C) and hold at the fast one
+(1.32 V, -40 C).
+
+| Target | Bound | Release 1.3 (R13, 7.5 ns) | Release 1.4 (R14, 6.667 ns) | Source |
+|---|---|---|---|---|
+| Function | locked testbench passes on RTL, synthesized and final netlists | 12 runs on all three | 12 runs on all three, at 6.667 ns | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 98.5% (top), 100% (partition) | 99.2% and 98.5% (top), 100% (partition) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 27 of 30, 17 of 20 | 28 of 30, 19 of 20; 27 of 30, 17 of 20 | sign-off mutants |
+| Setup, both modes, slow | at least 0 | +1.786 (top), +0.431 ns (partition) | +0.693 (top), +0.311 ns (partition) | sign-off slack |
+| Hold, both modes, fast | at least +0.10 ns | +0.114, +0.104 ns | +0.113 (top), +0.118 ns (partition) | sign-off slack |
+| Flat hold, both modes, fast | at least +0.10 ns | +0.100 ns | +0.112 ns (func and shift) | flat-timing |
+| Insertion, slow | at most 5.1 ns | 2.488 ns | 2.468 ns at the latest register, 2.584 ns at the dec_clk pin | clock report |
+| Skew within each clock, slow | at most 0.6 ns | 0.486 ns (clk_half) | 0.357 ns (clk_half); 0.468 ns between dec_clk at its pin and the decoder-port registers | clock report |
+| Skew at crossing registers, slow | at most 0.6 ns | 0.274 ns | 0.203 ns | clock report |
+| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners | 0.006 to 0.026, 0.010 to 0.017 ns | 0.038 to 0.049 ns (slow), 0.007 to 0.013 ns (fast) | clock-window |
+| Clock window in the partition's constraints | window plus 50 ps within the hold uncertainty | 0.32 ns | 0.33 ns, widest window 0.222 ns at the slow corner | clock-window |
+| Partition port budgets | the top's share of every path within the budget | not checked | pass, least margin 0.204 ns (rst_n, 3.246 of 3.45 ns) | port-budgets |
+| Flow against sign-off | 20 worst ends of each clock within 0.05 ns or explained | not compared | 997 of 1,042 ends within 0.05 ns, 45 explained, largest 0.116 ns | correlation |
+| Workload power, block | at most 55.9 mW | 49.70 mW (at most 50.1) | 56.80 mW, **missed by 1.6%** | sign-off power |
+| Static IR drop | 1.5% per level | 0.17% and 0.08% | 0.12% (partition) and 0.08% (top) | sign-off ir |
+| Antenna | sign-off clean, strict ratio up to 220 may stand against 200 | clean, 198.01 | clean, 199.07 | sign-off antenna, antenna-strict |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
+| Cells, synthesized | at most 16,000 (partition) and 38,000 (top) | 6,535 and 15,302 | 6,493 and 14,932 | sign-off size |
+| Spare reach | every register within 100 um of a free spare flop | 96.0 um | 80.4 um (partition) and 88.3 um (top) | spare report |
+| LLR throughput, weight latency | 4,000 per 1,000 clk_half cycles, at most 64 clk_qtr cycles | 4,000, 47 | 4,000, 47 | testbench |
+| Die area | at most 600,000 and 3,500,000 um2 | 584,355 and 3,359,739 um2 | 584,355 and 3,359,739 um2 | sign-off goals |
+
+The attempts and what limited each, the correlation table, the crossing window, the clock,
+port-budget and power reports and the layout pictures of both levels are in the run record
+`runs/r14_release_1_4.rst`, and the review of the grade in `doc/design_review.rst` (G150-1 to
+G150-7).
+
+### Release note of release 1.4
+
+Closed in release 1.4:
+
+- The weight hold folded into the RTL, `design.json` and the testbench, with release 1.3's
+  testbench unchanged; `make bench-case-no-weight-hold` fails a copy of the weight engine that
+  ignores the bit.
+- Constraints, limits and sign-off configurations of the 150 MHz grade. The partition's port
+  budgets are the largest share that three routed tops (R13, R14a, R14c) left of each path, plus
+  0.5 ns, and `make port-budgets` checks the top's shares against them on every run, with its
+  failing case. The clock window between clk_smp and clk_half is derived again from the grade's
+  trees: 0.33 ns of hold uncertainty and the capturing clock's setup uncertainty plus 0.28 ns.
+- The flow's parasitics (`flow/rc.tcl`): the kit's resistance on every layer and via, the
+  corners' capacitance, one nominal extraction a stage with a file a corner, and the platform's
+  cell Liberty, which sign-off reads. `make correlation` and `make correlation-extraction` with
+  `flow/correlation_explained.txt`, and the correlation check's failing case.
+- Spare groups at both levels of the grade, 20 in each partition and 48 at the top, two more held
+  back than before and the clock generator's group moved west of it, so that the dividers'
+  lockup latch keeps a free spare flop within reach after the tree and the repairs.
+- `make release13`, which rebuilds release 1.3 from its release commit and compares both levels'
+  GDS digests, whole and by layer, with run R13's, with its failing case.
+- The design review of the grade (G150-1 to G150-7) and the specification's fixes: the weight
+  path's measured launch and wire, the deepest gate subtree at the top, the port budgets and the
+  correlator's longest paths.
+
+Open:
+
+- The workload power is 56.80 mW against 55.9 mW, 1.6% over, so the energy per LLR is 1.6%
+  above release 1.3's. The partitions' clock trees take 0.68 mW of the 0.88 mW excess and their
+  logic 0.20 mW (run record, Power). No change tried on the trees lowered it.
+- The flow reads the top's bus outputs 0.067 to 0.068 ns and its scan outputs 0.088 to 0.093 ns
+  below sign-off even on sign-off's extraction, because the two timers take different reference registers for those port delays,
+  and the layout tool's extraction engine reads about 5% more capacitance than sign-off's, which
+  puts the flow up to 0.08 ns behind on long register paths. Both are listed as explained
+  differences, not removed.
+- Release 1.3's open items stand, apart from the flow's via resistance, which is now the kit's:
+  spares at 3.5% and 3.4% of the cells, one constraint file for both corners, the router's
+  antenna count at the partitions' cfg_threshold pins, clock_skew_ns of the sign-off command
+  counting the dividers (2.226 ns at the top), DRC without the extra rules and no fill, IR
+  fed at every TopMetal2 strap, mutant survivors listed, and power without glitches.
 
 ## Release 1.3
 
@@ -21,12 +117,13 @@ path run on (interface specification, Registers). A commit is taken whole or dro
 the cleared bit has been copied the next commit updates the weights again. CTRL reads with the
 mask 0xF3, and every other register keeps its offset and reset value.
 
-The change is made in metal alone on release 1.2's base. The committed RTL, bench, constraints
-and layout scripts stay release 1.2's, so `make signoff` rebuilds that base and stops unless
-its frozen files and both levels' GDS digests, whole and by layer, equal release 1.2's
-(`eco/base_files.sha256`, `eco/r12_gds_digest.txt`). The change's RTL and bench are the patch
-`eco/weight_hold.patch`, which make applies to copies in `build/eco_src`. The ECO stage joins
-10 spare cells of 5 groups by the connection list `eco/weight_hold.txt` (three flops on their
+The change is made in metal alone on release 1.2's base. At the release commit the RTL, bench,
+constraints and layout scripts stay release 1.2's, so its `make signoff` rebuilds that base and
+stops unless its frozen files and both levels' GDS digests, whole and by layer, equal release
+1.2's. The change's RTL and bench are a patch that make applies to copies. These files are in
+the release commit only; from the head, `make release13` rebuilds release 1.3 with that commit's
+own make and checks both levels' digests against run R13's (`release/r13_gds_digest.txt`). The ECO stage joins
+10 spare cells of 5 groups by a connection list (three flops on their
 own clock leaves, resets and scan chains, the next-state, read-back and commit terms) and
 routes 34 nets again on Metal1 to Metal4, none beyond the change. Against release 1.2 only the
 top's Metal1 to Metal4 and Via1 to Via3 differ, and the partition's GDS is the same file.
@@ -38,7 +135,7 @@ frozen table included), and passed every own check of the changed top and every 
 `make handoff` handed off the changed top and the partition and read every view back.
 `signoff/pending` is empty.
 
-## Targets and results
+### Targets of release 1.3
 
 Figures come from run R13 (the release commit) and the project's own reports on the same
 layouts, with release 1.2's run R12 (commit f18bba1) as the baseline. Slack is with extracted
@@ -74,7 +171,9 @@ that moved with their causes, the joined leaves, the scan chains as changed, the
 review's cases are in the run record `runs/r13_release_1_3.rst`, and the review in
 `doc/design_review.rst` (WH-1 to WH-13).
 
-## Release note
+### Release note of release 1.3
+
+The make targets named in this note are those of the release commit c93e06d.
 
 Closed in release 1.3:
 
@@ -310,7 +409,8 @@ are the baseline column above.
 | `model/` | Python reference model and channel generator |
 | `tb/`, `tests/` | top-level testbench, model tests and test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and GDS scripts |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts, parasitics (`rc.tcl`), port budgets, correlation and the release 1.3 rebuild |
+| `release/` | release 1.3's GDS digests from run R13, for its rebuild |
 | `checks/` | the project's own checks: scan shift, reset, clock, crossing, flat timing, TopMetal2, floorplan, strict antenna, hand-off read-back |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | runs table and run records |
@@ -326,20 +426,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top for
-the frozen sources and for release 1.3's patched copies, the partition's flow through placement
-with its gates, the equivalence check of the placed partition, `signoff run --early` on both
-levels, the floorplan and scan checks with their failing cases, the four-state reset check and
-every testbench run in the four-state simulator on both sets of sources, and the case in which
-release 1.2's RTL fails the weight hold run.
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top
+(`signoff/oronsay_mrc_g150.toml`), the partition's flow through placement with its gates, the
+equivalence check of the placed partition, `signoff run --early` on both levels, the floorplan
+and scan checks with their failing cases, the four-state reset check, every testbench run in
+the four-state simulator, the one-lag runs, the case in which a weight engine that ignores the
+hold fails the weight hold run, and the failing case of the release 1.3 digest comparison.
 
-`make signoff` rebuilds release 1.2's base of both levels from a clean checkout to GDS, checks it
-against release 1.2's files and digests, makes release 1.3's change in metal alone, runs the
-sign-off command on the partition and on the changed top (`signoff/oronsay_mrc_eco.toml`) and
-every own check, and writes a summary to `build/signoff/summary.txt`. The top's checks run in
-the tree of the changed top, `build/release13` (`make release-NAME` runs target NAME there).
-`make handoff` collects the hand-off views of the changed top and the partition into
-`build/release13/handoff/` and reads each back (`doc/handoff.rst`). The integration notes are
-in `doc/integration.rst`. `make eco-oronsay_mrc ECO=eco/NAME.txt ECO_PATCH=...` makes a
-metal-only change of the routed top from a list of spare connections (`doc/flow_top.rst`,
-Metal-only changes).
+`make signoff` builds both levels of the 150 MHz grade from a clean checkout to GDS, runs the
+sign-off command on each (`signoff/mrc_chan_g150.toml`, `signoff/oronsay_mrc_g150.toml`) and
+every own check and failing case, among them the port budgets, the clock window, flat timing,
+the strict antenna deck and the flow-to-sign-off correlation, rebuilds release 1.3 from its
+release commit with `make release13`, and writes a summary to `build/signoff/summary.txt`. A
+failed step stops none after it. `make handoff` collects the hand-off views of both levels into
+`build/handoff/` and reads each back (`doc/handoff.rst`). The integration notes are in
+`doc/integration.rst`.
