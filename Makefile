@@ -416,5 +416,5 @@ signoff:
 		--out $(SIGNOFF_DIR)/summary.txt --signoff-steps $(SIGNOFF_RUNS) -- $(SIGNOFF_STEPS)
 
 include flow/handoff.mk
-include flow/release13.mk
+include flow/releases.mk
 include flow/correlation.mk

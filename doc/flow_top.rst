@@ -600,7 +600,7 @@ Rebuilding release 1.3
 
 Release 1.3 is rebuilt from its release commit c93e06d with that commit's own Makefile, scripts
 and frozen files, because the RTL, constraints and flow of later commits differ from them.
-``make release13`` (``flow/release13.mk``) empties ``build/release13_rebuild``, extracts the
+``make release13`` (``flow/releases.mk``) empties ``build/release13_rebuild``, extracts the
 commit there into ``src`` with ``git archive`` and runs the commit's make in ``src``. Its build
 folder is its own ``src/build``, so the rebuild reads no file of this checkout's build folder or
 of an earlier rebuild. Every variable that the calling make defines or was given is taken out of
