@@ -642,6 +642,36 @@ release13-digest-case`` must see the check fail on a copy of that file in which 
 digest differs (``tests/cases/release_digest_changed_layer``) and on a rebuild that wrote no
 digests.
 
+Rebuilding release 1.4
+----------------------
+
+``make release14`` rebuilds release 1.4 from its release commit dcb3dc1 in the same way and by
+the same rules, in ``build/release14_rebuild``. At that commit the release is the plain flow of
+both levels, so the commit's make runs the build steps of its sign-off and then its digests:
+``route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc gds-digest``.
+The last writes the partition's and the top's GDS digests, whole and by layer group, into
+``build/reports/gds_digest.txt`` of the extracted tree, and ``flow/release_digest.py`` compares
+those 30 digests with ``release/r14_gds_digest.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - Whole digest of R14 begins
+   * - ``mrc_chan``
+     - the partition, as handed off
+     - ``3605f103de4cf517``
+   * - ``oronsay_mrc``
+     - the top, as handed off
+     - ``505b7730ed17c588``
+
+``release/r14_gds_digest.txt`` holds the digests of the GDS that release run R14 built in its
+clean checkout of the release commit. It was generated from those two files by ``make
+release14-digests R14_TREE=DIR``, where ``DIR`` is that checkout. The target runs the release
+commit's own ``flow/gds_digest.py`` in ``DIR`` and refuses a folder that is not a clean checkout
+of dcb3dc1. ``make release14-digest-case`` runs the failing case of release 1.3 on this file.
+
 Views for chip integration
 --------------------------
 
