@@ -335,3 +335,25 @@ included), and when a digest differs, is missing from either file or can not be 
        (``tests/cases/release_digest_changed_layer``), and a rebuild that wrote no digest file
      - the check fails on each, with ``release-digest: FAIL  oronsay_mrc Metal3 differs`` and
        with ``cannot read``, and the target passes
+
+Rebuild of release 1.4
+----------------------
+
+``make release14`` rebuilds release 1.4 (commit dcb3dc1) with that commit's own make, through
+both levels' GDS and their digests, and compares the digests with ``release/r14_gds_digest.txt``
+(top-level layout document, section Rebuilding release 1.4). It fails in the same cases as ``make
+release13``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result expected
+   * - ``make release14``
+     - commit dcb3dc1, made in ``build/release14_rebuild``
+     - pass, with all 30 digests equal to those of run R14
+   * - ``make release14-digest-case``
+     - a copy of ``release/r14_gds_digest.txt`` with the top's Metal3 digest changed, and a
+       rebuild that wrote no digest file
+     - the check fails on each, as in ``make release13-digest-case``, and the target passes
