@@ -418,3 +418,4 @@ signoff:
 include flow/handoff.mk
 include flow/releases.mk
 include flow/correlation.mk
+include flow/power.mk
