@@ -44,3 +44,13 @@ $(NO_HOLD_LIST): $(BENCH_LIST) rtl/mrc_weight_engine.sv tests/cases/no_weight_ho
 bench-case-no-weight-hold: $(NO_HOLD_LIST)
 	! $(call bench_run,$<,+test=weight_hold +seed=16,$(NO_HOLD_DIR)/weight_hold.log)
 	grep -m 1 '^BENCH FAIL .*\[hold_commits\] word [0-9]*: got' $(NO_HOLD_DIR)/weight_hold.log
+
+# dump of the workload's run for the power causes: every variable, arrays included, of the RTL
+POWER_VCD = $(BUILD)/bench/workload.vcd
+
+$(POWER_VCD): $(BENCH_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/oronsay_mrc_tb.sv
+	@mkdir -p $(@D)
+	poppy sim -f $(BENCH_LIST) --top oronsay_mrc_tb --seed $(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD) \
+		-vcd $@.part +vcd_arrays > $(BUILD)/bench/workload_vcd.log 2>&1 || (tail -20 $(BUILD)/bench/workload_vcd.log; exit 1)
+	test "$$(tail -1 $(BUILD)/bench/workload_vcd.log)" = "BENCH PASS"
+	mv $@.part $@
