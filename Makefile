@@ -390,10 +390,10 @@ SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
 	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc \
-	breakdown spare-report port-budgets correlation correlation-extraction release13 release14
+	breakdown power-causes spare-report port-budgets correlation correlation-extraction release13 release14
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
 	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
-	bench-case-no-weight-hold port-budgets-case correlation-case release13-digest-case release14-digest-case
+	bench-case-no-weight-hold port-budgets-case correlation-case power-causes-case release13-digest-case release14-digest-case
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it, except that a

@@ -294,6 +294,13 @@ def needed_variables(level, vcd, scope, units):
     return names
 
 
+def breakdown_partitions(level):
+    count = sum(1 for master in level.components.values() if master == breakdown.PARTITION)
+    if not count:
+        raise InputError(f"{level.design}: no partitions in the top's layout")
+    return count
+
+
 def fmt(value):
     return f"{value:.3f}"
 
@@ -308,6 +315,8 @@ def main():
     parser.add_argument("--vcd")
     parser.add_argument("--scope", action="append", nargs=2, default=[], metavar=("DESIGN", "SCOPE"))
     parser.add_argument("--units", type=int, default=2, help="largest units of each level whose banks are listed")
+    parser.add_argument("--top-own", action="append", default=[], metavar="RELEASE",
+                        help="a release whose top run read no partition report, so that its figure is the top's own")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -327,7 +336,7 @@ def main():
         for release in releases:
             partition = levels[(release, breakdown.PARTITION)]
             top = next(level for (r, d), level in levels.items() if r == release and d != breakdown.PARTITION)
-            count = round((top.power_mw - top.own_power()) / partition.own_power())
+            count = breakdown_partitions(top)
             block[release] = (partition, top, count)
 
         def group_rows(release, scale):
@@ -371,10 +380,14 @@ def main():
         for release in releases:
             partition, top, count = block[release]
             whole = count * partition.own_power() + top.own_power()
-            if abs(whole - top.power_mw) > 1e-3:
+            if abs(whole - top.power_mw) <= 1e-3:
+                agreement = "equal to sign-off's figure of the top"
+            elif release in args.top_own and abs(top.own_power() - top.power_mw) <= 1e-3:
+                agreement = "the top's figure holds its own cells alone, as its run read no partition report"
+            else:
                 raise InputError(f"{release}: groups give {whole:.3f} mW for the block, sign-off {top.power_mw:.3f}")
             lines.append(f"{release}: partition {partition.own_power():.3f} mW, top's own {top.own_power():.3f} mW,"
-                         f" block {whole:.3f} mW, equal to sign-off's figure of the top")
+                         f" block {whole:.3f} mW, {agreement}")
 
         # by unit
         for (release, design), level in levels.items():
