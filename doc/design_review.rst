@@ -702,3 +702,242 @@ Found sound in the same reading: the setup uncertainties at 3% of each period, t
 (worst +1.01 ns, at an idle scan port), the hclk crossings under their 6.667 ns bound (+5.78
 ns), the window arithmetic (d_smp + d_half at most 3.06 ns at the slow corner, under 3.4 ns)
 and the setup uncertainties of 0.67 and 0.47 ns between the partition's two clocks.
+
+Idle clocking of release 1.5
+----------------------------
+
+Release 1.5 lowers the grade's workload power (the specification's Power of the 150 MHz grade).
+Its first plan added three kinds of clock gate in the partition. C1 clocks the correlator's
+select stage (select_parity, select_corr, select_energy and select_pair, 44 registers) through a
+gate that opens on the edges where select_valid takes a 1. C2 held the correlator's window (272
+registers) and its sums (partial, corr_now, corr_prev, the steps and the energies, 176 registers
+with two lags) while the input and the window are all zero. C3 clocks the delay buffer's pos_smp
+(11 registers) through a gate opened by rd_start. The plan was read against the requirements and
+the specification before any layout of the change, by a reader who had no part in it, with cases
+worked through it step by step. The cases were timed with the 150 MHz grade's constraints on the
+signed-off layouts of release 1.4 (run R14), the partition on sign-off's extraction and the top
+with the partition's timing views, one corner at a time. Power shares are taken from R14's
+per-instance power and the workload run's activity. P15 marks these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P15-1
+     - The new enables at 6.667 ns, slow corner. C1: select_valid's D input meets setup
+       with +2.706 ns (from corr_prev[1][1]). A gate with 44 registers clocks 0.46 to 0.49 ns ahead
+       of its bank (u_gate_peak), GATE setup is 0.21 ns against about 0.1 ns at a register, and
+       the OR with the reset adds about 0.1 ns, so the enable keeps about +2.0 ns. C2: pair_data,
+       zero_run and idle_q to idle_q3 reach GATE through about six levels (the 16-bit zero test,
+       the compare with 17, the AND of four terms, the inversion) and one fanout buffer, about
+       2.1 ns after the edge with the launching clock at 0.72 ns. Required is 6.667 - 0.20 -
+       0.21 ns after a gate clock at 0.08 to 0.25 ns, so the enable keeps an estimated +4.2 to
+       +4.4 ns. C3: rd_start reaches start_smp with +2.166 ns inside its 3.6 ns budget. A gate
+       0.36 ns ahead (u_gate_load's 12 registers) and the OR leave about +1.6 ns.
+     - none
+     - None needed.
+     - signoff slack, setup/func/slow at the partition (gating checks); make port-budgets
+   * - P15-2
+     - The reset term of the new enables. C1's enable is 0 throughout rst_n, because
+       corr_prev resets to zero, and rd_start is 0 while the top is in reset. Without an OR
+       with !rst_n, both banks keep their power-up value in a simulation that starts in reset,
+       against the rule in the specification (Clock gates), yet the plan leaves the term
+       optional. C2 needs no such term: idle_q to idle_q3 reset to 0, so hold is 0 and the gate
+       open from the first clk_smp edge of any reset. There the term would only add rst_n,
+       whose paths to GATE pins are already the partition's worst setup ends (+0.311 ns at
+       u_gate_copy, +0.394 to +0.822 ns at the other six gates), to the gates with the earliest
+       clock pins.
+     - minor
+     - C1's and C3's gates take the OR with !rst_n, as u_gate_peak and u_gate_load do. C2's
+       gates take the inverse of hold alone, and the specification says why.
+     - make xcheck-oronsay_mrc; signoff slack, setup/func/slow at the partition (gating
+       checks)
+   * - P15-3
+     - Hold across the new gates at the fast corner. Today the direct paths into and out of
+       the new banks hold by +0.244 ns (pair_data into window[0]), +0.193 ns (pair_index into
+       select_pair), +0.246 ns (corr_now into back2_ge_odd), +0.263 and +0.213 ns (corr_prev and
+       energy_even into the select stage), +0.202 ns (select_corr into peak_corr), and +0.125 and
+       +0.119 ns (rd_pos into pos_smp, pos_smp into rd_ptr). Within one planned bank, corr_now
+       into corr_prev holds by +0.162 ns and window[1] into window[2] by +0.176 ns. Today's gated
+       banks land inside the spread of the free registers (peak fields 0.309 to 0.312 ns,
+       pack_word 0.310 to 0.319 ns, weight_smp 0.303 to 0.306 ns, against 0.284 to 0.331 ns for
+       all clk_smp registers). A new bank balanced the same way keeps these figures, and the
+       repair's 0.12 ns target leaves 0.07 ns (select_pair) to 0.12 ns (window[0]) for its
+       landing error.
+     - none
+     - None needed while the new banks are balanced like the present ones (P15-6). Where the
+       sums are split, each lag's corr_now and corr_prev share a gate.
+     - signoff slack, hold/func/fast and hold/shift/fast at the partition; make
+       clock-report-mrc_chan
+   * - P15-4
+     - Scan shift at 40 ns with the new gates held open by scan_en. scan_en reaches today's
+       SCE pins with +16.54 to +17.11 ns of setup at the slow corner (20 ns of input delay) and
+       +0.32 to +0.74 ns of hold at the fast corner. A gate clocked up to 0.5 ns earlier keeps
+       over +16.0 ns of setup and gains hold. The correlator's scan links hold by +0.154 ns or
+       more at the fast corner (select_parity into select_energy[18], energy_even[0] into
+       corr_prev[1][0]), and the partition's worst shift end by +0.118 ns. In capture the
+       functional enables have over 30 ns.
+     - none
+     - None needed while the new banks are balanced (P15-6).
+     - signoff slack, setup/shift/slow and hold/shift/fast at the partition; make
+       scan-sim-mrc_chan
+   * - P15-5
+     - A gated bank at a clk_smp to clk_half crossing. pos_smp (clocked at 0.285 to 0.318 ns at
+       the fast corner) is read by rd_ptr and rd_offset on clk_half (0.251 to 0.256 ns). With
+       the 0.33 ns hold uncertainty, pos_smp[8] into rd_ptr[6] holds by +0.119 ns, the
+       partition's sixth worst hold end, and rd_pos[8] into pos_smp[8] by +0.125 ns. Setup keeps
+       at least +3.01 ns into rd_ptr and +1.86 ns into pos_smp at the slow corner. Any shift of
+       pos_smp's clock under u_gate_start costs one of the two hold ends and gives it to the
+       other, and the repair has that setup to spend. rd_start is high on exactly two clk_smp
+       edges with rd_pos steady (the delay buffer's assertions rd_start_aligned, rd_start_held
+       and rd_pos_held), and the clk_half edge that takes pos_smp is the second, on which the
+       gated bank loads the same value again. The 11 registers stand 370 um apart in height (y
+       454 to 824 um), a long net for one sg13g2_slgcp_1. C1 and C2 reach no crossing, since
+       the correlator's fields go to the statistics on clk_smp and these to the top's clk_smp
+       registers.
+     - none
+     - None needed. The plan states that u_gate_start drives pos_smp through a buffer or that
+       the bank is placed together beside rd_ptr.
+     - make crossing-report-mrc_chan (hold and skew, clk_smp to clk_half); signoff slack,
+       hold/func/fast at the partition
+   * - P15-6
+     - Insertion and skew with one gate over the window's 272 registers and one over the 176
+       of the sums. On run R14 the partition's clk_smp registers are reached 0.644 to 0.795 ns
+       after its pin at the slow corner (mean 0.723 ns), and its clk_half registers 0.427 to
+       0.673 ns. The present gates are clocked 0.22 to 0.41 ns after the pin (u_gate_peak on
+       the first buffer after it), and a gate's 44 to 49 registers lie 0.46 to 0.53 ns behind it
+       (a root and six leaf buffers).
+       272 registers need about 34 leaf buffers of 8 and one more level, and at the top the 197
+       registers of u_gate_st_hold lie 1.0 ns behind their gate (G150-3). The window's subtree
+       then takes an estimated 0.65 to 1.0 ns, where 0.47 ns is left from a gate pin at 0.25 ns
+       to the present mean, or 0.65 ns from a gate on the port itself (0.077 ns). Either the
+       window lands 0.15 to 0.5 ns late, over the partition's 0.3 ns share of the skew (0.079 ns
+       today), or every clk_smp register is lifted by that much while clk_half stays. The top
+       can not make up the difference, since it delivers both clocks within the 0.1 ns share at
+       the pins (0.029 to 0.049 ns today). A lift costs the clk_smp to clk_half crossing all of
+       it. The crossing registers' skew of 0.303 ns passes 0.6 ns for a lift over 0.297 ns, the
+       reset into u_gate_copy (+0.311 ns) fails over 0.311 ns and the recovery of cw_data
+       (+0.345 ns) over 0.345 ns, because the reset's budget counts from clk_smp's mean arrival.
+       The cap holds in every case (2.47 ns at the top, under 3.0 ns with the lift).
+     - serious
+     - No gate of C2 drives more than about 50 registers, as none of the present gates
+       does. C2 is left out of the change (below), so the new gates are u_gate_select (44
+       registers) and u_gate_start (11).
+     - make clock-report-mrc_chan and clock-report-oronsay_mrc at both corners; make
+       crossing-report-mrc_chan; make clock-window; signoff slack at the partition, run R15
+   * - P15-7
+     - The weight path to the farthest partition. Seen from the top, channel 3's weight
+       register reaches u_chan3/wt_weight[8] with +2.483 ns at the slow corner and wt_load
+       reaches u_chan3 with +3.689 ns. At the fast corner the weights hold by +0.339 ns
+       (u_chan0/wt_weight[7]) and wt_load by +0.437 ns. The top uses 3.021 ns of the 3.65 ns
+       budget on wt_weight and 2.819 ns of 3.6 ns on the configuration and read inputs. Inside
+       the partition wt_weight reaches weight_smp with +2.093 ns and holds by +0.137 ns, and
+       wt_load holds at u_gate_load's GATE by +0.181 ns. Flat timing holds every clk_smp end, the
+       weights included, with +0.633 ns of setup and +0.112 ns of hold. The RTL of the path is unchanged, but the budgets
+       count from the partition's mean clk_smp arrival, and the register nearest it today,
+       window[1][8], is one that C2 gates. Should the mean rise (P15-6), the top's hold on the
+       weight pins loses about 0.43 of the rise at the fast corner (0.308 against 0.723 ns of
+       insertion), leaving +0.12 ns for a rise of 0.5 ns before the top's tree is tuned again.
+     - none
+     - None needed with P15-6's gates. The top is laid out again against the partition's new
+       timing view, not signed off on release 1.4's trees.
+     - make port-budgets; make flat-timing at both corners; signoff slack, setup/func/slow
+       and hold/func/fast at the top
+   * - P15-8
+     - C2 with two lags, and after reset. With every tap zero, each lag's partial sums are
+       +7 and -7 (13 negated terms, 6 of them in the first half, plus the constant 13 in the
+       first half), which add to zero. partial resets to 0 and 0, so a gate closed on e1 would
+       keep values that zero taps do not give. idle_q to idle_q3 reset to 0, so the first closed
+       edge is e4, after e1 has loaded +7 and -7. From then on, on every edge with hold set,
+       the window, the steps and partial (loaded from zero taps on the edge before), corr_now
+       (two edges before), corr_prev (three edges before) and both energies (whose steps are
+       zero) each take their own value. A reset in mid-traffic clears idle_q to idle_q3 at once
+       and opens the gates.
+     - none
+     - None needed. C2 is left out of the change (below).
+     - none: C2 was not built
+   * - P15-9
+     - C2 with one lag, across a phase change in a long zero run. With CORR_LAGS = 1 the
+       operands' signs follow test_parity. With every tap zero, partial is +7 and -7 on the odd
+       phase but +6 and -6 on the even one, because tap 0 is weighted by marker bit 31 on the
+       even phase. While no marker arrives, test_parity inverts every 528 edges, so in a zero
+       run longer than that the edge after each inversion finds hold set and partial's next
+       value one away from its held value. corr_now takes the sum, zero in both, so no output
+       moves, but the plan's argument (each gated bank's next value equals its value) fails and
+       its assertion fires. Case workload_one_lag ends with 3,096 zero edges, with at least four
+       inversions, so the one-lag workload run fails.
+     - serious
+     - With one lag, idle would also need test_parity to equal partial_parity. C2 is left out of the change (below).
+     - none: C2 was not built
+   * - P15-10
+     - C1 and C3, values read while held. C1's bank loads only on the edge where select_valid
+       takes a 1. Its readers are the threshold test, whose result enters peak_valid only
+       together with select_valid, and peak_pos, peak_corr and peak_energy, which load through
+       u_gate_peak only on the edge after select_valid is 1, when the select fields hold that
+       same event. This holds with either CORR_LAGS value, and after reset both banks hold
+       their reset values. C3 is worked in P15-5.
+     - none
+     - None needed.
+     - runs workload and markers at both lag settings
+   * - P15-11
+     - The power premise of C2. In case workload every channel's sample pair is non-zero on
+       each of the first 4,802 clk_smp edges (9,604 symbols, where the stimulus stops) and zero
+       on every later edge, and 4,802 + 3,096 edges make the run's 7,898. The 3,095 zero edges of
+       the measurement are the drain at the end of the run, not gaps between bursts, and no case
+       of the bench has a zero run longer than 5 pairs before data. C2's estimate, 448 registers
+       at 5.82 uW of clock pin and tree each (3.541 + 1.935 mW over 941 sinks) on 39% of the
+       edges, comes to 1.0 mW, all of it in the drain. While samples arrive, C2 saves nothing
+       and adds the power of its gates and eight registers. By the same count, C1 saves about
+       0.20 mW per partition (0.10 mW of it during traffic) and C3 0.064 mW.
+     - serious
+     - The plan states that C2 lowers power only while a front end sends zeros. C1 and C3
+       alone are expected to give about 1 mW for the block on the whole run, against the 0.90
+       mW over the 55.9 mW bound, so C2 is left out of the change (below).
+     - run R15: sign-off power of both levels on the workload activity; make power-causes
+   * - P15-12
+     - No case leaves the hold. The hold's one functional hazard is the edge on which data
+       returns, where a gate still closed would lose a pair. Zero runs of 21 pairs or more occur
+       only at the end of a case, with no data after them, so neither the comparison with the
+       model nor the plan's assertions ever see the gates reopen. A hold that leaves out the
+       present idle term, and so stays closed on the first edge of data, passes every run,
+       and mutants of the hold logic survive for the same reason.
+     - serious
+     - Cases idle_gap and idle_gap_one_lag would be needed for C2. C2 is left out of the change (below).
+     - none: C2 was not built
+   * - P15-13
+     - Spare flops in the partition after the change. A free-running spare bit must join a
+       leaf with no gate above it (specification, Spare cells). Today 169 of the partition's
+       714 clk_smp registers are gated. With C1 to C3, 672 are, and about 50 free ones remain
+       (pair_data, threshold, pair_index, the three comparisons of the peak rule, select_valid,
+       peak_valid, half_phase, start_smp, mk_valid and the new hold registers) on a few leaves.
+       A change in the correlator's free logic may then find no free leaf within the 100 um
+       that the spares are placed for.
+     - minor
+     - The Spare cells section names the free clk_smp leaves left in the correlator. With C2
+       left out, 224 of the partition's 714 clk_smp registers are gated (169 before), and the
+       window and sums stay on free leaves.
+     - make spare-report, run R15
+   * - P15-14
+     - The specification's Clock gates section gates a bank that loads on a per-frame,
+       per-event or per-access enable and keeps a plain clock on a register that loads in
+       every cycle. The window and the sums load on every edge of traffic. The table of gated
+       banks, the counts (7 gates over 245 of 941 registers) and the correlator's unit section
+       do not cover the new banks.
+     - minor
+     - The Clock gates section and its table take u_gate_select and u_gate_start. With C2 left
+       out the rule (a bank that loads on a per-event or per-access enable) covers both, and no
+       second kind of gate is needed.
+     - make clock-report-mrc_chan (gates and their banks), run R15
+
+The plan after the review: C2 is left out. Its saving comes only from the zeros at the end of
+the workload's run (P15-11), its single gates would have lifted the partition's clk_smp
+registers past the skew shares (P15-6), its one-lag hold was wrong across a phase inversion
+(P15-9), and no case leaves the hold (P15-12). C1 and C3 are built with the reset term in their
+enables (P15-2), as u_gate_peak and u_gate_load have it. Not worked in the reading: no layout of
+the change existed, so the subtree delays of P15-6 and the enable depth in P15-1 were estimates
+from release 1.4's gates; run R15's layouts and sign-off cover them.
