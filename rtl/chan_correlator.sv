@@ -210,6 +210,10 @@ module chan_correlator #(
   end
 
   // peak decision
+  logic        select_load;
+  logic        decision_parity;
+  logic [12:0] decision_corr;
+  logic [19:0] decision_energy;
   logic        select_valid;
   logic        select_parity;
   logic [12:0] select_corr;
@@ -251,25 +255,22 @@ module chan_correlator #(
     assign peak_even = even_positive && !back1_ge_even && !back2_ge_even && even_ge_odd && even_ge_next_even;
     assign peak_odd = odd_positive && !even_ge_odd && !back2_ge_odd && odd_ge_next_even && odd_ge_next_odd;
 
+    assign select_load = peak_even || peak_odd;
+    assign decision_parity = peak_odd;
+    assign decision_corr = peak_odd ? corr_prev[1][12:0] : corr_prev[0][12:0];
+    assign decision_energy = peak_odd ? energy_odd : energy_even;
+
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         back1_ge_even <= 1'b0;
         back2_ge_even <= 1'b0;
         back2_ge_odd <= 1'b0;
         select_valid <= 1'b0;
-        select_parity <= 1'b0;
-        select_corr <= '0;
-        select_energy <= '0;
-        select_pair <= '0;
       end else begin
         back1_ge_even <= odd_ge_next_even;
         back2_ge_even <= even_ge_next_even;
         back2_ge_odd <= odd_ge_next_odd;
-        select_valid <= peak_even || peak_odd;
-        select_parity <= peak_odd;
-        select_corr <= peak_odd ? corr_prev[1][12:0] : corr_prev[0][12:0];
-        select_energy <= peak_odd ? energy_odd : energy_even;
-        select_pair <= pair_index;
+        select_valid <= select_load;
       end
     end
 
@@ -299,22 +300,44 @@ module chan_correlator #(
     assign ge_next = corr_prev[0] >= corr_now[0];
     assign corr_positive = corr_prev[0] > 0;
 
+    assign select_load = corr_positive && !back_ge && ge_next;
+    assign decision_parity = prev_parity;
+    assign decision_corr = corr_prev[0][12:0];
+    assign decision_energy = energy_tested;
+
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         back_ge <= 1'b0;
         select_valid <= 1'b0;
-        select_parity <= 1'b0;
-        select_corr <= '0;
-        select_energy <= '0;
-        select_pair <= '0;
       end else begin
         back_ge <= ge_next;
-        select_valid <= corr_positive && !back_ge && ge_next;
-        select_parity <= prev_parity;
-        select_corr <= corr_prev[0][12:0];
-        select_energy <= energy_tested;
-        select_pair <= pair_index;
+        select_valid <= select_load;
       end
+    end
+  end
+
+  // The select fields are read only with select_valid, so they load only on the edges that
+  // set it.
+  logic clk_select;
+
+  mrc_clock_gate u_gate_select (
+    .clk         (clk_smp),
+    .enable      (select_load || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_select)
+  );
+
+  always_ff @(posedge clk_select or negedge rst_n) begin
+    if (!rst_n) begin
+      select_parity <= 1'b0;
+      select_corr <= '0;
+      select_energy <= '0;
+      select_pair <= '0;
+    end else begin
+      select_parity <= decision_parity;
+      select_corr <= decision_corr;
+      select_energy <= decision_energy;
+      select_pair <= pair_index;
     end
   end
 
@@ -356,5 +379,8 @@ module chan_correlator #(
       peak_energy <= select_energy;
     end
   end
+
+  // select fields hold what a free clock would have loaded whenever they are read
+  select_loaded: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) select_valid |-> select_parity == $past(decision_parity) && select_corr == $past(decision_corr) && select_energy == $past(decision_energy) && select_pair == $past(pair_index));
 
 endmodule

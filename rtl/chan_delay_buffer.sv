@@ -73,15 +73,30 @@ module chan_delay_buffer (
   end
 
   // read request
+  // pos_smp is read only while start_smp is high, so it loads only with rd_start.
   logic        start_smp;
+  logic        clk_start;
   logic [10:0] pos_smp;
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
       start_smp <= 1'b0;
-      pos_smp <= '0;
     end else begin
       start_smp <= rd_start;
+    end
+  end
+
+  mrc_clock_gate u_gate_start (
+    .clk         (clk_smp),
+    .enable      (rd_start || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_start)
+  );
+
+  always_ff @(posedge clk_start or negedge rst_n) begin
+    if (!rst_n) begin
+      pos_smp <= '0;
+    end else begin
       pos_smp <= rd_pos;
     end
   end
@@ -267,6 +282,8 @@ module chan_delay_buffer (
   rd_start_aligned: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) |-> half_phase);
 
   rd_start_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $fell(rd_start) |-> $past(rd_start, 2) && !$past(rd_start, 3));
+
+  pos_smp_loaded: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) start_smp |-> pos_smp == $past(rd_pos));
 
   rd_pos_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) (rd_start && $past(rd_start)) || $fell(rd_start) |-> $stable(rd_pos));
 
