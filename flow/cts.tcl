@@ -8,7 +8,7 @@ set_dont_use $dont_use
 # The skew bound keeps the tree inside the partition's share of the clock skew. Without it the
 # builder trades skew for slack, and the port registers then drift away from the mean arrival.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew -max_slew $tree_max_slew
 
 # Port delays count from the mean clock arrival at the registers, which exists only now, so the
 # constraints are read again with the tree in place.

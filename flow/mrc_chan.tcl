@@ -53,14 +53,22 @@ set spare_reach 95.0
 # clock tree
 set tree_cluster_size 8
 set tree_max_skew 0.2
+# Slew aim at the registers, slow corner. Sign-off allows 150 ps at the typical corner, and on
+# run R14 the tree's worst register came 1.2 times its aim at slow and 1.73 times faster at
+# typical in sign-off, so 0.17 ns keeps a fifth of the limit in hand. The stock aim (84 ps)
+# built a tree sharper than sign-off asks for.
+set tree_max_slew 0.17
 set clock_gate_cell sg13g2_slgcp_1
 
 # timing repair
 # With 0.1 ns of hold margin the routed partition held +0.099 ns in sign-off at the fast corner
-# (run R14d), under the specification's +0.10 ns, so both hold repairs keep 0.12 ns.
+# (run R14d), under the specification's +0.10 ns. With 0.12 ns and the slower tree of release
+# 1.5, scan_en held +0.100 ns into the delay buffer's registers in shift and the reset's removal
+# +0.104 ns (run R15d), since sign-off takes another register as the ports' reference, so both
+# hold repairs keep 0.14 ns.
 set setup_margin 0.05
-set hold_margin 0.12
-set final_hold_margin 0.12
+set hold_margin 0.14
+set final_hold_margin 0.14
 set final_hold_cell sg13g2_dlygate4sd1_1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
