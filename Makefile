@@ -202,7 +202,7 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
 	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
-	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold \
+	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold bench-case-gate-enables \
 	release13-digest-case release14-digest-case
 
 # make stops at the first failing step, so reaching the end means every step passed
@@ -393,7 +393,7 @@ SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-o
 	breakdown power-causes spare-report port-budgets correlation correlation-extraction release13 release14
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
 	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
-	bench-case-no-weight-hold port-budgets-case correlation-case power-causes-case release13-digest-case release14-digest-case
+	bench-case-no-weight-hold bench-case-gate-enables port-budgets-case correlation-case power-causes-case release13-digest-case release14-digest-case
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it, except that a
