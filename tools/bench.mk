@@ -54,3 +54,23 @@ $(POWER_VCD): $(BENCH_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/oronsay_mrc_tb
 		-vcd $@.part +vcd_arrays > $(BUILD)/bench/workload_vcd.log 2>&1 || (tail -20 $(BUILD)/bench/workload_vcd.log; exit 1)
 	test "$$(tail -1 $(BUILD)/bench/workload_vcd.log)" = "BENCH PASS"
 	mv $@.part $@
+
+# Each copy with one clock gate enable of the correlator or the delay buffer weakened must fail
+# the workload run on the assertion named (variant:assertion).
+GATE_CASE_DIR = $(BUILD)/bench/weak_gate_enables
+GATE_CASES := select_late:select_loaded start_late:pos_smp_loaded
+
+.PHONY: bench-case-gate-enables
+
+bench-case-gate-enables: $(BENCH_LIST) tests/cases/weak_gate_enables/make_case.py
+	@for case in $(GATE_CASES); do \
+		variant=$${case%%:*}; check=$${case#*:}; dir=$(GATE_CASE_DIR)/$$variant; \
+		python3 tests/cases/weak_gate_enables/make_case.py $$variant $(BENCH_LIST) $$dir || exit 1; \
+		if $(call bench_run,$$dir/files.f,+test=workload,$$dir/workload.log); then \
+			echo "$$variant: the run passed"; exit 1; \
+		fi; \
+		grep -q "^ERROR: .*\[ProcAssertFail\]" $$dir/workload.log \
+			&& grep -q "Scope: oronsay_mrc_tb\.dut\..*\.$$check$$" $$dir/workload.log \
+			|| { echo "$$variant: $$check did not fail"; exit 1; }; \
+		echo "$$variant: $$check failed"; \
+	done
