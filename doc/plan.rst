@@ -515,6 +515,12 @@ once the bank has more than about 16 registers.
      - clk_smp
      - select_valid
      - ``u_gate_peak``
+   * - chan_correlator
+     - select_parity, select_corr, select_energy, select_pair
+     - 44
+     - clk_smp
+     - select_load (the peak rule, the next select_valid)
+     - ``u_gate_select``
    * - chan_delay_buffer
      - low_pair, pack_word
      - 48
@@ -533,6 +539,12 @@ once the bank has more than about 16 registers.
      - clk_half
      - issue_valid
      - ``u_gate_fetch``
+   * - chan_delay_buffer
+     - pos_smp
+     - 11
+     - clk_smp
+     - rd_start (port)
+     - ``u_gate_start``
    * - chan_marker_stats
      - mk_pos, st_corr, st_var
      - 49
@@ -702,9 +714,11 @@ once the bank has more than about 16 registers.
      - st_take
      - ``u_gate_st_take``
 
-Each partition holds 7 gates over 245 of its 941 registers, and the top holds 67 gates over
-2,735 of its 3,497 registers (counted in the synthesized netlists, and 2,737 of 3,500 in
-release 1.3). Where the exact load
+Each partition holds 9 gates over 300 of its 941 registers (7 over 245 before release 1.5),
+and the top holds 67 gates over 2,735 of its 3,497 registers (counted in the synthesized
+netlists, and 2,737 of 3,500 in release 1.3). Release 1.5 adds u_gate_select and u_gate_start,
+for banks that took the clock on every edge but are read only after a local peak or with a
+read start (Power of the 150 MHz grade). Where the exact load
 condition needs deep logic, the gate opens on a condition that covers every load, and the rest
 of the condition still selects inside the bank. That applies to the accepted statistics (a
 match needs the position compare), the expected marker (a move needs the lock state), the
@@ -715,7 +729,9 @@ weight_smp, so it loads on the first clk_half edge after each load, as a copy on
 Every gate of a bank with an asynchronous reset also opens while that reset is asserted, so
 the bank takes its reset on every clock edge, as it did on a free clock. Without that term a
 simulation whose reset is low from the first instant sees no falling edge, and the bank keeps
-its power-up value. wt_load therefore reaches its gate through one OR with the reset.
+its power-up value. wt_load and rd_start therefore reach their gates through one OR with the
+reset, and the peak rule reaches u_gate_select through one too, since it is 0 throughout a
+reset.
 
 Some banks keep their enable mux. The weight engine's commit fields load on wc_valid, which
 comes from clk_smp and changes on a clk_qtr edge, so a gate there would race the divided clock
@@ -1164,6 +1180,43 @@ The grade's partition is synthesized and laid out at 6.667 ns, and its setup rep
 them. Should a routed partition still miss, the two products are registered and the compare
 moves one clk_smp cycle later, which changes the marker latency in the interface specification
 and the reference model and goes back to review.
+
+Power of the 150 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 met every target of the grade but the workload power, 56.80 mW against 55.9 mW.
+Release 1.5 recovers it at its causes, with function, clocks, limits and outlines unchanged and
+no margin given away. ``make power-causes`` takes sign-off's per-instance power of both levels
+and splits it into tree buffers, clock gates, the internal power of the registers' clock pins,
+the rest of the registers' power (data), logic, the buffers that repair and ports add, and
+SRAMs, by unit. The registers' clock-pin share is their internal power with every pin but the
+clock held still, in the timer that sign-off's power runs in. Each register bank of the largest
+units gets the share of its clock's edges that reach it and the share on which it loads a new
+value, from a dump of the workload's run. Against release 1.3 scaled by 150/133.3, run R14's
+0.87 mW of excess lay in the partitions' tree buffers (0.171 mW each) and their logic, and the
+largest shares were the registers' clock pins (16.9 mW of the block) and the tree buffers
+(10.4 mW).
+
+Three causes follow from the table. The partition's tree aimed at the tree builder's stock
+slew of 84 ps at the slow corner and reached 58 ps at the typical corner in sign-off, where
+sign-off allows 150 ps, so it was built from larger buffers than the limit needs. Two banks took
+the clock on every edge but are read only rarely: the correlator's select fields (44 registers),
+read only with select_valid, which is set on 23% of the edges, and the delay buffer's pos_smp
+(11 registers), read only with start_smp and loading on 0.1% of the edges. The flow's extraction
+reads 4.9% more capacitance than sign-off's over the partition's nets, so its trees and repairs
+are sized for load that sign-off does not see.
+
+The partition's tree now aims at 0.17 ns at the slow corner, which keeps a fifth of sign-off's
+limit at the typical corner (the tree's worst register came 1.2 times its aim at slow and 1.73
+times faster at typical in sign-off on run R14). The select fields load through u_gate_select
+and pos_smp through u_gate_start (Clock gates). The partition's hold repairs keep 0.14 ns, since
+the slower tree left the port paths' hold 0.02 ns nearer the bound in sign-off than in the flow.
+Bringing the flow's capacitance to sign-off's lowered the power by 0.2 mW but left the
+partition's hold at +0.069 ns, and is not taken. A gate that holds the correlator's window and
+sums while the input is all zero was planned and left out after the design review (P15-6,
+P15-11): in the workload those zeros come only after the last sample, and a single gate over
+the window would have lifted the partition's clk_smp registers past the skew shares. The run
+record of release 1.5 gives each attempt with its figures.
 
 Spare cells
 -----------

@@ -59,7 +59,13 @@ change only on the edge where mk_valid rises and hold until the next event. Thei
 registers are clocked through a clock gate (u_gate_event) that peak_valid opens. The
 correlator's own event fields (peak_pos, peak_corr and peak_energy, 45 registers) load only
 after a local peak, on a gate that select_valid opens (u_gate_peak). That covers every event
-without waiting for the threshold test's multipliers.
+without waiting for the threshold test's multipliers. The select fields before them
+(select_parity, select_corr, select_energy and select_pair, 44 registers) are read only with
+select_valid, by the threshold test and by u_gate_peak's bank. They load on a gate
+(u_gate_select) that opens on the edges that set select_valid, so its enable is the peak rule
+itself (select_load). In run R14's workload activity they took the clock on every edge and
+loaded a new value on 61% (select_energy, select_corr) to 98% (select_pair) of them, while
+select_valid was set on 23%.
 
 Pipeline and latency
 ^^^^^^^^^^^^^^^^^^^^
@@ -179,3 +185,6 @@ Assertions
      - with CORR_LAGS = 2, the two positions of a pair never both pass the peak rule
    * - event_corr_positive
      - peak_corr lies between 1 and 4,096 whenever peak_valid is high
+   * - select_loaded
+     - whenever select_valid is high, the select fields hold the values that a free clock
+       would have loaded on the edge before

@@ -37,9 +37,10 @@ Read and alignment
 rd_start rises on a clk_smp edge that coincides with a clk_half edge and stays high for
 exactly two clk_smp cycles. rd_pos is held from the rise of rd_start until one cycle after
 its fall. The partition registers both in clk_smp (``start_smp``, ``pos_smp``), so the
-request changes between clk_half edges. The clk_half edge one clk_half cycle after the rise
-of rd_start, called H0 below, takes the request. It is also the edge that would sample
-rd_start directly.
+request changes between clk_half edges. pos_smp is read only while start_smp is high, so it
+loads only on the two edges that sample rd_start high, and takes the same rd_pos on both. The
+clk_half edge one clk_half cycle after the rise of rd_start, called H0 below, takes the
+request. It is also the edge that would sample rd_start directly.
 
 From H1 on, one word is fetched per cycle for 256 cycles. For output word j the read offset
 is q = p + 4j, with p = rd_pos, and output word j needs words w0 = q div 4 and w0 + 1, which
@@ -93,7 +94,10 @@ the first clk_half edge after each load and then holds, exactly as a copy on eve
 would. rd_word and cw_data are busy in 256 of every 264 clk_half cycles and keep their plain
 clock. The packing registers load on every other clk_smp edge, low_pair and pack_word on a
 gate that half_phase opens (u_gate_pack) and high_pair on one that its inverse opens
-(u_gate_high). first_q and next_q run on u_gate_fetch, which issue_valid opens.
+(u_gate_high). first_q and next_q run on u_gate_fetch, which issue_valid opens. pos_smp runs
+on u_gate_start, which rd_start opens from the port through one OR with the reset, as wt_load
+opens u_gate_load. In run R14's workload activity pos_smp took the clock on every edge and
+loaded a new value on 0.1% of them.
 
 Read latency
 ^^^^^^^^^^^^
@@ -137,6 +141,9 @@ after each clk_smp edge.
      - rd_start rises with clk_half and is high for exactly two clk_smp cycles
    * - rd_pos_held
      - rd_pos is stable while rd_start is high and one cycle after
+   * - pos_smp_loaded
+     - while start_smp is high, pos_smp equals rd_pos of the edge before, as a register on the
+       free clock would
    * - wt_load_single
      - wt_load is never high in two cycles in a row
    * - weight_before_read
