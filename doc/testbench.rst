@@ -349,6 +349,22 @@ the ports can see the top's three survivors. The RTL of release 1.3 with the two
 runs gives the top the same figures and the same three survivors. Its draw includes weight
 hold stuck at 0 at the commit register, which weight_hold_reset catches.
 
+The gates of release 1.5 (u_gate_select and u_gate_start) change the draw again. The top's
+draw catches 28 of 30 and 18 of 20. Its survivors are the three of the table (99 is drawn as
+100) and the lost reset of select_valid (107), which the draw holds again because its line
+changed. The partition's draw catches 27 of 30 and 16 of 20, against 27 of 30 and 17 of 20 on
+release 1.4's RTL. Its survivors are two bits of the peak rule's comparisons (7 and 28, each
+moving an event only where two correlations nearly tie, which no case holds), back2_ge_odd
+stuck at 0 (94, the same class), the lost reset of start_smp (18) and of peak_valid (91), whose
+first edge in a reset loads the reset state's value, the constant of ``corr_prev[0] > 0``
+turned into ``> 1`` (106, which differs only at a peak of correlation 1, which the threshold
+test rejects), and select_valid stuck at 1 (104). The bench is not changed for release 1.5,
+so these stand as listed. Mutant 104 shows a weakness of the bench: with select_valid held
+high, the select fields change only after a local peak, so peak_valid stays high with the last
+event's fields, and the marker statistics report the same event on every cycle. The bench
+checks the words and the registers read, and neither changes, so it does not check that an
+event is reported once.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 14 40 22
@@ -384,3 +400,11 @@ hold stuck at 0 at the commit register, which weight_hold_reset catches.
        shift passes.
      - The lock and workload runs with this bit inverted in a copy of the RTL passed, and
        only the LATENCY lines of those two cases moved (outside the repository).
+   * - 107: select_valid never reset (channel 3)
+     - chan_correlator
+     - While rst_n is low, peak_valid and the event fields behind u_gate_peak, the only
+       readers of select_valid, are held at zero whatever it holds. clk_smp keeps running
+       during a reset of at least 16 cycles, and its first edge loads select_valid from the
+       peak rule of the reset state, which is 0. After the reset the mutant therefore acts
+       as the RTL.
+     - All twelve runs passed with the mutant in the sign-off draw.
