@@ -103,16 +103,18 @@ $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
 	$(call stage_env,$(1)) CORNERS="$$(CORNERS_$$*)" $(pnr_run) -log $(BUILD)/$(1)/$$*.log flow/$$*.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(BUILD)/$(1)/$$*.log; exit 1)
 	@touch $$@
-$(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb ;
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.sum
 	$(call stage_env,$(1)) CORNERS="$(CORNERS_route)" $(pnr_run) -log $(BUILD)/$(1)/route.log flow/route.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(BUILD)/$(1)/route.log; exit 1)
 	@touch $$@
 	@cat $(BUILD)/$(1)/route.summary.rpt
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(foreach c,slow typ fast,$(BUILD)/$(1)/final_$(c).spef): $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(foreach c,slow typ fast,$(BUILD)/$(1)/final_$(c).spef): $(BUILD)/$(1)/final.odb ;
 
 # layout with the cells' and macros' own drawings
+# The files that a stage writes beside its database take an empty recipe, so that make sees them
+# renewed with it; without one, a GDS outlived a routing run that rewrote its DEF.
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd gds_file=$$@ -rd top=$(1) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(m).lef)" \

@@ -43,6 +43,15 @@ set core_area [expr {($scan_area + $macro_area) / $start_utilization}]
 set aspect_width [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {ceil($aspect_width / $site_width - 1e-9) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height - 1e-9) * $row_height}]
+# A level may keep an earlier release's core, on whole sites and rows.
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+    foreach {length pitch} [list $core_width $site_width $core_height $row_height] {
+        if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+            error [format "core size %.2f um is not a whole number of %.2f um" $length $pitch]
+        }
+    }
+}
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

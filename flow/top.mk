@@ -83,7 +83,7 @@ $(TOP_DIR)/floorplan.odb $(TOP_DIR)/scan.odb $(TOP_DIR)/pdn.odb $(TOP_DIR)/place
 		|| (tail -30 $(TOP_DIR)/$*.log; exit 1)
 	@touch $@
 	@cat $(TOP_DIR)/$*.summary.rpt 2>/dev/null || true
-$(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
+$(TOP_DIR)/place.v: $(TOP_DIR)/place.odb ;
 
 top_report = for corner in slow fast; do \
 		$(top_env) CORNERS=$$corner STAGE=$(1) $(pnr_run) -log $(TOP_DIR)/$(1).$$corner.log flow/top_report.tcl > /dev/null 2>&1 \
@@ -98,7 +98,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 		|| (tail -30 $(TOP_DIR)/route.log; exit 1)
 	@touch $@
 	@cat $(TOP_DIR)/route.summary.rpt
-$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(foreach c,slow typ fast,$(TOP_DIR)/route_$(c).spef) $(TOP_DIR)/route.guides: $(TOP_DIR)/route.odb
+$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(foreach c,slow typ fast,$(TOP_DIR)/route_$(c).spef) $(TOP_DIR)/route.guides: $(TOP_DIR)/route.odb ;
 
 # use of the gcell edges by the last global route
 $(TOP_DIR)/route.congestion.png: $(TOP_DIR)/route.guides flow/top_congestion.py
@@ -118,7 +118,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
 	@touch $@
 	@cat $(TOP_DIR)/hold.summary.rpt
 	@$(call top_report,final)
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(foreach c,slow typ fast,$(TOP_DIR)/final_$(c).spef): $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(foreach c,slow typ fast,$(TOP_DIR)/final_$(c).spef): $(TOP_DIR)/final.odb ;
 
 # layout with the drawings of the cells, the SRAMs and the partition
 # The partition's GDS comes from its own routing, so this target fails until that exists. The
