@@ -15,18 +15,18 @@ mrc_chan,timed_endpoints,7082
 mrc_chan,wire_length_um,283999
 mrc_chan_g150,bench_llr_per_kcycle,4000
 mrc_chan_g150,bench_weight_latency_qtr,47
-mrc_chan_g150,cell_area_um2,132981
+mrc_chan_g150,cell_area_um2,134483
 mrc_chan_g150,core_area_um2,570591
 mrc_chan_g150,die_area_um2,584355
 mrc_chan_g150,excepted_endpoints,0
 mrc_chan_g150,exceptions,1
-mrc_chan_g150,hold_slack_ns,0.117691
+mrc_chan_g150,hold_slack_ns,0.125673
 mrc_chan_g150,period_ns,6.667
-mrc_chan_g150,power_mw,11.6568
-mrc_chan_g150,setup_slack_ns,0.311238
-mrc_chan_g150,synth_cells,6493
-mrc_chan_g150,timed_endpoints,7082
-mrc_chan_g150,wire_length_um,288316
+mrc_chan_g150,power_mw,10.5386
+mrc_chan_g150,setup_slack_ns,0.532406
+mrc_chan_g150,synth_cells,6642
+mrc_chan_g150,timed_endpoints,7088
+mrc_chan_g150,wire_length_um,289747
 oronsay_mrc,bench_llr_per_kcycle,4000
 oronsay_mrc,bench_weight_latency_qtr,47
 oronsay_mrc,cell_area_um2,387169
@@ -59,16 +59,16 @@ oronsay_mrc_eco,timed_endpoints,24444
 oronsay_mrc_eco,wire_length_um,1.41102e+06
 oronsay_mrc_g150,bench_llr_per_kcycle,4000
 oronsay_mrc_g150,bench_weight_latency_qtr,47
-oronsay_mrc_g150,cell_area_um2,387538
+oronsay_mrc_g150,cell_area_um2,386560
 oronsay_mrc_g150,core_area_um2,3.32787e+06
 oronsay_mrc_g150,die_area_um2,3.35974e+06
 oronsay_mrc_g150,excepted_endpoints,830
 oronsay_mrc_g150,exceptions,14
-oronsay_mrc_g150,hold_slack_ns,0.112669
+oronsay_mrc_g150,hold_slack_ns,0.103273
 oronsay_mrc_g150,max_delays_ns,24.334
 oronsay_mrc_g150,period_ns,6.667
-oronsay_mrc_g150,power_mw,56.7967
-oronsay_mrc_g150,setup_slack_ns,0.693295
+oronsay_mrc_g150,power_mw,52.4538
+oronsay_mrc_g150,setup_slack_ns,0.738382
 oronsay_mrc_g150,synth_cells,14932
 oronsay_mrc_g150,timed_endpoints,24444
-oronsay_mrc_g150,wire_length_um,1.41871e+06
+oronsay_mrc_g150,wire_length_um,1.39667e+06
