@@ -164,6 +164,7 @@ puts $record [format "clk_smp matched delay: %d cells, %.3f ns behind clk_half a
 # matched delay on the bypass legs
 # In shift the clk_half and clk_qtr muxes pass clk_smp without the divider, so each bypass leg
 # gets the same cells as the clk_smp branch, and the three branches leave level in both modes.
+set bypass_legs {}
 foreach branch {half qtr} {
     set leg [[$block findInst u_clkgen.u_mux_$branch.u_cell] findITerm A1]
     set step 0
@@ -171,10 +172,38 @@ foreach branch {half qtr} {
         set leg [[add_buffer clk_${branch}_bypass$step $cell [expr {$middle - 12}] [expr {26.46 + 3.78 * ($branch eq "qtr")}] [list $leg]] findITerm A]
         incr step
     }
+    dict set bypass_legs $branch [list $leg $step]
 }
 puts $record "bypass legs: [llength $match_cells] matched cells each on clk_half and clk_qtr"
 global_connect
 detailed_placement
+
+# A leg stands in for its divider, and the balance below evens out whatever lag is left between
+# the divider and the clk_smp branch in func alone. Each leg therefore also has to reach its mux
+# no earlier than the divider's output does. With one matched cell the clk_half leg came 0.15 ns
+# ahead of the divider, and in shift the partitions' clk_half pins 0.165 ns ahead of clk_smp
+# (run R15f), so each leg gets buffers until it is within 0.04 ns of its divider.
+foreach branch {half qtr} {
+    lassign [dict get $bypass_legs $branch] leg step
+    set mux [$block findInst u_clkgen.u_mux_$branch.u_cell]
+    for {set trim 0} {$trim < 4} {incr trim} {
+        estimate_parasitics -placement
+        set divider [lindex [arrival_at [get_pins [$mux getName]/A0] clk_smp slow] 1]
+        set bypass [lindex [arrival_at [get_pins [$mux getName]/A1] clk_smp slow] 1]
+        if {$divider eq "" || $bypass eq ""} {
+            error "no arrival at the clk_$branch mux: divider '$divider', bypass leg '$bypass'"
+        }
+        set short [expr {$divider - $bypass}]
+        if {$short < 0.04} {
+            break
+        }
+        set leg [[add_buffer clk_${branch}_bypass$step sg13g2_buf_2 [expr {$middle - 12}] [expr {26.46 + 3.78 * ($branch eq "qtr")}] [list $leg]] findITerm A]
+        incr step
+        global_connect
+        detailed_placement
+    }
+    puts $record [format "clk_%s bypass leg: %d cells, %.3f ns ahead of the divider at the slow corner" $branch $step $short]
+}
 
 # strip trees and the bus clock
 # Only the strip nets and hclk get a tree, so the trunk stays as drawn. The tree builder counts
