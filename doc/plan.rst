@@ -1014,7 +1014,12 @@ The nominal difference is bounded by the 0.1 ns share between a divided clock an
 the skew budget, so the window that the top may deliver is 0.1 ns + w, in either direction. In
 ``shift`` both branches leave the pin buffer through their bypass muxes, and the clk_half leg
 carries the same matched cells as the clk_smp branch, so d is as long as in ``func`` less the
-difference between the divider's clock-to-output and the matched cells.
+difference between the divider's clock-to-output and the matched cells. Since release 1.5 each
+bypass leg also takes buffers until it reaches its mux within 0.04 ns of the divider's output at
+the slow corner. The balance at the partitions' pins evens out, in ``func`` alone, whatever lag
+the matched cells leave against the divider, and with the partition's faster tree of release 1.5
+one matched cell left 0.15 ns, which put the clk_half pins 0.165 ns ahead of clk_smp in
+``shift`` until the legs were trimmed.
 
 The separate delays are read from the top's tree, one corner at a time, as the nominal delay
 from the pin buffer's output to each partition's pins (``make clock-window``). The table gives
