@@ -59,16 +59,16 @@ oronsay_mrc_eco,timed_endpoints,24444
 oronsay_mrc_eco,wire_length_um,1.41102e+06
 oronsay_mrc_g150,bench_llr_per_kcycle,4000
 oronsay_mrc_g150,bench_weight_latency_qtr,47
-oronsay_mrc_g150,cell_area_um2,386560
+oronsay_mrc_g150,cell_area_um2,386418
 oronsay_mrc_g150,core_area_um2,3.32787e+06
 oronsay_mrc_g150,die_area_um2,3.35974e+06
 oronsay_mrc_g150,excepted_endpoints,830
 oronsay_mrc_g150,exceptions,14
-oronsay_mrc_g150,hold_slack_ns,0.103273
+oronsay_mrc_g150,hold_slack_ns,0.101686
 oronsay_mrc_g150,max_delays_ns,24.334
 oronsay_mrc_g150,period_ns,6.667
-oronsay_mrc_g150,power_mw,52.4538
-oronsay_mrc_g150,setup_slack_ns,0.738382
+oronsay_mrc_g150,power_mw,52.4708
+oronsay_mrc_g150,setup_slack_ns,0.742248
 oronsay_mrc_g150,synth_cells,14932
 oronsay_mrc_g150,timed_endpoints,24444
-oronsay_mrc_g150,wire_length_um,1.39667e+06
+oronsay_mrc_g150,wire_length_um,1.39593e+06
