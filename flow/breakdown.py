@@ -166,7 +166,8 @@ def master_area(master, cells, where):
 # the names are those that the placer, the tree builder and the repair commands give:
 #   fillers and decaps    master sg13g2_fill* or sg13g2_decap*, counted apart
 #   spare cells           spare_*, their tie cells included
-#   antenna diodes        partition_diode_* (placed ahead of routing at the top) and ANTENNA_* (repair)
+#   antenna diodes        partition_diode_* (placed ahead of routing at the top), ANTENNA_* (repair)
+#                         and strict_diode_* (the top's last stage, at the strict deck's gates)
 #   tie cells             master sg13g2_tielo or sg13g2_tiehi, whatever the name
 #   port buffers          input* and output*
 #   clock tree            clkbuf_* and clkload*, the top's own trunk (clk_smp_pin, CLOCK_strip,
@@ -191,6 +192,8 @@ def kind_of(name, master, checkpoint, level):
         return "antenna diodes, repair"
     if leaf.startswith("partition_diode_"):
         return "antenna diodes, at the partitions"
+    if leaf.startswith("strict_diode_"):
+        return "antenna diodes, strict deck"
     if leaf.startswith("scan_lockup_"):
         return "lockup latches"
     if re.match(r"sg13g2_tie(lo|hi)$", master):

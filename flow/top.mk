@@ -68,7 +68,7 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(
 	$(top_sums)
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
-$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
+$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_diodes.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
 	$(top_sums)
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.
@@ -107,7 +107,8 @@ $(TOP_DIR)/route.congestion.png: $(TOP_DIR)/route.guides flow/top_congestion.py
 # hold repair in shift on the routed layout
 # The routing stage repairs with the functional constraints only. This stage reads the shift
 # constraints in a session of its own and adds hold cells where the tester clock needs them.
-# The last hold misses of each mode are then mended at the fast corner alone, a session each.
+# The last hold misses of each mode are then mended at the fast corner alone, a session each, and
+# the gates that the strict antenna deck reads over its standing ratio get a diode.
 $(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
 	$(top_env) SDC=$(SHIFT_SDC) CORNERS="$(TOP_CORNERS_hold)" $(pnr_run) -log $(TOP_DIR)/hold.log flow/top_hold.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(TOP_DIR)/hold.log; exit 1)
@@ -115,6 +116,9 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
 		$(top_env) SDC=constraints/oronsay_mrc.$$mode.sdc CORNERS=fast $(pnr_run) -log $(TOP_DIR)/last_hold.$$mode.log \
 			flow/top_last_hold.tcl > /dev/null 2>&1 || { tail -30 $(TOP_DIR)/last_hold.$$mode.log; exit 1; }; \
 		cat $(TOP_DIR)/last_hold.$$mode.rpt; done
+	@$(top_env) CORNERS=slow $(pnr_run) -log $(TOP_DIR)/diodes.log flow/top_diodes.tcl > /dev/null 2>&1 \
+		|| (tail -30 $(TOP_DIR)/diodes.log; exit 1)
+	@cat $(TOP_DIR)/diodes.rpt
 	@touch $@
 	@cat $(TOP_DIR)/hold.summary.rpt
 	@$(call top_report,final)

@@ -1,0 +1,85 @@
+source flow/top_timing.tcl
+set ::clock_tree_built 1
+open_stage final
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# diodes at the gates that the strict antenna deck reads over the ratio that may stand
+# The router's own check passes these nets, because it counts the driver's diffusion, which the
+# stricter deck counts only where a lower metal joins it (the antenna check of the checks
+# document). Each pin below read a ratio over 220 in the strict deck on run R15's top and gets an
+# sg13g2_antennanp beside it, every routed cell held and only its net routed again.
+set diode_pins {
+    {u_align/marker_pos[27]$_DFFE_PN0P_} SCD
+}
+
+set record [open $build/diodes.rpt w]
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+set index 0
+set touched {}
+foreach {name pin} $diode_pins {
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} {
+        error "diode: no instance $name"
+    }
+    set iterm [$instance findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "diode: no net on $name/$pin"
+    }
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] strict_diode_$index]
+    [$diode findITerm A] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    dict set touched [$net getName] $net
+    puts $record "$name/$pin on [$net getName]: strict_diode_$index"
+    incr index
+}
+global_connect
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $routed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $record "$index diodes added, [dict size $touched] nets routed again"
+
+pad_spares 0
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $build/diodes.drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $build/diodes.antenna.rpt]
+set file [open $build/diodes.drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts $record "router violations $markers, antenna violations $antenna_count"
+close $record
+if {$markers} {
+    error "diode: the router left $markers violations"
+}
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+extract_corners $build/final {slow typ fast}
