@@ -259,7 +259,9 @@ of its scan twin, and from the two SRAMs of 702.83 x 136.97 um:
   core area = (cell area + 2 x 96,267 um2) / 0.54
 
 The core width gives 1.6:1 for that area and is rounded up to whole sites (0.48 um), and the
-height follows from the area, rounded up to whole rows (3.78 um). The die adds 4.80 um on each
+height follows from the area, rounded up to whole rows (3.78 um). A level may keep an earlier
+release's core instead (``core_size``): release 1.5 keeps release 1.4's 596.64 x 956.34 um,
+which its cells fill to 54.03%, where the formula would add two sites for the new clock gates. The die adds 4.80 um on each
 side and 3.78 um at the top and bottom, so it is 20 tracks wider than the core. The die width
 must be a whole number of 0.48-um tracks, because partitions 1 and 3 are placed mirrored at the
 top, and the floorplan stops if it is not. ``floorplan.rpt`` records these figures.
@@ -513,6 +515,17 @@ and clk_half reaches the SRAM clock pins at 0.35 ns and its registers by 0.60 ns
 registers of clk_smp lie inside the spread of its free ones, and the clk_half copy of the weight
 is the latest sink of clk_half. The worst enable path of each gate starts at
 ``rst_n``, since a reset opens every gate.
+
+Since release 1.5 the tree aims at a slew of 0.17 ns at the registers at the slow corner
+(``tree_max_slew``), in place of the tree builder's stock aim from the libraries (84 ps).
+Sign-off allows 150 ps at the typical corner, and on run R14 the tree's worst register came 1.2
+times its aim at the slow corner and 1.73 times faster at the typical corner in sign-off, so the
+aim keeps a fifth of the limit in hand; run R15 read 91 ps at the typical
+corner. The tree keeps its fanout of 8 and takes smaller cells (mostly sg13g2_buf_2 and
+inverters at the leaves), and its buffers and clock wire fell from 1.94 to 1.28 mW in the
+workload (the Oronsay-MRC specification, Power of the 150 MHz grade). Both hold repairs keep
+0.14 ns: with 0.12 ns and this tree, sign-off read +0.100 ns on scan_en in shift and +0.104 ns on
+the reset's removal checks (run R15d), since it takes another register as the ports' reference.
 
 Hold is repaired to a margin of 0.1 ns, which covers the difference between the flow's parasitics
 and sign-off's own extraction. The SRAMs' data inputs (``A_DIN``) are the worst case once the tree

@@ -480,6 +480,99 @@ after the stage, area the instance area in um2.
      - 7,968 and 18,940
      - 132,981 and 387,538
      - ``r14_release_1_4.rst``
+   * - R15a
+     - both
+     - power attempt: each level's capacitance taken down to sign-off's; sign-off power, slack
+       and clocks only
+     - +0.217 (slow, partition), +0.473 (slow, top)
+     - 0
+     - +0.069 (fast, partition), +0.105 (fast, top)
+     - 0 and 2
+     - 0
+     - 8,007 and 18,913
+     - 133,426 and 387,157
+     - ``r15_release_1_5.rst``
+   * - R15b
+     - both
+     - power attempt: the partition's tree aims at 0.17 ns; sign-off power, slack and clocks only
+     - +0.616 (slow, partition), +0.978 (slow, top)
+     - 0
+     - +0.120 (fast, partition), +0.111 (fast, top)
+     - 0 and 3
+     - 0
+     - 8,026 and 18,786
+     - 132,362 and 384,504
+     - ``r15_release_1_5.rst``
+   * - R15c
+     - both
+     - power attempt: u_gate_select and u_gate_start; sign-off power, slack and clocks only
+     - +0.416 (slow, partition), +0.819 (slow, top)
+     - 0
+     - +0.121 (fast, partition), +0.109 (fast, top)
+     - 0 and 0
+     - 0
+     - 8,119 and 18,992
+     - 134,850 and 386,964
+     - ``r15_release_1_5.rst``
+   * - R15d
+     - both
+     - power attempt: R15b and R15c; sign-off power, slack and clocks only
+     - +0.481 (slow, partition), +0.746 (slow, top)
+     - 0
+     - +0.100 (fast, partition), +0.107 (fast, top)
+     - 0 and 0
+     - 0
+     - 8,110 and 18,836
+     - 133,025 and 385,834
+     - ``r15_release_1_5.rst``
+   * - R15e
+     - both
+     - power attempt: R15d with the partition's hold repairs at 0.14 ns; sign-off power, slack
+       and clocks only
+     - +0.162 (slow, partition), +1.097 (slow, top)
+     - 0
+     - +0.122 (fast, partition), +0.107 (fast, top)
+     - 0 and 0
+     - 0
+     - 8,190 and 19,171
+     - 133,201 and 388,196
+     - ``r15_release_1_5.rst``
+   * - R15f
+     - both
+     - R15e in release 1.4's core: SIGNOFF PASS at both levels, figures recorded; clock window
+       failed in shift (0.165 ns apart)
+     - +0.532 (slow, partition), +0.738 (slow, top)
+     - 0
+     - +0.126 (fast, partition), +0.103 (fast, top)
+     - 0 and not kept
+     - 0
+     - 8,296 and not kept
+     - 134,483 and not kept
+     - ``r15_release_1_5.rst``
+   * - R15g
+     - oronsay_mrc
+     - bypass legs trimmed to the dividers: SIGNOFF PASS, figures recorded
+     - +0.742 (slow, top)
+     - 0
+     - +0.102 (fast, top)
+     - 6 after repair, cleared by the router
+     - 0
+     - 18,829
+     - 386,418
+     - ``r15_release_1_5.rst``
+   * - R15
+     - both
+     - make signoff from a clean checkout of 4816e0f (release 1.5), 48 of 48 steps: SIGNOFF
+       PASS for mrc_chan_g150 and oronsay_mrc_g150 at 52.47 mW, releases 1.3 and 1.4 rebuilt with
+       their digests
+     - +0.532 (slow, partition), +0.742 (slow, top)
+     - 0
+     - +0.126 (fast, partition), +0.102 (fast, top)
+     - 0 and 6 after repair, cleared by the router
+     - 0
+     - 8,296 and 18,830
+     - 134,483 and 386,424
+     - ``r15_release_1_5.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

@@ -2,7 +2,7 @@
 
 Oronsay-MRC is the four-aperture diversity-combining frame receiver of a free-space optical
 ground terminal, in IHP SG13G2. Four telescope channels deliver two soft 8-bit samples per
-clk_smp cycle, 6.667 ns in the 150 MHz grade of release 1.4 and 7.5 ns in earlier releases. The block finds the CCSDS attached sync marker in each channel, aligns
+clk_smp cycle, 6.667 ns in the 150 MHz grade of releases 1.4 and 1.5 and 7.5 ns in earlier releases. The block finds the CCSDS attached sync marker in each channel, aligns
 the channels on it, weights each by its maximal-ratio weight and sends four 6-bit LLRs per
 clk_half cycle to an LDPC decoder. The top level `oronsay_mrc` holds four copies of the
 hardened channel partition `mrc_chan`, each 606.24 x 963.90 um with its two SRAM banks
@@ -10,7 +10,105 @@ standing upright, and ten SRAMs in all. Register banks with a frame, event or ac
 are clocked through clock gates. Spare cells stand among the logic at both levels, so that a
 later fix can be made in metal alone.
 
-![Routed top level of the 150 MHz grade, run R14](runs/img/r14_oronsay_mrc.png)
+![Routed top level of the 150 MHz grade, run R15](runs/img/r15_oronsay_mrc.png)
+
+## Release 1.5
+
+Release 1.5 is commit 4816e0f, the 150 MHz grade of release 1.4 with its workload power
+recovered. Release 1.4 met every target of the grade but the power, 56.80 mW against 55.9 mW;
+release 1.5 gives 52.47 mW, so the energy per LLR is 174.9 pJ against release 1.3's 186.4 pJ
+and release 1.4's 189.3 pJ. The breakdown of release 1.4's power by unit and group (`make
+power-causes`) put the excess in the partitions' clock trees, which were built sharper than
+sign-off asks, and showed two register banks clocked on every edge but read rarely. The
+partition's tree now aims at a slew taken from sign-off's limit, the correlator's select fields
+and the delay buffer's pos_smp load through clock gates of their own (no cycle or output moves,
+the locked testbench passes unchanged), and the partition's hold repairs keep 0.14 ns. The
+function, clocks, limits and outlines are release 1.4's, and no margin was given away.
+
+Run R15 of `runs/runs.rst`, a `make signoff` from a clean checkout of commit 4816e0f, gave
+SIGNOFF PASS for `mrc_chan_g150` (29 checks) and `oronsay_mrc_g150` (30 checks), passed every
+own check and failing case, and rebuilt releases 1.3 and 1.4 from their release commits with all
+their GDS digests equal to runs R13's and R14's (48 of 48 steps, 62 minutes).
+In the same checkout `signoff run --release` gave SIGNOFF PASS at both levels, and `make
+handoff` handed off both levels and passed its 23 read-back steps. `signoff/pending` is empty. Later commits change only documents and records.
+
+### Targets of release 1.5
+
+Figures come from run R15 and the project's own reports on the same layouts, with release
+1.4's run R14 as the baseline. Slack is with extracted parasitics, 5% derates and the
+specification's uncertainty, setup at the slow corner (1.08 V, 125 C) and hold at the fast one
+(1.32 V, -40 C).
+
+| Target | Bound | Release 1.4 (R14) | Release 1.5 (R15) | Source |
+|---|---|---|---|---|
+| Workload power, block | at most 55.9 mW, energy per LLR at most release 1.3's (186.4 pJ) | 56.80 mW, 189.3 pJ, missed by 1.6% | **52.47 mW, 174.9 pJ** (partition 10.54 mW, top's own 10.32 mW) | sign-off power, power causes |
+| Function | locked testbench passes on RTL, synthesized and final netlists of both levels at 6.667 ns | 12 runs on all three | 12 runs on all three | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches at both levels | 99.2% and 98.5% (top), 100% (partition) | 99.2% and 98.5% (top), 100% and 100% (partition) | sign-off coverage |
+| Mutants, in CI on the changed RTL | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top); 27 of 30, 17 of 20 (partition) | 28 of 30, 18 of 20 (top); 27 of 30, 16 of 20 (partition); the top's draw in CI | sign-off mutants |
+| Setup, both modes, slow | at least 0, both levels and flat | +0.693 (top), +0.311 ns (partition) | +0.742 (top), +0.532 ns (partition) | sign-off slack |
+| Hold, both modes, fast | at least +0.10 ns at each level and flat | +0.113 (top), +0.118 ns (partition) | +0.102 (top), +0.126 ns (partition) | sign-off slack |
+| Flat timing, both modes | setup at least 0, hold at least +0.10 ns | hold +0.112 ns | setup +0.708 ns, hold +0.103 ns (func and shift) | flat-timing |
+| Insertion, slow | at most 5.1 ns | 2.468 ns (2.584 ns at the dec_clk pin) | 2.391 ns at the latest register, 2.421 ns at the dec_clk pin | clock report |
+| Skew within each clock and at crossing registers, slow | at most 0.6 ns | 0.357 ns (clk_half), 0.203 ns at crossings | 0.224 ns (clk_half), 0.190 ns at crossings | clock report |
+| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners, window from this release's trees | 0.038 to 0.049 ns (slow), 0.007 to 0.013 ns (fast); 0.33 ns, widest window 0.222 ns | 0.022 to 0.028 ns (slow), 0.012 to 0.022 ns (fast); 0.33 ns kept, derived 0.291 ns, widest window 0.198 ns | clock-window |
+| Partition port budgets | release 1.4's, not loosened; the top's share of every path within them | pass, least margin 0.204 ns | pass, least margin 0.517 ns (wt_weight) | port-budgets |
+| Flow against sign-off | 20 worst ends of each clock within 0.05 ns or explained | 997 of 1,042 within 0.05 ns, 45 explained | 992 of 1,042 within 0.05 ns, 50 explained, largest 0.148 ns | correlation |
+| Spares | every register within 100 um of a free spare flop | 80.4 um (partition), 88.3 um (top) | 89.6 um (partition), 92.0 um (top) | spare report |
+| Static IR drop | 1.5% per level | 0.12% and 0.08% | 0.11% (partition) and 0.09% (top) | sign-off ir |
+| Antenna | sign-off clean, strict ratio up to 220 may stand against 200 | clean, 199.07 | clean, 197.23 (one diode added at the top for the strict deck) | sign-off antenna, antenna-strict |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
+| Cells, synthesized | at most 16,000 (partition) and 38,000 (top) | 6,493 and 14,932 | 6,642 and 14,932 | sign-off size |
+| LLR throughput, weight latency | 4,000 per 1,000 clk_half cycles, at most 64 clk_qtr cycles | 4,000, 47 | 4,000, 47 | testbench |
+| Outline | release 1.4's | 584,355 and 3,359,739 um2 | 584,355 and 3,359,739 um2 | sign-off goals |
+
+The breakdown, the attempts and what limited each, the correlation table, the crossing window,
+the clock and power reports and the layout pictures of both levels are in the run record
+`runs/r15_release_1_5.rst`, the whole power breakdowns of releases 1.4 and 1.5 in `runs/power/`,
+and the review of the change in `doc/design_review.rst` (P15-1 to P15-14).
+
+### Release note of release 1.5
+
+Closed in release 1.5:
+
+- The workload power: 52.47 mW against 55.9 mW, 6.1% under the bound and 7.6% under release 1.4.
+  The partition's tree buffers fell from 1.94 to 1.28 mW and its registers' clock pins from 3.54
+  to 3.27 mW; the top's own power rose by 0.15 mW, in the tree that balances the partitions'
+  earlier clock pins.
+- `make power-causes` with its failing case: sign-off's per-instance power by unit and group,
+  the registers' clock-pin share in the timer that sign-off's power runs in, and the share of
+  edges on which each bank of the largest units is clocked and loads, from a dump of the
+  workload's run.
+- The partition's clock tree aims at 0.17 ns at the registers at the slow corner, from
+  sign-off's 150 ps limit at the typical corner, in place of the stock 84 ps.
+- u_gate_select (44 registers) and u_gate_start (11), with the reset term, their assertions
+  and `make bench-case-gate-enables`, in which a copy with each enable one edge late fails.
+- The partition keeps release 1.4's core where the formula would widen it by two sites, and the
+  top's bypass legs are trimmed to their dividers, which keeps the clock window in shift.
+- `make release14`, which rebuilds release 1.4 from its release commit dcb3dc1 and compares both
+  levels' GDS digests, whole and by layer, with run R14's (`release/r14_gds_digest.txt`), with
+  its failing case; `make release13` stays.
+- The design review of the change (P15-1 to P15-14), after which the planned idle hold of the
+  correlator's window was left out.
+
+Open:
+
+- The flow's capacitance was not brought to sign-off's: scaled down by the measured 4.9% and
+  2.8%, it saved only 0.2 mW and left the partition's hold at +0.069 ns (run R15a), so the
+  flow's extraction still reads about 5% more capacitance than sign-off's, and the differences
+  that follow stay explained in `flow/correlation_explained.txt`, now with the partition's
+  cw_data and scan_out ends (port reference).
+- The top's hold holds +0.102 ns against +0.10 ns, on a scan link inside the weight engine
+  (stats_var into a divisor register's scan input), and the partition's setup is bound by rst_n
+  into the clock gates' enables through the hold repair's delay (+0.532 ns into u_gate_start).
+- Mutant survivors: the partition's draw keeps select_valid stuck at 1 (104), which shows that
+  the bench does not check that an event is reported once; the testbench document lists every
+  survivor with its reason. The bench was not changed in this release.
+- Glitch power is left out, as before: the activity comes from a simulation without cell
+  delays.
+- Release 1.4's open items stand otherwise: spares at 3.5% of the cells, one constraint file for
+  both corners, the router's antenna count at the partitions' cfg_threshold pins, clock_skew_ns
+  of the sign-off command counting the dividers (2.148 ns at the top), DRC without the extra
+  rules and no fill, IR fed at every TopMetal2 strap.
 
 ## Release 1.4
 
@@ -409,11 +507,11 @@ are the baseline column above.
 | `model/` | Python reference model and channel generator |
 | `tb/`, `tests/` | top-level testbench, model tests and test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts, parasitics (`rc.tcl`), port budgets, correlation and the release 1.3 rebuild |
-| `release/` | release 1.3's GDS digests from run R13, for its rebuild |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts, parasitics (`rc.tcl`), port budgets, correlation, power causes and the rebuilds of releases 1.3 and 1.4 |
+| `release/` | the GDS digests of release 1.3 (run R13) and release 1.4 (run R14), for their rebuilds |
 | `checks/` | the project's own checks: scan shift, reset, clock, crossing, flat timing, TopMetal2, floorplan, strict antenna, hand-off read-back |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | runs table and run records |
+| `runs/` | runs table, run records, sign-off figures (`signoff.csv`) and power breakdowns (`runs/power/`) |
 | `tools/` | the tool-specific make includes, synthesis script and tool versions |
 
 ## Building and testing
@@ -431,13 +529,15 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 equivalence check of the placed partition, `signoff run --early` on both levels, the floorplan
 and scan checks with their failing cases, the four-state reset check, every testbench run in
 the four-state simulator, the one-lag runs, the case in which a weight engine that ignores the
-hold fails the weight hold run, and the failing case of the release 1.3 digest comparison.
+hold fails the weight hold run, the case in which a weakened clock gate enable fails its
+assertion, and the failing cases of the release 1.3 and 1.4 digest comparisons.
 
 `make signoff` builds both levels of the 150 MHz grade from a clean checkout to GDS, runs the
 sign-off command on each (`signoff/mrc_chan_g150.toml`, `signoff/oronsay_mrc_g150.toml`) and
 every own check and failing case, among them the port budgets, the clock window, flat timing,
-the strict antenna deck and the flow-to-sign-off correlation, rebuilds release 1.3 from its
-release commit with `make release13`, and writes a summary to `build/signoff/summary.txt`. A
+the strict antenna deck, the flow-to-sign-off correlation and the power causes, rebuilds
+releases 1.3 and 1.4 from their release commits with `make release13` and `make release14`,
+and writes a summary to `build/signoff/summary.txt`. A
 failed step stops none after it. `make handoff` collects the hand-off views of both levels into
 `build/handoff/` and reads each back (`doc/handoff.rst`). The integration notes are in
 `doc/integration.rst`.
