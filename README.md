@@ -126,8 +126,8 @@ rebuilt release 1.3 from its release commit with both levels' GDS digests equal 
 (43 of 43 steps, 54 minutes). `signoff run --release` gave SIGNOFF PASS at both levels, and
 `make handoff` handed off both levels and read every view back. The workload power misses its
 bound by 1.6%, and the release note lists it. `signoff/pending` is empty, since no sign-off check
-fails. Later commits change only documents and records. Earlier releases' sections name the
-make targets of their own release commits.
+fails. The commits that followed dcb3dc1 within release 1.4 changed only documents and
+records. Earlier releases' sections name the make targets of their own release commits.
 
 ### Targets of release 1.4
 
