@@ -343,6 +343,64 @@ The partition ``mrc_chan`` is placed four times. Its ports are grouped by prefix
      -
      - scan
 
+Derivative D2K
+--------------
+
+The long-delay derivative D2K (specification, Long-delay derivative (D2K)) has the grade's
+ports, registers and unit rules with these differences, and none other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade
+     - D2K
+   * - partition ports mk_pos, rd_pos
+     - mk_pos[10:0], rd_pos[10:0]
+     - mk_pos[11:0], rd_pos[11:0]
+   * - symbol index, write index, positions, age(m)
+     - modulo 2,048
+     - modulo 4,096
+   * - ID
+     - 0x4D524331
+     - 0x4D524332
+   * - DELAY0 to DELAY3
+     - bits 10:0 coarse delay in symbols
+     - bits 11:0 coarse delay in symbols
+   * - MARKER0 to MARKER3
+     - bits 10:0 symbol index
+     - bits 11:0 symbol index
+   * - spread of the channels' delays for correct pairing
+     - at most 1,024 symbols
+     - at most 2,048 symbols
+   * - rd_pos behind the write index of the edge that samples rd_start
+     - 16 to 2,000 symbols
+     - 16 to 4,000 symbols
+   * - frame slots; ws_slot per channel and wc_slot
+     - 2 (slot f mod 2); 1 bit
+     - 3 (slot f mod 3); 2 bits, values 0 to 2
+   * - stored frames; late frames
+     - p and p + 1; p - 1
+     - p, p + 1 and p + 2; p - 1 and p - 2
+   * - pairing classes formed
+     - x between -1,584 and +2,640
+     - x between -2,640 and +2,640
+   * - decision held back by the 5-cycle spacing
+     - taken in the first allowed cycle, read timed from it
+     - frame dropped and counted, R_run unchanged
+   * - nominal read start 1056 f + R_run less than 1,056 symbols after that of the last frame
+       read since the timeline was established
+     - cannot occur with a decision on time
+     - frame dropped and counted, R_run unchanged
+   * - weight latency
+     - 46.25 to 46.5 clk_qtr cycles, at most 5 cycles more after a held-back decision
+     - 46.25 to 46.5 clk_qtr cycles for every frame read
+
+A marker that pairs with the pending frame or the two after it is stored in slot f mod 3. A
+marker of frame p - 1 or p - 2 sets its channel's late flag with its r_k; where a channel has
+two such markers before one decision, the later one's r_k stands. All other timing of events,
+reads, loads and commits is the grade's.
+
 Unit sections
 -------------
 

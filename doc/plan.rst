@@ -1489,3 +1489,161 @@ of 5 groups and leaves the other 41 groups whole:
 The ECO stage reroutes 34 nets, all on Metal1 to Metal4, and no other. The spare report of the
 changed top counts the used spares and measures the reach of the free ones again (96.0 um, as
 in release 1.2).
+
+Long-delay derivative (D2K)
+---------------------------
+
+D2K is a derivative of the 150 MHz grade that aligns channels whose delays spread over up to
+2,048 symbols, twice the grade's 1,024. Frame, marker, acquisition, lock, weighting,
+combining, output and registers behave as in the grade except where this section moves them.
+Clocks, modes, ports other than the position buses, port budgets, uncertainty and the
+grade's targets are unchanged. Its levels are ``oronsay_mrc_d2k`` and ``mrc_chan_d2k``; the
+grade's levels ``oronsay_mrc_g150`` and ``mrc_chan_g150`` stay as released. One set of
+sources builds both products: the design files name the define ``MRC_D2K`` for D2K, which
+selects the derivative's parameter values in the package ``mrc_pkg``, and every unit takes
+its widths and slot count from those parameters. The module and instance names are those of
+the grade in both products, so the constraints and scripts serve both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade
+     - D2K
+   * - delay spread aligned
+     - 1,024 symbols
+     - 2,048 symbols
+   * - delay buffer banks
+     - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77 um)
+   * - ring, symbol index
+     - 512 words, 2,048 symbols, index mod 2,048 (11 bits)
+     - 1,024 words, 4,096 symbols, index mod 4,096 (12 bits)
+   * - mk_pos, rd_pos per partition; the top's buses
+     - 11 bits; 44 bits
+     - 12 bits; 48 bits
+   * - DELAYn and MARKERn fields
+     - bits 10:0
+     - bits 11:0
+   * - ID register
+     - 0x4D524331
+     - 0x4D524332
+   * - read lag in the ring
+     - about 380 to 1,440 symbols
+     - about 380 to 2,466 symbols
+   * - frames in flight, frame slots
+     - the pending frame and the next, 2 slots
+     - the pending frame and the next two, 3 slots
+   * - late markers
+     - paired with the frame before the pending one
+     - paired with either of the two frames before the pending one
+   * - drop rules
+     - a change of the read offset drops the frame decided
+     - as the grade, and also every frame whose read would start less than 264 clk_half
+       cycles after the last read start; no decision is held back
+   * - output buffer, other units
+     - as released
+     - unchanged
+
+Index and ring
+~~~~~~~~~~~~~~
+
+The write index counts modulo 4,096. Word w is written on clk_half to bank (w mod 2) at
+address (w div 2) mod 512, so the two banks form a ring of 1,024 words. A read still fetches
+both banks in its first cycle and one bank a cycle after it. The lag of a read behind the write
+side is at least about 380 symbols (L_ALIGN less the decision and alignment cycles) and at most
+the spread, L_ALIGN and the 32 symbols of the block's alignment, about 2,048 + 384 + 34 =
+2,466 symbols, well inside the ring, so a read never touches the word being written and
+never one that has been overwritten. The index wraps from 4,095 to 0 inside a block as it does
+from 2,047 in the grade: word addresses and the bank choice follow the index modulo 4,096.
+
+Every position and offset field is one bit wider: mk_pos and rd_pos (12 bits per channel),
+the DELAYn and MARKERn registers (bits 11:0), the controller's marker positions and, because
+D_k now reaches 4,095, its timeline (15 bits, signed), offsets and read base (14 bits,
+signed). Offsets r_k lie between about -528 and 4,623 symbols and read offsets up to about
+5,007, so none of these fields wraps.
+
+Pairing and frame slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Pairing is unchanged: a marker at time stamp T_m of channel k belongs to frame
+f = round((T_m - D_k) / 1056) and has offset r_k = T_m - 1056 f. The spread decides how many
+frames are in flight. The pending frame p is decided when the timeline reaches
+1056 p + R_run - 64, where R_run is the latest offset in use plus L_ALIGN = 384. An early
+channel whose offset is up to 2,048 symbols below the latest delivers the marker of frame
+p + 2 at 1056 (p + 2) + r_latest - 2,048 = 1056 p + r_latest + 64, before that decision at
+1056 p + r_latest + 320, and that of frame p + 3 at 1056 p + r_latest + 1,120, after it. So
+the controller holds entries of frames p, p + 1 and p + 2, in three slots (slot f mod 3); the
+grade, at 1,024 symbols, needs two.
+
+A marker that pairs with a frame already decided marks its channel late with its r_k when
+that frame is p - 1 or p - 2; the channel's late offset joins the next decision, which drops
+one frame and moves the read offset to include it. A channel that relocks up to 2,048 symbols
+behind the latest channel in use delivers its marker of frame g at 1056 g + r_latest + 2,048,
+after the decision of frame g + 1 (at 1056 g + r_latest + 1,376), so it pairs with p - 2; the
+grade's rule, which marks only p - 1, would leave it in lock with weight zero for good. Markers
+of frame p - 3 or earlier, and of frames after p + 2, are discarded.
+
+The classes that the pairing pipeline forms are therefore p - 2 to p + 2 after any decision on
+the same cycle: x = T_m - D_k between -2,640 and +2,640 of the pending frame's origin.
+
+Drops when the read offset falls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the latest channel leaves lock, the decision that finds it gone drops its frame and
+lowers R_run. At the grade's spread the next frame's decision is still ahead. At 2,048 symbols
+it is not: with channels at offsets 0 and 2,048, frame f is read at 1056 f + 2,432, the
+decision of frame f + 1 at 1056 f + 3,424 drops it and sets R_run to 384, and frame f + 2's
+threshold, 1056 f + 2,432, has passed. The grade would take that decision late and start its
+read 54 symbols before the block of frame f + 3 would start, with weights 171 clk_qtr cycles
+after its latest marker. D2K instead adds two rules at the decision:
+
+* A frame is read only when its decision is taken on the cycle where the timeline first
+  reaches its threshold. A decision that the spacing of decisions holds back drops its frame
+  whole and counts it in frames_dropped; R_run is not changed by it.
+* A frame is read only when its nominal read start 1056 f + R_run lies at least 1,056
+  symbols (264 clk_half cycles) after the nominal start of the last frame read since the
+  timeline was established. Otherwise it is dropped whole and counted; R_run is not changed
+  by it.
+
+A fall of the read offset by Delta symbols drops one frame when Delta is at most about 1,048
+and two frames when it is more, up to the largest fall, 2,048 symbols. No read is then
+cut short, every read starts on time, and the weight latency bound (46.25 to 46.5 clk_qtr
+cycles) holds for every frame read. In the grade neither rule ever acts on its own, and the
+grade keeps its released behaviour.
+
+Channels beyond the spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D2K promises alignment for spreads up to 2,048 symbols, with every D_k within 256 symbols of
+its channel's delay. A channel whose markers lie further behind the latest channel in use
+still joins while its marker pairs with p - 1 or p - 2, that is while its offset exceeds
+r_latest by less than about 2,432 symbols; the ring then lags by up to about 2,850 symbols,
+which it holds. From about 2,432 symbols on its markers pair with p - 3 or earlier and are
+discarded, so it stays in lock with weight zero, takes no part in any LLR, and the other
+channels are read as before. A D_k more than 256 symbols from the channel's delay pairs the
+channel with a neighbouring frame, as in the grade.
+
+Weight engine
+~~~~~~~~~~~~~
+
+The engine keeps its staged weights per slot, three slots in D2K. ws_slot (per channel) and
+wc_slot are two bits wide and count 0 to 2. The divider, the smoothing filter, the weight hold
+and the latency are unchanged.
+
+Memories, outline and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition holds two RM_IHPSG13_2P_512x32_c2_bm_bist, 685.49 x 219.77 um (150,650 um2
+each), upright in R90 and MXR90 as in the grade, so the bank column is 2 x 219.77 + 60 um wide.
+Their clock to data out is 6.56 to 6.86 ns at the slow corner, against 5.25 to 5.40 ns for the
+256x32, with the same setup and hold; the read registers on clk_half keep about 5.5 ns. The
+block still holds ten SRAMs. The partition's core follows the outline rule of the grade with
+2 x 150,650 um2 of banks, and the top keeps four partitions in a row along the south edge with
+channels of at most 40 um and the strip above at 54%. The outlines that the rule yields are
+derived in the flow document and recorded in the run record. The locked goals are 820,000 um2
+for the partition die and 4,400,000 um2 for the top die.
+
+Each access of the larger banks costs more energy in the typical library (write 42.3 against
+33.4 pJ, read 36.0 against 26.0 pJ), about 2.4 mW for the block at the workload's access
+rates. The power bound is the grade's, 55.9 mW.
