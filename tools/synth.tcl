@@ -34,7 +34,13 @@ if {[info exists ::env(PARAMETERS)]} {
         lappend parameters -parameter $setting
     }
 }
-read_rtl -top $design -ignore_assertions {*}$boxes {*}$parameters {*}$::env(RTL)
+set defines {}
+if {[info exists ::env(DEFINES)]} {
+    foreach name $::env(DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl -top $design -ignore_assertions {*}$boxes {*}$parameters {*}$defines {*}$::env(RTL)
 if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
     set_keep_hierarchy {*}$::env(KEEP_MODULES)
 }

@@ -14,7 +14,7 @@ define equivalence_run
 	rm -rf $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/eqcheck/in
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_SLOW) $(foreach m,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)) \
-		--ignore-assertions $(addprefix --remove-port ,$(SCAN_OUT_$(1))) --findings $(BUILD)/$(1)/eqcheck/in/ref.findings \
+		--ignore-assertions $(addprefix -D ,$(DEFINES)) $(addprefix --remove-port ,$(SCAN_OUT_$(1))) --findings $(BUILD)/$(1)/eqcheck/in/ref.findings \
 		-o $(BUILD)/$(1)/eqcheck/in/ref.v $(RTL_$(1)) > $(BUILD)/$(1)/eqcheck/ref.log 2>&1 \
 		|| (tail -20 $(BUILD)/$(1)/eqcheck/ref.log; exit 1)
 	cp -r $(BUILD)/$(1)/synth.stages $(BUILD)/$(1)/eqcheck/in/stages
