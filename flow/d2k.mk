@@ -1,0 +1,18 @@
+BUILD := build/d2k
+DESIGN_JSON := designs/oronsay_mrc_d2k.json
+
+# The define selects the derivative's parameters in mrc_pkg, for synthesis and for the
+# equivalence reference alike.
+DEFINES := MRC_D2K
+export DEFINES
+
+# delay buffer banks of 512 words
+RTL_mrc_chan += rtl/mrc_sram_2p512x32.sv
+RTL_oronsay_mrc += rtl/mrc_sram_2p512x32.sv
+MACROS_mrc_chan := RM_IHPSG13_2P_512x32_c2_bm_bist
+MACROS_oronsay_mrc := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+LEVEL_mrc_chan := mrc_chan_d2k
+
+SIGNOFF_mrc_chan := signoff/mrc_chan_d2k.toml
+SIGNOFF_oronsay_mrc := signoff/oronsay_mrc_d2k.toml
