@@ -42,6 +42,22 @@ KEEP_oronsay_mrc :=
 BOXES_oronsay_mrc := mrc_chan
 SDC_oronsay_mrc := constraints/oronsay_mrc.func.sdc constraints/oronsay_mrc.common.sdc
 
+# Each layout stage of a partition reads its settings from flow/LEVEL.tcl.
+LEVEL_mrc_chan := mrc_chan
+
+SIGNOFF_mrc_chan := signoff/mrc_chan_g150.toml
+SIGNOFF_oronsay_mrc := signoff/oronsay_mrc_g150.toml
+
+# products
+# The 150 MHz grade builds into build/. PRODUCT=d2k builds the long-delay derivative from the
+# same sources and recipes into build/d2k/, with the values that flow/d2k.mk changes.
+PRODUCT ?= g150
+ifeq ($(PRODUCT),d2k)
+include flow/d2k.mk
+else ifneq ($(PRODUCT),g150)
+$(error PRODUCT is g150 or d2k, not $(PRODUCT))
+endif
+
 DESIGNS := mrc_chan
 
 .PHONY: $(foreach d,$(DESIGNS),synth-$(d) floorplan-$(d) scan-$(d) pdn-$(d) place-$(d) cts-$(d) route-$(d) gds-$(d) picture-$(d) \
@@ -62,7 +78,10 @@ endef
 CORNERS_cts := slow fast
 CORNERS_route := slow fast
 
-stage_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) MACROS="$(MACROS_$(1))" SDC=$(firstword $(SDC_$(1)))
+# Synthesis is given the module, and the layout stages the level, whose settings name the module.
+design_env = BUILD_DIR=$(BUILD)/$(1) MACROS="$(MACROS_$(1))" SDC=$(firstword $(SDC_$(1)))
+synth_env = DESIGN=$(1) $(call design_env,$(1))
+stage_env = DESIGN=$(LEVEL_$(1)) $(call design_env,$(1))
 
 define design_rules
 synth-$(1): $(BUILD)/$(1)/synth.v
@@ -75,28 +94,28 @@ route-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 picture-$(1): $(BUILD)/$(1)/final.png $(BUILD)/$(1)/place.png
 check-$(1): $(BUILD)/$(1)/place.odb
-	python3 flow/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --settings flow/$(1).tcl \
+	python3 flow/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/place.def --settings flow/$(LEVEL_$(1)).tcl \
 		--record $(BUILD)/$(1)/floorplan.rpt $(foreach m,$(MACROS_$(1)),--lef $(SRAM_DIR)/lef/$(m).lef)
 
 $(BUILD)/$(1)/synth.sum: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) FORCE
 	$$(sums)
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
-	$(call stage_env,$(1)) OUT_DIR=$(BUILD)/$(1) RTL="$(RTL_$(1))" KEEP_MODULES="$(KEEP_$(1))" BLACKBOXES="$(BOXES_$(1))" \
+	$(call synth_env,$(1)) OUT_DIR=$(BUILD)/$(1) RTL="$(RTL_$(1))" KEEP_MODULES="$(KEEP_$(1))" BLACKBOXES="$(BOXES_$(1))" \
 		$(synth_run) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -30 $(BUILD)/$(1)/synth.log; exit 1)
 	@touch $$@
 	@grep -A3 '^cells' $(BUILD)/$(1)/synth.rpt | head -4
 
-$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(LIB_FAST) flow/common.tcl flow/rc.tcl flow/floorplan.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(LIB_FAST) flow/common.tcl flow/rc.tcl flow/floorplan.tcl flow/$(LEVEL_$(1)).tcl $(SDC_$(1)) FORCE
 	$$(sums)
-$(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb flow/common.tcl flow/rc.tcl flow/scan.tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb flow/common.tcl flow/rc.tcl flow/scan.tcl flow/$(LEVEL_$(1)).tcl FORCE
 	$$(sums)
-$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/scan.odb flow/common.tcl flow/rc.tcl flow/pdn.tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/scan.odb flow/common.tcl flow/rc.tcl flow/pdn.tcl flow/$(LEVEL_$(1)).tcl FORCE
 	$$(sums)
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/rc.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb flow/common.tcl flow/rc.tcl flow/place.tcl flow/ties.tcl flow/spares.tcl flow/$(LEVEL_$(1)).tcl $(SDC_$(1)) FORCE
 	$$(sums)
-$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb flow/common.tcl flow/rc.tcl flow/cts.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb flow/common.tcl flow/rc.tcl flow/cts.tcl flow/$(LEVEL_$(1)).tcl $(SDC_$(1)) FORCE
 	$$(sums)
-$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb flow/common.tcl flow/rc.tcl flow/route.tcl flow/$(1).tcl $(SDC_$(1)) FORCE
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/cts.odb flow/common.tcl flow/rc.tcl flow/route.tcl flow/$(LEVEL_$(1)).tcl $(SDC_$(1)) FORCE
 	$$(sums)
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sum
@@ -153,7 +172,7 @@ synth-mrc_chan-one-lag: $(BUILD)/mrc_chan_one_lag/synth.v
 $(BUILD)/mrc_chan_one_lag/synth.sum: $(RTL_mrc_chan) $(SDC_mrc_chan) tools/synth.tcl $(TECH_LEF) $(CELL_LEF) FORCE
 	$(sums)
 $(BUILD)/mrc_chan_one_lag/synth.v: $(BUILD)/mrc_chan_one_lag/synth.sum
-	$(call stage_env,mrc_chan) OUT_DIR=$(@D) RTL="$(RTL_mrc_chan)" KEEP_MODULES="$(KEEP_mrc_chan)" PARAMETERS=CORR_LAGS=1 \
+	$(call synth_env,mrc_chan) OUT_DIR=$(@D) RTL="$(RTL_mrc_chan)" KEEP_MODULES="$(KEEP_mrc_chan)" PARAMETERS=CORR_LAGS=1 \
 		$(synth_run) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@touch $@
 	@grep -A3 '^cells' $(@D)/synth.rpt | head -4
@@ -164,7 +183,7 @@ equiv-mrc_chan: $(BUILD)/mrc_chan/place.v
 
 # The floorplan check must fail on the wide outline of the first placements (1.04:1) and on a
 # bank turned with its pins away from the channel, each on the rule that it breaks.
-floorplan_check = python3 flow/check_floorplan.py --design mrc_chan --settings flow/mrc_chan.tcl \
+floorplan_check = python3 flow/check_floorplan.py --design mrc_chan --settings flow/$(LEVEL_mrc_chan).tcl \
 	$(foreach m,$(MACROS_mrc_chan),--lef $(SRAM_DIR)/lef/$(m).lef)
 
 check-case-mrc_chan: $(BUILD)/mrc_chan/place.odb
@@ -195,11 +214,11 @@ model-check:
 	python3 model/make_cases.py --check
 
 function-ci:
-	signoff run signoff/oronsay_mrc_g150.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF_oronsay_mrc) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
 
 early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
-	signoff run signoff/mrc_chan_g150.toml --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
-	signoff run signoff/oronsay_mrc_g150.toml --early $(BUILD)/oronsay_mrc/synth.v --out $(BUILD)/ci/early-oronsay_mrc
+	signoff run $(SIGNOFF_mrc_chan) --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
+	signoff run $(SIGNOFF_oronsay_mrc) --early $(BUILD)/oronsay_mrc/synth.v --out $(BUILD)/ci/early-oronsay_mrc
 
 
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
@@ -336,7 +355,7 @@ SPARE_TOP ?= $(BUILD)/oronsay_mrc/final.def
 SPARE_ECO ?=
 
 spare-report:
-	$(spare_report) --level mrc_chan $(BUILD)/mrc_chan/final.def flow/mrc_chan.tcl \
+	$(spare_report) --level mrc_chan $(BUILD)/mrc_chan/final.def flow/$(LEVEL_mrc_chan).tcl \
 		--level oronsay_mrc $(SPARE_TOP) flow/top_place.tcl $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out $(SPARE_REPORT)
 
 # The report must fail on a spare input cut from its tie cell and on a planned group that is
@@ -346,11 +365,11 @@ SPARE_CASE ?= $(BUILD)/reports/spare_case
 spare-report-case:
 	@mkdir -p $(SPARE_CASE)
 	python3 tests/cases/spare_cut_input/make_case.py $(BUILD)/mrc_chan/final.def $(SPARE_CASE)/cut_input.def
-	! $(spare_report) --level mrc_chan $(SPARE_CASE)/cut_input.def flow/mrc_chan.tcl > $(SPARE_CASE)/cut_input.log
+	! $(spare_report) --level mrc_chan $(SPARE_CASE)/cut_input.def flow/$(LEVEL_mrc_chan).tcl > $(SPARE_CASE)/cut_input.log
 	grep '^spare-report: FAIL  mrc_chan: input spare_g00_nand/A is on net spare_case_cut, not on a tie cell' \
 		$(SPARE_CASE)/cut_input.log
 	python3 tests/cases/spare_missing_group/make_case.py $(BUILD)/mrc_chan/final.def $(SPARE_CASE)/missing_group.def
-	! $(spare_report) --level mrc_chan $(SPARE_CASE)/missing_group.def flow/mrc_chan.tcl > $(SPARE_CASE)/missing_group.log
+	! $(spare_report) --level mrc_chan $(SPARE_CASE)/missing_group.def flow/$(LEVEL_mrc_chan).tcl > $(SPARE_CASE)/missing_group.log
 	grep '^spare-report: FAIL  mrc_chan: group spare_g05 is missing' $(SPARE_CASE)/missing_group.log
 
 .PHONY: spare-picture gds-digest
@@ -379,10 +398,10 @@ gds-digest: $(BUILD)/mrc_chan/final.gds $(BUILD)/oronsay_mrc/final.gds
 SIGNOFF_DIR ?= $(BUILD)/signoff
 
 signoff-mrc_chan:
-	signoff run signoff/mrc_chan_g150.toml -j $(SIGNOFF_JOBS) -D chan_build=$(BUILD)/mrc_chan --out $(SIGNOFF_DIR)/mrc_chan
+	signoff run $(SIGNOFF_mrc_chan) -j $(SIGNOFF_JOBS) -D chan_build=$(BUILD)/mrc_chan --out $(SIGNOFF_DIR)/mrc_chan
 
 signoff-oronsay_mrc:
-	signoff run signoff/oronsay_mrc_g150.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
+	signoff run $(SIGNOFF_oronsay_mrc) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
 
 # The 150 MHz grade is signed off at both levels, each in its own level's folder, and releases
 # 1.3 and 1.4 are rebuilt from their release commits and checked against their digests.

@@ -41,12 +41,19 @@ def place_point(point, size, location, orient):
 
 
 def read_settings(path):
+    """The settings that a file sets, with those of the files that it sources before them."""
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*source\s+(\S+)", line)
+        if included:
+            settings.update(read_settings(included.group(1)))
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             value = match.group(2).strip("{}")
             settings[match.group(1)] = value.split() if " " in value else value
+        unset = re.match(r"\s*unset\s+(\w+)", line)
+        if unset:
+            settings.pop(unset.group(1), None)
     return settings
 
 

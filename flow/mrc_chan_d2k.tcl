@@ -1,0 +1,14 @@
+source flow/mrc_chan.tcl
+
+# The derivative's partition is the grade's module with larger delay buffer banks, so only the
+# settings that follow from the banks differ from the grade's.
+set design mrc_chan
+
+# floorplan
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+unset core_size
+
+# power grid
+# The bridges lie near the banks' top, VSS between the last two VDD! bars and VDD above the last
+# VSS! bar, each between two rails.
+set bank_bridges {VSS 674.73 VDD 682.29}
