@@ -1,4 +1,4 @@
-module chan_correlator #(
+module chan_correlator import mrc_pkg::*; #(
   parameter int CORR_LAGS = 2
 ) (
   input  logic               clk_smp,
@@ -7,7 +7,7 @@ module chan_correlator #(
   input  logic [15:0]        pair_data,
   input  logic [7:0]         threshold,
   output logic               peak_valid,
-  output logic [10:0]        peak_pos,
+  output logic [POS_W-1:0]   peak_pos,
   output logic signed [13:0] peak_corr,
   output logic [19:0]        peak_energy
 );
@@ -199,26 +199,28 @@ module chan_correlator #(
   // pair index of the peak decision
   // It starts at -4 because the decision for a pair comes four edges after the pair reaches the
   // window.
-  logic [9:0] pair_index;
+  localparam int unsigned PAIR_W = POS_W - 1;
+
+  logic [PAIR_W-1:0] pair_index;
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
-      pair_index <= 10'd1020;
+      pair_index <= PAIR_W'(2 ** PAIR_W - 4);
     end else begin
-      pair_index <= pair_index + 10'd1;
+      pair_index <= pair_index + PAIR_W'(1);
     end
   end
 
   // peak decision
-  logic        select_load;
-  logic        decision_parity;
-  logic [12:0] decision_corr;
-  logic [19:0] decision_energy;
-  logic        select_valid;
-  logic        select_parity;
-  logic [12:0] select_corr;
-  logic [19:0] select_energy;
-  logic [9:0]  select_pair;
+  logic              select_load;
+  logic              decision_parity;
+  logic [12:0]       decision_corr;
+  logic [19:0]       decision_energy;
+  logic              select_valid;
+  logic              select_parity;
+  logic [12:0]       select_corr;
+  logic [19:0]       select_energy;
+  logic [PAIR_W-1:0] select_pair;
 
   if (CORR_LAGS == 2) begin : g_two_peak
     logic [19:0] energy_even;

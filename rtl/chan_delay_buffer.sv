@@ -1,13 +1,13 @@
-module chan_delay_buffer (
-  input  logic        clk_smp,
-  input  logic        clk_half,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [15:0] pair_data,
-  input  logic        rd_start,
-  input  logic [10:0] rd_pos,
-  output logic        rd_valid,
-  output logic [31:0] rd_word
+module chan_delay_buffer import mrc_pkg::*; (
+  input  logic             clk_smp,
+  input  logic             clk_half,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [15:0]      pair_data,
+  input  logic             rd_start,
+  input  logic [POS_W-1:0] rd_pos,
+  output logic             rd_valid,
+  output logic [31:0]      rd_word
 );
 
   // checks start at the first reset, because the state is random at power-up
@@ -74,9 +74,9 @@ module chan_delay_buffer (
 
   // read request
   // pos_smp is read only while start_smp is high, so it loads only with rd_start.
-  logic        start_smp;
-  logic        clk_start;
-  logic [10:0] pos_smp;
+  logic             start_smp;
+  logic             clk_start;
+  logic [POS_W-1:0] pos_smp;
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,22 +103,24 @@ module chan_delay_buffer (
 
   // write side
   // Word w reaches pack_word on the edge before its write, and the first two writes after reset
-  // put zeros into words 510 and 511.
-  logic [8:0] wr_word;
+  // put zeros into the last two words of the ring.
+  localparam int unsigned WORD_W = ADDR_W + 1;
+
+  logic [WORD_W-1:0] wr_word;
 
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
-      wr_word <= 9'd510;
+      wr_word <= WORD_W'(2 ** WORD_W - 2);
     end else begin
-      wr_word <= wr_word + 9'd1;
+      wr_word <= wr_word + WORD_W'(1);
     end
   end
 
   // read address
-  logic       rd_active;
-  logic [7:0] rd_count;
-  logic [8:0] rd_ptr;
-  logic [1:0] rd_offset;
+  logic              rd_active;
+  logic [7:0]        rd_count;
+  logic [WORD_W-1:0] rd_ptr;
+  logic [1:0]        rd_offset;
 
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,21 +131,21 @@ module chan_delay_buffer (
     end else if (start_smp) begin
       rd_active <= 1'b1;
       rd_count <= '0;
-      rd_ptr <= pos_smp[10:2];
+      rd_ptr <= pos_smp[POS_W-1:2];
       rd_offset <= pos_smp[1:0];
     end else if (rd_active) begin
       rd_active <= (rd_count != 8'd255);
       rd_count <= rd_count + 8'd1;
-      rd_ptr <= rd_ptr + 9'd1;
+      rd_ptr <= rd_ptr + WORD_W'(1);
     end
   end
 
   // words w and w+1 sit in opposite banks
-  logic [7:0] even_addr;
-  logic [7:0] odd_addr;
+  logic [ADDR_W-1:0] even_addr;
+  logic [ADDR_W-1:0] odd_addr;
 
-  assign odd_addr = rd_ptr[8:1];
-  assign even_addr = rd_ptr[8:1] + {7'd0, rd_ptr[0]};
+  assign odd_addr = rd_ptr[WORD_W-1:1];
+  assign even_addr = rd_ptr[WORD_W-1:1] + ADDR_W'(rd_ptr[0]);
 
   // one bank per step
   // From one word to the next only the bank that holds the word after the pointer is read, the
@@ -166,20 +168,28 @@ module chan_delay_buffer (
   assign even_write = ~wr_word[0];
   assign odd_write = wr_word[0];
 
+`ifdef MRC_D2K
+  mrc_sram_2p512x32 u_bank0 (
+`else
   mrc_sram_2p256x32 u_bank0 (
+`endif
     .clk     (clk_half),
     .wr_en   (even_write),
-    .wr_addr (wr_word[8:1]),
+    .wr_addr (wr_word[WORD_W-1:1]),
     .wr_data (pack_word),
     .rd_en   (even_read),
     .rd_addr (even_addr),
     .rd_data (even_dout)
   );
 
+`ifdef MRC_D2K
+  mrc_sram_2p512x32 u_bank1 (
+`else
   mrc_sram_2p256x32 u_bank1 (
+`endif
     .clk     (clk_half),
     .wr_en   (odd_write),
-    .wr_addr (wr_word[8:1]),
+    .wr_addr (wr_word[WORD_W-1:1]),
     .wr_data (pack_word),
     .rd_en   (odd_read),
     .rd_addr (odd_addr),

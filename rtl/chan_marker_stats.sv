@@ -1,13 +1,13 @@
-module chan_marker_stats (
+module chan_marker_stats import mrc_pkg::*; (
   input  logic               clk_smp,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               peak_valid,
-  input  logic [10:0]        peak_pos,
+  input  logic [POS_W-1:0]   peak_pos,
   input  logic signed [13:0] peak_corr,
   input  logic [19:0]        peak_energy,
   output logic               mk_valid,
-  output logic [10:0]        mk_pos,
+  output logic [POS_W-1:0]   mk_pos,
   output logic [12:0]        st_corr,
   output logic [24:0]        st_var
 );

@@ -1,24 +1,24 @@
-module mrc_chan #(
+module mrc_chan import mrc_pkg::*; #(
   parameter int CORR_LAGS = 2
 ) (
-  input  logic        clk_smp,
-  input  logic        clk_half,
-  input  logic        rst_n,
-  input  logic [15:0] fe_data,
-  input  logic [7:0]  cfg_threshold,
-  output logic        mk_valid,
-  output logic [10:0] mk_pos,
-  output logic [12:0] st_corr,
-  output logic [24:0] st_var,
-  input  logic [11:0] wt_weight,
-  input  logic        wt_load,
-  input  logic        rd_start,
-  input  logic [10:0] rd_pos,
-  output logic        cw_valid,
-  output logic [79:0] cw_data,
-  input  logic        scan_en,
-  input  logic [1:0]  scan_in,
-  output logic [1:0]  scan_out
+  input  logic             clk_smp,
+  input  logic             clk_half,
+  input  logic             rst_n,
+  input  logic [15:0]      fe_data,
+  input  logic [7:0]       cfg_threshold,
+  output logic             mk_valid,
+  output logic [POS_W-1:0] mk_pos,
+  output logic [12:0]      st_corr,
+  output logic [24:0]      st_var,
+  input  logic [11:0]      wt_weight,
+  input  logic             wt_load,
+  input  logic             rd_start,
+  input  logic [POS_W-1:0] rd_pos,
+  output logic             cw_valid,
+  output logic [79:0]      cw_data,
+  input  logic             scan_en,
+  input  logic [1:0]       scan_in,
+  output logic [1:0]       scan_out
 );
 
   // checks start at the first reset, because the state is random at power-up
@@ -49,7 +49,7 @@ module mrc_chan #(
 
   // marker search
   logic               peak_valid;
-  logic [10:0]        peak_pos;
+  logic [POS_W-1:0]   peak_pos;
   logic signed [13:0] peak_corr;
   logic [19:0]        peak_energy;
 
