@@ -1,39 +1,39 @@
-module mrc_ahb_regs (
-  input  logic        hclk,
-  input  logic        hresetn,
-  input  logic        ahb_hsel,
-  input  logic [11:0] ahb_haddr,
-  input  logic [1:0]  ahb_htrans,
-  input  logic        ahb_hwrite,
-  input  logic [2:0]  ahb_hsize,
-  input  logic [2:0]  ahb_hburst,
-  input  logic [3:0]  ahb_hprot,
-  input  logic        ahb_hmastlock,
-  input  logic        ahb_hready,
-  input  logic [31:0] ahb_hwdata,
-  output logic [31:0] ahb_hrdata,
-  output logic        ahb_hreadyout,
-  output logic        ahb_hresp,
-  input  logic        clk_smp,
-  input  logic        rst_smp_n,
-  input  logic        rst_copy_n,
-  input  logic        scan_en,
-  output logic        cfg_enable,
-  output logic [3:0]  cfg_chan_en,
-  output logic [7:0]  cfg_threshold,
-  output logic [3:0]  cfg_fly_limit,
-  output logic [2:0]  cfg_smooth,
-  output logic        cfg_weight_hold,
-  output logic [3:0]  cfg_qshift,
-  output logic [43:0] cfg_delay,
-  input  logic        frame_tick,
-  input  logic [7:0]  lock_state,
-  input  logic        running,
-  input  logic [31:0] frames_read,
-  input  logic [31:0] frames_dropped,
-  input  logic [31:0] blocks_dropped,
-  input  logic [47:0] weight,
-  input  logic [43:0] marker_pos
+module mrc_ahb_regs import mrc_pkg::*; (
+  input  logic               hclk,
+  input  logic               hresetn,
+  input  logic               ahb_hsel,
+  input  logic [11:0]        ahb_haddr,
+  input  logic [1:0]         ahb_htrans,
+  input  logic               ahb_hwrite,
+  input  logic [2:0]         ahb_hsize,
+  input  logic [2:0]         ahb_hburst,
+  input  logic [3:0]         ahb_hprot,
+  input  logic               ahb_hmastlock,
+  input  logic               ahb_hready,
+  input  logic [31:0]        ahb_hwdata,
+  output logic [31:0]        ahb_hrdata,
+  output logic               ahb_hreadyout,
+  output logic               ahb_hresp,
+  input  logic               clk_smp,
+  input  logic               rst_smp_n,
+  input  logic               rst_copy_n,
+  input  logic               scan_en,
+  output logic               cfg_enable,
+  output logic [3:0]         cfg_chan_en,
+  output logic [7:0]         cfg_threshold,
+  output logic [3:0]         cfg_fly_limit,
+  output logic [2:0]         cfg_smooth,
+  output logic               cfg_weight_hold,
+  output logic [3:0]         cfg_qshift,
+  output logic [4*POS_W-1:0] cfg_delay,
+  input  logic               frame_tick,
+  input  logic [7:0]         lock_state,
+  input  logic               running,
+  input  logic [31:0]        frames_read,
+  input  logic [31:0]        frames_dropped,
+  input  logic [31:0]        blocks_dropped,
+  input  logic [47:0]        weight,
+  input  logic [4*POS_W-1:0] marker_pos
 );
 
   // checks start at the first reset, because the state is random at power-up
@@ -49,13 +49,13 @@ module mrc_ahb_regs (
     rst_copy_n_seen <= 1'b1;
   end
 
-  localparam logic [31:0] ID_VALUE = 32'h4D52_4331;
-
   // configuration fields, packed as enable, chan_en, threshold, fly_limit, smooth, qshift, delay, weight_hold
-  localparam int CFG_BITS = 69;
-  localparam logic [CFG_BITS-1:0] CFG_DEFAULT = {1'b0, 44'd0, 4'd10, 3'd2, 4'd3, 8'h80, 4'hF, 1'b1};
+  localparam int CFG_BITS = 25 + 4 * POS_W;
+  localparam logic [CFG_BITS-1:0] CFG_DEFAULT = {1'b0, (4 * POS_W)'(0), 4'd10, 3'd2, 4'd3, 8'h80, 4'hF, 1'b1};
 
-  localparam int STATUS_BITS = 197;
+  // status packed as lock_state, running, frames_read, frames_dropped, blocks_dropped, weight, marker_pos
+  localparam int STATUS_BITS = 153 + 4 * POS_W;
+  localparam int MARKER_LSB = 153;
   localparam int STATUS_TIMEOUT = 527;
 
   // bus outputs
@@ -115,14 +115,14 @@ module mrc_ahb_regs (
 
   assign config_write = write_ctrl || write_thresh || write_flywheel || write_smooth || write_qshift || |write_delay;
 
-  logic        reg_enable;
-  logic        reg_weight_hold;
-  logic [3:0]  reg_chan_en;
-  logic [7:0]  reg_threshold;
-  logic [3:0]  reg_fly_limit;
-  logic [2:0]  reg_smooth;
-  logic [3:0]  reg_qshift;
-  logic [10:0] reg_delay [4];
+  logic             reg_enable;
+  logic             reg_weight_hold;
+  logic [3:0]       reg_chan_en;
+  logic [7:0]       reg_threshold;
+  logic [3:0]       reg_fly_limit;
+  logic [2:0]       reg_smooth;
+  logic [3:0]       reg_qshift;
+  logic [POS_W-1:0] reg_delay [4];
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -204,9 +204,9 @@ module mrc_ahb_regs (
 
     always_ff @(posedge clk_delay or negedge hresetn) begin
       if (!hresetn) begin
-        reg_delay[k] <= 11'd0;
+        reg_delay[k] <= '0;
       end else begin
-        reg_delay[k] <= ahb_hwdata[10:0];
+        reg_delay[k] <= ahb_hwdata[POS_W-1:0];
       end
     end
   end
@@ -335,8 +335,8 @@ module mrc_ahb_regs (
   assign cfg_fly_limit = cfg_smp[16:13];
   assign cfg_smooth = cfg_smp[19:17];
   assign cfg_qshift = cfg_smp[23:20];
-  assign cfg_delay = cfg_smp[67:24];
-  assign cfg_weight_hold = cfg_smp[68];
+  assign cfg_delay = cfg_smp[24 +: 4 * POS_W];
+  assign cfg_weight_hold = cfg_smp[CFG_BITS-1];
 
   // status copy, sample side
   logic                   st_req;
@@ -457,16 +457,16 @@ module mrc_ahb_regs (
   always_comb begin
     read_value = 32'd0;
     case (phase_addr)
-      10'h000: read_value = ID_VALUE;
+      10'h000: read_value = mrc_pkg::ID_VALUE;
       10'h001: read_value = {24'd0, reg_chan_en, 2'd0, reg_weight_hold, reg_enable};
       10'h002: read_value = {24'd0, reg_threshold};
       10'h003: read_value = {28'd0, reg_fly_limit};
       10'h004: read_value = {29'd0, reg_smooth};
       10'h005: read_value = {28'd0, reg_qshift};
-      10'h008: read_value = {21'd0, reg_delay[0]};
-      10'h009: read_value = {21'd0, reg_delay[1]};
-      10'h00A: read_value = {21'd0, reg_delay[2]};
-      10'h00B: read_value = {21'd0, reg_delay[3]};
+      10'h008: read_value = 32'(reg_delay[0]);
+      10'h009: read_value = 32'(reg_delay[1]);
+      10'h00A: read_value = 32'(reg_delay[2]);
+      10'h00B: read_value = 32'(reg_delay[3]);
       10'h040: read_value = {16'd0, status_regs[7:0], 6'd0, status_regs[8], !smp_released};
       10'h041: read_value = status_regs[40:9];
       10'h042: read_value = status_regs[72:41];
@@ -475,10 +475,10 @@ module mrc_ahb_regs (
       10'h045: read_value = {20'd0, status_regs[128:117]};
       10'h046: read_value = {20'd0, status_regs[140:129]};
       10'h047: read_value = {20'd0, status_regs[152:141]};
-      10'h048: read_value = {21'd0, status_regs[163:153]};
-      10'h049: read_value = {21'd0, status_regs[174:164]};
-      10'h04A: read_value = {21'd0, status_regs[185:175]};
-      10'h04B: read_value = {21'd0, status_regs[196:186]};
+      10'h048: read_value = 32'(status_regs[MARKER_LSB +: POS_W]);
+      10'h049: read_value = 32'(status_regs[MARKER_LSB + POS_W +: POS_W]);
+      10'h04A: read_value = 32'(status_regs[MARKER_LSB + 2 * POS_W +: POS_W]);
+      10'h04B: read_value = 32'(status_regs[MARKER_LSB + 3 * POS_W +: POS_W]);
       default: read_value = 32'd0;
     endcase
   end

@@ -1,4 +1,4 @@
-module oronsay_mrc (
+module oronsay_mrc import mrc_pkg::*; (
   input  logic        clk_smp,
   input  logic        rst_n,
   input  logic [15:0] fe0_data,
@@ -66,27 +66,27 @@ module oronsay_mrc (
   );
 
   // configuration
-  logic        cfg_enable;
-  logic [3:0]  cfg_chan_en;
-  logic [7:0]  cfg_threshold;
-  logic [3:0]  cfg_fly_limit;
-  logic [2:0]  cfg_smooth;
-  logic        cfg_weight_hold;
-  logic [3:0]  cfg_qshift;
-  logic [43:0] cfg_delay;
+  logic               cfg_enable;
+  logic [3:0]         cfg_chan_en;
+  logic [7:0]         cfg_threshold;
+  logic [3:0]         cfg_fly_limit;
+  logic [2:0]         cfg_smooth;
+  logic               cfg_weight_hold;
+  logic [3:0]         cfg_qshift;
+  logic [4*POS_W-1:0] cfg_delay;
 
   // channel partitions
-  logic [63:0]  fe_data;
-  logic [3:0]   mk_valid;
-  logic [43:0]  mk_pos;
-  logic [51:0]  st_corr;
-  logic [99:0]  st_var;
-  logic [47:0]  weight;
-  logic         wt_load;
-  logic         rd_start;
-  logic [43:0]  rd_pos;
-  logic [3:0]   cw_valid;
-  logic [319:0] cw_data;
+  logic [63:0]        fe_data;
+  logic [3:0]         mk_valid;
+  logic [4*POS_W-1:0] mk_pos;
+  logic [51:0]        st_corr;
+  logic [99:0]        st_var;
+  logic [47:0]        weight;
+  logic               wt_load;
+  logic               rd_start;
+  logic [4*POS_W-1:0] rd_pos;
+  logic [3:0]         cw_valid;
+  logic [319:0]       cw_data;
 
   assign fe_data = {fe3_data, fe2_data, fe1_data, fe0_data};
 
@@ -97,13 +97,13 @@ module oronsay_mrc (
     .fe_data       (fe_data[15:0]),
     .cfg_threshold (cfg_threshold),
     .mk_valid      (mk_valid[0]),
-    .mk_pos        (mk_pos[10:0]),
+    .mk_pos        (mk_pos[0*POS_W +: POS_W]),
     .st_corr       (st_corr[12:0]),
     .st_var        (st_var[24:0]),
     .wt_weight     (weight[11:0]),
     .wt_load       (wt_load),
     .rd_start      (rd_start),
-    .rd_pos        (rd_pos[10:0]),
+    .rd_pos        (rd_pos[0*POS_W +: POS_W]),
     .cw_valid      (cw_valid[0]),
     .cw_data       (cw_data[79:0]),
     .scan_en       (scan_en),
@@ -118,13 +118,13 @@ module oronsay_mrc (
     .fe_data       (fe_data[31:16]),
     .cfg_threshold (cfg_threshold),
     .mk_valid      (mk_valid[1]),
-    .mk_pos        (mk_pos[21:11]),
+    .mk_pos        (mk_pos[1*POS_W +: POS_W]),
     .st_corr       (st_corr[25:13]),
     .st_var        (st_var[49:25]),
     .wt_weight     (weight[23:12]),
     .wt_load       (wt_load),
     .rd_start      (rd_start),
-    .rd_pos        (rd_pos[21:11]),
+    .rd_pos        (rd_pos[1*POS_W +: POS_W]),
     .cw_valid      (cw_valid[1]),
     .cw_data       (cw_data[159:80]),
     .scan_en       (scan_en),
@@ -139,13 +139,13 @@ module oronsay_mrc (
     .fe_data       (fe_data[47:32]),
     .cfg_threshold (cfg_threshold),
     .mk_valid      (mk_valid[2]),
-    .mk_pos        (mk_pos[32:22]),
+    .mk_pos        (mk_pos[2*POS_W +: POS_W]),
     .st_corr       (st_corr[38:26]),
     .st_var        (st_var[74:50]),
     .wt_weight     (weight[35:24]),
     .wt_load       (wt_load),
     .rd_start      (rd_start),
-    .rd_pos        (rd_pos[32:22]),
+    .rd_pos        (rd_pos[2*POS_W +: POS_W]),
     .cw_valid      (cw_valid[2]),
     .cw_data       (cw_data[239:160]),
     .scan_en       (scan_en),
@@ -160,13 +160,13 @@ module oronsay_mrc (
     .fe_data       (fe_data[63:48]),
     .cfg_threshold (cfg_threshold),
     .mk_valid      (mk_valid[3]),
-    .mk_pos        (mk_pos[43:33]),
+    .mk_pos        (mk_pos[3*POS_W +: POS_W]),
     .st_corr       (st_corr[51:39]),
     .st_var        (st_var[99:75]),
     .wt_weight     (weight[47:36]),
     .wt_load       (wt_load),
     .rd_start      (rd_start),
-    .rd_pos        (rd_pos[43:33]),
+    .rd_pos        (rd_pos[3*POS_W +: POS_W]),
     .cw_valid      (cw_valid[3]),
     .cw_data       (cw_data[319:240]),
     .scan_en       (scan_en),
@@ -175,20 +175,20 @@ module oronsay_mrc (
   );
 
   // alignment
-  logic [3:0]  ws_valid;
-  logic [3:0]  ws_slot;
-  logic [51:0] ws_corr;
-  logic [99:0] ws_var;
-  logic        wc_valid;
-  logic        wc_slot;
-  logic [3:0]  wc_lock;
-  logic [3:0]  wc_accept;
-  logic [7:0]  lock_state;
-  logic        running;
-  logic [31:0] frames_read;
-  logic [31:0] frames_dropped;
-  logic [43:0] marker_pos;
-  logic        frame_tick;
+  logic [3:0]          ws_valid;
+  logic [4*SLOT_W-1:0] ws_slot;
+  logic [51:0]         ws_corr;
+  logic [99:0]         ws_var;
+  logic                wc_valid;
+  logic [SLOT_W-1:0]   wc_slot;
+  logic [3:0]          wc_lock;
+  logic [3:0]          wc_accept;
+  logic [7:0]          lock_state;
+  logic                running;
+  logic [31:0]         frames_read;
+  logic [31:0]         frames_dropped;
+  logic [4*POS_W-1:0]  marker_pos;
+  logic                frame_tick;
 
   mrc_align_ctrl u_align (
     .clk_smp        (clk_smp_tree),
