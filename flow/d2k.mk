@@ -7,8 +7,6 @@ DEFINES := MRC_D2K
 export DEFINES
 
 # delay buffer banks of 512 words
-RTL_mrc_chan += rtl/mrc_sram_2p512x32.sv
-RTL_oronsay_mrc += rtl/mrc_sram_2p512x32.sv
 MACROS_mrc_chan := RM_IHPSG13_2P_512x32_c2_bm_bist
 MACROS_oronsay_mrc := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 

@@ -1,9 +1,5 @@
-include = "signoff/mrc_chan_g150.limits.toml"
+include = ["signoff/mrc_chan_g150.limits.toml", "signoff/mrc_chan.common.toml"]
 design = "designs/mrc_chan.json"
-
-# clk_half is clk_smp divided by two at the top, with rising edges aligned, and both are timed
-# together at their ratio
-related_clocks = [["clk_smp", "clk_half"]]
 
 # the partition's build folder, which make passes on
 [vars]
@@ -14,27 +10,11 @@ synth = "$chan_build/synth.v"
 def = "$chan_build/final.def"
 gds = "$chan_build/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mrc_chan.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mrc_chan.shift.sdc"]
-
+# delay buffer banks
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The testbench is the top's and holds the output buffer's SRAMs, which need their model.
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
+# port budgets
 [[timing.port]]
 name = ["fe_data*"]
 modes = ["func"]
@@ -64,28 +44,3 @@ output_ns = [0.0, 2.7]
 name = ["cw_valid", "cw_data*"]
 modes = ["func"]
 output_ns = [0.0, 6.25]
-
-[[timing.port]]
-name = ["scan_en", "scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 3.75]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 3.75]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["clk_smp", "clk_half"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 10.0

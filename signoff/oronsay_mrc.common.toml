@@ -16,10 +16,8 @@ extra_rules = false
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The partition's files are named by the [vars] of each configuration that includes this file.
+# The partition's files are named by the [vars] of each configuration that includes this file, and
+# its delay buffer banks by the [[macro]] that each adds.
 [[macro]]
 name = "mrc_chan"
 lef = "$chan_views/mrc_chan.lef"
@@ -36,14 +34,6 @@ reason = "lockup latches of the scan chains where a chain passes between clocks 
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the AHB-Lite slave has no wait states and never answers with an error, so HREADYOUT is tied high and HRESP to OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock",
-    "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
-    "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
-    "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the slave takes word accesses only and treats every transfer alike, so it needs neither the byte address, burst, protection or lock signals nor the SEQ bit of HTRANS, and its registers are at most 11 bits wide"
 
 # sample clocks and bus clock
 [[crossing]]

@@ -1,0 +1,47 @@
+include = ["signoff/mrc_chan_d2k.limits.toml", "signoff/mrc_chan.common.toml"]
+design = "designs/mrc_chan_d2k.json"
+
+# the partition's build folder, which make passes on
+[vars]
+chan_build = "build/d2k/mrc_chan"
+
+[files]
+synth = "$chan_build/synth.v"
+def = "$chan_build/final.def"
+gds = "$chan_build/final.gds"
+
+# delay buffer banks
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# port budgets
+# The grade's budgets stand here until the routed D2K top gives its own shares, which replace them.
+[[timing.port]]
+name = ["fe_data*"]
+modes = ["func"]
+input_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.45]
+
+[[timing.port]]
+name = ["cfg_threshold*", "rd_start", "rd_pos*", "wt_load"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["wt_weight*"]
+modes = ["func"]
+input_ns = [0.0, 3.65]
+
+[[timing.port]]
+name = ["mk_valid", "mk_pos*", "st_corr*", "st_var*"]
+modes = ["func"]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = ["cw_valid", "cw_data*"]
+modes = ["func"]
+output_ns = [0.0, 6.25]
