@@ -188,3 +188,29 @@ Assertions
    * - select_loaded
      - whenever select_valid is high, the select fields hold the values that a free clock
        would have loaded on the edge before
+
+Derivative D2K
+^^^^^^^^^^^^^^
+
+In D2K the symbol index counts modulo 4,096 (specification, Long-delay derivative (D2K)), so
+every position in the correlator and the marker statistics is one bit wider. The event rule,
+the statistics and the pipeline are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - grade
+     - D2K
+   * - mk_pos, modulus
+     - 11 bits, modulo 2,048
+     - 12 bits, modulo 4,096
+   * - peak_pos
+     - 11 bits
+     - 12 bits
+   * - pair_index, select_pair
+     - 10 bits, pair_index resets to 1,020
+     - 11 bits, pair_index resets to 2,044
+   * - event fields of the correlator, select fields, outputs of chan_marker_stats
+     - 45, 44 and 49 registers
+     - 46, 45 and 50 registers

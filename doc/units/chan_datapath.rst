@@ -222,3 +222,40 @@ Partition ports
      - 2
      -
      - chain outputs, tied low in the RTL
+
+Derivative D2K
+^^^^^^^^^^^^^^
+
+D2K aligns delays that spread over up to 2,048 symbols, so its ring is twice the grade's
+(specification, Long-delay derivative (D2K)). Each bank is an RM_IHPSG13_2P_512x32_c2_bm_bist
+behind ``mrc_sram_2p512x32``, under the same instance names ``u_bank0`` and ``u_bank1``. Word w
+is written into bank w mod 2 at address (w div 2) mod 512. Packing, the one-bank-per-step
+read, the alignment, the weight load and the read latency are those of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - grade
+     - D2K
+   * - ring
+     - 512 words, 2,048 symbols
+     - 1,024 words, 4,096 symbols
+   * - rd_pos, pos_smp
+     - 11 bits
+     - 12 bits
+   * - wr_word, rd_ptr
+     - 9 bits
+     - 10 bits
+   * - bank address, even bank address modulus
+     - 8 bits, modulo 256
+     - 9 bits, modulo 512
+   * - write counter after reset, words written with zeros
+     - 510; words 510 and 511
+     - 1,022; words 1,022 and 1,023
+   * - rd_pos behind the last symbol registered on the edge where rd_start rises
+     - 16 to 2,000 symbols
+     - 16 to 4,000 symbols
+   * - SRAM clock to output, slow corner
+     - 5.25 to 5.40 ns
+     - 6.56 to 6.86 ns

@@ -444,3 +444,35 @@ Top-level ports
      - 8 each
      -
      - scan chains, bits 2k and 2k+1 for partition k; stitched in the layout
+
+Derivative D2K
+--------------
+
+D2K widens every symbol position by one bit and stores three frames in the alignment
+controller (specification, Long-delay derivative (D2K)). Clocks, resets, both copy handshakes,
+the register offsets and every other field are those of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - grade
+     - D2K
+   * - ID
+     - 0x4D524331
+     - 0x4D524332
+   * - DELAY0 to DELAY3, MARKER0 to MARKER3
+     - bits 10:0
+     - bits 11:0
+   * - mk_pos, rd_pos, marker_pos and cfg_delay at the top
+     - 4 x 11 bits
+     - 4 x 12 bits
+   * - ws_slot, wc_slot
+     - 4 x 1 bit, 1 bit
+     - 4 x 2 bits, 2 bits
+   * - ``cfg_hold`` and ``cfg_smp``
+     - 69 bits
+     - 73 bits
+   * - ``st_hold`` and ``status_regs``
+     - 197 bits
+     - 201 bits
