@@ -256,6 +256,9 @@ read, the alignment, the weight load and the read latency are those of the grade
    * - rd_pos behind the last symbol registered on the edge where rd_start rises
      - 16 to 2,000 symbols
      - 16 to 4,000 symbols
+   * - read lag that the alignment rules keep
+     - about 380 to 1,440 symbols
+     - about 380 to 2,466 symbols
    * - SRAM clock to output, slow corner
      - 5.25 to 5.40 ns
      - 6.56 to 6.86 ns
