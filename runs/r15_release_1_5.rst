@@ -435,10 +435,38 @@ register that the two timers choose apart: the partition's scan_out[1] by 0.062 
 and statistics outputs by up to 0.051 ns, the top's bus outputs by 0.081 ns and its scan
 outputs by 0.091 to 0.100 ns. The rest of each
 difference is the layout tool's extraction, which reads about 5% more capacitance (R15a). The
-explanations of the top's bus and scan outputs still quote release 1.4's figures (0.053 ns and
-0.080 to 0.094 ns); run R15's are the ones above. The partition's reset path into
-u_gate_start's enable (-0.061 ns in R15h) is explained as extraction, with sign-off's extraction
-reading it within 0.001 ns.
+partition's reset path into u_gate_start's enable (-0.061 ns in R15h) is explained as
+extraction, with sign-off's extraction reading it within 0.001 ns.
+
+At the release commit the explanations of the register ends and of the top's bus and scan
+outputs still quoted run R14e's figures (0.053 ns on the bus outputs, 0.080 to 0.094 ns on the
+scan outputs). They now quote the extraction table of R15 with the same patterns, so the same
+50 ends are explained:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Explanation
+     - R14e
+     - R15, on sign-off's extraction
+   * - Partition, u_correlator
+     - every partition end within 0.039 ns
+     - every correlator end within 0.001 ns
+   * - Partition, u_marker_stats
+     - under 0.04 ns
+     - at most 0.001 ns
+   * - Top, u_align
+     - within 0.05 ns
+     - within 0.005 ns
+   * - Top, u_weight
+     - within 0.05 ns
+     - within 0.011 ns (no end over the limit in R15, largest 0.043 ns on the flow's extraction)
+   * - Top, bus outputs
+     - 0.053 ns
+     - 0.081 ns, every other hclk end within 0.004 ns
+   * - Top, scan outputs
+     - 0.080 to 0.094 ns
+     - 0.091 to 0.100 ns over the limit, 0.037 ns on the others
 
 Other checks
 ~~~~~~~~~~~~

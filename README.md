@@ -96,7 +96,9 @@ Open:
   2.8%, it saved only 0.2 mW and left the partition's hold at +0.069 ns (run R15a), so the
   flow's extraction still reads about 5% more capacitance than sign-off's, and the differences
   that follow stay explained in `flow/correlation_explained.txt`, now with the partition's
-  cw_data and scan_out ends (port reference).
+  scan_out[1] (port reference) and its reset path into u_gate_start's enable, every line with
+  run R15's figures on sign-off's extraction (top's bus outputs 0.081 ns, scan outputs 0.091 to
+  0.100 ns, the explained register ends within 0.011 ns).
 - The top's hold holds +0.102 ns against +0.10 ns, on a scan link inside the weight engine
   (stats_var into a divisor register's scan input), and the partition's setup is bound by rst_n
   into the clock gates' enables through the hold repair's delay (+0.532 ns into u_gate_start).
