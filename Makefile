@@ -205,7 +205,7 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
 	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
 	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold bench-case-gate-enables \
-	release13-digest-case release14-digest-case
+	release13-digest-case release14-digest-case release15-digest-case
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
@@ -385,17 +385,18 @@ signoff-oronsay_mrc:
 	signoff run signoff/oronsay_mrc_g150.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
 
 # The 150 MHz grade is signed off at both levels, each in its own level's folder, and releases
-# 1.3 and 1.4 are rebuilt from their release commits and checked against their digests.
+# 1.3, 1.4 and 1.5 are rebuilt from their release commits and checked against their digests.
 SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc
 SIGNOFF_STOP :=
 SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
 	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc \
-	breakdown power-causes spare-report port-budgets correlation correlation-extraction release13 release14
+	breakdown power-causes spare-report port-budgets correlation correlation-extraction release13 release14 release15
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
 	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
-	bench-case-no-weight-hold bench-case-gate-enables port-budgets-case correlation-case power-causes-case release13-digest-case release14-digest-case
+	bench-case-no-weight-hold bench-case-gate-enables port-budgets-case correlation-case power-causes-case release13-digest-case release14-digest-case \
+	release15-digest-case
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it, except that a
