@@ -357,3 +357,25 @@ release13``.
      - a copy of ``release/r14_gds_digest.txt`` with the top's Metal3 digest changed, and a
        rebuild that wrote no digest file
      - the check fails on each, as in ``make release13-digest-case``, and the target passes
+
+Rebuild of release 1.5
+----------------------
+
+``make release15`` rebuilds release 1.5 (commit 4816e0f) with that commit's own make, by release
+1.4's steps, and compares both levels' digests with ``release/r15_gds_digest.txt`` (top-level
+layout document, section Rebuilding release 1.5). It fails in the same cases as ``make
+release13``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result expected
+   * - ``make release15``
+     - commit 4816e0f, made in ``build/release15_rebuild``
+     - pass, with all 30 digests equal to those of run R15
+   * - ``make release15-digest-case``
+     - a copy of ``release/r15_gds_digest.txt`` with the top's Metal3 digest changed, and a
+       rebuild that wrote no digest file
+     - the check fails on each, as in ``make release13-digest-case``, and the target passes

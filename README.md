@@ -30,7 +30,11 @@ SIGNOFF PASS for `mrc_chan_g150` (29 checks) and `oronsay_mrc_g150` (30 checks),
 own check and failing case, and rebuilt releases 1.3 and 1.4 from their release commits with all
 their GDS digests equal to runs R13's and R14's (48 of 48 steps, 62 minutes).
 In the same checkout `signoff run --release` gave SIGNOFF PASS at both levels, and `make
-handoff` handed off both levels and passed its 23 read-back steps. `signoff/pending` is empty. Later commits change only documents and records.
+handoff` handed off both levels and passed its 23 read-back steps. `signoff/pending` is empty.
+Later commits change only documents and records, bring the correlation explanations' figures to
+run R15 and add `make release15`, which rebuilds release 1.5 from 4816e0f and compares both
+levels' GDS digests, whole and by layer, with run R15's (`release/r15_gds_digest.txt`). Its
+first rebuild matched all 30 digests.
 
 ### Targets of release 1.5
 
@@ -532,14 +536,14 @@ equivalence check of the placed partition, `signoff run --early` on both levels,
 and scan checks with their failing cases, the four-state reset check, every testbench run in
 the four-state simulator, the one-lag runs, the case in which a weight engine that ignores the
 hold fails the weight hold run, the case in which a weakened clock gate enable fails its
-assertion, and the failing cases of the release 1.3 and 1.4 digest comparisons.
+assertion, and the failing cases of the release 1.3, 1.4 and 1.5 digest comparisons.
 
 `make signoff` builds both levels of the 150 MHz grade from a clean checkout to GDS, runs the
 sign-off command on each (`signoff/mrc_chan_g150.toml`, `signoff/oronsay_mrc_g150.toml`) and
 every own check and failing case, among them the port budgets, the clock window, flat timing,
 the strict antenna deck, the flow-to-sign-off correlation and the power causes, rebuilds
-releases 1.3 and 1.4 from their release commits with `make release13` and `make release14`,
-and writes a summary to `build/signoff/summary.txt`. A
+releases 1.3, 1.4 and 1.5 from their release commits with `make release13`, `make release14`
+and `make release15`, and writes a summary to `build/signoff/summary.txt`. A
 failed step stops none after it. `make handoff` collects the hand-off views of both levels into
 `build/handoff/` and reads each back (`doc/handoff.rst`). The integration notes are in
 `doc/integration.rst`.
