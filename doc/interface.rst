@@ -277,6 +277,9 @@ Where requests meet
        read from the next read cycle on.
    * - A write and a read of one delay-buffer word
      - Cannot meet, because a read lags the write side by at least about 380 symbols.
+   * - Functional traffic after scan_mode returns to 0
+     - rst_n must first be held for its minimum length, because shift leaves the dividers,
+       the alignment state and the delay-buffer banks in no functional state.
 
 Channel partition ports
 -----------------------
@@ -382,19 +385,31 @@ ports, registers and unit rules with these differences, and none other:
    * - stored frames; late frames
      - p and p + 1; p - 1
      - p, p + 1 and p + 2; p - 1 and p - 2
-   * - pairing classes formed
+   * - pairing classes formed (from the pending frame before a decision on the same cycle)
      - x between -1,584 and +2,640
-     - x between -2,640 and +2,640
-   * - decision held back by the 5-cycle spacing
+     - x between -2,640 and +3,696
+   * - decision held back by the spacing of decisions
      - taken in the first allowed cycle, read timed from it
-     - frame dropped and counted, R_run unchanged
-   * - nominal read start 1056 f + R_run less than 1,056 symbols after that of the last frame
-       read since the timeline was established
-     - cannot occur with a decision on time
-     - frame dropped and counted, R_run unchanged
+     - with a channel in lock: frame dropped and counted, slot cleared, R_run and late flags
+       kept; with none: timeline idle, not counted
+   * - frames_dropped (FRAMES_DROPPED)
+     - frames dropped at a change of the read offset
+     - also frames of held-back decisions
+   * - a marker that pairs with a frame already decided
+     - discarded; the channel takes part from the next frame
+     - p - 1 or p - 2: late flag set, its offset joins the next decision, which drops a frame
+       when it raises the read offset; older frames: discarded
+   * - controller cfg_delay and marker_pos; correlator peak position; configuration and status
+       copies
+     - 44, 44, 11 bits; as released
+     - 48, 48, 12 bits; 4 bits wider each
+   * - delay buffer bank wrapper
+     - mrc_sram_2p256x32
+     - mrc_sram_2p512x32, same instance names
    * - weight latency
      - 46.25 to 46.5 clk_qtr cycles, at most 5 cycles more after a held-back decision
-     - 46.25 to 46.5 clk_qtr cycles for every frame read
+     - 46.25 to 46.5 clk_qtr cycles for every frame read, whose reads start at least 528
+       clk_smp cycles apart
 
 A marker that pairs with the pending frame or the two after it is stored in slot f mod 3. A
 marker of frame p - 1 or p - 2 sets its channel's late flag with its r_k; where a channel has

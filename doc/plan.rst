@@ -1539,8 +1539,9 @@ the grade in both products, so the constraints and scripts serve both.
      - paired with either of the two frames before the pending one
    * - drop rules
      - a change of the read offset drops the frame decided
-     - as the grade, and also every frame whose read would start less than 264 clk_half
-       cycles after the last read start; no decision is held back
+     - as the grade, and every frame whose read would start less than 264 clk_half cycles
+       after the last read start is dropped and counted: these are exactly the frames whose
+       decision the spacing holds back, so no decision is held back into a read
    * - output buffer, other units
      - as released
      - unchanged
@@ -1555,10 +1556,16 @@ side is at least about 380 symbols (L_ALIGN less the decision and alignment cycl
 the spread, L_ALIGN and the 32 symbols of the block's alignment, about 2,048 + 384 + 34 =
 2,466 symbols, well inside the ring, so a read never touches the word being written and
 never one that has been overwritten. The index wraps from 4,095 to 0 inside a block as it does
-from 2,047 in the grade: word addresses and the bank choice follow the index modulo 4,096.
+from 2,047 in the grade: word addresses and the bank choice follow the index modulo 4,096, and
+read addresses are taken modulo 512. After reset the write side starts at word 1,022 and puts
+zeros into words 1,022 and 1,023, as the grade does into words 510 and 511, so that symbol 4w
+lands in word w. The delay buffer's banks are wrapped by mrc_sram_2p512x32, which the delay
+buffer instantiates in place of mrc_sram_2p256x32 under the same instance names.
 
 Every position and offset field is one bit wider: mk_pos and rd_pos (12 bits per channel),
-the DELAYn and MARKERn registers (bits 11:0), the controller's marker positions and, because
+the DELAYn and MARKERn registers (bits 11:0), the controller's cfg_delay and marker_pos (48
+bits), the correlator's peak position, the configuration and status copies (4 bits wider), the
+controller's marker positions and, because
 D_k now reaches 4,095, its timeline (15 bits, signed), offsets and read base (14 bits,
 signed). Offsets r_k lie between about -528 and 4,623 symbols and read offsets up to about
 5,007, so none of these fields wraps.
@@ -1584,8 +1591,10 @@ after the decision of frame g + 1 (at 1056 g + r_latest + 1,376), so it pairs wi
 grade's rule, which marks only p - 1, would leave it in lock with weight zero for good. Markers
 of frame p - 3 or earlier, and of frames after p + 2, are discarded.
 
-The classes that the pairing pipeline forms are therefore p - 2 to p + 2 after any decision on
-the same cycle: x = T_m - D_k between -2,640 and +2,640 of the pending frame's origin.
+The pairing pipeline forms its classes from the pending frame as it stands before a decision
+on the same cycle, as the grade does, with x = T_m - D_k between -2,640 and +3,696 of that
+frame's origin, and then counts them from the pending frame after the decision. Stored are
+p to p + 2 after the decision, late are p - 1 and p - 2.
 
 Drops when the read offset falls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1596,33 +1605,72 @@ it is not: with channels at offsets 0 and 2,048, frame f is read at 1056 f + 2,4
 decision of frame f + 1 at 1056 f + 3,424 drops it and sets R_run to 384, and frame f + 2's
 threshold, 1056 f + 2,432, has passed. The grade would take that decision late and start its
 read 54 symbols before the block of frame f + 3 would start, with weights 171 clk_qtr cycles
-after its latest marker. D2K instead adds two rules at the decision:
+after its latest marker. D2K adds one rule at the decision:
 
-* A frame is read only when its decision is taken on the cycle where the timeline first
-  reaches its threshold. A decision that the spacing of decisions holds back drops its frame
-  whole and counts it in frames_dropped; R_run is not changed by it.
-* A frame is read only when its nominal read start 1056 f + R_run lies at least 1,056
-  symbols (264 clk_half cycles) after the nominal start of the last frame read since the
-  timeline was established. Otherwise it is dropped whole and counted; R_run is not changed
-  by it.
+* A decision that the spacing of decisions (at least 6 clk_smp edges apart) holds back first
+  applies the grade's row for no channel in lock, which makes the timeline idle and is not
+  counted. Otherwise it drops its frame whole, counts it in frames_dropped, clears its slot,
+  and leaves R_run and the late flags as they are. It sends no read and no commit.
 
-A fall of the read offset by Delta symbols drops one frame when Delta is at most about 1,048
-and two frames when it is more, up to the largest fall, 2,048 symbols. No read is then
-cut short, every read starts on time, and the weight latency bound (46.25 to 46.5 clk_qtr
-cycles) holds for every frame read. In the grade neither rule ever acts on its own, and the
-grade keeps its released behaviour.
+With it, every frame read is decided on the cycle where the timeline first reaches its
+threshold, so its nominal read start 1056 f + R_run lies at least 1,056 symbols (264 clk_half
+cycles) after that of the last frame read: a frame read leaves R_run unchanged, the next
+threshold is 1,056 symbols later, and a decision taken on time comes no earlier. No second drop
+rule is needed. This spacing is a property of the design, checked by the RTL assertion
+read_spacing (reads start at least 528 clk_smp cycles apart once the timeline is established)
+and by the model, and is not built as logic, where it could never act.
+
+A fall of the read offset by Delta symbols drops one frame for Delta up to 1,044 and two for
+Delta from 1,046 to 2,048; at 1,045 the count depends on the parity of the timeline at the
+decision. Outside the spread, from a fall of about 2,090 symbols, three frames are dropped. No
+read is then cut short, every read starts on time, and the weight latency (46.25 to 46.5
+clk_qtr cycles) holds for every frame read. In the grade, whose falls stay under 1,024 symbols,
+a decision is never held back except on the cycle after establishing, and the grade keeps its
+released rule.
+
+Three rules of the grade read differently in D2K. A changed D_k moves a marker by a frame when
+the change exceeds its rounding margin, which can now lower R_run by more than 1,045 symbols and
+cost two dropped frames. A marker of frame p - 1 or p - 2 is not stored: its offset joins the
+next decision, which drops a frame when it raises the read offset, and the channel takes part
+from the frame after (interface specification, Where requests meet). frames_dropped also counts
+the frames of held-back decisions.
 
 Channels beyond the spread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 D2K promises alignment for spreads up to 2,048 symbols, with every D_k within 256 symbols of
-its channel's delay. A channel whose markers lie further behind the latest channel in use
-still joins while its marker pairs with p - 1 or p - 2, that is while its offset exceeds
-r_latest by less than about 2,432 symbols; the ring then lags by up to about 2,850 symbols,
-which it holds. From about 2,432 symbols on its markers pair with p - 3 or earlier and are
-discarded, so it stays in lock with weight zero, takes no part in any LLR, and the other
-channels are read as before. A D_k more than 256 symbols from the channel's delay pairs the
-channel with a neighbouring frame, as in the grade.
+its channel's delay. Beyond that the outcome depends on the direction and on the lock order:
+
+* A channel behind the latest channel in use joins as a late channel while it is less than
+  2,408 symbols behind (about 2,360 for a flywheel prediction, paired at age 64 or more),
+  because its marker then pairs with p - 1 or p - 2. Further behind, its markers pair with
+  p - 3 or earlier and are discarded, so it stays in lock with weight zero and takes part in no
+  LLR, and the other channels are read as before.
+* A channel ahead of the latest channel in use, as when the far channel locked first, is read
+  while it is less than 2,872 symbols ahead, since its marker of frame p + 2 then arrives
+  before frame p's decision. Further ahead its marker of p + 3 would be discarded.
+* The lag in the ring then stays below about 2,872 + 384 + 34 = 3,290 symbols, inside the ring
+  in every order.
+* A channel whose markers are all discarded keeps the timeline running while it is in lock.
+  If every channel within range leaves lock, every frame is skipped and no block is read.
+
+A D_k more than 256 symbols from the channel's delay pairs the channel with a neighbouring
+frame, as in the grade.
+
+Wider die
+~~~~~~~~~
+
+With partitions about 707 um wide, the weight path from the strip to u_gate_load of partitions 0
+and 3 grows to about 1,300 to 1,500 um, about 2.0 ns with a third repeater, against the 4.65 ns
+that the path's budget leaves for the wire at 6.667 ns. The same 200 um or so adds about 0.26 ns
+to the top's share of every path to or from partitions 0 and 3, which leaves 0.24 to 0.29 ns of
+the grade's 0.5 ns allowance in the partition's port budgets, so D2K's budgets are derived again
+from its own top paths (flow document). The trunk and the partition trees grow by about 0.15 to
+0.25 ns, to about 2.65 ns of insertion against the 5.1 ns cap. clk_smp and clk_half climb the
+same added length on matched cells, so their pins stay about 0.03 ns apart, and the clk_half
+window is about 0.30 ns against the partition's 0.33 ns, which holds while d_smp + d_half stays
+under 3.6 ns. These are estimates from the grade's figures; the D2K run record gives the
+measured ones.
 
 Weight engine
 ~~~~~~~~~~~~~
