@@ -941,3 +941,324 @@ registers past the skew shares (P15-6), its one-lag hold was wrong across a phas
 enables (P15-2), as u_gate_peak and u_gate_load have it. Not worked in the reading: no layout of
 the change existed, so the subtree delays of P15-6 and the enable depth in P15-1 were estimates
 from release 1.4's gates; run R15's layouts and sign-off cover them.
+
+Long-delay derivative (D2K)
+---------------------------
+
+The plan's review of the derivative found D2K-1 and D2K-2. The project's derivative section of
+the specification, its interface differences and the grade's unit rules that it modifies were
+then read by a reader who had no part in the plan, against the requirements and the plan, and
+broken with worked cases: each case was worked step by step with timeline values, frames, slots,
+decision times, read starts, lags and weight latency, and also run through a small event model
+of the stated rules outside the project. The rows D2K-R1 to D2K-R16 give the cases, the fixes
+now in the specification and the test or run that covers each. The clock and weight-path
+figures of D2K-R9 and D2K-R10 are estimates from the grade's measured figures, made before any
+D2K layout existed; the D2K run record gives the measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 7 25 18
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - D2K-1
+     - Channels 0 to 2 at delay 0 and channel 3 at 2,048, so the read offset is 2,432 and frame
+       f is read at 1056 f + 2,432. When channel 3 leaves lock, the decision of frame f + 1
+       drops it and sets the offset to 384, but frame f + 2's nominal decision has passed. Held
+       back, it is read at about 1056 f + 3,498 with its weights 171 clk_qtr cycles after its
+       latest marker, and frame f + 3, decided on time, restarts the read 54 symbols later. Any
+       fall of more than about 1,046 symbols does this.
+     - serious
+     - A decision that the spacing holds back drops its frame whole and counts it, so every
+       frame whose read would start less than 264 clk_half cycles after the last read is
+       dropped, and no decision is held back into a read (specification, Long-delay derivative
+       (D2K), Drops when the read offset falls).
+     - D2K bench, run fade: the latest channel fading out at spreads of 1,100 and 2,048
+       symbols; RTL assertion read_spacing
+   * - D2K-2
+     - Channels 0 to 2 locked at 0 and channel 3 relocking at 2,048: its marker for frame g
+       ends at 1056 g + 2,048, after the decision of frame g + 1 at 1056 g + 1,376, so it pairs
+       with frame p - 2. The grade's rule marks only p - 1 late, so channel 3 stays locked with
+       weight zero for good. The same follows a reset or an enable toggle whenever channel 0
+       verifies first.
+     - serious
+     - A marker that pairs with p - 1 or p - 2 sets its channel late with its r_k, and three
+       frame slots hold the frames in flight (specification, Long-delay derivative (D2K),
+       Pairing and frame slots).
+     - D2K bench, run lock: each channel locking first at a spread of 2,048; run fade: a fade
+       and relock of the latest channel at 2,048
+   * - D2K-R1
+     - Spread of exactly 2,048 symbols. Channel k is at offset 0 (k = 0 to 3 in turn) and the
+       others are at 700, 1,400 and 2,048, with each channel locking first (16 runs). When the
+       latest channel establishes the timeline, R_run is 2,432 from frame 0. The earliest
+       channel's marker of frame p + 2 then ends at 1056 p + 2,112 and is stored at
+       1056 p + 2,136, before frame p's decision at 1056 p + 2,368, in slot (p + 2) mod 3. When
+       the earliest establishes, R_run is 384. The latest channel's first accepted marker of
+       frame g ends at 1056 g + 2,048 and pairs at 1056 g + 2,072, after the decision of g + 1
+       (1056 g + 1,376) and before that of g + 2 (1056 g + 2,432), so it is late for p - 2 with
+       r = 2,048. The decision of g + 2 drops its frame and sets R_run to 2,432. When the
+       channel at 700 or 1,400 establishes, the decisions fall at 1056 p + 1,020 or
+       1056 p + 1,720 and the latest pairs as p - 1. Every run ends at R_run = 2,432 with at
+       most one dropped frame, every read has a weight latency of 46.25 to 46.5 clk_qtr cycles,
+       and the longest lag, about 2,432 symbols, stays within the section's 2,466. Coarse
+       delays 256 off in opposite directions on the earliest and latest channels move x by 512,
+       inside the rounding margin of 528, and put the earliest channel's frame p + 2 marker at
+       x = 2,624, inside the class bound of 2,640.
+     - sound
+     - None.
+     - run lock: cases d2k_lock_first0 to d2k_lock_first3 (channel k earliest, the lock order
+       rotated within each case), and d2k_delay_error with D_k 256 off on the earliest and
+       latest channels
+   * - D2K-R2
+     - Late joiner at the full spread. Channels 0 to 2 at offset 0 are read at 1056 f + 384.
+       Channel 3 at 2,048 locks on its marker of frame g (ends 1056 g + 2,048, paired at
+       1056 g + 2,072). Frame g + 1 was decided at 1056 g + 1,376, so g is p - 2 and channel 3
+       is set late with r = 2,048. The decision of g + 2 at 1056 g + 2,432 drops that frame and
+       sets R_run to 2,432, and the next decision falls at 1056 g + 5,536. Until then the slots
+       hold frames g + 3 (channels 0 to 2 stored at 1056 g + 3,192, channel 3 at
+       1056 g + 5,240), g + 4 (1056 g + 4,248) and g + 5 (1056 g + 5,304), so three slots are
+       just enough. Frame g + 3 is read at 1056 g + 5,600 with all four channels. Its weights
+       load at 1056 g + 5,584, 368 symbols (46 clk_qtr cycles) after channel 3's marker.
+       Channels 0 to 2 lag by about 2,432 symbols, within the section's 2,466. One frame is
+       dropped and counted, and the reads of g + 1 and g + 3 are 4,160 symbols apart.
+     - sound
+     - None.
+     - run lock: case d2k_late_join_2048
+   * - D2K-R3
+     - Channels beyond the spread. A channel 2,049 symbols behind pairs at 1056 g + 2,073 as
+       p - 2 and joins with R_run = 2,433 and a lag one symbol longer than at 2,048. A channel
+       2,500 behind that locks after the others pairs at 1056 g + 2,524, after the decision of
+       g + 2, so it is p - 3. It is discarded for good and stays locked with weight zero, as
+       the section says. If it locks first instead, or the others relock after it, R_run is
+       2,884. The others' markers of frame p + 2 then pair at 1056 p + 2,136, before frame p's
+       decision at 1056 p + 2,820, so all four channels are read, with a lag of 2,884 symbols.
+       When that channel later fades, the fall of 2,500 drops three frames (two held back, at
+       cd + 6 and cd + 12), and when it relocks it is discarded. The outcome beyond the spread
+       therefore depends on the lock order and on what happened before. From the rules, a late
+       channel joins while it is less than 2,408 symbols behind (about 2,360 for a flywheel
+       prediction, paired at age 64 or more). An early channel joins while it is less than
+       2,872 symbols ahead. A fall of more than about 2,090 symbols drops three frames. The
+       longest lag is about 2,872 + 384 + 34 = 3,290 symbols, inside the 4,000 of the
+       interface, so the ring holds in every order. If the channels within range all fade, the
+       far channel keeps the timeline running, every frame is skipped, and no block is read
+       although one channel is locked.
+     - minor
+     - The section states both directions and both lock orders with these limits (2,408 and
+       about 2,360 behind, 2,872 ahead, three drops above about 2,090, lag at most about
+       3,290). It states that a discarded channel alone in lock keeps every frame skipped.
+     - run lock: cases d2k_beyond_2049, d2k_beyond_2500_last and d2k_beyond_2500_first (the far
+       channel locking first, then fading and relocking)
+   * - D2K-R4
+     - The 12-bit index wrap inside a block. rd_pos = 3,583 (marker ending at 3,582), q =
+       p + 4 j modulo 4,096, bank 0 at address ((w0 div 2) + (w0 mod 2)) mod 512 and bank 1 at
+       w0 div 2. Word j = 0 reads words 895 (bank 1, address 447) and 896 (bank 0, address
+       448). Word 128 (q = 4,095) takes word 1,023 (bank 1, address 511) from next_q and reads
+       word 0 (bank 0, address 512 mod 512 = 0), giving symbols 4,095, 0, 1 and 2. Word 129 (q
+       = 3) takes word 0 from next_q and reads word 1 (bank 1, address 0). Word 255 (q = 507)
+       reads word 127 (bank 1, address 63) beside word 126 (bank 0, address 63). At a lag of
+       2,432 the writer is at symbol 2,431 (word 607, bank 1, address 303) when symbol 4,095 is
+       read. The wrap is sound with a 10-bit read pointer and a 9-bit bank-0 address sum. The
+       datapath unit section still says that the write counter starts at word 510. On a 10-bit
+       counter that stores symbol 4 w in word w + 512, so every read would return samples 2,048
+       symbols away from its rd_pos.
+     - minor
+     - The datapath unit section gives D2K's first write word, 1,022 (zeros into words 1,022
+       and 1,023), the read address modulo 512, the ring of 4,096 symbols and the lag of 380 to
+       2,466.
+     - run markers: case d2k_wrap (rd_pos 3,583 on the earliest channel, every lane against the
+       model), and an RTL assertion that no bank address exceeds 511
+   * - D2K-R5
+     - DELAYn at 4,095 and the field widths. r_k = D_k + (x - 1056 f) lies in [-528, 4,623), so
+       R_run is at most 5,006, the read base (R_run - 384) at most 4,622 and the decision
+       threshold (read base + 318) at most 4,940, all inside 14 bits signed (8,191). With 13
+       bits, r_k would overflow from D_k = 3,569 on. The timeline is age + D_k (at most about
+       4,120) when it is established, at most about 4,955 before a decision, including a
+       held-back one, and at least about -1,262 after one (R_run = -144). The pairing
+       difference T - (age + D_k) stays above about -5,440, and age + D_k stays at or below
+       8,194 (14 bits unsigned). Everything fits the 15-bit signed timeline, and no field
+       wraps. rd_pos lags at most 3,290 symbols even beyond the spread.
+     - sound
+     - None.
+     - run lock: case d2k_delay_max (D_k = 4,095 on the latest channel with real delays of
+       4,095 and 4,351, D_k = 2,047 on the earliest)
+   * - D2K-R6
+     - Every frame slot full when a new marker arrives. With channels at 0, 0, 1,024 and
+       2,048, just before frame p's decision (1056 p + r_latest + 320), slot p holds all four
+       channels, slot p + 1 the three ahead of the latest channel, and slot p + 2 the two at 0
+       (stored at 1056 p + r_latest + 88). The next markers are the latest channel's for p + 1
+       and the two earliest channels' for p + 3 (paired at 1056 p + r_latest + 1,144). Both
+       arrive after the decision, and the second pair goes into slot p mod 3 after the
+       decision has cleared it. Their quotients land 14 clk_qtr edges after their statistics,
+       about 900 symbols after frame p's commit. A dropped frame's staged weights keep their
+       valid bits until the slot comes round again, but each accepted channel's new quotient
+       lands about 190 symbols before the commit that reads it. A fourth frame in flight needs
+       an early channel 2,872 or more ahead (D2K-R3), whose marker is then discarded.
+     - sound
+     - None.
+     - run markers: case d2k_slots_full (channels at 0, 0, 1,024 and 2,048, amplitudes changing
+       each frame), and an RTL assertion that a store never finds an entry of another frame in
+       its slot
+   * - D2K-R7
+     - rst_n and scan entered mid-frame. rst_n pulled low at the minimum length while all three
+       slots hold entries, or between the two drops of a fall of 2,048, gives rst_smp_n low for
+       at least 13 clk_smp cycles. That resets the third slot, the late offsets and the read
+       base asynchronously, as in the grade, and D2K adds no pipeline stage. The banks keep
+       4,096 symbols of old samples. After the reset, however, every stored marker is accepted
+       or predicted, so it lies at least 1,056 symbols after a first event at index 0 or later.
+       Every read starts at a stored position + 1, or at 0 for a channel outside P while the
+       write index is already past about 1,440. So no sample written before the reset reaches
+       an LLR. Scan entered mid-frame switches clk_half and clk_qtr to clk_smp, ties rst_smp_n
+       to the pin and writes the banks from scan registers in shift. Nothing of this differs in
+       D2K. The interface does not say that rst_n must follow scan before functional traffic,
+       although the clock generator relies on it for the dividers.
+     - sound
+     - None for the derivative (text change 9 below, for the grade).
+     - run reset_smp: case d2k_reset_slots (rst_n at the minimum length with three slots full
+       and between two drops), and the scan shift simulation followed by rst_n and one frame
+   * - D2K-R8
+     - CORR_LAGS 1 at the full spread. Channel 3 at 2,048 locks last. Its marker of frame g0
+       falls on the untested phase, the phase turns at the next frame edge e(528 m + 1), frame
+       g0 + 1 is found (VERIFY, phase held), and frame g0 + 2 matches (LOCKED). That marker
+       pairs at 1056 (g0 + 2) + 2,072 as p - 2, frame g0 + 4 is dropped, and reads with all
+       four channels start at g0 + 5. The phase period (528 clk_smp cycles, one frame) and the
+       lock rules do not depend on the delay, so D2K adds only the wait of two markers.
+     - sound
+     - None.
+     - run lock: case d2k_late_join_2048_one_lag, if CORR_LAGS 1 is ever built (the product
+       uses two lags)
+   * - D2K-R9
+     - Weight path to the farthest partition on the wider die. The budget leaves
+       6.667 - 0.20 - 0.34 - 0.39 - 0.27 - 0.82 = 4.65 ns for the wire from the strip to
+       u_gate_load, against 1.71 ns measured for 1.3 mm with two repeaters (1.32 ns/mm). With
+       partitions 707 um wide, the centre channel is at x = 1,477 um (1,280 in the grade) and
+       partition 0 spans about 5 to 711 um. Its weighting lies above its bank column, now 500
+       um wide, at the outer edge. The run therefore grows by about 115 um to the column's
+       centre and by at most about 200 um, to 1,300 to 1,500 um, or about 1.7 to 2.0 ns with a
+       third repeater. The OCV term grows by about 0.01 ns. The path keeps one clk_smp cycle
+       with about 2.6 ns to spare (release 1.3's +2.83 ns less 0.26 ns). The same 200 um adds
+       about 0.26 ns to every share that the top takes of a path to or from partitions 0 and 3.
+       The largest measured shares (3.10 ns for ``rd_``, ``cfg_`` and wt_load, 3.10 ns for
+       wt_weight, 2.91 ns for rst_n, 2.15 ns for ``mk_`` and ``st_`` out, 5.71 ns for ``cw_``
+       out) become about 3.36, 3.36, 3.17, 2.41 and 5.97 ns, against budgets of 3.6, 3.65,
+       3.45, 2.7 and 6.25 ns. That leaves 0.24 to 0.29 ns of the 0.5 ns allowance, while the
+       flow document records shares moving by up to 0.9 ns between layouts.
+     - minor
+     - The section gives the weight path on the wider die (1,300 to 1,500 um, about 2.0 ns of
+       4.65 ns). It derives D2K port budgets from the grade's shares plus 0.3 ns, or keeps the
+       grade's with the smaller allowance stated and measures them on the first routed D2K top
+       before the partition's constraints are frozen.
+     - make port-budgets and flat timing on the first routed oronsay_mrc_d2k, and sign-off
+       setup at the GATE pin of u_gate_load in partitions 0 and 3
+   * - D2K-R10
+     - Insertion cap and the clk_half window with the longer trunk. Release 1.5 reached its
+       latest register 2.391 ns after the clk_smp pin at the slow corner (dec_clk pin 2.421
+       ns). In D2K the south-margin run to the channels between partitions 0 and 1 and between
+       2 and 3 is 747 um each way (648 um in the grade). The climb to the clock pins at the
+       logic's centre is about 160 um longer, on TopMetal1, and the partition tree reaches
+       registers about 1,200 um from its pin instead of 1,000 um. That adds about 0.05 to 0.1
+       ns in the trunk and 0.1 to 0.15 ns in the partition, about 2.65 ns in all against the
+       5.1 ns cap and the 4.4 ns budget. Both clocks climb the same added length on matched
+       cells, so their pins stay about release 1.5's 0.022 to 0.028 ns (slow) and 0.012 to
+       0.022 ns (fast) apart, within 0.1 ns at both corners. Release 1.5's d_smp + d_half of
+       2.817 ns plus 0.1 to 0.2 ns gives w = 0.146 to 0.151 ns and a window of 0.296 to 0.301
+       ns with the 50 ps. The partition's 0.33 ns covers d_smp + d_half up to 3.6 ns. The
+       grade's first top reached 3.43 ns in shift, and that tree plus 0.2 ns would reach 3.63
+       ns, so the margin is thin.
+     - sound
+     - None. The derivative section should carry these figures.
+     - make clock-window and the clock report on the first routed oronsay_mrc_d2k, both modes
+       and both corners
+   * - D2K-R11
+     - D2K-1 on the derivative's rules, the latest channel fading out. At a spread of 1,100,
+       frame f is read at 1056 f + 1,484. The decision of f + 1 at 1056 f + 2,476 finds channel
+       3 gone, drops the frame and sets R_run to 384. Frame f + 2's threshold (1056 f + 2,432)
+       has passed, so its decision at cd + 6 (1056 f + 2,488) is held back and dropped. Frame
+       f + 3 is decided on time at 1056 f + 3,488 and read at 1056 f + 3,552, 1,044 symbols
+       after f's block ended. At 2,048, frame f is read at 1056 f + 2,432, f + 1 is dropped at
+       1056 f + 3,424, f + 2 is held back (threshold 1056 f + 2,432) and dropped at
+       1056 f + 3,436, and f + 3 is read at 1056 f + 3,552, 96 symbols (24 clk_half cycles)
+       after f's block ended at 1056 f + 3,456. Its weights load at 1056 f + 3,536, inside that
+       gap, 368 symbols after the marker of channels 0 to 2. Two frames are dropped in both
+       cases, no read is cut, and every read starts on time. At 2,048 the grade's rules would
+       read f + 2 from about 1056 f + 3,500 and cut it 52 symbols later. A fall of 1,044
+       symbols drops one frame and a fall of 1,046 drops two. At 1,045 the outcome depends on
+       the parity of the timeline at the decision. The section says about 1,048.
+     - minor
+     - The section gives the exact split between one and two drops, and notes that above about
+       2,090 (outside the spread) three frames are dropped.
+     - run fade: cases d2k_fade_1100 and d2k_fade_2048, and d2k_fade_1044 and d2k_fade_1046 at
+       the split
+   * - D2K-R12
+     - Fade and relock of the latest channel at 2,048. After the two drops above, reads run at
+       R_run = 384 from f + 3. Channel 3 relocks on its marker of frame g (ends 1056 g + 2,048,
+       paired at 1056 g + 2,072) while frame g + 2 is pending, so it is late for p - 2. The
+       decision of g + 2 at 1056 g + 2,432 drops that frame and sets R_run to 2,432, and frame
+       g + 3 is read at 1056 g + 5,600 with all four channels at 46 clk_qtr cycles. Three
+       frames are dropped over the fade and the relock, and every read starts on time.
+     - sound
+     - None.
+     - run fade: case d2k_relock_2048
+   * - D2K-R13
+     - D2K-2 on the derivative's rules, each channel locking first at 2,048. Under the grade's
+       rule, the latest channel's marker of frame g, paired at 1056 g + 2,072 while frame g + 2
+       is pending, is discarded at every frame, and the channel stays locked with weight zero
+       for good. Under the derivative's rule it is late for p - 2 and joins with one dropped
+       frame, in all 16 lock orders of D2K-R1.
+     - sound
+     - None.
+     - run lock: cases d2k_lock_first0 to d2k_lock_first3 (as D2K-R1)
+   * - D2K-R14
+     - The second drop rule can never act. That rule reads a frame only when its nominal start
+       lies 1,056 symbols after that of the last frame read. A frame read at threshold t leaves
+       R_run unchanged, so the next frame's threshold is t + 1,056, and every later decision
+       comes no earlier. A decision taken on time has its threshold at or after that point, so
+       its nominal start is at least 1,056 after t + 64. Every other decision is held back and
+       dropped by the first rule. In the event model, falls of 1,030 to 2,128 symbols never
+       reached the second rule. As logic it is unreachable, so its mutants survive and its
+       branch stays uncovered at sign-off.
+     - minor
+     - The rule becomes a property: an RTL assertion that reads start at least 264 clk_half
+       cycles apart after the timeline is established, and a check in the model, not logic.
+     - RTL assertion read_spacing in every D2K run, seen to fail once on a case with the first
+       rule disabled
+   * - D2K-R15
+     - The held-back decision has no place in the decision table. Channel 3 at 2,048 leaves
+       lock, and CTRL clears every channel enable so that all channels are in SEARCH before the
+       held-back decision of f + 2 at cd + 6. The table's first row then makes the timeline
+       idle without counting the frame, while the derivative's rule drops and counts it, so
+       FRAMES_DROPPED differs by one between the two readings. A late flag set between cd and
+       cd + 6 is cleared by a decision that cannot use it, which delays that channel's join by
+       one frame.
+     - minor
+     - A held-back decision first applies the row for no channel in lock. Otherwise it drops
+       and counts its frame, clears its slot and leaves R_run and the late flags as they are.
+     - run fade: cases d2k_held_stop (every channel disabled between a drop of more than 1,046
+       and the held-back decision) and d2k_held_late
+   * - D2K-R16
+     - Grade text that the derivative's rules contradict. Lowering the latest channel's D_k by
+       1,056 (channel 3 at 2,048 with D_3 changed from 2,048 to 992, the others at 0) moves its
+       markers one frame on with r = 992. R_run falls by 1,056 and two frames are dropped,
+       although the grade says that a changed D_k costs at most one. The interface's row for a
+       marker of a frame already decided says that it is discarded and that the channel takes
+       part from the next frame, but D2K sets the late flag and drops a frame first.
+       FRAMES_DROPPED is described as counting drops at a change of the read offset only. The
+       interface's D2K table leaves out widths that change (the alignment controller's
+       cfg_delay and marker_pos at 48 bits, the correlator's peak_pos at 12, the configuration
+       and status copies 4 bits wider), although it says that there are no other differences.
+       The section also keeps the grade's module names, but the 512x32 banks need a wrapper of
+       their own (the build already lists mrc_sram_2p512x32).
+     - minor
+     - Text changes 7 and 8 below.
+     - run lock: case d2k_delay_change (two dropped frames expected). The rest is text.
+
+The specification after the reading: the second drop rule of the first draft became the
+property read_spacing (D2K-R14), a held-back decision first applies the row for no channel in
+lock (D2K-R15), the one- and two-drop split is exact (D2K-R11), channels beyond the spread are
+described in both directions (D2K-R3), the pairing bounds are stated from the pending frame
+before a decision (+3,696 upper bound), the delay buffer's first write word and read addresses
+are given (D2K-R4), the grade's statements that D2K overrides are named (D2K-R16), and the wider
+die's estimates are in the derivative section (D2K-R9, D2K-R10). The interface's Where requests
+meet table gained the row on rst_n after scan (D2K-R7).
