@@ -1,32 +1,37 @@
-module mrc_align_ctrl (
-  input  logic        clk_smp,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        cfg_enable,
-  input  logic [3:0]  cfg_chan_en,
-  input  logic [43:0] cfg_delay,
-  input  logic [3:0]  cfg_fly_limit,
-  input  logic [3:0]  mk_valid,
-  input  logic [43:0] mk_pos,
-  input  logic [51:0] st_corr,
-  input  logic [99:0] st_var,
-  output logic        rd_start,
-  output logic [43:0] rd_pos,
-  output logic        wt_load,
-  output logic [3:0]  ws_valid,
-  output logic [3:0]  ws_slot,
-  output logic [51:0] ws_corr,
-  output logic [99:0] ws_var,
-  output logic        wc_valid,
-  output logic        wc_slot,
-  output logic [3:0]  wc_lock,
-  output logic [3:0]  wc_accept,
-  output logic [7:0]  lock_state,
-  output logic        running,
-  output logic [31:0] frames_read,
-  output logic [31:0] frames_dropped,
-  output logic [43:0] marker_pos,
-  output logic        frame_tick
+module mrc_align_ctrl import mrc_pkg::*; (
+  input  logic                clk_smp,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                cfg_enable,
+  input  logic [3:0]          cfg_chan_en,
+  input  logic [4*POS_W-1:0]  cfg_delay,
+  input  logic [3:0]          cfg_fly_limit,
+  input  logic [3:0]          mk_valid,
+  input  logic [4*POS_W-1:0]  mk_pos,
+  input  logic [51:0]         st_corr,
+  input  logic [99:0]         st_var,
+  output logic                rd_start,
+  output logic [4*POS_W-1:0]  rd_pos,
+  output logic                wt_load,
+  output logic [3:0]          ws_valid,
+  output logic [4*SLOT_W-1:0] ws_slot,
+  output logic [51:0]         ws_corr,
+  output logic [99:0]         ws_var,
+  output logic                wc_valid,
+  // the grade's port stays a scalar, as in its released netlists
+`ifdef MRC_D2K
+  output logic [SLOT_W-1:0]   wc_slot,
+`else
+  output logic                wc_slot,
+`endif
+  output logic [3:0]          wc_lock,
+  output logic [3:0]          wc_accept,
+  output logic [7:0]          lock_state,
+  output logic                running,
+  output logic [31:0]         frames_read,
+  output logic [31:0]         frames_dropped,
+  output logic [4*POS_W-1:0]  marker_pos,
+  output logic                frame_tick
 );
 
   // checks start at the first reset, because the state is random at power-up
@@ -46,24 +51,31 @@ module mrc_align_ctrl (
   localparam int L_ALIGN = 384;
   localparam int LAT_MAX = 64;
 
+  // field widths
+  localparam int KEY_W = POS_W - 1;
+  localparam int AGE_W = POS_W + 1;
+  localparam int DIST_W = POS_W + 2;
+  localparam int OFFSET_W = POS_W + 2;
+  localparam int TIME_W = POS_W + 3;
+
   // The decision is due 64 symbols before the read start. It is registered, so its
   // threshold on the timeline is one cycle (two symbols) earlier.
-  localparam logic signed [12:0] DECIDE_OFFSET = 13'(L_ALIGN - LAT_MAX - 2);
+  localparam logic signed [OFFSET_W-1:0] DECIDE_OFFSET = OFFSET_W'(L_ALIGN - LAT_MAX - 2);
   localparam int READ_DELAY = LAT_MAX / 2;
 
   // phase registers
 
-  logic [10:0] sym_now;
-  logic        half_phase;
-  logic [1:0]  qtr_phase;
+  logic [POS_W-1:0] sym_now;
+  logic             half_phase;
+  logic [1:0]       qtr_phase;
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
-      sym_now <= 11'h7ff;
+      sym_now <= '1;
       half_phase <= 1'b0;
       qtr_phase <= 2'd0;
     end else begin
-      sym_now <= sym_now + 11'd2;
+      sym_now <= sym_now + POS_W'(2);
       half_phase <= ~half_phase;
       qtr_phase <= qtr_phase + 2'd1;
     end
@@ -79,23 +91,23 @@ module mrc_align_ctrl (
 
   // timeline and decision state, shared by the channels
 
-  logic               decide;
-  logic               pending_slot;
-  logic signed [13:0] timeline;
-  logic [3:0]         in_lock;
+  logic                     decide;
+  logic [SLOT_W-1:0]        pending_slot;
+  logic signed [TIME_W-1:0] timeline;
+  logic [3:0]               in_lock;
 
   // channel pipelines
 
-  logic [1:0]         state [4];
-  logic               late [4];
-  logic signed [12:0] late_offset [4];
-  logic               slot_present [2][4];
-  logic               slot_accept [2][4];
-  logic [10:0]        slot_pos [2][4];
-  logic signed [12:0] slot_offset [2][4];
-  logic [12:0]        establish_dist [4];
-  logic [10:0]        establish_delay [4];
-  logic [3:0]         establish_request;
+  logic [1:0]                 state [4];
+  logic                       late [4];
+  logic signed [OFFSET_W-1:0] late_offset [4];
+  logic                       slot_present [SLOTS][4];
+  logic                       slot_accept [SLOTS][4];
+  logic [POS_W-1:0]           slot_pos [SLOTS][4];
+  logic signed [OFFSET_W-1:0] slot_offset [SLOTS][4];
+  logic [DIST_W-1:0]          establish_dist [4];
+  logic [POS_W-1:0]           establish_delay [4];
+  logic [3:0]                 establish_request;
 
   for (genvar k = 0; k < 4; k++) begin : g_chan
 
@@ -103,11 +115,11 @@ module mrc_align_ctrl (
     // The event fields matter only with in_valid, so they load on the partition's mk_valid
     // alone.
 
-    logic        in_valid;
-    logic        clk_marker;
-    logic [10:0] in_pos;
-    logic [12:0] in_corr;
-    logic [24:0] in_var;
+    logic             in_valid;
+    logic             clk_marker;
+    logic [POS_W-1:0] in_pos;
+    logic [12:0]      in_corr;
+    logic [24:0]      in_var;
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
@@ -130,7 +142,7 @@ module mrc_align_ctrl (
         in_corr <= '0;
         in_var <= '0;
       end else begin
-        in_pos <= mk_pos[11*k +: 11];
+        in_pos <= mk_pos[POS_W*k +: POS_W];
         in_corr <= st_corr[13*k +: 13];
         in_var <= st_var[25*k +: 25];
       end
@@ -138,20 +150,20 @@ module mrc_align_ctrl (
 
     // lock state machine
 
-    logic [10:0] expected;
-    logic [9:0]  miss_key;
-    logic [3:0]  misses;
-    logic        key_hit;
-    logic        match;
-    logic        miss;
-    logic [3:0]  misses_next;
-    logic        give_up;
-    logic        track_start;
-    logic        track_step;
+    logic [POS_W-1:0] expected;
+    logic [KEY_W-1:0] miss_key;
+    logic [3:0]       misses;
+    logic             key_hit;
+    logic             match;
+    logic             miss;
+    logic [3:0]       misses_next;
+    logic             give_up;
+    logic             track_start;
+    logic             track_step;
 
     // A miss is declared when the age of the expected marker first reaches 64 symbols. The
-    // key holds bits 10:1 of expected + 64, which sym_now (always odd) meets at age 64 or 65.
-    assign key_hit = sym_now[10:1] == miss_key;
+    // key holds the bits above bit 0 of expected + 64, which sym_now (always odd) meets at age 64 or 65.
+    assign key_hit = sym_now[POS_W-1:1] == miss_key;
     assign match = in_valid && state[k] != SEARCH && in_pos == expected;
     assign miss = state[k] != SEARCH && !match && key_hit;
     assign misses_next = misses + 4'd1;
@@ -202,8 +214,8 @@ module mrc_align_ctrl (
     // expected marker and its request position
     // Every load follows an event or a key hit, so the gate opens on those and the lock state
     // still selects inside the bank.
-    logic        clk_track;
-    logic [10:0] request_pos;
+    logic             clk_track;
+    logic [POS_W-1:0] request_pos;
 
     mrc_clock_gate u_gate_track (
       .clk         (clk_smp),
@@ -220,11 +232,11 @@ module mrc_align_ctrl (
       end else begin
         request_pos <= expected;
         if (track_start) begin
-          expected <= in_pos + 11'(FRAME);
-          miss_key <= 10'((in_pos + 11'(FRAME + LAT_MAX)) >> 1);
+          expected <= in_pos + POS_W'(FRAME);
+          miss_key <= KEY_W'((in_pos + POS_W'(FRAME + LAT_MAX)) >> 1);
         end else if (track_step) begin
-          expected <= expected + 11'(FRAME);
-          miss_key <= miss_key + 10'(HALF_FRAME);
+          expected <= expected + POS_W'(FRAME);
+          miss_key <= miss_key + KEY_W'(HALF_FRAME);
         end
       end
     end
@@ -249,11 +261,11 @@ module mrc_align_ctrl (
       if (!rst_n) begin
         ws_corr[13*k +: 13] <= '0;
         ws_var[25*k +: 25] <= '0;
-        marker_pos[11*k +: 11] <= '0;
+        marker_pos[POS_W*k +: POS_W] <= '0;
       end else if (chan_on[k] && match) begin
         ws_corr[13*k +: 13] <= in_corr;
         ws_var[25*k +: 25] <= in_var;
-        marker_pos[11*k +: 11] <= in_pos;
+        marker_pos[POS_W*k +: POS_W] <= in_pos;
       end
     end
 
@@ -274,12 +286,12 @@ module mrc_align_ctrl (
 
     // age and distance
 
-    logic [10:0] age_now;
-    logic        aged_valid;
-    logic        aged_accept;
-    logic [10:0] aged_pos;
-    logic [11:0] aged_age;
-    logic [12:0] distance;
+    logic [POS_W-1:0]  age_now;
+    logic              aged_valid;
+    logic              aged_accept;
+    logic [POS_W-1:0]  aged_pos;
+    logic [AGE_W-1:0]  aged_age;
+    logic [DIST_W-1:0] distance;
 
     // aged_age is the age two cycles later, when the timeline is compared
     // From here to the pairing each stage's fields load only behind a valid request.
@@ -310,24 +322,24 @@ module mrc_align_ctrl (
       end else begin
         aged_accept <= request_accept;
         aged_pos <= request_pos;
-        aged_age <= {1'b0, age_now} + 12'd4;
+        aged_age <= {1'b0, age_now} + AGE_W'(4);
       end
     end
 
     // distance = age + D_k, the timeline value that puts this marker at the frame origin
-    assign distance = {1'b0, aged_age} + {2'b00, cfg_delay[11*k +: 11]};
+    assign distance = {1'b0, aged_age} + {2'b00, cfg_delay[POS_W*k +: POS_W]};
     assign establish_request[k] = aged_valid && aged_accept && in_lock[k] && !running;
     assign establish_dist[k] = distance;
-    assign establish_delay[k] = cfg_delay[11*k +: 11];
+    assign establish_delay[k] = cfg_delay[POS_W*k +: POS_W];
 
     // timeline difference
 
-    logic        stamp_valid;
-    logic        clk_aged;
-    logic        stamp_accept;
-    logic [10:0] stamp_pos;
-    logic [11:0] stamp_age;
-    logic [12:0] stamp_dist;
+    logic              stamp_valid;
+    logic              clk_aged;
+    logic              stamp_accept;
+    logic [POS_W-1:0]  stamp_pos;
+    logic [AGE_W-1:0]  stamp_age;
+    logic [DIST_W-1:0] stamp_dist;
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
@@ -358,12 +370,12 @@ module mrc_align_ctrl (
       end
     end
 
-    logic               pair_valid;
-    logic               pair_accept;
-    logic [10:0]        pair_pos;
-    logic               pair_shifted;
-    logic signed [13:0] pair_frame_dist;
-    logic signed [13:0] pair_origin_dist;
+    logic                     pair_valid;
+    logic                     pair_accept;
+    logic [POS_W-1:0]         pair_pos;
+    logic                     pair_shifted;
+    logic signed [TIME_W-1:0] pair_frame_dist;
+    logic signed [TIME_W-1:0] pair_origin_dist;
 
     // frame_dist = T_m - D_k and origin_dist = T_m, both from the pending frame's origin
     logic clk_stamp;
@@ -401,39 +413,39 @@ module mrc_align_ctrl (
 
     // pairing to the nearest frame
 
-    logic signed [2:0]  frame_class;
-    logic               class_valid;
-    logic signed [13:0] offset_wide;
-    logic signed [12:0] offset;
-    logic signed [2:0]  frame_rel;
-    logic               frame_slot;
-    logic               store;
-    logic               mark_late;
+    logic signed [2:0]          frame_class;
+    logic                       class_valid;
+    logic signed [TIME_W-1:0]   offset_wide;
+    logic signed [OFFSET_W-1:0] offset;
+    logic signed [2:0]          frame_rel;
+    logic [SLOT_W-1:0]          frame_slot;
+    logic                       store;
+    logic                       mark_late;
 
     always_comb begin
       class_valid = 1'b1;
       frame_class = 3'sd0;
       offset_wide = pair_origin_dist;
-      if (pair_frame_dist < -14'sd1584) begin
+      if (pair_frame_dist < TIME_W'(-1584)) begin
         class_valid = 1'b0;
-      end else if (pair_frame_dist < -14'sd528) begin
+      end else if (pair_frame_dist < TIME_W'(-528)) begin
         frame_class = -3'sd1;
-        offset_wide = pair_origin_dist + 14'sd1056;
-      end else if (pair_frame_dist < 14'sd528) begin
+        offset_wide = pair_origin_dist + TIME_W'(1056);
+      end else if (pair_frame_dist < TIME_W'(528)) begin
         frame_class = 3'sd0;
-      end else if (pair_frame_dist < 14'sd1584) begin
+      end else if (pair_frame_dist < TIME_W'(1584)) begin
         frame_class = 3'sd1;
-        offset_wide = pair_origin_dist - 14'sd1056;
-      end else if (pair_frame_dist < 14'sd2640) begin
+        offset_wide = pair_origin_dist - TIME_W'(1056);
+      end else if (pair_frame_dist < TIME_W'(2640)) begin
         frame_class = 3'sd2;
-        offset_wide = pair_origin_dist - 14'sd2112;
+        offset_wide = pair_origin_dist - TIME_W'(2112);
       end else begin
         class_valid = 1'b0;
       end
     end
 
     // frame_rel counts from the frame that is pending after this edge
-    assign offset = offset_wide[12:0];
+    assign offset = offset_wide[OFFSET_W-1:0];
     assign frame_rel = frame_class - {2'b00, pair_shifted} - {2'b00, decide};
     assign frame_slot = pending_slot ^ pair_shifted ^ frame_class[0];
     assign store = pair_valid && running && class_valid && (frame_rel == 3'sd0 || frame_rel == 3'sd1);
@@ -441,10 +453,11 @@ module mrc_align_ctrl (
 
     // frame slots
 
-    logic clear_slot [2];
+    logic clear_slot [SLOTS];
 
-    assign clear_slot[0] = decide && (pending_slot == 1'b0 || !(|in_lock));
-    assign clear_slot[1] = decide && (pending_slot == 1'b1 || !(|in_lock));
+    for (genvar s = 0; s < SLOTS; s++) begin : g_clear
+      assign clear_slot[s] = decide && (pending_slot == SLOT_W'(s) || !(|in_lock));
+    end
 
     // Positions and offsets load only on a paired marker, so their gate opens on pair_valid and
     // the slot decision stays in the logic.
@@ -457,7 +470,7 @@ module mrc_align_ctrl (
       .gclk        (clk_pair)
     );
 
-    for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       logic slot_store;
 
       assign slot_store = store && frame_slot == s && !(decide && !(|in_lock));
@@ -516,11 +529,11 @@ module mrc_align_ctrl (
       if (!rst_n) begin
         stats_pending <= 1'b0;
         ws_valid[k] <= 1'b0;
-        ws_slot[k] <= 1'b0;
+        ws_slot[SLOT_W*k +: SLOT_W] <= '0;
       end else begin
         if (store && pair_accept && !(decide && !(|in_lock))) begin
           stats_pending <= 1'b1;
-          ws_slot[k] <= frame_slot;
+          ws_slot[SLOT_W*k +: SLOT_W] <= frame_slot;
         end else if (stats_pending && qtr_phase == 2'd0) begin
           stats_pending <= 1'b0;
         end
@@ -536,20 +549,20 @@ module mrc_align_ctrl (
 
     ws_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(ws_valid[k]) |-> qtr_phase == 2'd1);
     ws_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) ws_valid[k] && qtr_phase == 2'd0 |=> !ws_valid[k]);
-    ws_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) ws_valid[k] |-> $stable({ws_slot[k], ws_corr[13*k +: 13], ws_var[25*k +: 25]}));
+    ws_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) ws_valid[k] |-> $stable({ws_slot[SLOT_W*k +: SLOT_W], ws_corr[13*k +: 13], ws_var[25*k +: 25]}));
 
   end
 
   // timeline
 
-  logic               establish;
-  logic [1:0]         establish_index;
-  logic [2:0]         busy;
-  logic signed [12:0] read_base;
-  logic signed [12:0] decide_threshold;
-  logic signed [13:0] threshold_wide;
+  logic                       establish;
+  logic [1:0]                 establish_index;
+  logic [2:0]                 busy;
+  logic signed [OFFSET_W-1:0] read_base;
+  logic signed [OFFSET_W-1:0] decide_threshold;
+  logic signed [TIME_W-1:0]   threshold_wide;
 
-  assign threshold_wide = {decide_threshold[12], decide_threshold};
+  assign threshold_wide = {decide_threshold[OFFSET_W-1], decide_threshold};
 
   always_comb begin
     establish_index = 2'd0;
@@ -566,20 +579,20 @@ module mrc_align_ctrl (
     if (!rst_n) begin
       running <= 1'b0;
       timeline <= '0;
-      pending_slot <= 1'b0;
+      pending_slot <= '0;
       decide <= 1'b0;
       busy <= '0;
     end else begin
       if (establish) begin
         running <= 1'b1;
         timeline <= signed'({1'b0, establish_dist[establish_index]});
-        pending_slot <= 1'b0;
+        pending_slot <= '0;
       end else if (running && decide) begin
         running <= |in_lock;
-        timeline <= timeline + 14'sd2 - 14'sd1056;
+        timeline <= timeline + TIME_W'(2) - TIME_W'(FRAME);
         pending_slot <= ~pending_slot;
       end else if (running) begin
-        timeline <= timeline + 14'sd2;
+        timeline <= timeline + TIME_W'(2);
       end
       decide <= running && !establish && !decide && busy == 3'd0 && timeline >= threshold_wide;
       if (decide) begin
@@ -592,13 +605,46 @@ module mrc_align_ctrl (
 
   // decision, first stage: snapshot of the pending slot
 
-  logic               snap_idle;
-  logic               snap_slot;
-  logic [3:0]         snap_present;
-  logic [3:0]         snap_accept;
-  logic [3:0]         snap_candidate;
-  logic signed [12:0] snap_offset [4];
-  logic [10:0]        snap_pos [4];
+  logic                       snap_idle;
+  logic [SLOT_W-1:0]          snap_slot;
+  logic [3:0]                 snap_present;
+  logic [3:0]                 snap_accept;
+  logic [3:0]                 snap_candidate;
+  logic signed [OFFSET_W-1:0] snap_offset [4];
+  logic [POS_W-1:0]           snap_pos [4];
+
+  // entries of the pending slot
+  // With three slots a plain index could point past the last one, so D2K selects by compare.
+  logic                       pending_present [4];
+  logic                       pending_accept [4];
+  logic [POS_W-1:0]           pending_pos [4];
+  logic signed [OFFSET_W-1:0] pending_offset [4];
+
+  if (SLOTS == 2 ** SLOT_W) begin : g_pending_index
+    for (genvar k = 0; k < 4; k++) begin : g_chan
+      assign pending_present[k] = slot_present[pending_slot][k];
+      assign pending_accept[k] = slot_accept[pending_slot][k];
+      assign pending_pos[k] = slot_pos[pending_slot][k];
+      assign pending_offset[k] = slot_offset[pending_slot][k];
+    end
+  end else begin : g_pending_select
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        pending_present[k] = slot_present[0][k];
+        pending_accept[k] = slot_accept[0][k];
+        pending_pos[k] = slot_pos[0][k];
+        pending_offset[k] = slot_offset[0][k];
+        for (int s = 1; s < SLOTS; s++) begin
+          if (pending_slot == SLOT_W'(s)) begin
+            pending_present[k] = slot_present[s][k];
+            pending_accept[k] = slot_accept[s][k];
+            pending_pos[k] = slot_pos[s][k];
+            pending_offset[k] = slot_offset[s][k];
+          end
+        end
+      end
+    end
+  end
 
   logic clk_decide;
 
@@ -612,7 +658,7 @@ module mrc_align_ctrl (
   always_ff @(posedge clk_decide or negedge rst_n) begin
     if (!rst_n) begin
       snap_idle <= 1'b1;
-      snap_slot <= 1'b0;
+      snap_slot <= '0;
       snap_present <= '0;
       snap_accept <= '0;
       snap_candidate <= '0;
@@ -624,16 +670,16 @@ module mrc_align_ctrl (
       snap_idle <= !(|in_lock);
       snap_slot <= pending_slot;
       for (int k = 0; k < 4; k++) begin
-        snap_present[k] <= in_lock[k] && slot_present[pending_slot][k];
-        snap_accept[k] <= in_lock[k] && slot_present[pending_slot][k] && slot_accept[pending_slot][k];
-        snap_candidate[k] <= in_lock[k] && (slot_present[pending_slot][k] || late[k]);
-        snap_pos[k] <= slot_pos[pending_slot][k];
-        if (!slot_present[pending_slot][k]) begin
+        snap_present[k] <= in_lock[k] && pending_present[k];
+        snap_accept[k] <= in_lock[k] && pending_present[k] && pending_accept[k];
+        snap_candidate[k] <= in_lock[k] && (pending_present[k] || late[k]);
+        snap_pos[k] <= pending_pos[k];
+        if (!pending_present[k]) begin
           snap_offset[k] <= late_offset[k];
-        end else if (late[k] && late_offset[k] > slot_offset[pending_slot][k]) begin
+        end else if (late[k] && late_offset[k] > pending_offset[k]) begin
           snap_offset[k] <= late_offset[k];
         end else begin
-          snap_offset[k] <= slot_offset[pending_slot][k];
+          snap_offset[k] <= pending_offset[k];
         end
       end
     end
@@ -641,10 +687,10 @@ module mrc_align_ctrl (
 
   // latest offset over the channels
 
-  logic               pair_max_valid [2];
-  logic signed [12:0] pair_max [2];
-  logic               latest_valid;
-  logic signed [12:0] latest;
+  logic                       pair_max_valid [2];
+  logic signed [OFFSET_W-1:0] pair_max [2];
+  logic                       latest_valid;
+  logic signed [OFFSET_W-1:0] latest;
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
@@ -721,7 +767,7 @@ module mrc_align_ctrl (
   always_ff @(posedge clk_base or negedge rst_n) begin
     if (!rst_n) begin
       read_base <= '0;
-      decide_threshold <= 13'sd4095;
+      decide_threshold <= OFFSET_W'(2 ** (OFFSET_W - 1) - 1);
     end else if (establish) begin
       read_base <= signed'({2'b00, establish_delay[establish_index]});
       decide_threshold <= signed'({2'b00, establish_delay[establish_index]}) + DECIDE_OFFSET;
@@ -763,7 +809,7 @@ module mrc_align_ctrl (
     if (!rst_n) begin
       frames_read <= '0;
       rd_pos <= '0;
-      wc_slot <= 1'b0;
+      wc_slot <= '0;
       wc_lock <= '0;
       wc_accept <= '0;
     end else begin
@@ -772,7 +818,7 @@ module mrc_align_ctrl (
       wc_lock <= snap_present;
       wc_accept <= snap_accept;
       for (int k = 0; k < 4; k++) begin
-        rd_pos[11*k +: 11] <= snap_present[k] ? snap_pos[k] + 11'd1 : 11'd0;
+        rd_pos[POS_W*k +: POS_W] <= snap_present[k] ? snap_pos[k] + POS_W'(1) : POS_W'(0);
       end
     end
   end

@@ -1,18 +1,23 @@
-module mrc_weight_engine (
-  input  logic        clk_qtr,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [2:0]  cfg_smooth,
-  input  logic        cfg_weight_hold,
-  input  logic [3:0]  ws_valid,
-  input  logic [3:0]  ws_slot,
-  input  logic [51:0] ws_corr,
-  input  logic [99:0] ws_var,
-  input  logic        wc_valid,
-  input  logic        wc_slot,
-  input  logic [3:0]  wc_lock,
-  input  logic [3:0]  wc_accept,
-  output logic [47:0] weight
+module mrc_weight_engine import mrc_pkg::*; (
+  input  logic                clk_qtr,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic [2:0]          cfg_smooth,
+  input  logic                cfg_weight_hold,
+  input  logic [3:0]          ws_valid,
+  input  logic [4*SLOT_W-1:0] ws_slot,
+  input  logic [51:0]         ws_corr,
+  input  logic [99:0]         ws_var,
+  input  logic                wc_valid,
+  // the grade's port stays a scalar, as in its released netlists
+`ifdef MRC_D2K
+  input  logic [SLOT_W-1:0]   wc_slot,
+`else
+  input  logic                wc_slot,
+`endif
+  input  logic [3:0]          wc_lock,
+  input  logic [3:0]          wc_accept,
+  output logic [47:0]         weight
 );
 
   // checks start at the first reset, because the state is random at power-up
@@ -30,13 +35,13 @@ module mrc_weight_engine (
   // each event is taken on the first edge that sees its valid high. The
   // statistics are registered without logic on that edge and used one cycle
   // later, which keeps the crossing paths short.
-  logic [3:0]  stats_seen;
-  logic [3:0]  stats_start;
-  logic [3:0]  stats_slot;
-  logic [51:0] stats_corr;
-  logic [99:0] stats_var;
-  logic        commit_seen;
-  logic        commit_start;
+  logic [3:0]          stats_seen;
+  logic [3:0]          stats_start;
+  logic [4*SLOT_W-1:0] stats_slot;
+  logic [51:0]         stats_corr;
+  logic [99:0]         stats_var;
+  logic                commit_seen;
+  logic                commit_start;
 
   assign commit_start = wc_valid & ~commit_seen;
 
@@ -61,16 +66,16 @@ module mrc_weight_engine (
   // commit capture
   // While CTRL.weight_hold is set, a commit is dropped on the edge that sees it start, so it is
   // taken whole or not at all and nothing of it reaches the smoothing state.
-  logic       commit;
-  logic       commit_slot;
-  logic [3:0] commit_lock;
-  logic [3:0] commit_accept;
-  logic [2:0] commit_shift;
+  logic              commit;
+  logic [SLOT_W-1:0] commit_slot;
+  logic [3:0]        commit_lock;
+  logic [3:0]        commit_accept;
+  logic [2:0]        commit_shift;
 
   always_ff @(posedge clk_qtr or negedge rst_n) begin
     if (!rst_n) begin
       commit <= 1'b0;
-      commit_slot <= 1'b0;
+      commit_slot <= '0;
       commit_lock <= '0;
       commit_accept <= '0;
       commit_shift <= '0;
@@ -103,18 +108,18 @@ module mrc_weight_engine (
     // step 0 checks the range: C = 0 gives 0, and 8C >= S means the quotient
     // C * 2^15 / S is at least 4096 (this also covers S = 0), so it saturates.
     // otherwise 8C < S and steps 1 to 12 produce one quotient bit each.
-    logic        busy;
-    logic [3:0]  step;
-    logic [23:0] remainder;
-    logic [24:0] divisor;
-    logic [10:0] quotient;
-    logic        target_slot;
-    logic [25:0] operand;
-    logic [25:0] difference;
-    logic        fits;
-    logic        zero;
-    logic        finish;
-    logic [11:0] result;
+    logic              busy;
+    logic [3:0]        step;
+    logic [23:0]       remainder;
+    logic [24:0]       divisor;
+    logic [10:0]       quotient;
+    logic [SLOT_W-1:0] target_slot;
+    logic [25:0]       operand;
+    logic [25:0]       difference;
+    logic              fits;
+    logic              zero;
+    logic              finish;
+    logic [11:0]       result;
 
     assign operand = (step == 4'd0) ? {2'b00, remainder} : {1'b0, remainder, 1'b0};
     assign difference = operand - {1'b0, divisor};
@@ -157,10 +162,10 @@ module mrc_weight_engine (
     always_ff @(posedge clk_operand or negedge rst_n) begin
       if (!rst_n) begin
         divisor <= '0;
-        target_slot <= 1'b0;
+        target_slot <= '0;
       end else begin
         divisor <= stats_var[25*channel +: 25];
-        target_slot <= stats_slot[channel];
+        target_slot <= stats_slot[SLOT_W*channel +: SLOT_W];
       end
     end
 
@@ -189,14 +194,14 @@ module mrc_weight_engine (
     // staging per frame slot
     // a commit clears the slot it reads. A quotient that lands on the same
     // edge for the same slot is late for that frame and is not kept.
-    logic [11:0] staged_weight [2];
-    logic [1:0]  staged_valid;
+    logic [11:0]      staged_weight [SLOTS];
+    logic [SLOTS-1:0] staged_valid;
 
     always_ff @(posedge clk_qtr or negedge rst_n) begin
       if (!rst_n) begin
         staged_valid <= '0;
       end else begin
-        for (int slot = 0; slot < 2; slot++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
           if (commit && commit_slot == slot) begin
             staged_valid[slot] <= 1'b0;
           end else if (finish && target_slot == slot) begin
@@ -208,7 +213,7 @@ module mrc_weight_engine (
 
     // A slot's weight can load only while a division for that slot runs, so its gate opens on
     // busy and the slot, and the load itself still waits for finish.
-    for (genvar slot = 0; slot < 2; slot++) begin : g_stage
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage
       logic stage_enable;
       logic clk_stage;
 
@@ -241,8 +246,22 @@ module mrc_weight_engine (
     logic [19:0]        state_next;
     logic [11:0]        channel_weight;
 
-    assign new_weight = staged_weight[commit_slot];
-    assign new_valid = staged_valid[commit_slot];
+    // With three slots a plain index could point past the last one, so D2K selects by compare.
+    if (SLOTS == 2 ** SLOT_W) begin : g_commit_index
+      assign new_weight = staged_weight[commit_slot];
+      assign new_valid = staged_valid[commit_slot];
+    end else begin : g_commit_select
+      always_comb begin
+        new_weight = staged_weight[0];
+        new_valid = staged_valid[0];
+        for (int slot = 1; slot < SLOTS; slot++) begin
+          if (commit_slot == SLOT_W'(slot)) begin
+            new_weight = staged_weight[slot];
+            new_valid = staged_valid[slot];
+          end
+        end
+      end
+    end
     assign error = $signed({1'b0, new_weight, 8'd0}) - $signed({1'b0, state});
     assign correction = error >>> commit_shift;
     assign blended = state + correction[19:0];
