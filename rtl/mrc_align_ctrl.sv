@@ -422,12 +422,17 @@ module mrc_align_ctrl import mrc_pkg::*; (
     logic                       store;
     logic                       mark_late;
 
+    // The classes reach one frame past the last stored one, because pair_frame_dist counts from
+    // the frame that was pending before a decision in this cycle or the one before.
     always_comb begin
       class_valid = 1'b1;
       frame_class = 3'sd0;
       offset_wide = pair_origin_dist;
-      if (pair_frame_dist < TIME_W'(-1584)) begin
+      if (pair_frame_dist < TIME_W'(D2K ? -2640 : -1584)) begin
         class_valid = 1'b0;
+      end else if (D2K && pair_frame_dist < TIME_W'(-1584)) begin
+        frame_class = -3'sd2;
+        offset_wide = pair_origin_dist + TIME_W'(2112);
       end else if (pair_frame_dist < TIME_W'(-528)) begin
         frame_class = -3'sd1;
         offset_wide = pair_origin_dist + TIME_W'(1056);
@@ -439,6 +444,9 @@ module mrc_align_ctrl import mrc_pkg::*; (
       end else if (pair_frame_dist < TIME_W'(2640)) begin
         frame_class = 3'sd2;
         offset_wide = pair_origin_dist - TIME_W'(2112);
+      end else if (D2K && pair_frame_dist < TIME_W'(3696)) begin
+        frame_class = 3'sd3;
+        offset_wide = pair_origin_dist - TIME_W'(3168);
       end else begin
         class_valid = 1'b0;
       end
@@ -447,9 +455,21 @@ module mrc_align_ctrl import mrc_pkg::*; (
     // frame_rel counts from the frame that is pending after this edge
     assign offset = offset_wide[OFFSET_W-1:0];
     assign frame_rel = frame_class - {2'b00, pair_shifted} - {2'b00, decide};
-    assign frame_slot = pending_slot ^ pair_shifted ^ frame_class[0];
-    assign store = pair_valid && running && class_valid && (frame_rel == 3'sd0 || frame_rel == 3'sd1);
-    assign mark_late = pair_valid && running && class_valid && frame_rel == -3'sd1;
+    assign store = pair_valid && running && class_valid && (frame_rel == 3'sd0 || frame_rel == 3'sd1 || (D2K && frame_rel == 3'sd2));
+    assign mark_late = pair_valid && running && class_valid && (frame_rel == -3'sd1 || (D2K && frame_rel == -3'sd2));
+
+    // slot of the marker's frame, f mod SLOTS
+    if (SLOTS == 2) begin : g_slot_parity
+      assign frame_slot = pending_slot ^ pair_shifted ^ frame_class[0];
+    end else begin : g_slot_count
+      logic [2:0] class_index;
+      logic [3:0] slot_sum;
+
+      // slot_sum = pending_slot - pair_shifted + frame_class + 3, never negative
+      assign class_index = frame_class + 3'sd2;
+      assign slot_sum = {2'b00, pending_slot} + {1'b0, class_index} + {3'b000, !pair_shifted};
+      assign frame_slot = SLOT_W'(slot_sum % 4'd3);
+    end
 
     // frame slots
 
@@ -575,6 +595,15 @@ module mrc_align_ctrl import mrc_pkg::*; (
 
   assign establish = |establish_request;
 
+  // slot of the frame after the pending one
+  logic [SLOT_W-1:0] slot_after;
+
+  if (SLOTS == 2) begin : g_pending_toggle
+    assign slot_after = ~pending_slot;
+  end else begin : g_pending_count
+    assign slot_after = (pending_slot == SLOT_W'(SLOTS - 1)) ? '0 : pending_slot + 1'b1;
+  end
+
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -590,7 +619,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
       end else if (running && decide) begin
         running <= |in_lock;
         timeline <= timeline + TIME_W'(2) - TIME_W'(FRAME);
-        pending_slot <= ~pending_slot;
+        pending_slot <= slot_after;
       end else if (running) begin
         timeline <= timeline + TIME_W'(2);
       end
