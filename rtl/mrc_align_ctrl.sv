@@ -757,6 +757,8 @@ module mrc_align_ctrl import mrc_pkg::*; (
   logic       apply;
   logic       frame_read;
   logic       frame_drop;
+  logic       snap_timely;
+  logic       frame_missed;
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
@@ -765,12 +767,71 @@ module mrc_align_ctrl import mrc_pkg::*; (
       frame_drop <= 1'b0;
     end else begin
       apply_step <= {apply_step[2:0], decide};
-      frame_read <= apply_step[2] && !snap_idle && (|snap_present) && latest_valid && latest == read_base;
+      frame_read <= apply_step[2] && !snap_idle && (|snap_present) && latest_valid && latest == read_base && snap_timely;
       frame_drop <= apply_step[2] && !snap_idle && latest_valid && latest != read_base;
     end
   end
 
   assign apply = apply_step[3];
+
+  // read timing in D2K
+  // A frame that would be read is dropped instead when its decision came after the cycle in
+  // which the timeline first reached the threshold, or when its nominal read start lies less
+  // than a frame after that of the last frame read. Otherwise a fall of the read offset by more
+  // than about a frame would cut a read short or start it late.
+  if (D2K) begin : g_read_timing
+    localparam logic signed [OFFSET_W-1:0] NO_READ = {1'b1, {(OFFSET_W - 1){1'b0}}};
+
+    logic                       decide_on_time;
+    logic signed [OFFSET_W-1:0] last_read_base;
+    logic                       spacing_ok;
+    logic                       clk_spacing;
+
+    always_ff @(posedge clk_smp or negedge rst_n) begin
+      if (!rst_n) begin
+        decide_on_time <= 1'b0;
+        frame_missed <= 1'b0;
+      end else begin
+        decide_on_time <= timeline < threshold_wide + TIME_W'(2);
+        frame_missed <= apply_step[2] && !snap_idle && (|snap_present) && latest_valid && latest == read_base && !snap_timely;
+      end
+    end
+
+    always_ff @(posedge clk_decide or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_timely <= 1'b0;
+      end else begin
+        snap_timely <= decide_on_time && spacing_ok;
+      end
+    end
+
+    // read base of the last frame read, counted from the pending frame's origin
+    // Every offset is at least -528, so below -1584 the check always passes and the register
+    // stops moving.
+    assign spacing_ok = last_read_base + OFFSET_W'(FRAME) <= read_base;
+
+    mrc_clock_gate u_gate_spacing (
+      .clk         (clk_smp),
+      .enable      (establish || decide || frame_read || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_spacing)
+    );
+
+    always_ff @(posedge clk_spacing or negedge rst_n) begin
+      if (!rst_n) begin
+        last_read_base <= NO_READ;
+      end else if (establish) begin
+        last_read_base <= NO_READ;
+      end else if (frame_read) begin
+        last_read_base <= read_base - OFFSET_W'(FRAME);
+      end else if (decide && last_read_base > OFFSET_W'(-1584)) begin
+        last_read_base <= last_read_base - OFFSET_W'(FRAME);
+      end
+    end
+  end else begin : g_read_always
+    assign snap_timely = 1'b1;
+    assign frame_missed = 1'b0;
+  end
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
@@ -811,7 +872,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
 
   mrc_clock_gate u_gate_drop (
     .clk         (clk_smp),
-    .enable      (frame_drop || !rst_n),
+    .enable      (frame_drop || frame_missed || !rst_n),
     .test_enable (scan_en),
     .gclk        (clk_drop)
   );
