@@ -96,6 +96,9 @@ module mrc_align_ctrl import mrc_pkg::*; (
   logic signed [TIME_W-1:0] timeline;
   logic [3:0]               in_lock;
 
+  // number of the pending frame since the timeline was established, for the checks only
+  int pending_frame;
+
   // channel pipelines
 
   logic [1:0]                 state [4];
@@ -517,6 +520,20 @@ module mrc_align_ctrl import mrc_pkg::*; (
           slot_offset[s][k] <= offset;
         end
       end
+
+      // frame of the entry, for the checks only
+      int entry_frame;
+
+      always @(posedge clk_smp) begin
+        if (slot_store) begin
+          entry_frame <= pending_frame + int'(decide) + int'(frame_rel);
+        end
+      end
+
+      // The pending slot takes only markers of its own frame, and on the decision edge only those
+      // of the frame that reuses it, so the snapshot holds the decided frame alone.
+      slot_store_pending: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) slot_store && pending_slot == SLOT_W'(s) |-> frame_rel == (decide ? 3'(SLOTS - 1) : 3'd0));
+      slot_entry_decided: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) decide && pending_slot == SLOT_W'(s) && slot_present[s][k] |-> entry_frame == pending_frame);
     end
 
     logic late_store;
@@ -953,6 +970,37 @@ module mrc_align_ctrl import mrc_pkg::*; (
       end
     end
   end
+
+  // frame numbers and read spacing, for the checks only
+
+  bit rd_start_before;
+  bit read_seen;
+  int read_gap;
+
+  always @(posedge clk_smp) begin
+    if (establish) begin
+      pending_frame <= 0;
+    end else if (running && decide) begin
+      pending_frame <= pending_frame + 1;
+    end
+    rd_start_before <= rd_start;
+    if (rd_start && !rd_start_before) begin
+      read_gap <= 1;
+    end else if (read_gap < FRAME / 2) begin
+      read_gap <= read_gap + 1;
+    end
+    if (!rst_n || establish) begin
+      read_seen <= 1'b0;
+    end else if (rd_start && !rd_start_before) begin
+      read_seen <= 1'b1;
+    end
+  end
+
+  // Every read starts within 3 symbols after its nominal start, the timeline value of
+  // 1056 f + R_run, so no decision of a frame read was held back. Read starts since the timeline
+  // was established lie at least a frame (528 cycles) apart.
+  read_on_time: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) |-> int'(timeline) - int'(read_base) - (L_ALIGN - FRAME) inside {[0:3]});
+  read_spacing: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) && read_seen |-> read_gap >= FRAME / 2);
 
   // event holding rules: rd_start spans one clk_half cycle, ws_ and wc_ one clk_qtr cycle
 
