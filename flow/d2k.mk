@@ -14,3 +14,6 @@ LEVEL_mrc_chan := mrc_chan_d2k
 
 SIGNOFF_mrc_chan := signoff/mrc_chan_d2k.toml
 SIGNOFF_oronsay_mrc := signoff/oronsay_mrc_d2k.toml
+
+# top settings that the wider die changes
+TOP_SETTINGS := flow/oronsay_mrc_d2k.tcl

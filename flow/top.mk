@@ -26,7 +26,7 @@ define top_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-top_env = DESIGN=oronsay_mrc BUILD_DIR=$(TOP_DIR) SDC=$(firstword $(TOP_SDC)) MACROS="$(TOP_SRAM)" \
+top_env = DESIGN=oronsay_mrc BUILD_DIR=$(TOP_DIR) SDC=$(firstword $(TOP_SDC)) MACROS="$(TOP_SRAM)"$(if $(TOP_SETTINGS), TOP_SETTINGS=$(TOP_SETTINGS)) \
 	CHAN_LEF=$(CHAN_LEF) CHAN_LIB_SLOW=$(wildcard $(CHAN_LIB_SLOW)) CHAN_LIB_FAST=$(wildcard $(CHAN_LIB_FAST))
 
 .PHONY: synth-oronsay_mrc floorplan-oronsay_mrc scan-oronsay_mrc pdn-oronsay_mrc place-oronsay_mrc cts-oronsay_mrc \
@@ -62,13 +62,13 @@ $(TOP_DIR)/scan.sum: $(TOP_DIR)/floorplan.odb flow/top_scan.tcl FORCE
 	$(top_sums)
 $(TOP_DIR)/pdn.sum: $(TOP_DIR)/scan.odb flow/top_pdn.tcl FORCE
 	$(top_sums)
-$(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb flow/top_place.tcl flow/ties.tcl flow/spares.tcl $(TOP_SDC) FORCE
+$(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb flow/top_place.tcl flow/ties.tcl flow/spares.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
-$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_diodes.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
+$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_diodes.tcl flow/top_timing.tcl $(TOP_SETTINGS) $(SHIFT_SDC) $(TOP_SDC) FORCE
 	$(top_sums)
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.

@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 set diode_pins {
     {u_align/marker_pos[27]$_DFFE_PN0P_} SCD
 }
+# A product's top lists the pins of its own layout.
+if {[info exists ::env(TOP_SETTINGS)]} {
+    source $::env(TOP_SETTINGS)
+}
 
 set record [open $build/diodes.rpt w]
 set routed {}
@@ -32,6 +36,11 @@ foreach {name pin} $diode_pins {
         error "diode: no net on $name/$pin"
     }
     set net [$iterm getNet]
+    # A diode for a partition pin protects the partition's own wire only if it joins the pin
+    # below Metal3, since that wire is etched on Metal2 before any higher layer joins it.
+    if {[[$instance getMaster] isBlock]} {
+        set_net_routing -layers Metal1-Metal2 [$net getName]
+    }
     set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] strict_diode_$index]
     [$diode findITerm A] connect $net
     lassign [$iterm getAvgXY] found x y

@@ -119,6 +119,10 @@ set spare_groups 48
 set spare_reserve 6
 set spare_units {u_ahb u_align u_weight u_combiner u_outbuf}
 set spare_reach 95.0
+# A product whose strip is wider plans more groups in its own top settings.
+if {[info exists ::env(TOP_SETTINGS)]} {
+    source $::env(TOP_SETTINGS)
+}
 # The group of the clock generator stands 45 um west of its registers. Among them, the trunk's
 # and the balance's cells leave no free site, and there it took the room of the antenna diode
 # that scan_mode needs at the reset's bypass mux (ratio 842 without one, run R12f). East of
