@@ -152,7 +152,7 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach c,slow typ fast,$(BUILD)/$(1)
 
 $(BUILD)/$(1)/views/$(1).sdc: $(SDC_$(1))
 	@mkdir -p $$(@D)
-	awk '/^source constraints\//{while ((getline line < $$$$2) > 0) print line; next} {print}' $$< \
+	awk 'function inline(file, line, words) { while ((getline line < file) > 0) { if (line ~ /^source constraints\//) { split(line, words, " "); inline(words[2]) } else print line } close(file) } BEGIN { inline(ARGV[1]) }' $$< \
 		| grep -v '^set_driving_cell' > $$@
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/common.tcl flow/rc.tcl flow/abstract.tcl
 	@mkdir -p $$(@D)
@@ -336,7 +336,7 @@ port-budgets: $(BUILD)/mrc_chan/final.odb $(TOP_DIR)/final.odb flow/mean_arrival
 			-log $(PORT_BUDGETS)/shares_$$corner.log flow/port_budgets.tcl > /dev/null 2>&1 \
 			|| { tail -30 $(PORT_BUDGETS)/shares_$$corner.log; exit 1; }; \
 	done
-	$(port_budgets) --sdc constraints/mrc_chan.func.sdc --out $(PORT_BUDGETS)/port_budgets.rpt
+	$(port_budgets) --sdc $(firstword $(SDC_mrc_chan)) --out $(PORT_BUDGETS)/port_budgets.rpt
 
 # The check must fail on a weight budget below what the top leaves.
 port-budgets-case:

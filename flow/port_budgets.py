@@ -11,17 +11,26 @@ def fail(message):
     sys.exit(1)
 
 
-def budgets(sdc):
-    """Each -max port delay of the partition's constraints: (direction, patterns, budget)."""
-    found = []
+def read_delays(sdc, found):
+    """The -max port delays of a constraints file and the files that it sources, in the order
+    read, a later delay on the same ports replacing the earlier one."""
     pattern = re.compile(r"^set_(input|output)_delay\s+.*-max\s+([0-9.]+)\s+\[get_ports\s+\{?([^}\]]+)\}?\]")
     for line in open(sdc):
+        included = re.match(r"^source\s+(constraints/\S+)", line.strip())
+        if included:
+            read_delays(included[1], found)
         match = pattern.match(line.strip())
         if match:
-            found.append((match[1], match[3].split(), float(match[2])))
+            found[(match[1], tuple(match[3].split()))] = float(match[2])
+
+
+def budgets(sdc):
+    """Each -max port delay of the partition's constraints: (direction, patterns, budget)."""
+    found = {}
+    read_delays(sdc, found)
     if not found:
         fail(f"no port delay in {sdc}")
-    return found
+    return [(direction, list(patterns), budget) for (direction, patterns), budget in found.items()]
 
 
 def main():

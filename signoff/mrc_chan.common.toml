@@ -2,14 +2,6 @@
 # together at their ratio
 related_clocks = [["clk_smp", "clk_half"]]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mrc_chan.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mrc_chan.shift.sdc"]
-
 # The testbench is the top's and holds the output buffer's SRAMs, which need their model.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

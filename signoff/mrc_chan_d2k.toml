@@ -10,12 +10,21 @@ synth = "$chan_build/synth.v"
 def = "$chan_build/final.def"
 gds = "$chan_build/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/mrc_chan_d2k.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrc_chan.shift.sdc"]
+
 # delay buffer banks
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # port budgets
-# The grade's budgets stand here until the routed D2K top gives its own shares, which replace them.
+# The derivative's own routed top sets the budgets of the read control, the weights and the
+# weighted words, and the grade's stand where they are the larger.
 [[timing.port]]
 name = ["fe_data*"]
 modes = ["func"]
@@ -29,12 +38,12 @@ input_ns = [0.0, 3.45]
 [[timing.port]]
 name = ["cfg_threshold*", "rd_start", "rd_pos*", "wt_load"]
 modes = ["func"]
-input_ns = [0.0, 3.6]
+input_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = ["wt_weight*"]
 modes = ["func"]
-input_ns = [0.0, 3.65]
+input_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = ["mk_valid", "mk_pos*", "st_corr*", "st_var*"]
@@ -44,4 +53,4 @@ output_ns = [0.0, 2.7]
 [[timing.port]]
 name = ["cw_valid", "cw_data*"]
 modes = ["func"]
-output_ns = [0.0, 6.25]
+output_ns = [0.0, 6.55]

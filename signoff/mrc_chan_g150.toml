@@ -10,6 +10,14 @@ synth = "$chan_build/synth.v"
 def = "$chan_build/final.def"
 gds = "$chan_build/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/mrc_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrc_chan.shift.sdc"]
+
 # delay buffer banks
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

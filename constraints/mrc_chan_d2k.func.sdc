@@ -1,0 +1,8 @@
+source constraints/mrc_chan.func.sdc
+
+# port budgets of the derivative
+# Each is the share that the derivative's routed top leaves of the path plus 0.5 ns, where
+# that is more than the grade's budget (constraints and partition flow, Long-delay derivative).
+set_input_delay {*}$smp -max 3.8 [get_ports {cfg_threshold* rd_start rd_pos* wt_load}]
+set_input_delay {*}$smp -max 3.8 [get_ports wt_weight*]
+set_output_delay {*}$half -max 6.55 [get_ports {cw_valid cw_data*}]
