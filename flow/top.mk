@@ -68,7 +68,7 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(
 	$(top_sums)
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
-$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_diodes.tcl flow/top_timing.tcl $(TOP_SETTINGS) $(SHIFT_SDC) $(TOP_SDC) FORCE
+$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_diodes.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
 	$(top_sums)
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.

@@ -12,10 +12,20 @@ set block [ord::get_db_block]
 set diode_pins {
     {u_align/marker_pos[27]$_DFFE_PN0P_} SCD
 }
-# A product's top lists the pins of its own layout.
-if {[info exists ::env(TOP_SETTINGS)]} {
-    source $::env(TOP_SETTINGS)
+
+# diodes at the partition pins that the router's own check reads over the ratio
+# Such a ratio comes from the partition's own wire behind the pin, and the router's repair puts
+# no diode on a net that leads into a block.
+check_antennas -report_file $build/diodes.before.antenna.rpt
+set file [open $build/diodes.before.antenna.rpt]
+set partition_pins {}
+foreach {match name pin} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/(\S+) \(mrc_chan\)} [read $file]] {
+    if {![dict exists $partition_pins $name/$pin]} {
+        dict set partition_pins $name/$pin 1
+        lappend diode_pins $name $pin
+    }
 }
+close $file
 
 set record [open $build/diodes.rpt w]
 set routed {}
