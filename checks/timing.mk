@@ -101,9 +101,10 @@ FLAT_CHAN_NETLIST ?= $(BUILD)/mrc_chan/final.v
 flat_spefs = $(call spef_of,oronsay_mrc,$(1)) $(call spef_of,mrc_chan,$(1))
 flat_libs = $(LIB_$(1)) $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
 flat_lefs = $(TECH_LEF) $(CELL_LEF) $(foreach m,$(MACROS_oronsay_mrc),$(SRAM_DIR)/lef/$(m).lef)
-flat_session = DESIGN=oronsay_mrc CORNER=$(1) MODE=$(2) SDC=constraints/oronsay_mrc.$(2).sdc \
+flat_env = DESIGN=oronsay_mrc CORNER=$(1) MODE=$(2) SDC=constraints/oronsay_mrc.$(2).sdc \
 	NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST)" LIBS="$(call flat_libs,$(1))" LEFS="$(flat_lefs)" \
-	TOP_SPEF=$(call spef_of,oronsay_mrc,$(1)) CHAN_SPEF=$(call spef_of,mrc_chan,$(1)) PARTITIONS="u_chan0 u_chan1 u_chan2 u_chan3" \
+	TOP_SPEF=$(call spef_of,oronsay_mrc,$(1)) CHAN_SPEF=$(call spef_of,mrc_chan,$(1)) PARTITIONS="u_chan0 u_chan1 u_chan2 u_chan3"
+flat_session = $(call flat_env,$(1),$(2)) \
 	REPORT=$(FLAT_DIR)/flat.$(2).$(1).rpt $(timing_run) checks/flat_timing.tcl > $(FLAT_DIR)/flat.$(2).$(1).log 2>&1
 
 flat-timing:
@@ -118,6 +119,21 @@ flat-timing:
 		shift.fast) $(call flat_session,fast,shift) || status=1 ;; \
 		esac; \
 		$(call show_report,$(FLAT_DIR)/flat.$$run.rpt); \
+	done; exit $$status
+
+# the weight path from the strip's clk_qtr registers into each partition, flat, at both corners
+.PHONY: weight-path
+
+weight-path:
+	$(call need_files,$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(foreach c,$(TIMING_CORNERS),$(call flat_spefs,$(c)) $(call flat_libs,$(c))))
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for corner in $(TIMING_CORNERS); do \
+		report=$(FLAT_DIR)/weight_path.$$corner.rpt; rm -f $$report; \
+		case $$corner in \
+		slow) $(call flat_env,slow,func) REPORT=$$report $(timing_run) checks/weight_path.tcl > $(FLAT_DIR)/weight_path.$$corner.log 2>&1 || status=1 ;; \
+		fast) $(call flat_env,fast,func) REPORT=$$report $(timing_run) checks/weight_path.tcl > $(FLAT_DIR)/weight_path.$$corner.log 2>&1 || status=1 ;; \
+		esac; \
+		$(call show_report,$$report); \
 	done; exit $$status
 
 # clk_smp and clk_half at the partitions' pins, each corner and mode in a session of its own
