@@ -860,3 +860,135 @@ only if the check fails on each, on the rule that each breaks:
 A record whose starting utilization reads 52.0% fails on that item alone (seen once in a run
 outside make, not kept as a case), and so does a placed DEF in which one spare flop is renamed into
 ``u_weighting``, on the chain item with 941 of 942 scan registers chained.
+
+Long-delay derivative (D2K)
+---------------------------
+
+The derivative D2K (Oronsay-MRC specification, Long-delay derivative (D2K)) is built from the
+same sources and by the same recipes as the grade, into ``build/d2k/``, with
+``make PRODUCT=d2k TARGET``. ``flow/d2k.mk`` sets what differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade
+     - D2K
+   * - build folder
+     - ``build/``
+     - ``build/d2k/``
+   * - defines for synthesis and the equivalence reference
+     - none
+     - ``MRC_D2K``
+   * - delay buffer banks
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+   * - partition settings
+     - ``flow/mrc_chan.tcl``
+     - ``flow/mrc_chan_d2k.tcl``
+   * - design files
+     - ``design.json``, ``designs/mrc_chan.json``
+     - ``designs/oronsay_mrc_d2k.json``, ``designs/mrc_chan_d2k.json``
+   * - sign-off configurations
+     - ``signoff/oronsay_mrc_g150.toml``, ``signoff/mrc_chan_g150.toml``
+     - ``signoff/oronsay_mrc_d2k.toml``, ``signoff/mrc_chan_d2k.toml``
+
+Both products keep the module and instance names, so the constraints and the stage scripts
+serve both. Synthesis is given the module (``mrc_chan``), and the layout stages the level
+(``mrc_chan_d2k``), whose settings source the grade's and change only the bank master, the core
+and the bank bridges. The grade's commands expand exactly as before.
+
+Outline
+~~~~~~~
+
+The outline rule of the grade holds with the larger banks, 685.49 x 219.77 um (150,650 um2 each):
+
+  core area = (cell area + 2 x 150,650 um2) / 0.54
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area, without and with scan registers
+     - 102,817 and 116,577 um2 (6,696 cells synthesized)
+   * - Core area
+     - 773,847 um2 by the formula, 775,574 um2 after rounding
+   * - Width for 1.6:1
+     - 695.45 um, rounded up to 695.52 um (1,449 sites)
+   * - Height
+     - 1,112.62 um, rounded up to 1,115.10 um (295 rows), aspect 1.603
+   * - Die
+     - 705.12 x 1,122.66 um (1,469 tracks wide), 791,610 um2 against the goal of 820,000 um2
+   * - Starting utilization
+     - 53.9%
+
+``flow/mrc_chan_d2k.tcl`` keeps this core (``core_size``). The banks stand in R90 and MXR90 as
+in the grade, so the bank column is 2 x 219.77 + 60 = 499.54 um wide and 685.49 um tall. That
+leaves 195.98 um of the core beside the column and 429.61 um of the full width above it, and
+the clock pins sit at y = 731.15 um.
+
+Bank grids
+~~~~~~~~~~
+
+The 512x32 bank has the 256x32 bank's supply bars in kind and order: VDD! bars in the 47.05 um
+next to the pin edge, VDDARRAY! bars over the rest of the width, and full-width VSS! bars between
+them, 17.68 um apart along the bank's length. The grade's strap pitch and offsets therefore
+serve, and the wider bank takes more straps (14 VDD and 16 VSS straps made pins), with every one
+of the 112 bars of each bank joined. The length is 17.34 um shorter, so the bridges move down.
+With the core's south edge at y = 3.78 um, the last two VDD! bars lie at y = 661.03 to 665.45 um
+and 678.71 to 683.13 um, and the last VSS! bar at 669.87 to 674.29 um. The VSS bridge (y =
+674.73 um) lies between those two VDD! bars and between the rails at 672.84 and 676.62 um, and
+the VDD bridge (y = 682.29 um) above the last VSS! bar, between the rails at 680.40 and 684.18
+um.
+
+Port budgets
+~~~~~~~~~~~~
+
+The derivative's partition is hardened against budgets taken from the derivative's own top. The
+first D2K top (run D1) was laid out on partition views made with the grade's budgets, and
+``make PRODUCT=d2k port-budgets`` on it measured the shares below. A D2K budget is the share plus
+0.5 ns, rounded up to 0.05 ns, where that is more than the grade's budget. Elsewhere the grade's
+budget stands, because a share moves by up to 0.9 ns between layouts and one layout is not
+enough to lower a budget that three layouts set. ``constraints/mrc_chan_d2k.func.sdc`` sources
+the grade's constraints and sets the three larger budgets, and the partition was routed again
+with them. On the top built on that partition (run D2) every share lies within its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Top's share, D1 / D2 (ns)
+     - Grade's budget (ns)
+     - D2K budget (ns)
+   * - Front end
+     - ``fe_data``
+     - 3.608 / 3.355
+     - 4.35 in
+     - 4.35 in
+   * - Reset
+     - ``rst_n``
+     - 2.735 / 3.134
+     - 3.45 in
+     - 3.45 in
+   * - Configuration and read control
+     - ``cfg_threshold``, ``rd_start``, ``rd_pos``, ``wt_load``
+     - 3.259 / 3.246
+     - 3.6 in
+     - 3.8 in
+   * - Weights
+     - ``wt_weight``
+     - 3.256 / 3.509
+     - 3.65 in
+     - 3.8 in
+   * - Marker events and statistics
+     - ``mk_valid``, ``mk_pos``, ``st_corr``, ``st_var``
+     - 1.228 / 1.148
+     - 2.7 out
+     - 2.7 out
+   * - Weighted words
+     - ``cw_valid``, ``cw_data``
+     - 6.021 / 5.808
+     - 6.25 out
+     - 6.55 out

@@ -927,3 +927,95 @@ levels passes in both modes at both corners (worst hold +0.034 ns, clk_half at t
 The timing setup check lists 32 AHB inputs that the RTL does not read (unused ``ahb_hwdata``,
 ``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) as unconstrained once
 repair has removed their port buffers.
+
+Long-delay derivative (D2K)
+---------------------------
+
+``make PRODUCT=d2k`` builds the derivative's top with the same scripts, which take every size
+from the D2K partition's LEF and the top's netlist. Its own top settings, in
+``flow/oronsay_mrc_d2k.tcl``, are sourced by the stages that read them after their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Partition
+     - from its LEF
+     - 705.12 x 1,122.66 um
+   * - Core width
+     - 4 x 705.12 + 3 x 39.84
+     - 2,940.00 um
+   * - Top's cell area
+     - synthesized, registers as scan twins
+     - 360,627 um2 (305,353 um2 as synthesized)
+   * - Strip
+     - (360,627 + 98,977) / 0.54 / 2,940.00 = 289.50 um, rounded up to rows
+     - 291.06 um
+   * - Core
+     - 30.24 + 1,122.66 + 291.06 high
+     - 2,940.00 x 1,443.96 um
+   * - Die
+     - core with 4.80 um at each side and 3.78 um at the top and bottom
+     - 2,949.60 x 1,451.52 um (4.28 mm2, against the goal of 4.40 mm2)
+   * - Utilization
+     - top's cell area and SRAMs over the strip
+     - 53.7%
+
+The channels lie at x = 709.92 to 749.76, 1,454.88 to 1,494.72 and 2,199.84 to 2,239.68 um. The
+strip is 2,940 um long against the grade's 2,544 um, and with the grade's 48 spare groups a
+register of u_align stood 95.9 um from a free spare flop, over the 95-um plan. The derivative
+therefore plans 56 groups (``spare_groups``), and the farthest register stands 85.3 um from one.
+
+The partition's abstract carries the ratio of its own wire behind each pin. On D2K's partitions
+an input (``fe_data[6]`` of u_chan1 and ``fe_data[7]`` of u_chan2 in run D1, ``fe_data[12]`` of
+u_chan1 in run D2) runs about 114 um on Metal2 to its hold cell inside, which reads 210 to 219
+against the limit of 200 before the top adds any metal, and the router's repair places no diode
+on a net that leads into a block. The last-diode stage therefore runs the router's antenna check
+and puts a diode beside every partition pin that it names, with the net held to Metal1 and
+Metal2 so that the diode joins the partition's wire below Metal3. The grade's top has no such
+pin.
+
+The trunk is the grade's, from the same script: its south-margin runs reach the channels between
+partitions 0 and 1 and between 2 and 3, and the climbs reach the clock pins at the partitions'
+logic centre, 765 um above the core's south edge. On the routed top of run D2 at the slow corner
+the partition pins are reached 1.48 to 1.50 ns after the clk_smp pin, the latest partition
+register 2.37 ns after it through the partition's timing view (0.88 ns inside), and the top's
+own registers within 2.42 ns, against the cap of 5.1 ns. The skew on mean arrivals is at most
+0.312 ns (clk_half) against 0.6 ns, and at crossing registers at most 0.357 ns. ``make
+PRODUCT=d2k clock-window`` puts the two clocks 0.000 to 0.017 ns apart at the pins at the slow
+corner and the widest window at 0.152 ns in ``func`` and 0.170 ns in ``shift`` (0.072 and 0.083
+ns at the fast corner), within the partition's 0.33 ns with the 50 ps. d_smp + d_half is 2.60 ns,
+under the 3.4 ns for which that figure holds.
+
+The weight path to the farthest partition (``make PRODUCT=d2k weight-path``, flat) runs from
+``u_weight/g_channel[3].channel_weight[7]`` through two repeaters to the weight register of
+u_chan3. It arrives 6.24 ns after the clk_qtr edge at the slow corner, 2.31 ns of it from the
+register's output over the repeaters to the partition's pin, and holds +1.940 ns. The load enable to the
+weighting's clock gate holds +2.888 ns in u_chan0 and at least +3.72 ns in the others.
+
+.. list-table:: Worst setup and hold slack (ns) per clock in func, routed D2K top of run D2
+   :header-rows: 1
+
+   * - Corner
+     - clk_smp
+     - clk_half
+     - clk_qtr
+     - dec_clk
+     - hclk
+   * - slow
+     - +0.616 / +0.326
+     - +0.767 / +0.259
+     - +1.361 / +0.388
+     - +5.563 / +0.395
+     - +3.313 / +0.396
+   * - fast
+     - +1.805 / +0.116
+     - +4.080 / +0.112
+     - +4.057 / +0.111
+     - +6.002 / +0.120
+     - +5.274 / +0.111
+
+Flat timing of the whole block (``make PRODUCT=d2k flat-timing``) passes in both modes at both
+corners, with setup at +0.616 ns (slow) and hold at +0.111 ns (fast) in ``func``.
