@@ -573,6 +573,30 @@ after the stage, area the instance area in um2.
      - 8,296 and 18,830
      - 134,483 and 386,424
      - ``r15_release_1_5.rst``
+   * - D1
+     - both, D2K
+     - GDS of both levels, the partition with the grade's port budgets; partition sign-off FAIL
+       on the missing D2K testbench only
+     - +0.294 (slow, partition), +0.546 (slow, top, flow)
+     - 0
+     - +0.124 (fast, partition), +0.108 (fast, top, flow)
+     - 0
+     - 0, and 2 antenna violations at partition pins at the top
+     - 8,250 and 20,747
+     - 134,723 and 422,398
+     - ``d1_d2_d2k.rst``
+   * - D2
+     - both, D2K
+     - GDS of both levels, the partition with D2K's port budgets; sign-off FAIL at both levels
+       on the missing D2K testbench, its goals and the record only
+     - +0.275 (slow, partition), +0.689 (slow, top)
+     - 0
+     - +0.136 (fast, partition), +0.109 (fast, top)
+     - 0
+     - 0
+     - 8,424 and 20,799
+     - 135,211 and 422,107
+     - ``d1_d2_d2k.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 
