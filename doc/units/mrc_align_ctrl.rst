@@ -274,6 +274,29 @@ wc_valid rise on clk_qtr rising edges and fall after four cycles, and that rd_po
 ``ws_`` and ``wc_`` fields are stable while their enables are high. The clock constraints time
 these crossings at the clock ratio and rely on these checks.
 
+Four further checks cover the frame slots and the read timing in both products:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Holds that
+   * - slot_store_pending
+     - a store into the pending frame's slot carries a marker of that frame, and on a decision
+       edge one of the frame that reuses the slot
+   * - slot_entry_decided
+     - every entry that a decision reads belongs to the frame decided, by frame numbers that are
+       counted for the checks alone
+   * - read_on_time
+     - rd_start rises at most 3 symbols after the frame's nominal read start 1056 f + R_run on
+       the timeline
+   * - read_spacing
+     - read starts since the timeline was established lie at least 528 cycles apart
+
+read_on_time and read_spacing hold in the grade because its spread of at most 1,024 symbols
+never lowers the read offset by the 1,045 symbols or more that hold a decision back. A run
+outside that spread can fail them.
+
 Ports
 ^^^^^
 
@@ -358,3 +381,107 @@ Channel k occupies bits [W k +: W] of a packed port of W bits per channel.
      - out
      - 1
      - one cycle after each decision
+
+Derivative D2K
+^^^^^^^^^^^^^^
+
+In D2K the channels' delays spread over up to 2,048 symbols (specification, Long-delay
+derivative (D2K)). Positions are one bit wider, the controller stores three frames, it takes
+late markers of the two frames before the pending one, and two drop rules keep every read whole
+and on time. Lock states, the timeline, the decision threshold, reads, loads and commits are
+otherwise those of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade
+     - D2K
+   * - sym_now, positions, exp and age(m)
+     - 11 bits, modulo 2,048
+     - 12 bits, modulo 4,096
+   * - cfg_delay, mk_pos, rd_pos, marker_pos
+     - 11 bits per channel, 44 in all
+     - 12 bits per channel, 48 in all
+   * - miss key, aged and stamped ages, distances
+     - 10, 12 and 13 bits
+     - 11, 13 and 14 bits
+   * - timeline, pairing distances
+     - 14 bits, signed
+     - 15 bits, signed
+   * - offsets r_k, read base, decision threshold
+     - 13 bits, signed, threshold 4,095 after reset
+     - 14 bits, signed, threshold 8,191 after reset
+   * - frame slots, pending slot
+     - 2 (slot f mod 2), 1 bit
+     - 3 (slot f mod 3), 2 bits counting 0 to 2
+   * - ws_slot, wc_slot
+     - 1 bit per channel, 1 bit
+     - 2 bits per channel, 2 bits, values 0 to 2
+
+Pairing and slots
+"""""""""""""""""
+
+A marker belongs to frame f = round(x / 1056) with x = T_m - D_k, as in the grade. Let p be the
+pending frame after any decision taken on the same cycle. Then:
+
+* f = p, p + 1 or p + 2: the marker is stored in slot f mod 3, and an accepted one sends its
+  statistics with ws_slot[k] = f mod 3.
+* f = p - 1 or p - 2: the channel's late flag is set with r_k. Where a channel has two such
+  markers before one decision, the later one's r_k stands.
+* Any other frame: the marker is discarded.
+
+The pairing stage counts x from the origin of the frame that was pending before a decision on
+the same or the previous cycle, so it forms the classes from two frames before that frame to
+three after it (x from -2,640 to +3,696 of its origin). After the correction for the decision
+every marker of p - 2 to p + 2 is classed, and one of p + 3 is discarded. A decision of frame f
+reads slot f mod 3 and clears it. A marker stored into that slot on the decision cycle belongs
+to frame f + 3, and its store takes effect. When no channel is in lock at a decision, all three
+slots and the late flags are cleared.
+
+Decisions
+"""""""""
+
+A decision is on time when the timeline was below threshold + 2 in the cycle that sets the
+decision register, that is when it is taken one cycle after the timeline first reached the
+threshold. Otherwise it is held back, by the spacing of decisions or by a threshold that a drop
+has lowered below the timeline. The grade's outcome table gains two rows ahead of the read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, in this order
+     - Outcome
+   * - no channel in lock
+     - the timeline goes idle, the three slots and all late flags are cleared; not counted
+   * - Q empty
+     - frame skipped; not counted
+   * - R_des differs from R_run
+     - frame dropped, frames_dropped + 1, R_run = R_des, also for a decision held back
+   * - P empty
+     - frame skipped; not counted
+   * - decision held back
+     - frame dropped, frames_dropped + 1, R_run unchanged
+   * - nominal read start 1056 f + R_run less than 1,056 symbols after that of the last frame
+       read since the timeline was established
+     - frame dropped, frames_dropped + 1, R_run unchanged
+   * - otherwise
+     - frame read, frames_read + 1
+
+The last frame read is kept as its read base, counted from the pending frame's origin like the
+timeline. It is loaded with the read base less 1,056 at edge cd + 5 of a read, moves by -1,056
+at every decision and is set to the most negative value at an establish, so that the first read
+of a timeline always passes. Every offset is at least -528, so the rule always passes once the
+register is at -1,584 or below, and the register stops moving there. A frame dropped by either
+rule sends no read and no commit. Its frame_tick and its count fall on edge cd + 5, as for any
+decision.
+
+A fall of the read offset by Delta symbols therefore drops one frame when Delta is below about
+1,045 and two frames from there up to 2,048. With channels at offsets 0 and 2,048, for example,
+frame f is read with R_run = 2,432. The decision of frame f + 1 drops it and sets R_run to 384.
+Frame f + 2's threshold, 1056 f + 2,432, has then passed, so its decision is held back and the
+frame is dropped. Frame f + 3 is decided on time and read 1,120 symbols after frame f. Every
+frame read has its decision on time, so the weight latency stays 46.25 to 46.5 clk_qtr cycles.
+
+The read base of the last frame read runs on its own clock gate (u_gate_spacing), which an
+establish, a decision or a read opens.

@@ -452,3 +452,29 @@ and keeps pace with the writer.
      - 32
      - clk_half
      - blocks dropped since reset, wraps
+
+Derivative D2K
+^^^^^^^^^^^^^^
+
+In D2K the alignment controller holds three frames in flight (specification, Long-delay
+derivative (D2K)), so the weight engine keeps three staging registers per channel, one for each
+slot 0 to 2. A commit reads the staging register of wc_slot, selected by compare, so the value 3,
+which the controller never sends, would read slot 0. The events, the divider, the smoothing
+filter, the weight hold and the latency are those of the grade, and so are the combiner and the
+output buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade
+     - D2K
+   * - ws_slot, stats_slot
+     - 1 bit per channel
+     - 2 bits per channel
+   * - wc_slot, commit_slot, target_slot
+     - 1 bit
+     - 2 bits
+   * - staging registers per channel
+     - 2 of 12 bits and a valid bit
+     - 3 of 12 bits and a valid bit, each behind its own gate (u_gate_stage)
