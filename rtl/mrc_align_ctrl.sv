@@ -95,6 +95,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
   logic [SLOT_W-1:0]        pending_slot;
   logic signed [TIME_W-1:0] timeline;
   logic [3:0]               in_lock;
+  logic                     late_keep;
 
   // number of the pending frame since the timeline was established, for the checks only
   int pending_frame;
@@ -531,8 +532,10 @@ module mrc_align_ctrl import mrc_pkg::*; (
       end
 
       // The pending slot takes only markers of its own frame, and on the decision edge only those
-      // of the frame that reuses it, so the snapshot holds the decided frame alone.
+      // of the frame that reuses it, so the snapshot holds the decided frame alone. A store
+      // replaces only an entry of its own frame, or one that the same edge clears.
       slot_store_pending: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) slot_store && pending_slot == SLOT_W'(s) |-> frame_rel == (decide ? 3'(SLOTS - 1) : 3'd0));
+      slot_store_same_frame: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) slot_store && slot_present[s][k] && !clear_slot[s] |-> entry_frame == pending_frame + int'(decide) + int'(frame_rel));
       slot_entry_decided: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) decide && pending_slot == SLOT_W'(s) && slot_present[s][k] |-> entry_frame == pending_frame);
     end
 
@@ -545,7 +548,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
         late[k] <= 1'b0;
       end else if (late_store) begin
         late[k] <= 1'b1;
-      end else if (decide) begin
+      end else if (decide && !late_keep) begin
         late[k] <= 1'b0;
       end
     end
@@ -774,8 +777,8 @@ module mrc_align_ctrl import mrc_pkg::*; (
   logic       apply;
   logic       frame_read;
   logic       frame_drop;
-  logic       snap_timely;
-  logic       frame_missed;
+  logic       snap_held;
+  logic       frame_held;
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
@@ -784,70 +787,50 @@ module mrc_align_ctrl import mrc_pkg::*; (
       frame_drop <= 1'b0;
     end else begin
       apply_step <= {apply_step[2:0], decide};
-      frame_read <= apply_step[2] && !snap_idle && (|snap_present) && latest_valid && latest == read_base && snap_timely;
-      frame_drop <= apply_step[2] && !snap_idle && latest_valid && latest != read_base;
+      frame_read <= apply_step[2] && !snap_idle && (|snap_present) && latest_valid && latest == read_base && !snap_held;
+      frame_drop <= apply_step[2] && !snap_idle && latest_valid && latest != read_base && !snap_held;
     end
   end
 
   assign apply = apply_step[3];
 
-  // read timing in D2K
-  // A frame that would be read is dropped instead when its decision came after the cycle in
-  // which the timeline first reached the threshold, or when its nominal read start lies less
-  // than a frame after that of the last frame read. Otherwise a fall of the read offset by more
-  // than about a frame would cut a read short or start it late.
-  if (D2K) begin : g_read_timing
-    localparam logic signed [OFFSET_W-1:0] NO_READ = {1'b1, {(OFFSET_W - 1){1'b0}}};
-
-    logic                       decide_on_time;
-    logic signed [OFFSET_W-1:0] last_read_base;
-    logic                       spacing_ok;
-    logic                       clk_spacing;
+  // held-back decisions in D2K
+  // A decision is held back when the timeline had reached the threshold at least one cycle
+  // before the one that sets the decision register, because of the spacing of decisions or a
+  // threshold that a drop has lowered. D2K drops the frame so that no read starts late, and
+  // keeps R_run and, unless no channel is in lock, the late flags for the next decision.
+  if (D2K) begin : g_held
+    logic decide_held;
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
-        decide_on_time <= 1'b0;
-        frame_missed <= 1'b0;
+        decide_held <= 1'b0;
       end else begin
-        decide_on_time <= timeline < threshold_wide + TIME_W'(2);
-        frame_missed <= apply_step[2] && !snap_idle && (|snap_present) && latest_valid && latest == read_base && !snap_timely;
+        decide_held <= timeline >= threshold_wide + TIME_W'(2);
       end
     end
+
+    assign late_keep = decide_held && (|in_lock);
 
     always_ff @(posedge clk_decide or negedge rst_n) begin
       if (!rst_n) begin
-        snap_timely <= 1'b0;
+        snap_held <= 1'b0;
       end else begin
-        snap_timely <= decide_on_time && spacing_ok;
+        snap_held <= decide_held;
       end
     end
 
-    // read base of the last frame read, counted from the pending frame's origin
-    // Every offset is at least -528, so below -1584 the check always passes and the register
-    // stops moving.
-    assign spacing_ok = last_read_base + OFFSET_W'(FRAME) <= read_base;
-
-    mrc_clock_gate u_gate_spacing (
-      .clk         (clk_smp),
-      .enable      (establish || decide || frame_read || !rst_n),
-      .test_enable (scan_en),
-      .gclk        (clk_spacing)
-    );
-
-    always_ff @(posedge clk_spacing or negedge rst_n) begin
+    always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
-        last_read_base <= NO_READ;
-      end else if (establish) begin
-        last_read_base <= NO_READ;
-      end else if (frame_read) begin
-        last_read_base <= read_base - OFFSET_W'(FRAME);
-      end else if (decide && last_read_base > OFFSET_W'(-1584)) begin
-        last_read_base <= last_read_base - OFFSET_W'(FRAME);
+        frame_held <= 1'b0;
+      end else begin
+        frame_held <= apply_step[2] && !snap_idle && snap_held;
       end
     end
-  end else begin : g_read_always
-    assign snap_timely = 1'b1;
-    assign frame_missed = 1'b0;
+  end else begin : g_held_never
+    assign late_keep = 1'b0;
+    assign snap_held = 1'b0;
+    assign frame_held = 1'b0;
   end
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
@@ -889,7 +872,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
 
   mrc_clock_gate u_gate_drop (
     .clk         (clk_smp),
-    .enable      (frame_drop || frame_missed || !rst_n),
+    .enable      (frame_drop || frame_held || !rst_n),
     .test_enable (scan_en),
     .gclk        (clk_drop)
   );
