@@ -274,7 +274,7 @@ wc_valid rise on clk_qtr rising edges and fall after four cycles, and that rd_po
 ``ws_`` and ``wc_`` fields are stable while their enables are high. The clock constraints time
 these crossings at the clock ratio and rely on these checks.
 
-Four further checks cover the frame slots and the read timing in both products:
+Five further checks cover the frame slots and the read timing in both products:
 
 .. list-table::
    :header-rows: 1
@@ -284,18 +284,20 @@ Four further checks cover the frame slots and the read timing in both products:
    * - slot_store_pending
      - a store into the pending frame's slot carries a marker of that frame, and on a decision
        edge one of the frame that reuses the slot
+   * - slot_store_same_frame
+     - a store replaces only an entry of its own frame, or one that the same edge clears
    * - slot_entry_decided
-     - every entry that a decision reads belongs to the frame decided, by frame numbers that are
-       counted for the checks alone
+     - every entry that a decision reads belongs to the frame decided
    * - read_on_time
      - rd_start rises at most 3 symbols after the frame's nominal read start 1056 f + R_run on
        the timeline
    * - read_spacing
      - read starts since the timeline was established lie at least 528 cycles apart
 
+Frame numbers for slot_store_same_frame and slot_entry_decided are counted for the checks alone.
 read_on_time and read_spacing hold in the grade because its spread of at most 1,024 symbols
-never lowers the read offset by the 1,045 symbols or more that hold a decision back. A run
-outside that spread can fail them.
+never lowers the read offset by the 1,045 symbols or more that hold a decision back, which the
+grade times its read from. A run outside that spread can fail them.
 
 Ports
 ^^^^^
@@ -387,9 +389,9 @@ Derivative D2K
 
 In D2K the channels' delays spread over up to 2,048 symbols (specification, Long-delay
 derivative (D2K)). Positions are one bit wider, the controller stores three frames, it takes
-late markers of the two frames before the pending one, and two drop rules keep every read whole
-and on time. Lock states, the timeline, the decision threshold, reads, loads and commits are
-otherwise those of the grade.
+late markers of the two frames before the pending one, and a held-back decision drops its frame,
+so that every read is whole and on time. Lock states, the timeline, the decision threshold,
+reads, loads and commits are otherwise those of the grade.
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +444,11 @@ slots and the late flags are cleared.
 Decisions
 """""""""
 
-A decision is on time when the timeline was below threshold + 2 in the cycle that sets the
-decision register, that is when it is taken one cycle after the timeline first reached the
-threshold. Otherwise it is held back, by the spacing of decisions or by a threshold that a drop
-has lowered below the timeline. The grade's outcome table gains two rows ahead of the read:
+A decision is held back when the timeline had already reached the threshold at least one cycle
+before the cycle that sets the decision register, that is when the timeline was at threshold + 2
+or more in that cycle. The spacing of decisions holds one back, and so does a drop that lowers
+the threshold below the timeline. A decision on time has the grade's outcome rows. A held-back
+decision has these instead:
 
 .. list-table::
    :header-rows: 1
@@ -454,34 +457,23 @@ has lowered below the timeline. The grade's outcome table gains two rows ahead o
      - Outcome
    * - no channel in lock
      - the timeline goes idle, the three slots and all late flags are cleared; not counted
-   * - Q empty
-     - frame skipped; not counted
-   * - R_des differs from R_run
-     - frame dropped, frames_dropped + 1, R_run = R_des, also for a decision held back
-   * - P empty
-     - frame skipped; not counted
-   * - decision held back
-     - frame dropped, frames_dropped + 1, R_run unchanged
-   * - nominal read start 1056 f + R_run less than 1,056 symbols after that of the last frame
-       read since the timeline was established
-     - frame dropped, frames_dropped + 1, R_run unchanged
    * - otherwise
-     - frame read, frames_read + 1
+     - frame dropped, frames_dropped + 1, slot f mod 3 cleared, R_run and the late flags kept
 
-The last frame read is kept as its read base, counted from the pending frame's origin like the
-timeline. It is loaded with the read base less 1,056 at edge cd + 5 of a read, moves by -1,056
-at every decision and is set to the most negative value at an establish, so that the first read
-of a timeline always passes. Every offset is at least -528, so the rule always passes once the
-register is at -1,584 or below, and the register stops moving there. A frame dropped by either
-rule sends no read and no commit. Its frame_tick and its count fall on edge cd + 5, as for any
-decision.
+A held-back decision's frame sends no read and no commit, whatever its read offset, and its
+frame_tick and count fall on edge cd + 5 as for any decision. A late flag that is set before it
+therefore joins the next decision.
 
-A fall of the read offset by Delta symbols therefore drops one frame when Delta is below about
-1,045 and two frames from there up to 2,048. With channels at offsets 0 and 2,048, for example,
+A fall of the read offset by Delta symbols drops one frame for Delta up to 1,044 and two for
+Delta from 1,046 to 2,048. The decision after the drop sees the lowered threshold from edge
+cd + 5, where the timeline stands at that threshold plus Delta - 1,044 or Delta - 1,043
+symbols, depending on the timeline's parity, so at 1,045 it drops one or two frames. A fall of more than about 2,090
+symbols, outside the spread, drops three. With channels at offsets 0 and 2,048, for example,
 frame f is read with R_run = 2,432. The decision of frame f + 1 drops it and sets R_run to 384.
-Frame f + 2's threshold, 1056 f + 2,432, has then passed, so its decision is held back and the
-frame is dropped. Frame f + 3 is decided on time and read 1,120 symbols after frame f. Every
-frame read has its decision on time, so the weight latency stays 46.25 to 46.5 clk_qtr cycles.
+Frame f + 2's threshold, 1056 f + 2,432, has then passed, so its decision at cd + 6 is held back
+and the frame dropped. Frame f + 3 is decided on time and read 1,120 symbols after frame f.
 
-The read base of the last frame read runs on its own clock gate (u_gate_spacing), which an
-establish, a decision or a read opens.
+Every frame read is thus decided on time, and because a read leaves R_run unchanged, the next
+decision on time comes at least 1,056 symbols later. Reads since the timeline was established
+therefore start at least 528 cycles apart (read_spacing), and the weight latency stays 46.25 to
+46.5 clk_qtr cycles for every frame read. The spacing needs no logic of its own.

@@ -458,10 +458,15 @@ Derivative D2K
 
 In D2K the alignment controller holds three frames in flight (specification, Long-delay
 derivative (D2K)), so the weight engine keeps three staging registers per channel, one for each
-slot 0 to 2. A commit reads the staging register of wc_slot, selected by compare, so the value 3,
-which the controller never sends, would read slot 0. The events, the divider, the smoothing
+slot 0 to 2. A commit reads the staging register of wc_slot, selected by compare, so the value
+3, which the controller never sends, would read slot 0. The events, the divider, the smoothing
 filter, the weight hold and the latency are those of the grade, and so are the combiner and the
 output buffer.
+
+A frame that is dropped or held back sends no commit, so its staged weights keep their valid
+bits until the slot comes round again three frames later. By the commit that then reads the
+slot, every channel with an accepted marker of the new frame has replaced its weight, because
+the division ends before that frame's decision, and the other channels are not in wc_accept.
 
 .. list-table::
    :header-rows: 1
