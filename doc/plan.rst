@@ -1625,8 +1625,7 @@ Delta from 1,046 to 2,048; at 1,045 the count depends on the parity of the timel
 decision. Outside the spread, from a fall of about 2,090 symbols, three frames are dropped. No
 read is then cut short, every read starts on time, and the weight latency (46.25 to 46.5
 clk_qtr cycles) holds for every frame read. In the grade, whose falls stay under 1,024 symbols,
-a decision is never held back except on the cycle after establishing, and the grade keeps its
-released rule.
+no decision inside the specified spread is held back, and the grade keeps its released rule.
 
 Three rules of the grade read differently in D2K. A changed D_k moves a marker by a frame when
 the change exceeds its rounding margin, which can now lower R_run by more than 1,045 symbols and
