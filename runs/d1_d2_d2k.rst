@@ -5,8 +5,7 @@ D1 and D2 are the first layouts of D2K (``make PRODUCT=d2k``), both levels to GD
 partition RTL of 367ffa0, the top RTL of e9061dc and the controller of 9764ea9. D1 hardened
 the partition with the grade's port budgets and built the top on it. D2 hardened the partition
 again with the budgets that D1's top gave (e7b9c91) and built the top on that partition, with
-the last-diode stage that finds the partition pins over the antenna ratio (commit of this
-record's run, after e7b9c91).
+the last-diode stage that finds the partition pins over the antenna ratio (d5dac5a).
 
 Partition
 ---------
