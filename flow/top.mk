@@ -64,7 +64,7 @@ $(TOP_DIR)/pdn.sum: $(TOP_DIR)/scan.odb flow/top_pdn.tcl FORCE
 	$(top_sums)
 $(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb flow/top_place.tcl flow/ties.tcl flow/spares.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(top_sums)
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
