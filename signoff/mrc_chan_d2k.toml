@@ -23,7 +23,7 @@ sdc = ["constraints/mrc_chan.shift.sdc"]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # port budgets
-# The derivative's own routed top sets the budgets of the read control, the weights and the
+# The derivative's own routed tops set the budgets of the read control, the weights and the
 # weighted words, and the grade's stand where they are the larger.
 [[timing.port]]
 name = ["fe_data*"]
@@ -43,7 +43,7 @@ input_ns = [0.0, 3.8]
 [[timing.port]]
 name = ["wt_weight*"]
 modes = ["func"]
-input_ns = [0.0, 3.8]
+input_ns = [0.0, 4.05]
 
 [[timing.port]]
 name = ["mk_valid", "mk_pos*", "st_corr*", "st_var*"]
@@ -53,4 +53,4 @@ output_ns = [0.0, 2.7]
 [[timing.port]]
 name = ["cw_valid", "cw_data*"]
 modes = ["func"]
-output_ns = [0.0, 6.55]
+output_ns = [0.0, 6.65]
