@@ -945,50 +945,84 @@ um.
 Port budgets
 ~~~~~~~~~~~~
 
-The derivative's partition is hardened against budgets taken from the derivative's own top. The
-first D2K top (run D1) was laid out on partition views made with the grade's budgets, and
-``make PRODUCT=d2k port-budgets`` on it measured the shares below. A D2K budget is the share plus
-0.5 ns, rounded up to 0.05 ns, where that is more than the grade's budget. Elsewhere the grade's
-budget stands, because a share moves by up to 0.9 ns between layouts and one layout is not
-enough to lower a budget that three layouts set. ``constraints/mrc_chan_d2k.func.sdc`` sources
-the grade's constraints and sets the three larger budgets, and the partition was routed again
-with them. On the top built on that partition (run D2) every share lies within its budget.
+The derivative's partition is hardened against budgets taken from the derivative's own tops.
+The first D2K top (run D1) was laid out on partition views made with the grade's budgets, and
+the next two (D2 and D3) on partitions routed with the budgets of the tops before them. A D2K
+budget is the largest share that ``make PRODUCT=d2k port-budgets`` measured on those three tops
+plus 0.5 ns, rounded up to 0.05 ns, where that is more than the grade's budget. Elsewhere the
+grade's budget stands, because a share moves by up to 0.9 ns between layouts and three layouts
+of the derivative do not lower a budget that three layouts of the grade set. The reset's shares
+of D1 to D3 came from the tree that repair built through the strip, which reached the west
+partitions through 20 repeaters. From D4 on the top gives the partitions' reset climbs of its
+own (top-level layout document, section Long-delay derivative (D2K)), its share is 1.56 ns, and
+the grade's budget stands for it. ``constraints/mrc_chan_d2k.func.sdc`` sources the grade's
+constraints and sets the three larger budgets. The partition of D4 is routed with them, and D4's
+top leaves at least 0.555 ns of every budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Ports
-     - Top's share, D1 / D2 (ns)
+     - Top's share, D1 / D2 / D3 / D4 (ns)
      - Grade's budget (ns)
      - D2K budget (ns)
    * - Front end
      - ``fe_data``
-     - 3.608 / 3.355
+     - 3.608 / 3.355 / 3.411 / 3.355
      - 4.35 in
      - 4.35 in
    * - Reset
      - ``rst_n``
-     - 2.735 / 3.134
+     - 2.735 / 3.134 / 3.598 / 1.558
      - 3.45 in
      - 3.45 in
    * - Configuration and read control
      - ``cfg_threshold``, ``rd_start``, ``rd_pos``, ``wt_load``
-     - 3.259 / 3.246
+     - 3.259 / 3.246 / 3.235 / 3.245
      - 3.6 in
      - 3.8 in
    * - Weights
      - ``wt_weight``
-     - 3.256 / 3.509
+     - 3.256 / 3.509 / 3.387 / 3.355
      - 3.65 in
-     - 3.8 in
+     - 4.05 in
    * - Marker events and statistics
      - ``mk_valid``, ``mk_pos``, ``st_corr``, ``st_var``
-     - 1.228 / 1.148
+     - 1.228 / 1.148 / 1.209 / 1.212
      - 2.7 out
      - 2.7 out
    * - Weighted words
      - ``cw_valid``, ``cw_data``
-     - 6.021 / 5.808
+     - 6.021 / 5.808 / 6.106 / 5.640
      - 6.25 out
-     - 6.55 out
+     - 6.65 out
+
+Results
+~~~~~~~
+
+The derivative's partition of run D4, routed with the budgets above and read by sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, without fillers
+     - 8,338 (6,696 in the synthesized netlist)
+   * - Cell area, without SRAMs and fillers
+     - 136,016 um2 (56.3% of the core with the SRAMs)
+   * - Router and antenna violations, DRC, LVS
+     - 0, 0, clean, clean
+   * - Setup slack, slow
+     - +0.269 ns
+   * - Hold slack, fast
+     - +0.120 ns
+   * - Clock skew, clock slew at the registers (typical)
+     - 0.193 ns, 90 ps
+   * - Workload power, static IR drop
+     - not measured, since the derivative's testbench is not yet written
+
+The partition's sign-off is held open only by the checks that need that testbench (design,
+bench, coverage, mutants, gate-level simulation, power and IR drop), which stand in
+``signoff/pending``.

@@ -977,25 +977,38 @@ and puts a diode beside every partition pin that it names, with the net held to 
 Metal2 so that the diode joins the partition's wire below Metal3. The grade's top has no such
 pin.
 
-The trunk is the grade's, from the same script: its south-margin runs reach the channels between
-partitions 0 and 1 and between 2 and 3, and the climbs reach the clock pins at the partitions'
-logic centre, 765 um above the core's south edge. On the routed top of run D2 at the slow corner
-the partition pins are reached 1.48 to 1.50 ns after the clk_smp pin, the latest partition
-register 2.37 ns after it through the partition's timing view (0.88 ns inside), and the top's
-own registers within 2.42 ns, against the cap of 5.1 ns. The skew on mean arrivals is at most
-0.312 ns (clk_half) against 0.6 ns, and at crossing registers at most 0.357 ns. ``make
-PRODUCT=d2k clock-window`` puts the two clocks 0.000 to 0.017 ns apart at the pins at the slow
-corner and the widest window at 0.152 ns in ``func`` and 0.170 ns in ``shift`` (0.072 and 0.083
-ns at the fast corner), within the partition's 0.33 ns with the 50 ps. d_smp + d_half is 2.60 ns,
-under the 3.4 ns for which that figure holds.
+The clock trunk is the grade's, from the same script: its south-margin runs reach the channels
+between partitions 0 and 1 and between 2 and 3, and the climbs reach the clock pins at the
+partitions' logic centre, 765 um above the core's south edge.
+
+The partitions' reset takes a trunk of its own (``reset_climbs`` in the derivative's settings).
+Left to repair, the reset ran from the clock generator up the centre channel to the strip, west
+along the strip and back, and down the channel to the west partitions' pins through 20
+repeaters, 3.598 ns after the partitions' clock on run D3, over their 3.45 ns budget. The clock
+tree stage now traces the partitions' rst_n back through buffers and inverters to the reset's
+last gate, the scan bypass mux of mrc_reset_sync in the south margin, and gives the four pins a
+driver beside it, a buffer at the foot of each clock channel and a climb on TopMetal1 beside the
+clocks'. The cells of the old branch that then drive nothing are removed. On run D4 every
+partition's reset arrives 1.56 ns after its clock.
+
+Figures of the routed top of run D4, at the slow corner unless noted, with sign-off's own
+extraction for the clock reports. The partition pins are reached 1.47 to 1.48 ns after the
+clk_smp pin, the latest partition register 2.38 ns after it through the partition's timing view
+(0.91 ns inside), the top's own registers within 2.39 ns and the dec_clk pin within 2.49 ns,
+against the cap of 5.1 ns. The skew on mean arrivals is at most 0.365 ns (clk_half) against 0.6
+ns, and at crossing registers at most 0.276 ns. ``make PRODUCT=d2k clock-window`` puts the two
+clocks at most 0.012 ns apart at the pins in ``func`` and 0.031 ns in ``shift``, and the widest
+window at 0.170 ns in ``func`` and 0.191 ns in ``shift`` (0.070 and 0.077 ns at the fast corner),
+within the partition's 0.33 ns with the 50 ps. d_smp + d_half is 2.56 ns, under the 3.4 ns for
+which that figure holds.
 
 The weight path to the farthest partition (``make PRODUCT=d2k weight-path``, flat) runs from
-``u_weight/g_channel[3].channel_weight[7]`` through two repeaters to the weight register of
-u_chan3. It arrives 6.24 ns after the clk_qtr edge at the slow corner, 2.31 ns of it from the
-register's output over the repeaters to the partition's pin, and holds +1.940 ns. The load enable to the
-weighting's clock gate holds +2.888 ns in u_chan0 and at least +3.72 ns in the others.
+``u_weight/g_channel[3].channel_weight[6]`` through two repeaters to the weight register of
+u_chan3. It arrives 6.38 ns after the clk_qtr edge, 2.15 ns of it from the register's output to
+the partition's pin, and holds +1.838 ns. The load enable to the weighting's clock gate holds
++3.104 ns in u_chan0 and at least +3.66 ns in the others.
 
-.. list-table:: Worst setup and hold slack (ns) per clock in func, routed D2K top of run D2
+.. list-table:: Worst setup and hold slack (ns) per clock in func, routed D2K top of run D4
    :header-rows: 1
 
    * - Corner
@@ -1005,17 +1018,18 @@ weighting's clock gate holds +2.888 ns in u_chan0 and at least +3.72 ns in the o
      - dec_clk
      - hclk
    * - slow
-     - +0.616 / +0.326
-     - +0.767 / +0.259
-     - +1.361 / +0.388
-     - +5.563 / +0.395
-     - +3.313 / +0.396
+     - +0.692 / +0.284
+     - +2.446 / +0.236
+     - +1.484 / +0.405
+     - +5.547 / +0.407
+     - +4.281 / +0.340
    * - fast
-     - +1.805 / +0.116
-     - +4.080 / +0.112
-     - +4.057 / +0.111
-     - +6.002 / +0.120
-     - +5.274 / +0.111
+     - +1.824 / +0.107
+     - +4.713 / +0.116
+     - +4.133 / +0.115
+     - +5.994 / +0.124
+     - +5.673 / +0.120
 
-Flat timing of the whole block (``make PRODUCT=d2k flat-timing``) passes in both modes at both
-corners, with setup at +0.616 ns (slow) and hold at +0.111 ns (fast) in ``func``.
+Sign-off reads +0.809 ns of setup and +0.103 ns of hold on the same layout. Flat timing of the
+whole block (``make PRODUCT=d2k flat-timing``) passes in both modes at both corners, with setup
+at +0.672 ns (slow) and hold at +0.098 ns (fast, ``shift``).

@@ -584,7 +584,7 @@ after the stage, area the instance area in um2.
      - 0, and 2 antenna violations at partition pins at the top
      - 8,250 and 20,747
      - 134,723 and 422,398
-     - ``d1_d2_d2k.rst``
+     - ``d1_d4_d2k.rst``
    * - D2
      - both, D2K
      - GDS of both levels, the partition with D2K's port budgets; sign-off FAIL at both levels
@@ -596,7 +596,32 @@ after the stage, area the instance area in um2.
      - 0
      - 8,424 and 20,799
      - 135,211 and 422,107
-     - ``d1_d2_d2k.rst``
+     - ``d1_d4_d2k.rst``
+   * - D3
+     - oronsay_mrc, D2K
+     - GDS, D2's partition under the controller of 0c5d7c2; make port-budgets FAIL on rst_n
+       (3.598 ns against 3.45 ns)
+     - +0.333 (slow, flow)
+     - 0
+     - +0.110 (fast, flow)
+     - 0
+     - 0
+     - 20,734
+     - 423,254
+     - ``d1_d4_d2k.rst``
+   * - D4
+     - both, D2K
+     - GDS of both levels, the partition with the budgets of D1 to D3 and the top with reset
+       climbs; sign-off of both levels held only by the missing D2K testbench, its goals and the
+       record
+     - +0.269 (slow, partition), +0.809 (slow, top)
+     - 0
+     - +0.120 (fast, partition), +0.103 (fast, top)
+     - 0
+     - 0
+     - 8,338 and 20,612
+     - 136,016 and 419,239
+     - ``d1_d4_d2k.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

@@ -1,11 +1,13 @@
-D1 and D2: first layouts of the long-delay derivative
-=====================================================
+D1 to D4: first layouts of the long-delay derivative
+====================================================
 
-D1 and D2 are the first layouts of D2K (``make PRODUCT=d2k``), both levels to GDS, on the
-partition RTL of 367ffa0, the top RTL of e9061dc and the controller of 9764ea9. D1 hardened
-the partition with the grade's port budgets and built the top on it. D2 hardened the partition
+D1 to D4 are the first layouts of D2K (``make PRODUCT=d2k``), both levels to GDS, on the
+partition RTL of 367ffa0 and the top RTL of e9061dc. D1 hardened the partition with the grade's
+port budgets and built the top on it, with the controller of 9764ea9. D2 hardened the partition
 again with the budgets that D1's top gave (e7b9c91) and built the top on that partition, with
-the last-diode stage that finds the partition pins over the antenna ratio (d5dac5a).
+the last-diode stage that finds the partition pins over the antenna ratio (d5dac5a). D3 is D2's
+partition under the controller of 0c5d7c2. D4 hardened the partition with the budgets of D1 to
+D3 (5fcf5bc) and built the top with the partitions' reset on climbs of its own (8425265).
 
 Partition
 ---------
@@ -47,36 +49,45 @@ which has no row for the level yet:
 ``make PRODUCT=d2k check-mrc_chan`` passes 32 of 32 items, and the failing cases of
 ``check-case-mrc_chan`` fail on D2K on their own rules (aspect 1.043, bank 0 in E). The
 equivalence of the placed netlist (``equiv-mrc_chan``) and the scan shift through both chains of
-474 registers (``scan-sim-mrc_chan``) pass on D2.
+474 registers (``scan-sim-mrc_chan``) pass on D2 and D4.
 
 .. list-table:: Partition, sign-off figures unless noted
    :header-rows: 1
 
    * - Figure
      - D1 (grade's budgets)
-     - D2 (D2K budgets)
+     - D2 (D1's shares)
+     - D4 (shares of D1 to D3)
    * - Cells routed, without fillers
      - 8,250
      - 8,424
+     - 8,338
    * - Cell area (um2)
      - 134,723
      - 135,211
+     - 136,016
    * - Setup slack, slow (ns)
      - +0.294
      - +0.275
+     - +0.269
    * - Hold slack, fast (ns)
      - +0.124
      - +0.136
-   * - Clock skew, clk_smp (ns)
+     - +0.120
+   * - Clock skew (ns)
      - not kept
      - 0.178
+     - 0.193
    * - Clock slew at the registers, typical (ps)
      - not kept
      - 88
+     - 90
    * - Die (um2)
      - 791,610
      - 791,610
+     - 791,610
    * - Power and IR drop
+     - not run (no testbench)
      - not run (no testbench)
      - not run (no testbench)
 
@@ -163,6 +174,68 @@ Long-delay derivative (D2K)). Sign-off of D2's top:
 Every layout and timing check passes. The failures are those of the missing testbench, the
 partition's own FAIL (levels), the two goals that the testbench measures (throughput and weight
 latency; the die goal passes at 4,281,403 um2 against 4,400,000) and the record.
+
+D3 and D4
+---------
+
+D3's top, with the controller of 0c5d7c2 and D2's partition, failed the port budget check on
+the reset:
+
+.. code-block:: text
+
+   rst_n                                            input    3.450   3.598  -0.148  u_chan1/rst_n (clk_smp)
+   port-budgets: FAIL  rst_n: the top leaves 3.598 ns at u_chan1/rst_n, over the budget of 3.450 ns
+
+The reset tree that repair builds ran from the reset's bypass mux in the south margin up the
+centre channel, west along the strip to x = 426 um and back to the channel at x = 723 um, and
+down to the pins, 20 buf_16 and buf_8 repeaters in a row. The derivative's budget rule would
+have raised the partition's rst_n budget to 4.1 ns, and a trial of the partition with it routed
+at -0.023 ns, on the path from rst_n to the enable of ``u_weighting/u_gate_copy``, once the last
+hold round had put a delay cell in front of the gate. The partitions' reset therefore takes
+climbs of its own at the top, beside the clocks' (top-level layout document, section
+Long-delay derivative (D2K)), and its share falls to 1.56 ns at all four partitions. The budgets
+of the weights and the weighted words follow D1 to D3's largest shares (4.05 and 6.65 ns).
+
+D3's clock balance also chased: a delay cell on the clk_qtr strip branch overshot the latest
+branch, and every branch rose by about 0.3 ns (the latest sink at 2.90 ns). D4's balance met
+without it.
+
+.. list-table:: Reset and tree, slow corner (ns)
+   :header-rows: 1
+
+   * - Figure
+     - D2
+     - D3
+     - D4
+   * - rst_n share, worst partition
+     - 3.134
+     - 3.598
+     - 1.558
+   * - Partition clock pins after the clk_smp pin
+     - 1.48 to 1.50
+     - 1.94 to 2.02
+     - 1.47 to 1.48
+   * - Latest sink of the top's own, flow extraction
+     - 2.42
+     - 2.90
+     - 2.41
+   * - Setup slack of the top, sign-off
+     - +0.689
+     - not run
+     - +0.809
+
+D4's partition routes at +0.203 ns (clk_half) with its new budgets and signs off at +0.269 ns of
+setup and +0.120 ns of hold. D4's top passes every layout and timing check of sign-off at +0.809
+ns of setup and +0.103 ns of hold, and the project's own port budget, clock window, clock
+report, flat timing, weight path and scan shift checks:
+
+.. code-block:: text
+
+   port-budgets: PASS  6 budgets cover the top's paths
+   clock window (shift, slow): PASS
+   clock report: PASS
+   weight path (func, slow): PASS
+   scan shift: PASS
 
 Not run or not judged: the D2K testbench, and with it power, IR drop, coverage, mutants and
 gate-level simulation at both levels; the strict antenna deck on D2's top GDS; the design review
