@@ -90,6 +90,46 @@ The weight latency of a frame is counted from the edge that takes the last marke
 its latest channel at the pins to the edge that samples wt_load, and is rounded up to whole
 clk_qtr cycles.
 
+Products
+--------
+
+``Config(product=...)`` selects the rules of the product that a case is made for. The default,
+``g150``, is the 150 MHz grade. ``d2k`` is the long-delay derivative D2K (specification,
+Long-delay derivative (D2K)), and the model follows that section alone for it. The rules that
+differ are kept in ``PRODUCTS`` in ``model/mrc_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rule
+     - g150
+     - d2k
+   * - symbol index, MARKERn
+     - modulo 2,048
+     - modulo 4,096
+   * - frames stored, staging slots
+     - p and p + 1, slot f mod 2
+     - p to p + 2, slot f mod 3
+   * - frames whose markers set the late flag
+     - p - 1
+     - p - 1 and p - 2
+   * - decision spacing
+     - not modelled
+     - no decision within DECIDE_SPACING = 5 cycles of the last
+   * - frame decided after the cycle on which the timeline first reached its threshold
+     - cannot occur in a case
+     - dropped and counted, R_run unchanged
+   * - nominal read start 1056 f + R_run less than 1,056 symbols after that of the last frame
+       read since the timeline was established
+     - cannot occur in a case
+     - dropped and counted, R_run unchanged
+
+The model applies the drop on a change of the read offset first, as in the grade, and the two
+rules of D2K to a frame that would otherwise be read. Positions, coarse delays and offsets are
+kept as unbounded integers, so the wider fields need no rule of their own, and a channel beyond
+the spread follows from the pairing classes.
+
 Channel generator
 -----------------
 
@@ -146,6 +186,10 @@ arrives either keeps or drops that block. The cases avoid these edges by constru
 cycles, LAT_RD from 2 to 6, LAT_CMB from 1 to 3, LAT_OUT from 3 to 12 and the ring's
 capacity from 508 to 516 words, and stops if any output word, counter, frame outcome or
 lock state changes.
+In D2K every fall of the read offset moves the decisions that follow, so a channel can leave
+lock on the cycle of a decision. The cases made for D2K are therefore also run with each miss
+taken after the decision of its cycle. The grade's cases made again for D2K keep the grade's
+sweep, because the grade's testbench shows how the RTL orders their misses and decisions.
 
 A case may also write CTRL while it runs. Such a write is given as the model cycle in which
 the lock state machines first act on the new value, and the testbench can place it only
@@ -163,8 +207,8 @@ and ``make_cases.py`` finds that decision in a run without the writes.
 Case files
 ----------
 
-Each case folder holds five text files of hexadecimal values, one value a line, and a
-sixth, weights.hex, where the case sets weight hold.
+Each case folder holds five text files of hexadecimal values, one value a line, weights.hex
+where the case sets weight hold, and markers.hex in the cases of D2K.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +236,9 @@ sixth, weights.hex, where the case sets weight hold.
      - One line per frame read, in frame order, 20 digits: bits 79:32 the four weights after
        the frame's commit (channel k in bits 12k+43:12k+32) and bits 31:0 the load edge as in
        frames.hex. A commit that is dropped repeats the weights before it.
+   * - markers.hex
+     - D2K cases only. Four lines of 3 digits, MARKER0 to MARKER3 at the end of the run: the
+       symbol index, modulo 4,096, of each channel's last accepted marker, or 0.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +276,10 @@ Running
 counters. Names given on the command line select cases, ``--quick`` skips the latency
 check and ``--verbose`` lists each frame's outcome, channels, read offset and weights.
 ``python3 model/make_cases.py --check`` compares the committed files with the model and
-fails on any difference. Both commands cover the cases at both lag counts, and
-``--corr-lags 1`` or ``--corr-lags 2`` limits them to one. ``--out DIR`` writes the cases
-somewhere other than ``tests/cases``.
+fails on any difference. Both commands cover the cases of both products at both lag counts.
+``--corr-lags 1`` or ``--corr-lags 2`` limits them to one lag count and ``--product g150`` or
+``--product d2k`` to one product. ``--out DIR`` writes the cases somewhere other than
+``tests/cases``, and ``--jobs N`` makes N cases side by side (4 by default).
 
 The cases for a correlator with one lag are named ``NAME_one_lag``. They are the cases
 workload, lock_first0 to lock_first3, far_delay, far_on_decision, fade_latest, dark_start and
@@ -239,18 +287,37 @@ relock, made with CORR_LAGS = 1 and with channels 0 and 2 one symbol later, so t
 markers end on even symbols and are found only after the tested phase has changed. With the
 two-lag delays every marker of workload and lock_first0 ends on an odd symbol, and the one-lag
 case would deliver the same words.
+The cases of D2K are named ``d2k_NAME``. Some are the grade's cases made again with the rules
+of D2K (stalls, fade_latest, dark_start, relock, stop_on_late, false_markers, amplitudes,
+parity, threshold, decision_edge, short and the four weight hold cases), and their words,
+counters, frame outcomes and weights equal the grade's. The others are made for D2K, and
+those with one-lag variants follow the grade's rule for them.
+
 ``python3 -m pytest tests/test_model.py`` checks the correlator's ratio, the threshold at two
 amplitudes, the weak markers of the threshold case, the divider's saturation, the filter, the
 ring, the committed case files, and that a wrong expected word is caught.
+``tests/test_model_d2k.py`` checks the rules of D2K: the pairing classes and the late frames of
+each product, the later of two late markers, the three staging slots, a held-back decision and
+a read too close to the last each dropping their frame with R_run unchanged, the grade's cases
+giving the grade's result under D2K's rules, two frames dropped when the latest channel fades
+at spreads of 1,100 and 2,048, reads at least a block apart and on time with the latency bound
+in every case of D2K, the relock at the full spread through p - 2, channels 2,049 and 2,520
+symbols behind, a coarse delay of 4,095, reads across the index wrap, and the end pattern of the
+repeated-event check. It also makes each rule of D2K wrong in turn (only p - 1 late, two slots,
+no drop rules, index modulo 2,048) and requires a committed case to change.
 
 Limits of the model
 -------------------
 
 The model places decisions, read starts and marker arrivals within a cycle or two of the
-RTL, which is enough because the cases keep away from the edges above. It does not hold a
-decision back for the five cycles after the previous one, which matters only after a drop
-that moves the read start more than 1,040 symbols earlier and cannot occur within the
-1,024-symbol spread. Its weight latency
+RTL, which is enough because the cases keep away from the edges above. For the grade it does
+not hold a decision back for the five cycles after the previous one, which matters only after
+a drop that moves the read start more than 1,040 symbols earlier and cannot occur within the
+1,024-symbol spread. For D2K it holds decisions back and drops their frames. A fall of the read
+offset between about 1,046 and 1,056 symbols puts the first cycle of a decision within a cycle
+of the end of the spacing, so no case has such a fall. Neither rule of D2K says whether a frame
+held back or too close with no channel to read is skipped or dropped, so the model raises an
+error for such a frame and no case has one. Its weight latency
 can differ from a measurement at the ports by one clk_qtr cycle. The output buffer counts
 every word accepted and not yet transferred against the 512-word limit, but it does not
 model the buffer's write and read cycles, so it is exact only away from a full ring. The

@@ -26,6 +26,8 @@ class Scenario:
     false_markers: list = field(default_factory=list)
     quiet: list = field(default_factory=list)
     idle_from: int = None
+    # samples that every channel receives just before idle_from
+    end_pattern: tuple = ()
 
 
 def payload_bits(scenario, rng):
@@ -82,6 +84,12 @@ def channel_samples(scenario, spec, frames, rng):
             samples[start:start + len(values)] = values
     if scenario.idle_from is not None:
         samples[scenario.idle_from:] = 0
+    if scenario.end_pattern:
+        start = scenario.idle_from - len(scenario.end_pattern)
+        phase = (start - scenario.origin - spec.delay) % FRAME
+        if phase < 32 or phase + len(scenario.end_pattern) > FRAME:
+            raise ValueError("the end pattern overlaps a marker")
+        samples[start:scenario.idle_from] = scenario.end_pattern
     return samples
 
 

@@ -2,6 +2,7 @@
 import argparse
 import itertools
 import sys
+from concurrent.futures import ProcessPoolExecutor
 from dataclasses import replace
 from pathlib import Path
 
@@ -25,6 +26,11 @@ LATENCY_SPREAD = {
     "output": (3, 12),
     "ring_words": (508, 516),
 }
+
+# In D2K the decisions move with every fall of the read offset, so a channel may leave lock on
+# the cycle of a decision. Its own cases are also run with each miss taken after the decision of
+# its cycle.
+D2K_SPREAD = {"miss_first": (True, False)}
 
 # clk_smp cycles by which a change of weight hold may reach the weight engine early or late,
 # which covers a second copy after a write on the edge that starts a copy
@@ -286,7 +292,7 @@ def timed_writes(scenario, config, writes):
     return tuple((decided[index] + WRITE_AFTER_DECISION, value) for index, value in writes)
 
 
-def hold_commits():
+def hold_commits(product="g150"):
     origin = 100
 
     # Channel 0 leads channel 3 by 740 symbols. At 800 its miss after the input stops would
@@ -300,12 +306,12 @@ def hold_commits():
     for k in range(4):
         channels[k].frame_amplitude = {frame: levels[k][frame % 6] for frame in range(-2, 16)}
     scenario = Scenario(seed=250, origin=origin, channels=channels, idle_from=origin + 12 * FRAME)
-    config = Config(delays=delays, fly_limit=1, smooth=1, qshift=11)
+    config = Config(delays=delays, fly_limit=1, smooth=1, qshift=11, product=product)
     writes = timed_writes(scenario, config, [(1, 0xF1 | WEIGHT_HOLD), (6, 0xF1)])
     return scenario, replace(config, ctrl_writes=writes), []
 
 
-def hold_channel_off():
+def hold_channel_off(product="g150"):
     origin = 100
     delays = (0, 230, 500, 740)
     levels = ((40, 24, 34), (30, 38, 22), (26, 44, 32), (36, 22, 40))
@@ -313,7 +319,7 @@ def hold_channel_off():
     for k in range(4):
         channels[k].frame_amplitude = {frame: levels[k][frame % 3] for frame in range(-2, 18)}
     scenario = Scenario(seed=260, origin=origin, channels=channels, idle_from=origin + 14 * FRAME)
-    config = Config(delays=delays, fly_limit=1, smooth=1, qshift=11)
+    config = Config(delays=delays, fly_limit=1, smooth=1, qshift=11, product=product)
 
     # Channel 2 is turned off while the weights follow, so its weight falls to zero. It is
     # turned on again while they are held, locks and is read with weight zero, and takes
@@ -333,18 +339,18 @@ def hold_reset_scenario():
     return Scenario(seed=270, origin=origin, channels=channels, idle_from=origin + 10 * FRAME)
 
 
-def hold_reset():
+def hold_reset(product="g150"):
     # default registers, so that hresetn can end the hold by restoring them
     scenario = hold_reset_scenario()
-    config = Config()
+    config = Config(product=product)
     writes = timed_writes(scenario, config, [(1, 0xF1 | WEIGHT_HOLD), (5, 0xF1)])
     return scenario, replace(config, ctrl_writes=writes), []
 
 
-def hold_from_reset():
+def hold_from_reset(product="g150"):
     # the hold is set before rst_n ends, so the weights stay at their reset value of zero
     scenario = hold_reset_scenario()
-    config = Config(weight_hold=1)
+    config = Config(weight_hold=1, product=product)
     writes = timed_writes(scenario, config, [(4, 0xF1)])
     return scenario, replace(config, ctrl_writes=writes), []
 
@@ -385,20 +391,206 @@ ONE_LAG_SUFFIX = "_one_lag"
 ONE_LAG_LATER = (0, 2)
 
 
-def case_names(corr_lags=None):
+# Cases of the long-delay derivative D2K. Every name starts with d2k_, so that a testbench of one
+# product never loads a case of the other.
+D2K_PREFIX = "d2k_"
+
+# The last positive local peak of the correlation over these samples and the zeros after them is
+# a marker event on the fourth symbol from the end, whatever comes before them. A correlator
+# that reports that event again on every later cycle leaves the channel in verify, where the
+# model ends in search.
+END_PATTERN = (-27, -38, 20, 35, 20, 27, -30, -34, -84, -36, -38, 62, 127, -72, 94, -75, -2, 55,
+               -51, 9, 87, 52, 95, 97, 115, 57, 87, 106, 70, 78, 4, 0, 2, 25, -8, 18, 10, 8, -2,
+               14, 8, 6, 0)
+
+# zero input starts this far into a frame of the common origin, clear of every marker and of
+# the end pattern
+D2K_IDLE_PHASE = 600
+
+
+def d2k_idle(origin, frames):
+    return origin + frames * FRAME + D2K_IDLE_PHASE
+
+
+def d2k_workload():
+    delays = (0, 450, 1030, 1500)
+    channels = four(delays, (40, 30, 50, 20), (10, 9, 12, 7),
+                    scintillation=(0.2, 0.2, 0.2, 0.2), scintillation_span=(700, 900, 600, 800))
+    scenario = Scenario(seed=301, origin=100, channels=channels, idle_from=d2k_idle(100, 10),
+                        end_pattern=END_PATTERN)
+    config = Config(delays=(20, 420, 1080, 1490), qshift=11, product="d2k")
+    return scenario, config, []
+
+
+def d2k_spread1025():
+    origin = 100
+    delays = (0, 333, 702, 1025)
+    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    scenario = Scenario(seed=302, origin=origin, channels=channels, idle_from=d2k_idle(origin, 8),
+                        end_pattern=END_PATTERN)
+    config = Config(delays=(10, 323, 712, 1035), fly_limit=1, qshift=11, product="d2k")
+    return scenario, config, []
+
+
+# Spread of 2,048 symbols, with three channels close enough that channel 3, when it locks
+# again behind them, delivers each marker after the decision of the frame after it.
+D2K_FULL = (0, 150, 400, 2048)
+
+
+def d2k_lock_first(first):
+    origin = 100
+    channels = four(D2K_FULL, (36, 28, 44, 24), (9, 8, 10, 7))
+    locked = marker_start(origin, D2K_FULL[first], 1) + 32
+    if locked < 1100:
+        locked += FRAME
+    for k in range(4):
+        if k != first:
+            channels[k].fades = [(0, locked + 150 * (k + 1))]
+
+    # once every channel is read, channel 3 fades for two markers and locks again
+    gone = marker_start(origin, D2K_FULL[3], 7) - 40
+    channels[3].fades.append((gone, gone + 2 * FRAME))
+    scenario = Scenario(seed=310 + first, origin=origin, channels=channels,
+                        idle_from=d2k_idle(origin, 16), end_pattern=END_PATTERN)
+    config = Config(delays=(10, 140, 410, 2040), fly_limit=1, qshift=11, product="d2k")
+    return scenario, config, []
+
+
+def d2k_late_joiner():
+    origin = 100
+    delays = (0, 100, 230, 2048)
+    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    channels[3].fades = [(0, marker_start(origin, 2048, 3) - 50)]
+    scenario = Scenario(seed=320, origin=origin, channels=channels, idle_from=d2k_idle(origin, 11) + 400)
+    config = Config(delays=delays, fly_limit=1, qshift=11, product="d2k")
+    return scenario, config, []
+
+
+def d2k_beyond(behind, seed):
+    origin = 100
+    delays = (0, 100, 230, 230 + behind)
+    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    channels[3].fades = [(0, marker_start(origin, 0, 3))]
+    scenario = Scenario(seed=seed, origin=origin, channels=channels, idle_from=d2k_idle(origin, 9))
+    config = Config(delays=delays, fly_limit=1, qshift=11, product="d2k")
+    return scenario, config, []
+
+
+def d2k_delay4095():
+    origin = 100
+    delays = (2100, 2600, 3400, 4055)
+    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    scenario = Scenario(seed=330, origin=origin, channels=channels, idle_from=d2k_idle(origin, 11) + 400)
+    config = Config(delays=(2120, 2580, 3400, 4095), fly_limit=1, qshift=11, product="d2k")
+    return scenario, config, []
+
+
+def d2k_fade(spread, seed):
+    origin = 100
+    delays = (0, 0, 0, spread)
+    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+
+    # the latest channel leaves lock for good after four frames read with it
+    channels[3].fades = [(marker_start(origin, spread, 5) - 40, d2k_idle(origin, 12))]
+    scenario = Scenario(seed=seed, origin=origin, channels=channels, idle_from=d2k_idle(origin, 10))
+    config = Config(delays=delays, fly_limit=1, qshift=11, product="d2k")
+    return scenario, config, []
+
+
+def d2k_three_slots():
+    origin = 100
+    delays = (0, 700, 1400, 2000)
+    levels = (60, 18, 36)
+    channels = four(delays, (40, 30, 30, 30), (10, 8, 8, 8))
+    channels[0].frame_amplitude = {frame: levels[frame % 3] for frame in range(-3, 12)}
+    scenario = Scenario(seed=340, origin=origin, channels=channels, idle_from=d2k_idle(origin, 9))
+    config = Config(delays=delays, fly_limit=1, smooth=0, qshift=11, product="d2k")
+    return scenario, config, []
+
+
+def d2k_far_delay():
+    # The grade's coarse delays of 2,047 moved one frame further, so that the markers of
+    # channels 2 and 3 pair with a frame four frames after the pending one, past the third
+    # slot, and are discarded.
+    scenario, config, stall_list = far_delay()
+    return scenario, replace(config, delays=(3103, 3103, 0, 0), product="d2k"), stall_list
+
+
+def d2k_far_on_decision():
+    # channel 0's markers pair with a frame four frames after the pending one, or three after
+    # a decision on the same cycle, and are discarded either way
+    scenario, config, stall_list = far_on_decision()
+    return scenario, replace(config, delays=(0, 3103, 3103, 3103), product="d2k"), stall_list
+
+
+def d2k_grade_case(name):
+    def make():
+        scenario, config, stall_list = CASES[name]()
+        return scenario, replace(config, product="d2k"), stall_list
+    make.from_grade = True
+    return make
+
+
+D2K_CASES = {
+    "d2k_workload": d2k_workload,
+    "d2k_stalls": d2k_grade_case("stalls"),
+    "d2k_lock_first0": lambda: d2k_lock_first(0),
+    "d2k_lock_first1": lambda: d2k_lock_first(1),
+    "d2k_lock_first2": lambda: d2k_lock_first(2),
+    "d2k_lock_first3": lambda: d2k_lock_first(3),
+    "d2k_late_joiner": d2k_late_joiner,
+    "d2k_beyond2049": lambda: d2k_beyond(2049, 350),
+    "d2k_beyond2520": lambda: d2k_beyond(2520, 351),
+    "d2k_delay4095": d2k_delay4095,
+    "d2k_far_delay": d2k_far_delay,
+    "d2k_far_on_decision": d2k_far_on_decision,
+    "d2k_fade_latest": d2k_grade_case("fade_latest"),
+    "d2k_dark_start": d2k_grade_case("dark_start"),
+    "d2k_relock": d2k_grade_case("relock"),
+    "d2k_stop_on_late": d2k_grade_case("stop_on_late"),
+    "d2k_fade1100": lambda: d2k_fade(1100, 360),
+    "d2k_fade2048": lambda: d2k_fade(2048, 361),
+    "d2k_spread1025": d2k_spread1025,
+    "d2k_false_markers": d2k_grade_case("false_markers"),
+    "d2k_amplitudes": d2k_grade_case("amplitudes"),
+    "d2k_parity": d2k_grade_case("parity"),
+    "d2k_three_slots": d2k_three_slots,
+    "d2k_threshold": d2k_grade_case("threshold"),
+    "d2k_decision_edge": d2k_grade_case("decision_edge"),
+    "d2k_short": d2k_grade_case("short"),
+    "d2k_hold_commits": lambda: hold_commits("d2k"),
+    "d2k_hold_channel_off": lambda: hold_channel_off("d2k"),
+    "d2k_hold_reset": lambda: hold_reset("d2k"),
+    "d2k_hold_from_reset": lambda: hold_from_reset("d2k"),
+}
+
+D2K_ONE_LAG = ["d2k_workload", "d2k_lock_first0", "d2k_lock_first1", "d2k_lock_first2", "d2k_lock_first3",
+               "d2k_far_delay", "d2k_far_on_decision", "d2k_fade_latest", "d2k_dark_start", "d2k_relock",
+               "d2k_fade1100", "d2k_fade2048"]
+
+
+def case_names(corr_lags=None, product=None):
     names = []
-    if corr_lags in (None, 2):
-        names += list(CASES)
-    if corr_lags in (None, 1):
-        names += [name + ONE_LAG_SUFFIX for name in ONE_LAG]
+    if product in (None, "g150"):
+        if corr_lags in (None, 2):
+            names += list(CASES)
+        if corr_lags in (None, 1):
+            names += [name + ONE_LAG_SUFFIX for name in ONE_LAG]
+    if product in (None, "d2k"):
+        if corr_lags in (None, 2):
+            names += list(D2K_CASES)
+        if corr_lags in (None, 1):
+            names += [name + ONE_LAG_SUFFIX for name in D2K_ONE_LAG]
     return names
 
 
 def split_name(name):
-    if name.endswith(ONE_LAG_SUFFIX) and name[:-len(ONE_LAG_SUFFIX)] in ONE_LAG:
-        return name[:-len(ONE_LAG_SUFFIX)], 1
-    if name in CASES:
-        return name, 2
+    cases = D2K_CASES if name.startswith(D2K_PREFIX) else CASES
+    one_lag = D2K_ONE_LAG if name.startswith(D2K_PREFIX) else ONE_LAG
+    if name.endswith(ONE_LAG_SUFFIX) and name[:-len(ONE_LAG_SUFFIX)] in one_lag:
+        return cases[name[:-len(ONE_LAG_SUFFIX)]], 1
+    if name in cases:
+        return cases[name], 2
     raise SystemExit(f"{name}: no such case")
 
 
@@ -423,8 +615,8 @@ def summary(result):
 
 
 def build(name):
-    base, corr_lags = split_name(name)
-    scenario, config, stall_list = CASES[base]()
+    make, corr_lags = split_name(name)
+    scenario, config, stall_list = make()
     config = replace(config, corr_lags=corr_lags)
     if corr_lags == 1:
         for k in ONE_LAG_LATER:
@@ -452,8 +644,13 @@ def build(name):
 
 
 def check_latency(name, samples, ready, config, nominal):
-    keys = list(LATENCY_SPREAD)
-    for values in itertools.product(*(LATENCY_SPREAD[key] for key in keys)):
+    # the grade's cases made again for D2K keep the grade's sweep, because the grade's bench
+    # shows how the RTL orders their misses and decisions
+    make, _ = split_name(name)
+    own = config.product == "d2k" and not getattr(make, "from_grade", False)
+    spread = dict(LATENCY_SPREAD, **(D2K_SPREAD if own else {}))
+    keys = list(spread)
+    for values in itertools.product(*(spread[key] for key in keys)):
         latency = Latency(**dict(zip(keys, values)))
         result = run(samples, config, ready, latency)
         if summary(result) != summary(nominal):
@@ -534,6 +731,8 @@ def case_files(samples, ready, config, result):
     }
     if uses_hold(config):
         files["weights.hex"] = "".join(f"{value:020x}\n" for value in weight_lines(result))
+    if config.product == "d2k":
+        files["markers.hex"] = "".join(f"{value:03x}\n" for value in result.markers)
     return files
 
 
@@ -552,36 +751,54 @@ def differences(folder, files):
     return changed
 
 
+def make_case(name, quick):
+    # one case, from its stimulus to its files; a rejected case returns its reason
+    try:
+        samples, ready, config, result = build(name)
+        if not quick:
+            check_latency(name, samples, ready, config, result)
+    except SystemExit as error:
+        return name, None, str(error), []
+    files = case_files(samples, ready, config, result)
+    cycles = len(samples[0]) // 2
+    line = (f"{name}: {cycles} cycles, {len(result.words) // 256} blocks, read {result.frames_read}, "
+            f"dropped {result.frames_dropped}, blocks dropped {result.blocks_dropped}, "
+            f"latency {result.weight_latency}")
+    frames = [f"  frame {frame.number} {frame.outcome} at {frame.decision_cycle} "
+              f"channels {frame.channels} offset {frame.read_offset} weights {frame.weights}"
+              for frame in result.frames]
+    return name, files, line, frames
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--quick", action="store_true", help="skip the latency check")
     parser.add_argument("--check", action="store_true", help="compare with the files in tests/cases")
     parser.add_argument("--corr-lags", type=int, choices=(1, 2), help="only the cases for this lag count")
+    parser.add_argument("--product", choices=("g150", "d2k"), help="only the cases of this product")
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder for the case folders")
+    parser.add_argument("--jobs", type=int, default=4, help="cases made side by side")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
+    names = args.names or case_names(args.corr_lags, args.product)
     failed = 0
-    for name in args.names or case_names(args.corr_lags):
-        samples, ready, config, result = build(name)
-        if not args.quick:
-            check_latency(name, samples, ready, config, result)
-        files = case_files(samples, ready, config, result)
-        if args.check:
-            changed = differences(args.out / name, files)
-            if changed:
-                print(f"{name}: differs in {', '.join(changed)}")
+    with ProcessPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for name, files, line, frames in pool.map(make_case, names, itertools.repeat(args.quick)):
+            if files is None:
+                print(line)
                 failed += 1
-            continue
-        write(args.out / name, files)
-        cycles = len(samples[0]) // 2
-        print(f"{name}: {cycles} cycles, {len(result.words) // 256} blocks, read {result.frames_read}, "
-              f"dropped {result.frames_dropped}, blocks dropped {result.blocks_dropped}, "
-              f"latency {result.weight_latency}")
-        if args.verbose:
-            for frame in result.frames:
-                print(f"  frame {frame.number} {frame.outcome} at {frame.decision_cycle} "
-                      f"channels {frame.channels} offset {frame.read_offset} weights {frame.weights}")
+                continue
+            if args.check:
+                changed = differences(args.out / name, files)
+                if changed:
+                    print(f"{name}: differs in {', '.join(changed)}")
+                    failed += 1
+                continue
+            write(args.out / name, files)
+            print(line)
+            if args.verbose:
+                print("\n".join(frames))
     return 1 if failed else 0
 
 

@@ -9,7 +9,6 @@ MARKER_SIGNS = np.array([1 if bit else -1 for bit in MARKER_BITS], dtype=np.int6
 FRAME = 1056
 PAYLOAD = 1024
 BLOCK_WORDS = 256
-INDEX_MOD = 2048
 L_ALIGN = 384
 LAT_MAX = 64
 DECIDE_AHEAD = 64
@@ -20,6 +19,24 @@ WEIGHT_MAX = 4095
 LLR_MAX = 31
 
 SEARCH, VERIFY, LOCKED, FLYWHEEL = 0, 1, 2, 3
+
+# clk_smp cycles after a decision in which no other decision is taken
+DECIDE_SPACING = 5
+
+
+@dataclass(frozen=True)
+class Product:
+    index_mod: int
+    slots: int
+    late_frames: int
+    # a frame is read only on time and a whole frame after the last read
+    strict_reads: bool
+
+
+PRODUCTS = {
+    "g150": Product(index_mod=2048, slots=2, late_frames=1, strict_reads=False),
+    "d2k": Product(index_mod=4096, slots=3, late_frames=2, strict_reads=True),
+}
 
 
 # clk_smp cycles from the edge that registers the pair holding sample n+2 to mk_valid
@@ -43,6 +60,8 @@ class Latency:
     combine: int = LAT_CMB
     output: int = LAT_OUT
     ring_words: int = RING_WORDS
+    # a miss is taken before the decision of the same cycle, or after it
+    miss_first: bool = True
 
 
 @dataclass
@@ -56,6 +75,7 @@ class Config:
     qshift: int = 10
     delays: tuple = (0, 0, 0, 0)
     corr_lags: int = 2
+    product: str = "g150"
     # CTRL values written during the run, as (cycle, value) with the cycle in which the
     # sample side first acts on the value
     ctrl_writes: tuple = ()
@@ -95,6 +115,7 @@ class Frame:
     latest: int = -1
     marker_pos: int = -1
     accepted: bool = False
+    reason: str = ""
 
 
 @dataclass
@@ -115,6 +136,7 @@ class Result:
     last_port_cycle: int = -1
     idle_cycle: int = -1
     words_left: int = 0
+    late_marks: list = field(default_factory=list)
 
 
 def correlate(samples):
@@ -188,13 +210,13 @@ def raw_weight(corr, var):
 
 
 class WeightEngine:
-    def __init__(self, smooth):
+    def __init__(self, smooth, slots=2):
         self.smooth = smooth
         self.state = [0] * 4
         self.valid = [False] * 4
         self.out = [0] * 4
-        self.staged = [[0, 0] for _ in range(4)]
-        self.staged_valid = [[False, False] for _ in range(4)]
+        self.staged = [[0] * slots for _ in range(4)]
+        self.staged_valid = [[False] * slots for _ in range(4)]
 
     def stage(self, k, slot, raw):
         self.staged[k][slot] = raw
@@ -244,8 +266,10 @@ class Slot:
 
 
 class AlignController:
-    def __init__(self, config):
+    def __init__(self, config, latency=None):
         self.config = config
+        self.latency = latency or Latency()
+        self.rules = PRODUCTS[config.product]
         self.channels = [Channel() for _ in range(4)]
         self.running = False
         self.offset = 0
@@ -257,8 +281,11 @@ class AlignController:
         self.frames_read = 0
         self.frames_dropped = 0
         self.markers = [0] * 4
-        self.engine = WeightEngine(config.smooth)
+        self.engine = WeightEngine(config.smooth, self.rules.slots)
         self.idle_cycle = -1
+        self.last_decision = None
+        self.last_read_start = None
+        self.late_marks = []
         self.late = [False] * 4
         self.late_offset = [0] * 4
         self.ctrl = config.ctrl()
@@ -278,12 +305,13 @@ class AlignController:
         frame = (x + FRAME // 2) // FRAME
         offset = stamp - FRAME * frame
 
-        # a marker of the frame just decided moves the read offset at the next decision
-        if frame == self.last_decided:
+        # a marker of a frame already decided moves the read offset at the next decision
+        if self.last_decided - self.rules.late_frames < frame <= self.last_decided:
             self.late[k] = True
             self.late_offset[k] = offset
+            self.late_marks.append((k, frame, self.last_decided + 1 - frame))
             return
-        if frame not in (self.last_decided + 1, self.last_decided + 2):
+        if not self.last_decided < frame <= self.last_decided + self.rules.slots:
             return
         slot = self.slots.setdefault(frame, Slot())
         slot.present[k] = True
@@ -291,10 +319,11 @@ class AlignController:
         slot.offset[k] = offset
         slot.accepted[k] = event is not None
         if event is not None:
-            self.engine.stage(k, frame % 2, raw_weight(event.corr, 32 * event.energy - event.corr * event.corr))
+            raw = raw_weight(event.corr, 32 * event.energy - event.corr * event.corr)
+            self.engine.stage(k, frame % self.rules.slots, raw)
 
     def accept(self, k, event):
-        self.markers[k] = event.pos % INDEX_MOD
+        self.markers[k] = event.pos % self.rules.index_mod
         self.accepted.append((k, event.pos, event.corr, 32 * event.energy - event.corr * event.corr))
         if not self.running:
             self.running = True
@@ -303,6 +332,7 @@ class AlignController:
             self.last_decided = -1
             self.slots = {}
             self.late = [False] * 4
+            self.last_read_start = None
         self.pair(k, event.pos, event)
 
     def on_event(self, event):
@@ -344,24 +374,33 @@ class AlignController:
         if self.running:
             self.pair(k, channel.last, None)
 
-    def decide(self, cycle):
+    def decide(self, cycle, locked=None):
+        locked = locked or [self.in_lock(k) for k in range(4)]
         frame = self.last_decided + 1
-        if self.timeline(cycle) < FRAME * frame + self.read_offset - DECIDE_AHEAD:
+        strict = self.rules.strict_reads
+        if strict and self.last_decision is not None and cycle - self.last_decision <= DECIDE_SPACING:
             return None
+        threshold = FRAME * frame + self.read_offset - DECIDE_AHEAD
+        if self.timeline(cycle) < threshold:
+            return None
+
+        # the threshold was already reached on a cycle that the spacing held back
+        held = strict and self.timeline(cycle - 1) >= threshold
+        self.last_decision = cycle
         slot = self.slots.pop(frame, Slot())
         late = self.late
         self.late = [False] * 4
         self.last_decided = frame
-        if not any(self.in_lock(k) for k in range(4)):
+        if not any(locked):
             self.running = False
             self.slots = {}
             self.idle_cycle = cycle
             self.frames.append(Frame(frame, cycle, "idle", (), self.read_offset))
             return None
-        present = tuple(k for k in range(4) if self.in_lock(k) and slot.present[k])
+        present = tuple(k for k in range(4) if locked[k] and slot.present[k])
         offsets = {}
         for k in range(4):
-            if not self.in_lock(k):
+            if not locked[k]:
                 continue
             if slot.present[k] and late[k]:
                 offsets[k] = max(slot.offset[k], self.late_offset[k])
@@ -372,13 +411,27 @@ class AlignController:
         wanted = max(offsets.values()) + L_ALIGN if offsets else None
         if wanted is not None and wanted != self.read_offset:
             self.frames_dropped += 1
-            self.frames.append(Frame(frame, cycle, "dropped", present, wanted))
+            self.frames.append(Frame(frame, cycle, "dropped", present, wanted, reason="offset"))
             self.read_offset = wanted
+            return None
+
+        # nominal read start on the frame timeline
+        nominal = FRAME * frame + self.read_offset
+        close = strict and self.last_read_start is not None and nominal - self.last_read_start < FRAME
+        if held or close:
+            # Neither rule says whether a frame without a channel to read is skipped or
+            # dropped, so no case may ask for it.
+            if not present:
+                raise ValueError(f"frame {frame}: no channel to read in a frame held back or too close")
+            self.frames_dropped += 1
+            self.frames.append(Frame(frame, cycle, "dropped", present, self.read_offset,
+                                     reason="held" if held else "close"))
             return None
         if not present:
             self.frames.append(Frame(frame, cycle, "skipped", (), self.read_offset))
             return None
         self.frames_read += 1
+        self.last_read_start = nominal
 
         # read start on the first clk_half edge at least READ_DELAY cycles after the decision
         start = cycle + READ_DELAY
@@ -388,7 +441,7 @@ class AlignController:
         lock_mask = sum(1 << k for k in present)
         accept = sum(1 << k for k in present if slot.accepted[k])
         hold = self.config.ctrl_at(load - COMMIT_AHEAD) >> 1 & 1
-        weights = self.engine.commit_slot(frame % 2, lock_mask, accept, hold)
+        weights = self.engine.commit_slot(frame % self.rules.slots, lock_mask, accept, hold)
 
         # A held weight of a channel outside the read set would weight what its partition
         # reads at rd_pos 0, which the model does not follow, so no case may ask for it.
@@ -417,12 +470,13 @@ class AlignController:
             if not self.enabled(k):
                 self.channels[k].state = SEARCH
                 self.channels[k].misses = 0
+        before = [self.in_lock(k) for k in range(4)]
         for k in range(4):
             self.check_miss(k, cycle)
         for event in events:
             self.on_event(event)
         if self.running:
-            self.decide(cycle)
+            self.decide(cycle, None if self.latency.miss_first else before)
 
 
 def block_words(samples, positions, weights, qshift):
@@ -494,7 +548,7 @@ def run(samples, config, ready=None, latency=None):
     for event in events:
         by_cycle.setdefault(event.cycle, []).append(event)
 
-    control = AlignController(config)
+    control = AlignController(config, latency)
     for cycle in range(cycles):
         control.step(cycle, by_cycle.get(cycle, []))
 
@@ -530,4 +584,5 @@ def run(samples, config, ready=None, latency=None):
         last_port_cycle=port_cycles[-1] if port_cycles else -1,
         idle_cycle=control.idle_cycle,
         words_left=len(left),
+        late_marks=control.late_marks,
     )
