@@ -117,56 +117,21 @@ differ are kept in ``PRODUCTS`` in ``model/mrc_model.py``.
    * - decision spacing
      - not modelled
      - no decision within DECIDE_SPACING = 5 cycles of the last
-   * - frame decided after the cycle on which the timeline first reached its threshold
+   * - decision taken after the cycle on which the timeline first reached its threshold
      - cannot occur in a case
-     - dropped and counted, R_run unchanged
-   * - nominal read start 1056 f + R_run less than 1,056 symbols after that of the last frame
-       read since the timeline was established
-     - cannot occur in a case
-     - dropped and counted, R_run unchanged
+     - idle with no channel in lock, else dropped and counted with its slot cleared and R_run
+       and the late flags kept
+   * - reads since the timeline was established
+     - not checked
+     - an error if two start less than 528 cycles apart
 
-The model applies the drop on a change of the read offset first, as in the grade, and the two
-rules of D2K to a frame that would otherwise be read. Positions, coarse delays and offsets are
-kept as unbounded integers, so the wider fields need no rule of their own, and a channel beyond
-the spread follows from the pairing classes.
-
-Channel generator
------------------
-
-``model/channel_gen.py`` sends one common frame sequence, the marker 0x1ACFFC1D most
-significant bit first followed by 1,024 random payload bits, through each channel. A
-channel's sample at symbol t is clamp(floor(a s + n + 1/2), -128, 127), where s is +1 for a
-one and -1 for a zero of the bit sent delay symbols earlier, n is Gaussian noise and a the
-amplitude.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Setting
-     - Effect
-   * - delay
-     - symbols from the common frame origin to the channel's frame start
-   * - amplitude, sigma
-     - signal amplitude and noise standard deviation, in sample units
-   * - scintillation
-     - standard deviation of the log amplitude, a slow log-normal fading that is
-       interpolated between independent draws one span apart (``scintillation_span``,
-       symbols)
-   * - fades
-     - symbol ranges in which the amplitude is zero and only noise is received
-   * - frame_amplitude
-     - amplitude per transmitted frame, so that a marker and its payload share it
-   * - marker_samples
-     - exact sample values that replace a channel's marker in a given frame, so that its
-       ratio 8 C^2 / E can be set next to the threshold
-   * - false_markers
-     - (frame, offset) pairs at which the marker pattern is written into the payload, so
-       every channel receives it
-   * - quiet
-     - symbol ranges in which every channel receives noise only
-   * - idle_from
-     - symbol from which every channel's input is zero
+A decision is held back when the timeline had already reached the threshold in the cycle before
+its own. Because the spacing blocks the five cycles after a decision, and a drop changes the
+threshold at once, the first decision with a lowered threshold comes six cycles after the drop,
+as in the RTL. A fall of the read offset by 1,045 symbols puts that decision on the threshold's
+parity, so no case has such a fall. Positions, coarse delays and offsets are kept as unbounded
+integers, so the wider fields need no rule of their own, and channels beyond the spread follow
+from the pairing classes.
 
 Case construction
 -----------------
@@ -191,7 +156,8 @@ lock on the cycle of a decision. The cases made for D2K are therefore also run w
 taken after the decision of its cycle. The grade's cases made again for D2K keep the grade's
 sweep, because the grade's testbench shows how the RTL orders their misses and decisions.
 
-A case may also write CTRL while it runs. Such a write is given as the model cycle in which
+A case may also write CTRL, and a case of D2K also DELAYn, while it runs
+(``Config.ctrl_writes`` and ``Config.delay_writes``). Such a write is given as the model cycle in which
 the lock state machines first act on the new value, and the testbench can place it only
 within one cycle of that (testbench document, section Timed register writes). The model
 therefore also runs the case with every such write one cycle earlier and one cycle later,
@@ -201,14 +167,16 @@ A write that changes weight hold can reach the weight engine a few cycles away f
 cycle, because it may travel in the second of two copies. The model therefore also runs the
 case with each such write 12 cycles earlier and 12 cycles later, and stops if the words or the
 weights after any commit change. The cases place their CTRL writes 200 cycles after a decision,
-far from every commit. The writes are given by the frame read after whose decision they come,
+far from every commit, except d2k_held_stop, whose write turns every channel off three cycles
+after a drop and before the held-back decision that follows it. The writes are given by the frame read after whose decision they come,
 and ``make_cases.py`` finds that decision in a run without the writes.
 
 Case files
 ----------
 
 Each case folder holds five text files of hexadecimal values, one value a line, weights.hex
-where the case sets weight hold, and markers.hex in the cases of D2K.
+where the case sets weight hold, markers.hex in the cases of D2K, and resets.hex where the case
+gives times for rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +207,10 @@ where the case sets weight hold, and markers.hex in the cases of D2K.
    * - markers.hex
      - D2K cases only. Four lines of 3 digits, MARKER0 to MARKER3 at the end of the run: the
        symbol index, modulo 4,096, of each channel's last accepted marker, or 0.
+   * - resets.hex
+     - Only where the case gives them. One line per rst_n pulse of the reset_smp run, 8 digits:
+       the model cycle at which rst_n falls. The case starts again after each pulse, and its
+       files describe the run from the last one.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +233,11 @@ where the case sets weight hold, and markers.hex in the cases of D2K.
    * - 16 to 19
      - the lock state of channels 0 to 3 at the end of the run
    * - 20, 21
-     - model cycle and value of the first CTRL write during the run, or 0 and 0
+     - the first timed write during the run, or 0 and 0: bits 19:0 of word 20 the model cycle
+       and bits 31:20 the register's offset (0 for CTRL, 0x020 to 0x02C for DELAY0 to DELAY3,
+       only in D2K cases), word 21 the value
    * - 22 to 31
-     - the same for the second to sixth, where the case has them
+     - the same for the second to sixth, where the case has them, in cycle order
 
 The configuration is written over AHB while rst_n is low, so the copy into the sample
 clocks at the end of rst_n carries it. The status copy into hclk can lag the sample clocks
@@ -296,15 +270,19 @@ those with one-lag variants follow the grade's rule for them.
 ``python3 -m pytest tests/test_model.py`` checks the correlator's ratio, the threshold at two
 amplitudes, the weak markers of the threshold case, the divider's saturation, the filter, the
 ring, the committed case files, and that a wrong expected word is caught.
-``tests/test_model_d2k.py`` checks the rules of D2K: the pairing classes and the late frames of
-each product, the later of two late markers, the three staging slots, a held-back decision and
-a read too close to the last each dropping their frame with R_run unchanged, the grade's cases
-giving the grade's result under D2K's rules, two frames dropped when the latest channel fades
-at spreads of 1,100 and 2,048, reads at least a block apart and on time with the latency bound
-in every case of D2K, the relock at the full spread through p - 2, channels 2,049 and 2,520
-symbols behind, a coarse delay of 4,095, reads across the index wrap, and the end pattern of the
-repeated-event check. It also makes each rule of D2K wrong in turn (only p - 1 late, two slots,
-no drop rules, index modulo 2,048) and requires a committed case to change.
+``tests/test_model_d2k.py`` checks the rules of D2K: the pairing classes and late frames of each
+product, the later of two late markers, the three staging slots, a decision on time taking a
+late offset, a held-back decision dropping its frame with R_run and the late flags kept or
+stopping the timeline with no channel in lock, the grade's cases giving the grade's result
+under D2K's rules, one frame dropped for a fall of 1,044 symbols and two for 1,046, 1,100 and
+2,048, three for 2,500, reads at least a block apart since each establishing with the latency
+bound in every case of D2K, each channel locking first at 2,048, the joins and relock through
+p - 2, channels 2,049 and 2,500 behind in both lock orders, coarse delays of 4,095, a coarse
+delay lowered by 1,056, the held-back decision after every channel is turned off and with a
+late flag set before it, three slots full, the times of the reset case, reads across the index
+wrap, and the end pattern. It also makes the rules wrong in turn (only p - 1 late, two slots, no
+held-back rule, index modulo 2,048) and requires a committed case to change, or for the
+held-back rule the read spacing check to fail.
 
 Limits of the model
 -------------------
@@ -313,11 +291,10 @@ The model places decisions, read starts and marker arrivals within a cycle or tw
 RTL, which is enough because the cases keep away from the edges above. For the grade it does
 not hold a decision back for the five cycles after the previous one, which matters only after
 a drop that moves the read start more than 1,040 symbols earlier and cannot occur within the
-1,024-symbol spread. For D2K it holds decisions back and drops their frames. A fall of the read
-offset between about 1,046 and 1,056 symbols puts the first cycle of a decision within a cycle
-of the end of the spacing, so no case has such a fall. Neither rule of D2K says whether a frame
-held back or too close with no channel to read is skipped or dropped, so the model raises an
-error for such a frame and no case has one. Its weight latency
+1,024-symbol spread. For D2K it holds decisions back as the specification does, to the cycle,
+and d2k_fade_1044, d2k_fade_1046, d2k_held_stop and d2k_held_late rest on that. d2k_held_late
+also rests on the marker latency within one cycle of LAT_MK + LAT_ALIGN_IN, because its late
+marker must be paired between a drop and the held-back decision six cycles later. Its weight latency
 can differ from a measurement at the ports by one clk_qtr cycle. The output buffer counts
 every word accepted and not yet transferred against the 512-word limit, but it does not
 model the buffer's write and read cycles, so it is exact only away from a full ring. The

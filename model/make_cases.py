@@ -7,9 +7,13 @@ from dataclasses import replace
 from pathlib import Path
 
 from channel_gen import ChannelSpec, Scenario, generate
-from mrc_model import FRAME, MARKER_SIGNS, SEARCH, Config, Latency, run
+from mrc_model import FRAME, LAT_ALIGN_IN, LAT_MK, MARKER_SIGNS, SEARCH, Config, Latency, run
 
 WEIGHT_HOLD = 0x02
+ADDR_DELAY0 = 0x020
+
+# params.hex keeps a timed write's register offset above its model cycle
+WRITE_ADDRESS_SHIFT = 20
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -407,9 +411,38 @@ END_PATTERN = (-27, -38, 20, 35, 20, 27, -30, -34, -84, -36, -38, 62, 127, -72, 
 # the end pattern
 D2K_IDLE_PHASE = 600
 
+D2K_AMPLITUDES = (36, 28, 44, 24)
+D2K_SIGMAS = (9, 8, 10, 7)
+
 
 def d2k_idle(origin, frames):
     return origin + frames * FRAME + D2K_IDLE_PHASE
+
+
+def d2k_config(delays, **settings):
+    return Config(delays=delays, fly_limit=1, qshift=11, product="d2k", **settings)
+
+
+def first_marker(origin, delay, after):
+    # start of the channel's first marker at or after symbol after
+    return marker_start(origin, delay, -(-(after - origin - delay) // FRAME))
+
+
+def lock_phases(origin, delays, firsts, phase_frames, quiet_frames):
+    # Each phase starts after a quiet stretch that takes every channel out of lock and stops
+    # the timeline. The first channel of the phase returns at its start, the others 150, 300
+    # and 450 symbols after it has locked.
+    fades = [[] for _ in range(4)]
+    quiet = []
+    for j, first in enumerate(firsts):
+        start = origin + j * phase_frames * FRAME + FRAME // 2
+        if j:
+            quiet.append((start - quiet_frames * FRAME, start))
+        locked = first_marker(origin, delays[first], start) + FRAME + 32
+        others = [k for k in range(4) if k != first]
+        for rank, k in enumerate(others):
+            fades[k].append((start - quiet_frames * FRAME if j else 0, locked + 150 * (rank + 1)))
+    return fades, quiet
 
 
 def d2k_workload():
@@ -425,87 +458,197 @@ def d2k_workload():
 def d2k_spread1025():
     origin = 100
     delays = (0, 333, 702, 1025)
-    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
     scenario = Scenario(seed=302, origin=origin, channels=channels, idle_from=d2k_idle(origin, 8),
                         end_pattern=END_PATTERN)
-    config = Config(delays=(10, 323, 712, 1035), fly_limit=1, qshift=11, product="d2k")
-    return scenario, config, []
+    return scenario, d2k_config((10, 323, 712, 1035)), []
 
 
-# Spread of 2,048 symbols, with three channels close enough that channel 3, when it locks
-# again behind them, delivers each marker after the decision of the frame after it.
-D2K_FULL = (0, 150, 400, 2048)
+# frames from the start of one lock phase to the next, the last three of them quiet
+D2K_PHASE = 12
 
 
-def d2k_lock_first(first):
+# Delays of the channels after the earliest. With 700 in place of 600, the latest channel's
+# marker would pair within two cycles of a decision while the channel at 700 holds the timeline.
+D2K_SPREAD_DELAYS = (600, 1450, 2048)
+
+
+def d2k_lock_first(earliest):
+    # channel earliest at delay 0, the others at 600, 1,450 and 2,048 in channel order, and each
+    # channel locking first in one of four phases
     origin = 100
-    channels = four(D2K_FULL, (36, 28, 44, 24), (9, 8, 10, 7))
-    locked = marker_start(origin, D2K_FULL[first], 1) + 32
-    if locked < 1100:
-        locked += FRAME
+    others = iter(D2K_SPREAD_DELAYS)
+    delays = tuple(0 if k == earliest else next(others) for k in range(4))
+    firsts = [(earliest + j) % 4 for j in range(4)]
+    fades, quiet = lock_phases(origin, delays, firsts, D2K_PHASE, 3)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
     for k in range(4):
-        if k != first:
-            channels[k].fades = [(0, locked + 150 * (k + 1))]
-
-    # once every channel is read, channel 3 fades for two markers and locks again
-    gone = marker_start(origin, D2K_FULL[3], 7) - 40
-    channels[3].fades.append((gone, gone + 2 * FRAME))
-    scenario = Scenario(seed=310 + first, origin=origin, channels=channels,
-                        idle_from=d2k_idle(origin, 16), end_pattern=END_PATTERN)
-    config = Config(delays=(10, 140, 410, 2040), fly_limit=1, qshift=11, product="d2k")
-    return scenario, config, []
+        channels[k].fades = fades[k]
+    scenario = Scenario(seed=310 + earliest, origin=origin, channels=channels, quiet=quiet,
+                        idle_from=d2k_idle(origin, 4 * D2K_PHASE), end_pattern=END_PATTERN)
+    return scenario, d2k_config(delays), []
 
 
-def d2k_late_joiner():
+def d2k_delay_error():
+    # coarse delays 256 symbols off in opposite directions on the earliest and latest channels,
+    # the latest locking first and then the earliest
     origin = 100
-    delays = (0, 100, 230, 2048)
-    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
-    channels[3].fades = [(0, marker_start(origin, 2048, 3) - 50)]
-    scenario = Scenario(seed=320, origin=origin, channels=channels, idle_from=d2k_idle(origin, 11) + 400)
-    config = Config(delays=delays, fly_limit=1, qshift=11, product="d2k")
-    return scenario, config, []
+    delays = (0,) + D2K_SPREAD_DELAYS
+    fades, quiet = lock_phases(origin, delays, (3, 0), D2K_PHASE, 3)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
+    for k in range(4):
+        channels[k].fades = fades[k]
+    scenario = Scenario(seed=315, origin=origin, channels=channels, quiet=quiet,
+                        idle_from=d2k_idle(origin, 2 * D2K_PHASE))
+    return scenario, d2k_config((256, 600, 1450, 1792)), []
 
 
-def d2k_beyond(behind, seed):
+def d2k_join_last(behind, seed, frames=10):
+    # channels 0 to 2 at delay 0 run for four frames before channel 3 locks behind them
     origin = 100
-    delays = (0, 100, 230, 230 + behind)
-    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
-    channels[3].fades = [(0, marker_start(origin, 0, 3))]
-    scenario = Scenario(seed=seed, origin=origin, channels=channels, idle_from=d2k_idle(origin, 9))
-    config = Config(delays=delays, fly_limit=1, qshift=11, product="d2k")
-    return scenario, config, []
+    delays = (0, 0, 0, behind)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
+    channels[3].fades = [(0, marker_start(origin, 0, 4))]
+    scenario = Scenario(seed=seed, origin=origin, channels=channels, idle_from=d2k_idle(origin, frames))
+    return scenario, d2k_config(delays), []
 
 
-def d2k_delay4095():
+def d2k_beyond_2500_first():
+    # channel 3, 2,500 symbols behind the others, locks first and the others join ahead of it;
+    # it then fades, and when it locks again it is too far behind to join
     origin = 100
-    delays = (2100, 2600, 3400, 4055)
-    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    delays = (0, 0, 0, 2500)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
+    locked = first_marker(origin, 2500, 0) + FRAME + 32
+    for k in range(3):
+        channels[k].fades = [(0, locked + 150 * (k + 1))]
+    gone = marker_start(origin, 2500, 7) - 40
+    channels[3].fades = [(gone, gone + 2 * FRAME)]
+    scenario = Scenario(seed=353, origin=origin, channels=channels, idle_from=d2k_idle(origin, 14))
+    return scenario, d2k_config(delays), []
+
+
+def d2k_delay_max():
+    # DELAY2 and DELAY3 at 4,095, channel 3 256 symbols later than its coarse delay
+    origin = 100
+    delays = (2047, 3000, 4095, 4351)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
     scenario = Scenario(seed=330, origin=origin, channels=channels, idle_from=d2k_idle(origin, 11) + 400)
-    config = Config(delays=(2120, 2580, 3400, 4095), fly_limit=1, qshift=11, product="d2k")
-    return scenario, config, []
+    return scenario, d2k_config((2047, 3000, 4095, 4095)), []
 
 
 def d2k_fade(spread, seed):
+    # the latest channel leaves lock for good after four frames read with it
     origin = 100
     delays = (0, 0, 0, spread)
-    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
-
-    # the latest channel leaves lock for good after four frames read with it
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
     channels[3].fades = [(marker_start(origin, spread, 5) - 40, d2k_idle(origin, 12))]
     scenario = Scenario(seed=seed, origin=origin, channels=channels, idle_from=d2k_idle(origin, 10))
-    config = Config(delays=delays, fly_limit=1, qshift=11, product="d2k")
-    return scenario, config, []
+    return scenario, d2k_config(delays), []
 
 
-def d2k_three_slots():
+def d2k_relock_2048():
+    # the latest channel fades for two markers and locks again 2,048 symbols behind the others
     origin = 100
-    delays = (0, 700, 1400, 2000)
-    levels = (60, 18, 36)
-    channels = four(delays, (40, 30, 30, 30), (10, 8, 8, 8))
-    channels[0].frame_amplitude = {frame: levels[frame % 3] for frame in range(-3, 12)}
-    scenario = Scenario(seed=340, origin=origin, channels=channels, idle_from=d2k_idle(origin, 9))
-    config = Config(delays=delays, fly_limit=1, smooth=0, qshift=11, product="d2k")
-    return scenario, config, []
+    delays = (0, 0, 0, 2048)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
+    gone = marker_start(origin, 2048, 4) - 40
+    channels[3].fades = [(gone, gone + 2 * FRAME)]
+    scenario = Scenario(seed=365, origin=origin, channels=channels, idle_from=d2k_idle(origin, 12))
+    return scenario, d2k_config(delays), []
+
+
+def decisions(scenario, config):
+    # frame, outcome, reason and decision cycle of a run without timed writes
+    scenario = replace(scenario, symbols=scenario.idle_from + 4 * FRAME)
+    result = run(generate(scenario), replace(config, ctrl_writes=(), delay_writes=()))
+    return [(frame.number, frame.outcome, frame.reason, frame.decision_cycle) for frame in result.frames]
+
+
+def fall_decision(scenario, config):
+    # decision cycle of the first drop that lowers the read offset by more than 1,046 symbols
+    frames = decisions(scenario, config)
+    for (_, _, reason, cycle), following in zip(frames, frames[1:]):
+        if reason == "offset" and following[2] == "held":
+            return cycle
+    raise SystemExit("no fall with a held-back decision")
+
+
+def d2k_held_stop():
+    # CTRL turns every channel off between the drop on the latest channel's fade and the
+    # held-back decision after it, which then stops the timeline uncounted
+    scenario, config, _ = d2k_fade(2048, 366)
+    fall = fall_decision(scenario, config)
+    writes = ((fall + 3, 0x01), (fall + 250, 0xF1))
+    return scenario, replace(config, ctrl_writes=writes), []
+
+
+# Channel 2 locks 1,407 symbols behind channels 0 and 1, so that its first accepted marker, of
+# the frame just dropped, is marked late two cycles after the drop on channel 3's fade and
+# before the held-back decision, which keeps the flag for the decision after it.
+HELD_LATE_DELAY = 1407
+
+
+def d2k_held_late():
+    origin = 100
+    delays = (0, 0, HELD_LATE_DELAY, 1100)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
+    gone = marker_start(origin, 1100, 4) - 40
+    channels[3].fades = [(gone, d2k_idle(origin, 12))]
+    channels[2].fades = [(0, marker_start(origin, HELD_LATE_DELAY, 3) - 40)]
+    scenario = Scenario(seed=367, origin=origin, channels=channels, idle_from=d2k_idle(origin, 10))
+    return scenario, d2k_config(delays), []
+
+
+# The drop and the held-back decision lie 6 cycles apart, so the case is checked only against a
+# marker latency one cycle either side of the nominal.
+d2k_held_late.spread = {"marker": (LAT_MK + LAT_ALIGN_IN - 1, LAT_MK + LAT_ALIGN_IN + 1)}
+
+
+def d2k_delay_change():
+    # DELAY3 lowered by 1,056 symbols while channel 3 is the latest, so its markers move one
+    # frame on and the read offset falls by 1,056
+    scenario, config, _ = d2k_join_last(2048, 368, frames=14)
+    read = [cycle for _, outcome, _, cycle in decisions(scenario, config) if outcome == "read"]
+    writes = ((read[6] + WRITE_AFTER_DECISION, 3, 992),)
+    return scenario, replace(config, delay_writes=writes), []
+
+
+def d2k_wrap():
+    # channel 0's marker of frame 3 ends on symbol 3,582, so its block reads from 3,583 across
+    # the wrap from 4,095 to 0
+    origin = 383
+    delays = (0, 300, 650, 1000)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
+    scenario = Scenario(seed=370, origin=origin, channels=channels, idle_from=d2k_idle(origin, 7))
+    return scenario, d2k_config(delays), []
+
+
+def d2k_slots_full():
+    # channels at 0, 0, 1,024 and 2,048 with amplitudes changing each frame and no smoothing, so
+    # that the three slots each hold the weights of their own frame
+    origin = 100
+    delays = (0, 0, 1024, 2048)
+    levels = ((60, 18, 36, 48), (24, 40, 16, 32), (30, 50, 20, 44), (42, 22, 34, 26))
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
+    for k in range(4):
+        channels[k].frame_amplitude = {frame: levels[k][frame % 4] for frame in range(-3, 14)}
+    scenario = Scenario(seed=340, origin=origin, channels=channels, idle_from=d2k_idle(origin, 10))
+    return scenario, d2k_config(delays, smooth=0), []
+
+
+def d2k_reset_slots():
+    # three slots full while channel 3 is in use, then a fall of 1,348 symbols with two drops;
+    # resets.hex gives the cycles at which the testbench pulls rst_n
+    origin = 100
+    delays = (0, 0, 700, 2048)
+    channels = four(delays, D2K_AMPLITUDES, D2K_SIGMAS)
+    channels[3].fades = [(marker_start(origin, 2048, 5) - 40, d2k_idle(origin, 12))]
+    scenario = Scenario(seed=375, origin=origin, channels=channels, idle_from=d2k_idle(origin, 10))
+    config = d2k_config(delays)
+    read = [cycle for _, outcome, _, cycle in decisions(scenario, config) if outcome == "read"]
+    resets = (read[2] - 20, fall_decision(scenario, config) + 3)
+    return scenario, replace(config, resets=resets), []
 
 
 def d2k_far_delay():
@@ -538,35 +681,49 @@ D2K_CASES = {
     "d2k_lock_first1": lambda: d2k_lock_first(1),
     "d2k_lock_first2": lambda: d2k_lock_first(2),
     "d2k_lock_first3": lambda: d2k_lock_first(3),
-    "d2k_late_joiner": d2k_late_joiner,
-    "d2k_beyond2049": lambda: d2k_beyond(2049, 350),
-    "d2k_beyond2520": lambda: d2k_beyond(2520, 351),
-    "d2k_delay4095": d2k_delay4095,
+    "d2k_delay_error": d2k_delay_error,
+    "d2k_late_join_2048": lambda: d2k_join_last(2048, 320),
+    "d2k_beyond_2049": lambda: d2k_join_last(2049, 350),
+    "d2k_beyond_2500_last": lambda: d2k_join_last(2500, 351),
+    "d2k_beyond_2500_first": d2k_beyond_2500_first,
+    "d2k_delay_max": d2k_delay_max,
+    "d2k_delay_change": d2k_delay_change,
     "d2k_far_delay": d2k_far_delay,
     "d2k_far_on_decision": d2k_far_on_decision,
     "d2k_fade_latest": d2k_grade_case("fade_latest"),
     "d2k_dark_start": d2k_grade_case("dark_start"),
     "d2k_relock": d2k_grade_case("relock"),
     "d2k_stop_on_late": d2k_grade_case("stop_on_late"),
-    "d2k_fade1100": lambda: d2k_fade(1100, 360),
-    "d2k_fade2048": lambda: d2k_fade(2048, 361),
+    "d2k_fade_1100": lambda: d2k_fade(1100, 360),
+    "d2k_fade_2048": lambda: d2k_fade(2048, 361),
+    "d2k_fade_1044": lambda: d2k_fade(1044, 362),
+    "d2k_fade_1046": lambda: d2k_fade(1046, 363),
+    "d2k_relock_2048": d2k_relock_2048,
+    "d2k_held_stop": d2k_held_stop,
+    "d2k_held_late": d2k_held_late,
     "d2k_spread1025": d2k_spread1025,
+    "d2k_wrap": d2k_wrap,
+    "d2k_slots_full": d2k_slots_full,
     "d2k_false_markers": d2k_grade_case("false_markers"),
     "d2k_amplitudes": d2k_grade_case("amplitudes"),
     "d2k_parity": d2k_grade_case("parity"),
-    "d2k_three_slots": d2k_three_slots,
     "d2k_threshold": d2k_grade_case("threshold"),
     "d2k_decision_edge": d2k_grade_case("decision_edge"),
     "d2k_short": d2k_grade_case("short"),
+    "d2k_reset_slots": d2k_reset_slots,
     "d2k_hold_commits": lambda: hold_commits("d2k"),
     "d2k_hold_channel_off": lambda: hold_channel_off("d2k"),
     "d2k_hold_reset": lambda: hold_reset("d2k"),
     "d2k_hold_from_reset": lambda: hold_from_reset("d2k"),
 }
 
+# Cases of the lock and fade runs repeated for a correlator with one lag. Those whose timed
+# writes, resets or exact falls rest on the markers found with two lags have none.
 D2K_ONE_LAG = ["d2k_workload", "d2k_lock_first0", "d2k_lock_first1", "d2k_lock_first2", "d2k_lock_first3",
-               "d2k_far_delay", "d2k_far_on_decision", "d2k_fade_latest", "d2k_dark_start", "d2k_relock",
-               "d2k_fade1100", "d2k_fade2048"]
+               "d2k_delay_error", "d2k_late_join_2048", "d2k_beyond_2049", "d2k_beyond_2500_last",
+               "d2k_beyond_2500_first", "d2k_delay_max", "d2k_far_delay", "d2k_far_on_decision",
+               "d2k_fade_latest", "d2k_dark_start", "d2k_relock", "d2k_fade_1100", "d2k_fade_2048",
+               "d2k_relock_2048"]
 
 
 def case_names(corr_lags=None, product=None):
@@ -648,7 +805,7 @@ def check_latency(name, samples, ready, config, nominal):
     # shows how the RTL orders their misses and decisions
     make, _ = split_name(name)
     own = config.product == "d2k" and not getattr(make, "from_grade", False)
-    spread = dict(LATENCY_SPREAD, **(D2K_SPREAD if own else {}))
+    spread = dict(LATENCY_SPREAD, **(D2K_SPREAD if own else {}), **getattr(make, "spread", {}))
     keys = list(spread)
     for values in itertools.product(*(spread[key] for key in keys)):
         latency = Latency(**dict(zip(keys, values)))
@@ -661,6 +818,9 @@ def check_latency(name, samples, ready, config, nominal):
         writes = tuple((cycle + shift, value) for cycle, value in config.ctrl_writes)
         if writes and summary(run(samples, replace(config, ctrl_writes=writes), ready)) != summary(nominal):
             raise SystemExit(f"{name}: result depends on the cycle of a CTRL write")
+        writes = tuple((cycle + shift, k, value) for cycle, k, value in config.delay_writes)
+        if writes and summary(run(samples, replace(config, delay_writes=writes), ready)) != summary(nominal):
+            raise SystemExit(f"{name}: result depends on the cycle of a DELAYn write")
 
     # a change of weight hold may reach the weight engine HOLD_SLACK cycles either way
     for shift in (-HOLD_SLACK, HOLD_SLACK):
@@ -716,8 +876,13 @@ def case_files(samples, ready, config, result):
         config.corr_lags,
         *result.lock_state,
     ]
-    for write in config.ctrl_writes[:6]:
-        params += list(write)
+    # timed writes in cycle order, each with the register's offset above the cycle (0 for CTRL)
+    timed = [(cycle, 0, value) for cycle, value in config.ctrl_writes]
+    timed += [(cycle, ADDR_DELAY0 + 4 * k, value) for cycle, k, value in config.delay_writes]
+    if len(timed) > 6:
+        raise SystemExit("more than six timed writes")
+    for cycle, address, value in sorted(timed):
+        params += [cycle | address << WRITE_ADDRESS_SHIFT, value]
     # latest channel, whether its marker was accepted, the marker's last symbol and the load
     # edge of every frame read
     frames = [(int(frame.accepted) << 60) | (frame.latest << 56) | (frame.marker_pos << 32) | (frame.load_cycle + 2)
@@ -733,6 +898,8 @@ def case_files(samples, ready, config, result):
         files["weights.hex"] = "".join(f"{value:020x}\n" for value in weight_lines(result))
     if config.product == "d2k":
         files["markers.hex"] = "".join(f"{value:03x}\n" for value in result.markers)
+    if config.resets:
+        files["resets.hex"] = "".join(f"{cycle:08x}\n" for cycle in config.resets)
     return files
 
 

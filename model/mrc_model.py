@@ -29,13 +29,15 @@ class Product:
     index_mod: int
     slots: int
     late_frames: int
-    # a frame is read only on time and a whole frame after the last read
-    strict_reads: bool
+    # decisions are spaced, and a decision held back drops its frame
+    holds_back: bool
+    # reads since the timeline was established start at least a frame apart
+    read_spacing: bool
 
 
 PRODUCTS = {
-    "g150": Product(index_mod=2048, slots=2, late_frames=1, strict_reads=False),
-    "d2k": Product(index_mod=4096, slots=3, late_frames=2, strict_reads=True),
+    "g150": Product(index_mod=2048, slots=2, late_frames=1, holds_back=False, read_spacing=False),
+    "d2k": Product(index_mod=4096, slots=3, late_frames=2, holds_back=True, read_spacing=True),
 }
 
 
@@ -79,6 +81,11 @@ class Config:
     # CTRL values written during the run, as (cycle, value) with the cycle in which the
     # sample side first acts on the value
     ctrl_writes: tuple = ()
+    # DELAYn values written during the run, as (cycle, channel, value), timed as ctrl_writes
+    delay_writes: tuple = ()
+    # cycles at which the testbench pulls rst_n and starts the case again, which leaves the
+    # result of the run as it is
+    resets: tuple = ()
 
     def ctrl(self):
         return (self.enable & 1) | ((self.weight_hold & 1) << 1) | ((self.chan_en & 0xF) << 4)
@@ -286,9 +293,11 @@ class AlignController:
         self.last_decision = None
         self.last_read_start = None
         self.late_marks = []
+        self.cycle = 0
         self.late = [False] * 4
         self.late_offset = [0] * 4
         self.ctrl = config.ctrl()
+        self.delays = list(config.delays)
 
     def enabled(self, k):
         return (self.ctrl & 1) and (self.ctrl >> (4 + k) & 1)
@@ -301,7 +310,7 @@ class AlignController:
 
     def pair(self, k, pos, event):
         stamp = pos + self.offset
-        x = stamp - self.config.delays[k]
+        x = stamp - self.delays[k]
         frame = (x + FRAME // 2) // FRAME
         offset = stamp - FRAME * frame
 
@@ -309,7 +318,7 @@ class AlignController:
         if self.last_decided - self.rules.late_frames < frame <= self.last_decided:
             self.late[k] = True
             self.late_offset[k] = offset
-            self.late_marks.append((k, frame, self.last_decided + 1 - frame))
+            self.late_marks.append((k, frame, self.last_decided + 1 - frame, self.cycle))
             return
         if not self.last_decided < frame <= self.last_decided + self.rules.slots:
             return
@@ -327,8 +336,8 @@ class AlignController:
         self.accepted.append((k, event.pos, event.corr, 32 * event.energy - event.corr * event.corr))
         if not self.running:
             self.running = True
-            self.offset = self.config.delays[k] - event.pos
-            self.read_offset = self.config.delays[k] + L_ALIGN
+            self.offset = self.delays[k] - event.pos
+            self.read_offset = self.delays[k] + L_ALIGN
             self.last_decided = -1
             self.slots = {}
             self.late = [False] * 4
@@ -377,27 +386,34 @@ class AlignController:
     def decide(self, cycle, locked=None):
         locked = locked or [self.in_lock(k) for k in range(4)]
         frame = self.last_decided + 1
-        strict = self.rules.strict_reads
-        if strict and self.last_decision is not None and cycle - self.last_decision <= DECIDE_SPACING:
+        holds_back = self.rules.holds_back
+        if holds_back and self.last_decision is not None and cycle - self.last_decision <= DECIDE_SPACING:
             return None
         threshold = FRAME * frame + self.read_offset - DECIDE_AHEAD
         if self.timeline(cycle) < threshold:
             return None
 
         # the threshold was already reached on a cycle that the spacing held back
-        held = strict and self.timeline(cycle - 1) >= threshold
+        held = holds_back and self.timeline(cycle - 1) >= threshold
         self.last_decision = cycle
         slot = self.slots.pop(frame, Slot())
-        late = self.late
-        self.late = [False] * 4
         self.last_decided = frame
         if not any(locked):
             self.running = False
             self.slots = {}
+            self.late = [False] * 4
             self.idle_cycle = cycle
             self.frames.append(Frame(frame, cycle, "idle", (), self.read_offset))
             return None
         present = tuple(k for k in range(4) if locked[k] and slot.present[k])
+
+        # a held-back decision keeps R_run and the late flags
+        if held:
+            self.frames_dropped += 1
+            self.frames.append(Frame(frame, cycle, "dropped", present, self.read_offset, reason="held"))
+            return None
+        late = self.late
+        self.late = [False] * 4
         offsets = {}
         for k in range(4):
             if not locked[k]:
@@ -414,29 +430,18 @@ class AlignController:
             self.frames.append(Frame(frame, cycle, "dropped", present, wanted, reason="offset"))
             self.read_offset = wanted
             return None
-
-        # nominal read start on the frame timeline
-        nominal = FRAME * frame + self.read_offset
-        close = strict and self.last_read_start is not None and nominal - self.last_read_start < FRAME
-        if held or close:
-            # Neither rule says whether a frame without a channel to read is skipped or
-            # dropped, so no case may ask for it.
-            if not present:
-                raise ValueError(f"frame {frame}: no channel to read in a frame held back or too close")
-            self.frames_dropped += 1
-            self.frames.append(Frame(frame, cycle, "dropped", present, self.read_offset,
-                                     reason="held" if held else "close"))
-            return None
         if not present:
             self.frames.append(Frame(frame, cycle, "skipped", (), self.read_offset))
             return None
         self.frames_read += 1
-        self.last_read_start = nominal
 
         # read start on the first clk_half edge at least READ_DELAY cycles after the decision
         start = cycle + READ_DELAY
         start += start % 2
         load = start - LOAD_AHEAD
+        if self.rules.read_spacing and self.last_read_start is not None and start - self.last_read_start < FRAME // 2:
+            raise ValueError(f"frame {frame}: read starts {start - self.last_read_start} cycles after the last")
+        self.last_read_start = start
 
         lock_mask = sum(1 << k for k in present)
         accept = sum(1 << k for k in present if slot.accepted[k])
@@ -463,9 +468,13 @@ class AlignController:
         return record
 
     def step(self, cycle, events):
+        self.cycle = cycle
         for write_cycle, value in self.config.ctrl_writes:
             if write_cycle == cycle:
                 self.ctrl = value
+        for write_cycle, k, value in self.config.delay_writes:
+            if write_cycle == cycle:
+                self.delays[k] = value
         for k in range(4):
             if not self.enabled(k):
                 self.channels[k].state = SEARCH
