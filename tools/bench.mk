@@ -74,3 +74,78 @@ bench-case-gate-enables: $(BENCH_LIST) tests/cases/weak_gate_enables/make_case.p
 			|| { echo "$$variant: $$check did not fail"; exit 1; }; \
 		echo "$$variant: $$check failed"; \
 	done
+
+# D2K testbench in the four-state simulator, every run of its design file, with the product's
+# define and the models of the macros that the design file names
+D2K_DESIGN_JSON ?= designs/oronsay_mrc_d2k_bench.json
+D2K_BENCH_DIR = $(BUILD)/d2k_bench
+D2K_BENCH_LIST = $(D2K_BENCH_DIR)/files.f
+D2K_BENCH_TOP = oronsay_mrc_d2k_tb
+
+$(D2K_BENCH_LIST): $(D2K_DESIGN_JSON)
+	@mkdir -p $(@D)
+	python3 -c "import json, os; d = json.load(open('$(D2K_DESIGN_JSON)')); \
+		models = [os.path.join('$(SRAM_DIR)', 'verilog', m + '.v') for m in d['macros'] if m.startswith('RM_')]; \
+		print('\n'.join(['-DFUNCTIONAL'] + ['-D' + n for n in d['defines']] + d['files'] + d['bench']['files'] + models))" > $@
+	@for f in $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(CELL_MODELS); do echo $$f >> $@; done
+
+d2k_bench_run = poppy sim -f $(1) --top $(D2K_BENCH_TOP) --seed $(BENCH_SEED) $(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
+
+.PHONY: d2k-bench-sim d2k-bench-one-lag d2k-bench-verilator d2k-bench-case-repeated-event
+
+d2k-bench-sim: $(D2K_BENCH_LIST)
+	@python3 -c "import json; print('\n'.join(json.load(open('$(D2K_DESIGN_JSON)'))['bench']['plusargs']))" | while read -r args; do \
+		log=$(D2K_BENCH_DIR)/$$(echo $$args | tr -d '+' | tr ' =' '_.').log; \
+		$(call d2k_bench_run,$<,$$args,$$log); status=$$?; \
+		last=$$(tail -1 $$log); echo "$$args: $$last"; \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then exit 1; fi; \
+	done
+
+# one-lag runs of the D2K bench, on a copy of mrc_chan.sv whose CORR_LAGS default is 1
+D2K_ONE_LAG_DIR = $(D2K_BENCH_DIR)/one_lag
+D2K_ONE_LAG_PROBE = test "$$(grep -c '^CORR_LAGS 1 in $(D2K_BENCH_TOP)\.dut\.u_chan[0-3]\.' $(1))" = 4 \
+	|| (echo "$(1): CORR_LAGS 1 not seen in the four partitions"; exit 1)
+
+$(D2K_ONE_LAG_DIR)/mrc_chan.sv: rtl/mrc_chan.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  parameter int CORR_LAGS = \)2$$/\11/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 1
+
+$(D2K_ONE_LAG_DIR)/files.f: $(D2K_BENCH_LIST) $(D2K_ONE_LAG_DIR)/mrc_chan.sv
+	sed 's|^rtl/mrc_chan.sv$$|$(D2K_ONE_LAG_DIR)/mrc_chan.sv|' $< > $@
+	echo tb/corr_lags_probe.sv >> $@
+	grep -qx '$(D2K_ONE_LAG_DIR)/mrc_chan.sv' $@
+
+d2k-bench-one-lag: $(D2K_ONE_LAG_DIR)/files.f
+	@for test in $(ONE_LAG_RUNS); do \
+		log=$(D2K_ONE_LAG_DIR)/$$test.log; \
+		$(call d2k_bench_run,$<,+test=$$test +corr_lags=1,$$log); status=$$?; \
+		echo "+test=$$test +corr_lags=1: $$(tail -1 $$log)"; \
+		[ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] || exit 1; \
+		$(call D2K_ONE_LAG_PROBE,$$log); \
+	done
+
+# every run in Verilator as the sign-off command builds the bench, each with its time
+$(D2K_BENCH_DIR)/verilator/V$(D2K_BENCH_TOP): $(D2K_BENCH_LIST) tb/oronsay_mrc_d2k_tb.sv $(RTL_oronsay_mrc) rtl/mrc_sram_2p512x32.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(D2K_BENCH_TOP) \
+		-Mdir $(@D) -f $< > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+d2k-bench-verilator: $(D2K_BENCH_DIR)/verilator/V$(D2K_BENCH_TOP)
+	@python3 -c "import json; print('\n'.join(json.load(open('$(D2K_DESIGN_JSON)'))['bench']['plusargs']))" | while read -r args; do \
+		log=$(D2K_BENCH_DIR)/verilator/$$(echo $$args | tr -d '+' | tr ' =' '_.').log; \
+		start=$$(date +%s.%N); $< $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(grep -v '^- ' $$log | tail -1); printf '%s: %s, %.1f s\n' "$$args" "$$last" $$seconds; \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then exit 1; fi; \
+	done
+
+# A correlator that reports each marker event again on the following cycles must fail the
+# workload run on the lock state that the end pattern leaves.
+D2K_REPEATED_DIR = $(D2K_BENCH_DIR)/repeated_event
+
+d2k-bench-case-repeated-event: $(D2K_BENCH_LIST) tests/cases/repeated_event/make_case.py
+	python3 tests/cases/repeated_event/make_case.py $< $(D2K_REPEATED_DIR)
+	! $(call d2k_bench_run,$(D2K_REPEATED_DIR)/files.f,+test=workload,$(D2K_REPEATED_DIR)/workload.log)
+	grep -q '^BENCH FAIL .*\[d2k_workload\] channel 0 lock state 1 expected 0' $(D2K_REPEATED_DIR)/workload.log
