@@ -408,3 +408,206 @@ event is reported once.
        peak rule of the reset state, which is 0. After the reset the mutant therefore acts
        as the RTL.
      - All twelve runs passed with the mutant in the sign-off draw.
+
+Testbench of the long-delay derivative D2K
+------------------------------------------
+
+``tb/oronsay_mrc_d2k_tb.sv`` (module ``oronsay_mrc_d2k_tb``) checks ``oronsay_mrc`` built with the
+define ``MRC_D2K``, at its ports only. It is a copy of the locked testbench, and its port checks,
+figures, weight latency measurement, timed writes, weight hold ways and watchdog are those
+described above. It differs only where the derivative calls for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Difference
+     - What the D2K testbench does
+     - Called for by
+   * - cases
+     - Loads ``tests/cases/d2k_NAME`` for case NAME, and ``d2k_NAME_one_lag`` with
+       ``+corr_lags=1``. The cases are made with the rules of D2K (reference model document,
+       section Products).
+     - specification, Long-delay derivative (D2K)
+   * - ID
+     - Expects 0x4D524332.
+     - interface specification, Derivative D2K
+   * - DELAY0 to DELAY3
+     - Reads back bits 11:0 in the ahb run.
+     - interface specification, Derivative D2K
+   * - MARKER0 to MARKER3
+     - Compares each with the case's ``markers.hex`` (bits 11:0, the index modulo 4,096) where
+       the counters are read, at the end of every case.
+     - interface specification, Derivative D2K; specification, Index and ring
+   * - timed writes
+     - Takes a timed write's register from bits 31:20 of its params.hex word (0 for CTRL), so
+       that d2k_delay_change writes DELAY3 during the run, timed as a CTRL write.
+     - specification, Drops when the read offset falls (a changed D_k)
+   * - lock run
+     - Each channel locking first at a spread of 2,048, coarse delays 256 off, a late joiner at
+       the full spread, channels 2,049 and 2,500 behind in both lock orders, coarse delays of
+       4,095, a coarse delay lowered by 1,056, and coarse delays that push markers past the
+       third slot.
+     - specification, Pairing and frame slots; Channels beyond the spread
+   * - fade run
+     - The latest channel fading out at spreads of 1,044, 1,046, 1,100 and 2,048, and fading
+       and locking again at 2,048; every channel turned off, and a late flag set, between a
+       drop and the held-back decision after it.
+     - specification, Drops when the read offset falls
+   * - markers run
+     - A spread of 1,025, a read from rd_pos 3,583 across the index wrap, and three full frame
+       slots with a weight for each frame.
+     - specification, Index and ring; Pairing and frame slots
+   * - reset_smp run
+     - After the grade's pulses on d2k_short, runs d2k_reset_slots with rst_n at the model
+       cycles of its ``resets.hex`` (three slots full, and between the two drops of a fall),
+       the case starting again after each and compared in full.
+     - specification, Pairing and frame slots; Drops when the read offset falls
+
+Nothing else differs, because the wider mk_pos, rd_pos and controller fields, the 512x32 banks
+and the read lag are not seen at the ports. They are checked through every word, counter and
+register read.
+
+A marker event must reach the lock state machine once. A correlator that reports an event again
+on the cycles after it is not seen while later local peaks of the correlation replace the event,
+so d2k_workload, d2k_lock_first0 to d2k_lock_first3 and d2k_spread1025 end their input with the
+end pattern (test cases README), after which the event stays the last one. Once its channel
+misses the next marker, the repeated event moves it from search to verify, where it stays, and
+the lock state read at the end of the case differs from the model's search. ``make
+d2k-bench-case-repeated-event`` runs the workload on a copy of the correlator whose two-lag
+select_valid is stuck at 1 and whose select_loaded assertion is left out, as the sign-off mutant
+draw reads it, and passes only if the run fails on channel 0's lock state. An event repeated
+for one cycle only would change nothing at the ports and is not seen.
+
+Runs and cases
+~~~~~~~~~~~~~~
+
+The twelve runs are those of the locked testbench, with these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Cases (each d2k_NAME)
+   * - workload
+     - workload
+   * - stalls
+     - stalls
+   * - lock
+     - lock_first0 to lock_first3, delay_error, late_join_2048, beyond_2049, beyond_2500_last,
+       beyond_2500_first, delay_max, delay_change, far_delay, far_on_decision
+   * - fade
+     - fade_latest, dark_start, relock, fade_1100, fade_2048, relock_2048, stop_on_late,
+       fade_1044, fade_1046, held_stop, held_late
+   * - markers
+     - false_markers, amplitudes, parity, threshold, decision_edge, spread1025, wrap, slots_full
+   * - reset_smp
+     - short, reset_slots
+   * - reset_copy, reset_ahb, reset_both
+     - short
+   * - ahb
+     -
+   * - weight_hold
+     - hold_commits, hold_channel_off
+   * - weight_hold_reset
+     - hold_reset, hold_from_reset
+
+With ``+corr_lags=1`` the lock and fade runs leave out delay_change, stop_on_late, fade_1044,
+fade_1046, held_stop and held_late, whose timed writes or exact falls rest on the markers found
+with two lags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make d2k-bench-sim``
+     - every run of the D2K design file in the four-state simulator
+   * - ``make d2k-bench-one-lag``
+     - workload, lock and fade at one lag in the four-state simulator, on a copy of
+       ``rtl/mrc_chan.sv`` with CORR_LAGS 1 and the probe, as ``make bench-one-lag``
+   * - ``make d2k-bench-verilator``
+     - every run in Verilator, built as the sign-off command builds the bench, with each run's
+       time
+   * - ``make d2k-bench-case-repeated-event``
+     - expected to fail: the workload with a correlator that repeats its events
+
+Until the flow's design file of D2K names this testbench, the targets read the design file
+``designs/oronsay_mrc_d2k_bench.json``, which names the D2K sources (without the grade's 256x32
+bank wrapper), the define and these twelve runs.
+
+Results
+~~~~~~~
+
+Measured on commit 196b261, whose RTL is that of a9baf03, by ``make d2k-bench-verilator`` (a
+build of about nine minutes, then the runs) and ``make d2k-bench-sim``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Verilator (s)
+     - Four-state simulator (s)
+   * - workload
+     - BENCH PASS
+     - 0.3
+     - 1.4
+   * - stalls
+     - BENCH PASS
+     - 0.3
+     - 1.2
+   * - lock
+     - BENCH PASS
+     - 4.1
+     - 12.6
+   * - fade
+     - BENCH PASS
+     - 1.5
+     - 5.9
+   * - markers
+     - BENCH PASS
+     - 1.2
+     - 3.8
+   * - reset_smp
+     - BENCH PASS
+     - 0.6
+     - 2.5
+   * - reset_copy
+     - BENCH PASS
+     - 0.6
+     - 2.7
+   * - reset_ahb
+     - BENCH PASS
+     - 0.2
+     - 0.9
+   * - reset_both
+     - BENCH PASS
+     - 0.5
+     - 1.9
+   * - ahb
+     - BENCH PASS
+     - 0.1
+     - 0.3
+   * - weight_hold
+     - BENCH PASS
+     - 0.5
+     - 1.3
+   * - weight_hold_reset
+     - BENCH PASS
+     - 0.5
+     - 1.8
+   * - all twelve
+     -
+     - 10.4
+     - 36.3
+
+The workload run prints ``FIGURE llr_per_kcycle 4000`` and ``FIGURE weight_latency_qtr 47``.
+The sign-off command's design and bench checks (``--only design,bench``) on a configuration that
+named the draft design file passed, 16 of 16 bench items, with bench_llr_per_kcycle 4,000,
+bench_weight_latency_qtr 47 and 10.8 s of RTL simulation. ``make d2k-bench-one-lag`` passed
+workload, lock and fade at one lag (1.3, 8.0 and 2.3 s), and ``make
+d2k-bench-case-repeated-event`` failed its run as it must, on the lock state of every channel in
+d2k_workload. The D2K testbench on the grade's RTL fails on MARKER0 to MARKER3 in the workload
+run (bit 11 lost) and on ID and DELAYn in the ahb run.
