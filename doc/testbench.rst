@@ -471,7 +471,7 @@ register read.
 A marker event must reach the lock state machine once. A correlator that reports an event again
 on the cycles after it is not seen while later local peaks of the correlation replace the event,
 so d2k_workload, d2k_lock_first0 to d2k_lock_first3 and d2k_spread1025 end their input with the
-end pattern (test cases README), after which the event stays the last one. Once its channel
+end pattern (Test cases, the end pattern), after which the event stays the last one. Once its channel
 misses the next marker, the repeated event moves it from search to verify, where it stays, and
 the lock state read at the end of the case differs from the model's search. ``make
 d2k-bench-case-repeated-event`` runs the workload on a copy of the correlator whose two-lag
