@@ -24,8 +24,8 @@ VIEW_STAGE ?= final
 DESIGN_JSON ?= design.json
 
 # channel partition
-RTL_mrc_chan := rtl/mrc_pkg.sv rtl/mrc_sync.sv rtl/mrc_clock_gate.sv rtl/mrc_clock_mux.sv rtl/mrc_sram_2p256x32.sv \
-	rtl/mrc_sram_2p512x32.sv rtl/chan_correlator.sv rtl/chan_marker_stats.sv rtl/chan_delay_buffer.sv rtl/chan_weighting.sv rtl/mrc_chan.sv
+RTL_mrc_chan := rtl/mrc_pkg.sv rtl/mrc_sync.sv rtl/mrc_clock_gate.sv rtl/mrc_clock_mux.sv rtl/mrc_sram_2p.sv \
+	rtl/chan_correlator.sv rtl/chan_marker_stats.sv rtl/chan_delay_buffer.sv rtl/chan_weighting.sv rtl/mrc_chan.sv
 MACROS_mrc_chan := RM_IHPSG13_2P_256x32_c2_bm_bist
 KEEP_mrc_chan := chan_correlator chan_marker_stats chan_delay_buffer chan_weighting
 SDC_mrc_chan := constraints/mrc_chan.func.sdc constraints/mrc_chan.common.sdc

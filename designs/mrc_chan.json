@@ -4,8 +4,7 @@
     "rtl/mrc_pkg.sv",
     "rtl/mrc_sync.sv",
     "rtl/mrc_clock_gate.sv",
-    "rtl/mrc_sram_2p256x32.sv",
-    "rtl/mrc_sram_2p512x32.sv",
+    "rtl/mrc_sram_2p.sv",
     "rtl/chan_correlator.sv",
     "rtl/chan_marker_stats.sv",
     "rtl/chan_delay_buffer.sv",

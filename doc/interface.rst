@@ -404,8 +404,8 @@ ports, registers and unit rules with these differences, and none other:
      - 44, 44, 11 bits; as released
      - 48, 48, 12 bits; 4 bits wider each
    * - delay buffer bank wrapper
-     - mrc_sram_2p256x32
-     - mrc_sram_2p512x32, same instance names
+     - mrc_sram_2p around RM_IHPSG13_2P_256x32_c2_bm_bist
+     - mrc_sram_2p around RM_IHPSG13_2P_512x32_c2_bm_bist, same instance names
    * - weight latency
      - 46.25 to 46.5 clk_qtr cycles, at most 5 cycles more after a held-back decision
      - 46.25 to 46.5 clk_qtr cycles for every frame read, whose reads start at least 528

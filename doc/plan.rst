@@ -87,7 +87,7 @@ partition at synthesis and 7,849 placed, and 16,826 and 19,218 for the top's own
 controller 5,983 rather than 2,500. The planned size is therefore corrected to 8,000 cells per
 partition, 19,000 at the top and 51,000 in all. Nothing was added or removed to reach a size.
 SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
-``mrc_sram_2p256x32``, ``mrc_sram_1p256x32``, ``mrc_clock_gate``, ``mrc_clock_mux`` and
+``mrc_sram_2p``, ``mrc_sram_1p256x32``, ``mrc_clock_gate``, ``mrc_clock_mux`` and
 ``mrc_sync``. Measured counts are in the runs table (``runs/runs.rst``).
 
 The sizing parameter of the partition is CORR_LAGS, the number of correlator lags computed
@@ -1559,8 +1559,8 @@ never one that has been overwritten. The index wraps from 4,095 to 0 inside a bl
 from 2,047 in the grade: word addresses and the bank choice follow the index modulo 4,096, and
 read addresses are taken modulo 512. After reset the write side starts at word 1,022 and puts
 zeros into words 1,022 and 1,023, as the grade does into words 510 and 511, so that symbol 4w
-lands in word w. The delay buffer's banks are wrapped by mrc_sram_2p512x32, which the delay
-buffer instantiates in place of mrc_sram_2p256x32 under the same instance names.
+lands in word w. The delay buffer's banks are wrapped by mrc_sram_2p, whose macro and address width the
+product's define selects, under the same instance names in both products.
 
 Every position and offset field is one bit wider: mk_pos and rd_pos (12 bits per channel),
 the DELAYn and MARKERn registers (bits 11:0), the controller's cfg_delay and marker_pos (48

@@ -168,11 +168,7 @@ module chan_delay_buffer import mrc_pkg::*; (
   assign even_write = ~wr_word[0];
   assign odd_write = wr_word[0];
 
-`ifdef MRC_D2K
-  mrc_sram_2p512x32 u_bank0 (
-`else
-  mrc_sram_2p256x32 u_bank0 (
-`endif
+  mrc_sram_2p u_bank0 (
     .clk     (clk_half),
     .wr_en   (even_write),
     .wr_addr (wr_word[WORD_W-1:1]),
@@ -182,11 +178,7 @@ module chan_delay_buffer import mrc_pkg::*; (
     .rd_data (even_dout)
   );
 
-`ifdef MRC_D2K
-  mrc_sram_2p512x32 u_bank1 (
-`else
-  mrc_sram_2p256x32 u_bank1 (
-`endif
+  mrc_sram_2p u_bank1 (
     .clk     (clk_half),
     .wr_en   (odd_write),
     .wr_addr (wr_word[WORD_W-1:1]),

@@ -228,7 +228,7 @@ Derivative D2K
 
 D2K aligns delays that spread over up to 2,048 symbols, so its ring is twice the grade's
 (specification, Long-delay derivative (D2K)). Each bank is an RM_IHPSG13_2P_512x32_c2_bm_bist
-behind ``mrc_sram_2p512x32``, under the same instance names ``u_bank0`` and ``u_bank1``. Word w
+behind ``mrc_sram_2p``, whose macro the product's define selects, under the same instance names ``u_bank0`` and ``u_bank1``. Word w
 is written into bank w mod 2 at address (w div 2) mod 512. Packing, the one-bank-per-step
 read, the alignment, the weight load and the read latency are those of the grade.
 

@@ -1,15 +1,22 @@
-module mrc_sram_2p512x32 (
-  input  logic        clk,
-  input  logic        wr_en,
-  input  logic [8:0]  wr_addr,
-  input  logic [31:0] wr_data,
-  input  logic        rd_en,
-  input  logic [8:0]  rd_addr,
-  output logic [31:0] rd_data
+// A bank of the delay buffer: RM_IHPSG13_2P_256x32_c2_bm_bist in the grade, and
+// RM_IHPSG13_2P_512x32_c2_bm_bist in the long-delay derivative (specification, Long-delay
+// derivative (D2K)), whose define also sets the address width in mrc_pkg.
+module mrc_sram_2p import mrc_pkg::*; (
+  input  logic              clk,
+  input  logic              wr_en,
+  input  logic [ADDR_W-1:0] wr_addr,
+  input  logic [31:0]       wr_data,
+  input  logic              rd_en,
+  input  logic [ADDR_W-1:0] rd_addr,
+  output logic [31:0]       rd_data
 );
 
   // port a writes, port b reads, bist inactive
+`ifdef MRC_D2K
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+`else
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+`endif
     .A_CLK       (clk),
     .A_MEN       (wr_en),
     .A_WEN       (wr_en),
@@ -24,7 +31,7 @@ module mrc_sram_2p512x32 (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (9'd0),
+    .A_BIST_ADDR (ADDR_W'(0)),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
@@ -41,7 +48,7 @@ module mrc_sram_2p512x32 (
     .B_BIST_MEN  (1'b0),
     .B_BIST_WEN  (1'b0),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (9'd0),
+    .B_BIST_ADDR (ADDR_W'(0)),
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
