@@ -127,7 +127,7 @@ d2k-bench-one-lag: $(D2K_ONE_LAG_DIR)/files.f
 	done
 
 # every run in Verilator as the sign-off command builds the bench, each with its time
-$(D2K_BENCH_DIR)/verilator/V$(D2K_BENCH_TOP): $(D2K_BENCH_LIST) tb/oronsay_mrc_d2k_tb.sv $(RTL_oronsay_mrc) rtl/mrc_sram_2p512x32.sv
+$(D2K_BENCH_DIR)/verilator/V$(D2K_BENCH_TOP): $(D2K_BENCH_LIST) tb/oronsay_mrc_d2k_tb.sv $(RTL_oronsay_mrc)
 	@mkdir -p $(@D)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(D2K_BENCH_TOP) \
 		-Mdir $(@D) -f $< > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
