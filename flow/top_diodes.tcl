@@ -13,6 +13,20 @@ set diode_pins {
     {u_align/marker_pos[27]$_DFFE_PN0P_} SCD
 }
 
+# diodes at the partition pins that the router's own check reads over the ratio
+# Such a ratio comes from the partition's own wire behind the pin, and the router's repair puts
+# no diode on a net that leads into a block.
+check_antennas -report_file $build/diodes.before.antenna.rpt
+set file [open $build/diodes.before.antenna.rpt]
+set partition_pins {}
+foreach {match name pin} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/(\S+) \(mrc_chan\)} [read $file]] {
+    if {![dict exists $partition_pins $name/$pin]} {
+        dict set partition_pins $name/$pin 1
+        lappend diode_pins $name $pin
+    }
+}
+close $file
+
 set record [open $build/diodes.rpt w]
 set routed {}
 foreach inst [$block getInsts] {
@@ -32,6 +46,11 @@ foreach {name pin} $diode_pins {
         error "diode: no net on $name/$pin"
     }
     set net [$iterm getNet]
+    # A diode for a partition pin protects the partition's own wire only if it joins the pin
+    # below Metal3, since that wire is etched on Metal2 before any higher layer joins it.
+    if {[[$instance getMaster] isBlock]} {
+        set_net_routing -layers Metal1-Metal2 [$net getName]
+    }
     set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] strict_diode_$index]
     [$diode findITerm A] connect $net
     lassign [$iterm getAvgXY] found x y
