@@ -4,8 +4,7 @@
     "rtl/mrc_pkg.sv",
     "rtl/mrc_sync.sv",
     "rtl/mrc_clock_gate.sv",
-    "rtl/mrc_sram_2p256x32.sv",
-    "rtl/mrc_sram_2p512x32.sv",
+    "rtl/mrc_sram_2p.sv",
     "rtl/chan_correlator.sv",
     "rtl/chan_marker_stats.sv",
     "rtl/chan_delay_buffer.sv",
@@ -34,7 +33,7 @@
     "sync": false
   },
   "bench": {
-    "top": "oronsay_mrc_tb",
+    "top": "oronsay_mrc_d2k_tb",
     "files": [
       "rtl/mrc_clock_mux.sv",
       "rtl/mrc_sram_1p256x32.sv",

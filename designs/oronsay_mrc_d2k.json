@@ -5,8 +5,7 @@
     "rtl/mrc_sync.sv",
     "rtl/mrc_clock_gate.sv",
     "rtl/mrc_clock_mux.sv",
-    "rtl/mrc_sram_2p256x32.sv",
-    "rtl/mrc_sram_2p512x32.sv",
+    "rtl/mrc_sram_2p.sv",
     "rtl/mrc_sram_1p256x32.sv",
     "rtl/chan_correlator.sv",
     "rtl/chan_marker_stats.sv",
@@ -51,7 +50,7 @@
     }
   ],
   "bench": {
-    "top": "oronsay_mrc_tb",
+    "top": "oronsay_mrc_d2k_tb",
     "files": [
       "tb/oronsay_mrc_d2k_tb.sv"
     ],

@@ -533,9 +533,8 @@ with two lags.
    * - ``make d2k-bench-case-repeated-event``
      - expected to fail: the workload with a correlator that repeats its events
 
-Until the flow's design file of D2K names this testbench, the targets read the design file
-``designs/oronsay_mrc_d2k_bench.json``, which names the D2K sources (without the grade's 256x32
-bank wrapper), the define and these twelve runs.
+The targets read the D2K top's design file ``designs/oronsay_mrc_d2k.json``, which names the
+D2K sources, the define and these twelve runs.
 
 Results
 ~~~~~~~
