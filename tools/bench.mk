@@ -77,7 +77,7 @@ bench-case-gate-enables: $(BENCH_LIST) tests/cases/weak_gate_enables/make_case.p
 
 # D2K testbench in the four-state simulator, every run of its design file, with the product's
 # define and the models of the macros that the design file names
-D2K_DESIGN_JSON ?= designs/oronsay_mrc_d2k_bench.json
+D2K_DESIGN_JSON ?= designs/oronsay_mrc_d2k.json
 D2K_BENCH_DIR = $(BUILD)/d2k_bench
 D2K_BENCH_LIST = $(D2K_BENCH_DIR)/files.f
 D2K_BENCH_TOP = oronsay_mrc_d2k_tb
