@@ -992,7 +992,9 @@ D2K layout existed; the D2K run record gives the measured ones.
        and relock of the latest channel at 2,048
    * - D2K-R1
      - Spread of exactly 2,048 symbols. Channel k is at offset 0 (k = 0 to 3 in turn) and the
-       others are at 700, 1,400 and 2,048, with each channel locking first (16 runs). When the
+       others are at 700, 1,400 and 2,048, with each channel locking first (16 runs; the bench's
+       cases put the middle channels at 600 and 1,450, because at 700 the latest channel's
+       pairing falls two cycles before a decision, an edge on which no case may rest). When the
        latest channel establishes the timeline, R_run is 2,432 from frame 0. The earliest
        channel's marker of frame p + 2 then ends at 1056 p + 2,112 and is stored at
        1056 p + 2,136, before frame p's decision at 1056 p + 2,368, in slot (p + 2) mod 3. When
@@ -1069,7 +1071,7 @@ D2K layout existed; the D2K run record gives the measured ones.
        and 1,023), the read address modulo 512, the ring of 4,096 symbols and the lag of 380 to
        2,466.
      - run markers: case d2k_wrap (rd_pos 3,583 on the earliest channel, every lane against the
-       model), and an RTL assertion that no bank address exceeds 511
+       model); the bank addresses are 9 bits wide, so none can exceed 511
    * - D2K-R5
      - DELAYn at 4,095 and the field widths. r_k = D_k + (x - 1056 f) lies in [-528, 4,623), so
        R_run is at most 5,006, the read base (R_run - 384) at most 4,622 and the decision
@@ -1099,8 +1101,8 @@ D2K layout existed; the D2K run record gives the measured ones.
      - sound
      - None.
      - run markers: case d2k_slots_full (channels at 0, 0, 1,024 and 2,048, amplitudes changing
-       each frame), and an RTL assertion that a store never finds an entry of another frame in
-       its slot
+       each frame), and the RTL assertion slot_store_same_frame (a store replaces only an entry
+       of its own frame or one cleared on the same edge)
    * - D2K-R7
      - rst_n and scan entered mid-frame. rst_n pulled low at the minimum length while all three
        slots hold entries, or between the two drops of a fall of 2,048, gives rst_smp_n low for
@@ -1117,7 +1119,8 @@ D2K layout existed; the D2K run record gives the measured ones.
      - sound
      - None for the derivative (text change 9 below, for the grade).
      - run reset_smp: case d2k_reset_slots (rst_n at the minimum length with three slots full
-       and between two drops), and the scan shift simulation followed by rst_n and one frame
+       and between two drops). Scan entered mid-frame is not simulated for D2K: its logic is
+       the grade's, whose scan shift simulation runs in CI
    * - D2K-R8
      - CORR_LAGS 1 at the full spread. Channel 3 at 2,048 locks last. Its marker of frame g0
        falls on the untested phase, the phase turns at the next frame edge e(528 m + 1), frame
@@ -1127,8 +1130,8 @@ D2K layout existed; the D2K run record gives the measured ones.
        lock rules do not depend on the delay, so D2K adds only the wait of two markers.
      - sound
      - None.
-     - run lock: case d2k_late_join_2048_one_lag, if CORR_LAGS 1 is ever built (the product
-       uses two lags)
+     - make d2k-bench-one-lag, run lock: case d2k_late_join_2048_one_lag (the product builds
+       two lags; the one-lag copy runs the lock, fade and workload runs)
    * - D2K-R9
      - Weight path to the farthest partition on the wider die. The budget leaves
        6.667 - 0.20 - 0.34 - 0.39 - 0.27 - 0.82 = 4.65 ns for the wire from the strip to
@@ -1252,7 +1255,12 @@ D2K layout existed; the D2K run record gives the measured ones.
        their own (the build already lists mrc_sram_2p512x32).
      - minor
      - Text changes 7 and 8 below.
-     - run lock: case d2k_delay_change (two dropped frames expected). The rest is text.
+     - run lock: case d2k_delay_change. The reading expected two dropped frames; by the
+       specification's rules there are three, and the model and the RTL agree: after DELAY3
+       falls to 992, channel 3's next marker pairs with p + 1, so the pending frame lacks it and
+       the offset falls (first drop); the next decision is held back (second drop); the frame
+       after is read without channel 3, whose marker then arrives after that decision, is late
+       and raises the offset to 1,376 (third drop). The rest is text.
 
 The specification after the reading: the second drop rule of the first draft became the
 property read_spacing (D2K-R14), a held-back decision first applies the row for no channel in
