@@ -90,43 +90,48 @@ The weight latency of a frame is counted from the edge that takes the last marke
 its latest channel at the pins to the edge that samples wt_load, and is rounded up to whole
 clk_qtr cycles.
 
-Channel generator
------------------
+Products
+--------
 
-``model/channel_gen.py`` sends one common frame sequence, the marker 0x1ACFFC1D most
-significant bit first followed by 1,024 random payload bits, through each channel. A
-channel's sample at symbol t is clamp(floor(a s + n + 1/2), -128, 127), where s is +1 for a
-one and -1 for a zero of the bit sent delay symbols earlier, n is Gaussian noise and a the
-amplitude.
+``Config(product=...)`` selects the rules of the product that a case is made for. The default,
+``g150``, is the 150 MHz grade. ``d2k`` is the long-delay derivative D2K (specification,
+Long-delay derivative (D2K)), and the model follows that section alone for it. The rules that
+differ are kept in ``PRODUCTS`` in ``model/mrc_model.py``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 35 35
 
-   * - Setting
-     - Effect
-   * - delay
-     - symbols from the common frame origin to the channel's frame start
-   * - amplitude, sigma
-     - signal amplitude and noise standard deviation, in sample units
-   * - scintillation
-     - standard deviation of the log amplitude, a slow log-normal fading that is
-       interpolated between independent draws one span apart (``scintillation_span``,
-       symbols)
-   * - fades
-     - symbol ranges in which the amplitude is zero and only noise is received
-   * - frame_amplitude
-     - amplitude per transmitted frame, so that a marker and its payload share it
-   * - marker_samples
-     - exact sample values that replace a channel's marker in a given frame, so that its
-       ratio 8 C^2 / E can be set next to the threshold
-   * - false_markers
-     - (frame, offset) pairs at which the marker pattern is written into the payload, so
-       every channel receives it
-   * - quiet
-     - symbol ranges in which every channel receives noise only
-   * - idle_from
-     - symbol from which every channel's input is zero
+   * - Rule
+     - g150
+     - d2k
+   * - symbol index, MARKERn
+     - modulo 2,048
+     - modulo 4,096
+   * - frames stored, staging slots
+     - p and p + 1, slot f mod 2
+     - p to p + 2, slot f mod 3
+   * - frames whose markers set the late flag
+     - p - 1
+     - p - 1 and p - 2
+   * - decision spacing
+     - not modelled
+     - no decision within DECIDE_SPACING = 5 cycles of the last
+   * - decision taken after the cycle on which the timeline first reached its threshold
+     - cannot occur in a case
+     - idle with no channel in lock, else dropped and counted with its slot cleared and R_run
+       and the late flags kept
+   * - reads since the timeline was established
+     - not checked
+     - an error if two start less than 528 cycles apart
+
+A decision is held back when the timeline had already reached the threshold in the cycle before
+its own. Because the spacing blocks the five cycles after a decision, and a drop changes the
+threshold at once, the first decision with a lowered threshold comes six cycles after the drop,
+as in the RTL. A fall of the read offset by 1,045 symbols puts that decision on the threshold's
+parity, so no case has such a fall. Positions, coarse delays and offsets are kept as unbounded
+integers, so the wider fields need no rule of their own, and channels beyond the spread follow
+from the pairing classes.
 
 Case construction
 -----------------
@@ -146,8 +151,13 @@ arrives either keeps or drops that block. The cases avoid these edges by constru
 cycles, LAT_RD from 2 to 6, LAT_CMB from 1 to 3, LAT_OUT from 3 to 12 and the ring's
 capacity from 508 to 516 words, and stops if any output word, counter, frame outcome or
 lock state changes.
+In D2K every fall of the read offset moves the decisions that follow, so a channel can leave
+lock on the cycle of a decision. The cases made for D2K are therefore also run with each miss
+taken after the decision of its cycle. The grade's cases made again for D2K keep the grade's
+sweep, because the grade's testbench shows how the RTL orders their misses and decisions.
 
-A case may also write CTRL while it runs. Such a write is given as the model cycle in which
+A case may also write CTRL, and a case of D2K also DELAYn, while it runs
+(``Config.ctrl_writes`` and ``Config.delay_writes``). Such a write is given as the model cycle in which
 the lock state machines first act on the new value, and the testbench can place it only
 within one cycle of that (testbench document, section Timed register writes). The model
 therefore also runs the case with every such write one cycle earlier and one cycle later,
@@ -157,14 +167,16 @@ A write that changes weight hold can reach the weight engine a few cycles away f
 cycle, because it may travel in the second of two copies. The model therefore also runs the
 case with each such write 12 cycles earlier and 12 cycles later, and stops if the words or the
 weights after any commit change. The cases place their CTRL writes 200 cycles after a decision,
-far from every commit. The writes are given by the frame read after whose decision they come,
+far from every commit, except d2k_held_stop, whose write turns every channel off three cycles
+after a drop and before the held-back decision that follows it. The writes are given by the frame read after whose decision they come,
 and ``make_cases.py`` finds that decision in a run without the writes.
 
 Case files
 ----------
 
-Each case folder holds five text files of hexadecimal values, one value a line, and a
-sixth, weights.hex, where the case sets weight hold.
+Each case folder holds five text files of hexadecimal values, one value a line, weights.hex
+where the case sets weight hold, markers.hex in the cases of D2K, and resets.hex where the case
+gives times for rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +204,13 @@ sixth, weights.hex, where the case sets weight hold.
      - One line per frame read, in frame order, 20 digits: bits 79:32 the four weights after
        the frame's commit (channel k in bits 12k+43:12k+32) and bits 31:0 the load edge as in
        frames.hex. A commit that is dropped repeats the weights before it.
+   * - markers.hex
+     - D2K cases only. Four lines of 3 digits, MARKER0 to MARKER3 at the end of the run: the
+       symbol index, modulo 4,096, of each channel's last accepted marker, or 0.
+   * - resets.hex
+     - Only where the case gives them. One line per rst_n pulse of the reset_smp run, 8 digits:
+       the model cycle at which rst_n falls. The case starts again after each pulse, and its
+       files describe the run from the last one.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +233,11 @@ sixth, weights.hex, where the case sets weight hold.
    * - 16 to 19
      - the lock state of channels 0 to 3 at the end of the run
    * - 20, 21
-     - model cycle and value of the first CTRL write during the run, or 0 and 0
+     - the first timed write during the run, or 0 and 0: bits 19:0 of word 20 the model cycle
+       and bits 31:20 the register's offset (0 for CTRL, 0x020 to 0x02C for DELAY0 to DELAY3,
+       only in D2K cases), word 21 the value
    * - 22 to 31
-     - the same for the second to sixth, where the case has them
+     - the same for the second to sixth, where the case has them, in cycle order
 
 The configuration is written over AHB while rst_n is low, so the copy into the sample
 clocks at the end of rst_n carries it. The status copy into hclk can lag the sample clocks
@@ -229,9 +250,10 @@ Running
 counters. Names given on the command line select cases, ``--quick`` skips the latency
 check and ``--verbose`` lists each frame's outcome, channels, read offset and weights.
 ``python3 model/make_cases.py --check`` compares the committed files with the model and
-fails on any difference. Both commands cover the cases at both lag counts, and
-``--corr-lags 1`` or ``--corr-lags 2`` limits them to one. ``--out DIR`` writes the cases
-somewhere other than ``tests/cases``.
+fails on any difference. Both commands cover the cases of both products at both lag counts.
+``--corr-lags 1`` or ``--corr-lags 2`` limits them to one lag count and ``--product g150`` or
+``--product d2k`` to one product. ``--out DIR`` writes the cases somewhere other than
+``tests/cases``, and ``--jobs N`` makes N cases side by side (4 by default).
 
 The cases for a correlator with one lag are named ``NAME_one_lag``. They are the cases
 workload, lock_first0 to lock_first3, far_delay, far_on_decision, fade_latest, dark_start and
@@ -239,18 +261,40 @@ relock, made with CORR_LAGS = 1 and with channels 0 and 2 one symbol later, so t
 markers end on even symbols and are found only after the tested phase has changed. With the
 two-lag delays every marker of workload and lock_first0 ends on an odd symbol, and the one-lag
 case would deliver the same words.
+The cases of D2K are named ``d2k_NAME``. Some are the grade's cases made again with the rules
+of D2K (stalls, fade_latest, dark_start, relock, stop_on_late, false_markers, amplitudes,
+parity, threshold, decision_edge, short and the four weight hold cases), and their words,
+counters, frame outcomes and weights equal the grade's. The others are made for D2K, and
+those with one-lag variants follow the grade's rule for them.
+
 ``python3 -m pytest tests/test_model.py`` checks the correlator's ratio, the threshold at two
 amplitudes, the weak markers of the threshold case, the divider's saturation, the filter, the
 ring, the committed case files, and that a wrong expected word is caught.
+``tests/test_model_d2k.py`` checks the rules of D2K: the pairing classes and late frames of each
+product, the later of two late markers, the three staging slots, a decision on time taking a
+late offset, a held-back decision dropping its frame with R_run and the late flags kept or
+stopping the timeline with no channel in lock, the grade's cases giving the grade's result
+under D2K's rules, one frame dropped for a fall of 1,044 symbols and two for 1,046, 1,100 and
+2,048, three for 2,500, reads at least a block apart since each establishing with the latency
+bound in every case of D2K, each channel locking first at 2,048, the joins and relock through
+p - 2, channels 2,049 and 2,500 behind in both lock orders, coarse delays of 4,095, a coarse
+delay lowered by 1,056, the held-back decision after every channel is turned off and with a
+late flag set before it, three slots full, the times of the reset case, reads across the index
+wrap, and the end pattern. It also makes the rules wrong in turn (only p - 1 late, two slots, no
+held-back rule, index modulo 2,048) and requires a committed case to change, or for the
+held-back rule the read spacing check to fail.
 
 Limits of the model
 -------------------
 
 The model places decisions, read starts and marker arrivals within a cycle or two of the
-RTL, which is enough because the cases keep away from the edges above. It does not hold a
-decision back for the five cycles after the previous one, which matters only after a drop
-that moves the read start more than 1,040 symbols earlier and cannot occur within the
-1,024-symbol spread. Its weight latency
+RTL, which is enough because the cases keep away from the edges above. For the grade it does
+not hold a decision back for the five cycles after the previous one, which matters only after
+a drop that moves the read start more than 1,040 symbols earlier and cannot occur within the
+1,024-symbol spread. For D2K it holds decisions back as the specification does, to the cycle,
+and d2k_fade_1044, d2k_fade_1046, d2k_held_stop and d2k_held_late rest on that. d2k_held_late
+also rests on the marker latency within one cycle of LAT_MK + LAT_ALIGN_IN, because its late
+marker must be paired between a drop and the held-back decision six cycles later. Its weight latency
 can differ from a measurement at the ports by one clk_qtr cycle. The output buffer counts
 every word accepted and not yet transferred against the 512-word limit, but it does not
 model the buffer's write and read cycles, so it is exact only away from a full ring. The
