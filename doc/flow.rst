@@ -1020,9 +1020,10 @@ The derivative's partition of run D4, routed with the budgets above and read by 
      - +0.120 ns
    * - Clock skew, clock slew at the registers (typical)
      - 0.193 ns, 90 ps
-   * - Workload power, static IR drop
-     - not measured, since the derivative's testbench is not yet written
+   * - Workload power (typical corner), static IR drop
+     - 11.31 mW, 0.13% on VDD and 0.09% on VSS (limit 1.5%)
 
-The partition's sign-off is held open only by the checks that need that testbench (design,
-bench, coverage, mutants, gate-level simulation, power and IR drop), which stand in
-``signoff/pending``.
+The derivative's testbench passes on the partition's RTL with 100% of lines and branches
+covered and 27 of 30 and 17 of 20 mutants caught. Its gate-level simulation fails one run
+(``reset_smp``, seed 11) from one of the random starts, on the synthesized and the routed
+netlist alike, which stands in ``signoff/pending``.

@@ -1030,6 +1030,8 @@ the partition's pin, and holds +1.838 ns. The load enable to the weighting's clo
      - +5.994 / +0.124
      - +5.673 / +0.120
 
-Sign-off reads +0.809 ns of setup and +0.103 ns of hold on the same layout. Flat timing of the
+Sign-off reads +0.809 ns of setup and +0.103 ns of hold on the same layout, 55.42 mW in the
+workload at the typical corner (the grade's bound of 55.9 mW) and a static drop of 0.09% on VDD
+and 0.08% on VSS. Flat timing of the
 whole block (``make PRODUCT=d2k flat-timing``) passes in both modes at both corners, with setup
 at +0.672 ns (slow) and hold at +0.098 ns (fast, ``shift``).

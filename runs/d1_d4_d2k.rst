@@ -237,6 +237,48 @@ report, flat timing, weight path and scan shift checks:
    weight path (func, slow): PASS
    scan shift: PASS
 
-Not run or not judged: the D2K testbench, and with it power, IR drop, coverage, mutants and
-gate-level simulation at both levels; the strict antenna deck on D2's top GDS; the design review
-of the D2K flow changes.
+With the testbench
+------------------
+
+The derivative's testbench (``tb/oronsay_mrc_d2k_tb.sv``) arrived with the shared bank wrapper
+(``mrc_sram_2p``). Both levels synthesized to the same netlists as before, so D4's layouts stand,
+and both were signed off again and recorded (``--record``):
+
+.. code-block:: text
+
+   OPEN  gatesim      18 of 20 items passed, 856 s
+           fail synth/test=reset_smp,seed=11: fails from seed3: BENCH FAIL 810000.0 ns [d2k_reset_slots] watchdog expired
+           fail final/test=reset_smp,seed=11: fails from seed3: BENCH FAIL 810000.0 ns [d2k_reset_slots] watchdog expired
+
+.. list-table:: Sign-off of D4 with the testbench
+   :header-rows: 1
+
+   * - Figure
+     - mrc_chan_d2k
+     - oronsay_mrc_d2k
+   * - Setup, hold slack (ns)
+     - +0.269, +0.120
+     - +0.809, +0.103
+   * - Workload power, typical (mW)
+     - 11.31
+     - 55.42
+   * - IR drop, VDD and VSS
+     - 0.13%, 0.09%
+     - 0.09%, 0.08%
+   * - Lines and branches covered
+     - 100%, 100%
+     - 99.64%, 99.08%
+   * - Mutants caught, all and control
+     - 27 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+   * - Gate-level simulation
+     - fails reset_smp seed 11 from start 3
+     - fails reset_smp seed 11 from start 3
+
+Every check passes at both levels but the gate-level simulation of one run from one random
+start, which fails on the synthesized netlist as on the routed one and so lies in the RTL or the
+testbench, not the layout, and the top's level check, which waits for the partition. These stand
+in ``signoff/pending``.
+
+Not run or not judged: the strict antenna deck on D4's top GDS, and the design review of the D2K
+flow changes.

@@ -13,6 +13,20 @@ mrc_chan,setup_slack_ns,0.431473
 mrc_chan,synth_cells,6535
 mrc_chan,timed_endpoints,7082
 mrc_chan,wire_length_um,283999
+mrc_chan_d2k,bench_llr_per_kcycle,4000
+mrc_chan_d2k,bench_weight_latency_qtr,47
+mrc_chan_d2k,cell_area_um2,136016
+mrc_chan_d2k,core_area_um2,775574
+mrc_chan_d2k,die_area_um2,791610
+mrc_chan_d2k,excepted_endpoints,0
+mrc_chan_d2k,exceptions,1
+mrc_chan_d2k,hold_slack_ns,0.120157
+mrc_chan_d2k,period_ns,6.667
+mrc_chan_d2k,power_mw,11.3104
+mrc_chan_d2k,setup_slack_ns,0.268916
+mrc_chan_d2k,synth_cells,6694
+mrc_chan_d2k,timed_endpoints,7147
+mrc_chan_d2k,wire_length_um,298874
 mrc_chan_g150,bench_llr_per_kcycle,4000
 mrc_chan_g150,bench_weight_latency_qtr,47
 mrc_chan_g150,cell_area_um2,134483
@@ -42,6 +56,21 @@ oronsay_mrc,setup_slack_ns,1.79666
 oronsay_mrc,synth_cells,14886
 oronsay_mrc,timed_endpoints,24425
 oronsay_mrc,wire_length_um,1.41031e+06
+oronsay_mrc_d2k,bench_llr_per_kcycle,4000
+oronsay_mrc_d2k,bench_weight_latency_qtr,47
+oronsay_mrc_d2k,cell_area_um2,419239
+oronsay_mrc_d2k,core_area_um2,4.24524e+06
+oronsay_mrc_d2k,die_area_um2,4.2814e+06
+oronsay_mrc_d2k,excepted_endpoints,854
+oronsay_mrc_d2k,exceptions,14
+oronsay_mrc_d2k,hold_slack_ns,0.103087
+oronsay_mrc_d2k,max_delays_ns,24.334
+oronsay_mrc_d2k,period_ns,6.667
+oronsay_mrc_d2k,power_mw,55.4227
+oronsay_mrc_d2k,setup_slack_ns,0.808669
+oronsay_mrc_d2k,synth_cells,16365
+oronsay_mrc_d2k,timed_endpoints,26506
+oronsay_mrc_d2k,wire_length_um,1.64864e+06
 oronsay_mrc_eco,bench_llr_per_kcycle,4000
 oronsay_mrc_eco,bench_weight_latency_qtr,47
 oronsay_mrc_eco,cell_area_um2,387547
