@@ -280,5 +280,14 @@ start, which fails on the synthesized netlist as on the routed one and so lies i
 testbench, not the layout, and the top's level check, which waits for the partition. These stand
 in ``signoff/pending``.
 
+D4's routed partition and top, the top with its clock and reset climbs in the channels between
+partitions 0 and 1 and between 2 and 3:
+
+.. image:: img/d4_mrc_chan_d2k.png
+   :width: 30%
+
+.. image:: img/d4_oronsay_mrc_d2k.png
+   :width: 90%
+
 Not run or not judged: the strict antenna deck on D4's top GDS, and the design review of the D2K
 flow changes.
