@@ -275,6 +275,13 @@ and both were signed off again and recorded (``--record``):
      - fails reset_smp seed 11 from start 3
      - fails reset_smp seed 11 from start 3
 
+The next runs, with the pending rows narrowed to those items, end as:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mrc_chan_d2k (not signed off): 29 passed; open: gatesim; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN oronsay_mrc_d2k (not signed off): 29 passed; open: gatesim, levels; not applicable: frozen, rebuilt, faults
+
 Every check passes at both levels but the gate-level simulation of one run from one random
 start, which fails on the synthesized netlist as on the routed one and so lies in the RTL or the
 testbench, not the layout, and the top's level check, which waits for the partition. These stand
@@ -289,5 +296,14 @@ partitions 0 and 1 and between 2 and 3:
 .. image:: img/d4_oronsay_mrc_d2k.png
    :width: 90%
 
-Not run or not judged: the strict antenna deck on D4's top GDS, and the design review of the D2K
-flow changes.
+The strict antenna deck (``make PRODUCT=d2k antenna-strict``, 15 minutes) passes on D4's top
+GDS, its worst ratio 199.58 against 200:
+
+.. code-block:: text
+
+   worst ratio 199.58 against 200 (Ant.b_Metal3)
+   gates: 0 over the standing ratio, 0 standing, 0 items unparsed
+   antenna strict: PASS
+
+Not run or not judged: the design review of the D2K flow changes (the settings, the port budget
+rule, the reset climbs and the last-diode stage).
