@@ -120,7 +120,7 @@ module oronsay_mrc_d2k_tb;
   int frame_lines = 0;
   logic [79:0] weight_mem [0:1023];
   int weight_lines = 0;
-  logic [11:0] marker_mem [0:3];
+  logic [12:0] marker_mem [0:3];
   logic [31:0] reset_mem [0:15];
   int reset_lines = 0;
   int stim_lines = 0;
@@ -514,11 +514,13 @@ module oronsay_mrc_d2k_tb;
     end
 
     // MARKERn at the end, in every case of D2K
+    // An unread line keeps bit 12 set, which no 12-bit MARKERn value has, so that the check
+    // also holds in a two-state simulator.
     for (int k = 0; k < 4; k++)
-      marker_mem[k] = 'x;
+      marker_mem[k] = 13'h1000;
     $readmemh({"tests/cases/", folder, "/markers.hex"}, marker_mem);
     for (int k = 0; k < 4; k++)
-      if ($isunknown(marker_mem[k]))
+      if (marker_mem[k][12] !== 1'b0)
         fail({"no markers.hex line for every channel in tests/cases/", folder});
 
     // rst_n times, only in the cases that give them
@@ -526,10 +528,12 @@ module oronsay_mrc_d2k_tb;
     handle = $fopen({"tests/cases/", folder, "/resets.hex"}, "r");
     if (handle != 0) begin
       $fclose(handle);
+      // Unread entries are found by an all-ones value rather than by X, because a two-state
+      // simulator reads X as zero or, from a random start, as a random time.
       for (int i = 0; i < 16; i++)
-        reset_mem[i] = 'x;
+        reset_mem[i] = '1;
       $readmemh({"tests/cases/", folder, "/resets.hex"}, reset_mem);
-      while (reset_lines < 16 && !$isunknown(reset_mem[reset_lines]))
+      while (reset_lines < 16 && reset_mem[reset_lines] != '1)
         reset_lines++;
     end
   endtask
@@ -654,7 +658,7 @@ module oronsay_mrc_d2k_tb;
       if (status[8 + 2 * k +: 2] !== params[16 + k][1:0])
         fail($sformatf("channel %0d lock state %0d expected %0d", k, status[8 + 2 * k +: 2], params[16 + k][1:0]));
     for (int k = 0; k < 4; k++)
-      ahb_expect(ADDR_MARKER0 + 12'(4 * k), 32'(marker_mem[k]));
+      ahb_expect(ADDR_MARKER0 + 12'(4 * k), 32'(marker_mem[k][11:0]));
   endtask
 
   task automatic finish_case(logic counters = 1'b1);
