@@ -45,16 +45,6 @@ bench-case-no-weight-hold: $(NO_HOLD_LIST)
 	! $(call bench_run,$<,+test=weight_hold +seed=16,$(NO_HOLD_DIR)/weight_hold.log)
 	grep -m 1 '^BENCH FAIL .*\[hold_commits\] word [0-9]*: got' $(NO_HOLD_DIR)/weight_hold.log
 
-# dump of the workload's run for the power causes: every variable, arrays included, of the RTL
-POWER_VCD = $(BUILD)/bench/workload.vcd
-
-$(POWER_VCD): $(BENCH_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/oronsay_mrc_tb.sv
-	@mkdir -p $(@D)
-	poppy sim -f $(BENCH_LIST) --top oronsay_mrc_tb --seed $(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD) \
-		-vcd $@.part +vcd_arrays > $(BUILD)/bench/workload_vcd.log 2>&1 || (tail -20 $(BUILD)/bench/workload_vcd.log; exit 1)
-	test "$$(tail -1 $(BUILD)/bench/workload_vcd.log)" = "BENCH PASS"
-	mv $@.part $@
-
 # Each copy with one clock gate enable of the correlator or the delay buffer weakened must fail
 # the workload run on the assertion named (variant:assertion).
 GATE_CASE_DIR = $(BUILD)/bench/weak_gate_enables
@@ -149,3 +139,21 @@ d2k-bench-case-repeated-event: $(D2K_BENCH_LIST) tests/cases/repeated_event/make
 	python3 tests/cases/repeated_event/make_case.py $< $(D2K_REPEATED_DIR)
 	! $(call d2k_bench_run,$(D2K_REPEATED_DIR)/files.f,+test=workload,$(D2K_REPEATED_DIR)/workload.log)
 	grep -q '^BENCH FAIL .*\[d2k_workload\] channel 0 lock state 1 expected 0' $(D2K_REPEATED_DIR)/workload.log
+
+# dump of the workload's run for the power causes: every variable, arrays included, of the RTL,
+# from the product's own testbench
+POWER_VCD = $(BUILD)/bench/workload.vcd
+ifeq ($(PRODUCT),d2k)
+POWER_BENCH_LIST := $(D2K_BENCH_LIST)
+POWER_BENCH_TOP := $(D2K_BENCH_TOP)
+else
+POWER_BENCH_LIST := $(BENCH_LIST)
+POWER_BENCH_TOP := oronsay_mrc_tb
+endif
+
+$(POWER_VCD): $(POWER_BENCH_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/$(POWER_BENCH_TOP).sv
+	@mkdir -p $(@D)
+	poppy sim -f $(POWER_BENCH_LIST) --top $(POWER_BENCH_TOP) --seed $(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD) \
+		-vcd $@.part +vcd_arrays > $(BUILD)/bench/workload_vcd.log 2>&1 || (tail -20 $(BUILD)/bench/workload_vcd.log; exit 1)
+	test "$$(tail -1 $(BUILD)/bench/workload_vcd.log)" = "BENCH PASS"
+	mv $@.part $@
