@@ -39,7 +39,7 @@ power-causes: $(POWER_VCD)
 	$(power_causes) --scale $(POWER_SCALE) --out $(POWER_OUT) \
 		$(if $(POWER_EARLIER),$(call power_level_args,$(word 1,$(POWER_EARLIER)),$(word 2,$(POWER_EARLIER)),$(word 3,$(POWER_EARLIER))/mrc_chan,$(word 3,$(POWER_EARLIER))/$(word 4,$(POWER_EARLIER)),$(POWER_DIR)/$(word 1,$(POWER_EARLIER)))) \
 		$(call power_level_args,$(POWER_NAME),$(BUILD),$(SIGNOFF_DIR)/mrc_chan,$(SIGNOFF_DIR)/oronsay_mrc,$(POWER_DIR)/$(POWER_NAME)) \
-		--vcd $(POWER_VCD) --scope mrc_chan oronsay_mrc_tb.dut.u_chan0 --scope oronsay_mrc oronsay_mrc_tb.dut
+		--vcd $(POWER_VCD) --scope mrc_chan $(POWER_BENCH_TOP).dut.u_chan0 --scope oronsay_mrc $(POWER_BENCH_TOP).dut
 
 # The causes must fail on a register split whose register disagrees with sign-off's table.
 POWER_CASE = $(BUILD)/reports/power_causes_case
