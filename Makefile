@@ -208,6 +208,7 @@ include tools/bench.mk
 
 # continuous integration, about 20 minutes
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PAIR_JOBS ?= 7
 
 model-check:
 	python3 -m pytest -q tests
@@ -392,7 +393,7 @@ gds-digest: $(BUILD)/mrc_chan/final.gds $(BUILD)/oronsay_mrc/final.gds
 	$(PYTHON_EXE) flow/gds_digest.py --gds mrc_chan=$(BUILD)/mrc_chan/final.gds \
 		--gds oronsay_mrc=$(BUILD)/oronsay_mrc/final.gds --out $(GDS_DIGEST)
 
-.PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
+.PHONY: signoff signoff-product handoff signoff-mrc_chan signoff-oronsay_mrc
 
 # sign-off of both levels
 SIGNOFF_DIR ?= $(BUILD)/signoff
@@ -403,32 +404,40 @@ signoff-mrc_chan:
 signoff-oronsay_mrc:
 	signoff run $(SIGNOFF_oronsay_mrc) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
 
-# The 150 MHz grade is signed off at both levels, each in its own level's folder, and releases
-# 1.3, 1.4 and 1.5 are rebuilt from their release commits and checked against their digests.
+# Each product is signed off at both levels, each level in its own folder. The grade's run also
+# rebuilds releases 1.3, 1.4 and 1.5 from their release commits and checks their digests, and
+# make signoff runs the two products side by side (signoff-product in each).
 SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc
 SIGNOFF_STOP :=
 SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
-	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc \
-	breakdown power-causes spare-report port-budgets correlation correlation-extraction release13 release14 release15
+	flat-timing clock-window weight-path tm2-spacing top-floorplan antenna-strict test-hold-oronsay_mrc \
+	breakdown power-causes spare-report port-budgets correlation correlation-extraction
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
 	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
-	bench-case-no-weight-hold bench-case-gate-enables port-budgets-case correlation-case power-causes-case release13-digest-case release14-digest-case \
+	port-budgets-case correlation-case power-causes-case
+ifeq ($(PRODUCT),d2k)
+SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag
+SIGNOFF_CASES += d2k-bench-case-repeated-event d2k-bench-case-no-held-drop
+else
+SIGNOFF_CHECKS += bench-sim release13 release14 release15
+SIGNOFF_CASES += bench-case-no-weight-hold bench-case-gate-enables release13-digest-case release14-digest-case \
 	release15-digest-case
+endif
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it, except that a
 # failed base check stops the run, because no change may be made on another base. Its log and
-# its exit status go to build/signoff/steps. This make is not marked as recursive on purpose,
-# so that make -n prints the steps and runs none of them.
+# its exit status go to the product's signoff/steps. This make is not marked as recursive on
+# purpose, so that make -n prints the steps and runs none of them.
 STEP_MAKE = $(MAKE) --no-print-directory $(STEP_FLAGS)
 
-signoff:
+signoff-product:
 	@rm -rf $(SIGNOFF_DIR)/steps
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: $$step"; start=$$(date +%s); \
+		echo "signoff $(PRODUCT): $$step"; start=$$(date +%s); \
 		$(STEP_MAKE) $$step > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; status=$$?; \
 		echo "$$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_DIR)/steps/$$step.status; \
 		if [ $$status -ne 0 ] && echo " $(SIGNOFF_STOP) " | grep -q " $$step "; then \
@@ -436,6 +445,20 @@ signoff:
 	done
 	@python3 flow/signoff_summary.py --steps $(SIGNOFF_DIR)/steps --pending signoff/pending \
 		--out $(SIGNOFF_DIR)/summary.txt --signoff-steps $(SIGNOFF_RUNS) -- $(SIGNOFF_STEPS)
+
+# Both products, each in a make of its own, side by side, with seven jobs each for the sign-off
+# command and the flow's four threads: the derivative's log goes to
+# build/d2k/signoff.log, and each product's summary is printed at the end. The run fails when
+# either product's summary does.
+signoff:
+	@mkdir -p build/d2k
+	@$(MAKE) --no-print-directory PRODUCT=d2k SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) signoff-product > build/d2k/signoff.log 2>&1 & d2k=$$!; \
+		$(MAKE) --no-print-directory PRODUCT=g150 SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) signoff-product; grade=$$?; \
+		wait $$d2k; derivative=$$?; \
+		echo "== the long-delay derivative (build/d2k/signoff/summary.txt)"; \
+		cat build/d2k/signoff/summary.txt 2>/dev/null || echo "make signoff: no summary of the derivative"; \
+		echo "== products: grade exit $$grade, derivative exit $$derivative"; \
+		[ $$grade -eq 0 ] && [ $$derivative -eq 0 ]
 
 include flow/handoff.mk
 include flow/releases.mk
