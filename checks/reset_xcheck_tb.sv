@@ -165,7 +165,7 @@ module reset_xcheck_tb;
     foreach (read_addresses[index]) begin
       @(posedge hclk);
       #1;
-      if (data_phase && data_phase_address == 12'h000 && ahb_hrdata !== 32'h4D524331) begin
+      if (data_phase && data_phase_address == 12'h000 && ahb_hrdata !== mrc_pkg::ID_VALUE) begin
         misses++;
         $display("MISS %0.2f ns: ID read %h", $realtime, ahb_hrdata);
       end
