@@ -214,8 +214,20 @@ model-check:
 	python3 -m pytest -q tests
 	python3 model/make_cases.py --check
 
+# The function checks of the grade's top and of both levels of the derivative run side by side,
+# five jobs each; each run's log is printed when it fails.
+FUNCTION_CI_CONFIGS := signoff/oronsay_mrc_g150.toml signoff/oronsay_mrc_d2k.toml signoff/mrc_chan_d2k.toml
+
 function-ci:
-	signoff run $(SIGNOFF_oronsay_mrc) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
+	@mkdir -p $(BUILD)/ci
+	@pids=""; for config in $(FUNCTION_CI_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		signoff run $$config --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/ci/function-$$name \
+			> $(BUILD)/ci/function-$$name.log 2>&1 & pids="$$pids $$!:$$name"; \
+	done; status=0; for entry in $$pids; do \
+		wait $${entry%%:*} || { status=1; cat $(BUILD)/ci/function-$${entry#*:}.log; }; \
+		tail -1 $(BUILD)/ci/function-$${entry#*:}.log; \
+	done; exit $$status
 
 early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 	signoff run $(SIGNOFF_mrc_chan) --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
@@ -225,11 +237,20 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
 	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
 	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold bench-case-gate-enables \
-	release13-digest-case release14-digest-case release15-digest-case
+	release13-digest-case release14-digest-case release15-digest-case ci-d2k
+
+# the derivative's placement, floorplan check and its failing cases, four-state reset check and
+# benches, in a make of the product
+CI_D2K_STEPS := place-mrc_chan check-mrc_chan check-case-mrc_chan xcheck-oronsay_mrc d2k-bench-sim d2k-bench-one-lag \
+	d2k-bench-case-repeated-event d2k-bench-case-no-held-drop
+
+.PHONY: ci-d2k
+ci-d2k:
+	$(MAKE) --no-print-directory PRODUCT=d2k $(CI_D2K_STEPS)
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@echo "ci: $(words $(filter-out ci-d2k,$(CI_STEPS)) $(CI_D2K_STEPS)) passed, 0 failed"
 
 .PHONY: bench-one-lag bench-one-lag-verilator bench-case-wrong-lags bench-case-latency-limit weight-latency-report
 
