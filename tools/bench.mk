@@ -149,3 +149,20 @@ d2k-bench-case-repeated-event: $(D2K_BENCH_LIST) tests/cases/repeated_event/make
 	python3 tests/cases/repeated_event/make_case.py $< $(D2K_REPEATED_DIR)
 	! $(call d2k_bench_run,$(D2K_REPEATED_DIR)/files.f,+test=workload,$(D2K_REPEATED_DIR)/workload.log)
 	grep -q '^BENCH FAIL .*\[d2k_workload\] channel 0 lock state 1 expected 0' $(D2K_REPEATED_DIR)/workload.log
+
+# A controller whose held-back decisions are read or dropped by the grade's rows must fail the
+# fade run: read_on_time and read_spacing on the late read of d2k_fade_1100, and the words of
+# d2k_fade_2048, where the next decision re-arms the read timer before the late read starts.
+D2K_NO_HELD_DIR = $(D2K_BENCH_DIR)/no_held_drop
+
+.PHONY: d2k-bench-case-no-held-drop
+
+d2k-bench-case-no-held-drop: $(D2K_BENCH_LIST) tests/cases/no_held_drop/make_case.py
+	python3 tests/cases/no_held_drop/make_case.py $< $(D2K_NO_HELD_DIR)
+	! $(call d2k_bench_run,$(D2K_NO_HELD_DIR)/files.f,+test=fade,$(D2K_NO_HELD_DIR)/fade.log)
+	@for check in read_on_time read_spacing; do \
+		grep -q "Scope: $(D2K_BENCH_TOP)\.dut\.u_align\.$$check$$" $(D2K_NO_HELD_DIR)/fade.log \
+			|| { echo "$$check did not fail"; exit 1; }; \
+		echo "$$check failed"; \
+	done
+	grep -E '^case d2k_fade_2048: [0-9]+ words, [1-9][0-9]* mismatches' $(D2K_NO_HELD_DIR)/fade.log
