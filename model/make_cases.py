@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import itertools
+import random
 import sys
 from concurrent.futures import ProcessPoolExecutor
 from dataclasses import replace
@@ -637,6 +638,53 @@ def d2k_slots_full():
     return scenario, d2k_config(delays, smooth=0), []
 
 
+def sparse_frames(seed, head, frames):
+    # Each frame of a channel holds only its head from the frame's start and 32 samples of data
+    # inside the block read after it.
+    rng = random.Random(seed)
+    values = {}
+    for frame in range(frames):
+        samples = [0] * (SPARSE_DATA + 32)
+        for index, value in head:
+            samples[index] = value
+        samples[SPARSE_DATA:] = [rng.randint(-100, 100) for _ in range(32)]
+        values[frame] = samples
+    return values
+
+
+SPARSE_DATA = 200
+
+
+def d2k_single_samples():
+    # With THRESH 4, one sample of value v makes an event where it enters the window, since
+    # C = v, E = v^2 and the two positions before hold 0. The samples are 1 and 16 at even
+    # positions on channels 0 and 1 and at odd ones on channels 2 and 3, and every channel locks
+    # on its own sample.
+    origin = 100
+    delays = (0, 600, 1450, 2048)
+    heads = ([(30, 1)], [(30, 16)], [(31, 1)], [(31, 16)])
+    channels = four(delays, (0,) * 4, (0,) * 4)
+    for k in range(4):
+        channels[k].marker_samples = sparse_frames(380 + k, heads[k], 9)
+    scenario = Scenario(seed=380, origin=origin, channels=channels, idle_from=d2k_idle(origin, 9))
+    return scenario, d2k_config(delays, threshold=4), []
+
+
+def d2k_peak_two_back():
+    # Samples of -100 and 98 leave the window between positions 31 and 33 of the frame. Position
+    # 31 (C = 6, E = 19,610) fails THRESH 16, and position 33 (C = 4, E = 6) passes it but is no
+    # event, because it is not larger than C two positions before. Every channel locks on
+    # position 46 (C = 4), which its last sample makes.
+    origin = 100
+    delays = (0, 600, 1450, 2048)
+    head = [(0, -100), (1, 98), (25, -1), (26, -1), (29, 2)]
+    channels = four(delays, (0,) * 4, (0,) * 4)
+    for k in range(4):
+        channels[k].marker_samples = sparse_frames(390 + k, head, 9)
+    scenario = Scenario(seed=390, origin=origin, channels=channels, idle_from=d2k_idle(origin, 9))
+    return scenario, d2k_config(delays, threshold=16), []
+
+
 def d2k_reset_slots():
     # three slots full while channel 3 is in use, then a fall of 1,348 symbols with two drops;
     # resets.hex gives the cycles at which the testbench pulls rst_n
@@ -704,6 +752,8 @@ D2K_CASES = {
     "d2k_spread1025": d2k_spread1025,
     "d2k_wrap": d2k_wrap,
     "d2k_slots_full": d2k_slots_full,
+    "d2k_single_samples": d2k_single_samples,
+    "d2k_peak_two_back": d2k_peak_two_back,
     "d2k_false_markers": d2k_grade_case("false_markers"),
     "d2k_amplitudes": d2k_grade_case("amplitudes"),
     "d2k_parity": d2k_grade_case("parity"),
