@@ -12,6 +12,9 @@ module oronsay_mrc_d2k_tb;
   // block's first word with the output buffer empty: rd_start to H0 2, LAT_RD 4, LAT_CMB 2 and
   // LAT_OUT 8 clk_half cycles
   localparam int LOAD_TO_PORT_EDGES = 7 + 2 + 2 * (4 + 2 + 8);
+  // weight load 368 symbols after the latest marker, plus up to one clk_half cycle
+  localparam int LOAD_AFTER_MARKER_MIN = 184;
+  localparam int LOAD_AFTER_MARKER_MAX = 186;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -830,6 +833,9 @@ module oronsay_mrc_d2k_tb;
       $display("LATENCY %s block %0d frame %0d channel %0d marker %0d %s marker_edge %0d load_edge %0d clk_smp %0d clk_qtr %0d",
                case_name, b, entry, channel, symbol, frame_mem[entry][60] ? "accepted" : "predicted", marker_edge,
                load_edge, load_edge - marker_edge, figure);
+      if (load_edge - marker_edge < LOAD_AFTER_MARKER_MIN || load_edge - marker_edge > LOAD_AFTER_MARKER_MAX)
+        fail($sformatf("block %0d: weight load %0d clk_smp edges after the marker, not %0d to %0d", b,
+                       load_edge - marker_edge, LOAD_AFTER_MARKER_MIN, LOAD_AFTER_MARKER_MAX));
       weight_latency_bound: assert (figure <= latency_limit_qtr)
       else begin
         fail($sformatf("block %0d: weight latency %0d clk_qtr cycles, over %0d", b, figure, latency_limit_qtr));
@@ -1502,6 +1508,8 @@ module oronsay_mrc_d2k_tb;
         run_case("spread1025");
         run_case("wrap");
         run_case("slots_full");
+        run_case("single_samples");
+        run_case("peak_two_back");
       end
       "reset_smp": test_reset_smp();
       "reset_copy": test_reset_copy();
