@@ -977,7 +977,9 @@ D2K layout existed; the D2K run record gives the measured ones.
        dropped, and no decision is held back into a read (specification, Long-delay derivative
        (D2K), Drops when the read offset falls).
      - D2K bench, run fade: the latest channel fading out at spreads of 1,100 and 2,048
-       symbols; RTL assertion read_spacing
+       symbols; RTL assertions read_spacing and read_on_time. With the rule disabled (make
+       d2k-bench-case-no-held-drop) both assertions fail at 1,100, and at 2,048 only the words
+       and counters do
    * - D2K-2
      - Channels 0 to 2 locked at 0 and channel 3 relocking at 2,048: its marker for frame g
        ends at 1056 g + 2,048, after the decision of frame g + 1 at 1056 g + 1,376, so it pairs
@@ -1225,8 +1227,8 @@ D2K layout existed; the D2K run record gives the measured ones.
      - minor
      - The rule becomes a property: an RTL assertion that reads start at least 264 clk_half
        cycles apart after the timeline is established, and a check in the model, not logic.
-     - RTL assertion read_spacing in every D2K run, seen to fail once on a case with the first
-       rule disabled
+     - RTL assertion read_spacing in every D2K run, seen to fail on d2k_fade_1100 with the first
+       rule disabled (make d2k-bench-case-no-held-drop)
    * - D2K-R15
      - The held-back decision has no place in the decision table. Channel 3 at 2,048 leaves
        lock, and CTRL clears every channel enable so that all channels are in SEARCH before the

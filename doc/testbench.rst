@@ -415,7 +415,8 @@ Testbench of the long-delay derivative D2K
 ``tb/oronsay_mrc_d2k_tb.sv`` (module ``oronsay_mrc_d2k_tb``) checks ``oronsay_mrc`` built with the
 define ``MRC_D2K``, at its ports only. It is a copy of the locked testbench, and its port checks,
 figures, weight latency measurement, timed writes, weight hold ways and watchdog are those
-described above. It differs only where the derivative calls for it:
+described above. It differs where the derivative calls for it, and in two checks that
+surviving mutants of the D2K draws called for (Surviving mutants of D2K):
 
 .. list-table::
    :header-rows: 1
@@ -455,14 +456,21 @@ described above. It differs only where the derivative calls for it:
        drop and the held-back decision after it.
      - specification, Drops when the read offset falls
    * - markers run
-     - A spread of 1,025, a read from rd_pos 3,583 across the index wrap, and three full frame
-       slots with a weight for each frame.
-     - specification, Index and ring; Pairing and frame slots
+     - A spread of 1,025, a read from rd_pos 3,583 across the index wrap, three full frame
+       slots with a weight for each frame, and the peak rule at its smallest correlations and
+       against C two positions before.
+     - specification, Index and ring; Pairing and frame slots; Correlator (mutants 7, 27 and 94
+       of the partition's draw)
    * - reset_smp run
      - After the grade's pulses on d2k_short, runs d2k_reset_slots with rst_n at the model
        cycles of its ``resets.hex`` (three slots full, and between the two drops of a fall),
        the case starting again after each and compared in full.
      - specification, Pairing and frame slots; Drops when the read offset falls
+   * - weight load
+     - Fails any block whose load edge is not 184 to 186 clk_smp edges after the marker of its
+       latest channel, besides the bound of 64 clk_qtr cycles.
+     - specification, Weight latency; Drops when the read offset falls (the weight latency
+       holds for every frame read); mutant 19 of the top's draw
 
 Nothing else differs, because the wider mk_pos, rd_pos and controller fields, the 512x32 banks
 and the read lag are not seen at the ports. They are checked through every word, counter and
@@ -478,6 +486,22 @@ d2k-bench-case-repeated-event`` runs the workload on a copy of the correlator wh
 select_valid is stuck at 1 and whose select_loaded assertion is left out, as the sign-off mutant
 draw reads it, and passes only if the run fails on channel 0's lock state. An event repeated
 for one cycle only would change nothing at the ports and is not seen.
+
+A decision that the spacing holds back drops its frame (specification, Drops when the read
+offset falls). ``make d2k-bench-case-no-held-drop`` runs the fade run on a copy of the
+alignment controller whose decide_held is tied to 0, so that a held-back decision is read or
+dropped by the grade's rows, and passes only if the assertions read_on_time and read_spacing fail
+and d2k_fade_2048 ends with words that differ from the model's. Both assertions fail in
+d2k_fade_1100, the first case of the run with a held-back decision. Its frame is read 58 symbols
+late (read_on_time), and the next read starts 500 clk_smp cycles after it, where read_spacing
+asks for 528. In d2k_fade_2048 neither assertion fails. There the decision after the held-back
+one comes 26 clk_smp cycles later, before the late frame's rd_start would rise, and reloads the
+read timer. The late frame is committed and counted as read but no read of it starts, and the
+next read starts on time, 560 cycles after the one before. Only the words and counters see it:
+the extra commit moves the smoothed weights, so 545 of the case's 2,560 words differ, and
+FRAMES_READ and FRAMES_DROPPED are each one off. At a spread of 2,048 the drop is therefore
+covered by the fade run's words, not by the two assertions. The copy does not show the late
+read cut short 54 symbols later that the design review works out for the grade's rules in D2K-1.
 
 Runs and cases
 ~~~~~~~~~~~~~~
@@ -501,7 +525,8 @@ The twelve runs are those of the locked testbench, with these cases:
      - fade_latest, dark_start, relock, fade_1100, fade_2048, relock_2048, stop_on_late,
        fade_1044, fade_1046, held_stop, held_late
    * - markers
-     - false_markers, amplitudes, parity, threshold, decision_edge, spread1025, wrap, slots_full
+     - false_markers, amplitudes, parity, threshold, decision_edge, spread1025, wrap, slots_full,
+       single_samples, peak_two_back
    * - reset_smp
      - short, reset_slots
    * - reset_copy, reset_ahb, reset_both
@@ -532,6 +557,9 @@ with two lags.
        time
    * - ``make d2k-bench-case-repeated-event``
      - expected to fail: the workload with a correlator that repeats its events
+   * - ``make d2k-bench-case-no-held-drop``
+     - expected to fail: the fade run with a controller that reads or drops a held-back decision
+       by the grade's rows
 
 The targets read the D2K top's design file ``designs/oronsay_mrc_d2k.json``, which names the
 D2K sources, the define and these twelve runs.
@@ -610,3 +638,115 @@ workload, lock and fade at one lag (1.3, 8.0 and 2.3 s), and ``make
 d2k-bench-case-repeated-event`` failed its run as it must, on the lock state of every channel in
 d2k_workload. The D2K testbench on the grade's RTL fails on MARKER0 to MARKER3 in the workload
 run (bit 11 lost) and on ID and DELAYn in the ahb run.
+
+On commit d6220c8, with the weight load check and the two cases of the peak rule, ``make
+d2k-bench-sim`` passed all twelve runs and ``make d2k-bench-one-lag`` its three. Every block of
+those runs loaded its weights 185 or 186 clk_smp edges after its marker (102 and 529 blocks).
+``make d2k-bench-case-repeated-event`` and ``make d2k-bench-case-no-held-drop`` failed their runs
+as they must.
+
+Surviving mutants of D2K
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check on ``signoff/oronsay_mrc_d2k.toml`` and ``signoff/mrc_chan_d2k.toml``
+(``signoff run --only lock,design,bench,coverage,mutants``) draws 30 mutants over all modules and
+20 in control logic at each level, from the RTL with the define MRC_D2K. The partition's draw is
+tested through the D2K testbench with every partition mutated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - All modules
+     - Control
+     - Lines
+     - Branches
+   * - oronsay_mrc_d2k
+     - 9413ffe
+     - 28 of 30
+     - 18 of 20
+     - 99.64% (1,106 of 1,110)
+     - 99.08% (430 of 434)
+   * - oronsay_mrc_d2k
+     - d6220c8
+     - 29 of 30
+     - 18 of 20
+     - 99.64% (1,106 of 1,110)
+     - 99.08% (430 of 434)
+   * - mrc_chan_d2k
+     - 9413ffe
+     - 27 of 30
+     - 17 of 20
+     - 100% (245 of 245)
+     - 100% (76 of 76)
+   * - mrc_chan_d2k
+     - d6220c8
+     - 29 of 30
+     - 18 of 20
+     - 100% (245 of 245)
+     - 100% (76 of 76)
+
+Both draws are the same on the two commits, whose RTL is the same. The targets are 26 of 30 and
+14 of 20. On 9413ffe the top's draw left mutants 2, 19, 99 and 106, and the partition's 7, 17,
+27, 91, 94 and 106. Four of them were caught by better tests:
+
+* Top 19, g_chan[1].aged_age[3] inverted, moves every marker of channel 1 by 8 symbols, and
+  where channel 1 is the latest its weights load 181 or 182 clk_smp edges after its marker. The
+  grade's bench lets this pass, because the load stays within four edges of the model's and
+  the latency within one clk_qtr cycle. The D2K bench now fails any load outside 184 to 186
+  edges, and the lock run catches it in d2k_lock_first0.
+* Partition 7 (corr_now[0] bit 4 lost in odd_ge_next_even) and 27 (corr_prev[1] bit 0 lost in
+  even_ge_odd) move an event only where two neighbouring correlations lie within 16 or 1 of
+  each other. In d2k_single_samples a sample of 16 at an even position and a sample of 1 at an
+  odd one give exactly such neighbours, so both mutants lose the event that the channel locks
+  on, and the markers run fails on the words.
+* Partition 94 (back2_ge_odd stuck at 0) makes an event of an odd position whose correlation
+  is no larger than the one two positions before. In d2k_peak_two_back that position passes
+  the threshold while the position two before fails it, so the mutant locks every channel 13
+  symbols early.
+
+The six survivors of commit d6220c8, three at each level, cannot be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 40 22
+
+   * - Mutant
+     - Module
+     - Why no port test sees it
+     - What was tried
+   * - Top 2: stats_seen[2] stuck at 0
+     - mrc_weight_engine
+     - As the grade's mutant 2. ws_valid is high on exactly one clk_qtr edge per event in D2K
+       too, so stats_seen[2] is 0 on every edge that sees ws_valid[2], and the mutant starts
+       every division on the RTL's edge.
+     - None beyond the grade's monitor; the rule that sets ws_valid is the grade's.
+   * - Top 99: blocks_dropped[15] stuck at 0
+     - mrc_output_buffer
+     - As the grade's mutant 99. Bit 15 needs 32,768 dropped blocks, at least 17.3 million
+       clk_smp cycles.
+     - The stalls run checks the exact count of three dropped blocks.
+   * - Top 106: select_valid never reset (channel 3), and partition 91: peak_valid never
+       reset, and partition 17: start_smp of the delay buffer never reset
+     - chan_correlator, chan_delay_buffer
+     - rst_n lasts at least 16 clk_smp cycles with clk_smp running. The first edge
+       loads each register from logic that the reset holds at 0 (select_load, select_valid,
+       rd_start), so after the reset each mutant acts as the RTL.
+     - None; a reset shorter than its specified minimum is no valid input.
+   * - Partition 106: the constant of ``corr_prev[0] > 0`` inverted
+     - chan_correlator
+     - The constant is one signed bit, so the mutant reads ``corr_prev[0] > -1`` and takes an
+       even position with C = 0 as a local peak. Its threshold test, 0 > T E, fails for every
+       THRESH and energy, so peak_valid never rises for it, and the marker statistics load
+       their fields only with peak_valid.
+     - d2k_single_samples (THRESH 4, C = 1 at even positions) catches ``> 1`` in a copy of the
+       RTL, but the draw holds ``> -1``.
+
+The uncovered lines and branches at the top are the snapshot's choice of a late offset above
+the channel's own offset in the pending frame (mrc_align_ctrl.sv 728 and 729), which needs a
+channel stored in the pending frame and marked late with a larger offset, as after a coarse
+delay raised by a frame, the else of the divider's busy, whose clock the gate runs only while it
+divides or starts (mrc_weight_engine.sv 185), a commit of a channel in lock with neither an
+accepted marker nor a smoothing state (mrc_weight_engine.sv 283 to 286), and scan mode in the
+reset synchronizer (mrc_reset_sync.sv 85), which the scan shift simulation runs.
