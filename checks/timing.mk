@@ -46,8 +46,12 @@ timing_env = DESIGN=$(1) CORNER=$(2) DEF=$(call layout_of,$(1)) SPEF=$(call repo
 need_files = @missing="$(strip $(foreach f,$(1),$(if $(wildcard $(f)),,$(f))))"; \
 	if [ -n "$$missing" ]; then echo "missing: $$missing"; exit 1; fi
 
+# constraints of a level in one mode, constraints/LEVEL.MODE.sdc unless the product names its own
+# file in SDC_LEVEL_MODE
+mode_sdc = $(or $(SDC_$(1)_$(2)),constraints/$(1).$(2).sdc)
+
 # one session: script, level, corner, mode, report
-timing_session = $(call timing_env,$(2),$(3)) SDC=constraints/$(2).$(4).sdc REPORT=$(5) \
+timing_session = $(call timing_env,$(2),$(3)) SDC=$(call mode_sdc,$(2),$(4)) REPORT=$(5) \
 	$(timing_run) $(1) > $(basename $(5)).log 2>&1
 
 show_report = if [ -s $(1) ]; then cat $(1); else tail -20 $(basename $(1)).log; fi

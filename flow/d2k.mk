@@ -18,5 +18,7 @@ SIGNOFF_oronsay_mrc := signoff/oronsay_mrc_d2k.toml
 # top settings that the wider die changes
 TOP_SETTINGS := flow/oronsay_mrc_d2k.tcl
 
-# The partition's port budgets follow the derivative's own top.
-SDC_mrc_chan := constraints/mrc_chan_d2k.func.sdc $(SDC_mrc_chan)
+# The partition's port budgets follow the derivative's own top. Its functional constraints are
+# also those of the reports and of the hand-off.
+SDC_mrc_chan_func := constraints/mrc_chan_d2k.func.sdc
+SDC_mrc_chan := $(SDC_mrc_chan_func) $(SDC_mrc_chan)

@@ -36,12 +36,12 @@ crossing_report = $(REPORT_ROOT)/$(1)/reports/crossings.rst
 # They are written from the slow corner's sign-off extraction, which must exist.
 reference_of = $(BUILD)/$(1)/views/$(1).$(2).$(3).reference.txt
 define standalone_rule
-$(call reference_of,$(1),$(2),$(3)): $(BUILD)/$(1)/final.def $(SDC_$(1)) constraints/$(1).$(2).sdc checks/handoff_sdc.tcl \
+$(call reference_of,$(1),$(2),$(3)): $(BUILD)/$(1)/final.def $(SDC_$(1)) $(call mode_sdc,$(1),$(2)) checks/handoff_sdc.tcl \
 		$(call timing_libs,$(1),$(3)) $(call timing_lefs,$(1))
 	$$(call need_files,$(call signed_spef_of,$(1),$(3)))
 	@mkdir -p $$(@D)
 	LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def LEFS="$(call timing_lefs,$(1))" LIBS="$(call timing_libs,$(1),$(3))" \
-		SPEF=$(call signed_spef_of,$(1),$(3)) SDC=constraints/$(1).$(2).sdc REFERENCE_OUT=$$@ \
+		SPEF=$(call signed_spef_of,$(1),$(3)) SDC=$(call mode_sdc,$(1),$(2)) REFERENCE_OUT=$$@ \
 		OUT=$(if $(filter slow,$(3)),$(call standalone_sdc,$(1),$(2))) \
 		$(handoff_writer) checks/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || (tail -20 $$(basename $$@).log; exit 1)
 	@grep '^reference:\|^standalone constraints:' $$(basename $$@).log
