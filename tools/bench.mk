@@ -140,16 +140,20 @@ d2k-bench-case-repeated-event: $(D2K_BENCH_LIST) tests/cases/repeated_event/make
 	! $(call d2k_bench_run,$(D2K_REPEATED_DIR)/files.f,+test=workload,$(D2K_REPEATED_DIR)/workload.log)
 	grep -q '^BENCH FAIL .*\[d2k_workload\] channel 0 lock state 1 expected 0' $(D2K_REPEATED_DIR)/workload.log
 
-# dump of the workload's run for the power causes: every variable, arrays included, of the RTL,
-# from the product's own testbench
-POWER_VCD = $(BUILD)/bench/workload.vcd
+# the product's own testbench, for the weight latency report and the power dump
 ifeq ($(PRODUCT),d2k)
-POWER_BENCH_LIST := $(D2K_BENCH_LIST)
-POWER_BENCH_TOP := $(D2K_BENCH_TOP)
+PRODUCT_BENCH_LIST := $(D2K_BENCH_LIST)
+PRODUCT_BENCH_TOP := $(D2K_BENCH_TOP)
 else
-POWER_BENCH_LIST := $(BENCH_LIST)
-POWER_BENCH_TOP := oronsay_mrc_tb
+PRODUCT_BENCH_LIST := $(BENCH_LIST)
+PRODUCT_BENCH_TOP := oronsay_mrc_tb
 endif
+product_bench_run = poppy sim -f $(1) --top $(PRODUCT_BENCH_TOP) --seed $(BENCH_SEED) $(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
+
+# dump of the workload's run for the power causes: every variable, arrays included, of the RTL
+POWER_VCD = $(BUILD)/bench/workload.vcd
+POWER_BENCH_LIST := $(PRODUCT_BENCH_LIST)
+POWER_BENCH_TOP := $(PRODUCT_BENCH_TOP)
 
 $(POWER_VCD): $(POWER_BENCH_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/$(POWER_BENCH_TOP).sv
 	@mkdir -p $(@D)
