@@ -289,14 +289,14 @@ bench-case-latency-limit: $(BENCH_LIST)
 	! $(call bench_run,$<,$$(cat tests/cases/latency_limit_low/plusargs),$(BUILD)/bench/latency_limit.log)
 	grep -q 'weight latency 47 clk_qtr cycles, over 46' $(BUILD)/bench/latency_limit.log
 
-# weight latency of every block, from the bench's LATENCY lines
-LATENCY_RUNS := workload markers fade
-LATENCY_CASES := workload two_slots fade_latest relock
+# weight latency of every block, from the LATENCY lines of the product's testbench
+LATENCY_RUNS ?= workload markers fade
+LATENCY_CASES ?= workload two_slots fade_latest relock
 
-weight-latency-report: $(BENCH_LIST) tb/weight_latency_report.py
+weight-latency-report: $(PRODUCT_BENCH_LIST) tb/weight_latency_report.py
 	@mkdir -p $(BUILD)/reports
 	@for test in $(LATENCY_RUNS); do \
-		$(call bench_run,$<,+test=$$test,$(BUILD)/reports/latency_$$test.log) || exit 1; \
+		$(call product_bench_run,$<,+test=$$test,$(BUILD)/reports/latency_$$test.log) || exit 1; \
 	done
 	python3 tb/weight_latency_report.py --out $(BUILD)/reports/weight_latency.rst --cases $(LATENCY_CASES) \
 		--limit 64 $(foreach t,$(LATENCY_RUNS),$(BUILD)/reports/latency_$(t).log)

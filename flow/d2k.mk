@@ -22,3 +22,9 @@ TOP_SETTINGS := flow/oronsay_mrc_d2k.tcl
 # also those of the reports and of the hand-off.
 SDC_mrc_chan_func := constraints/mrc_chan_d2k.func.sdc
 SDC_mrc_chan := $(SDC_mrc_chan_func) $(SDC_mrc_chan)
+
+# The weight latency report reads the grade's cases under the D2K bench's names and the cases with
+# a channel 2,048 symbols or more behind.
+LATENCY_RUNS := workload markers fade lock
+LATENCY_CASES := d2k_workload d2k_slots_full d2k_fade_latest d2k_relock d2k_fade_2048 d2k_relock_2048 \
+	d2k_late_join_2048 d2k_delay_max
