@@ -155,8 +155,8 @@ handoff-readback:
 	grep -h '^readback:' $(READBACK)/*.log | sort > $(READBACK)/slack.txt; \
 	cat $(READBACK)/slack.txt; exit $$status
 
-# hand-off of the levels that this build tree holds; make handoff runs it in the tree of the
-# changed top
+# hand-off of the levels that this build tree holds, for one product; make handoff runs it in the
+# tree of the changed top
 handoff-level: handoff-views
 	$(STEP_MAKE) handoff-readback
 	cat $(READBACK)/summary.txt $(READBACK)/slack.txt > $(HANDOFF)/readback.txt
@@ -184,5 +184,14 @@ abstract-readback-case:
 	! $(call abstract_readback,$(ABSTRACT_CASE)/mrc_chan.lef) > $(ABSTRACT_CASE)/readback.log 2>&1
 	grep ' 1 without either' $(ABSTRACT_CASE)/readback.log
 
-# hand-off of the 150 MHz grade, both levels, every view read back
+# Both products are handed off, each in a make of its own, the grade's into build/handoff and
+# the derivative's into build/d2k/handoff, and the run fails when either fails. PRODUCT=d2k
+# hands off the derivative alone.
+ifeq ($(PRODUCT),d2k)
 handoff: handoff-level
+else
+handoff:
+	@status=0; $(MAKE) --no-print-directory PRODUCT=g150 handoff-level || status=1; \
+		$(MAKE) --no-print-directory PRODUCT=d2k handoff-level || status=1; \
+		echo "handoff: grade in build/handoff, derivative in build/d2k/handoff"; exit $$status
+endif
