@@ -892,6 +892,12 @@ same sources and by the same recipes as the grade, into ``build/d2k/``, with
    * - sign-off configurations
      - ``signoff/oronsay_mrc_g150.toml``, ``signoff/mrc_chan_g150.toml``
      - ``signoff/oronsay_mrc_d2k.toml``, ``signoff/mrc_chan_d2k.toml``
+   * - partition's functional constraints (``SDC_mrc_chan_func``)
+     - ``constraints/mrc_chan.func.sdc``
+     - ``constraints/mrc_chan_d2k.func.sdc``
+   * - weight latency report (``LATENCY_RUNS``, ``LATENCY_CASES``)
+     - the grade's testbench, its cases workload, two_slots, fade_latest and relock
+     - the D2K testbench, eight d2k cases (Hand-off to chip integration, section Long-delay derivative (D2K))
 
 Both products keep the module and instance names, so the constraints and the stage scripts
 serve both. Synthesis is given the module (``mrc_chan``), and the layout stages the level

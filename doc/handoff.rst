@@ -7,10 +7,13 @@ level's clock latency and crossing reports and the top's weight latency report. 
 named after its level, so the two level folders can be merged. The rules are in
 ``flow/handoff.mk``.
 
-``make handoff`` runs ``make handoff-level``, which hands off both levels of the build, the
-partition and the top of the 150 MHz grade, into ``build/handoff/``, one folder per level, and
-then reads every view back (see Read-back below). The target fails when a view does not read.
-The hand-off is taken after a ``make signoff``, whose extraction and reports it reads.
+``make handoff-level`` hands off both levels of one product's build, the partition and the top,
+one folder per level, and then reads every view back (see Read-back below). It fails when a view
+does not read. ``make handoff`` runs it once for each product, each in a make of its own: the
+150 MHz grade into ``build/handoff/`` and the long-delay derivative D2K into
+``build/d2k/handoff/`` (see Long-delay derivative (D2K) below). It fails when either product
+fails, and ``make PRODUCT=d2k handoff`` hands off D2K alone. The hand-off is taken after a
+``make signoff``, whose extraction and reports it reads.
 
 Release 1.3 (commit c93e06d) handed off its top changed in metal alone with release 1.2's
 partition, from a build tree of the changed top. The top's GDS, netlist and parasitics were then
@@ -349,6 +352,78 @@ The timing and layout checks document (section Insertion delay and skew) defines
 the skew. A partition's clock pin counts with its internal insertion, so the report covers the
 registers inside the four partitions. A report that shows a missed limit is still handed over,
 and ``make signoff`` fails on it.
+
+Long-delay derivative (D2K)
+---------------------------
+
+D2K is handed off from its own build tree, ``build/d2k/``, into ``build/d2k/handoff/``. It keeps
+the grade's module names, so its files carry the same names as the grade's (``mrc_chan.gds``,
+``oronsay_mrc_slow.lib`` and so on), and the two products' folders must never be merged. The
+files, their makers and the 23 read-back steps are those of the grade, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - D2K
+   * - SRAMs
+     - the partition's banks are RM_IHPSG13_2P_512x32_c2_bm_bist, whose LEF and Liberty the
+       read-back of both levels loads
+   * - ``mrc_chan.func.sdc``
+     - written from ``constraints/mrc_chan_d2k.func.sdc`` (``SDC_mrc_chan_func`` in
+       ``flow/d2k.mk``), which sources the grade's functional constraints and sets D2K's port
+       budgets, 3.8 ns on the read control, 4.05 ns on the weights and 6.65 ns on the weighted
+       words. The shift constraints and the top's are the grade's files.
+   * - ``LEVEL_latency.rpt``, ``LEVEL_crossings.rst``
+     - timed with the same constraints as the standalone files, and on D2K's sign-off extraction
+   * - ``oronsay_mrc_weight_latency.rst``
+     - the D2K testbench (``oronsay_mrc_d2k_tb``) in the runs workload, markers, fade and lock,
+       with the cases d2k_workload, d2k_slots_full, d2k_fade_latest and d2k_relock, which stand
+       for the grade's four, and d2k_fade_2048, d2k_relock_2048, d2k_late_join_2048 and
+       d2k_delay_max, in which a channel lies 2,048 symbols or more behind
+
+A driver without parasitics that drives no load is counted as floating and passes. In D2K's
+partition these are the 64 read-data pins of the banks' write-only ports and the outputs of the
+200 spare cells, 264 in all. At the top they are the outputs of the 560 spare cells, 14 read-data
+pins of the output buffer's SRAMs and 31 unread partition outputs, 605 in all.
+
+The read-back compares the worst setup and hold slack of each mode and corner. In D2K's partition
+the worst setup path is the clock gate enable of the weighting unit (0.269 ns at the slow corner),
+while the weight inputs keep 1.40 ns, so a change to a port budget that leaves the worst path
+alone is not seen. The grade's functional constraints, whose budgets are 0.2 to 0.4 ns looser,
+give the same worst slacks there at the slow corner (0.269 and 0.411 ns). ``make PRODUCT=d2k handoff-readback-case``, which moves
+the weight budget 0.1 ns later, therefore fails, since its read-back passes. ``make
+PRODUCT=d2k abstract-readback-case`` fails its antenna read-back as it must, on
+``cfg_threshold[0]``.
+
+.. list-table:: Worst slack of D2K's standalone constraints against the project's (ns), ``make PRODUCT=d2k handoff`` on commit 8d96d69
+   :header-rows: 1
+
+   * - Level, mode
+     - Slow setup, hold
+     - Typ setup, hold
+     - Fast setup, hold
+   * - mrc_chan, func
+     - 0.2689 (+0.0000), 0.4113 (+0.0000)
+     - 1.1130 (+0.0028), 0.2162 (-0.0025)
+     - 1.5908 (+0.0061), 0.1147 (-0.0055)
+   * - mrc_chan, shift
+     - 16.2519 (+0.0000), 0.4113 (+0.0000)
+     - 17.0960 (+0.0028), 0.2162 (-0.0025)
+     - 17.5738 (+0.0061), 0.1147 (-0.0055)
+   * - oronsay_mrc, func
+     - 0.8087 (+0.0000), 0.2288 (+0.0000)
+     - 1.5312 (+0.0040), 0.1676 (+0.0000)
+     - 1.9115 (+0.0050), 0.1017 (-0.0014)
+   * - oronsay_mrc, shift
+     - 11.1393 (+0.0000), 0.2288 (+0.0000)
+     - 14.1163 (+0.0032), 0.1675 (+0.0000)
+     - 15.8625 (+0.0097), 0.1017 (-0.0014)
+
+Every one of the 23 read-back steps passed. The project's figures equal those of D2K's sign-off
+run at every mode and corner. The weight latency report gives 47 clk_qtr cycles (185 or 186
+clk_smp edges) in every block of the eight cases, against the limit of 64, and both levels'
+latency reports pass.
 
 Sign-off run
 ------------

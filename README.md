@@ -545,5 +545,6 @@ the strict antenna deck, the flow-to-sign-off correlation and the power causes, 
 releases 1.3, 1.4 and 1.5 from their release commits with `make release13`, `make release14`
 and `make release15`, and writes a summary to `build/signoff/summary.txt`. A
 failed step stops none after it. `make handoff` collects the hand-off views of both levels into
-`build/handoff/` and reads each back (`doc/handoff.rst`). The integration notes are in
+`build/handoff/`, and those of the long-delay derivative D2K into `build/d2k/handoff/`, and reads
+each back (`doc/handoff.rst`). The integration notes are in
 `doc/integration.rst`.
