@@ -36,12 +36,12 @@ crossing_report = $(REPORT_ROOT)/$(1)/reports/crossings.rst
 # They are written from the slow corner's sign-off extraction, which must exist.
 reference_of = $(BUILD)/$(1)/views/$(1).$(2).$(3).reference.txt
 define standalone_rule
-$(call reference_of,$(1),$(2),$(3)): $(BUILD)/$(1)/final.def $(SDC_$(1)) constraints/$(1).$(2).sdc checks/handoff_sdc.tcl \
+$(call reference_of,$(1),$(2),$(3)): $(BUILD)/$(1)/final.def $(SDC_$(1)) $(call mode_sdc,$(1),$(2)) checks/handoff_sdc.tcl \
 		$(call timing_libs,$(1),$(3)) $(call timing_lefs,$(1))
 	$$(call need_files,$(call signed_spef_of,$(1),$(3)))
 	@mkdir -p $$(@D)
 	LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def LEFS="$(call timing_lefs,$(1))" LIBS="$(call timing_libs,$(1),$(3))" \
-		SPEF=$(call signed_spef_of,$(1),$(3)) SDC=constraints/$(1).$(2).sdc REFERENCE_OUT=$$@ \
+		SPEF=$(call signed_spef_of,$(1),$(3)) SDC=$(call mode_sdc,$(1),$(2)) REFERENCE_OUT=$$@ \
 		OUT=$(if $(filter slow,$(3)),$(call standalone_sdc,$(1),$(2))) \
 		$(handoff_writer) checks/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || (tail -20 $$(basename $$@).log; exit 1)
 	@grep '^reference:\|^standalone constraints:' $$(basename $$@).log
@@ -155,8 +155,8 @@ handoff-readback:
 	grep -h '^readback:' $(READBACK)/*.log | sort > $(READBACK)/slack.txt; \
 	cat $(READBACK)/slack.txt; exit $$status
 
-# hand-off of the levels that this build tree holds; make handoff runs it in the tree of the
-# changed top
+# hand-off of the levels that this build tree holds, for one product; make handoff runs it in the
+# tree of the changed top
 handoff-level: handoff-views
 	$(STEP_MAKE) handoff-readback
 	cat $(READBACK)/summary.txt $(READBACK)/slack.txt > $(HANDOFF)/readback.txt
@@ -184,5 +184,14 @@ abstract-readback-case:
 	! $(call abstract_readback,$(ABSTRACT_CASE)/mrc_chan.lef) > $(ABSTRACT_CASE)/readback.log 2>&1
 	grep ' 1 without either' $(ABSTRACT_CASE)/readback.log
 
-# hand-off of the 150 MHz grade, both levels, every view read back
+# Both products are handed off, each in a make of its own, the grade's into build/handoff and
+# the derivative's into build/d2k/handoff, and the run fails when either fails. PRODUCT=d2k
+# hands off the derivative alone.
+ifeq ($(PRODUCT),d2k)
 handoff: handoff-level
+else
+handoff:
+	@status=0; $(MAKE) --no-print-directory PRODUCT=g150 handoff-level || status=1; \
+		$(MAKE) --no-print-directory PRODUCT=d2k handoff-level || status=1; \
+		echo "handoff: grade in build/handoff, derivative in build/d2k/handoff"; exit $$status
+endif
