@@ -414,6 +414,13 @@ gds-digest: $(BUILD)/mrc_chan/final.gds $(BUILD)/oronsay_mrc/final.gds
 	$(PYTHON_EXE) flow/gds_digest.py --gds mrc_chan=$(BUILD)/mrc_chan/final.gds \
 		--gds oronsay_mrc=$(BUILD)/oronsay_mrc/final.gds --out $(GDS_DIGEST)
 
+# The grade built from this checkout must give release 1.5's masks: its GDS digests, whole and by
+# layer, equal to run R15's (specification, Long-delay derivative (D2K): the grade's function
+# and layouts do not move).
+.PHONY: grade-digest
+grade-digest: gds-digest
+	python3 flow/release_digest.py --expected release/r15_gds_digest.txt --built $(GDS_DIGEST)
+
 .PHONY: signoff signoff-product handoff signoff-mrc_chan signoff-oronsay_mrc
 
 # sign-off of both levels
@@ -442,7 +449,7 @@ ifeq ($(PRODUCT),d2k)
 SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag
 SIGNOFF_CASES += d2k-bench-case-repeated-event d2k-bench-case-no-held-drop
 else
-SIGNOFF_CHECKS += bench-sim release13 release14 release15
+SIGNOFF_CHECKS += bench-sim grade-digest release13 release14 release15
 SIGNOFF_CASES += bench-case-no-weight-hold bench-case-gate-enables release13-digest-case release14-digest-case \
 	release15-digest-case
 endif
