@@ -376,9 +376,12 @@ spare_report = python3 flow/spare_report.py --lef $(CELL_LEF) --liberty $(LIB_SL
 SPARE_TOP ?= $(BUILD)/oronsay_mrc/final.def
 SPARE_ECO ?=
 
+# the top's planned spare groups: the product's top settings where it has them
+SPARE_TOP_SETTINGS ?= $(or $(TOP_SETTINGS),flow/top_place.tcl)
+
 spare-report:
 	$(spare_report) --level mrc_chan $(BUILD)/mrc_chan/final.def flow/$(LEVEL_mrc_chan).tcl \
-		--level oronsay_mrc $(SPARE_TOP) flow/top_place.tcl $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out $(SPARE_REPORT)
+		--level oronsay_mrc $(SPARE_TOP) $(SPARE_TOP_SETTINGS) $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out $(SPARE_REPORT)
 
 # The report must fail on a spare input cut from its tie cell and on a planned group that is
 # missing, each on its own item.

@@ -89,10 +89,23 @@ def read_registers(path):
 
 
 def read_planned(path):
-    match = re.search(r"^\s*set\s+spare_groups\s+(\d+)", read_text(path), re.M)
-    if not match:
+    """The spare_groups setting of a settings file, following the files that it sources: the
+    last setting read stands, as in the layout tool."""
+    def last_setting(name):
+        found = None
+        for line in read_text(name).splitlines():
+            included = re.match(r"\s*source\s+(flow/\S+)", line)
+            if included:
+                found = last_setting(included.group(1)) or found
+            match = re.match(r"\s*set\s+spare_groups\s+(\d+)", line)
+            if match:
+                found = int(match.group(1))
+        return found
+
+    planned = last_setting(path)
+    if planned is None:
         raise InputError(f"{path}: no spare_groups setting")
-    return int(match.group(1))
+    return planned
 
 
 def read_list(path):
