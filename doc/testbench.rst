@@ -357,8 +357,9 @@ release 1.4's RTL. Its survivors are two bits of the peak rule's comparisons (7 
 moving an event only where two correlations nearly tie, which no case holds), back2_ge_odd
 stuck at 0 (94, the same class), the lost reset of start_smp (18) and of peak_valid (91), whose
 first edge in a reset loads the reset state's value, the constant of ``corr_prev[0] > 0``
-turned into ``> 1`` (106, which differs only at a peak of correlation 1, which the threshold
-test rejects), and select_valid stuck at 1 (104). The bench is not changed for release 1.5,
+changed (106: the constant is one signed bit, so the mutant reads ``> -1``, and it differs only
+where a correlation of 0 would pass, which the threshold test rejects; an earlier edition of
+this paragraph called it ``> 1``), and select_valid stuck at 1 (104). The bench is not changed for release 1.5,
 so these stand as listed. Mutant 104 shows a weakness of the bench: with select_valid held
 high, the select fields change only after a local peak, so peak_valid stays high with the last
 event's fields, and the marker statistics report the same event on every cycle. The bench
