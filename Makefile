@@ -208,13 +208,26 @@ include tools/bench.mk
 
 # continuous integration, about 20 minutes
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PAIR_JOBS ?= 7
 
 model-check:
 	python3 -m pytest -q tests
 	python3 model/make_cases.py --check
 
+# The function checks of the grade's top and of both levels of the derivative run side by side,
+# five jobs each; each run's log is printed when it fails.
+FUNCTION_CI_CONFIGS := signoff/oronsay_mrc_g150.toml signoff/oronsay_mrc_d2k.toml signoff/mrc_chan_d2k.toml
+
 function-ci:
-	signoff run $(SIGNOFF_oronsay_mrc) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/function
+	@mkdir -p $(BUILD)/ci
+	@pids=""; for config in $(FUNCTION_CI_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		signoff run $$config --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/ci/function-$$name \
+			> $(BUILD)/ci/function-$$name.log 2>&1 & pids="$$pids $$!:$$name"; \
+	done; status=0; for entry in $$pids; do \
+		wait $${entry%%:*} || { status=1; cat $(BUILD)/ci/function-$${entry#*:}.log; }; \
+		tail -1 $(BUILD)/ci/function-$${entry#*:}.log; \
+	done; exit $$status
 
 early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 	signoff run $(SIGNOFF_mrc_chan) --early $(BUILD)/mrc_chan/place.def --out $(BUILD)/ci/early-mrc_chan
@@ -224,11 +237,20 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
 	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
 	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold bench-case-gate-enables \
-	release13-digest-case release14-digest-case release15-digest-case
+	release13-digest-case release14-digest-case release15-digest-case ci-d2k
+
+# the derivative's placement, floorplan check and its failing cases, four-state reset check and
+# benches, in a make of the product
+CI_D2K_STEPS := place-mrc_chan check-mrc_chan check-case-mrc_chan xcheck-oronsay_mrc d2k-bench-sim d2k-bench-one-lag \
+	d2k-bench-case-repeated-event d2k-bench-case-no-held-drop
+
+.PHONY: ci-d2k
+ci-d2k:
+	$(MAKE) --no-print-directory PRODUCT=d2k $(CI_D2K_STEPS)
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@echo "ci: $(words $(filter-out ci-d2k,$(CI_STEPS)) $(CI_D2K_STEPS)) passed, 0 failed"
 
 .PHONY: bench-one-lag bench-one-lag-verilator bench-case-wrong-lags bench-case-latency-limit weight-latency-report
 
@@ -288,14 +310,14 @@ bench-case-latency-limit: $(BENCH_LIST)
 	! $(call bench_run,$<,$$(cat tests/cases/latency_limit_low/plusargs),$(BUILD)/bench/latency_limit.log)
 	grep -q 'weight latency 47 clk_qtr cycles, over 46' $(BUILD)/bench/latency_limit.log
 
-# weight latency of every block, from the bench's LATENCY lines
-LATENCY_RUNS := workload markers fade
-LATENCY_CASES := workload two_slots fade_latest relock
+# weight latency of every block, from the LATENCY lines of the product's testbench
+LATENCY_RUNS ?= workload markers fade
+LATENCY_CASES ?= workload two_slots fade_latest relock
 
-weight-latency-report: $(BENCH_LIST) tb/weight_latency_report.py
+weight-latency-report: $(PRODUCT_BENCH_LIST) tb/weight_latency_report.py
 	@mkdir -p $(BUILD)/reports
 	@for test in $(LATENCY_RUNS); do \
-		$(call bench_run,$<,+test=$$test,$(BUILD)/reports/latency_$$test.log) || exit 1; \
+		$(call product_bench_run,$<,+test=$$test,$(BUILD)/reports/latency_$$test.log) || exit 1; \
 	done
 	python3 tb/weight_latency_report.py --out $(BUILD)/reports/weight_latency.rst --cases $(LATENCY_CASES) \
 		--limit 64 $(foreach t,$(LATENCY_RUNS),$(BUILD)/reports/latency_$(t).log)
@@ -354,9 +376,12 @@ spare_report = python3 flow/spare_report.py --lef $(CELL_LEF) --liberty $(LIB_SL
 SPARE_TOP ?= $(BUILD)/oronsay_mrc/final.def
 SPARE_ECO ?=
 
+# the top's planned spare groups: the product's top settings where it has them
+SPARE_TOP_SETTINGS ?= $(or $(TOP_SETTINGS),flow/top_place.tcl)
+
 spare-report:
 	$(spare_report) --level mrc_chan $(BUILD)/mrc_chan/final.def flow/$(LEVEL_mrc_chan).tcl \
-		--level oronsay_mrc $(SPARE_TOP) flow/top_place.tcl $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out $(SPARE_REPORT)
+		--level oronsay_mrc $(SPARE_TOP) $(SPARE_TOP_SETTINGS) $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out $(SPARE_REPORT)
 
 # The report must fail on a spare input cut from its tie cell and on a planned group that is
 # missing, each on its own item.
@@ -392,7 +417,14 @@ gds-digest: $(BUILD)/mrc_chan/final.gds $(BUILD)/oronsay_mrc/final.gds
 	$(PYTHON_EXE) flow/gds_digest.py --gds mrc_chan=$(BUILD)/mrc_chan/final.gds \
 		--gds oronsay_mrc=$(BUILD)/oronsay_mrc/final.gds --out $(GDS_DIGEST)
 
-.PHONY: signoff handoff signoff-mrc_chan signoff-oronsay_mrc
+# The grade built from this checkout must give release 1.5's masks: its GDS digests, whole and by
+# layer, equal to run R15's (specification, Long-delay derivative (D2K): the grade's function
+# and layouts do not move).
+.PHONY: grade-digest
+grade-digest: gds-digest
+	python3 flow/release_digest.py --expected release/r15_gds_digest.txt --built $(GDS_DIGEST)
+
+.PHONY: signoff signoff-product handoff signoff-mrc_chan signoff-oronsay_mrc
 
 # sign-off of both levels
 SIGNOFF_DIR ?= $(BUILD)/signoff
@@ -403,32 +435,40 @@ signoff-mrc_chan:
 signoff-oronsay_mrc:
 	signoff run $(SIGNOFF_oronsay_mrc) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
 
-# The 150 MHz grade is signed off at both levels, each in its own level's folder, and releases
-# 1.3, 1.4 and 1.5 are rebuilt from their release commits and checked against their digests.
+# Each product is signed off at both levels, each level in its own folder. The grade's run also
+# rebuilds releases 1.3, 1.4 and 1.5 from their release commits and checks their digests, and
+# make signoff runs the two products side by side (signoff-product in each).
 SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc
 SIGNOFF_STOP :=
 SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
-	flat-timing clock-window tm2-spacing top-floorplan antenna-strict bench-sim test-hold-oronsay_mrc \
-	breakdown power-causes spare-report port-budgets correlation correlation-extraction release13 release14 release15
+	flat-timing clock-window weight-path tm2-spacing top-floorplan antenna-strict test-hold-oronsay_mrc \
+	breakdown power-causes spare-report port-budgets correlation correlation-extraction
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
 	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
-	bench-case-no-weight-hold bench-case-gate-enables port-budgets-case correlation-case power-causes-case release13-digest-case release14-digest-case \
+	port-budgets-case correlation-case power-causes-case
+ifeq ($(PRODUCT),d2k)
+SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag
+SIGNOFF_CASES += d2k-bench-case-repeated-event d2k-bench-case-no-held-drop
+else
+SIGNOFF_CHECKS += bench-sim grade-digest release13 release14 release15
+SIGNOFF_CASES += bench-case-no-weight-hold bench-case-gate-enables release13-digest-case release14-digest-case \
 	release15-digest-case
+endif
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
 # Each step runs in a make of its own, so that a failed step stops none after it, except that a
 # failed base check stops the run, because no change may be made on another base. Its log and
-# its exit status go to build/signoff/steps. This make is not marked as recursive on purpose,
-# so that make -n prints the steps and runs none of them.
+# its exit status go to the product's signoff/steps. This make is not marked as recursive on
+# purpose, so that make -n prints the steps and runs none of them.
 STEP_MAKE = $(MAKE) --no-print-directory $(STEP_FLAGS)
 
-signoff:
+signoff-product:
 	@rm -rf $(SIGNOFF_DIR)/steps
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: $$step"; start=$$(date +%s); \
+		echo "signoff $(PRODUCT): $$step"; start=$$(date +%s); \
 		$(STEP_MAKE) $$step > $(SIGNOFF_DIR)/steps/$$step.log 2>&1; status=$$?; \
 		echo "$$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_DIR)/steps/$$step.status; \
 		if [ $$status -ne 0 ] && echo " $(SIGNOFF_STOP) " | grep -q " $$step "; then \
@@ -436,6 +476,20 @@ signoff:
 	done
 	@python3 flow/signoff_summary.py --steps $(SIGNOFF_DIR)/steps --pending signoff/pending \
 		--out $(SIGNOFF_DIR)/summary.txt --signoff-steps $(SIGNOFF_RUNS) -- $(SIGNOFF_STEPS)
+
+# Both products, each in a make of its own, side by side, with seven jobs each for the sign-off
+# command and the flow's four threads: the derivative's log goes to
+# build/d2k/signoff.log, and each product's summary is printed at the end. The run fails when
+# either product's summary does.
+signoff:
+	@mkdir -p build/d2k
+	@$(MAKE) --no-print-directory PRODUCT=d2k SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) signoff-product > build/d2k/signoff.log 2>&1 & d2k=$$!; \
+		$(MAKE) --no-print-directory PRODUCT=g150 SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) signoff-product; grade=$$?; \
+		wait $$d2k; derivative=$$?; \
+		echo "== the long-delay derivative (build/d2k/signoff/summary.txt)"; \
+		cat build/d2k/signoff/summary.txt 2>/dev/null || echo "make signoff: no summary of the derivative"; \
+		echo "== products: grade exit $$grade, derivative exit $$derivative"; \
+		[ $$grade -eq 0 ] && [ $$derivative -eq 0 ]
 
 include flow/handoff.mk
 include flow/releases.mk

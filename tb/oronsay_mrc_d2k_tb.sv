@@ -12,6 +12,9 @@ module oronsay_mrc_d2k_tb;
   // block's first word with the output buffer empty: rd_start to H0 2, LAT_RD 4, LAT_CMB 2 and
   // LAT_OUT 8 clk_half cycles
   localparam int LOAD_TO_PORT_EDGES = 7 + 2 + 2 * (4 + 2 + 8);
+  // weight load 368 symbols after the latest marker, plus up to one clk_half cycle
+  localparam int LOAD_AFTER_MARKER_MIN = 184;
+  localparam int LOAD_AFTER_MARKER_MAX = 186;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -120,7 +123,7 @@ module oronsay_mrc_d2k_tb;
   int frame_lines = 0;
   logic [79:0] weight_mem [0:1023];
   int weight_lines = 0;
-  logic [11:0] marker_mem [0:3];
+  logic [12:0] marker_mem [0:3];
   logic [31:0] reset_mem [0:15];
   int reset_lines = 0;
   int stim_lines = 0;
@@ -514,11 +517,13 @@ module oronsay_mrc_d2k_tb;
     end
 
     // MARKERn at the end, in every case of D2K
+    // An unread line keeps bit 12 set, which no 12-bit MARKERn value has, so that the check
+    // also holds in a two-state simulator.
     for (int k = 0; k < 4; k++)
-      marker_mem[k] = 'x;
+      marker_mem[k] = 13'h1000;
     $readmemh({"tests/cases/", folder, "/markers.hex"}, marker_mem);
     for (int k = 0; k < 4; k++)
-      if ($isunknown(marker_mem[k]))
+      if (marker_mem[k][12] !== 1'b0)
         fail({"no markers.hex line for every channel in tests/cases/", folder});
 
     // rst_n times, only in the cases that give them
@@ -526,10 +531,12 @@ module oronsay_mrc_d2k_tb;
     handle = $fopen({"tests/cases/", folder, "/resets.hex"}, "r");
     if (handle != 0) begin
       $fclose(handle);
+      // Unread entries are found by an all-ones value rather than by X, because a two-state
+      // simulator reads X as zero or, from a random start, as a random time.
       for (int i = 0; i < 16; i++)
-        reset_mem[i] = 'x;
+        reset_mem[i] = '1;
       $readmemh({"tests/cases/", folder, "/resets.hex"}, reset_mem);
-      while (reset_lines < 16 && !$isunknown(reset_mem[reset_lines]))
+      while (reset_lines < 16 && reset_mem[reset_lines] != '1)
         reset_lines++;
     end
   endtask
@@ -654,7 +661,7 @@ module oronsay_mrc_d2k_tb;
       if (status[8 + 2 * k +: 2] !== params[16 + k][1:0])
         fail($sformatf("channel %0d lock state %0d expected %0d", k, status[8 + 2 * k +: 2], params[16 + k][1:0]));
     for (int k = 0; k < 4; k++)
-      ahb_expect(ADDR_MARKER0 + 12'(4 * k), 32'(marker_mem[k]));
+      ahb_expect(ADDR_MARKER0 + 12'(4 * k), 32'(marker_mem[k][11:0]));
   endtask
 
   task automatic finish_case(logic counters = 1'b1);
@@ -830,6 +837,9 @@ module oronsay_mrc_d2k_tb;
       $display("LATENCY %s block %0d frame %0d channel %0d marker %0d %s marker_edge %0d load_edge %0d clk_smp %0d clk_qtr %0d",
                case_name, b, entry, channel, symbol, frame_mem[entry][60] ? "accepted" : "predicted", marker_edge,
                load_edge, load_edge - marker_edge, figure);
+      if (load_edge - marker_edge < LOAD_AFTER_MARKER_MIN || load_edge - marker_edge > LOAD_AFTER_MARKER_MAX)
+        fail($sformatf("block %0d: weight load %0d clk_smp edges after the marker, not %0d to %0d", b,
+                       load_edge - marker_edge, LOAD_AFTER_MARKER_MIN, LOAD_AFTER_MARKER_MAX));
       weight_latency_bound: assert (figure <= latency_limit_qtr)
       else begin
         fail($sformatf("block %0d: weight latency %0d clk_qtr cycles, over %0d", b, figure, latency_limit_qtr));
@@ -1502,6 +1512,8 @@ module oronsay_mrc_d2k_tb;
         run_case("spread1025");
         run_case("wrap");
         run_case("slots_full");
+        run_case("single_samples");
+        run_case("peak_two_back");
       end
       "reset_smp": test_reset_smp();
       "reset_copy": test_reset_copy();

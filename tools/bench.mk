@@ -45,16 +45,6 @@ bench-case-no-weight-hold: $(NO_HOLD_LIST)
 	! $(call bench_run,$<,+test=weight_hold +seed=16,$(NO_HOLD_DIR)/weight_hold.log)
 	grep -m 1 '^BENCH FAIL .*\[hold_commits\] word [0-9]*: got' $(NO_HOLD_DIR)/weight_hold.log
 
-# dump of the workload's run for the power causes: every variable, arrays included, of the RTL
-POWER_VCD = $(BUILD)/bench/workload.vcd
-
-$(POWER_VCD): $(BENCH_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/oronsay_mrc_tb.sv
-	@mkdir -p $(@D)
-	poppy sim -f $(BENCH_LIST) --top oronsay_mrc_tb --seed $(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD) \
-		-vcd $@.part +vcd_arrays > $(BUILD)/bench/workload_vcd.log 2>&1 || (tail -20 $(BUILD)/bench/workload_vcd.log; exit 1)
-	test "$$(tail -1 $(BUILD)/bench/workload_vcd.log)" = "BENCH PASS"
-	mv $@.part $@
-
 # Each copy with one clock gate enable of the correlator or the delay buffer weakened must fail
 # the workload run on the assertion named (variant:assertion).
 GATE_CASE_DIR = $(BUILD)/bench/weak_gate_enables
@@ -149,3 +139,42 @@ d2k-bench-case-repeated-event: $(D2K_BENCH_LIST) tests/cases/repeated_event/make
 	python3 tests/cases/repeated_event/make_case.py $< $(D2K_REPEATED_DIR)
 	! $(call d2k_bench_run,$(D2K_REPEATED_DIR)/files.f,+test=workload,$(D2K_REPEATED_DIR)/workload.log)
 	grep -q '^BENCH FAIL .*\[d2k_workload\] channel 0 lock state 1 expected 0' $(D2K_REPEATED_DIR)/workload.log
+
+# the product's own testbench, for the weight latency report and the power dump
+ifeq ($(PRODUCT),d2k)
+PRODUCT_BENCH_LIST := $(D2K_BENCH_LIST)
+PRODUCT_BENCH_TOP := $(D2K_BENCH_TOP)
+else
+PRODUCT_BENCH_LIST := $(BENCH_LIST)
+PRODUCT_BENCH_TOP := oronsay_mrc_tb
+endif
+product_bench_run = poppy sim -f $(1) --top $(PRODUCT_BENCH_TOP) --seed $(BENCH_SEED) $(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
+
+# dump of the workload's run for the power causes: every variable, arrays included, of the RTL
+POWER_VCD = $(BUILD)/bench/workload.vcd
+POWER_BENCH_LIST := $(PRODUCT_BENCH_LIST)
+POWER_BENCH_TOP := $(PRODUCT_BENCH_TOP)
+
+$(POWER_VCD): $(POWER_BENCH_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/$(POWER_BENCH_TOP).sv
+	@mkdir -p $(@D)
+	poppy sim -f $(POWER_BENCH_LIST) --top $(POWER_BENCH_TOP) --seed $(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD) \
+		-vcd $@.part +vcd_arrays > $(BUILD)/bench/workload_vcd.log 2>&1 || (tail -20 $(BUILD)/bench/workload_vcd.log; exit 1)
+	test "$$(tail -1 $(BUILD)/bench/workload_vcd.log)" = "BENCH PASS"
+	mv $@.part $@
+
+# A controller whose held-back decisions are read or dropped by the grade's rows must fail the
+# fade run: read_on_time and read_spacing on the late read of d2k_fade_1100, and the words of
+# d2k_fade_2048, where the next decision re-arms the read timer before the late read starts.
+D2K_NO_HELD_DIR = $(D2K_BENCH_DIR)/no_held_drop
+
+.PHONY: d2k-bench-case-no-held-drop
+
+d2k-bench-case-no-held-drop: $(D2K_BENCH_LIST) tests/cases/no_held_drop/make_case.py
+	python3 tests/cases/no_held_drop/make_case.py $< $(D2K_NO_HELD_DIR)
+	! $(call d2k_bench_run,$(D2K_NO_HELD_DIR)/files.f,+test=fade,$(D2K_NO_HELD_DIR)/fade.log)
+	@for check in read_on_time read_spacing; do \
+		grep -q "Scope: $(D2K_BENCH_TOP)\.dut\.u_align\.$$check$$" $(D2K_NO_HELD_DIR)/fade.log \
+			|| { echo "$$check did not fail"; exit 1; }; \
+		echo "$$check failed"; \
+	done
+	grep -E '^case d2k_fade_2048: [0-9]+ words, [1-9][0-9]* mismatches' $(D2K_NO_HELD_DIR)/fade.log
