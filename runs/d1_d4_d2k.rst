@@ -272,8 +272,8 @@ and both were signed off again and recorded (``--record``):
      - 27 of 30, 17 of 20
      - 28 of 30, 18 of 20
    * - Gate-level simulation
-     - fails reset_smp seed 11 from start 3
-     - fails reset_smp seed 11 from start 3
+     - fails reset_smp seed 11 from start 3, then passes with the testbench of 6ebd1a2
+     - fails reset_smp seed 11 from start 3, then passes with the testbench of 6ebd1a2
 
 The next runs, with the pending rows narrowed to those items, end as:
 
@@ -284,8 +284,17 @@ The next runs, with the pending rows narrowed to those items, end as:
 
 Every check passes at both levels but the gate-level simulation of one run from one random
 start, which fails on the synthesized netlist as on the routed one and so lies in the RTL or the
-testbench, not the layout, and the top's level check, which waits for the partition. These stand
-in ``signoff/pending``.
+testbench, not the layout, and the top's level check, which waits for the partition. The
+testbench then counted its rst_n times without X (6ebd1a2), its pending rows went, and on the
+same layouts and netlists both levels sign off:
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed, 1098 s
+   SIGNOFF PASS mrc_chan_d2k: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  gatesim      24 of 24 items passed, 1640 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS oronsay_mrc_d2k: 31 passed; not applicable: frozen, rebuilt, faults
 
 D4's routed partition and top, the top with its clock and reset climbs in the channels between
 partitions 0 and 1 and between 2 and 3:

@@ -612,8 +612,8 @@ after the stage, area the instance area in um2.
    * - D4
      - both, D2K
      - GDS of both levels, the partition with the budgets of D1 to D3 and the top with reset
-       climbs; with the D2K testbench SIGNOFF OPEN at both levels, 29 checks passed, open on one
-       gate-level run (reset_smp seed 11, random start 3) and the top's level check
+       climbs; with the D2K testbench SIGNOFF PASS at both levels (30 and 31 checks), after an
+       OPEN run on one gate-level run that the testbench's fix of 6ebd1a2 cleared
      - +0.269 (slow, partition), +0.809 (slow, top)
      - 0
      - +0.120 (fast, partition), +0.103 (fast, top)
