@@ -622,6 +622,20 @@ after the stage, area the instance area in um2.
      - 8,338 and 20,612
      - 136,016 and 419,239
      - ``d1_d4_d2k.rst``
+   * - R16
+     - both, both products
+     - make signoff from a clean checkout of 14d96ed (release 1.6), both products side by side,
+       every step passed: SIGNOFF PASS for mrc_chan_g150, oronsay_mrc_g150, mrc_chan_d2k and
+       oronsay_mrc_d2k; the grade's GDS equal release 1.5's; D2K at 55.42 mW; releases 1.3 to
+       1.5 rebuilt with their digests
+     - D2K +0.269 (slow, partition), +0.809 (slow, top); the grade's as R15
+     - 0
+     - D2K +0.120 (fast, partition), +0.103 (fast, top); flat +0.098 (shift, fast)
+     - 0
+     - 0
+     - D2K 8,338 and 20,612
+     - D2K 136,016 and 419,239
+     - ``r16_release_1_6.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

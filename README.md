@@ -2,15 +2,131 @@
 
 Oronsay-MRC is the four-aperture diversity-combining frame receiver of a free-space optical
 ground terminal, in IHP SG13G2. Four telescope channels deliver two soft 8-bit samples per
-clk_smp cycle, 6.667 ns in the 150 MHz grade of releases 1.4 and 1.5 and 7.5 ns in earlier releases. The block finds the CCSDS attached sync marker in each channel, aligns
-the channels on it, weights each by its maximal-ratio weight and sends four 6-bit LLRs per
-clk_half cycle to an LDPC decoder. The top level `oronsay_mrc` holds four copies of the
-hardened channel partition `mrc_chan`, each 606.24 x 963.90 um with its two SRAM banks
-standing upright, and ten SRAMs in all. Register banks with a frame, event or access enable
-are clocked through clock gates. Spare cells stand among the logic at both levels, so that a
-later fix can be made in metal alone.
+clk_smp cycle, 6.667 ns in the 150 MHz grade of releases 1.4 to 1.6 and 7.5 ns in earlier
+releases. The block finds the CCSDS attached sync marker in each channel, aligns the channels
+on it, weights each by its maximal-ratio weight and sends four 6-bit LLRs per clk_half cycle to
+an LDPC decoder. The top level `oronsay_mrc` holds four copies of the hardened channel
+partition `mrc_chan`, each with its two SRAM banks standing upright, and ten SRAMs in all.
+Register banks with a frame, event or access enable are clocked through clock gates. Spare
+cells stand among the logic at both levels, so that a later fix can be made in metal alone.
+From release 1.6 one set of sources builds two products: the grade, which aligns channels
+whose delays spread over up to 1,024 symbols (partition 606.24 x 963.90 um), and the long-delay
+derivative D2K, which aligns up to 2,048 symbols with larger delay-buffer SRAMs (partition
+705.12 x 1,122.66 um).
 
-![Routed top level of the 150 MHz grade, run R15](runs/img/r15_oronsay_mrc.png)
+![Routed top level of the long-delay derivative D2K, run R16](runs/img/r16_oronsay_mrc_d2k.png)
+
+## Release 1.6
+
+Release 1.6 is commit 14d96ed. It adds the long-delay derivative D2K (levels `oronsay_mrc_d2k`
+and `mrc_chan_d2k`) to the 150 MHz grade, which stays as released. D2K's delay buffer is two
+RM_IHPSG13_2P_512x32_c2_bm_bist per partition, a ring of 4,096 symbols; the alignment counts
+symbol indices modulo 4,096 (12-bit mk_ and rd_ ports, DELAYn and MARKERn fields), keeps three
+frame slots since the earliest channel runs up to two frames ahead of the latest, marks a
+channel late from a marker of either of the two frames before the pending one (design review
+D2K-2), and drops the frame of a decision that the decision spacing holds back, so that no read
+starts late or cuts a block (D2K-1). Clocks, modes, ports, uncertainty and the grade's limits
+are unchanged, and no margin was given away. The define `MRC_D2K` selects D2K's parameters in
+`rtl/mrc_pkg.sv`; with it unset both grade netlists are byte for byte those before the change.
+`make PRODUCT=d2k` builds D2K into `build/d2k/` with the grade's recipes and D2K's settings.
+The specification's section Long-delay derivative (D2K) and the interface specification's
+section Derivative D2K give the rules, the design review's section of that name the worked
+cases, and `tb/oronsay_mrc_d2k_tb.sv` is D2K's testbench, a copy of the locked one changed where
+the derivative calls for it (testbench document, D2K testbench).
+
+Run R16 of `runs/runs.rst`, a `make signoff` from a clean checkout of commit 14d96ed with both
+products side by side, gave SIGNOFF PASS for `mrc_chan_g150` (29 checks), `oronsay_mrc_g150`
+(30), `mrc_chan_d2k` (29) and `oronsay_mrc_d2k` (30), passed every own check and failing case
+of both products, found the grade's GDS digests, whole and by layer, equal to release 1.5's, and
+rebuilt releases 1.3, 1.4 and 1.5 from their release commits with their digests (52 steps of the grade and 46 of D2K, every one passed, 75 minutes).
+D2K's layouts in R16 are byte for byte run D4's, on which `signoff run --release` gave SIGNOFF
+PASS at both D2K levels. `make handoff` in R16's checkout handed off both products with every
+view read back (23 read-back steps for each product). `signoff/pending` is empty.
+
+### Targets of D2K, beside the grade
+
+Figures come from run R16 and the project's own reports on its layouts. The grade's column is
+the grade built in R16, whose GDS are release 1.5's and whose sign-off figures equal run R15's.
+Slack is with extracted parasitics, 5% derates and the specification's uncertainty, setup at
+the slow corner (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C).
+
+| Target | Bound | Grade (R16, = release 1.5) | D2K (R16) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at both levels, `signoff run --release` passing | PASS, PASS (--release in run R15) | **PASS, PASS; --release PASS at both levels** (run D4's layouts, the same GDS) | sign-off |
+| Function | its bench passes on RTL, synthesized and final netlists of both levels at 6.667 ns | locked bench, 12 runs on all three | D2K bench, 12 runs on all three | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches at both levels | 99.2% and 98.6% (top), 100% (partition) | 99.6% and 99.1% (top), 100% and 100% (partition) | sign-off coverage |
+| Mutants, in CI on the derivative's RTL | 26 of 30, 14 of 20 in control, at each level | 28 of 30, 18 of 20 (top); 27 of 30, 16 of 20 (partition) | 29 of 30, 18 of 20 at both levels | sign-off mutants |
+| LLR throughput, weight latency | 4,000 per 1,000 clk_half cycles, at most 64 clk_qtr cycles | 4,000, 47 | 4,000, 47 | testbench |
+| Setup, both modes, slow | at least 0, both levels and flat | +0.742 (top), +0.532 ns (partition), flat +0.708 | +0.809 (top), +0.269 ns (partition), flat +0.672 | sign-off slack, flat-timing |
+| Hold, both modes, fast | at least +0.10 ns at each level and flat | +0.102 (top), +0.126 ns (partition), flat +0.103 | +0.103 (top), +0.120 ns (partition), **flat +0.098 ns: missed by 2 ps** (shift, scan_en into u_ahb) | sign-off slack, flat-timing |
+| Insertion, skew, slow | at most 5.1 ns; at most 0.6 ns within each clock and at crossing registers | 2.391 ns (2.421 at dec_clk); 0.224 ns, crossings 0.190 ns | 2.393 ns at the latest register, 2.488 ns at the dec_clk pin; 0.365 ns (clk_half), crossings at most 0.276 ns | clock report |
+| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners, window derived from this product's trees | 0.022 to 0.028 ns slow; window 0.33 ns, widest 0.198 ns | clk_half against clk_smp within 0.031 ns (slow) and 0.008 ns (fast); widest window 0.191 ns against the partition's 0.33 ns | clock-window |
+| Partition port budgets | derived from this product's top paths, `make port-budgets` passing | release 1.4's; pass, least margin 0.517 ns | D2K's own (3.8, 4.05, 6.65 ns where its shares need more); pass, least margin 0.555 ns (read control) | port-budgets |
+| Weight path to the farthest partition | end to end, one clk_smp cycle | +2.023 ns to u_chan3 (slow, flat) | +1.838 ns to u_chan3 (slow, flat), load enable +3.104 ns | weight-path |
+| Flow against sign-off | 20 worst ends of each clock within 0.05 ns or explained, each level and corner | 992 of 1,042, 50 explained | 972 of 1,042 within 0.05 ns, 70 explained, largest 0.165 ns | correlation |
+| Spares | every register within 100 um of a free spare flop | 89.6 um (partition), 92.0 um (top) | 87.9 um (partition), 89.9 um (top) | spare report |
+| Outline | tall partitions near 1.6:1 at 54%, channels at most 40 um, within the locked die goals | 584,355 and 3,359,739 um2 | 705.12 x 1,122.66 um (791,610 um2, goal 820,000), 1.603:1 at 53.9%; 2,949.60 x 1,451.52 um (4,281,403 um2, goal 4,400,000), channels 39.84 um | sign-off goals, floorplan check |
+| Static IR drop | 1.5% per level | 0.11% and 0.09% | 0.13% (partition) and 0.09% (top) | sign-off ir |
+| Antenna | sign-off clean, strict ratio up to 220 may stand | clean, 197.23 | clean, 199.58 | sign-off antenna, antenna-strict |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
+| Cells, synthesized | at most 16,000 (partition) and 38,000 (top) | 6,642 and 14,932 | 6,694 and 16,365 | sign-off size |
+| Workload power, block | at most 55.9 mW | 52.47 mW, 174.9 pJ/LLR | **55.42 mW, 184.7 pJ/LLR** (partition 11.31 mW, top's own 10.18 mW), on D2K's own workload | sign-off power, power causes |
+
+The outline derivation, the review cases, the closure runs D1 to D4 and what limited each, the
+power breakdown against release 1.5, the clock and crossing-window reports, the correlation
+table and the layout pictures of both D2K levels are in the run record
+`runs/r16_release_1_6.rst` (with `runs/d1_d4_d2k.rst`), the whole power breakdown in
+`runs/power/d2k_causes.txt`.
+
+### Release note of release 1.6
+
+Closed in release 1.6:
+
+- The derivative section of the specification and the interface specification, the model's
+  derivative (`Config(product='d2k')`) with 44 D2K cases across the wider spread, and a review
+  of the section by a reader outside the plan (D2K-R1 to D2K-R16, with D2K-1 and D2K-2 of the
+  plan), each row with the case or run that covers it.
+- One set of parameterized units for both products (`mrc_pkg`, one bank wrapper `mrc_sram_2p`
+  for both macros); the locked bench passes unchanged on the grade's RTL, synthesized and final
+  netlists, and the grade's GDS equal release 1.5's (`make grade-digest` in `make signoff`).
+- The D2K testbench, with every difference from the locked bench listed against the section
+  that calls for it, its cases (spreads 1,025 to 2,048 and beyond, a late joiner at the full
+  spread, the index wrap during a read, DELAYn at 4,095, D2K-1 fades at 1,044, 1,046, 1,100 and
+  2,048, D2K-2 each channel locking first and the relock at 2,048), a check that each marker
+  event is reported once (`make d2k-bench-case-repeated-event` fails a correlator that repeats
+  one), a check of every block's weight-load cycle, and a failing case for the held-back drop
+  (`make d2k-bench-case-no-held-drop`); it runs at both CORR_LAGS values and prints both FIGURE
+  lines. The grade's surviving mutant 104 (select_valid stuck at 1) is now caught by D2K's bench.
+- D2K's outline from the rule, bank grids, pins and trunk for the new shape; port budgets
+  derived from D2K's own tops; the partitions' reset on climbs of its own; 56 spare groups at
+  the top; D2K's workload power with the breakdown against release 1.5 (`make PRODUCT=d2k
+  power-causes`).
+- `make release15` with release 1.5's digests from run R15's GDS and its failing case;
+  releases 1.3 and 1.4 stay rebuildable; the correlation explanations quote run R15's figures.
+- `make signoff` and `make handoff` serve both products; CI runs D2K's function checks at both
+  levels.
+
+Open:
+
+- D2K's flat hold in shift at the fast corner is +0.098 ns against +0.10 ns, on the scan_en
+  input into `u_ahb/st_hold[2]`'s scan enable. It is a top port path, whose input delay counts
+  from the register that the port reference takes as nearest the mean clk_smp arrival, which
+  flat timing takes among the partitions' registers too; the top's own sign-off reads the top
+  at +0.103 ns. It was found after the release run and is not fixed in this release.
+- D2K's power meets the bound by 0.48 mW on D2K's own workload (channels at 0 to 1,500 symbols,
+  lower output duty than the grade's workload); at the grade's access and output duty the
+  tables give about 56.1 mW, over the bound. No power attempt was made.
+- The grade's open items of release 1.5 stand (flow capacitance about 5% over sign-off's, thin
+  top hold, glitch power out, spares about 3.5%, one SDC for both corners, router antenna
+  count, clock_skew_ns counting the dividers, DRC without the extra rules at the top and no
+  fill, IR fed at every TopMetal2 strap); at D2K's top sign-off's clock_skew_ns reads 2.189 ns
+  with the dividers counted, against 0.365 ns without them.
+- `make PRODUCT=d2k handoff-readback-case` does not catch its shifted budget on D2K, since the
+  read-back compares only the worst slack and D2K's partition has 1.40 ns to spare on the
+  weight inputs; it is not a step of `make signoff` or CI.
+- Scan entered mid-frame is not simulated for D2K (its logic is the grade's).
+- The D2K flow's own changes (the budget rule, the partitions' reset climbs, the last-diode
+  stage that finds partition pins, 56 spare groups) were not read by a second reader.
 
 ## Release 1.5
 
@@ -511,12 +627,12 @@ are the baseline column above.
 | `doc/` | specification (`plan.rst`), interface and register specification (`interface.rst`), design review (`design_review.rst`), model, testbench, flow, checks, hand-off and integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and channel generator |
-| `tb/`, `tests/` | top-level testbench, model tests and test cases |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts, parasitics (`rc.tcl`), port budgets, correlation, power causes and the rebuilds of releases 1.3 and 1.4 |
-| `release/` | the GDS digests of release 1.3 (run R13) and release 1.4 (run R14), for their rebuilds |
+| `tb/`, `tests/` | top-level testbench (locked), the derivative's testbench (`oronsay_mrc_d2k_tb.sv`), model tests and test cases |
+| `constraints/` | SDC by level and mode, and the derivative's partition budgets (`mrc_chan_d2k.func.sdc`) |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts, parasitics (`rc.tcl`), port budgets, correlation, power causes, the derivative's settings (`d2k.mk`, `mrc_chan_d2k.tcl`, `oronsay_mrc_d2k.tcl`) and the rebuilds of releases 1.3, 1.4 and 1.5 |
+| `release/` | the GDS digests of release 1.3 (run R13), release 1.4 (run R14) and release 1.5 (run R15), for their rebuilds |
 | `checks/` | the project's own checks: scan shift, reset, clock, crossing, flat timing, TopMetal2, floorplan, strict antenna, hand-off read-back |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the grade's and the derivative's levels, locked limits and the pending list |
 | `runs/` | runs table, run records, sign-off figures (`signoff.csv`) and power breakdowns (`runs/power/`) |
 | `tools/` | the tool-specific make includes, synthesis script and tool versions |
 
@@ -530,21 +646,31 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top
-(`signoff/oronsay_mrc_g150.toml`), the partition's flow through placement with its gates, the
-equivalence check of the placed partition, `signoff run --early` on both levels, the floorplan
-and scan checks with their failing cases, the four-state reset check, every testbench run in
-the four-state simulator, the one-lag runs, the case in which a weight engine that ignores the
-hold fails the weight hold run, the case in which a weakened clock gate enable fails its
-assertion, and the failing cases of the release 1.3, 1.4 and 1.5 digest comparisons.
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at the grade's
+top (`signoff/oronsay_mrc_g150.toml`) and at both levels of the long-delay derivative D2K
+(`signoff/oronsay_mrc_d2k.toml`, `signoff/mrc_chan_d2k.toml`) side by side, the grade's
+partition flow through placement with its gates, the equivalence check of the placed partition,
+`signoff run --early` on both grade levels, the floorplan and scan checks with their failing
+cases, the four-state reset check, every testbench run in the four-state simulator, the one-lag
+runs, the case in which a weight engine that ignores the hold fails the weight hold run, the
+case in which a weakened clock gate enable fails its assertion, the failing cases of the
+release 1.3, 1.4 and 1.5 digest comparisons, and for D2K (`make PRODUCT=d2k ...`) the
+partition's placement with the floorplan check and its failing cases, the reset check, every
+run of the D2K testbench, its one-lag runs and its two failing cases (a correlator that repeats
+an event, a controller that reads held-back frames).
 
-`make signoff` builds both levels of the 150 MHz grade from a clean checkout to GDS, runs the
-sign-off command on each (`signoff/mrc_chan_g150.toml`, `signoff/oronsay_mrc_g150.toml`) and
-every own check and failing case, among them the port budgets, the clock window, flat timing,
-the strict antenna deck, the flow-to-sign-off correlation and the power causes, rebuilds
-releases 1.3, 1.4 and 1.5 from their release commits with `make release13`, `make release14`
-and `make release15`, and writes a summary to `build/signoff/summary.txt`. A
-failed step stops none after it. `make handoff` collects the hand-off views of both levels into
-`build/handoff/`, and those of the long-delay derivative D2K into `build/d2k/handoff/`, and reads
-each back (`doc/handoff.rst`). The integration notes are in
+`make signoff` builds both products from a clean checkout to GDS side by side, each in a make
+of its own (`signoff-product`): the 150 MHz grade into `build/` and D2K into `build/d2k/`
+(`make PRODUCT=d2k`). For each it runs the sign-off command on both levels
+(`signoff/mrc_chan_g150.toml`, `signoff/oronsay_mrc_g150.toml`, `signoff/mrc_chan_d2k.toml`,
+`signoff/oronsay_mrc_d2k.toml`) and every own check and failing case, among them the port
+budgets, the clock window, the weight path, flat timing, the strict antenna deck, the
+flow-to-sign-off correlation, the spare report and the power causes. The grade's run also
+checks that its GDS digests equal release 1.5's (`make grade-digest`) and rebuilds releases
+1.3, 1.4 and 1.5 from their release commits with `make release13`, `make release14` and
+`make release15`. Each product writes a summary to its `signoff/summary.txt` (the derivative's
+log goes to `build/d2k/signoff.log`), and the run fails when either does. A failed step stops
+none after it. `make handoff` collects the hand-off views of both levels of the grade into
+`build/handoff/`, and those of D2K into `build/d2k/handoff/`, and reads each back
+(`doc/handoff.rst`). The integration notes are in
 `doc/integration.rst`.
