@@ -41,7 +41,8 @@ of both products, found the grade's GDS digests, whole and by layer, equal to re
 rebuilt releases 1.3, 1.4 and 1.5 from their release commits with their digests (52 steps of the grade and 46 of D2K, every one passed, 75 minutes).
 D2K's layouts in R16 are byte for byte run D4's, on which `signoff run --release` gave SIGNOFF
 PASS at both D2K levels. `make handoff` in R16's checkout handed off both products with every
-view read back (23 read-back steps for each product). `signoff/pending` is empty.
+view read back (23 read-back steps for each product). `signoff/pending` is empty. Later commits
+change only documents and records.
 
 ### Targets of D2K, beside the grade
 
