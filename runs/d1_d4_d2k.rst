@@ -95,25 +95,15 @@ Top
 ---
 
 The top's floorplan rule gives a die of 2,949.60 x 1,451.52 um (top-level layout document,
-section Long-delay derivative (D2K)). D1's first placement stopped in the spare step:
-
-.. code-block:: text
-
-   spares: farthest register u_align/ws_corr\[50\]$_DFFE_PN0P_, 95.9 um from a free spare flop
-   Error: top_place.tcl, 134 register u_align/ws_corr\[50\]$_DFFE_PN0P_ lies 95.9 um from the nearest free spare flop, over 95 um
+section Long-delay derivative (D2K)). D1's first placement stopped in the spare step, whose
+own check found the register u_align/ws_corr[50] 95.9 um from the nearest free spare flop,
+over the 95 um that the placement allows.
 
 The strip is 2,940 um long against the grade's 2,544 um, so D2K's top settings plan 56 groups
 instead of 48, and the farthest register then lies 85.3 um from a free spare flop. D1's top
 routed with two antenna violations that the router's repair left on nets into partition pins:
-
-.. code-block:: text
-
-   [WARNING GRT-0243] Unable to repair antennas on 2 net(s), net59 among them. 2 lead into blocks
-   Net: net59
-     Pin:   u_chan1/fe_data[6] (mrc_chan)
-       Layer: Metal2
-         Cumulative area ratio:  210.58
-         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+its report named two nets that lead into blocks, among them the net into u_chan1/fe_data[6] on
+Metal2, at a cumulative area ratio of 210.58 against the required 200.
 
 Inside the partition these inputs run about 114 um on Metal2 to a hold delay cell, which is
 over the ratio before the top adds any wire. A diode beside the pin at the top, first joined
