@@ -567,6 +567,19 @@ routes the touched nets again and writes the final database, DEF, netlist and SP
 extraction. ``last_hold.func.rpt`` and ``last_hold.shift.rpt`` list the ends. In R12 it added 24
 cells in func and 2 in shift, and sign-off's hold at the top rose to +0.114 ns.
 
+The top's sessions read the partitions through their timing views, so a port's budget counts
+from the clock arrival of the top's own registers. Flat timing takes the reference register
+among every register of the clock, the partitions' included. In D2K's run R16 it read +0.098 ns
+in shift at the fast corner from scan_en into the scan enable of ``u_ahb/st_hold[2]``, where
+the top's sign-off read more than +0.115 ns on that path. After the last hold round,
+``flow/top_flat_hold.tcl`` therefore times the routed block flat at the fast corner in each
+mode, from the partitions' netlists and extractions as the flat timing check reads them, and
+lists each end of the top's own cells under 0.1 ns in ``flat_hold.func.rpt`` and
+``flat_hold.shift.rpt``. One more session of ``flow/top_last_hold.tcl`` gives each of them a
+delay cell in the same way, and ``flat_hold.rpt`` lists what it mended. With no such end the
+layout is left as it is. An end inside a partition is listed and left, because the partition's
+layout is fixed at the top, and a port of the top as the end stops the stage.
+
 The GDS (``make gds-oronsay_mrc``) is merged from the routed DEF, the kit's cell and SRAM GDS
 and the partition's routed GDS, and waits for the latter. The partition's LEF is passed with
 its full path, because the GDS reader looks for a relative LEF path beside the DEF, and without

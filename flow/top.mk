@@ -18,11 +18,13 @@ CHAN_LIB_SLOW ?= $(CHAN_VIEWS)/mrc_chan_slow.lib
 CHAN_LIB_FAST ?= $(CHAN_VIEWS)/mrc_chan_fast.lib
 CHAN_GDS ?= $(BUILD)/mrc_chan/final.gds
 TOP_VIEWS = $(CHAN_LEF) $(wildcard $(CHAN_LIB_SLOW) $(CHAN_LIB_FAST))
+# The flat hold repair reads the partition's netlist and parasitics at the fast corner as well.
+TOP_FLAT_PARTITION = $(BUILD)/mrc_chan/final.v $(BUILD)/mrc_chan/final_fast.spef
 
 define top_sums
 	@mkdir -p $(@D)
 	@test -f $(CHAN_LEF) || (echo "$(CHAN_LEF) not found, run make views-mrc_chan"; exit 1)
-	@sha256sum $(filter-out FORCE,$^) $(TOP_VIEWS) flow/rc.tcl > $@.new
+	@sha256sum $(filter-out FORCE,$^) $(TOP_VIEWS) $(1) flow/rc.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -68,8 +70,9 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(
 	$(top_sums)
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
-$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_diodes.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
-	$(top_sums)
+$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_flat_hold.tcl checks/flat_session.tcl \
+		flow/top_diodes.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
+	$(call top_sums,$(TOP_FLAT_PARTITION))
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.
 # The results are then taken in a session for each corner, because divided and forwarded clocks
@@ -109,6 +112,9 @@ $(TOP_DIR)/route.congestion.png: $(TOP_DIR)/route.guides flow/top_congestion.py
 # constraints in a session of its own and adds hold cells where the tester clock needs them.
 # The last hold misses of each mode are then mended at the fast corner alone, a session each, and
 # the gates that the strict antenna deck reads over its standing ratio get a diode.
+# Before the diodes, flat timing of each mode at the fast corner, with the partitions' netlists and
+# parasitics, names the top's ends still under 0.1 ns, and one more session mends those the same
+# way; with no such end the layout is left as it is.
 $(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
 	$(top_env) SDC=$(SHIFT_SDC) CORNERS="$(TOP_CORNERS_hold)" $(pnr_run) -log $(TOP_DIR)/hold.log flow/top_hold.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(TOP_DIR)/hold.log; exit 1)
@@ -116,6 +122,15 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
 		$(top_env) SDC=constraints/oronsay_mrc.$$mode.sdc CORNERS=fast $(pnr_run) -log $(TOP_DIR)/last_hold.$$mode.log \
 			flow/top_last_hold.tcl > /dev/null 2>&1 || { tail -30 $(TOP_DIR)/last_hold.$$mode.log; exit 1; }; \
 		cat $(TOP_DIR)/last_hold.$$mode.rpt; done
+	@for mode in func shift; do \
+		$(call flat_env,fast,$$mode) REPORT=$(TOP_DIR)/flat_hold.$$mode.rpt ENDS=$(TOP_DIR)/flat_hold.$$mode.ends \
+			$(timing_run) flow/top_flat_hold.tcl > $(TOP_DIR)/flat_hold.$$mode.log 2>&1 \
+			|| { tail -30 $(TOP_DIR)/flat_hold.$$mode.log; exit 1; }; \
+		cat $(TOP_DIR)/flat_hold.$$mode.rpt; done
+	@$(top_env) SDC=constraints/oronsay_mrc.func.sdc CORNERS=fast FLAT_ENDS="$(TOP_DIR)/flat_hold.func.ends $(TOP_DIR)/flat_hold.shift.ends" \
+		$(pnr_run) -log $(TOP_DIR)/flat_hold.log flow/top_last_hold.tcl > /dev/null 2>&1 \
+		|| (tail -30 $(TOP_DIR)/flat_hold.log; exit 1)
+	@cat $(TOP_DIR)/flat_hold.rpt
 	@$(top_env) CORNERS=slow $(pnr_run) -log $(TOP_DIR)/diodes.log flow/top_diodes.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(TOP_DIR)/diodes.log; exit 1)
 	@cat $(TOP_DIR)/diodes.rpt
