@@ -239,10 +239,11 @@ CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc
 	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold bench-case-gate-enables \
 	release13-digest-case release14-digest-case release15-digest-case ci-d2k
 
-# the derivative's placement, floorplan check and its failing cases, four-state reset check and
-# benches, in a make of the product
-CI_D2K_STEPS := place-mrc_chan check-mrc_chan check-case-mrc_chan xcheck-oronsay_mrc d2k-bench-sim d2k-bench-one-lag \
-	d2k-bench-case-repeated-event d2k-bench-case-no-held-drop
+# the derivative's placement, floorplan check and its failing cases, equivalence of the placed
+# partition, early sign-off of both levels, four-state reset check and benches, in a make of the
+# product
+CI_D2K_STEPS := place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci xcheck-oronsay_mrc \
+	d2k-bench-sim d2k-bench-one-lag d2k-bench-case-repeated-event d2k-bench-case-no-held-drop
 
 .PHONY: ci-d2k
 ci-d2k:
@@ -362,7 +363,7 @@ port-budgets: $(BUILD)/mrc_chan/final.odb $(TOP_DIR)/final.odb flow/mean_arrival
 
 # The check must fail on a weight budget below what the top leaves.
 port-budgets-case:
-	python3 tests/cases/port_budget_low/make_case.py constraints/mrc_chan.func.sdc $(PORT_BUDGETS)/low_weight.sdc
+	python3 tests/cases/port_budget_low/make_case.py $(firstword $(SDC_mrc_chan)) $(PORT_BUDGETS)/low_weight.sdc
 	! $(port_budgets) --sdc $(PORT_BUDGETS)/low_weight.sdc --out $(PORT_BUDGETS)/low_weight.rpt > $(PORT_BUDGETS)/low_weight.log
 	grep '^port-budgets: FAIL  wt_weight\*: the top leaves' $(PORT_BUDGETS)/low_weight.log
 
@@ -446,7 +447,7 @@ SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-o
 	flat-timing clock-window weight-path tm2-spacing top-floorplan antenna-strict test-hold-oronsay_mrc \
 	breakdown power-causes spare-report port-budgets correlation correlation-extraction
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
-	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case \
+	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case flat-timing-case \
 	port-budgets-case correlation-case power-causes-case
 ifeq ($(PRODUCT),d2k)
 SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag

@@ -11,11 +11,14 @@ say "flat timing of $::env(DESIGN), mode $mode, corner $corner"
 say "netlists: [join $::env(NETLISTS) {, }], partitions [join $::env(PARTITIONS) {, }]"
 say "parasitics: $::env(TOP_SPEF), and $::env(CHAN_SPEF) for each partition"
 say ""
-say [format "%-10s %9s %10s %8s %9s %10s %8s" clock setup_wns setup_tns failing hold_wns hold_tns failing]
+say "targets: setup at least 0, hold at least +0.10 ns; failing counts the ends under them"
+say [format "%-12s %9s %10s %8s %9s %10s %8s" clock setup_wns setup_tns failing hold_wns hold_tns failing]
 
+# An end fails under the specification's target: setup at least 0, hold at least +0.10 ns.
+set targets {max 0.0 min 0.10}
 set misses 0
-foreach clock [all_clocks] {
-    set name [get_name $clock]
+# recovery and removal checks make a group of their own
+foreach name [concat [lmap clock [all_clocks] {get_name $clock}] asynchronous] {
     set row [list $name]
     foreach delay {max min} {
         set worst ""
@@ -28,6 +31,8 @@ foreach clock [all_clocks] {
             }
             if {$slack < 0} {
                 set total [expr {$total + $slack}]
+            }
+            if {$slack < [dict get $targets $delay]} {
                 incr failing
             }
         }
@@ -38,12 +43,12 @@ foreach clock [all_clocks] {
             lappend row [format %.3f $worst] [format %.3f $total] $failing
         }
     }
-    say [format "%-10s %9s %10s %8s %9s %10s %8s" {*}$row]
+    say [format "%-12s %9s %10s %8s %9s %10s %8s" {*}$row]
 }
 
 say ""
 if {$misses} {
-    say "flat timing ($mode, $corner): FAIL, $misses endpoints with negative slack"
+    say "flat timing ($mode, $corner): FAIL, $misses endpoints under the target"
     close $report
     exit 1
 }

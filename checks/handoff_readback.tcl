@@ -86,6 +86,37 @@ foreach check {setup hold} slack [list $setup $hold] {
         incr misses
     }
 }
+
+# each port's worst slack against the reference's
+source checks/port_slacks.tcl
+set ports [port_slacks]
+set compared 0
+set largest 0.0
+set largest_key none
+dict for {key value} $reference {
+    if {$key in {setup hold}} {
+        continue
+    }
+    incr compared
+    if {![dict exists $ports $key]} {
+        puts "port slack $key: none here, reference $value"
+        incr misses
+        continue
+    }
+    set difference [expr {[dict get $ports $key] - $value}]
+    if {$largest_key eq "none" || abs($difference) > abs($largest)} {
+        set largest $difference
+        set largest_key $key
+    }
+    if {abs($difference) > $tolerance} {
+        puts [format "port slack %s: %.4f against reference %.4f (%+.4f)" $key [dict get $ports $key] $value $difference]
+        incr misses
+    }
+}
+if {!$compared} {
+    error "no port slacks in $::env(REFERENCE)"
+}
+append line [format " ports %d, largest %+.4f at %s" $compared $largest $largest_key]
 append line [format " unannotated %d, floating drivers %d" $unannotated $floating]
 puts "readback: $line [expr {$misses ? "FAIL" : "pass"}]"
 if {$misses} {

@@ -39,11 +39,16 @@ proc worst {delay} {
     }
     return $slack
 }
+source checks/port_slacks.tcl
+set ports [port_slacks]
 set channel [open $::env(REFERENCE_OUT) w]
 puts $channel "setup [worst max]"
 puts $channel "hold [worst min]"
+dict for {key slack} $ports {
+    puts $channel [format "%s %.6f" $key $slack]
+}
 close $channel
-puts "reference: $::env(REFERENCE_OUT), setup [worst max] ns, hold [worst min] ns"
+puts "reference: $::env(REFERENCE_OUT), setup [worst max] ns, hold [worst min] ns, [dict size $ports] port slacks"
 
 if {$::env(OUT) eq ""} {
     exit 0

@@ -57,7 +57,7 @@ timing_session = $(call timing_env,$(2),$(3)) SDC=$(call mode_sdc,$(2),$(4)) REP
 show_report = if [ -s $(1) ]; then cat $(1); else tail -20 $(basename $(1)).log; fi
 
 .PHONY: clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc crossing-report-case \
-	flat-timing tm2-spacing tm2-spacing-case top-floorplan top-floorplan-case
+	flat-timing flat-timing-case tm2-spacing tm2-spacing-case top-floorplan top-floorplan-case
 
 # insertion delay and skew, a session for each corner
 $(addprefix clock-report-,$(TIMING_LEVELS)): clock-report-%:
@@ -124,6 +124,15 @@ flat-timing:
 		esac; \
 		$(call show_report,$(FLAT_DIR)/flat.$$run.rpt); \
 	done; exit $$status
+
+# The check must fail where hold stays positive but under its target.
+FLAT_CASE := tests/cases/flat_hold_margin/oronsay_mrc.shift.sdc
+flat-timing-case:
+	$(call need_files,$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(call flat_spefs,fast) $(call flat_libs,fast))
+	@mkdir -p $(FLAT_DIR)
+	! $(call flat_env,fast,shift) SDC=$(FLAT_CASE) REPORT=$(FLAT_DIR)/flat_case.rpt $(timing_run) checks/flat_timing.tcl \
+		> $(FLAT_DIR)/flat_case.log 2>&1
+	grep 'FAIL, [0-9]* endpoints under the target' $(FLAT_DIR)/flat_case.rpt
 
 # the weight path from the strip's clk_qtr registers into each partition, flat, at both corners
 .PHONY: weight-path

@@ -902,7 +902,8 @@ same sources and by the same recipes as the grade, into ``build/d2k/``, with
 Both products keep the module and instance names, so the constraints and the stage scripts
 serve both. Synthesis is given the module (``mrc_chan``), and the layout stages the level
 (``mrc_chan_d2k``), whose settings source the grade's and change only the bank master, the core
-and the bank bridges. The grade's commands expand exactly as before.
+and the bank bridges. The grade's commands expand as before, apart from the top's flat hold
+round, which both products run and which finds no end to mend in the grade.
 
 Outline
 ~~~~~~~
@@ -952,8 +953,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 The derivative's partition is hardened against budgets taken from the derivative's own tops.
-The first D2K top (run D1) was laid out on partition views made with the grade's budgets, and
-the next two (D2 and D3) on partitions routed with the budgets of the tops before them. A D2K
+The first D2K top (run D1) was laid out on partition views made with the grade's budgets. D2's
+partition was routed with the budgets that D1's top gave, and D3's top was laid out on D2's
+partition. A D2K
 budget is the largest share that ``make PRODUCT=d2k port-budgets`` measured on those three tops
 plus 0.5 ns, rounded up to 0.05 ns, where that is more than the grade's budget. Elsewhere the
 grade's budget stands, because a share moves by up to 0.9 ns between layouts and three layouts
@@ -961,7 +963,8 @@ of the derivative do not lower a budget that three layouts of the grade set. The
 of D1 to D3 came from the tree that repair built through the strip, which reached the west
 partitions through 20 repeaters. From D4 on the top gives the partitions' reset climbs of its
 own (top-level layout document, section Long-delay derivative (D2K)), its share is 1.56 ns, and
-the grade's budget stands for it. ``constraints/mrc_chan_d2k.func.sdc`` sources the grade's
+the grade's 3.45 ns stands for it. This is an exception to the rule, which on D1 to D3 gives
+4.10 ns, and it rests on D4's top alone, which leaves 1.89 ns of the budget. ``constraints/mrc_chan_d2k.func.sdc`` sources the grade's
 constraints and sets the three larger budgets. The partition of D4 is routed with them, and D4's
 top leaves at least 0.555 ns of every budget.
 

@@ -979,7 +979,8 @@ from the D2K partition's LEF and the top's netlist. Its own top settings, in
 The channels lie at x = 709.92 to 749.76, 1,454.88 to 1,494.72 and 2,199.84 to 2,239.68 um. The
 strip is 2,940 um long against the grade's 2,544 um, and with the grade's 48 spare groups a
 register of u_align stood 95.9 um from a free spare flop, over the 95-um plan. The derivative
-therefore plans 56 groups (``spare_groups``), and the farthest register stands 85.3 um from one.
+therefore plans 56 groups (``spare_groups``), and the farthest register stood 85.3 um from one
+in D1 and 89.9 um in D4.
 
 The partition's abstract carries the ratio of its own wire behind each pin. On D2K's partitions
 an input (``fe_data[6]`` of u_chan1 and ``fe_data[7]`` of u_chan2 in run D1, ``fe_data[12]`` of
@@ -1012,8 +1013,8 @@ against the cap of 5.1 ns. The skew on mean arrivals is at most 0.365 ns (clk_ha
 ns, and at crossing registers at most 0.276 ns. ``make PRODUCT=d2k clock-window`` puts the two
 clocks at most 0.012 ns apart at the pins in ``func`` and 0.031 ns in ``shift``, and the widest
 window at 0.170 ns in ``func`` and 0.191 ns in ``shift`` (0.070 and 0.077 ns at the fast corner),
-within the partition's 0.33 ns with the 50 ps. d_smp + d_half is 2.56 ns, under the 3.4 ns for
-which that figure holds.
+within the partition's 0.33 ns with the 50 ps. d_smp + d_half is 2.56 ns, under the 3.6 ns up to
+which the partition's 0.33 ns holds (plan, section Long-delay derivative (D2K)).
 
 The weight path to the farthest partition (``make PRODUCT=d2k weight-path``, flat) runs from
 ``u_weight/g_channel[3].channel_weight[6]`` through two repeaters to the weight register of

@@ -249,7 +249,9 @@ call of those procedures is resolved. The file fails to be written if it still n
 The read-back times each file in a clean timer session with the routed netlist, its Liberty and
 the handed-off SPEF of each corner, without those procedures. Its worst setup and hold slack must
 match those of the project's own constraints, timed in the writing timer on the same layout and
-extraction at that corner, within 10 ps at slow and 25 ps at typ and fast. The slow corner is
+extraction at that corner, within 10 ps at slow and 25 ps at typ and fast. So must the worst
+setup and hold slack from each input port and to each output port, so that a budget moved at one
+port is seen where the level's worst path lies elsewhere. The slow corner is
 where the reference registers are chosen. At typ and fast the project's constraints choose
 their register again, and at the top the slow corner's register on clk_smp lies 19 ps from the
 fast corner's mean, which moves the scan inputs' worst setup by as much. The sign-off run's
@@ -320,7 +322,8 @@ or on a warning about the parasitics.
 
 ``make handoff-readback-case`` moves the partition's weight-input budget 0.1 ns later in a
 copy of its func constraints (``tests/cases/handoff_shifted_budget``), and the read-back fails on
-it with the setup slack 0.100 ns below the reference. ``make abstract-readback-case`` removes
+it with the setup slack 0.100 ns below the reference at each of the 12 weight inputs, in both
+products. ``make abstract-readback-case`` removes
 every antenna statement of the first input pin with a gate area (``cfg_threshold[0]``) from a
 copy of the partition's abstract (``tests/cases/abstract_no_antenna``), and the antenna
 read-back fails on it, naming that pin.
@@ -387,12 +390,14 @@ partition these are the 64 read-data pins of the banks' write-only ports and the
 200 spare cells, 264 in all. At the top they are the outputs of the 560 spare cells, 14 read-data
 pins of the output buffer's SRAMs and 31 unread partition outputs, 605 in all.
 
-The read-back compares the worst setup and hold slack of each mode and corner. In D2K's partition
-the worst setup path is the clock gate enable of the weighting unit (0.269 ns at the slow corner),
-while the weight inputs keep 1.40 ns, so a change to a port budget that leaves the worst path
-alone is not seen. The grade's functional constraints, whose budgets are 0.2 to 0.4 ns looser,
-give the same worst slacks there at the slow corner (0.269 and 0.411 ns). ``make PRODUCT=d2k handoff-readback-case``, which moves
-the weight budget 0.1 ns later, therefore fails, since its read-back passes. ``make
+Up to release 1.6 the read-back compared only the worst setup and hold slack of each mode and
+corner. In D2K's partition the worst setup path is the clock gate enable of the weighting unit
+(0.269 ns at the slow corner), while the weight inputs keep 1.40 ns, so ``make PRODUCT=d2k
+handoff-readback-case`` passed its read-back and failed as a case. With each port's slack
+compared as well, the case's read-back fails at the 12 weight inputs, 0.100 ns under the
+reference. On the layouts of run R16 the largest difference of a port slack between the
+standalone constraints and the project's was 9.7 ps (the top in shift at fast, on fe0_data[0]),
+within the 25 ps allowed there. ``make
 PRODUCT=d2k abstract-readback-case`` fails its antenna read-back as it must, on
 ``cfg_threshold[0]``.
 

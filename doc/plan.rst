@@ -1496,8 +1496,8 @@ Long-delay derivative (D2K)
 D2K is a derivative of the 150 MHz grade that aligns channels whose delays spread over up to
 2,048 symbols, twice the grade's 1,024. Frame, marker, acquisition, lock, weighting,
 combining, output and registers behave as in the grade except where this section moves them.
-Clocks, modes, ports other than the position buses, port budgets, uncertainty and the
-grade's targets are unchanged. Its levels are ``oronsay_mrc_d2k`` and ``mrc_chan_d2k``; the
+Clocks, modes, ports other than the position buses, uncertainty and the grade's targets are
+unchanged, and the partition's port budgets are derived again from the derivative's own tops. Its levels are ``oronsay_mrc_d2k`` and ``mrc_chan_d2k``; the
 grade's levels ``oronsay_mrc_g150`` and ``mrc_chan_g150`` stay as released. One set of
 sources builds both products: the design files name the define ``MRC_D2K`` for D2K, which
 selects the derivative's parameter values in the package ``mrc_pkg``, and every unit takes

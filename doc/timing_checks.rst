@@ -35,7 +35,9 @@ Reports go to ``build/LEVEL/reports/``, or below ``REPORT_ROOT`` where make is g
      - a negative setup or hold slack on a crossing
    * - ``flat-timing``
      - ``checks/flat_timing.tcl``
-     - a missing netlist or SPEF, or a negative slack
+     - a missing netlist or SPEF, a negative setup slack, or a hold slack under the
+       specification's +0.10 ns, in any clock's group or in the group of recovery and removal
+       checks
    * - ``clock-window``
      - ``checks/clock_window.tcl``
      - clk_smp and clk_half over 0.1 ns apart at a partition's pins, or a window between them
@@ -166,6 +168,11 @@ Failing cases
    * - ``tm2-spacing-case``
      - two 10-um straps 4 um apart over 200 um (``tests/cases/tm2_close_straps``)
      - the check fails, and the target passes
+   * - ``flat-timing-case``
+     - the shift constraints with the hold uncertainty within each clock raised from 0.05 to
+       0.11 ns (``tests/cases/flat_hold_margin``), which leaves the least hold at the fast corner
+       positive and under +0.10 ns
+     - the check fails at the fast corner in shift, and the target passes
    * - ``crossing-report-case``
      - a false setup path and a multicycle without an enable from clk_smp to clk_half
        (``tests/cases/crossing_false_path``)

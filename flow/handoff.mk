@@ -159,6 +159,7 @@ handoff-readback:
 # tree of the changed top
 handoff-level: handoff-views
 	$(STEP_MAKE) handoff-readback
+	$(STEP_MAKE) handoff-readback-case
 	cat $(READBACK)/summary.txt $(READBACK)/slack.txt > $(HANDOFF)/readback.txt
 	cd $(HANDOFF) && sha256sum readback.txt >> manifest.txt
 

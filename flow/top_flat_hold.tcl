@@ -22,7 +22,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
     } elseif {[get_property $pin direction] eq "input"} {
         lappend own [list $name $slack]
     } else {
-        puts "flat hold: end $name at $slack ns is a port of the top, which no delay cell in the top mends"
+        puts "flat hold: end $name at $slack ns is a port of the top, and this stage mends only the pins of cells"
         exit 1
     }
 }
