@@ -210,7 +210,8 @@ gives times for rst_n.
    * - resets.hex
      - Only where the case gives them. One line per rst_n pulse of the reset_smp run, 8 digits:
        the model cycle at which rst_n falls. The case starts again after each pulse, and its
-       files describe the run from the last one.
+       files describe the run from the last one. In d2k_scan_mid_frame the one line is the
+       model cycle at which the scan_mid_frame run enters scan, and rst_n follows after scan.
 
 .. list-table::
    :header-rows: 1

@@ -699,6 +699,14 @@ def d2k_reset_slots():
     return scenario, replace(config, resets=resets), []
 
 
+def d2k_scan_mid_frame():
+    # the channels of d2k_slots_full; resets.hex gives the cycle at which the testbench enters
+    # scan, 60 cycles before a decision with the three slots full and a block being read
+    scenario, config, stall_list = d2k_slots_full()
+    read = [cycle for _, outcome, _, cycle in decisions(scenario, config) if outcome == "read"]
+    return scenario, replace(config, resets=(read[3] - 60,)), stall_list
+
+
 def d2k_far_delay():
     # The grade's coarse delays of 2,047 moved one frame further, so that the markers of
     # channels 2 and 3 pair with a frame four frames after the pending one, past the third
@@ -761,6 +769,7 @@ D2K_CASES = {
     "d2k_decision_edge": d2k_grade_case("decision_edge"),
     "d2k_short": d2k_grade_case("short"),
     "d2k_reset_slots": d2k_reset_slots,
+    "d2k_scan_mid_frame": d2k_scan_mid_frame,
     "d2k_hold_commits": lambda: hold_commits("d2k"),
     "d2k_hold_channel_off": lambda: hold_channel_off("d2k"),
     "d2k_hold_reset": lambda: hold_reset("d2k"),

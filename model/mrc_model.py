@@ -83,8 +83,8 @@ class Config:
     ctrl_writes: tuple = ()
     # DELAYn values written during the run, as (cycle, channel, value), timed as ctrl_writes
     delay_writes: tuple = ()
-    # cycles at which the testbench pulls rst_n and starts the case again, which leaves the
-    # result of the run as it is
+    # cycles at which the testbench pulls rst_n, or enters scan and pulls rst_n after it, and
+    # starts the case again, which leaves the result of the run as it is
     resets: tuple = ()
 
     def ctrl(self):

@@ -306,6 +306,14 @@ def test_resets_with_three_slots_full_and_between_two_drops():
     assert result.frames[fall].decision_cycle < between < result.frames[fall + 1].decision_cycle
 
 
+def test_scan_entry_with_three_slots_full():
+    _, _, config, result = build("d2k_scan_mid_frame")
+    (entry,) = config.resets
+    control = slots_at("d2k_scan_mid_frame", entry)
+    assert len(control.slots) == 3 and all(any(slot.present) for slot in control.slots.values())
+    assert any(frame.decision_cycle < entry < frame.decision_cycle + 528 for frame in reads(result))
+
+
 def test_reads_span_the_index_wrap():
     _, _, _, result = build("d2k_wrap")
     assert any(frame.positions[0] == 3583 for frame in reads(result))
