@@ -63,7 +63,8 @@
       "+test=reset_copy +seed=12",
       "+test=reset_ahb +seed=13",
       "+test=reset_both +seed=14",
-      "+test=ahb +seed=15"
+      "+test=ahb +seed=15",
+      "+test=scan_mid_frame +seed=18"
     ]
   },
   "spec": "doc/plan.rst",

@@ -65,7 +65,7 @@
       "+test=lock",
       "+test=fade",
       "+test=markers",
-      "+test=reset_smp +seed=11",
+      "+test=reset_smp,scan_mid_frame +seed=11",
       "+test=reset_copy +seed=12",
       "+test=reset_ahb +seed=13",
       "+test=reset_both +seed=14",

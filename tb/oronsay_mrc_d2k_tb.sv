@@ -109,6 +109,7 @@ module oronsay_mrc_d2k_tb;
   int corr_lags = 2;
   int latency_limit_qtr = 64;
   int ctrl_edge_shift = 1;
+  int scan_reset = 1;
 
   // case data
   string case_name = "";
@@ -199,16 +200,30 @@ module oronsay_mrc_d2k_tb;
     void'($value$plusargs("corr_lags=%d", corr_lags));
     void'($value$plusargs("latency_limit_qtr=%d", latency_limit_qtr));
     void'($value$plusargs("ctrl_edge_shift=%d", ctrl_edge_shift));
+    void'($value$plusargs("scan_reset=%d", scan_reset));
     void'($urandom(seed));
     hclk_offset = real'($urandom_range(1000, 1)) * hclk_period / 1000.0;
   end
 
   // clocks
+  // In the test modes each free clock stops at its next low phase and waits there, and the
+  // tester's cycles drive clk_smp and hclk until it is released.
+  logic tester_clocks = 1'b0;
+  logic smp_parked = 1'b0;
+  logic hclk_parked = 1'b0;
+
   initial begin
     #0.001;
     forever begin
       #(smp_period / 2.0);
-      clk_smp = ~clk_smp;
+      if (tester_clocks && !clk_smp) begin
+        smp_parked = 1'b1;
+        wait (!tester_clocks);
+        smp_parked = 1'b0;
+      end
+      else begin
+        clk_smp = ~clk_smp;
+      end
     end
   end
 
@@ -217,7 +232,14 @@ module oronsay_mrc_d2k_tb;
     #(hclk_offset);
     forever begin
       #(hclk_period / 2.0);
-      hclk = ~hclk;
+      if (tester_clocks && !hclk) begin
+        hclk_parked = 1'b1;
+        wait (!tester_clocks);
+        hclk_parked = 1'b0;
+      end
+      else begin
+        hclk = ~hclk;
+      end
     end
   end
 
@@ -1049,6 +1071,122 @@ module oronsay_mrc_d2k_tb;
     end
   endtask
 
+  // scan entered mid-frame
+  // The tester's cycles are 40 ns long, with each pulsed clock high for the first half. Shift
+  // cycles pulse clk_smp and hclk together with scan_en high, and each run of them ends in a
+  // capture cycle that pulses one of the two with scan_en low. Inputs change 10 ns after the
+  // rising edge.
+  localparam realtime TESTER_PERIOD = 40.0;
+  localparam int SCAN_CYCLES = 400;
+
+  task automatic next_scan_inputs(inout int shift_left, output logic [1:0] pulses);
+    if (shift_left == 0) begin
+      scan_en = 1'b0;
+      pulses = $urandom_range(1, 0) ? 2'b01 : 2'b10;
+      shift_left = $urandom_range(60, 8);
+    end
+    else begin
+      scan_en = 1'b1;
+      pulses = 2'b11;
+      shift_left--;
+    end
+    scan_in = 8'($urandom);
+    fe_bus = {$urandom, $urandom};
+    dec_ready = 1'($urandom_range(1, 0));
+  endtask
+
+  task automatic scan_cycles(int count);
+    logic [1:0] pulses;
+    logic [1:0] next_pulses;
+    int shift_left;
+    int captures;
+    int bypass_misses;
+
+    // hand the clocks to the tester while both are low
+    tester_clocks = 1'b1;
+    wait (smp_parked && hclk_parked);
+    #(TESTER_PERIOD / 4.0);
+    scan_mode = 1'b1;
+    shift_left = $urandom_range(60, 8);
+    captures = 0;
+    bypass_misses = 0;
+    next_scan_inputs(shift_left, pulses);
+    #(TESTER_PERIOD * 0.75);
+
+    // dec_clk is the clk_half branch, which scan_mode switches to clk_smp
+    for (int i = 0; i < count; i++) begin
+      clk_smp = pulses[0];
+      hclk = pulses[1];
+      if (pulses != 2'b11)
+        captures++;
+      #(TESTER_PERIOD / 4.0);
+      if (dec_clk !== clk_smp)
+        bypass_misses++;
+      if (i + 1 < count) begin
+        next_scan_inputs(shift_left, next_pulses);
+      end
+      else begin
+        scan_en = 1'b0;
+        next_pulses = 2'b00;
+      end
+      #(TESTER_PERIOD / 4.0);
+      clk_smp = 1'b0;
+      hclk = 1'b0;
+      #(TESTER_PERIOD / 4.0);
+      if (dec_clk !== 1'b0)
+        bypass_misses++;
+      #(TESTER_PERIOD / 4.0);
+      pulses = next_pulses;
+    end
+    if (bypass_misses != 0)
+      fail($sformatf("dec_clk differed from clk_smp in %0d half cycles of scan_mode", bypass_misses));
+
+    // leave scan and give the clocks back
+    scan_mode = 1'b0;
+    scan_in = '0;
+    fe_bus = '0;
+    #(TESTER_PERIOD / 4.0);
+    tester_clocks = 1'b0;
+    $display("%0d tester cycles in scan_mode, %0d of them capture cycles", count, captures);
+  endtask
+
+  // The case's stimulus runs until its resets.hex cycle, where the tester takes over. The
+  // design's assertions describe the functional clocks, so they are off from there until rst_n
+  // has reset the sample logic. rst_n then follows with every RW register written while it is
+  // low, and the case must run from the reset as from any other.
+  task automatic test_scan_mid_frame();
+    start_case("scan_mid_frame");
+    if (reset_lines != 1)
+      fail("case scan_mid_frame gives no single scan entry");
+    wait_edge_phase(int'(reset_mem[0]) + 4, -1);
+    @(negedge clk_smp);
+    $display("scan_mode at model cycle %0d after %0d words", reset_mem[0], words_received);
+    $assertoff;
+    armed = 1'b0;
+    monitor_on = 1'b0;
+    seen_release = 1'b0;
+    pending = 1'b0;
+    scan_cycles(SCAN_CYCLES);
+    extend_deadline(real'(stim_lines + 20000) * smp_period * 3.0 + 200000.0);
+    smp_cycles(int'($urandom_range(8, 1)));
+    #(smp_period / 4.0);
+
+    if (scan_reset != 0)
+      assert_rst();
+    else
+      $display("rst_n left out after scan");
+    smp_cycles(10);
+    $asserton;
+    hclk_sync();
+    write_config();
+    if (scan_reset != 0)
+      ahb_expect(ADDR_STATUS, 32'h1, 32'h1);
+    hold_rst_minimum();
+    restart_counts();
+    release_rst();
+    finish_case();
+  endtask
+
   task automatic test_ahb();
     logic [31:0] data;
     logic [31:0] value;
@@ -1456,20 +1594,8 @@ module oronsay_mrc_d2k_tb;
     end_hold_case();
   endtask
 
-  // rst_n starts high so that the power-up reset has a falling edge. A simulator that starts
-  // every register at zero gives rst_smp_n no edge otherwise, and the registers on the stopped
-  // clk_half and clk_qtr would keep their initial values through the first reset.
-  initial begin
-    #0.002;
-    hresetn = 1'b0;
-    smp_cycles(12);
-    rst_n = 1'b0;
-    extend_deadline(400000.0);
-    #(20.0 * hclk_period);
-    release_hresetn();
-    hreset_seen = 1'b1;
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "stalls": run_case("stalls");
       "lock": begin
@@ -1520,15 +1646,44 @@ module oronsay_mrc_d2k_tb;
       "reset_ahb": test_reset_ahb();
       "reset_both": test_reset_both();
       "ahb": test_ahb();
+      "scan_mid_frame": test_scan_mid_frame();
       "weight_hold": test_weight_hold();
       "weight_hold_reset": test_weight_hold_reset();
       default: begin
-        if (case_exists(test_name))
-          run_case(test_name);
+        if (case_exists(name))
+          run_case(name);
         else
-          fail({"unknown test ", test_name});
+          fail({"unknown test ", name});
       end
     endcase
+  endtask
+
+  // a run may name several tests, separated by commas, which follow one another
+  task automatic run_tests();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // rst_n starts high so that the power-up reset has a falling edge. A simulator that starts
+  // every register at zero gives rst_smp_n no edge otherwise, and the registers on the stopped
+  // clk_half and clk_qtr would keep their initial values through the first reset.
+  initial begin
+    #0.002;
+    hresetn = 1'b0;
+    smp_cycles(12);
+    rst_n = 1'b0;
+    extend_deadline(400000.0);
+    #(20.0 * hclk_period);
+    release_hresetn();
+    hreset_seen = 1'b1;
+
+    run_tests();
 
     smp_cycles(10);
     if (errors == 0) begin
