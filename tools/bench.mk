@@ -140,6 +140,15 @@ d2k-bench-case-repeated-event: $(D2K_BENCH_LIST) tests/cases/repeated_event/make
 	! $(call d2k_bench_run,$(D2K_REPEATED_DIR)/files.f,+test=workload,$(D2K_REPEATED_DIR)/workload.log)
 	grep -q '^BENCH FAIL .*\[d2k_workload\] channel 0 lock state 1 expected 0' $(D2K_REPEATED_DIR)/workload.log
 
+# Scan entered mid-frame and left without rst_n must fail on the words after it, which then
+# come from the state that shift left behind.
+.PHONY: d2k-bench-case-scan-no-reset
+
+d2k-bench-case-scan-no-reset: $(D2K_BENCH_LIST) tests/cases/scan_no_reset/plusargs
+	! $(call d2k_bench_run,$<,$$(cat tests/cases/scan_no_reset/plusargs),$(D2K_BENCH_DIR)/scan_no_reset.log)
+	grep -q '^rst_n left out after scan' $(D2K_BENCH_DIR)/scan_no_reset.log
+	grep -m 1 '^BENCH FAIL .*\[d2k_scan_mid_frame\] word [0-9]*: got' $(D2K_BENCH_DIR)/scan_no_reset.log
+
 # the product's own testbench, for the weight latency report and the power dump
 ifeq ($(PRODUCT),d2k)
 PRODUCT_BENCH_LIST := $(D2K_BENCH_LIST)
