@@ -1121,8 +1121,11 @@ D2K layout existed; the D2K run record gives the measured ones.
      - sound
      - None for the derivative (text change 9 below, for the grade).
      - run reset_smp: case d2k_reset_slots (rst_n at the minimum length with three slots full
-       and between two drops). Scan entered mid-frame is not simulated for D2K: its logic is
-       the grade's, whose scan shift simulation runs in CI
+       and between two drops). Test scan_mid_frame (in the top's reset_smp run and its own run
+       at the partition): case d2k_scan_mid_frame, scan entered 60 cycles before a decision
+       with three slots full, 400 tester cycles, then rst_n with every RW register written, and
+       the case compared in full from the reset. ``make d2k-bench-case-scan-no-reset`` fails it
+       without the rst_n
    * - D2K-R8
      - CORR_LAGS 1 at the full spread. Channel 3 at 2,048 locks last. Its marker of frame g0
        falls on the untested phase, the phase turns at the next frame edge e(528 m + 1), frame

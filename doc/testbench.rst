@@ -467,6 +467,12 @@ surviving mutants of the D2K draws called for (Surviving mutants of D2K):
        cycles of its ``resets.hex`` (three slots full, and between the two drops of a fall),
        the case starting again after each and compared in full.
      - specification, Pairing and frame slots; Drops when the read offset falls
+   * - scan_mid_frame test
+     - Enters scan_mode in the middle of d2k_scan_mid_frame, runs tester cycles of shift and
+       capture, and then pulls rst_n with every RW register written while it is low. The case
+       starts again at the reset and is compared in full.
+     - interface specification, Where requests meet (functional traffic after scan_mode
+       returns to 0); specification, Test clocking
    * - weight load
      - Fails any block whose load edge is not 184 to 186 clk_smp edges after the marker of its
        latest channel, besides the bound of 64 clk_qtr cycles.
@@ -487,6 +493,56 @@ d2k-bench-case-repeated-event`` runs the workload on a copy of the correlator wh
 select_valid is stuck at 1 and whose select_loaded assertion is left out, as the sign-off mutant
 draw reads it, and passes only if the run fails on channel 0's lock state. An event repeated
 for one cycle only would change nothing at the ports and is not seen.
+
+Scan entered mid-frame
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scan_mid_frame test runs d2k_scan_mid_frame, whose channels are those of d2k_slots_full
+(0, 0, 1,024 and 2,048 symbols), up to the model cycle in its ``resets.hex``. That cycle lies 60
+cycles before a decision, with all three frame slots holding entries and a block being read.
+At the next falling edge of clk_smp the free clocks stop low and the testbench drives 400
+tester cycles of 40 ns, as Test clocking in the specification gives them. Shift cycles pulse
+clk_smp and hclk together with scan_en high. Each run of 8 to 60 of them ends in a capture
+cycle with scan_en low that pulses either clk_smp or hclk. scan_in, fe0_data to fe3_data and
+dec_ready take random values 10 ns after every rising edge, and the bus stays idle. In every
+half cycle dec_clk must equal clk_smp, because scan_mode switches the clk_half branch to
+clk_smp. scan_mode then returns to 0, the free clocks start again, and 1 to 8 clk_smp cycles
+later rst_n falls. While it is low the testbench writes every RW register with the case's
+values and reads STATUS bit 0 as 1. rst_n is released its minimum length after the last write,
+and from then on the run is checked as after any reset: the dec_clk phases and the first rise 4
+clk_smp edges after the release, every word against the model's run of the case, the counters,
+the lock states, MARKER0 to MARKER3 and the weight load of every block.
+
+The design's assertions describe the functional clocks, so the testbench turns them off
+(``$assertoff``) from the scan entry until rst_n has been low for 10 clk_smp cycles. The port
+monitor is off for the same span.
+
+In RTL the chains do not exist. There scan_mode runs clk_half and clk_qtr at the rate of
+clk_smp, ties the sample logic's reset to the pin and scan_en opens every clock gate, so the
+gated banks load whatever their inputs hold and the banks take the random input. On the
+netlists the chains shift the random scan_in through every register, the hclk registers
+included. The top's design file runs the test after reset_smp in one run (``+test=reset_smp,
+scan_mid_frame +seed=11``), because the sign-off command takes at most twelve runs and that
+file has twelve. A run may name several tests, separated by commas, which then follow each
+other. The partition's design file runs it on its own with ``+seed=18``.
+
+``make d2k-bench-case-scan-no-reset`` runs the test with ``+scan_reset=0`` (``tests/cases/
+scan_no_reset/plusargs``), which takes the same steps with rst_n left high. It passes only if
+the run in RTL fails on the words after scan.
+
+The test does not cover:
+
+* rst_n at exactly its minimum length after scan. rst_n is held while the nine registers are
+  written, about 80 clk_smp cycles.
+* hresetn after scan. The interface specification asks only for rst_n, and the test writes
+  every RW register instead. On the netlists the RW registers hold shifted data until then.
+* more than one scan entry point per run, or an entry between the two drops of a fall.
+* the data that leaves scan_out, and the function of a capture cycle. The scan shift
+  simulation covers the chains.
+* random data in every register in the sign-off command's gate simulation. There the top's
+  netlist runs with the partition's RTL, whose scan_out is 0, so the top's chain segments
+  shift in zeros behind the data they held. The partition's gate simulation shifts random data
+  through the partitions only. Both netlists together were run by hand (Results).
 
 A decision that the spacing holds back drops its frame (specification, Drops when the read
 offset falls). ``make d2k-bench-case-no-held-drop`` runs the fade run on a copy of the
@@ -529,7 +585,7 @@ The twelve runs are those of the locked testbench, with these cases:
      - false_markers, amplitudes, parity, threshold, decision_edge, spread1025, wrap, slots_full,
        single_samples, peak_two_back
    * - reset_smp
-     - short, reset_slots
+     - short, reset_slots, and then scan_mid_frame in the scan_mid_frame test
    * - reset_copy, reset_ahb, reset_both
      - short
    * - ahb
@@ -561,6 +617,8 @@ with two lags.
    * - ``make d2k-bench-case-no-held-drop``
      - expected to fail: the fade run with a controller that reads or drops a held-back decision
        by the grade's rows
+   * - ``make d2k-bench-case-scan-no-reset``
+     - expected to fail: the scan_mid_frame test with the rst_n after scan left out
 
 The targets read the D2K top's design file ``designs/oronsay_mrc_d2k.json``, which names the
 D2K sources, the define and these twelve runs.
@@ -645,6 +703,41 @@ d2k-bench-sim`` passed all twelve runs and ``make d2k-bench-one-lag`` its three.
 those runs loaded its weights 185 or 186 clk_smp edges after its marker (102 and 529 blocks).
 ``make d2k-bench-case-repeated-event`` and ``make d2k-bench-case-no-held-drop`` failed their runs
 as they must.
+
+On commit 9bd0bc8, with the scan_mid_frame test, ``make d2k-bench-sim`` and ``make
+d2k-bench-verilator`` passed all twelve runs, the run of reset_smp and scan_mid_frame in 1.1 s
+in Verilator, and ``make d2k-bench-one-lag`` passed its three. The test alone (``+seed=18``)
+and the combined run passed in Verilator from three random starts and from all ones. ``make
+d2k-bench-case-scan-no-reset`` failed its run as it must, from word 0 of d2k_scan_mid_frame on
+(2,532 of the case's 2,560 words differ, and 85 more words arrive). The final netlists of a rebuild of run D4's layouts, whose GDS
+digests equal D4's, were run outside the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Simulator
+     - Runs
+     - Result
+   * - top's final netlist, partitions in RTL, as the sign-off gate simulation builds it
+     - Verilator
+     - scan_mid_frame (1.9 s) and reset_smp with scan_mid_frame (6.5 s), each from three
+       random starts and from all ones
+     - BENCH PASS in all eight
+   * - top's and partition's final netlists together, cell models without timing
+     - four-state simulator
+     - all twelve runs and scan_mid_frame alone
+     - BENCH PASS in all thirteen. In scan_mid_frame alone scan_out changed in 375 of the 400
+       tester cycles
+   * - the same
+     - four-state simulator
+     - scan_mid_frame with ``+scan_reset=0``
+     - BENCH FAIL, with every word equal to the model's
+
+Without rst_n the netlists happened to deliver the model's words, because alignment and weights
+are relative to the markers that arrive after scan. The run failed on the first dec_clk rise,
+one clk_smp edge after the case started again instead of four, on MARKER0 to MARKER3 (174
+symbols off) and on a weight load of 188 clk_smp edges after the marker in every block.
 
 Surviving mutants of D2K
 ~~~~~~~~~~~~~~~~~~~~~~~~
