@@ -724,6 +724,12 @@ digests equal D4's, were run outside the sign-off command:
      - scan_mid_frame (1.9 s) and reset_smp with scan_mid_frame (6.5 s), each from three
        random starts and from all ones
      - BENCH PASS in all eight
+   * - partition's final netlist in all four places, top in RTL, as the sign-off gate
+       simulation builds it
+     - Verilator
+     - scan_mid_frame (1.8 s) and reset_smp with scan_mid_frame (6.0 s), each from three
+       random starts and from all ones
+     - BENCH PASS in all eight
    * - top's and partition's final netlists together, cell models without timing
      - four-state simulator
      - all twelve runs and scan_mid_frame alone
