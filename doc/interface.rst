@@ -279,7 +279,9 @@ Where requests meet
      - Cannot meet, because a read lags the write side by at least about 380 symbols.
    * - Functional traffic after scan_mode returns to 0
      - rst_n must first be held for its minimum length, because shift leaves the dividers,
-       the alignment state and the delay-buffer banks in no functional state.
+       the alignment state and the delay-buffer banks in no functional state. Shift also
+       leaves scan data in the bus side's registers, so hresetn must be pulsed or every RW
+       register written again before the channels are enabled.
 
 Channel partition ports
 -----------------------
