@@ -571,7 +571,7 @@ The top's sessions read the partitions through their timing views, so a port's b
 from the clock arrival of the top's own registers. Flat timing takes the reference register
 among every register of the clock, the partitions' included. In D2K's run R16 it read +0.098 ns
 in shift at the fast corner from scan_en into the scan enable of ``u_ahb/st_hold[2]``, where
-the top's sign-off read more than +0.115 ns on that path. After the last hold round,
+the top's sign-off read +0.125 ns on that path. After the last hold round,
 ``flow/top_flat_hold.tcl`` therefore times the routed block flat at the fast corner in each
 mode, from the partitions' netlists and extractions as the flat timing check reads them, and
 lists each end of the top's own cells under 0.1 ns in ``flat_hold.func.rpt`` and
@@ -1047,5 +1047,8 @@ the partition's pin, and holds +1.838 ns. The load enable to the weighting's clo
 Sign-off reads +0.809 ns of setup and +0.103 ns of hold on the same layout, 55.42 mW in the
 workload at the typical corner (the grade's bound of 55.9 mW) and a static drop of 0.09% on VDD
 and 0.08% on VSS. Flat timing of the
-whole block (``make PRODUCT=d2k flat-timing``) passes in both modes at both corners, with setup
-at +0.672 ns (slow) and hold at +0.098 ns (fast, ``shift``).
+whole block (``make PRODUCT=d2k flat-timing``) read setup at +0.672 ns (slow) and hold at
++0.098 ns (fast, ``shift``, scan_en into ``u_ahb/st_hold[2]``) on D4, under the +0.10 ns target.
+With the flat hold round (Last hold round, above), which put one delay cell at that end, it reads
++0.675 ns and +0.105 ns (hclk, both modes) in runs R17 and R18, and sign-off's figures above are
+unchanged.

@@ -390,16 +390,15 @@ partition these are the 64 read-data pins of the banks' write-only ports and the
 200 spare cells, 264 in all. At the top they are the outputs of the 560 spare cells, 14 read-data
 pins of the output buffer's SRAMs and 31 unread partition outputs, 605 in all.
 
-Up to release 1.6 the read-back compared only the worst setup and hold slack of each mode and
-corner. In D2K's partition the worst setup path is the clock gate enable of the weighting unit
-(0.269 ns at the slow corner), while the weight inputs keep 1.40 ns, so ``make PRODUCT=d2k
-handoff-readback-case`` passed its read-back and failed as a case. With each port's slack
-compared as well, the case's read-back fails at the 12 weight inputs, 0.100 ns under the
-reference. On the layouts of run R16 the largest difference of a port slack between the
-standalone constraints and the project's was 9.7 ps (the top in shift at fast, on fe0_data[0]),
-within the 25 ps allowed there. ``make
-PRODUCT=d2k abstract-readback-case`` fails its antenna read-back as it must, on
-``cfg_threshold[0]``.
+Up to the first cut of release 1.6 (run R16) the read-back compared only the worst setup and
+hold slack of each mode and corner. In D2K's partition the worst setup path is the clock gate
+enable of the weighting unit (0.269 ns at the slow corner), while the weight inputs keep 1.40
+ns, so ``make PRODUCT=d2k handoff-readback-case`` passed its read-back and failed as a case.
+With each port's slack compared as well, the case's read-back fails at the 12 weight inputs,
+0.100 ns under the reference. In run R18's hand-off of both products the largest difference of a
+port slack between the standalone constraints and the project's was 9.7 ps (D2K's top in shift
+at fast, on fe0_data[0]), within the 25 ps allowed there. ``make PRODUCT=d2k
+abstract-readback-case`` fails its antenna read-back as it must, on ``cfg_threshold[0]``.
 
 .. list-table:: Worst slack of D2K's standalone constraints against the project's (ns), ``make PRODUCT=d2k handoff`` on commit 8d96d69
    :header-rows: 1

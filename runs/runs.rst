@@ -636,6 +636,34 @@ after the stage, area the instance area in um2.
      - D2K 8,338 and 20,612
      - D2K 136,016 and 419,239
      - ``r16_release_1_6.rst``
+   * - R17
+     - both, both products
+     - make signoff from a clean checkout of f29f303: D2K's top with the flat hold round (one
+       delay cell at scan_en into u_ahb/st_hold[2]), the grade's GDS still release 1.5's,
+       flat timing failing under +0.10 ns hold; every step passed (53 and 47); followed by R18
+       once the D2K testbench changed
+     - D2K +0.269 (slow, partition), +0.809 (slow, top), flat +0.675
+     - 0
+     - D2K +0.120 (fast, partition), +0.103 (fast, top), flat +0.105
+     - 0
+     - 0
+     - D2K 8,338 and 20,613
+     - D2K 136,016 and 419,253
+     - ``r18_release_1_6.rst``
+   * - R18
+     - both, both products
+     - make signoff from a clean checkout of c97f769 (release 1.6), both products side by side,
+       every step passed (53 and 48): SIGNOFF PASS at all four levels, D2K's scan test in its
+       gate simulation, the grade's GDS equal release 1.5's, releases 1.3 to 1.5 rebuilt with
+       their digests; D2K's layouts equal R17's
+     - D2K +0.269 (slow, partition), +0.809 (slow, top), flat +0.675
+     - 0
+     - D2K +0.120 (fast, partition), +0.103 (fast, top), flat +0.105
+     - 0
+     - 0
+     - D2K 8,338 and 20,613
+     - D2K 136,016 and 419,253
+     - ``r18_release_1_6.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

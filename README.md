@@ -14,11 +14,11 @@ whose delays spread over up to 1,024 symbols (partition 606.24 x 963.90 um), and
 derivative D2K, which aligns up to 2,048 symbols with larger delay-buffer SRAMs (partition
 705.12 x 1,122.66 um).
 
-![Routed top level of the long-delay derivative D2K, run R16](runs/img/r16_oronsay_mrc_d2k.png)
+![Routed top level of the long-delay derivative D2K, run R18](runs/img/r18_oronsay_mrc_d2k.png)
 
 ## Release 1.6
 
-Release 1.6 is commit 14d96ed. It adds the long-delay derivative D2K (levels `oronsay_mrc_d2k`
+Release 1.6 is commit c97f769. It adds the long-delay derivative D2K (levels `oronsay_mrc_d2k`
 and `mrc_chan_d2k`) to the 150 MHz grade, which stays as released. D2K's delay buffer is two
 RM_IHPSG13_2P_512x32_c2_bm_bist per partition, a ring of 4,096 symbols; the alignment counts
 symbol indices modulo 4,096 (12-bit mk_ and rd_ ports, DELAYn and MARKERn fields), keeps three
@@ -34,36 +34,42 @@ section Derivative D2K give the rules, the design review's section of that name 
 cases, and `tb/oronsay_mrc_d2k_tb.sv` is D2K's testbench, a copy of the locked one changed where
 the derivative calls for it (testbench document, D2K testbench).
 
-Run R16 of `runs/runs.rst`, a `make signoff` from a clean checkout of commit 14d96ed with both
+The first cut of release 1.6, commit 14d96ed with run R16, missed D2K's flat hold by 2 ps
+(+0.098 ns). This cut adds a flat hold round to the top's layout, which mends that end and
+leaves the grade's layout as it was, makes the flat timing check fail under the hold target,
+adds D2K's test of scan entered mid-frame, and tightens the checks that a second reading of
+D2K's flow found weak (run record `runs/r18_release_1_6.rst`).
+
+Run R18 of `runs/runs.rst`, a `make signoff` from a clean checkout of commit c97f769 with both
 products side by side, gave SIGNOFF PASS for `mrc_chan_g150` (29 checks), `oronsay_mrc_g150`
-(30), `mrc_chan_d2k` (29) and `oronsay_mrc_d2k` (30), passed every own check and failing case
-of both products, found the grade's GDS digests, whole and by layer, equal to release 1.5's, and
-rebuilt releases 1.3, 1.4 and 1.5 from their release commits with their digests (52 steps of the grade and 46 of D2K, every one passed, 75 minutes).
-D2K's layouts in R16 are byte for byte run D4's, on which `signoff run --release` gave SIGNOFF
-PASS at both D2K levels. `make handoff` in R16's checkout handed off both products with every
-view read back (23 read-back steps for each product). `signoff/pending` is empty. Later commits
-change only documents and records.
+(30), `mrc_chan_d2k` (29) and `oronsay_mrc_d2k` (30), passed every own check and failing case of
+both products, found the grade's GDS digests, whole and by layer, equal to release 1.5's, and
+rebuilt releases 1.3, 1.4 and 1.5 from their release commits with their digests (53 steps of the
+grade and 48 of D2K, every one passed, 71 minutes). On R18's layouts `signoff run --release`
+gave SIGNOFF PASS at both D2K levels (30 and 31 checks, in the working checkout), and `make handoff` handed off both products with every view read back (23 read-back
+steps for each product, and the shifted-budget case failing its read-back in both).
+`signoff/pending` is empty. Later commits change only documents and records.
 
 ### Targets of D2K, beside the grade
 
-Figures come from run R16 and the project's own reports on its layouts. The grade's column is
-the grade built in R16, whose GDS are release 1.5's and whose sign-off figures equal run R15's.
+Figures come from run R18 and the project's own reports on its layouts. The grade's column is
+the grade built in R18, whose GDS are release 1.5's and whose sign-off figures equal run R15's.
 Slack is with extracted parasitics, 5% derates and the specification's uncertainty, setup at
 the slow corner (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C).
 
-| Target | Bound | Grade (R16, = release 1.5) | D2K (R16) | Source |
+| Target | Bound | Grade (R18, = release 1.5) | D2K (R18) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, `signoff run --release` passing | PASS, PASS (--release in run R15) | **PASS, PASS; --release PASS at both levels** (run D4's layouts, the same GDS) | sign-off |
-| Function | its bench passes on RTL, synthesized and final netlists of both levels at 6.667 ns | locked bench, 12 runs on all three | D2K bench, 12 runs on all three | sign-off bench, gatesim |
-| Coverage | 90% of lines and branches at both levels | 99.2% and 98.6% (top), 100% (partition) | 99.6% and 99.1% (top), 100% and 100% (partition) | sign-off coverage |
+| Sign-off | SIGNOFF PASS at both levels, `signoff run --release` passing | PASS, PASS (--release in run R15) | **PASS, PASS; --release PASS at both levels** (R18's layouts) | sign-off |
+| Function | its bench passes on RTL, synthesized and final netlists of both levels at 6.667 ns | locked bench, 12 runs on all three | D2K bench, 12 runs on all three (the scan test among them) | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches at both levels | 99.2% and 98.6% (top), 100% (partition) | 99.6% and 99.5% (top), 100% and 100% (partition) | sign-off coverage |
 | Mutants, in CI on the derivative's RTL | 26 of 30, 14 of 20 in control, at each level | 28 of 30, 18 of 20 (top); 27 of 30, 16 of 20 (partition) | 29 of 30, 18 of 20 at both levels | sign-off mutants |
 | LLR throughput, weight latency | 4,000 per 1,000 clk_half cycles, at most 64 clk_qtr cycles | 4,000, 47 | 4,000, 47 | testbench |
-| Setup, both modes, slow | at least 0, both levels and flat | +0.742 (top), +0.532 ns (partition), flat +0.708 | +0.809 (top), +0.269 ns (partition), flat +0.672 | sign-off slack, flat-timing |
-| Hold, both modes, fast | at least +0.10 ns at each level and flat | +0.102 (top), +0.126 ns (partition), flat +0.103 | +0.103 (top), +0.120 ns (partition), **flat +0.098 ns: missed by 2 ps** (shift, scan_en into u_ahb) | sign-off slack, flat-timing |
+| Setup, both modes, slow | at least 0, both levels and flat | +0.742 (top), +0.532 ns (partition), flat +0.708 | +0.809 (top), +0.269 ns (partition), flat +0.675 | sign-off slack, flat-timing |
+| Hold, both modes, fast | at least +0.10 ns at each level and flat | +0.102 (top), +0.126 ns (partition), flat +0.103 | +0.103 (top), +0.120 ns (partition), flat +0.105 (hclk; +0.098 in R16, mended by the flat hold round) | sign-off slack, flat-timing |
 | Insertion, skew, slow | at most 5.1 ns; at most 0.6 ns within each clock and at crossing registers | 2.391 ns (2.421 at dec_clk); 0.224 ns, crossings 0.190 ns | 2.393 ns at the latest register, 2.488 ns at the dec_clk pin; 0.365 ns (clk_half), crossings at most 0.276 ns | clock report |
-| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners, window derived from this product's trees | 0.022 to 0.028 ns slow; window 0.33 ns, widest 0.198 ns | clk_half against clk_smp within 0.031 ns (slow) and 0.008 ns (fast); widest window 0.191 ns against the partition's 0.33 ns | clock-window |
-| Partition port budgets | derived from this product's top paths, `make port-budgets` passing | release 1.4's; pass, least margin 0.517 ns | D2K's own (3.8, 4.05, 6.65 ns where its shares need more); pass, least margin 0.555 ns (read control) | port-budgets |
-| Weight path to the farthest partition | end to end, one clk_smp cycle | +2.023 ns to u_chan3 (slow, flat) | +1.838 ns to u_chan3 (slow, flat), load enable +3.104 ns | weight-path |
+| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners, window derived from this product's trees | 0.022 to 0.028 ns slow; window 0.33 ns, widest 0.198 ns | clk_half against clk_smp within 0.022 ns (slow) and 0.006 ns (fast); widest window 0.181 ns against the partition's 0.33 ns | clock-window |
+| Partition port budgets | derived from this product's top paths, `make port-budgets` passing | release 1.4's; pass, least margin 0.517 ns | D2K's own (3.8, 4.05, 6.65 ns where its shares need more); pass, least margin 0.559 ns (read control) | port-budgets |
+| Weight path to the farthest partition | end to end, one clk_smp cycle | +2.023 ns to u_chan3 (slow, flat) | +1.846 ns to u_chan3 (slow, flat), load enable +3.104 ns | weight-path |
 | Flow against sign-off | 20 worst ends of each clock within 0.05 ns or explained, each level and corner | 992 of 1,042, 50 explained | 972 of 1,042 within 0.05 ns, 70 explained, largest 0.165 ns | correlation |
 | Spares | every register within 100 um of a free spare flop | 89.6 um (partition), 92.0 um (top) | 87.9 um (partition), 89.9 um (top) | spare report |
 | Outline | tall partitions near 1.6:1 at 54%, channels at most 40 um, within the locked die goals | 584,355 and 3,359,739 um2 | 705.12 x 1,122.66 um (791,610 um2, goal 820,000), 1.603:1 at 53.9%; 2,949.60 x 1,451.52 um (4,281,403 um2, goal 4,400,000), channels 39.84 um | sign-off goals, floorplan check |
@@ -77,7 +83,9 @@ The outline derivation, the review cases, the closure runs D1 to D4 and what lim
 power breakdown against release 1.5, the clock and crossing-window reports, the correlation
 table and the layout pictures of both D2K levels are in the run record
 `runs/r16_release_1_6.rst` (with `runs/d1_d4_d2k.rst`), the whole power breakdown in
-`runs/power/d2k_causes.txt`.
+`runs/power/d2k_causes.txt`. The flat hold round, the checks tightened after the second reading,
+the scan test and runs R17 and R18, with D2K's own checks of R16 and R18 side by side, are in
+`runs/r18_release_1_6.rst`.
 
 ### Release note of release 1.6
 
@@ -105,15 +113,19 @@ Closed in release 1.6:
 - `make release15` with release 1.5's digests from run R15's GDS and its failing case;
   releases 1.3 and 1.4 stay rebuildable; the correlation explanations quote run R15's figures.
 - `make signoff` and `make handoff` serve both products; CI runs D2K's function checks at both
-  levels.
+  levels, and D2K's placed partition's equivalence and early sign-off of both levels.
+- In this cut: D2K's flat hold (+0.098 ns in R16) mended by the top's flat hold round, which
+  gives each top end that flat timing reads under 0.1 ns a delay cell (one on D2K, none on the
+  grade); `make flat-timing` fails on hold under +0.10 ns and reads the recovery and removal
+  checks, with its failing case; the hand-off read-back compares each port's slack, so D2K's
+  shifted-budget case fails its read-back as it must, and `make handoff` runs it; the
+  port-budgets case takes each product's own constraints; D2K's test `scan_mid_frame` with its
+  failing case `make PRODUCT=d2k d2k-bench-case-scan-no-reset`; the interface names the bus
+  side's registers after scan; a second reading of D2K's flow changes, with its findings and
+  what was done (run record of R18).
 
 Open:
 
-- D2K's flat hold in shift at the fast corner is +0.098 ns against +0.10 ns, on the scan_en
-  input into `u_ahb/st_hold[2]`'s scan enable. It is a top port path, whose input delay counts
-  from the register that the port reference takes as nearest the mean clk_smp arrival, which
-  flat timing takes among the partitions' registers too; the top's own sign-off reads the top
-  at +0.103 ns. It was found after the release run and is not fixed in this release.
 - D2K's power meets the bound by 0.48 mW on D2K's own workload (channels at 0 to 1,500 symbols,
   lower output duty than the grade's workload); at the grade's access and output duty the
   tables give about 56.1 mW, over the bound. No power attempt was made.
@@ -122,12 +134,18 @@ Open:
   count, clock_skew_ns counting the dividers, DRC without the extra rules at the top and no
   fill, IR fed at every TopMetal2 strap); at D2K's top sign-off's clock_skew_ns reads 2.189 ns
   with the dividers counted, against 0.365 ns without them.
-- `make PRODUCT=d2k handoff-readback-case` does not catch its shifted budget on D2K, since the
-  read-back compares only the worst slack and D2K's partition has 1.40 ns to spare on the
-  weight inputs; it is not a step of `make signoff` or CI.
-- Scan entered mid-frame is not simulated for D2K (its logic is the grade's).
-- The D2K flow's own changes (the budget rule, the partitions' reset climbs, the last-diode
-  stage that finds partition pins, 56 spare groups) were not read by a second reader.
+- From the second reading of D2K's flow: the last-diode stage holds a whole top net to Metal1
+  and Metal2 after every timing repair and reads no timing after it (it found no pin on D4 or
+  R18; the cause is the partition's own Metal2 wire behind some fe_data pins); the reset climbs
+  trace u_chan0's rst_n alone and remove any driver left without loads (safe with the one
+  reset net).
+- D2K's scan test covers one entry point per run, rst_n held about 80 cycles while the
+  registers are written rather than at its minimum length, and no hresetn after scan; in
+  sign-off's top-level run the partitions are RTL, so the top's chains shift zeros from them.
+  Several RTL assertions have no scan-mode guard, and the test switches the assertions off
+  from scan entry until rst_n has been low for 10 cycles.
+- The flat hold round mends only the top's own ends; an end inside a partition would need the
+  partition's layout changed (none exists).
 
 ## Release 1.5
 
