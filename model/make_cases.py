@@ -446,11 +446,19 @@ def lock_phases(origin, delays, firsts, phase_frames, quiet_frames):
     return fades, quiet
 
 
+# Frames of D2K's workload: fifteen, the fewest for which, over the whole run that sign-off's
+# power reads, the weighted words are valid and each delay-buffer bank reads on at least as large
+# a share of the cycles as in the grade's workload, whose smaller spread fills sooner
+# (testbench document, D2K's workload)
+D2K_WORKLOAD_FRAMES = 15
+
+
 def d2k_workload():
     delays = (0, 450, 1030, 1500)
     channels = four(delays, (40, 30, 50, 20), (10, 9, 12, 7),
                     scintillation=(0.2, 0.2, 0.2, 0.2), scintillation_span=(700, 900, 600, 800))
-    scenario = Scenario(seed=301, origin=100, channels=channels, idle_from=d2k_idle(100, 10),
+    scenario = Scenario(seed=301, origin=100, channels=channels,
+                        idle_from=d2k_idle(100, D2K_WORKLOAD_FRAMES),
                         end_pattern=END_PATTERN)
     config = Config(delays=(20, 420, 1080, 1490), qshift=11, product="d2k")
     return scenario, config, []
