@@ -51,3 +51,23 @@ power-causes-case:
 	! $(power_causes) $(call power_level_args,$(POWER_NAME),$(BUILD),$(SIGNOFF_DIR)/mrc_chan,$(SIGNOFF_DIR)/oronsay_mrc,$(POWER_CASE)) \
 		> $(POWER_CASE)/mismatch.log
 	grep '^power-causes: FAIL  mrc_chan: register .* in the split against .* in sign-off.s table' $(POWER_CASE)/mismatch.log
+
+# work of the workload
+# The derivative's power is judged on at least the grade's work: over the whole run that
+# sign-off's power reads, its weighted words must be valid and its least-read delay-buffer bank
+# must read on at least as large a share of the cycles as in the grade's workload, whose dump
+# (GRADE_VCD) is made from the grade's own design file.
+.PHONY: workload-duty workload-duty-case
+
+workload_duty = python3 flow/workload_duty.py
+
+workload-duty: $(POWER_VCD) $(GRADE_VCD)
+	$(workload_duty) --vcd $(GRADE_VCD) --dut oronsay_mrc_tb.dut --name grade --json $(DUTY_DIR)/grade.json
+	$(workload_duty) --vcd $(POWER_VCD) --dut $(POWER_BENCH_TOP).dut --name $(PRODUCT) --json $(DUTY_DIR)/$(PRODUCT).json \
+		--against $(DUTY_DIR)/grade.json
+
+# The comparison must fail when the grade's run is held to the derivative's duties.
+workload-duty-case: workload-duty
+	! $(workload_duty) --vcd $(GRADE_VCD) --dut oronsay_mrc_tb.dut --name grade --against $(DUTY_DIR)/$(PRODUCT).json \
+		> $(DUTY_DIR)/case.log
+	grep -x 'workload-duty: FAIL  grade does less work than $(PRODUCT)' $(DUTY_DIR)/case.log

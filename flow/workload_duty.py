@@ -4,7 +4,8 @@
 Counts, between --from-ns and --to-ns (default: the whole dump), the rising edges of clk_half on
 which each partition's weighted word is valid (cw_valid), the rising edges of clk_smp on which
 each delay-buffer bank reads (even_read, odd_read, the SRAM's B_MEN), and the LLRs that the top
-delivers (four for each dec_clk edge with dec_valid and dec_ready high). Duties are shares of
+delivers (four for each dec_clk edge with dec_valid and dec_ready high), and the share of
+clk_smp edges on which some channel's input is not zero. Duties are shares of
 the clock's cycles in the window (its length over the clock's period), as sign-off's power
 averages over the whole window. Every counted signal
 must be in the dump and change at least once (dec_ready, which the workload may hold high,
@@ -55,7 +56,7 @@ def read_vcd(path, wanted):
                 value, code = head, line[1:].strip()
             elif head in "bB":
                 text, code = line[1:].split()
-                value = text[-1]
+                value = text
             else:
                 continue
             for name in codes.get(code, ()):
@@ -95,12 +96,14 @@ def main():
     parser.add_argument("--to-ns", type=float)
     parser.add_argument("--name", required=True)
     parser.add_argument("--json")
+    parser.add_argument("--against", help="another run's --json: fail where this run does less work")
     args = parser.parse_args()
 
     dut = args.dut
     wanted = [f"{dut}.clk_smp", f"{dut}.clk_half", f"{dut}.dec_clk", f"{dut}.dec_valid",
               f"{dut}.dec_ready"]
     for k in range(CHANNELS):
+        wanted.append(f"{dut}.fe{k}_data")
         wanted.append(f"{dut}.u_chan{k}.cw_valid")
         wanted += [f"{dut}.u_chan{k}.u_delay_buffer.{bank}" for bank in BANKS]
     try:
@@ -108,7 +111,7 @@ def main():
         for name in wanted:
             if name.endswith(".dec_ready"):
                 continue  # held high in the workload; it must be in the dump all the same
-            if len({v for _, v in changes[name]} - {"x", "z", "X", "Z"}) < 2:
+            if len({v for _, v in changes[name] if not set("xzXZ") & set(v)}) < 2:
                 raise InputError(f"{args.vcd}: {name} never changes")
     except (InputError, OSError, ValueError) as error:
         print(f"workload-duty: FAIL  {error}")
@@ -141,6 +144,8 @@ def main():
         for bank in BANKS:
             reads = value_at(changes[f"{dut}.u_chan{k}.u_delay_buffer.{bank}"], smp)
             result["read"][f"u_chan{k}.{bank}"] = reads.count("1") / smp_cycles
+    active = [value_at(changes[f"{dut}.fe{k}_data"], smp) for k in range(CHANNELS)]
+    result["input_active"] = sum(1 for values in zip(*active) if any("1" in v for v in values)) / smp_cycles
     dvalid = value_at(changes[f"{dut}.dec_valid"], dec)
     dready = value_at(changes[f"{dut}.dec_ready"], dec)
     result["llrs"] = 4 * sum(1 for v, r in zip(dvalid, dready) if v == "1" and r == "1")
@@ -153,11 +158,30 @@ def main():
         reads = [result["read"][f"u_chan{k}.{bank}"] for bank in BANKS]
         print(f"workload-duty {args.name}: u_chan{k} cw_valid {100 * result['cw_valid'][f'u_chan{k}']:.1f}% "
               f"of clk_half cycles, reads {100 * reads[0]:.1f}% and {100 * reads[1]:.1f}% of clk_smp cycles")
+    print(f"workload-duty {args.name}: input samples other than zero on {100 * result['input_active']:.1f}% "
+          "of clk_smp cycles")
     print(f"workload-duty {args.name}: mean cw_valid {100 * result['cw_valid_mean']:.1f}%, "
           f"mean read {100 * result['read_mean']:.1f}%, LLRs delivered {result['llrs']}")
     if args.json:
         with open(args.json, "w") as file:
             json.dump(result, file, indent=1)
+    if args.against:
+        try:
+            with open(args.against) as file:
+                other = json.load(file)
+            pairs = [("weighted words valid", result["cw_valid_mean"], other["cw_valid_mean"]),
+                     ("reads of the least-read bank", min(result["read"].values()), min(other["read"].values()))]
+        except (OSError, ValueError, KeyError) as error:
+            print(f"workload-duty: FAIL  cannot read {args.against}: {error}")
+            return 1
+        failed = False
+        for what, mine, theirs in pairs:
+            verdict = "pass" if mine >= theirs else "FAIL"
+            failed |= mine < theirs
+            print(f"workload-duty: {verdict}  {what}: {args.name} {100 * mine:.1f}%, {other['name']} {100 * theirs:.1f}%")
+        if failed:
+            print(f"workload-duty: FAIL  {args.name} does less work than {other['name']}")
+            return 1
     return 0
 
 
