@@ -171,6 +171,25 @@ $(POWER_VCD): $(POWER_BENCH_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/$(POWER_
 	test "$$(tail -1 $(BUILD)/bench/workload_vcd.log)" = "BENCH PASS"
 	mv $@.part $@
 
+# the grade's workload run from its own design file, for the derivative's comparison of work
+DUTY_DIR = $(BUILD)/reports/workload_duty
+GRADE_DUTY_LIST = $(DUTY_DIR)/grade_files.f
+GRADE_VCD = $(DUTY_DIR)/grade_workload.vcd
+
+$(GRADE_DUTY_LIST): design.json
+	@mkdir -p $(@D)
+	python3 -c "import json, os; d = json.load(open('design.json')); \
+		models = [os.path.join('$(SRAM_DIR)', 'verilog', m + '.v') for m in d['macros'] if m.startswith('RM_')]; \
+		print('\n'.join(['-DFUNCTIONAL'] + d['files'] + d['bench']['files'] + models))" > $@
+	@for f in $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(CELL_MODELS); do echo $$f >> $@; done
+
+$(GRADE_VCD): $(GRADE_DUTY_LIST) $(RTL_oronsay_mrc) $(RTL_mrc_chan) tb/oronsay_mrc_tb.sv
+	env -u DEFINES poppy sim -f $< --top oronsay_mrc_tb --seed $(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD) \
+		-vcd $@.part > $(DUTY_DIR)/grade_workload.log 2>&1 || (tail -20 $(DUTY_DIR)/grade_workload.log; exit 1)
+	test "$$(tail -1 $(DUTY_DIR)/grade_workload.log)" = "BENCH PASS"
+	mv $@.part $@
+
 # A controller whose held-back decisions are read or dropped by the grade's rows must fail the
 # fade run: read_on_time and read_spacing on the late read of d2k_fade_1100, and the words of
 # d2k_fade_2048, where the next decision re-arms the read timer before the late read starts.
