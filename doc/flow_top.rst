@@ -999,11 +999,26 @@ The partitions' reset takes a trunk of its own (``reset_climbs`` in the derivati
 Left to repair, the reset ran from the clock generator up the centre channel to the strip, west
 along the strip and back, and down the channel to the west partitions' pins through 20
 repeaters, 3.598 ns after the partitions' clock on run D3, over their 3.45 ns budget. The clock
-tree stage now traces the partitions' rst_n back through buffers and inverters to the reset's
-last gate, the scan bypass mux of mrc_reset_sync in the south margin, and gives the four pins a
-driver beside it, a buffer at the foot of each clock channel and a climb on TopMetal1 beside the
-clocks'. The cells of the old branch that then drive nothing are removed. On run D4 every
-partition's reset arrives 1.56 ns after its clock.
+tree stage now traces each partition's rst_n back through the buffers and inverters that repair
+put in front of it to the reset's last gate, the scan bypass mux of mrc_reset_sync in the south
+margin, and gives the four pins a driver beside it, a buffer at the foot of each clock channel
+and a climb on TopMetal1 beside the clocks' (``flow/top_reset_climbs.tcl``). Every pin must reach
+the output net of that gate through an even number of inverters. A pin that traces back to
+another net, or through an odd number, stops the stage, because the climbs carry one reset and
+joining a second one to them would merge two resets. Only the cells on the traced paths that
+drive nothing once the pins have moved are removed, and ``cts.tree.rpt`` names them (seven
+buffers on D2K's top). On run D4 every partition's reset arrives 1.56 ns after its clock.
+
+``make PRODUCT=d2k reset-climbs-case`` runs the climbs on a small top of four partitions
+(``tests/cases/reset_second_net``), whose rst_n pins come from one mux through two buffers to two
+of them and through the first buffer and two inverters to the other two, while a register shares
+the first buffer's output. The climbs must remove the second buffer and both inverters and keep
+the first buffer. With u_chan2's pin moved to a buffer of the hresetn synchronizer's output, the
+same run must stop on ``reset climbs: u_chan2/rst_n is reset from copy_n and u_chan0/rst_n from
+rst_smp_n``. The climbs of release 1.6 traced u_chan0's pin alone and walked back from every old
+net through any driver left without loads. On this top they joined u_chan2 to the first reset and
+removed the second reset's buffer, and stopped only at the synchronizer's register, which has no
+input A.
 
 Figures of the routed top of run D4, at the slow corner unless noted, with sign-off's own
 extraction for the clock reports. The partition pins are reached 1.47 to 1.48 ns after the

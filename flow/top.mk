@@ -66,7 +66,7 @@ $(TOP_DIR)/pdn.sum: $(TOP_DIR)/scan.odb flow/top_pdn.tcl FORCE
 	$(top_sums)
 $(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb flow/top_place.tcl flow/ties.tcl flow/spares.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(top_sums)
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_timing.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_reset_climbs.tcl flow/top_timing.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
@@ -164,3 +164,15 @@ test-hold-oronsay_mrc: $(TOP_DIR)/final.odb flow/test_hold_classes.tcl
 		$(top_env) SDC=$(SHIFT_SDC) CORNERS=$$corner STAGE=$$stage $(pnr_run) -log $(TOP_DIR)/test_hold.$$stage.$$corner.log \
 			flow/test_hold_classes.tcl > /dev/null 2>&1 || { tail -30 $(TOP_DIR)/test_hold.$$stage.$$corner.log; exit 1; }; \
 		echo "$$stage, $$corner corner"; cat $(TOP_DIR)/test_hold.$$stage.$$corner.rpt; done
+
+# The reset climbs must take every partition's rst_n from one gate and remove only the cells on
+# the traced paths that drive nothing, on a small top of four partitions, and must refuse the
+# same top once u_chan2 takes its reset from a second net.
+RESET_CASE := $(TOP_DIR)/checks/reset_second_net
+.PHONY: reset-climbs-case
+reset-climbs-case:
+	@mkdir -p $(RESET_CASE)
+	$(pnr_run) -log $(RESET_CASE)/one_net.log tests/cases/reset_second_net/case.tcl > /dev/null 2>&1
+	grep -qx 'reset climbs case: from reset_gate, removed rst_buf_1, rst_inv_1, rst_inv_0' $(RESET_CASE)/one_net.log
+	! SECOND_NET=1 $(pnr_run) -log $(RESET_CASE)/second_net.log tests/cases/reset_second_net/case.tcl > /dev/null 2>&1
+	grep 'reset climbs: u_chan2/rst_n is reset from copy_n and u_chan0/rst_n from rst_smp_n$$' $(RESET_CASE)/second_net.log

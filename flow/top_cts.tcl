@@ -140,104 +140,22 @@ foreach inst $clock_cells {
 # reset climbs
 # Where a product's top settings ask for them, the partitions' rst_n pins leave the reset tree
 # that repair builds through the strip and take a branch of their own from the reset's last gate
-# in the clock generator's region: a driver beside it, a buffer at the foot of each clock
-# channel, and a climb on TopMetal1 beside the clocks' to the pins of both partitions.
+# in the clock generator's region (flow/top_reset_climbs.tcl).
 set reset_climbs 0
 if {[info exists ::env(TOP_SETTINGS)]} {
     source $::env(TOP_SETTINGS)
 }
 if {$reset_climbs} {
-    set reset_pins [lmap partition $partitions {$partition findITerm rst_n}]
-    set old_nets [lsort -unique [lmap iterm $reset_pins {[$iterm getNet] getName}]]
-
-    # the reset's source, through the buffers and inverters that repair put in front of the pins
-    set net [[lindex $reset_pins 0] getNet]
-    set inversions 0
-    while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            error "reset climbs: [$net getName] has no driver"
-        }
-        set master [[[$driver getInst] getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-            break
-        }
-        incr inversions [string match sg13g2_inv_* $master]
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {$inversions % 2} {
-        error "reset climbs: an odd number of inverters lies between [$net getName] and the partitions"
-    }
-    set source [$driver getInst]
-    lassign [$source getLocation] source_x source_y
-
-    foreach iterm $reset_pins {
-        $iterm disconnect
-    }
-    set reset_row [expr {$row + 3.78}]
-    set feet {}
-    set climbs {}
-    foreach side {west east} channel [list $west_channel $east_channel] pins [list [lrange $reset_pins 0 1] [lrange $reset_pins 2 3]] {
-        set foot [odb::dbInst_create $block [$db findMaster $trunk_cell] rst_${side}_foot]
-        set climb [odb::dbNet_create $block rst_${side}_foot_net]
-        [$foot findITerm X] connect $climb
-        foreach iterm $pins {
-            $iterm connect $climb
-        }
-        $foot setLocation [dbu $channel] [dbu $reset_row]
-        $foot setPlacementStatus PLACED
-        lappend clock_cells $foot
-        lappend feet [$foot findITerm A]
-        lappend climbs $climb
-    }
-    set root [odb::dbInst_create $block [$db findMaster $trunk_cell] rst_climb_root]
-    set feed [odb::dbNet_create $block rst_climb_root_net]
-    [$root findITerm A] connect $net
-    [$root findITerm X] connect $feed
-    foreach iterm $feet {
-        $iterm connect $feed
-    }
-    $root setLocation $source_x [dbu $reset_row]
-    $root setPlacementStatus PLACED
-    lappend clock_cells $root
-
-    # buffers and inverters of the old branches that now drive nothing
-    set removed 0
-    set pending $old_nets
-    while {[llength $pending]} {
-        set net [$block findNet [lindex $pending 0]]
-        set pending [lrange $pending 1 end]
-        if {$net eq "NULL" || [llength [loads_of $net]] || [llength [$net getBTerms]]} {
-            continue
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        odb::dbNet_destroy $net
-        if {$driver eq "" || $driver eq $source} {
-            continue
-        }
-        set input [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        incr removed
-        lappend pending [$input getName]
-    }
+    source flow/top_reset_climbs.tcl
+    lassign [reset_climbs $partitions $west_channel $east_channel [expr {$row + 3.78}] $trunk_cell] source root feet climbs removed
     global_connect
     set_net_routing -layers TopMetal1 [lmap net $climbs {$net getName}]
     detailed_placement
-    foreach inst [list $root {*}[lmap iterm $feet {$iterm getInst}]] {
+    foreach inst [list $root {*}$feet] {
         $inst setPlacementStatus FIRM
     }
-    puts $record [format "reset climbs from %s (%s), %d cells of the old branches removed" [$source getName] \
-        [[$source getMaster] getName] $removed]
+    puts $record [format "reset climbs from %s (%s), %d cells of the old branches removed: %s" [$source getName] \
+        [[$source getMaster] getName] [llength $removed] [join $removed {, }]]
 }
 
 
