@@ -71,7 +71,7 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_reset_climbs.
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_flat_hold.tcl checks/flat_session.tcl \
-		flow/top_diodes.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
+		flow/top_diodes.tcl flow/top_diode_join.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
 	$(call top_sums,$(TOP_FLAT_PARTITION))
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.
@@ -164,6 +164,15 @@ test-hold-oronsay_mrc: $(TOP_DIR)/final.odb flow/test_hold_classes.tcl
 		$(top_env) SDC=$(SHIFT_SDC) CORNERS=$$corner STAGE=$$stage $(pnr_run) -log $(TOP_DIR)/test_hold.$$stage.$$corner.log \
 			flow/test_hold_classes.tcl > /dev/null 2>&1 || { tail -30 $(TOP_DIR)/test_hold.$$stage.$$corner.log; exit 1; }; \
 		echo "$$stage, $$corner corner"; cat $(TOP_DIR)/test_hold.$$stage.$$corner.rpt; done
+
+# The join check must pass a diode joined to its partition pin on Metal2 and fail on one that
+# reaches the pin over Metal3, both drawn on a copy of the final top in memory.
+.PHONY: diode-join-case
+diode-join-case: $(TOP_DIR)/final.odb
+	@mkdir -p $(TOP_DIR)/checks
+	! FINAL_ODB=$(TOP_DIR)/final.odb $(pnr_run) -log $(TOP_DIR)/checks/diode_join_high.log tests/cases/diode_join_high/case.tcl > /dev/null 2>&1
+	grep -q '^u_chan2/fe_data\[7\] .* joins on Metal2' $(TOP_DIR)/checks/diode_join_high.log
+	grep 'diode: a diode joins a partition pin above Metal2 at u_chan1/fe_data\[6\] (on Metal3)$$' $(TOP_DIR)/checks/diode_join_high.log
 
 # The reset climbs must take every partition's rst_n from one gate and remove only the cells on
 # the traced paths that drive nothing, on a small top of four partitions, and must refuse the

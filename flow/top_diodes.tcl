@@ -1,4 +1,5 @@
 source flow/top_timing.tcl
+source flow/top_diode_join.tcl
 set ::clock_tree_built 1
 open_stage final
 set db [ord::get_db]
@@ -27,6 +28,12 @@ foreach {match name pin} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/(\S+) \(mr
 }
 close $file
 
+# DIODE_PINS adds instance and pin pairs to the list, so that a partition pin can be forced
+# through the stage on a layout that needs no diode there.
+if {[info exists ::env(DIODE_PINS)]} {
+    lappend diode_pins {*}$::env(DIODE_PINS)
+}
+
 set record [open $build/diodes.rpt w]
 set routed {}
 foreach inst [$block getInsts] {
@@ -36,6 +43,7 @@ remove_fillers
 global_route -start_incremental
 set index 0
 set touched {}
+set joins {}
 foreach {name pin} $diode_pins {
     set instance [$block findInst $name]
     if {$instance eq "NULL"} {
@@ -46,18 +54,13 @@ foreach {name pin} $diode_pins {
         error "diode: no net on $name/$pin"
     }
     set net [$iterm getNet]
-    # A diode for a partition pin protects the partition's own wire only if it joins the pin
-    # below Metal3, since that wire is etched on Metal2 before any higher layer joins it.
-    if {[[$instance getMaster] isBlock]} {
-        set_net_routing -layers Metal1-Metal2 [$net getName]
-    }
     set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] strict_diode_$index]
     [$diode findITerm A] connect $net
     lassign [$iterm getAvgXY] found x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     dict set touched [$net getName] $net
-    puts $record "$name/$pin on [$net getName]: strict_diode_$index"
+    lappend joins $name/$pin [list [$diode findITerm A] $iterm [[$instance getMaster] isBlock]]
     incr index
 }
 global_connect
@@ -80,23 +83,60 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts $record "$index diodes added, [dict size $touched] nets routed again"
-
 pad_spares 0
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $build/diodes.drc.rpt -verbose 1
-set antenna_count [check_antennas -report_file $build/diodes.antenna.rpt]
 set file [open $build/diodes.drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $file]]
 close $file
+
+# join layers
+# A diode for a partition pin protects the partition's own wire only if it joins the pin below
+# Metal3, since that wire is etched on Metal2 before any higher layer of the top joins it. Its
+# net is routed freely first. A net whose diode then joins over Metal3 or above is held to Metal1
+# and Metal2 and routed again, because the router takes a layer range for a whole net and none
+# for the stretch between two of its pins.
+set held {}
+dict for {name entry} $joins {
+    lassign $entry diode iterm partition
+    set layer [diode_join_layer $diode $iterm]
+    if {$partition && $layer ni {Metal1 Metal2}} {
+        dict set held $name [expr {$layer eq "" ? "no layer" : $layer}]
+    }
+}
+if {[dict size $held]} {
+    global_route -start_incremental
+    dict for {name layer} $held {
+        set diode [lindex [dict get $joins $name] 0]
+        set net [$diode getNet]
+        set_net_routing -layers Metal1-Metal2 [$net getName]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $diode disconnect
+        $diode connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/diodes.held.drc.rpt -verbose 1
+    set file [open $build/diodes.held.drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
+set antenna_count [check_antennas -report_file $build/diodes.antenna.rpt]
+puts $record "$index diodes added, [dict size $touched] nets routed again, [dict size $held] of them held to Metal1 and Metal2"
 puts $record "router violations $markers, antenna violations $antenna_count"
-close $record
 if {$markers} {
+    close $record
     error "diode: the router left $markers violations"
 }
+if {[catch {check_diode_joins $record $joins $held} message]} {
+    close $record
+    error $message
+}
+close $record
 
 write_db $build/final.odb
 write_def $build/final.def
