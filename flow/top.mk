@@ -71,7 +71,7 @@ $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_reset_climbs.
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_flat_hold.tcl checks/flat_session.tcl \
-		flow/top_diodes.tcl flow/top_diode_join.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
+		flow/top_diodes.tcl flow/top_diode_join.tcl flow/top_diode_timing.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
 	$(call top_sums,$(TOP_FLAT_PARTITION))
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.
@@ -114,7 +114,9 @@ $(TOP_DIR)/route.congestion.png: $(TOP_DIR)/route.guides flow/top_congestion.py
 # the gates that the strict antenna deck reads over its standing ratio get a diode.
 # Before the diodes, flat timing of each mode at the fast corner, with the partitions' netlists and
 # parasitics, names the top's ends still under 0.1 ns, and one more session mends those the same
-# way; with no such end the layout is left as it is.
+# way; with no such end the layout is left as it is. After the diodes the final layout is timed in
+# each mode at both corners, and a miss there removes the stage's list of sums, so that the next
+# make runs the stage again although the database stays for a look.
 $(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
 	$(top_env) SDC=$(SHIFT_SDC) CORNERS="$(TOP_CORNERS_hold)" $(pnr_run) -log $(TOP_DIR)/hold.log flow/top_hold.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(TOP_DIR)/hold.log; exit 1)
@@ -134,10 +136,18 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/hold.sum
 	@$(top_env) CORNERS=slow $(pnr_run) -log $(TOP_DIR)/diodes.log flow/top_diodes.tcl > /dev/null 2>&1 \
 		|| (tail -30 $(TOP_DIR)/diodes.log; exit 1)
 	@cat $(TOP_DIR)/diodes.rpt
+	@for run in $(DIODE_TIMING_RUNS); do \
+		$(call diode_timing,constraints/oronsay_mrc.$${run%.*}.sdc,$${run#*.},$(TOP_DIR)/diodes.timing.$$run.rpt) \
+			|| { rm -f $(TOP_DIR)/hold.sum; exit 1; }; done
 	@touch $@
 	@cat $(TOP_DIR)/hold.summary.rpt
 	@$(call top_report,final)
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(foreach c,slow typ fast,$(TOP_DIR)/final_$(c).spef): $(TOP_DIR)/final.odb ;
+
+# timing of the final layout: constraints, corner, report
+DIODE_TIMING_RUNS := func.slow func.fast shift.slow shift.fast
+diode_timing = $(top_env) SDC=$(1) CORNERS=$(2) REPORT=$(3) $(pnr_run) -log $(basename $(3)).log flow/top_diode_timing.tcl \
+	> /dev/null 2>&1; status=$$?; if [ -s $(3) ]; then cat $(3); else tail -30 $(basename $(3)).log; fi; test $$status -eq 0
 
 # layout with the drawings of the cells, the SRAMs and the partition
 # The partition's GDS comes from its own routing, so this target fails until that exists. The
@@ -164,6 +174,19 @@ test-hold-oronsay_mrc: $(TOP_DIR)/final.odb flow/test_hold_classes.tcl
 		$(top_env) SDC=$(SHIFT_SDC) CORNERS=$$corner STAGE=$$stage $(pnr_run) -log $(TOP_DIR)/test_hold.$$stage.$$corner.log \
 			flow/test_hold_classes.tcl > /dev/null 2>&1 || { tail -30 $(TOP_DIR)/test_hold.$$stage.$$corner.log; exit 1; }; \
 		echo "$$stage, $$corner corner"; cat $(TOP_DIR)/test_hold.$$stage.$$corner.rpt; done
+
+# The timing read after the diodes must fail on the final top under constraints whose clk_smp
+# setup uncertainty and hold uncertainty are raised past its slack: setup at the slow corner and
+# hold, still positive, at the fast one.
+DIODE_CASE := $(TOP_DIR)/checks/diode_timing_margin
+.PHONY: diode-timing-case
+diode-timing-case: $(TOP_DIR)/final.odb
+	@mkdir -p $(DIODE_CASE)
+	! $(call diode_timing,tests/cases/diode_timing_margin/oronsay_mrc.func.sdc,slow,$(DIODE_CASE)/func.slow.rpt)
+	grep -q '^clk_smp    setup  *-[0-9.]* *[1-9]' $(DIODE_CASE)/func.slow.rpt
+	! $(call diode_timing,tests/cases/diode_timing_margin/oronsay_mrc.func.sdc,fast,$(DIODE_CASE)/func.fast.rpt)
+	grep -q '^clk_smp    hold  *0\.0[0-9]* *[1-9]' $(DIODE_CASE)/func.fast.rpt
+	grep -q 'FAIL, [0-9]* ends under the targets' $(DIODE_CASE)/func.fast.rpt
 
 # The join check must pass a diode joined to its partition pin on Metal2 and fail on one that
 # reaches the pin over Metal3, both drawn on a copy of the final top in memory.
