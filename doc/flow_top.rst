@@ -580,6 +580,131 @@ delay cell in the same way, and ``flat_hold.rpt`` lists what it mended. With no 
 layout is left as it is. An end inside a partition is listed and left, because the partition's
 layout is fixed at the top, and a port of the top as the end stops the stage.
 
+Last diodes
+~~~~~~~~~~~
+
+The last session of the routing target, ``flow/top_diodes.tcl``, places antenna diodes
+(sg13g2_antennanp) where the router's repair does not. The scan input of
+``u_align/marker_pos[27]``, which the strict antenna deck read over 220 on run R15's top, is
+listed in the script. A partition pin that the router's antenna check reads over its ratio is
+taken from that check's report, because the repair puts no diode on a net that leads into a
+block (section Long-delay derivative (D2K)). ``DIODE_PINS`` adds instance and pin pairs to the
+list, so that a layout on which no partition pin needs a diode can still be sent through that
+path. Each diode is placed at its pin and legalized with every routed cell held, and only the
+nets that gained one are routed again.
+
+A diode protects a partition's own wire only where it joins the partition pin below Metal3,
+since that wire is etched on Metal2 before any higher metal of the top reaches it. Each net is
+first routed freely. The stage then follows the net's wire from the diode's pin, one layer more
+at a time from Metal1 upward, to the lowest metal on which the diode and the partition pin join
+(``flow/top_diode_join.tcl``). A net whose diode joins on Metal3 or above, or not at all, is held
+to Metal1 and Metal2 and routed again. The whole net is held, because the router takes one
+layer range for a net and none for the stretch between two of its pins, and it reaches a diode
+beside a pin from whichever layer its route to that pin arrives on. The stage stops when a
+partition pin's diode still joins above Metal2, or when the router leaves a violation.
+``diodes.rpt`` gives each diode, the layer on which it joins and whether its net was held. The
+scan input's diode joins on Metal3 and is not judged by this rule.
+
+On D2K's top of run R18 no partition pin needs a diode. That top was sent through the stage
+once with five partition pins forced into the list by ``DIODE_PINS``, three of them those that
+needed a diode in runs D1 and D2. The two pins whose nets come from the strip joined on Metal2
+when routed freely. The three front-end pins, whose nets come from the south-edge ports, joined
+on Metal3, were held and then joined on Metal2. The router left no violation, its antenna check
+found none, and the timing after the diodes moved by at most 0.008 ns (setup in shift). The trial
+ran in a copy of the build folder, whose flat hold round read the build's own final netlist and
+so left out the delay cell at ``u_ahb/st_hold[2]``.
+
+.. list-table:: Partition pins forced through the last-diode stage, D2K's top
+   :header-rows: 1
+
+   * - Pin
+     - Net from
+     - Free route joins on
+     - Net held
+     - Joins on
+   * - ``u_chan1/fe_data[6]``
+     - south-edge port
+     - Metal3
+     - yes
+     - Metal2
+   * - ``u_chan2/fe_data[7]``
+     - south-edge port
+     - Metal3
+     - yes
+     - Metal2
+   * - ``u_chan1/fe_data[12]``
+     - south-edge port
+     - Metal3
+     - yes
+     - Metal2
+   * - ``u_chan3/cfg_threshold[3]``
+     - strip
+     - Metal2
+     - no
+     - Metal2
+   * - ``u_chan0/wt_weight[5]``
+     - strip
+     - Metal2
+     - no
+     - Metal2
+
+The hold rounds have read the layout before the diodes, and the diode stage then routes nets
+again. ``flow/top_diode_timing.tcl`` therefore times the final database in both modes (the func
+and shift constraints) at the slow and the fast corner, a session each, with the extraction
+that the diode stage writes and the partitions' timing views, as the last hold round reads the
+top. Every end must meet the specification's targets at both corners, setup at least 0 and hold
+at least +0.10 ns, which is also the hold rounds' margin. A miss, or a check that times no path,
+fails the routing target and removes the stage's list of sums, so that the next make runs the
+stage again while the database is kept for a look. ``diodes.timing.MODE.CORNER.rpt`` gives the
+worst slack of each clock and the ends under the target. Paths inside the partitions are not
+timed here, and the flat timing check covers them on the final layout.
+
+.. list-table:: Worst slack after the diodes (ns), D2K's top on this flow (layout of run R18)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow
+     - +0.692 (clk_smp)
+     - +0.236 (clk_half)
+   * - func
+     - fast
+     - +1.824 (clk_smp)
+     - +0.107 (clk_smp)
+   * - shift
+     - slow
+     - +11.059 (clk_smp)
+     - +0.236 (clk_smp)
+   * - shift
+     - fast
+     - +15.768 (clk_smp)
+     - +0.107 (clk_smp)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result expected
+   * - ``make diode-timing-case``
+     - the final top under the func constraints with clk_smp's setup uncertainty raised from 0.2
+       to 1.0 ns and every clock's hold uncertainty from 0.05 to 0.11 ns
+       (``tests/cases/diode_timing_margin``)
+     - the read fails at the slow corner on clk_smp's setup (-0.108 ns, 14 ends) and at the
+       fast corner on hold under +0.10 ns though positive (+0.047 ns), and the target passes
+   * - ``make diode-join-case``
+     - the final top with a diode beside ``fe_data[7]`` of u_chan2, its net drawn again on
+       Metal2 alone, and one beside ``fe_data[6]`` of u_chan1, drawn over Metal3
+       (``tests/cases/diode_join_high``)
+     - the check finds the first joined on Metal2 and fails on the second with ``diode: a diode
+       joins a partition pin above Metal2``, and the target passes
+
+Both cases run on the product's routed top, in ``make signoff`` and in the derivative's part of
+``make ci``.
+
 The GDS (``make gds-oronsay_mrc``) is merged from the routed DEF, the kit's cell and SRAM GDS
 and the partition's routed GDS, and waits for the latter. The partition's LEF is passed with
 its full path, because the GDS reader looks for a relative LEF path beside the DEF, and without
@@ -987,9 +1112,9 @@ an input (``fe_data[6]`` of u_chan1 and ``fe_data[7]`` of u_chan2 in run D1, ``f
 u_chan1 in run D2) runs about 114 um on Metal2 to its hold cell inside, which reads 210 to 219
 against the limit of 200 before the top adds any metal, and the router's repair places no diode
 on a net that leads into a block. The last-diode stage therefore runs the router's antenna check
-and puts a diode beside every partition pin that it names, with the net held to Metal1 and
-Metal2 so that the diode joins the partition's wire below Metal3. The grade's top has no such
-pin.
+and puts a diode beside every partition pin that it names, and holds a net to Metal1 and Metal2
+where its diode does not join the partition's wire below Metal3 (section Last diodes). The
+grade's top has no such pin, and neither has the derivative's top of runs D4 and R18.
 
 The clock trunk is the grade's, from the same script: its south-margin runs reach the channels
 between partitions 0 and 1 and between 2 and 3, and the climbs reach the clock pins at the
