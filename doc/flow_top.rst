@@ -603,7 +603,8 @@ layer range for a net and none for the stretch between two of its pins, and it r
 beside a pin from whichever layer its route to that pin arrives on. The stage stops when a
 partition pin's diode still joins above Metal2, or when the router leaves a violation.
 ``diodes.rpt`` gives each diode, the layer on which it joins and whether its net was held. The
-scan input's diode joins on Metal3 and is not judged by this rule.
+scan input's diode joins on Metal2 on the grade's top and on Metal3 on D2K's, and is not judged
+by this rule.
 
 On D2K's top of run R18 no partition pin needs a diode. That top was sent through the stage
 once with five partition pins forced into the list by ``DIODE_PINS``, three of them those that
@@ -657,9 +658,11 @@ at least +0.10 ns, which is also the hold rounds' margin. A miss, or a check tha
 fails the routing target and removes the stage's list of sums, so that the next make runs the
 stage again while the database is kept for a look. ``diodes.timing.MODE.CORNER.rpt`` gives the
 worst slack of each clock and the ends under the target. Paths inside the partitions are not
-timed here, and the flat timing check covers them on the final layout.
+timed here, and the flat timing check covers them on the final layout. On the grade's top the
+read gives at least +0.660 ns of setup (clk_smp, func, slow) and +0.103 ns of hold (fast, in
+both modes).
 
-.. list-table:: Worst slack after the diodes (ns), D2K's top on this flow (layout of run R18)
+.. list-table:: Worst slack after the diodes (ns), D2K's top rebuilt with this flow
    :header-rows: 1
 
    * - Mode
