@@ -241,11 +241,11 @@ CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc
 
 # the derivative's placement, floorplan check and its failing cases, equivalence of the placed
 # partition, early sign-off of both levels, four-state reset check and benches, in a make of the
-# product, and the failing cases of the top's reset climbs and last-diode stage, the latter on
-# the routed top that they build
+# product, the failing cases of the top's reset climbs and last-diode stage, the latter on the
+# routed top that they build, and the comparison of the workload's work with its failing case
 CI_D2K_STEPS := place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci xcheck-oronsay_mrc \
 	d2k-bench-sim d2k-bench-one-lag d2k-bench-case-repeated-event d2k-bench-case-no-held-drop d2k-bench-case-scan-no-reset \
-	reset-climbs-case views-mrc_chan diode-timing-case diode-join-case
+	reset-climbs-case views-mrc_chan diode-timing-case diode-join-case workload-duty-case
 
 .PHONY: ci-d2k
 ci-d2k:
@@ -452,9 +452,9 @@ SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-un
 	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case flat-timing-case \
 	port-budgets-case correlation-case power-causes-case
 ifeq ($(PRODUCT),d2k)
-SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag
+SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag workload-duty
 SIGNOFF_CASES += d2k-bench-case-repeated-event d2k-bench-case-no-held-drop d2k-bench-case-scan-no-reset \
-	diode-timing-case diode-join-case reset-climbs-case
+	diode-timing-case diode-join-case reset-climbs-case workload-duty-case
 else
 SIGNOFF_CHECKS += bench-sim grade-digest release13 release14 release15
 SIGNOFF_CASES += bench-case-no-weight-hold bench-case-gate-enables release13-digest-case release14-digest-case \
