@@ -237,7 +237,7 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
 	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
 	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold bench-case-gate-enables \
-	release13-digest-case release14-digest-case release15-digest-case ci-d2k
+	release13-digest-case release14-digest-case release15-digest-case release16-digest-case ci-d2k
 
 # the derivative's placement, floorplan check and its failing cases, equivalence of the placed
 # partition, early sign-off of both levels, four-state reset check and benches, in a make of the
@@ -437,7 +437,7 @@ signoff-oronsay_mrc:
 	signoff run $(SIGNOFF_oronsay_mrc) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oronsay_mrc
 
 # Each product is signed off at both levels, each level in its own folder. The grade's run also
-# rebuilds releases 1.3, 1.4 and 1.5 from their release commits and checks their digests, and
+# rebuilds releases 1.3 to 1.6 from their release commits and checks their digests, and
 # make signoff runs the two products side by side (signoff-product in each).
 SIGNOFF_BUILD := route-mrc_chan gds-mrc_chan views-mrc_chan route-oronsay_mrc gds-oronsay_mrc
 SIGNOFF_STOP :=
@@ -453,9 +453,9 @@ ifeq ($(PRODUCT),d2k)
 SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag
 SIGNOFF_CASES += d2k-bench-case-repeated-event d2k-bench-case-no-held-drop d2k-bench-case-scan-no-reset
 else
-SIGNOFF_CHECKS += bench-sim grade-digest release13 release14 release15
+SIGNOFF_CHECKS += bench-sim grade-digest release13 release14 release15 release16
 SIGNOFF_CASES += bench-case-no-weight-hold bench-case-gate-enables release13-digest-case release14-digest-case \
-	release15-digest-case
+	release15-digest-case release16-digest-case
 endif
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)
 
