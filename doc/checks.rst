@@ -8,8 +8,8 @@ in the top's GDS, and the spare cells of both routed levels. The first three are
 from ``checks/checks.mk`` and write into ``build/checks/``, the spare report is run from the
 ``Makefile`` and writes into ``build/reports/``. Each exits with a non-zero status on any miss.
 The simulator and its options are set in ``tools/``. Three more checks hold the partition's
-port budgets to the routed top, the testbench to the weight hold bit, and a rebuild of release
-1.3 to that release's masks.
+port budgets to the routed top, the testbench to the weight hold bit, and rebuilds of releases
+1.3 to 1.6 to those releases' masks.
 
 Scan shift simulation
 ---------------------
@@ -379,3 +379,29 @@ release13``.
      - a copy of ``release/r15_gds_digest.txt`` with the top's Metal3 digest changed, and a
        rebuild that wrote no digest file
      - the check fails on each, as in ``make release13-digest-case``, and the target passes
+
+Rebuild of release 1.6
+----------------------
+
+``make release16`` rebuilds release 1.6 (commit c97f769) with that commit's own make, once for
+the grade and once for D2K (``PRODUCT=d2k``), each by release 1.4's steps, and compares the
+digests of all four levels with ``release/r16_gds_digest.txt`` (top-level layout document,
+section Rebuilding release 1.6). D2K's levels are compared as ``d2k/mrc_chan`` and
+``d2k/oronsay_mrc``. It fails in the same cases as ``make release13``, and when either product's
+make fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result expected
+   * - ``make release16``
+     - commit c97f769, both products made in ``build/release16_rebuild``
+     - pass, with all 60 digests equal to those of run R18
+   * - ``make release16-digest-case``
+     - a copy of ``release/r16_gds_digest.txt`` with the Metal3 digest of the grade's top
+       changed, a rebuild that wrote no digest file, and the rebuild's two files with the Metal3
+       digest of D2K's top changed (``tests/cases/release_digest_product_layer``)
+     - the check fails on each, the last with ``release-digest: FAIL  d2k/oronsay_mrc Metal3
+       differs``, and the target passes

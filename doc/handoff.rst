@@ -458,17 +458,19 @@ steps is printed and written to ``build/signoff/summary.txt``. The steps are tho
        ``crossing-report-mrc_chan``, ``crossing-report-oronsay_mrc``, ``flat-timing``,
        ``clock-window``, ``tm2-spacing``, ``top-floorplan``, ``antenna-strict``, ``bench-sim``,
        ``test-hold-oronsay_mrc``, ``breakdown``, ``spare-report``, ``port-budgets``,
-       ``correlation``, ``correlation-extraction``, ``release13``, ``release14``, ``release15``
+       ``correlation``, ``correlation-extraction``, ``release13``, ``release14``, ``release15``,
+       ``release16``
    * - Failing cases
      - ``check-case-mrc_chan``, ``scan-sim-case-broken_chain``, ``scan-sim-case-untied_spare``,
        ``xcheck-case-no_reset``, ``tm2-spacing-case``, ``top-floorplan-case``,
        ``antenna-strict-case``, ``breakdown-case``, ``abstract-readback-case``,
        ``spare-report-case``, ``clock-window-case``, ``bench-case-no-weight-hold``,
        ``port-budgets-case``, ``correlation-case``, ``release13-digest-case``,
-       ``release14-digest-case``, ``release15-digest-case``
+       ``release14-digest-case``, ``release15-digest-case``, ``release16-digest-case``
 
-``release13``, ``release14`` and ``release15`` rebuild releases 1.3, 1.4 and 1.5 from their
-commits, each in a folder of its own, and read no file of the grade's build. ``make handoff`` is not a step of ``make signoff`` and runs after it.
+``release13`` to ``release16`` rebuild releases 1.3 to 1.6 from their commits, each in a folder
+of its own, and read no file of the grade's build. ``release16`` builds both products of its
+commit. ``make handoff`` is not a step of ``make signoff`` and runs after it.
 
 A sign-off step passes when the command exits with 0, that is with SIGNOFF PASS or SIGNOFF
 OPEN, since the command applies the rows of ``signoff/pending`` that carry a colon itself.

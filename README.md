@@ -48,7 +48,10 @@ rebuilt releases 1.3, 1.4 and 1.5 from their release commits with their digests 
 grade and 48 of D2K, every one passed, 71 minutes). On R18's layouts `signoff run --release`
 gave SIGNOFF PASS at both D2K levels (30 and 31 checks, in the working checkout), and `make handoff` handed off both products with every view read back (23 read-back
 steps for each product, and the shifted-budget case failing its read-back in both).
-`signoff/pending` is empty. Later commits change only documents and records.
+`signoff/pending` is empty. Later commits change only documents, records and the release
+rebuilds. `make release16` rebuilds both products from c97f769 and compares the GDS digests of
+their four levels, whole and by layer, with run R18's (`release/r16_gds_digest.txt`). Its first
+rebuild matched all 60 digests in 9 minutes.
 
 ### Targets of D2K, beside the grade
 
@@ -648,8 +651,8 @@ are the baseline column above.
 | `model/` | Python reference model and channel generator |
 | `tb/`, `tests/` | top-level testbench (locked), the derivative's testbench (`oronsay_mrc_d2k_tb.sv`), model tests and test cases |
 | `constraints/` | SDC by level and mode, and the derivative's partition budgets (`mrc_chan_d2k.func.sdc`) |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts, parasitics (`rc.tcl`), port budgets, correlation, power causes, the derivative's settings (`d2k.mk`, `mrc_chan_d2k.tcl`, `oronsay_mrc_d2k.tcl`) and the rebuilds of releases 1.3, 1.4 and 1.5 |
-| `release/` | the GDS digests of release 1.3 (run R13), release 1.4 (run R14) and release 1.5 (run R15), for their rebuilds |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts, parasitics (`rc.tcl`), port budgets, correlation, power causes, the derivative's settings (`d2k.mk`, `mrc_chan_d2k.tcl`, `oronsay_mrc_d2k.tcl`) and the rebuilds of releases 1.3 to 1.6 |
+| `release/` | the GDS digests of release 1.3 (run R13), release 1.4 (run R14), release 1.5 (run R15) and both products of release 1.6 (run R18), for their rebuilds |
 | `checks/` | the project's own checks: scan shift, reset, clock, crossing, flat timing, TopMetal2, floorplan, strict antenna, hand-off read-back |
 | `signoff/` | sign-off configurations of the grade's and the derivative's levels, locked limits and the pending list |
 | `runs/` | runs table, run records, sign-off figures (`signoff.csv`) and power breakdowns (`runs/power/`) |
@@ -673,7 +676,7 @@ partition flow through placement with its gates, the equivalence check of the pl
 cases, the four-state reset check, every testbench run in the four-state simulator, the one-lag
 runs, the case in which a weight engine that ignores the hold fails the weight hold run, the
 case in which a weakened clock gate enable fails its assertion, the failing cases of the
-release 1.3, 1.4 and 1.5 digest comparisons, and for D2K (`make PRODUCT=d2k ...`) the
+release 1.3 to 1.6 digest comparisons, and for D2K (`make PRODUCT=d2k ...`) the
 partition's placement with the floorplan check and its failing cases, the reset check, every
 run of the D2K testbench, its one-lag runs and its two failing cases (a correlator that repeats
 an event, a controller that reads held-back frames).
@@ -686,10 +689,9 @@ of its own (`signoff-product`): the 150 MHz grade into `build/` and D2K into `bu
 budgets, the clock window, the weight path, flat timing, the strict antenna deck, the
 flow-to-sign-off correlation, the spare report and the power causes. The grade's run also
 checks that its GDS digests equal release 1.5's (`make grade-digest`) and rebuilds releases
-1.3, 1.4 and 1.5 from their release commits with `make release13`, `make release14` and
-`make release15`. Each product writes a summary to its `signoff/summary.txt` (the derivative's
-log goes to `build/d2k/signoff.log`), and the run fails when either does. A failed step stops
-none after it. `make handoff` collects the hand-off views of both levels of the grade into
-`build/handoff/`, and those of D2K into `build/d2k/handoff/`, and reads each back
-(`doc/handoff.rst`). The integration notes are in
-`doc/integration.rst`.
+1.3 to 1.6 from their release commits with `make release13`, `make release14`, `make release15`
+and `make release16`, the last with both products. Each product writes a summary to its
+`signoff/summary.txt` (the derivative's log goes to `build/d2k/signoff.log`), and the run fails
+when either does. A failed step stops none after it. `make handoff` collects the hand-off views
+of both levels of the grade into `build/handoff/`, and those of D2K into `build/d2k/handoff/`,
+and reads each back (`doc/handoff.rst`). The integration notes are in `doc/integration.rst`.
