@@ -560,6 +560,52 @@ FRAMES_READ and FRAMES_DROPPED are each one off. At a spread of 2,048 the drop i
 covered by the fade run's words, not by the two assertions. The copy does not show the late
 read cut short 54 symbols later that the design review works out for the grade's rules in D2K-1.
 
+Workload of sign-off's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power of D2K comes from the workload run over its whole length, as the grade's does,
+and the bound of 55.9 mW holds on at least the grade's work. d2k_workload takes the channel
+statistics of the grade's workload (amplitudes 40, 30, 50 and 20, noise 10, 9, 12 and 7,
+scintillation 0.2 over 700, 900, 600 and 800 symbols) at delays of 0, 450, 1,030 and 1,500
+symbols, so that the spread fills the ring beyond the grade's 1,024 symbols. Its input runs for
+fifteen frames, the fewest for which the duties below reach the grade's. With ten frames, as in
+release 1.6, the larger spread filled for longer against a shorter stream, and the weighted words
+were valid on 64.7% of the clk_half cycles.
+
+A window over part of the run was not taken, because the grade's figure includes its own
+acquisition and drain, and a D2K window that left them out would set a steady state against a
+whole run. The case keeps both and lengthens the stream.
+
+``make PRODUCT=d2k workload-duty`` measures both products from their dumps (the grade's run is
+simulated from ``design.json``) and fails where D2K does less work. ``make PRODUCT=d2k
+workload-duty-case`` holds the grade's run to D2K's duties and must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over the whole workload run
+     - Grade (workload)
+     - D2K (d2k_workload)
+   * - length
+     - 52.66 us, 3,949 clk_half cycles
+     - 75.60 us, 5,669 clk_half cycles
+   * - weighted words valid (cw_valid, each partition)
+     - 71.3% of clk_half cycles
+     - 72.3%
+   * - delay-buffer reads (B_MEN), least-read bank
+     - 35.7% of clk_smp cycles
+     - 36.1%
+   * - input samples other than zero
+     - 60.8% of clk_smp cycles
+     - 72.9%
+   * - LLRs delivered
+     - 11,264
+     - 16,384
+
+The input runs on a larger share of the cycles in D2K, because the grade's output reaches its
+duty with an input that stops earlier. D2K's workload therefore gives its correlators more work
+than the grade's, and its power is not flattered by the comparison.
+
 Runs and cases
 ~~~~~~~~~~~~~~
 
