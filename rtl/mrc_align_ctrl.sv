@@ -564,16 +564,18 @@ module mrc_align_ctrl import mrc_pkg::*; (
     // statistics event, held one whole clk_qtr cycle
 
     logic stats_pending;
+    logic stats_store;
+    logic clk_stats_slot;
+
+    assign stats_store = store && pair_accept && !(decide && !(|in_lock));
 
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         stats_pending <= 1'b0;
         ws_valid[k] <= 1'b0;
-        ws_slot[SLOT_W*k +: SLOT_W] <= '0;
       end else begin
-        if (store && pair_accept && !(decide && !(|in_lock))) begin
+        if (stats_store) begin
           stats_pending <= 1'b1;
-          ws_slot[SLOT_W*k +: SLOT_W] <= frame_slot;
         end else if (stats_pending && qtr_phase == 2'd0) begin
           stats_pending <= 1'b0;
         end
@@ -582,6 +584,21 @@ module mrc_align_ctrl import mrc_pkg::*; (
         end else begin
           ws_valid[k] <= stats_pending && qtr_phase == 2'd0;
         end
+      end
+    end
+
+    // A store needs a paired marker, so D2K loads the event's slot on the frame slots' gate.
+    if (D2K) begin : g_stats_slot_gated
+      assign clk_stats_slot = clk_pair;
+    end else begin : g_stats_slot_free
+      assign clk_stats_slot = clk_smp;
+    end
+
+    always_ff @(posedge clk_stats_slot or negedge rst_n) begin
+      if (!rst_n) begin
+        ws_slot[SLOT_W*k +: SLOT_W] <= '0;
+      end else if (stats_store) begin
+        ws_slot[SLOT_W*k +: SLOT_W] <= frame_slot;
       end
     end
 
@@ -740,15 +757,15 @@ module mrc_align_ctrl import mrc_pkg::*; (
   logic signed [OFFSET_W-1:0] pair_max [2];
   logic                       latest_valid;
   logic signed [OFFSET_W-1:0] latest;
+  logic                       clk_pair_max;
+  logic                       clk_latest;
 
-  always_ff @(posedge clk_smp or negedge rst_n) begin
+  always_ff @(posedge clk_pair_max or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 2; j++) begin
         pair_max_valid[j] <= 1'b0;
         pair_max[j] <= '0;
       end
-      latest_valid <= 1'b0;
-      latest <= '0;
     end else begin
       for (int j = 0; j < 2; j++) begin
         pair_max_valid[j] <= snap_candidate[2*j] || snap_candidate[2*j+1];
@@ -760,6 +777,14 @@ module mrc_align_ctrl import mrc_pkg::*; (
           pair_max[j] <= snap_offset[2*j+1];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk_latest or negedge rst_n) begin
+    if (!rst_n) begin
+      latest_valid <= 1'b0;
+      latest <= '0;
+    end else begin
       latest_valid <= pair_max_valid[0] || pair_max_valid[1];
       if (!pair_max_valid[1]) begin
         latest <= pair_max[0];
@@ -793,6 +818,39 @@ module mrc_align_ctrl import mrc_pkg::*; (
   end
 
   assign apply = apply_step[3];
+
+  // latest offset clocks
+  // The snapshot loads only on decide, so pair_max can change only on the edge after it and
+  // latest on the edge after that. D2K clocks them on those two edges alone, and the grade keeps
+  // the free clock of its released netlists.
+  if (D2K) begin : g_latest_gates
+    logic pair_max_load;
+    logic latest_load;
+
+    assign pair_max_load = apply_step[0];
+    assign latest_load = apply_step[1];
+
+    mrc_clock_gate u_gate_pair_max (
+      .clk         (clk_smp),
+      .enable      (pair_max_load || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_pair_max)
+    );
+
+    mrc_clock_gate u_gate_latest (
+      .clk         (clk_smp),
+      .enable      (latest_load || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_latest)
+    );
+
+    // each bank's inputs hold on every edge that its gate stops
+    pair_max_inputs_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) !pair_max_load |-> $stable({snap_candidate, snap_offset[0], snap_offset[1], snap_offset[2], snap_offset[3]}));
+    latest_inputs_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) !latest_load |-> $stable({pair_max_valid[0], pair_max_valid[1], pair_max[0], pair_max[1]}));
+  end else begin : g_latest_free
+    assign clk_pair_max = clk_smp;
+    assign clk_latest = clk_smp;
+  end
 
   // held-back decisions in D2K
   // A decision is held back when the timeline had reached the threshold at least one cycle

@@ -132,15 +132,37 @@ module mrc_output_buffer (
   assign hold_keep = hold_valid & ~(drop & ~in_sob);
   assign hold_index = write_index - 10'd1;
 
+  logic        hold_load;
+  logic        clk_hold;
+
+  assign hold_load = ~write_cycle & accept;
+
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_word <= '0;
     end else begin
-      hold_valid <= ~write_cycle & accept;
-      if (!write_cycle && accept) begin
-        hold_word <= {in_sob, in_data};
-      end
+      hold_valid <= hold_load;
+    end
+  end
+
+  // D2K loads the hold word through a gate on its load and drops the enable mux. The grade keeps
+  // the free clock and the mux of its released netlists.
+  if (mrc_pkg::D2K) begin : g_hold_gated
+    mrc_clock_gate u_gate_hold (
+      .clk         (clk_half),
+      .enable      (hold_load || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (clk_hold)
+    );
+  end else begin : g_hold_free
+    assign clk_hold = clk_half;
+  end
+
+  always_ff @(posedge clk_hold or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_word <= '0;
+    end else if (mrc_pkg::D2K || hold_load) begin
+      hold_word <= {in_sob, in_data};
     end
   end
 
@@ -291,10 +313,28 @@ module mrc_output_buffer (
     end
   end
 
-  always_ff @(posedge clk_half) begin
+  // capture clock
+  // D2K captures only after a read of either bank. A capture is read only while capture_count
+  // is not zero, which is fetch_count one edge later, so the gate opens on fetch_count.
+  logic clk_capture;
+
+  if (mrc_pkg::D2K) begin : g_capture_gated
+    mrc_clock_gate u_gate_capture (
+      .clk         (clk_half),
+      .enable      (fetch_count != 2'd0),
+      .test_enable (scan_en),
+      .gclk        (clk_capture)
+    );
+  end else begin : g_capture_free
+    assign clk_capture = clk_half;
+  end
+
+  always_ff @(posedge clk_capture) begin
     capture_word[0] <= sram_rdata[0][24:0];
     capture_word[1] <= sram_rdata[1][24:0];
   end
+
+  capture_loaded: assert property (@(posedge clk_half) disable iff (rst_n !== 1'b1 || !rst_n_seen) capture_count != 2'd0 |-> capture_word[0] === $past(sram_rdata[0][24:0]) && capture_word[1] === $past(sram_rdata[1][24:0]));
 
   // read queue
   logic [24:0] queue_word [QUEUE_DEPTH];
