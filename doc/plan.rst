@@ -629,6 +629,24 @@ once the bank has more than about 16 registers.
      - clk_smp
      - frame_read
      - ``u_gate_read``
+   * - mrc_align_ctrl (D2K)
+     - pair_max_valid, pair_max
+     - 30
+     - clk_smp
+     - apply_step[0] (decide one cycle later)
+     - ``g_latest_gates.u_gate_pair_max``
+   * - mrc_align_ctrl (D2K)
+     - latest_valid, latest
+     - 15
+     - clk_smp
+     - apply_step[1] (decide two cycles later)
+     - ``g_latest_gates.u_gate_latest``
+   * - mrc_align_ctrl (D2K)
+     - ws_slot of channel k
+     - 2 each
+     - clk_smp
+     - pair_valid of channel k
+     - ``g_chan[k].u_gate_pair``
    * - mrc_weight_engine
      - busy, step, remainder, quotient of channel k
      - 40 each
@@ -677,6 +695,18 @@ once the bank has more than about 16 registers.
      - clk_half
      - push_here of entry e
      - ``g_entry[e].u_gate_entry``
+   * - mrc_output_buffer (D2K)
+     - hold_word
+     - 25
+     - clk_half
+     - hold_load (``!write_cycle && accept``)
+     - ``g_hold_gated.u_gate_hold``
+   * - mrc_output_buffer (D2K)
+     - capture_word of both banks
+     - 50
+     - clk_half
+     - ``fetch_count != 0``
+     - ``g_capture_gated.u_gate_capture``
    * - mrc_ahb_regs
      - reg_threshold
      - 8
@@ -714,11 +744,16 @@ once the bank has more than about 16 registers.
      - st_take
      - ``u_gate_st_take``
 
+The rows marked D2K exist in the long-delay derivative alone. D2K's power breakdown showed
+these banks taking the clock on every edge while they load a new value on at most 29% of
+their edges, and the grade keeps their free clocks, so its netlists stay those of release 1.5.
+
 Each partition holds 9 gates over 300 of its 941 registers (7 over 245 before release 1.5),
 and the top holds 67 gates over 2,735 of its 3,497 registers (counted in the synthesized
-netlists, and 2,737 of 3,500 in release 1.3). Release 1.5 adds u_gate_select and u_gate_start,
-for banks that took the clock on every edge but are read only after a local peak or with a
-read start (Power of the 150 MHz grade). Where the exact load
+netlists, and 2,737 of 3,500 in release 1.3). D2K's top holds 75 gates (71 in release 1.6),
+and its rows above put 128 more registers behind gates. Release 1.5 adds u_gate_select and
+u_gate_start, for banks that took the clock on every edge but are read only after a local peak
+or with a read start (Power of the 150 MHz grade). Where the exact load
 condition needs deep logic, the gate opens on a condition that covers every load, and the rest
 of the condition still selects inside the bank. That applies to the accepted statistics (a
 match needs the position compare), the expected marker (a move needs the lock state), the
@@ -737,7 +772,8 @@ Some banks keep their enable mux. The weight engine's commit fields load on wc_v
 comes from clk_smp and changes on a clk_qtr edge, so a gate there would race the divided clock
 at its latch. The AHB address register and the decoder port registers load on enables formed
 from input ports. The delay buffer's read counters load in 256 of every 264 cycles, and the
-output buffer's hold word and readable limit load on every other cycle of a block.
+output buffer's readable limit loads on every other cycle of a block, as does its hold word,
+which keeps its mux in the grade alone.
 
 The gate's latch is open while its clock is low, so the enable must settle before the rising
 edge at the gate's own clock pin. The gate sits at the root of its bank's subtree, one level
@@ -1544,7 +1580,8 @@ the grade in both products, so the constraints and scripts serve both.
        decision the spacing holds back, so no decision is held back into a read
    * - output buffer, other units
      - as released
-     - unchanged
+     - unchanged in function, with five more banks of the alignment controller and the output
+       buffer behind clock gates (Clock gates)
 
 Index and ring
 ~~~~~~~~~~~~~~
