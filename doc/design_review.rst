@@ -1275,3 +1275,203 @@ before a decision (+3,696 upper bound), the delay buffer's first write word and 
 are given (D2K-R4), the grade's statements that D2K overrides are named (D2K-R16), and the wider
 die's estimates are in the derivative section (D2K-R9, D2K-R10). The interface's Where requests
 meet table gained the row on rst_n after scan (D2K-R7).
+
+Idle clocking of D2K's top
+--------------------------
+
+D2K puts five banks of the top behind clock gates that the grade does not have. pair_max and
+pair_max_valid load through g_latest_gates.u_gate_pair_max on apply_step[0], latest and
+latest_valid through g_latest_gates.u_gate_latest on apply_step[1], each channel's ws_slot moves
+onto the frame slots' g_chan[k].u_gate_pair, the output buffer's hold_word loads through
+g_hold_gated.u_gate_hold on hold_load and loses its enable mux, and both capture_word banks take
+the clock through g_capture_gated.u_gate_capture while fetch_count is not zero. Every gate of
+the change also opens while rst_n is low, except u_gate_capture, whose bank has no reset. The
+grade keeps its free clocks.
+
+The change was read against the requirements and the specification before its first full
+layout, by a reader who had no part in it, with cases worked through the RTL cycle by cycle. The
+timing cases were read on a layout of the change built to the top's clock tree and no further,
+with release 1.6's partition views (the partition's RTL is unchanged), and are marked as
+estimates: placement parasitics, before routing and before the route stage's hold repair. For
+comparison the same reads were made on the clock tree stage and the routed top of run R18.
+Power shares come from D2K's breakdown of the first full sign-off run. P17 marks these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P17-1
+     - The new enables at 6.667 ns, slow corner (estimates). apply_step[0] reaches the GATE pin
+       of u_gate_pair_max with +5.006 ns and apply_step[1] that of u_gate_latest with +5.106 ns.
+       hold_load is formed from registers alone (hold_valid, in_valid, in_sob, discarding and
+       the ring's fill from write_index and transfer_index), so no input port reaches
+       u_gate_hold, and its worst functional path, from write_index, keeps +9.222 ns of the
+       13.334 ns clk_half period. fetch_count reaches u_gate_capture with +11.509 ns. The worst
+       path into each gate with a reset term is the reset from u_rstsync.rst_smp_q, with +3.552
+       ns (u_gate_pair_max), +3.656 ns (u_gate_latest) and +2.498 ns (u_gate_hold, a clk_smp
+       to clk_half path). These slacks are taken at the gates' own clock pins, which are
+       reached 0.51 to 0.70 ns ahead of their banks.
+     - none
+     - None needed.
+     - signoff slack, setup/func/slow at the top (gating checks)
+   * - P17-2
+     - The reset terms, and capture_word without one. pair_max, latest and hold_word have
+       asynchronous resets, and their gates take the OR with !rst_n, as the rule in the
+       specification (Clock gates) asks. capture_word has no reset, and its gate is closed
+       throughout a reset because fetch_count resets to 0. In a simulation that starts in
+       reset, the bank keeps its power-up value until the first read, where the free bank took
+       the SRAM's output, itself unknown before any read. No control output depends on it,
+       since a capture word reaches the queue only with capture_count not zero and the port
+       only with pop. The four-state simulation of the RTL finds 0 unknown in 1,060 output
+       samples.
+     - none
+     - None needed.
+     - make PRODUCT=d2k xcheck-oronsay_mrc
+   * - P17-3
+     - Hold across the new gates at the fast corner (estimates). The gated banks are clocked at
+       0.993 to 1.123 ns (pair_max), 0.994 to 1.115 ns (latest), 1.023 to 1.160 ns (ws_slot),
+       1.038 to 1.150 ns (hold_word) and 1.050 to 1.170 ns (capture_word), inside the spread of
+       the top's clk_smp sinks (0.975 to 1.201 ns). Their D inputs hold by +0.267, +0.229,
+       +0.234, +0.155 and +1.656 ns. hold_word falls from +0.256 ns on R18's clock tree stage,
+       because the enable mux that the change removes was the path's only cell between in_data
+       and the bank, and in_data itself holds by +0.145 ns. The gates' GATE pins hold by +0.378
+       ns or more. The tree stage reads these figures before the route stage's repair.
+     - none
+     - None needed. The route stage's hold repair covers hold_word with the rest of the
+       output buffer.
+     - signoff slack, hold/func/fast and hold/shift/fast at the top
+   * - P17-4
+     - Scan shift with the new gates held open by scan_en (estimates). In shift every bank is
+       clocked by clk_smp through its gate, the GATE pins keep over +17.3 ns of setup at the
+       fast corner, and the new banks' scan links hold by +0.120 ns (capture_word[0][10]),
+       +0.134 ns (hold_word[21]) and +0.149 ns (pair_max[0][10]). The scan shift simulation of
+       the clock tree stage's netlist, with release 1.6's partition netlist, shifts all eight
+       chains (946 to 950 registers each) with every cycle matching and none unknown. Shift
+       setup at the slow corner was not read.
+     - none
+     - None needed.
+     - make scan-sim-oronsay_mrc; signoff slack, setup/shift/slow and hold/shift/fast at the
+       top
+   * - P17-5
+     - A gated bank at a crossing. ws_slot (clk_smp, now behind u_gate_pair) is read by
+       stats_slot on every clk_qtr edge. It changes only with stats_store, at least one clk_smp
+       edge before ws_valid rises, and stats_slot is used only with stats_start. At the fast
+       corner ws_slot is clocked at 1.023 to 1.160 ns and stats_slot at 1.024 to 1.138 ns,
+       and the crossing holds by +0.130 ns (+0.163 ns on R18's tree stage, +0.164 ns on its
+       routed top), with +3.813 ns of setup at the slow corner. The other four banks reach no
+       crossing; hold_word and capture_word stay on clk_half, and pair_max and latest on
+       clk_smp.
+     - none
+     - None needed.
+     - make PRODUCT=d2k crossing-report-oronsay_mrc and clock-report-oronsay_mrc on the routed
+       top; signoff slack, hold/func/fast at the top
+   * - P17-6
+     - Insertion cap and skew (estimates). The clock tree stage reaches the top's sinks at
+       2.227 to 2.653 ns (clk_smp, skew 0.426 ns), 2.126 to 2.543 ns (clk_half, 0.417 ns) and
+       2.229 to 2.547 ns (clk_qtr, 0.318 ns) at the slow corner, partitions' own insertion
+       included, within the 5.1 ns cap and the 0.6 ns skew. The same report on R18's tree stage
+       gives 1.917 to 2.396, 1.907 to 2.299 and 2.008 to 2.339 ns. The tree is lifted by about
+       0.25 ns as a whole. The strip's clk_smp branch reads 2.527 ns before balancing against
+       R18's 2.352 ns, and its clk_qtr branch 2.287 against 1.993 ns, so the trunk raises the
+       partitions' clk_smp pins to 1.730 to 1.747 ns (R18: 1.486 to 1.490 ns). The top's own
+       latest registers are the reset synchronizer and snap_pos, not a new bank, and the lift
+       was not traced further. The tree holds 860 buffers against 827. clk_half stays within 0.005 ns
+       of clk_smp at the partition pins. If the lift survives routing, d_smp + d_half grows by
+       about 0.5 ns, which by the estimate of D2K-R10 widens the clk_half window by about 0.05
+       ns, from R18's 0.181 ns to about 0.23 ns of the partition's 0.33 ns.
+     - minor
+     - None in the RTL. The first routed top with the change is read with the clock report
+       and the window check before sign-off. Should the lift remain, the strip's branch is
+       balanced again before the change is taken.
+     - make clock-window and the clock report on the routed oronsay_mrc_d2k, both modes and
+       both corners
+   * - P17-7
+     - pair_max and latest, every value a reader sees. The snapshot loads only on the edge
+       that takes decide, and that edge sets apply_step[0]. pair_max is a function of the
+       snapshot alone, so its free value changes only on the next edge, where u_gate_pair_max
+       passes, and latest, a function of pair_max alone, changes on the edge after, where
+       u_gate_latest passes. decide is followed by four busy cycles, so decisions are at least
+       6 cycles apart and the two gated edges of one decision never meet those of the next.
+       CTRL writes, channel enables and held-back decisions reach the banks only through the
+       snapshot. Their readers are frame_read and frame_drop on apply_step[2] and read_base on
+       frame_drop, all after latest has loaded. The reset values agree with the function of
+       the reset snapshot (both valid bits 0, both offsets 0), so the banks equal the free
+       ones on every edge, a reset in mid-traffic included.
+     - none
+     - None needed.
+     - RTL assertions pair_max_inputs_held and latest_inputs_held in every D2K run; make
+       PRODUCT=d2k d2k-bench-sim (12 runs passed on the change)
+   * - P17-8
+     - ws_slot and hold_word, every value a reader sees. stats_store includes store, which
+       includes pair_valid, so every edge that loads ws_slot passes u_gate_pair, and its mux
+       stays. u_gate_hold passes exactly the edges with hold_load, on which the grade's mux
+       loads, so the D2K bank without the mux takes the same values. drop excludes accept, and
+       dec_ready stalls reach hold_load only through accept. hold_word is read only in a write
+       cycle, which follows an edge with hold_load.
+     - none
+     - None needed.
+     - make PRODUCT=d2k d2k-bench-sim (runs stalls and markers)
+   * - P17-9
+     - capture_word in read cycles only. Both banks load on every edge with fetch_count not
+       zero, which is every edge after which capture_count is not zero. push_first and
+       push_second reach an entry only through push_here, which needs capture_count not zero,
+       so every value read is the free bank's. On a single read the other bank takes its
+       SRAM's output too, as the free bank did, and is not read. On other edges the banks keep
+       an older word that no reader sees.
+     - none
+     - None needed.
+     - RTL assertion capture_loaded in every D2K run; make PRODUCT=d2k d2k-bench-sim (run
+       stalls)
+   * - P17-10
+     - The specification's rule. It gates a bank of eight bits or more that loads on a
+       per-frame, per-event or per-access enable, and keeps the plain clock of a register that
+       loads in every cycle. pair_max (30 bits), latest (15) and capture_word (50) had no
+       enable and loaded in every cycle, so by the rule as written they keep their clocks. The
+       change gates them on the edge after the event that moves their inputs. ws_slot is 2 bits
+       a channel and joins an existing gate's bank, and hold_word (25 bits) is the bank that
+       the rule's own paragraph kept on its mux for loading on every other cycle of a block.
+     - minor
+     - The rule also admits a bank that loads in every cycle from inputs that change only
+       after a per-frame, per-event or per-access event, when it is clocked on the edge after
+       the event and an assertion holds its inputs while the gate is closed. The paragraph on
+       banks that keep their mux says that D2K's hold word does not.
+     - text
+   * - P17-11
+     - Mutants and coverage. A gate whose enable is stuck at 1, or whose reset term is
+       inverted or lost, clocks its bank like the free clock, and the bank's inputs hold on
+       every extra edge, so the four new enables give equivalent mutants that no test can
+       catch. The assertions check the banks' inputs, not the gates. In D2K the condition
+       ``mrc_pkg::D2K || hold_load`` is constant, so a mutant of its hold_load term is
+       equivalent too, and its implicit else is a branch that no D2K run can take. The top's
+       draw stands at 29 of 30 and 18 of 20 against targets of 26 and 14, and the change moves
+       the lines that the draw picks.
+     - minor
+     - The draw is run again on the change, and any survivor of these classes is listed in
+       the testbench's Surviving mutants of D2K with this reason. Splitting hold_word's load
+       into one block for each product would remove the dead term and branch, but moves the
+       grade's register names, whose netlists must stay those of release 1.5.
+     - signoff mutants and coverage on oronsay_mrc_d2k
+   * - P17-12
+     - The spare-flop reach. The change adds four gates and removes hold_word's enable mux
+       without adding a register. On the clock tree stage's layout the top keeps 56 groups with 784
+       spare cells, none in use, and its farthest register is 82.9 um from a free spare flop
+       (R18: 89.9 um), within 100 um.
+     - none
+     - None needed.
+     - make spare-report on the routed top
+   * - P17-13
+     - The power the change is for. D2K's breakdown gives these banks 495 uW of register
+       clock pins (pair_max 165.6, latest 82.3, the valid bits 15.7, ws_slot 43.0, hold_word
+       62.8 and capture_word 125.7 uW). pair_max, latest and ws_slot load about once a frame,
+       hold_word on 28.7% of the clk_half edges, and capture_word on 29 to 57% (two reads or
+       one each cycle, not measured), so the clock pins save about 0.40 to 0.44 mW. The four
+       gates and the 33 more tree buffers of the clock tree stage (P17-6) take part of it
+       back. D2K stands at 55.42 mW against the 55.9 mW bound.
+     - none
+     - None needed. The saving is measured on the routed layout before it is quoted.
+     - make PRODUCT=d2k power-causes and sign-off power on the workload activity
