@@ -1371,19 +1371,19 @@ Power shares come from D2K's breakdown of the first full sign-off run. P17 marks
      - make PRODUCT=d2k crossing-report-oronsay_mrc and clock-report-oronsay_mrc on the routed
        top; signoff slack, hold/func/fast at the top
    * - P17-6
-     - Insertion cap and skew (estimates). The clock tree stage reaches the top's sinks at
-       2.227 to 2.653 ns (clk_smp, skew 0.426 ns), 2.126 to 2.543 ns (clk_half, 0.417 ns) and
-       2.229 to 2.547 ns (clk_qtr, 0.318 ns) at the slow corner, partitions' own insertion
-       included, within the 5.1 ns cap and the 0.6 ns skew. The same report on R18's tree stage
-       gives 1.917 to 2.396, 1.907 to 2.299 and 2.008 to 2.339 ns. The tree is lifted by about
-       0.25 ns as a whole. The strip's clk_smp branch reads 2.527 ns before balancing against
-       R18's 2.352 ns, and its clk_qtr branch 2.287 against 1.993 ns, so the trunk raises the
+     - Insertion cap and skew (estimates). The clock tree stage reaches the top's sinks at 2.227
+       to 2.653 ns (clk_smp, skew 0.426 ns), 2.126 to 2.543 ns (clk_half, 0.417 ns) and 2.229 to
+       2.547 ns (clk_qtr, 0.318 ns) at the slow corner, partitions' own insertion included,
+       within the 5.1 ns cap and the 0.6 ns skew. The same report on R18's tree stage gives
+       1.917 to 2.396, 1.907 to 2.299 and 2.008 to 2.339 ns. The tree is lifted by about 0.25 ns
+       as a whole. The strip's clk_smp branch reads 2.527 ns before balancing against R18's
+       2.352 ns, and its clk_qtr branch 2.287 against 1.993 ns, so the trunk raises the
        partitions' clk_smp pins to 1.730 to 1.747 ns (R18: 1.486 to 1.490 ns). The top's own
        latest registers are the reset synchronizer and snap_pos, not a new bank, and the lift
-       was not traced further. The tree holds 860 buffers against 827. clk_half stays within 0.005 ns
-       of clk_smp at the partition pins. If the lift survives routing, d_smp + d_half grows by
-       about 0.5 ns, which by the estimate of D2K-R10 widens the clk_half window by about 0.05
-       ns, from R18's 0.181 ns to about 0.23 ns of the partition's 0.33 ns.
+       was not traced further. The tree holds 860 buffers against 827. clk_half stays within
+       0.005 ns of clk_smp at the partition pins. If the lift survives routing, d_smp + d_half
+       grows by about 0.5 ns, which by the estimate of D2K-R10 widens the clk_half window by
+       about 0.05 ns, from R18's 0.181 ns to about 0.23 ns of the partition's 0.33 ns.
      - minor
      - None in the RTL. The first routed top with the change is read with the clock report
        and the window check before sign-off. Should the lift remain, the strip's branch is
@@ -1442,24 +1442,30 @@ Power shares come from D2K's breakdown of the first full sign-off run. P17 marks
        banks that keep their mux says that D2K's hold word does not.
      - text
    * - P17-11
-     - Mutants and coverage. A gate whose enable is stuck at 1, or whose reset term is
-       inverted or lost, clocks its bank like the free clock, and the bank's inputs hold on
-       every extra edge, so the four new enables give equivalent mutants that no test can
-       catch. The assertions check the banks' inputs, not the gates. In D2K the condition
-       ``mrc_pkg::D2K || hold_load`` is constant, so a mutant of its hold_load term is
-       equivalent too, and its implicit else is a branch that no D2K run can take. The top's
-       draw stands at 29 of 30 and 18 of 20 against targets of 26 and 14, and the change moves
-       the lines that the draw picks.
-     - minor
-     - The draw is run again on the change, and any survivor of these classes is listed in
-       the testbench's Surviving mutants of D2K with this reason. Splitting hold_word's load
-       into one block for each product would remove the dead term and branch, but moves the
-       grade's register names, whose netlists must stay those of release 1.5.
-     - signoff mutants and coverage on oronsay_mrc_d2k
+     - Mutants and coverage. A gate whose enable is stuck at 1, or whose reset term is inverted
+       or lost, clocks its bank like the free clock, and the bank's inputs hold on every extra
+       edge, so no test can catch it. The assertions check the banks' inputs, not the gates. The
+       sign-off draw proves such mutants equivalent and draws again. On the change it proved
+       four of the older gates' (u_gate_start's enable stuck at 1, the in_valid term of a
+       u_gate_event stuck at 1, u_gate_peak's reset term inverted and u_gate_load's reset term
+       stuck at 0, mutants 14, 19, 31 and 102), and it set aside u_gate_hold's reset term stuck
+       at 1 (107) by its rule. Of the new banks it drew latest_valid stuck at 1 in frame_drop
+       (22) and pair_max_valid[1] stuck at 1 in latest_valid (100), both caught by the lock run.
+       The draw catches 29 of 30 and 18 of 20, as on d6220c8, and its survivors are those of the
+       testbench's Surviving mutants of D2K (2, 99, and the lost reset of select_valid, now
+       105). In D2K the condition ``mrc_pkg::D2K || hold_load`` is constant, and coverage leaves
+       out the branch that it switches off. Lines stay at 99.64% (1,114 of 1,118) and branches
+       at 99.54% (437 of 439), with the same code uncovered as before (mrc_align_ctrl.sv 745 and
+       746, mrc_weight_engine.sv 285 and 286).
+     - none
+     - None needed. The testbench's table of D2K survivors takes the new number of the
+       select_valid mutant.
+     - signoff mutants and coverage on oronsay_mrc_d2k (``signoff run --only
+       lock,design,bench,coverage,mutants``, run on the change)
    * - P17-12
      - The spare-flop reach. The change adds four gates and removes hold_word's enable mux
-       without adding a register. On the clock tree stage's layout the top keeps 56 groups with 784
-       spare cells, none in use, and its farthest register is 82.9 um from a free spare flop
+       without adding a register. On the clock tree stage's layout the top keeps 56 groups with
+       784 spare cells, none in use, and its farthest register is 82.9 um from a free spare flop
        (R18: 89.9 um), within 100 um.
      - none
      - None needed.
@@ -1475,3 +1481,8 @@ Power shares come from D2K's breakdown of the first full sign-off run. P17 marks
      - none
      - None needed. The saving is measured on the routed layout before it is quoted.
      - make PRODUCT=d2k power-causes and sign-off power on the workload activity
+
+The reading found no functional fault. Left for the routed top are the tree's lift (P17-6), the
+shift setup at the slow corner, the hold figures after the route stage's repair and the measured
+power saving (P17-13). The grade's netlists were not synthesized again in this reading. The
+rule's text of P17-10 is a change to the specification.
