@@ -747,6 +747,10 @@ once the bank has more than about 16 registers.
 The rows marked D2K exist in the long-delay derivative alone. D2K's power breakdown showed
 these banks taking the clock on every edge while they load a new value on at most 29% of
 their edges, and the grade keeps their free clocks, so its netlists stay those of release 1.5.
+pair_max, latest and capture_word have no enable of their own. They load on every edge from
+registers that change only on a decision or a read, so they are gated on the edges that follow
+those events (design review, Idle clocking of D2K's top, P17-10). The rule above counts such a
+bank as one that loads on a per-frame or per-access enable.
 
 Each partition holds 9 gates over 300 of its 941 registers (7 over 245 before release 1.5),
 and the top holds 67 gates over 2,735 of its 3,497 registers (counted in the synthesized

@@ -820,6 +820,12 @@ tested through the D2K testbench with every partition mutated.
      - 18 of 20
      - 99.64% (1,106 of 1,110)
      - 99.08% (430 of 434)
+   * - oronsay_mrc_d2k
+     - c82e681
+     - 29 of 30
+     - 18 of 20
+     - 99.64% (1,114 of 1,118)
+     - 99.54% (437 of 439)
    * - mrc_chan_d2k
      - 9413ffe
      - 27 of 30
@@ -833,8 +839,11 @@ tested through the D2K testbench with every partition mutated.
      - 100% (245 of 245)
      - 100% (76 of 76)
 
-Both draws are the same on the two commits, whose RTL is the same. The targets are 26 of 30 and
-14 of 20. On 9413ffe the top's draw left mutants 2, 19, 99 and 106, and the partition's 7, 17,
+Both draws are the same on 9413ffe and d6220c8, whose RTL is the same. On c82e681, which puts
+five banks of D2K's top behind clock gates, the top's draw proves the gates' enable mutants
+equivalent and draws again. It catches 29 of 30 and 18 of 20 with the same survivors, the lost
+reset of select_valid numbered 105 there (design review, Idle clocking of D2K's top, P17-11).
+The targets are 26 of 30 and 14 of 20. On 9413ffe the top's draw left mutants 2, 19, 99 and 106, and the partition's 7, 17,
 27, 91, 94 and 106. Four of them were caught by better tests:
 
 * Top 19, g_chan[1].aged_age[3] inverted, moves every marker of channel 1 by 8 symbols, and

@@ -677,9 +677,12 @@ cases, the four-state reset check, every testbench run in the four-state simulat
 runs, the case in which a weight engine that ignores the hold fails the weight hold run, the
 case in which a weakened clock gate enable fails its assertion, the failing cases of the
 release 1.3 to 1.6 digest comparisons, and for D2K (`make PRODUCT=d2k ...`) the
-partition's placement with the floorplan check and its failing cases, the reset check, every
-run of the D2K testbench, its one-lag runs and its two failing cases (a correlator that repeats
-an event, a controller that reads held-back frames).
+partition's placement with the floorplan check and its failing cases, the equivalence check of
+the placed partition, `signoff run --early` on both levels, the reset check, every run of the
+D2K testbench, its one-lag runs and its three failing cases (a correlator that repeats an event,
+a controller that reads held-back frames, scan without the reset after it), the failing cases
+of the reset climbs and of the last-diode stage on the routed top that CI builds, and the
+failing case of the comparison of D2K's workload with the grade's.
 
 `make signoff` builds both products from a clean checkout to GDS side by side, each in a make
 of its own (`signoff-product`): the 150 MHz grade into `build/` and D2K into `build/d2k/`
