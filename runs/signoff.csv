@@ -22,7 +22,7 @@ mrc_chan_d2k,excepted_endpoints,0
 mrc_chan_d2k,exceptions,1
 mrc_chan_d2k,hold_slack_ns,0.120157
 mrc_chan_d2k,period_ns,6.667
-mrc_chan_d2k,power_mw,11.3104
+mrc_chan_d2k,power_mw,11.988
 mrc_chan_d2k,setup_slack_ns,0.268916
 mrc_chan_d2k,synth_cells,6694
 mrc_chan_d2k,timed_endpoints,7147
@@ -58,19 +58,19 @@ oronsay_mrc,timed_endpoints,24425
 oronsay_mrc,wire_length_um,1.41031e+06
 oronsay_mrc_d2k,bench_llr_per_kcycle,4000
 oronsay_mrc_d2k,bench_weight_latency_qtr,47
-oronsay_mrc_d2k,cell_area_um2,419253
+oronsay_mrc_d2k,cell_area_um2,419631
 oronsay_mrc_d2k,core_area_um2,4.24524e+06
 oronsay_mrc_d2k,die_area_um2,4.2814e+06
 oronsay_mrc_d2k,excepted_endpoints,854
 oronsay_mrc_d2k,exceptions,14
-oronsay_mrc_d2k,hold_slack_ns,0.103087
+oronsay_mrc_d2k,hold_slack_ns,0.103519
 oronsay_mrc_d2k,max_delays_ns,24.334
 oronsay_mrc_d2k,period_ns,6.667
-oronsay_mrc_d2k,power_mw,55.4219
-oronsay_mrc_d2k,setup_slack_ns,0.808669
-oronsay_mrc_d2k,synth_cells,16365
-oronsay_mrc_d2k,timed_endpoints,26506
-oronsay_mrc_d2k,wire_length_um,1.64867e+06
+oronsay_mrc_d2k,power_mw,58.3139
+oronsay_mrc_d2k,setup_slack_ns,0.75877
+oronsay_mrc_d2k,synth_cells,16305
+oronsay_mrc_d2k,timed_endpoints,26518
+oronsay_mrc_d2k,wire_length_um,1.64394e+06
 oronsay_mrc_eco,bench_llr_per_kcycle,4000
 oronsay_mrc_eco,bench_weight_latency_qtr,47
 oronsay_mrc_eco,cell_area_um2,387547
