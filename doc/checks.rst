@@ -405,3 +405,30 @@ make fails.
        digest of D2K's top changed (``tests/cases/release_digest_product_layer``)
      - the check fails on each, the last with ``release-digest: FAIL  d2k/oronsay_mrc Metal3
        differs``, and the target passes
+
+Work of D2K's workload
+----------------------
+
+D2K's workload power is judged on at least the grade's work (testbench document, Workload of
+sign-off's power). ``flow/workload_duty.py`` reads a workload run's dump over the window that
+sign-off's power reads, which is the whole run in both products, and counts the clk_half cycles
+on which each partition's weighted word is valid, the clk_smp cycles on which each delay-buffer
+bank reads, the cycles on which some channel's input is not zero and the LLRs delivered. A
+duty is a share of the window's cycles of that clock, its length over the clock's period. Every
+signal read must be in the dump, and all but dec_ready, which the workload holds high, must
+change, or the script fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result expected
+   * - ``make PRODUCT=d2k workload-duty``
+     - the grade's workload run, simulated from ``design.json``, and D2K's
+     - pass while D2K's weighted words are valid, and its least-read bank reads, on at least
+       the grade's share of the cycles
+   * - ``make PRODUCT=d2k workload-duty-case``
+     - the grade's run held to D2K's duties
+     - the check fails with ``workload-duty: FAIL  grade does less work than d2k``, and the
+       target passes
