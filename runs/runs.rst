@@ -664,6 +664,56 @@ after the stage, area the instance area in um2.
      - D2K 8,338 and 20,613
      - D2K 136,016 and 419,253
      - ``r18_release_1_6.rst``
+   * - P0
+     - both, D2K
+     - sign-off's power of R18's D2K layouts on the fifteen-frame d2k_workload (at least the
+       grade's work): 58.617 mW for the block, 2.72 mW over the bound; the baseline of P1 to P3
+     - D2K +0.269 (slow, partition), +0.809 (slow, top)
+     - 0
+     - D2K +0.120 (fast, partition), +0.103 (fast, top)
+     - 0
+     - 0
+     - as R18
+     - as R18
+     - ``r19_release_1_7.rst``
+   * - P1
+     - both, D2K
+     - partition placement density 0.75 against 0.62, to GDS at both levels; partition 12.040
+       mW, top's own 10.945 mW, block 59.104 mW (+0.487 against P0); the trees grew at both
+       levels; not kept
+     - D2K +0.398 (slow, partition), +0.621 (slow, top)
+     - 0
+     - D2K +0.118 (fast, partition), +0.109 (fast, top)
+     - 0
+     - 0
+     - D2K 8,439 and 20,598 at routing
+     - D2K 135,801 and 420,912 at routing
+     - ``r19_release_1_7.rst``
+   * - P2
+     - both, D2K
+     - the correlator held to a region beside the bank column, to GDS at both levels; partition
+       12.600 mW, top's own 10.696 mW, block 61.097 mW (+2.480); the partition's clk_smp tree
+       doubled its wire; not kept
+     - D2K +0.186 (slow, partition), +0.758 (slow, top)
+     - 0
+     - D2K +0.139 (fast, partition), +0.103 (fast, top)
+     - 0
+     - 0
+     - D2K 8,748 and 20,507 at routing
+     - D2K 139,330 and 418,885 at routing
+     - ``r19_release_1_7.rst``
+   * - P3
+     - both, D2K
+     - five idle banks of D2K's top behind clock gates (RTL, D2K only), to GDS at both levels;
+       partition as R18, top's own 10.362 mW, block 58.314 mW (-0.303); kept
+     - D2K +0.269 (slow, partition), +0.759 (slow, top)
+     - 0
+     - D2K +0.120 (fast, partition), +0.104 (fast, top)
+     - 0
+     - 0
+     - D2K 8,338 and 20,596
+     - D2K 136,016 and 419,631
+     - ``r19_release_1_7.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 
