@@ -1231,8 +1231,9 @@ the partition's pin, and holds +1.838 ns. The load enable to the weighting's clo
      - +5.994 / +0.124
      - +5.673 / +0.120
 
-Sign-off reads +0.809 ns of setup and +0.103 ns of hold on the same layout, 55.42 mW in the
-workload at the typical corner (the grade's bound of 55.9 mW) and a static drop of 0.09% on VDD
+Sign-off reads +0.809 ns of setup and +0.103 ns of hold on the same layout, 55.42 mW in
+release 1.6's ten-frame workload at the typical corner (58.62 mW in release 1.7's, against the
+grade's bound of 55.9 mW) and a static drop of 0.09% on VDD
 and 0.08% on VSS. Flat timing of the
 whole block (``make PRODUCT=d2k flat-timing``) read setup at +0.672 ns (slow) and hold at
 +0.098 ns (fast, ``shift``, scan_en into ``u_ahb/st_hold[2]``) on D4, under the +0.10 ns target.

@@ -1734,4 +1734,7 @@ for the partition die and 4,400,000 um2 for the top die.
 
 Each access of the larger banks costs more energy in the typical library (write 42.3 against
 33.4 pJ, read 36.0 against 26.0 pJ), about 2.4 mW for the block at the workload's access
-rates. The power bound is the grade's, 55.9 mW.
+rates. The power bound is the grade's, 55.9 mW, and holds on at least the grade's work: over
+the run that sign-off's power reads, D2K's weighted words must be valid, and its delay buffer
+must read, on at least the grade's share of the cycles (testbench document, Workload of
+sign-off's power).

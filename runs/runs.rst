@@ -714,6 +714,20 @@ after the stage, area the instance area in um2.
      - D2K 8,338 and 20,596
      - D2K 136,016 and 419,631
      - ``r19_release_1_7.rst``
+   * - R19
+     - both, both products
+     - make signoff from a clean checkout of f65e6b5 (release 1.7), both products side by side,
+       every step passed (55 and 53, 66 minutes): SIGNOFF PASS at all four levels, D2K 58.314
+       mW on the fifteen-frame workload, the grade's GDS equal release 1.5's, releases 1.3 to
+       1.6 rebuilt with their digests; D2K's layouts equal P3's
+     - D2K +0.269 (slow, partition), +0.759 (slow, top), flat +0.702
+     - 0
+     - D2K +0.120 (fast, partition), +0.104 (fast, top), flat +0.107
+     - 0
+     - 0
+     - D2K 8,338 and 20,596
+     - D2K 136,016 and 419,631
+     - ``r19_release_1_7.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

@@ -14,7 +14,116 @@ whose delays spread over up to 1,024 symbols (partition 606.24 x 963.90 um), and
 derivative D2K, which aligns up to 2,048 symbols with larger delay-buffer SRAMs (partition
 705.12 x 1,122.66 um).
 
-![Routed top level of the long-delay derivative D2K, run R18](runs/img/r18_oronsay_mrc_d2k.png)
+![Routed top level of the long-delay derivative D2K, run R19](runs/img/r19_oronsay_mrc_d2k.png)
+
+## Release 1.7
+
+Release 1.7 is commit f65e6b5. It judges D2K's workload power on at least the grade's work and
+recovers what it could at its causes. D2K's workload case now runs fifteen frames, so that over
+the whole run that sign-off's power reads the weighted words are valid on 72.3% of the clk_half
+cycles and the least-read delay-buffer bank reads on 36.1% of the clk_smp cycles, against the
+grade's 71.3% and 35.7% (`make PRODUCT=d2k workload-duty`, testbench document, Workload of
+sign-off's power). On that work release 1.6's layouts take 58.62 mW, 2.72 mW over the bound.
+Three attempts at the causes that the breakdown names followed: a denser partition placement, the
+correlator held beside the bank column near its input, and clock gates on five idle banks of
+D2K's top. Only the gates lowered the power, and release 1.7 keeps them: 58.31 mW, **2.41 mW
+over the bound of 55.9 mW**, which this release misses. The bound leaves 3.43 mW above the
+grade's figure, and two causes take more than that on their own: the 512-word banks' access
+energy (2.28 mW for the block at equal accesses) and the correlators' data and logic, whose
+input runs on 72.9% of the cycles against the grade's 60.8% (2.70 mW). The grade is release 1.5's, its netlists and GDS byte for byte, and D2K's function, clocks, limits
+and outline are release 1.6's. No margin was given away.
+
+The gates clock the alignment controller's pair_max and latest on the two edges after a
+decision, its event slot on the frame slots' gate, and the output buffer's hold word and capture
+words on their load and read, in D2K alone (specification, Clock gates). A reading outside the
+change worked thirteen cases through it before its first layout (design review, Idle clocking of
+D2K's top). The release also mends two weaknesses of D2K's flow. The last-diode stage holds a
+partition pin's net to Metal1 and Metal2 only where the diode would join above Metal2, checks
+every join and times the result in both modes at both corners. The reset climbs trace every
+partition's reset pin and stop on a second reset net. `make release16` rebuilds release 1.6's
+two products from c97f769 and compares all 60 digests with run R18's.
+
+Run R19 of `runs/runs.rst`, a `make signoff` from a clean checkout of commit f65e6b5 with both
+products side by side, gave SIGNOFF PASS for `mrc_chan_g150` (29 checks), `oronsay_mrc_g150`
+(30), `mrc_chan_d2k` (29) and `oronsay_mrc_d2k` (30), passed every own check and failing case of
+both products, found the grade's GDS digests, whole and by layer, equal to release 1.5's, and
+rebuilt releases 1.3 to 1.6 from their release commits with their digests (55 steps of the
+grade and 53 of D2K, every one passed, 66 minutes). On R19's layouts `signoff run --release` gave SIGNOFF PASS at
+both D2K levels (30 and 31 checks, lock included, in the working checkout with R19's partition
+report), and `make handoff` in R19's checkout handed off both products with every view read back
+(23 read-back steps each, and the shifted-budget case failing its read-back in both).
+`signoff/pending` is empty. Later
+commits change only documents and records. The run record is `runs/r19_release_1_7.rst`.
+
+### Targets of release 1.7, D2K beside release 1.6 and the grade
+
+Figures come from run R19 and the project's own reports on its layouts. The grade's column is
+the grade built in R19, whose GDS are release 1.5's. Slack is with extracted parasitics, 5%
+derates and the specification's uncertainty, setup at the slow corner (1.08 V, 125 C) and hold
+at the fast one (1.32 V, -40 C).
+
+| Target | Bound | Grade (R19, = release 1.5) | D2K release 1.6 (R18) | D2K release 1.7 (R19) | Source |
+|---|---|---|---|---|---|
+| Workload power, block, on at least the grade's work | at most 55.9 mW | 52.47 mW | 55.42 mW on its own ten-frame workload; 58.62 mW on the fifteen-frame one | **58.31 mW, missed by 2.41 mW** (partition 11.99 mW, top's own 10.36 mW) | sign-off power, power causes |
+| Work of the workload, whole run | at least the grade's | cw_valid 71.3%, reads 35.7% | 64.7%, 32.4% | 72.3%, 36.1% | workload-duty |
+| Energy per LLR, delivered (at 300 million a second) | | 245.3 pJ (174.9 pJ) | 285.4 pJ (184.7 pJ) | 269.1 pJ (194.4 pJ) | sign-off workload energy |
+| Sign-off | SIGNOFF PASS at both levels, `signoff run --release` passing, lock passing | PASS, PASS (--release in run R15) | PASS, PASS; --release PASS | **PASS, PASS; --release PASS at both levels** (R19's layouts) | sign-off |
+| Function | both locked benches pass on RTL, synthesized and final netlists of both levels at 6.667 ns | locked bench, 12 runs on all three | D2K bench, 12 runs on all three | D2K bench, 12 runs on all three | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches at both levels | 99.2% and 98.6% (top), 100% (partition) | 99.6% and 99.5% (top), 100% (partition) | 99.64% and 99.54% (top), 100% and 100% (partition) | sign-off coverage |
+| Mutants, in CI on the changed RTL | 26 of 30, 14 of 20 in control, at each level | 28 of 30, 18 of 20 (top) | 29 of 30, 18 of 20 at both levels | 29 of 30, 18 of 20 at both levels | sign-off mutants |
+| Setup, both modes, slow | at least 0, both levels and flat | +0.742 (top), +0.532 ns (partition), flat +0.708 | +0.809 (top), +0.269 ns (partition), flat +0.675 | +0.759 (top), +0.269 ns (partition), flat +0.702 | sign-off slack, flat-timing |
+| Hold, both modes, fast | at least +0.10 ns at each level and flat | +0.102 (top), +0.126 ns (partition), flat +0.103 | +0.103 (top), +0.120 ns (partition), flat +0.105 | +0.104 (top), +0.120 ns (partition), flat +0.107 | sign-off slack, flat-timing |
+| Insertion, skew, slow | at most 5.1 ns; at most 0.6 ns within each clock and at crossing registers | 2.391 ns; 0.224 ns, crossings 0.190 ns | 2.488 ns; 0.365 ns (clk_half), crossings at most 0.276 ns | 2.658 ns (clk_smp); 0.297 ns (clk_half), crossings at most 0.365 ns | clock report |
+| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners, window from this release's trees | 0.022 to 0.028 ns slow; widest 0.198 of 0.33 ns | within 0.022 ns (slow), 0.006 ns (fast); widest 0.181 ns | within 0.014 ns (slow), 0.010 ns (fast); widest 0.198 of 0.33 ns | clock-window |
+| Partition port budgets | derived from this release's top paths, not loosened; `make port-budgets` passing | pass, least margin 0.517 ns | pass, least margin 0.559 ns | D2K's release 1.6 budgets, pass, least margin 0.613 ns (read control) | port-budgets |
+| Flow against sign-off | 20 worst ends of each clock within 0.05 ns or explained, each level and corner | 992 of 1,042, 50 explained | 972 of 1,042, 70 explained | 953 of 1,042, 89 explained, largest 0.262 ns | correlation |
+| Spares | every register within 100 um of a free spare flop | 89.6 um (partition), 92.0 um (top) | 87.9 um, 89.9 um | 87.9 um (partition), 82.9 um (top) | spare report |
+| Static IR drop | 1.5% per level | 0.11% and 0.09% | 0.13% and 0.09% | 0.13% (partition) and 0.10% (top) | sign-off ir |
+| Antenna | sign-off clean, strict ratio up to 220 may stand | clean, 197.23 | clean, 199.58 | clean, 198.74 | sign-off antenna, antenna-strict |
+| DRC and LVS | clean, no waiver | clean | clean | clean | sign-off drc, lvs |
+| Cells, synthesized | at most 16,000 (partition) and 38,000 (top) | 6,642 and 14,932 | 6,694 and 16,365 | 6,694 and 16,305 | sign-off size |
+| Outline | release 1.6's | 584,355 and 3,359,739 um2 | 791,610 and 4,281,403 um2 | 791,610 and 4,281,403 um2 | sign-off goals |
+
+### Release note of release 1.7
+
+Closed in release 1.7:
+
+- D2K's workload on at least the grade's work, with both products' duties measured from the
+  dumps and compared by `make PRODUCT=d2k workload-duty` (its failing case holds the grade to
+  D2K's duties); energy per delivered LLR beside the nominal figure.
+- D2K's power on that work broken down against release 1.5 (P0), three attempts at named causes,
+  each judged by sign-off's power and slack on routed layouts of both levels (P1 to P3), and the
+  best kept: the clock gates on five idle banks of D2K's top, with their review (P17-1 to P17-13)
+  and the specification's rule for banks loaded from registers that change on an event.
+- The last-diode stage times its result in both modes at both corners and holds only nets whose
+  diode would join a partition pin above Metal2 (`diode-timing-case`, `diode-join-case`); the
+  reset climbs trace each partition's reset pin, stop on a second reset net and remove only
+  traced cells left without loads (`reset-climbs-case`).
+- `make release16` with release 1.6's 60 digests from run R18's GDS and its failing case; the
+  grade's GDS equal release 1.5's in `make grade-digest`; releases 1.3 to 1.5 rebuilt in the
+  grade's `make signoff`.
+
+Open:
+
+- **D2K's workload power misses its bound on the grade's work: 58.31 mW against 55.9 mW.** The
+  two placement attempts raised it (59.10 and 61.10 mW, the trees growing where the cells
+  moved), and the gates took 0.30 mW off. What remains is the 512-word banks' access energy and
+  the correlators' activity. A further saving would need a change of the correlator's
+  architecture (a window that stops shifting), which was not attempted.
+- The gates' clock subtrees made the top's tree later by about 0.25 ns at the clock tree stage
+  and its power 0.07 mW higher (review P17-6), not traced to its cells. Insertion rose from
+  2.488 to 2.658 ns and crossing skew from 0.276 to 0.365 ns, within their bounds.
+- `set_net_routing`, which the top's climbs and the last-diode stage use to hold a net to its
+  layers, is a command of the layout tool, not of OpenROAD, and stands outside `tools/`.
+- Items of release 1.6 that stand: the reset climbs and the last-diode stage are proved on
+  D2K's layout only through their failing cases (no partition pin needs a diode there); D2K's
+  scan test limits (one entry point per run, rst_n not at its minimum length, no hresetn after
+  scan, the partitions as RTL in sign-off's top run, RTL assertions without a scan guard); the
+  flat hold round mends only top ends; the grade's release 1.5 opens (flow capacitance about 5%
+  over sign-off's, thin top hold, glitch power out, spares about 3.5%, one SDC for both corners,
+  router antenna count, clock_skew_ns counting the dividers, DRC without the extra rules at the
+  top and no fill, IR fed at every TopMetal2 strap); at D2K's top sign-off's clock_skew_ns reads
+  2.432 ns with the dividers counted, against 0.297 ns without them.
 
 ## Release 1.6
 
@@ -48,10 +157,10 @@ rebuilt releases 1.3, 1.4 and 1.5 from their release commits with their digests 
 grade and 48 of D2K, every one passed, 71 minutes). On R18's layouts `signoff run --release`
 gave SIGNOFF PASS at both D2K levels (30 and 31 checks, in the working checkout), and `make handoff` handed off both products with every view read back (23 read-back
 steps for each product, and the shifted-budget case failing its read-back in both).
-`signoff/pending` is empty. Later commits change only documents, records and the release
-rebuilds. `make release16` rebuilds both products from c97f769 and compares the GDS digests of
-their four levels, whole and by layer, with run R18's (`release/r16_gds_digest.txt`). Its first
-rebuild matched all 60 digests in 9 minutes.
+`signoff/pending` is empty. Later commits of release 1.6 changed only documents and records.
+Release 1.7 adds `make release16`, which rebuilds both products from c97f769 and compares the
+GDS digests of their four levels, whole and by layer, with run R18's
+(`release/r16_gds_digest.txt`).
 
 ### Targets of D2K, beside the grade
 
@@ -655,7 +764,7 @@ are the baseline column above.
 | `release/` | the GDS digests of release 1.3 (run R13), release 1.4 (run R14), release 1.5 (run R15) and both products of release 1.6 (run R18), for their rebuilds |
 | `checks/` | the project's own checks: scan shift, reset, clock, crossing, flat timing, TopMetal2, floorplan, strict antenna, hand-off read-back |
 | `signoff/` | sign-off configurations of the grade's and the derivative's levels, locked limits and the pending list |
-| `runs/` | runs table, run records, sign-off figures (`signoff.csv`) and power breakdowns (`runs/power/`) |
+| `runs/` | runs table, run records, sign-off figures (`signoff.csv`), power breakdowns (`runs/power/`) and the changes of power attempts not kept (`runs/attempts/`) |
 | `tools/` | the tool-specific make includes, synthesis script and tool versions |
 
 ## Building and testing
