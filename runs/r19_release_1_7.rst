@@ -91,15 +91,16 @@ naming R15, the whole report in ``runs/power/d2k_causes_equal_work.txt``), in mW
 - Register data and logic add 2.80 mW, 2.70 mW of it in the partitions, nearly all in the
   correlators (5.811 mW a partition against 5.295 mW). Their input is not zero on 72.9% of
   the cycles against 60.8%, and the pair bus from the input registers at the foot of the bank
-  channel climbs about 600 um to the correlator's window against about 400 um in the grade.
-- The trees add 0.62 mW, 0.16 mW a partition: the correlator's leaves come 47 of 109 full
+  channel runs about 700 um to the correlator's window against about 450 um in the grade (centre
+  to centre, x plus y).
+- The trees add 0.62 mW, 0.16 mW a partition: the clk_smp tree's leaves come 47 of 109 full
   (fanout 8) against 65 of 105 in the grade, over one more level (path depth 5 to 7 against 4
   to 6) and 12% more wire (17,065 um against 15,222 um).
 - Repair and port buffers add 0.46 mW: the partition's pair-bus rebuffers (588 cells, 0.143 mW
   against 0.070 mW) and the top's repair of nets into the wider partitions.
 
 The bound leaves 3.43 mW above the grade's 52.47 mW, and the banks' access energy and the
-correlators' longer active share take 5.08 mW of it on their own.
+correlators' longer active share take 5.08 mW on their own.
 
 Attempts
 --------
@@ -151,13 +152,12 @@ top figure is; P0's full runs gave 58.617 mW both ways.
 
 P1, compactness. The partition's cells fill 29% of the room beside and above D2K's bank column
 (136,016 um2 of 474,274 um2) against 36% in the grade's, so the first attempt raised the
-partition's density target to keep each unit compact.
-The correlator's cells came closer (mean distance from their centre 151 um against 167 um; the
+partition's density target to keep each unit compact. The correlator's cells came closer (mean distance from their centre 151 um against 167 um; the
 grade's is 195 um, so D2K's correlator was already the more compact), and the clk_smp tree's
 wire fell from 17,065 to 14,640 um. The tree still took 183 buffers against 182 and 0.087 mW
 more, the total wire fell by 0.6% only, since the bank nets and the pair bus set it, and the
-partition's clk_half insertion came 80 ps earlier, which the top's tree made up with 0.235 mW
-of its own. Not kept.
+partition's clk_half insertion came 80 to 110 ps earlier, which the top's tree made up with
+0.235 mW of its own. Not kept.
 
 P2, the pair bus. The correlator was held to a region beside the bank column (an inclusive
 region of the global placer, with the spares planned inside it joining its group), so that its
@@ -178,10 +178,10 @@ mW and the output buffer's cells by 0.115 mW, and the top's tree rose by 0.070 m
 buffers (P17-6: the gated subtrees sit later than the banks they replace, and the rest of the
 tree is balanced to them). Kept, as the best of the three.
 
-What limits it. The best layouts, P3's, give 58.314 mW, 2.41 mW over the bound. The rest of
-the gap lies in the banks' access energy (2.28 mW), which no layout or gate changes at equal
-accesses, and in the correlators' data and logic at their longer active share (2.70 mW in the
-partitions). Release 1.5 rejected holding the correlator's window while its input is zero,
+What limits it. The best layouts, P3's, give 58.314 mW, 2.41 mW over the bound. Above the
+grade's figure stand mostly the banks' access energy (2.28 mW), which no layout or gate changes
+at equal accesses, and the correlators' data and logic at their longer active share (2.70 mW in
+the partitions). Release 1.5 rejected holding the correlator's window while its input is zero,
 because its saving comes only from the zeros of a workload (design review, Idle clocking of
 release 1.5), and that holds here. Neither tree nor placement attempt recovered the trees'
 0.62 mW: the placer already keeps the correlator compact, and every change of where the
@@ -224,8 +224,8 @@ R19
 ---
 
 R19 is one ``make signoff`` from a clean checkout of commit f65e6b5, the two products side by
-side. D2K's 53 steps all passed, and the grade's 55, in 66 minutes. Both D2K layouts are P3's byte for
-byte, the partition's R18's.
+side. D2K's 53 steps all passed, and the grade's 55, in 66 minutes. Both D2K GDS equal P3's byte
+for byte, and the partition's equals R18's.
 
 .. code-block:: text
 
