@@ -73,7 +73,7 @@ at the fast one (1.32 V, -40 C).
 | Mutants, in CI on the changed RTL | 26 of 30, 14 of 20 in control, at each level | 28 of 30, 18 of 20 (top) | 29 of 30, 18 of 20 at both levels | 29 of 30, 18 of 20 at both levels | sign-off mutants |
 | Setup, both modes, slow | at least 0, both levels and flat | +0.742 (top), +0.532 ns (partition), flat +0.708 | +0.809 (top), +0.269 ns (partition), flat +0.675 | +0.759 (top), +0.269 ns (partition), flat +0.702 | sign-off slack, flat-timing |
 | Hold, both modes, fast | at least +0.10 ns at each level and flat | +0.102 (top), +0.126 ns (partition), flat +0.103 | +0.103 (top), +0.120 ns (partition), flat +0.105 | +0.104 (top), +0.120 ns (partition), flat +0.107 | sign-off slack, flat-timing |
-| Insertion, skew, slow | at most 5.1 ns; at most 0.6 ns within each clock and at crossing registers | 2.391 ns; 0.224 ns, crossings 0.190 ns | 2.488 ns; 0.365 ns (clk_half), crossings at most 0.276 ns | 2.658 ns (clk_smp); 0.297 ns (clk_half), crossings at most 0.365 ns | clock report |
+| Insertion, skew, slow | at most 5.1 ns; at most 0.6 ns within each clock and at crossing registers | 2.391 ns; 0.224 ns, crossings 0.190 ns | 2.393 ns at the latest register (2.488 ns at dec_clk); 0.365 ns (clk_half), crossings at most 0.276 ns | 2.658 ns at the latest register (2.647 ns at dec_clk); 0.297 ns (clk_half), crossings at most 0.365 ns | clock report |
 | clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners, window from this release's trees | 0.022 to 0.028 ns slow; widest 0.198 of 0.33 ns | within 0.022 ns (slow), 0.006 ns (fast); widest 0.181 ns | within 0.014 ns (slow), 0.010 ns (fast); widest 0.198 of 0.33 ns | clock-window |
 | Partition port budgets | derived from this release's top paths, not loosened; `make port-budgets` passing | pass, least margin 0.517 ns | pass, least margin 0.559 ns | D2K's release 1.6 budgets, pass, least margin 0.613 ns (read control) | port-budgets |
 | Flow against sign-off | 20 worst ends of each clock within 0.05 ns or explained, each level and corner | 992 of 1,042, 50 explained | 972 of 1,042, 70 explained | 953 of 1,042, 89 explained, largest 0.262 ns | correlation |
@@ -111,12 +111,16 @@ Open:
   the correlators' activity. A further saving would need a change of the correlator's
   architecture (a window that stops shifting), which was not attempted.
 - The gates' clock subtrees made the top's tree later by about 0.25 ns at the clock tree stage
-  and its power 0.07 mW higher (review P17-6), not traced to its cells. Insertion rose from
-  2.488 to 2.658 ns and crossing skew from 0.276 to 0.365 ns, within their bounds.
+  and its power 0.07 mW higher (review P17-6), not traced to its cells. Insertion at the latest
+  register rose from 2.393 to 2.658 ns and crossing skew from 0.276 to 0.365 ns, within their
+  bounds.
 - `set_net_routing`, which the top's climbs and the last-diode stage use to hold a net to its
   layers, is a command of the layout tool, not of OpenROAD, and stands outside `tools/`.
-- Items of release 1.6 that stand: the reset climbs and the last-diode stage are proved on
-  D2K's layout only through their failing cases (no partition pin needs a diode there); D2K's
+- The last-diode stage's held reroute ran only in a trial with five forced partition pins, since
+  no partition pin needs a diode on D2K's layout; the strict-deck diode at u_align's
+  marker_pos[27] SCD joins on Metal3 on D2K and is not held to the partition pins' Metal2 rule;
+  the reset climbs' stop on an odd number of inverters has no case of its own.
+- Items of release 1.6 that stand: D2K's
   scan test limits (one entry point per run, rst_n not at its minimum length, no hresetn after
   scan, the partitions as RTL in sign-off's top run, RTL assertions without a scan guard); the
   flat hold round mends only top ends; the grade's release 1.5 opens (flow capacitance about 5%
