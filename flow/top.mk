@@ -66,12 +66,12 @@ $(TOP_DIR)/pdn.sum: $(TOP_DIR)/scan.odb flow/top_pdn.tcl FORCE
 	$(top_sums)
 $(TOP_DIR)/place.sum: $(TOP_DIR)/pdn.odb flow/top_place.tcl flow/ties.tcl flow/spares.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(top_sums)
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl flow/top_reset_climbs.tcl flow/top_timing.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.odb flow/top_cts.tcl tools/net_layers.tcl flow/top_reset_climbs.tcl flow/top_timing.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.odb flow/top_route.tcl flow/top_timing.tcl $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/hold.sum: $(TOP_DIR)/route.odb flow/top_hold.tcl flow/top_last_hold.tcl flow/top_flat_hold.tcl checks/flat_session.tcl \
-		flow/top_diodes.tcl flow/top_diode_join.tcl flow/top_diode_timing.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
+		flow/top_diodes.tcl tools/net_layers.tcl flow/top_diode_join.tcl flow/top_diode_timing.tcl flow/top_timing.tcl $(SHIFT_SDC) $(TOP_SDC) FORCE
 	$(call top_sums,$(TOP_FLAT_PARTITION))
 
 # Repair after the tree and on the routes looks at the slow and the fast corner in one session.

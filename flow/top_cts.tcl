@@ -1,4 +1,5 @@
 source flow/top_timing.tcl
+source tools/net_layers.tcl
 open_stage place
 set_dont_use $dont_use
 
@@ -131,7 +132,7 @@ global_connect
 
 # The climbs up the channels run on TopMetal1, whose resistance is a fortieth of Metal4's. On
 # the lower layers a climb of about 600 um to two partition pins gave 0.63 ns of slew at the pins.
-set_net_routing -layers TopMetal1 [lmap net $climb_nets {$net getName}]
+hold_net_layers TopMetal1 [lmap net $climb_nets {$net getName}]
 detailed_placement
 foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
@@ -149,7 +150,7 @@ if {$reset_climbs} {
     source flow/top_reset_climbs.tcl
     lassign [reset_climbs $partitions $west_channel $east_channel [expr {$row + 3.78}] $trunk_cell] source root feet climbs removed
     global_connect
-    set_net_routing -layers TopMetal1 [lmap net $climbs {$net getName}]
+    hold_net_layers TopMetal1 [lmap net $climbs {$net getName}]
     detailed_placement
     foreach inst [list $root {*}$feet] {
         $inst setPlacementStatus FIRM

@@ -1,5 +1,6 @@
 source flow/top_timing.tcl
 source flow/top_diode_join.tcl
+source tools/net_layers.tcl
 set ::clock_tree_built 1
 open_stage final
 set db [ord::get_db]
@@ -112,7 +113,7 @@ if {[dict size $held]} {
     dict for {name layer} $held {
         set diode [lindex [dict get $joins $name] 0]
         set net [$diode getNet]
-        set_net_routing -layers Metal1-Metal2 [$net getName]
+        hold_net_layers Metal1-Metal2 [$net getName]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
