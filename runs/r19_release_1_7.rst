@@ -149,6 +149,13 @@ top figure is; P0's full runs gave 58.617 mW both ways.
      - 58.314
      - +0.269 / +0.759
      - +0.120 / +0.104
+   * - P4
+     - the correlator's window in a ring of gated slots (RTL, D2K only), after R19
+     - 12.422
+     - 9.994
+     - 59.682
+     - +0.059 / +0.612
+     - +0.123 / +0.107
 
 P1, compactness. The partition's cells fill 29% of the room beside and above D2K's bank column
 (136,016 um2 of 474,274 um2) against 36% in the grade's, so the first attempt raised the
@@ -178,6 +185,44 @@ mW and the output buffer's cells by 0.115 mW, and the top's tree rose by 0.070 m
 buffers (P17-6: the gated subtrees sit later than the banks they replace, and the rest of the
 tree is balanced to them). Kept, as the best of the three.
 
+P4, a window that stops shifting. The correlator's 17 window banks took 2.528 mW of each
+partition's 11.988 mW, since each loads on every clk_smp edge. In P4, made after R19, window[0]
+stays as it is and window[1] to window[16] become 16 slots of 16 bits, each loaded once in 16
+edges through its own clock gate, while the marker bit that weights each sample follows the
+slot's age (a 4-bit pointer and a table per sample and lag). The partial sums hold up to 20
+terms and widen to 13 bits. The outputs are those of the shifting window: both locked benches
+passed in the simulator, and a model of both windows (``runs/attempts/p4_ring_check.py``)
+agreed over 35,362 edges of nine stimuli with 24 resets each, where 12-bit partial sums would
+have wrapped on 503 edges. The model fails with a wrong age table (``--fault age0``: 4 table
+entries and 101,923 edges differ). The layout needed two
+settings of its own: 21 spare groups (with 20 a register lay 100.9 um from a free spare flop),
+and the input buffers held within 20 um of their pins, since the placer had left the fe_data
+buffers 113 to 144 um above them and four of their pins then read an antenna ratio of 214.9 at
+the top, which the last-diode stage could not mend (its held reroute still joined the diodes on
+Metal3, and the stage stopped). The partition's power, summed from sign-off's per-instance
+report by unit and cell kind, against P3's layout rebuilt on this machine (which gave P3's
+11.988 mW again):
+
+.. code-block:: text
+
+   mrc_chan D2K, mW                 P3      P4   change
+   u_correlator registers          4.471   2.953   -1.518  (window 2.528 -> window[0] 0.143, slots 0.712)
+   u_correlator logic              1.329   3.425   +2.096
+   u_correlator clock gates        0.011   0.061   +0.050
+   clock tree buffers              1.443   1.106   -0.337
+   port and repair buffers         0.247   0.417   +0.170
+   partition                      11.988  12.422   +0.434
+   top's own tree buffers          2.900   2.613   -0.287
+
+The slots' clocks stop, but every slot's data pins follow window[0] on every edge (0.712 mW for
+256 registers), and each edge changes the weight of every slot, so the adder's operands flip
+as often as the shifting taps did, now through a mask and an inversion per sample: the
+synthesized partition grew from 6,696 to 9,555 cells and its correlator's logic to 2.6 times
+P3's. Setup fell to +0.059 ns, on paths from the pointer through the tables into the partial
+sums and into the energy step. The top's tree fell by 0.287 mW with the changed partition
+views, which P1 had shown in the other direction. Not kept: the block came to 59.682 mW, 1.37 mW
+over P3. The change stands as ``runs/attempts/p4_ring_window.patch`` on commit c418bcb.
+
 What limits it. The best layouts, P3's, give 58.314 mW, 2.41 mW over the bound. Above the
 grade's figure stand mostly the banks' access energy (2.28 mW), which no layout or gate changes
 at equal accesses, and the correlators' data and logic at their longer active share (2.70 mW in
@@ -185,9 +230,9 @@ the partitions). Release 1.5 rejected holding the correlator's window while its 
 because its saving comes only from the zeros of a workload (design review, Idle clocking of
 release 1.5), and that holds here. Neither tree nor placement attempt recovered the trees'
 0.62 mW: the placer already keeps the correlator compact, and every change of where the
-correlator sits moved the tree's cost elsewhere. A further saving would need the correlator's
-window to stop shifting (a ring with a moving tap order), which is a change of its architecture
-and was not attempted.
+correlator sits moved the tree's cost elsewhere. A window that stops shifting (P4) saves its
+registers' clocks but moves the cost into the adder, since the data or the weights must move
+against each other on every edge.
 
 The flow's two weaknesses
 -------------------------
@@ -330,4 +375,7 @@ Not run or not read
   the tree stage and sign-off (its tree wire fell 14% while its tree's power rose 6%), so none
   went to a full layout and no tree attempt stands in the table.
 - The top's tree lift of P3 (P17-6) was not traced to its cells.
-- No attempt changed the correlator's architecture.
+- P4 was judged by sign-off's power and slack and by the bench runs and the window model above;
+  its other checks, coverage and mutants did not run. Its breakdown is summed from sign-off's
+  per-instance power, not from ``make power-causes``, whose layouts were not kept. The top's
+  tree drop with P4's partition views was not traced to its cells.

@@ -728,6 +728,21 @@ after the stage, area the instance area in um2.
      - D2K 8,338 and 20,596
      - D2K 136,016 and 419,631
      - ``r19_release_1_7.rst``
+   * - P4
+     - both, D2K
+     - the correlator's window[1] to window[16] as 16 gated slots with the weights following
+       each slot's age (RTL, D2K only), 21 spare groups, input buffers within 20 um of their
+       pins, to GDS at both levels; partition 12.422 mW, top's own 9.994 mW, block 59.682 mW
+       (+1.368 against P3); the correlator's registers fell 1.518 mW and its logic rose 2.096
+       mW; not kept
+     - D2K +0.059 (slow, partition), +0.612 (slow, top)
+     - 0
+     - D2K +0.123 (fast, partition), +0.107 (fast, top)
+     - 0
+     - 0
+     - D2K 11,400 at routing, partition
+     - not counted
+     - ``r19_release_1_7.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

@@ -108,17 +108,16 @@ Open:
 - **D2K's workload power misses its bound on the grade's work: 58.31 mW against 55.9 mW.** The
   two placement attempts raised it (59.10 and 61.10 mW, the trees growing where the cells
   moved), and the gates took 0.30 mW off. What remains is the 512-word banks' access energy and
-  the correlators' activity. A further saving would need a change of the correlator's
-  architecture (a window that stops shifting), which was not attempted.
+  the correlators' activity. A later attempt (P4) kept the correlator's window in gated slots: its
+  registers fell 1.52 mW a partition and its logic rose 2.10 mW, the block 59.68 mW, not kept.
 - The gates' clock subtrees made the top's tree later by about 0.25 ns at the clock tree stage
   and its power 0.07 mW higher (review P17-6), not traced to its cells. Insertion at the latest
   register rose from 2.393 to 2.658 ns and crossing skew from 0.276 to 0.365 ns, within their
   bounds.
-- `set_net_routing`, which the top's climbs and the last-diode stage use to hold a net to its
-  layers, is a command of the layout tool, not of OpenROAD, and stands outside `tools/`.
-- The last-diode stage's held reroute ran only in a trial with five forced partition pins, since
-  no partition pin needs a diode on D2K's layout; the strict-deck diode at u_align's
-  marker_pos[27] SCD joins on Metal3 on D2K and is not held to the partition pins' Metal2 rule;
+- No partition pin needs a diode on D2K's layout, so the last-diode stage's held reroute ran
+  only in a trial with five forced pins and in P4, where four fe_data nets held to Metal1 and
+  Metal2 still joined their diodes on Metal3 and the stage stopped; the strict-deck diode at
+  u_align's marker_pos[27] SCD joins on Metal3 on D2K and is not held to the partition pins' Metal2 rule;
   the reset climbs' stop on an odd number of inverters has no case of its own.
 - Items of release 1.6 that stand: D2K's
   scan test limits (one entry point per run, rst_n not at its minimum length, no hresetn after
