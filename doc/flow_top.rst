@@ -590,8 +590,11 @@ listed in the script. A partition pin that the router's antenna check reads over
 taken from that check's report, because the repair puts no diode on a net that leads into a
 block (section Long-delay derivative (D2K)). ``DIODE_PINS`` adds instance and pin pairs to the
 list, so that a layout on which no partition pin needs a diode can still be sent through that
-path. Each diode is placed at its pin and legalized with every routed cell held, and only the
-nets that gained one are routed again.
+path. A diode for a partition pin on Metal2 at the partition's lower or upper edge takes the
+first free site, in the six rows beyond that edge, where the pin's track crosses the diode's
+pin, so that one straight Metal2 wire can join the two. Any other diode is placed at its pin.
+Each is legalized with every routed cell held, and only the nets that gained one are routed
+again.
 
 A diode protects a partition's own wire only where it joins the partition pin below Metal3,
 since that wire is etched on Metal2 before any higher metal of the top reaches it. Each net is
@@ -614,6 +617,15 @@ on Metal3, were held and then joined on Metal2. The router left no violation, it
 found none, and the timing after the diodes moved by at most 0.008 ns (setup in shift). The trial
 ran in a copy of the build folder, whose flat hold round read the build's own final netlist and
 so left out the delay cell at ``u_ahb/st_hold[2]``.
+
+Attempt P4 of release 1.7, a partition that was not kept, needed diodes at four front-end pins.
+Placed at their pins and legalized, the diodes stood a few sites beside the pins' tracks, all
+four joined on Metal3, and held to Metal1 and Metal2 they still did, since the router made the
+step aside on Metal3. With the column placement three joined on Metal2 when routed freely. The
+fourth, ``u_chan0/fe_data[7]``, found its first free site four rows below the edge, where other
+nets' wires took the track between the diode and the pin, and held it joined on Metal4, so the
+stage stopped there as it must. The rows are searched for a free site only, not for a free
+track.
 
 .. list-table:: Partition pins forced through the last-diode stage, D2K's top
    :header-rows: 1

@@ -35,6 +35,82 @@ if {[info exists ::env(DIODE_PINS)]} {
     lappend diode_pins {*}$::env(DIODE_PINS)
 }
 
+# a free site for a partition pin's diode, in the pin's own column
+# A pin on Metal2 at the block's lower or upper edge is joined by a straight Metal2 wire when
+# the diode's pin lies on the pin's track. Placed at the pin and legalized, the diode landed a
+# few sites aside, and the router made the step on Metal3 even with the net held to Metal1 and
+# Metal2. The rows next to the edge are searched outward for a gap of the diode's width.
+proc pin_column {iterm} {
+    set instance [$iterm getInst]
+    if {![[$instance getMaster] isBlock]} {
+        return ""
+    }
+    set transform [$instance getTransform]
+    set layers {}
+    set pin_box ""
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend layers [[$box getTechLayer] getName]
+            set pin_box [$box getBox]
+            $transform apply $pin_box
+        }
+    }
+    if {[lsort -unique $layers] ne "Metal2"} {
+        return ""
+    }
+    set edge [$instance getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] == [$edge yMin]} {
+        set side below
+    } elseif {[$pin_box yMax] == [$edge yMax]} {
+        set side above
+    } else {
+        return ""
+    }
+
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $pin_x || [$box xMax] < $pin_x} {
+            continue
+        }
+        if {$side eq "below" && [$box yMax] <= [$edge yMin]} {
+            lappend rows [list [expr {[$edge yMin] - [$box yMax]}] $row]
+        } elseif {$side eq "above" && [$box yMin] >= [$edge yMax]} {
+            lappend rows [list [expr {[$box yMin] - [$edge yMax]}] $row]
+        }
+    }
+    foreach entry [lrange [lsort -integer -index 0 $rows] 0 5] {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [$row getSpacing]
+        # the track through the pin crosses the diode's pin between 0.405 and 1.05 um, with the
+        # mirrored rows taking the cell's other side
+        set orient [$row getOrient]
+        set offset [expr {$orient in {MY MXR90 R180} ? $width - 720 : 720}]
+        set x [expr {[$box xMin] + round(double($pin_x - $offset - [$box xMin]) / $site) * $site}]
+        set y [$box yMin]
+        set free 1
+        foreach other [[ord::get_db_block] getInsts] {
+            if {![$other isPlaced]} {
+                continue
+            }
+            set placed [$other getBBox]
+            if {[$placed xMin] < $x + $width && [$placed xMax] > $x && [$placed yMin] < $y + $height && [$placed yMax] > $y} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            return [list $x $y $orient]
+        }
+    }
+    return ""
+}
+
 set record [open $build/diodes.rpt w]
 set routed {}
 foreach inst [$block getInsts] {
@@ -57,7 +133,13 @@ foreach {name pin} $diode_pins {
     set net [$iterm getNet]
     set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] strict_diode_$index]
     [$diode findITerm A] connect $net
-    lassign [$iterm getAvgXY] found x y
+    set column [pin_column $iterm]
+    if {$column ne ""} {
+        lassign $column x y orient
+        $diode setOrient $orient
+    } else {
+        lassign [$iterm getAvgXY] found x y
+    }
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     dict set touched [$net getName] $net

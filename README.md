@@ -114,9 +114,10 @@ Open:
   and its power 0.07 mW higher (review P17-6), not traced to its cells. Insertion at the latest
   register rose from 2.393 to 2.658 ns and crossing skew from 0.276 to 0.365 ns, within their
   bounds.
-- No partition pin needs a diode on D2K's layout, so the last-diode stage's held reroute ran
-  only in a trial with five forced pins and in P4, where four fe_data nets held to Metal1 and
-  Metal2 still joined their diodes on Metal3 and the stage stopped; the strict-deck diode at
+- No partition pin needs a diode on D2K's layout, so the last-diode stage's partition path ran
+  only in a trial with five forced pins and in P4. In P4 all four diodes joined on Metal3, held
+  or not; with the diodes placed in the pins' columns since, three join on Metal2 and one, whose
+  track is taken by other wires, on Metal4, and the stage stops there; the strict-deck diode at
   u_align's marker_pos[27] SCD joins on Metal3 on D2K and is not held to the partition pins' Metal2 rule;
   the reset climbs' stop on an odd number of inverters has no case of its own.
 - Items of release 1.6 that stand: D2K's
