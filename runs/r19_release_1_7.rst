@@ -1,12 +1,13 @@
-P0 to P3 and R19: release 1.7, D2K's power on the grade's work
-===============================================================
+P0 to P4 and R19 to R21: release 1.7, D2K's power on the grade's work
+=====================================================================
 
 Release 1.6 met D2K's power bound of 55.9 mW with 55.42 mW, on a workload whose output and delay
 buffer worked on fewer cycles than the grade's. This record gives the workload that does at
 least the grade's work, D2K's power on it with release 1.6's layouts (P0), three attempts at the
 causes that the breakdown names (P1 to P3), the two flow weaknesses that a second reading of
 D2K's flow had found, the releases rebuilt from their commits, and the ``make signoff`` run R19
-on the result. The grade is release 1.5's throughout.
+on the result, then a fourth attempt (P4) and two ``make signoff`` runs on later commits (R20,
+R21). The grade is release 1.5's throughout.
 
 Equal work
 ----------
@@ -363,6 +364,45 @@ which also apply to the release commit: ``git apply runs/attempts/p1_density.pat
 ``p2_correlator_region.patch``) and ``make PRODUCT=d2k gds-mrc_chan views-mrc_chan
 gds-oronsay_mrc`` rebuild the attempt, and ``signoff run --only power,slack`` on both levels
 judges it. P3 is the release.
+
+R20 and R21
+-----------
+
+After P4 two commits changed the flow, not the layouts. The top's clock tree and last-diode
+stages now keep a net to its layers through ``hold_net_layers``, a procedure in ``tools/``,
+so that the layout scripts use OpenROAD's commands alone. The last-diode stage places a
+partition pin's diode in the pin's own Metal2 column (top-level layout document, Last diodes):
+on P4's top, whose four front-end pins needed diodes, three then joined on Metal2 where none
+had, and the fourth's track was taken by other wires, so the stage stopped there.
+
+Both runs are one ``make signoff`` from a clean checkout on a new machine: R20 on f822d77 (the
+hook alone, 45.5 minutes) and R21 on 160d86f (both changes, 52.8 minutes). Every step passed in
+both, 55 for the grade and 53 for D2K, with SIGNOFF PASS at all four levels. The four GDS of R21
+equal R20's byte for byte and those of commit c418bcb, whose code is R19's, rebuilt on the same
+machine, and every figure of sign-off's reports equals R19's:
+
+.. code-block:: text
+
+   signoff-mrc_chan      SIGNOFF PASS mrc_chan_g150: 29 passed
+   signoff-oronsay_mrc   SIGNOFF PASS oronsay_mrc_g150: 30 passed
+   signoff-mrc_chan      SIGNOFF PASS mrc_chan_d2k: 29 passed
+   signoff-oronsay_mrc   SIGNOFF PASS oronsay_mrc_d2k: 30 passed
+   d2k  mrc_chan_d2k     power_mw=11.988 setup_slack_ns=0.268916 hold_slack_ns=0.120157 synth_cells=6694
+   d2k  oronsay_mrc_d2k  power_mw=58.314 setup_slack_ns=0.75877 hold_slack_ns=0.103519 synth_cells=16305
+   d2k  correlation: PASS  4 tables, 1042 ends, 953 within 0.050 ns, 89 explained
+   d2k  antenna strict: worst ratio 198.74 against 200 (Ant.b_Metal3)
+   grade release-digest: PASS  30 of 30 digests equal to release/r15_gds_digest.txt (grade-digest)
+   grade release-digest: PASS  30 of 30 digests equal to release/r13_gds_digest.txt (release13, 5.0 min)
+   grade release-digest: PASS  30 of 30 digests equal to release/r14_gds_digest.txt (release14, 3.3 min)
+   grade release-digest: PASS  30 of 30 digests equal to release/r15_gds_digest.txt (release15, 2.9 min)
+   grade release-digest: PASS  60 of 60 digests equal to release/r16_gds_digest.txt (release16, 6.0 min)
+
+``signoff run --release`` on R21's layouts, in the working checkout at 160d86f with R21's build:
+SIGNOFF PASS for mrc_chan_d2k (30 checks) and oronsay_mrc_d2k (31), the lock included, with
+power 11.988 and 58.314 mW, setup +0.26892 and +0.75877 ns, hold +0.12016 and +0.10352 ns.
+``make handoff`` in R21's checkout handed off both products in 17.2 minutes with every view read
+back, the largest port difference again 0.0116 ns (D2K's top, shift, fast, fe1_data[5]), and
+the shifted-budget case failed its read-back in both products as it must.
 
 Not run or not read
 -------------------

@@ -743,6 +743,33 @@ after the stage, area the instance area in um2.
      - D2K 11,400 at routing, partition
      - not counted
      - ``r19_release_1_7.rst``
+   * - R20
+     - both, both products
+     - make signoff from a clean checkout of f822d77 (the top's per-net layer range through the
+       tools hook) on a new machine, every step passed (55 and 53, 45.5 minutes): SIGNOFF PASS
+       at all four levels, every GDS and sign-off figure equal to R19's
+     - D2K +0.269 (slow, partition), +0.759 (slow, top), flat +0.702
+     - 0
+     - D2K +0.120 (fast, partition), +0.104 (fast, top), flat +0.107
+     - 0
+     - 0
+     - D2K 8,338 and 20,596
+     - D2K 136,016 and 419,631
+     - ``r19_release_1_7.rst``
+   * - R21
+     - both, both products
+     - make signoff from a clean checkout of 160d86f (also the partition pins' diodes in their
+       pins' columns), every step passed (55 and 53, 52.8 minutes): SIGNOFF PASS at all four
+       levels, every GDS equal to R20's and every sign-off figure to R19's; --release at both
+       D2K levels and make handoff of both products on its layouts
+     - D2K +0.269 (slow, partition), +0.759 (slow, top), flat +0.702
+     - 0
+     - D2K +0.120 (fast, partition), +0.104 (fast, top), flat +0.107
+     - 0
+     - 0
+     - D2K 8,338 and 20,596
+     - D2K 136,016 and 419,631
+     - ``r19_release_1_7.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

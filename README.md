@@ -52,8 +52,15 @@ grade and 53 of D2K, every one passed, 66 minutes). On R19's layouts `signoff ru
 both D2K levels (30 and 31 checks, lock included, in the working checkout with R19's partition
 report), and `make handoff` in R19's checkout handed off both products with every view read back
 (23 read-back steps each, and the shifted-budget case failing its read-back in both).
-`signoff/pending` is empty. Later
-commits change only documents and records. The run record is `runs/r19_release_1_7.rst`.
+`signoff/pending` is empty. Two later commits change the flow and not the layouts: the top's
+stages keep a net to its layers through a procedure in `tools/`, and the last-diode stage places
+a partition pin's diode in the pin's own Metal2 column. Run R21, one `make signoff` from a clean
+checkout of commit 160d86f on a new machine, passed every step (55 and 53, 52.8 minutes) with
+SIGNOFF PASS at all four levels, all four GDS equal to those of R19's code rebuilt there and
+every sign-off figure equal to R19's; `signoff run --release` passed at both D2K levels on R21's
+layouts (30 and 31 checks) and `make handoff` in R21's checkout handed off both products with
+every view read back. Later commits change only documents and records. The run record is
+`runs/r19_release_1_7.rst`.
 
 ### Targets of release 1.7, D2K beside release 1.6 and the grade
 
@@ -102,6 +109,11 @@ Closed in release 1.7:
 - `make release16` with release 1.6's 60 digests from run R18's GDS and its failing case; the
   grade's GDS equal release 1.5's in `make grade-digest`; releases 1.3 to 1.5 rebuilt in the
   grade's `make signoff`.
+- A fourth attempt after R19 (P4), the correlator's window in gated slots, judged on routed
+  layouts of both levels and not kept (block 59.68 mW), with its patch and window model in
+  `runs/attempts/`.
+- The layout scripts use OpenROAD's commands alone, the per-net layer range coming from the hook
+  in `tools/`; a partition pin's diode is placed in the pin's own column (run R21).
 
 Open:
 
