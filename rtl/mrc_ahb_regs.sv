@@ -333,10 +333,46 @@ module mrc_ahb_regs import mrc_pkg::*; (
   assign cfg_chan_en = cfg_smp[4:1];
   assign cfg_threshold = cfg_smp[12:5];
   assign cfg_fly_limit = cfg_smp[16:13];
-  assign cfg_smooth = cfg_smp[19:17];
-  assign cfg_qshift = cfg_smp[23:20];
   assign cfg_delay = cfg_smp[24 +: 4 * POS_W];
-  assign cfg_weight_hold = cfg_smp[CFG_BITS-1];
+
+  // copy for the divided clocks
+  // The weight engine (clk_qtr) and the combiner (clk_half) take their fields from a second copy
+  // that loads only on the clk_smp edges between clk_half edges. A change on a shared edge would
+  // be taken one divided cycle early in a zero-delay simulation, where the divided clocks come
+  // from clk_smp registers.
+  logic       half_phase;
+  logic [7:0] cfg_div_next;
+  logic [7:0] cfg_div;
+  logic       clk_cfg_div;
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      half_phase <= 1'b0;
+    end else begin
+      half_phase <= !half_phase;
+    end
+  end
+
+  assign cfg_div_next = {cfg_smp[CFG_BITS-1], cfg_smp[23:20], cfg_smp[19:17]};
+
+  mrc_clock_gate u_gate_cfg_div (
+    .clk         (clk_smp),
+    .enable      ((half_phase && cfg_div != cfg_div_next) || !rst_smp_n),
+    .test_enable (scan_en),
+    .gclk        (clk_cfg_div)
+  );
+
+  always_ff @(posedge clk_cfg_div or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      cfg_div <= {CFG_DEFAULT[CFG_BITS-1], CFG_DEFAULT[23:20], CFG_DEFAULT[19:17]};
+    end else begin
+      cfg_div <= cfg_div_next;
+    end
+  end
+
+  assign cfg_smooth = cfg_div[2:0];
+  assign cfg_qshift = cfg_div[6:3];
+  assign cfg_weight_hold = cfg_div[7];
 
   // status copy, sample side
   logic                   st_req;
@@ -361,7 +397,19 @@ module mrc_ahb_regs import mrc_pkg::*; (
     .q     (st_ack_smp)
   );
 
-  assign st_start = st_pending && st_req == st_ack_smp;
+  // No copy starts while rst_copy_n is low or on the first edge after it, so st_hold keeps the
+  // last whole copy through a reset of the sample logic and the hclk side can still take it.
+  logic st_run;
+
+  always_ff @(posedge clk_smp or negedge rst_copy_n) begin
+    if (!rst_copy_n) begin
+      st_run <= 1'b0;
+    end else begin
+      st_run <= 1'b1;
+    end
+  end
+
+  assign st_start = st_run && st_pending && st_req == st_ack_smp;
 
   assign st_timeout = st_timer == 10'(STATUS_TIMEOUT);
 
@@ -488,6 +536,8 @@ module mrc_ahb_regs import mrc_pkg::*; (
   // holding registers stay still while their handshake is busy
   a_cfg_hold_stable : assert property (@(posedge hclk) disable iff (hresetn !== 1'b1 || !hresetn_seen) cfg_req != cfg_ack_hclk |=> $stable(cfg_hold));
 
-  a_st_hold_stable : assert property (@(posedge clk_smp) disable iff (rst_copy_n !== 1'b1 || !rst_copy_n_seen) st_req != st_ack_smp |=> $stable(st_hold));
+  a_cfg_div_between_half_edges : assert property (@(posedge clk_smp) disable iff (rst_smp_n !== 1'b1 || !rst_copy_n_seen) !half_phase |=> $stable(cfg_div));
+
+  a_st_hold_stable : assert property (@(posedge clk_smp) disable iff (!rst_copy_n_seen) !(st_start && rst_copy_n === 1'b1) |=> st_hold === $past(st_hold));
 
 endmodule

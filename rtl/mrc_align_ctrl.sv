@@ -57,6 +57,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
   localparam int DIST_W = POS_W + 2;
   localparam int OFFSET_W = POS_W + 2;
   localparam int TIME_W = POS_W + 3;
+  localparam int CENTRE_W = 11;
 
   // The decision is due 64 symbols before the read start. It is registered, so its
   // threshold on the timeline is one cycle (two symbols) earlier.
@@ -112,6 +113,13 @@ module mrc_align_ctrl import mrc_pkg::*; (
   logic [DIST_W-1:0]          establish_dist [4];
   logic [POS_W-1:0]           establish_delay [4];
   logic [3:0]                 establish_request;
+
+  // pairing centre
+  logic                       centre_open;
+  logic signed [CENTRE_W-1:0] centre;
+  logic [3:0]                 centre_candidate;
+  logic [3:0]                 recentre;
+  logic signed [CENTRE_W-1:0] centre_fold [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_chan
 
@@ -277,14 +285,18 @@ module mrc_align_ctrl import mrc_pkg::*; (
 
     logic request_valid;
     logic request_accept;
+    logic request_centre;
 
+    // request_centre marks an accepted marker that may set the pairing centre again
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         request_valid <= 1'b0;
         request_accept <= 1'b0;
+        request_centre <= 1'b0;
       end else begin
         request_valid <= track_step;
         request_accept <= chan_on[k] && match;
+        request_centre <= chan_on[k] && match && centre_open;
       end
     end
 
@@ -293,6 +305,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
     logic [POS_W-1:0]  age_now;
     logic              aged_valid;
     logic              aged_accept;
+    logic              aged_centre;
     logic [POS_W-1:0]  aged_pos;
     logic [AGE_W-1:0]  aged_age;
     logic [DIST_W-1:0] distance;
@@ -321,10 +334,12 @@ module mrc_align_ctrl import mrc_pkg::*; (
     always_ff @(posedge clk_request or negedge rst_n) begin
       if (!rst_n) begin
         aged_accept <= 1'b0;
+        aged_centre <= 1'b0;
         aged_pos <= '0;
         aged_age <= '0;
       end else begin
         aged_accept <= request_accept;
+        aged_centre <= request_centre;
         aged_pos <= request_pos;
         aged_age <= {1'b0, age_now} + AGE_W'(4);
       end
@@ -341,6 +356,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
     logic              stamp_valid;
     logic              clk_aged;
     logic              stamp_accept;
+    logic              stamp_centre;
     logic [POS_W-1:0]  stamp_pos;
     logic [AGE_W-1:0]  stamp_age;
     logic [DIST_W-1:0] stamp_dist;
@@ -363,11 +379,13 @@ module mrc_align_ctrl import mrc_pkg::*; (
     always_ff @(posedge clk_aged or negedge rst_n) begin
       if (!rst_n) begin
         stamp_accept <= 1'b0;
+        stamp_centre <= 1'b0;
         stamp_pos <= '0;
         stamp_age <= '0;
         stamp_dist <= '0;
       end else begin
         stamp_accept <= aged_accept;
+        stamp_centre <= aged_centre;
         stamp_pos <= aged_pos;
         stamp_age <= aged_age;
         stamp_dist <= distance;
@@ -376,6 +394,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
 
     logic                     pair_valid;
     logic                     pair_accept;
+    logic                     pair_centre;
     logic [POS_W-1:0]         pair_pos;
     logic                     pair_shifted;
     logic signed [TIME_W-1:0] pair_frame_dist;
@@ -402,12 +421,14 @@ module mrc_align_ctrl import mrc_pkg::*; (
     always_ff @(posedge clk_stamp or negedge rst_n) begin
       if (!rst_n) begin
         pair_accept <= 1'b0;
+        pair_centre <= 1'b0;
         pair_pos <= '0;
         pair_shifted <= 1'b0;
         pair_frame_dist <= '0;
         pair_origin_dist <= '0;
       end else begin
         pair_accept <= stamp_accept;
+        pair_centre <= stamp_centre;
         pair_pos <= stamp_pos;
         pair_shifted <= decide;
         pair_frame_dist <= timeline - signed'({1'b0, stamp_dist});
@@ -416,7 +437,12 @@ module mrc_align_ctrl import mrc_pkg::*; (
     end
 
     // pairing to the nearest frame
+    // x_centred is x less the pairing centre. A marker that sets the centre again is classed on
+    // x itself and folds x into the new centre.
 
+    logic signed [TIME_W:0]     x_centred;
+    logic                       x_in_range;
+    logic signed [TIME_W:0]     fold_wide;
     logic signed [2:0]          frame_class;
     logic                       class_valid;
     logic signed [TIME_W-1:0]   offset_wide;
@@ -428,33 +454,45 @@ module mrc_align_ctrl import mrc_pkg::*; (
 
     // The classes reach one frame past the last stored one, because pair_frame_dist counts from
     // the frame that was pending before a decision in this cycle or the one before.
+    assign x_in_range = pair_frame_dist >= TIME_W'(D2K ? -2640 : -1584) && pair_frame_dist < TIME_W'(D2K ? 3696 : 2640);
+    assign centre_candidate[k] = pair_valid && pair_accept && pair_centre && centre_open && in_lock[k] && x_in_range;
+    assign x_centred = recentre[k] ? (TIME_W+1)'(pair_frame_dist) : (TIME_W+1)'(pair_frame_dist) - (TIME_W+1)'(centre);
+
     always_comb begin
       class_valid = 1'b1;
       frame_class = 3'sd0;
       offset_wide = pair_origin_dist;
-      if (pair_frame_dist < TIME_W'(D2K ? -2640 : -1584)) begin
+      fold_wide = x_centred;
+      if (x_centred < (TIME_W+1)'(D2K ? -2640 : -1584)) begin
         class_valid = 1'b0;
-      end else if (D2K && pair_frame_dist < TIME_W'(-1584)) begin
+      end else if (D2K && x_centred < (TIME_W+1)'(-1584)) begin
         frame_class = -3'sd2;
         offset_wide = pair_origin_dist + TIME_W'(2112);
-      end else if (pair_frame_dist < TIME_W'(-528)) begin
+        fold_wide = x_centred + (TIME_W+1)'(2112);
+      end else if (x_centred < (TIME_W+1)'(-528)) begin
         frame_class = -3'sd1;
         offset_wide = pair_origin_dist + TIME_W'(1056);
-      end else if (pair_frame_dist < TIME_W'(528)) begin
+        fold_wide = x_centred + (TIME_W+1)'(1056);
+      end else if (x_centred < (TIME_W+1)'(528)) begin
         frame_class = 3'sd0;
-      end else if (pair_frame_dist < TIME_W'(1584)) begin
+      end else if (x_centred < (TIME_W+1)'(1584)) begin
         frame_class = 3'sd1;
         offset_wide = pair_origin_dist - TIME_W'(1056);
-      end else if (pair_frame_dist < TIME_W'(2640)) begin
+        fold_wide = x_centred - (TIME_W+1)'(1056);
+      end else if (x_centred < (TIME_W+1)'(2640)) begin
         frame_class = 3'sd2;
         offset_wide = pair_origin_dist - TIME_W'(2112);
-      end else if (D2K && pair_frame_dist < TIME_W'(3696)) begin
+        fold_wide = x_centred - (TIME_W+1)'(2112);
+      end else if (D2K && x_centred < (TIME_W+1)'(3696)) begin
         frame_class = 3'sd3;
         offset_wide = pair_origin_dist - TIME_W'(3168);
+        fold_wide = x_centred - (TIME_W+1)'(3168);
       end else begin
         class_valid = 1'b0;
       end
     end
+
+    assign centre_fold[k] = fold_wide[CENTRE_W-1:0];
 
     // frame_rel counts from the frame that is pending after this edge
     assign offset = offset_wide[OFFSET_W-1:0];
@@ -562,6 +600,9 @@ module mrc_align_ctrl import mrc_pkg::*; (
     end
 
     // statistics event, held one whole clk_qtr cycle
+    // The valid rises two edges after a clk_qtr edge, so that only the clk_qtr edge in its middle
+    // samples it. Raised on a clk_qtr edge, it would be taken on that same edge in a zero-delay
+    // simulation, where clk_qtr comes from a clk_smp register.
 
     logic stats_pending;
     logic stats_store;
@@ -576,13 +617,13 @@ module mrc_align_ctrl import mrc_pkg::*; (
       end else begin
         if (stats_store) begin
           stats_pending <= 1'b1;
-        end else if (stats_pending && qtr_phase == 2'd0) begin
+        end else if (stats_pending && qtr_phase == 2'd2) begin
           stats_pending <= 1'b0;
         end
         if (ws_valid[k]) begin
-          ws_valid[k] <= qtr_phase != 2'd0;
+          ws_valid[k] <= qtr_phase != 2'd2;
         end else begin
-          ws_valid[k] <= stats_pending && qtr_phase == 2'd0;
+          ws_valid[k] <= stats_pending && qtr_phase == 2'd2;
         end
       end
     end
@@ -604,8 +645,8 @@ module mrc_align_ctrl import mrc_pkg::*; (
 
     assign lock_state[2*k +: 2] = state[k];
 
-    ws_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(ws_valid[k]) |-> qtr_phase == 2'd1);
-    ws_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) ws_valid[k] && qtr_phase == 2'd0 |=> !ws_valid[k]);
+    ws_valid_between_qtr_edges: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(ws_valid[k]) |-> qtr_phase == 2'd3);
+    ws_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) ws_valid[k] && qtr_phase == 2'd2 |=> !ws_valid[k]);
     ws_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) ws_valid[k] |-> $stable({ws_slot[SLOT_W*k +: SLOT_W], ws_corr[13*k +: 13], ws_var[25*k +: 25]}));
 
   end
@@ -666,6 +707,63 @@ module mrc_align_ctrl import mrc_pkg::*; (
       end else if (busy != 3'd0) begin
         busy <= busy - 3'd1;
       end
+    end
+  end
+
+  // pairing centre
+  // The centre is 0 when the timeline is established, and the establishing channel holds it.
+  // Once that channel has been out of lock, the next accepted marker of a channel in lock that
+  // is paired sets it again, so that a false lock of the first channel cannot leave the others
+  // paired on different frames. The lowest channel wins among markers paired on one cycle.
+  logic [1:0] centre_channel;
+  logic       centre_lost;
+  logic [1:0] recentre_index;
+  logic       timeline_stop;
+  logic       clk_centre;
+
+  assign centre_open = running && (centre_lost || !in_lock[centre_channel]);
+  assign timeline_stop = running && decide && !(|in_lock);
+
+  always_comb begin
+    recentre = '0;
+    recentre_index = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (centre_candidate[k]) begin
+        recentre = 4'(1 << k);
+        recentre_index = 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_lost <= 1'b0;
+    end else if (establish || timeline_stop || (|recentre)) begin
+      centre_lost <= 1'b0;
+    end else if (running && !in_lock[centre_channel]) begin
+      centre_lost <= 1'b1;
+    end
+  end
+
+  mrc_clock_gate u_gate_centre (
+    .clk         (clk_smp),
+    .enable      (establish || timeline_stop || (|recentre) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_centre)
+  );
+
+  always_ff @(posedge clk_centre or negedge rst_n) begin
+    if (!rst_n) begin
+      centre <= '0;
+      centre_channel <= '0;
+    end else if (establish) begin
+      centre <= '0;
+      centre_channel <= establish_index;
+    end else if (timeline_stop) begin
+      centre <= '0;
+    end else begin
+      centre <= centre_fold[recentre_index];
+      centre_channel <= recentre_index;
     end
   end
 
@@ -852,43 +950,37 @@ module mrc_align_ctrl import mrc_pkg::*; (
     assign clk_latest = clk_smp;
   end
 
-  // held-back decisions in D2K
+  // held-back decisions
   // A decision is held back when the timeline had reached the threshold at least one cycle
   // before the one that sets the decision register, because of the spacing of decisions or a
-  // threshold that a drop has lowered. D2K drops the frame so that no read starts late, and
-  // keeps R_run and, unless no channel is in lock, the late flags for the next decision.
-  if (D2K) begin : g_held
-    logic decide_held;
+  // threshold that a drop has lowered. Its frame is dropped so that no read starts late, and
+  // R_run and, unless no channel is in lock, the late flags are kept for the next decision.
+  logic decide_held;
 
-    always_ff @(posedge clk_smp or negedge rst_n) begin
-      if (!rst_n) begin
-        decide_held <= 1'b0;
-      end else begin
-        decide_held <= timeline >= threshold_wide + TIME_W'(2);
-      end
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_held <= 1'b0;
+    end else begin
+      decide_held <= timeline >= threshold_wide + TIME_W'(2);
     end
+  end
 
-    assign late_keep = decide_held && (|in_lock);
+  assign late_keep = decide_held && (|in_lock);
 
-    always_ff @(posedge clk_decide or negedge rst_n) begin
-      if (!rst_n) begin
-        snap_held <= 1'b0;
-      end else begin
-        snap_held <= decide_held;
-      end
+  always_ff @(posedge clk_decide or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_held <= 1'b0;
+    end else begin
+      snap_held <= decide_held;
     end
+  end
 
-    always_ff @(posedge clk_smp or negedge rst_n) begin
-      if (!rst_n) begin
-        frame_held <= 1'b0;
-      end else begin
-        frame_held <= apply_step[2] && !snap_idle && snap_held;
-      end
+  always_ff @(posedge clk_smp or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_held <= 1'b0;
+    end else begin
+      frame_held <= apply_step[2] && !snap_idle && snap_held;
     end
-  end else begin : g_held_never
-    assign late_keep = 1'b0;
-    assign snap_held = 1'b0;
-    assign frame_held = 1'b0;
   end
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
@@ -1001,13 +1093,13 @@ module mrc_align_ctrl import mrc_pkg::*; (
       rd_start <= read_armed && read_timer <= 6'd1;
       if (frame_read) begin
         commit_pending <= 1'b1;
-      end else if (commit_pending && qtr_phase == 2'd0) begin
+      end else if (commit_pending && qtr_phase == 2'd2) begin
         commit_pending <= 1'b0;
       end
       if (wc_valid) begin
-        wc_valid <= qtr_phase != 2'd0;
+        wc_valid <= qtr_phase != 2'd2;
       end else begin
-        wc_valid <= commit_pending && qtr_phase == 2'd0;
+        wc_valid <= commit_pending && qtr_phase == 2'd2;
       end
     end
   end
@@ -1050,9 +1142,10 @@ module mrc_align_ctrl import mrc_pkg::*; (
   rd_start_ends: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) rd_start && $past(rd_start) |=> !rd_start);
   wt_load_one_cycle: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) wt_load |=> !wt_load);
   wt_load_before_read: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(rd_start) |-> $past(wt_load, 8));
-  wc_valid_on_qtr_edge: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(wc_valid) |-> qtr_phase == 2'd1);
-  wc_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) wc_valid && qtr_phase == 2'd0 |=> !wc_valid);
+  wc_valid_between_qtr_edges: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) $rose(wc_valid) |-> qtr_phase == 2'd3);
+  wc_valid_one_qtr: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) wc_valid && qtr_phase == 2'd2 |=> !wc_valid);
   wc_fields_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) wc_valid |-> $stable({wc_slot, wc_lock, wc_accept}));
+  centre_in_range: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) centre >= -CENTRE_W'(528) && centre < CENTRE_W'(528));
   rd_pos_held: assert property (@(posedge clk_smp) disable iff (rst_n !== 1'b1 || !rst_n_seen) rd_start |-> $stable(rd_pos));
 
 endmodule

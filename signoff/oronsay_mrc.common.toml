@@ -56,7 +56,7 @@ reason = "the configuration holding register changes only while the handshake is
 scheme = "qualified"
 from = ["u_ahb.st_hold"]
 to = ["u_ahb.status_regs"]
-reason = "the status holding register changes only while the handshake is idle, and hclk loads it when the synchronised request changes"
+reason = "the status holding register loads only when the sample side starts a copy, which it does only while the handshake is idle and never while rst_n is low or on the first clk_smp edge after it, so it is stable whenever hclk loads it on a change of the synchronised request"
 
 [[crossing]]
 scheme = "reset"

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Copy of the alignment controller whose held-back decisions are never marked held, so that
-they are read or dropped by the grade's rows, and a file list of the D2K bench that names the
-copy."""
+they are read or dropped by the rows of a decision on time, and a file list of the D2K bench
+that names the copy."""
 import pathlib
 import sys
 
 SOURCE = "rtl/mrc_align_ctrl.sv"
-HELD = ("        decide_held <= timeline >= threshold_wide + TIME_W'(2);\n", "        decide_held <= 1'b0;\n")
+HELD = ("      decide_held <= timeline >= threshold_wide + TIME_W'(2);\n", "      decide_held <= 1'b0;\n")
 
 file_list, out_dir = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
 rtl = pathlib.Path(SOURCE).read_text()
