@@ -105,7 +105,9 @@ elsewhere must deliver too. hclk is not balanced with the sample clocks.
 
 hclk (20 ns) enters on the west edge and is asynchronous to clk_smp. Every crossing between
 hclk and the sample clocks goes through two-register synchronizers and handshakes inside the
-block, so the chip needs no relation between the two clocks.
+block, so the chip needs no relation between the two clocks. hclk may stop between transfers
+while neither reset is asserted. The copies then wait, so the sample side keeps its
+configuration, and a status read after the stop can be as old as the stop.
 
 Decoder interface
 -----------------

@@ -76,7 +76,9 @@ drives 10 fF. Budgets count from the mean clock arrival at the registers.
      - 1
      -
      - west
-     - 20 ns AHB-Lite clock, asynchronous to the sample clocks
+     - 20 ns AHB-Lite clock, asynchronous to the sample clocks. It may stop between transfers
+       while neither reset is asserted, and a status read after the stop can then be as old as
+       the stop
    * - hresetn
      - in
      - 1
@@ -191,7 +193,7 @@ offsets return 0, and writes to read-only or unmapped offsets are ignored.
      - FRAMES_DROPPED
      - RO
      - 0
-     - frames dropped at a change of the read offset
+     - frames dropped at a change of the read offset or at a held-back decision
    * - 0x10C
      - BLOCKS_DROPPED
      - RO
@@ -243,13 +245,14 @@ Where requests meet
      - The copy in flight carries the older value. A second copy follows it with the new one.
    * - An AHB access while rst_n is low
      - Taken with no wait state. Writes land in hclk and are copied when rst_n ends. Status
-       reads return the last copy, with STATUS bit 0 set.
+       reads return the last whole copy taken before rst_n, with STATUS bit 0 set, until the
+       copy that follows rst_n.
    * - An AHB transfer in the first hclk cycle after hresetn rises
      - Taken.
-   * - A commit on the clk_qtr edge on which the copied weight hold bit changes
-     - The engine reads the bit as it stands before that edge: a commit taken on the edge on
-       which the bit rises is taken whole, and a commit on the edge on which it falls is
-       dropped whole. No commit is ever taken in part.
+   * - A commit near a change of the copied weight hold bit
+     - The engine takes a commit on one clk_qtr edge C and reads the hold bit as the sample
+       side's copy held it at clk_smp edge C - 2. The engine's own copy of the bit changes only
+       between clk_half edges, so a commit is taken whole or dropped whole, never in part.
    * - A CTRL write that sets weight hold while a copy is in flight, or on the edge that starts
        one
      - The bit reaches the engine with the second copy. Commits until it lands are taken.
@@ -388,15 +391,8 @@ ports, registers and unit rules with these differences, and none other:
      - p and p + 1; p - 1
      - p, p + 1 and p + 2; p - 1 and p - 2
    * - pairing classes formed (from the pending frame before a decision on the same cycle)
-     - x between -1,584 and +2,640
-     - x between -2,640 and +3,696
-   * - decision held back by the spacing of decisions
-     - taken in the first allowed cycle, read timed from it
-     - with a channel in lock: frame dropped and counted, slot cleared, R_run and late flags
-       kept; with none: timeline idle, not counted
-   * - frames_dropped (FRAMES_DROPPED)
-     - frames dropped at a change of the read offset
-     - also frames of held-back decisions
+     - x - c between -1,584 and +2,640
+     - x - c between -2,640 and +3,696
    * - a marker that pairs with a frame already decided
      - discarded; the channel takes part from the next frame
      - p - 1 or p - 2: late flag set, its offset joins the next decision, which drops a frame
@@ -408,10 +404,6 @@ ports, registers and unit rules with these differences, and none other:
    * - delay buffer bank wrapper
      - mrc_sram_2p around RM_IHPSG13_2P_256x32_c2_bm_bist
      - mrc_sram_2p around RM_IHPSG13_2P_512x32_c2_bm_bist, same instance names
-   * - weight latency
-     - 46.25 to 46.5 clk_qtr cycles, at most 5 cycles more after a held-back decision
-     - 46.25 to 46.5 clk_qtr cycles for every frame read, whose reads start at least 528
-       clk_smp cycles apart
 
 A marker that pairs with the pending frame or the two after it is stored in slot f mod 3. A
 marker of frame p - 1 or p - 2 sets its channel's late flag with its r_k; where a channel has

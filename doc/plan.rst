@@ -96,8 +96,8 @@ nearest the planned size. It is 2. With the clock gates of release 1.1 the parti
 synthesizes to 6,492 cells at two lags and 6,372 at one (``make synth-mrc_chan-one-lag``),
 and neither value comes near the plan's 16,000. With 2, every symbol position is tested in every cycle. With 1, one
 of the two symbol phases is tested, the tested phase changes once per frame while no marker is
-found and stays on a phase where one was found, so acquisition takes up to two markers and
-lock one more.
+found and stays on a phase where one was found, so acquisition takes up to two markers when
+no event of the other phase comes first, and lock one more.
 
 Channel partition
 -----------------
@@ -177,8 +177,12 @@ in symbols, from a common origin), which must lie within 256 symbols of the chan
 delay. The controller keeps a frame timeline, a count of symbols modulo 8 frames. The first
 channel that locks establishes it, so that its marker minus its coarse delay falls on a frame
 origin. Every later marker, accepted or predicted, is paired with the frame whose origin lies
-nearest to its position minus its channel's coarse delay. Pairing depends neither on which
-channel locks first nor on any single channel being present.
+nearest to its position minus its channel's coarse delay, counted from a pairing centre. The
+centre is 0 when the timeline is established. A payload can hold the marker pattern at one
+offset in consecutive frames, so the first channel to lock may be locked falsely. Once the
+channel that set the centre has been out of lock, the next accepted marker of a channel in lock
+sets it again, to that marker's distance from its nearest frame origin. Pairing depends neither
+on which channel locks first nor on any single channel being present.
 
 The controller keeps two frame slots, so that one frame is collected while the previous one
 counts down to its read. For each frame it stores, per channel, the marker's position, its
@@ -362,12 +366,15 @@ In the ``func`` mode scan_mode and scan_en are 0. Scan is described under Test c
      - Rule
    * - clk_smp
      - clk_half
-     - sample packing, read start and position, weight register to its copy, status sampling
-     - timed at the ratio (6.667 ns), events held for a whole clk_half cycle
+     - sample packing, read start and position, weight register to its copy, QSHIFT, status
+       sampling
+     - timed at the ratio (6.667 ns), values changed only between clk_half edges and events
+       held for a whole clk_half cycle
    * - clk_smp
      - clk_qtr
-     - statistics, frame decisions
-     - timed at the ratio, events held for a whole clk_qtr cycle
+     - statistics, frame decisions, SMOOTH and weight hold
+     - timed at the ratio, values changed only between clk_qtr edges and events held for a
+       whole clk_qtr cycle
    * - clk_qtr
      - clk_smp
      - weights into the four partitions
@@ -772,9 +779,8 @@ its power-up value. wt_load and rd_start therefore reach their gates through one
 reset, and the peak rule reaches u_gate_select through one too, since it is 0 throughout a
 reset.
 
-Some banks keep their enable mux. The weight engine's commit fields load on wc_valid, which
-comes from clk_smp and changes on a clk_qtr edge, so a gate there would race the divided clock
-at its latch. The AHB address register and the decoder port registers load on enables formed
+Some banks keep their enable mux. The weight engine's commit fields load on wc_valid through
+a mux. The AHB address register and the decoder port registers load on enables formed
 from input ports. The delay buffer's read counters load in 256 of every 264 cycles, and the
 output buffer's readable limit loads on every other cycle of a block, as does its hold word,
 which keeps its mux in the grade alone.
@@ -1537,8 +1543,8 @@ D2K is a derivative of the 150 MHz grade that aligns channels whose delays sprea
 2,048 symbols, twice the grade's 1,024. Frame, marker, acquisition, lock, weighting,
 combining, output and registers behave as in the grade except where this section moves them.
 Clocks, modes, ports other than the position buses, uncertainty and the grade's targets are
-unchanged, and the partition's port budgets are derived again from the derivative's own tops. Its levels are ``oronsay_mrc_d2k`` and ``mrc_chan_d2k``; the
-grade's levels ``oronsay_mrc_g150`` and ``mrc_chan_g150`` stay as released. One set of
+unchanged, and the partition's port budgets are derived again from the derivative's own tops. Its levels are ``oronsay_mrc_d2k`` and ``mrc_chan_d2k``, and the
+grade's are ``oronsay_mrc_g150`` and ``mrc_chan_g150``. One set of
 sources builds both products: the design files name the define ``MRC_D2K`` for D2K, which
 selects the derivative's parameter values in the package ``mrc_pkg``, and every unit takes
 its widths and slot count from those parameters. The module and instance names are those of
@@ -1578,10 +1584,9 @@ the grade in both products, so the constraints and scripts serve both.
      - paired with the frame before the pending one
      - paired with either of the two frames before the pending one
    * - drop rules
-     - a change of the read offset drops the frame decided
-     - as the grade, and every frame whose read would start less than 264 clk_half cycles
-       after the last read start is dropped and counted: these are exactly the frames whose
-       decision the spacing holds back, so no decision is held back into a read
+     - a change of the read offset drops the frame decided, and a decision that the spacing
+       holds back drops its frame
+     - as the grade
    * - output buffer, other units
      - as released
      - unchanged in function, with five more banks of the alignment controller and the output
@@ -1615,7 +1620,7 @@ Pairing and frame slots
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Pairing is unchanged: a marker at time stamp T_m of channel k belongs to frame
-f = round((T_m - D_k) / 1056) and has offset r_k = T_m - 1056 f. The spread decides how many
+f = round((T_m - D_k - c) / 1056), with the pairing centre c, and has offset r_k = T_m - 1056 f. The spread decides how many
 frames are in flight. The pending frame p is decided when the timeline reaches
 1056 p + R_run - 64, where R_run is the latest offset in use plus L_ALIGN = 384. An early
 channel whose offset is up to 2,048 symbols below the latest delivers the marker of frame
@@ -1644,9 +1649,9 @@ When the latest channel leaves lock, the decision that finds it gone drops its f
 lowers R_run. At the grade's spread the next frame's decision is still ahead. At 2,048 symbols
 it is not: with channels at offsets 0 and 2,048, frame f is read at 1056 f + 2,432, the
 decision of frame f + 1 at 1056 f + 3,424 drops it and sets R_run to 384, and frame f + 2's
-threshold, 1056 f + 2,432, has passed. The grade would take that decision late and start its
-read 54 symbols before the block of frame f + 3 would start, with weights 171 clk_qtr cycles
-after its latest marker. D2K adds one rule at the decision:
+threshold, 1056 f + 2,432, has passed. Taken late, that decision would start its read 54 symbols
+before the block of frame f + 3 would start, with weights 171 clk_qtr cycles after its latest
+marker. Both products therefore have one rule at the decision:
 
 * A decision that the spacing of decisions (at least 6 clk_smp edges apart) holds back first
   applies the grade's row for no channel in lock, which makes the timeline idle and is not
@@ -1665,15 +1670,17 @@ A fall of the read offset by Delta symbols drops one frame for Delta up to 1,044
 Delta from 1,046 to 2,048; at 1,045 the count depends on the parity of the timeline at the
 decision. Outside the spread, from a fall of about 2,090 symbols, three frames are dropped. No
 read is then cut short, every read starts on time, and the weight latency (46.25 to 46.5
-clk_qtr cycles) holds for every frame read. In the grade, whose falls stay under 1,024 symbols,
-no decision inside the specified spread is held back, and the grade keeps its released rule.
+clk_qtr cycles) holds for every frame read. Within the grade's spread the read offset falls by
+at most about 1,040 symbols, but a channel locked on a false position carries an offset outside
+the spread, and its loss of lock lowers R_run by up to about 1,230 symbols. The rule keeps those
+reads whole and on time in the grade too.
 
-Three rules of the grade read differently in D2K. A changed D_k moves a marker by a frame when
-the change exceeds its rounding margin, which can now lower R_run by more than 1,045 symbols and
-cost two dropped frames. A marker of frame p - 1 or p - 2 is not stored: its offset joins the
-next decision, which drops a frame when it raises the read offset, and the channel takes part
-from the frame after (interface specification, Where requests meet). frames_dropped also counts
-the frames of held-back decisions.
+In both products a changed D_k moves a marker by a frame when the change exceeds its rounding
+margin, which can lower R_run by more than 1,045 symbols and cost two frames, of which
+frames_dropped may count only one. In D2K a marker of frame p - 1 or p - 2 is not stored: its
+offset joins the next decision, which drops a frame when it raises the read offset, and the
+channel takes part from the frame after (interface specification, Where requests meet).
+frames_dropped also counts the frames of held-back decisions.
 
 Channels beyond the spread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

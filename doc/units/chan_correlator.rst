@@ -89,7 +89,8 @@ pair i+1 for the peak rule.
    * - e(i+5)
      - peak decision, C, E and position of the peak position (select_*)
    * - e(i+6)
-     - threshold test, peak_valid, peak_pos, peak_corr, peak_energy
+     - threshold test, peak_valid, peak_pos, peak_corr, peak_energy, with T as cfg_threshold
+       stood at the partition's pins before edge e(i+5)
    * - e(i+7)
      - S, mk_valid, mk_pos, st_corr, st_var
 

@@ -42,7 +42,8 @@ There is no reference channel. A channel k is enabled while cfg_enable and cfg_c
 are both 1.
 
 Pairing is correct when every channel's actual delay from the common origin is within 256
-symbols of its D_k and the spread of the actual delays is at most 1,024 symbols.
+symbols of its D_k and the spread of the actual delays is at most 1,024 symbols, once every
+channel in lock is locked on its own marker.
 
 Lock states
 ^^^^^^^^^^^
@@ -124,14 +125,31 @@ read offset R_run is set to D_k + L_ALIGN, with L_ALIGN = 384 symbols. If two ch
 such a marker on the same cycle, the lower channel number establishes the timeline and the
 other marker is paired against it.
 
+Pairing rounds each marker to the frame nearest to the pairing centre c, which is 0 when the
+timeline is established. The establishing channel holds the centre. A marker pattern in the
+payload can correlate above THRESH at one offset in consecutive frames, so the first channel to
+lock may be locked on a false position, and the rounding margin of the other channels then no
+longer holds. Once the channel that holds the centre has been out of lock, the centre is open,
+and the next accepted marker of a channel in lock sets it again (Pairing). The timeline, the
+frame numbers and R_run do not move with it, so no read is cut short or moved.
+
 Pairing
 ^^^^^^^
 
 Every accepted or predicted marker of a channel k is paired three cycles after its state
 change. For an accepted marker whose mk_valid rose at edge E, the pairing cycle starts at edge
-E+5 and the result is stored at edge E+6. With x = T_m - D_k, the marker belongs to frame f = round(x / 1056), where a phase
-of 528 or more rounds up. Its offset is r_k = T_m - 1056 f, the position of the marker from
-its frame's origin.
+E+5 and the result is stored at edge E+6. With x = T_m - D_k, the marker belongs to frame
+f = round((x - c) / 1056), where a phase of 528 or more rounds up. Its offset is
+r_k = T_m - 1056 f, the position of the marker from its frame's origin.
+
+An accepted marker sets the centre again when the centre is open in the cycle in which the
+marker matches, and is still open in its pairing cycle, its channel is in lock and x lies in
+the pairing window (-1,584 <= x < 2,640, in D2K -2,640 <= x < 3,696). It is paired on x itself,
+f = round(x / 1056), and sets c = x - 1056 f, so -528 <= c < 528, and its channel then holds the
+centre. Of several such markers paired on one cycle, the lowest channel's sets the centre and
+the others are paired with the centre as it stood. A channel that then falls in another frame
+is handled like any other: its marker is late or its offset changes, and the next decision
+drops a frame and moves R_run.
 
 Let p be the pending frame after any decision taken on the same cycle (see below). Then:
 
@@ -143,20 +161,23 @@ Let p be the pending frame after any decision taken on the same cycle (see below
   late flag is set with r_k. No statistics are sent.
 * Any other frame: the marker is discarded.
 
-Markers are discarded while the timeline is idle, except the one that establishes it.
+Markers are discarded while the timeline is idle, except the one that establishes it. When
+the timeline goes idle, c returns to 0.
 
 Decisions
 ^^^^^^^^^
 
 Frame f = p is decided in the first cycle in which T >= 1056 f + R_run - 64. A decision
-is never taken within 5 cycles of the previous one. A decision that this holds back is
-taken in the first allowed cycle, and its read is timed from that cycle. This happens only
-after a drop that moves the read start more than about 1,040 symbols earlier.
+is never taken within 5 cycles of the previous one. A decision is held back when the timeline
+had already reached the threshold at least one cycle before the cycle that sets the decision
+register, that is when the timeline was at threshold + 2 or more in that cycle. The spacing
+of decisions holds one back, and so does a drop that lowers the threshold below the timeline.
 
-In the decision cycle the unit takes, for every channel, its lock state, its entry of slot
-f mod 2 and its late flag. Then it clears that slot and all late flags, and p becomes f + 1.
-A marker paired on the decision cycle itself is counted after the decision. Where it is
-stored into the slot being cleared (frame f + 2), the store takes effect.
+The decision cycle starts at edge cd. The decision takes the lock states, slot entries and
+late flags as they stand after edge cd, and a marker whose pairing cycle starts at cd, or a
+state change on edge cd + 1, counts after it. It then clears slot f mod 2 and all late flags,
+and p becomes f + 1. Where a marker paired on the decision cycle is stored into the slot being
+cleared (frame f + 2), the store takes effect.
 
 Let P be the channels in lock with present = 1, and Q the channels in lock with present = 1
 or the late flag set. The candidate offset of a channel in Q is the larger of its stored r_k
@@ -178,15 +199,35 @@ and its late r_k, where it has both.
    * - otherwise
      - frame read, frames_read + 1
 
+A held-back decision has these outcomes instead, so that no read starts late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, in this order
+     - Outcome
+   * - no channel in lock
+     - the timeline goes idle, both slots and all late flags are cleared; not counted
+   * - otherwise
+     - frame dropped, frames_dropped + 1, slot f mod 2 cleared, R_run and the late flags kept
+
+A held-back decision's frame sends no read and no commit, whatever its read offset. A late
+flag that is set before it therefore joins the next decision.
+
 The read offset therefore changes only at a dropped frame, and while it is unchanged the
 reads are exactly 264 clk_half cycles apart. The next decision is at
-1056 (f + 1) + R_run - 64 with the new R_run.
+1056 (f + 1) + R_run - 64 with the new R_run. A fall of the read offset by Delta symbols drops
+one frame for Delta up to 1,044 and two for Delta from 1,046 upwards. The decision after the
+drop sees the lowered threshold from edge cd + 5, where the timeline stands at that threshold
+plus Delta - 1,044 or Delta - 1,043 symbols, depending on the timeline's parity, so at 1,045 it
+drops one or two frames. Within the grade's spread the read offset falls by at most about
+1,040 symbols. A larger fall comes from a channel whose lock was false.
 
 The late flag covers a channel that joins after the latest one. Its markers arrive after the
 decision of their frame, so they are never stored. Its late offset makes the next decision
 drop one frame and move R_run to it. From then on its markers arrive in time.
 
-frame_tick is high for one cycle at edge cd + 5 after every decision, including skipped
+frame_tick is high for one cycle at edge cd + 5 after every decision, including held-back, skipped
 and idle ones. The counters change on the same edge.
 
 Reads and weights
@@ -204,8 +245,9 @@ after the edge where T reaches 1056 f + R_run:
    * - rd_pos
      - changes at cd + 5. rd_pos[k] = position + 1 of the stored marker for k in P, else 0
    * - wc_valid, wc_slot, wc_lock, wc_accept
-     - wc_valid rises at the first clk_qtr rising edge at or after cd + 6 and stays high four
-       cycles. wc_slot = f mod 2, wc_lock = P, wc_accept = the channels of P with accept = 1
+     - wc_valid rises two edges after the first clk_qtr rising edge at or after cd + 6 and stays
+       high four cycles. wc_slot = f mod 2, wc_lock = P, wc_accept = the channels of P with
+       accept = 1
    * - wt_load
      - high for one cycle from e_rd - 8; the partitions load the weight at edge e_rd - 7
    * - rd_start
@@ -213,12 +255,15 @@ after the edge where T reaches 1056 f + R_run:
 
 rd_pos and the ``wc_`` fields hold until the next frame that is read. Frames that are dropped or
 skipped send no commit and no read. A read that has been decided is always carried out.
-rd_start is therefore sampled by exactly one clk_half edge, at e_rd + 2. The clk_qtr edge
-that samples wc_valid lies 12 or 14 clk_smp cycles before the wt_load edge, so the weight
-engine must show the new weights on its outputs by the third clk_qtr edge after it.
+rd_start is therefore sampled by exactly one clk_half edge, at e_rd + 2. ws_valid and
+wc_valid rise and fall between clk_qtr edges, so exactly one clk_qtr edge samples each, two
+edges after its rise, in the chip and in a zero-delay simulation alike, where clk_qtr comes
+from a clk_smp register. The clk_qtr edge that samples wc_valid lies 12 or 14 clk_smp cycles
+before the wt_load edge, so the weight engine must show the new weights on its outputs by the
+third clk_qtr edge after it.
 
-A stored accepted marker raises ws_valid[k] on the first clk_qtr rising edge after the edge
-that stores it and holds it four cycles, with ws_slot[k] = f mod 2. ws_corr and ws_var are those of
+A stored accepted marker raises ws_valid[k] two edges after the first clk_qtr rising edge after
+the edge that stores it and holds it four cycles, with ws_slot[k] = f mod 2. ws_corr and ws_var are those of
 the channel's last accepted marker and are stable while ws_valid is high. Because an early
 channel's next marker can arrive before the current frame's commit, the weight engine must
 keep its statistics per slot.
@@ -229,8 +274,8 @@ Weight latency
 The latest channel of a read frame has r_k = R_run - 384. Its marker's last symbol is
 registered at the edge where T is T_m or T_m + 1, and the partitions load the weights at the
 edge where T is between T_m + 370 and T_m + 373. The weight latency is therefore 185 or 186
-clk_smp cycles, or 46.25 to 46.5 clk_qtr cycles, against the limit of 64. A decision held back
-after a drop adds at most 5 cycles.
+clk_smp cycles, or 46.25 to 46.5 clk_qtr cycles, against the limit of 64, for every frame read,
+because a held-back decision reads nothing.
 
 Idle timeline and configuration changes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -244,7 +289,7 @@ Configuration is used as it stands when each step runs. The lock state machine u
 cfg_enable, cfg_chan_en and cfg_fly_limit in the cycle of the event or miss. D_k is used in
 the cycle after the state change, both for pairing and for establishing the timeline. A changed
 D_k moves a marker to another frame only when the change exceeds its rounding margin, and
-then costs at most one dropped frame. Disabling a channel moves it to SEARCH on the next
+then costs up to two frames, of which FRAMES_DROPPED may count only one. Disabling a channel moves it to SEARCH on the next
 edge. It leaves the read set at the next decision, which drops one frame if it was the
 latest channel. Clearing cfg_enable makes the timeline go idle at the next decision.
 
@@ -261,7 +306,8 @@ the valid bit of the stage before (u_gate_request, u_gate_aged, u_gate_stamp), s
 without markers holds them all. The slot positions, slot offsets and late offset run on a gate
 that pair_valid opens. The match or the slot decision still selects the load inside, so an event
 that is not stored changes nothing. The snapshot registers load on the decision, read_base
-and decide_threshold on an establish or a drop, frames_dropped on a drop, and frames_read,
+and decide_threshold on an establish or a drop, the centre and its channel on an establish, a
+new centre or the timeline's stop, frames_dropped on a drop, and frames_read,
 rd_pos and the ``wc_`` fields on a read, each bank on a gate of its own. The lock state
 machine keeps its enable logic, because its loads follow the position compare.
 
@@ -270,7 +316,8 @@ Assertions
 
 The RTL checks that rd_start rises only where half_phase is 1 and is high for exactly two
 cycles, that wt_load is one cycle long and 8 cycles ahead of rd_start, that ws_valid and
-wc_valid rise on clk_qtr rising edges and fall after four cycles, and that rd_pos and the
+wc_valid rise two edges after clk_qtr rising edges and fall after four cycles, that the centre
+lies in -528 to 527, and that rd_pos and the
 ``ws_`` and ``wc_`` fields are stable while their enables are high. The clock constraints time
 these crossings at the clock ratio and rely on these checks.
 
@@ -295,9 +342,7 @@ Five further checks cover the frame slots and the read timing in both products:
      - read starts since the timeline was established lie at least 528 cycles apart
 
 Frame numbers for slot_store_same_frame and slot_entry_decided are counted for the checks alone.
-read_on_time and read_spacing hold in the grade because its spread of at most 1,024 symbols
-never lowers the read offset by the 1,045 symbols or more that hold a decision back, which the
-grade times its read from. A run outside that spread can fail them.
+read_on_time and read_spacing hold in both products because a held-back decision reads nothing.
 
 Ports
 ^^^^^
@@ -389,9 +434,9 @@ Derivative D2K
 
 In D2K the channels' delays spread over up to 2,048 symbols (specification, Long-delay
 derivative (D2K)). Positions are one bit wider, the controller stores three frames, it takes
-late markers of the two frames before the pending one, and a held-back decision drops its frame,
-so that every read is whole and on time. Lock states, the timeline, the decision threshold,
-reads, loads and commits are otherwise those of the grade.
+late markers of the two frames before the pending one, and its read offset can fall by up to
+2,048 symbols. Lock states, the timeline, the pairing centre, the decision threshold, held-back
+decisions, reads, loads and commits are otherwise those of the grade.
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +469,8 @@ reads, loads and commits are otherwise those of the grade.
 Pairing and slots
 """""""""""""""""
 
-A marker belongs to frame f = round(x / 1056) with x = T_m - D_k, as in the grade. Let p be the
-pending frame after any decision taken on the same cycle. Then:
+A marker belongs to frame f = round((x - c) / 1056) with x = T_m - D_k, as in the grade. Let p be
+the pending frame after any decision taken on the same cycle. Then:
 
 * f = p, p + 1 or p + 2: the marker is stored in slot f mod 3, and an accepted one sends its
   statistics with ws_slot[k] = f mod 3.
@@ -435,7 +480,7 @@ pending frame after any decision taken on the same cycle. Then:
 
 The pairing stage counts x from the origin of the frame that was pending before a decision on
 the same or the previous cycle, so it forms the classes from two frames before that frame to
-three after it (x from -2,640 to +3,696 of its origin). After the correction for the decision
+three after it (x - c from -2,640 to +3,696 of its origin). After the correction for the decision
 every marker of p - 2 to p + 2 is classed, and one of p + 3 is discarded. A decision of frame f
 reads slot f mod 3 and clears it. A marker stored into that slot on the decision cycle belongs
 to frame f + 3, and its store takes effect. When no channel is in lock at a decision, all three
@@ -444,36 +489,15 @@ slots and the late flags are cleared.
 Decisions
 """""""""
 
-A decision is held back when the timeline had already reached the threshold at least one cycle
-before the cycle that sets the decision register, that is when the timeline was at threshold + 2
-or more in that cycle. The spacing of decisions holds one back, and so does a drop that lowers
-the threshold below the timeline. A decision on time has the grade's outcome rows. A held-back
-decision has these instead:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Condition, in this order
-     - Outcome
-   * - no channel in lock
-     - the timeline goes idle, the three slots and all late flags are cleared; not counted
-   * - otherwise
-     - frame dropped, frames_dropped + 1, slot f mod 3 cleared, R_run and the late flags kept
-
-A held-back decision's frame sends no read and no commit, whatever its read offset, and its
-frame_tick and count fall on edge cd + 5 as for any decision. A late flag that is set before it
-therefore joins the next decision.
-
-A fall of the read offset by Delta symbols drops one frame for Delta up to 1,044 and two for
-Delta from 1,046 to 2,048. The decision after the drop sees the lowered threshold from edge
-cd + 5, where the timeline stands at that threshold plus Delta - 1,044 or Delta - 1,043
-symbols, depending on the timeline's parity, so at 1,045 it drops one or two frames. A fall of more than about 2,090
-symbols, outside the spread, drops three. With channels at offsets 0 and 2,048, for example,
+Decisions and held-back decisions are those of the grade, with slot f mod 3 and the three slots
+cleared where the grade clears two. Within D2K's spread the read offset falls by up to 2,048
+symbols, which drops two frames, and a fall of more than about 2,090 symbols, outside the
+spread, drops three. With channels at offsets 0 and 2,048, for example,
 frame f is read with R_run = 2,432. The decision of frame f + 1 drops it and sets R_run to 384.
 Frame f + 2's threshold, 1056 f + 2,432, has then passed, so its decision at cd + 6 is held back
 and the frame dropped. Frame f + 3 is decided on time and read 1,120 symbols after frame f.
 
-Every frame read is thus decided on time, and because a read leaves R_run unchanged, the next
-decision on time comes at least 1,056 symbols later. Reads since the timeline was established
-therefore start at least 528 cycles apart (read_spacing), and the weight latency stays 46.25 to
-46.5 clk_qtr cycles for every frame read. The spacing needs no logic of its own.
+In both products every frame read is thus decided on time, and because a read leaves R_run
+unchanged, the next decision on time comes at least 1,056 symbols later. Reads since the
+timeline was established therefore start at least 528 cycles apart (read_spacing). The spacing
+needs no logic of its own.

@@ -247,6 +247,14 @@ configuration until the copy lands, which is 8 to 11 clk_smp edges after e0.
 The sample side only ever holds a configuration that the hclk registers held on some hclk
 edge, and the last value written always reaches it.
 
+The weight engine (clk_qtr) and the combiner (clk_half) take cfg_smooth, cfg_weight_hold and
+cfg_qshift from a second copy, ``cfg_div``, which loads them from ``cfg_smp`` only on the clk_smp
+edges between clk_half edges (e2, e4 and so on after reset) and resets with it. A field that
+``cfg_smp`` takes on edge e reaches ``cfg_div`` on edge e + 1 or e + 2. Taken straight from
+``cfg_smp``, a change on a shared edge would reach a divided-clock register one divided cycle
+early in a zero-delay simulation, where the divided clocks come from clk_smp registers, and
+one divided cycle later in the chip.
+
 .. list-table::
    :header-rows: 1
 
@@ -279,7 +287,8 @@ Status copy
 The read-only registers other than STATUS.smp_reset are read from ``status_regs``, an hclk copy
 of the sample-side status, so no read waits for the sample clocks. The sample side starts a
 copy on the frame decision pulse from ``u_align`` and, in any case, every 528 clk_smp cycles,
-once its handshake is idle. It loads lock states, running, the three counters, the four weights
+once its handshake is idle. It starts none while ``rst_copy_n`` is low or on the first clk_smp
+edge after it rises. It loads lock states, running, the three counters, the four weights
 and the four marker positions together into ``st_hold`` (no reset) and toggles ``st_req``.
 blocks_dropped and the weights are clk_half and clk_qtr registers, sampled at the ratio. The
 hclk side loads ``status_regs`` on the hclk edge after ``u_ahb/u_sync_st_req`` shows the toggle,
@@ -293,7 +302,8 @@ snapshot, at most 528 clk_smp cycles and one handshake old.
      - Outcome
    * - rst_n during a status copy
      - The sample-side end is cleared and the hclk side clears ``st_ack`` while it sees the
-       reset. ``status_regs`` keeps the last whole copy, and reads return it with
+       reset. ``st_hold`` keeps the last whole copy, so a copy whose toggle was in flight is
+       still taken whole. ``status_regs`` keeps the last whole copy, and reads return it with
        STATUS.smp_reset set. A copy of the reset state follows as soon as rst_n ends.
    * - hresetn during a status copy
      - ``status_regs`` returns to 0 and both ends are cleared. The next frame decision or the
@@ -304,7 +314,8 @@ Clock gates
 
 ``cfg_hold``, ``cfg_smp``, ``st_hold`` and ``status_regs`` are clocked through clock gates that
 their own load conditions open (cfg_start, cfg_take, st_start and st_take), so each loads on
-exactly the edges given above. reg_threshold and each reg_delay[k] have a gate that their
+exactly the edges given above. ``cfg_div``'s gate opens on the edges between clk_half edges on
+which ``cfg_smp`` differs from it. reg_threshold and each reg_delay[k] have a gate that their
 write opens. The other RW registers are narrower than eight bits and keep their enable mux,
 as does the address phase register, whose enable is formed from the bus inputs. Every gate
 takes scan_en as test enable. ``cfg_smp`` and ``status_regs`` keep their asynchronous resets,
@@ -340,13 +351,11 @@ by one.
    * - ``cfg_hold``
      - ``cfg_smp`` (clk_smp)
      - held data, loaded when the output of ``u_sync_cfg_req`` differs from ``cfg_ack``
-   * - weight hold bit of ``cfg_hold`` (release 1.3)
-     - its bit of ``cfg_smp`` (clk_smp)
-     - as the rest of ``cfg_hold``. Both bits are spare flops (Oronsay-MRC specification, The
-       weight hold change)
    * - ``st_hold``
      - ``status_regs`` (hclk)
-     - held data, loaded when the output of ``u_sync_st_req`` differs from ``st_ack``
+     - held data, loaded when the output of ``u_sync_st_req`` differs from ``st_ack``. It loads
+       only when a copy starts, which is never while rst_n is low, so it is stable whenever the
+       hclk side can take it
 
 The holding registers are stable for at least two cycles of the receiving clock before they are
 loaded, so the data paths are bounded at one clk_smp period. The paths from ``u_rstsync`` to the
@@ -355,8 +364,9 @@ the period less the clk_smp insertion delay.
 
 RTL assertions check that clk_half is high for exactly one clk_smp cycle and clk_qtr for two,
 that clk_qtr rises only with clk_half, that the dividers stop only when idle, that
-``rst_smp_n`` changes only while the dividers are idle, and that each holding register is
-stable while its handshake is busy.
+``rst_smp_n`` changes only while the dividers are idle, that each holding register is
+stable while its handshake is busy, ``st_hold`` also while rst_n is low, and that ``cfg_div``
+changes only between clk_half edges.
 
 Top-level ports
 ---------------

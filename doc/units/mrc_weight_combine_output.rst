@@ -17,8 +17,9 @@ clk_qtr cycle: statistics (ws_valid[k] with ws_slot[k], ws_corr and ws_var of ch
 and commits (wc_valid with wc_slot, wc_lock and wc_accept). An event is taken on the first
 clk_qtr edge that samples its valid high, and a valid that stays high for further edges is
 not taken again, so two events of one kind must be separated by at least one edge that
-samples the valid low. The statistics are registered without logic on that edge and loaded
-into the divider on the next one. A commit and cfg_smooth are captured on the edge that
+samples the valid low. The controller raises and lowers each valid between clk_qtr edges, so
+exactly one edge samples it. The statistics are registered without logic on that edge and
+loaded into the divider on the next one. A commit and cfg_smooth are captured on the edge that
 takes the commit.
 
 Division
@@ -72,9 +73,9 @@ Staging
 """""""
 
 Each channel has one staging register per frame slot (12 bits and a valid bit). A commit
-reads the staging register of wc_slot for every channel and then clears its valid bit. A
-quotient that lands on the same edge as the commit of its slot is discarded, because the
-commit has already used the slot without it.
+reads the staging register of wc_slot for every channel, and clears its valid bit, on the edge
+after the one that takes it, on which the weights change. A quotient that lands on that edge
+is discarded, because the commit has already used the slot without it.
 
 Smoothing filter
 """"""""""""""""
@@ -114,14 +115,15 @@ port of its partition directly.
 Weight hold
 """""""""""
 
-From release 1.3, cfg_weight_hold (CTRL bit 1 from the configuration copy) is read on the edge
-that takes a commit, together with cfg_smooth. If it is set, the commit register stays low, so
+From release 1.3, cfg_weight_hold (CTRL bit 1 from the divided clocks' configuration copy
+``cfg_div``) is read on the edge that takes a commit, together with cfg_smooth. If it is set, the commit register stays low, so
 that commit is dropped whole: the filter state, the weight outputs and the staging valid bits
 keep their values. If it is clear, the commit is taken whole as above. Every other part of the
 engine ignores the bit, so divisions finish and land in the staging registers as usual. The
-first commit after the bit clears therefore reads the newest staged weight of its slot. The
-path from cfg_smp to the commit register is timed as a same-edge clk_smp to clk_qtr path, like
-cfg_smooth, with no exception.
+first commit after the bit clears therefore reads the newest staged weight of its slot.
+``cfg_div`` changes only between clk_half edges, so the edge C that takes a commit reads the bit
+as ``cfg_smp`` held it at edge C - 2. The path from ``cfg_div`` to the commit register is timed
+as a clk_smp to clk_qtr path, like cfg_smooth, with no exception.
 
 The engine's banks are clocked through clock gates with scan_en as test enable. Each
 divider's busy, step, remainder and quotient run on a gate that is open from the start of a
@@ -129,8 +131,7 @@ division to its finish (stats_start | busy), and its divisor and target slot on 
 only the start opens. A staging register's gate opens while a division for its slot runs
 (busy and the slot), and the finish still selects the load. The smoothing state and the
 output registers of all four channels share one gate that commit opens. The commit fields
-keep their enable mux, because wc_valid comes from clk_smp and changes on a clk_qtr edge,
-where it would race the divided clock at a gate's latch.
+keep their enable mux.
 
 .. list-table:: mrc_weight_engine ports
    :header-rows: 1
@@ -212,7 +213,8 @@ Combiner
 The combiner adds lane j of the four channels' cw_data into a 22-bit signed sum, which
 cannot overflow because each product lies within ±128·4,095. The quantizer shifts each sum
 right by qshift, arithmetically, and clamps the result to −31 and +31, so the code −32 is
-never produced. qshift is a clk_half copy of cfg_qshift (reset value 10).
+never produced. qshift is a clk_half copy of cfg_qshift (reset value 10), which comes from
+``cfg_div`` and so changes only between clk_half edges.
 
 .. list-table:: Quantizer examples, qshift = 10
    :header-rows: 1
