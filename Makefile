@@ -235,7 +235,7 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 
 
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
-	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset bench-sim \
+	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset status-reset status-reset-case bench-sim \
 	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold bench-case-gate-enables \
 	release13-digest-case release14-digest-case release15-digest-case release16-digest-case ci-d2k
 
@@ -456,8 +456,8 @@ SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag workload-duty
 SIGNOFF_CASES += d2k-bench-case-repeated-event d2k-bench-case-no-held-drop d2k-bench-case-scan-no-reset \
 	diode-timing-case diode-join-case reset-climbs-case workload-duty-case
 else
-SIGNOFF_CHECKS += bench-sim release13 release14 release15 release16
-SIGNOFF_CASES += bench-case-no-weight-hold bench-case-gate-enables release13-digest-case release14-digest-case \
+SIGNOFF_CHECKS += bench-sim status-reset release13 release14 release15 release16
+SIGNOFF_CASES += bench-case-no-weight-hold status-reset-case bench-case-gate-enables release13-digest-case release14-digest-case \
 	release15-digest-case release16-digest-case
 endif
 SIGNOFF_STEPS ?= $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_CASES)

@@ -81,3 +81,55 @@ antenna-strict-case:
 	! $(PYTHON_EXE) checks/antenna_strict.py --gds $(CHECKS_DIR)/antenna_long_wire/case.gds --top antenna_case \
 		--work $(CHECKS_DIR)/antenna_long_wire --threads $(THREADS)
 	grep -q '^over: Ant.b_Metal2 ' $(CHECKS_DIR)/antenna_long_wire/antenna_strict.rpt
+
+# status reads during rst_n, both products, on the RTL
+# Each run is product:case:ID. The ID read before the first round shows the product built.
+STATUS_RESET_DIR = $(CHECKS_DIR)/status_reset
+STATUS_RESET_RUNS := g150:workload:4d524331 d2k:d2k_workload:4d524332
+STATUS_RESET_HCLK := 20.0 20.4 50.0
+STATUS_RESET_JSON_g150 := design.json
+STATUS_RESET_JSON_d2k := designs/oronsay_mrc_d2k.json
+
+.PHONY: status-reset status-reset-case
+
+$(STATUS_RESET_DIR)/%/files.f: $(STATUS_RESET_JSON_g150) $(STATUS_RESET_JSON_d2k)
+	@mkdir -p $(@D)
+	python3 -c "import json, os; d = json.load(open('$(STATUS_RESET_JSON_$*)')); \
+		models = [os.path.join('$(SRAM_DIR)', 'verilog', m + '.v') for m in d['macros'] if m.startswith('RM_')]; \
+		print('\n'.join(['-D' + n for n in d.get('defines', [])] + d['files'] + models))" > $@
+	@for f in $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(CELL_MODELS) checks/status_reset_tb.sv; do echo $$f >> $@; done
+
+status_reset = $(sim_gate) --top status_reset_tb -f $(1) +case=$(2) +hclk_ns=$(3) +period_ns=$(BENCH_PERIOD) > $(4) 2>&1
+
+# Each product's file list carries its own define, so the one of PRODUCT is left out.
+status-reset status-reset-case: DEFINES :=
+
+status-reset: $(STATUS_RESET_DIR)/g150/files.f $(STATUS_RESET_DIR)/d2k/files.f checks/status_reset_tb.sv
+	@for run in $(STATUS_RESET_RUNS); do \
+		product=$${run%%:*}; rest=$${run#*:}; case=$${rest%%:*}; id=$${rest#*:}; \
+		for hclk in $(STATUS_RESET_HCLK); do \
+			log=$(STATUS_RESET_DIR)/$$product/hclk_$$hclk.log; start=$$(date +%s); \
+			$(call status_reset,$(STATUS_RESET_DIR)/$$product/files.f,$$case,$$hclk,$$log); status=$$?; \
+			echo "$$product, hclk $$hclk ns: $$(tail -1 $$log), $$(( $$(date +%s) - start )) s"; \
+			[ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "status reset: PASS" ] || exit 1; \
+			grep -qx "status reset: ID $$id" $$log || { echo "$$product: ID not $$id"; exit 1; }; \
+		done; \
+	done
+
+# A register block whose status copy starts while rst_copy_n is low must fail on a read during
+# rst_n, in both products.
+STATUS_EARLY_DIR = $(STATUS_RESET_DIR)/early_copy
+
+status-reset-case: $(STATUS_RESET_DIR)/g150/files.f $(STATUS_RESET_DIR)/d2k/files.f tests/cases/status_reset_early_copy/make_case.py
+	@mkdir -p $(STATUS_EARLY_DIR)
+	python3 tests/cases/status_reset_early_copy/make_case.py rtl/mrc_ahb_regs.sv $(STATUS_EARLY_DIR)/mrc_ahb_regs.sv
+	@for run in $(STATUS_RESET_RUNS); do \
+		product=$${run%%:*}; rest=$${run#*:}; case=$${rest%%:*}; \
+		sed 's|^rtl/mrc_ahb_regs.sv$$|$(STATUS_EARLY_DIR)/mrc_ahb_regs.sv|' $(STATUS_RESET_DIR)/$$product/files.f > $(STATUS_EARLY_DIR)/$$product.f; \
+		grep -qx '$(STATUS_EARLY_DIR)/mrc_ahb_regs.sv' $(STATUS_EARLY_DIR)/$$product.f || exit 1; \
+		log=$(STATUS_EARLY_DIR)/$$product.log; \
+		if $(call status_reset,$(STATUS_EARLY_DIR)/$$product.f,$$case,20.0,$$log); then echo "$$product: the run passed"; exit 1; fi; \
+		grep -m 1 '^MISS .* during rst_n, not from a copy taken before it$$' $$log || { echo "$$product: no read during rst_n failed"; exit 1; }; \
+		grep -qx 'status reset: FAIL, [0-9]* misses' $$log || exit 1; \
+	done
