@@ -447,14 +447,14 @@ SIGNOFF_RUNS := signoff-mrc_chan signoff-oronsay_mrc
 SIGNOFF_CHECKS := check-mrc_chan scan-sim-mrc_chan scan-sim-oronsay_mrc xcheck-oronsay_mrc \
 	clock-report-mrc_chan clock-report-oronsay_mrc crossing-report-mrc_chan crossing-report-oronsay_mrc \
 	flat-timing clock-window weight-path tm2-spacing top-floorplan antenna-strict test-hold-oronsay_mrc \
-	breakdown power-causes spare-report port-budgets correlation correlation-extraction
+	breakdown power-causes spare-report port-budgets correlation correlation-extraction abstract-straps
 SIGNOFF_CASES := check-case-mrc_chan scan-sim-case-broken_chain scan-sim-case-untied_spare xcheck-case-no_reset tm2-spacing-case \
 	top-floorplan-case antenna-strict-case breakdown-case abstract-readback-case spare-report-case clock-window-case flat-timing-case \
 	port-budgets-case correlation-case power-causes-case
 ifeq ($(PRODUCT),d2k)
 SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag workload-duty
 SIGNOFF_CASES += d2k-bench-case-repeated-event d2k-bench-case-no-held-drop d2k-bench-case-scan-no-reset \
-	diode-timing-case diode-join-case reset-climbs-case workload-duty-case
+	diode-timing-case diode-join-case reset-climbs-case workload-duty-case abstract-straps-case
 else
 SIGNOFF_CHECKS += bench-sim status-reset release13 release14 release15 release16
 SIGNOFF_CASES += bench-case-no-weight-hold status-reset-case bench-case-gate-enables release13-digest-case release14-digest-case \

@@ -27,6 +27,54 @@ foreach line $lines {
     }
 }
 
+# supply straps that are not pins
+# The writer gives only some of the grid's TopMetal1 straps as supply pins. Every other strap is
+# kept as an obstruction of its own, so that the top routes no wire across it.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+                continue
+            }
+            set covered 0
+            foreach pin $pin_boxes {
+                lassign $pin x0 y0 x1 y1
+                if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                lappend straps [format "     RECT  %g %g %g %g ;" \
+                    [expr {([$box xMin] - [$die xMin]) / double($dbu)}] [expr {([$box yMin] - [$die yMin]) / double($dbu)}] \
+                    [expr {([$box xMax] - [$die xMin]) / double($dbu)}] [expr {([$box yMax] - [$die yMin]) / double($dbu)}]]
+            }
+        }
+    }
+}
+if {[llength $straps]} {
+    set end [lsearch -exact -start [lsearch -exact $kept "  OBS"] $kept "  END"]
+    set kept [linsert $kept $end "    LAYER TopMetal1 ;" {*}$straps]
+}
+puts "abstract: [llength $pin_boxes] TopMetal1 supply pin shapes, [llength $straps] straps kept as obstructions"
+
 # gate areas on the pin's own layer
 # The sign-off's antenna checker counts a pin's gate area on every layer, whatever layer the LEF
 # names, while the router counts it from that layer up. Each gate area is moved to the pin's own
@@ -80,7 +128,7 @@ foreach line $kept {
     }
 }
 puts "abstract: pins on [dict keys $pin_layers], obstructions on [dict keys $obs_layers]"
-if {[dict exists $obs_layers TopMetal1] || [dict exists $obs_layers TopMetal2]} {
+if {[dict exists $obs_layers TopMetal2] || ([dict exists $obs_layers TopMetal1] && ![llength $straps])} {
     error "the abstract blocks a layer above Metal5"
 }
 

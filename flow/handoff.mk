@@ -185,6 +185,21 @@ abstract-readback-case:
 	! $(call abstract_readback,$(ABSTRACT_CASE)/mrc_chan.lef) > $(ABSTRACT_CASE)/readback.log 2>&1
 	grep ' 1 without either' $(ABSTRACT_CASE)/readback.log
 
+# Every TopMetal1 shape of the partition's GDS must be a pin or an obstruction of its abstract,
+# and the check must fail on the abstract without its TopMetal1 obstructions.
+.PHONY: abstract-straps abstract-straps-case
+abstract_straps = $(PYTHON_EXE) checks/abstract_straps.py --gds $(BUILD)/mrc_chan/final.gds --lef $(1) --cell mrc_chan
+
+abstract-straps: $(CHAN_LEF) $(BUILD)/mrc_chan/final.gds
+	$(call abstract_straps,$(CHAN_LEF))
+
+STRAPS_CASE := $(REPORT_ROOT)/checks/abstract_hidden_strap
+abstract-straps-case: $(CHAN_LEF) $(BUILD)/mrc_chan/final.gds
+	@mkdir -p $(STRAPS_CASE)
+	python3 tests/cases/abstract_hidden_strap/make_case.py $(CHAN_LEF) $(STRAPS_CASE)/mrc_chan.lef
+	! $(call abstract_straps,$(STRAPS_CASE)/mrc_chan.lef) > $(STRAPS_CASE)/straps.log 2>&1
+	grep '^abstract-straps: FAIL, 1 areas of TopMetal1 not in the abstract' $(STRAPS_CASE)/straps.log
+
 # Both products are handed off, each in a make of its own, the grade's into build/handoff and
 # the derivative's into build/d2k/handoff, and the run fails when either fails. PRODUCT=d2k
 # hands off the derivative alone.
