@@ -600,11 +600,13 @@ module mrc_align_ctrl import mrc_pkg::*; (
     end
 
     // statistics event, held one whole clk_qtr cycle
-    // The valid rises two edges after a clk_qtr edge, so that only the clk_qtr edge in its middle
-    // samples it. Raised on a clk_qtr edge, it would be taken on that same edge in a zero-delay
-    // simulation, where clk_qtr comes from a clk_smp register.
+    // The event is due on the first clk_qtr edge after the store, and its valid rises two edges
+    // later, so that only the next clk_qtr edge samples it. Raised on a clk_qtr edge, it would be
+    // taken on that same edge in a zero-delay simulation, where clk_qtr comes from a clk_smp
+    // register.
 
     logic stats_pending;
+    logic stats_due;
     logic stats_store;
     logic clk_stats_slot;
 
@@ -613,17 +615,23 @@ module mrc_align_ctrl import mrc_pkg::*; (
     always_ff @(posedge clk_smp or negedge rst_n) begin
       if (!rst_n) begin
         stats_pending <= 1'b0;
+        stats_due <= 1'b0;
         ws_valid[k] <= 1'b0;
       end else begin
         if (stats_store) begin
           stats_pending <= 1'b1;
-        end else if (stats_pending && qtr_phase == 2'd2) begin
+        end else if (stats_pending && qtr_phase == 2'd0) begin
           stats_pending <= 1'b0;
+        end
+        if (stats_due) begin
+          stats_due <= qtr_phase != 2'd2;
+        end else begin
+          stats_due <= stats_pending && qtr_phase == 2'd0;
         end
         if (ws_valid[k]) begin
           ws_valid[k] <= qtr_phase != 2'd2;
         end else begin
-          ws_valid[k] <= stats_pending && qtr_phase == 2'd2;
+          ws_valid[k] <= stats_due && qtr_phase == 2'd2;
         end
       end
     end
@@ -1068,6 +1076,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
   logic [5:0] read_timer;
   logic       read_armed;
   logic       commit_pending;
+  logic       commit_due;
 
   // rd_start rises on the first clk_half rising edge at least 32 cycles after the decision
   always_ff @(posedge clk_smp or negedge rst_n) begin
@@ -1077,6 +1086,7 @@ module mrc_align_ctrl import mrc_pkg::*; (
       wt_load <= 1'b0;
       rd_start <= 1'b0;
       commit_pending <= 1'b0;
+      commit_due <= 1'b0;
       wc_valid <= 1'b0;
     end else begin
       if (decide) begin
@@ -1093,13 +1103,18 @@ module mrc_align_ctrl import mrc_pkg::*; (
       rd_start <= read_armed && read_timer <= 6'd1;
       if (frame_read) begin
         commit_pending <= 1'b1;
-      end else if (commit_pending && qtr_phase == 2'd2) begin
+      end else if (commit_pending && qtr_phase == 2'd0) begin
         commit_pending <= 1'b0;
+      end
+      if (commit_due) begin
+        commit_due <= qtr_phase != 2'd2;
+      end else begin
+        commit_due <= commit_pending && qtr_phase == 2'd0;
       end
       if (wc_valid) begin
         wc_valid <= qtr_phase != 2'd2;
       end else begin
-        wc_valid <= commit_pending && qtr_phase == 2'd2;
+        wc_valid <= commit_due && qtr_phase == 2'd2;
       end
     end
   end
