@@ -235,7 +235,7 @@ early-ci: $(BUILD)/mrc_chan/place.def $(BUILD)/oronsay_mrc/synth.v
 
 
 CI_STEPS := model-check function-ci place-mrc_chan check-mrc_chan check-case-mrc_chan equiv-mrc_chan early-ci \
-	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset status-reset status-reset-case bench-sim \
+	scan-sim-mrc_chan scan-sim-case-broken_chain xcheck-oronsay_mrc xcheck-case-no_reset status-reset status-reset-case bench-sim bench-extra \
 	bench-one-lag bench-case-wrong-lags bench-case-latency-limit bench-case-ctrl-write-late bench-case-no-weight-hold bench-case-gate-enables \
 	release13-digest-case release14-digest-case release15-digest-case release16-digest-case ci-d2k
 
@@ -307,6 +307,21 @@ bench-case-wrong-lags: $(BENCH_LIST)
 	grep -q '^BENCH FAIL .*\[workload_one_lag\] word [0-9]*: got' $(ONE_LAG_DIR)/wrong_lags.log
 	! $(call bench_run,$<,+test=workload_one_lag,$(ONE_LAG_DIR)/wrong_case.log)
 	grep -q 'case made for CORR_LAGS 1, bench run for 2' $(ONE_LAG_DIR)/wrong_case.log
+
+# Runs of the grade's testbench beyond the twelve of design.json, the most that the sign-off
+# command takes. The locked testbench runs one test a run, so these cannot join a run there.
+BENCH_EXTRA_RUNS := false_lock_first:19 false_lock_latest:20 hold_edge:21
+
+.PHONY: bench-extra
+
+bench-extra: $(BENCH_LIST)
+	@mkdir -p $(BUILD)/bench
+	@for run in $(BENCH_EXTRA_RUNS); do \
+		args="+test=$${run%%:*} +seed=$${run#*:}"; log=$(BUILD)/bench/$${run%%:*}.log; \
+		$(call bench_run,$<,$$args,$$log); status=$$?; \
+		echo "$$args: $$(tail -1 $$log)"; \
+		[ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] || exit 1; \
+	done
 
 # the weight latency assertion must fail once its bound is lowered below the measured latency
 bench-case-latency-limit: $(BENCH_LIST)
@@ -456,7 +471,7 @@ SIGNOFF_CHECKS += d2k-bench-sim d2k-bench-one-lag workload-duty
 SIGNOFF_CASES += d2k-bench-case-repeated-event d2k-bench-case-no-held-drop d2k-bench-case-scan-no-reset \
 	diode-timing-case diode-join-case reset-climbs-case workload-duty-case abstract-straps-case
 else
-SIGNOFF_CHECKS += bench-sim status-reset release13 release14 release15 release16
+SIGNOFF_CHECKS += bench-sim bench-extra status-reset release13 release14 release15 release16
 SIGNOFF_CASES += bench-case-no-weight-hold status-reset-case bench-case-gate-enables release13-digest-case release14-digest-case \
 	release15-digest-case release16-digest-case
 endif

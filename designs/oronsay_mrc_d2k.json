@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=lock",
+      "+test=lock,false_lock_first",
       "+test=fade",
       "+test=markers",
       "+test=reset_smp,scan_mid_frame +seed=11",
@@ -70,7 +70,7 @@
       "+test=reset_ahb +seed=13",
       "+test=reset_both +seed=14",
       "+test=ahb +seed=15",
-      "+test=weight_hold +seed=16",
+      "+test=weight_hold,hold_edge +seed=16",
       "+test=weight_hold_reset +seed=17"
     ]
   },

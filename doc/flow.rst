@@ -786,13 +786,18 @@ from the routed database (``VIEW_STAGE``, by default ``final``).
      - Content
    * - ``mrc_chan.lef``
      - abstract: signal pins on Metal2 and Metal3, supply pins (the TopMetal1 straps),
-       obstructions over the whole block on Metal1 to Metal5
+       obstructions over the whole block on Metal1 to Metal5 and on every TopMetal1 strap that
+       is no supply pin
    * - ``mrc_chan_slow.lib``, ``mrc_chan_typ.lib``, ``mrc_chan_fast.lib``
      - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
    * - ``mrc_chan.sdc``
      - the functional constraints that the models are written from
 
-TopMetal1 carries no obstruction, so that the top can place its TopMetal2 vias on the straps.
+TopMetal1 carries no obstruction over the whole block, so that the top can place its TopMetal2
+vias on the straps. The writer gives some straps as no pin (in D2K the VDD strap at x = 502.97 to
+505.17 um beside the bank column), and each of those is written as an obstruction of its own, so
+that the top's router lays no wire across it. ``make abstract-straps`` compares every TopMetal1
+shape of the partition's GDS with the abstract.
 Each timing model is written in a session of its own with only that corner's libraries loaded,
 because with several corners loaded every model gets the slow corner's clock-to-output. The
 SRAMs' fast view is the one at -55 C, since the kit has none at -40 C. The models are written

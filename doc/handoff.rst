@@ -51,8 +51,8 @@ Files
      - ``checks/handoff_sdc.tcl``, written by the timer from the routed layout
    * - ``mrc_chan.lef``
      - partition
-     - abstract with pins and their antenna values, Metal1 to Metal5 obstructed and the TopMetal1
-       supply straps open (see Partition abstract)
+     - abstract with pins and their antenna values, Metal1 to Metal5 obstructed, the TopMetal1
+       supply straps open and every other TopMetal1 strap obstructed (see Partition abstract)
      - ``make views-mrc_chan``, ``flow/abstract.tcl``
    * - ``mrc_chan_slow.lib``, ``mrc_chan_typ.lib``, ``mrc_chan_fast.lib``
      - partition

@@ -22,10 +22,10 @@ Structure
        rule, and the tested phase when CORR_LAGS is 1. Each event carries its position, C,
        E and the cycle in which the alignment controller acts on it.
    * - ``AlignController``
-     - The lock state machine of each channel, the frame timeline, pairing of accepted and
-       predicted markers with frames (including markers of a frame already decided, which
-       move the read offset at the next decision), the decisions, the frames read, dropped
-       and skipped, and the read position and start cycle of every block.
+     - The lock state machine of each channel, the frame timeline, the pairing centre, pairing
+       of accepted and predicted markers with frames (including markers of a frame already
+       decided, which move the read offset at the next decision), the decisions, the frames
+       read, dropped and skipped, and the read position and start cycle of every block.
    * - ``WeightEngine``, ``raw_weight``
      - The raw weight min(4,095, floor(C 2^15 / S)), the staging register of each channel and
        frame slot, and the smoothing filter, advanced once per frame that is read, in frame
@@ -80,11 +80,17 @@ The latencies below are kept as named constants in ``model/mrc_model.py``.
      - 8
      - clk_half cycles from the combiner's first word to dec_valid, with the buffer empty and
        dec_ready high
-   * - COMMIT_AHEAD
-     - 12
-     - clk_smp cycles from the weight engine's commit edge to the wt_load edge (12 or 14 in
-       the alignment controller's unit section). A commit is dropped when CTRL in effect in
-       that cycle has weight hold set.
+   * - COMMIT_AFTER
+     - 11
+     - The commit of a frame decided in cycle d is taken on the first clk_qtr edge e(n) with
+       n mod 4 = 1 and n >= d + 11. It lies 12 or 14 clk_smp cycles before the edge on which
+       wt_load rises.
+   * - HOLD_BEFORE_COMMIT
+     - 2
+     - The commit on e(n) reads the weight hold bit that cfg_smp held at e(n - 2), because
+       the copy for the divided clocks loads only on the edge after a clk_half edge. CTRL
+       written for model cycle c is in cfg_smp from e(c), so the commit is dropped when
+       ``Config.ctrl_at(n - 2)`` has weight hold set.
 
 The weight latency of a frame is counted from the edge that takes the last marker symbol of
 its latest channel at the pins to the edge that samples wt_load, and is rounded up to whole
@@ -114,24 +120,41 @@ differ are kept in ``PRODUCTS`` in ``model/mrc_model.py``.
    * - frames whose markers set the late flag
      - p - 1
      - p - 1 and p - 2
-   * - decision spacing
-     - not modelled
-     - no decision within DECIDE_SPACING = 5 cycles of the last
-   * - decision taken after the cycle on which the timeline first reached its threshold
-     - cannot occur in a case
-     - idle with no channel in lock, else dropped and counted with its slot cleared and R_run
-       and the late flags kept
-   * - reads since the timeline was established
-     - not checked
-     - an error if two start less than 528 cycles apart
+   * - pairing window of a marker that sets the pairing centre
+     - p - 1 to p + 2 (x from -1,584 to 2,639 of p's origin)
+     - p - 2 to p + 3 (x from -2,640 to 3,695)
 
-A decision is held back when the timeline had already reached the threshold in the cycle before
-its own. Because the spacing blocks the five cycles after a decision, and a drop changes the
-threshold at once, the first decision with a lowered threshold comes six cycles after the drop,
-as in the RTL. A fall of the read offset by 1,045 symbols puts that decision on the threshold's
-parity, so no case has such a fall. Positions, coarse delays and offsets are kept as unbounded
-integers, so the wider fields need no rule of their own, and channels beyond the spread follow
-from the pairing classes.
+Both products space their decisions and drop the frame of a held-back decision
+(``Product.holds_back``). No decision is taken within DECIDE_SPACING = 5 cycles of the last. A
+decision is held back when the timeline had already reached the threshold in the cycle before
+its own. It then stops the timeline when no channel is in lock, and otherwise drops its frame,
+counts it and clears its slot, and keeps R_run and the late flags. Because the spacing blocks the
+five cycles after a decision, and a drop changes the threshold at once, the first decision with
+a lowered threshold comes six cycles after the drop, as in the RTL. A fall of the read offset by
+1,045 symbols puts that decision on the threshold's parity, so no case has such a fall. Reads
+since the timeline was established must start at least 528 cycles apart
+(``Product.read_spacing``), and the model raises an error otherwise. Positions, coarse delays
+and offsets are kept as unbounded integers, so the wider fields need no rule of their own, and
+channels beyond the spread follow from the pairing classes.
+
+Pairing centre
+--------------
+
+The frame of a marker is counted from the pairing centre c: f = floor((x - c + 528) / 1056) with
+x = T_m - D_k, and its offset stays r_k = T_m - 1056 f. Establishing the timeline sets c to 0 and
+makes the establishing channel the centre channel. The centre is open while the timeline runs and
+the centre channel is out of lock, or has been out of lock at any cycle since it took the centre.
+An accepted marker sets the centre again when the centre was open in its match cycle, with the
+lock states before that cycle's misses, and is still open when it is paired, and when x lies in
+the product's pairing window. It is then classed on x itself, sets c to x - 1056 f, and its
+channel becomes the centre channel. Of several such markers in one cycle the lowest channel sets
+the centre, and every other marker paired in that cycle uses the centre held before it. When the
+timeline goes idle, c returns to 0 and the centre closes. ``Result.recentres`` lists each change
+as (channel, cycle, c).
+
+The model pairs a marker in the cycle of its state change, where the RTL pairs it three cycles
+later, so it tests both conditions in that one cycle. The latency sweep below moves the match
+against the decisions and would reject a case whose outcome rests on those three cycles.
 
 Case construction
 -----------------
@@ -163,13 +186,16 @@ within one cycle of that (testbench document, section Timed register writes). Th
 therefore also runs the case with every such write one cycle earlier and one cycle later,
 and stops if the result changes.
 
-A write that changes weight hold can reach the weight engine a few cycles away from its model
+The weights after every commit must also stay the same for a write one cycle either way. A
+write that changes weight hold can reach the weight engine a few cycles away from its model
 cycle, because it may travel in the second of two copies. The model therefore also runs the
 case with each such write 12 cycles earlier and 12 cycles later, and stops if the words or the
 weights after any commit change. The cases place their CTRL writes 200 cycles after a decision,
-far from every commit, except d2k_held_stop, whose write turns every channel off three cycles
-after a drop and before the held-back decision that follows it. The writes are given by the frame read after whose decision they come,
-and ``make_cases.py`` finds that decision in a run without the writes.
+far from every commit, with two exceptions. d2k_held_stop turns every channel off three cycles
+after a drop and before the held-back decision that follows it. hold_edge and d2k_hold_edge
+place weight hold next to a commit on purpose (``hold_slack = 0``), so they are held to the
+one-cycle rule alone. The writes are given by the frame read after whose decision they come, and
+``make_cases.py`` finds that decision in a run without the writes.
 
 Case files
 ----------
@@ -264,13 +290,23 @@ two-lag delays every marker of workload and lock_first0 ends on an odd symbol, a
 case would deliver the same words.
 The cases of D2K are named ``d2k_NAME``. Some are the grade's cases made again with the rules
 of D2K (stalls, fade_latest, dark_start, relock, stop_on_late, false_markers, amplitudes,
-parity, threshold, decision_edge, short and the four weight hold cases), and their words,
-counters, frame outcomes and weights equal the grade's. The others are made for D2K, and
+parity, threshold, decision_edge, short, false_lock_first, hold_edge and the four weight hold
+cases), and their words, counters, frame outcomes and weights equal the grade's. The others are made for D2K, and
 those with one-lag variants follow the grade's rule for them.
 
 ``python3 -m pytest tests/test_model.py`` checks the correlator's ratio, the threshold at two
 amplitudes, the weak markers of the threshold case, the divider's saturation, the filter, the
-ring, the committed case files, and that a wrong expected word is caught.
+ring, the committed case files, and that a wrong expected word is caught. For the pairing centre
+it checks the lowest channel of a cycle setting it while the others of that cycle use the old
+one, a marker of the next cycle pairing on the new one, no change while the centre channel holds
+lock or outside the pairing window, the centre cleared when the timeline goes idle, and
+false_lock_first reading one transmitted frame of every channel once channel 0 is back, where
+the model without the centre mixes two. For the grade's held-back decisions it checks the fall of
+1,142 symbols in false_lock_latest and reads a block apart in every case of the grade, and that
+the grade without the rule reads too soon. For weight hold it checks the commit edge 12 or 14
+cycles before wt_load, the bit read two edges before it, and the commits that hold_edge drops
+and takes for a write one cycle either way, which sampling the bit on the commit edge itself
+would change.
 ``tests/test_model_d2k.py`` checks the rules of D2K: the pairing classes and late frames of each
 product, the later of two late markers, the three staging slots, a decision on time taking a
 late offset, a held-back decision dropping its frame with R_run and the late flags kept or
@@ -283,17 +319,19 @@ delay lowered by 1,056, the held-back decision after every channel is turned off
 late flag set before it, three slots full, the times of the reset case, reads across the index
 wrap, and the end pattern. It also makes the rules wrong in turn (only p - 1 late, two slots, no
 held-back rule, index modulo 2,048) and requires a committed case to change, or for the
-held-back rule the read spacing check to fail.
+held-back rule the read spacing check to fail. It checks D2K's pairing window, the centre that
+d2k_false_lock_first sets and a held-back decision in both products, and requires
+d2k_false_lock_first and d2k_hold_edge to change when the model leaves out the pairing centre or
+reads weight hold on the commit edge itself.
 
 Limits of the model
 -------------------
 
 The model places decisions, read starts and marker arrivals within a cycle or two of the
-RTL, which is enough because the cases keep away from the edges above. For the grade it does
-not hold a decision back for the five cycles after the previous one, which matters only after
-a drop that moves the read start more than 1,040 symbols earlier and cannot occur within the
-1,024-symbol spread. For D2K it holds decisions back as the specification does, to the cycle,
-and d2k_fade_1044, d2k_fade_1046, d2k_held_stop and d2k_held_late rest on that. d2k_held_late
+RTL, which is enough because the cases keep away from the edges above. It holds decisions back
+to the cycle in both products, and d2k_fade_1044, d2k_fade_1046, d2k_held_stop, d2k_held_late
+and false_lock_latest rest on that. The commit edge and the weight hold bit it reads are exact,
+and hold_edge rests on that. d2k_held_late
 also rests on the marker latency within one cycle of LAT_MK + LAT_ALIGN_IN, because its late
 marker must be paired between a drop and the held-back decision six cycles later. Its weight latency
 can differ from a measurement at the ports by one clk_qtr cycle. The output buffer counts

@@ -98,6 +98,32 @@ Runs
        set and CTRL reads 0x000000F3 in the first cycle. Every word and the weights as in
        weight_hold.
      - hold_reset, hold_from_reset
+   * - false_lock_first
+     - Channel 0 locks first on a marker pattern 500 symbols after its own marker and establishes
+       the timeline there, channels 1 and 2 join on either side of the rounding point, and channel 0
+       then leaves lock and locks on its own marker. Every word, so every read after the pairing
+       centre has moved must hold one transmitted frame of each channel.
+     - false_lock_first
+   * - false_lock_latest
+     - The false lock of the latest channel ends with a fall of the read offset by 1,142 symbols,
+       and the decision after the drop is held back. Every word and block start, so every block is
+       whole and no read starts late, with the RTL's read_on_time and read_spacing.
+     - false_lock_latest
+   * - hold_edge
+     - Weight hold set and then cleared by CTRL writes that reach cfg_smp three clk_smp edges
+       before the clk_qtr edge that takes the commit, with every channel locked and SMOOTH 0. The
+       commit must read the new bit. Every word.
+     - hold_edge
+
+The runs false_lock_first, false_lock_latest and hold_edge (``+test=NAME`` with seeds 19, 20
+and 21) are not in ``design.json``, which holds the twelve runs that the sign-off command takes
+at most, and the testbench takes one test a run. ``make bench-extra`` runs them in CI and in
+``make signoff``. The D2K testbench runs its own copies of false_lock_first and hold_edge in its
+design file (Runs and cases in the D2K section).
+
+The sign-off command's mutants and gate simulations of the grade therefore do not see these
+runs, and no run of the grade's ``design.json`` has a held-back decision. The D2K testbench's runs
+have both held-back decisions and the new cases.
 
 While the configuration copied after hresetn is the default one, the sample logic runs with
 the defaults. When a case uses other values, reset_ahb skips the comparison of the words
@@ -155,6 +181,18 @@ Timed register writes and done in one of three ways, which the run chooses for e
 
 The model gives a change of weight hold 12 cycles of margin either way (reference model
 document, section Case construction), which covers the second copy.
+
+A commit is taken on the first clk_qtr edge at or after cd + 10 and reads weight hold as cfg_smp
+held it two edges before, because the weight engine takes the bit from a copy that loads only on
+the edge after a clk_half edge (reference model document, COMMIT_AFTER and HOLD_BEFORE_COMMIT).
+hold_edge gives each write the model cycle three edges before the commit. A write that lands one
+edge early, on time or one edge late reaches that commit, and a commit that read the bit on its
+own edge would see it only when it lands early. The run in
+``make bench-extra`` lands both writes one edge late (request sampled on e(c - 1)). The testbench
+reaches the early edge only at other hclk periods, so the case was also run at hclk periods from 19.6 to 23.1 ns
+(``+hclk_ns``), where each write landed on each of the three edges and every run passed. At
+24.3 ns the first write landed two edges late, the testbench reported the placement, and 768
+words differed.
 
 WEIGHT0 to WEIGHT3 are read 300 clk_smp cycles after each load edge in weights.hex, unless a
 CTRL write starts within 40 cycles, and again at the end of the case after the counters. A
@@ -410,6 +448,191 @@ event is reported once.
        as the RTL.
      - All twelve runs passed with the mutant in the sign-off draw.
 
+Status reads during rst_n
+-------------------------
+
+``checks/status_reset_tb.sv`` (module ``status_reset_tb``) checks the read-only registers while
+rst_n holds the sample logic in reset. The rules are those of the interface specification,
+sections Status copy (case rst_n during a status copy) and Where requests meet (case an AHB
+access while rst_n is low). Reads then return the last whole copy taken before the reset, with
+STATUS bit 0 set, until the copy that follows the end of rst_n. The testbench is built for
+either product, because the D2K top has the same module name and its file list carries the
+define MRC_D2K.
+
+Operation
+~~~~~~~~~
+
+The testbench applies hresetn and rst_n, writes the case's configuration (params.hex words 2 to
+10) while rst_n is low and drives the case's stim.hex from e1 on, with dec_ready high. A case
+with timed writes, or with fewer than four frames read, is refused. From then on the bus reads
+one register on every hclk cycle, back to back, in the order FRAMES_READ, STATUS, WEIGHT0 to
+WEIGHT3, FRAMES_READ, STATUS, MARKER0 to MARKER3. A run has twelve rounds, four at each offset
+of 0, 1 and 2 clk_smp cycles. Each round takes these steps:
+
+1. Once FRAMES_READ reads 3 or more, the testbench waits for the next frame decision, seen on
+   ``dut.u_align.frame_tick``.
+2. rst_n falls on a falling clk_smp edge, in the clk_smp cycle in which frame_tick is high
+   (offset 0) or one or two cycles later. The status copy that the decision starts is then in
+   flight, or has just landed.
+3. rst_n is held for its minimum length, 16 clk_smp cycles or 4 hclk cycles where those are
+   longer, and released on a falling clk_smp edge.
+4. The case starts again from its first stimulus line, and the next round follows.
+
+At the start of each round one low phase of hclk is lengthened by a quarter of the hclk period
+(``+phases=N`` sets N steps a period and N rounds an offset). The rounds therefore meet the
+frame decisions at different hclk phases, which matters at 20 ns, where hclk drifts by only
+1 ps a cycle against three clk_smp cycles of 6.667 ns.
+
+Checks
+~~~~~~
+
+A copy is known by the entry that it took. On every falling clk_smp edge the testbench records
+the values that a copy would take on the next edge (the inputs lock_state, running,
+frames_read, weight and marker_pos of ``dut.u_ahb``) and whether the sample logic is in reset
+(``dut.rst_smp_n``). A read is compared with the matching field of an entry. While one copy
+stands, every read must agree with one entry together with all reads since the copy last
+changed. A read that agrees with none of them must agree with a later entry, which starts the
+next copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Reads held to it
+   * - Each read comes from the same entry as the reads since the copy last changed, or from a
+       later one
+     - every read from the first copy after each end of rst_n
+   * - The entry lies before the sample logic entered reset. The copy in flight when rst_n
+       fell may land, with a later such entry. FRAMES_READ is 3 or more.
+     - from the fall of rst_n until the first copy after its end
+   * - STATUS bit 0 is 1
+     - data phases that start from the third hclk edge after the sample logic enters reset
+       until the second hclk edge after it leaves (Register map)
+   * - The first copy after rst_n comes from an entry after the sample logic left reset. It is
+       not read before the third hclk edge after that, and it is read by 8 clk_smp cycles and
+       4 hclk cycles after a1.
+     - after the end of rst_n
+   * - No unknown bit, unused bits read 0, ahb_hreadyout is 1 and ahb_hresp OKAY
+     - every read and every hclk edge after hresetn
+   * - No unknown bit in the recorded values
+     - every entry
+
+Each error is printed as ``MISS``, with its time, its round and the register read. Each round
+prints a line with its offset, the times of rst_n, the reads made during it, the registers they
+covered, whether a copy landed while rst_n held the last one, and its misses. The run ends with
+``status reset: PASS`` or ``status reset: FAIL, N misses``. The bus reads ID once before the
+first round and prints it, and make checks it against the product.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Target
+     - Runs
+     - Expected
+   * - ``make status-reset``
+     - The grade on workload and D2K on d2k_workload, each with hclk at 20.0, 20.4 and 50.0 ns
+       and clk_smp at 6.667 ns
+     - PASS in all six
+   * - ``make status-reset-case``
+     - Both products with hclk at 20.0 ns, on a copy of ``rtl/mrc_ahb_regs.sv`` whose status
+       copy may start while ``rst_copy_n`` is low (``tests/cases/status_reset_early_copy``)
+     - each run fails on a read during rst_n, and the target passes
+
+The integration notes (section Clocks) give hclk as 20 ns, the period that the constraints time,
+and ask for no relation between hclk and clk_smp. 20.0 ns is therefore the nominal and the
+fastest hclk. At 20.4 ns hclk drifts by 0.4 ns a cycle against clk_smp, so every round meets the
+decision at a new phase. At 50.0 ns the 4 hclk cycles (200 ns) set the length of rst_n, where
+the 16 clk_smp cycles (106.7 ns) set it at the other two periods.
+
+In the failing case ``st_start`` no longer waits for ``st_run``. On every clk_smp edge while
+``rst_copy_n`` is low, ``st_hold`` then loads the reset state. The hclk side can still take the
+copy whose request was in flight when rst_n fell, and it then takes the reset state, which the
+reads return until the copy after rst_n. The target passes only if each run fails with at
+least one line ending ``during rst_n, not from a copy taken before it``. The assertion
+a_st_hold_stable fails in that copy too.
+
+Results
+~~~~~~~
+
+``make status-reset`` takes about 10 s and ``make status-reset-case`` about 3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - hclk (ns)
+     - Reads during rst_n
+     - Rounds in which a copy landed during rst_n
+     - Result
+     - Time (s)
+   * - grade
+     - 20.0
+     - 111
+     - 12 of 12
+     - PASS
+     - 1.6
+   * - grade
+     - 20.4
+     - 109
+     - 12 of 12
+     - PASS
+     - 1.5
+   * - grade
+     - 50.0
+     - 84
+     - 7 of 12
+     - PASS
+     - 1.3
+   * - D2K
+     - 20.0
+     - 111
+     - 10 of 12
+     - PASS
+     - 1.6
+   * - D2K
+     - 20.4
+     - 110
+     - 11 of 12
+     - PASS
+     - 1.5
+   * - D2K
+     - 50.0
+     - 87
+     - 6 of 12
+     - PASS
+     - 1.5
+
+On release 1.7's RTL every run fails, in exactly the rounds that the table counts as landing a
+copy during rst_n: 12, 12 and 7 of 12 rounds for the grade at 20.0, 20.4 and 50.0 ns
+(70, 70 and 35 misses), and 10, 11 and 6 for D2K (60, 65 and 27 misses). There FRAMES_READ,
+WEIGHTn and MARKERn read 0 and STATUS reads 0x00000001 while rst_n is low. Runs of 48 rounds
+(``+phases=16``) at hclk periods of 5, 7, 13.3, 20, 20.4, 26, 50 and 100 ns also passed on both
+products, and the testbench built with Verilator gives the same rounds and results as the
+table.
+
+What the check does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Netlists. The probes of frame_tick, of the inputs of ``u_ahb`` and of ``rst_smp_n`` need the
+  RTL's hierarchy.
+* FRAMES_DROPPED and BLOCKS_DROPPED, which are not read.
+* A copy in flight that is dropped. A register block that keeps the copy before it instead
+  passes, because that is also a whole copy taken before the reset.
+* rst_n longer than its minimum, hresetn during the rounds, and rst_n at a time other than a
+  frame decision. The reset and ahb runs of the top-level testbench apply those, but of the
+  status they check only STATUS bit 0 during rst_n.
+* Every register in every round. The ten registers are read in turn, one an hclk cycle, so a
+  round at 20 ns makes 9 or 10 reads during rst_n and covers 7 to 10 of the registers, and a
+  round at 50 ns covers 6 to 8.
+* The time by which the copy after rst_n must be read. The specification says only that it
+  follows as soon as rst_n ends, and the bound of 8 clk_smp cycles and 4 hclk cycles after a1
+  is the testbench's own.
+
 Testbench of the long-delay derivative D2K
 ------------------------------------------
 
@@ -621,9 +844,9 @@ The twelve runs are those of the locked testbench, with these cases:
      - workload
    * - stalls
      - stalls
-   * - lock
+   * - lock, then false_lock_first
      - lock_first0 to lock_first3, delay_error, late_join_2048, beyond_2049, beyond_2500_last,
-       beyond_2500_first, delay_max, delay_change, far_delay, far_on_decision
+       beyond_2500_first, delay_max, delay_change, far_delay, far_on_decision, then false_lock_first
    * - fade
      - fade_latest, dark_start, relock, fade_1100, fade_2048, relock_2048, stop_on_late,
        fade_1044, fade_1046, held_stop, held_late
@@ -636,10 +859,14 @@ The twelve runs are those of the locked testbench, with these cases:
      - short
    * - ahb
      -
-   * - weight_hold
-     - hold_commits, hold_channel_off
+   * - weight_hold, then hold_edge
+     - hold_commits, hold_channel_off, then hold_edge
    * - weight_hold_reset
      - hold_reset, hold_from_reset
+
+The design file runs false_lock_first after the lock run and hold_edge after the weight_hold
+run, each as a second test of the same run, so that it keeps twelve runs. hold_edge's writes land
+one edge late in that run, as in the grade's.
 
 With ``+corr_lags=1`` the lock and fade runs leave out delay_change, stop_on_late, fade_1044,
 fade_1046, held_stop and held_late, whose timed writes or exact falls rest on the markers found

@@ -15,6 +15,8 @@ class ChannelSpec:
     fades: list = field(default_factory=list)
     frame_amplitude: dict = field(default_factory=dict)
     marker_samples: dict = field(default_factory=dict)
+    # (frame, payload offset) of marker patterns that only this channel receives
+    patterns: list = field(default_factory=list)
 
 
 @dataclass
@@ -69,6 +71,11 @@ def channel_samples(scenario, spec, frames, rng):
     time = np.arange(scenario.symbols)
     index = time - scenario.origin - spec.delay
     bits, number = transmitted(frames, index)
+    phase = index % FRAME
+    marker = np.array(MARKER_BITS, dtype=np.int64)
+    for frame_number, offset in spec.patterns:
+        chosen = (number == frame_number) & (phase >= 32 + offset) & (phase < 64 + offset)
+        bits[chosen] = marker[phase[chosen] - 32 - offset]
     amplitude = np.full(scenario.symbols, float(spec.amplitude))
     for frame_number, value in spec.frame_amplitude.items():
         amplitude[number == frame_number] = value

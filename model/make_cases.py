@@ -8,7 +8,8 @@ from dataclasses import replace
 from pathlib import Path
 
 from channel_gen import ChannelSpec, Scenario, generate
-from mrc_model import FRAME, LAT_ALIGN_IN, LAT_MK, MARKER_SIGNS, SEARCH, Config, Latency, run
+from mrc_model import (FRAME, LAT_ALIGN_IN, LAT_MK, MARKER_SIGNS, SEARCH, Config, Latency, commit_edge, qtr_edge,
+                       run)
 
 WEIGHT_HOLD = 0x02
 ADDR_DELAY0 = 0x020
@@ -360,6 +361,76 @@ def hold_from_reset(product="g150"):
     return scenario, replace(config, ctrl_writes=writes), []
 
 
+def pattern_after(symbols):
+    # payload offset of a marker pattern that ends this many symbols after the frame's marker
+    return symbols - 32
+
+
+def false_lock_first(product="g150"):
+    # Channel 0 locks first on a marker pattern in its payload, 500 symbols after its own
+    # marker, and establishes the timeline there. Channels 1 and 2 join on their own markers at
+    # x of -470 and -548, either side of the rounding point. Channel 0 then misses three times,
+    # returns to search and locks on its own marker, while channels 1 and 2 keep the timeline.
+    origin = 100
+    first = 1
+    delays = (300, 420, 550, 480)
+    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    channels[0].fades = [(0, marker_start(origin, delays[0], first) + 32)]
+    channels[0].patterns = [(first, pattern_after(500)), (first + 1, pattern_after(500))]
+    for k in (1, 2):
+        channels[k].fades = [(0, marker_start(origin, delays[k], first + 1) - 40)]
+    scenario = Scenario(seed=400, origin=origin, channels=channels, idle_from=origin + 12 * FRAME)
+    config = Config(delays=(300, 390, 598, 0), chan_en=0x7, qshift=11, product=product)
+    return scenario, config, []
+
+
+def false_lock_latest():
+    # Channel 1, 621 symbols after channel 0, locks on a pattern 521 symbols after its own
+    # marker and joins as the latest channel 1,142 symbols above channel 0. After three misses
+    # it returns to search, the read offset falls by 1,142 and the next decision is held back.
+    origin = 100
+    first = 2
+    delays = (300, 921, 300, 300)
+    channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
+    channels[1].fades = [(0, marker_start(origin, delays[1], first) + 32)]
+    channels[1].patterns = [(first, pattern_after(521)), (first + 1, pattern_after(521))]
+    scenario = Scenario(seed=410, origin=origin, channels=channels, idle_from=origin + 12 * FRAME)
+    config = Config(delays=(300, 921, 0, 0), chan_en=0x3, qshift=11)
+    return scenario, config, []
+
+
+# Release 1.7 raised wc_valid on the first clk_qtr edge at or after cd + 6, which a zero-delay
+# simulation took as the commit.
+RELEASE17_WC_VALID = 7
+
+
+def hold_edge(product="g150"):
+    # Every channel is locked and changes its amplitude from frame to frame, and SMOOTH is 0, so
+    # every commit moves the weights. The decisions fall on cycles 1 modulo 4, where the commit
+    # is taken four edges after the clk_qtr edge on which release 1.7 raised wc_valid. Weight
+    # hold is set on the edge after that one before the second frame read, and cleared the
+    # same way before the fifth. A write one edge either side gives the same result.
+    origin = 104
+    delays = (0, 230, 500, 740)
+    levels = ((40, 22, 34, 18, 44, 26), (30, 36, 20, 32, 24, 38), (24, 42, 30, 46, 20, 34), (36, 20, 40, 26, 30, 22))
+    channels = four(delays, (34, 30, 32, 28), (9, 8, 9, 8))
+    for k in range(4):
+        channels[k].frame_amplitude = {frame: levels[k][frame % 6] for frame in range(-2, 16)}
+    scenario = Scenario(seed=420, origin=origin, channels=channels, idle_from=origin + 10 * FRAME)
+    config = Config(delays=delays, fly_limit=1, smooth=0, qshift=11, product=product)
+    read = [cycle for _, outcome, _, cycle in decisions(scenario, config) if outcome == "read"]
+    for cycle in read:
+        if commit_edge(cycle) != qtr_edge(cycle + RELEASE17_WC_VALID) + 4:
+            raise SystemExit(f"decision in cycle {cycle} commits on the edge on which wc_valid rose")
+    writes = tuple((qtr_edge(read[index] + RELEASE17_WC_VALID) + 1, value)
+                   for index, value in ((1, 0xF1 | WEIGHT_HOLD), (4, 0xF1)))
+    return scenario, replace(config, ctrl_writes=writes), []
+
+
+# The writes sit next to a commit on purpose, so only the one-cycle rule applies to them.
+hold_edge.hold_slack = 0
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -384,6 +455,9 @@ CASES = {
     "hold_channel_off": hold_channel_off,
     "hold_reset": hold_reset,
     "hold_from_reset": hold_from_reset,
+    "false_lock_first": false_lock_first,
+    "false_lock_latest": false_lock_latest,
+    "hold_edge": hold_edge,
 }
 
 
@@ -738,6 +812,13 @@ def d2k_grade_case(name):
     return make
 
 
+def d2k_hold_edge():
+    return hold_edge("d2k")
+
+
+d2k_hold_edge.hold_slack = 0
+
+
 D2K_CASES = {
     "d2k_workload": d2k_workload,
     "d2k_stalls": d2k_grade_case("stalls"),
@@ -782,6 +863,8 @@ D2K_CASES = {
     "d2k_hold_channel_off": lambda: hold_channel_off("d2k"),
     "d2k_hold_reset": lambda: hold_reset("d2k"),
     "d2k_hold_from_reset": lambda: hold_from_reset("d2k"),
+    "d2k_false_lock_first": lambda: false_lock_first("d2k"),
+    "d2k_hold_edge": d2k_hold_edge,
 }
 
 # Cases of the lock and fade runs repeated for a correlator with one lag. Those whose timed
@@ -883,14 +966,18 @@ def check_latency(name, samples, ready, config, nominal):
     # a CTRL write acts within one cycle of its model cycle
     for shift in (-1, 1):
         writes = tuple((cycle + shift, value) for cycle, value in config.ctrl_writes)
-        if writes and summary(run(samples, replace(config, ctrl_writes=writes), ready)) != summary(nominal):
-            raise SystemExit(f"{name}: result depends on the cycle of a CTRL write")
+        if writes:
+            result = run(samples, replace(config, ctrl_writes=writes), ready)
+            if summary(result) != summary(nominal) or weight_lines(result) != weight_lines(nominal):
+                raise SystemExit(f"{name}: result depends on the cycle of a CTRL write")
         writes = tuple((cycle + shift, k, value) for cycle, k, value in config.delay_writes)
         if writes and summary(run(samples, replace(config, delay_writes=writes), ready)) != summary(nominal):
             raise SystemExit(f"{name}: result depends on the cycle of a DELAYn write")
 
-    # a change of weight hold may reach the weight engine HOLD_SLACK cycles either way
-    for shift in (-HOLD_SLACK, HOLD_SLACK):
+    # a change of weight hold may reach the weight engine HOLD_SLACK cycles either way, except
+    # in a case that places it on purpose next to a commit
+    slack = getattr(make, "hold_slack", HOLD_SLACK)
+    for shift in (-slack, slack) if slack else ():
         writes = []
         before = config.ctrl()
         for cycle, value in config.ctrl_writes:

@@ -36,7 +36,7 @@ class Product:
 
 
 PRODUCTS = {
-    "g150": Product(index_mod=2048, slots=2, late_frames=1, holds_back=False, read_spacing=False),
+    "g150": Product(index_mod=2048, slots=2, late_frames=1, holds_back=True, read_spacing=True),
     "d2k": Product(index_mod=4096, slots=3, late_frames=2, holds_back=True, read_spacing=True),
 }
 
@@ -51,8 +51,11 @@ LAT_CMB = 2
 LAT_OUT = 8
 # clk_smp cycles from mk_valid to the alignment controller's state change
 LAT_ALIGN_IN = 2
-# clk_smp cycles from the weight engine's commit edge to the wt_load edge (12 or 14)
-COMMIT_AHEAD = 12
+# The commit is taken on the first clk_qtr edge e(n), n % 4 == 1, at or after e(d + COMMIT_AFTER)
+# for a decision in cycle d. It reads the weight hold bit that cfg_smp held at edge e(n - 2),
+# because the copy for the divided clocks loads only on the edge after a clk_half edge.
+COMMIT_AFTER = 11
+HOLD_BEFORE_COMMIT = 2
 
 
 @dataclass
@@ -96,6 +99,18 @@ class Config:
             if write_cycle <= cycle:
                 value = written
         return value
+
+    def hold_at_commit(self, decision_cycle):
+        return self.ctrl_at(commit_edge(decision_cycle) - HOLD_BEFORE_COMMIT) >> 1 & 1
+
+
+def qtr_edge(edge):
+    # first clk_qtr rising edge at or after e(edge)
+    return edge + (1 - edge) % 4
+
+
+def commit_edge(decision_cycle):
+    return qtr_edge(decision_cycle + COMMIT_AFTER)
 
 
 @dataclass
@@ -144,6 +159,7 @@ class Result:
     idle_cycle: int = -1
     words_left: int = 0
     late_marks: list = field(default_factory=list)
+    recentres: list = field(default_factory=list)
 
 
 def correlate(samples):
@@ -299,6 +315,14 @@ class AlignController:
         self.ctrl = config.ctrl()
         self.delays = list(config.delays)
 
+        # pairing centre, and the channel that holds it
+        self.centre = 0
+        self.centre_channel = 0
+        self.centre_lost = False
+        self.pair_centre = 0
+        self.recentred = False
+        self.recentres = []
+
     def enabled(self, k):
         return (self.ctrl & 1) and (self.ctrl >> (4 + k) & 1)
 
@@ -308,10 +332,26 @@ class AlignController:
     def timeline(self, cycle):
         return 2 * cycle + 1 + self.offset
 
-    def pair(self, k, pos, event):
+    def in_window(self, x):
+        nearest = (x + FRAME // 2) // FRAME - self.last_decided - 1
+        return -self.rules.late_frames <= nearest <= self.rules.slots
+
+    def pair(self, k, pos, event, centre_open=False):
         stamp = pos + self.offset
         x = stamp - self.delays[k]
-        frame = (x + FRAME // 2) // FRAME
+
+        # An accepted marker that finds the centre open in its match cycle and still open now
+        # sets it again and is classed on x itself. Every other marker paired in this cycle
+        # uses the centre held before it.
+        if event is not None and centre_open and not self.recentred and self.in_window(x):
+            frame = (x + FRAME // 2) // FRAME
+            self.centre = x - FRAME * frame
+            self.centre_channel = k
+            self.centre_lost = False
+            self.recentred = True
+            self.recentres.append((k, self.cycle, self.centre))
+        else:
+            frame = (x - self.pair_centre + FRAME // 2) // FRAME
         offset = stamp - FRAME * frame
 
         # a marker of a frame already decided moves the read offset at the next decision
@@ -331,7 +371,7 @@ class AlignController:
             raw = raw_weight(event.corr, 32 * event.energy - event.corr * event.corr)
             self.engine.stage(k, frame % self.rules.slots, raw)
 
-    def accept(self, k, event):
+    def accept(self, k, event, centre_open):
         self.markers[k] = event.pos % self.rules.index_mod
         self.accepted.append((k, event.pos, event.corr, 32 * event.energy - event.corr * event.corr))
         if not self.running:
@@ -342,9 +382,13 @@ class AlignController:
             self.slots = {}
             self.late = [False] * 4
             self.last_read_start = None
-        self.pair(k, event.pos, event)
+            self.centre = 0
+            self.pair_centre = 0
+            self.centre_channel = k
+            self.centre_lost = False
+        self.pair(k, event.pos, event, centre_open)
 
-    def on_event(self, event):
+    def on_event(self, event, centre_open=False):
         k = event.channel
         channel = self.channels[k]
         if not self.enabled(k):
@@ -360,7 +404,7 @@ class AlignController:
         channel.expected = event.pos + FRAME
         channel.misses = 0
         channel.state = LOCKED
-        self.accept(k, event)
+        self.accept(k, event, centre_open)
 
     def check_miss(self, k, cycle):
         channel = self.channels[k]
@@ -402,6 +446,8 @@ class AlignController:
             self.running = False
             self.slots = {}
             self.late = [False] * 4
+            self.centre = 0
+            self.centre_lost = False
             self.idle_cycle = cycle
             self.frames.append(Frame(frame, cycle, "idle", (), self.read_offset))
             return None
@@ -445,7 +491,7 @@ class AlignController:
 
         lock_mask = sum(1 << k for k in present)
         accept = sum(1 << k for k in present if slot.accepted[k])
-        hold = self.config.ctrl_at(load - COMMIT_AHEAD) >> 1 & 1
+        hold = self.config.hold_at_commit(cycle)
         weights = self.engine.commit_slot(frame % self.rules.slots, lock_mask, accept, hold)
 
         # A held weight of a channel outside the read set would weight what its partition
@@ -480,12 +526,19 @@ class AlignController:
                 self.channels[k].state = SEARCH
                 self.channels[k].misses = 0
         before = [self.in_lock(k) for k in range(4)]
+
+        # the centre as it stood in the match cycle, before this cycle's misses
+        centre_open = self.running and self.centre_lost
+        self.pair_centre = self.centre
+        self.recentred = False
         for k in range(4):
             self.check_miss(k, cycle)
         for event in events:
-            self.on_event(event)
+            self.on_event(event, centre_open)
         if self.running:
             self.decide(cycle, None if self.latency.miss_first else before)
+        if self.running and not self.in_lock(self.centre_channel):
+            self.centre_lost = True
 
 
 def block_words(samples, positions, weights, qshift):
@@ -594,4 +647,5 @@ def run(samples, config, ready=None, latency=None):
         idle_cycle=control.idle_cycle,
         words_left=len(left),
         late_marks=control.late_marks,
+        recentres=control.recentres,
     )

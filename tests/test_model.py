@@ -9,8 +9,9 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import make_cases
-from mrc_model import (COMMIT_AHEAD, MARKER_SIGNS, RING_WORDS, Latency, WeightEngine, correlate,
-                       is_candidate, output_buffer, peak_events, raw_weight, run)
+import mrc_model
+from mrc_model import (FRAME, LOCKED, MARKER_SIGNS, RING_WORDS, SEARCH, AlignController, Config, Event, Latency,
+                       WeightEngine, commit_edge, correlate, is_candidate, output_buffer, peak_events, raw_weight, run)
 
 
 def marker_stream(amplitude, sigma, seed, lead=40):
@@ -91,7 +92,7 @@ def held_frames(name):
     held = []
     for frame in result.frames:
         if frame.outcome == "read":
-            held.append((config.ctrl_at(frame.load_cycle - COMMIT_AHEAD) >> 1 & 1, frame.weights))
+            held.append((config.hold_at_commit(frame.decision_cycle), frame.weights))
     return samples, ready, config, held
 
 
@@ -128,6 +129,170 @@ def test_held_weight_outside_read_set_is_refused():
     samples = make_cases.generate(replace(scenario, symbols=scenario.idle_from + 4 * make_cases.FRAME))
     with pytest.raises(ValueError, match="outside the read set"):
         run(samples, replace(config, ctrl_writes=tuple(writes)))
+
+
+def test_commit_lies_12_or_14_cycles_before_wt_load():
+    for decision in range(1000, 1008):
+        start = decision + 32 + decision % 2
+        edge = commit_edge(decision)
+        assert edge % 4 == 1 and (start - 7) - edge in (12, 14)
+
+
+def test_hold_is_read_two_edges_before_the_commit():
+    decision = 1001
+    edge = commit_edge(decision)
+    assert Config(ctrl_writes=((edge - 2, 0xF3),)).hold_at_commit(decision) == 1
+    assert Config(ctrl_writes=((edge - 1, 0xF3),)).hold_at_commit(decision) == 0
+    assert Config(weight_hold=1, ctrl_writes=((edge - 1, 0xF1),)).hold_at_commit(decision) == 1
+
+
+def test_hold_set_and_cleared_next_to_a_commit():
+    samples, ready, config, result = make_cases.build("hold_edge")
+    frames = [frame for frame in result.frames if frame.outcome == "read"]
+    weights = [frame.weights for frame in frames]
+    assert config.smooth == 0 and all(frame.channels == (0, 1, 2, 3) for frame in frames)
+
+    # the second to fourth commits are dropped and the fifth is taken
+    assert weights[1] == weights[2] == weights[3] == weights[0]
+    assert len(set(weights[3:])) == len(weights) - 3
+
+    # Each write lands on the edge after the one on which release 1.7 raised wc_valid, and the
+    # result holds for a write one edge either way.
+    for cycle, _ in config.ctrl_writes:
+        assert any(cycle == make_cases.qtr_edge(frame.decision_cycle + make_cases.RELEASE17_WC_VALID) + 1
+                   for frame in frames)
+    for shift in (-1, 1):
+        moved = tuple((cycle + shift, value) for cycle, value in config.ctrl_writes)
+        again = run(samples, replace(config, ctrl_writes=moved), ready)
+        assert [frame.weights for frame in again.frames if frame.outcome == "read"] == weights
+
+
+def test_hold_read_on_the_commit_edge_of_release_17_is_caught(monkeypatch):
+    # release 1.7 took the commit on the edge on which wc_valid rose, with the hold bit of that edge
+    def release17_hold(config, decision):
+        return config.ctrl_at(make_cases.qtr_edge(decision + make_cases.RELEASE17_WC_VALID)) >> 1 & 1
+
+    monkeypatch.setattr(Config, "hold_at_commit", release17_hold)
+    samples, ready, config, result = make_cases.build("hold_edge")
+    files = make_cases.case_files(samples, ready, config, result)
+    assert "expect.hex" in make_cases.differences(make_cases.CASES_DIR / "hold_edge", files)
+
+
+def centre_controller():
+    # frame 10 pending, channel 0 holding the centre and out of lock, channels 1 and 2 in lock
+    control = AlignController(Config())
+    control.running = True
+    control.last_decided = 9
+    control.centre_lost = True
+    for k in range(3):
+        control.channels[k].expected = FRAME * 10 + 300
+    for k in (1, 2):
+        control.channels[k].state = LOCKED
+    return control
+
+
+def matched(control, k, x, cycle):
+    control.channels[k].expected = FRAME * 10 + x
+    return Event(k, FRAME * 10 + x, 900, 30000, cycle)
+
+
+def test_recentre_on_the_lowest_channel_of_a_cycle():
+    control = centre_controller()
+    control.step(5000, [matched(control, 1, -470, 5000), matched(control, 2, -548, 5000)])
+    assert control.recentres == [(1, 5000, -470)] and control.centre_channel == 1
+    assert not control.centre_lost
+
+    # channel 2 is paired on the centre held before the cycle, so its marker is late
+    assert 10 not in control.slots or not control.slots[10].present[2]
+    assert control.late[2]
+
+
+def test_marker_after_the_recentre_pairs_on_the_new_centre():
+    control = centre_controller()
+    control.step(5000, [matched(control, 1, -470, 5000)])
+    control.step(5001, [matched(control, 2, -548, 5001)])
+    assert control.slots[10].present[1] and control.slots[10].present[2]
+    assert not control.late[2]
+
+
+def test_no_recentre_while_the_centre_channel_holds_lock():
+    control = centre_controller()
+    control.centre_lost = False
+    control.channels[0].state = mrc_model.FLYWHEEL
+    control.step(5000, [matched(control, 2, -548, 5000)])
+    assert control.recentres == [] and control.late[2]
+
+
+@pytest.mark.parametrize("x, recentres", [(-1585, False), (-1584, True), (2639, True), (2640, False)])
+def test_recentre_only_inside_the_pairing_window(x, recentres):
+    control = centre_controller()
+    control.step(5000, [matched(control, 1, x, 5000)])
+    assert bool(control.recentres) == recentres
+
+
+def test_idle_timeline_clears_the_centre():
+    control = centre_controller()
+    control.step(5000, [matched(control, 1, -470, 5000)])
+    control.centre_lost = True
+    for k in range(4):
+        control.channels[k].state = SEARCH
+    control.decide(10 ** 6)
+    assert not control.running and control.centre == 0 and not control.centre_lost
+
+
+def transmitted_frames(name, frame):
+    # frames, as sent, of the markers read in one frame, found from each channel's delay
+    scenario = make_cases.CASES[name]()[0]
+    starts = [frame.positions[k] - 32 - scenario.origin - scenario.channels[k].delay for k in frame.channels]
+    return {start / FRAME for start in starts}
+
+
+def test_false_lock_of_the_first_channel_moves_the_centre():
+    _, _, _, result = make_cases.build("false_lock_first")
+    (channel, cycle, centre), = result.recentres
+    assert (channel, centre) == (1, -470)
+
+    # once channel 0 is back on its own marker, every read holds one transmitted frame
+    reads = [frame for frame in result.frames if frame.outcome == "read" and frame.decision_cycle > cycle]
+    assert len(reads) >= 4
+    for frame in reads:
+        assert frame.channels == (0, 1, 2) and len(transmitted_frames("false_lock_first", frame)) == 1
+
+
+def test_false_lock_without_the_recentre_mixes_frames(monkeypatch):
+    monkeypatch.setattr(AlignController, "in_window", lambda self, x: False)
+    _, _, _, result = make_cases.build("false_lock_first")
+    reads = [frame for frame in result.frames if frame.outcome == "read" and frame.channels == (0, 1, 2)]
+    assert reads and all(len(transmitted_frames("false_lock_first", frame)) == 2 for frame in reads)
+
+
+def test_end_of_a_false_lock_holds_the_next_decision_back():
+    _, _, _, result = make_cases.build("false_lock_latest")
+    outcomes = [(frame.outcome, frame.reason) for frame in result.frames]
+    fall = outcomes.index(("dropped", "offset"), 4)
+    assert result.frames[fall - 1].read_offset - result.frames[fall].read_offset == 1142
+    assert outcomes[fall + 1] == ("dropped", "held")
+    starts = [frame.start_cycle for frame in result.frames if frame.outcome == "read"]
+    assert all(later - earlier >= FRAME // 2 for earlier, later in zip(starts, starts[1:]))
+
+
+def test_grade_without_the_held_back_rule_reads_too_soon(monkeypatch):
+    monkeypatch.setitem(mrc_model.PRODUCTS, "g150", replace(mrc_model.PRODUCTS["g150"], holds_back=False))
+    with pytest.raises(ValueError, match="read starts"):
+        make_cases.build("false_lock_latest")
+
+
+@pytest.mark.parametrize("name", make_cases.case_names(product="g150"))
+def test_grade_reads_start_a_block_apart(name):
+    _, _, _, result = make_cases.build(name)
+    spans = [[]]
+    for frame in result.frames:
+        if frame.outcome == "idle":
+            spans.append([])
+        elif frame.outcome == "read":
+            spans[-1].append(frame.start_cycle)
+    for starts in spans:
+        assert all(later - earlier >= FRAME // 2 for earlier, later in zip(starts, starts[1:]))
 
 
 def test_ring_rides_out_two_blocks_from_empty():

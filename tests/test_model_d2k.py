@@ -16,7 +16,7 @@ from mrc_model import (DECIDE_AHEAD, DECIDE_SPACING, FRAME, L_ALIGN, LOCKED, PAY
 # the grade's cases that the D2K bench runs again, made with the rules of D2K
 FROM_GRADE = ["stalls", "fade_latest", "dark_start", "relock", "stop_on_late", "false_markers", "amplitudes",
               "parity", "threshold", "decision_edge", "short", "hold_commits", "hold_channel_off", "hold_reset",
-              "hold_from_reset"]
+              "hold_from_reset", "false_lock_first", "hold_edge"]
 
 
 @functools.lru_cache(maxsize=None)
@@ -102,8 +102,9 @@ def held_back(control, threshold):
     return control.decide(control.last_decision + DECIDE_SPACING + 1)
 
 
-def test_held_back_decision_drops_its_frame_and_keeps_the_rest():
-    control, threshold = decide_setup(1000)
+@pytest.mark.parametrize("product", ["d2k", "g150"])
+def test_held_back_decision_drops_its_frame_and_keeps_the_rest(product):
+    control, threshold = decide_setup(1000, product)
     assert held_back(control, threshold) is None
     assert (control.frames[-1].outcome, control.frames[-1].reason) == ("dropped", "held")
     assert control.frames_dropped == 1 and control.read_offset == 1000
@@ -117,13 +118,6 @@ def test_held_back_decision_without_a_channel_in_lock_stops_the_timeline():
     held_back(control, threshold)
     assert control.frames[-1].outcome == "idle" and control.frames_dropped == 0
     assert not control.running and not any(control.late)
-
-
-def test_grade_takes_a_late_decision():
-    control, threshold = decide_setup(1000, product="g150")
-    control.late[1] = False
-    control.last_decision = cycle_for(control, threshold + 1) - 3
-    assert control.decide(cycle_for(control, threshold + 1)) is not None
 
 
 @pytest.mark.parametrize("name", FROM_GRADE)
@@ -275,6 +269,55 @@ def test_late_flag_kept_over_a_held_back_decision():
     assert frames[fall].decision_cycle < first[3] < frames[fall + 1].decision_cycle
     assert frames[fall + 2].read_offset == make_cases.HELD_LATE_DELAY + L_ALIGN
     assert 2 in frames[fall + 3].channels and frames[fall + 3].outcome == "read"
+
+
+def centre_controller():
+    # frame 10 pending, channel 0 holding the centre and out of lock, channel 1 in lock
+    control = running_controller("d2k")
+    control.centre_lost = True
+    control.channels[1].state = LOCKED
+    control.channels[1].expected = FRAME * 10 + 300
+    return control
+
+
+@pytest.mark.parametrize("x, recentres", [(-2641, False), (-2640, True), (3695, True), (3696, False)])
+def test_recentre_only_inside_the_pairing_window(x, recentres):
+    control = centre_controller()
+    control.channels[1].expected = FRAME * 10 + x
+    control.step(5000, [Event(1, FRAME * 10 + x, 900, 30000, 5000)])
+    assert bool(control.recentres) == recentres
+    if recentres:
+        frame = (x + FRAME // 2) // FRAME + 10
+        assert control.centre == FRAME * 10 + x - FRAME * frame
+        assert -FRAME // 2 <= control.centre < FRAME // 2
+
+
+def test_false_lock_of_the_first_channel_moves_the_centre():
+    scenario = make_cases.D2K_CASES["d2k_false_lock_first"]()[0]
+    _, _, _, result = build("d2k_false_lock_first")
+    (channel, cycle, centre), = result.recentres
+    assert (channel, centre) == (1, -470)
+    later = [frame for frame in reads(result) if frame.decision_cycle > cycle]
+    assert len(later) >= 4
+    for frame in later:
+        sent = {(frame.positions[k] - 32 - scenario.origin - scenario.channels[k].delay) / FRAME for k in frame.channels}
+        assert frame.channels == (0, 1, 2) and len(sent) == 1
+
+
+def release17_hold(config, decision):
+    return config.ctrl_at(make_cases.qtr_edge(decision + make_cases.RELEASE17_WC_VALID)) >> 1 & 1
+
+
+# Each new rule left out of the model must change a committed case of D2K.
+@pytest.mark.parametrize("name, target, attribute, value", [
+    ("d2k_false_lock_first", AlignController, "in_window", lambda self, x: False),
+    ("d2k_hold_edge", Config, "hold_at_commit", release17_hold),
+])
+def test_missing_rule_is_caught(monkeypatch, name, target, attribute, value):
+    monkeypatch.setattr(target, attribute, value)
+    samples, ready, config, result = make_cases.build(name)
+    files = make_cases.case_files(samples, ready, config, result)
+    assert "expect.hex" in make_cases.differences(make_cases.CASES_DIR / name, files)
 
 
 def slots_at(name, cycle):
