@@ -310,7 +310,7 @@ bench-case-wrong-lags: $(BENCH_LIST)
 
 # Runs of the grade's testbench beyond the twelve of design.json, the most that the sign-off
 # command takes. The locked testbench runs one test a run, so these cannot join a run there.
-BENCH_EXTRA_RUNS := false_lock_first:19 false_lock_latest:20 hold_edge:21
+BENCH_EXTRA_RUNS := false_lock_first:19 false_lock_latest:20 hold_edge:21 held_stop:22
 
 .PHONY: bench-extra
 

@@ -191,10 +191,10 @@ write that changes weight hold can reach the weight engine a few cycles away fro
 cycle, because it may travel in the second of two copies. The model therefore also runs the
 case with each such write 12 cycles earlier and 12 cycles later, and stops if the words or the
 weights after any commit change. The cases place their CTRL writes 200 cycles after a decision,
-far from every commit, with two exceptions. d2k_held_stop turns every channel off three cycles
-after a drop and before the held-back decision that follows it. hold_edge and d2k_hold_edge
-place weight hold next to a commit on purpose (``hold_slack = 0``), so they are held to the
-one-cycle rule alone. The writes are given by the frame read after whose decision they come, and
+far from every commit, with two exceptions. held_stop and d2k_held_stop turn every channel off
+three cycles after a drop and before the held-back decision that follows it. hold_edge and
+d2k_hold_edge place weight hold next to a commit on purpose (``hold_slack = 0``), so they are
+held to the one-cycle rule alone. The writes are given by the frame read after whose decision they come, and
 ``make_cases.py`` finds that decision in a run without the writes.
 
 Case files
@@ -302,8 +302,9 @@ one, a marker of the next cycle pairing on the new one, no change while the cent
 lock or outside the pairing window, the centre cleared when the timeline goes idle, and
 false_lock_first reading one transmitted frame of every channel once channel 0 is back, where
 the model without the centre mixes two. For the grade's held-back decisions it checks the fall of
-1,142 symbols in false_lock_latest and reads a block apart in every case of the grade, and that
-the grade without the rule reads too soon. For weight hold it checks the commit edge 12 or 14
+1,142 symbols in false_lock_latest, the held-back decision of held_stop stopping the timeline
+uncounted once every channel is off, reads a block apart in every case of the grade, and that the
+grade without the rule reads too soon. For weight hold it checks the commit edge 12 or 14
 cycles before wt_load, the bit read two edges before it, and the commits that hold_edge drops
 and takes for a write one cycle either way, which sampling the bit on the commit edge itself
 would change.
@@ -329,9 +330,9 @@ Limits of the model
 
 The model places decisions, read starts and marker arrivals within a cycle or two of the
 RTL, which is enough because the cases keep away from the edges above. It holds decisions back
-to the cycle in both products, and d2k_fade_1044, d2k_fade_1046, d2k_held_stop, d2k_held_late
-and false_lock_latest rest on that. The commit edge and the weight hold bit it reads are exact,
-and hold_edge rests on that. d2k_held_late
+to the cycle in both products, and d2k_fade_1044, d2k_fade_1046, d2k_held_stop, d2k_held_late,
+false_lock_latest and held_stop rest on that. The commit edge and the weight hold bit it reads
+are exact, and hold_edge rests on that. d2k_held_late
 also rests on the marker latency within one cycle of LAT_MK + LAT_ALIGN_IN, because its late
 marker must be paired between a drop and the held-back decision six cycles later. Its weight latency
 can differ from a measurement at the ports by one clk_qtr cycle. The output buffer counts

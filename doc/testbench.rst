@@ -109,14 +109,20 @@ Runs
        and the decision after the drop is held back. Every word and block start, so every block is
        whole and no read starts late, with the RTL's read_on_time and read_spacing.
      - false_lock_latest
+   * - held_stop
+     - Every channel turned off by CTRL between the drop that ends the false lock of the latest
+       channel and the held-back decision after it. That decision stops the timeline and is not
+       counted in FRAMES_DROPPED, and the timeline is established again when the channels are
+       turned on. Every word and the counters.
+     - held_stop
    * - hold_edge
      - Weight hold set and then cleared by CTRL writes that reach cfg_smp three clk_smp edges
        before the clk_qtr edge that takes the commit, with every channel locked and SMOOTH 0. The
        commit must read the new bit. Every word.
      - hold_edge
 
-The runs false_lock_first, false_lock_latest and hold_edge (``+test=NAME`` with seeds 19, 20
-and 21) are not in ``design.json``, which holds the twelve runs that the sign-off command takes
+The runs false_lock_first, false_lock_latest, hold_edge and held_stop (``+test=NAME`` with seeds
+19 to 22) are not in ``design.json``, which holds the twelve runs that the sign-off command takes
 at most, and the testbench takes one test a run. ``make bench-extra`` runs them in CI and in
 ``make signoff``. The D2K testbench runs its own copies of false_lock_first and hold_edge in its
 design file (Runs and cases in the D2K section).
@@ -124,6 +130,15 @@ design file (Runs and cases in the D2K section).
 The sign-off command's mutants and gate simulations of the grade therefore do not see these
 runs, and no run of the grade's ``design.json`` has a held-back decision. The D2K testbench's runs
 have both held-back decisions and the new cases.
+
+For that reason the draw on the grade's top leaves two mutants of the held-back logic of
+``mrc_align_ctrl.sv`` alive (5 and 21), and each fails a run of ``make bench-extra`` when made by
+hand in a copy of the RTL. With ``!snap_held`` stuck at 1 in frame_drop (5), the held-back
+decision of false_lock_first, which finds channel 2 at a later offset than the read offset, moves
+the read offset, so the next frame is read where the model drops it and the words differ from
+word 512 on. With ``|in_lock`` stuck at 1 in snap_idle (21), the held-back decision of held_stop
+counts its frame, and FRAMES_DROPPED reads 4 where 3 are expected. The timeline still stops in
+that copy, because running follows in_lock itself, and every word matches.
 
 While the configuration copied after hresetn is the default one, the sample logic runs with
 the defaults. When a case uses other values, reset_ahb skips the comparison of the words
@@ -404,6 +419,12 @@ event's fields, and the marker statistics report the same event on every cycle. 
 checks the words and the registers read, and neither changes, so it does not check that an
 event is reported once.
 
+The mends of release 1.8 (pairing centre, held-back decisions in the grade, valids between
+clk_qtr edges, the status copy's start) change the draw again. In run R22 the top's draw catches
+26 of 30 and 18 of 20. Its survivors are the four of the table and two of the held-back logic,
+5 and 21, which runs of ``make bench-extra`` catch (Runs). The partition's RTL is unchanged, and
+its draw catches 27 of 30 and 16 of 20 as before.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 14 40 22
@@ -415,8 +436,9 @@ event is reported once.
    * - 2: stats_seen[2] stuck at 0
      - mrc_weight_engine
      - stats_start[2] then follows ws_valid[2] alone. The alignment controller raises
-       ws_valid for exactly four clk_smp cycles from a clk_qtr edge, so exactly one clk_qtr
-       edge sees it high and stats_seen[2] is 0 on every edge on which ws_valid[2] is 1. The
+       ws_valid for exactly four clk_smp cycles from two edges after a clk_qtr edge, so exactly
+       one clk_qtr edge sees it high and stats_seen[2] is 0 on every edge on which ws_valid[2]
+       is 1. The
        mutant therefore starts every division on the same edge as the RTL and changes nothing
        that reaches the ports. Only an unaligned or longer ws_valid, which no
        input at the ports can cause, would show it.

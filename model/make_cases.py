@@ -384,7 +384,7 @@ def false_lock_first(product="g150"):
     return scenario, config, []
 
 
-def false_lock_latest():
+def false_lock_latest(seed=410):
     # Channel 1, 621 symbols after channel 0, locks on a pattern 521 symbols after its own
     # marker and joins as the latest channel 1,142 symbols above channel 0. After three misses
     # it returns to search, the read offset falls by 1,142 and the next decision is held back.
@@ -394,9 +394,18 @@ def false_lock_latest():
     channels = four(delays, (36, 28, 44, 24), (9, 8, 10, 7))
     channels[1].fades = [(0, marker_start(origin, delays[1], first) + 32)]
     channels[1].patterns = [(first, pattern_after(521)), (first + 1, pattern_after(521))]
-    scenario = Scenario(seed=410, origin=origin, channels=channels, idle_from=origin + 12 * FRAME)
+    scenario = Scenario(seed=seed, origin=origin, channels=channels, idle_from=origin + 12 * FRAME)
     config = Config(delays=(300, 921, 0, 0), chan_en=0x3, qshift=11)
     return scenario, config, []
+
+
+def held_stop():
+    # CTRL turns every channel off between the drop at the end of the false lock and the
+    # held-back decision after it, which then stops the timeline uncounted
+    scenario, config, _ = false_lock_latest(430)
+    fall = fall_decision(scenario, config)
+    writes = ((fall + 3, 0x01), (fall + 250, config.ctrl()))
+    return scenario, replace(config, ctrl_writes=writes), []
 
 
 # Release 1.7 raised wc_valid on the first clk_qtr edge at or after cd + 6, which a zero-delay
@@ -458,6 +467,7 @@ CASES = {
     "false_lock_first": false_lock_first,
     "false_lock_latest": false_lock_latest,
     "hold_edge": hold_edge,
+    "held_stop": held_stop,
 }
 
 

@@ -282,6 +282,29 @@ def test_grade_without_the_held_back_rule_reads_too_soon(monkeypatch):
         make_cases.build("false_lock_latest")
 
 
+def test_held_back_decision_with_every_channel_off_stops_the_timeline():
+    samples, ready, config, result = make_cases.build("held_stop")
+    frames = result.frames
+    outcomes = [(frame.outcome, frame.reason) for frame in frames]
+    fall = outcomes.index(("dropped", "offset"), 4)
+    assert frames[fall - 1].read_offset - frames[fall].read_offset == 1142
+    (off, off_value), (on, on_value) = config.ctrl_writes
+    assert frames[fall].decision_cycle < off < frames[fall + 1].decision_cycle and off_value >> 4 == 0
+
+    # without the writes the same decision is held back and its frame dropped
+    free = run(samples, replace(config, ctrl_writes=()), ready).frames
+    assert (free[fall + 1].outcome, free[fall + 1].reason) == ("dropped", "held")
+    assert free[fall + 1].decision_cycle == frames[fall + 1].decision_cycle
+
+    # with every channel off it stops the timeline uncounted, and frames count again from 0
+    # once the channels are on
+    assert frames[fall + 1].outcome == "idle"
+    assert ("dropped", "held") not in outcomes and result.frames_dropped == outcomes.count(("dropped", "offset"))
+    restart = frames[fall + 2]
+    assert restart.number == 0 and restart.decision_cycle > on and on_value == config.ctrl()
+    assert any(frame.outcome == "read" and frame.channels == (0, 1) for frame in frames[fall + 2:])
+
+
 @pytest.mark.parametrize("name", make_cases.case_names(product="g150"))
 def test_grade_reads_start_a_block_apart(name):
     _, _, _, result = make_cases.build(name)
