@@ -11,11 +11,18 @@ module chan_weighting (
   output logic [79:0] cw_data
 );
 
-  // checks start at the first reset, because the state is random at power-up
+  // checks start in the first reset of 8 clk_smp edges or more
+  // The state is random at power-up, and only a reset request of four edges or more clears the
+  // top's dividers, which a partition reset of 8 edges implies. A shorter pulse from the top's
+  // random synchroniser state at power-up would otherwise arm the clk_half checks.
   bit rst_n_seen = 1'b0;
+  int unsigned reset_edges = 0;
 
-  always @(negedge rst_n) begin
-    rst_n_seen <= 1'b1;
+  always @(posedge clk_smp) begin
+    reset_edges <= (rst_n === 1'b1) ? 0 : reset_edges + 1;
+    if (reset_edges >= 8) begin
+      rst_n_seen <= 1'b1;
+    end
   end
 
   // weight register and its clk_half copy
