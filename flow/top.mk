@@ -58,7 +58,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	@grep -A3 '^cells' $(TOP_DIR)/synth.rpt | head -4
 
 # layout stages
-$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(LIB_FAST) flow/top_floorplan.tcl $(TOP_SDC) FORCE
+$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(LIB_FAST) flow/top_floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(top_sums)
 $(TOP_DIR)/scan.sum: $(TOP_DIR)/floorplan.odb flow/top_scan.tcl FORCE
 	$(top_sums)

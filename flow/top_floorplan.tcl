@@ -122,13 +122,20 @@ set channel [to_sites 40.0]
 set partition_halo [expr {2 * $row_height}]
 set bus_halo [expr {3 * $row_height}]
 set south_rows 6
-set strip_utilization 0.54
 set core_margin_x 4.8
 set core_margin_y 3.78
 
+# The strip keeps the rows of release 1.6 (83 in the grade, 77 in D2K), so that the outline
+# stays. Release 1.6 sized it for a utilization of 0.54, and the cells added since fill it to
+# about 0.55.
+set strip_rows 83
+if {[info exists ::env(TOP_SETTINGS)]} {
+    source $::env(TOP_SETTINGS)
+}
+
 set core_width [expr {4 * $chan_width + 3 * $channel}]
 set south_margin [to_rows [expr {$south_rows * $row_height + $partition_halo}]]
-set strip_height [to_rows [expr {($scan_area + $sram_area) / $strip_utilization / $core_width}]]
+set strip_height [expr {$strip_rows * $row_height}]
 set core_height [expr {$south_margin + $chan_height + $strip_height}]
 
 set core_left $core_margin_x

@@ -115,7 +115,7 @@ improve_placement
 # so that fewer cells and wires crowd it in the congested strip. The tree and the repairs still
 # move cells, and with four such groups the divider's lockup latch ended 102.2 um from a free
 # spare flop on the routed top (run R14), though every register had one within 92.1 um here.
-set spare_groups 48
+set spare_groups 50
 set spare_reserve 6
 set spare_units {u_ahb u_align u_weight u_combiner u_outbuf}
 set spare_reach 95.0
