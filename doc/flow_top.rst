@@ -47,7 +47,8 @@ whole rows of 3.78 um, widths whole sites of 0.48 um.
      - synthesized, registers as scan twins
      - 327,586 um2 (276,827 um2 as synthesized)
    * - Strip
-     - (327,586 + 98,977) / 0.54 / 2,544.48 = 310.45 um, rounded up to rows
+     - 83 rows, kept from release 1.6, where they came from (327,586 + 98,977) / 0.54 /
+       2,544.48 = 310.45 um, rounded up to rows
      - 313.74 um
    * - Core
      - 30.24 + 963.90 + 313.74 high
@@ -57,7 +58,7 @@ whole rows of 3.78 um, widths whole sites of 0.48 um.
      - 2,554.08 x 1,315.44 um (3.36 mm2)
    * - Utilization
      - top's cell area and SRAMs over the strip, and over the core outside the partitions
-     - 53.4%, 43.1%
+     - 53.4%, 43.1% in release 1.6, 55.2%, 44.5% in run R22
 
 The partition is the tall outline of the specification, 1.59:1 with both banks upright, so the
 row of four is 586 um narrower and 185 um taller than with the square partition of the first
@@ -297,7 +298,7 @@ writes ``place_global``, ``place_repair`` and ``place`` (database and DEF) and t
 ``place.v``, in which each partition's scan pins are buses.
 
 The spare groups go in once the logic is legal, placed by ``flow/spares.tcl`` as in the
-partition, with the settings beside the call in ``flow/top_place.tcl``. 42 of the 48 groups are
+partition, with the settings beside the call in ``flow/top_place.tcl``. 44 of the 50 groups are
 planned over the registers of mrc_ahb_regs, mrc_align_ctrl, mrc_weight_engine, mrc_combiner and
 mrc_output_buffer to reach every register within 95 um, and one of them by the registers of
 mrc_clock_gen and mrc_reset_sync in the south margin, 45 um west of them. The clock region's
@@ -561,11 +562,14 @@ resistance that the technology LEF states and that sign-off extracts with. In ru
 read the top's hold at +0.093 ns in func at the fast corner, on a scan link from the clk_qtr
 branch into a gated subtree of the clk_half branch, where the flow had read +0.152 ns.
 ``flow/top_last_hold.tcl`` therefore runs once for each mode, with the fast corner alone. It
-extracts the routed top at the fast corner, gives each end still under 0.1 ns a delay cell
+extracts the routed top at the fast corner, gives each end still under 0.11 ns a delay cell
 (sg13g2_dlygate4sd1_1) in front of its pin, legalizes the new cells with every routed cell held,
 routes the touched nets again and writes the final database, DEF, netlist and SPEF with that
 extraction. ``last_hold.func.rpt`` and ``last_hold.shift.rpt`` list the ends. In R12 it added 24
-cells in func and 2 in shift, and sign-off's hold at the top rose to +0.114 ns.
+cells in func and 2 in shift, and sign-off's hold at the top rose to +0.114 ns. Its margin was
+0.1 ns up to release 1.7. At an SRAM's pins the session can read above sign-off: on a grade top
+of release 1.8's RTL it had left u_outbuf/u_bank0's A_MEN at +0.100 ns, where sign-off read
++0.099 ns, so the margin is 0.11 ns.
 
 The top's sessions read the partitions through their timing views, so a port's budget counts
 from the clock arrival of the top's own registers. Flat timing takes the reference register
@@ -1148,7 +1152,8 @@ from the D2K partition's LEF and the top's netlist. Its own top settings, in
      - synthesized, registers as scan twins
      - 360,627 um2 (305,353 um2 as synthesized)
    * - Strip
-     - (360,627 + 98,977) / 0.54 / 2,940.00 = 289.50 um, rounded up to rows
+     - 77 rows, kept from release 1.6, where they came from (360,627 + 98,977) / 0.54 /
+       2,940.00 = 289.50 um, rounded up to rows
      - 291.06 um
    * - Core
      - 30.24 + 1,122.66 + 291.06 high
@@ -1158,7 +1163,7 @@ from the D2K partition's LEF and the top's netlist. Its own top settings, in
      - 2,949.60 x 1,451.52 um (4.28 mm2, against the goal of 4.40 mm2)
    * - Utilization
      - top's cell area and SRAMs over the strip
-     - 53.7%
+     - 53.7% in release 1.6, 55.1% in run R22
 
 The channels lie at x = 709.92 to 749.76, 1,454.88 to 1,494.72 and 2,199.84 to 2,239.68 um. The
 strip is 2,940 um long against the grade's 2,544 um, and with the grade's 48 spare groups a

@@ -249,8 +249,8 @@ same checks run on the changed top's GDS.
 Spare cells and metal-only changes
 ----------------------------------
 
-The block holds spare cells for a change in metal alone: 48 groups at the top and 20 in each
-partition, each with two scan flops with reset, a mux, an xor, a nand, a nor, an and-or-invert,
+The block holds spare cells for a change in metal alone: 50 groups at the top (56 in D2K) and
+20 in each partition, each with two scan flops with reset, a mux, an xor, a nand, a nor, an and-or-invert,
 an inverter, a buffer and a delay cell. The spares are named ``spare_gNN_*``. A free spare has
 every input tied low, and a free spare flop is held in reset with no clock, is on no scan chain
 and draws no dynamic power. A change is made on the routed top by the ECO stage, which rewires

@@ -1320,7 +1320,9 @@ about 520 x 850 um, and over the top's strip, about 2,330 x 300 um, and the stri
 rows of groups about 130 um apart. About 2% of the cells, 11 groups in the partition and 26 at
 the top shared among the units, left a register 208 um and 135 um from every group on the
 placed layouts. The partition therefore holds 20 groups (280 cells, 3.5% of its cells) and the
-top 48 groups (672 cells, 3.5%) since release 1.4, 46 before.
+top 48 groups (672 cells, 3.5%) in releases 1.4 to 1.7, 46 before and 50 (700 cells) from
+release 1.8, whose shorter strip (the rows of release 1.6 with about 1% more cells) left a
+register 95.6 um from a free spare flop with 48.
 
 Every spare input is tied low through the group's own tie cells, which are shared up to the
 Liberty's fanout limit of 8. No input floats. A spare flop's CLK and RESET_B are tied low too,

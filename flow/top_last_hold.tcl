@@ -16,11 +16,13 @@ read_spef $build/${stem}_fast.spef
 # branch into the clk_half branch (run R12h), under the routing's 0.12 ns margin. Each end still
 # under the margin here gets a delay cell in front of its pin, every routed cell is held, and
 # only the touched nets are routed again. With the LEF's via resistance this session reads such
-# paths below sign-off (+0.031 against +0.093 ns on that link), so its margin is 0.1 ns.
+# paths below sign-off (+0.031 against +0.093 ns on that link). At an SRAM's pins it can read
+# above sign-off, which found +0.099 ns at u_outbuf/u_bank0's A_MEN on a grade top of release
+# 1.8's RTL that this session had left alone, so its margin is 0.11 ns.
 #
 # With FLAT_ENDS, the ends are those that flat timing read under its margin (flow/top_flat_hold.tcl),
 # a pin and its flat slack a line, and the cells are named for the flat repair.
-set margin 0.1
+set margin 0.11
 set hold_cell sg13g2_dlygate4sd1_1
 set late_ends {}
 if {[info exists ::env(FLAT_ENDS)]} {
