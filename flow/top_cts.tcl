@@ -139,10 +139,12 @@ foreach inst $clock_cells {
 }
 
 # reset climbs
-# Where a product's top settings ask for them, the partitions' rst_n pins leave the reset tree
-# that repair builds through the strip and take a branch of their own from the reset's last gate
-# in the clock generator's region (flow/top_reset_climbs.tcl).
-set reset_climbs 0
+# The partitions' rst_n pins leave the reset tree that repair builds through the strip and take
+# a branch of their own from the reset's last gate in the clock generator's region
+# (flow/top_reset_climbs.tcl). Through the strip the reset reached the west partitions' rst_n
+# pins 3.6 ns after the clock in D2K's run D3, and 3.491 ns in the grade's strip of release 1.8,
+# where the partition's budget is 3.45 ns.
+set reset_climbs 1
 if {[info exists ::env(TOP_SETTINGS)]} {
     source $::env(TOP_SETTINGS)
 }
