@@ -58,19 +58,19 @@ oronsay_mrc,timed_endpoints,24425
 oronsay_mrc,wire_length_um,1.41031e+06
 oronsay_mrc_d2k,bench_llr_per_kcycle,4000
 oronsay_mrc_d2k,bench_weight_latency_qtr,47
-oronsay_mrc_d2k,cell_area_um2,419631
+oronsay_mrc_d2k,cell_area_um2,439000
 oronsay_mrc_d2k,core_area_um2,4.24524e+06
 oronsay_mrc_d2k,die_area_um2,4.2814e+06
 oronsay_mrc_d2k,excepted_endpoints,854
 oronsay_mrc_d2k,exceptions,14
-oronsay_mrc_d2k,hold_slack_ns,0.103519
+oronsay_mrc_d2k,hold_slack_ns,0.105593
 oronsay_mrc_d2k,max_delays_ns,24.334
 oronsay_mrc_d2k,period_ns,6.667
-oronsay_mrc_d2k,power_mw,58.3139
-oronsay_mrc_d2k,setup_slack_ns,0.75877
-oronsay_mrc_d2k,synth_cells,16305
-oronsay_mrc_d2k,timed_endpoints,26518
-oronsay_mrc_d2k,wire_length_um,1.64394e+06
+oronsay_mrc_d2k,power_mw,58.4224
+oronsay_mrc_d2k,setup_slack_ns,0.580211
+oronsay_mrc_d2k,synth_cells,17542
+oronsay_mrc_d2k,timed_endpoints,26949
+oronsay_mrc_d2k,wire_length_um,1.72121e+06
 oronsay_mrc_eco,bench_llr_per_kcycle,4000
 oronsay_mrc_eco,bench_weight_latency_qtr,47
 oronsay_mrc_eco,cell_area_um2,387547
@@ -88,16 +88,16 @@ oronsay_mrc_eco,timed_endpoints,24444
 oronsay_mrc_eco,wire_length_um,1.41102e+06
 oronsay_mrc_g150,bench_llr_per_kcycle,4000
 oronsay_mrc_g150,bench_weight_latency_qtr,47
-oronsay_mrc_g150,cell_area_um2,386418
+oronsay_mrc_g150,cell_area_um2,401198
 oronsay_mrc_g150,core_area_um2,3.32787e+06
 oronsay_mrc_g150,die_area_um2,3.35974e+06
 oronsay_mrc_g150,excepted_endpoints,830
 oronsay_mrc_g150,exceptions,14
-oronsay_mrc_g150,hold_slack_ns,0.101686
+oronsay_mrc_g150,hold_slack_ns,0.108435
 oronsay_mrc_g150,max_delays_ns,24.334
 oronsay_mrc_g150,period_ns,6.667
-oronsay_mrc_g150,power_mw,52.4708
-oronsay_mrc_g150,setup_slack_ns,0.742248
-oronsay_mrc_g150,synth_cells,14932
-oronsay_mrc_g150,timed_endpoints,24444
-oronsay_mrc_g150,wire_length_um,1.39593e+06
+oronsay_mrc_g150,power_mw,52.4912
+oronsay_mrc_g150,setup_slack_ns,0.624432
+oronsay_mrc_g150,synth_cells,15829
+oronsay_mrc_g150,timed_endpoints,24896
+oronsay_mrc_g150,wire_length_um,1.49675e+06

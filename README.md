@@ -2,7 +2,7 @@
 
 Oronsay-MRC is the four-aperture diversity-combining frame receiver of a free-space optical
 ground terminal, in IHP SG13G2. Four telescope channels deliver two soft 8-bit samples per
-clk_smp cycle, 6.667 ns in the 150 MHz grade of releases 1.4 to 1.6 and 7.5 ns in earlier
+clk_smp cycle, 6.667 ns in the 150 MHz grade from release 1.4 and 7.5 ns in earlier
 releases. The block finds the CCSDS attached sync marker in each channel, aligns the channels
 on it, weights each by its maximal-ratio weight and sends four 6-bit LLRs per clk_half cycle to
 an LDPC decoder. The top level `oronsay_mrc` holds four copies of the hardened channel
@@ -778,7 +778,7 @@ are the baseline column above.
 | `constraints/` | SDC by level and mode, and the derivative's partition budgets (`mrc_chan_d2k.func.sdc`) |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts, parasitics (`rc.tcl`), port budgets, correlation, power causes, the derivative's settings (`d2k.mk`, `mrc_chan_d2k.tcl`, `oronsay_mrc_d2k.tcl`) and the rebuilds of releases 1.3 to 1.6 |
 | `release/` | the GDS digests of release 1.3 (run R13), release 1.4 (run R14), release 1.5 (run R15) and both products of release 1.6 (run R18), for their rebuilds |
-| `checks/` | the project's own checks: scan shift, reset, clock, crossing, flat timing, TopMetal2, floorplan, strict antenna, hand-off read-back |
+| `checks/` | the project's own checks: scan shift, reset, status reads during rst_n, clock, crossing, flat timing, TopMetal2, floorplan, strict antenna, the abstract's TopMetal1 straps, hand-off read-back |
 | `signoff/` | sign-off configurations of the grade's and the derivative's levels, locked limits and the pending list |
 | `runs/` | runs table, run records, sign-off figures (`signoff.csv`), power breakdowns (`runs/power/`) and the changes of power attempts not kept (`runs/attempts/`) |
 | `tools/` | the tool-specific make includes, synthesis script and tool versions |
@@ -798,8 +798,9 @@ top (`signoff/oronsay_mrc_g150.toml`) and at both levels of the long-delay deriv
 (`signoff/oronsay_mrc_d2k.toml`, `signoff/mrc_chan_d2k.toml`) side by side, the grade's
 partition flow through placement with its gates, the equivalence check of the placed partition,
 `signoff run --early` on both grade levels, the floorplan and scan checks with their failing
-cases, the four-state reset check, every testbench run in the four-state simulator, the one-lag
-runs, the case in which a weight engine that ignores the hold fails the weight hold run, the
+cases, the four-state reset check, the status read check during rst_n of both products
+(`make status-reset`) with its failing case, every testbench run in the four-state simulator
+and the grade's runs beyond its design file's twelve (`make bench-extra`), the one-lag runs, the case in which a weight engine that ignores the hold fails the weight hold run, the
 case in which a weakened clock gate enable fails its assertion, the failing cases of the
 release 1.3 to 1.6 digest comparisons, and for D2K (`make PRODUCT=d2k ...`) the
 partition's placement with the floorplan check and its failing cases, the equivalence check of
@@ -815,10 +816,12 @@ of its own (`signoff-product`): the 150 MHz grade into `build/` and D2K into `bu
 (`signoff/mrc_chan_g150.toml`, `signoff/oronsay_mrc_g150.toml`, `signoff/mrc_chan_d2k.toml`,
 `signoff/oronsay_mrc_d2k.toml`) and every own check and failing case, among them the port
 budgets, the clock window, the weight path, flat timing, the strict antenna deck, the
-flow-to-sign-off correlation, the spare report and the power causes. The grade's run also
-checks that its GDS digests equal release 1.5's (`make grade-digest`) and rebuilds releases
-1.3 to 1.6 from their release commits with `make release13`, `make release14`, `make release15`
-and `make release16`, the last with both products. Each product writes a summary to its
+flow-to-sign-off correlation, the spare report, the power causes and the TopMetal1 straps of
+the partition's abstract (`make abstract-straps`). The grade's run also rebuilds releases 1.3
+to 1.6 from their release commits with `make release13`, `make release14`, `make release15` and
+`make release16`, the last with both products. `make grade-digest`, which compares the grade's
+GDS with release 1.5's, passes only on a checkout of commit 7294cc0 (release 1.7), since the
+grade's RTL changes after it, and is no step of `make signoff`. Each product writes a summary to its
 `signoff/summary.txt` (the derivative's log goes to `build/d2k/signoff.log`), and the run fails
 when either does. A failed step stops none after it. `make handoff` collects the hand-off views
 of both levels of the grade into `build/handoff/`, and those of D2K into `build/d2k/handoff/`,
