@@ -770,6 +770,21 @@ after the stage, area the instance area in um2.
      - D2K 8,338 and 20,596
      - D2K 136,016 and 419,631
      - ``r19_release_1_7.rst``
+   * - R22
+     - both, both products
+     - make signoff from a clean checkout of fba91d4 (release 1.8: pairing centre, held-back
+       decisions in the grade, valids between clk_qtr edges, status copy through rst_n, the
+       abstract's TopMetal1 straps, release 1.6's outlines), every step passed (58 and 55):
+       SIGNOFF PASS at all four levels; --release at all four levels and make handoff of both
+       products on its layouts
+     - grade +0.532 (partition), +0.624 (top), flat +0.550; D2K +0.269, +0.580, flat +0.513
+     - 0
+     - grade +0.126, +0.108, flat +0.110; D2K +0.120, +0.106, flat +0.106
+     - 0 (grade), 4 gcell edges (D2K)
+     - 0
+     - grade 8,296 and 20,057; D2K 8,338 and 21,963
+     - grade 134,483 and 401,198; D2K 136,016 and 438,999
+     - ``r22_release_1_8.rst``
 
 Cell counts for the sizing of CORR_LAGS (DR-13), from R2 and R4, with CORR_LAGS = 2:
 

@@ -14,7 +14,121 @@ whose delays spread over up to 1,024 symbols (partition 606.24 x 963.90 um), and
 derivative D2K, which aligns up to 2,048 symbols with larger delay-buffer SRAMs (partition
 705.12 x 1,122.66 um).
 
-![Routed top level of the long-delay derivative D2K, run R19](runs/img/r19_oronsay_mrc_d2k.png)
+![Routed top level of the long-delay derivative D2K, run R22](runs/img/r22_oronsay_mrc_d2k.png)
+
+## Release 1.8
+
+Release 1.8 is commit fba91d4. It mends four faults of release 1.7's RTL, two of which lost or
+corrupted data, in both products, and lays out both products again:
+
+- A false lock of the first channel to lock, on a marker pattern in the payload, left the other
+  channels paired on different transmitted frames for as long as any channel stayed in lock.
+  The alignment controller now keeps a pairing centre, which the next accepted marker of a
+  channel in lock sets again once the channel that set it has been out of lock (specification,
+  Alignment controller, Pairing).
+- In the grade, the end of a false lock of the latest channel could lower the read offset by more
+  than about 1,076 symbols, hold the next decision back and start its read late, which cut a block
+  at the decoder port. The grade now has D2K's rule, so a held-back decision drops its frame and
+  every frame read is decided on time, with a weight latency of 185 or 186 clk_smp cycles.
+- Status reads during rst_n returned the reset state. No status copy now starts while the sample
+  logic is in reset or on the first edge after it, so reads return the last whole copy with
+  STATUS bit 0 set, as the specification says.
+- In every zero-delay simulation, clk_qtr and clk_half registers took values launched on their own
+  edge, one divided cycle earlier than the chip. ws_valid and wc_valid now rise between clk_qtr
+  edges, and SMOOTH, weight hold and QSHIFT reach the divided clocks through a copy that changes
+  only between clk_half edges, so simulation and chip take every event and commit on the same
+  edge.
+
+The specification follows the mends, with seven corrections and additions of a reading of it
+(the held-back decision's latency, the cost of a changed DELAYn, acquisition at one lag, the
+decision cycle, the cycle of THRESH, hclk stopping, the staging read). Each mend has a test that
+fails on release 1.7's RTL and passes on this one: new cases of both testbenches (false_lock_first,
+false_lock_latest, hold_edge and their D2K copies), the grade's in `make bench-extra`, and a
+testbench of status reads during rst_n (`make status-reset`). A further grade case, held_stop,
+catches a mutant of the held-back logic. The new layouts brought up a
+TopMetal1 strap that D2K's partition abstract did not show, now an obstruction with a check of its
+own (`make abstract-straps`). Both outlines stay release 1.6's, and the grade's top now takes the
+partitions' reset over climbs, as D2K's does. The grade's GDS are no longer release 1.5's.
+
+Run R22 of `runs/runs.rst`, one `make signoff` from a clean checkout of commit fba91d4 with both
+products side by side, gave SIGNOFF PASS for `mrc_chan_g150` (30 checks), `oronsay_mrc_g150`
+(31), `mrc_chan_d2k` (30) and `oronsay_mrc_d2k` (31), passed every own check and failing case of
+both products and rebuilt releases 1.3 to 1.6 from their release commits with their digests (58
+steps of the grade and 55 of D2K, every one passed). Its four GDS equal those on which the
+figures were recorded. On layouts byte for byte R22's, `signoff run --release` gave SIGNOFF PASS
+at all four levels (30, 31, 30 and 31 checks, lock included, in the working checkout), and
+`make handoff` in R22's checkout handed off both products with every view read back (13 read-back
+lines each, largest port difference 0.023 ns, the shifted-budget case failing its read-back in
+both). Later commits change only documents and records. The run record is
+`runs/r22_release_1_8.rst`.
+
+### Targets of release 1.8, beside release 1.7
+
+Figures come from run R22 and the project's own reports on its layouts; release 1.7's are run
+R19's. Slack is with extracted parasitics, 5% derates and the specification's uncertainty, setup
+at the slow corner (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C).
+
+| Target | Bound | Grade release 1.7 (R19, = release 1.5) | Grade release 1.8 (R22) | D2K release 1.7 (R19) | D2K release 1.8 (R22) | Source |
+|---|---|---|---|---|---|---|
+| Workload power, block, on at least the grade's work | at most 55.9 mW | 52.47 mW | 52.49 mW (partition 10.54 mW, top's own 10.33 mW) | 58.31 mW, missed by 2.41 mW | **58.42 mW, missed by 2.52 mW** (partition 11.99 mW, top's own 10.47 mW) | sign-off power, power causes |
+| Work of the workload, whole run | at least the grade's | cw_valid 71.3%, reads 35.7% | 71.3%, 35.7% | 72.3%, 36.1% | 72.3%, 36.1% | workload-duty |
+| Energy per LLR, delivered (at 300 million a second) | | 245.3 pJ (174.9 pJ) | 245.4 pJ (175.0 pJ) | 269.1 pJ (194.4 pJ) | 269.6 pJ (194.7 pJ) | sign-off workload energy |
+| Sign-off | SIGNOFF PASS at both levels, `signoff run --release` passing, lock passing | PASS, PASS | **PASS, PASS; --release PASS at both levels** | PASS, PASS; --release PASS | **PASS, PASS; --release PASS at both levels** | sign-off |
+| Function | both testbenches pass on RTL, synthesized and final netlists of both levels at 6.667 ns | locked bench, 12 runs on all three | locked bench, 12 runs on all three; 4 more runs on the RTL (`make bench-extra`); status reads during rst_n | D2K bench, 12 runs on all three | D2K bench, 12 runs on all three, two with the new cases | sign-off bench, gatesim, bench-extra, status-reset |
+| Weight latency | at most 64 clk_qtr cycles | 47 | 47 (185 or 186 clk_smp cycles for every frame read) | 47 | 47 | sign-off bench |
+| Coverage | 90% of lines and branches at both levels | 99.2% and 98.6% (top), 100% (partition) | 99.31% and 98.70% (top), 100% (partition) | 99.64% and 99.54% (top), 100% | 99.66% and 99.57% (top), 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control, at each level | 28 of 30, 18 of 20 (top) | 26 of 30, 18 of 20 (top), 27 of 30, 16 of 20 (partition) | 29 of 30, 18 of 20 at both levels | 29 of 30, 18 of 20 at both levels | sign-off mutants |
+| Setup, both modes, slow | at least 0, both levels and flat | +0.742 (top), +0.532 ns (partition), flat +0.708 | +0.624 (top), +0.532 ns (partition), flat +0.550 | +0.759 (top), +0.269 ns (partition), flat +0.702 | +0.580 (top), +0.269 ns (partition), flat +0.513 | sign-off slack, flat-timing |
+| Hold, both modes, fast | at least +0.10 ns at each level and flat | +0.102 (top), +0.126 ns (partition), flat +0.103 | +0.108 (top), +0.126 ns (partition), flat +0.110 | +0.104 (top), +0.120 ns (partition), flat +0.107 | +0.106 (top), +0.120 ns (partition), flat +0.106 | sign-off slack, flat-timing |
+| Insertion, skew, slow | at most 5.1 ns; at most 0.6 ns within each clock and at crossing registers | 2.391 ns; 0.224 ns, crossings 0.190 ns | 2.619 ns at the latest register; 0.309 ns (clk_smp), crossings at most 0.231 ns | 2.658 ns; 0.297 ns (clk_half), crossings at most 0.365 ns | 2.580 ns at the latest register (2.676 ns at dec_clk); 0.430 ns (clk_half), 0.521 ns at dec_clk, crossings at most 0.269 ns | clock report |
+| clk_half and clk_smp at each partition's pins | within 0.1 ns at both corners, window from this release's trees | 0.022 to 0.028 ns slow; widest 0.198 of 0.33 ns | within 0.029 ns (func, slow), 0.015 ns (func, fast); widest 0.210 of 0.33 ns | within 0.014 ns (slow), 0.010 ns (fast); widest 0.198 of 0.33 ns | within 0.012 ns (func, slow), 0.002 ns (func, fast), 0.094 ns in shift at the slow corner; widest 0.229 of 0.33 ns | clock-window |
+| Partition port budgets | not loosened; `make port-budgets` passing | pass, least margin 0.517 ns | release 1.4's, pass, least margin 0.053 ns (cw_data) | D2K's release 1.6 budgets, pass, least margin 0.613 ns | D2K's release 1.6 budgets, pass, least margin 0.479 ns (read control) | port-budgets |
+| Flow against sign-off | 20 worst ends of each clock within 0.05 ns or explained, each level and corner | 992 of 1,042, 50 explained | 985 of 1,042, 57 explained | 953 of 1,042, 89 explained | 988 of 1,042, 54 explained | correlation |
+| Spares | every register within 100 um of a free spare flop | 89.6 um (partition), 92.0 um (top) | 89.6 um (partition), 92.0 um (top, 50 groups) | 87.9 um, 82.9 um | 87.9 um (partition), 88.4 um (top) | spare report |
+| Static IR drop | 1.5% per level | 0.11% and 0.09% | 0.11% and 0.10% | 0.13% and 0.10% | 0.13% and 0.11% | sign-off ir |
+| Antenna | sign-off clean, strict ratio up to 220 may stand | clean, 197.23 | clean, 198.21 | clean, 198.74 | clean, 198.74 | sign-off antenna, antenna-strict |
+| DRC and LVS | clean, no waiver | clean | clean | clean | clean | sign-off drc, lvs |
+| Cells, synthesized | at most 16,000 (partition) and 38,000 (top) | 6,642 and 14,932 | 6,642 and 15,829 | 6,694 and 16,305 | 6,694 and 17,542 | sign-off size |
+| Outline | release 1.6's | 584,355 and 3,359,739 um2 | 584,355 and 3,359,739 um2 | 791,610 and 4,281,403 um2 | 791,610 and 4,281,403 um2 | sign-off goals |
+
+### Release note of release 1.8
+
+Closed in release 1.8:
+
+- The four faults above, each with its test, and the crossing reason of st_hold into status_regs,
+  which now states what the RTL does and which a_st_hold_stable checks through rst_n.
+- Seven corrections of the specification, and the documents follow the mends.
+- The partition's abstract shows every TopMetal1 strap, as a supply pin or an obstruction, with
+  `make abstract-straps` and its failing case.
+- The partition's clk_half checks arm only in a reset long enough to clear the dividers, so a
+  random power-up state of the top's synchronisers no longer fires them in gate simulation.
+
+Open:
+
+- **D2K's workload power misses its bound: 58.42 mW against 55.9 mW**, 0.11 mW more than release
+  1.7 from the mends' cells in the top. The causes are those of release 1.7.
+- The pairing centre moves only once the channel that set it has been out of lock. A false lock
+  that lasts, on a pattern at one offset in every frame, keeps the wrong centre, and a marker that
+  sets the centre again and is itself false moves the centre to it.
+- The grade's new runs are outside sign-off's mutant draw and gate simulations, which take at most
+  the twelve runs of `design.json`. Two survivors of the grade's draw in the held-back logic are
+  caught by `make bench-extra` alone, and neither the synthesized nor the final netlist runs it.
+- The status read testbench probes frame_tick and the register block's inputs, so it runs on the
+  RTL alone, at hclk periods of 20, 20.4 and 50 ns, where the constraints time 20 ns.
+- The reference model tests both conditions of a new centre in the cycle in which the marker
+  matches, where the RTL tests the second in its pairing cycle. hold_edge's write one edge early
+  was placed only at other hclk periods, outside the repository.
+- The pairing centre lengthens the pairing stage's paths: setup at the top fell from +0.742 to
+  +0.624 ns in the grade and from +0.759 to +0.580 ns in D2K, and the grade's least port budget
+  margin from 0.517 to 0.053 ns (cw_data into the combiner).
+- `make grade-digest` compares the grade's GDS with release 1.5's and passes only at commit
+  7294cc0. The GDS digests of releases 1.7 and 1.8 are not committed as files.
+- Items of release 1.7 that stand: the last-diode stage's column search finds a free site, not a
+  free track; the strict-deck diode at marker_pos[27] SCD joins on Metal3 on D2K; the reset climbs'
+  odd-inverter stop has no case; the top tree changes of P3 and P4 were not traced to their cells;
+  the opens of releases 1.6 and 1.5.
+- The integration notes give the clock figures of run R12; the hand-off's latency reports carry
+  R22's.
 
 ## Release 1.7
 
