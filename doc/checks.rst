@@ -9,7 +9,10 @@ from ``checks/checks.mk`` and write into ``build/checks/``, the spare report is 
 ``Makefile`` and writes into ``build/reports/``. Each exits with a non-zero status on any miss.
 The simulator and its options are set in ``tools/``. Three more checks hold the partition's
 port budgets to the routed top, the testbench to the weight hold bit, and rebuilds of releases
-1.3 to 1.6 to those releases' masks.
+1.3 to 1.6 to those releases' masks. Two more are described where their subject is: the
+testbench of status reads during rst_n (``make status-reset``, testbench document, Status reads
+during rst_n) and the comparison of every TopMetal1 shape of the partition's GDS with its
+abstract (``make abstract-straps``, flow document, Views for the top).
 
 Scan shift simulation
 ---------------------
