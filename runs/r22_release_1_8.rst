@@ -61,7 +61,7 @@ Tests
 Each test below fails on release 1.7's RTL (commit 7294cc0) and passes on the mended RTL, in the
 four-state simulator at 6.667 ns. The grade's new runs are in ``make bench-extra``, because
 ``design.json`` holds the twelve runs that the sign-off command takes at most and the locked
-testbench runs one case a run. D2K's join runs of its design file. The status check is a
+testbench runs one case a run. D2K's new cases join runs of its design file. The status check is a
 testbench of its own (``checks/status_reset_tb.sv``).
 
 .. list-table::
